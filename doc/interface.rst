@@ -1,0 +1,727 @@
+=====================
+Interface of roc_chip
+=====================
+
+kirkconnel-roc takes the hit streams of twelve front-end chips, keeps every hit through the trigger
+latency, and sends one event record for each trigger on four output lanes. This page specifies what
+you see at the pads and in the registers, in enough detail to build a testbench from it. The
+specification gives the reasons behind these choices.
+
+All multi-bit fields are sent and numbered most significant bit first unless a table says otherwise.
+A crossing is one period of the bunch clock (25 ns).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - own
+     - Core clock, 120 MHz.
+   * - ``bunch_clk``
+     - in
+     - own
+     - Bunch clock, 40 MHz, shared with the front ends. Scan shift clock (20 MHz) in test mode.
+   * - ``spi_sclk``
+     - in
+     - own
+     - SPI clock, at most 10 MHz, idle low.
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core domain reset, active low.
+   * - ``bunch_rst_n``
+     - in
+     - async
+     - Bunch domain reset, active low.
+   * - ``link_data[23:0]``
+     - in
+     - ``bunch_clk``
+     - Front-end links. Link *k* uses ``link_data[2k+1:2k]``.
+   * - ``trig_in``
+     - in
+     - ``bunch_clk``
+     - Trigger line, one bit per crossing.
+   * - ``cmd_out[1:0]``
+     - out
+     - ``bunch_clk``
+     - Command lines to the front ends. ``cmd_out[0]`` serves links 0 to 5, ``cmd_out[1]`` links 6 to 11.
+   * - ``lane_data[3:0]``
+     - out
+     - ``lane_clk``
+     - Output lanes, double data rate.
+   * - ``lane_clk``
+     - out
+     - forwarded
+     - Lane clock, a copy of the bunch clock while the lanes run, low while they are stopped.
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sclk``
+     - SPI chip select, active low.
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - SPI data in, sampled on the rising edge.
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI data out, changes on the falling edge. Driven low while ``spi_cs_n`` is high.
+   * - ``test_mode``
+     - in
+     - static
+     - Test mode. Clocks every domain from ``bunch_clk`` and takes each reset straight from its pad.
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable. Also opens every clock gate.
+   * - ``bist_mode``
+     - in
+     - static
+     - Memory BIST mode. Gives the SRAMs to the BIST controller.
+   * - ``scan_in[3:0]``
+     - in
+     - ``bunch_clk``
+     - Scan chain inputs.
+   * - ``scan_out[3:0]``
+     - out
+     - ``bunch_clk``
+     - Scan chain outputs.
+
+In normal operation ``test_mode``, ``scan_en`` and ``bist_mode`` are held low.
+
+Resets
+======
+
+Each reset pad is asserted asynchronously and released through a synchronizer in its own domain.
+Every multi-bit state element that the design triplicates has three synchronizers, one for each copy.
+A reset of one domain alone leaves the other domains running, and never changes the configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``core_rst_n`` low
+     - The builder, the link FIFO read sides, the output buffers, the output unit, the registers' core
+       copies, the counters and the BIST controller return to their reset state. Both sides of every link
+       FIFO, of the pending-event queue and of the output crossing are flushed (see below). The bunch
+       domain keeps running, and the bunch copies of the settings keep their values.
+   * - ``core_rst_n`` rises
+     - About three core cycles later the core domain runs. It first loads its copies of the bunch settings
+       (``LINK_ENABLE``, ``TRIGGER_LATENCY``, ``FE_LATENCY_BOUND``) from the bunch domain, so a reset of the
+       core alone does not change them. Until that is done ``STATUS.SETTINGS_SYNCED`` is 0 and the builder
+       does not start.
+   * - ``bunch_rst_n`` low
+     - The receivers, the FIFO write sides, the trigger decoder, the crossing and event counters, the queue
+       write side, the lane encoder and the command encoder return to their reset state. Both sides of every
+       crossing FIFO are flushed. The lanes and ``cmd_out`` go low. The core domain keeps running.
+   * - ``bunch_rst_n`` rises
+     - The bunch copies of the settings hold their reset values until the core domain has sent its own
+       copies again, which it does without a request. Links and triggers are ignored until then
+       (``STATUS.SETTINGS_SYNCED`` is 0).
+   * - ``spi_cs_n`` high
+     - Clears the SPI shift register and bit counter. A frame cut short is discarded.
+
+A flush is a four-phase handshake between the two sides of a crossing. The side whose reset is
+asserted raises a flush request that stays up until the other side acknowledges it, so even a reset
+pulse shorter than one period of the other clock flushes both sides. While a flush is in progress both
+sides drop their pointers to empty and accept no transfer. Transfers resume when both sides are out
+of reset and the handshake has completed, at most eight periods of the slower clock later.
+
+What a flush discards:
+
+* Link FIFOs: every hit not yet read. Each event whose trigger crossing is older than the crossing at
+  which the link's flush ended has that link's flushed flag set in its header.
+* Pending-event queue: every trigger not yet taken by the builder. The first trigger accepted after the
+  flush carries a dropped count of 15 (unknown) in its header.
+* Output crossing: every word in flight to the lanes. The output unit then discards the rest of the
+  buffer that it was draining. Records may end part way through. A receiver resynchronizes on the
+  next header (type ``1010``).
+
+No port accepts a transfer while the logic behind it is in reset: link words and trigger frames are
+ignored, SPI frames are dropped and answered with the ``CORE_RESET`` status, and the lanes and command
+lines stay low.
+
+Front-end links
+===============
+
+Each link carries the 8b/10b code of one front end at 80 Mb/s, two bits per crossing, sampled on the
+rising edge of ``bunch_clk``. ``link_data[2k+1]`` carries the earlier bit of each pair. Each 10-bit
+character is sent bit *a* first (the usual 8b/10b order ``abcdei fghj``).
+
+The receiver aligns on the comma K28.5 (either running disparity) at any bit offset. It declares the
+link aligned after two K28.5 characters at the same offset, and drops alignment after a K28.5 at a
+different offset or after four code or disparity errors within 64 characters. ``LINK_ALIGNED`` shows
+the state. Alignment is gated by ``LINK_ENABLE``: a disabled link writes nothing.
+
+Characters after a K28.5 group into 32-bit hit words, four data characters to a word, first character
+in bits 31:24. Any number of K28.5 characters may stand between words. A K28.5 that arrives inside a
+word discards the partial word and counts as a link error. A saturated link sends words back to back
+with no comma, which is 2 M words/s.
+
+.. list-table:: Hit word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - Crossing stamp, the low eight bits of the front end's own crossing counter
+   * - 23:14
+     - Row
+   * - 13:4
+     - Column
+   * - 3:0
+     - Time over threshold
+
+A front end never sends row 1023 with column 1023. That address is reserved for the epoch marker that
+the receiver writes into its FIFO. A received hit with this address is discarded and counts as a link
+error.
+
+The front-end latency bound *B* (``FE_LATENCY_BOUND``) is the largest number of crossings between a
+hit's crossing and the crossing in which its first character starts on the link. A hit that arrives
+later than that may be lost and is never assigned to another crossing.
+
+Crossing numbers
+----------------
+
+The chip keeps a 16-bit crossing counter in the bunch domain. It counts every crossing and is cleared
+by the BCR command on the trigger line, which also clears the front ends' counters. The receiver
+extends each hit's 8-bit stamp to 16 bits against this counter when the word is complete, taking the
+most recent crossing whose low eight bits equal the stamp. That is exact while every hit is complete
+within 255 crossings of its own crossing, which the configuration rule below guarantees.
+
+Before a hit whose upper eight crossing bits differ from those of the last marker that the link wrote,
+and before the first hit after alignment is gained or the FIFO is flushed, the receiver writes an
+epoch marker word into the FIFO.
+
+.. list-table:: Epoch marker (FIFO word, never on a port)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - Upper eight bits of the crossing number of the hit that follows
+   * - 23:4
+     - All ones (the reserved address)
+   * - 3:0
+     - Zero
+
+Receive latency and configuration rule
+--------------------------------------
+
+The chip's own receive latency *R* is 24 crossings (``RECEIVE_LATENCY``). It covers the line time of a
+word (20 crossings), decoding, the SRAM write and the pointer synchronization. A link is complete for a
+trigger crossing *T* once its FIFO has shown a hit newer than *T*, or once it holds nothing and the
+receive horizon (crossing counter minus *B* minus *R*) has passed *T*.
+
+The trigger latency *L* (``TRIGGER_LATENCY``) and *B* must satisfy both
+
+* *L* >= *B* + *R* + 2, and
+* *B* + *R* <= 250.
+
+``STATUS.CONFIG_ERROR`` is 1 while either rule is broken. The chip keeps running, but hits may then be
+lost or discarded as expired.
+
+Hit expiry
+----------
+
+A link FIFO read side discards a hit, without showing it to the builder, when its crossing is older
+than the crossing of the event being built, or, with no event being built, older than the crossing of
+the oldest pending trigger. With neither present, it discards a hit older than the crossing counter
+minus *L* minus 8. The margin of 8 crossings covers trigger decoding and the synchronization of the
+queue pointer, so a hit is never discarded just before its trigger becomes visible in the core.
+Discarded hits count in ``EXPIRED_HIT_COUNT``.
+
+Trigger line
+============
+
+``trig_in`` carries 5-bit command frames, one bit per crossing, first bit first. The four code words
+are at least three bits apart, so a frame with one wrong bit is corrected and a frame with two wrong
+bits is either corrected to a wrong command or reported as uncorrectable.
+
+.. list-table:: Trigger-line commands
+   :header-rows: 1
+
+   * - Code
+     - Command
+     - Action
+   * - ``10011``
+     - IDLE
+     - none
+   * - ``11100``
+     - TRIG
+     - push a trigger into the pending-event queue
+   * - ``01111``
+     - BCR
+     - clear the crossing counter, forward BCR on both command lines
+   * - ``00000``
+     - ECR
+     - clear the event counter, forward ECR on both command lines
+
+After a bunch reset the decoder hunts for frame alignment by shifting one bit at a time until it sees
+four consecutive exact IDLE frames at one phase. ``STATUS.TRIGGER_LOCKED`` then rises and commands are
+decoded. No rotation of IDLE is a code word. A frame at distance one from a code word is decoded as
+that command and counted in ``TRIGGER_CORRECTED_COUNT``. A frame at distance two or more from every
+code word is ignored and counted in ``TRIGGER_ERROR_COUNT``. Eight uncorrectable frames in a row drop
+the lock, and the decoder hunts again.
+
+A TRIG frame is stamped in the crossing in which its last bit is sampled. Its trigger crossing is the
+crossing counter at that moment minus *L*, modulo 2^16, and its event number is the 16-bit event
+counter, which counts every TRIG frame, dropped or not. BCR takes effect so that the crossing in which
+its last bit is sampled is followed by crossing 0.
+
+Pending-event queue
+-------------------
+
+The queue holds 16 triggers between the bunch and core domains. A trigger is accepted when the write
+side sees a free entry. It learns of the builder's pops two to four bunch cycles late, so a trigger that
+arrives just after a pop of a full queue may still be dropped. A dropped trigger adds one to the
+dropped count that the next accepted trigger carries (saturating at 15), and to
+``DROPPED_TRIGGER_COUNT`` when that trigger is taken by the builder.
+
+Events
+======
+
+The builder takes the oldest pending trigger and writes one record for it into the fill buffer: a
+header, then the matching hits of the enabled links in link order, then a trailer. A hit matches when
+its 16-bit crossing number equals the trigger crossing. Within a link, hits keep their arrival order.
+Events leave in trigger order. At most ``MAX_HITS`` hit words are written for an event. Further
+matching hits are discarded, counted in ``TRUNCATED_HIT_COUNT``, and the trailer's truncated flag is set.
+
+Every record word is 64 bits, and its top four bits give its type.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - ``1010``
+   * - 59:44
+     - Event number
+   * - 43:28
+     - Trigger crossing
+   * - 27:24
+     - Dropped count: triggers dropped since the previous accepted trigger (15 also means unknown)
+   * - 23:12
+     - Flushed flags, bit 12 + *k* for link *k*
+   * - 11:0
+     - ``LINK_ENABLE`` as used for this event
+
+.. list-table:: Hit
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - ``0101``
+   * - 59:56
+     - Link number
+   * - 55:32
+     - Zero
+   * - 31:0
+     - Hit word as received
+
+.. list-table:: Trailer
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - ``1110``
+   * - 59:44
+     - Event number
+   * - 43:32
+     - Number of hit words in this record
+   * - 31:20
+     - Link error flags, bit 20 + *k* for link *k*
+   * - 19
+     - Truncated
+   * - 18:0
+     - Zero
+
+A link's error flag is set in a trailer when, since the previous trailer, that link had an 8b/10b code
+or disparity error, lost alignment, received a comma inside a word or a reserved address, or dropped a
+hit because its FIFO was full.
+
+Output buffers
+--------------
+
+Records go into two 512-word buffers used in turn. The builder fills one while the output unit drains
+the other in address order. The buffers change over when the fill buffer holds 512 words and the other
+is empty, or when the builder has no trigger to work on, the fill buffer holds at least one word and
+the other is empty. A record may continue from one buffer into the next. While both buffers are full
+the builder waits, and triggers stay in the queue.
+
+Output lanes
+============
+
+Each 64-bit record word is split over the four lanes. Lane *i* carries bits 16 *i* + 15 to 16 *i*, as two
+8b/10b data characters, the upper byte first. The four lanes send their characters at the same time and
+keep separate running disparities. Each character is sent bit *a* first, two bits per crossing: the first
+bit of each pair is launched on the rising edge of ``lane_clk`` and the second on its falling edge.
+``lane_data`` and ``lane_clk`` leave through identical output stages, so their edges are aligned within
+1.5 ns at the pins, and a receiver samples the data with a delayed copy of ``lane_clk``.
+
+When no word is ready, the lanes send K28.5. After four K28.5 characters in a row with still no word,
+the lanes stop: ``lane_clk`` and ``lane_data`` go low and stay low. When a word is ready again, the lanes
+start with two K28.5 characters at negative running disparity, then the words. At full load the lanes
+run 4 M words/s, so a full buffer drains in 128 us.
+
+Command lines
+=============
+
+Each command line is low when idle. A frame is 16 bits, one bit per crossing, launched on the rising
+edge of ``bunch_clk``: a start bit of 1, a 3-bit opcode and a 12-bit payload. At least two low bits
+separate frames.
+
+.. list-table:: Command frames
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Payload
+     - Source
+   * - ``001``
+     - BCR
+     - crossings from the decode of the trigger-line BCR to this start bit
+     - trigger line, both lines
+   * - ``010``
+     - ECR
+     - crossings from the decode of the trigger-line ECR to this start bit
+     - trigger line, both lines
+   * - ``011`` to ``111``
+     - front-end command
+     - ``CMD_PAYLOAD``
+     - SPI, lines chosen by ``CMD_ISSUE``
+
+Forwarded BCR and ECR frames go ahead of an SPI command that has not started, and wait for a frame in
+progress to end. Their payload lets the front end place the reset on the right crossing.
+
+SPI
+===
+
+The SPI slave works in mode 0: ``spi_sclk`` idles low, ``spi_mosi`` is sampled on the rising edge and
+``spi_miso`` changes on the falling edge. A frame is 32 clock periods with ``spi_cs_n`` low. A frame with
+fewer than 32 rising edges is discarded.
+
+.. list-table:: Request on ``spi_mosi``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - 1 for a write, 0 for a read
+   * - 30:24
+     - Register address
+   * - 23:16
+     - Zero
+   * - 15:0
+     - Write data (ignored by a read)
+
+Each frame returns, on ``spi_miso``, the response to the previous complete frame. Bit 31 is on
+``spi_miso`` from the falling edge of ``spi_cs_n``.
+
+.. list-table:: Response on ``spi_miso``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - ``VALID``: the previous frame was executed
+   * - 30
+     - ``CORE_RESET``: the previous frame arrived while the core was in reset and was dropped
+   * - 29
+     - ``BAD_ADDRESS``: no register at that address
+   * - 28
+     - ``READ_ONLY``: a write to a read-only register, ignored
+   * - 27:24
+     - Zero
+   * - 23
+     - Zero
+   * - 22:16
+     - Address of the previous frame
+   * - 15:0
+     - Read data, or the value written
+
+After a core reset the response reads ``0x4000_0000`` until a frame has been executed.
+
+.. list-table:: SPI timing
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Unit
+   * - ``spi_sclk`` period
+     - 100
+     - ns
+   * - ``spi_cs_n`` falling to first rising ``spi_sclk``
+     - 50
+     - ns
+   * - Last falling ``spi_sclk`` to ``spi_cs_n`` rising
+     - 50
+     - ns
+   * - ``spi_cs_n`` high between frames
+     - 200
+     - ns
+   * - 32nd rising ``spi_sclk`` to first rising edge of the next frame
+     - 500
+     - ns
+   * - ``core_rst_n`` rising to the 32nd rising ``spi_sclk`` of a frame that must be executed
+     - 100
+     - ns
+
+Inputs are sampled within 40% of the period on the board side, and ``spi_miso`` is valid 60 ns after the
+falling edge.
+
+Registers
+=========
+
+Registers are 16 bits. Unused bits read 0 and ignore writes. Counters are 32 bits at two addresses:
+reading the low half copies the high half into a holding register, which the high address returns. A
+write of 1 to ``CONTROL.COUNTER_CLEAR`` clears every counter. Settings marked *bunch* are also held in
+the bunch domain, and an SPI write to them reaches it within about 20 crossings.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``CHIP_ID``
+     - RO
+     - 0x4B52
+     - Chip identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0003
+     - [0] ``BUILD_ENABLE`` (the builder takes triggers), [1] ``OUTPUT_ENABLE`` (the output unit drains
+       buffers), [2] ``COUNTER_CLEAR`` (write 1, reads 0), [3] ``BIST_START`` (write 1 while
+       ``bist_mode`` is high, reads 0)
+   * - 0x02
+     - ``LINK_ENABLE``
+     - RW, bunch
+     - 0x0FFF
+     - One bit per link
+   * - 0x03
+     - ``TRIGGER_LATENCY``
+     - RW, bunch
+     - 200
+     - [9:0] *L* in crossings
+   * - 0x04
+     - ``FE_LATENCY_BOUND``
+     - RW, bunch
+     - 150
+     - [7:0] *B* in crossings
+   * - 0x05
+     - ``MAX_HITS``
+     - RW
+     - 1023
+     - [11:0] most hit words in one record
+   * - 0x06
+     - ``CMD_PAYLOAD``
+     - RW
+     - 0
+     - [11:0] payload of the next SPI command frame
+   * - 0x07
+     - ``CMD_ISSUE``
+     - RW
+     - 0
+     - [2:0] opcode (3 to 7), [4:3] line mask. A write with a nonzero mask and a valid opcode sends one
+       frame on each chosen line. [15] reads 1 while a frame waits or is being sent.
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 
+     - [0] ``CONFIG_ERROR``, [1] ``TRIGGER_LOCKED``, [2] ``QUEUE_EMPTY``, [3] ``QUEUE_FULL``,
+       [4] ``BUILDER_BUSY``, [5] ``LANES_RUNNING``, [6] ``BIST_DONE``, [7] ``BIST_FAIL``,
+       [8] ``BIST_RUNNING``, [9] ``SETTINGS_SYNCED``
+   * - 0x09
+     - ``LINK_ALIGNED``
+     - RO
+     - 0
+     - One bit per link
+   * - 0x0A
+     - ``LINK_ERROR``
+     - RW1C
+     - 0
+     - One sticky bit per link, set as the trailer's link error flag
+   * - 0x0B
+     - ``LINK_OVERFLOW``
+     - RW1C
+     - 0
+     - One sticky bit per link, set when a hit is dropped at a full FIFO
+   * - 0x0C
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - [11:0] link FIFO *k*, [12] output buffer 0, [13] output buffer 1
+   * - 0x0D
+     - ``RECEIVE_LATENCY``
+     - RO
+     - 24
+     - *R* in crossings
+   * - 0x10, 0x11
+     - ``TRIGGER_COUNT``
+     - RO
+     - 0
+     - Triggers taken by the builder plus their dropped counts
+   * - 0x12, 0x13
+     - ``DROPPED_TRIGGER_COUNT``
+     - RO
+     - 0
+     - Sum of the dropped counts taken by the builder
+   * - 0x14, 0x15
+     - ``EVENT_COUNT``
+     - RO
+     - 0
+     - Trailers written
+   * - 0x16, 0x17
+     - ``HIT_WORD_COUNT``
+     - RO
+     - 0
+     - Hit words written
+   * - 0x18, 0x19
+     - ``ELIGIBLE_CYCLE_COUNT``
+     - RO
+     - 0
+     - Core cycles in which the builder could move a hit (see below)
+   * - 0x1A, 0x1B
+     - ``EXPIRED_HIT_COUNT``
+     - RO
+     - 0
+     - Hits discarded as expired, all links
+   * - 0x1C, 0x1D
+     - ``TRUNCATED_HIT_COUNT``
+     - RO
+     - 0
+     - Matching hits discarded by ``MAX_HITS``
+   * - 0x1E
+     - ``TRIGGER_CORRECTED_COUNT``
+     - RO
+     - 0
+     - Trigger-line frames corrected (16 bits, wraps)
+   * - 0x1F
+     - ``TRIGGER_ERROR_COUNT``
+     - RO
+     - 0
+     - Uncorrectable trigger-line frames (16 bits, wraps)
+   * - 0x20 to 0x2B
+     - ``LINK_HIT_COUNT``
+     - RO
+     - 0
+     - Words read from link *k*'s FIFO, markers excluded (16 bits, wraps)
+
+Writes to read-only addresses set ``READ_ONLY`` in the response and change nothing.
+
+Builder throughput
+------------------
+
+``ELIGIBLE_CYCLE_COUNT`` counts, for each event, the core cycles from the first cycle in which its
+trigger is the current event and one of its hits waits at a prefetch head, up to and including the
+cycle in which its last hit is taken, less the cycles in which the fill buffer is full. Refill bubbles
+and changes of link count. ``HIT_WORD_COUNT`` over ``ELIGIBLE_CYCLE_COUNT``, times 1000, is the builder's
+throughput in words per thousand cycles. The builder moves one word per core cycle, so a burst of hits
+reads close to 1000.
+
+Memory BIST
+===========
+
+With ``bist_mode`` high, a write of 1 to ``CONTROL.BIST_START`` runs March C- over all fourteen SRAMs at
+once on the core clock: write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1
+down; read 1 and write 0 down; read 0. Link FIFOs are written through port A's BIST pins and read
+through port B's, output buffers through their single port. ``STATUS.BIST_RUNNING`` is 1 for about
+5,200 core cycles, then ``BIST_DONE`` rises and ``BIST_FAIL`` holds one bit for each SRAM that returned a
+wrong word. While ``bist_mode`` is high the receivers write nothing, and the builder and output unit are
+held idle. The SRAM contents are lost: when ``bist_mode`` falls, every link FIFO and both buffers are
+flushed.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - SPI write and hardware update of one register in the same cycle (RW1C flags)
+     - The hardware set wins: a bit that is set in that cycle stays set.
+   * - Counter increment and ``COUNTER_CLEAR`` in the same cycle
+     - The clear wins, and that increment is lost.
+   * - Reading the low half of a counter while it increments
+     - The low half and the held high half come from the same cycle.
+   * - SPI write to a *bunch* setting while the previous write to the settings is still being sent
+     - Both are applied in order. The bunch domain sees every settings word, the latest last.
+   * - Trigger and a full queue, with a pop in the same or the previous three crossings
+     - The trigger is dropped unless the write side has already seen the pop (see Pending-event queue).
+   * - Hit word and a full link FIFO, with a read in the same crossing
+     - The hit is dropped unless the write side has already seen the read. ``LINK_OVERFLOW`` is set.
+   * - Buffer change-over and the last word of the fill buffer
+     - The change-over happens in the cycle after the 512th write, and the next word goes to the other
+       buffer.
+   * - Forwarded BCR or ECR and an SPI command on one command line
+     - The forwarded command goes first unless the SPI frame has started. Two forwarded commands keep
+       their order.
+   * - BCR and TRIG in consecutive frames
+     - The TRIG is stamped with the cleared counter minus *L*.
+   * - SPI frame in progress while the core is reset
+     - The frame completes on the SPI side and is dropped. The next frame's response reads
+       ``CORE_RESET``.
+   * - Core or bunch reset while a hit, trigger or lane word is in flight
+     - Discarded as described under Resets.
+   * - ``BIST_START`` while BIST runs, or with ``bist_mode`` low
+     - Ignored.
+
+Pads and board
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pad cell
+     - Board load
+   * - inputs
+     - ``sg13g2_IOPadIn``
+     - 
+   * - ``lane_data``, ``lane_clk``
+     - ``sg13g2_IOPadOut30mA``
+     - 3 pF
+   * - ``cmd_out``
+     - ``sg13g2_IOPadOut16mA``
+     - 10 pF
+   * - ``spi_miso``, ``scan_out``
+     - ``sg13g2_IOPadOut4mA``
+     - 10 pF
+
+.. list-table:: Timing at the pins
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Budget
+   * - ``link_data``, ``trig_in``
+     - rising ``bunch_clk`` at its pad
+     - valid from 13 ns after the edge until 2 ns after the next
+   * - ``cmd_out``
+     - rising ``bunch_clk`` at its pad
+     - valid at most 12 ns after the edge
+   * - ``lane_data``
+     - each edge of ``lane_clk`` at its pad
+     - within 1.5 ns of the edge
+   * - ``spi_cs_n``, ``spi_mosi``
+     - rising ``spi_sclk`` at its pad
+     - valid at least 60 ns before the edge, held 0 ns
+   * - ``spi_miso``
+     - falling ``spi_sclk`` at its pad
+     - valid at most 60 ns after the edge
