@@ -98,9 +98,11 @@ In normal operation ``test_mode``, ``scan_en`` and ``bist_mode`` are held low.
 Resets
 ======
 
-Each reset pad is asserted asynchronously and released through a synchronizer in its own domain.
-Every multi-bit state element that the design triplicates has three synchronizers, one for each copy.
-A reset of one domain alone leaves the other domains running, and never changes the configuration.
+Each reset pad is asserted asynchronously and released through a synchronizer in its own domain. Each
+domain has three reset synchronizers, one for each copy of its triplicated state. A reset of one domain
+alone leaves the other domains running, and never changes the settings that both domains use
+(``LINK_ENABLE``, ``TRIGGER_LATENCY``, ``FE_LATENCY_BOUND``). The other core registers (``CONTROL``,
+``MAX_HITS``, ``CMD_PAYLOAD``, ``CMD_ISSUE``) take their reset values on a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +126,8 @@ A reset of one domain alone leaves the other domains running, and never changes 
    * - ``bunch_rst_n`` rises
      - The bunch copies of the settings hold their reset values until the core domain has sent its own
        copies again, which it does without a request. Links and triggers are ignored until then
-       (``STATUS.SETTINGS_SYNCED`` is 0).
+       (``STATUS.SETTINGS_SYNCED`` is 0). The crossing counter restarts at 0, so the system must send a
+       BCR on the trigger line after a bunch reset before hits and triggers agree on crossing numbers.
    * - ``spi_cs_n`` high
      - Clears the SPI shift register and bit counter. A frame cut short is discarded.
 
@@ -477,8 +480,11 @@ After a core reset the response reads ``0x4000_0000`` until a frame has been exe
      - 100
      - ns
 
-Inputs are sampled within 40% of the period on the board side, and ``spi_miso`` is valid 60 ns after the
-falling edge.
+The board and the master may use 40% of the period. A master that changes ``spi_mosi`` and
+``spi_cs_n`` on the falling edge of ``spi_sclk`` must have them at the pins within 40 ns of that edge,
+which leaves 10 ns to the rising edge at which the chip samples them. The chip launches ``spi_miso`` on
+the falling edge and has it valid at its pin within 10 ns, which leaves 40 ns to the master's rising
+sampling edge.
 
 Registers
 =========
@@ -697,10 +703,10 @@ Pads and board
    * - ``lane_data``, ``lane_clk``
      - ``sg13g2_IOPadOut30mA``
      - 3 pF
-   * - ``cmd_out``
+   * - ``cmd_out``, ``spi_miso``
      - ``sg13g2_IOPadOut16mA``
      - 10 pF
-   * - ``spi_miso``, ``scan_out``
+   * - ``scan_out``
      - ``sg13g2_IOPadOut4mA``
      - 10 pF
 
@@ -720,8 +726,8 @@ Pads and board
      - each edge of ``lane_clk`` at its pad
      - within 1.5 ns of the edge
    * - ``spi_cs_n``, ``spi_mosi``
-     - rising ``spi_sclk`` at its pad
-     - valid at least 60 ns before the edge, held 0 ns
-   * - ``spi_miso``
      - falling ``spi_sclk`` at its pad
-     - valid at most 60 ns after the edge
+     - valid at most 40 ns after the edge, held 0 ns
+   * - ``spi_miso``
+     - rising ``spi_sclk`` at its pad (the master's sampling edge)
+     - valid at least 40 ns before the edge

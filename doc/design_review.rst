@@ -1,0 +1,175 @@
+=============
+Design review
+=============
+
+Before the RTL was written, the design was checked by working concrete cases through it step by step:
+traffic at its limits, resets and mode changes, timing budgets across boundaries and corners, and the
+floorplan against the macros and pads. Each finding below gives the failing case, the fix now in the
+specification, and the test or run that covers it. A finding is high when it loses or corrupts data in
+normal operation, defeats the triplication with one strike, or misses a target, and medium otherwise.
+No target was eased to close a finding.
+
+Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
+upset test, and the spacing, scan shift and power scripts run under ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The copies of a triplicated register share one unit clock gate that stays closed for long
+       periods, so an upset copy is not rewritten and a later upset of a sibling outvotes the good copy.
+       A strike on the shared gate clocks all three copies at once, and the queue read pointer skips a
+       trigger.
+     - high
+     - Each copy has its own voter and clock gate, hung from the root. Each gate opens on an update or
+       a disagreement, so an upset copy is rewritten in the next cycle, also in idle. Copies and their
+       gates are at least 15 um apart.
+     - ``tests/upset`` (one copy and one gate enable forced, in idle and under traffic), spacing script
+   * - R2
+     - The SPI reset is released by a synchronizer on ``spi_sclk``, which runs only inside a frame, so
+       the first two bits of every frame are lost. ``spi_cs_n`` rising also clears a word still crossing
+       to the core.
+     - high
+     - ``spi_cs_n`` resets the shift register and bit counter directly, timed as recovery and removal
+       against ``spi_sclk``. The finished word and its request sit in flops that ``spi_cs_n`` does not
+       reset, and the core's acknowledge clears them.
+     - bench runs ``spi`` (minimum chip-select to clock times) and ``reset_spi``, recovery and removal in
+       the sign-off timing
+   * - R3
+     - 8-bit crossing stamps alias. While the builder waits for an output buffer, hits wait thousands of
+       crossings, so a hit 200 crossings newer reads as older and is discarded, and one exactly 256
+       newer joins the wrong event.
+     - high
+     - 16-bit crossing numbers in the counter, the queue and the records, with epoch markers in the
+       FIFOs (marker rule as in S1).
+     - bench run ``backpressure`` (queue filled, link gaps of exactly 256 and of over 128 crossings),
+       ``link_errors`` (marker after realignment)
+   * - R4
+     - Full load is light for the logic, so the always-on set and the ungated clock trees decide the
+       idle and partial ratios, which land far above 15% and 40%.
+     - high
+     - Always-on set cut to capture flops, shift register and idle detector per link, trigger sampler
+       and crossing counter. Lanes and command lines stop when idle, and no SRAM is enabled without an
+       access. The specification's budget still predicts 53% idle and 68% partial, so both targets stand
+       as listed misses with their cause unless the netlist shows otherwise. Full load is never padded.
+     - power script on the final netlist with the activity of ``workload``, ``partial`` and ``idle``, SRAM
+       enable assertion
+   * - R5
+     - The receive horizon (counter minus *B*) ignores the chip's own receive latency. With *L* = *B* + 1
+       a link is declared complete before the last hit of its crossing is in the FIFO, and that hit is
+       later discarded as expired.
+     - high
+     - Horizon is counter minus *B* minus *R* (*R* = 24). Rule *L* >= *B* + *R* + 2, flagged by
+       ``CONFIG_ERROR``.
+     - bench run ``latency`` (minimum legal *L* with the last hit sent at the bound, and an illegal *L*
+       that raises the flag)
+   * - R6
+     - The throughput figure cannot fail. Counting words in cycles with a word at a prefetch head skips
+       refill bubbles and counts headers and trailers, so depth 1 reads 1,200 to 1,500 and one-hit
+       events 3,000.
+     - medium
+     - Hit words only, over the cycles from an event's first takeable hit to its last, bubbles and link
+       changes included, full-buffer cycles excluded, on a workload with clustered crossings.
+     - bench run ``workload`` prints the figure against the goal of 950, and a build with
+       ``PREFETCH_DEPTH`` at 1 reads about 500 and fails it
+   * - R7
+     - The seven-cycle bound counted from the FIFO read fails for every prefetched hit, which is read
+       before its trigger arrives.
+     - medium
+     - The bound starts at the later of the SRAM read and the cycle in which the builder could first
+       take the hit.
+     - seven-cycle bound assertion, seen to fail once with an extra stage, bench run ``latency``
+   * - R8
+     - A reset of one domain is not coordinated across the crossings. A bunch reset changes six Gray
+       bits at once (the read side sees 990 words waiting), a short core reset can fall between bunch
+       edges and never flush the write side (300 consumed hits replayed), and triggers stamped before a
+       flush give unflagged empty events.
+     - medium
+     - Flush handshake at every crossing, held until acknowledged. Each side reopens only when both are
+       out of reset. Events whose trigger precedes a link's flush carry its flushed flag.
+     - bench runs ``reset_core`` and ``reset_bunch`` (mid-traffic, a pulse shorter than a bunch period,
+       an access in the first cycle after release)
+   * - R9
+     - A core reset alone clears the settings that bunch units use, mid-cycle, so the bunch domain runs
+       on defaults.
+     - medium
+     - The bunch settings are held in triplicated bunch shadows, cleared only by ``bunch_rst_n``.
+     - bench run ``reset_core`` with non-default bunch settings
+   * - R10
+     - Scan shift runs through the reset synchronizers and ``spi_cs_n``. A 0 reaching a synchronizer's
+       second stage resets its domain in mid-shift, and the SPI flops shift zeros while ``spi_cs_n``
+       idles high.
+     - medium
+     - In test mode every reset comes from its pad through a mux, fixed by case analysis in shift mode
+       and listed as a test-mode crossing.
+     - scan shift simulation through every chain on the final netlist (1010 and walking patterns)
+   * - R11
+     - Link data may change 2 ns after the pad edge while the capture flops are clocked 2.9 to 3.5 ns
+       after it, so hold misses by 0.7 to 1.3 ns at slow. A budget counted from the mean register
+       arrival would hide it.
+     - medium
+     - Budgets written against the pad pin, and about 1.5 ns of hold repair on the 25 link and trigger
+       inputs at slow.
+     - sign-off input hold on ``link_data`` and ``trig_in`` at slow and fast
+   * - R12
+     - The 1.5 ns lane window leaves almost no margin after 0.75 ns of setup uncertainty, derate on a
+       clock path without common-path credit, and pad rise and fall mismatch, and fails above about
+       2.5 pF with 16 mA pads.
+     - medium
+     - ``lane_clk`` and ``lane_data`` leave through identical DDR stages fed from one leaf buffer beside
+       the east pads, on 30 mA pads into a stated 3 pF board load.
+     - sign-off output timing of ``lane_data`` on both edges at slow and fast
+   * - R13
+     - With every macro in R0, every pin edge faces south, so the lower row of each pair turns its pins
+       away from its channel.
+     - medium
+     - Upper rows and the upper output buffer in R0, lower rows and the lower output buffer in MX, no
+       rotation by 90 degrees.
+     - CI floorplan check (orientation and pin-edge side of each macro)
+   * - S1
+     - Epoch markers written on a timer follow the hit that needs them, so after a quiet period the
+       first hit is unwrapped against a stale epoch and lost. Timed markers also land inside bursts and
+       cost read cycles.
+     - high
+     - The receiver extends each stamp against the crossing counter, and writes a marker before a hit
+       whose upper crossing bits change and before the first hit after alignment or a flush.
+     - bench runs ``backpressure`` (quiet periods) and ``workload`` (throughput)
+   * - S2
+     - Nothing bounds a late hit's age to the 8-bit range, so a hit that completes more than 255
+       crossings after its crossing is assigned to a crossing 256 earlier, in the wrong event.
+     - high
+     - Rule *B* + *R* <= 250, flagged by ``CONFIG_ERROR``. The workload's clusters are sized to arrive
+       within *B*.
+     - bench run ``latency``
+   * - S3
+     - With no trigger visible, a hit is discarded when it falls behind the counter minus *L*, just
+       before its trigger reaches the core.
+     - high
+     - Expiry against the current event or the queue head, and with neither against the counter minus
+       *L* minus 8, which covers trigger decoding and queue synchronization.
+     - bench runs ``latency`` and ``workload``
+   * - S4
+     - One strike on a shared reset synchronizer or on a unit's root clock gate upsets all three copies
+       of the triplicated state behind it.
+     - high
+     - Three reset synchronizers per domain, one for each copy. The copies' gates hang from the root.
+       The 15 um spacing covers copies, gates and synchronizers.
+     - ``tests/upset``, spacing script
+   * - S5
+     - A reset of one domain clears, asynchronously, flops that running logic in the other domain reads,
+       which corrupts that domain in mid-cycle.
+     - medium
+     - A reset reaches the other domain only through the flush handshake, never asynchronously.
+     - bench runs ``reset_core`` and ``reset_bunch``
+   * - S6
+     - After a reset of one domain alone, the two domains' copies of the settings disagree.
+     - medium
+     - The surviving copy is sent across after each reset, in both directions, and ``SETTINGS_SYNCED``
+       shows when they agree.
+     - bench runs ``reset_core`` and ``reset_bunch``

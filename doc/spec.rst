@@ -1,0 +1,1182 @@
+=========================
+Specification of roc_chip
+=========================
+
+kirkconnel-roc is the readout controller of a pixel tracker module. Each module carries one, beside
+twelve front-end chips that share its 40 MHz bunch clock. Twelve receivers take the front ends'
+8b/10b links and write every 32-bit hit word into a two-port SRAM per link, which holds it through the
+trigger latency. A trigger decoder stamps each trigger with its crossing number and pushes it into a
+16-entry pending-event queue. The event builder takes the oldest trigger, collects the hits of the
+enabled links whose crossing matches it, and writes one record into a ping-pong pair of output
+buffers. The output unit sends the records on four 8b/10b lanes with a forwarded clock. An SPI slave
+reaches the configuration and the counters, and a memory BIST controller tests all fourteen SRAMs.
+The chip is one flat level, ``roc_chip``, which holds the pad ring and one ``roc_core``, in IHP
+SG13G2.
+
+The RTL is not frozen yet. Cell and flop counts, the core outline and the power budget in this
+document are estimates made before synthesis, and the first synthesis replaces them.
+
+What you see at the pads and in the registers is specified in *Interface of roc_chip*. This document
+gives the design behind it and the reasons for it.
+
+Data path
+=========
+
+Hits arrive from each link in crossing order and wait in their link FIFO until their trigger arrives
+or they expire. The FIFOs are written on the bunch clock and read on the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Instances
+     - Clock
+     - Function
+   * - 1
+     - Link receiver
+     - 12
+     - bunch
+     - Captures two bits a crossing, aligns on K28.5, decodes 8b/10b, assembles hit words, extends
+       their crossing numbers and writes port A of its FIFO SRAM.
+   * - 2
+     - Link FIFO read side
+     - 12
+     - core
+     - Reads port B, discards markers and expired hits, and keeps ``PREFETCH_DEPTH`` words ready.
+   * - 3
+     - Group select
+     - 3
+     - core
+     - Passes the next matching word of its four links to the transport register.
+   * - 4
+     - Trigger decoder
+     - 1
+     - bunch
+     - Decodes 5-bit trigger frames with one-bit correction, counts crossings and events, and stamps
+       each trigger.
+   * - 5
+     - Pending-event queue
+     - 1
+     - bunch to core
+     - Holds 16 triggers with their crossing number, event number and dropped count.
+   * - 6
+     - Event builder
+     - 1
+     - core
+     - Writes the header, the matching hits of the enabled links in link order and the trailer.
+   * - 7
+     - Output buffers
+     - 2
+     - core
+     - Two 512x64 single-port SRAMs used in turn.
+   * - 8
+     - Output unit
+     - 1
+     - core, then bunch
+     - Drains the full buffer, crosses to the bunch clock and drives four DDR lanes and ``lane_clk``.
+   * - 9
+     - Command encoder
+     - 1
+     - bunch
+     - Forwards BCR and ECR and sends SPI-issued commands on ``cmd_out[1:0]``.
+   * - 10
+     - SPI slave and registers
+     - 1
+     - SPI, core, bunch
+     - Configuration, status and counters. The settings that bunch units use have a bunch copy.
+   * - 11
+     - Memory BIST
+     - 1
+     - core
+     - Runs March C- over all fourteen SRAMs through their BIST ports.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Clocks
+   * - Link FIFO
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 12
+     - 685.49 x 219.77
+     - port A on bunch, port B and BIST ports on core
+   * - Output buffer
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 784.48 x 191.34
+     - core
+
+The macros' datasheet facts that shape the design are these. Clock to data out is 6.62 ns at the slow
+corner and 2.41 ns at the fast one. Input hold is about 1.0 ns at slow and 0.4 ns at fast, and input
+setup is negative. Every signal pin is on Metal2 along the bottom edge, and the macro blocks Metal1
+to Metal4. ``A_DLY`` and ``B_DLY`` are tied to 1. ``BIST_EN`` may change only while ``MEN`` and
+``BIST_MEN`` are low, with no access in the cycle before or after. Each ``DOUT`` bit drives exactly one
+flop placed beside its pin (``DOUT`` may carry at most 64 fF), and that flop also serves the BIST
+comparison. No SRAM is enabled in a cycle without an access, which an RTL assertion checks in every
+wrapper.
+
+Clocks and modes
+================
+
+The three clocks come from their own pads and are mutually asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Modes
+   * - ``clk_core``
+     - ``core_clk``
+     - 8.333 ns (120 MHz)
+     - 0.25 ns
+     - func, bist
+   * - ``clk_bunch``
+     - ``bunch_clk``
+     - 25 ns (40 MHz)
+     - 0.75 ns
+     - func, bist
+   * - ``clk_lane``
+     - ``lane_clk``, generated from ``clk_bunch`` and forwarded
+     - 25 ns
+     - 0.75 ns
+     - func, bist
+   * - ``clk_spi``
+     - ``spi_sclk``
+     - 100 ns (10 MHz)
+     - 3.0 ns
+     - func, bist
+   * - ``clk_shift``
+     - ``bunch_clk``
+     - 50 ns (20 MHz)
+     - 1.5 ns
+     - shift
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Timing closes at slow
+(1.08 V, 125 C) with 5% OCV, and hold also closes at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pins
+     - Operation
+   * - func
+     - ``test_mode``, ``scan_en`` and ``bist_mode`` low
+     - Normal operation on the three functional clocks.
+   * - shift
+     - ``test_mode`` and ``scan_en`` high
+     - Every scan flop is clocked from the ``bunch_clk`` pad through the test clock muxes, at 20 MHz.
+       Every clock gate is open and every reset comes straight from its pad.
+   * - bist
+     - ``bist_mode`` high
+     - The memory BIST runs at speed on ``clk_core``. Receivers write nothing and the builder and
+       output unit are held idle.
+
+Each mode has its own SDC, and ``test_mode``, ``scan_en`` and ``bist_mode`` are set by case analysis in
+it.
+
+Crossings
+---------
+
+Every signal that crosses between clocks uses one of the schemes below, and nothing else crosses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - Link FIFO, pending-event queue and output crossing pointers
+     - Gray-coded pointer registered in its own domain, two-flop synchronizer in the other
+   * - Flush requests and acknowledges
+     - Four-phase handshake on levels, two-flop synchronizers (see Resets)
+   * - Settings sent between the core and bunch copies
+     - Request and acknowledge handshake, data held stable while the request is up
+   * - Finished SPI word to the core
+     - Request and acknowledge handshake, word held stable until the core acknowledges it
+   * - Status levels and event toggles from the bunch domain
+     - Two-flop synchronizer, with an edge detector for toggles
+   * - Crossing counter to the core
+     - Gray-coded copy, two-flop synchronizer (``crossing_core``)
+
+Every crossing has the core clock on one side. The SDC bounds each crossing path to 8 ns, just under
+one core period, with ``set_max_delay -ignore_clock_latency``, and removes its hold check with
+``set_false_path -hold``. The bits of a Gray pointer then reach the synchronizer within one core cycle
+of each other, so it sees one bit change at a time.
+
+Resets
+======
+
+There are two reset pads, ``core_rst_n`` and ``bunch_rst_n``. Each is asserted asynchronously and
+released through synchronizers in its own domain, three per domain, one for each copy of the
+triplicated state. The SPI shift register and bit counter are reset by ``spi_cs_n`` high directly,
+because ``spi_sclk`` runs only inside a frame and could not release a synchronizer. Test mode bypasses
+all of them (see Scan).
+
+A reset of one domain alone leaves the other domains running. The tables of *Interface of roc_chip*,
+section Resets, give what each reset clears at the ports. The design rules behind them follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Returns to reset state
+     - Keeps running
+   * - Core (``core_rst_n``)
+     - Read sides, group selects, queue read side, builder, output buffers and the core side of the
+       output unit, registers and counters, BIST controller. Registers that only the core uses
+       (``CONTROL``, ``MAX_HITS``, ``CMD_PAYLOAD``, ``CMD_ISSUE``) take their reset values. Every crossing
+       is flushed on both sides.
+     - Receivers keep their alignment, the trigger decoder keeps its lock and the crossing counter
+       keeps counting. The bunch copies of the settings keep their values.
+   * - Bunch (``bunch_rst_n``)
+     - Receivers, FIFO write sides, trigger decoder with the crossing and event counters, queue write
+       side, lane encoder, command encoder, bunch copies of the settings. Every crossing is flushed on
+       both sides.
+     - The core domain, the registers and the counters.
+   * - SPI frame (``spi_cs_n`` high)
+     - SPI shift register and bit counter. A frame cut short is discarded.
+     - A finished word and its request, which sit in flops that ``spi_cs_n`` does not reset and which
+       the core's acknowledge clears.
+
+Flush handshake
+---------------
+
+A reset never reaches the other domain's flops asynchronously. The other side learns of it through a
+flush handshake (``roc_flush_handshake``) at each crossing: every link FIFO, the pending-event queue and
+the output crossing. The flop that holds a side's flush request is set by that side's reset and
+cleared only when the other side's acknowledge comes back, so a reset pulse shorter than one period of
+the other clock still flushes both sides. While a flush is in progress both sides hold their pointers
+at empty and accept no transfer. Transfers resume when both sides are out of reset and the four-phase
+handshake has completed.
+
+A link flush discards every hit not yet read. The link records the crossing at which its flush ended,
+and every event whose trigger crossing is older than that carries the link's flushed flag in its
+header. A queue flush discards every pending trigger, and the next accepted trigger carries a dropped
+count of 15. An output crossing flush discards the words in flight, and the output unit discards the
+rest of the buffer that it was draining, so a record may end part way.
+
+Settings across a reset of one domain
+-------------------------------------
+
+The settings that bunch units use (``LINK_ENABLE``, ``TRIGGER_LATENCY``, ``FE_LATENCY_BOUND``) exist
+twice, as triplicated registers in the core and as triplicated shadows in the bunch domain
+(``roc_bunch_settings``). Each domain's copy is cleared only by its own reset, and the surviving copy is
+sent across after the reset ends.
+
+* After a core reset the core loads its copies from the bunch domain before anything else.
+* After a bunch reset the core sends its copies to the bunch domain without a request.
+
+After a core reset ``STATUS.SETTINGS_SYNCED`` is 0 until the core's copies are loaded, and the builder
+does not start before. After a bunch reset ``settings_valid_bunch`` is 0 until the bunch copies are
+loaded, and the receivers and the trigger decoder ignore their inputs meanwhile (``SETTINGS_SYNCED`` is
+0 too). An SPI write to a setting during the transfer is sent after it, so the bunch domain sees the
+latest value last.
+
+First access after a reset
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset that ended
+     - Access in the first cycle after it
+     - Outcome
+   * - Core
+     - SPI frame whose 32nd rising edge comes less than 100 ns after ``core_rst_n`` rises
+     - May be dropped. The next response reads ``CORE_RESET``.
+   * - Core
+     - Trigger frame
+     - Decoded, since the bunch domain was not reset. It is dropped while the queue's flush
+       handshake runs, and the first accepted trigger carries a dropped count of 15.
+   * - Core
+     - Hit word
+     - Lost while its FIFO's flush handshake runs. Events older than the flush carry the flushed
+       flag.
+   * - Bunch
+     - Hit word or trigger frame
+     - Ignored until ``SETTINGS_SYNCED`` is 1, then until the receiver has seen two K28.5 at one
+       offset or the decoder four IDLE frames at one phase.
+   * - Bunch
+     - SPI frame
+     - Executed. The core domain was not reset.
+   * - SPI frame
+     - First rising ``spi_sclk`` of the next frame
+     - First bit of a new frame. The response is that of the previous complete frame.
+
+A bunch reset also restarts the crossing counter from zero while the front ends keep counting, so
+hits match their triggers again only from the next BCR. The system sends a BCR after every bunch
+reset.
+
+Crossing numbers
+================
+
+The front ends stamp each hit with the low eight bits of their crossing counter, which wraps every
+256 crossings. A hit can wait in its FIFO far longer than that, for example while both output buffers
+are full (a full buffer takes 128 us to drain). The chip therefore works with 16-bit crossing
+numbers. The crossing counter (``crossing_bunch[15:0]``, triplicated) and the queue entries carry them.
+
+The receiver extends each stamp when its word is complete, against the crossing counter. It takes the
+most recent crossing whose low eight bits equal the stamp:
+
+   *crossing* = *counter* - ((*counter* - *stamp*) mod 256)
+
+This is exact while every hit is complete within 255 crossings of its own crossing, which the
+configuration rule below guarantees.
+
+The hit word in the FIFO keeps its 8-bit stamp. The upper eight bits travel in epoch markers, FIFO
+words that carry the reserved pixel address. The receiver writes a marker before a hit whose upper
+eight crossing bits differ from those of the last marker the link wrote, and before the first hit
+after alignment is gained or the FIFO is flushed. The read side keeps the upper bits of the last
+marker it read and forms each hit's crossing number from them and the hit's stamp. Markers never
+reach the builder.
+
+A marker written on a timer, every 128 crossings and after realignment, does not work. After a quiet
+period the timer fires only once a hit has been written, so the marker follows the hit that needs it
+and the read side unwraps that first hit against a stale epoch and discards it. Timed markers also
+land inside bursts and cost a read cycle there. With the extension in the receiver, a marker is
+written at most once every 256 crossings of a link that is sending, never in idle, and never between
+two hits of one crossing, because those share their upper bits.
+
+Receive horizon and configuration rule
+======================================
+
+The builder must know when a link has delivered every hit of a trigger crossing *T*. A link is
+complete for *T* once its FIFO has shown a hit newer than *T* (hits arrive in crossing order), or once
+it holds nothing and the receive horizon has passed *T*. The horizon is
+
+   *horizon* = ``crossing_core`` - *B* - *R*
+
+where *B* (``FE_LATENCY_BOUND``) bounds the crossings from a hit's crossing to the start of its first
+character on the link, and *R* is the chip's own receive latency of 24 crossings. *R* covers the line
+time of a word (40 bits at two a crossing, 20 crossings), decoding and extension, the SRAM write and
+the synchronization of the write pointer into the core.
+
+Two rules bind the configuration. ``STATUS.CONFIG_ERROR`` is 1 while either is broken.
+
+* *L* >= *B* + *R* + 2. The trigger for *T* is stamped when the counter reaches *T* + *L*. The horizon
+  passes *T* when ``crossing_core`` reaches *T* + *B* + *R* + 1, and ``crossing_core`` lags the bunch
+  counter by up to one crossing. With this rule the horizon has passed *T*, and every hit of *T* is in
+  its FIFO, by the time the trigger reaches the builder, so the builder never waits for the line.
+* *B* + *R* <= 250. A hit is complete in the receiver at most *B* + *R* crossings after its own
+  crossing, and the extension above is exact only within 255 crossings. The rule keeps five crossings
+  in hand. Without it a late hit would be assigned to a crossing 256 earlier, that is to the wrong
+  event, since nothing else bounds its age.
+
+The reset values (*L* = 200, *B* = 150) satisfy both rules.
+
+Hit expiry
+==========
+
+A read side discards a hit, without showing it to the builder, when its crossing is older than
+``expire_limit``. That limit is the crossing of the event being built, or with no event being built the
+crossing of the oldest pending trigger, or with neither the value ``crossing_core`` - *L* - 8.
+
+The margin of 8 crossings covers the path of a trigger from its last bit to the core. Decoding and the
+queue write take two crossings, and the queue's activity flag and pointer synchronizer about two more.
+Without the margin, a hit of crossing *T* would be discarded when the counter passes *T* + *L*, just
+before its trigger becomes visible in the core. With it, about four crossings are left in hand. Hits
+whose crossing was triggered are never discarded by the third rule, because their trigger is pending
+by then.
+
+Event builder and throughput
+============================
+
+The builder moves one hit word per core cycle while a matching word waits at some link's prefetch
+head. A matched hit reaches the output buffer at most seven core cycles after it becomes takeable when
+nothing else competes.
+
+.. list-table:: Pipeline of a matched hit
+   :header-rows: 1
+
+   * - Core cycle
+     - Stage
+   * - 0
+     - FIFO read issued at SRAM port B
+   * - 1
+     - read data captured beside the SRAM pins
+   * - 2
+     - prefetch slot, group select
+   * - 3
+     - transport register at the east end of the channel
+   * - 4
+     - builder select and crossing compare
+   * - 5
+     - record format
+   * - 6
+     - output buffer write
+
+A word becomes takeable at the later of its SRAM read and the first cycle in which the builder could
+take it. Prefetched hits are read long before their trigger arrives, so counting from the read alone
+would break the bound for every one of them. The builder asserts the bound on each word it writes.
+
+Each read side holds ``PREFETCH_DEPTH`` tokens, by the rule given under Link FIFO read side below. A
+read issued in cycle 0 reaches its prefetch slot in cycle 2. With two tokens a second read issues in
+cycle 1 and a third in cycle 2, when the first word is taken, so one link streams a word every cycle.
+With one token the next read can issue only in the cycle in which the slot is emptied, and its word
+arrives two cycles later, so the link delivers a word every second cycle. ``PREFETCH_DEPTH`` is planned
+at 2 and may be set from 1 to 4 after the first synthesis. Each step moves about 900 cells.
+
+The throughput figure is ``HIT_WORD_COUNT`` over ``ELIGIBLE_CYCLE_COUNT``, times 1000, read over SPI after
+the workload run, which prints it as ``FIGURE builder_words_per_kcycle N``. It counts hit words only.
+For each event, the cycles counted run from the first cycle in which its trigger is the current event
+and one of its hits waits at a prefetch head, up to and including the cycle in which its last hit is
+taken. Refill bubbles and link changes count, and cycles with the fill buffer full do not. The
+workload contains clustered crossings (for example 64 hits on one link and 8 on each of several
+others) so that the figure rests on at least 5,000 hits. The sign-off goal is at least 950. A build
+with ``PREFETCH_DEPTH`` at 1 reads about 500 and fails it.
+
+Triplication
+============
+
+Configuration, state machines and pointers are triplicated with correcting voters. Hit data, event
+records, the monitoring counters and the SRAM contents are not. This follows the practice of pixel
+readout chips, which protect only configuration, state machines and FIFO pointers (RD53 collaboration,
+TIPP 2021 talk on single event effects in RD53B, slide "SEU mitigation in the RD53B chip"). Beam
+tests of triplicated registers that correct themselves show corrected flips at about
+10\ :sup:`-13` cm\ :sup:`2` per bit and no uncorrected register upset (*Single event effects in the
+HCCStar ASICs for ITk strip upgrade*, sections 5 and 6).
+
+Every triplicated register is a ``roc_tmr_reg`` with three ``roc_tmr_copy`` instances. Each copy has
+its own voter and its own clock gate, and loads the next value on an update and its own vote
+otherwise. Its gate opens on the update or on any disagreement between the three copies, so an upset
+copy is rewritten from the vote in the next cycle, also in idle. The three gates hang from the root of
+their clock, never from a unit's gate, so that one strike on a gate reaches only one copy.
+
+Each domain has three reset synchronizers, and copy *i* of every triplicated register takes reset
+*i*. A strike on one synchronizer then resets only one copy, which the others rewrite when it is
+released. Untriplicated logic takes reset 0, so a strike on that synchronizer loses the data in
+flight in its domain but leaves the triplicated state intact.
+
+The three copies of each register, their three gates and the three reset synchronizers of a domain
+are placed at least 15 um apart, edge to edge, which the RD53B slide above uses for the same purpose.
+The copies, gates and voters are kept as separate cells through synthesis.
+
+The builder's state and the queue's read pointer go from their copies through their voters and back
+in one core cycle.
+
+The following is not protected, and you should expect these effects.
+
+* The next-state logic of a triplicated register is computed once from the voted value. A transient
+  in it at an update edge is written into all three copies.
+* An upset in a stored hit changes that hit only.
+* An upset in a stored epoch marker shifts the crossing numbers of the hits behind it, up to the
+  link's next marker. Shifted into the past, they are discarded as expired. Shifted into the future,
+  they wait at the prefetch head until they expire, for at most 2\ :sup:`14` crossings (410 us), and
+  the link's later hits back up behind them and may overflow its FIFO. A corrupted control word in a
+  readout FIFO is a known cause of such run-on errors (*The Readout Architecture of the ATLAS Pixel
+  System*, slide "MCC: SEU induced system errors"). Here the error ends by itself.
+
+Test
+====
+
+Scan
+----
+
+Every flop except the clock gates' latches is a kit scan flop. Four chains (``scan_in[3:0]``,
+``scan_out[3:0]``) are stitched by placement and balanced to about 1,760 flops each, so a load takes
+about 88 us at 20 MHz. In shift mode the test clock muxes (``roc_clock_mux``) at the roots of the core
+and SPI trees select the ``bunch_clk`` pad, and ``scan_en`` opens every clock gate through its test
+enable. A chain that passes from one clock tree to another gets a lockup latch, because the trees'
+insertion delays differ in shift mode. No chain ends on the first stage of a synchronizer.
+
+In test mode each domain's reset comes from its pad through ``roc_test_mux``, bypassing the
+synchronizers and ``spi_cs_n``. A 0 shifted into a synchronizer's second stage would otherwise reset
+its whole domain in mid-shift. The bypass mux is fixed by case analysis in shift mode and listed as a
+test-mode crossing.
+
+The SRAMs are not scanned. The registers that feed and capture them are. A scan shift simulation on
+the final netlist drives a 1010 pattern and a walking one through every chain.
+
+Memory BIST
+-----------
+
+With ``bist_mode`` high, a write of 1 to ``CONTROL.BIST_START`` starts March C- over all fourteen SRAMs at
+once, on ``clk_core`` at 120 MHz. Link FIFOs are written through port A's BIST pins and read through
+port B's, and the output buffers through their single port. The sequencer (``roc_bist_controller``)
+broadcasts one command a cycle. A small collar beside each SRAM registers the command, drives the BIST
+pins and compares each read word in the register that also captures functional read data, so the long
+wires carry only commands. March C- takes ten operations a word, 5,120 cycles for 512 words, and the
+run ends after about 5,200 cycles. ``BIST_DONE`` and the fail bit of each SRAM are read over SPI. A BIST
+simulation on the final netlist runs the whole test.
+
+Power and clock gating
+======================
+
+At least 90% of flops are behind clock gates. Every gate is a ``roc_clock_gate`` around the kit cell
+``sg13g2_slgcp_1``, with its test enable on ``scan_en``. The core tree is gated at its root by unit (each
+link's read side, each group select, the queue read side, the builder, the output unit, the registers
+and the BIST controller), with finer gates below. The bunch tree is gated per channel and per link
+below its trunk, because a gate near its root would spend its insertion budget. No SRAM is enabled in
+a cycle without an access, and in idle there are no FIFO writes at all, since markers are written
+only before hits.
+
+Always-on set
+-------------
+
+Only the following flops are clocked in every cycle.
+
+* In each link, the two capture flops and the 10-bit shift register. A combinational detector on the
+  shift register recognizes the idle stream and opens the receiver's gates when anything else arrives.
+* The trigger sampler (the 5-bit frame register and the frame phase counter).
+* The crossing counter and its Gray copy.
+* The reset synchronizers, the flush handshakes (seven flops on each side of each crossing) and the
+  synchronizers of the settings transfer.
+* In the core, one activity flag synchronizer per link and one for the queue.
+
+Alignment state, decoders, word assembly and write sides are gated. The lanes stop after four K28.5
+characters with nothing to send, and the command lines are low when idle.
+
+Pointer and status synchronizers are not always on. Each link has an activity flag in the bunch
+domain, set from the start of the last character of a word until four crossings after its write, and
+for four crossings after any status change of the link. It crosses on an ungated two-flop synchronizer,
+and the read side clocks its write-pointer and status synchronizers only while the synchronized flag is
+set and for four cycles after. The flag rises before the pointer moves, so *R* is unchanged. The write
+side clocks its read-pointer synchronizer only while its own receiver is active. The queue has the
+same scheme. ``crossing_core`` and the registers ``horizon`` and ``expire_limit`` are clocked while any
+FIFO holds a word or a trigger waits. The registers sample their status synchronizers one core cycle in
+eight, which is safe because they carry levels and toggles that change at most once in 15 core cycles.
+
+Power budget
+------------
+
+The budget counts standard-cell power at the typical corner (1.20 V, 25 C) for the three workloads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Definition
+     - Target
+   * - Full load
+     - All twelve links saturated (2 M words/s each), 1 MHz triggers, about 0.6 matching hits per
+       trigger
+     - reference
+   * - Partial
+     - Three links saturated, the others idle, 100 kHz triggers
+     - at most 40% of full load
+   * - Idle
+     - Links sending K28.5, IDLE frames on the trigger line, no triggers
+     - at most 15% of full load
+
+SPI is silent and BIST is off in all three. The power of a unit is
+
+   *P* = *e*\ :sub:`flop` *C*\ :sub:`flop` + *e*\ :sub:`gate` *C*\ :sub:`gate`
+
+where *C*\ :sub:`flop` is the number of flop clock cycles per second (always-on flops times their clock
+rate, plus gated flops times the rate at which their gates open) and *C*\ :sub:`gate` is the number of
+gates fed from an ungated tree times their clock rate. Each ungated tree adds
+
+   *P* = *f* (*l* *c*\ :sub:`w` *V*\ :sup:`2` + *n*\ :sub:`buf` *e*\ :sub:`buf`)
+
+for *l* of wire and *n*\ :sub:`buf` buffers. The energies come from the kit's typical Liberty
+(``sg13g2_stdcell_typ_1p20V_25C``) at 0.1 ns input transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - *e*\ :sub:`flop`
+     - 45 fJ
+     - In ``sg13g2_sdfrbpq_1``, 21.4 fJ inside the CLK pin per cycle with D = Q (10.7 fJ each edge), 4.2 fJ
+       to charge its 2.94 fF, about 4 fJ for its leaf wire and its share of the gate that drives it.
+       Each output change adds about 50 fJ (10.9 fJ in the Q arc, about 40 fJ in the logic and wire
+       it drives), taken as three changes in ten clocked cycles.
+   * - *e*\ :sub:`gate`
+     - 30 fJ
+     - In ``sg13g2_slgcp_1``, 14.5 fJ inside the CLK pin per cycle whether open or closed (7.3 fJ rise,
+       7.2 fJ fall), 7.2 fJ to charge its 4.98 fF, about 8 fJ for its leaf wire and its share of the
+       buffer that drives it.
+   * - *e*\ :sub:`buf`
+     - 90 fJ
+     - In ``sg13g2_buf_8``, 77.5 fJ inside per cycle (39.1 fJ rise, 38.4 fJ fall) and 12.3 fJ to charge
+       its 8.57 fF input. The clock trees use it because the kit has no separate clock buffer.
+   * - *c*\ :sub:`w`
+     - 0.145 fF/um
+     - the flow's clock wire capacitance for the kit, 0.209 fJ per um per cycle at 1.2 V
+   * - *c*\ :sub:`s`
+     - 0.173 fF/um
+     - the flow's signal wire capacitance for the kit, used for the crossing number bus
+
+The cell counts are the estimate that the core outline rests on. Its 22 um² per cell, with a scan flop
+at 63.5 um² and a logic cell near 10 um², means about one flop in four cells. Each triplicated register
+adds three gates on the root of its clock, which together with the units' own root gates gives the gate
+counts.
+
+.. list-table:: Budget basis
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Always-on flops
+     - Root gates
+     - Flop clocks (10\ :sup:`9`/s) full / partial / idle
+   * - Link receivers (12)
+     - 9,600
+     - 2,280
+     - 228
+     - 75
+     - 29.3 / 14.2 / 9.1
+   * - Read sides and prefetch (12)
+     - 7,200
+     - 1,800
+     - 108
+     - 84
+     - 36.6 / 18.8 / 13.0
+   * - Group select (3)
+     - 1,200
+     - 180
+     - 0
+     - 12
+     - 0.4 / 0.0 / 0.0
+   * - Trigger decoder and queue
+     - 1,500
+     - 810
+     - 94
+     - 20
+     - 4.8 / 4.5 / 4.5
+   * - Event builder
+     - 2,800
+     - 550
+     - 0
+     - 10
+     - 6.5 / 5.8 / 0.0
+   * - Output buffers and output unit
+     - 2,300
+     - 500
+     - 14
+     - 17
+     - 3.9 / 1.5 / 1.1
+   * - Command encoder
+     - 300
+     - 60
+     - 0
+     - 7
+     - 0 / 0 / 0
+   * - SPI slave, registers and counters
+     - 3,800
+     - 560
+     - 4
+     - 44
+     - 0.8 / 0.8 / 0.8
+   * - Memory BIST
+     - 2,000
+     - 280
+     - 0
+     - 7
+     - 0 / 0 / 0
+   * - Clocks, resets and test
+     - 300
+     - 12
+     - 12
+     - 0
+     - 1.0 / 1.0 / 1.0
+
+The rates rest on these activities.
+
+* Receiver, per saturated link: decoder, alignment and word assembly (90 flops) clocked once a
+  character, one cycle in five. Write side and write pointer (75 flops) once a word, one cycle in
+  twenty. Read-pointer synchronizer (20 flops) every cycle.
+* Read side, per saturated link: 174 flop clocks per word (pointer, capture register, prefetch slot in
+  and out, ``LINK_HIT_COUNT``). Pointer and status synchronizers (26 flops) half of the cycles. The
+  expired-hit counter (32 flops) for each of the roughly 97% of hits that expire.
+* Trigger decoder and queue: 104 flop clocks per trigger (event counter, queue entry, write pointer).
+  The 576 flops of queue storage are written one entry at a time.
+* Builder: about 750 flop clocks per event (header, hits and trailer through the format and write
+  stages, its state for about twelve cycles, its counters), and 48 flop clocks a cycle for
+  ``crossing_core``, ``horizon`` and ``expire_limit`` while FIFOs hold words.
+* Output unit: 160 core flop clocks per record word, and 65 lane flops every bunch cycle while the
+  lanes run (90% of the time at full load, 13% at partial).
+
+.. list-table:: Budget (uW)
+   :header-rows: 1
+
+   * - Unit
+     - Full
+     - Partial
+     - Idle
+   * - Link receivers (12)
+     - 1,408
+     - 727
+     - 500
+   * - Read sides and prefetch (12)
+     - 1,949
+     - 1,150
+     - 886
+   * - Group select (3)
+     - 61
+     - 45
+     - 43
+   * - Trigger decoder and queue
+     - 250
+     - 237
+     - 235
+   * - Event builder
+     - 328
+     - 298
+     - 36
+   * - Output buffers and output unit
+     - 219
+     - 112
+     - 95
+   * - Command encoder
+     - 8
+     - 8
+     - 8
+   * - SPI slave, registers and counters
+     - 154
+     - 154
+     - 154
+   * - Memory BIST
+     - 25
+     - 25
+     - 25
+   * - Clocks, resets and test
+     - 43
+     - 43
+     - 43
+   * - Bunch tree, ungated (7.5 mm, 25 buffers)
+     - 153
+     - 153
+     - 153
+   * - Core tree, ungated (8 mm, 26 buffers)
+     - 481
+     - 481
+     - 481
+   * - Crossing number bus (16 bits, about 4 mm each, two changes a crossing)
+     - 40
+     - 40
+     - 40
+   * - Total
+     - 5,119
+     - 3,473
+     - 2,699
+   * - Ratio to full load
+     - 100%
+     - 68%
+     - 53%
+
+These are estimates before synthesis. They predict an idle ratio of 53% against the 15% target and a
+partial ratio of 68% against the 40% target, so both targets are predicted to be missed. The idle
+column is entirely floor, since nothing in it is clocked by data, and that floor alone is more than
+three times the 15% allowed.
+
+The always-on set itself is not the cause. The capture flops and shift registers, the trigger
+sampler, the crossing counter, the bunch tree and the crossing number bus together cost 592 uW, about
+12% of full load. The rest of the floor comes from three items.
+
+* The always-on synchronizers and handshake flops, 0.90 mW. Each of the fourteen flush handshakes
+  keeps seven flops on each side, and the activity flags, the settings transfer and the reset
+  synchronizers add the rest. Of these flops, 132 run at 120 MHz (5.4 uW each).
+* The 276 clock gates fed from ungated trees, 0.70 mW. Of these, 155 sit on the core root at 120 MHz
+  (3.6 uW each), most of them the per-copy gates of triplicated registers.
+* The ungated core tree, 0.48 mW, which must reach those flops and gates in every channel.
+
+The first synthesis replaces the flop and gate counts with the netlist's, and the power script on the
+final netlist, with the activity of the workload, partial and idle bench runs, gives the figures that
+count. Full-load power is never raised to improve a ratio. If the figures confirm this budget, both
+ratios stand as listed misses with this cause.
+
+Floorplan
+=========
+
+The die is square, with 67 pads in the kit's I/O cells (80 x 180 um, corner cells 180 x 180 um, bond
+pads of 70 x 70 um outside them) and a seal ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 2.30 x 2.30 mm (5.26 mm²)
+   * - Die
+     - about 3.0 x 3.0 mm
+   * - I/O row
+     - 140 um from the die edge (bond pad and seal ring offset), 180 um deep
+   * - Pads
+     - 67: 51 signal, 6 core supply pairs, 2 I/O supply pairs
+   * - Signal layers
+     - Metal1 to Metal5
+   * - Grid layers
+     - TopMetal1 and TopMetal2
+
+.. list-table:: Pads by side
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+     - Total
+   * - West
+     - ``link_data`` of links 0 to 5 (12), ``bunch_clk`` and ``trig_in`` at mid-edge, ``cmd_out[0]``
+     - 2 core pairs, 1 I/O pair
+     - 21
+   * - South
+     - ``link_data`` of links 6 to 11 (12), ``cmd_out[1]``
+     - 1 core pair
+     - 15
+   * - East
+     - ``lane_data[3:0]``, ``lane_clk``
+     - 2 core pairs, 1 I/O pair
+     - 11
+   * - North
+     - ``core_clk``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``core_rst_n``, ``bunch_rst_n``,
+       ``test_mode``, ``scan_en``, ``bist_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 1 core pair
+     - 20
+
+Two core pairs sit on the west side, next to the link FIFOs and receivers, and two on the east side,
+next to the builder, the output buffers and the output unit. The east I/O pair sits among the lanes,
+whose five 30 mA drivers switch together, and the west one beside ``cmd_out[0]``. A side between its
+corner cells is 2.36 mm long and takes up to 29 pads, so every side has room to spare.
+
+Core size
+---------
+
+The core outline follows from 53% utilization, counted as standard-cell area plus SRAM area over core
+area. The twelve link FIFOs take 1.808 mm² and the two output buffers 0.300 mm², 2.11 mm² in all.
+The cells take about 0.68 mm² (31,000 at about 22 um² each, scan flops included). The core is
+then (2.11 + 0.68) / 0.53 = 5.26 mm², 2.30 mm square. Around it lie the core ring (about 35 um), the
+I/O row (180 um) and the bond pads with the seal ring offset (140 um), so the die is about 3.0 mm
+square. The outline is fixed at RTL freeze from the synthesized area.
+
+Macro rows and channels
+-----------------------
+
+The twelve link FIFOs fill the west part of the core as six rows of two macros, 1.38 mm wide with a
+10 um gap between the columns. No macro is rotated by 90 degrees. The rows form three face-to-face
+pairs. The upper row of each pair is in R0, with its pins on its bottom edge, and the lower row is in
+MX, with its pins on its top edge. Each pair has a horizontal channel between the pin edges of its four
+macros, and the pairs sit back to back 10 um apart. Six rows of 219.77 um and two gaps leave about
+320 um of the 2.30 mm height for each channel.
+
+The upper channel holds links 0 to 3, the middle one links 4 to 7 and the lower one links 8 to 11
+(channel *c* holds links 4 *c* to 4 *c* + 3). Within a channel, links 0 and 1 take the west column and
+links 2 and 3 the east one, and the even link of each column is in the upper row. Each channel holds the
+four receivers and four read sides of its links and their group select, about 6,000 cells in 0.44 mm²,
+so about 30% of it is cells and the rest is left for the macros' pin escapes. The trigger decoder and
+queue sit at the west end of the middle channel beside their pad, and the command encoder at the west
+end of the lower channel. Every channel opens to the east, so read data reach the builder along the
+channel without crossing a macro.
+
+East region
+-----------
+
+The east region, about 0.92 mm wide, holds the builder at mid-height, in a band as tall as the middle
+channel where it opens to the east. The two output buffers lie against the east edge of the core,
+above and below that band with their pins facing it, the upper in R0 and the lower in MX. The output
+unit sits at the east end of the band, beside the lane pads. A corridor of about 110 um between the
+link FIFOs and the output buffers is kept free of other logic by a soft blockage, because it carries
+the buses from the upper and lower channels to the builder. The registers, the SPI slave and the BIST
+sequencer lie in the north-east near their pads.
+
+The CI floorplan check holds the placed design to these rules, including each macro's orientation and
+the side of its pin edge.
+
+Power grid
+----------
+
+The grid is TopMetal1 and TopMetal2 stripes over the whole core with a core ring on both layers, fed
+from the six VDD and six VSS pads. Standard-cell rails on Metal1 connect up to TopMetal1. The macros'
+power pins on Metal4 are reached by Metal5 stripes over each macro, connected to TopMetal1. The chip
+is one level, so the whole static drop limit (2% per rail at 1.25 times full-load power, 1.6% at the
+full-load power that sign-off simulates) belongs to it. At full load the standard cells draw about
+5.1 mW by the budget above and the SRAMs, at about 48 uW per MHz of access, some 3 mW more. The core
+then draws under 10 mA, so the grid's pitch is set by the macros' power pins rather than by current.
+
+Clock trees
+===========
+
+Bunch tree
+----------
+
+The bunch clock enters at mid-west. It reaches the twelve receivers, the twelve SRAM write ports, the
+trigger decoder, the command encoder and the lane serializer within 3.5 ns of its pad, with at most
+0.6 ns of skew. The front ends sample on the same clock, which is why the tree is capped. A designed trunk
+runs east from the pad along the middle channel to the lane serializer at the east edge. Taps through
+the gap between the two macro columns reach the upper and lower channels and run along them. With a
+buffer about every 300 um, the farthest sink is some eight stages deep, which fits the limit at slow
+with the two gate levels below the trunk.
+
+The tree is gated per channel and per link below the trunk, where a gate takes the place of a buffer
+stage. A gate at the root would add its delay to every sink and spend the insertion budget. The
+always-on capture flops hang from the channel branches above the gates. The SRAM write ports are
+balanced with the register leaves, because the skew limit leaves no room for an early tap, and their
+input hold is met with delay cells.
+
+Core tree
+---------
+
+The core clock enters at the north edge and passes the test clock mux at its root. It is gated at the
+root by unit, so in idle only the trunk, the always-on synchronizers and the gates hung from the root
+(unit gates and the per-copy gates of triplicated registers) toggle. The trunk runs from the pad to the
+east ends of the channels and along each of them.
+
+The SRAM clock pins on the core tree (port B and the BIST ports of the link FIFOs, and the output
+buffers) are tapped about 0.5 ns ahead of the register leaves. The read path gains that time.
+Without it, 6.62 ns of clock to data out, 0.33 ns of derate on it, 0.25 ns of setup uncertainty and the
+capture flop's setup leave under 1 ns of the 8.333 ns period. The early tap also covers about half of
+the SRAM input hold of 1.0 ns at slow, since the launching registers are clocked later than the SRAM,
+which saves a delay cell on most SRAM inputs. The inputs have setup to spare because the SRAM's input
+setup is negative.
+
+Timing at the pins
+==================
+
+Every port budget is written in the SDC against the pad pin, so the timer sees the clock insertion.
+*Interface of roc_chip*, section Pads and board, gives the budgets, pad cells and board loads.
+
+``link_data`` and ``trig_in`` may change 2 ns after the pad edge, while their capture flops are clocked
+up to 3.5 ns after it. At slow, hold repair therefore adds about 1.5 ns of delay on these 25 inputs
+(the input pad itself gives 0.13 ns). At fast both the clock insertion and the delay cells are
+shorter, and hold is checked at both corners. Setup does not suffer, since the data are valid 13 ns
+after the edge and the next capture edge comes 25 ns plus the insertion later, leaving over 10 ns.
+
+``cmd_out`` is launched at most 3.5 ns after the pad edge, its flop adds about 0.4 ns, and the 16 mA pad
+takes 4.3 ns into 10 pF at slow. The 12 ns budget, less the 0.75 ns uncertainty, leaves about 3 ns.
+
+The lane window leaves little margin. ``lane_clk`` and ``lane_data`` leave through identical DDR output
+stages (``roc_ddr_out``) fed from one leaf buffer beside the east pads, and through the same 30 mA pad
+into 3 pF. At slow the pad's rise and fall differ by 0.03 ns, and the 5% derate on its 3.25 ns delay
+opens 0.33 ns between the late clock and the early data. With the 0.75 ns setup uncertainty about
+0.4 ns of the 1.5 ns window is left for the wires from the shared leaf buffer. At fast the rise and
+fall differ by 0.28 ns, and about the same is left.
+
+The SPI budgets are taken from the edges that a mode 0 master uses. It launches ``spi_mosi`` and
+``spi_cs_n`` on the falling edge, and the board and master take 40 ns of the 50 ns half period, so the
+chip has 10 ns plus its ``spi_sclk`` insertion to capture them on the rising edge. ``spi_miso`` is
+launched on the falling edge and must be at the pin 40 ns before the master's rising sampling edge,
+which leaves 10 ns inside the chip. A 4 mA pad takes 8.6 ns into 10 pF at slow and does not fit, so
+``spi_miso`` uses the 16 mA pad (4.3 ns). The release of ``spi_frame_rst_n`` is timed as recovery and
+removal against ``spi_sclk`` within the same budget.
+
+Units and their connections
+===========================
+
+This section fixes the module boundaries inside ``roc_core``. Every name here is used as written in
+the RTL. Signals ending in ``_n`` are active low. ``[2:0]`` on a reset means one synchronized reset for
+each copy of the triplicated state: copy *i* of every ``roc_tmr_reg`` takes bit *i*, and untriplicated
+logic takes bit 0.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance path
+     - Module
+     - Clock
+   * - ``u_core``
+     - ``roc_core``
+     - all
+   * - ``u_core/u_clocks``
+     - ``roc_clocks_resets``: test clock muxes, three reset synchronizers per domain
+     - all
+   * - ``u_core/g_channel[c].u_channel`` (c = 0..2)
+     - ``roc_link_channel``: four links of one channel and its group select
+     - bunch, core
+   * - ``.../g_link[j].u_link`` (j = 0..3, link k = 4c + j)
+     - ``roc_link``: receiver, FIFO write side, SRAM, read side and prefetch of one link
+     - bunch, core
+   * - ``.../g_link[j].u_link/u_ram/u_macro``
+     - ``roc_link_ram`` wrapping ``RM_IHPSG13_2P_512x32_c2_bm_bist``, with its BIST collar
+     - bunch, core
+   * - ``.../u_group_select``
+     - ``roc_group_select``
+     - core
+   * - ``u_core/u_trigger``
+     - ``roc_trigger_decoder``: frame alignment, correction, crossing and event counters
+     - bunch
+   * - ``u_core/u_queue``
+     - ``roc_event_queue``: 16-entry pending-event queue
+     - bunch, core
+   * - ``u_core/u_builder``
+     - ``roc_event_builder``, with its performance counters
+     - core
+   * - ``u_core/g_obuf[b].u_obuf/u_macro`` (b = 0, 1)
+     - ``roc_obuf_ram`` wrapping ``RM_IHPSG13_1P_512x64_c2_bm_bist``, with its BIST collar
+     - core
+   * - ``u_core/u_output``
+     - ``roc_output_unit``: buffer drain, crossing to the bunch clock, 8b/10b lanes, DDR stages
+     - core, bunch
+   * - ``u_core/u_command``
+     - ``roc_command_encoder``
+     - bunch
+   * - ``u_core/u_spi``
+     - ``roc_spi_slave``
+     - SPI, core
+   * - ``u_core/u_registers``
+     - ``roc_registers``: core copies of the settings, status, counter snapshots
+     - core
+   * - ``u_core/u_bunch_settings``
+     - ``roc_bunch_settings``: bunch copies of the settings and their transfer
+     - bunch, core
+   * - ``u_core/u_bist``
+     - ``roc_bist_controller``: March C- sequencer
+     - core
+
+Shared primitives are ``roc_clock_gate``, ``roc_clock_mux``, ``roc_test_mux``, ``roc_sync``,
+``roc_reset_sync``, ``roc_tmr_reg`` with ``roc_tmr_copy``, ``roc_flush_handshake``, ``roc_8b10b_decoder``,
+``roc_8b10b_encoder`` and ``roc_ddr_out``.
+
+Clocks and resets
+-----------------
+
+``roc_clocks_resets`` outputs the root clocks ``clk_core_root`` (``core_clk``, or ``bunch_clk`` in test
+mode), ``clk_bunch_root`` (``bunch_clk``) and ``clk_spi_root`` (``spi_sclk``, or ``bunch_clk`` in test
+mode), and the resets ``core_rst_n[2:0]`` and ``bunch_rst_n[2:0]``. In test mode each reset comes straight
+from its pad. ``spi_frame_rst_n`` is ``spi_cs_n`` inverted into an active-low reset that is high while a
+frame runs, and comes from ``core_rst_n`` in test mode. Each unit gates its own clocks below these roots
+with ``roc_clock_gate``, whose test enable is ``scan_en``. The gates of triplicated copies hang from the
+root and never from a unit's gate.
+
+Crossing flush
+--------------
+
+``roc_flush_handshake`` sits at each crossing (each link FIFO, the queue, the output crossing). It
+takes both domains' resets and clocks and gives each side ``flush`` (hold pointers at empty, accept
+nothing) and ``open`` (transfers allowed). ``open`` is 1 only when both sides are out of reset and the
+four-phase handshake has completed. A reset of either side raises ``flush`` on both sides, and the
+request is held until the other side acknowledges it, so a reset pulse shorter than the other clock's
+period still flushes both sides.
+
+Settings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Domain
+   * - ``link_enable_core[11:0]``, ``latency_core[9:0]``, ``bound_core[7:0]``, ``max_hits[11:0]``,
+       ``build_enable``, ``output_enable``
+     - ``u_registers``
+     - builder, channels, output unit
+     - core
+   * - ``link_enable_bunch[11:0]``, ``latency_bunch[9:0]``, ``settings_valid_bunch``
+     - ``u_bunch_settings``
+     - channels, trigger decoder
+     - bunch
+   * - ``settings_synced``
+     - ``u_bunch_settings``
+     - ``u_registers``, builder
+     - core
+
+Receivers and the trigger decoder ignore their inputs while ``settings_valid_bunch`` is 0.
+
+Crossing counter
+----------------
+
+``u_trigger`` owns the 16-bit crossing counter ``crossing_bunch[15:0]`` (triplicated) and sends it to
+every receiver. It also keeps a Gray-coded copy, which ``u_builder`` synchronizes into the core domain
+as ``crossing_core[15:0]``. ``u_builder`` computes and sends to every channel:
+
+* ``horizon[15:0]`` = ``crossing_core`` - ``bound_core`` - 24
+* ``expire_limit[15:0]`` = the current event's crossing while one is being built, else the queue head's
+  crossing when the queue is not empty, else ``crossing_core`` - ``latency_core`` - 8
+* ``current_valid`` and ``current_crossing[15:0]``, the event being built
+
+All crossing comparisons are modulo 2^16: *a* is older than *b* when (*a* - *b*) mod 2^16 >= 2^15.
+
+Channel to builder
+------------------
+
+Each channel presents at most one hit word a cycle in its transport register at the east end of the
+channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``transport_valid[c]``
+     - channel to builder
+     - a matching hit of the current event waits
+   * - ``transport_link[c][3:0]``, ``transport_hit[c][31:0]``
+     - channel to builder
+     - its link number and hit word
+   * - ``transport_ready[c]``
+     - builder to channel
+     - the builder takes the word in this cycle
+   * - ``channel_complete[c]``
+     - channel to builder
+     - every enabled link of the channel is complete for ``current_crossing``, and no matching word of it
+       is left in the channel
+   * - ``channel_waiting[c]``
+     - channel to builder
+     - a matching word waits at some prefetch head of the channel or in its transport register
+   * - ``transport_age[c][2:0]``
+     - channel to builder
+     - cycles since the word became takeable, for the latency assertion only
+   * - ``active_channel[c]``
+     - builder to channel
+     - channel *c* is the lowest channel that is not complete, so its words are takeable
+
+A word becomes takeable at the later of its SRAM read and the first cycle in which its trigger is the
+current event, its link is the lowest incomplete link of an active channel, and no earlier word of its
+link waits. Its age counts from there, travels with it, and the builder asserts that it is at most 6
+when the word is written into the output buffer (seven core cycles, 0 to 6). The age registers feed
+nothing but the assertion, so synthesis removes them.
+
+``channel_complete`` is registered and never rises while a matching word could still reach the
+transport register. The builder takes words from the lowest channel whose lower channels are all
+complete and empty, so links are visited in order. Inside a channel ``roc_group_select`` takes a word
+from the lowest link whose lower links are complete, without a bubble when the link changes.
+
+Link FIFO read side
+-------------------
+
+The read side issues at most one SRAM read a cycle on port B. It keeps ``PREFETCH_DEPTH`` tokens (a
+parameter of ``roc_core``, 1 to 4, planned 2): a read may issue while the words in flight plus the words
+in prefetch slots, less the one taken this cycle, are fewer than ``PREFETCH_DEPTH``. A read issued in
+cycle 0 is captured in cycle 1 in the register beside the SRAM pins and enters a prefetch slot in cycle
+2. Markers and expired hits return their token without taking a slot. With ``PREFETCH_DEPTH`` at 2 one
+link streams a word every cycle, and at 1 every second cycle. The stages that follow are listed under
+Event builder and throughput.
+
+Status and counters
+-------------------
+
+Each channel gives, in the core domain, ``link_hit_count[k][15:0]`` and ``expired_count[c][31:0]``,
+and the one-cycle pulses ``link_error_event[k]`` and ``link_overflow_event[k]``, synchronized from the
+bunch domain, which the builder collects for the trailer and the registers for ``LINK_ERROR`` and
+``LINK_OVERFLOW``. ``link_aligned_bunch[k]`` is a bunch-domain level that the registers synchronize.
+``link_flushed[k]`` is the core-domain flushed flag for the header of the current event.
+
+The builder keeps the 32-bit counters ``TRIGGER_COUNT``, ``DROPPED_TRIGGER_COUNT``, ``EVENT_COUNT``,
+``HIT_WORD_COUNT``, ``ELIGIBLE_CYCLE_COUNT`` and ``TRUNCATED_HIT_COUNT``, and ``u_trigger`` sends
+``trigger_corrected_toggle`` and ``trigger_error_toggle`` and the level ``trigger_locked_bunch``, which
+the registers synchronize and count. Every counter is cleared by ``counter_clear`` from the registers.
+
+Memory BIST
+-----------
+
+``u_bist`` broadcasts one command a cycle to the fourteen collars: ``bist_enable`` (the collar drives
+BIST_EN, raised before the first access and lowered after the last, with MEN and BIST_MEN low around
+each change), ``bist_clear``, ``bist_valid``, ``bist_write``, ``bist_address[8:0]`` and ``bist_data``
+(every data bit takes this value). A collar registers each command beside its SRAM, compares each read
+word with its expected value in the register that also captures functional read data, and keeps a
+sticky ``bist_fail``. ``u_bist`` returns ``bist_done`` and ``bist_fail[13:0]``.
+
+Triplicated state
+-----------------
+
+Every configuration register, state machine and pointer is a ``roc_tmr_reg``: FIFO pointers, queue
+pointers, the builder's state and read pointer, the crossing and event counters, the trigger decoder's
+lock state, the settings in both domains, the SPI slave's bit counter and the BIST sequencer's state
+and address. Hit data, records and the monitoring counters are not triplicated. The builder's state and
+the queue read pointer go from their copies through their voters and back in one core cycle.

@@ -1,0 +1,655 @@
+// Event builder
+module roc_event_builder (
+  input  logic             clk_core_root,
+  input  logic [2:0]       core_rst_n,
+  input  logic             scan_en,
+  input  logic             bist_mode,
+
+  input  logic [11:0]      link_enable_core,
+  input  logic [9:0]       latency_core,
+  input  logic [7:0]       bound_core,
+  input  logic [11:0]      max_hits,
+  input  logic             build_enable,
+  input  logic             settings_synced,
+  input  logic             counter_clear,
+
+  input  logic [15:0]      crossing_gray_bunch,
+  output logic [15:0]      crossing_core,
+  output logic [15:0]      horizon,
+  output logic [15:0]      expire_limit,
+  output logic             current_valid,
+  output logic [15:0]      current_crossing,
+  output logic [2:0]       active_channel,
+
+  input  logic [2:0]       transport_valid,
+  input  logic [2:0][3:0]  transport_link,
+  input  logic [2:0][31:0] transport_hit,
+  input  logic [2:0][2:0]  transport_age,
+  output logic [2:0]       transport_ready,
+  input  logic [2:0]       channel_complete,
+  input  logic [2:0]       channel_waiting,
+  input  logic [11:0]      link_flushed,
+  input  logic [11:0]      link_error_event,
+  input  logic [11:0]      link_overflow_event,
+
+  input  logic             queue_valid,
+  input  logic [15:0]      queue_crossing,
+  input  logic [15:0]      queue_event,
+  input  logic [3:0]       queue_dropped,
+  output logic             queue_pop,
+
+  output logic [1:0]       buffer_write,
+  output logic [8:0]       buffer_write_address,
+  output logic [63:0]      buffer_write_data,
+  output logic             drain_ready,
+  output logic             drain_buffer,
+  output logic [9:0]       drain_length,
+  input  logic             drain_done,
+
+  output logic             builder_busy,
+  output logic [31:0]      trigger_count,
+  output logic [31:0]      dropped_trigger_count,
+  output logic [31:0]      event_count,
+  output logic [31:0]      hit_word_count,
+  output logic [31:0]      eligible_cycle_count,
+  output logic [31:0]      truncated_hit_count
+);
+
+  localparam logic [2:0] STATE_IDLE    = 3'd0;
+  localparam logic [2:0] STATE_START   = 3'd1;
+  localparam logic [2:0] STATE_HEADER  = 3'd2;
+  localparam logic [2:0] STATE_HITS    = 3'd3;
+  localparam logic [2:0] STATE_TRAILER = 3'd4;
+
+  // The channels see a new current_crossing one cycle after the pop and need
+  // up to three more cycles to settle link_flushed and channel_complete, so
+  // the header waits that long and earlier completion flags are ignored.
+  localparam logic [1:0] START_CYCLES = 2'd3;
+
+  localparam logic [9:0]  BUFFER_WORDS    = 10'd512;
+  localparam logic [15:0] RECEIVE_LATENCY = 16'd24;
+  localparam logic [15:0] EXPIRE_MARGIN   = 16'd8;
+
+  localparam logic [3:0] TYPE_HEADER  = 4'b1010;
+  localparam logic [3:0] TYPE_HIT     = 4'b0101;
+  localparam logic [3:0] TYPE_TRAILER = 4'b1110;
+
+  // Builder and buffer state, triplicated
+  logic [2:0] state;
+  logic [1:0] start_count;
+  logic       fill_select;
+  logic [9:0] fill_count;
+  logic [2:0] state_next;
+  logic [1:0] start_count_next;
+  logic       fill_select_next;
+  logic [9:0] fill_count_next;
+  logic       drain_ready_next;
+  logic [9:0] drain_length_next;
+
+  roc_tmr_reg #(
+    .WIDTH (5)
+  ) u_state (
+    .clk         (clk_core_root),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      ({state_next, start_count_next} != {state, start_count}),
+    .next_value  ({state_next, start_count_next}),
+    .value       ({state, start_count}),
+    .disagree    ()
+  );
+
+  roc_tmr_reg #(
+    .WIDTH (22)
+  ) u_buffers (
+    .clk         (clk_core_root),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      ({fill_select_next, fill_count_next, drain_ready_next, drain_length_next}
+                  != {fill_select, fill_count, drain_ready, drain_length}),
+    .next_value  ({fill_select_next, fill_count_next, drain_ready_next, drain_length_next}),
+    .value       ({fill_select, fill_count, drain_ready, drain_length}),
+    .disagree    ()
+  );
+
+  assign drain_buffer = !fill_select;
+  assign current_valid = state != STATE_IDLE;
+  assign builder_busy = current_valid;
+
+  // Pipeline registers of the select, format and write stages
+  logic        select_valid;
+  logic [3:0]  select_link;
+  logic [31:0] select_hit;
+  logic [3:0]  select_age;
+  logic        record_valid;
+  logic        record_is_hit;
+  logic [63:0] record_word;
+  logic [3:0]  record_age;
+
+  // Check the room in the fill buffer
+  logic       other_empty;
+  logic [9:0] words_committed;
+  logic       space;
+
+  assign other_empty = !drain_ready && !drain_done;
+  assign words_committed = fill_count + {9'd0, select_valid} + {9'd0, record_valid};
+  assign space = other_empty || words_committed < BUFFER_WORDS;
+
+  // Start an event from the queue head
+  logic start_allowed;
+  logic pop;
+
+  assign start_allowed = queue_valid && build_enable && settings_synced && !bist_mode;
+  assign pop = state == STATE_IDLE && start_allowed;
+  assign queue_pop = pop;
+
+  // Choose the lowest incomplete channel
+  logic [2:0] lowest_incomplete;
+  logic       all_complete;
+  logic       taking_hits;
+  logic       take;
+  logic       inject_header;
+  logic       inject_trailer;
+
+  assign lowest_incomplete[0] = !channel_complete[0];
+  assign lowest_incomplete[1] = channel_complete[0] && !channel_complete[1];
+  assign lowest_incomplete[2] = channel_complete[0] && channel_complete[1] && !channel_complete[2];
+  assign all_complete = &channel_complete;
+
+  assign taking_hits = state == STATE_HITS && space && !bist_mode;
+  assign active_channel = taking_hits ? lowest_incomplete : 3'b000;
+  assign transport_ready = transport_valid & active_channel;
+  assign take = |transport_ready;
+
+  assign inject_header = state == STATE_HEADER && space && !bist_mode;
+  assign inject_trailer = state == STATE_TRAILER && space && !bist_mode;
+
+  // Step the event state
+  always_comb begin
+    state_next = state;
+    start_count_next = start_count;
+    if (bist_mode) begin
+      state_next = STATE_IDLE;
+      start_count_next = 2'd0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (pop) begin
+            state_next = STATE_START;
+            start_count_next = START_CYCLES - 2'd1;
+          end
+        end
+        STATE_START: begin
+          if (start_count == 2'd0) begin
+            state_next = STATE_HEADER;
+          end else begin
+            start_count_next = start_count - 2'd1;
+          end
+        end
+        STATE_HEADER: begin
+          if (inject_header) begin
+            state_next = STATE_HITS;
+          end
+        end
+        STATE_HITS: begin
+          if (all_complete) begin
+            state_next = STATE_TRAILER;
+          end
+        end
+        STATE_TRAILER: begin
+          if (inject_trailer) begin
+            state_next = STATE_IDLE;
+          end
+        end
+        default: begin
+          state_next = STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Change buffers when the fill buffer is full, or idle with words in it
+  logic idle_flush;
+  logic change_over;
+  logic write_select;
+  logic [9:0] write_base;
+
+  assign idle_flush = state == STATE_IDLE && !start_allowed && fill_count != 10'd0 && !select_valid
+                      && !record_valid;
+  assign change_over = other_empty && !bist_mode && (fill_count == BUFFER_WORDS || idle_flush);
+  assign write_select = change_over ? !fill_select : fill_select;
+  assign write_base = change_over ? 10'd0 : fill_count;
+
+  always_comb begin
+    fill_select_next = write_select;
+    fill_count_next = write_base + {9'd0, record_valid};
+    drain_ready_next = drain_ready;
+    drain_length_next = drain_length;
+    if (bist_mode) begin
+      fill_count_next = 10'd0;
+      drain_ready_next = 1'b0;
+    end else if (change_over) begin
+      drain_ready_next = 1'b1;
+      drain_length_next = fill_count;
+    end else if (drain_done) begin
+      drain_ready_next = 1'b0;
+    end
+  end
+
+  // Open the unit clock for any register group that loads
+  logic crossing_enable;
+  logic limits_enable;
+  logic select_enable;
+  logic record_enable;
+  logic write_enable;
+  logic event_enable;
+  logic eligible_enable;
+  logic [5:0] counter_enable;
+  logic clk_unit;
+
+  roc_clock_gate u_unit_gate (
+    .clk         (clk_core_root),
+    .enable      (crossing_enable || limits_enable || pop || select_enable || record_enable || write_enable
+                  || event_enable || eligible_enable || (|counter_enable)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_unit)
+  );
+
+  // Synchronize the crossing counter
+  logic [15:0] crossing_sync;
+  logic [15:0] crossing_candidate;
+  logic        candidate_fresh;
+  logic        candidate_load;
+  logic        crossing_accept;
+  logic [15:0] candidate_binary;
+  logic        clk_candidate;
+  logic        clk_crossing;
+
+  roc_sync #(
+    .WIDTH (16)
+  ) u_crossing_sync (
+    .clk      (clk_core_root),
+    .rst_n    (core_rst_n[0]),
+    .async_in (crossing_gray_bunch),
+    .sync_out (crossing_sync)
+  );
+
+  // A BCR moves many Gray bits at once, so take a value only after two equal
+  // samples. The bunch clock holds each value for three core cycles.
+  assign candidate_load = crossing_sync != crossing_candidate;
+  assign crossing_accept = !candidate_load && candidate_fresh;
+  assign crossing_enable = candidate_load || crossing_accept;
+
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_gray_to_binary
+    assign candidate_binary[bit_index] = ^crossing_candidate[15:bit_index];
+  end
+
+  roc_clock_gate u_candidate_gate (
+    .clk         (clk_unit),
+    .enable      (crossing_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_candidate)
+  );
+
+  always_ff @(posedge clk_candidate or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      crossing_candidate <= '0;
+      candidate_fresh    <= 1'b0;
+    end else begin
+      crossing_candidate <= crossing_sync;
+      candidate_fresh    <= candidate_load;
+    end
+  end
+
+  roc_clock_gate u_crossing_gate (
+    .clk         (clk_unit),
+    .enable      (crossing_accept),
+    .test_enable (scan_en),
+    .gated_clk   (clk_crossing)
+  );
+
+  always_ff @(posedge clk_crossing or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      crossing_core <= '0;
+    end else begin
+      crossing_core <= candidate_binary;
+    end
+  end
+
+  // Compute the receive horizon and the expiry limit
+  logic [15:0] horizon_next;
+  logic [15:0] expire_next;
+  logic        clk_limits;
+
+  assign horizon_next = crossing_core - {8'd0, bound_core} - RECEIVE_LATENCY;
+
+  always_comb begin
+    if (current_valid) begin
+      expire_next = current_crossing;
+    end else if (queue_valid) begin
+      expire_next = queue_crossing;
+    end else begin
+      expire_next = crossing_core - {6'd0, latency_core} - EXPIRE_MARGIN;
+    end
+  end
+
+  assign limits_enable = horizon_next != horizon || expire_next != expire_limit;
+
+  roc_clock_gate u_limits_gate (
+    .clk         (clk_unit),
+    .enable      (limits_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_limits)
+  );
+
+  always_ff @(posedge clk_limits or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      horizon      <= '0;
+      expire_limit <= '0;
+    end else begin
+      horizon      <= horizon_next;
+      expire_limit <= expire_next;
+    end
+  end
+
+  // Hold the current trigger
+  logic [15:0] current_event;
+  logic [3:0]  current_dropped;
+  logic        clk_current;
+
+  roc_clock_gate u_current_gate (
+    .clk         (clk_unit),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (clk_current)
+  );
+
+  always_ff @(posedge clk_current or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      current_crossing <= '0;
+      current_event    <= '0;
+      current_dropped  <= '0;
+    end else begin
+      current_crossing <= queue_crossing;
+      current_event    <= queue_event;
+      current_dropped  <= queue_dropped;
+    end
+  end
+
+  // Take a hit word into the select stage
+  logic [3:0]  taken_link;
+  logic [31:0] taken_hit;
+  logic [2:0]  taken_age;
+  logic        clk_select_valid;
+  logic        clk_select;
+
+  always_comb begin
+    taken_link = '0;
+    taken_hit = '0;
+    taken_age = '0;
+    for (int channel = 0; channel < 3; channel++) begin
+      if (active_channel[channel]) begin
+        taken_link = transport_link[channel];
+        taken_hit = transport_hit[channel];
+        taken_age = transport_age[channel];
+      end
+    end
+  end
+
+  assign select_enable = take || select_valid;
+
+  roc_clock_gate u_select_valid_gate (
+    .clk         (clk_unit),
+    .enable      (select_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_select_valid)
+  );
+
+  always_ff @(posedge clk_select_valid or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= take;
+    end
+  end
+
+  roc_clock_gate u_select_gate (
+    .clk         (clk_unit),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (clk_select)
+  );
+
+  always_ff @(posedge clk_select or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      select_link <= '0;
+      select_hit  <= '0;
+      select_age  <= '0;
+    end else begin
+      select_link <= taken_link;
+      select_hit  <= taken_hit;
+      select_age  <= {1'b0, taken_age} + 4'd1;
+    end
+  end
+
+  // Apply the MAX_HITS limit
+  logic [11:0] hit_count;
+  logic        truncated;
+  logic [11:0] error_flags;
+  logic        keep;
+  logic        truncate;
+
+  assign keep = select_valid && hit_count < max_hits && !bist_mode;
+  assign truncate = select_valid && hit_count >= max_hits && !bist_mode;
+
+  // Format the record word
+  logic        record_load;
+  logic [63:0] record_next;
+  logic        clk_record_valid;
+  logic        clk_record;
+
+  always_comb begin
+    if (inject_header) begin
+      record_next = {TYPE_HEADER, current_event, current_crossing, current_dropped, link_flushed, link_enable_core};
+    end else if (inject_trailer) begin
+      record_next = {TYPE_TRAILER, current_event, hit_count, error_flags, truncated, 19'd0};
+    end else begin
+      record_next = {TYPE_HIT, select_link, 24'd0, select_hit};
+    end
+  end
+
+  assign record_load = keep || inject_header || inject_trailer;
+  assign record_enable = record_load || record_valid;
+
+  roc_clock_gate u_record_valid_gate (
+    .clk         (clk_unit),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_record_valid)
+  );
+
+  always_ff @(posedge clk_record_valid or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      record_valid  <= 1'b0;
+      record_is_hit <= 1'b0;
+    end else begin
+      record_valid  <= record_load;
+      record_is_hit <= keep;
+    end
+  end
+
+  roc_clock_gate u_record_gate (
+    .clk         (clk_unit),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_record)
+  );
+
+  always_ff @(posedge clk_record or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      record_word <= '0;
+      record_age  <= '0;
+    end else begin
+      record_word <= record_next;
+      record_age  <= select_age + 4'd1;
+    end
+  end
+
+  // Write the record word into the fill buffer
+  logic write_load;
+  logic clk_write_strobe;
+  logic clk_write;
+
+  assign write_load = record_valid && !bist_mode;
+  assign write_enable = write_load || (|buffer_write);
+
+  roc_clock_gate u_write_strobe_gate (
+    .clk         (clk_unit),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write_strobe)
+  );
+
+  always_ff @(posedge clk_write_strobe or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      buffer_write <= '0;
+    end else begin
+      buffer_write[0] <= write_load && !write_select;
+      buffer_write[1] <= write_load && write_select;
+    end
+  end
+
+  roc_clock_gate u_write_gate (
+    .clk         (clk_unit),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write)
+  );
+
+  always_ff @(posedge clk_write or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      buffer_write_address <= '0;
+      buffer_write_data    <= '0;
+    end else begin
+      buffer_write_address <= write_base[8:0];
+      buffer_write_data    <= record_word;
+    end
+  end
+
+  // A matched hit reaches the buffer pins within six cycles of becoming takeable
+  assert property (@(posedge clk_core_root)
+                   !(write_load && record_is_hit) || record_age <= 4'd5);
+
+  // Every hit taken belongs to the current crossing
+  assert property (@(posedge clk_core_root)
+                   !select_valid || select_hit[31:24] == current_crossing[7:0]);
+
+  // Keep the per-event fields
+  logic event_link_errors;
+  logic clk_event;
+
+  assign event_link_errors = |(link_error_event | link_overflow_event);
+  assign event_enable = pop || keep || truncate || inject_trailer || event_link_errors;
+
+  roc_clock_gate u_event_gate (
+    .clk         (clk_unit),
+    .enable      (event_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_event)
+  );
+
+  always_ff @(posedge clk_event or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      hit_count   <= '0;
+      truncated   <= 1'b0;
+      error_flags <= '0;
+    end else begin
+      if (pop) begin
+        hit_count <= '0;
+        truncated <= 1'b0;
+      end else begin
+        hit_count <= hit_count + {11'd0, keep};
+        truncated <= truncated || truncate;
+      end
+      error_flags <= (inject_trailer ? 12'd0 : error_flags) | link_error_event | link_overflow_event;
+    end
+  end
+
+  // Measure the eligible cycles of each event
+  logic        eligible_started;
+  logic [15:0] eligible_gap;
+  logic        eligible_cycle;
+  logic        clk_eligible;
+
+  assign eligible_cycle = taking_hits && (eligible_started || (|channel_waiting));
+  assign eligible_enable = eligible_cycle || (eligible_started && state != STATE_HITS);
+
+  roc_clock_gate u_eligible_gate (
+    .clk         (clk_unit),
+    .enable      (eligible_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_eligible)
+  );
+
+  always_ff @(posedge clk_eligible or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      eligible_started <= 1'b0;
+      eligible_gap     <= '0;
+    end else if (!eligible_cycle || take) begin
+      eligible_started <= eligible_cycle;
+      eligible_gap     <= '0;
+    end else begin
+      eligible_started <= 1'b1;
+      eligible_gap     <= eligible_gap + 16'd1;
+    end
+  end
+
+  // Count for the performance registers
+  logic [5:0][31:0] counter;
+  logic [5:0][31:0] increment;
+  logic [5:0]       counting;
+
+  assign counting[0] = pop;
+  assign counting[1] = pop;
+  assign counting[2] = inject_trailer;
+  assign counting[3] = keep;
+  assign counting[4] = eligible_cycle && take;
+  assign counting[5] = truncate;
+
+  assign increment[0] = {27'd0, {1'b0, queue_dropped} + 5'd1};
+  assign increment[1] = {28'd0, queue_dropped};
+  assign increment[2] = 32'd1;
+  assign increment[3] = 32'd1;
+  assign increment[4] = {15'd0, {1'b0, eligible_gap} + 17'd1};
+  assign increment[5] = 32'd1;
+
+  for (genvar index = 0; index < 6; index++) begin : g_counter
+    logic clk_counter;
+
+    assign counter_enable[index] = counting[index] || counter_clear;
+
+    roc_clock_gate u_counter_gate (
+      .clk         (clk_unit),
+      .enable      (counter_enable[index]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_counter)
+    );
+
+    always_ff @(posedge clk_counter or negedge core_rst_n[0]) begin
+      if (!core_rst_n[0]) begin
+        counter[index] <= '0;
+      end else if (counter_clear) begin
+        counter[index] <= '0;
+      end else begin
+        counter[index] <= counter[index] + increment[index];
+      end
+    end
+  end
+
+  assign trigger_count = counter[0];
+  assign dropped_trigger_count = counter[1];
+  assign event_count = counter[2];
+  assign hit_word_count = counter[3];
+  assign eligible_cycle_count = counter[4];
+  assign truncated_hit_count = counter[5];
+
+endmodule

@@ -1,0 +1,74 @@
+// Crossing flush handshake
+module roc_flush_handshake (
+  input  logic clk_a,
+  input  logic rst_a_n,
+  input  logic clk_b,
+  input  logic rst_b_n,
+  output logic flush_a,
+  output logic open_a,
+  output logic flush_b,
+  output logic open_b
+);
+
+  logic request_a;
+  logic acknowledge_a;
+  logic request_b;
+  logic acknowledge_b;
+  logic request_b_at_a;
+  logic acknowledge_b_at_a;
+  logic request_a_at_b;
+  logic acknowledge_a_at_b;
+
+  // Synchronize the other side
+  roc_sync #(
+    .WIDTH (2)
+  ) u_sync_a (
+    .clk      (clk_a),
+    .rst_n    (rst_a_n),
+    .async_in ({request_b, acknowledge_b}),
+    .sync_out ({request_b_at_a, acknowledge_b_at_a})
+  );
+
+  roc_sync #(
+    .WIDTH (2)
+  ) u_sync_b (
+    .clk      (clk_b),
+    .rst_n    (rst_b_n),
+    .async_in ({request_a, acknowledge_a}),
+    .sync_out ({request_a_at_b, acknowledge_a_at_b})
+  );
+
+  // A reset raises the request, which stays up until the other side acknowledges it
+  always_ff @(posedge clk_a or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      request_a     <= 1'b1;
+      acknowledge_a <= 1'b0;
+      flush_a       <= 1'b1;
+    end else begin
+      if (acknowledge_b_at_a) begin
+        request_a <= 1'b0;
+      end
+      acknowledge_a <= request_b_at_a;
+      flush_a       <= request_a || acknowledge_a || request_b_at_a || acknowledge_b_at_a;
+    end
+  end
+
+  // Side B mirrors side A
+  always_ff @(posedge clk_b or negedge rst_b_n) begin
+    if (!rst_b_n) begin
+      request_b     <= 1'b1;
+      acknowledge_b <= 1'b0;
+      flush_b       <= 1'b1;
+    end else begin
+      if (acknowledge_a_at_b) begin
+        request_b <= 1'b0;
+      end
+      acknowledge_b <= request_a_at_b;
+      flush_b       <= request_b || acknowledge_b || request_a_at_b || acknowledge_a_at_b;
+    end
+  end
+
+  assign open_a = !flush_a;
+  assign open_b = !flush_b;
+
+endmodule

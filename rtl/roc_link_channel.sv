@@ -1,0 +1,267 @@
+// Link channel
+module roc_link_channel #(
+  parameter int CHANNEL        = 0,
+  parameter int PREFETCH_DEPTH = 2
+) (
+  input  logic            clk_core_root,
+  input  logic            clk_bunch_root,
+  input  logic [2:0]      core_rst_n,
+  input  logic [2:0]      bunch_rst_n,
+  input  logic            scan_en,
+  input  logic            bist_mode,
+
+  input  logic [7:0]      link_data,
+  input  logic [15:0]     crossing_bunch,
+  input  logic [3:0]      link_enable_bunch,
+  input  logic            settings_valid_bunch,
+
+  input  logic [3:0]      link_enable_core,
+  input  logic [15:0]     crossing_core,
+  input  logic            current_valid,
+  input  logic [15:0]     current_crossing,
+  input  logic [15:0]     expire_limit,
+  input  logic [15:0]     horizon,
+  input  logic            active_channel,
+
+  input  logic            transport_ready,
+  output logic            transport_valid,
+  output logic [3:0]      transport_link,
+  output logic [31:0]     transport_hit,
+  output logic [2:0]      transport_age,
+  output logic            channel_complete,
+  output logic            channel_waiting,
+
+  input  logic            counter_clear,
+  output logic [3:0][15:0] link_hit_count,
+  output logic [31:0]     expired_count,
+  output logic [3:0]      link_error_event,
+  output logic [3:0]      link_overflow_event,
+  output logic [3:0]      link_aligned_bunch,
+  output logic [3:0]      link_flushed,
+
+  input  logic            bist_enable,
+  input  logic            bist_clear,
+  input  logic            bist_valid,
+  input  logic            bist_write,
+  input  logic [8:0]      bist_address,
+  input  logic            bist_data,
+  output logic [3:0]      bist_fail
+);
+
+  logic              flush_a;
+  logic              flush_b;
+  logic              bist_bunch;
+  logic              bist_core;
+  logic              flush_bunch;
+  logic              flush_core;
+
+  logic [3:0]        link_attention;
+  logic              attention_q;
+  logic              attention_core;
+  logic [3:0]        monitor_busy;
+  logic              clk_monitor;
+
+  logic              flush_q;
+  logic              flushed_valid_q;
+  logic [15:0]       flush_crossing_q;
+  logic              event_before_flush;
+  logic              limit_before_flush;
+  logic              flushed;
+  logic              flush_group_load;
+  logic              clk_flush;
+
+  logic [3:0]        head_match;
+  logic [3:0]        head_newer;
+  logic [3:0]        buffered;
+  logic [3:0]        expired;
+  logic [3:0][31:0]  head_hit;
+  logic [3:0][2:0]   head_age;
+  logic [3:0]        take;
+  logic [3:0]        selected;
+  logic [2:0]        expired_sum;
+  logic              clk_expired;
+
+  // Compare crossings modulo 2^16
+  function automatic logic older(input logic [15:0] a, input logic [15:0] b);
+    return (a - b) >= 16'h8000;
+  endfunction
+
+  // One handshake serves all four FIFOs, because they share both resets and bist_mode.
+  // BIST holds them flushed.
+  roc_flush_handshake u_flush (
+    .clk_a   (clk_bunch_root),
+    .rst_a_n (bunch_rst_n[0]),
+    .clk_b   (clk_core_root),
+    .rst_b_n (core_rst_n[0]),
+    .flush_a (flush_a),
+    .open_a  (),
+    .flush_b (flush_b),
+    .open_b  ()
+  );
+
+  roc_sync u_bist_bunch (
+    .clk      (clk_bunch_root),
+    .rst_n    (bunch_rst_n[0]),
+    .async_in (bist_mode),
+    .sync_out (bist_bunch)
+  );
+
+  roc_sync u_bist_core (
+    .clk      (clk_core_root),
+    .rst_n    (core_rst_n[0]),
+    .async_in (bist_mode),
+    .sync_out (bist_core)
+  );
+
+  assign flush_bunch = flush_a || bist_bunch;
+  assign flush_core  = flush_b || bist_core;
+
+  // Wake the core side on traffic
+  always_ff @(posedge clk_bunch_root or negedge bunch_rst_n[0]) begin
+    if (!bunch_rst_n[0]) begin
+      attention_q <= 1'b1;
+    end else begin
+      attention_q <= |link_attention;
+    end
+  end
+
+  roc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_attention_sync (
+    .clk      (clk_core_root),
+    .rst_n    (core_rst_n[0]),
+    .async_in (attention_q),
+    .sync_out (attention_core)
+  );
+
+  roc_clock_gate u_monitor_gate (
+    .clk         (clk_core_root),
+    .enable      (attention_core || flush_core || (|monitor_busy)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_monitor)
+  );
+
+  for (genvar j = 0; j < 4; j++) begin : g_link
+    roc_link #(
+      .PREFETCH_DEPTH (PREFETCH_DEPTH)
+    ) u_link (
+      .clk_core_root    (clk_core_root),
+      .clk_bunch_root   (clk_bunch_root),
+      .clk_monitor      (clk_monitor),
+      .core_rst_n       (core_rst_n),
+      .bunch_rst_n      (bunch_rst_n),
+      .scan_en          (scan_en),
+      .flush_bunch      (flush_bunch),
+      .flush_core       (flush_core),
+      .link_data        (link_data[2*j+1:2*j]),
+      .link_active      (link_enable_bunch[j] && settings_valid_bunch),
+      .crossing_bunch   (crossing_bunch),
+      .aligned          (link_aligned_bunch[j]),
+      .attention        (link_attention[j]),
+      .link_enable      (link_enable_core[j]),
+      .current_valid    (current_valid),
+      .current_crossing (current_crossing),
+      .expire_limit     (expire_limit),
+      .selected         (selected[j]),
+      .active_channel   (active_channel),
+      .take             (take[j]),
+      .head_match       (head_match[j]),
+      .head_newer       (head_newer[j]),
+      .head_hit         (head_hit[j]),
+      .head_age         (head_age[j]),
+      .buffered         (buffered[j]),
+      .expired          (expired[j]),
+      .counter_clear    (counter_clear),
+      .hit_count        (link_hit_count[j]),
+      .error_event      (link_error_event[j]),
+      .overflow_event   (link_overflow_event[j]),
+      .monitor_busy     (monitor_busy[j]),
+      .bist_enable      (bist_enable),
+      .bist_clear       (bist_clear),
+      .bist_valid       (bist_valid),
+      .bist_write       (bist_write),
+      .bist_address     (bist_address),
+      .bist_data        (bist_data),
+      .bist_fail        (bist_fail[j])
+    );
+  end
+
+  // Flag events before the flush
+  assign event_before_flush = older(current_crossing, flush_crossing_q);
+  assign limit_before_flush = older(expire_limit, flush_crossing_q);
+  assign flushed            = flush_core || (flushed_valid_q && event_before_flush);
+  assign flush_group_load   = flush_core || flush_q || (flushed_valid_q && !limit_before_flush);
+
+  roc_clock_gate u_flush_gate (
+    .clk         (clk_core_root),
+    .enable      (flush_group_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_flush)
+  );
+
+  always_ff @(posedge clk_flush or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      flush_q          <= 1'b1;
+      flushed_valid_q  <= 1'b0;
+      flush_crossing_q <= '0;
+    end else begin
+      flush_q <= flush_core;
+      if (flush_q && !flush_core) begin
+        flushed_valid_q  <= 1'b1;
+        flush_crossing_q <= crossing_core;
+      end else if (!limit_before_flush) begin
+        flushed_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign link_flushed = {4{flushed}};
+
+  roc_group_select #(
+    .CHANNEL (CHANNEL)
+  ) u_group_select (
+    .clk_core_root    (clk_core_root),
+    .rst_n            (core_rst_n[0]),
+    .scan_en          (scan_en),
+    .link_enable      (link_enable_core),
+    .current_valid    (current_valid),
+    .current_crossing (current_crossing),
+    .horizon          (horizon),
+    .flushed          (flushed),
+    .head_match       (head_match),
+    .head_newer       (head_newer),
+    .buffered         (buffered),
+    .head_hit         (head_hit),
+    .head_age         (head_age),
+    .take             (take),
+    .selected         (selected),
+    .transport_ready  (transport_ready),
+    .transport_valid  (transport_valid),
+    .transport_link   (transport_link),
+    .transport_hit    (transport_hit),
+    .transport_age    (transport_age),
+    .channel_complete (channel_complete),
+    .channel_waiting  (channel_waiting)
+  );
+
+  // Count expired hits
+  assign expired_sum = {2'b00, expired[0]} + {2'b00, expired[1]} + {2'b00, expired[2]} + {2'b00, expired[3]};
+
+  roc_clock_gate u_expired_gate (
+    .clk         (clk_core_root),
+    .enable      (counter_clear || (|expired)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_expired)
+  );
+
+  always_ff @(posedge clk_expired or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      expired_count <= '0;
+    end else if (counter_clear) begin
+      expired_count <= '0;
+    end else begin
+      expired_count <= expired_count + {29'd0, expired_sum};
+    end
+  end
+
+endmodule

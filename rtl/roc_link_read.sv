@@ -1,0 +1,238 @@
+// Link FIFO read side and prefetch
+module roc_link_read #(
+  parameter int PREFETCH_DEPTH = 2
+) (
+  input  logic        clk_core_root,
+  input  logic [2:0]  rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+  input  logic [9:0]  write_gray_sync,
+  output logic [9:0]  read_gray_q,
+
+  output logic        read_enable,
+  output logic [8:0]  read_address,
+  output logic        read_issued_q,
+  input  logic [31:0] read_data,
+
+  input  logic        link_enable,
+  input  logic        current_valid,
+  input  logic [15:0] current_crossing,
+  input  logic [15:0] expire_limit,
+  input  logic        selected,
+  input  logic        active_channel,
+  input  logic        take,
+
+  output logic        head_match,
+  output logic        head_newer,
+  output logic [31:0] head_hit,
+  output logic [2:0]  head_age,
+  output logic        buffered,
+  output logic        expired,
+
+  input  logic        counter_clear,
+  output logic [15:0] hit_count
+);
+
+  localparam int COUNT_WIDTH = $clog2(PREFETCH_DEPTH + 3);
+
+  // Compare crossings modulo 2^16
+  function automatic logic older(input logic [15:0] a, input logic [15:0] b);
+    return (a - b) >= 16'h8000;
+  endfunction
+
+  logic [9:0]             read_gray;
+  logic [9:0]             pointer_copy [3];
+  logic [9:0]             pointer_vote [3];
+  logic [9:0]             read_binary;
+  logic [9:0]             read_gray_increment;
+  logic [9:0]             read_gray_next;
+  logic                   pointer_update;
+  logic                   empty;
+
+  logic                   captured_q;
+  logic [COUNT_WIDTH-1:0] slot_count_q;
+  logic [2:0]             age_q;
+  logic [7:0]             epoch_q;
+  logic [PREFETCH_DEPTH-1:0][7:0]  slot_epoch;
+  logic [PREFETCH_DEPTH-1:0][31:0] slot_hit;
+
+  logic                   capture_marker;
+  logic                   capture_hit;
+  logic                   head_from_slot;
+  logic                   head_valid;
+  logic [15:0]            head_crossing;
+  logic                   head_takeable;
+  logic                   pop;
+  logic                   slot_pop;
+  logic                   append;
+  logic [COUNT_WIDTH-1:0] occupancy;
+  logic [COUNT_WIDTH-1:0] freed;
+  logic [COUNT_WIDTH-1:0] append_position;
+  logic                   control_load;
+  logic                   clk_control;
+  logic                   clk_epoch;
+  logic                   count_load;
+  logic                   clk_count;
+
+  // Convert the Gray read pointer
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      read_binary[i] = ^(read_gray >> i);
+    end
+  end
+
+  assign read_gray_increment = (read_binary + 10'd1) ^ ((read_binary + 10'd1) >> 1);
+  assign pointer_update      = read_enable || flush;
+  assign read_gray_next      = flush ? '0 : read_gray_increment;
+
+  // Triplicate the pointer. Copy 0 feeds the synchronizers, so that each first stage sees one flop.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_pointer
+    roc_tmr_copy #(
+      .WIDTH (10)
+    ) u_copy (
+      .clk         (clk_core_root),
+      .rst_n       (rst_n[copy]),
+      .test_enable (scan_en),
+      .update      (pointer_update),
+      .next_value  (read_gray_next),
+      .sibling_a   (pointer_copy[(copy + 1) % 3]),
+      .sibling_b   (pointer_copy[(copy + 2) % 3]),
+      .copy_q      (pointer_copy[copy]),
+      .vote        (pointer_vote[copy]),
+      .disagree    ()
+    );
+  end
+
+  assign read_gray = pointer_vote[0];
+  assign read_gray_q = pointer_copy[0];
+
+  assign empty        = (read_gray == write_gray_sync);
+  assign read_address = read_binary[8:0];
+
+  // Classify the captured word
+  assign capture_marker   = &read_data[23:4];
+  assign capture_hit      = captured_q && !capture_marker;
+
+  // Present the head word
+  assign head_from_slot = (slot_count_q != '0);
+  assign head_valid     = !flush && (head_from_slot || capture_hit);
+  assign head_hit       = head_from_slot ? slot_hit[0] : read_data;
+  assign head_crossing  = {head_from_slot ? slot_epoch[0] : epoch_q, head_hit[31:24]};
+
+  assign head_match    = head_valid && link_enable && current_valid && (head_crossing == current_crossing);
+  assign head_newer    = head_valid && older(current_crossing, head_crossing);
+  assign expired       = head_valid && older(head_crossing, expire_limit) && !take;
+  assign head_takeable = head_match && selected && active_channel;
+  assign head_age      = head_from_slot ? age_q : 3'd2;
+
+  // Count tokens in flight and in slots
+  assign pop             = take || expired;
+  assign slot_pop        = pop && head_from_slot;
+  assign append          = capture_hit && (head_from_slot || !pop);
+  assign occupancy       = COUNT_WIDTH'(read_issued_q) + COUNT_WIDTH'(captured_q) + slot_count_q;
+  assign freed           = COUNT_WIDTH'(captured_q && capture_marker) + COUNT_WIDTH'(pop);
+  assign read_enable     = !flush && !empty && (occupancy - freed < COUNT_WIDTH'(PREFETCH_DEPTH));
+  assign append_position = slot_count_q - COUNT_WIDTH'(slot_pop);
+  assign buffered        = !empty || read_issued_q || captured_q || head_from_slot;
+
+  // Update the read pipeline
+  assign control_load = flush || read_enable || read_issued_q || captured_q || pop || head_takeable ||
+                        (age_q != '0);
+
+  roc_clock_gate u_control_gate (
+    .clk         (clk_core_root),
+    .enable      (control_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
+  );
+
+  always_ff @(posedge clk_control or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      read_issued_q <= 1'b0;
+      captured_q    <= 1'b0;
+      slot_count_q  <= '0;
+      age_q         <= '0;
+    end else begin
+      read_issued_q <= read_enable;
+      captured_q    <= read_issued_q && !flush;
+      slot_count_q  <= flush ? '0 : append_position + COUNT_WIDTH'(append);
+      if (head_from_slot && !pop) begin
+        age_q <= !head_takeable ? 3'd0 : (age_q == 3'd7) ? age_q : age_q + 3'd1;
+      end else if (!head_from_slot && append) begin
+        age_q <= head_takeable ? 3'd3 : 3'd0;
+      end else begin
+        age_q <= 3'd0;
+      end
+    end
+  end
+
+  // Take the epoch from each marker
+  roc_clock_gate u_epoch_gate (
+    .clk         (clk_core_root),
+    .enable      (captured_q && capture_marker),
+    .test_enable (scan_en),
+    .gated_clk   (clk_epoch)
+  );
+
+  always_ff @(posedge clk_epoch or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      epoch_q <= '0;
+    end else begin
+      epoch_q <= read_data[31:24];
+    end
+  end
+
+  // Shift the prefetch slots
+  for (genvar slot = 0; slot < PREFETCH_DEPTH; slot++) begin : g_slot
+    logic        clk_slot;
+    logic        slot_append;
+    logic [7:0]  epoch_slot_q;
+    logic [31:0] hit_q;
+
+    assign slot_append = append && (append_position == COUNT_WIDTH'(slot));
+
+    roc_clock_gate u_slot_gate (
+      .clk         (clk_core_root),
+      .enable      (slot_pop || slot_append),
+      .test_enable (scan_en),
+      .gated_clk   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot or negedge rst_n[0]) begin
+      if (!rst_n[0]) begin
+        epoch_slot_q <= '0;
+        hit_q        <= '0;
+      end else if (slot_append) begin
+        epoch_slot_q <= epoch_q;
+        hit_q        <= read_data;
+      end else begin
+        epoch_slot_q <= slot_epoch[(slot + 1) % PREFETCH_DEPTH];
+        hit_q        <= slot_hit[(slot + 1) % PREFETCH_DEPTH];
+      end
+    end
+
+    assign slot_epoch[slot] = epoch_slot_q;
+    assign slot_hit[slot]   = hit_q;
+  end
+
+  // Count words read
+  assign count_load = counter_clear || (captured_q && !capture_marker);
+
+  roc_clock_gate u_count_gate (
+    .clk         (clk_core_root),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      hit_count <= '0;
+    end else if (counter_clear) begin
+      hit_count <= '0;
+    end else begin
+      hit_count <= hit_count + 16'd1;
+    end
+  end
+
+endmodule

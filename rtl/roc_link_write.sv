@@ -1,0 +1,151 @@
+// Link FIFO write side
+module roc_link_write (
+  input  logic        clk_bunch_root,
+  input  logic        clk_link,
+  input  logic [2:0]  rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+  input  logic [15:0] crossing_bunch,
+
+  input  logic        stamp_valid,
+  input  logic [7:0]  stamp,
+  input  logic        hit_valid,
+  input  logic [31:0] hit,
+  input  logic        realigned,
+  input  logic        last_character,
+  input  logic        receiver_error,
+
+  input  logic [9:0]  read_gray_sync,
+  output logic [9:0]  write_gray_q,
+  output logic        write_enable,
+  output logic [8:0]  write_address,
+  output logic [31:0] write_data,
+
+  output logic        wake,
+  output logic        attention_q,
+  output logic        error_toggle_q,
+  output logic        overflow_toggle_q
+);
+
+  logic [9:0]  write_gray;
+  logic [9:0]  pointer_copy [3];
+  logic [9:0]  pointer_vote [3];
+  logic [9:0]  write_binary;
+  logic [9:0]  write_gray_increment;
+  logic [9:0]  write_gray_next;
+  logic        pointer_update;
+  logic        full;
+
+  logic [7:0]  epoch_q;
+  logic        marker_needed_q;
+  logic        drop_word_q;
+  logic [1:0]  event_hold_q;
+
+  logic [7:0]  upper;
+  logic        marker_needed;
+  logic        write_marker;
+  logic        marker_dropped;
+  logic        reserved;
+  logic        write_hit;
+  logic        overflow;
+  logic        link_error;
+
+  // Convert the Gray write pointer
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      write_binary[i] = ^(write_gray >> i);
+    end
+  end
+
+  assign write_gray_increment = (write_binary + 10'd1) ^ ((write_binary + 10'd1) >> 1);
+  assign pointer_update       = write_enable || flush;
+  assign write_gray_next      = flush ? '0 : write_gray_increment;
+
+  // Triplicate the pointer. Copy 0 feeds the synchronizers, so that each first stage sees one flop.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_pointer
+    roc_tmr_copy #(
+      .WIDTH (10)
+    ) u_copy (
+      .clk         (clk_bunch_root),
+      .rst_n       (rst_n[copy]),
+      .test_enable (scan_en),
+      .update      (pointer_update),
+      .next_value  (write_gray_next),
+      .sibling_a   (pointer_copy[(copy + 1) % 3]),
+      .sibling_b   (pointer_copy[(copy + 2) % 3]),
+      .copy_q      (pointer_copy[copy]),
+      .vote        (pointer_vote[copy]),
+      .disagree    ()
+    );
+  end
+
+  assign write_gray = pointer_vote[0];
+  assign write_gray_q = pointer_copy[0];
+
+  assign full = (write_gray[9:8] == ~read_gray_sync[9:8]) && (write_gray[7:0] == read_gray_sync[7:0]);
+
+  // Extend the stamp
+  assign upper         = crossing_bunch[15:8] - {7'd0, stamp > crossing_bunch[7:0]};
+  assign marker_needed = marker_needed_q || (upper != epoch_q);
+
+  // The marker is written with the first character of a word, so that the hit itself is
+  // written as its last character is decoded and reaches the core side sooner.
+  assign write_marker   = stamp_valid && marker_needed && !full && !flush;
+  assign marker_dropped = stamp_valid && marker_needed && full;
+  assign reserved       = &hit[23:4];
+  assign write_hit      = hit_valid && !reserved && !drop_word_q && !full && !flush;
+  assign overflow       = hit_valid && !reserved && (drop_word_q || full) && !flush;
+  assign link_error     = receiver_error || (hit_valid && reserved);
+
+  assign write_enable  = write_marker || write_hit;
+  assign write_address = write_binary[8:0];
+  assign write_data    = write_marker ? {upper, 20'hFFFFF, 4'h0} : hit;
+
+  // Track markers and dropped words
+  always_ff @(posedge clk_link or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      epoch_q         <= '0;
+      marker_needed_q <= 1'b1;
+      drop_word_q     <= 1'b0;
+    end else begin
+      if (write_marker) begin
+        epoch_q <= upper;
+      end
+      if (flush || realigned || marker_dropped) begin
+        marker_needed_q <= 1'b1;
+      end else if (write_marker) begin
+        marker_needed_q <= 1'b0;
+      end
+      if (stamp_valid) begin
+        drop_word_q <= marker_dropped;
+      end
+    end
+  end
+
+  // Raise attention from the last character of a word, before the pointer moves, and report events
+  always_ff @(posedge clk_link or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      attention_q       <= 1'b1;
+      error_toggle_q    <= 1'b0;
+      overflow_toggle_q <= 1'b0;
+      event_hold_q      <= '0;
+    end else begin
+      attention_q  <= flush || last_character || ((pointer_update ? write_gray_next : write_gray) != read_gray_sync) ||
+                      link_error || overflow || (event_hold_q != 2'd0);
+      if (link_error) begin
+        error_toggle_q <= !error_toggle_q;
+      end
+      if (overflow) begin
+        overflow_toggle_q <= !overflow_toggle_q;
+      end
+      if (link_error || overflow) begin
+        event_hold_q <= 2'd3;
+      end else if (event_hold_q != 2'd0) begin
+        event_hold_q <= event_hold_q - 2'd1;
+      end
+    end
+  end
+
+  assign wake = flush || attention_q;
+
+endmodule

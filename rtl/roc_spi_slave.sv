@@ -1,0 +1,181 @@
+// SPI slave
+module roc_spi_slave (
+  input  logic        clk_spi_root,
+  input  logic        spi_frame_rst_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+
+  input  logic        clk_core_root,
+  input  logic [2:0]  core_rst_n,
+  input  logic        scan_en,
+
+  output logic        spi_request,
+  output logic        spi_write,
+  output logic [6:0]  spi_address,
+  output logic [15:0] spi_write_data,
+  input  logic [31:0] spi_response
+);
+
+  localparam logic [5:0] FRAME_BITS = 6'd32;
+
+  // Count the rising edges of the frame
+  logic [5:0] bit_count;
+  logic       frame_running;
+  logic       last_bit;
+  logic       bit_count_disagree;
+  logic       request_toggle_disagree;
+
+  assign frame_running = bit_count != FRAME_BITS;
+  assign last_bit = bit_count == FRAME_BITS - 6'd1;
+
+  roc_tmr_reg #(
+    .WIDTH       (6),
+    .RESET_VALUE ('0)
+  ) u_bit_count (
+    .clk         (clk_spi_root),
+    .rst_n       ({3{spi_frame_rst_n}}),
+    .test_enable (scan_en),
+    .update      (frame_running),
+    .next_value  (bit_count + 6'd1),
+    .value       (bit_count),
+    .disagree    (bit_count_disagree)
+  );
+
+  // Shift in the request
+  logic        clk_frame;
+  logic [30:0] shift;
+
+  roc_clock_gate u_frame_gate (
+    .clk         (clk_spi_root),
+    .enable      (frame_running | bit_count_disagree | request_toggle_disagree),
+    .test_enable (scan_en),
+    .gated_clk   (clk_frame)
+  );
+
+  always_ff @(posedge clk_frame or negedge spi_frame_rst_n) begin
+    if (!spi_frame_rst_n) begin
+      shift <= '0;
+    end else begin
+      shift <= {shift[29:0], spi_mosi};
+    end
+  end
+
+  // Launch the response bits on falling edges
+  // Bit 31 is driven from the falling edge of spi_cs_n, before any clock
+  // edge, and every later bit comes straight from a flop so that spi_miso
+  // meets its 10 ns output budget.
+  logic first_bit;
+  logic miso_q;
+
+  always_ff @(negedge clk_frame or negedge spi_frame_rst_n) begin
+    if (!spi_frame_rst_n) begin
+      first_bit <= 1'b1;
+      miso_q    <= 1'b0;
+    end else begin
+      first_bit <= 1'b0;
+      miso_q    <= spi_response[5'd31 - bit_count[4:0]];
+    end
+  end
+
+  assign spi_miso = spi_frame_rst_n & (first_bit ? spi_response[31] : miso_q);
+
+  // Hold the finished word until the next frame ends
+  // These flops are reset by the core reset and not by spi_cs_n, so that a
+  // word survives the end of its frame until the core has taken it.
+  logic        clk_word;
+  logic        word_write;
+  logic [6:0]  word_address;
+  logic [15:0] word_data;
+
+  roc_clock_gate u_word_gate (
+    .clk         (clk_spi_root),
+    .enable      (last_bit),
+    .test_enable (scan_en),
+    .gated_clk   (clk_word)
+  );
+
+  always_ff @(posedge clk_word or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      word_write   <= 1'b0;
+      word_address <= '0;
+      word_data    <= '0;
+    end else begin
+      word_write   <= shift[30];
+      word_address <= shift[29:23];
+      word_data    <= {shift[14:0], spi_mosi};
+    end
+  end
+
+  // Toggle the request at the last edge
+  // A frame that ends while the core is in reset leaves the toggle at its
+  // reset value, so the frame is dropped.
+  logic request_toggle;
+
+  roc_tmr_reg #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_request_toggle (
+    .clk         (clk_spi_root),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      (last_bit),
+    .next_value  (~request_toggle),
+    .value       (request_toggle),
+    .disagree    (request_toggle_disagree)
+  );
+
+  // Synchronize the request into the core domain
+  logic request_sync;
+  logic request_seen;
+  logic request_seen_disagree;
+  logic request_new;
+
+  roc_sync u_request_sync (
+    .clk      (clk_core_root),
+    .rst_n    (core_rst_n[0]),
+    .async_in (request_toggle),
+    .sync_out (request_sync)
+  );
+
+  assign request_new = request_sync != request_seen;
+
+  roc_tmr_reg #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_request_seen (
+    .clk         (clk_core_root),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      (request_new),
+    .next_value  (request_sync),
+    .value       (request_seen),
+    .disagree    (request_seen_disagree)
+  );
+
+  // Capture the held word in the core domain
+  logic clk_request;
+
+  roc_clock_gate u_request_gate (
+    .clk         (clk_core_root),
+    .enable      (request_new | spi_request | request_seen_disagree),
+    .test_enable (scan_en),
+    .gated_clk   (clk_request)
+  );
+
+  always_ff @(posedge clk_request or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      spi_request    <= 1'b0;
+      spi_write      <= 1'b0;
+      spi_address    <= '0;
+      spi_write_data <= '0;
+    end else begin
+      spi_request <= request_new;
+      if (request_new) begin
+        spi_write      <= word_write;
+        spi_address    <= word_address;
+        spi_write_data <= word_data;
+      end
+    end
+  end
+
+endmodule

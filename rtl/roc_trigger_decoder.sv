@@ -1,0 +1,280 @@
+// Trigger decoder
+module roc_trigger_decoder (
+  input  logic        clk_bunch_root,
+  input  logic [2:0]  bunch_rst_n,
+  input  logic        scan_en,
+
+  input  logic        trig_in,
+  input  logic        settings_valid_bunch,
+  input  logic [9:0]  latency_bunch,
+
+  output logic [15:0] crossing_bunch,
+  output logic [15:0] crossing_gray_bunch,
+
+  output logic        trigger_valid,
+  output logic [15:0] trigger_crossing,
+  output logic [15:0] trigger_event,
+
+  output logic        forward_bcr,
+  output logic        forward_ecr,
+
+  output logic        trigger_locked_bunch,
+  output logic        trigger_corrected_toggle,
+  output logic        trigger_error_toggle
+);
+
+  localparam logic [4:0] CODE_IDLE = 5'b10011;
+  localparam logic [4:0] CODE_TRIG = 5'b11100;
+  localparam logic [4:0] CODE_BCR  = 5'b01111;
+  localparam logic [4:0] CODE_ECR  = 5'b00000;
+
+  localparam int LOCK_FRAMES  = 4;
+  localparam int UNLOCK_ERRORS = 8;
+
+  // Sample the trigger line
+  logic [4:0] frame;
+
+  always_ff @(posedge clk_bunch_root or negedge bunch_rst_n[0]) begin
+    if (!bunch_rst_n[0]) begin
+      frame <= '0;
+    end else begin
+      frame <= {frame[3:0], trig_in};
+    end
+  end
+
+  // Measure the distance to each code word
+  logic [4:0] idle_difference;
+  logic [4:0] trig_difference;
+  logic [4:0] bcr_difference;
+  logic [4:0] ecr_difference;
+  logic       idle_near;
+  logic       trig_near;
+  logic       bcr_near;
+  logic       ecr_near;
+  logic       frame_exact;
+  logic       frame_near;
+
+  assign idle_difference = frame ^ CODE_IDLE;
+  assign trig_difference = frame ^ CODE_TRIG;
+  assign bcr_difference = frame ^ CODE_BCR;
+  assign ecr_difference = frame ^ CODE_ECR;
+
+  // A difference of at most one bit is a power of two or zero
+  assign idle_near = (idle_difference & (idle_difference - 5'd1)) == 5'd0;
+  assign trig_near = (trig_difference & (trig_difference - 5'd1)) == 5'd0;
+  assign bcr_near = (bcr_difference & (bcr_difference - 5'd1)) == 5'd0;
+  assign ecr_near = (ecr_difference & (ecr_difference - 5'd1)) == 5'd0;
+
+  assign frame_exact = idle_difference == 5'd0 || trig_difference == 5'd0 || bcr_difference == 5'd0
+                       || ecr_difference == 5'd0;
+  assign frame_near = idle_near || trig_near || bcr_near || ecr_near;
+
+  // Count the frame phase
+  logic [2:0] phase;
+  logic [2:0] phase_next;
+  logic       frame_end;
+  logic       locked;
+  logic [2:0] run_count;
+  logic       hunt_match;
+
+  assign frame_end = phase == 3'd4;
+  assign hunt_match = !locked && frame == CODE_IDLE;
+
+  // While hunting, a frame that is not IDLE moves the phase by one bit, as the
+  // phase stays at the frame end and the next window is tested a bit later.
+  always_comb begin
+    if (!settings_valid_bunch) begin
+      phase_next = 3'd0;
+    end else if (!frame_end) begin
+      phase_next = phase + 3'd1;
+    end else if (locked || hunt_match) begin
+      phase_next = 3'd0;
+    end else begin
+      phase_next = 3'd4;
+    end
+  end
+
+  roc_tmr_reg #(
+    .WIDTH (3)
+  ) u_phase (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (1'b1),
+    .next_value  (phase_next),
+    .value       (phase),
+    .disagree    ()
+  );
+
+  // Hunt for the frame and keep the lock
+  logic       lock_update;
+  logic       locked_next;
+  logic [2:0] run_count_next;
+
+  always_comb begin
+    lock_update = 1'b1;
+    locked_next = locked;
+    run_count_next = run_count;
+    if (!settings_valid_bunch) begin
+      locked_next = 1'b0;
+      run_count_next = 3'd0;
+    end else if (!frame_end) begin
+      lock_update = 1'b0;
+    end else if (!locked) begin
+      if (!hunt_match) begin
+        run_count_next = 3'd0;
+      end else if (run_count == 3'(LOCK_FRAMES - 1)) begin
+        locked_next = 1'b1;
+        run_count_next = 3'd0;
+      end else begin
+        run_count_next = run_count + 3'd1;
+      end
+    end else if (frame_near) begin
+      run_count_next = 3'd0;
+    end else if (run_count == 3'(UNLOCK_ERRORS - 1)) begin
+      locked_next = 1'b0;
+      run_count_next = 3'd0;
+    end else begin
+      run_count_next = run_count + 3'd1;
+    end
+  end
+
+  roc_tmr_reg #(
+    .WIDTH (4)
+  ) u_lock (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (lock_update && {locked_next, run_count_next} != {locked, run_count}),
+    .next_value  ({locked_next, run_count_next}),
+    .value       ({locked, run_count}),
+    .disagree    ()
+  );
+
+  // Decode the commands of a locked frame
+  logic decode;
+  logic command_trig;
+  logic command_bcr;
+  logic command_ecr;
+  logic command_corrected;
+  logic command_error;
+
+  assign decode = locked && frame_end && settings_valid_bunch;
+  assign command_trig = decode && trig_near;
+  assign command_bcr = decode && bcr_near;
+  assign command_ecr = decode && ecr_near;
+  assign command_corrected = decode && frame_near && !frame_exact;
+  assign command_error = decode && !frame_near;
+
+  // Count crossings and clear on BCR
+  logic [15:0] crossing_next;
+
+  assign crossing_next = command_bcr ? 16'd0 : crossing_bunch + 16'd1;
+
+  roc_tmr_reg #(
+    .WIDTH (16)
+  ) u_crossing (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (1'b1),
+    .next_value  (crossing_next),
+    .value       (crossing_bunch),
+    .disagree    ()
+  );
+
+  // Launch the Gray copy for the core domain
+  always_ff @(posedge clk_bunch_root or negedge bunch_rst_n[0]) begin
+    if (!bunch_rst_n[0]) begin
+      crossing_gray_bunch <= '0;
+    end else begin
+      crossing_gray_bunch <= crossing_next ^ (crossing_next >> 1);
+    end
+  end
+
+  // Count events and clear on ECR
+  logic [15:0] event_number;
+
+  roc_tmr_reg #(
+    .WIDTH (16)
+  ) u_event (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (command_trig || command_ecr),
+    .next_value  (command_ecr ? 16'd0 : event_number + 16'd1),
+    .value       (event_number),
+    .disagree    ()
+  );
+
+  // Gate the output registers
+  logic pulse_enable;
+  logic stamp_enable;
+  logic report_enable;
+  logic clk_pulse;
+  logic clk_stamp;
+  logic clk_report;
+
+  assign pulse_enable = command_trig || command_bcr || command_ecr || trigger_valid || forward_bcr || forward_ecr;
+  assign stamp_enable = command_trig;
+  assign report_enable = command_corrected || command_error || locked != trigger_locked_bunch;
+
+  roc_clock_gate u_pulse_gate (
+    .clk         (clk_bunch_root),
+    .enable      (pulse_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pulse)
+  );
+
+  roc_clock_gate u_stamp_gate (
+    .clk         (clk_bunch_root),
+    .enable      (stamp_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stamp)
+  );
+
+  roc_clock_gate u_report_gate (
+    .clk         (clk_bunch_root),
+    .enable      (report_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_report)
+  );
+
+  // Register the command pulses
+  always_ff @(posedge clk_pulse or negedge bunch_rst_n[0]) begin
+    if (!bunch_rst_n[0]) begin
+      trigger_valid <= 1'b0;
+      forward_bcr   <= 1'b0;
+      forward_ecr   <= 1'b0;
+    end else begin
+      trigger_valid <= command_trig;
+      forward_bcr   <= command_bcr;
+      forward_ecr   <= command_ecr;
+    end
+  end
+
+  // Stamp the trigger
+  always_ff @(posedge clk_stamp or negedge bunch_rst_n[0]) begin
+    if (!bunch_rst_n[0]) begin
+      trigger_crossing <= '0;
+      trigger_event    <= '0;
+    end else begin
+      trigger_crossing <= crossing_bunch - {6'd0, latency_bunch};
+      trigger_event    <= event_number;
+    end
+  end
+
+  // Report corrections, errors and the lock
+  always_ff @(posedge clk_report or negedge bunch_rst_n[0]) begin
+    if (!bunch_rst_n[0]) begin
+      trigger_corrected_toggle <= 1'b0;
+      trigger_error_toggle     <= 1'b0;
+      trigger_locked_bunch     <= 1'b0;
+    end else begin
+      trigger_corrected_toggle <= trigger_corrected_toggle ^ command_corrected;
+      trigger_error_toggle     <= trigger_error_toggle ^ command_error;
+      trigger_locked_bunch     <= locked;
+    end
+  end
+
+endmodule

@@ -1,0 +1,434 @@
+// Trigger decoder, pending-event queue and command encoder test
+`timescale 1ns / 1ps
+
+module event_trigger_tb;
+
+  localparam real CORE_HALF = 4.1665;
+  localparam real BUNCH_HALF = 12.5;
+  localparam int  LATENCY = 200;
+
+  localparam logic [4:0] CODE_IDLE = 5'b10011;
+  localparam logic [4:0] CODE_TRIG = 5'b11100;
+  localparam logic [4:0] CODE_BCR  = 5'b01111;
+  localparam logic [4:0] CODE_ECR  = 5'b00000;
+
+  logic clk_core_root = 1'b0;
+  logic clk_bunch_root = 1'b0;
+  logic [2:0] core_rst_n = 3'b000;
+  logic [2:0] bunch_rst_n = 3'b000;
+
+  always #(CORE_HALF) clk_core_root = ~clk_core_root;
+  always #(BUNCH_HALF) clk_bunch_root = ~clk_bunch_root;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  // Units under test
+  logic        trig_in = 1'b0;
+  logic [15:0] crossing_bunch;
+  logic [15:0] crossing_gray_bunch;
+  logic        trigger_valid;
+  logic [15:0] trigger_crossing;
+  logic [15:0] trigger_event;
+  logic        forward_bcr;
+  logic        forward_ecr;
+  logic        trigger_locked_bunch;
+  logic        trigger_corrected_toggle;
+  logic        trigger_error_toggle;
+
+  roc_trigger_decoder u_trigger (
+    .clk_bunch_root           (clk_bunch_root),
+    .bunch_rst_n              (bunch_rst_n),
+    .scan_en                  (1'b0),
+    .trig_in                  (trig_in),
+    .settings_valid_bunch     (1'b1),
+    .latency_bunch            (10'(LATENCY)),
+    .crossing_bunch           (crossing_bunch),
+    .crossing_gray_bunch      (crossing_gray_bunch),
+    .trigger_valid            (trigger_valid),
+    .trigger_crossing         (trigger_crossing),
+    .trigger_event            (trigger_event),
+    .forward_bcr              (forward_bcr),
+    .forward_ecr              (forward_ecr),
+    .trigger_locked_bunch     (trigger_locked_bunch),
+    .trigger_corrected_toggle (trigger_corrected_toggle),
+    .trigger_error_toggle     (trigger_error_toggle)
+  );
+
+  logic        queue_valid;
+  logic [15:0] queue_crossing;
+  logic [15:0] queue_event;
+  logic [3:0]  queue_dropped;
+  logic        queue_pop = 1'b0;
+  logic        queue_empty;
+  logic        queue_full;
+
+  roc_event_queue u_queue (
+    .clk_bunch_root   (clk_bunch_root),
+    .bunch_rst_n      (bunch_rst_n),
+    .clk_core_root    (clk_core_root),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (1'b0),
+    .trigger_valid    (trigger_valid),
+    .trigger_crossing (trigger_crossing),
+    .trigger_event    (trigger_event),
+    .queue_valid      (queue_valid),
+    .queue_crossing   (queue_crossing),
+    .queue_event      (queue_event),
+    .queue_dropped    (queue_dropped),
+    .queue_pop        (queue_pop),
+    .queue_empty      (queue_empty),
+    .queue_full       (queue_full)
+  );
+
+  logic        command_issue = 1'b0;
+  logic [2:0]  command_opcode = 3'd0;
+  logic [1:0]  command_lines = 2'd0;
+  logic [11:0] command_payload = 12'd0;
+  logic        command_busy;
+  logic [1:0]  cmd_out;
+
+  roc_command_encoder u_command (
+    .clk_core_root   (clk_core_root),
+    .core_rst_n      (core_rst_n[0]),
+    .clk_bunch_root  (clk_bunch_root),
+    .bunch_rst_n     (bunch_rst_n),
+    .scan_en         (1'b0),
+    .command_issue   (command_issue),
+    .command_opcode  (command_opcode),
+    .command_lines   (command_lines),
+    .command_payload (command_payload),
+    .command_busy    (command_busy),
+    .forward_bcr     (forward_bcr),
+    .forward_ecr     (forward_ecr),
+    .cmd_out         (cmd_out)
+  );
+
+  // Count bunch edges and record what the decoder reports
+  int tick = 0;
+  int triggers_seen = 0;
+  int bcr_seen = 0;
+  int ecr_seen = 0;
+  int last_trigger_tick = 0;
+  logic [15:0] last_trigger_crossing;
+  logic [15:0] last_trigger_event;
+  logic [15:0] expected_crossing;
+
+  always @(posedge clk_bunch_root) begin
+    tick <= tick + 1;
+    if (trigger_valid) begin
+      triggers_seen <= triggers_seen + 1;
+      last_trigger_crossing <= trigger_crossing;
+      last_trigger_event <= trigger_event;
+      last_trigger_tick <= tick;
+      // The stamp is the counter of the decode crossing, one before this one
+      if (trigger_crossing != 16'(crossing_bunch - 16'd1 - 16'(LATENCY))) begin
+        failed++;
+        $display("FAIL trigger stamp %0d with crossing %0d", trigger_crossing, crossing_bunch);
+      end
+    end
+    if (forward_bcr) begin
+      bcr_seen <= bcr_seen + 1;
+    end
+    if (forward_ecr) begin
+      ecr_seen <= ecr_seen + 1;
+    end
+  end
+
+  // Record command-line frames
+  int          frame_count [2];
+  logic [15:0] frame_word [2];
+  int          frame_start_tick [2];
+  int          frame_bit [2];
+  logic [15:0] frame_history [2][$];
+
+  initial begin
+    frame_count[0] = 0;
+    frame_count[1] = 0;
+    frame_bit[0] = -1;
+    frame_bit[1] = -1;
+  end
+
+  // A value sampled at an edge was launched at the edge before it
+  always @(posedge clk_bunch_root) begin
+    for (int line = 0; line < 2; line++) begin
+      if (frame_bit[line] < 0) begin
+        if (cmd_out[line]) begin
+          frame_bit[line] = 1;
+          frame_word[line] = 16'h8000;
+          frame_start_tick[line] = tick - 1;
+        end
+      end else begin
+        frame_word[line][15 - frame_bit[line]] = cmd_out[line];
+        frame_bit[line]++;
+        if (frame_bit[line] == 16) begin
+          frame_bit[line] = -1;
+          frame_count[line]++;
+          frame_history[line].push_back(frame_word[line]);
+        end
+      end
+    end
+  end
+
+  // Send trigger-line bits from a queue, with IDLE frames whenever it runs dry
+  logic bit_queue [$];
+  bit   last_queue [$];
+  bit   user_queue [$];
+  int   user_bits = 0;
+  int   last_bit_tick;
+  bit   last_pending = 1'b0;
+
+  always @(negedge clk_bunch_root) begin
+    if (bit_queue.size() == 0) begin
+      for (int index = 4; index >= 0; index--) begin
+        bit_queue.push_back(CODE_IDLE[index]);
+        last_queue.push_back(1'b0);
+        user_queue.push_back(1'b0);
+      end
+    end
+    trig_in <= bit_queue.pop_front();
+    last_pending <= last_queue.pop_front();
+    if (user_queue.pop_front()) begin
+      user_bits--;
+    end
+  end
+
+  always @(posedge clk_bunch_root) begin
+    if (last_pending) begin
+      last_bit_tick <= tick;
+    end
+  end
+
+  task automatic send_bits(input logic [4:0] code, input int count);
+    for (int index = count - 1; index >= 0; index--) begin
+      bit_queue.push_back(code[index]);
+      last_queue.push_back(index == 0);
+      user_queue.push_back(1'b1);
+      user_bits++;
+    end
+  endtask
+
+  task automatic send_frame(input logic [4:0] code);
+    send_bits(code, 5);
+  endtask
+
+  task automatic send_idles(input int count);
+    for (int index = 0; index < count; index++) begin
+      send_frame(CODE_IDLE);
+    end
+  endtask
+
+  // Wait until the frames sent so far are decoded and reported
+  task automatic settle();
+    while (user_bits > 0) begin
+      @(posedge clk_bunch_root);
+    end
+    repeat (4) @(posedge clk_bunch_root);
+  endtask
+
+  // Pop one entry and return its fields
+  task automatic pop_entry(output logic [15:0] crossing, output logic [15:0] event_number,
+                           output logic [3:0] dropped);
+    int wait_cycles = 0;
+    while (!queue_valid && wait_cycles < 100) begin
+      @(posedge clk_core_root);
+      wait_cycles++;
+    end
+    crossing = queue_crossing;
+    event_number = queue_event;
+    dropped = queue_dropped;
+    @(negedge clk_core_root);
+    queue_pop = 1'b1;
+    @(negedge clk_core_root);
+    queue_pop = 1'b0;
+  endtask
+
+  logic [15:0] popped_crossing;
+  logic [15:0] popped_event;
+  logic [3:0]  popped_dropped;
+  logic        toggle_before;
+  int          count_before;
+  logic [4:0]  frame;
+
+  initial begin
+    #100;
+    bunch_rst_n = 3'b111;
+    core_rst_n = 3'b111;
+
+    $display("hunting for the frame from a misaligned start");
+    send_bits(5'b00001, 2);
+    send_idles(3);
+    settle();
+    check(!trigger_locked_bunch, "lock after too few aligned frames");
+    send_idles(8);
+    settle();
+    check(trigger_locked_bunch, "lock after aligned IDLE frames");
+
+    $display("stamping a trigger");
+    send_frame(CODE_TRIG);
+    settle();
+    check(triggers_seen == 1, "one trigger decoded");
+    check(last_trigger_event == 16'd0, "first event number is 0");
+
+    $display("BCR then TRIG");
+    send_frame(CODE_BCR);
+    send_frame(CODE_TRIG);
+    settle();
+    check(last_trigger_crossing == 16'(4 - LATENCY), $sformatf("TRIG after BCR stamped %0d", last_trigger_crossing));
+    check(bcr_seen == 1, "BCR forwarded");
+
+    $display("ECR then TRIG");
+    send_frame(CODE_ECR);
+    send_frame(CODE_TRIG);
+    settle();
+    check(last_trigger_event == 16'd0, "event number cleared by ECR");
+    check(ecr_seen == 1, "ECR forwarded");
+    send_idles(8);
+
+    $display("correcting every single-bit error");
+    for (int code_index = 0; code_index < 4; code_index++) begin
+      for (int bit_index = 0; bit_index < 5; bit_index++) begin
+        automatic int trig_before = triggers_seen;
+        automatic int bcr_before = bcr_seen;
+        automatic int ecr_before = ecr_seen;
+        case (code_index)
+          0: frame = CODE_IDLE;
+          1: frame = CODE_TRIG;
+          2: frame = CODE_BCR;
+          default: frame = CODE_ECR;
+        endcase
+        frame[bit_index] = !frame[bit_index];
+        toggle_before = trigger_corrected_toggle;
+        send_frame(frame);
+        settle();
+        check(trigger_corrected_toggle != toggle_before, $sformatf("frame %b reported as corrected", frame));
+        check((triggers_seen - trig_before) == (code_index == 1 ? 1 : 0), $sformatf("frame %b TRIG decode", frame));
+        check((bcr_seen - bcr_before) == (code_index == 2 ? 1 : 0), $sformatf("frame %b BCR decode", frame));
+        check((ecr_seen - ecr_before) == (code_index == 3 ? 1 : 0), $sformatf("frame %b ECR decode", frame));
+        check(trigger_locked_bunch, "lock kept through corrections");
+        send_idles(6);
+      end
+    end
+
+    $display("uncorrectable frames");
+    toggle_before = trigger_error_toggle;
+    count_before = triggers_seen;
+    for (int index = 0; index < 7; index++) begin
+      send_frame(5'b11010);
+    end
+    settle();
+    check(trigger_locked_bunch, "lock kept after seven uncorrectable frames");
+    check(triggers_seen == count_before, "uncorrectable frames decode nothing");
+    send_idles(1);
+    for (int index = 0; index < 8; index++) begin
+      send_frame(5'b11010);
+    end
+    settle();
+    check(!trigger_locked_bunch, "lock dropped after eight uncorrectable frames");
+    send_idles(6);
+    settle();
+    check(trigger_locked_bunch, "lock regained");
+
+    $display("draining the queue");
+    while (queue_valid) begin
+      pop_entry(popped_crossing, popped_event, popped_dropped);
+      repeat (4) @(posedge clk_core_root);
+    end
+    repeat (20) @(posedge clk_core_root);
+    check(queue_empty, "queue empty after draining");
+
+    $display("filling the queue past its depth");
+    send_frame(CODE_ECR);
+    for (int index = 0; index < 17; index++) begin
+      send_frame(CODE_TRIG);
+    end
+    settle();
+    repeat (6) @(posedge clk_core_root);
+    check(queue_full, "queue full after sixteen triggers");
+    for (int index = 0; index < 16; index++) begin
+      pop_entry(popped_crossing, popped_event, popped_dropped);
+      check(popped_event == 16'(index), $sformatf("entry %0d event number %0d", index, popped_event));
+      check(popped_dropped == 4'd0, $sformatf("entry %0d dropped count %0d", index, popped_dropped));
+    end
+    send_frame(CODE_TRIG);
+    settle();
+    pop_entry(popped_crossing, popped_event, popped_dropped);
+    check(popped_event == 16'd17, $sformatf("trigger after the dropped one is event 17, read %0d", popped_event));
+    check(popped_dropped == 4'd1, $sformatf("dropped count 1 carried, read %0d", popped_dropped));
+    check(popped_crossing == last_trigger_crossing, "entry crossing equals the stamp");
+
+    $display("flushing the queue by a core reset");
+    send_frame(CODE_TRIG);
+    send_frame(CODE_TRIG);
+    settle();
+    core_rst_n = 3'b000;
+    #30;
+    core_rst_n = 3'b111;
+    repeat (30) @(posedge clk_bunch_root);
+    check(!queue_valid, "queue empty after a core reset");
+    send_frame(CODE_TRIG);
+    settle();
+    pop_entry(popped_crossing, popped_event, popped_dropped);
+    check(popped_dropped == 4'd15, "first trigger after a flush carries 15");
+
+    $display("forwarding BCR with its delay");
+    send_idles(4);
+    count_before = frame_count[0];
+    send_frame(CODE_BCR);
+    settle();
+    count_before = last_bit_tick;
+    repeat (25) @(posedge clk_bunch_root);
+    $display("BCR frame %h on line 0 after %0d crossings", frame_word[0], frame_start_tick[0] - count_before);
+    check(frame_count[0] > 0 && frame_count[1] > 0, "BCR frame on both lines");
+    check(frame_word[0][14:12] == 3'b001, "BCR opcode");
+    check(frame_word[0] == frame_word[1], "same BCR frame on both lines");
+    check(int'(frame_word[0][11:0]) == frame_start_tick[0] - count_before,
+          $sformatf("BCR payload %0d equals the delay %0d", frame_word[0][11:0],
+                    frame_start_tick[0] - count_before));
+
+    $display("SPI command and a forwarded ECR");
+    frame_history[0].delete();
+    frame_history[1].delete();
+    @(negedge clk_core_root);
+    command_opcode = 3'd5;
+    command_lines = 2'b10;
+    command_payload = 12'hABC;
+    command_issue = 1'b1;
+    @(negedge clk_core_root);
+    command_issue = 1'b0;
+    check(command_busy, "busy right after the issue");
+    send_frame(CODE_ECR);
+    settle();
+    count_before = last_bit_tick;
+    repeat (30) @(posedge clk_bunch_root);
+    repeat (30) @(posedge clk_bunch_root);
+    check(frame_history[0].size() == 1, "one frame on line 0");
+    check(frame_history[1].size() == 2, "two frames on line 1");
+    check(frame_history[1][0] == {1'b1, 3'd5, 12'hABC}, "SPI frame started first on line 1");
+    check(frame_history[0][0][14:12] == 3'b010 && frame_history[1][1] == frame_history[0][0],
+          "ECR on both lines after the SPI frame");
+    check(int'(frame_word[0][11:0]) == frame_start_tick[0] - count_before, "ECR payload equals its delay");
+    repeat (10) @(posedge clk_bunch_root);
+    check(!command_busy, "busy cleared after the frame");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL watchdog");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
