@@ -165,7 +165,9 @@ upset test, and the spacing, scan shift and power scripts run under ``make signo
      - A reset of one domain clears, asynchronously, flops that running logic in the other domain reads,
        which corrupts that domain in mid-cycle.
      - medium
-     - A reset reaches the other domain only through the flush handshake, never asynchronously.
+     - A reset reaches the other domain only through the flush handshake, never asynchronously. The one
+       exception is the SPI slave's finished word and request toggle, which only the core reads
+       (*Specification of roc_chip*, section Flush handshake).
      - bench runs ``reset_core`` and ``reset_bunch``
    * - S6
      - After a reset of one domain alone, the two domains' copies of the settings disagree.
@@ -173,3 +175,12 @@ upset test, and the spacing, scan shift and power scripts run under ``make signo
      - The surviving copy is sent across after each reset, in both directions, and ``SETTINGS_SYNCED``
        shows when they agree.
      - bench runs ``reset_core`` and ``reset_bunch``
+   * - S7
+     - SRAM data are not protected. An upset in a stored epoch marker that moves its epoch into the
+       future makes the hits behind it look newer than any event, so they wait at the link's prefetch
+       head for up to 2\ :sup:`15` crossings (819 us) until they expire. The link's later hits back up
+       behind them and its FIFO may overflow.
+     - medium
+     - Open and listed. The fix, not built yet, is for the read side to reject a marker whose epoch is
+       newer than the upper eight bits of ``crossing_core``.
+     - none yet

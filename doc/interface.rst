@@ -111,14 +111,16 @@ alone leaves the other domains running, and never changes the settings that both
      - Effect
    * - ``core_rst_n`` low
      - The builder, the link FIFO read sides, the output buffers, the output unit, the registers' core
-       copies, the counters and the BIST controller return to their reset state. Both sides of every link
-       FIFO, of the pending-event queue and of the output crossing are flushed (see below). The bunch
-       domain keeps running, and the bunch copies of the settings keep their values.
+       copies, the counters and the BIST controller return to their reset state. The SPI slave's
+       finished word and its request are cleared too, and a frame that ends during the reset is dropped.
+       Both sides of every link FIFO, of the pending-event queue and of the output crossing are flushed
+       (see below). The bunch domain keeps running, and the bunch copies of the settings keep their
+       values.
    * - ``core_rst_n`` rises
      - About three core cycles later the core domain runs. It first loads its copies of the bunch settings
        (``LINK_ENABLE``, ``TRIGGER_LATENCY``, ``FE_LATENCY_BOUND``) from the bunch domain, so a reset of the
-       core alone does not change them. Until that is done ``STATUS.SETTINGS_SYNCED`` is 0 and the builder
-       does not start.
+       core alone does not change them. Until that is done ``STATUS.SETTINGS_SYNCED`` is 0, the builder
+       does not start, and an SPI frame that has ended waits and is executed afterwards.
    * - ``bunch_rst_n`` low
      - The receivers, the FIFO write sides, the trigger decoder, the crossing and event counters, the queue
        write side, the lane encoder and the command encoder return to their reset state. Both sides of every
@@ -140,7 +142,8 @@ of reset and the handshake has completed, at most eight periods of the slower cl
 What a flush discards:
 
 * Link FIFOs: every hit not yet read. Each event whose trigger crossing is older than the crossing at
-  which the link's flush ended has that link's flushed flag set in its header.
+  which the link's flush ended has that link's flushed flag set in its header. The four links of a
+  channel (links 4 *c* to 4 *c* + 3) are flushed together, so their four flags are always equal.
 * Pending-event queue: every trigger not yet taken by the builder. The first trigger accepted after the
   flush carries a dropped count of 15 (unknown) in its header.
 * Output crossing: every word in flight to the lanes. The output unit then discards the rest of the
@@ -160,13 +163,16 @@ character is sent bit *a* first (the usual 8b/10b order ``abcdei fghj``).
 
 The receiver aligns on the comma K28.5 (either running disparity) at any bit offset. It declares the
 link aligned after two K28.5 characters at the same offset, and drops alignment after a K28.5 at a
-different offset or after four code or disparity errors within 64 characters. ``LINK_ALIGNED`` shows
-the state. Alignment is gated by ``LINK_ENABLE``: a disabled link writes nothing.
+different offset or phase, or after four character errors within 64 characters counted from the first
+of them. A character error is a code or disparity error or a control character other than K28.5.
+``LINK_ALIGNED`` shows the state. Alignment is gated by ``LINK_ENABLE``: a disabled link writes
+nothing.
 
 Characters after a K28.5 group into 32-bit hit words, four data characters to a word, first character
 in bits 31:24. Any number of K28.5 characters may stand between words. A K28.5 that arrives inside a
-word discards the partial word and counts as a link error. A saturated link sends words back to back
-with no comma, which is 2 M words/s.
+word discards the partial word and counts as a link error. A word with a character error in any of its
+four characters is discarded. A saturated link sends words back to back with no comma, which is
+2 M words/s.
 
 .. list-table:: Hit word
    :header-rows: 1
@@ -195,13 +201,16 @@ Crossing numbers
 
 The chip keeps a 16-bit crossing counter in the bunch domain. It counts every crossing and is cleared
 by the BCR command on the trigger line, which also clears the front ends' counters. The receiver
-extends each hit's 8-bit stamp to 16 bits against this counter when the word is complete, taking the
-most recent crossing whose low eight bits equal the stamp. That is exact while every hit is complete
-within 255 crossings of its own crossing, which the configuration rule below guarantees.
+extends each hit's 8-bit stamp to 16 bits against this counter when the word's first character is
+decoded, taking the most recent crossing whose low eight bits equal the stamp. That is exact while the
+first character of every hit is decoded within 255 crossings of its own crossing, which the
+configuration rule below guarantees.
 
 Before a hit whose upper eight crossing bits differ from those of the last marker that the link wrote,
 and before the first hit after alignment is gained or the FIFO is flushed, the receiver writes an
-epoch marker word into the FIFO.
+epoch marker word into the FIFO. The marker is written when the hit's first character is decoded. If
+the FIFO is full at that moment, the marker and its hit are both dropped, and the marker is written
+before the next hit instead.
 
 .. list-table:: Epoch marker (FIFO word, never on a port)
    :header-rows: 1
@@ -220,8 +229,9 @@ Receive latency and configuration rule
 
 The chip's own receive latency *R* is 24 crossings (``RECEIVE_LATENCY``). It covers the line time of a
 word (20 crossings), decoding, the SRAM write and the pointer synchronization. A link is complete for a
-trigger crossing *T* once its FIFO has shown a hit newer than *T*, or once it holds nothing and the
-receive horizon (crossing counter minus *B* minus *R*) has passed *T*.
+trigger crossing *T* once its FIFO has shown a hit newer than *T*, once it holds nothing and the
+receive horizon (crossing counter minus *B* minus *R*) has passed *T*, or once the event carries the
+link's flushed flag.
 
 The trigger latency *L* (``TRIGGER_LATENCY``) and *B* must satisfy both
 
@@ -274,10 +284,11 @@ that command and counted in ``TRIGGER_CORRECTED_COUNT``. A frame at distance two
 code word is ignored and counted in ``TRIGGER_ERROR_COUNT``. Eight uncorrectable frames in a row drop
 the lock, and the decoder hunts again.
 
-A TRIG frame is stamped in the crossing in which its last bit is sampled. Its trigger crossing is the
-crossing counter at that moment minus *L*, modulo 2^16, and its event number is the 16-bit event
-counter, which counts every TRIG frame, dropped or not. BCR takes effect so that the crossing in which
-its last bit is sampled is followed by crossing 0.
+Crossing *n* is the bunch period that begins with the rising edge at which the crossing counter takes
+the value *n*. A TRIG frame whose last bit is sampled at the edge that begins crossing *n* has the
+trigger crossing *n* - *L*, modulo 2^16. Its event number is the 16-bit event counter, which counts
+every TRIG frame, dropped or not. The first TRIG after a bunch reset or an ECR has event number 0. A
+BCR whose last bit is sampled at the edge that begins crossing *n* is followed by crossing 0.
 
 Pending-event queue
 -------------------
@@ -381,8 +392,9 @@ Command lines
 =============
 
 Each command line is low when idle. A frame is 16 bits, one bit per crossing, launched on the rising
-edge of ``bunch_clk``: a start bit of 1, a 3-bit opcode and a 12-bit payload. At least two low bits
-separate frames.
+edge of ``bunch_clk``: a start bit of 1, a 3-bit opcode and a 12-bit payload. The two lines are driven
+in lockstep. A frame on one line or both keeps both busy, and the next frame on either line starts at
+least two low bits after it ends.
 
 .. list-table:: Command frames
    :header-rows: 1
@@ -393,19 +405,23 @@ separate frames.
      - Source
    * - ``001``
      - BCR
-     - crossings from the decode of the trigger-line BCR to this start bit
+     - bunch periods from the edge that samples the last bit of the trigger-line BCR to the edge that
+       launches this start bit, at least 3
      - trigger line, both lines
    * - ``010``
      - ECR
-     - crossings from the decode of the trigger-line ECR to this start bit
+     - bunch periods from the edge that samples the last bit of the trigger-line ECR to the edge that
+       launches this start bit, at least 3
      - trigger line, both lines
    * - ``011`` to ``111``
      - front-end command
      - ``CMD_PAYLOAD``
      - SPI, lines chosen by ``CMD_ISSUE``
 
-Forwarded BCR and ECR frames go ahead of an SPI command that has not started, and wait for a frame in
-progress to end. Their payload lets the front end place the reset on the right crossing.
+A forwarded BCR or ECR waits for a frame in progress on either line to end, and an SPI command waits
+until no forwarded command is pending. A forwarded command that waits while a second one of the same
+kind arrives is replaced by it, and the payload then counts from the second. The payload lets the front
+end place the reset on the right crossing.
 
 SPI
 ===
@@ -451,9 +467,11 @@ Each frame returns, on ``spi_miso``, the response to the previous complete frame
    * - 22:16
      - Address of the previous frame
    * - 15:0
-     - Read data, or the value written
+     - Read data, or for a write the data field of the request as sent
 
-After a core reset the response reads ``0x4000_0000`` until a frame has been executed.
+``VALID`` is 1 for every executed frame, including one that sets ``BAD_ADDRESS`` or ``READ_ONLY``. A
+read of an address without a register returns data 0. After a core reset the response reads
+``0x4000_0000`` until a frame has been executed.
 
 .. list-table:: SPI timing
    :header-rows: 1
@@ -490,9 +508,10 @@ Registers
 =========
 
 Registers are 16 bits. Unused bits read 0 and ignore writes. Counters are 32 bits at two addresses:
-reading the low half copies the high half into a holding register, which the high address returns. A
-write of 1 to ``CONTROL.COUNTER_CLEAR`` clears every counter. Settings marked *bunch* are also held in
-the bunch domain, and an SPI write to them reaches it within about 20 crossings.
+reading the low half copies the high half into a holding register, which the high address returns.
+All counters share the one holding register, so read the high half of a counter before the low half
+of another. A write of 1 to ``CONTROL.COUNTER_CLEAR`` clears every counter. Settings marked *bunch* are
+also held in the bunch domain, and an SPI write to them reaches it within about 20 crossings.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -544,14 +563,15 @@ the bunch domain, and an SPI write to them reaches it within about 20 crossings.
      - RW
      - 0
      - [2:0] opcode (3 to 7), [4:3] line mask. A write with a nonzero mask and a valid opcode sends one
-       frame on each chosen line. [15] reads 1 while a frame waits or is being sent.
+       frame on each chosen line. [15] reads 1 while a frame waits or is being sent. A write while [15]
+       is 1 is stored but sends no frame.
    * - 0x08
      - ``STATUS``
      - RO
      - 
      - [0] ``CONFIG_ERROR``, [1] ``TRIGGER_LOCKED``, [2] ``QUEUE_EMPTY``, [3] ``QUEUE_FULL``,
-       [4] ``BUILDER_BUSY``, [5] ``LANES_RUNNING``, [6] ``BIST_DONE``, [7] ``BIST_FAIL``,
-       [8] ``BIST_RUNNING``, [9] ``SETTINGS_SYNCED``
+       [4] ``BUILDER_BUSY``, [5] ``LANES_RUNNING``, [6] ``BIST_DONE``, [7] ``BIST_FAIL`` (OR of the
+       fourteen bits of the ``BIST_FAIL`` register), [8] ``BIST_RUNNING``, [9] ``SETTINGS_SYNCED``
    * - 0x09
      - ``LINK_ALIGNED``
      - RO
@@ -630,15 +650,20 @@ the bunch domain, and an SPI write to them reaches it within about 20 crossings.
 
 Writes to read-only addresses set ``READ_ONLY`` in the response and change nothing.
 
+``QUEUE_EMPTY``, ``QUEUE_FULL``, ``BUILDER_BUSY`` and ``LANES_RUNNING`` are sampled in the core domain.
+The queue bits count a trigger once its entry has reached the core side of the queue, a few core
+cycles after the TRIG frame, and ``LANES_RUNNING`` follows the lanes a few core cycles late.
+``BUILDER_BUSY`` is 1 while the builder holds a current event.
+
 Builder throughput
 ------------------
 
-``ELIGIBLE_CYCLE_COUNT`` counts, for each event, the core cycles from the first cycle in which its
-trigger is the current event and one of its hits waits at a prefetch head, up to and including the
-cycle in which its last hit is taken, less the cycles in which the fill buffer is full. Refill bubbles
-and changes of link count. ``HIT_WORD_COUNT`` over ``ELIGIBLE_CYCLE_COUNT``, times 1000, is the builder's
-throughput in words per thousand cycles. The builder moves one word per core cycle, so a burst of hits
-reads close to 1000.
+``ELIGIBLE_CYCLE_COUNT`` counts, for each event, the core cycles from the first cycle after its header
+in which the builder can take a hit and one of the event's hits waits at a prefetch head or in a
+transport register, up to and including the cycle in which its last hit is taken, less the cycles in
+which the fill buffer is full. Refill bubbles and changes of link count. ``HIT_WORD_COUNT`` over
+``ELIGIBLE_CYCLE_COUNT``, times 1000, is the builder's throughput in words per thousand cycles. The
+builder moves one word per core cycle, so a burst of hits reads close to 1000.
 
 Memory BIST
 ===========
@@ -646,11 +671,12 @@ Memory BIST
 With ``bist_mode`` high, a write of 1 to ``CONTROL.BIST_START`` runs March C- over all fourteen SRAMs at
 once on the core clock: write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1
 down; read 1 and write 0 down; read 0. Link FIFOs are written through port A's BIST pins and read
-through port B's, output buffers through their single port. ``STATUS.BIST_RUNNING`` is 1 for about
-5,200 core cycles, then ``BIST_DONE`` rises and ``BIST_FAIL`` holds one bit for each SRAM that returned a
-wrong word. While ``bist_mode`` is high the receivers write nothing, and the builder and output unit are
-held idle. The SRAM contents are lost: when ``bist_mode`` falls, every link FIFO and both buffers are
-flushed.
+through port B's, output buffers through their single port. ``STATUS.BIST_RUNNING`` is 1 for 5,132
+core cycles (2,560 writes, 2,560 reads and 12 cycles of setup and drain), then ``BIST_DONE`` rises and
+``BIST_FAIL`` holds one bit for each SRAM that returned a wrong word. If ``bist_mode`` falls during the
+run, the run stops, ``BIST_RUNNING`` falls and ``BIST_DONE`` stays 0. While ``bist_mode`` is high the
+receivers write nothing, and the builder and output unit are held idle. The SRAM contents are lost:
+when ``bist_mode`` falls, every link FIFO and both buffers are flushed.
 
 Requests that meet
 ==================
@@ -666,6 +692,8 @@ Requests that meet
      - The clear wins, and that increment is lost.
    * - Reading the low half of a counter while it increments
      - The low half and the held high half come from the same cycle.
+   * - Low-half reads of two counters, then a high-half read
+     - The high address returns the high half of the counter whose low half was read last.
    * - SPI write to a *bunch* setting while the previous write to the settings is still being sent
      - Both are applied in order. The bunch domain sees every settings word, the latest last.
    * - Trigger and a full queue, with a pop in the same or the previous three crossings
@@ -675,18 +703,30 @@ Requests that meet
    * - Buffer change-over and the last word of the fill buffer
      - The change-over happens in the cycle after the 512th write, and the next word goes to the other
        buffer.
-   * - Forwarded BCR or ECR and an SPI command on one command line
-     - The forwarded command goes first unless the SPI frame has started. Two forwarded commands keep
-       their order.
+   * - Forwarded BCR or ECR and an SPI command, on the same line or not
+     - The forwarded command goes first unless the SPI frame has started.
+   * - Forwarded BCR and ECR both waiting
+     - They are sent in the order of their trigger-line frames.
+   * - Second BCR while a forwarded BCR waits (or second ECR while an ECR waits)
+     - The waiting one is replaced. One frame is sent, with the payload counted from the second.
+   * - ``CMD_ISSUE`` write while ``CMD_ISSUE[15]`` is 1
+     - The fields are stored, and no frame is sent for this write.
    * - BCR and TRIG in consecutive frames
-     - The TRIG is stamped with the cleared counter minus *L*.
+     - The TRIG's trigger crossing is 4 - *L*, modulo 2^16.
    * - SPI frame in progress while the core is reset
      - The frame completes on the SPI side and is dropped. The next frame's response reads
        ``CORE_RESET``.
+   * - SPI frame whose 32nd rising ``spi_sclk`` comes less than 100 ns after ``core_rst_n`` rises
+     - The outcome is not defined. A frame whose 32nd rising edge comes before ``core_rst_n`` rises is
+       dropped.
+   * - SPI frame that ends while the core loads its copies of the settings after a core reset
+     - The frame waits and is executed when the copies are loaded, a few core cycles later.
    * - Core or bunch reset while a hit, trigger or lane word is in flight
      - Discarded as described under Resets.
    * - ``BIST_START`` while BIST runs, or with ``bist_mode`` low
      - Ignored.
+   * - ``bist_mode`` falls while BIST runs
+     - The run stops. ``BIST_DONE`` stays 0.
 
 Pads and board
 ==============

@@ -194,21 +194,48 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
      - Scheme
    * - Link FIFO, pending-event queue and output crossing pointers
      - Gray-coded pointer registered in its own domain, two-flop synchronizer in the other
+   * - Link activity flag, one per channel
+     - Two-flop synchronizer that is always clocked (see Power and clock gating)
    * - Flush requests and acknowledges
      - Four-phase handshake on levels, two-flop synchronizers (see Resets)
    * - Settings sent between the core and bunch copies
-     - Request and acknowledge handshake, data held stable while the request is up
+     - Request and acknowledge handshake, data held stable while the request is up. The restore after
+       a core reset reads the bunch copies while no transfer runs, so they are static.
    * - Finished SPI word to the core
-     - Request and acknowledge handshake, word held stable until the core acknowledges it
+     - Toggle on a two-flop synchronizer. The word is held in SPI-domain flops until the next frame
+       ends.
+   * - SPI response to ``spi_miso``
+     - Held data. The response register in the core changes only a few core cycles after a frame ends,
+       and the next frame reads it.
+   * - SPI command to the command encoder
+     - Request and acknowledge on levels, fields held stable while the request is up
    * - Status levels and event toggles from the bunch domain
      - Two-flop synchronizer, with an edge detector for toggles
    * - Crossing counter to the core
-     - Gray-coded copy, two-flop synchronizer (``crossing_core``)
+     - Gray-coded copy, two-flop synchronizer, and a value is accepted only after two equal samples in a
+       row (``crossing_core``)
+   * - ``bist_mode`` pad
+     - Two-flop synchronizer in each domain that uses it
 
 Every crossing has the core clock on one side. The SDC bounds each crossing path to 8 ns, just under
 one core period, with ``set_max_delay -ignore_clock_latency``, and removes its hold check with
 ``set_false_path -hold``. The bits of a Gray pointer then reach the synchronizer within one core cycle
 of each other, so it sees one bit change at a time.
+
+The crossing counter is the exception. A BCR takes it from any value to 0, which changes many Gray
+bits at once, and one sample can mix old and new bits. The builder therefore loads ``crossing_core``
+only when the synchronizer has shown the same value in two consecutive core cycles. The bunch clock
+holds each value for three core cycles, so every value is accepted. ``crossing_core`` then lags the
+bunch counter by up to five core cycles, which is up to two crossings in its value.
+
+Each link FIFO pointer is triplicated as three ``roc_tmr_copy`` instances without a ``roc_tmr_reg``
+around them. The flop of copy 0 alone drives the synchronizer in the other domain, because a voter
+output there could glitch while the copies load.
+
+``spi_miso`` comes from a flop on the falling edge of ``spi_sclk`` through one mux and an AND gate,
+which keeps the output path within its 10 ns. Bit 31 does not wait for a clock edge. The mux passes it
+straight from the response register from the falling edge of ``spi_cs_n`` until the first falling edge
+of ``spi_sclk``.
 
 Resets
 ======
@@ -230,9 +257,9 @@ section Resets, give what each reset clears at the ports. The design rules behin
      - Keeps running
    * - Core (``core_rst_n``)
      - Read sides, group selects, queue read side, builder, output buffers and the core side of the
-       output unit, registers and counters, BIST controller. Registers that only the core uses
-       (``CONTROL``, ``MAX_HITS``, ``CMD_PAYLOAD``, ``CMD_ISSUE``) take their reset values. Every crossing
-       is flushed on both sides.
+       output unit, registers and counters, BIST controller, and the SPI slave's finished word and
+       request toggle. Registers that only the core uses (``CONTROL``, ``MAX_HITS``, ``CMD_PAYLOAD``,
+       ``CMD_ISSUE``) take their reset values. Every crossing is flushed on both sides.
      - Receivers keep their alignment, the trigger decoder keeps its lock and the crossing counter
        keeps counting. The bunch copies of the settings keep their values.
    * - Bunch (``bunch_rst_n``)
@@ -242,25 +269,37 @@ section Resets, give what each reset clears at the ports. The design rules behin
      - The core domain, the registers and the counters.
    * - SPI frame (``spi_cs_n`` high)
      - SPI shift register and bit counter. A frame cut short is discarded.
-     - A finished word and its request, which sit in flops that ``spi_cs_n`` does not reset and which
-       the core's acknowledge clears.
+     - The finished word and the request toggle, which ``spi_cs_n`` does not reset. The word stays until
+       the next frame ends.
 
 Flush handshake
 ---------------
 
-A reset never reaches the other domain's flops asynchronously. The other side learns of it through a
-flush handshake (``roc_flush_handshake``) at each crossing: every link FIFO, the pending-event queue and
-the output crossing. The flop that holds a side's flush request is set by that side's reset and
-cleared only when the other side's acknowledge comes back, so a reset pulse shorter than one period of
-the other clock still flushes both sides. While a flush is in progress both sides hold their pointers
-at empty and accept no transfer. Transfers resume when both sides are out of reset and the four-phase
-handshake has completed.
+A reset never reaches the other domain's flops asynchronously, with the one exception given below. The
+other side learns of it through a flush handshake (``roc_flush_handshake``) at each crossing: one for
+each channel's four link FIFOs, one for the pending-event queue and one for the output crossing, five in
+all. The four FIFOs of a channel share their handshake because they share both resets and ``bist_mode``,
+which also holds them flushed while it is high. The flop that holds a side's flush request is set by
+that side's reset and cleared only when the other side's acknowledge comes back, so a reset pulse
+shorter than one period of the other clock still flushes both sides. While a flush is in progress both
+sides hold their pointers at empty and accept no transfer. Transfers resume when both sides are out of
+reset and the four-phase handshake has completed.
 
-A link flush discards every hit not yet read. The link records the crossing at which its flush ended,
-and every event whose trigger crossing is older than that carries the link's flushed flag in its
-header. A queue flush discards every pending trigger, and the next accepted trigger carries a dropped
-count of 15. An output crossing flush discards the words in flight, and the output unit discards the
-rest of the buffer that it was draining, so a record may end part way.
+A link flush discards every hit not yet read. The channel records ``crossing_core`` at the end of its
+flush, and every event whose trigger crossing is older than that carries the flushed flags of the
+channel's four links in its header. For such an event the four links count as complete at once, since
+their hits of that crossing are gone, and any hit of it still in a FIFO expires. A queue flush discards
+every pending trigger, and the next accepted trigger carries a dropped count of 15. An output crossing
+flush discards the words in flight, and the output unit discards the rest of the buffer that it was
+draining, so a record may end part way.
+
+The exception is the SPI slave's finished word and request toggle. They are clocked by ``spi_sclk``
+but reset by the synchronized core reset, because ``spi_sclk`` runs only inside a frame and no
+handshake could run on it. A frame that ends while the core is in reset is then dropped. The release of
+that reset is asynchronous to ``spi_sclk``, so a frame whose last rising edge falls close to it may be
+dropped or captured with some bits still at their reset value. The interface therefore requires 100 ns
+between the rise of ``core_rst_n`` and the 32nd rising edge of a frame that must be executed. The
+reset synchronizers release the core reset at most about 25 ns after the pad rises.
 
 Settings across a reset of one domain
 -------------------------------------
@@ -270,7 +309,9 @@ twice, as triplicated registers in the core and as triplicated shadows in the bu
 (``roc_bunch_settings``). Each domain's copy is cleared only by its own reset, and the surviving copy is
 sent across after the reset ends.
 
-* After a core reset the core loads its copies from the bunch domain before anything else.
+* After a core reset the core loads its copies from the bunch domain before anything else. An SPI
+  frame that ends meanwhile waits until they are loaded, a few core cycles, so the restore never
+  overwrites a write.
 * After a bunch reset the core sends its copies to the bunch domain without a request.
 
 After a core reset ``STATUS.SETTINGS_SYNCED`` is 0 until the core's copies are loaded, and the builder
@@ -290,7 +331,8 @@ First access after a reset
      - Outcome
    * - Core
      - SPI frame whose 32nd rising edge comes less than 100 ns after ``core_rst_n`` rises
-     - May be dropped. The next response reads ``CORE_RESET``.
+     - Not defined. It is either dropped, and the next response reads ``CORE_RESET``, or executed,
+       possibly with a corrupted word (see Flush handshake).
    * - Core
      - Trigger frame
      - Decoded, since the bunch domain was not reset. It is dropped while the queue's flush
@@ -322,20 +364,23 @@ The front ends stamp each hit with the low eight bits of their crossing counter,
 are full (a full buffer takes 128 us to drain). The chip therefore works with 16-bit crossing
 numbers. The crossing counter (``crossing_bunch[15:0]``, triplicated) and the queue entries carry them.
 
-The receiver extends each stamp when its word is complete, against the crossing counter. It takes the
-most recent crossing whose low eight bits equal the stamp:
+The receiver extends each stamp against the crossing counter when the word's first character is
+decoded. It takes the most recent crossing whose low eight bits equal the stamp:
 
    *crossing* = *counter* - ((*counter* - *stamp*) mod 256)
 
-This is exact while every hit is complete within 255 crossings of its own crossing, which the
-configuration rule below guarantees.
+This is exact while the first character of every hit is decoded within 255 crossings of its own
+crossing, which the configuration rule below guarantees.
 
-The hit word in the FIFO keeps its 8-bit stamp. The upper eight bits travel in epoch markers, FIFO
-words that carry the reserved pixel address. The receiver writes a marker before a hit whose upper
-eight crossing bits differ from those of the last marker the link wrote, and before the first hit
-after alignment is gained or the FIFO is flushed. The read side keeps the upper bits of the last
-marker it read and forms each hit's crossing number from them and the hit's stamp. Markers never
-reach the builder.
+The hit word in the FIFO keeps its 8-bit stamp. The upper eight bits travel in epoch markers, FIFO words
+that carry the reserved pixel address. The receiver writes a marker before a hit whose upper eight
+crossing bits differ from those of the last marker the link wrote, and before the first hit after
+alignment is gained or the FIFO is flushed. It writes the marker at the hit's first character, three
+characters (15 crossings) before the hit itself, so the hit can be written in the crossing in which its
+last character is decoded. Extending at the word's end would need a marker write there first and add a
+crossing to *R*. A marker that meets a full FIFO is not written, its hit is dropped as an overflow, and
+the next hit gets the marker instead. The read side keeps the upper bits of the last marker it read and
+forms each hit's crossing number from them and the hit's stamp. Markers never reach the builder.
 
 A marker written on a timer, every 128 crossings and after realignment, does not work. After a quiet
 period the timer fires only once a hit has been written, so the marker follows the hit that needs it
@@ -348,26 +393,31 @@ Receive horizon and configuration rule
 ======================================
 
 The builder must know when a link has delivered every hit of a trigger crossing *T*. A link is
-complete for *T* once its FIFO has shown a hit newer than *T* (hits arrive in crossing order), or once
-it holds nothing and the receive horizon has passed *T*. The horizon is
+complete for *T* once its FIFO has shown a hit newer than *T* (hits arrive in crossing order), once
+it holds nothing and the receive horizon has passed *T*, or once the event carries the link's flushed
+flag. The horizon is
 
    *horizon* = ``crossing_core`` - *B* - *R*
 
 where *B* (``FE_LATENCY_BOUND``) bounds the crossings from a hit's crossing to the start of its first
 character on the link, and *R* is the chip's own receive latency of 24 crossings. *R* covers the line
-time of a word (40 bits at two a crossing, 20 crossings), decoding and extension, the SRAM write and
-the synchronization of the write pointer into the core.
+time of a word (40 bits at two a crossing, 20 crossings), decoding, the SRAM write and the
+synchronization of the write pointer into the core. In simulation of the RTL a hit reaches the core
+read side 21.5 to 23.5 crossings after its first character starts on the line. The horizon passes *T*
+only when ``crossing_core`` reaches *T* + *B* + *R* + 1, so at least 1.5 crossings are left in hand.
 
 Two rules bind the configuration. ``STATUS.CONFIG_ERROR`` is 1 while either is broken.
 
-* *L* >= *B* + *R* + 2. The trigger for *T* is stamped when the counter reaches *T* + *L*. The horizon
-  passes *T* when ``crossing_core`` reaches *T* + *B* + *R* + 1, and ``crossing_core`` lags the bunch
-  counter by up to one crossing. With this rule the horizon has passed *T*, and every hit of *T* is in
-  its FIFO, by the time the trigger reaches the builder, so the builder never waits for the line.
-* *B* + *R* <= 250. A hit is complete in the receiver at most *B* + *R* crossings after its own
-  crossing, and the extension above is exact only within 255 crossings. The rule keeps five crossings
-  in hand. Without it a late hit would be assigned to a crossing 256 earlier, that is to the wrong
-  event, since nothing else bounds its age.
+* *L* >= *B* + *R* + 2. The trigger for *T* is stamped when the counter reaches *T* + *L*. Its entry
+  reaches the core side of the queue two crossings later at the earliest, and ``crossing_core`` lags
+  the bunch counter by up to two crossings, so ``crossing_core`` is at least *T* + *B* + *R* + 2 when
+  the trigger reaches the builder. The horizon has then passed *T*, and every hit of *T* is in its
+  FIFO, so the builder never waits for the line.
+* *B* + *R* <= 250. The first character of a hit is decoded at most *B* + 6 crossings after the hit's
+  crossing, so the extension above stays well inside its 255 crossings. The rule bounds a hit's whole
+  time in the receiver instead and so keeps a margin for any later change of the receive path. Without
+  a bound a late hit would be assigned to a crossing 256 earlier, that is to the wrong event, since
+  nothing else bounds its age.
 
 The reset values (*L* = 200, *B* = 150) satisfy both rules.
 
@@ -379,11 +429,11 @@ A read side discards a hit, without showing it to the builder, when its crossing
 crossing of the oldest pending trigger, or with neither the value ``crossing_core`` - *L* - 8.
 
 The margin of 8 crossings covers the path of a trigger from its last bit to the core. Decoding and the
-queue write take two crossings, and the queue's activity flag and pointer synchronizer about two more.
-Without the margin, a hit of crossing *T* would be discarded when the counter passes *T* + *L*, just
-before its trigger becomes visible in the core. With it, about four crossings are left in hand. Hits
-whose crossing was triggered are never discarded by the third rule, because their trigger is pending
-by then.
+queue write take two crossings, and the pointer synchronizer, the queue head register and
+``expire_limit`` about five core cycles more. Without the margin, a hit of crossing *T* would be
+discarded when the counter passes *T* + *L*, just before its trigger becomes visible in the core. With
+it, at least five crossings are left in hand. Hits whose crossing was triggered are never discarded
+by the third rule, because their trigger is pending by then.
 
 Event builder and throughput
 ============================
@@ -391,6 +441,11 @@ Event builder and throughput
 The builder moves one hit word per core cycle while a matching word waits at some link's prefetch
 head. A matched hit reaches the output buffer at most seven core cycles after it becomes takeable when
 nothing else competes.
+
+An event starts when the builder pops the queue head. The channels see the new ``current_crossing``
+one cycle later and need up to three more cycles to settle ``link_flushed`` and ``channel_complete``
+for it. The builder therefore waits three cycles after ``current_valid`` rises before it writes the
+header, and takes hits and completion flags only after the header.
 
 .. list-table:: Pipeline of a matched hit
    :header-rows: 1
@@ -416,21 +471,31 @@ A word becomes takeable at the later of its SRAM read and the first cycle in whi
 take it. Prefetched hits are read long before their trigger arrives, so counting from the read alone
 would break the bound for every one of them. The builder asserts the bound on each word it writes.
 
+When a link's prefetch slots are empty, a takeable word goes from the capture register straight to the
+transport register, one cycle sooner than the table shows. Its age is still counted as 2 there, as if it
+had passed the prefetch slot, so the assertion checks the longer path.
+
 Each read side holds ``PREFETCH_DEPTH`` tokens, by the rule given under Link FIFO read side below. A
 read issued in cycle 0 reaches its prefetch slot in cycle 2. With two tokens a second read issues in
 cycle 1 and a third in cycle 2, when the first word is taken, so one link streams a word every cycle.
 With one token the next read can issue only in the cycle in which the slot is emptied, and its word
-arrives two cycles later, so the link delivers a word every second cycle. ``PREFETCH_DEPTH`` is planned
-at 2 and may be set from 1 to 4 after the first synthesis. Each step moves about 900 cells.
+arrives two cycles later, so the link delivers a word every second cycle.
 
-The throughput figure is ``HIT_WORD_COUNT`` over ``ELIGIBLE_CYCLE_COUNT``, times 1000, read over SPI after
-the workload run, which prints it as ``FIGURE builder_words_per_kcycle N``. It counts hit words only.
-For each event, the cycles counted run from the first cycle in which its trigger is the current event
-and one of its hits waits at a prefetch head, up to and including the cycle in which its last hit is
-taken. Refill bubbles and link changes count, and cycles with the fill buffer full do not. The
-workload contains clustered crossings (for example 64 hits on one link and 8 on each of several
-others) so that the figure rests on at least 5,000 hits. The sign-off goal is at least 950. A build
-with ``PREFETCH_DEPTH`` at 1 reads about 500 and fails it.
+``PREFETCH_DEPTH`` stays at 2. A quick synthesis of ``roc_core``, mapped to the kit's cells without
+clock gate insertion, scan or buffering, gives about 32,400 cells against the 31,000 planned. The
+three link channels take about 22,700 of them against 18,000 planned (receivers, read sides and group
+selects). At depth 1 the count falls by about 1,150 cells to about 31,200, nearer the plan, but the
+builder's throughput halves and fails the goal of 950 words per thousand cycles, which is fixed in the
+sign-off limits. The flow's synthesis count, kept with the run records, supersedes these figures.
+
+The throughput figure is ``HIT_WORD_COUNT`` over ``ELIGIBLE_CYCLE_COUNT``, times 1000, read over SPI
+after the workload run, which prints it as ``FIGURE builder_words_per_kcycle N``. It counts hit words
+only. For each event, the cycles counted run from the first cycle after its header in which the builder
+can take a hit and one of the event's hits waits at a prefetch head or in a transport register, up to
+and including the cycle in which its last hit is taken. Refill bubbles and link changes count, and
+cycles with the fill buffer full do not. The workload contains clustered crossings (for example 64 hits
+on one link and 8 on each of several others) so that the figure rests on at least 5,000 hits. The
+sign-off goal is at least 950. A build with ``PREFETCH_DEPTH`` at 1 reads about 500 and fails it.
 
 Triplication
 ============
@@ -443,11 +508,12 @@ tests of triplicated registers that correct themselves show corrected flips at a
 10\ :sup:`-13` cm\ :sup:`2` per bit and no uncorrected register upset (*Single event effects in the
 HCCStar ASICs for ITk strip upgrade*, sections 5 and 6).
 
-Every triplicated register is a ``roc_tmr_reg`` with three ``roc_tmr_copy`` instances. Each copy has
-its own voter and its own clock gate, and loads the next value on an update and its own vote
-otherwise. Its gate opens on the update or on any disagreement between the three copies, so an upset
-copy is rewritten from the vote in the next cycle, also in idle. The three gates hang from the root of
-their clock, never from a unit's gate, so that one strike on a gate reaches only one copy.
+Every triplicated register is a ``roc_tmr_reg`` with three ``roc_tmr_copy`` instances, except the link
+FIFO pointers, whose three copies stand alone (see Crossings). Each copy has its own voter and its own
+clock gate, and loads the next value on an update and its own vote otherwise. Its gate opens on the
+update or on any disagreement between the three copies, so an upset copy is rewritten from the vote in
+the next cycle, also in idle. The three gates hang from the root of their clock, never from a unit's
+gate, so that one strike on a gate reaches only one copy.
 
 Each domain has three reset synchronizers, and copy *i* of every triplicated register takes reset
 *i*. A strike on one synchronizer then resets only one copy, which the others rewrite when it is
@@ -468,10 +534,11 @@ The following is not protected, and you should expect these effects.
 * An upset in a stored hit changes that hit only.
 * An upset in a stored epoch marker shifts the crossing numbers of the hits behind it, up to the
   link's next marker. Shifted into the past, they are discarded as expired. Shifted into the future,
-  they wait at the prefetch head until they expire, for at most 2\ :sup:`14` crossings (410 us), and
-  the link's later hits back up behind them and may overflow its FIFO. A corrupted control word in a
-  readout FIFO is a known cause of such run-on errors (*The Readout Architecture of the ATLAS Pixel
-  System*, slide "MCC: SEU induced system errors"). Here the error ends by itself.
+  they wait at the prefetch head until they expire, for up to 2\ :sup:`15` crossings (819 us), and the
+  link's later hits back up behind them and may overflow its FIFO (*Design review*, finding S7). A
+  corrupted control word in a readout FIFO is a known cause of such run-on errors (*The Readout
+  Architecture of the ATLAS Pixel System*, slide "MCC: SEU induced system errors"). Here the error ends
+  by itself.
 
 Test
 ====
@@ -497,14 +564,16 @@ the final netlist drives a 1010 pattern and a walking one through every chain.
 Memory BIST
 -----------
 
-With ``bist_mode`` high, a write of 1 to ``CONTROL.BIST_START`` starts March C- over all fourteen SRAMs at
-once, on ``clk_core`` at 120 MHz. Link FIFOs are written through port A's BIST pins and read through
+With ``bist_mode`` high, a write of 1 to ``CONTROL.BIST_START`` starts March C- over all fourteen SRAMs
+at once, on ``clk_core`` at 120 MHz. Link FIFOs are written through port A's BIST pins and read through
 port B's, and the output buffers through their single port. The sequencer (``roc_bist_controller``)
 broadcasts one command a cycle. A small collar beside each SRAM registers the command, drives the BIST
 pins and compares each read word in the register that also captures functional read data, so the long
-wires carry only commands. March C- takes ten operations a word, 5,120 cycles for 512 words, and the
-run ends after about 5,200 cycles. ``BIST_DONE`` and the fail bit of each SRAM are read over SPI. A BIST
-simulation on the final netlist runs the whole test.
+wires carry only commands. March C- takes ten operations a word, 2,560 writes and 2,560 reads in 5,120
+cycles, and with two setup cycles and ten to disable the collars and drain their compare stages the run
+takes 5,132 cycles. If ``bist_mode`` falls during the run, the sequencer aborts, lowers ``bist_enable``
+and returns to idle without ``BIST_DONE``. ``BIST_DONE`` and the fail bit of each SRAM are read over
+SPI. A BIST simulation on the final netlist runs the whole test.
 
 Power and clock gating
 ======================
@@ -525,23 +594,31 @@ Only the following flops are clocked in every cycle.
 * In each link, the two capture flops and the 10-bit shift register. A combinational detector on the
   shift register recognizes the idle stream and opens the receiver's gates when anything else arrives.
 * The trigger sampler (the 5-bit frame register and the frame phase counter).
-* The crossing counter and its Gray copy.
-* The reset synchronizers, the flush handshakes (seven flops on each side of each crossing) and the
-  synchronizers of the settings transfer.
-* In the core, one activity flag synchronizer per link and one for the queue.
+* The crossing counter and its Gray copy, and the synchronizer of that copy in the core.
+* The reset synchronizers and the five flush handshakes (seven flops on each side of each).
+* The activity flag of each channel, in the bunch domain, and its synchronizer in the core.
+* The other two-flop synchronizers: the pointers of the queue and the output crossing, the settings
+  transfer, the SPI request, the command request and its acknowledge, the status levels and toggles
+  that the registers read, the lane state, and ``bist_mode`` in each channel and in the BIST
+  controller.
 
 Alignment state, decoders, word assembly and write sides are gated. The lanes stop after four K28.5
 characters with nothing to send, and the command lines are low when idle.
 
-Pointer and status synchronizers are not always on. Each link has an activity flag in the bunch
-domain, set from the start of the last character of a word until four crossings after its write, and
-for four crossings after any status change of the link. It crosses on an ungated two-flop synchronizer,
-and the read side clocks its write-pointer and status synchronizers only while the synchronized flag is
-set and for four cycles after. The flag rises before the pointer moves, so *R* is unchanged. The write
-side clocks its read-pointer synchronizer only while its own receiver is active. The queue has the
-same scheme. ``crossing_core`` and the registers ``horizon`` and ``expire_limit`` are clocked while any
-FIFO holds a word or a trigger waits. The registers sample their status synchronizers one core cycle in
-eight, which is safe because they carry levels and toggles that change at most once in 15 core cycles.
+The link FIFOs' write-pointer and event synchronizers are not always on. Each channel has one activity
+flag in the bunch domain, the OR of a flag in each of its links. A link's flag rises at the start of
+the last character of a word, five crossings before the write pointer moves, so *R* is unchanged. It
+stays up while the write side sees words in the FIFO (its write pointer differs from the synchronized
+read pointer), for four crossings after a link error or overflow, and during a flush. The channel's
+flag crosses on an always-on two-flop synchronizer. The write-pointer and event synchronizers of the
+channel's four links run on a core clock that the synchronized flag opens, and that also stays open
+during a flush and until a pending event toggle has been seen. The flag falls only after the read side
+has emptied the FIFO, which it cannot do before it has seen the last write pointer. The write side
+clocks its read-pointer synchronizer with the link's gated clock, which runs while the receiver is
+awake or the link's flag is up.
+
+The other synchronizers run every core cycle. ``crossing_core``, ``horizon`` and ``expire_limit`` load
+only when their value changes, about once a crossing.
 
 Power budget
 ------------
@@ -774,9 +851,12 @@ The always-on set itself is not the cause. The capture flops and shift registers
 sampler, the crossing counter, the bunch tree and the crossing number bus together cost 592 uW, about
 12% of full load. The rest of the floor comes from three items.
 
-* The always-on synchronizers and handshake flops, 0.90 mW. Each of the fourteen flush handshakes
-  keeps seven flops on each side, and the activity flags, the settings transfer and the reset
-  synchronizers add the rest. Of these flops, 132 run at 120 MHz (5.4 uW each).
+* The always-on synchronizers and handshake flops, 0.90 mW. The estimate counts a flush handshake of
+  seven flops on each side at each of the fourteen FIFOs, and the activity flags, the settings transfer
+  and the reset synchronizers add the rest. Of these flops, 132 run at 120 MHz (5.4 uW each). The RTL
+  has five handshakes and one activity flag per channel, but clocks the crossing counter's and the
+  registers' status synchronizers in every cycle. Together that lowers the floor by a few tenths of a
+  milliwatt, far less than the gap to the target.
 * The 276 clock gates fed from ungated trees, 0.70 mW. Of these, 155 sit on the core root at 120 MHz
   (3.6 uW each), most of them the per-copy gates of triplicated registers.
 * The ungated core tree, 0.48 mW, which must reach those flops and gates in every channel.
@@ -989,6 +1069,15 @@ Hierarchy
    * - ``.../g_link[j].u_link`` (j = 0..3, link k = 4c + j)
      - ``roc_link``: receiver, FIFO write side, SRAM, read side and prefetch of one link
      - bunch, core
+   * - ``.../g_link[j].u_link/u_receiver``
+     - ``roc_link_receiver``: capture, alignment, decoding, word assembly
+     - bunch
+   * - ``.../g_link[j].u_link/u_write``
+     - ``roc_link_write``: stamp extension, markers, write pointer, activity flag
+     - bunch
+   * - ``.../g_link[j].u_link/u_read``
+     - ``roc_link_read``: read pointer and prefetch
+     - core
    * - ``.../g_link[j].u_link/u_ram/u_macro``
      - ``roc_link_ram`` wrapping ``RM_IHPSG13_2P_512x32_c2_bm_bist``, with its BIST collar
      - bunch, core
@@ -1010,9 +1099,18 @@ Hierarchy
    * - ``u_core/u_output``
      - ``roc_output_unit``: buffer drain, crossing to the bunch clock, 8b/10b lanes, DDR stages
      - core, bunch
+   * - ``u_core/u_output/u_drain``
+     - ``roc_output_drain``: buffer reads
+     - core
+   * - ``u_core/u_output/u_crossing``
+     - ``roc_output_crossing``: four-word crossing FIFO
+     - core, bunch
+   * - ``u_core/u_output/u_lanes``
+     - ``roc_lane_encoder``: 8b/10b lanes and DDR stages
+     - bunch
    * - ``u_core/u_command``
      - ``roc_command_encoder``
-     - bunch
+     - bunch, core
    * - ``u_core/u_spi``
      - ``roc_spi_slave``
      - SPI, core
@@ -1033,23 +1131,28 @@ Shared primitives are ``roc_clock_gate``, ``roc_clock_mux``, ``roc_test_mux``, `
 Clocks and resets
 -----------------
 
-``roc_clocks_resets`` outputs the root clocks ``clk_core_root`` (``core_clk``, or ``bunch_clk`` in test
-mode), ``clk_bunch_root`` (``bunch_clk``) and ``clk_spi_root`` (``spi_sclk``, or ``bunch_clk`` in test
-mode), and the resets ``core_rst_n[2:0]`` and ``bunch_rst_n[2:0]``. In test mode each reset comes straight
-from its pad. ``spi_frame_rst_n`` is ``spi_cs_n`` inverted into an active-low reset that is high while a
-frame runs, and comes from ``core_rst_n`` in test mode. Each unit gates its own clocks below these roots
-with ``roc_clock_gate``, whose test enable is ``scan_en``. The gates of triplicated copies hang from the
+``u_clocks`` (``roc_clocks_resets``) takes the pads ``core_rst_n`` and ``bunch_rst_n`` on its ports
+``core_rst_pad_n`` and ``bunch_rst_pad_n``. It outputs the root clocks ``clk_core_root`` (``core_clk``,
+or ``bunch_clk`` in test mode), ``clk_bunch_root`` (``bunch_clk``) and ``clk_spi_root`` (``spi_sclk``, or
+``bunch_clk`` in test mode), and the synchronized resets on its ports ``core_rst_n[2:0]`` and
+``bunch_rst_n[2:0]``. Inside ``roc_core`` these are the nets ``core_reset_n[2:0]`` and
+``bunch_reset_n[2:0]``, which reach every unit's ``core_rst_n`` and ``bunch_rst_n`` ports (``rst_n`` in
+single-domain units). In test mode each reset comes straight from its pad. ``spi_frame_rst_n`` is
+``spi_cs_n`` inverted into an active-low reset that is high while a frame runs, and comes from the
+``core_rst_n`` pad in test mode. Each unit gates its own clocks below these roots with
+``roc_clock_gate``, whose test enable is ``scan_en``. The gates of triplicated copies hang from the
 root and never from a unit's gate.
 
 Crossing flush
 --------------
 
-``roc_flush_handshake`` sits at each crossing (each link FIFO, the queue, the output crossing). It
-takes both domains' resets and clocks and gives each side ``flush`` (hold pointers at empty, accept
-nothing) and ``open`` (transfers allowed). ``open`` is 1 only when both sides are out of reset and the
-four-phase handshake has completed. A reset of either side raises ``flush`` on both sides, and the
-request is held until the other side acknowledges it, so a reset pulse shorter than the other clock's
-period still flushes both sides.
+``roc_flush_handshake`` sits at each crossing: one in each channel for its four link FIFOs, one in the
+queue and one in the output crossing. It takes both domains' resets and clocks and gives each side
+``flush`` (hold pointers at empty, accept nothing) and ``open`` (transfers allowed). ``open`` is 1 only
+when both sides are out of reset and the four-phase handshake has completed. A reset of either side
+raises ``flush`` on both sides, and the request is held until the other side acknowledges it, so a
+reset pulse shorter than the other clock's period still flushes both sides. Each channel ORs
+``bist_mode``, synchronized into each domain, into its ``flush`` on both sides.
 
 Settings
 --------
@@ -1061,35 +1164,107 @@ Settings
      - From
      - To
      - Domain
-   * - ``link_enable_core[11:0]``, ``latency_core[9:0]``, ``bound_core[7:0]``, ``max_hits[11:0]``,
-       ``build_enable``, ``output_enable``
+   * - ``link_enable_core[11:0]``
      - ``u_registers``
-     - builder, channels, output unit
+     - channels, builder, ``u_bunch_settings``
      - core
-   * - ``link_enable_bunch[11:0]``, ``latency_bunch[9:0]``, ``settings_valid_bunch``
+   * - ``latency_core[9:0]``, ``bound_core[7:0]``
+     - ``u_registers``
+     - builder, ``u_bunch_settings``
+     - core
+   * - ``max_hits[11:0]``, ``build_enable``
+     - ``u_registers``
+     - builder
+     - core
+   * - ``output_enable``
+     - ``u_registers``
+     - output unit
+     - core
+   * - ``settings_written``
+     - ``u_registers``
      - ``u_bunch_settings``
-     - channels, trigger decoder
-     - bunch
+     - core
+   * - ``settings_restore``, ``restore_link_enable[11:0]``, ``restore_latency[9:0]``,
+       ``restore_bound[7:0]``
+     - ``u_bunch_settings``
+     - ``u_registers``
+     - core (restore data read from the static bunch copies)
+   * - ``settings_restored``
+     - ``u_bunch_settings``
+     - ``u_registers``
+     - core
    * - ``settings_synced``
      - ``u_bunch_settings``
      - ``u_registers``, builder
      - core
+   * - ``link_enable_bunch[11:0]``, ``settings_valid_bunch``
+     - ``u_bunch_settings``
+     - channels, trigger decoder
+     - bunch
+   * - ``latency_bunch[9:0]``
+     - ``u_bunch_settings``
+     - trigger decoder
+     - bunch
 
-Receivers and the trigger decoder ignore their inputs while ``settings_valid_bunch`` is 0.
+``settings_written`` pulses when an SPI write reaches a bunch setting, and ``u_bunch_settings`` sends
+the core copies across after it. ``settings_restore`` loads the core copies from the bunch copies once
+after a core reset, and ``settings_restored`` holds back SPI accesses until then. Receivers and the
+trigger decoder ignore their inputs while ``settings_valid_bunch`` is 0.
 
-Crossing counter
-----------------
+Crossing counter and current event
+----------------------------------
 
 ``u_trigger`` owns the 16-bit crossing counter ``crossing_bunch[15:0]`` (triplicated) and sends it to
-every receiver. It also keeps a Gray-coded copy, which ``u_builder`` synchronizes into the core domain
-as ``crossing_core[15:0]``. ``u_builder`` computes and sends to every channel:
+every channel's receivers. It also keeps the Gray-coded copy ``crossing_gray_bunch[15:0]``, which
+``u_builder`` synchronizes into the core domain as ``crossing_core[15:0]``. ``u_builder`` sends to every
+channel:
 
+* ``crossing_core[15:0]``, from which the channel takes the crossing at which its flush ended
 * ``horizon[15:0]`` = ``crossing_core`` - ``bound_core`` - 24
 * ``expire_limit[15:0]`` = the current event's crossing while one is being built, else the queue head's
   crossing when the queue is not empty, else ``crossing_core`` - ``latency_core`` - 8
 * ``current_valid`` and ``current_crossing[15:0]``, the event being built
 
 All crossing comparisons are modulo 2^16: *a* is older than *b* when (*a* - *b*) mod 2^16 >= 2^15.
+
+Trigger decoder, queue and command encoder
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``trigger_valid``, ``trigger_crossing[15:0]``, ``trigger_event[15:0]``
+     - ``u_trigger``
+     - ``u_queue``
+     - a decoded TRIG with its trigger crossing and event number, for one bunch cycle
+   * - ``forward_bcr``, ``forward_ecr``
+     - ``u_trigger``
+     - ``u_command``
+     - a decoded BCR or ECR, for one bunch cycle
+   * - ``queue_valid``, ``queue_crossing[15:0]``, ``queue_event[15:0]``, ``queue_dropped[3:0]``
+     - ``u_queue``
+     - builder
+     - the queue head, held in a core register
+   * - ``queue_pop``
+     - builder
+     - ``u_queue``
+     - the builder takes the head in this cycle
+   * - ``queue_empty``, ``queue_full``
+     - ``u_queue``
+     - ``u_registers``
+     - core-domain fill levels for ``STATUS``
+   * - ``command_issue``, ``command_opcode[2:0]``, ``command_lines[1:0]``, ``command_payload[11:0]``
+     - ``u_registers``
+     - ``u_command``
+     - an SPI-issued frame, a one-cycle pulse with its fields held in the registers
+   * - ``command_busy``
+     - ``u_command``
+     - ``u_registers``
+     - ``CMD_ISSUE[15]``
 
 Channel to builder
 ------------------
@@ -1125,15 +1300,21 @@ channel.
    * - ``active_channel[c]``
      - builder to channel
      - channel *c* is the lowest channel that is not complete, so its words are takeable
+   * - ``link_flushed[4c+3:4c]``
+     - channel to builder
+     - the current event is older than the channel's last flush, the same on all four bits
 
 A word becomes takeable at the later of its SRAM read and the first cycle in which its trigger is the
 current event, its link is the lowest incomplete link of an active channel, and no earlier word of its
 link waits. Its age counts from there, travels with it, and the builder asserts that it is at most 6
-when the word is written into the output buffer (seven core cycles, 0 to 6). The age registers feed
+when the word is written into the output buffer (seven core cycles, 0 to 6). A word taken straight
+from the capture register counts as age 2 (see Event builder and throughput). The age registers feed
 nothing but the assertion, so synthesis removes them.
 
-``channel_complete`` is registered and never rises while a matching word could still reach the
-transport register. The builder takes words from the lowest channel whose lower channels are all
+A link is complete when its head word is newer than ``current_crossing``, when it holds nothing and
+``current_crossing`` is older than ``horizon``, when the event is flagged flushed for it, or when it is
+disabled. ``channel_complete`` is registered and never rises while a matching word could still reach
+the transport register. The builder takes words from the lowest channel whose lower channels are all
 complete and empty, so links are visited in order. Inside a channel ``roc_group_select`` takes a word
 from the lowest link whose lower links are complete, without a bubble when the link changes.
 
@@ -1141,12 +1322,54 @@ Link FIFO read side
 -------------------
 
 The read side issues at most one SRAM read a cycle on port B. It keeps ``PREFETCH_DEPTH`` tokens (a
-parameter of ``roc_core``, 1 to 4, planned 2): a read may issue while the words in flight plus the words
+parameter of ``roc_core``, 1 to 4, set to 2): a read may issue while the words in flight plus the words
 in prefetch slots, less the one taken this cycle, are fewer than ``PREFETCH_DEPTH``. A read issued in
 cycle 0 is captured in cycle 1 in the register beside the SRAM pins and enters a prefetch slot in cycle
 2. Markers and expired hits return their token without taking a slot. With ``PREFETCH_DEPTH`` at 2 one
 link streams a word every cycle, and at 1 every second cycle. The stages that follow are listed under
 Event builder and throughput.
+
+Output buffers and output unit
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``buffer_write[1:0]``, ``buffer_write_address[8:0]``, ``buffer_write_data[63:0]``
+     - builder
+     - ``g_obuf[b].u_obuf``
+     - a record word written into buffer *b*
+   * - ``drain_ready``, ``drain_buffer``, ``drain_length[9:0]``
+     - builder
+     - ``u_output``
+     - a buffer to drain, its number and its word count
+   * - ``drain_done``
+     - ``u_output``
+     - builder
+     - the buffer is drained and may be filled again
+   * - ``buffer_read[1:0]``, ``buffer_read_address[8:0]``
+     - ``u_output``
+     - ``g_obuf[b].u_obuf``
+     - a read of buffer *b*
+   * - ``buffer_read_data[b][63:0]``
+     - ``g_obuf[b].u_obuf``
+     - ``u_output``
+     - the word read, from the register beside the SRAM pins
+   * - ``lanes_running``
+     - ``u_output``
+     - ``u_registers``
+     - the lanes run, synchronized into the core domain
+
+SPI and registers
+-----------------
+
+``u_spi`` gives the registers one request a frame: ``spi_request`` (a one-cycle pulse), ``spi_write``,
+``spi_address[6:0]`` and ``spi_write_data[15:0]``, all in the core domain. The registers answer with
+``spi_response[31:0]``, a core register that ``u_spi`` shifts out during the next frame.
 
 Status and counters
 -------------------
@@ -1155,28 +1378,36 @@ Each channel gives, in the core domain, ``link_hit_count[k][15:0]`` and ``expire
 and the one-cycle pulses ``link_error_event[k]`` and ``link_overflow_event[k]``, synchronized from the
 bunch domain, which the builder collects for the trailer and the registers for ``LINK_ERROR`` and
 ``LINK_OVERFLOW``. ``link_aligned_bunch[k]`` is a bunch-domain level that the registers synchronize.
-``link_flushed[k]`` is the core-domain flushed flag for the header of the current event.
 
-The builder keeps the 32-bit counters ``TRIGGER_COUNT``, ``DROPPED_TRIGGER_COUNT``, ``EVENT_COUNT``,
-``HIT_WORD_COUNT``, ``ELIGIBLE_CYCLE_COUNT`` and ``TRUNCATED_HIT_COUNT``, and ``u_trigger`` sends
-``trigger_corrected_toggle`` and ``trigger_error_toggle`` and the level ``trigger_locked_bunch``, which
-the registers synchronize and count. Every counter is cleared by ``counter_clear`` from the registers.
+The builder keeps the 32-bit counters ``trigger_count``, ``dropped_trigger_count``, ``event_count``,
+``hit_word_count``, ``eligible_cycle_count`` and ``truncated_hit_count``, and gives the core-domain level
+``builder_busy``. ``u_trigger`` sends ``trigger_corrected_toggle`` and ``trigger_error_toggle`` and the
+level ``trigger_locked_bunch``, which the registers synchronize and count. Every counter is cleared by
+``counter_clear`` from the registers.
 
 Memory BIST
 -----------
 
-``u_bist`` broadcasts one command a cycle to the fourteen collars: ``bist_enable`` (the collar drives
-BIST_EN, raised before the first access and lowered after the last, with MEN and BIST_MEN low around
-each change), ``bist_clear``, ``bist_valid``, ``bist_write``, ``bist_address[8:0]`` and ``bist_data``
-(every data bit takes this value). A collar registers each command beside its SRAM, compares each read
-word with its expected value in the register that also captures functional read data, and keeps a
-sticky ``bist_fail``. ``u_bist`` returns ``bist_done`` and ``bist_fail[13:0]``.
+The registers send ``bist_start``, and ``u_bist`` returns ``bist_running``, ``bist_done`` and
+``bist_fail[13:0]``. ``u_bist`` broadcasts one command a cycle to the fourteen collars: ``bist_enable``
+(the collar drives BIST_EN), ``bist_clear``, ``bist_valid``, ``bist_write``, ``bist_address[8:0]`` and
+``bist_data`` (every data bit takes this value). Each collar returns its sticky fail bit on
+``collar_fail[13:0]`` (links 0 to 11, then buffers 0 and 1).
+
+A collar registers each command beside its SRAM, and the SRAM pins see it in the next cycle. Read data
+are captured two cycles after the command reaches the collar, in the register that also captures
+functional read data, and compared with the expected value three cycles after it. ``bist_valid`` is low
+in the cycles on either side of a change of ``bist_enable``, so MEN and BIST_MEN are low around each
+change of BIST_EN.
 
 Triplicated state
 -----------------
 
-Every configuration register, state machine and pointer is a ``roc_tmr_reg``: FIFO pointers, queue
-pointers, the builder's state and read pointer, the crossing and event counters, the trigger decoder's
-lock state, the settings in both domains, the SPI slave's bit counter and the BIST sequencer's state
-and address. Hit data, records and the monitoring counters are not triplicated. The builder's state and
-the queue read pointer go from their copies through their voters and back in one core cycle.
+Every configuration register, state machine and pointer is triplicated. The link FIFO pointers are
+three ``roc_tmr_copy`` instances each. Everything else is a ``roc_tmr_reg``: the queue and output
+crossing pointers, the builder's state and buffer state, the output drain's state and address, the
+lane and command encoders' state, the crossing and event counters, the trigger decoder's phase and
+lock state, the receivers' alignment state, the settings in both domains and their transfer state, the
+SPI slave's bit counter and request toggle, and the BIST sequencer's state and address. Hit data,
+records and the monitoring counters are not triplicated. The builder's state and the queue read
+pointer go from their copies through their voters and back in one core cycle.

@@ -20,6 +20,7 @@ module roc_group_select #(
   output logic [3:0]       take,
   output logic [3:0]       selected,
 
+  input  logic             active_channel,
   input  logic             transport_ready,
   output logic             transport_valid,
   output logic [3:0]       transport_link,
@@ -130,14 +131,12 @@ module roc_group_select #(
     end else begin
       count_q <= count_next;
       if (load_transport) begin
-        transport_age_q <= (count_q == 2'd2) ? skid_age_q + 3'd1 : push_age;
-      end else if (transport_age_q != 3'd7) begin
+        transport_age_q <= (count_q == 2'd2) ? skid_age_q : push_age;
+      end else if (active_channel && transport_age_q != 3'd7) begin
         transport_age_q <= transport_age_q + 3'd1;
       end
       if (load_skid) begin
         skid_age_q <= push_age;
-      end else if (skid_age_q != 3'd7) begin
-        skid_age_q <= skid_age_q + 3'd1;
       end
     end
   end

@@ -235,6 +235,7 @@ module roc_link_channel #(
     .head_age         (head_age),
     .take             (take),
     .selected         (selected),
+    .active_channel   (active_channel),
     .transport_ready  (transport_ready),
     .transport_valid  (transport_valid),
     .transport_link   (transport_link),

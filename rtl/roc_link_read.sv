@@ -123,7 +123,7 @@ module roc_link_read #(
   assign head_newer    = head_valid && older(current_crossing, head_crossing);
   assign expired       = head_valid && older(head_crossing, expire_limit) && !take;
   assign head_takeable = head_match && selected && active_channel;
-  assign head_age      = head_from_slot ? age_q : 3'd2;
+  assign head_age      = (head_from_slot && age_q > 3'd2) ? age_q : 3'd2;
 
   // Count tokens in flight and in slots
   assign pop             = take || expired;
@@ -136,8 +136,7 @@ module roc_link_read #(
   assign buffered        = !empty || read_issued_q || captured_q || head_from_slot;
 
   // Update the read pipeline
-  assign control_load = flush || read_enable || read_issued_q || captured_q || pop || head_takeable ||
-                        (age_q != '0);
+  assign control_load = flush || read_enable || read_issued_q || captured_q || pop || head_takeable;
 
   roc_clock_gate u_control_gate (
     .clk         (clk_core_root),
@@ -157,9 +156,9 @@ module roc_link_read #(
       captured_q    <= read_issued_q && !flush;
       slot_count_q  <= flush ? '0 : append_position + COUNT_WIDTH'(append);
       if (head_from_slot && !pop) begin
-        age_q <= !head_takeable ? 3'd0 : (age_q == 3'd7) ? age_q : age_q + 3'd1;
+        age_q <= age_q;
       end else if (!head_from_slot && append) begin
-        age_q <= head_takeable ? 3'd3 : 3'd0;
+        age_q <= 3'd0;
       end else begin
         age_q <= 3'd0;
       end

@@ -1,0 +1,1009 @@
+#!/usr/bin/env python3
+# Reference model of roc_chip
+
+import argparse
+import pathlib
+import random
+import sys
+
+RECEIVE_LATENCY = 24
+TICK_NS = 25
+WRAP = 1 << 16
+LINKS = 12
+QUEUE_DEPTH = 16
+BUFFER_WORDS = 512
+FIFO_WORDS = 512
+LANE_TICKS_PER_WORD = 10
+SPI_FRAME_NS = 3600
+ALL_ONES = (1 << 64) - 1
+
+IDLE = 0b10011
+TRIG = 0b11100
+BCR = 0b01111
+ECR = 0b00000
+CODES = (IDLE, TRIG, BCR, ECR)
+
+CHIP_ID = 0x4B52
+MARKER_ADDRESS = 0xFFFFF
+
+# Register addresses
+CONTROL = 0x01
+LINK_ENABLE = 0x02
+TRIGGER_LATENCY = 0x03
+FE_LATENCY_BOUND = 0x04
+MAX_HITS = 0x05
+CMD_PAYLOAD = 0x06
+CMD_ISSUE = 0x07
+STATUS = 0x08
+LINK_ALIGNED = 0x09
+LINK_ERROR = 0x0A
+LINK_OVERFLOW = 0x0B
+BIST_FAIL = 0x0C
+RECEIVE_LATENCY_REGISTER = 0x0D
+COUNTERS = {0x10: "trigger", 0x12: "dropped", 0x14: "event", 0x16: "hit_word",
+            0x18: "eligible", 0x1A: "expired", 0x1C: "truncated"}
+TRIGGER_CORRECTED_COUNT = 0x1E
+TRIGGER_ERROR_COUNT = 0x1F
+LINK_HIT_COUNT = 0x20
+
+SETTINGS = {CONTROL: (0x0003, 0x0003), LINK_ENABLE: (0x0FFF, 0x0FFF), TRIGGER_LATENCY: (200, 0x03FF),
+            FE_LATENCY_BOUND: (150, 0x00FF), MAX_HITS: (1023, 0x0FFF), CMD_PAYLOAD: (0, 0x0FFF),
+            CMD_ISSUE: (0, 0x001F)}
+BUNCH_SETTINGS = (LINK_ENABLE, TRIGGER_LATENCY, FE_LATENCY_BOUND)
+READ_ONLY = (0x00, STATUS, LINK_ALIGNED, BIST_FAIL, RECEIVE_LATENCY_REGISTER, TRIGGER_CORRECTED_COUNT,
+             TRIGGER_ERROR_COUNT)
+
+# Bench link phases: characters start on ticks p (mod 5), as the first or the second bit of a pair
+LINK_PHASE = [0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 0, 1]
+LINK_OFFSET = [0, 0, 1, 0, 1, 1, 0, 1, 0, 0, 1, 1]
+TRIGGER_PHASE = 2
+
+# Uncertainty of internal delays, in ticks
+SETTINGS_DELAY = 40
+LOCK_DELAY = 60
+FLUSH_DELAY = 14
+SYNC_DELAY = 4
+MARGIN = 12
+
+
+class ScenarioError(Exception):
+    pass
+
+
+def tick_edge_ns(tick):
+    return TICK_NS * tick + 12.5
+
+
+def tick_of_ns(ns):
+    """First tick whose rising edge is at or after ns."""
+    tick = max(0, int((ns - 12.5) // TICK_NS))
+    while tick_edge_ns(tick) < ns:
+        tick += 1
+    return tick
+
+
+def older(a, b):
+    return (a - b) % WRAP >= WRAP // 2
+
+
+def frame_tick(tick):
+    """Whether a trigger frame can end on this tick."""
+    return tick % 5 == (TRIGGER_PHASE + 4) % 5
+
+
+def distance(a, b):
+    return bin(a ^ b).count("1")
+
+
+def near(ticks, tick, window=MARGIN):
+    return any(abs(other - tick) <= window for other in ticks)
+
+
+class Hit:
+    def __init__(self, link, start, crossing_tick, word):
+        self.link = link
+        self.start = start
+        self.crossing_tick = crossing_tick
+        self.word = word
+        self.done = start + 20 + LINK_OFFSET[link]
+        self.crossing = None
+        self.stored = None
+        self.read = None
+
+
+class Stimulus:
+    """Everything that the bench drives in one run, in ticks and nanoseconds."""
+
+    def __init__(self, name, seed, end_tick=0):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.end_tick = end_tick
+        self.link_items = [[] for _ in range(LINKS)]
+        self.frames = {}
+        self.spi = []
+        self.resets = []
+        self.bist = []
+        self.marks = []
+        self.spi_free_ns = 0
+        self.unaligned = [[] for _ in range(LINKS)]
+        self.link_errors = []
+        self.uncertain_triggers = set()
+
+    # Link characters
+    def link_free(self, link):
+        items = self.link_items[link]
+        if not items:
+            return 0
+        tick, kind, _, _ = items[-1]
+        return tick + {"hit": 20, "raw": 5, "data": 5, "kbad": 5, "slip": 0}[kind]
+
+    def slot(self, link, tick):
+        """First character boundary of a link at or after tick, after its last item."""
+        tick = max(tick, self.link_free(link))
+        while tick % 5 != LINK_PHASE[link]:
+            tick += 1
+        return tick
+
+    def add(self, link, start, kind, value, crossing_tick=None):
+        if start % 5 != LINK_PHASE[link] or start < self.link_free(link):
+            raise ScenarioError(f"link {link}: {kind} at {start} is off its character grid or overlaps")
+        self.link_items[link].append((start, kind, value, crossing_tick))
+        return start
+
+    def hit(self, link, start, crossing_tick, row=None, column=None):
+        row = self.rng.randrange(1023) if row is None else row
+        column = self.rng.randrange(1024) if column is None else column
+        word = (row << 14) | (column << 4) | self.rng.randrange(16)
+        return self.add(link, start, "hit", word, crossing_tick)
+
+    def slip(self, link, tick):
+        if LINK_OFFSET[link] != 0:
+            raise ScenarioError("a slip is only modelled on a link whose characters start on a pair")
+        return self.add(link, self.slot(link, tick), "slip", 0)
+
+    # Trigger line
+    def frame(self, tick, code):
+        if not frame_tick(tick) or tick in self.frames:
+            raise ScenarioError(f"trigger frame ending at {tick} is off the frame grid or taken")
+        self.frames[tick] = code
+        return tick
+
+    def next_frame(self, tick):
+        while not frame_tick(tick) or tick in self.frames:
+            tick += 1
+        return tick
+
+    # SPI frames, pins and bench marks
+    def spi_frame(self, ns, request, edges=32, exact=False, capture=0):
+        ns = max(int(ns), self.spi_free_ns)
+        self.spi.append({"ns": ns, "request": request, "edges": edges, "exact": exact, "capture": capture})
+        if edges == 32:
+            self.spi_free_ns = ns + SPI_FRAME_NS
+        else:
+            self.spi_free_ns = ns + 100 * edges + 400
+        return ns
+
+    def write(self, ns, address, value, **options):
+        return self.spi_frame(ns, (1 << 31) | (address << 24) | (value & 0xFFFF), **options)
+
+    def read(self, ns, address, **options):
+        return self.spi_frame(ns, address << 24, **options)
+
+    def core_reset(self, ns, width):
+        self.resets.append(("core", int(ns), int(width)))
+
+    def bunch_reset(self, ns, width):
+        self.resets.append(("bunch", int(ns), int(width)))
+
+    def bist_mode(self, ns, level):
+        self.bist.append((int(ns), level))
+
+    def mark(self, ns, kind, value=0):
+        self.marks.append((int(ns), kind, value))
+
+
+class Record:
+    def __init__(self, trigger):
+        self.trigger = trigger
+        self.event = trigger["event"]
+        self.words = []
+        self.optional = not trigger["certain"]
+        self.derive_dropped = False
+        self.out_tick = None
+        self.hit_count = 0
+        self.truncated = 0
+
+
+class Chip:
+    """Applies the rules of the interface specification to one stimulus."""
+
+    def __init__(self, stim):
+        self.stim = stim
+        self.records = []
+        self.commands = {0: [], 1: []}
+
+    def run(self):
+        self.schedule_spi()
+        self.decode_trigger_line()
+        self.simulate()
+        self.answer_spi()
+
+    # Settings as histories of (start, end, value); a tick inside a change window has no known value
+    def setting(self, address, tick):
+        value = self.history[address][0][2]
+        for start, end, new in self.history[address][1:]:
+            if tick >= end:
+                value = new
+            elif tick >= start:
+                return None
+        return value
+
+    def in_reset(self, domain, tick, before=0, after=0):
+        return any(start - before <= tick < end + after for start, end in self.reset_ticks[domain])
+
+    def bist_at(self, tick):
+        level = 0
+        for start, value in self.bist_levels:
+            if tick >= start:
+                level = value
+        return level
+
+    def schedule_spi(self):
+        stim = self.stim
+        self.reset_ticks = {"core": [], "bunch": []}
+        self.reset_ns = {"core": [], "bunch": []}
+        for domain, ns, width in stim.resets:
+            self.reset_ticks[domain].append((tick_of_ns(ns), tick_of_ns(ns + width)))
+            self.reset_ns[domain].append((ns, ns + width))
+        self.bist_levels = [(tick_of_ns(ns), level) for ns, level in sorted(stim.bist)]
+        self.history = {address: [(0, 0, value)] for address, (value, _) in SETTINGS.items()}
+        for frame in stim.spi:
+            frame["last_edge"] = frame["ns"] + 50 + 100 * (frame["edges"] - 1)
+            frame["tick"] = tick_of_ns(frame["last_edge"] + 60)
+            frame["complete"] = frame["edges"] == 32
+            frame["dropped"] = False
+            for start, end in self.reset_ns["core"]:
+                if frame["complete"] and start - 50 <= frame["last_edge"] < end + 100:
+                    if frame["last_edge"] >= end:
+                        raise ScenarioError(f"SPI frame at {frame['ns']} ns ends too soon after a core reset")
+                    frame["dropped"] = True
+            request = frame["request"]
+            address = (request >> 24) & 0x7F
+            if not frame["complete"] or frame["dropped"] or not request >> 31 or address not in SETTINGS:
+                continue
+            value = request & SETTINGS[address][1]
+            tick = frame["tick"]
+            window = SETTINGS_DELAY if address in BUNCH_SETTINGS else 2
+            self.history[address].append((tick - 2, tick + window, value))
+        for start, end in self.reset_ticks["core"]:
+            for address in (CONTROL, MAX_HITS):
+                self.history[address].append((start, end + MARGIN, SETTINGS[address][0]))
+        for address in self.history:
+            self.history[address].sort(key=lambda entry: entry[0])
+
+    # Trigger line: epochs of the crossing count, trigger stamps and forwarded commands
+    def decode_trigger_line(self):
+        stim = self.stim
+        self.epochs = [(tick_of_ns(100), False)]
+        self.triggers = []
+        self.lock_windows = [(0, SETTINGS_DELAY + LOCK_DELAY)]
+        self.corrected = []
+        self.uncorrectable = []
+        events = [(start, 0, "reset") for start, _ in self.reset_ticks["bunch"]]
+        events += [(end, 1, "release") for _, end in self.reset_ticks["bunch"]]
+        events += [(tick, 2, "frame") for tick in stim.frames]
+        locked_from = SETTINGS_DELAY + LOCK_DELAY
+        event_counter = 0
+        bad_run = 0
+        for tick, _, kind in sorted(events):
+            if kind == "reset":
+                self.epochs.append((tick, False))
+                locked_from = None
+                event_counter = 0
+                bad_run = 0
+                self.lock_windows.append((tick, 1 << 40))
+                continue
+            if kind == "release":
+                self.epochs[-1] = (tick, False)
+                locked_from = tick + SETTINGS_DELAY + LOCK_DELAY
+                self.lock_windows[-1] = (self.lock_windows[-1][0], locked_from)
+                continue
+            code = stim.frames[tick]
+            if locked_from is None or tick < locked_from:
+                if code != IDLE:
+                    raise ScenarioError(f"trigger frame {code:05b} at {tick} before the decoder can lock")
+                continue
+            nearest = min(CODES, key=lambda word: distance(word, code))
+            if distance(nearest, code) >= 2:
+                self.uncorrectable.append(tick)
+                bad_run += 1
+                if bad_run == 8:
+                    locked_from = tick + 20 + LOCK_DELAY
+                    self.lock_windows.append((tick, locked_from))
+                    bad_run = 0
+                continue
+            bad_run = 0
+            if distance(nearest, code) == 1:
+                self.corrected.append(tick)
+            if nearest == BCR:
+                self.epochs.append((tick + 1, True))
+                self.forward(tick, 0b001)
+            elif nearest == ECR:
+                event_counter = 0
+                self.forward(tick, 0b010)
+            elif nearest == TRIG:
+                latency = self.setting(TRIGGER_LATENCY, tick)
+                if latency is None:
+                    raise ScenarioError(f"trigger at {tick} while TRIGGER_LATENCY changes")
+                now, epoch = self.crossing_of(tick)
+                self.triggers.append({"tick": tick, "event": event_counter, "epoch": epoch,
+                                      "crossing": None if now is None else (now - latency) % WRAP,
+                                      "hit_tick": tick - latency, "certain": tick not in stim.uncertain_triggers})
+                event_counter = (event_counter + 1) % WRAP
+
+    def crossing_of(self, tick):
+        """Crossing number and epoch of a tick; the number is None before a BCR of that epoch."""
+        for index in range(len(self.epochs) - 1, -1, -1):
+            zero, known = self.epochs[index]
+            if tick >= zero:
+                return ((tick - zero) % WRAP if known else None), index
+        return None, 0
+
+    def forward(self, tick, opcode):
+        for line in (0, 1):
+            self.commands[line].append({"tick": tick, "opcode": opcode, "payload": 0, "relative": True})
+
+    def locked(self, tick):
+        return not any(start - 2 <= tick < end for start, end in self.lock_windows)
+
+    # Link FIFOs, queue, builder, buffers and lanes, one crossing at a time
+    def simulate(self):
+        stim = self.stim
+        self.hits = [[] for _ in range(LINKS)]
+        writes = {}
+        for link in range(LINKS):
+            for start, kind, word, crossing_tick in stim.link_items[link]:
+                if kind == "hit":
+                    hit = Hit(link, start, crossing_tick, word)
+                    self.hits[link].append(hit)
+                    writes.setdefault(hit.done, []).append(hit)
+        triggers = {trigger["tick"]: trigger for trigger in self.triggers}
+        self.flushes = [[] for _ in range(LINKS)]
+        self.fifo = [[] for _ in range(LINKS)]
+        self.marker = [None] * LINKS
+        self.aligned_from = [0] * LINKS
+        self.error_ticks = [[] for _ in range(LINKS)]
+        self.overflow_ticks = [[] for _ in range(LINKS)]
+        for link, tick in stim.link_errors:
+            self.error_ticks[link].append(tick)
+        self.counter_events = {name: [] for name in ("trigger", "dropped", "event", "hit_word", "expired",
+                                                     "truncated")}
+        self.counter_events.update({f"link{link}": [] for link in range(LINKS)})
+        self.queue = []
+        self.pending_dropped = 15
+        self.queue_open_from = FLUSH_DELAY
+        self.core_ready_from = 0
+        self.pops = []
+        self.current = None
+        self.buffers = [0, 0]
+        self.fill = 0
+        self.output = []
+        self.credit = 0.0
+        self.output_ticks = []
+        self.trailers = []
+        self.samples = {}
+        resets = {start: ("core", end) for start, end in self.reset_ticks["core"]}
+        resets.update({start: ("bunch", end) for start, end in self.reset_ticks["bunch"]})
+        bist_level = 0
+        for tick in range(stim.end_tick):
+            if tick in resets:
+                self.reset(tick, *resets[tick])
+            level = self.bist_at(tick)
+            if level != bist_level and not level:
+                self.flush_all(tick, tick, buffers=True)
+            bist_level = level
+            for hit in writes.get(tick, ()):
+                self.write_hit(hit, tick)
+            if tick in triggers:
+                self.push(triggers[tick], tick)
+            self.expire_idle(tick)
+            self.take(tick, level)
+            self.fill_buffers(tick)
+            self.drain(tick, level)
+            self.samples[tick] = (len(self.queue), self.current is not None)
+        for record in self.records:
+            if record.out_tick is None and not record.optional:
+                raise ScenarioError(f"event {record.event} is not out by the end of the run")
+
+    def reset(self, tick, domain, end):
+        for record in self.records:
+            if record.out_tick is None or record.out_tick > tick - 100:
+                record.optional = True
+        for trigger in self.queue:
+            trigger["lost"] = True
+        self.queue = []
+        self.pending_dropped = 15
+        self.queue_open_from = end + FLUSH_DELAY
+        self.flush_all(tick, end, buffers=domain == "core")
+        if domain == "core":
+            self.current = None
+            self.core_ready_from = end + MARGIN
+            self.trailers.append(tick)
+        else:
+            self.queue_open_from += SETTINGS_DELAY + LOCK_DELAY
+            drain = self.fill ^ 1
+            self.output = [entry for entry in self.output if entry[1] != drain]
+            self.buffers[drain] = 0
+            for link in range(LINKS):
+                self.aligned_from[link] = end + SETTINGS_DELAY + LOCK_DELAY
+
+    def flush_all(self, start, end, buffers):
+        for link in range(LINKS):
+            self.flushes[link].append((start, end, end + FLUSH_DELAY))
+            self.fifo[link] = []
+            self.marker[link] = None
+        if buffers:
+            self.buffers = [0, 0]
+            self.output = []
+
+    def write_hit(self, hit, tick):
+        link = hit.link
+        now, _ = self.crossing_of(hit.start)
+        zero, _ = self.epochs[self.crossing_of(hit.start)[1]]
+        enable = self.setting(LINK_ENABLE, tick)
+        bound = self.setting(FE_LATENCY_BOUND, hit.start)
+        hit.stored = False
+        if enable is None:
+            raise ScenarioError(f"link {link}: hit at {hit.start} while LINK_ENABLE changes")
+        if not (enable >> link) & 1:
+            return
+        if now is None or hit.crossing_tick < zero:
+            raise ScenarioError(f"link {link}: hit at {hit.start} before the crossing count is known")
+        if bound is None or hit.start - hit.crossing_tick > bound or hit.crossing_tick > hit.start:
+            raise ScenarioError(f"link {link}: hit at {hit.start} breaks the front-end bound")
+        hit.crossing = (now - (hit.start - hit.crossing_tick)) % WRAP
+        hit.word = ((hit.crossing & 0xFF) << 24) | (hit.word & 0xFFFFFF)
+        if (hit.word >> 4) & 0xFFFFF == MARKER_ADDRESS:
+            self.error_ticks[link].append(tick)
+            return
+        if self.in_reset("core", tick) or self.in_reset("bunch", tick) or self.bist_at(tick):
+            return
+        hit.stored = None
+        if self.in_reset("core", tick, 2, FLUSH_DELAY) or self.in_reset("bunch", tick, 2, FLUSH_DELAY):
+            return
+        if any(start - 2 <= tick < end for start, end in self.stim.unaligned[link]):
+            return
+        if any(start <= tick < end for start, _, end in self.flushes[link]):
+            return
+        if tick < self.aligned_from[link]:
+            raise ScenarioError(f"link {link}: hit at {hit.start} before the link can align")
+        marker = self.marker[link] != hit.crossing >> 8
+        occupancy = len(self.fifo[link]) + (1 if marker else 0)
+        if occupancy >= FIFO_WORDS + 6:
+            hit.stored = False
+            self.overflow_ticks[link].append(tick)
+            self.error_ticks[link].append(tick)
+            return
+        if marker:
+            self.fifo[link].append(("marker", hit.crossing >> 8))
+            self.marker[link] = hit.crossing >> 8
+        self.fifo[link].append(("hit", hit))
+        if occupancy >= FIFO_WORDS - 6:
+            self.overflow_ticks[link].append(tick)
+            return
+        hit.stored = True
+
+    def push(self, trigger, tick):
+        if self.in_reset("core", tick, 2, FLUSH_DELAY) or self.in_reset("bunch", tick, 2, FLUSH_DELAY):
+            raise ScenarioError(f"trigger at {tick} meets a reset")
+        recent_pop = bool(self.pops) and self.pops[-1] >= tick - 8
+        full = len(self.queue) >= QUEUE_DEPTH
+        if recent_pop and len(self.queue) >= QUEUE_DEPTH - 1:
+            trigger["certain"] = False
+        if tick < self.queue_open_from or full:
+            trigger["accepted"] = False
+            self.pending_dropped = min(15, self.pending_dropped + 1)
+            return
+        trigger["accepted"] = True
+        trigger["dropped"] = self.pending_dropped
+        self.pending_dropped = 0
+        self.queue.append(trigger)
+
+    def expire_idle(self, tick):
+        if self.current is not None or self.in_reset("core", tick):
+            return
+        if self.queue:
+            limit = self.queue[0]["crossing"]
+        else:
+            now, _ = self.crossing_of(tick)
+            latency = self.setting(TRIGGER_LATENCY, tick)
+            if now is None or latency is None:
+                return
+            limit = (now - latency - 8) % WRAP
+        for link in range(LINKS):
+            self.consume(link, limit, tick)
+
+    def consume(self, link, crossing, tick, take=False):
+        """Reads the head of a FIFO: expired hits and markers go, and matching hits are returned."""
+        taken = []
+        entries = self.fifo[link]
+        while entries:
+            kind, hit = entries[0]
+            if kind == "marker":
+                entries.pop(0)
+                continue
+            if older(hit.crossing, crossing):
+                self.count_read(hit, tick, "expired")
+                entries.pop(0)
+                continue
+            if take and hit.crossing == crossing:
+                entries.pop(0)
+                taken.append(hit)
+                continue
+            break
+        return taken
+
+    def count_read(self, hit, tick, name=None):
+        hit.read = tick
+        self.counter_events[f"link{hit.link}"].append((tick, 1, hit.stored is not True))
+        if name:
+            self.counter_events[name].append((tick, 1, hit.stored is not True))
+
+    def take(self, tick, bist_level):
+        control = self.setting(CONTROL, tick)
+        if self.current is not None or not self.queue or bist_level or tick < self.core_ready_from:
+            return
+        if control is not None and not control & 1:
+            return
+        head = self.queue[0]
+        bound = self.setting(FE_LATENCY_BOUND, tick) or 0
+        if tick < head["tick"] + 2 or tick < head["hit_tick"] + bound + RECEIVE_LATENCY + 3:
+            return
+        self.queue.pop(0)
+        self.pops.append(tick)
+        self.current = self.make_record(head, tick)
+        self.current.pending = list(range(len(self.current.words) - 1))
+
+    def flushed_flags(self, trigger, enable):
+        """Flushed flags of an event as (value, known bits).
+
+        A flag is expected where the event's crossing precedes the end of the link's last flush in time, even
+        when the 16-bit numbers have wrapped since. Where a BCR came between the two and the new numbers are still
+        below the one at which the flush ended, the numbers and the times disagree, and the flag is not judged.
+        """
+        value = 0
+        known = 0
+        zero = self.epochs[trigger["epoch"]][0]
+        for link in range(LINKS):
+            bit = 1 << link
+            flushes = [entry for entry in self.flushes[link] if entry[0] <= trigger["tick"]]
+            if not (enable >> link) & 1 or trigger["hit_tick"] < zero:
+                continue
+            if not flushes:
+                known |= bit
+                continue
+            _, end_min, end_max = flushes[-1]
+            flush_epoch = self.crossing_of(end_max)[1]
+            if flush_epoch != trigger["epoch"]:
+                flush_zero = self.epochs[flush_epoch][0]
+                if trigger["crossing"] <= end_max - flush_zero + SYNC_DELAY:
+                    continue
+            if trigger["hit_tick"] < end_min - 1:
+                value |= bit
+                known |= bit
+            elif trigger["hit_tick"] >= end_max + 2:
+                known |= bit
+        return value, known
+
+    def make_record(self, trigger, tick):
+        enable = self.setting(LINK_ENABLE, tick)
+        max_hits = self.setting(MAX_HITS, tick)
+        if enable is None or max_hits is None:
+            raise ScenarioError(f"event at {tick} while LINK_ENABLE or MAX_HITS changes")
+        record = Record(trigger)
+        record.derive_dropped = any(not other["certain"] for other in self.triggers
+                                    if other["tick"] <= trigger["tick"] and other["tick"] > tick - 4000)
+        flags, known = self.flushed_flags(trigger, enable)
+        header = ((0b1010 << 60) | (trigger["event"] << 44) | (trigger["crossing"] << 28)
+                  | (trigger["dropped"] << 24) | (flags << 12) | enable)
+        mask = ALL_ONES & ~((~known & 0xFFF) << 12)
+        if record.derive_dropped:
+            mask &= ~(0xF << 24)
+        record.words.append((header, mask))
+        matched = 0
+        for link in range(LINKS):
+            for hit in self.consume(link, trigger["crossing"], tick, take=True):
+                self.count_read(hit, tick)
+                if not (enable >> link) & 1:
+                    continue
+                if hit.stored is not True:
+                    raise ScenarioError(f"link {link}: a hit of crossing {hit.crossing} may or may not be kept")
+                matched += 1
+                if record.hit_count < max_hits:
+                    record.words.append(((0b0101 << 60) | (link << 56) | hit.word, ALL_ONES))
+                    record.hit_count += 1
+            for hit in self.hits[link]:
+                if hit.stored is None and hit.crossing == trigger["crossing"] and hit.done <= tick:
+                    if hit.done >= trigger["hit_tick"]:
+                        raise ScenarioError(f"link {link}: a hit of crossing {hit.crossing} may or may not be kept")
+        record.truncated = matched - record.hit_count
+        record.words.append((None, None))
+        self.records.append(record)
+        uncertain = record.derive_dropped or record.optional
+        self.counter_events["trigger"].append((tick, 1 + trigger["dropped"], uncertain))
+        self.counter_events["dropped"].append((tick, trigger["dropped"], uncertain))
+        self.counter_events["truncated"].append((tick, record.truncated, False))
+        return record
+
+    def fill_buffers(self, tick):
+        moved = 0
+        record = self.current
+        while record is not None and moved < 3:
+            if self.buffers[self.fill] >= BUFFER_WORDS:
+                if self.buffers[self.fill ^ 1]:
+                    return
+                self.fill ^= 1
+            if record.pending:
+                record.pending.pop(0)
+            else:
+                self.finish_record(record, tick)
+            self.buffers[self.fill] += 1
+            self.output.append((record, self.fill))
+            moved += 1
+            if not record.pending and record.words[-1][0] is not None:
+                self.current = None
+                record = None
+        if self.current is None and not self.queue and self.buffers[self.fill] and not self.buffers[self.fill ^ 1]:
+            self.fill ^= 1
+
+    def finish_record(self, record, tick):
+        previous = self.trailers[-1] if self.trailers else -1
+        self.trailers.append(tick)
+        errors = 0
+        unknown = 0
+        for link in range(LINKS):
+            for error in self.error_ticks[link]:
+                seen = error + SYNC_DELAY
+                if previous < seen <= tick:
+                    errors |= 1 << link
+                if abs(seen - tick) <= MARGIN or abs(seen - previous) <= MARGIN:
+                    unknown |= 1 << link
+        if any(previous - MARGIN < start <= tick for start, _ in self.reset_ticks["bunch"]):
+            unknown = 0xFFF
+        trailer = ((0b1110 << 60) | (record.event << 44) | (record.hit_count << 32) | (errors << 20)
+                   | ((1 if record.truncated else 0) << 19))
+        record.words[-1] = (trailer, ALL_ONES & ~(unknown << 20))
+        uncertain = record.optional
+        self.counter_events["event"].append((tick, 1, uncertain))
+        self.counter_events["hit_word"].append((tick, record.hit_count, uncertain))
+
+    def drain(self, tick, bist_level):
+        control = self.setting(CONTROL, tick)
+        enabled = control is None or (control >> 1) & 1
+        if not enabled or bist_level or self.in_reset("bunch", tick, 0, SETTINGS_DELAY + LOCK_DELAY):
+            self.credit = 0.0
+            return
+        self.credit = min(self.credit + 1.0 / LANE_TICKS_PER_WORD, 1.0)
+        drain = self.fill ^ 1
+        if self.credit >= 1.0 and self.output and self.output[0][1] == drain:
+            record, _ = self.output.pop(0)
+            self.buffers[drain] -= 1
+            self.credit -= 1.0
+            self.output_ticks.append(tick)
+            if not self.output or self.output[0][0] is not record:
+                if record.words[-1][0] is not None:
+                    record.out_tick = tick + 4
+
+    # Register reads and SPI responses
+    def answer_spi(self):
+        """Responses in time order: a frame shifts out the response held when it starts, and is executed
+        at its last rising edge."""
+        stim = self.stim
+        timeline = [(frame["ns"], 1, "start", frame) for frame in stim.spi]
+        timeline += [(frame["last_edge"], 2, "end", frame) for frame in stim.spi]
+        timeline += [(start, 0, "reset", None) for start, _ in self.reset_ns["core"]]
+        registers = {address: value for address, (value, _) in SETTINGS.items()}
+        response = (0x40000000, 0xFFFFFFFF, None)
+        self.clears = [0]
+        self.sticky_clear = {LINK_ERROR: [(0, 0xFFF)], LINK_OVERFLOW: [(0, 0xFFF)]}
+        self.bist_started = None
+        for ns, _, kind, frame in sorted(timeline, key=lambda entry: (entry[0], entry[1])):
+            if kind == "reset":
+                tick = tick_of_ns(ns)
+                response = (0x40000000, 0xFFFFFFFF, None)
+                for address in (CONTROL, MAX_HITS, CMD_PAYLOAD, CMD_ISSUE):
+                    registers[address] = SETTINGS[address][0]
+                self.clears.append(tick)
+                for address in self.sticky_clear:
+                    self.sticky_clear[address].append((tick, 0xFFF))
+            elif kind == "start":
+                frame["expect"] = response if frame["complete"] else (0, 0, None)
+            elif frame["complete"] and frame["dropped"]:
+                response = (0x40000000, 0xFFFFFFFF, None)
+            elif frame["complete"]:
+                response = self.execute(frame, registers)
+        stim.final_response = response
+
+    def execute(self, frame, registers):
+        request = frame["request"]
+        tick = frame["tick"]
+        write = request >> 31
+        address = (request >> 24) & 0x7F
+        data = request & 0xFFFF
+        value, mask, alternate = 0, 0xFFFF, None
+        flags, flags_mask = 0x80000000, 0xF0000000
+        if address in SETTINGS:
+            if write:
+                registers[address] = data & SETTINGS[address][1]
+                alternate = data
+                if address == CONTROL and data & 4:
+                    self.clears.append(tick)
+                if address == CONTROL and data & 8 and self.bist_at(tick) and self.bist_started is None:
+                    self.bist_started = tick
+                if address == CMD_ISSUE and data & 7 >= 3:
+                    for line in (0, 1):
+                        if (data >> (3 + line)) & 1:
+                            self.commands[line].append({"tick": tick + 6, "opcode": data & 7, "relative": False,
+                                                        "payload": registers[CMD_PAYLOAD]})
+            value = registers[address]
+            if address == CMD_ISSUE and not write:
+                mask = 0x7FFF
+        elif write and (address in READ_ONLY or address in COUNTERS or address - 1 in COUNTERS
+                        or LINK_HIT_COUNT <= address < LINK_HIT_COUNT + LINKS):
+            flags, flags_mask, mask = 0x10000000, 0x70000000, 0
+        elif address == 0x00:
+            value = CHIP_ID
+        elif address == RECEIVE_LATENCY_REGISTER:
+            value = RECEIVE_LATENCY
+        elif address == STATUS:
+            value, mask = self.status(tick, registers)
+        elif address == LINK_ALIGNED:
+            value, mask = self.aligned(tick)
+        elif address in (LINK_ERROR, LINK_OVERFLOW):
+            value, mask = self.sticky(address, tick)
+            if write:
+                self.sticky_clear[address].append((tick, data & 0xFFF))
+                mask = 0
+        elif address == BIST_FAIL:
+            done = self.bist_started is not None and tick > self.bist_started + 2100
+            value, mask = 0, 0x3FFF if done else 0
+        elif address in COUNTERS or address - 1 in COUNTERS:
+            base = address if address in COUNTERS else address - 1
+            value, mask = self.counter(COUNTERS[base], tick)
+            value = (value >> (16 if address != base else 0)) & 0xFFFF
+        elif address in (TRIGGER_CORRECTED_COUNT, TRIGGER_ERROR_COUNT):
+            ticks = self.corrected if address == TRIGGER_CORRECTED_COUNT else self.uncorrectable
+            seen = [t + SYNC_DELAY for t in ticks if t + SYNC_DELAY > self.clears[-1]]
+            value = len([t for t in seen if t <= tick]) & 0xFFFF
+            mask = 0 if near(seen, tick) or near(seen, self.clears[-1]) else 0xFFFF
+        elif LINK_HIT_COUNT <= address < LINK_HIT_COUNT + LINKS:
+            value, mask = self.counter(f"link{address - LINK_HIT_COUNT}", tick)
+            value &= 0xFFFF
+        else:
+            flags, flags_mask, mask = 0x20000000, 0x60000000, 0
+        word = flags | (address << 16) | value
+        word_mask = flags_mask | 0x0FFF0000 | (mask & 0xFFFF)
+        if alternate is not None and alternate != value:
+            alternate = flags | (address << 16) | alternate
+        else:
+            alternate = None
+        return word, word_mask, alternate
+
+    def status(self, tick, registers):
+        value = 0
+        mask = 0xFFFF
+        latency = registers[TRIGGER_LATENCY]
+        bound = registers[FE_LATENCY_BOUND]
+        if latency < bound + RECEIVE_LATENCY + 2 or bound + RECEIVE_LATENCY > 250:
+            value |= 1
+        if self.locked(tick):
+            value |= 2
+        elif any(start - 2 <= tick < end - 5 * LOCK_DELAY // 6 for start, end in self.lock_windows[1:]):
+            pass
+        else:
+            mask &= ~2
+        samples = [self.samples.get(t, (0, False)) for t in range(tick - MARGIN, tick + MARGIN)]
+        size, busy = self.samples.get(tick, (0, False))
+        if len({entry[0] for entry in samples}) > 1:
+            mask &= ~0xC
+        value |= (4 if size == 0 else 0) | (8 if size >= QUEUE_DEPTH else 0)
+        if len({entry[1] for entry in samples}) > 1:
+            mask &= ~0x10
+        value |= 0x10 if busy else 0
+        if near(self.output_ticks, tick, 80) or self.in_reset("bunch", tick, 0, SETTINGS_DELAY + LOCK_DELAY + 40):
+            mask &= ~0x20
+        if self.bist_started is not None:
+            fall = [start for start, level in self.bist_levels if not level and start > self.bist_started]
+            if fall and tick >= fall[0] - 2:
+                mask &= ~0x1C0
+            elif tick < self.bist_started + 1400:
+                value |= 0x100
+            elif tick > self.bist_started + 2100:
+                value |= 0x40
+            else:
+                mask &= ~0x1C0
+        if self.in_reset("core", tick, 0, 80) or self.in_reset("bunch", tick, 0, SETTINGS_DELAY + 80):
+            mask &= ~0x200
+        else:
+            value |= 0x200
+        return value, mask
+
+    def aligned(self, tick):
+        value = 0
+        mask = 0xFFF
+        enable = self.setting(LINK_ENABLE, tick)
+        changes = [start for start, _, _ in self.history[LINK_ENABLE][1:]]
+        for link in range(LINKS):
+            bit = 1 << link
+            if enable is None or any(start <= tick < start + SETTINGS_DELAY + LOCK_DELAY for start in changes):
+                mask &= ~bit
+            elif tick < self.aligned_from[link] + 20 or any(
+                    start - 4 <= tick < end + 20 for start, end in self.stim.unaligned[link]):
+                mask &= ~bit
+            elif (enable >> link) & 1:
+                value |= bit
+        return value, mask
+
+    def sticky(self, address, tick):
+        ticks = self.error_ticks if address == LINK_ERROR else self.overflow_ticks
+        value = 0
+        mask = 0xFFF
+        for link in range(LINKS):
+            bit = 1 << link
+            clears = [when for when, bits in self.sticky_clear[address] if bits & bit and when <= tick]
+            cleared = clears[-1] if clears else 0
+            seen = [t + SYNC_DELAY for t in ticks[link]]
+            if any(cleared + MARGIN < t <= tick - MARGIN for t in seen):
+                value |= bit
+            elif near(seen, tick) or near(seen, cleared):
+                mask &= ~bit
+            if any(cleared - MARGIN < start <= tick for start, _ in self.reset_ticks["bunch"]):
+                mask &= ~bit
+        return value, mask
+
+    def counter(self, name, tick):
+        if name == "eligible":
+            return 0, 0
+        cleared = self.clears[-1]
+        total = 0
+        exact = True
+        for when, amount, uncertain in self.counter_events[name]:
+            if when < cleared - MARGIN:
+                continue
+            if near([when], cleared) or near([when], tick, 16) or (uncertain and amount and when <= tick + 16):
+                exact = False
+            if cleared <= when <= tick:
+                total += amount
+        if name.startswith("link") or name == "expired":
+            links = range(LINKS) if name == "expired" else [int(name[4:])]
+            for link in links:
+                for hit in self.hits[link]:
+                    if hit.stored is not False and hit.done <= tick + 16 and (hit.read is None or hit.read > tick - 16):
+                        exact = False
+        return total & 0xFFFFFFFF, 0xFFFF if exact else 0
+
+
+def hex_word(value, digits):
+    return format(value & ((1 << (4 * digits)) - 1), f"0{digits}x")
+
+
+def write_run(stim, chip, folder, command):
+    folder.mkdir(parents=True, exist_ok=True)
+    header = f"// Generated by {command}\n"
+
+    # Link characters
+    lines = []
+    kinds = {"hit": 0, "raw": 1, "data": 2, "slip": 3, "kbad": 4}
+    for link in range(LINKS):
+        hits = iter(chip.hits[link])
+        for start, kind, value, _ in stim.link_items[link]:
+            if kind == "hit":
+                value = next(hits).word
+            lines.append(hex_word(kinds[kind], 1) + hex_word(link, 1) + hex_word(start, 8) + hex_word(value, 8))
+    lines.append("f" * 18)
+    (folder / "links.hex").write_text(header + "\n".join(lines) + "\n")
+
+    # Trigger frames other than IDLE, by the tick of their last bit
+    lines = [hex_word(code, 2) + hex_word(tick, 8) for tick, code in sorted(stim.frames.items()) if code != IDLE]
+    lines.append("ff" + "f" * 8)
+    (folder / "triggers.hex").write_text(header + "\n".join(lines) + "\n")
+
+    # Expected record words: flags, mask, value
+    lines = []
+    for record in chip.records:
+        for index, (value, mask) in enumerate(record.words):
+            flags = 0
+            if index == 0:
+                flags = 1 | (2 if record.optional else 0) | (4 if record.derive_dropped else 0)
+            lines.append(hex_word(flags, 2) + hex_word(mask, 16) + hex_word(value, 16))
+    lines.append("80" + "0" * 32)
+    (folder / "records.hex").write_text(header + "\n".join(lines) + "\n")
+
+    # Expected command frames: flags, line, opcode, payload, reference tick
+    lines = []
+    for line in (0, 1):
+        frames = sorted(chip.commands[line], key=lambda entry: entry["tick"])
+        for index, frame in enumerate(frames):
+            flags = 1 if frame["relative"] else 0
+            following = frames[index + 1] if index + 1 < len(frames) else None
+            if following and following["tick"] - frame["tick"] < 40 and following["relative"] != frame["relative"]:
+                flags |= 2
+            lines.append(hex_word(flags, 2) + hex_word(line, 1) + hex_word(frame["opcode"], 1)
+                         + hex_word(frame["payload"], 4) + hex_word(frame["tick"], 8))
+    lines.append("80" + "0" * 14)
+    (folder / "commands.hex").write_text(header + "\n".join(lines) + "\n")
+
+    # Timed actions: kind, time in ns, five arguments
+    actions = []
+    capture = 0
+    for frame in stim.spi:
+        expect, mask, alternate = frame["expect"]
+        options = (frame["edges"] & 0x3F) | (capture << 8)
+        if frame["complete"]:
+            capture = frame["capture"]
+        options |= (1 if alternate is not None else 0) << 12 | (1 if frame["exact"] else 0) << 13
+        actions.append((frame["ns"], 1, frame["request"], expect, mask, options, alternate or 0))
+    for domain, ns, width in stim.resets:
+        actions.append((ns, 2 if domain == "core" else 3, width, 0, 0, 0, 0))
+    for ns, level in stim.bist:
+        actions.append((ns, 4, level, 0, 0, 0, 0))
+    kinds = {"sync": 5, "quiet": 6, "figure": 7, "throughput": 8}
+    for ns, kind, value in stim.marks:
+        if kind == "sync":
+            value = sum(len(record.words) for record in chip.records if record.trigger["tick"] < tick_of_ns(ns))
+        actions.append((ns, kinds[kind], value, 0, 0, 0, 0))
+    expect, mask, alternate = stim.final_response
+    end_ns = max(TICK_NS * stim.end_tick, stim.spi_free_ns)
+    options = 32 | (capture << 8) | (1 if alternate is not None else 0) << 12
+    actions.append((end_ns, 1, 0, expect, mask, options, alternate or 0))
+    actions.append((end_ns + SPI_FRAME_NS, 9, 0, 0, 0, 0, 0))
+    actions.sort(key=lambda action: action[0])
+    lines = [hex_word(kind, 2) + hex_word(ns, 10) + "".join(hex_word(value, 8) for value in values)
+             for ns, kind, *values in actions]
+    lines.append("ff" + "0" * 50)
+    (folder / "actions.hex").write_text(header + "\n".join(lines) + "\n")
+
+    # Bench settings: watchdog in us, trigger phase, link phases and offsets
+    values = [(end_ns + SPI_FRAME_NS) // 1000 + 500, TRIGGER_PHASE]
+    values += [LINK_PHASE[link] | (LINK_OFFSET[link] << 4) for link in range(LINKS)]
+    (folder / "config.hex").write_text(header + "\n".join(hex_word(value, 8) for value in values) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the bench vectors of every run.")
+    parser.add_argument("--generate", metavar="FOLDER", required=True, help="folder for the run folders")
+    parser.add_argument("--run", action="append", help="only this run (repeatable)")
+    arguments = parser.parse_args()
+    sys.path.insert(0, str(pathlib.Path(__file__).parent))
+    import roc_model
+    import roc_runs
+    command = "python3 model/roc_model.py --generate " + arguments.generate
+    for name, build in roc_runs.RUNS.items():
+        if arguments.run and name not in arguments.run:
+            continue
+        print(f"run {name}: building the stimulus", flush=True)
+        stim = build()
+        chip = roc_model.Chip(stim)
+        chip.run()
+
+        # Read the counters once the last record is out
+        last = max([record.out_tick for record in chip.records if record.out_tick is not None] + [0])
+        ns = max(stim.spi_free_ns, TICK_NS * (last + 100), TICK_NS * max(mark[0] // TICK_NS for mark in
+                                                                           stim.marks + [(0,)]))
+        stim.mark(ns, "sync")
+        stim.finish(stim, ns + 100)
+        stim.end_tick = tick_of_ns(stim.spi_free_ns) + 40
+        chip = roc_model.Chip(stim)
+        chip.run()
+        write_run(stim, chip, pathlib.Path(arguments.generate) / name, command)
+        required = [record for record in chip.records if not record.optional]
+        words = sum(len(record.words) for record in chip.records)
+        hits = sum(record.hit_count for record in required)
+        print(f"run {name}: {len(chip.records)} records ({len(required)} required, {words} words, "
+              f"{hits} hits in required records), {len(stim.spi)} SPI frames, "
+              f"{stim.end_tick * TICK_NS / 1000:.0f} us", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,748 @@
+# Stimulus of the bench runs
+
+import roc_8b10b
+from roc_model import (BCR, CONTROL, ECR, FE_LATENCY_BOUND, IDLE, LINK_ALIGNED, LINK_ENABLE, LINK_ERROR,
+                       LINK_HIT_COUNT, LINK_OVERFLOW, LINKS, MAX_HITS, CMD_ISSUE, CMD_PAYLOAD, STATUS, TICK_NS,
+                       TRIG, TRIGGER_CORRECTED_COUNT, TRIGGER_ERROR_COUNT, TRIGGER_LATENCY, BIST_FAIL,
+                       RECEIVE_LATENCY, SETTINGS_DELAY, LOCK_DELAY, FLUSH_DELAY, LINK_PHASE, Stimulus, frame_tick,
+                       tick_of_ns)
+
+BCR_TICK = 200
+FULL_COUNTERS = (0x10, 0x12, 0x14, 0x16, 0x1A, 0x1C)
+
+
+def startup(stim, writes=(), explicit=True):
+    """Reads the identifier, writes the run's settings, checks lock, and sends BCR then ECR."""
+    settings = {CONTROL: 0x0003, LINK_ENABLE: 0x0FFF, TRIGGER_LATENCY: 200, FE_LATENCY_BOUND: 150, MAX_HITS: 1023}
+    settings.update(dict(writes))
+    stim.read(400, 0x00)
+    for address, value in (settings.items() if explicit else writes):
+        stim.write(0, address, value)
+    stim.read(0, STATUS)
+    stim.read(0, LINK_ALIGNED)
+    bcr = stim.frame(stim.next_frame(BCR_TICK), BCR)
+    stim.frame(bcr + 5, ECR)
+    return tick_of_ns(stim.spi_free_ns) + SETTINGS_DELAY + 20
+
+
+def read_counters(stim, ns, addresses=FULL_COUNTERS, links=()):
+    for address in addresses:
+        stim.read(ns, address)
+        stim.read(0, address + 1)
+    for link in links:
+        stim.read(0, LINK_HIT_COUNT + link)
+
+
+def saturate(stim, link, start, end, bound, first_crossing, clusters=(), spread=60):
+    """Back-to-back hit words; every word within the bound of a cluster crossing carries that crossing."""
+    rng = stim.rng
+    placed = []
+    last = first_crossing
+    start = stim.slot(link, start)
+    while start + 20 <= end:
+        owners = [crossing for crossing in clusters if crossing <= start <= crossing + bound]
+        if owners:
+            crossing = owners[0]
+        else:
+            crossing = max(last, first_crossing, start - rng.randrange(min(bound, spread) + 1))
+            while crossing in clusters:
+                crossing += 1
+        stim.hit(link, start, crossing)
+        placed.append((start, crossing))
+        last = crossing
+        start += 20
+    return placed
+
+
+def sparse(stim, link, start, end, bound, gap, first_crossing, quiet=()):
+    """Hit words at random character slots, about one every gap crossings, none inside a quiet window."""
+    rng = stim.rng
+    placed = []
+    last = first_crossing
+    start = stim.slot(link, start + rng.randrange(gap))
+    while start + 20 <= end:
+        if not any(low - 25 <= start <= high for low, high in quiet):
+            crossing = max(last, first_crossing, start - rng.randrange(bound + 1))
+            stim.hit(link, start, crossing)
+            placed.append((start, crossing))
+            last = crossing
+        start = stim.slot(link, start + 20 + rng.randrange(2 * gap))
+    return placed
+
+
+def trigger_stream(stim, start, end, period, latency, hits, aimed=0.5, avoid=(), avoid_crossings=()):
+    """TRIG frames about every period crossings, some of them on the crossing of a hit."""
+    rng = stim.rng
+    targets = sorted({crossing + latency for _, crossing in hits if frame_tick(crossing + latency)})
+    placed = []
+    tick = start
+    while tick < end:
+        window = [target for target in targets if tick <= target < tick + period and target not in stim.frames]
+        if window and rng.random() < aimed:
+            frame = rng.choice(window)
+        else:
+            frame = stim.next_frame(tick + rng.randrange(period))
+        blocked = any(low <= frame <= high for low, high in avoid)
+        blocked = blocked or any(low <= frame - latency <= high for low, high in avoid_crossings)
+        if frame < end and frame not in stim.frames and not blocked:
+            stim.frame(frame, TRIG)
+            placed.append(frame)
+        tick += period
+    return placed
+
+
+def clear_crossing(stim, crossing, low, high):
+    """Whether every hit of a crossing reaches its FIFO well before a reset or well after its flush."""
+    for link in range(LINKS):
+        for start, kind, _, hit_crossing in stim.link_items[link]:
+            done = start + 21
+            if kind == "hit" and hit_crossing == crossing and low - 4 <= done <= high + FLUSH_DELAY + 4:
+                return False
+    return True
+
+
+def flushed_triggers(stim, low, high, latency, count):
+    """TRIG frames soon after a reset, for crossings that precede the end of the flush."""
+    placed = []
+    tick = stim.next_frame(high + FLUSH_DELAY + 30)
+    while len(placed) < count and tick - latency < high:
+        if clear_crossing(stim, tick - latency, low, high) and tick not in stim.frames:
+            stim.frame(tick, TRIG)
+            placed.append(tick)
+        tick = stim.next_frame(tick + 25)
+    return placed
+
+
+def aim(tick, latency):
+    """First crossing at or after tick whose trigger frame can end on the frame grid."""
+    while not frame_tick(tick + latency):
+        tick += 1
+    return tick
+
+
+def run_workload():
+    stim = Stimulus("workload", 11)
+    latency, bound = 240, 200
+    traffic = startup(stim, [(TRIGGER_LATENCY, latency), (FE_LATENCY_BOUND, bound)])
+    first = traffic + 60
+    steady = first + latency + 200
+    full_end = steady + 2000
+    rng = stim.rng
+    shapes = [tuple(range(LINKS))] * 5 + [(0, 1, 2, 3), (4, 5, 6, 7, 8, 9, 10, 11), (0, 5, 11), (11,),
+                                          (1, 3, 5, 7, 9, 11)]
+    clusters = []
+    crossing = aim(full_end + 100 - latency, latency)
+    hits = 0
+    while hits < 5200:
+        links = rng.choice(shapes)
+        clusters.append((crossing, links))
+        words = 2 + 11 * len(links)
+        hits += 10 * len(links)
+        crossing = aim(crossing + max(bound + 25, int(words * 10 * 1.1) + 40), latency)
+    traffic_end = clusters[-1][0] + bound + 80
+    placed = []
+    for link in range(LINKS):
+        mine = [crossing for crossing, links in clusters if link in links]
+        placed += saturate(stim, link, first, traffic_end, bound, first, mine)
+    background = [(start, crossing) for start, crossing in placed if crossing < full_end]
+    trigger_stream(stim, first + latency + 40, full_end, 40, latency, background, aimed=0.3)
+    for crossing, _ in clusters:
+        stim.frame(crossing + latency, TRIG)
+    stim.mark(TICK_NS * steady, "figure", 0)
+    stim.mark(TICK_NS * full_end, "figure", 1)
+    stim.end_tick = traffic_end + latency + 16000
+
+    def finish(stim, ns):
+        stim.read(ns, 0x16, capture=1)
+        stim.read(0, 0x17, capture=2)
+        stim.read(0, 0x18, capture=3)
+        stim.read(0, 0x19, capture=4)
+        read_counters(stim, 0, (0x10, 0x12, 0x14, 0x1C), links=(0, 7, 11))
+        stim.read(0, STATUS)
+        stim.mark(stim.spi_free_ns, "throughput")
+    stim.finish = finish
+    return stim
+
+
+def run_partial():
+    stim = Stimulus("partial", 12)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+    loaded = (1, 6, 10)
+    steady = traffic + latency + 300
+    window_end = steady + 4000
+    placed = []
+    for link in loaded:
+        placed += saturate(stim, link, traffic, window_end + 200, bound, traffic)
+    trigger_stream(stim, traffic + latency + 40, window_end, 400, latency, placed, aimed=0.5)
+    stim.mark(TICK_NS * steady, "figure", 2)
+    stim.mark(TICK_NS * window_end, "figure", 3)
+    stim.end_tick = window_end + 3000
+
+    def finish(stim, ns):
+        read_counters(stim, ns, links=loaded + (0,))
+        stim.read(0, STATUS)
+    stim.finish = finish
+    return stim
+
+
+def run_idle():
+    stim = Stimulus("idle", 13)
+    traffic = startup(stim)
+    window_end = traffic + 2000
+    stim.mark(TICK_NS * traffic, "figure", 4)
+    stim.mark(TICK_NS * window_end, "figure", 5)
+    stim.mark(TICK_NS * window_end + 10, "quiet", 1500 * TICK_NS)
+    stim.end_tick = window_end + 100
+
+    def finish(stim, ns):
+        stim.read(ns, STATUS)
+        stim.read(0, LINK_ALIGNED)
+        read_counters(stim, 0, (0x10, 0x14, 0x16, 0x1A), links=(0, 11))
+        stim.read(0, LINK_ERROR)
+    stim.finish = finish
+    return stim
+
+
+def run_reset_core():
+    stim = Stimulus("reset_core", 14)
+    latency, bound = 210, 160
+    settings = [(TRIGGER_LATENCY, latency), (FE_LATENCY_BOUND, bound), (LINK_ENABLE, 0xEFF), (MAX_HITS, 500)]
+    traffic = startup(stim, settings)
+    end = traffic + 9000
+    placed = []
+    for link in range(LINKS):
+        if link in (0, 2, 4, 6, 9, 11):
+            placed += saturate(stim, link, traffic, end, bound, traffic)
+        else:
+            placed += sparse(stim, link, traffic, end, bound, 80, traffic)
+
+    # Long pulse: frame A ends inside it, frame B is the first that may be executed after it
+    frame_a = TICK_NS * (traffic + 2500)
+    first_reset = (frame_a + 3000, 3650)
+    # Short pulse, shorter than a bunch period
+    second_reset = (TICK_NS * (traffic + 6000) + 3, 15)
+    avoid = []
+    avoid_crossings = []
+    for ns, width in (first_reset, second_reset):
+        low, high = tick_of_ns(ns), tick_of_ns(ns + width)
+        avoid.append((low - 8, high + 40))
+        avoid_crossings.append((low - bound - 40, high + 40))
+    trigger_stream(stim, traffic + latency + 40, end - 200, 40, latency, placed, aimed=0.5, avoid=avoid,
+                   avoid_crossings=avoid_crossings)
+    for ns, width in (first_reset, second_reset):
+        flushed_triggers(stim, tick_of_ns(ns), tick_of_ns(ns + width), latency, 3)
+
+    stim.read(frame_a - 2 * 3600, TRIGGER_LATENCY)
+    stim.write(frame_a - 3600, CMD_PAYLOAD, 0x123)
+    stim.write(frame_a, MAX_HITS, 0x0077)
+    stim.core_reset(*first_reset)
+    stim.write(first_reset[0] + first_reset[1] + 100 - 3150, MAX_HITS, 500, exact=True)
+    stim.read(0, MAX_HITS)
+    stim.read(0, TRIGGER_LATENCY)
+    stim.read(0, FE_LATENCY_BOUND)
+    stim.read(0, LINK_ENABLE)
+    stim.read(0, CMD_PAYLOAD)
+    stim.read(0, STATUS)
+    stim.core_reset(*second_reset)
+    stim.write(second_reset[0] + second_reset[1] + 100 - 3150, MAX_HITS, 500, exact=True)
+    stim.read(0, TRIGGER_LATENCY)
+    stim.read(0, LINK_ENABLE)
+    stim.read(0, STATUS)
+    stim.end_tick = end + latency + 3000
+
+    def finish(stim, ns):
+        read_counters(stim, ns)
+        stim.read(0, STATUS)
+        stim.read(0, LINK_ERROR)
+        stim.read(0, LINK_ALIGNED)
+    stim.finish = finish
+    return stim
+
+
+def run_reset_bunch():
+    stim = Stimulus("reset_bunch", 15)
+    latency, bound = 210, 160
+    settings = [(TRIGGER_LATENCY, latency), (FE_LATENCY_BOUND, bound), (LINK_ENABLE, 0xEFF)]
+    traffic = startup(stim, settings)
+    rng = stim.rng
+    first_reset = (TICK_NS * (traffic + 2500) + 7, 1000)
+    second_reset = (TICK_NS * (traffic + 6500) + 3, 15)
+    placed = []
+    epochs = []
+    segments = []
+    start = traffic
+    for ns, width in (first_reset, second_reset):
+        low, high = tick_of_ns(ns), tick_of_ns(ns + width)
+        bcr_again = stim.next_frame(high + SETTINGS_DELAY + LOCK_DELAY + 30)
+        segments.append((start, low - 2))
+        epochs.append((low, high, bcr_again))
+        start = bcr_again + 60
+    segments.append((start, start + 3000))
+    for index, (low, high) in enumerate(segments):
+        first = low if index == 0 else epochs[index - 1][2] + 1
+        for link in range(LINKS):
+            if link in (0, 2, 4, 6, 9, 11):
+                placed += saturate(stim, link, low, high, bound, first)
+            else:
+                placed += sparse(stim, link, low, high, bound, 80, first)
+    avoid = [(low - 8, bcr_again + 10) for low, high, bcr_again in epochs]
+    avoid_crossings = [(low - bound - 40, bcr_again + 10) for low, high, bcr_again in epochs]
+    trigger_stream(stim, traffic + latency + 40, segments[-1][1] - 100, 40, latency, placed, aimed=0.5, avoid=avoid,
+                   avoid_crossings=avoid_crossings)
+    for low, high, bcr_again in epochs:
+        stim.frame(bcr_again, BCR)
+        stim.frame(bcr_again + 5, TRIG)
+    for ns, width in (first_reset, second_reset):
+        stim.bunch_reset(ns, width)
+        stim.read(ns + width + 150, TRIGGER_LATENCY)
+        stim.read(0, STATUS)
+        stim.read(ns + width + 8000, STATUS)
+        stim.read(0, LINK_ALIGNED)
+        stim.read(0, TRIGGER_LATENCY)
+        stim.read(0, FE_LATENCY_BOUND)
+        stim.read(0, LINK_ENABLE)
+        stim.write(0, LINK_ERROR, 0xFFF)
+        stim.write(0, CONTROL, 0x0007)
+    stim.end_tick = segments[-1][1] + latency + 3000
+
+    def finish(stim, ns):
+        read_counters(stim, ns)
+        stim.read(0, STATUS)
+        stim.read(0, LINK_ERROR)
+    stim.finish = finish
+    return stim
+
+
+def run_reset_spi():
+    stim = Stimulus("reset_spi", 16)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+    placed = []
+    for link in (0, 3, 8):
+        placed += sparse(stim, link, traffic, traffic + 2500, bound, 60, traffic)
+    trigger_stream(stim, traffic + latency + 40, traffic + 2600, 60, latency, placed, aimed=0.7)
+    ns = TICK_NS * traffic
+    stim.read(ns, MAX_HITS)
+    stim.write(0, MAX_HITS, 0x0123, edges=13)
+    stim.read(0, MAX_HITS)
+    stim.write(0, CMD_PAYLOAD, 0x0456, edges=31)
+    stim.read(0, CMD_PAYLOAD)
+    stim.write(0, CMD_PAYLOAD, 0x0789, edges=0)
+    stim.read(0, CMD_PAYLOAD)
+    stim.write(0, MAX_HITS, 0x0321)
+    stim.read(0, MAX_HITS, edges=20)
+    stim.read(0, MAX_HITS)
+    stim.write(0, MAX_HITS, 1023)
+    stim.end_tick = traffic + 2600 + latency + 2000
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x14, 0x16))
+    stim.finish = finish
+    return stim
+
+
+def run_overflow():
+    stim = Stimulus("overflow", 17)
+    latency, bound = 200, 150
+    traffic = startup(stim, [(MAX_HITS, 20)])
+    rng = stim.rng
+    placed = []
+    for link in range(LINKS):
+        placed += sparse(stim, link, traffic, traffic + 9000, bound, 200, traffic)
+    aimed = sorted({crossing for _, crossing in placed if frame_tick(crossing + latency)})
+    tick = traffic + latency + 100
+
+    def burst(tick, count, spacing):
+        frames = []
+        for _ in range(count):
+            options = [crossing + latency for crossing in aimed if tick <= crossing + latency < tick + spacing]
+            frame = stim.next_frame(options[0] if options and options[0] not in stim.frames else tick)
+            stim.frame(frame, TRIG)
+            frames.append(frame)
+            tick = frame + spacing
+        return frames
+
+    # Seventeen triggers with the builder stopped: the last is dropped
+    stim.write(TICK_NS * tick, CONTROL, 0x0002)
+    tick = tick_of_ns(stim.spi_free_ns) + 20
+    frames = burst(tick, 17, 20)
+    stim.read(TICK_NS * (frames[-1] + 10), STATUS)
+    stim.write(0, CONTROL, 0x0003)
+    tick = tick_of_ns(stim.spi_free_ns) + 60
+    frames = burst(tick, 2, 30)
+
+    # Twenty dropped triggers saturate the count at 15
+    stim.write(TICK_NS * (frames[-1] + 40), CONTROL, 0x0002)
+    tick = tick_of_ns(stim.spi_free_ns) + 20
+    frames = burst(tick, 36, 10)
+    stim.write(TICK_NS * (frames[-1] + 10), CONTROL, 0x0003)
+    tick = tick_of_ns(stim.spi_free_ns) + 60
+    frames = burst(tick, 2, 30)
+
+    # A pop of the full queue meets a stream of triggers
+    stim.write(TICK_NS * (frames[-1] + 40), CONTROL, 0x0002)
+    tick = tick_of_ns(stim.spi_free_ns) + 20
+    frames = burst(tick, 16, 10)
+    enable = stim.write(TICK_NS * (frames[-1] + 20), CONTROL, 0x0003)
+    execute = tick_of_ns(enable + 3150 + 60)
+    tick = stim.next_frame(execute - 20)
+    for _ in range(9):
+        stim.frame(tick, TRIG)
+        stim.uncertain_triggers.add(tick)
+        tick = stim.next_frame(tick + 5)
+
+    # Truncation at MAX_HITS
+    crossing = aim(tick + 300, latency)
+    for link in (0, 1, 2, 3):
+        start = stim.slot(link, crossing)
+        while start <= crossing + bound:
+            stim.hit(link, start, crossing)
+            start += 20
+    stim.frame(crossing + latency, TRIG)
+    tick = crossing + latency + 200
+    burst(tick, 3, 40)
+    stim.end_tick = tick + latency + 3000
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x14, 0x16, 0x1C))
+        stim.read(0, STATUS)
+    stim.finish = finish
+    return stim
+
+
+def run_backpressure():
+    stim = Stimulus("backpressure", 18)
+    latency, bound = 240, 200
+    traffic = startup(stim, [(TRIGGER_LATENCY, latency), (FE_LATENCY_BOUND, bound), (CONTROL, 0x0001)])
+    rng = stim.rng
+
+    # Large events fill both buffers with the output stopped
+    clusters = []
+    crossing = aim(traffic + 20, latency)
+    for _ in range(9):
+        clusters.append(crossing)
+        crossing = aim(crossing + bound + 30, latency)
+    for link in range(LINKS):
+        if link == 7:
+            continue
+        for cluster in clusters:
+            start = stim.slot(link, cluster)
+            while start <= cluster + bound:
+                stim.hit(link, start, cluster)
+                start += 20
+    for cluster in clusters:
+        stim.frame(cluster + latency, TRIG)
+
+    # Sixteen more triggers fill the queue: gaps of exactly 256 and over 128, and a hit after a long quiet
+    base = aim(clusters[-1] + bound + 400, latency)
+    queued = []
+    targets = [base + 150 * index for index in range(16)]
+    targets = [aim(target, latency) for target in targets]
+    hits = [(3, targets[2]), (3, targets[2] + 256), (2, targets[4] - 256), (2, targets[4]), (5, targets[5]),
+            (5, targets[5] + 129), (5, targets[7]), (5, targets[9]), (9, targets[8]), (9, targets[8] + 512),
+            (7, targets[10]), (0, targets[1]), (11, targets[12]), (11, targets[15]), (4, targets[14]),
+            (6, targets[0])]
+    for link, crossing in sorted(hits, key=lambda entry: entry[1]):
+        stim.hit(link, stim.slot(link, crossing + rng.randrange(40)), crossing)
+    for index, crossing in enumerate(targets):
+        stim.frame(crossing + latency, TRIG)
+        queued.append(crossing + latency)
+    stim.uncertain_triggers.add(queued[-1])
+    for link in (1, 8, 10):
+        sparse(stim, link, base, targets[-1] + 200, bound, 150, base)
+    full = targets[-1] + latency + 40
+    stim.read(TICK_NS * full, STATUS)
+    stim.write(TICK_NS * (full + 800), CONTROL, 0x0003)
+    stim.end_tick = full + 800 + 15000
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x12, 0x14, 0x16, 0x1C), links=(2, 3, 5, 7, 9))
+        stim.read(0, STATUS)
+    stim.finish = finish
+    return stim
+
+
+def run_link_errors():
+    stim = Stimulus("link_errors", 19)
+    latency, bound = 200, 150
+    traffic = startup(stim, [(LINK_ENABLE, 0xFBF)])
+    rng = stim.rng
+    invalid = roc_8b10b.invalid_code()
+    errors_at = traffic + 1600
+    flood_start = errors_at + 1200
+    flood_end = flood_start + 11200
+    placed = []
+    for link in range(LINKS):
+        placed += sparse(stim, link, traffic, errors_at - 60, bound, 60 if link != 6 else 30, traffic)
+
+    # Link errors of each kind in one quiet period
+    tick = stim.slot(2, errors_at)
+    stim.add(2, tick, "raw", invalid)
+    stim.link_errors.append((2, tick + 5))
+    tick = stim.slot(3, errors_at)
+    stim.add(3, tick, "kbad", 0)
+    stim.link_errors.append((3, tick + 5))
+    tick = stim.slot(8, errors_at)
+    stim.slip(8, tick)
+    stim.link_errors.append((8, tick + 10))
+    stim.unaligned[8].append((tick, tick + 80))
+    tick = stim.slot(5, errors_at)
+    for index in range(4):
+        stim.add(5, tick + 10 * index, "raw", invalid)
+    stim.link_errors.append((5, tick + 5))
+    stim.unaligned[5].append((tick, tick + 120))
+    tick = stim.slot(10, errors_at)
+    stim.hit(10, tick, tick - 20, row=1023, column=1023)
+    tick = stim.slot(11, errors_at)
+    stim.add(11, tick, "data", 0x5A)
+    stim.add(11, tick + 5, "data", 0xA5)
+    stim.link_errors.append((11, tick + 15))
+
+    # Traffic again once every link has realigned
+    after = errors_at + 160
+    for link in range(LINKS):
+        end = flood_start - 100 if link == 9 else flood_end + 600
+        placed += sparse(stim, link, after, end, bound, 60 if link != 6 else 30, after)
+
+    trigger_stream(stim, traffic + latency + 40, errors_at - 60, 100, latency, placed, aimed=0.8)
+    trigger_stream(stim, errors_at + 200, flood_start - 300, 100, latency, placed, aimed=0.8,
+                   avoid_crossings=[(errors_at - 200, errors_at + 150)])
+
+    # A full FIFO on link 9 while the builder is stopped
+    stim.write(TICK_NS * (flood_start - 260), CONTROL, 0x0002)
+    head = aim(flood_start, latency)
+    flood = saturate(stim, 9, head, flood_end, bound, head, clusters=(head,), spread=30)
+    stim.frame(head + latency, TRIG)
+    kept = aim(flood[100][1], latency)
+    lost = aim(flood[540][1], latency)
+    for crossing in (kept, lost):
+        stim.frame(crossing + latency, TRIG)
+
+    # Trigger-line errors while the builder is stopped
+    tick = stim.next_frame(flood_start + 2000)
+    stim.frame(tick, TRIG ^ 0b00100)
+    tick = stim.frame(stim.next_frame(tick + 60), IDLE ^ 0b10000)
+    tick = stim.frame(stim.next_frame(tick + 60), 0b10101)
+    tick = stim.next_frame(tick + 100)
+    for _ in range(8):
+        tick = stim.frame(stim.next_frame(tick), 0b10101) + 5
+    trigger_stream(stim, tick + LOCK_DELAY + 200, tick + LOCK_DELAY + 600, 200, latency, placed, aimed=1.0)
+    resume = stim.write(TICK_NS * (flood_end + 200), CONTROL, 0x0003)
+    after = tick_of_ns(resume) + 600
+    trigger_stream(stim, after, after + 600, 100, latency, placed, aimed=1.0)
+    stim.end_tick = after + 600 + latency + 3000
+
+    def finish(stim, ns):
+        stim.read(ns, LINK_ERROR)
+        stim.read(0, LINK_OVERFLOW)
+        stim.write(0, LINK_ERROR, 0xFFF)
+        stim.write(0, LINK_OVERFLOW, 0xFFF)
+        stim.read(0, LINK_ERROR)
+        stim.read(0, LINK_OVERFLOW)
+        stim.read(0, TRIGGER_CORRECTED_COUNT)
+        stim.read(0, TRIGGER_ERROR_COUNT)
+        stim.read(0, LINK_ALIGNED)
+        stim.read(0, STATUS)
+        read_counters(stim, 0, (0x10, 0x14, 0x16), links=(6, 9))
+    stim.finish = finish
+    return stim
+
+
+def run_latency():
+    stim = Stimulus("latency", 20)
+    bound = 150
+    latency = bound + RECEIVE_LATENCY + 2
+    traffic = startup(stim, [(TRIGGER_LATENCY, latency), (FE_LATENCY_BOUND, bound)])
+    rng = stim.rng
+
+    # BCR and TRIG in consecutive frames
+    again = stim.frame(stim.next_frame(traffic - 60), BCR)
+    stim.frame(again + 5, TRIG)
+    first = again + 1
+
+    def at_bound(start, end, bound, latency, first):
+        crossing = aim(max(start, first), latency)
+        targets = []
+        while crossing + bound + 40 < end:
+            links = rng.sample(range(LINKS), 4)
+            for link in links:
+                last = crossing + bound
+                while last % 5 != LINK_PHASE[link]:
+                    last -= 1
+                begin = max(stim.slot(link, crossing), last - 20 * rng.randrange(3))
+                begin = stim.slot(link, begin)
+                while begin <= last:
+                    stim.hit(link, begin, crossing)
+                    begin += 20
+            stim.frame(crossing + latency, TRIG)
+            targets.append(crossing)
+            crossing = aim(crossing + 80 + rng.randrange(40), latency)
+        return targets
+
+    # Minimum legal latency, the last hit of a crossing starting exactly at the bound
+    phase_end = first + 2500
+    at_bound(first + 100, phase_end, bound, latency, first)
+
+    # Largest bound the unwrap allows, at its minimum latency
+    change = tick_of_ns(stim.spi_free_ns)
+    change = max(change, phase_end + latency + 100)
+    wide_bound = 250 - RECEIVE_LATENCY
+    wide_latency = wide_bound + RECEIVE_LATENCY + 2
+    stim.write(TICK_NS * change, FE_LATENCY_BOUND, wide_bound)
+    stim.write(0, TRIGGER_LATENCY, wide_latency)
+    stim.read(0, STATUS)
+    start = tick_of_ns(stim.spi_free_ns) + SETTINGS_DELAY + 20
+    phase_end = start + 2000
+    at_bound(start, phase_end, wide_bound, wide_latency, start)
+
+    # Illegal settings raise CONFIG_ERROR
+    ns = TICK_NS * (phase_end + wide_latency + 200)
+    stim.write(ns, TRIGGER_LATENCY, wide_bound + RECEIVE_LATENCY + 1)
+    stim.read(0, STATUS)
+    stim.write(0, FE_LATENCY_BOUND, wide_bound + 1)
+    stim.write(0, TRIGGER_LATENCY, 300)
+    stim.read(0, STATUS)
+    stim.write(0, FE_LATENCY_BOUND, 150)
+    stim.write(0, TRIGGER_LATENCY, 200)
+    stim.read(0, STATUS)
+    stim.end_tick = tick_of_ns(stim.spi_free_ns) + 200
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x14, 0x16, 0x1A))
+    stim.finish = finish
+    return stim
+
+
+def run_spi():
+    stim = Stimulus("spi", 21)
+    latency, bound = 200, 150
+    traffic = startup(stim, explicit=False)
+
+    # Every register, in address order, then the counters and the unused addresses
+    stim.read(0, 0x00)
+    for address in range(0x01, 0x0E):
+        stim.read(0, address)
+    for address in (0x0E, 0x0F, 0x2C, 0x40, 0x7F):
+        stim.read(0, address)
+    stim.write(0, 0x0E, 0x1234)
+
+    # Writes to read-only registers change nothing
+    for address in (0x00, STATUS, 0x0D, 0x16, 0x1E, 0x20):
+        stim.write(0, address, 0xFFFF)
+    stim.read(0, 0x00)
+    stim.read(0, 0x0D)
+
+    # Width of each setting
+    for address, restore in ((LINK_ENABLE, 0x0FFF), (MAX_HITS, 1023), (CMD_PAYLOAD, 0), (FE_LATENCY_BOUND, 150),
+                             (TRIGGER_LATENCY, 200)):
+        stim.write(0, address, 0xFFFF)
+        stim.read(0, address)
+        if address == TRIGGER_LATENCY:
+            stim.read(0, STATUS)
+        stim.write(0, address, restore)
+    stim.write(0, CONTROL, 0xFFF3)
+    stim.read(0, CONTROL)
+    stim.read(0, STATUS)
+
+    # Front-end commands from SPI, and forwarded BCR and ECR meeting one of them
+    stim.write(0, CMD_PAYLOAD, 0x5A5)
+    stim.write(0, CMD_ISSUE, (3 << 3) | 5)
+    stim.write(0, CMD_ISSUE, (1 << 3) | 3)
+    stim.write(0, CMD_PAYLOAD, 0xFFF)
+    stim.write(0, CMD_ISSUE, (2 << 3) | 7)
+    stim.write(0, CMD_ISSUE, (3 << 3) | 2)
+    stim.write(0, CMD_ISSUE, (0 << 3) | 6)
+    issue = stim.write(0, CMD_ISSUE, (3 << 3) | 4)
+    execute = tick_of_ns(issue + 3150 + 60)
+    stim.frame(stim.next_frame(execute + 2), BCR)
+    stim.frame(stim.next_frame(execute + 7), ECR)
+    stim.read(0, CMD_ISSUE)
+    epoch = stim.next_frame(execute + 7)
+
+    # Hardware sets a sticky flag while SPI clears it
+    start = tick_of_ns(stim.spi_free_ns) + 100
+    tick = stim.slot(1, start)
+    while tick < start + 700:
+        stim.add(1, tick, "data", 0x11)
+        stim.add(1, tick + 5, "data", 0x22)
+        stim.link_errors.append((1, tick + 15))
+        tick = stim.slot(1, tick + 15)
+    stim.write(TICK_NS * (start + 150), LINK_ERROR, 0x002)
+    stim.read(0, LINK_ERROR)
+    stim.write(TICK_NS * (start + 900), LINK_ERROR, 0x002)
+    stim.read(0, LINK_ERROR)
+
+    # Counters from a clear, with some events
+    stim.write(0, CONTROL, 0x0007)
+    traffic = tick_of_ns(stim.spi_free_ns) + 40
+    placed = []
+    for link in (0, 4, 8, 11):
+        placed += sparse(stim, link, traffic, traffic + 1500, bound, 50, epoch + 1)
+    trigger_stream(stim, traffic + latency + 40, traffic + 1600, 50, latency, placed, aimed=0.8)
+    stim.end_tick = traffic + 1600 + latency + 2000
+
+    def finish(stim, ns):
+        read_counters(stim, ns, links=range(LINKS))
+        stim.read(0, TRIGGER_CORRECTED_COUNT)
+        stim.read(0, TRIGGER_ERROR_COUNT)
+        stim.read(0, LINK_ERROR)
+    stim.finish = finish
+    return stim
+
+
+def run_bist():
+    stim = Stimulus("bist", 22)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+
+    # BIST_START is ignored with bist_mode low
+    stim.write(0, CONTROL, 0x000B)
+    stim.read(0, STATUS)
+    stim.read(0, STATUS)
+    ns = stim.spi_free_ns + 200
+    stim.bist_mode(ns, 1)
+    for link in (0, 5):
+        sparse(stim, link, tick_of_ns(ns) + 20, tick_of_ns(ns) + 2400, bound, 60, tick_of_ns(ns))
+    start = stim.write(ns + 400, CONTROL, 0x000B)
+    stim.read(0, STATUS)
+    stim.write(0, CONTROL, 0x000B)
+    stim.read(0, STATUS)
+    done = start + TICK_NS * 2300
+    stim.read(done, STATUS)
+    stim.read(0, BIST_FAIL)
+    stim.read(0, STATUS)
+    fall = stim.spi_free_ns + 400
+    stim.bist_mode(fall, 0)
+
+    # Normal operation afterwards, the first event from before the flush
+    stim.frame(stim.next_frame(tick_of_ns(fall) + 40), TRIG)
+    traffic = tick_of_ns(fall) + 60
+    placed = []
+    for link in range(LINKS):
+        placed += sparse(stim, link, traffic, traffic + 2000, bound, 80, traffic)
+    trigger_stream(stim, traffic + latency + 40, traffic + 2100, 40, latency, placed, aimed=0.6)
+    stim.end_tick = traffic + 2100 + latency + 2000
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x14, 0x16))
+        stim.read(0, STATUS)
+        stim.read(0, BIST_FAIL)
+    stim.finish = finish
+    return stim
+
+
+RUNS = {
+    "workload": run_workload,
+    "partial": run_partial,
+    "idle": run_idle,
+    "reset_core": run_reset_core,
+    "reset_bunch": run_reset_bunch,
+    "reset_spi": run_reset_spi,
+    "overflow": run_overflow,
+    "backpressure": run_backpressure,
+    "link_errors": run_link_errors,
+    "latency": run_latency,
+    "spi": run_spi,
+    "bist": run_bist,
+}

@@ -1,0 +1,42 @@
+include = "signoff/roc_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/roc_chip/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/roc_chip/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/roc_chip/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/bist.sdc"]
+
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
