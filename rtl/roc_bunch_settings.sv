@@ -26,13 +26,11 @@ module roc_bunch_settings (
   localparam logic [SETTINGS_WIDTH-1:0] SETTINGS_DEFAULT = {12'hFFF, 10'd200, 8'd150};
 
   // Name the core-side transfer states
-  typedef enum logic [2:0] {
-    START_0 = 3'd0,
-    START_1 = 3'd1,
-    START_2 = 3'd2,
-    IDLE    = 3'd3,
-    SEND    = 3'd4,
-    RELEASE = 3'd5
+  typedef enum logic [1:0] {
+    START   = 2'd0,
+    IDLE    = 2'd1,
+    SEND    = 2'd2,
+    RELEASE = 2'd3
   } transfer_state_t;
 
   // Synchronize the bunch side's acknowledge and valid level
@@ -49,12 +47,34 @@ module roc_bunch_settings (
     .sync_out ({valid_sync, acknowledge_sync})
   );
 
+  // Count the start cycles after a core reset
+  // A bunch-side load that was under way when the reset came can still end
+  // up to three bunch cycles after it. The core waits 16 cycles, so that the
+  // acknowledge of such a load is seen before the bunch copies are read.
+  logic [3:0] start_count;
+  logic       start_done;
+
+  assign start_done = start_count == 4'd15;
+
+  roc_tmr_reg #(
+    .WIDTH       (4),
+    .RESET_VALUE ('0)
+  ) u_start_count (
+    .clk         (clk_core_root),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      (!start_done),
+    .next_value  (start_count + 4'd1),
+    .value       (start_count),
+    .disagree    ()
+  );
+
   // Step the core-side transfer
-  // The start states let the synchronizers settle and wait for the bunch
-  // side to drop an acknowledge left from before the reset, so that the
-  // bunch copies are static when the core copies are restored from them.
-  logic [2:0]  state;
-  logic [2:0]  state_next;
+  // The start state also waits for the bunch side to drop an acknowledge
+  // left from before the reset, so that the bunch copies are static when the
+  // core copies are restored from them.
+  logic [1:0]  state;
+  logic [1:0]  state_next;
   logic        pending;
   logic        request;
   logic        start_send;
@@ -62,24 +82,22 @@ module roc_bunch_settings (
   always_comb begin
     state_next = state;
     case (state)
-      START_0: state_next = START_1;
-      START_1: state_next = START_2;
-      START_2: state_next = acknowledge_sync ? START_2 : IDLE;
+      START:   state_next = start_done && !acknowledge_sync ? IDLE : START;
       IDLE:    state_next = start_send ? SEND : IDLE;
       SEND:    state_next = acknowledge_sync ? RELEASE : SEND;
       RELEASE: state_next = acknowledge_sync ? RELEASE : IDLE;
-      default: state_next = START_0;
+      default: state_next = START;
     endcase
   end
 
   assign start_send = pending | ~valid_sync;
-  assign settings_restore = state == START_2 && !acknowledge_sync && valid_sync;
-  assign settings_restored = state == IDLE || state == SEND || state == RELEASE;
+  assign settings_restore = state == START && start_done && !acknowledge_sync && valid_sync;
+  assign settings_restored = state != START;
   assign settings_synced = settings_restored & valid_sync;
 
   roc_tmr_reg #(
-    .WIDTH       (3),
-    .RESET_VALUE (START_0)
+    .WIDTH       (2),
+    .RESET_VALUE (START)
   ) u_state (
     .clk         (clk_core_root),
     .rst_n       (core_rst_n),
@@ -158,11 +176,51 @@ module roc_bunch_settings (
     .sync_out (request_sync)
   );
 
-  // Load the bunch copies on a new request
-  logic                      load;
-  logic [SETTINGS_WIDTH-1:0] settings_bunch;
+  // Stage the word when a new request is seen
+  // The word is loaded into the bunch copies only after the request has been
+  // seen up for three more bunch cycles. A core reset clears the snapshot and
+  // drops the request together, so a word staged around such a reset is
+  // dropped and never reaches the bunch copies.
+  logic [1:0] stage_count;
+  logic       stage;
+  logic       load;
 
-  assign load = request_sync & ~acknowledge_bunch;
+  assign stage = request_sync & ~acknowledge_bunch & stage_count == 2'd0;
+  assign load = request_sync & ~acknowledge_bunch & stage_count == 2'd3;
+
+  roc_tmr_reg #(
+    .WIDTH       (2),
+    .RESET_VALUE ('0)
+  ) u_stage_count (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (request_sync & ~acknowledge_bunch | stage_count != 2'd0),
+    .next_value  (request_sync & ~acknowledge_bunch & ~load ? stage_count + 2'd1 : 2'd0),
+    .value       (stage_count),
+    .disagree    ()
+  );
+
+  logic                      clk_stage;
+  logic [SETTINGS_WIDTH-1:0] staged;
+
+  roc_clock_gate u_stage_gate (
+    .clk         (clk_bunch_root),
+    .enable      (stage),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage)
+  );
+
+  always_ff @(posedge clk_stage or negedge bunch_rst_n[0]) begin
+    if (!bunch_rst_n[0]) begin
+      staged <= SETTINGS_DEFAULT;
+    end else begin
+      staged <= snapshot;
+    end
+  end
+
+  // Load the bunch copies and acknowledge
+  logic [SETTINGS_WIDTH-1:0] settings_bunch;
 
   roc_tmr_reg #(
     .WIDTH       (SETTINGS_WIDTH),
@@ -172,7 +230,7 @@ module roc_bunch_settings (
     .rst_n       (bunch_rst_n),
     .test_enable (scan_en),
     .update      (load),
-    .next_value  (snapshot),
+    .next_value  (staged),
     .value       (settings_bunch),
     .disagree    ()
   );
@@ -184,7 +242,7 @@ module roc_bunch_settings (
     .clk         (clk_bunch_root),
     .rst_n       (bunch_rst_n),
     .test_enable (scan_en),
-    .update      (request_sync != acknowledge_bunch),
+    .update      (load | acknowledge_bunch & ~request_sync),
     .next_value  (request_sync),
     .value       (acknowledge_bunch),
     .disagree    ()

@@ -590,14 +590,19 @@ module roc_event_builder (
     .gated_clk   (clk_eligible)
   );
 
+  // Hold the gap through cycles with the fill buffer full, so that the bubbles
+  // before them count at the next take
   always_ff @(posedge clk_eligible or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
       eligible_started <= 1'b0;
       eligible_gap     <= '0;
-    end else if (!eligible_cycle || take) begin
-      eligible_started <= eligible_cycle;
+    end else if (state != STATE_HITS) begin
+      eligible_started <= 1'b0;
       eligible_gap     <= '0;
-    end else begin
+    end else if (eligible_cycle && take) begin
+      eligible_started <= 1'b1;
+      eligible_gap     <= '0;
+    end else if (eligible_cycle) begin
       eligible_started <= 1'b1;
       eligible_gap     <= eligible_gap + 16'd1;
     end

@@ -40,80 +40,87 @@ module roc_event_queue (
     .open_b  (open_core)
   );
 
-  // Synchronize the pointers
+  // Convert a Gray pointer to binary
+  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
+    for (int i = 0; i < 5; i++) begin
+      gray_to_binary[i] = ^(gray >> i);
+    end
+  endfunction
+
+  // Step a Gray pointer, or clear it on a flush
+  function automatic logic [4:0] gray_step(input logic [4:0] gray, input logic clear);
+    logic [4:0] binary;
+    binary = gray_to_binary(gray) + 5'd1;
+    return clear ? 5'd0 : binary ^ (binary >> 1);
+  endfunction
+
+  // Keep each pointer as three Gray copies. Each copy drives its own
+  // synchronizer and the other side votes, so that one upset flop on either
+  // side of the crossing never shows a trigger that is not there.
+  logic [4:0] write_copy [3];
+  logic [4:0] write_vote [3];
+  logic [4:0] read_copy [3];
+  logic [4:0] read_vote [3];
   logic [4:0] write_gray;
   logic [4:0] read_gray;
   logic [4:0] write_gray_core;
   logic [4:0] read_gray_bunch;
 
-  roc_sync #(
+  roc_sync_vote #(
     .WIDTH (5)
   ) u_read_sync (
     .clk      (clk_bunch_root),
     .rst_n    (bunch_rst_n[0]),
-    .async_in (read_gray),
+    .async_a  (read_copy[0]),
+    .async_b  (read_copy[1]),
+    .async_c  (read_copy[2]),
     .sync_out (read_gray_bunch)
   );
 
-  roc_sync #(
+  roc_sync_vote #(
     .WIDTH (5)
   ) u_write_sync (
     .clk      (clk_core_root),
     .rst_n    (core_rst_n[0]),
-    .async_in (write_gray),
+    .async_a  (write_copy[0]),
+    .async_b  (write_copy[1]),
+    .async_c  (write_copy[2]),
     .sync_out (write_gray_core)
   );
 
   // Accept a trigger into a free entry
-  logic [4:0] write_pointer;
-  logic [4:0] write_pointer_next;
-  logic [4:0] write_pointer_gray;
+  logic [4:0] write_gray_next;
+  logic [3:0] write_index;
   logic       write_update;
   logic       queue_full_bunch;
   logic       accept;
   logic       drop;
 
-  assign write_pointer_gray = write_pointer ^ (write_pointer >> 1);
-  assign queue_full_bunch = write_pointer_gray == (read_gray_bunch ^ 5'b11000);
+  assign queue_full_bunch = write_gray == (read_gray_bunch ^ 5'b11000);
   assign accept = trigger_valid && open_bunch && !queue_full_bunch;
   assign drop = trigger_valid && !accept;
-  assign write_update = accept || (flush_bunch && write_pointer != 5'd0);
-  assign write_pointer_next = flush_bunch ? 5'd0 : write_pointer + 5'd1;
+  assign write_update = accept || (flush_bunch && write_gray != 5'd0);
+  assign write_gray_next = gray_step(write_gray, flush_bunch);
+  assign write_index = 4'(gray_to_binary(write_gray));
 
-  roc_tmr_reg #(
-    .WIDTH (5)
-  ) u_write_pointer (
-    .clk         (clk_bunch_root),
-    .rst_n       (bunch_rst_n),
-    .test_enable (scan_en),
-    .update      (write_update),
-    .next_value  (write_pointer_next),
-    .value       (write_pointer),
-    .disagree    ()
-  );
-
-  // Launch the write pointer, and rewrite it if it ever differs from the vote
-  logic [4:0] write_launch;
-  logic       write_launch_enable;
-  logic       clk_write_launch;
-
-  assign write_launch = write_update ? write_pointer_next ^ (write_pointer_next >> 1) : write_pointer_gray;
-  assign write_launch_enable = write_update || write_gray != write_pointer_gray;
-
-  roc_clock_gate u_write_launch_gate (
-    .clk         (clk_bunch_root),
-    .enable      (write_launch_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_write_launch)
-  );
-
-  always_ff @(posedge clk_write_launch or negedge bunch_rst_n[0]) begin
-    if (!bunch_rst_n[0]) begin
-      write_gray <= '0;
-    end else begin
-      write_gray <= write_launch;
-    end
+  for (genvar copy = 0; copy < 3; copy++) begin : g_write_pointer
+    roc_tmr_copy #(
+      .WIDTH (5)
+    ) u_copy (
+      .clk         (clk_bunch_root),
+      .rst_n       (bunch_rst_n[copy]),
+      .test_enable (scan_en),
+      .update      (write_update),
+      .next_value  (write_gray_next),
+      .sibling_a   (write_copy[(copy + 1) % 3]),
+      .sibling_b   (write_copy[(copy + 2) % 3]),
+      .copy_q      (write_copy[copy]),
+      .vote        (write_vote[copy]),
+      .disagree    ()
+    );
   end
+
+  assign write_gray = write_vote[0];
 
   // Count dropped triggers, with 15 after a flush
   logic [3:0] dropped;
@@ -150,7 +157,7 @@ module roc_event_queue (
 
     roc_clock_gate u_entry_gate (
       .clk         (clk_bunch_root),
-      .enable      (accept && write_pointer[3:0] == 4'(index)),
+      .enable      (accept && write_index == 4'(index)),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
@@ -167,30 +174,36 @@ module roc_event_queue (
   end
 
   // Pop the head entry
-  logic [4:0] read_pointer;
-  logic [4:0] read_pointer_next;
-  logic [4:0] read_pointer_gray;
+  logic [4:0] read_gray_next;
+  logic [3:0] read_index;
   logic       read_update;
   logic       pending;
   logic       head_valid_next;
   logic       head_load;
 
-  assign read_pointer_gray = read_pointer ^ (read_pointer >> 1);
-  assign pending = open_core && read_pointer_gray != write_gray_core;
-  assign read_update = (queue_pop && queue_valid) || (flush_core && read_pointer != 5'd0);
-  assign read_pointer_next = flush_core ? 5'd0 : read_pointer + 5'd1;
+  assign pending = open_core && read_gray != write_gray_core;
+  assign read_update = (queue_pop && queue_valid) || (flush_core && read_gray != 5'd0);
+  assign read_gray_next = gray_step(read_gray, flush_core);
+  assign read_index = 4'(gray_to_binary(read_gray));
 
-  roc_tmr_reg #(
-    .WIDTH (5)
-  ) u_read_pointer (
-    .clk         (clk_core_root),
-    .rst_n       (core_rst_n),
-    .test_enable (scan_en),
-    .update      (read_update),
-    .next_value  (read_pointer_next),
-    .value       (read_pointer),
-    .disagree    ()
-  );
+  for (genvar copy = 0; copy < 3; copy++) begin : g_read_pointer
+    roc_tmr_copy #(
+      .WIDTH (5)
+    ) u_copy (
+      .clk         (clk_core_root),
+      .rst_n       (core_rst_n[copy]),
+      .test_enable (scan_en),
+      .update      (read_update),
+      .next_value  (read_gray_next),
+      .sibling_a   (read_copy[(copy + 1) % 3]),
+      .sibling_b   (read_copy[(copy + 2) % 3]),
+      .copy_q      (read_copy[copy]),
+      .vote        (read_vote[copy]),
+      .disagree    ()
+    );
+  end
+
+  assign read_gray = read_vote[0];
 
   // Hold the head entry for the builder
   assign head_load = !queue_valid && pending && !flush_core;
@@ -223,35 +236,12 @@ module roc_event_queue (
       queue_event    <= '0;
       queue_dropped  <= '0;
     end else begin
-      {queue_crossing, queue_event, queue_dropped} <= entry[read_pointer[3:0]];
-    end
-  end
-
-  // Launch the read pointer, and rewrite it if it ever differs from the vote
-  logic [4:0] read_launch;
-  logic       read_launch_enable;
-  logic       clk_read_launch;
-
-  assign read_launch = read_update ? read_pointer_next ^ (read_pointer_next >> 1) : read_pointer_gray;
-  assign read_launch_enable = read_update || read_gray != read_pointer_gray;
-
-  roc_clock_gate u_read_launch_gate (
-    .clk         (clk_core_root),
-    .enable      (read_launch_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_read_launch)
-  );
-
-  always_ff @(posedge clk_read_launch or negedge core_rst_n[0]) begin
-    if (!core_rst_n[0]) begin
-      read_gray <= '0;
-    end else begin
-      read_gray <= read_launch;
+      {queue_crossing, queue_event, queue_dropped} <= entry[read_index];
     end
   end
 
   // Report the fill level
-  assign queue_empty = !open_core || read_pointer_gray == write_gray_core;
-  assign queue_full = open_core && read_pointer_gray == (write_gray_core ^ 5'b11000);
+  assign queue_empty = !open_core || read_gray == write_gray_core;
+  assign queue_full = open_core && read_gray == (write_gray_core ^ 5'b11000);
 
 endmodule

@@ -18,7 +18,6 @@ module roc_group_select #(
   input  logic [3:0][31:0] head_hit,
   input  logic [3:0][2:0]  head_age,
   output logic [3:0]       take,
-  output logic [3:0]       selected,
 
   input  logic             active_channel,
   input  logic             transport_ready,
@@ -39,6 +38,7 @@ module roc_group_select #(
 
   logic [3:0]  complete_now;
   logic [3:0]  incomplete;
+  logic [3:0]  selected;
   logic        room;
   logic        push;
   logic        pop;

@@ -18,11 +18,10 @@ module roc_link #(
   output logic        attention,
 
   input  logic        link_enable,
+  input  logic [7:0]  epoch_core,
   input  logic        current_valid,
   input  logic [15:0] current_crossing,
   input  logic [15:0] expire_limit,
-  input  logic        selected,
-  input  logic        active_channel,
   input  logic        take,
   output logic        head_match,
   output logic        head_newer,
@@ -57,9 +56,9 @@ module roc_link #(
   logic        hit_valid;
   logic [31:0] hit;
 
-  logic [9:0]  write_gray_q;
+  logic [2:0][9:0] write_gray_copy;
   logic [9:0]  write_gray_sync;
-  logic [9:0]  read_gray_q;
+  logic [2:0][9:0] read_gray_copy;
   logic [9:0]  read_gray_sync;
   logic        write_enable;
   logic [8:0]  write_address;
@@ -73,6 +72,7 @@ module roc_link #(
   logic        overflow_toggle_q;
   logic [1:0]  toggle_sync;
   logic [1:0]  toggle_seen_q;
+  logic        marker_error_q;
 
   // Gate all but the capture and shift flops
   roc_clock_gate u_link_gate (
@@ -100,12 +100,15 @@ module roc_link #(
     .hit            (hit)
   );
 
-  roc_sync #(
+  // Synchronize the read pointer copies
+  roc_sync_vote #(
     .WIDTH (10)
   ) u_read_pointer_sync (
     .clk      (clk_link),
     .rst_n    (bunch_rst_n[0]),
-    .async_in (read_gray_q),
+    .async_a  (read_gray_copy[0]),
+    .async_b  (read_gray_copy[1]),
+    .async_c  (read_gray_copy[2]),
     .sync_out (read_gray_sync)
   );
 
@@ -124,7 +127,7 @@ module roc_link #(
     .last_character    (last_character),
     .receiver_error    (receiver_error),
     .read_gray_sync    (read_gray_sync),
-    .write_gray_q      (write_gray_q),
+    .write_gray_copy   (write_gray_copy),
     .write_enable      (write_enable),
     .write_address     (write_address),
     .write_data        (write_data),
@@ -155,16 +158,19 @@ module roc_link #(
     .bist_fail     (bist_fail)
   );
 
-  // Synchronize the pointer and event toggles
-  roc_sync #(
+  // Synchronize the write pointer copies
+  roc_sync_vote #(
     .WIDTH (10)
   ) u_write_pointer_sync (
     .clk      (clk_monitor),
     .rst_n    (core_rst_n[0]),
-    .async_in (write_gray_q),
+    .async_a  (write_gray_copy[0]),
+    .async_b  (write_gray_copy[1]),
+    .async_c  (write_gray_copy[2]),
     .sync_out (write_gray_sync)
   );
 
+  // Synchronize the event toggles
   roc_sync #(
     .WIDTH (2)
   ) u_event_sync (
@@ -182,9 +188,10 @@ module roc_link #(
     end
   end
 
-  assign error_event    = toggle_sync[1] != toggle_seen_q[1];
+  // Report bunch-side errors and rejected markers
+  assign error_event    = (toggle_sync[1] != toggle_seen_q[1]) || marker_error_q;
   assign overflow_event = toggle_sync[0] != toggle_seen_q[0];
-  assign monitor_busy   = error_event || overflow_event;
+  assign monitor_busy   = toggle_sync != toggle_seen_q;
 
   roc_link_read #(
     .PREFETCH_DEPTH (PREFETCH_DEPTH)
@@ -194,17 +201,16 @@ module roc_link #(
     .scan_en          (scan_en),
     .flush            (flush_core),
     .write_gray_sync  (write_gray_sync),
-    .read_gray_q      (read_gray_q),
+    .read_gray_copy   (read_gray_copy),
     .read_enable      (read_enable),
     .read_address     (read_address),
     .read_issued_q    (read_issued_q),
     .read_data        (read_data),
     .link_enable      (link_enable),
+    .epoch_core       (epoch_core),
     .current_valid    (current_valid),
     .current_crossing (current_crossing),
     .expire_limit     (expire_limit),
-    .selected         (selected),
-    .active_channel   (active_channel),
     .take             (take),
     .head_match       (head_match),
     .head_newer       (head_newer),
@@ -212,6 +218,7 @@ module roc_link #(
     .head_age         (head_age),
     .buffered         (buffered),
     .expired          (expired),
+    .marker_error_q   (marker_error_q),
     .counter_clear    (counter_clear),
     .hit_count        (hit_count)
   );

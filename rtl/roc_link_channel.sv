@@ -77,7 +77,6 @@ module roc_link_channel #(
   logic [3:0][31:0]  head_hit;
   logic [3:0][2:0]   head_age;
   logic [3:0]        take;
-  logic [3:0]        selected;
   logic [2:0]        expired_sum;
   logic              clk_expired;
 
@@ -159,11 +158,10 @@ module roc_link_channel #(
       .aligned          (link_aligned_bunch[j]),
       .attention        (link_attention[j]),
       .link_enable      (link_enable_core[j]),
+      .epoch_core       (crossing_core[15:8]),
       .current_valid    (current_valid),
       .current_crossing (current_crossing),
       .expire_limit     (expire_limit),
-      .selected         (selected[j]),
-      .active_channel   (active_channel),
       .take             (take[j]),
       .head_match       (head_match[j]),
       .head_newer       (head_newer[j]),
@@ -234,7 +232,6 @@ module roc_link_channel #(
     .head_hit         (head_hit),
     .head_age         (head_age),
     .take             (take),
-    .selected         (selected),
     .active_channel   (active_channel),
     .transport_ready  (transport_ready),
     .transport_valid  (transport_valid),

@@ -7,7 +7,7 @@ module roc_link_read #(
   input  logic        scan_en,
   input  logic        flush,
   input  logic [9:0]  write_gray_sync,
-  output logic [9:0]  read_gray_q,
+  output logic [2:0][9:0] read_gray_copy,
 
   output logic        read_enable,
   output logic [8:0]  read_address,
@@ -15,11 +15,10 @@ module roc_link_read #(
   input  logic [31:0] read_data,
 
   input  logic        link_enable,
+  input  logic [7:0]  epoch_core,
   input  logic        current_valid,
   input  logic [15:0] current_crossing,
   input  logic [15:0] expire_limit,
-  input  logic        selected,
-  input  logic        active_channel,
   input  logic        take,
 
   output logic        head_match,
@@ -28,6 +27,7 @@ module roc_link_read #(
   output logic [2:0]  head_age,
   output logic        buffered,
   output logic        expired,
+  output logic        marker_error_q,
 
   input  logic        counter_clear,
   output logic [15:0] hit_count
@@ -51,17 +51,19 @@ module roc_link_read #(
 
   logic                   captured_q;
   logic [COUNT_WIDTH-1:0] slot_count_q;
-  logic [2:0]             age_q;
   logic [7:0]             epoch_q;
   logic [PREFETCH_DEPTH-1:0][7:0]  slot_epoch;
   logic [PREFETCH_DEPTH-1:0][31:0] slot_hit;
 
   logic                   capture_marker;
   logic                   capture_hit;
+  logic [7:0]             epoch_lead;
+  logic                   marker_ahead;
+  logic                   marker_accept;
+  logic                   marker_newer;
   logic                   head_from_slot;
   logic                   head_valid;
   logic [15:0]            head_crossing;
-  logic                   head_takeable;
   logic                   pop;
   logic                   slot_pop;
   logic                   append;
@@ -85,7 +87,7 @@ module roc_link_read #(
   assign pointer_update      = read_enable || flush;
   assign read_gray_next      = flush ? '0 : read_gray_increment;
 
-  // Triplicate the pointer. Copy 0 feeds the synchronizers, so that each first stage sees one flop.
+  // Triplicate the pointer. Each copy launches into its own synchronizer in the bunch domain.
   for (genvar copy = 0; copy < 3; copy++) begin : g_pointer
     roc_tmr_copy #(
       .WIDTH (10)
@@ -103,15 +105,27 @@ module roc_link_read #(
     );
   end
 
-  assign read_gray = pointer_vote[0];
-  assign read_gray_q = pointer_copy[0];
+  assign read_gray      = pointer_vote[0];
+  assign read_gray_copy = {pointer_copy[2], pointer_copy[1], pointer_copy[0]};
 
   assign empty        = (read_gray == write_gray_sync);
   assign read_address = read_binary[8:0];
 
   // Classify the captured word
-  assign capture_marker   = &read_data[23:4];
-  assign capture_hit      = captured_q && !capture_marker;
+  assign capture_marker = &read_data[23:4];
+  assign capture_hit    = captured_q && !capture_marker;
+
+  // Reject a marker whose epoch is ahead of the crossing counter. Only a corrupted SRAM word can
+  // carry one, and taking it would hold back the link's later hits until they expire.
+  assign epoch_lead    = read_data[31:24] - epoch_core;
+  assign marker_ahead  = (epoch_lead != 8'd0) && !epoch_lead[7];
+  assign marker_accept = captured_q && capture_marker && !marker_ahead;
+
+  // An accepted marker in the capture register gives the epoch of the hit behind it. When that
+  // epoch is past the current crossing the link is complete already, and the group select moves
+  // on in this cycle instead of waiting one for the hit.
+  assign marker_newer = !flush && !head_from_slot && marker_accept
+                        && older(current_crossing, {read_data[31:24], 8'h00});
 
   // Present the head word
   assign head_from_slot = (slot_count_q != '0);
@@ -120,10 +134,12 @@ module roc_link_read #(
   assign head_crossing  = {head_from_slot ? slot_epoch[0] : epoch_q, head_hit[31:24]};
 
   assign head_match    = head_valid && link_enable && current_valid && (head_crossing == current_crossing);
-  assign head_newer    = head_valid && older(current_crossing, head_crossing);
+  assign head_newer    = (head_valid && older(current_crossing, head_crossing)) || marker_newer;
   assign expired       = head_valid && older(head_crossing, expire_limit) && !take;
-  assign head_takeable = head_match && selected && active_channel;
-  assign head_age      = (head_from_slot && age_q > 3'd2) ? age_q : 3'd2;
+
+  // Start every word at age 2, its age after the prefetch slot. A head word waits only behind earlier
+  // words in the transport register, and it is not takeable before they leave.
+  assign head_age = 3'd2;
 
   // Count tokens in flight and in slots
   assign pop             = take || expired;
@@ -136,7 +152,7 @@ module roc_link_read #(
   assign buffered        = !empty || read_issued_q || captured_q || head_from_slot;
 
   // Update the read pipeline
-  assign control_load = flush || read_enable || read_issued_q || captured_q || pop || head_takeable;
+  assign control_load = flush || read_enable || read_issued_q || captured_q || pop || marker_error_q;
 
   roc_clock_gate u_control_gate (
     .clk         (clk_core_root),
@@ -147,28 +163,22 @@ module roc_link_read #(
 
   always_ff @(posedge clk_control or negedge rst_n[0]) begin
     if (!rst_n[0]) begin
-      read_issued_q <= 1'b0;
-      captured_q    <= 1'b0;
-      slot_count_q  <= '0;
-      age_q         <= '0;
+      read_issued_q  <= 1'b0;
+      captured_q     <= 1'b0;
+      slot_count_q   <= '0;
+      marker_error_q <= 1'b0;
     end else begin
-      read_issued_q <= read_enable;
-      captured_q    <= read_issued_q && !flush;
-      slot_count_q  <= flush ? '0 : append_position + COUNT_WIDTH'(append);
-      if (head_from_slot && !pop) begin
-        age_q <= age_q;
-      end else if (!head_from_slot && append) begin
-        age_q <= 3'd0;
-      end else begin
-        age_q <= 3'd0;
-      end
+      read_issued_q  <= read_enable;
+      captured_q     <= read_issued_q && !flush;
+      slot_count_q   <= flush ? '0 : append_position + COUNT_WIDTH'(append);
+      marker_error_q <= captured_q && capture_marker && marker_ahead;
     end
   end
 
   // Take the epoch from each marker
   roc_clock_gate u_epoch_gate (
     .clk         (clk_core_root),
-    .enable      (captured_q && capture_marker),
+    .enable      (marker_accept),
     .test_enable (scan_en),
     .gated_clk   (clk_epoch)
   );

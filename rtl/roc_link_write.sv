@@ -16,7 +16,7 @@ module roc_link_write (
   input  logic        receiver_error,
 
   input  logic [9:0]  read_gray_sync,
-  output logic [9:0]  write_gray_q,
+  output logic [2:0][9:0] write_gray_copy,
   output logic        write_enable,
   output logic [8:0]  write_address,
   output logic [31:0] write_data,
@@ -40,6 +40,7 @@ module roc_link_write (
   logic        marker_needed_q;
   logic        drop_word_q;
   logic [1:0]  event_hold_q;
+  logic [1:0]  error_hold_q;
 
   logic [7:0]  upper;
   logic        marker_needed;
@@ -49,6 +50,7 @@ module roc_link_write (
   logic        write_hit;
   logic        overflow;
   logic        link_error;
+  logic        error_report;
 
   // Convert the Gray write pointer
   always_comb begin
@@ -61,7 +63,7 @@ module roc_link_write (
   assign pointer_update       = write_enable || flush;
   assign write_gray_next      = flush ? '0 : write_gray_increment;
 
-  // Triplicate the pointer. Copy 0 feeds the synchronizers, so that each first stage sees one flop.
+  // Triplicate the pointer. Each copy launches into its own synchronizer in the core.
   for (genvar copy = 0; copy < 3; copy++) begin : g_pointer
     roc_tmr_copy #(
       .WIDTH (10)
@@ -79,8 +81,8 @@ module roc_link_write (
     );
   end
 
-  assign write_gray = pointer_vote[0];
-  assign write_gray_q = pointer_copy[0];
+  assign write_gray      = pointer_vote[0];
+  assign write_gray_copy = {pointer_copy[2], pointer_copy[1], pointer_copy[0]};
 
   assign full = (write_gray[9:8] == ~read_gray_sync[9:8]) && (write_gray[7:0] == read_gray_sync[7:0]);
 
@@ -96,6 +98,10 @@ module roc_link_write (
   assign write_hit      = hit_valid && !reserved && !drop_word_q && !full && !flush;
   assign overflow       = hit_valid && !reserved && (drop_word_q || full) && !flush;
   assign link_error     = receiver_error || (hit_valid && reserved);
+
+  // Flip the error toggle at most once in four crossings, merging the errors in between. Two flips in
+  // consecutive crossings, as a bit slip gives, cancel before the monitor clock opens to sample them.
+  assign error_report = link_error && (error_hold_q == 2'd0);
 
   assign write_enable  = write_marker || write_hit;
   assign write_address = write_binary[8:0];
@@ -129,10 +135,11 @@ module roc_link_write (
       error_toggle_q    <= 1'b0;
       overflow_toggle_q <= 1'b0;
       event_hold_q      <= '0;
+      error_hold_q      <= '0;
     end else begin
       attention_q  <= flush || last_character || ((pointer_update ? write_gray_next : write_gray) != read_gray_sync) ||
                       link_error || overflow || (event_hold_q != 2'd0);
-      if (link_error) begin
+      if (error_report) begin
         error_toggle_q <= !error_toggle_q;
       end
       if (overflow) begin
@@ -142,6 +149,11 @@ module roc_link_write (
         event_hold_q <= 2'd3;
       end else if (event_hold_q != 2'd0) begin
         event_hold_q <= event_hold_q - 2'd1;
+      end
+      if (error_report) begin
+        error_hold_q <= 2'd3;
+      end else if (error_hold_q != 2'd0) begin
+        error_hold_q <= error_hold_q - 2'd1;
       end
     end
   end

@@ -37,54 +37,84 @@ module roc_output_crossing (
 
   assign crossing_open = open_core;
 
-  // Synchronize the pointers
+  // Convert a Gray pointer to binary
+  function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
+    for (int i = 0; i < 3; i++) begin
+      gray_to_binary[i] = ^(gray >> i);
+    end
+  endfunction
+
+  // Step a Gray pointer, or clear it on a flush
+  function automatic logic [2:0] gray_step(input logic [2:0] gray, input logic clear);
+    logic [2:0] binary;
+    binary = gray_to_binary(gray) + 3'd1;
+    return clear ? 3'd0 : binary ^ (binary >> 1);
+  endfunction
+
+  // Keep each pointer as three Gray copies. Each copy drives its own
+  // synchronizer and the other side votes, so that one upset flop on either
+  // side of the crossing is outvoted.
+  logic [2:0] write_copy [3];
+  logic [2:0] write_vote [3];
+  logic [2:0] read_copy [3];
+  logic [2:0] read_vote [3];
   logic [2:0] write_gray;
   logic [2:0] read_gray;
   logic [2:0] write_gray_bunch;
   logic [2:0] read_gray_core;
 
-  roc_sync #(
+  roc_sync_vote #(
     .WIDTH (3)
   ) u_read_sync (
     .clk      (clk_core_root),
     .rst_n    (core_rst_n[0]),
-    .async_in (read_gray),
+    .async_a  (read_copy[0]),
+    .async_b  (read_copy[1]),
+    .async_c  (read_copy[2]),
     .sync_out (read_gray_core)
   );
 
-  roc_sync #(
+  roc_sync_vote #(
     .WIDTH (3)
   ) u_write_sync (
     .clk      (clk_bunch_root),
     .rst_n    (bunch_rst_n[0]),
-    .async_in (write_gray),
+    .async_a  (write_copy[0]),
+    .async_b  (write_copy[1]),
+    .async_c  (write_copy[2]),
     .sync_out (write_gray_bunch)
   );
 
   // Write a word from the drain
-  logic [2:0] write_pointer;
-  logic [2:0] write_pointer_next;
-  logic [2:0] write_pointer_gray;
+  logic [2:0] write_gray_next;
+  logic [1:0] write_index;
   logic       write_update;
   logic       accept;
 
-  assign write_pointer_gray = write_pointer ^ (write_pointer >> 1);
-  assign crossing_full = write_pointer_gray == (read_gray_core ^ 3'b110);
+  assign crossing_full = write_gray == (read_gray_core ^ 3'b110);
   assign accept = push && open_core && !crossing_full;
-  assign write_update = accept || (flush_core && write_pointer != 3'd0);
-  assign write_pointer_next = flush_core ? 3'd0 : write_pointer + 3'd1;
+  assign write_update = accept || (flush_core && write_gray != 3'd0);
+  assign write_gray_next = gray_step(write_gray, flush_core);
+  assign write_index = 2'(gray_to_binary(write_gray));
 
-  roc_tmr_reg #(
-    .WIDTH (3)
-  ) u_write_pointer (
-    .clk         (clk_core_root),
-    .rst_n       (core_rst_n),
-    .test_enable (scan_en),
-    .update      (write_update),
-    .next_value  (write_pointer_next),
-    .value       (write_pointer),
-    .disagree    ()
-  );
+  for (genvar copy = 0; copy < 3; copy++) begin : g_write_pointer
+    roc_tmr_copy #(
+      .WIDTH (3)
+    ) u_copy (
+      .clk         (clk_core_root),
+      .rst_n       (core_rst_n[copy]),
+      .test_enable (scan_en),
+      .update      (write_update),
+      .next_value  (write_gray_next),
+      .sibling_a   (write_copy[(copy + 1) % 3]),
+      .sibling_b   (write_copy[(copy + 2) % 3]),
+      .copy_q      (write_copy[copy]),
+      .vote        (write_vote[copy]),
+      .disagree    ()
+    );
+  end
+
+  assign write_gray = write_vote[0];
 
   logic [63:0] entry [DEPTH];
 
@@ -94,7 +124,7 @@ module roc_output_crossing (
 
     roc_clock_gate u_entry_gate (
       .clk         (clk_core_root),
-      .enable      (accept && write_pointer[1:0] == 2'(index)),
+      .enable      (accept && write_index == 2'(index)),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
@@ -110,67 +140,34 @@ module roc_output_crossing (
     assign entry[index] = stored;
   end
 
-  // Launch the write pointer, and rewrite it if it ever differs from the vote
-  logic clk_write_launch;
-
-  roc_clock_gate u_write_launch_gate (
-    .clk         (clk_core_root),
-    .enable      (write_update || write_gray != write_pointer_gray),
-    .test_enable (scan_en),
-    .gated_clk   (clk_write_launch)
-  );
-
-  always_ff @(posedge clk_write_launch or negedge core_rst_n[0]) begin
-    if (!core_rst_n[0]) begin
-      write_gray <= '0;
-    end else if (write_update) begin
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
-    end else begin
-      write_gray <= write_pointer_gray;
-    end
-  end
-
   // Read a word for the lanes
-  logic [2:0] read_pointer;
-  logic [2:0] read_pointer_next;
-  logic [2:0] read_pointer_gray;
+  logic [2:0] read_gray_next;
+  logic [1:0] read_index;
   logic       read_update;
 
-  assign read_pointer_gray = read_pointer ^ (read_pointer >> 1);
-  assign word_valid = open_bunch && read_pointer_gray != write_gray_bunch;
-  assign word = entry[read_pointer[1:0]];
-  assign read_update = (pop && word_valid) || (flush_bunch && read_pointer != 3'd0);
-  assign read_pointer_next = flush_bunch ? 3'd0 : read_pointer + 3'd1;
+  assign read_index = 2'(gray_to_binary(read_gray));
+  assign word_valid = open_bunch && read_gray != write_gray_bunch;
+  assign word = entry[read_index];
+  assign read_update = (pop && word_valid) || (flush_bunch && read_gray != 3'd0);
+  assign read_gray_next = gray_step(read_gray, flush_bunch);
 
-  roc_tmr_reg #(
-    .WIDTH (3)
-  ) u_read_pointer (
-    .clk         (clk_bunch_root),
-    .rst_n       (bunch_rst_n),
-    .test_enable (scan_en),
-    .update      (read_update),
-    .next_value  (read_pointer_next),
-    .value       (read_pointer),
-    .disagree    ()
-  );
-
-  logic clk_read_launch;
-
-  roc_clock_gate u_read_launch_gate (
-    .clk         (clk_bunch_root),
-    .enable      (read_update || read_gray != read_pointer_gray),
-    .test_enable (scan_en),
-    .gated_clk   (clk_read_launch)
-  );
-
-  always_ff @(posedge clk_read_launch or negedge bunch_rst_n[0]) begin
-    if (!bunch_rst_n[0]) begin
-      read_gray <= '0;
-    end else if (read_update) begin
-      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
-    end else begin
-      read_gray <= read_pointer_gray;
-    end
+  for (genvar copy = 0; copy < 3; copy++) begin : g_read_pointer
+    roc_tmr_copy #(
+      .WIDTH (3)
+    ) u_copy (
+      .clk         (clk_bunch_root),
+      .rst_n       (bunch_rst_n[copy]),
+      .test_enable (scan_en),
+      .update      (read_update),
+      .next_value  (read_gray_next),
+      .sibling_a   (read_copy[(copy + 1) % 3]),
+      .sibling_b   (read_copy[(copy + 2) % 3]),
+      .copy_q      (read_copy[copy]),
+      .vote        (read_vote[copy]),
+      .disagree    ()
+    );
   end
+
+  assign read_gray = read_vote[0];
 
 endmodule

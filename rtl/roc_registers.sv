@@ -396,7 +396,8 @@ module roc_registers (
   end
 
   // Keep the sticky link flags
-  // A flag set by hardware in the cycle of a clearing write stays set.
+  // A flag set by hardware in the cycle of a clearing write stays set. A hit
+  // dropped at a full FIFO sets both flags, as it does in the trailer.
   logic [11:0] link_error_flags;
   logic [11:0] link_overflow_flags;
   logic [11:0] link_error_clear;
@@ -410,7 +411,7 @@ module roc_registers (
       link_error_flags    <= '0;
       link_overflow_flags <= '0;
     end else begin
-      link_error_flags    <= (link_error_flags & ~link_error_clear) | link_error_event;
+      link_error_flags    <= (link_error_flags & ~link_error_clear) | link_error_event | link_overflow_event;
       link_overflow_flags <= (link_overflow_flags & ~link_overflow_clear) | link_overflow_event;
     end
   end

@@ -41,9 +41,10 @@ module roc_spi_slave (
     .disagree    (bit_count_disagree)
   );
 
-  // Shift in the request
+  // Shift in the request and out the response
   logic        clk_frame;
-  logic [30:0] shift;
+  logic        first_edge;
+  logic [31:0] shift;
 
   roc_clock_gate u_frame_gate (
     .clk         (clk_spi_root),
@@ -52,11 +53,17 @@ module roc_spi_slave (
     .gated_clk   (clk_frame)
   );
 
+  assign first_edge = bit_count == 6'd0;
+
+  // The response is loaded at the first rising edge, so that a core reset
+  // during the frame cannot change the bits still to be sent.
   always_ff @(posedge clk_frame or negedge spi_frame_rst_n) begin
     if (!spi_frame_rst_n) begin
       shift <= '0;
+    end else if (first_edge) begin
+      shift <= {spi_response[30:0], spi_mosi};
     end else begin
-      shift <= {shift[29:0], spi_mosi};
+      shift <= {shift[30:0], spi_mosi};
     end
   end
 
@@ -73,7 +80,7 @@ module roc_spi_slave (
       miso_q    <= 1'b0;
     end else begin
       first_bit <= 1'b0;
-      miso_q    <= spi_response[5'd31 - bit_count[4:0]];
+      miso_q    <= shift[31];
     end
   end
 

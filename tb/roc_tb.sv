@@ -304,8 +304,29 @@ module roc_tb;
     #50;
     judging = 1'b1;
 
+    // Apply resets at their own times, beside the SPI frames
+    fork
+      for (int index = 0; index < ACTION_ITEMS; index++) begin
+        automatic logic [207:0] reset_action = action_items[index];
+        if (reset_action[207:200] == 8'hFF) begin
+          break;
+        end
+        if (reset_action[207:200] == 8'd2 || reset_action[207:200] == 8'd3) begin
+          if ($realtime < real'(reset_action[199:160])) begin
+            #(real'(reset_action[199:160]) - $realtime);
+          end
+          $display("bench: %s reset at %0t", reset_action[207:200] == 8'd2 ? "core" : "bunch", $realtime);
+          fork
+            reset_pulse(reset_action[207:200] == 8'd2, real'(reset_action[159:128]));
+          join_none
+        end
+      end
+    join_none
     for (int index = 0; index < ACTION_ITEMS; index++) begin
       action = action_items[index];
+      if (action[207:200] == 8'd2 || action[207:200] == 8'd3) begin
+        continue;
+      end
       if (action[207:200] == 8'hFF) begin
         break;
       end

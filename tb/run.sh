@@ -2,8 +2,12 @@
 # Build and run the top-level bench on the RTL
 set -e
 cd "$(dirname "$0")/.."
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
+
+# Serialize runs that share the output folder
+exec 9>"$out.lock"
+flock 9
 
 # Generate the vectors of every run
 python3 model/roc_model.py --generate tests/cases > "$out/generate.log"
@@ -31,7 +35,7 @@ for test in $tests; do
   start=$(date +%s.%N)
   "$out/obj/roc_tb" +test=$test +period_ns=8.3333 > "$out/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  if [ "$(tail -n 1 "$out/$test.log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$out/$test.log"; then
+  if [ "$(grep -v '^- \|^\[' "$out/$test.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$out/$test.log"; then
     passed=$((passed + 1))
     printf "bench: %-13s PASS  %5.1f s\n" "$test" "$seconds"
   else

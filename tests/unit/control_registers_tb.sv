@@ -305,7 +305,7 @@ module control_registers_tb;
     #100;
     check("bunch copy held at reset", {22'd0, latency_bunch}, 32'd200);
     bunch_rst_pad_n = 1'b1;
-    #400;
+    #600;
     check("bunch copy takes the write", {22'd0, latency_bunch}, 32'd300);
 
     $display("control_registers_tb: both resets restore the defaults");
@@ -358,6 +358,51 @@ module control_registers_tb;
     #350;
     frame(read_request(7'h05), 32);
     check("frame 100 ns after reset release executed", response, 32'h8005_002C);
+
+    $display("control_registers_tb: core reset inside a frame keeps its response");
+    frame(read_request(7'h00), 32);
+    fork
+      frame(read_request(7'h0D), 32);
+      begin
+        #1000;
+        core_rst_pad_n = 1'b0;
+        #2700;
+        core_rst_pad_n = 1'b1;
+      end
+    join
+    check("response of the frame cut by the reset", response, 32'h8000_4B52);
+    #300;
+    frame(read_request(7'h00), 32);
+    check("next response after the reset", response, 32'h4000_0000);
+
+    $display("control_registers_tb: core reset during a settings transfer");
+    for (int delay = 0; delay < 100; delay += 2) begin
+      logic [9:0] old_latency;
+      logic [9:0] new_latency;
+      old_latency = 10'(150 + delay);
+      new_latency = 10'(300 + delay);
+      frame(write_request(7'h03, 16'(old_latency)), 32);
+      #600;
+      fork
+        frame(write_request(7'h03, 16'(new_latency)), 32);
+        begin
+          @(posedge u_bunch_settings.request);
+          #(delay);
+          core_rst_pad_n = 1'b0;
+          #2;
+          core_rst_pad_n = 1'b1;
+        end
+      join
+      #600;
+      if (latency_bunch != old_latency && latency_bunch != new_latency) begin
+        check($sformatf("bunch copy after a reset %0d ns into the transfer", delay), {22'd0, latency_bunch},
+              {22'd0, old_latency});
+      end else begin
+        check($sformatf("copies agree after a reset %0d ns into the transfer", delay), {22'd0, latency_core},
+              {22'd0, latency_bunch});
+      end
+    end
+    frame(write_request(7'h03, 16'd125), 32);
 
     $display("control_registers_tb: counters and snapshot");
     trigger_count = 32'h0001_FFFE;
@@ -443,6 +488,23 @@ module control_registers_tb;
     frame(read_request(7'h0A), 32);
     frame(read_request(7'h00), 32);
     check("LINK_ERROR cleared", response, 32'h800A_0000);
+
+    $display("control_registers_tb: overflow sets both flags");
+    @(negedge clk_core_root);
+    link_overflow_event = 12'h024;
+    @(negedge clk_core_root);
+    link_overflow_event = '0;
+    frame(read_request(7'h0B), 32);
+    frame(read_request(7'h0A), 32);
+    check("LINK_OVERFLOW set", response, 32'h800B_0024);
+    frame(write_request(7'h0A, 16'h0FFF), 32);
+    check("LINK_ERROR set by the overflow", response, 32'h800A_0024);
+    frame(write_request(7'h0B, 16'h0FFF), 32);
+    frame(read_request(7'h0A), 32);
+    frame(read_request(7'h0B), 32);
+    check("LINK_ERROR cleared alone", response, 32'h800A_0000);
+    frame(read_request(7'h00), 32);
+    check("LINK_OVERFLOW cleared", response, 32'h800B_0000);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -197,7 +197,9 @@ module event_builder_tb;
     end
   end
 
-  // Output buffer model and drain stand-in
+  // Output buffer model and drain stand-in. The drain changes drain_done on
+  // the falling edge, because the builder's gated flops would otherwise see
+  // the new value at the rising edge that sets it.
   logic [63:0] buffer_memory [2][512];
   logic [63:0] received [$];
   int          drain_delay = 10;
@@ -219,10 +221,12 @@ module event_builder_tb;
         for (int address = 0; address < int'(drain_length); address++) begin
           received.push_back(buffer_memory[drain_buffer][address]);
         end
+        @(negedge clk_core_root);
         drain_done <= 1'b1;
         while (drain_ready) begin
           @(posedge clk_core_root);
         end
+        @(negedge clk_core_root);
         drain_done <= 1'b0;
       end
     end
@@ -295,6 +299,35 @@ module event_builder_tb;
     if (current_index == error_event && |ready_sampled) begin
       link_error_event <= error_pattern;
       error_event <= -1;
+    end
+  end
+
+  // Count the eligible cycles from the ports: from the first cycle in which a
+  // channel is active and a word waits, to the last take, without the cycles
+  // in which no channel is active because the fill buffer is full
+  longint reference_cycles = 0;
+  int     reference_gap = 0;
+  bit     reference_started = 1'b0;
+  int     full_cycles = 0;
+
+  always @(negedge clk_core_root) begin
+    if (counter_clear) begin
+      reference_cycles = 0;
+    end
+    if (builder_busy && (|transport_valid) && active_channel == 3'b000 && channel_complete != 3'b111) begin
+      full_cycles++;
+    end
+    if (!builder_busy) begin
+      reference_started = 1'b0;
+      reference_gap = 0;
+    end else if ((|active_channel) && (reference_started || (|transport_valid))) begin
+      reference_started = 1'b1;
+      if (|transport_ready) begin
+        reference_cycles += reference_gap + 1;
+        reference_gap = 0;
+      end else begin
+        reference_gap++;
+      end
     end
   end
 
@@ -384,6 +417,31 @@ module event_builder_tb;
     $display("%0d hit words in %0d eligible cycles", hit_word_count, eligible_cycle_count);
     check(hit_word_count * 1000 / eligible_cycle_count < 800,
           $sformatf("throughput with bubbles %0d words per thousand cycles", hit_word_count * 1000 / eligible_cycle_count));
+
+    check(eligible_cycle_count == 32'(reference_cycles),
+          $sformatf("eligible cycles %0d, expected %0d", eligible_cycle_count, reference_cycles));
+
+    $display("eligible cycles through a full fill buffer");
+    drain_delay = 2000;
+    bubble_percent = 30;
+    @(negedge clk_core_root);
+    counter_clear = 1'b1;
+    @(negedge clk_core_root);
+    counter_clear = 1'b0;
+    for (int index = 50; index < 62; index++) begin
+      hits[0] = 20;
+      hits[1] = 60;
+      hits[2] = 20;
+      add_event(index, hits, 4, 12'h000);
+    end
+    @(negedge clk_core_root);
+    event_total = 62;
+    run_events("full buffer");
+    $display("%0d hit words in %0d eligible cycles, %0d expected", hit_word_count, eligible_cycle_count,
+             reference_cycles);
+    check(eligible_cycle_count == 32'(reference_cycles),
+          $sformatf("eligible cycles %0d, expected %0d", eligible_cycle_count, reference_cycles));
+    check(full_cycles > 1000, $sformatf("%0d cycles with the fill buffer full", full_cycles));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

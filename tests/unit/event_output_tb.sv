@@ -245,6 +245,9 @@ module event_output_tb;
     end
   endtask
 
+  logic [2:0] upset_value;
+  int         starts_before;
+
   // Fill a buffer as the builder does, one word a cycle
   logic [63:0] expected [$];
 
@@ -315,6 +318,15 @@ module event_output_tb;
     drain(1, 512);
     compare("full buffer");
     check(lanes_running == 1'b0, "lanes reported stopped");
+
+    $display("outvoting an upset copy of the crossing write pointer");
+    starts_before = starts;
+    upset_value = u_output.u_crossing.g_write_pointer[0].u_copy.copy_q ^ 3'b001;
+    force u_output.u_crossing.g_write_pointer[0].u_copy.copy_q = upset_value;
+    #3000;
+    release u_output.u_crossing.g_write_pointer[0].u_copy.copy_q;
+    #1000;
+    check(starts == starts_before && !lane_clk, "no lane start from an upset pointer copy");
 
     $display("holding the drain while OUTPUT_ENABLE is low");
     output_enable = 1'b0;

@@ -258,6 +258,8 @@ module event_trigger_tb;
   logic        toggle_before;
   int          count_before;
   logic [4:0]  frame;
+  logic [4:0]  upset_value;
+  int          phantom_cycles;
 
   initial begin
     #100;
@@ -345,6 +347,20 @@ module event_trigger_tb;
     end
     repeat (20) @(posedge clk_core_root);
     check(queue_empty, "queue empty after draining");
+
+    $display("outvoting an upset copy of the write pointer");
+    upset_value = u_queue.g_write_pointer[0].u_copy.copy_q ^ 5'b00001;
+    force u_queue.g_write_pointer[0].u_copy.copy_q = upset_value;
+    phantom_cycles = 0;
+    repeat (40) begin
+      @(negedge clk_core_root);
+      phantom_cycles += int'(queue_valid || !queue_empty);
+    end
+    release u_queue.g_write_pointer[0].u_copy.copy_q;
+    check(phantom_cycles == 0, $sformatf("core side saw an entry in %0d cycles", phantom_cycles));
+    repeat (4) @(posedge clk_bunch_root);
+    check(u_queue.g_write_pointer[0].u_copy.copy_q == u_queue.g_write_pointer[1].u_copy.copy_q,
+          "upset copy rewritten after its release");
 
     $display("filling the queue past its depth");
     send_frame(CODE_ECR);

@@ -10,6 +10,10 @@ module link_channel_tb;
   localparam int          CLUSTER        = 10;
   localparam int          CLUSTER_LINK   = 1;
   localparam int          SPAN           = 1400;
+  localparam int          SLIP_AT        = 600;
+  localparam int          SLIP_LINK      = 1;
+  localparam logic [7:0]  UPSET_EPOCH    = 8'h00;
+  localparam int          FLIP_AT        = 800;
   localparam logic [15:0] FIRST_CROSSING = 16'hFC80;
   localparam logic [9:0]  COMMA          = 10'b0011111010;
 
@@ -108,6 +112,9 @@ module link_channel_tb;
   logic        disparity [4];
   int          next_hit [4];
   int          word_position [4];
+  logic        slipped;
+  logic        upset_done;
+  logic        flip_done;
 
   // Run the clocks, 120 MHz core and 40 MHz bunch
   initial begin
@@ -173,8 +180,13 @@ module link_channel_tb;
     end
   endtask
 
-  // Send two bits per crossing on each link, the earlier bit on the upper wire
+  // Send two bits per crossing on each link, the earlier bit on the upper wire. In a quiet period, slip
+  // link 1 by one bit at a character boundary.
   always @(posedge clk_bunch) begin
+    if (elapsed >= SLIP_AT && !slipped && bits[SLIP_LINK].size() == 0) begin
+      bits[SLIP_LINK].push_back(1'b0);
+      slipped = 1'b1;
+    end
     for (int link = 0; link < 4; link++) begin
       if (bits[link].size() < 2) begin
         queue_character(link);
@@ -194,7 +206,7 @@ module link_channel_tb;
       at = 40 + 7 * link;
       while (at < SPAN) begin
         at += 25 + $urandom_range(0, 50);
-        if (at > cluster_at - 250 && at < cluster_at + 30) begin
+        if (at > cluster_at - 450 && at < cluster_at + 30) begin
           continue;
         end
         hit.elapsed = at;
@@ -210,6 +222,13 @@ module link_channel_tb;
     link_hits[2][5].flaw      = 1;
     link_hits[3][6].word[23:4] = 20'hFFFFF;
     link_hits[3][6].flaw       = 2;
+
+    // Lose the hits of link 0 behind its upset marker, which expire against the previous epoch
+    foreach (link_hits[0][i]) begin
+      if (crossing_of(link_hits[0][i].elapsed)[15:8] == UPSET_EPOCH) begin
+        link_hits[0][i].flaw = 3;
+      end
+    end
 
     // Cluster the hits of one crossing on links 0, 1 and 3
     for (int link = 0; link < 4; link++) begin
@@ -348,6 +367,35 @@ module link_channel_tb;
     end
   endtask
 
+  // Move one stored marker of link 0 into the future, as an SRAM upset would, before it is read
+  always @(negedge clk_bunch) begin
+    logic [8:0]  address;
+    logic [31:0] data;
+    data = dut.g_link[0].u_link.u_ram.write_data;
+    if (!upset_done && dut.g_link[0].u_link.u_ram.write_enable && &data[23:4] && data[31:24] == UPSET_EPOCH) begin
+      address = dut.g_link[0].u_link.u_ram.write_address;
+      @(posedge clk_bunch);
+      #1;
+      data[31:24] = UPSET_EPOCH + 8'h40;
+      dut.g_link[0].u_link.u_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = data;
+      upset_done = 1'b1;
+      $display("link_channel: marker of epoch %h on link 0 moved to epoch %h", UPSET_EPOCH, UPSET_EPOCH + 8'h40);
+    end
+  end
+
+  // Flip the most significant bit of copy 0 of link 2's write pointer while its FIFO is empty and the
+  // core samples the pointer. The flop keeps the wrong value until its copy rewrites it from the vote.
+  always @(negedge clk_bunch) begin
+    if (!flip_done && elapsed >= FLIP_AT && dut.attention_core && !dut.g_link[2].u_link.u_read.buffered) begin
+      force dut.g_link[2].u_link.u_write.g_pointer[0].u_copy.copy_q =
+        dut.g_link[2].u_link.u_write.g_pointer[0].u_copy.copy_q ^ 10'h200;
+      #0.1;
+      release dut.g_link[2].u_link.u_write.g_pointer[0].u_copy.copy_q;
+      flip_done = 1'b1;
+      $display("link_channel: write pointer copy 0 of link 2 flipped at crossing %0d", elapsed);
+    end
+  end
+
   // Count event pulses
   always @(posedge clk_core) begin
     for (int link = 0; link < 4; link++) begin
@@ -385,6 +433,9 @@ module link_channel_tb;
     elapsed         = 0;
     taken           = 0;
     overflow_events = 0;
+    slipped         = 1'b0;
+    upset_done      = 1'b0;
+    flip_done       = 1'b0;
     crossing_bunch  = FIRST_CROSSING;
     crossing_core   = FIRST_CROSSING;
     horizon         = '0;
@@ -413,7 +464,7 @@ module link_channel_tb;
     make_traffic();
     for (int link = 0; link < 4; link++) begin
       foreach (link_hits[link][i]) begin
-        if (link_hits[link][i].flaw == 0) begin
+        if (link_hits[link][i].flaw == 0 || link_hits[link][i].flaw == 3) begin
           written[link]++;
         end
       end
@@ -446,10 +497,12 @@ module link_channel_tb;
       $display("link_channel: expired and taken words do not add up");
       failures++;
     end
-    if (error_events[0] != 0 || error_events[1] != 0 || error_events[2] == 0 || error_events[3] == 0 ||
-        overflow_events != 0) begin
-      $display("link_channel: error events %0d %0d %0d %0d, overflow events %0d", error_events[0], error_events[1],
-               error_events[2], error_events[3], overflow_events);
+
+    // Expect one error on link 0 (upset marker), at least one on link 1 (slip), 2 (code) and 3 (address)
+    $display("link_channel: error events %0d %0d %0d %0d, overflow events %0d", error_events[0], error_events[1],
+             error_events[2], error_events[3], overflow_events);
+    if (!upset_done || !flip_done || error_events[0] != 1 || error_events[1] == 0 || error_events[2] == 0 ||
+        error_events[3] == 0 || overflow_events != 0) begin
       failures++;
     end
 

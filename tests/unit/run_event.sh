@@ -7,7 +7,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 build=build/event/unit
 primitives="rtl/roc_clock_gate.sv rtl/roc_clock_mux.sv rtl/roc_sync.sv rtl/roc_tmr_copy.sv rtl/roc_tmr_reg.sv
-            rtl/roc_flush_handshake.sv"
+            rtl/roc_flush_handshake.sv rtl/roc_sync_vote.sv"
 passed=0
 failed=0
 

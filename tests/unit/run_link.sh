@@ -1,5 +1,5 @@
 #!/bin/bash
-# Unit tests of the link path: decoder table and channel at prefetch depths 2 and 1
+# Unit tests of the link path: decoder table, receiver slips and channel at prefetch depths 2 and 1
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=$ROOT/build/link/unit
@@ -11,7 +11,8 @@ mkdir -p "$BUILD"
 VERILATOR="verilator --binary --timing -fno-life -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL"
 CHANNEL_FILES="$RTL/roc_link_channel.sv $RTL/roc_link.sv $RTL/roc_link_receiver.sv $RTL/roc_8b10b_decoder.sv
   $RTL/roc_link_write.sv $RTL/roc_link_ram.sv $RTL/roc_link_read.sv $RTL/roc_group_select.sv
-  $RTL/roc_flush_handshake.sv $RTL/roc_clock_gate.sv $RTL/roc_sync.sv $RTL/roc_tmr_reg.sv $RTL/roc_tmr_copy.sv
+  $RTL/roc_flush_handshake.sv $RTL/roc_clock_gate.sv $RTL/roc_sync.sv $RTL/roc_sync_vote.sv $RTL/roc_tmr_reg.sv
+  $RTL/roc_tmr_copy.sv
   $KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
   $KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   -v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -39,6 +40,10 @@ run_test() {
 
 run_test decoder --top-module link_8b10b_decoder_tb $ROOT/tests/unit/link_encoder_pkg.sv \
   $ROOT/tests/unit/link_8b10b_decoder_tb.sv $RTL/roc_8b10b_decoder.sv
+run_test receiver --top-module link_receiver_tb $ROOT/tests/unit/link_encoder_pkg.sv \
+  $ROOT/tests/unit/link_receiver_tb.sv $RTL/roc_link_receiver.sv $RTL/roc_8b10b_decoder.sv $RTL/roc_clock_gate.sv \
+  $RTL/roc_tmr_reg.sv $RTL/roc_tmr_copy.sv -v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  -v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v
 run_test flush_handshake --top-module link_flush_handshake_tb $ROOT/tests/unit/link_flush_handshake_tb.sv \
   $RTL/roc_flush_handshake.sv $RTL/roc_sync.sv
 run_test channel_depth2 --top-module link_channel_tb -GPREFETCH_DEPTH=2 $ROOT/tests/unit/link_encoder_pkg.sv \
