@@ -31,6 +31,7 @@
   "rtl/roc_reset_sync.sv",
   "rtl/roc_spi_slave.sv",
   "rtl/roc_sync.sv",
+  "rtl/roc_sync_vote.sv",
   "rtl/roc_test_mux.sv",
   "rtl/roc_tmr_copy.sv",
   "rtl/roc_tmr_reg.sv",
