@@ -10,7 +10,8 @@ normal operation, defeats the triplication with one strike, or misses a target, 
 No target was eased to close a finding.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
-upset test, and the spacing, scan shift and power scripts run under ``make signoff``.
+upset test, ``tests/unit`` holds the unit tests, and the spacing, scan shift and power scripts run
+under ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,7 @@ upset test, and the spacing, scan shift and power scripts run under ``make signo
      - Hit words only, over the cycles from an event's first takeable hit to its last, bubbles and link
        changes included, full-buffer cycles excluded, on a workload with clustered crossings.
      - bench run ``workload`` prints the figure against the goal of 950, and a build with
-       ``PREFETCH_DEPTH`` at 1 reads about 500 and fails it
+       ``PREFETCH_DEPTH`` at 1 reads about 521 and fails it
    * - R7
      - The seven-cycle bound counted from the FIFO read fails for every prefetched hit, which is read
        before its trigger arrives.
@@ -181,6 +182,13 @@ upset test, and the spacing, scan shift and power scripts run under ``make signo
        head for up to 2\ :sup:`15` crossings (819 us) until they expire. The link's later hits back up
        behind them and its FIFO may overflow.
      - medium
-     - Open and listed. The fix, not built yet, is for the read side to reject a marker whose epoch is
-       newer than the upper eight bits of ``crossing_core``.
-     - none yet
+     - The read side rejects a marker whose epoch is 1 to 127 ahead of ``crossing_core[15:8]``, keeps
+       the previous epoch and reports a link error in the trailer and in ``LINK_ERROR``.
+     - upset-marker check of the link channel test in ``tests/unit``
+   * - S8
+     - One flop drives each pointer synchronizer of the link FIFOs, the queue and the output crossing,
+       so a single upset there makes a reader overtake its writer and replay about 1,000 stale words.
+     - high
+     - Every copy of each triplicated pointer drives its own two-flop synchronizer, and the receiving
+       side votes the three synchronized values bitwise (``roc_sync_vote``).
+     - pointer-upset checks of the link channel, queue and output unit tests in ``tests/unit``

@@ -117,10 +117,11 @@ alone leaves the other domains running, and never changes the settings that both
        (see below). The bunch domain keeps running, and the bunch copies of the settings keep their
        values.
    * - ``core_rst_n`` rises
-     - About three core cycles later the core domain runs. It first loads its copies of the bunch settings
-       (``LINK_ENABLE``, ``TRIGGER_LATENCY``, ``FE_LATENCY_BOUND``) from the bunch domain, so a reset of the
-       core alone does not change them. Until that is done ``STATUS.SETTINGS_SYNCED`` is 0, the builder
-       does not start, and an SPI frame that has ended waits and is executed afterwards.
+     - About three core cycles later the core domain runs. It waits 16 core cycles (133 ns) and then
+       loads its copies of the bunch settings (``LINK_ENABLE``, ``TRIGGER_LATENCY``,
+       ``FE_LATENCY_BOUND``) from the bunch domain, so a reset of the core alone does not change them.
+       Until that is done ``STATUS.SETTINGS_SYNCED`` is 0, the builder does not start, and an SPI frame
+       that has ended waits and is executed afterwards.
    * - ``bunch_rst_n`` low
      - The receivers, the FIFO write sides, the trigger decoder, the crossing and event counters, the queue
        write side, the lane encoder and the command encoder return to their reset state. Both sides of every
@@ -223,6 +224,11 @@ before the next hit instead.
      - All ones (the reserved address)
    * - 3:0
      - Zero
+
+The read side rejects a marker whose epoch (bits 31:24) is 1 to 127 ahead of the upper eight bits of
+the crossing counter, modulo 256. It keeps the previous epoch, so the hits behind the marker are mostly
+discarded as expired, and it reports a link error. In normal running only a corrupted SRAM word carries
+such a marker, but markers still in a FIFO when a BCR arrives will usually be rejected and flagged too.
 
 Receive latency and configuration rule
 --------------------------------------
@@ -361,8 +367,9 @@ Every record word is 64 bits, and its top four bits give its type.
      - Zero
 
 A link's error flag is set in a trailer when, since the previous trailer, that link had an 8b/10b code
-or disparity error, lost alignment, received a comma inside a word or a reserved address, or dropped a
-hit because its FIFO was full.
+or disparity error, lost alignment, received a comma inside a word or a reserved address, dropped a
+hit because its FIFO was full, or had an epoch marker rejected (see Crossing numbers). A link's errors
+within four crossings of a reported one are merged into that report and set no flag of their own.
 
 Output buffers
 --------------
@@ -445,7 +452,8 @@ fewer than 32 rising edges is discarded.
      - Write data (ignored by a read)
 
 Each frame returns, on ``spi_miso``, the response to the previous complete frame. Bit 31 is on
-``spi_miso`` from the falling edge of ``spi_cs_n``.
+``spi_miso`` from the falling edge of ``spi_cs_n``, and the chip loads the whole response at the frame's
+first rising edge of ``spi_sclk``.
 
 .. list-table:: Response on ``spi_miso``
    :header-rows: 1
@@ -511,7 +519,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. Counters are 32 bit
 reading the low half copies the high half into a holding register, which the high address returns.
 All counters share the one holding register, so read the high half of a counter before the low half
 of another. A write of 1 to ``CONTROL.COUNTER_CLEAR`` clears every counter. Settings marked *bunch* are
-also held in the bunch domain, and an SPI write to them reaches it within about 20 crossings.
+also held in the bunch domain, and an SPI write to them reaches it within about 17 crossings.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -581,7 +589,8 @@ also held in the bunch domain, and an SPI write to them reaches it within about 
      - ``LINK_ERROR``
      - RW1C
      - 0
-     - One sticky bit per link, set as the trailer's link error flag
+     - One sticky bit per link, set by every event that sets the trailer's link error flag, a hit
+       dropped at a full FIFO included
    * - 0x0B
      - ``LINK_OVERFLOW``
      - RW1C
@@ -716,11 +725,16 @@ Requests that meet
    * - SPI frame in progress while the core is reset
      - The frame completes on the SPI side and is dropped. The next frame's response reads
        ``CORE_RESET``.
+   * - Core reset during an SPI frame, after its first rising ``spi_sclk``
+     - The frame sends the response that it loaded at its first rising edge.
    * - SPI frame whose 32nd rising ``spi_sclk`` comes less than 100 ns after ``core_rst_n`` rises
      - The outcome is not defined. A frame whose 32nd rising edge comes before ``core_rst_n`` rises is
        dropped.
    * - SPI frame that ends while the core loads its copies of the settings after a core reset
-     - The frame waits and is executed when the copies are loaded, a few core cycles later.
+     - The frame waits and is executed when the copies are loaded, about 20 core cycles after
+       ``core_rst_n`` rises.
+   * - Core reset within about 10 crossings of an SPI write to a *bunch* setting
+     - The core and bunch copies both keep the old value or both take the new one.
    * - Core or bunch reset while a hit, trigger or lane word is in flight
      - Discarded as described under Resets.
    * - ``BIST_START`` while BIST runs, or with ``bist_mode`` low

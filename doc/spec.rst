@@ -193,24 +193,30 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
    * - Crossing
      - Scheme
    * - Link FIFO, pending-event queue and output crossing pointers
-     - Gray-coded pointer registered in its own domain, two-flop synchronizer in the other
+     - Gray-coded pointer in three copies registered in its own domain, each copy on its own two-flop
+       synchronizer in the other, and a bitwise vote of the three there (``roc_sync_vote``)
    * - Link activity flag, one per channel
      - Two-flop synchronizer that is always clocked (see Power and clock gating)
    * - Flush requests and acknowledges
      - Four-phase handshake on levels, two-flop synchronizers (see Resets)
    * - Settings sent between the core and bunch copies
-     - Request and acknowledge handshake, data held stable while the request is up. The restore after
-       a core reset reads the bunch copies while no transfer runs, so they are static.
+     - Request and acknowledge handshake, data held stable while the request is up. The bunch side
+       stages the word and loads it only after the request has stayed up for three more bunch cycles.
+       The restore after a core reset reads the bunch copies while no transfer runs, so they are
+       static.
    * - Finished SPI word to the core
      - Toggle on a two-flop synchronizer. The word is held in SPI-domain flops until the next frame
        ends.
    * - SPI response to ``spi_miso``
      - Held data. The response register in the core changes only a few core cycles after a frame ends,
-       and the next frame reads it.
+       and the next frame loads it at its first rising edge.
    * - SPI command to the command encoder
      - Request and acknowledge on levels, fields held stable while the request is up
    * - Status levels and event toggles from the bunch domain
-     - Two-flop synchronizer, with an edge detector for toggles
+     - Two-flop synchronizer, with an edge detector for toggles. A link's error toggle flips at most
+       once in four crossings, and the errors in between are merged into that report, because two flips
+       in consecutive crossings (as a bit slip gives) would cancel before the gated synchronizer samples
+       them.
    * - Crossing counter to the core
      - Gray-coded copy, two-flop synchronizer, and a value is accepted only after two equal samples in a
        row (``crossing_core``)
@@ -228,14 +234,20 @@ only when the synchronizer has shown the same value in two consecutive core cycl
 holds each value for three core cycles, so every value is accepted. ``crossing_core`` then lags the
 bunch counter by up to five core cycles, which is up to two crossings in its value.
 
-Each link FIFO pointer is triplicated as three ``roc_tmr_copy`` instances without a ``roc_tmr_reg``
-around them. The flop of copy 0 alone drives the synchronizer in the other domain, because a voter
-output there could glitch while the copies load.
+The pointers of the link FIFOs, the queue and the output crossing are each triplicated as three
+``roc_tmr_copy`` instances without a ``roc_tmr_reg`` around them. Every copy drives its own two-flop
+synchronizer in the other domain (``roc_sync_vote``, instances ``u_sync_copy0`` to ``u_sync_copy2``),
+and the receiving side votes the three synchronized values bitwise. A voter ahead of the synchronizers
+could glitch while the copies load, and a single launch flop would let one upset make a reader
+overtake its writer (*Design review*, finding S8). While a pointer steps, each synchronized copy shows
+either the old or the new value, which differ in one bit, so the vote shows one of the two as well.
 
 ``spi_miso`` comes from a flop on the falling edge of ``spi_sclk`` through one mux and an AND gate,
-which keeps the output path within its 10 ns. Bit 31 does not wait for a clock edge. The mux passes it
-straight from the response register from the falling edge of ``spi_cs_n`` until the first falling edge
-of ``spi_sclk``.
+which keeps the output path within its 10 ns. The SPI slave loads the whole response into its 32-bit
+shift register at the frame's first rising edge, and each falling edge launches the next bit from it.
+Bit 31 does not wait for a clock edge. The mux passes it straight from the response register from the
+falling edge of ``spi_cs_n`` until the first falling edge of ``spi_sclk``. A core reset during a frame
+therefore leaves that frame's response as loaded.
 
 Resets
 ======
@@ -309,9 +321,9 @@ twice, as triplicated registers in the core and as triplicated shadows in the bu
 (``roc_bunch_settings``). Each domain's copy is cleared only by its own reset, and the surviving copy is
 sent across after the reset ends.
 
-* After a core reset the core loads its copies from the bunch domain before anything else. An SPI
-  frame that ends meanwhile waits until they are loaded, a few core cycles, so the restore never
-  overwrites a write.
+* After a core reset the core waits 16 core cycles (133 ns) and then loads its copies from the bunch
+  domain before anything else. An SPI frame that ends meanwhile waits until they are loaded, so the
+  restore never overwrites a write.
 * After a bunch reset the core sends its copies to the bunch domain without a request.
 
 After a core reset ``STATUS.SETTINGS_SYNCED`` is 0 until the core's copies are loaded, and the builder
@@ -319,6 +331,15 @@ does not start before. After a bunch reset ``settings_valid_bunch`` is 0 until t
 loaded, and the receivers and the trigger decoder ignore their inputs meanwhile (``SETTINGS_SYNCED`` is
 0 too). An SPI write to a setting during the transfer is sent after it, so the bunch domain sees the
 latest value last.
+
+A core reset clears the core's copy of the word in transfer and drops the request, and it can do so
+while the bunch side is loading. The bunch side therefore stages the word when it sees a new request
+and loads its copies from the stage only after the request has stayed up for three more bunch cycles.
+A word whose request falls earlier is never loaded. A load that was already under way when the core
+reset came can still end up to three bunch cycles later. The core therefore waits 16 cycles before it
+restores, so that it sees that load's acknowledge and reads the copies after it. A core reset close to
+an SPI write to a bunch setting then leaves the core and bunch copies both with the old value or both
+with the new one.
 
 First access after a reset
 --------------------------
@@ -471,9 +492,12 @@ A word becomes takeable at the later of its SRAM read and the first cycle in whi
 take it. Prefetched hits are read long before their trigger arrives, so counting from the read alone
 would break the bound for every one of them. The builder asserts the bound on each word it writes.
 
-When a link's prefetch slots are empty, a takeable word goes from the capture register straight to the
-transport register, one cycle sooner than the table shows. Its age is still counted as 2 there, as if it
-had passed the prefetch slot, so the assertion checks the longer path.
+Every word at a prefetch head counts as age 2, as if it had just entered its slot. A head word waits
+only behind earlier words in the transport register and is not takeable before they leave, so it is
+taken in the first cycle in which it is takeable, and counting it as 2 never understates its age. When a
+link's prefetch slots are empty, a takeable word goes from the capture register straight to the
+transport register, one cycle sooner than the table shows, and the assertion then checks the longer
+path.
 
 Each read side holds ``PREFETCH_DEPTH`` tokens, by the rule given under Link FIFO read side below. A
 read issued in cycle 0 reaches its prefetch slot in cycle 2. With two tokens a second read issues in
@@ -482,11 +506,12 @@ With one token the next read can issue only in the cycle in which the slot is em
 arrives two cycles later, so the link delivers a word every second cycle.
 
 ``PREFETCH_DEPTH`` stays at 2. A quick synthesis of ``roc_core``, mapped to the kit's cells without
-clock gate insertion, scan or buffering, gives about 32,400 cells against the 31,000 planned. The
-three link channels take about 22,700 of them against 18,000 planned (receivers, read sides and group
-selects). At depth 1 the count falls by about 1,150 cells to about 31,200, nearer the plan, but the
-builder's throughput halves and fails the goal of 950 words per thousand cycles, which is fixed in the
-sign-off limits. The flow's synthesis count, kept with the run records, supersedes these figures.
+clock gate insertion, scan or buffering, gives about 35,100 cells against the 31,000 planned. The
+three link channels take about 25,000 of them, some 8,300 each, against 18,000 planned (receivers,
+read sides and group selects). The voting pointer synchronizers account for about 620 cells of each
+channel. At depth 1 the count falls by about 1,200 cells to about 33,900, but the builder's throughput
+halves and fails the goal of 950 words per thousand cycles, which is fixed in the sign-off limits. The
+flow's synthesis count, kept with the run records, supersedes these figures.
 
 The throughput figure is ``HIT_WORD_COUNT`` over ``ELIGIBLE_CYCLE_COUNT``, times 1000, read over SPI
 after the workload run, which prints it as ``FIGURE builder_words_per_kcycle N``. It counts hit words
@@ -495,7 +520,13 @@ can take a hit and one of the event's hits waits at a prefetch head or in a tran
 and including the cycle in which its last hit is taken. Refill bubbles and link changes count, and
 cycles with the fill buffer full do not. The workload contains clustered crossings (for example 64 hits
 on one link and 8 on each of several others) so that the figure rests on at least 5,000 hits. The
-sign-off goal is at least 950. A build with ``PREFETCH_DEPTH`` at 1 reads about 500 and fails it.
+sign-off goal is at least 950. The workload run reads 1000 on the RTL, and a build with
+``PREFETCH_DEPTH`` at 1 reads about 521 and fails it.
+
+A link or channel change behind an epoch marker costs no cycle. A marker that the read side accepts into
+its capture register gives the epoch of the hit behind it. When that epoch begins after
+``current_crossing``, the link is complete at once (see Channel to builder), and the group select moves
+to the next link in that cycle instead of waiting a cycle for the hit.
 
 Triplication
 ============
@@ -508,21 +539,23 @@ tests of triplicated registers that correct themselves show corrected flips at a
 10\ :sup:`-13` cm\ :sup:`2` per bit and no uncorrected register upset (*Single event effects in the
 HCCStar ASICs for ITk strip upgrade*, sections 5 and 6).
 
-Every triplicated register is a ``roc_tmr_reg`` with three ``roc_tmr_copy`` instances, except the link
-FIFO pointers, whose three copies stand alone (see Crossings). Each copy has its own voter and its own
-clock gate, and loads the next value on an update and its own vote otherwise. Its gate opens on the
-update or on any disagreement between the three copies, so an upset copy is rewritten from the vote in
-the next cycle, also in idle. The three gates hang from the root of their clock, never from a unit's
-gate, so that one strike on a gate reaches only one copy.
+Every triplicated register is a ``roc_tmr_reg`` with three ``roc_tmr_copy`` instances, except the
+pointers of the link FIFOs, the queue and the output crossing, whose three copies stand alone and cross
+on three synchronizers each (see Crossings). Each copy has its own voter and its own clock gate, and
+loads the next value on an update and its own vote otherwise. Its gate opens on the update or on any
+disagreement between the three copies, so an upset copy is rewritten from the vote in the next cycle,
+also in idle. The three gates hang from the root of their clock, never from a unit's gate, so that one
+strike on a gate reaches only one copy.
 
 Each domain has three reset synchronizers, and copy *i* of every triplicated register takes reset
 *i*. A strike on one synchronizer then resets only one copy, which the others rewrite when it is
 released. Untriplicated logic takes reset 0, so a strike on that synchronizer loses the data in
 flight in its domain but leaves the triplicated state intact.
 
-The three copies of each register, their three gates and the three reset synchronizers of a domain
-are placed at least 15 um apart, edge to edge, which the RD53B slide above uses for the same purpose.
-The copies, gates and voters are kept as separate cells through synthesis.
+The three copies of each register, their three gates, the three synchronizers of each voted pointer and
+the three reset synchronizers of a domain are placed at least 15 um apart, edge to edge, which the RD53B
+slide above uses for the same purpose. The copies, gates and voters are kept as separate cells through
+synthesis.
 
 The builder's state and the queue's read pointer go from their copies through their voters and back
 in one core cycle.
@@ -533,12 +566,15 @@ The following is not protected, and you should expect these effects.
   in it at an update edge is written into all three copies.
 * An upset in a stored hit changes that hit only.
 * An upset in a stored epoch marker shifts the crossing numbers of the hits behind it, up to the
-  link's next marker. Shifted into the past, they are discarded as expired. Shifted into the future,
-  they wait at the prefetch head until they expire, for up to 2\ :sup:`15` crossings (819 us), and the
-  link's later hits back up behind them and may overflow its FIFO (*Design review*, finding S7). A
-  corrupted control word in a readout FIFO is a known cause of such run-on errors (*The Readout
-  Architecture of the ATLAS Pixel System*, slide "MCC: SEU induced system errors"). Here the error ends
-  by itself.
+  link's next marker. Shifted into the past, they are discarded as expired. A marker shifted into the
+  future would hold those hits at the prefetch head for up to 2\ :sup:`15` crossings (819 us), with the
+  link's later hits backed up behind them (*Design review*, finding S7). A corrupted control word in a
+  readout FIFO is a known cause of such run-on errors (*The Readout Architecture of the ATLAS Pixel
+  System*, slide "MCC: SEU induced system errors"). The read side therefore rejects a marker whose
+  epoch is 1 to 127 ahead of ``crossing_core[15:8]``, keeps the previous epoch and reports a link
+  error. The hits behind it are then unwrapped against the previous epoch and mostly discarded as
+  expired. Markers still in a FIFO when a BCR arrives will usually be rejected and flagged the same
+  way.
 
 Test
 ====
@@ -1125,8 +1161,8 @@ Hierarchy
      - core
 
 Shared primitives are ``roc_clock_gate``, ``roc_clock_mux``, ``roc_test_mux``, ``roc_sync``,
-``roc_reset_sync``, ``roc_tmr_reg`` with ``roc_tmr_copy``, ``roc_flush_handshake``, ``roc_8b10b_decoder``,
-``roc_8b10b_encoder`` and ``roc_ddr_out``.
+``roc_sync_vote``, ``roc_reset_sync``, ``roc_tmr_reg`` with ``roc_tmr_copy``, ``roc_flush_handshake``,
+``roc_8b10b_decoder``, ``roc_8b10b_encoder`` and ``roc_ddr_out``.
 
 Clocks and resets
 -----------------
@@ -1207,9 +1243,9 @@ Settings
      - bunch
 
 ``settings_written`` pulses when an SPI write reaches a bunch setting, and ``u_bunch_settings`` sends
-the core copies across after it. ``settings_restore`` loads the core copies from the bunch copies once
-after a core reset, and ``settings_restored`` holds back SPI accesses until then. Receivers and the
-trigger decoder ignore their inputs while ``settings_valid_bunch`` is 0.
+the core copies across after it. ``settings_restore`` loads the core copies from the bunch copies once,
+16 core cycles after a core reset, and ``settings_restored`` holds back SPI accesses until then.
+Receivers and the trigger decoder ignore their inputs while ``settings_valid_bunch`` is 0.
 
 Crossing counter and current event
 ----------------------------------
@@ -1307,16 +1343,18 @@ channel.
 A word becomes takeable at the later of its SRAM read and the first cycle in which its trigger is the
 current event, its link is the lowest incomplete link of an active channel, and no earlier word of its
 link waits. Its age counts from there, travels with it, and the builder asserts that it is at most 6
-when the word is written into the output buffer (seven core cycles, 0 to 6). A word taken straight
-from the capture register counts as age 2 (see Event builder and throughput). The age registers feed
-nothing but the assertion, so synthesis removes them.
+when the word is written into the output buffer (seven core cycles, 0 to 6). Every head word counts
+as age 2 (see Event builder and throughput). The age registers feed nothing but the assertion, so
+synthesis removes them.
 
-A link is complete when its head word is newer than ``current_crossing``, when it holds nothing and
-``current_crossing`` is older than ``horizon``, when the event is flagged flushed for it, or when it is
-disabled. ``channel_complete`` is registered and never rises while a matching word could still reach
-the transport register. The builder takes words from the lowest channel whose lower channels are all
-complete and empty, so links are visited in order. Inside a channel ``roc_group_select`` takes a word
-from the lowest link whose lower links are complete, without a bubble when the link changes.
+A link is complete when its head word is newer than ``current_crossing``, when an accepted marker in its
+capture register, with no word in its prefetch slots, carries an epoch that begins after
+``current_crossing``, when it holds nothing and ``current_crossing`` is older than ``horizon``, when the
+event is flagged flushed for it, or when it is disabled. ``channel_complete`` is registered and never
+rises while a matching word could still reach the transport register. The builder takes words from the
+lowest channel whose lower channels are all complete and empty, so links are visited in order. Inside a
+channel ``roc_group_select`` takes a word from the lowest link whose lower links are complete, without a
+bubble when the link changes.
 
 Link FIFO read side
 -------------------
@@ -1369,15 +1407,18 @@ SPI and registers
 
 ``u_spi`` gives the registers one request a frame: ``spi_request`` (a one-cycle pulse), ``spi_write``,
 ``spi_address[6:0]`` and ``spi_write_data[15:0]``, all in the core domain. The registers answer with
-``spi_response[31:0]``, a core register that ``u_spi`` shifts out during the next frame.
+``spi_response[31:0]``, a core register that ``u_spi`` loads at the next frame's first rising edge and
+shifts out during that frame.
 
 Status and counters
 -------------------
 
-Each channel gives, in the core domain, ``link_hit_count[k][15:0]`` and ``expired_count[c][31:0]``,
-and the one-cycle pulses ``link_error_event[k]`` and ``link_overflow_event[k]``, synchronized from the
-bunch domain, which the builder collects for the trailer and the registers for ``LINK_ERROR`` and
-``LINK_OVERFLOW``. ``link_aligned_bunch[k]`` is a bunch-domain level that the registers synchronize.
+Each channel gives, in the core domain, ``link_hit_count[k][15:0]`` and ``expired_count[c][31:0]``, and
+the one-cycle pulses ``link_error_event[k]`` and ``link_overflow_event[k]``. Both are synchronized from
+the bunch domain, except that a marker rejected by the read side raises ``link_error_event[k]`` in the
+core. The builder collects both pulses for the trailer's link error flag and the registers for
+``LINK_ERROR``, and the registers also collect ``link_overflow_event[k]`` for ``LINK_OVERFLOW``.
+``link_aligned_bunch[k]`` is a bunch-domain level that the registers synchronize.
 
 The builder keeps the 32-bit counters ``trigger_count``, ``dropped_trigger_count``, ``event_count``,
 ``hit_word_count``, ``eligible_cycle_count`` and ``truncated_hit_count``, and gives the core-domain level
@@ -1403,11 +1444,12 @@ change of BIST_EN.
 Triplicated state
 -----------------
 
-Every configuration register, state machine and pointer is triplicated. The link FIFO pointers are
-three ``roc_tmr_copy`` instances each. Everything else is a ``roc_tmr_reg``: the queue and output
-crossing pointers, the builder's state and buffer state, the output drain's state and address, the
-lane and command encoders' state, the crossing and event counters, the trigger decoder's phase and
-lock state, the receivers' alignment state, the settings in both domains and their transfer state, the
-SPI slave's bit counter and request toggle, and the BIST sequencer's state and address. Hit data,
-records and the monitoring counters are not triplicated. The builder's state and the queue read
-pointer go from their copies through their voters and back in one core cycle.
+Every configuration register, state machine and pointer is triplicated. The pointers of the link FIFOs,
+the queue and the output crossing are three ``roc_tmr_copy`` instances each, and every copy drives one
+synchronizer of a ``roc_sync_vote`` on the other side. Everything else is a ``roc_tmr_reg``: the
+builder's state and buffer state, the output drain's state and address, the lane and command encoders'
+state, the crossing and event counters, the trigger decoder's phase and lock state, the receivers'
+alignment state, the settings in both domains and their transfer state, the SPI slave's bit counter and
+request toggle, and the BIST sequencer's state and address. Hit data, records and the monitoring
+counters are not triplicated. The builder's state and the queue read pointer go from their copies
+through their voters and back in one core cycle.
