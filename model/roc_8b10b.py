@@ -56,19 +56,22 @@ def valid_codes():
 
 
 def invalid_code():
-    """An invalid ten-bit code that forms no comma between two K28.5 characters."""
+    """An invalid, balanced ten-bit code that keeps the decoded running disparity and forms no K28.5 with
+    any character before it or a K28.5 after it."""
     codes = valid_codes()
+    sixes = {code for pair in SIX_BIT for code in pair} | {K28_5[0][:6], K28_5[1][:6]}
     for value in range(1024):
         code = format(value, "010b")
-        if code in codes or "00000" in code or "11111" in code or _disparity(code) != 0:
+        if code in codes or _disparity(code) != 0 or code[:6] in sixes:
+            continue
+        if code[6:] not in ("1001", "0101", "1010", "0110", "0000", "1111"):
             continue
         clean = True
-        for before in K28_5:
+        for before in codes:
             for after in K28_5:
                 stream = before + code + after
-                for i in range(1, 20):
-                    if stream[i:i + 7] in ("0011111", "1100000"):
-                        clean = False
+                if any(stream[i:i + 10] in K28_5 for i in range(1, 20)):
+                    clean = False
         if clean:
             return value
     raise ValueError("no invalid code")

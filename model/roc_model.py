@@ -126,6 +126,7 @@ class Stimulus:
         self.marks = []
         self.spi_free_ns = 0
         self.unaligned = [[] for _ in range(LINKS)]
+        self.down = [[] for _ in range(LINKS)]
         self.link_errors = []
         self.uncertain_triggers = set()
 
@@ -135,7 +136,7 @@ class Stimulus:
         if not items:
             return 0
         tick, kind, _, _ = items[-1]
-        return tick + {"hit": 20, "raw": 5, "data": 5, "kbad": 5, "slip": 0}[kind]
+        return tick + {"hit": 20, "raw": 5, "data": 5, "kbad": 5, "kword": 20, "slip": 0}[kind]
 
     def slot(self, link, tick):
         """First character boundary of a link at or after tick, after its last item."""
@@ -156,10 +157,14 @@ class Stimulus:
         word = (row << 14) | (column << 4) | self.rng.randrange(16)
         return self.add(link, start, "hit", word, crossing_tick)
 
-    def slip(self, link, tick):
-        if LINK_OFFSET[link] != 0:
-            raise ScenarioError("a slip is only modelled on a link whose characters start on a pair")
-        return self.add(link, self.slot(link, tick), "slip", 0)
+    def slip(self, link, tick, restore=None):
+        """Delays the link by one bit; a restore tick drops one bit again there, back onto the grid."""
+        if LINK_OFFSET[link] != 0 and restore is None:
+            raise ScenarioError("a lasting slip is only modelled on a link whose characters start on a pair")
+        start = self.add(link, self.slot(link, tick), "slip", 0)
+        if restore is not None:
+            self.add(link, self.slot(link, restore), "slip", 1)
+        return start
 
     # Trigger line
     def frame(self, tick, code):
@@ -837,6 +842,8 @@ class Chip:
             bit = 1 << link
             if enable is None or any(start <= tick < start + SETTINGS_DELAY + LOCK_DELAY for start in changes):
                 mask &= ~bit
+            elif any(start <= tick < end for start, end in self.stim.down[link]):
+                pass
             elif tick < self.aligned_from[link] + 20 or any(
                     start - 4 <= tick < end + 20 for start, end in self.stim.unaligned[link]):
                 mask &= ~bit
@@ -893,7 +900,7 @@ def write_run(stim, chip, folder, command):
 
     # Link characters
     lines = []
-    kinds = {"hit": 0, "raw": 1, "data": 2, "slip": 3, "kbad": 4}
+    kinds = {"hit": 0, "raw": 1, "data": 2, "slip": 3, "kbad": 4, "kword": 5}
     for link in range(LINKS):
         hits = iter(chip.hits[link])
         for start, kind, value, _ in stim.link_items[link]:

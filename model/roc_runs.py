@@ -463,6 +463,75 @@ def run_backpressure():
     return stim
 
 
+STRAY_LEAD = 0b1100011001
+STRAY_TAIL = 0b1111010101
+
+
+def receiver_checks(stim, start, latency):
+    """Error and alignment cases on every link in a quiet window; returns the first tick after it."""
+    invalid = roc_8b10b.invalid_code()
+
+    # K28.1 at each disparity as the last character of a word: the only error until the next trailer
+    for negative in (0, 1):
+        for link in range(LINKS):
+            tick = stim.slot(link, start)
+            stim.add(link, tick, "kword", negative)
+            stim.link_errors.append((link, tick + 20))
+        stim.frame(stim.next_frame(start + 60), TRIG)
+        start += 100
+
+    # K28.5 seven bits after a valid character (D3.1 ends in its first three bits), off every boundary
+    stray = start
+    for link in range(LINKS):
+        tick = stim.slot(link, stray)
+        stim.add(link, tick, "raw", STRAY_LEAD)
+        stim.add(link, tick + 5, "raw", STRAY_TAIL)
+        stim.link_errors.append((link, tick + 9))
+        stim.unaligned[link].append((tick, tick + 45))
+    stim.frame(stim.next_frame(stray + 60), TRIG)
+
+    # Four errors over 74 characters of traffic keep the alignment, so the word after the fourth arrives
+    spread = start + 200
+    checked = []
+    for link in range(LINKS):
+        tick = stim.slot(link, spread)
+        for words in (4, 4, 9, 0):
+            stim.add(link, tick, "raw", invalid)
+            stim.link_errors.append((link, tick + 5))
+            tick += 10
+            for _ in range(words):
+                stim.hit(link, tick, tick - 100)
+                tick += 20
+        checked.append((link, tick))
+    crossing = aim(min(tick for _, tick in checked) - 20, latency)
+    for link, tick in checked:
+        stim.hit(link, tick, crossing)
+    stim.frame(crossing + latency, TRIG)
+
+    # Four errors within 64 characters drop the alignment, and data without a comma keeps it down
+    lost = max(tick for _, tick in checked) + 40
+    for link in range(LINKS):
+        tick = stim.slot(link, lost)
+        stim.unaligned[link].append((tick, tick + 400))
+        for index in range(4):
+            stim.add(link, tick + 10 * index, "raw", invalid)
+        stim.link_errors.append((link, tick + 5))
+        tick += 35
+        stim.down[link].append((tick + 10, tick + 290))
+        for _ in range(60):
+            stim.add(link, tick, "data", 0x23)
+            tick += 5
+    stim.read(TICK_NS * (lost + 60), LINK_ALIGNED)
+
+    # A bit slip and its return
+    slips = lost + 420
+    for link in range(LINKS):
+        tick = stim.slip(link, slips, restore=slips + 100)
+        stim.link_errors += [(link, tick + 10), (link, tick + 110)]
+        stim.unaligned[link] += [(tick, tick + 80), (tick + 100, tick + 180)]
+    return slips + 200
+
+
 def run_link_errors():
     stim = Stimulus("link_errors", 19)
     latency, bound = 200, 150
@@ -470,8 +539,7 @@ def run_link_errors():
     rng = stim.rng
     invalid = roc_8b10b.invalid_code()
     errors_at = traffic + 1600
-    flood_start = errors_at + 1200
-    flood_end = flood_start + 11200
+    checks = errors_at + 300
     placed = []
     for link in range(LINKS):
         placed += sparse(stim, link, traffic, errors_at - 60, bound, 60 if link != 6 else 30, traffic)
@@ -499,15 +567,21 @@ def run_link_errors():
     stim.add(11, tick + 5, "data", 0xA5)
     stim.link_errors.append((11, tick + 15))
 
+    # Every link enabled for the checks on each receiver, after a trailer that closes the errors above
+    stim.frame(stim.next_frame(errors_at + 240), TRIG)
+    stim.write(TICK_NS * (checks - 250), LINK_ENABLE, 0xFFF)
+    after = receiver_checks(stim, checks, latency)
+    flood_start = after + 1000
+    flood_end = flood_start + 11200
+
     # Traffic again once every link has realigned
-    after = errors_at + 160
     for link in range(LINKS):
         end = flood_start - 100 if link == 9 else flood_end + 600
         placed += sparse(stim, link, after, end, bound, 60 if link != 6 else 30, after)
 
     trigger_stream(stim, traffic + latency + 40, errors_at - 60, 100, latency, placed, aimed=0.8)
-    trigger_stream(stim, errors_at + 200, flood_start - 300, 100, latency, placed, aimed=0.8,
-                   avoid_crossings=[(errors_at - 200, errors_at + 150)])
+    trigger_stream(stim, after + 50, flood_start - 300, 100, latency, placed, aimed=0.8,
+                   avoid_crossings=[(errors_at - 200, after)])
 
     # A full FIFO on link 9 while the builder is stopped
     stim.write(TICK_NS * (flood_start - 260), CONTROL, 0x0002)

@@ -153,8 +153,9 @@ module roc_link_receiver (
                           (window_count_q != 6'd63);
   assign lose_alignment = stray_comma || error_limit;
 
+  // Stay awake while an error window is open, so that idle characters count toward its 64
   assign doze_entry = state.aligned && boundary && character_comma && !character_bad && previous_comma_q &&
-                      (state.index == 2'd0) && idle_continues;
+                      (state.index == 2'd0) && idle_continues && (error_count_q == 2'd0);
 
   assign state_clear = !state.aligned && !state.candidate && !state.dozing && (state.index == 2'd0);
 

@@ -18,6 +18,7 @@ module roc_tb_link #(
   logic [9:0] code;
   logic [71:0] entry;
   bit         started = 0;
+  bit         drop = 0;
 
   initial begin
     pair = 2'b00;
@@ -46,7 +47,11 @@ module roc_tb_link #(
       if (tick % 5 == phase && characters.size() == 0) begin
         entry = link_items[item];
         while (entry[67:64] == 4'(LINK) && entry[71:68] == 4'd3 && int'(entry[63:32]) <= tick) begin
-          bits.push_back(1'b0);
+          if (entry[0]) begin
+            drop = 1;
+          end else begin
+            bits.push_back(1'b0);
+          end
           item++;
           entry = link_items[item];
         end
@@ -62,7 +67,15 @@ module roc_tb_link #(
             end
             4'd1: characters.push_back(entry[9:0]);
             4'd2: characters.push_back(encode(entry[7:0], negative));
-            default: characters.push_back(negative ? COMMA_POSITIVE : COMMA_NEGATIVE);
+            4'd4: characters.push_back(negative ? COMMA_POSITIVE : COMMA_NEGATIVE);
+            default: begin
+              // D0.1 flips the disparity and D3.1 keeps it, so K28.1 ends the word at the disparity asked for
+              characters.push_back(encode(negative == entry[0] ? 8'h23 : 8'h20, negative));
+              characters.push_back(encode(8'h23, negative));
+              characters.push_back(encode(8'h23, negative));
+              characters.push_back(negative ? K28_1_NEGATIVE : K28_1_POSITIVE);
+              negative = !negative;
+            end
           endcase
           item++;
         end
@@ -73,6 +86,11 @@ module roc_tb_link #(
       if (tick % 5 == phase) begin
         push_code(characters.pop_front());
         started = 1;
+        // Drop the last bit of this character for a slip back
+        if (drop) begin
+          void'(bits.pop_back());
+          drop = 0;
+        end
       end
 
       // Earlier bit on the odd wire

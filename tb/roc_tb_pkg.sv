@@ -79,6 +79,8 @@ package roc_tb_pkg;
 
   localparam logic [9:0] COMMA_NEGATIVE = 10'b0011111010;
   localparam logic [9:0] COMMA_POSITIVE = 10'b1100000101;
+  localparam logic [9:0] K28_1_NEGATIVE = 10'b0011111001;
+  localparam logic [9:0] K28_1_POSITIVE = 10'b1100000110;
 
   function automatic logic [9:0] comma(ref bit negative);
     logic [9:0] code;
