@@ -61,10 +61,11 @@ module roc_event_builder (
   localparam logic [2:0] STATE_HITS    = 3'd3;
   localparam logic [2:0] STATE_TRAILER = 3'd4;
 
-  // The channels see a new current_crossing one cycle after the pop and need
-  // up to three more cycles to settle link_flushed and channel_complete, so
-  // the header waits that long and earlier completion flags are ignored.
-  localparam logic [1:0] START_CYCLES = 2'd3;
+  // The channels register current_crossing at their entry, so they see a new
+  // one two cycles after the pop and need up to three more cycles to settle
+  // link_flushed and channel_complete. The header waits that long and earlier
+  // completion flags are ignored.
+  localparam logic [2:0] START_CYCLES = 3'd4;
 
   localparam logic [9:0]  BUFFER_WORDS    = 10'd512;
   localparam logic [15:0] RECEIVE_LATENCY = 16'd24;
@@ -76,18 +77,18 @@ module roc_event_builder (
 
   // Builder and buffer state, triplicated
   logic [2:0] state;
-  logic [1:0] start_count;
+  logic [2:0] start_count;
   logic       fill_select;
   logic [9:0] fill_count;
   logic [2:0] state_next;
-  logic [1:0] start_count_next;
+  logic [2:0] start_count_next;
   logic       fill_select_next;
   logic [9:0] fill_count_next;
   logic       drain_ready_next;
   logic [9:0] drain_length_next;
 
   roc_tmr_reg #(
-    .WIDTH (5)
+    .WIDTH (6)
   ) u_state (
     .clk         (clk_core_root),
     .rst_n       (core_rst_n),
@@ -169,20 +170,20 @@ module roc_event_builder (
     start_count_next = start_count;
     if (bist_mode) begin
       state_next = STATE_IDLE;
-      start_count_next = 2'd0;
+      start_count_next = 3'd0;
     end else begin
       case (state)
         STATE_IDLE: begin
           if (pop) begin
             state_next = STATE_START;
-            start_count_next = START_CYCLES - 2'd1;
+            start_count_next = START_CYCLES - 3'd1;
           end
         end
         STATE_START: begin
-          if (start_count == 2'd0) begin
+          if (start_count == 3'd0) begin
             state_next = STATE_HEADER;
           end else begin
-            start_count_next = start_count - 2'd1;
+            start_count_next = start_count - 3'd1;
           end
         end
         STATE_HEADER: begin

@@ -80,10 +80,49 @@ module roc_link_channel #(
   logic [2:0]        expired_sum;
   logic              clk_expired;
 
+  logic              current_valid_local;
+  logic [15:0]       current_crossing_local;
+  logic [15:0]       expire_limit_local;
+  logic [15:0]       horizon_local;
+  logic [15:0]       crossing_local;
+  logic              event_view_load;
+  logic              clk_event_view;
+
   // Compare crossings modulo 2^16
   function automatic logic older(input logic [15:0] a, input logic [15:0] b);
     return (a - b) >= 16'h8000;
   endfunction
+
+  // Register the builder's event view at the channel entry
+  // The builder sits at the east end of the core, so these wires cross most of the channel. A
+  // register here keeps them out of the read side's compare and pop path, and the builder waits
+  // for it before it starts an event.
+  assign event_view_load = {current_valid, current_crossing, expire_limit, horizon, crossing_core} !=
+                           {current_valid_local, current_crossing_local, expire_limit_local, horizon_local,
+                            crossing_local};
+
+  roc_clock_gate u_event_view_gate (
+    .clk         (clk_core_root),
+    .enable      (event_view_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_event_view)
+  );
+
+  always_ff @(posedge clk_event_view or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      current_valid_local    <= 1'b0;
+      current_crossing_local <= '0;
+      expire_limit_local     <= '0;
+      horizon_local          <= '0;
+      crossing_local         <= '0;
+    end else begin
+      current_valid_local    <= current_valid;
+      current_crossing_local <= current_crossing;
+      expire_limit_local     <= expire_limit;
+      horizon_local          <= horizon;
+      crossing_local         <= crossing_core;
+    end
+  end
 
   // One handshake serves all four FIFOs, because they share both resets and bist_mode.
   // BIST holds them flushed.
@@ -158,10 +197,10 @@ module roc_link_channel #(
       .aligned          (link_aligned_bunch[j]),
       .attention        (link_attention[j]),
       .link_enable      (link_enable_core[j]),
-      .epoch_core       (crossing_core[15:8]),
-      .current_valid    (current_valid),
-      .current_crossing (current_crossing),
-      .expire_limit     (expire_limit),
+      .epoch_core       (crossing_local[15:8]),
+      .current_valid    (current_valid_local),
+      .current_crossing (current_crossing_local),
+      .expire_limit     (expire_limit_local),
       .take             (take[j]),
       .head_match       (head_match[j]),
       .head_newer       (head_newer[j]),
@@ -185,8 +224,8 @@ module roc_link_channel #(
   end
 
   // Flag events before the flush
-  assign event_before_flush = older(current_crossing, flush_crossing_q);
-  assign limit_before_flush = older(expire_limit, flush_crossing_q);
+  assign event_before_flush = older(current_crossing_local, flush_crossing_q);
+  assign limit_before_flush = older(expire_limit_local, flush_crossing_q);
   assign flushed            = flush_core || (flushed_valid_q && event_before_flush);
   assign flush_group_load   = flush_core || flush_q || (flushed_valid_q && !limit_before_flush);
 
@@ -206,7 +245,7 @@ module roc_link_channel #(
       flush_q <= flush_core;
       if (flush_q && !flush_core) begin
         flushed_valid_q  <= 1'b1;
-        flush_crossing_q <= crossing_core;
+        flush_crossing_q <= crossing_local;
       end else if (!limit_before_flush) begin
         flushed_valid_q <= 1'b0;
       end
@@ -222,9 +261,9 @@ module roc_link_channel #(
     .rst_n            (core_rst_n[0]),
     .scan_en          (scan_en),
     .link_enable      (link_enable_core),
-    .current_valid    (current_valid),
-    .current_crossing (current_crossing),
-    .horizon          (horizon),
+    .current_valid    (current_valid_local),
+    .current_crossing (current_crossing_local),
+    .horizon          (horizon_local),
     .flushed          (flushed),
     .head_match       (head_match),
     .head_newer       (head_newer),

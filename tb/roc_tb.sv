@@ -194,6 +194,11 @@ module roc_tb;
     lanes_tolerant = 1'b1;
     command_tolerant = !core;
     resync = 1;
+    // A bunch reset cuts the lane word in flight, so the record in progress
+    // may end there and the next header starts over.
+    if (!core) begin
+      in_record = 0;
+    end
     if (core) begin
       core_rst_n = 1'b0;
     end else begin
