@@ -77,9 +77,11 @@ module roc_link_channel #(
   logic [3:0][31:0]  head_hit;
   logic [3:0][2:0]   head_age;
   logic [3:0]        take;
+  logic [3:0]        expired_q;
   logic [2:0]        expired_sum;
   logic              clk_expired;
 
+  logic [3:0]        link_enable_local;
   logic              current_valid_local;
   logic [15:0]       current_crossing_local;
   logic [15:0]       expire_limit_local;
@@ -93,13 +95,14 @@ module roc_link_channel #(
     return (a - b) >= 16'h8000;
   endfunction
 
-  // Register the builder's event view at the channel entry
+  // Register the builder's event view and the link enables at the channel entry
   // The builder sits at the east end of the core, so these wires cross most of the channel. A
   // register here keeps them out of the read side's compare and pop path, and the builder waits
   // for it before it starts an event.
-  assign event_view_load = {current_valid, current_crossing, expire_limit, horizon, crossing_core} !=
-                           {current_valid_local, current_crossing_local, expire_limit_local, horizon_local,
-                            crossing_local};
+  assign event_view_load = {link_enable_core, current_valid, current_crossing, expire_limit, horizon,
+                            crossing_core} !=
+                           {link_enable_local, current_valid_local, current_crossing_local, expire_limit_local,
+                            horizon_local, crossing_local};
 
   roc_clock_gate u_event_view_gate (
     .clk         (clk_core_root),
@@ -110,12 +113,14 @@ module roc_link_channel #(
 
   always_ff @(posedge clk_event_view or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
+      link_enable_local      <= '0;
       current_valid_local    <= 1'b0;
       current_crossing_local <= '0;
       expire_limit_local     <= '0;
       horizon_local          <= '0;
       crossing_local         <= '0;
     end else begin
+      link_enable_local      <= link_enable_core;
       current_valid_local    <= current_valid;
       current_crossing_local <= current_crossing;
       expire_limit_local     <= expire_limit;
@@ -196,7 +201,7 @@ module roc_link_channel #(
       .crossing_bunch   (crossing_bunch),
       .aligned          (link_aligned_bunch[j]),
       .attention        (link_attention[j]),
-      .link_enable      (link_enable_core[j]),
+      .link_enable      (link_enable_local[j]),
       .epoch_core       (crossing_local[15:8]),
       .current_valid    (current_valid_local),
       .current_crossing (current_crossing_local),
@@ -260,7 +265,7 @@ module roc_link_channel #(
     .clk_core_root    (clk_core_root),
     .rst_n            (core_rst_n[0]),
     .scan_en          (scan_en),
-    .link_enable      (link_enable_core),
+    .link_enable      (link_enable_local),
     .current_valid    (current_valid_local),
     .current_crossing (current_crossing_local),
     .horizon          (horizon_local),
@@ -282,22 +287,29 @@ module roc_link_channel #(
   );
 
   // Count expired hits
-  assign expired_sum = {2'b00, expired[0]} + {2'b00, expired[1]} + {2'b00, expired[2]} + {2'b00, expired[3]};
+  // The expiries are registered first, so that the read sides' compare and
+  // the 32-bit add fall in separate cycles.
+  assign expired_sum = {2'b00, expired_q[0]} + {2'b00, expired_q[1]} + {2'b00, expired_q[2]} +
+                       {2'b00, expired_q[3]};
 
   roc_clock_gate u_expired_gate (
     .clk         (clk_core_root),
-    .enable      (counter_clear || (|expired)),
+    .enable      (counter_clear || (|expired) || (|expired_q)),
     .test_enable (scan_en),
     .gated_clk   (clk_expired)
   );
 
   always_ff @(posedge clk_expired or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      expired_count <= '0;
-    end else if (counter_clear) begin
+      expired_q     <= '0;
       expired_count <= '0;
     end else begin
-      expired_count <= expired_count + {29'd0, expired_sum};
+      expired_q <= expired;
+      if (counter_clear) begin
+        expired_count <= '0;
+      end else begin
+        expired_count <= expired_count + {29'd0, expired_sum};
+      end
     end
   end
 

@@ -40,3 +40,19 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Board loads from the interface specification (Pads and board)
+[[timing.port]]
+name = ["lane_data*", "lane_clk"]
+load_ff = 3000
+
+[[timing.port]]
+name = ["cmd_out*", "spi_miso", "scan_out*"]
+load_ff = 10000
+
+# Scan shift at 20 MHz: the tester takes 40% of the period, as on SPI
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]

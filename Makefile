@@ -1,0 +1,143 @@
+# Build of roc_chip
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+BUILD = build/flow
+RESULTS = $(BUILD)/results/ihp-sg13g2/roc_chip/base
+STAMPS = $(BUILD)/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))"
+
+# Record the content of a stage's inputs; the stamp keeps its date while they
+# are unchanged, so a stage reruns on a change of content and not of date.
+define record_inputs
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl
+
+$(STAMPS)/synth.sum: FORCE
+	$(call record_inputs,$(SYNTH_INPUTS))
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# Read the netlist and the constraints into the first database
+CONSTRAINT_INPUTS = $(RESULTS)/1_2_yosys.v $(wildcard flow/sdc/*.sdc)
+
+$(STAMPS)/constraints.sum: $(RESULTS)/1_2_yosys.v FORCE
+	$(call record_inputs,$(CONSTRAINT_INPUTS))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/constraints.sum
+	cp flow/sdc/place.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+.PHONY: synth
+synth: $(RESULTS)/1_synth.odb
+
+# Floorplan
+FLOORPLAN_INPUTS = $(STAMPS)/constraints.sum flow/config.mk \
+	flow/pinout.tcl $(addprefix flow/scripts/,outline.tcl pad_ring.tcl make_tracks.tcl \
+	scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl)
+
+$(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
+	$(call record_inputs,$(FLOORPLAN_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+	$(ORFS) do-floorplan DIE_AREA="$$(sed -n 1p $(RESULTS)/outline.txt)" CORE_AREA="$$(sed -n 2p $(RESULTS)/outline.txt)"
+
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Global placement
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/scripts/global_place_post.tcl
+
+$(STAMPS)/global_place.sum: $(RESULTS)/2_floorplan.odb FORCE
+	$(call record_inputs,$(GLOBAL_PLACE_INPUTS))
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+.PHONY: global_place
+global_place: $(RESULTS)/3_3_place_gp.odb
+
+# Repair and detailed placement
+PLACE_INPUTS = $(STAMPS)/global_place.sum flow/scripts/place_repair.tcl
+
+$(STAMPS)/place.sum: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call record_inputs,$(PLACE_INPUTS))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: place
+place: $(RESULTS)/3_place.odb
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)
+
+# Checks of the placed design
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+# Hold the flow's constraints and the supply to the globally placed design;
+# the sign-off modes are judged by signoff run --early
+.PHONY: check-constraints
+check-constraints: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_DB=$(CURDIR)/$<
+
+.PHONY: check-floorplan
+check-floorplan: $(RESULTS)/3_place.odb
+	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a design with a FIFO facing away from its channel
+# and a cut scan chain
+.PHONY: check-floorplan-fails
+check-floorplan-fails: $(RESULTS)/3_3_place_gp.odb
+	GOOD_DB=$< BAD_DB=$(BUILD)/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan/misplaced.tcl
+	if FLOORPLAN_DB=$(BUILD)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad.log; then \
+	  echo "check_floorplan passed a misplaced design"; exit 1; \
+	fi
+	grep "^FAIL channel: channel 1 " $(BUILD)/floorplan_bad.log
+	grep "^FAIL chain: chain 2:" $(BUILD)/floorplan_bad.log
+	@echo "check_floorplan failed on the misplaced design, as it must"
+
+# Synthesis through global placement, as CI runs it
+.PHONY: ci-flow
+ci-flow: $(RESULTS)/3_3_place_gp.odb check-constraints check-floorplan-fails
+	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# Layout picture of the placed design
+PYTHON_EXE ?= python3
+
+$(BUILD)/roc_chip.png: $(RESULTS)/3_place.odb flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py
+	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/picture_boxes.txt $(OPENROAD) flow/scripts/layout_picture.tcl
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(BUILD)/picture_boxes.txt $@
+
+.PHONY: picture
+picture: $(BUILD)/roc_chip.png
+
+# The project's own checks
+include scripts/checks.mk
+
+# Everything continuous integration runs
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,323 @@
+# Triplication fences and scan chains
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set core_left [$core xMin]
+set core_bottom [$core yMin]
+set microns [$block getDbUnitsPerMicron]
+
+# Group the triplicated units by name: the three copies of a register, the
+# three reset synchronizers of a domain and the three synchronizers of a voted
+# crossing differ only in their last number
+set units {}
+foreach modinst [$block getModInsts] {
+  set module [[$modinst getMaster] getName]
+  if {![regexp {^(roc_tmr_copy|roc_reset_sync|roc_sync)(\$|$)} $module -> kind]} {
+    continue
+  }
+  set name [string map {\\ ""} [$modinst getHierarchicalName]]
+  if {![regexp {^(.*\D)(\d+)(\D*)$} $name -> head index tail]} {
+    continue
+  }
+  # A voted crossing numbers its synchronizers in their own instance names
+  if {$kind == "roc_sync" && [string first "." $tail] >= 0} {
+    continue
+  }
+  dict set units "$head*$tail" $index $modinst
+  dict set unit_kind "$head*$tail" $kind
+}
+
+# Fence only whole triples; a register copy or a reset synchronizer outside one is an error
+dict for {key copies} $units {
+  if {[lsort [dict keys $copies]] == {0 1 2}} {
+    continue
+  }
+  if {[dict get $unit_kind $key] != "roc_sync"} {
+    utl::error FLW 931 "Unit $key has copies [lsort [dict keys $copies]], not three."
+  }
+  dict unset units $key
+}
+
+# Keep a list of the areas where no fence may go: the SRAMs with their halo,
+# and the corridors that the soft blockages keep free
+set halo [expr {10 * $microns}]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    set box [$inst getBBox]
+    lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Tell whether a box overlaps any box of a list
+proc overlaps {box boxes} {
+  lassign $box x1 y1 x2 y2
+  foreach other $boxes {
+    lassign $other a1 b1 a2 b2
+    if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tell whether a box lies inside the core
+proc inside_core {box} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign $box x1 y1 x2 y2
+  return [expr {$x1 >= [$core xMin] && $y1 >= [$core yMin] && $x2 <= [$core xMax] && $y2 <= [$core yMax]}]
+}
+
+# Fence each copy in a box of its own. Boxes of one unit stand at least 16 um
+# apart, on the site and row grid, so that detailed placement, which keeps
+# every cell inside its fence, leaves each copy at least 15 um from its
+# siblings. The boxes go as close to the copies' global placement as free
+# space allows.
+set gap_x [expr {int(ceil(16.0 * $microns / $site_width)) * $site_width}]
+set gap_y [expr {int(ceil(16.0 * $microns / $row_height)) * $row_height}]
+set fences 0
+dict for {key copies} $units {
+  # Size the boxes for the largest copy at a third of their area, in whole sites and rows
+  set largest 0
+  set x_sum 0.0
+  set y_sum 0.0
+  set count 0
+  foreach index {0 1 2} {
+    set area 0
+    foreach inst [[[dict get $copies $index] getMaster] getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      lassign [$inst getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      incr count
+    }
+    set largest [expr {max($largest, $area)}]
+  }
+  set side [expr {sqrt($largest / 0.33)}]
+  set width [expr {int(ceil($side / $site_width)) * $site_width}]
+  set height [expr {max(3, int(ceil($side / $row_height))) * $row_height}]
+  set centre_x [expr {$x_sum / $count}]
+  set centre_y [expr {$y_sum / $count}]
+
+  # Search outwards from the copies' centre for three free boxes in a row or a column
+  set found {}
+  set step [expr {10 * $microns}]
+  set rings [expr {max([$core dx], [$core dy]) / $step}]
+  for {set ring 0} {$ring < $rings && $found == {}} {incr ring} {
+    for {set dx -$ring} {$dx <= $ring && $found == {}} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring && $found == {}} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring} {
+          continue
+        }
+        foreach direction {row column} {
+          if {$direction == "row"} {
+            set total_x [expr {3 * $width + 2 * $gap_x}]
+            set total_y $height
+          } else {
+            set total_x $width
+            set total_y [expr {3 * $height + 2 * $gap_y}]
+          }
+          set x0 [expr {$centre_x + $dx * $step - $total_x / 2}]
+          set y0 [expr {$centre_y + $dy * $step - $total_y / 2}]
+          set x0 [expr {$core_left + int(round(($x0 - $core_left) / $site_width)) * $site_width}]
+          set y0 [expr {$core_bottom + int(round(($y0 - $core_bottom) / $row_height)) * $row_height}]
+          set boxes {}
+          foreach index {0 1 2} {
+            if {$direction == "row"} {
+              set x [expr {$x0 + $index * ($width + $gap_x)}]
+              set y $y0
+            } else {
+              set x $x0
+              set y [expr {$y0 + $index * ($height + $gap_y)}]
+            }
+            lappend boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+          }
+          set free 1
+          foreach box $boxes {
+            if {![inside_core $box] || [overlaps $box $taken]} {
+              set free 0
+            }
+          }
+          if {$free} {
+            set found $boxes
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$found == {}} {
+    utl::error FLW 932 "No room for the fences of $key."
+  }
+
+  # Fence each copy and pack its cells into its box, row by row
+  foreach index {0 1 2} box $found {
+    set modinst [dict get $copies $index]
+    set name [string map {\\ "" [ _ ] _ . _ / _} [$modinst getHierarchicalName]]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    set x $x1
+    set y $y1
+    foreach inst [[$modinst getMaster] getInsts] {
+      set cell_width [[$inst getMaster] getWidth]
+      if {$x + $cell_width > $x2} {
+        set x $x1
+        set y [expr {$y + $row_height}]
+      }
+      $group addInst $inst
+      $inst setLocation $x $y
+      set x [expr {$x + $cell_width}]
+    }
+    lappend taken $box
+  }
+  incr fences 3
+}
+puts "Triplication: $fences fences for [dict size $units] units"
+
+# Find the pad of a scan port and its core side pin
+proc pad_pin {port pin} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    set core_pin [[$iterm getInst] findITerm $pin]
+    if {$core_pin != "NULL"} {
+      return $core_pin
+    }
+  }
+  utl::error FLW 933 "Port $port reaches no pad pin $pin."
+}
+
+# Trace a clock pin back through buffers, inverters and clock gates to the
+# root of its tree (a clock mux or a pad), counting the inversions
+proc clock_root {iterm} {
+  set inversions 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver == {}} {
+      return [list [$net getName] $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "sg13g2_buf_*" $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match "sg13g2_inv_*" $master]} {
+      set net [[$inst findITerm A] getNet]
+      incr inversions
+    } elseif {$master == "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list [$inst getName] $inversions]
+    }
+  }
+  utl::error FLW 934 "Clock of [[$iterm getInst] getName] has no root."
+}
+
+# Sort the scan flops by clock tree, falling edge first, and in each tree
+# along a serpentine through the die in 40 um stripes
+set stripe [expr {40 * $microns}]
+set trees {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] == "NULL"} {
+    continue
+  }
+  lassign [clock_root [$inst findITerm CLK]] root inversions
+  set edge [expr {$inversions % 2 ? "fall" : "rise"}]
+  lassign [$inst getLocation] x y
+  set band [expr {$y / $stripe}]
+  set position [expr {$band % 2 ? -$x : $x}]
+  dict lappend trees [list $edge $root] [list $band $position $inst $root $edge]
+}
+set flops {}
+foreach key [lsort [dict keys $trees]] {
+  puts "Scan tree [lindex $key 1], [lindex $key 0] edge: [llength [dict get $trees $key]] flops"
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $trees $key]]] {
+    lappend flops [lrange $entry 2 4]
+  }
+}
+
+# Stitch four chains of equal length. A lockup latch, open while the launching
+# clock is low, joins two trees of the same edge; a falling-edge flop may feed
+# a rising-edge one directly, half a period ahead.
+set chains 4
+set length [expr {int(ceil([llength $flops] / double($chains)))}]
+set tie_high [[ord::get_db] findMaster sg13g2_tiehi]
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+  # End no chain on the first stage of a synchronizer
+  for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
+    if {![regexp {stage1} [[lindex $members $last 0] getName]]} {
+      break
+    }
+  }
+  if {$last != [llength $members] - 1} {
+    set final [lindex $members $last]
+    set members [lreplace $members $last $last]
+    lappend members $final
+  }
+
+  set source [[pad_pin "scan_in\[$chain\]" p2c] getNet]
+  set previous {}
+  set index 0
+  foreach member $members {
+    lassign $member inst root edge
+    if {$previous != {} && [lindex $previous 1] != $root && [lindex $previous 2] == $edge} {
+      set name "scan_lockup_${chain}_$index"
+      set latch [odb::dbInst_create $block $latch_master $name]
+      set tie [odb::dbInst_create $block $tie_high "${name}_tie"]
+      set high [odb::dbNet_create $block "${name}_high"]
+      set output [odb::dbNet_create $block "${name}_q"]
+      [$tie findITerm L_HI] connect $high
+      [$latch findITerm RESET_B] connect $high
+      [$latch findITerm D] connect $source
+      [$latch findITerm GATE_N] connect [[[lindex $previous 0] findITerm CLK] getNet]
+      [$latch findITerm Q] connect $output
+      lassign [[lindex $previous 0] getLocation] px py
+      lassign [$inst getLocation] nx ny
+      foreach cell [list $latch $tie] {
+        $cell setLocation [expr {($px + $nx) / 2}] [expr {($py + $ny) / 2}]
+        $cell setPlacementStatus PLACED
+      }
+      set source $output
+      incr lockups
+    }
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $source
+    set source [[$inst findITerm Q] getNet]
+    set previous $member
+    incr index
+  }
+
+  # Drive the scan output pad from the last flop, in place of its tie
+  set pad_input [pad_pin "scan_out\[$chain\]" c2p]
+  set old [$pad_input getNet]
+  $pad_input disconnect
+  $pad_input connect $source
+  if {$old != "NULL" && [llength [$old getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
+    odb::dbNet_destroy $old
+  }
+  puts "Scan chain $chain: [llength $members] flops"
+}
+puts "Scan: [llength $flops] flops in $chains chains, $lockups lockup latches"
+
+# Join the new cells to the supply
+global_connect
