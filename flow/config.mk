@@ -32,7 +32,9 @@ override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg1
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+# Map for 6 ns rather than the 8.33 ns period: wires across the 2.4 mm
+# core take the rest at placement
+export ABC_CLOCK_PERIOD_IN_PS = 6000
 
 # Floorplan: pad ring, outline from the synthesized area, SRAMs, grid. Set
 # CORE_SIDE (um) to hold the outline once the RTL is frozen.

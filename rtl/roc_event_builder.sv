@@ -333,7 +333,22 @@ module roc_event_builder (
     end
   end
 
-  assign limits_enable = horizon_next != horizon || expire_next != expire_limit;
+  // Register the change of the limits before it opens their clock
+  // The subtractions and compares take most of a cycle, so the limits follow
+  // their inputs one cycle later. A later limit expires fewer hits and
+  // completes links later, so the lag is safe. This one flop runs on the root
+  // clock, so that a change is seen while the unit clock is stopped.
+  logic limits_changed_q;
+
+  always_ff @(posedge clk_core_root or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      limits_changed_q <= 1'b0;
+    end else begin
+      limits_changed_q <= horizon_next != horizon || expire_next != expire_limit;
+    end
+  end
+
+  assign limits_enable = limits_changed_q;
 
   roc_clock_gate u_limits_gate (
     .clk         (clk_unit),

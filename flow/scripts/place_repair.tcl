@@ -2,7 +2,7 @@
 
 # Repair long placed wires and logic against the slow corner
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -max_passes 5
+repair_timing -setup -setup_margin 0.05 -max_passes 10
 
 # Legalize the repair buffers inside their fences
 detailed_placement

@@ -29,4 +29,4 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 # edge. The word is loaded at least 500 ns before the frame that shifts it
 # out, so the bound is the time from spi_cs_n falling to the master's first
 # sampling edge (50 ns), of which the board takes the 40 ns output delay.
-set_max_delay 50.0 -ignore_clock_latency -from [get_cells {u_core.u_registers.spi_response*}] -to [get_ports spi_miso]
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports spi_miso]

@@ -40,3 +40,9 @@ set_input_delay -clock clk_spi -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_
 # SPI, MISO launched on the falling edge and sampled by the master on the rising edge
 set_output_delay -clock clk_spi -max 40.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
+
+# spi_cs_n falling shows bit 31 on spi_miso through the frame reset, with no
+# clock edge between them. spi_cs_n falls at least 50 ns before the master's
+# first sampling edge, and the board takes 40 ns on each side, so the chip
+# has 10 ns from pin to pin: 40 + 10 + 40.
+set_max_delay 90.0 -from [get_ports spi_cs_n] -to [get_ports spi_miso]

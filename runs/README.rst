@@ -1,0 +1,43 @@
+Runs of roc_chip
+================
+
+Each row is one run of the flow at the commit named. Slack is at the slow corner with the placement
+parasitics estimate unless the row says otherwise. Pictures and short report excerpts of the runs that
+decided something are in the records listed below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - place-1
+     - ``06944aa``
+     - detailed placement
+     - -6.43 (``clk_core``)
+     - -2717.9 (all groups)
+     - not repaired
+     - not routed
+     - not routed
+     - 1.07
+   * - place-2
+     - ``f5bc3cb``
+     - detailed placement
+     - -4.02 (``clk_core``)
+     - 
+     - -0.54
+     - not routed
+     - not routed
+     - 1.07
+
+Records
+-------
+
+* ``first_synthesis.rst``: cell count, ``PREFETCH_DEPTH`` and the power budget at first synthesis.
+* ``placement.rst``: placed timing, its causes and fixes.
