@@ -463,10 +463,15 @@ The builder moves one hit word per core cycle while a matching word waits at som
 head. A matched hit reaches the output buffer at most seven core cycles after it becomes takeable when
 nothing else competes.
 
-An event starts when the builder pops the queue head. The channels see the new ``current_crossing``
-one cycle later and need up to three more cycles to settle ``link_flushed`` and ``channel_complete``
-for it. The builder therefore waits three cycles after ``current_valid`` rises before it writes the
-header, and takes hits and completion flags only after the header.
+An event starts when the builder pops the queue head. Each channel registers the builder's event view
+(``current_valid``, ``current_crossing``, ``expire_limit``, ``horizon``, the crossing counter) and its
+link enables at its entry, because these wires cross most of the channel and would otherwise fall in
+the read side's compare and pop path. The channels therefore see the new ``current_crossing`` two cycles
+after the pop and need up to three more cycles to settle ``link_flushed`` and ``channel_complete`` for
+it. The builder waits four cycles after ``current_valid`` rises before it writes the header, and takes
+hits and completion flags only after the header. The builder registers the change of its horizon and
+expiry limit before it loads them, so both follow their inputs one cycle late. A later limit expires
+fewer hits and completes links later, so the lag is safe.
 
 .. list-table:: Pipeline of a matched hit
    :header-rows: 1

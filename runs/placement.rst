@@ -1,0 +1,46 @@
+Placed timing of roc_chip
+=========================
+
+The flow places the full chip (``make place``): 14 SRAMs in their rows and channels, about 53,000
+logic cells and 8,950 scan flops, four stitched scan chains, fenced triplicated copies, and then
+repairs setup at the slow corner. Slack is from OpenSTA on the placed database with the placement
+parasitics estimate, ideal clocks, 5% derates and the SDC's uncertainty. The target before clock
+tree synthesis is a worst ``clk_core`` slack no worse than -0.42 ns (5% of the period).
+
+place-1: the read side's compare loop
+-------------------------------------
+
+At commit ``06944aa`` the worst ``clk_core`` path ran from the builder's ``current_crossing`` flops at
+the east end of the core, along the channel to a link's read side, through the 16-bit crossing
+compare, the group select and the slot shift::
+
+    0.47  u_core.u_builder.current_crossing[0]$_DFF_PN0_/Q
+    1.46  _44247_/Y (sg13g2_nand2_1)         wire across the channel
+    5.50  _44311_/Y (sg13g2_nand3_1)         end of the 16-bit compare
+   14.06  ...u_read.g_slot[1].hit_q[27]/D
+   -6.43  slack (VIOLATED)
+
+The builder's event view (``current_valid``, ``current_crossing``, ``expire_limit``, ``horizon``
+and the crossing counter) is now registered at each channel entry behind a clock gate that opens
+on a change, and the builder waits four cycles instead of three before an event's header
+(``f5bc3cb``). The bench passes all twelve runs and the throughput figure stays at 1000.
+
+place-2: counters and settings across the core
+----------------------------------------------
+
+At ``f5bc3cb`` the worst path (-4.02 ns) ran from ``LINK_ENABLE`` in the registers, in the
+north-east, to a channel in the south-west, where a disabled link's expiries went straight into a
+32-bit count. The link enables are registered at the channel entry and the expiries are registered
+before the add (``ada0ecb``). Setup repair after detailed placement (``flow/scripts/place_repair.tcl``)
+was added in the same commit. An experiment that ran that repair alone on the place-2 database took
+the worst ``clk_core`` slack from -4.02 ns to -1.80 ns, with the 32-bit count still the worst path.
+
+place-3: the builder's limits
+-----------------------------
+
+With both changes the worst ``clk_core`` slack was -1.67 ns, on the enable of the builder's unit clock
+gate: the horizon subtraction (``crossing_core - bound_core - 24``) and its compare with the held
+value fed the gate in one cycle. The read sides' slot path from the SRAM capture registers came next at
+-1.51 ns. Two pad paths also showed: ``spi_miso`` from the core-domain response register
+(-42.9 ns, fixed by a bound that matches the SPI budget) and from ``spi_cs_n`` through the frame reset
+(-39.4 ns, fixed by a pin-to-pin bound of 10 ns, the time that the SPI budget leaves).
