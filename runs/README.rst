@@ -30,8 +30,26 @@ decided something are in the records listed below the table.
      - ``f5bc3cb``
      - detailed placement
      - -4.02 (``clk_core``)
-     - 
+     - not recorded
      - -0.54
+     - not routed
+     - not routed
+     - 1.07
+   * - place-3
+     - ``ada0ecb``
+     - detailed placement, setup repair
+     - -1.67 (``clk_core``)
+     - -188.8 (all groups)
+     - not repaired
+     - not routed
+     - not routed
+     - 1.07
+   * - place-4
+     - ``0a6e2a4``
+     - detailed placement, setup repair
+     - -1.15 (``clk_core``); ``clk_bunch`` +4.35, ``clk_spi`` +0.14, asynchronous +0.13
+     - -54.3 (all groups)
+     - not repaired
      - not routed
      - not routed
      - 1.07
@@ -41,3 +59,6 @@ Records
 
 * ``first_synthesis.rst``: cell count, ``PREFETCH_DEPTH`` and the power budget at first synthesis.
 * ``placement.rst``: placed timing, its causes and fixes.
+
+``roc_chip_placed.png`` is place-4: pads in green, SRAMs in purple, standard cells in blue, the fences
+of the triplicated copies in white and yellow, and the soft blockages beside the output buffers in red.

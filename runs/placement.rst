@@ -44,3 +44,45 @@ value fed the gate in one cycle. The read sides' slot path from the SRAM capture
 -1.51 ns. Two pad paths also showed: ``spi_miso`` from the core-domain response register
 (-42.9 ns, fixed by a bound that matches the SPI budget) and from ``spi_cs_n`` through the frame reset
 (-39.4 ns, fixed by a pin-to-pin bound of 10 ns, the time that the SPI budget leaves).
+
+place-4: where it stands
+------------------------
+
+At ``0a6e2a4`` (limit compare registered, ABC mapping for 6 ns, ten repair passes) the setup repair
+after detailed placement reports::
+
+    Iter | Removed | Resized | Inserted | ... |    WNS  |  StTNS  | EnTNS  | Viol
+       0*|       0 |       0 |        0 | ... |  -4.905 | -1181.2 | -1872.4| 1852
+   final |       0 |     231 |       73 | ... |  -1.039 |   -28.4 |   -1.2 |    3
+
+and OpenSTA on the placed database gives, by path group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst slack (ns)
+     - Worst endpoint
+   * - ``clk_core``
+     - -1.15
+     - ``u_core.u_builder.limits_changed_q``
+   * - ``clk_core``, next
+     - -0.80
+     - ``...g_link[3].u_link.u_read.g_slot[1].hit_q[6]``
+   * - ``clk_bunch``
+     - +4.35
+     - 
+   * - ``clk_spi``
+     - +0.14
+     - 
+   * - asynchronous
+     - +0.13
+     - 
+
+The bound of -0.42 ns is not met. The builder's limit compare still holds two subtractions, a
+multiplexer and a 32-bit compare in one cycle. The read side's slot path starts at the SRAM capture
+registers and runs through the head compare, the group select and the slot shift, because a word can
+be taken straight from the capture register. That bypass is what lets ``PREFETCH_DEPTH`` 2 stream one
+word a cycle. Removing it moves the path's start to the slot registers but needs ``PREFETCH_DEPTH`` 3
+for the same throughput (about 900 cells a step). Hold was not repaired at placement, and no clock
+tree was built. The miss stands in ``signoff/pending``.
