@@ -9,23 +9,26 @@ The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The
 
 ![Placed roc_chip](runs/roc_chip_placed.png)
 
-The design is not signed off. This checkout reaches placement. Clock trees, routing and the filled GDS
-are the next pass.
+The design is not signed off. This checkout reaches placement, and placed timing misses its bound by
+0.73 ns. Clock trees, routing, the filled GDS and the full sign-off run are the next pass.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Builder throughput (words per 1000 core cycles) | at least 950 | 1000 | bench `test=workload`, RTL |
-| Bench runs passing on the RTL | all | 12 of 12 | `signoff --only lock,design,bench` |
-| Line and branch coverage | 90% | passed | `signoff --only coverage` |
-| Mutants caught (all, control) | 85%, 70% | see runs/ | `signoff --only mutants` |
-| Placed worst setup slack, `clk_core`, slow corner | -0.42 ns or better | see runs/ | `make place` |
-| Utilization at RTL freeze | 53% | see runs/ | `make place` |
-| Bunch clock insertion, skew | at most 3.5 ns, 0.6 ns | not measured yet | after the clock tree |
-| Idle and partial power against full load | at most 15%, 40% | not measured yet | after routing |
-| Flops behind clock gates | at least 90% | see runs/ | `scripts/gated_flops.tcl` |
-| Static IR drop at 1.25 times full load | at most 2% | not measured yet | after routing |
+| Builder throughput (words per 1000 core cycles) | at least 950 | 1000 | bench `test=workload` on the RTL, `0a6e2a4` |
+| Bench runs passing on the RTL | all | 12 of 12 | `signoff --only lock,design,bench`, `0a6e2a4` |
+| Line and branch coverage | 90% | passed | `signoff --only coverage`, `0a6e2a4` |
+| Mutants caught (all, control) | 85%, 70% | 73% (22 of 30), 75% (15 of 20) | `signoff --only mutants`, `06944aa` |
+| Synthesized logic cells | plan 31,000; at most 1.5 x 62,000 | 52,989 | `signoff --only size`, `ada0ecb` |
+| Placed worst setup slack, `clk_core`, slow corner | -0.42 ns or better | -1.15 ns (missed) | runs/placement.rst, place-4, `0a6e2a4` |
+| Utilization at floorplan | 53% | 53.5% (55.0% with repair buffers) | `scripts/check_floorplan.tcl`, place-4 |
+| Triplicated copies apart | at least 15 um | 16.3 um closest | `scripts/check_floorplan.tcl`, place-4 |
+| Flops behind clock gates | at least 90% | 95.0% | `scripts/gated_flops.tcl`, synthesized netlist of `96dc442` |
+| Idle power against full load | at most 15% | 27.7% (missed, no parasitics) | `scripts/power_workloads.sh`, netlist of `96dc442` |
+| Partial power against full load | at most 40% | 73.6% (missed, no parasitics) | `scripts/power_workloads.sh`, netlist of `96dc442` |
+| Bunch clock insertion, skew | at most 3.5 ns, 0.6 ns | not measured, no clock tree yet | |
+| Static IR drop at 1.25 times full load | at most 2% | not measured, not routed yet | |
 
 Every figure names the run that made it. Results in runs/ name their commit.
 
@@ -61,5 +64,11 @@ floorplan and scan check. `make place` builds through detailed placement. Builds
 ## State
 
 Closed: the interface and specification, the full RTL at `PREFETCH_DEPTH` 2, the reference model and
-the twelve-run bench passing on the RTL, coverage, constraints for `func`, `shift` and `bist`, and the
-floorplan through placement. Open items stand in `signoff/pending` with their figures.
+the twelve-run bench passing on the RTL, coverage, constraints for `func`, `shift` and `bist`, the
+floorplan, scan stitching and fenced triplicated copies through placement, and the project's own checks,
+each seen to fail on a bad input. Open items stand in `signoff/pending` with their figures: placed
+setup slack, the power ratios, the bunch clock, and the general mutant draw, whose survivors are
+single-copy faults that the voters mask and registers that are written before they are read.
+
+The RTL is not frozen, so the core outline still follows synthesis (53% utilization gives a 2404 um
+core and a 3114 um die at `ada0ecb`).
