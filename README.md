@@ -19,7 +19,7 @@ The design is not signed off. This checkout reaches placement, and placed timing
 | Builder throughput (words per 1000 core cycles) | at least 950 | 1000 | bench `test=workload` on the RTL, `0a6e2a4` |
 | Bench runs passing on the RTL | all | 12 of 12 | `signoff --only lock,design,bench`, `0a6e2a4` |
 | Line and branch coverage | 90% | passed | `signoff --only coverage`, `0a6e2a4` |
-| Mutants caught (all, control) | 85%, 70% | 73% (22 of 30), 75% (15 of 20) | `signoff --only mutants`, `06944aa` |
+| Mutants caught (all, control) | 85%, 70% | 73% (22 of 30), 75% (15 of 20) | `signoff --only mutants`, `f5bc3cb` |
 | Synthesized logic cells | plan 31,000; at most 1.5 x 62,000 | 52,989 | `signoff --only size`, `ada0ecb` |
 | Placed worst setup slack, `clk_core`, slow corner | -0.42 ns or better | -1.15 ns (missed) | runs/placement.rst, place-4, `0a6e2a4` |
 | Utilization at floorplan | 53% | 53.5% (55.0% with repair buffers) | `scripts/check_floorplan.tcl`, place-4 |
