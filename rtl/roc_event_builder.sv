@@ -333,22 +333,25 @@ module roc_event_builder (
     end
   end
 
-  // Register the change of the limits before it opens their clock
-  // The subtractions and compares take most of a cycle, so the limits follow
+  // Register the next limits before they are compared
+  // The subtractions and the select take most of a cycle, so the limits follow
   // their inputs one cycle later. A later limit expires fewer hits and
-  // completes links later, so the lag is safe. This one flop runs on the root
+  // completes links later, so the lag is safe. The stage runs on the root
   // clock, so that a change is seen while the unit clock is stopped.
-  logic limits_changed_q;
+  logic [15:0] horizon_stage;
+  logic [15:0] expire_stage;
 
   always_ff @(posedge clk_core_root or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      limits_changed_q <= 1'b0;
+      horizon_stage <= '0;
+      expire_stage  <= '0;
     end else begin
-      limits_changed_q <= horizon_next != horizon || expire_next != expire_limit;
+      horizon_stage <= horizon_next;
+      expire_stage  <= expire_next;
     end
   end
 
-  assign limits_enable = limits_changed_q;
+  assign limits_enable = horizon_stage != horizon || expire_stage != expire_limit;
 
   roc_clock_gate u_limits_gate (
     .clk         (clk_unit),
@@ -362,8 +365,8 @@ module roc_event_builder (
       horizon      <= '0;
       expire_limit <= '0;
     end else begin
-      horizon      <= horizon_next;
-      expire_limit <= expire_next;
+      horizon      <= horizon_stage;
+      expire_limit <= expire_stage;
     end
   end
 

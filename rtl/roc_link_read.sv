@@ -34,6 +34,7 @@ module roc_link_read #(
 );
 
   localparam int COUNT_WIDTH = $clog2(PREFETCH_DEPTH + 3);
+  localparam int SLOT_WIDTH  = PREFETCH_DEPTH > 1 ? $clog2(PREFETCH_DEPTH) : 1;
 
   // Compare crossings modulo 2^16
   function automatic logic older(input logic [15:0] a, input logic [15:0] b);
@@ -66,10 +67,12 @@ module roc_link_read #(
   logic [15:0]            head_crossing;
   logic                   pop;
   logic                   slot_pop;
-  logic                   append;
   logic [COUNT_WIDTH-1:0] occupancy;
   logic [COUNT_WIDTH-1:0] freed;
-  logic [COUNT_WIDTH-1:0] append_position;
+  logic [SLOT_WIDTH-1:0]  write_slot_q;
+  logic [SLOT_WIDTH-1:0]  read_slot_q;
+  logic [SLOT_WIDTH-1:0]  write_slot_next;
+  logic [SLOT_WIDTH-1:0]  read_slot_next;
   logic                   control_load;
   logic                   clk_control;
   logic                   clk_epoch;
@@ -130,8 +133,8 @@ module roc_link_read #(
   // Present the head word
   assign head_from_slot = (slot_count_q != '0);
   assign head_valid     = !flush && (head_from_slot || capture_hit);
-  assign head_hit       = head_from_slot ? slot_hit[0] : read_data;
-  assign head_crossing  = {head_from_slot ? slot_epoch[0] : epoch_q, head_hit[31:24]};
+  assign head_hit       = head_from_slot ? slot_hit[read_slot_q] : read_data;
+  assign head_crossing  = {head_from_slot ? slot_epoch[read_slot_q] : epoch_q, head_hit[31:24]};
 
   assign head_match    = head_valid && link_enable && current_valid && (head_crossing == current_crossing);
   assign head_newer    = (head_valid && older(current_crossing, head_crossing)) || marker_newer;
@@ -142,14 +145,19 @@ module roc_link_read #(
   assign head_age = 3'd2;
 
   // Count tokens in flight and in slots
+  // Every captured hit is written to the next slot, also one that is taken
+  // from the capture register in the same cycle. The read slot then moves
+  // past it, so the slot data never wait for the take decision.
   assign pop             = take || expired;
   assign slot_pop        = pop && head_from_slot;
-  assign append          = capture_hit && (head_from_slot || !pop);
   assign occupancy       = COUNT_WIDTH'(read_issued_q) + COUNT_WIDTH'(captured_q) + slot_count_q;
   assign freed           = COUNT_WIDTH'(captured_q && capture_marker) + COUNT_WIDTH'(pop);
   assign read_enable     = !flush && !empty && (occupancy - freed < COUNT_WIDTH'(PREFETCH_DEPTH));
-  assign append_position = slot_count_q - COUNT_WIDTH'(slot_pop);
   assign buffered        = !empty || read_issued_q || captured_q || head_from_slot;
+
+  // Advance the ring pointers
+  assign write_slot_next = (write_slot_q == SLOT_WIDTH'(PREFETCH_DEPTH - 1)) ? '0 : write_slot_q + SLOT_WIDTH'(1);
+  assign read_slot_next  = (read_slot_q == SLOT_WIDTH'(PREFETCH_DEPTH - 1)) ? '0 : read_slot_q + SLOT_WIDTH'(1);
 
   // Update the read pipeline
   assign control_load = flush || read_enable || read_issued_q || captured_q || pop || marker_error_q;
@@ -166,11 +174,15 @@ module roc_link_read #(
       read_issued_q  <= 1'b0;
       captured_q     <= 1'b0;
       slot_count_q   <= '0;
+      write_slot_q   <= '0;
+      read_slot_q    <= '0;
       marker_error_q <= 1'b0;
     end else begin
       read_issued_q  <= read_enable;
       captured_q     <= read_issued_q && !flush;
-      slot_count_q   <= flush ? '0 : append_position + COUNT_WIDTH'(append);
+      slot_count_q   <= flush ? '0 : slot_count_q + COUNT_WIDTH'(capture_hit) - COUNT_WIDTH'(pop);
+      write_slot_q   <= flush ? '0 : capture_hit ? write_slot_next : write_slot_q;
+      read_slot_q    <= flush ? '0 : pop ? read_slot_next : read_slot_q;
       marker_error_q <= captured_q && capture_marker && marker_ahead;
     end
   end
@@ -191,18 +203,15 @@ module roc_link_read #(
     end
   end
 
-  // Shift the prefetch slots
+  // Write the prefetch slots
   for (genvar slot = 0; slot < PREFETCH_DEPTH; slot++) begin : g_slot
     logic        clk_slot;
-    logic        slot_append;
     logic [7:0]  epoch_slot_q;
     logic [31:0] hit_q;
 
-    assign slot_append = append && (append_position == COUNT_WIDTH'(slot));
-
     roc_clock_gate u_slot_gate (
       .clk         (clk_core_root),
-      .enable      (slot_pop || slot_append),
+      .enable      (capture_hit && write_slot_q == SLOT_WIDTH'(slot)),
       .test_enable (scan_en),
       .gated_clk   (clk_slot)
     );
@@ -211,12 +220,9 @@ module roc_link_read #(
       if (!rst_n[0]) begin
         epoch_slot_q <= '0;
         hit_q        <= '0;
-      end else if (slot_append) begin
+      end else begin
         epoch_slot_q <= epoch_q;
         hit_q        <= read_data;
-      end else begin
-        epoch_slot_q <= slot_epoch[(slot + 1) % PREFETCH_DEPTH];
-        hit_q        <= slot_hit[(slot + 1) % PREFETCH_DEPTH];
       end
     end
 
