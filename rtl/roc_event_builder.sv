@@ -321,7 +321,24 @@ module roc_event_builder (
   logic [15:0] expire_next;
   logic        clk_limits;
 
-  assign horizon_next = crossing_core - {8'd0, bound_core} - RECEIVE_LATENCY;
+  // Copy the settings beside the subtractions
+  // Their voters sit across the core, and the wire took a quarter of the
+  // cycle. A copy that differs from the voted value reloads in the next
+  // cycle, so an upset in it lasts one cycle.
+  logic [9:0] latency_local;
+  logic [7:0] bound_local;
+
+  always_ff @(posedge clk_core_root or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      latency_local <= 10'd200;
+      bound_local   <= 8'd150;
+    end else if ({latency_core, bound_core} != {latency_local, bound_local}) begin
+      latency_local <= latency_core;
+      bound_local   <= bound_core;
+    end
+  end
+
+  assign horizon_next = crossing_core - {8'd0, bound_local} - RECEIVE_LATENCY;
 
   always_comb begin
     if (current_valid) begin
@@ -329,7 +346,7 @@ module roc_event_builder (
     end else if (queue_valid) begin
       expire_next = queue_crossing;
     end else begin
-      expire_next = crossing_core - {6'd0, latency_core} - EXPIRE_MARGIN;
+      expire_next = crossing_core - {6'd0, latency_local} - EXPIRE_MARGIN;
     end
   end
 
