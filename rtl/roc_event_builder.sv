@@ -236,7 +236,10 @@ module roc_event_builder (
     end
   end
 
-  // Open the unit clock for any register group that loads
+  // Gate each register group at the root clock
+  // No unit gate stands above these. A second level would put its gate and
+  // tree between the root and every register, so enables launched late would
+  // meet gates clocked early.
   logic crossing_enable;
   logic limits_enable;
   logic select_enable;
@@ -245,15 +248,6 @@ module roc_event_builder (
   logic event_enable;
   logic eligible_enable;
   logic [5:0] counter_enable;
-  logic clk_unit;
-
-  roc_clock_gate u_unit_gate (
-    .clk         (clk_core_root),
-    .enable      (crossing_enable || limits_enable || pop || select_enable || record_enable || write_enable
-                  || event_enable || eligible_enable || (|counter_enable)),
-    .test_enable (scan_en),
-    .gated_clk   (clk_unit)
-  );
 
   // Synchronize the crossing counter
   logic [15:0] crossing_sync;
@@ -285,7 +279,7 @@ module roc_event_builder (
   end
 
   roc_clock_gate u_candidate_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (crossing_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_candidate)
@@ -302,7 +296,7 @@ module roc_event_builder (
   end
 
   roc_clock_gate u_crossing_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (crossing_accept),
     .test_enable (scan_en),
     .gated_clk   (clk_crossing)
@@ -354,7 +348,7 @@ module roc_event_builder (
   // The subtractions and the select take most of a cycle, so the limits follow
   // their inputs one cycle later. A later limit expires fewer hits and
   // completes links later, so the lag is safe. The stage runs on the root
-  // clock, so that a change is seen while the unit clock is stopped.
+  // clock, so that a change is seen while its gate is closed.
   logic [15:0] horizon_stage;
   logic [15:0] expire_stage;
 
@@ -371,7 +365,7 @@ module roc_event_builder (
   assign limits_enable = horizon_stage != horizon || expire_stage != expire_limit;
 
   roc_clock_gate u_limits_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (limits_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_limits)
@@ -393,7 +387,7 @@ module roc_event_builder (
   logic        clk_current;
 
   roc_clock_gate u_current_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (pop),
     .test_enable (scan_en),
     .gated_clk   (clk_current)
@@ -434,7 +428,7 @@ module roc_event_builder (
   assign select_enable = take || select_valid;
 
   roc_clock_gate u_select_valid_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (select_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_select_valid)
@@ -449,7 +443,7 @@ module roc_event_builder (
   end
 
   roc_clock_gate u_select_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (clk_select)
@@ -497,7 +491,7 @@ module roc_event_builder (
   assign record_enable = record_load || record_valid;
 
   roc_clock_gate u_record_valid_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (record_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_record_valid)
@@ -514,7 +508,7 @@ module roc_event_builder (
   end
 
   roc_clock_gate u_record_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (record_load),
     .test_enable (scan_en),
     .gated_clk   (clk_record)
@@ -539,7 +533,7 @@ module roc_event_builder (
   assign write_enable = write_load || (|buffer_write);
 
   roc_clock_gate u_write_strobe_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (write_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_write_strobe)
@@ -555,7 +549,7 @@ module roc_event_builder (
   end
 
   roc_clock_gate u_write_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (write_load),
     .test_enable (scan_en),
     .gated_clk   (clk_write)
@@ -587,7 +581,7 @@ module roc_event_builder (
   assign event_enable = pop || keep || truncate || inject_trailer || event_link_errors;
 
   roc_clock_gate u_event_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (event_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_event)
@@ -620,7 +614,7 @@ module roc_event_builder (
   assign eligible_enable = eligible_cycle || (eligible_started && state != STATE_HITS);
 
   roc_clock_gate u_eligible_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (eligible_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_eligible)
@@ -669,7 +663,7 @@ module roc_event_builder (
     assign counter_enable[index] = counting[index] || counter_clear;
 
     roc_clock_gate u_counter_gate (
-      .clk         (clk_unit),
+      .clk         (clk_core_root),
       .enable      (counter_enable[index]),
       .test_enable (scan_en),
       .gated_clk   (clk_counter)

@@ -129,7 +129,6 @@ module roc_registers (
   // Keep the settings triplicated
   logic [1:0] control;
   logic [4:0] issue_fields;
-  logic [6:0] settings_disagree;
 
   roc_tmr_reg #(
     .WIDTH       (2),
@@ -141,7 +140,7 @@ module roc_registers (
     .update      (write_control),
     .next_value  (spi_write_data[1:0]),
     .value       (control),
-    .disagree    (settings_disagree[0])
+    .disagree    ()
   );
 
   assign build_enable = control[0];
@@ -157,7 +156,7 @@ module roc_registers (
     .update      (write_link_enable | settings_restore),
     .next_value  (write_link_enable ? spi_write_data[11:0] : restore_link_enable),
     .value       (link_enable_core),
-    .disagree    (settings_disagree[1])
+    .disagree    ()
   );
 
   roc_tmr_reg #(
@@ -170,7 +169,7 @@ module roc_registers (
     .update      (write_latency | settings_restore),
     .next_value  (write_latency ? spi_write_data[9:0] : restore_latency),
     .value       (latency_core),
-    .disagree    (settings_disagree[2])
+    .disagree    ()
   );
 
   roc_tmr_reg #(
@@ -183,7 +182,7 @@ module roc_registers (
     .update      (write_bound | settings_restore),
     .next_value  (write_bound ? spi_write_data[7:0] : restore_bound),
     .value       (bound_core),
-    .disagree    (settings_disagree[3])
+    .disagree    ()
   );
 
   roc_tmr_reg #(
@@ -196,7 +195,7 @@ module roc_registers (
     .update      (write_max_hits),
     .next_value  (spi_write_data[11:0]),
     .value       (max_hits),
-    .disagree    (settings_disagree[4])
+    .disagree    ()
   );
 
   roc_tmr_reg #(
@@ -209,7 +208,7 @@ module roc_registers (
     .update      (write_payload),
     .next_value  (spi_write_data[11:0]),
     .value       (command_payload),
-    .disagree    (settings_disagree[5])
+    .disagree    ()
   );
 
   roc_tmr_reg #(
@@ -222,7 +221,7 @@ module roc_registers (
     .update      (write_issue),
     .next_value  (spi_write_data[4:0]),
     .value       (issue_fields),
-    .disagree    (settings_disagree[6])
+    .disagree    ()
   );
 
   assign command_opcode = issue_fields[2:0];
@@ -264,8 +263,7 @@ module roc_registers (
 
   assign trigger_report = trigger_toggle_sync ^ trigger_toggle_seen;
 
-  // Gate the register groups below one unit gate
-  logic clk_unit;
+  // Gate each register group at the root clock
   logic clk_access;
   logic clk_flags;
   logic clk_trigger_counts;
@@ -283,43 +281,36 @@ module roc_registers (
   assign hold_enable = execute && !spi_write && address_counter && !spi_address[0] && counter_index != 3'd7;
   assign pulses_enable = execute | counter_clear | bist_start | command_issue;
 
-  roc_clock_gate u_unit_gate (
-    .clk         (clk_core_root),
-    .enable      (access_enable | flags_enable | trigger_counts_enable | pulses_enable | (|settings_disagree)),
-    .test_enable (scan_en),
-    .gated_clk   (clk_unit)
-  );
-
   roc_clock_gate u_access_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (access_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_access)
   );
 
   roc_clock_gate u_flags_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (flags_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_flags)
   );
 
   roc_clock_gate u_trigger_counts_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (trigger_counts_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_trigger_counts)
   );
 
   roc_clock_gate u_hold_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (hold_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_hold)
   );
 
   roc_clock_gate u_pulses_gate (
-    .clk         (clk_unit),
+    .clk         (clk_core_root),
     .enable      (pulses_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_pulses)
