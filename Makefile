@@ -12,11 +12,12 @@ BUILD = build/flow
 RESULTS = $(BUILD)/results/ihp-sg13g2/roc_chip/base
 STAMPS = $(BUILD)/stamps
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/$(BUILD) \
 	NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))"
+ORFS = $(ORFS_COMMON) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+BACKEND = $(ORFS_COMMON) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
 
 # Record the content of a stage's inputs; the stamp keeps its date while they
 # are unchanged, so a stage reruns on a change of content and not of date.
@@ -89,6 +90,54 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 
 .PHONY: place
 place: $(RESULTS)/3_place.odb
+
+# Clock trees and the timing repair after them
+CTS_INPUTS = $(STAMPS)/place.sum flow/backend.mk flow/scripts/cts_post.tcl $(wildcard flow/sdc/*.sdc)
+
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
+	$(call record_inputs,$(CTS_INPUTS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(BACKEND) do-4_1_cts do-4_cts
+
+.PHONY: cts
+cts: $(RESULTS)/4_cts.odb
+
+# Global routing with its repair
+GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sum flow/scripts/global_route_pre.tcl
+
+$(STAMPS)/global_route.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call record_inputs,$(GLOBAL_ROUTE_INPUTS))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sum
+	$(BACKEND) do-5_1_grt
+
+.PHONY: global_route
+global_route: $(RESULTS)/5_1_grt.odb
+
+# Detailed routing and filler cells
+ROUTE_INPUTS = $(STAMPS)/global_route.sum
+
+$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
+	$(call record_inputs,$(ROUTE_INPUTS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route
+route: $(RESULTS)/5_route.odb
+
+# Metal fill, final database, netlist and the flow's GDS
+FINAL_INPUTS = $(STAMPS)/route.sum
+
+$(STAMPS)/final.sum: $(RESULTS)/5_route.odb FORCE
+	$(call record_inputs,$(FINAL_INPUTS))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sum
+	$(BACKEND) do-finish do-gds
+
+.PHONY: final
+final: $(RESULTS)/6_final.gds
 
 .PHONY: clean
 clean:

@@ -71,7 +71,7 @@ Ports
    * - ``spi_miso``
      - out
      - ``spi_sclk``
-     - SPI data out, changes on the falling edge. Driven low while ``spi_cs_n`` is high.
+     - SPI data out, changes just after the rising edge. Driven low while ``spi_cs_n`` is high.
    * - ``test_mode``
      - in
      - static
@@ -433,8 +433,8 @@ end place the reset on the right crossing.
 SPI
 ===
 
-The SPI slave works in mode 0: ``spi_sclk`` idles low, ``spi_mosi`` is sampled on the rising edge and
-``spi_miso`` changes on the falling edge. A frame is 32 clock periods with ``spi_cs_n`` low. A frame with
+The SPI slave works in mode 0: ``spi_sclk`` idles low and both lines are sampled on the rising edge.
+The chip changes ``spi_miso`` just after the rising edge at which the master samples the previous bit. A frame is 32 clock periods with ``spi_cs_n`` low. A frame with
 fewer than 32 rising edges is discarded.
 
 .. list-table:: Request on ``spi_mosi``
@@ -508,9 +508,10 @@ read of an address without a register returns data 0. After a core reset the res
 
 The board and the master may use 40% of the period. A master that changes ``spi_mosi`` and
 ``spi_cs_n`` on the falling edge of ``spi_sclk`` must have them at the pins within 40 ns of that edge,
-which leaves 10 ns to the rising edge at which the chip samples them. The chip launches ``spi_miso`` on
-the falling edge and has it valid at its pin within 10 ns, which leaves 40 ns to the master's rising
-sampling edge.
+which leaves 10 ns to the rising edge at which the chip samples them. The chip launches each later bit of
+``spi_miso`` on the rising edge at which the master samples the bit before it. The bit is valid at the
+pin within 60 ns of that edge, which leaves the master 40 ns, and it does not change before the edge at
+the pin, so the master's hold time is met by the chip's own delay.
 
 Registers
 =========
@@ -784,4 +785,4 @@ Pads and board
      - valid at most 40 ns after the edge, held 0 ns
    * - ``spi_miso``
      - rising ``spi_sclk`` at its pad (the master's sampling edge)
-     - valid at least 40 ns before the edge
+     - valid at least 40 ns before the edge, held 0 ns after it

@@ -242,11 +242,11 @@ could glitch while the copies load, and a single launch flop would let one upset
 overtake its writer (*Design review*, finding S8). While a pointer steps, each synchronized copy shows
 either the old or the new value, which differ in one bit, so the vote shows one of the two as well.
 
-``spi_miso`` comes from a flop on the falling edge of ``spi_sclk`` through one mux and an AND gate,
-which keeps the output path within its 10 ns. The SPI slave loads the whole response into its 32-bit
-shift register at the frame's first rising edge, and each falling edge launches the next bit from it.
-Bit 31 does not wait for a clock edge. The mux passes it straight from the response register from the
-falling edge of ``spi_cs_n`` until the first falling edge of ``spi_sclk``. A core reset during a frame
+``spi_miso`` comes from a flop on the rising edge of ``spi_sclk`` through one mux and an AND gate. The
+SPI slave loads the whole response into its 32-bit shift register at the frame's first rising edge,
+and each rising edge launches the bit that the master samples at the next one. Bit 31 does not wait
+for a clock edge. The mux passes it straight from the response register from the falling edge of
+``spi_cs_n`` until the first rising edge of ``spi_sclk``. A core reset during a frame
 therefore leaves that frame's response as loaded.
 
 Resets
@@ -1075,10 +1075,13 @@ fall differ by 0.28 ns, and about the same is left.
 
 The SPI budgets are taken from the edges that a mode 0 master uses. It launches ``spi_mosi`` and
 ``spi_cs_n`` on the falling edge, and the board and master take 40 ns of the 50 ns half period, so the
-chip has 10 ns plus its ``spi_sclk`` insertion to capture them on the rising edge. ``spi_miso`` is
-launched on the falling edge and must be at the pin 40 ns before the master's rising sampling edge,
-which leaves 10 ns inside the chip. A 4 mA pad takes 8.6 ns into 10 pF at slow and does not fit, so
-``spi_miso`` uses the 16 mA pad (4.3 ns). The release of ``spi_frame_rst_n`` is timed as recovery and
+chip has 10 ns plus its ``spi_sclk`` insertion to capture them on the rising edge. ``spi_miso`` must be at
+the pin 40 ns before the master's rising sampling edge. Launched on the falling edge it would have
+10 ns inside the chip, of which the 16 mA pad takes 4.5 ns into 10 pF at slow and the ``spi_sclk`` tree
+3 ns. It is therefore launched on the rising edge at which the master samples the previous bit, which
+leaves 60 ns, and the chip's own delay from the pad of ``spi_sclk`` to the pad of ``spi_miso`` (about
+2 ns at fast) holds the previous bit past that edge. A 4 mA pad takes 8.6 ns into 10 pF at slow, and
+``spi_miso`` keeps the 16 mA pad for margin. The release of ``spi_frame_rst_n`` is timed as recovery and
 removal against ``spi_sclk`` within the same budget.
 
 Units and their connections

@@ -67,20 +67,24 @@ module roc_spi_slave (
     end
   end
 
-  // Launch the response bits on falling edges
+  // Launch each later response bit on the rising edge that samples the one before
   // Bit 31 is driven from the falling edge of spi_cs_n, before any clock
-  // edge, and every later bit comes straight from a flop so that spi_miso
-  // meets its 10 ns output budget.
+  // edge. A bit launched on the falling edge would leave 10 ns for the clock
+  // tree, the flop and the 10 pF pad, which takes 4.5 ns alone at the slow
+  // corner. Launched on the sampling edge it has 60 ns, and the pad's own
+  // delay holds the previous bit past that edge.
   logic first_bit;
   logic miso_q;
 
-  always_ff @(negedge clk_frame or negedge spi_frame_rst_n) begin
+  always_ff @(posedge clk_frame or negedge spi_frame_rst_n) begin
     if (!spi_frame_rst_n) begin
       first_bit <= 1'b1;
       miso_q    <= 1'b0;
-    end else begin
+    end else if (first_edge) begin
       first_bit <= 1'b0;
-      miso_q    <= shift[31];
+      miso_q    <= spi_response[30];
+    end else begin
+      miso_q    <= shift[30];
     end
   end
 

@@ -321,3 +321,24 @@ puts "Scan: [llength $flops] flops in $chains chains, $lockups lockup latches"
 
 # Join the new cells to the supply
 global_connect
+
+# Place each test clock mux in the core row nearest its functional clock pad.
+# The mux drives the root of its tree, and the placer left it where its two
+# inputs pull, up to a millimetre of unbuffered wire from the pad.
+foreach {mux port} {u_core.u_clocks.u_core_clock_mux.u_cell core_clk u_core.u_clocks.u_spi_clock_mux.u_cell spi_sclk} {
+  set inst [$block findInst $mux]
+  if {$inst == "NULL"} {
+    utl::error FLW 935 "No clock mux $mux."
+  }
+  set pin_box [[pad_pin $port p2c] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {min(max($pin_x, $core_left), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y, $core_bottom), [$core yMax] - $row_height)}]
+  set x [expr {$core_left + (($x - $core_left) / $site_width) * $site_width}]
+  set y [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts "Clock mux $mux at ([expr {$x / double($microns)}], [expr {$y / double($microns)}])"
+}

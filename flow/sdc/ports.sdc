@@ -41,7 +41,8 @@ if {![info exists clock_tree_built] || !$clock_tree_built} {
 set_input_delay -clock clk_spi -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock clk_spi -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 
-# SPI, MISO launched on the falling edge and sampled by the master on the rising edge
+# SPI, MISO launched on the rising edge that samples the previous bit and
+# sampled by the master on the next one
 set_output_delay -clock clk_spi -max 40.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 

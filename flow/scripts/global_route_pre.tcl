@@ -1,0 +1,60 @@
+# Global routing resources
+
+# Keep more of Metal2 and Metal3 free for pin access, which crowds them most
+# and slows detailed routing there. Metal4 and Metal5 carry the long wires.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Protect the SRAM pins from charge on long wires. Their LEF has no antenna
+# data, so the router's antenna repair cannot see them: put a diode beside
+# each SRAM input that a wire reaches and beside each gate that an SRAM drives.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getType] != "BLOCK"} {
+    continue
+  }
+  foreach pin [$sram getITerms] {
+    set net [$pin getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    set driver_master ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver_master [[[$other getInst] getMaster] getName]
+      }
+    }
+    if {[string match "sg13g2_tie*" $driver_master]} {
+      continue
+    }
+    if {[$pin isOutputSignal]} {
+      set targets {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && [[[$other getInst] getMaster] getType] != "BLOCK"} {
+          lappend targets $other
+        }
+      }
+    } else {
+      set targets [list $pin]
+    }
+    foreach target $targets {
+      set box [$target getBBox]
+      set diode [odb::dbInst_create $block $diode_master "sram_antenna_$diodes"]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+puts "Antenna diodes beside SRAM pins: $diodes"
+
+# Legalize the diodes and join them to the supply
+detailed_placement
+check_placement -verbose
+global_connect
