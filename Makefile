@@ -92,7 +92,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 place: $(RESULTS)/3_place.odb
 
 # Clock trees and the timing repair after them
-CTS_INPUTS = $(STAMPS)/place.sum flow/backend.mk flow/scripts/cts_post.tcl $(wildcard flow/sdc/*.sdc)
+CTS_INPUTS = $(STAMPS)/place.sum flow/backend.mk flow/scripts/cts_post.tcl flow/scripts/clock_roots.tcl $(wildcard flow/sdc/*.sdc)
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call record_inputs,$(CTS_INPUTS))

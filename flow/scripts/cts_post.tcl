@@ -1,5 +1,7 @@
 # Timing repair after the clock trees
 
+source $::env(FLOW_SCRIPTS)/clock_roots.tcl
+
 # Read the constraints again, now against the built trees. The lane window
 # was cut before the tree, so its exception goes first.
 set ::clock_tree_built 1

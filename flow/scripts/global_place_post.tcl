@@ -324,13 +324,23 @@ global_connect
 
 # Place each test clock mux in the core row nearest its functional clock pad.
 # The mux drives the root of its tree, and the placer left it where its two
-# inputs pull, up to a millimetre of unbuffered wire from the pad.
-foreach {mux port} {u_core.u_clocks.u_core_clock_mux.u_cell core_clk u_core.u_clocks.u_spi_clock_mux.u_cell spi_sclk} {
+# inputs pull, up to a millimetre of unbuffered wire from the pad. Place the
+# lane output muxes beside their pads too: the lane window leaves no room for
+# a slow edge into a pad, whose delay grows with it.
+set pad_drivers {
+  u_core.u_clocks.u_core_clock_mux.u_cell core_clk p2c
+  u_core.u_clocks.u_spi_clock_mux.u_cell spi_sclk p2c
+  u_core.u_output.u_lanes.u_clock_output.u_select.u_cell lane_clk c2p
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend pad_drivers "u_core.u_output.u_lanes.g_lane\\\[$lane\\\].u_output.u_select.u_cell" "lane_data\[$lane\]" c2p
+}
+foreach {mux port pad_side} $pad_drivers {
   set inst [$block findInst $mux]
   if {$inst == "NULL"} {
-    utl::error FLW 935 "No clock mux $mux."
+    utl::error FLW 935 "No pad driver $mux."
   }
-  set pin_box [[pad_pin $port p2c] getBBox]
+  set pin_box [[pad_pin $port $pad_side] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set width [[$inst getMaster] getWidth]
@@ -340,5 +350,5 @@ foreach {mux port} {u_core.u_clocks.u_core_clock_mux.u_cell core_clk u_core.u_cl
   set y [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  puts "Clock mux $mux at ([expr {$x / double($microns)}], [expr {$y / double($microns)}])"
+  puts "Pad driver $mux at ([expr {$x / double($microns)}], [expr {$y / double($microns)}])"
 }
