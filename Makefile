@@ -92,13 +92,14 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 place: $(RESULTS)/3_place.odb
 
 # Clock trees and the timing repair after them
-CTS_INPUTS = $(STAMPS)/place.sum flow/backend.mk flow/scripts/cts_post.tcl flow/scripts/clock_roots.tcl $(wildcard flow/sdc/*.sdc)
+CTS_INPUTS = $(STAMPS)/place.sum flow/backend.mk flow/scripts/cts.tcl flow/scripts/clock_roots.tcl $(wildcard flow/sdc/*.sdc)
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call record_inputs,$(CTS_INPUTS))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
-	$(BACKEND) do-4_1_cts do-4_cts
+	$(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(BACKEND) do-4_cts
 
 .PHONY: cts
 cts: $(RESULTS)/4_cts.odb

@@ -11,11 +11,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 300 \
   -buf_list "sg13g2_buf_8 sg13g2_buf_16" -root_buf sg13g2_buf_16
 
-# Port budgets follow the tree, so the constraints are read again after it,
-# from the same file, and timing is repaired there
-export SKIP_CTS_REPAIR_TIMING = 1
+# Port budgets follow the tree, so flow/scripts/cts.tcl reads the constraints
+# again after it, from the same file, and repairs timing there
 export ROC_SDC = $(PROJECT_DIR)/flow/sdc/place.sdc
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.08
 

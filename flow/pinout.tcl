@@ -32,7 +32,7 @@ set pad_order(east) {
 set pad_order(north) {
   g_core_supply[5].u_vdd g_core_supply[5].u_vss
   scan_in[0] scan_in[1] scan_in[2] scan_in[3]
-  test_mode scan_en core_rst_n core_clk bunch_rst_n bist_mode
-  spi_sclk spi_cs_n spi_mosi spi_miso
+  test_mode scan_en core_rst_n bunch_rst_n bist_mode
+  spi_sclk core_clk spi_cs_n spi_mosi spi_miso
   scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 }

@@ -1,4 +1,4 @@
-include = "signoff/roc_chip.limits.toml"
+include = ["signoff/roc_chip.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 
 [files]
@@ -56,3 +56,23 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# Scan flops replace plain ones at the floorplan, and the chains are stitched
+# after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement; scan_in pads drive nothing and scan_out pads are tied low until then"
+
+# Lockup latches join chain segments of different clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch, open while the launching clock is low, where a chain passes from one clock tree to another"
+
+# The output pads drive the board's loads, which lie above their Liberty limits
+# but inside their tables (interface specification, Pads and board)
+[[timing.macro_pin]]
+name = ["g_lane_data[*].u_pad/pad", "u_pad_lane_clk/pad", "g_cmd_out[*].u_pad/pad", "u_pad_spi_miso/pad", "g_scan_out[*].u_pad/pad"]
+reason = "board loads of 3 pF on the lanes and 10 pF on cmd_out, spi_miso and scan_out, inside the pads' delay tables"

@@ -348,6 +348,25 @@ foreach {mux port pad_side} $pad_drivers {
   set y [expr {min(max($pin_y, $core_bottom), [$core yMax] - $row_height)}]
   set x [expr {$core_left + (($x - $core_left) / $site_width) * $site_width}]
   set y [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
+
+  # Take the nearest free place, searching outwards along rows and columns
+  set found {}
+  set reach [expr {400 * $microns}]
+  for {set distance 0} {$found == {} && $distance < $reach} {incr distance $row_height} {
+    foreach {dx dy} [list 0 [expr {-$distance}] 0 $distance [expr {-$distance}] 0 $distance 0] {
+      set cx [expr {$core_left + (($x + $dx - $core_left) / $site_width) * $site_width}]
+      set cy [expr {$core_bottom + (($y + $dy - $core_bottom) / $row_height) * $row_height}]
+      set box [list $cx $cy [expr {$cx + $width}] [expr {$cy + $row_height}]]
+      if {[inside_core $box] && ![overlaps $box $taken]} {
+        set found [list $cx $cy]
+        break
+      }
+    }
+  }
+  if {$found == {}} {
+    utl::error FLW 936 "No free place near the pad of $port for $mux."
+  }
+  lassign $found x y
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   puts "Pad driver $mux at ([expr {$x / double($microns)}], [expr {$y / double($microns)}])"

@@ -94,3 +94,40 @@ foreach buffer {0 1} {
   set corridor_right [expr {[ord::dbu_to_microns [$box xMin]] - $macro_gap}]
   create_blockage -soft -region [list $corridor_left [ord::dbu_to_microns [$box yMin]] $corridor_right [ord::dbu_to_microns [$box yMax]]]
 }
+
+# Block the slits between SRAMs that stand back to back or side by side. No
+# cell there can be tapped, and the tree builder put clock buffers there whose
+# legalization pushed logic 250 um aside.
+set microns [$block getDbUnitsPerMicron]
+set widest_gap [expr {20 * $microns}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    lappend macros [$inst getBBox]
+  }
+}
+set gaps 0
+foreach a $macros {
+  foreach b $macros {
+    if {$a == $b} {
+      continue
+    }
+    # A gap to the right of a, facing b over the rows they share
+    set gap_x [expr {[$b xMin] - [$a xMax]}]
+    set low [expr {max([$a yMin], [$b yMin])}]
+    set high [expr {min([$a yMax], [$b yMax])}]
+    if {$gap_x > 0 && $gap_x < $widest_gap && $high > $low} {
+      odb::dbBlockage_create $block [$a xMax] $low [$b xMin] $high
+      incr gaps
+    }
+    # A gap above a, facing b over the columns they share
+    set gap_y [expr {[$b yMin] - [$a yMax]}]
+    set left [expr {max([$a xMin], [$b xMin])}]
+    set right [expr {min([$a xMax], [$b xMax])}]
+    if {$gap_y > 0 && $gap_y < $widest_gap && $right > $left} {
+      odb::dbBlockage_create $block $left [$a yMax] $right [$b yMin]
+      incr gaps
+    }
+  }
+}
+puts "Macro gaps blocked: $gaps"

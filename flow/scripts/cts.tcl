@@ -1,0 +1,79 @@
+# Clock trees and the timing repair after them
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Build the trees
+repair_clock_inverters
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+
+# Let tree buffers that fell inside a triplication fence stay there. The
+# legalizer keeps other cells out of fences, and moving 1,500 buffers out
+# pushed logic aside by up to 470 um.
+set block [ord::get_db_block]
+set fence_boxes {}
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+  }
+}
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] != "NULL" || [$inst isFixed] || [[$inst getMaster] getType] != "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach fence $fence_boxes {
+    lassign $fence x1 y1 x2 y2 group
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      $group addInst $inst
+      incr fenced
+      break
+    }
+  }
+}
+puts "Cells kept inside fences: $fenced"
+
+# Legalize the tree
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+source $::env(FLOW_SCRIPTS)/clock_roots.tcl
+detailed_placement
+
+# Read the constraints again, now against the built trees. The lane window
+# was cut before the tree, so its exception goes first.
+set ::clock_tree_built 1
+unset_path_exceptions -to [get_ports {lane_data[*]}]
+source $::env(ROC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the trees before repair
+report_clock_skew -setup
+report_clock_skew -hold
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair setup, then hold at both corners
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report what is left
+report_tns
+report_wns
+report_worst_slack -min
+report_metrics 4 "cts final"
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -1,0 +1,146 @@
+# Clock-domain crossings of roc_chip
+
+# Gray pointers
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.g_channel[*].u_channel.g_link[*].u_link.u_write.g_pointer[*].u_copy.copy_q",
+  "u_core.g_channel[*].u_channel.g_link[*].u_link.u_read.g_pointer[*].u_copy.copy_q",
+  "u_core.u_queue.g_write_pointer[*].u_copy.copy_q",
+  "u_core.u_queue.g_read_pointer[*].u_copy.copy_q",
+  "u_core.u_output.u_crossing.g_write_pointer[*].u_copy.copy_q",
+  "u_core.u_output.u_crossing.g_read_pointer[*].u_copy.copy_q",
+]
+reason = "Gray-coded FIFO pointer. Each of its three copies has its own two-flop synchronizer, and the receiving side votes the three synchronized values. The SDC bounds the paths to 8 ns, so the synchronizers see one bit change at a time."
+
+# Flush handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.g_channel[*].u_channel.u_flush.request_*",
+  "u_core.g_channel[*].u_channel.u_flush.acknowledge_*",
+  "u_core.u_queue.u_flush.request_*",
+  "u_core.u_queue.u_flush.acknowledge_*",
+  "u_core.u_output.u_crossing.u_flush.request_*",
+  "u_core.u_output.u_crossing.u_flush.acknowledge_*",
+]
+reason = "Four-phase flush handshake on levels. Each request and acknowledge stays up until the other side has answered it."
+
+# Status levels and event toggles
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.g_channel[*].u_channel.attention_q",
+  "u_core.g_channel[*].u_channel.g_link[*].u_link.u_write.error_toggle_q",
+  "u_core.g_channel[*].u_channel.g_link[*].u_link.u_write.overflow_toggle_q",
+  "u_core.u_trigger.trigger_locked_bunch",
+  "u_core.u_trigger.trigger_error_toggle",
+  "u_core.u_trigger.trigger_corrected_toggle",
+  "u_core.u_output.u_lanes.lanes_running_bunch",
+]
+reason = "Level or toggle from a single flop. The core detects a toggle's edge after the synchronizer, and a link's error toggle flips at most once in four crossings."
+
+# Command request
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_command.request"]
+reason = "Request level of an SPI command. It stays up until the synchronized acknowledge comes back."
+
+# Crossing counter
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_trigger.crossing_gray_bunch"]
+reason = "Gray-coded crossing counter. A BCR changes many bits at once, so the builder takes a value only after two equal samples in a row. The bunch clock holds each value for three core cycles."
+
+# Reset pads
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "bunch_rst_n"]
+modes = ["func", "bist"]
+reason = "Asserted asynchronously and released through the three reset synchronizers of its own domain. Both modes hold test_mode low, so the bypass mux passes the synchronized reset."
+
+# Reset bypass in test mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "bunch_rst_n"]
+modes = ["shift"]
+reason = "In test mode each pad drives its domain's reset through the bypass mux, so that a shifted 0 in a synchronizer never resets a domain. The tester holds both pads inactive while it shifts."
+
+# Pending-event queue entries
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_queue.g_entry[*].stored"]
+reason = "Queue entry, written at the edge at which the write pointer moves and held until the read pointer passes it. The core's head register loads it only when the synchronized write pointer shows it."
+
+# Output crossing words
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_output.u_crossing.g_entry[*].stored"]
+reason = "Output word, written at the edge at which the write pointer moves and held until the read pointer passes it. The lanes take it only while the synchronized write pointer shows it."
+
+# SPI command fields
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_registers.u_issue.g_copy[*].u_copy.copy_q", "u_core.u_registers.u_payload.g_copy[*].u_copy.copy_q"]
+reason = "Command fields, written a core cycle before the request rises. The bunch side captures them once, in the cycle after it sees the synchronized request."
+
+# Settings restore
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_bunch_settings.u_settings.g_copy[*].u_copy.copy_q"]
+reason = "Bunch copies of the settings. The core restores from them once after a core reset, 16 cycles after the reset ends and only while the synchronized acknowledge is low, so no transfer changes them."
+
+# Voted single bits
+[[crossing]]
+scheme = "other"
+from = [
+  "u_core.u_spi.u_request_toggle.g_copy[*].u_copy.copy_q",
+  "u_core.u_bunch_settings.u_request.g_copy[*].u_copy.copy_q",
+  "u_core.u_bunch_settings.u_acknowledge.g_copy[*].u_copy.copy_q",
+  "u_core.u_bunch_settings.u_valid.g_copy[*].u_copy.copy_q",
+  "u_core.u_command.u_spi_state.g_copy[*].u_copy.copy_q",
+  "u_core.g_channel[*].u_channel.g_link[*].u_link.u_receiver.u_state.g_copy[*].u_copy.copy_q",
+]
+to = [
+  "u_core.u_spi.u_request_sync.stage1",
+  "u_core.u_bunch_settings.u_bunch_sync.stage1",
+  "u_core.u_bunch_settings.u_core_sync.stage1",
+  "u_core.u_command.u_acknowledge_sync.stage1",
+  "u_core.u_registers.u_link_aligned_sync.stage1",
+]
+reason = "One bit of a triplicated register, whose three copies meet in a majority voter ahead of a single two-flop synchronizer. The copies load the same next value at the same edge, so they all move in one direction, and a majority is a positive function, so the vote changes once and cannot glitch. An upset copy alone leaves the vote unchanged."
+
+# SPI word
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.word_write", "u_core.u_spi.word_address", "u_core.u_spi.word_data"]
+to = ["u_core.u_spi.spi_write", "u_core.u_spi.spi_address", "u_core.u_spi.spi_write_data"]
+reason = "Finished SPI word, held until the next frame ends, at least 3.2 us later. The core loads it on the edge of the synchronized request toggle. That synchronizer takes the voted toggle, so the load enable cannot be traced to a synchroniser entry."
+
+# Settings word to the bunch copies
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_bunch_settings.snapshot"]
+to = ["u_core.u_bunch_settings.staged"]
+reason = "Settings word, loaded at the edge at which the request rises and held while it is up. The bunch side stages it when it first sees the synchronized request. That synchronizer takes the voted request, so the stage enable cannot be traced to a synchroniser entry."
+
+# Core reset of the SPI word
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clocks.g_reset[*].u_core_reset.stage2"]
+to = ["u_core.u_spi.word_write", "u_core.u_spi.word_address", "u_core.u_spi.word_data", "u_core.u_spi.u_request_toggle.g_copy[*].u_copy.copy_q"]
+reason = "The SPI slave's finished word and request toggle are reset by the synchronized core reset, because spi_sclk runs only inside a frame and could not release a synchronizer of its own. The release is asynchronous to spi_sclk, so the interface requires 100 ns from the rise of core_rst_n to the 32nd rising edge of a frame that must be executed."
+
+# SPI response
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_registers.spi_response"]
+to = ["u_core.u_spi.shift", "spi_miso"]
+reason = "Held data. The response register changes a few core cycles after a frame ends, and the interface leaves at least 500 ns from the 32nd rising edge to the first rising edge of the next frame, at which the shift register loads it. Bit 31 reaches spi_miso through the first-bit mux from the fall of spi_cs_n, within the same time."
+
+# Chain ends in functional mode
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "The last flop of a scan chain drives scan_out in every mode, but the port carries data only in shift mode, in which every chain runs on the shift clock."
