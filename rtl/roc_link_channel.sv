@@ -87,8 +87,12 @@ module roc_link_channel #(
   logic [15:0]       expire_limit_local;
   logic [15:0]       horizon_local;
   logic [15:0]       crossing_local;
-  logic              event_view_load;
+  logic              event_load;
+  logic              crossing_load;
+  logic              limits_load;
   logic              clk_event_view;
+  logic              clk_crossing_view;
+  logic              clk_limits_view;
 
   // Compare crossings modulo 2^16
   function automatic logic older(input logic [15:0] a, input logic [15:0] b);
@@ -98,15 +102,16 @@ module roc_link_channel #(
   // Register the builder's event view and the link enables at the channel entry
   // The builder sits at the east end of the core, so these wires cross most of the channel. A
   // register here keeps them out of the read side's compare and pop path, and the builder waits
-  // for it before it starts an event.
-  assign event_view_load = {link_enable_core, current_valid, current_crossing, expire_limit, horizon,
-                            crossing_core} !=
-                           {link_enable_local, current_valid_local, current_crossing_local, expire_limit_local,
-                            horizon_local, crossing_local};
+  // for it before it starts an event. The crossing and the limits move once a crossing but one
+  // cycle apart, so each group has its own gate and loads once for each change.
+  assign event_load    = {link_enable_core, current_valid, current_crossing} !=
+                         {link_enable_local, current_valid_local, current_crossing_local};
+  assign crossing_load = crossing_core != crossing_local;
+  assign limits_load   = {expire_limit, horizon} != {expire_limit_local, horizon_local};
 
   roc_clock_gate u_event_view_gate (
     .clk         (clk_core_root),
-    .enable      (event_view_load),
+    .enable      (event_load),
     .test_enable (scan_en),
     .gated_clk   (clk_event_view)
   );
@@ -116,16 +121,42 @@ module roc_link_channel #(
       link_enable_local      <= '0;
       current_valid_local    <= 1'b0;
       current_crossing_local <= '0;
-      expire_limit_local     <= '0;
-      horizon_local          <= '0;
-      crossing_local         <= '0;
     end else begin
       link_enable_local      <= link_enable_core;
       current_valid_local    <= current_valid;
       current_crossing_local <= current_crossing;
-      expire_limit_local     <= expire_limit;
-      horizon_local          <= horizon;
-      crossing_local         <= crossing_core;
+    end
+  end
+
+  roc_clock_gate u_crossing_view_gate (
+    .clk         (clk_core_root),
+    .enable      (crossing_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_crossing_view)
+  );
+
+  always_ff @(posedge clk_crossing_view or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      crossing_local <= '0;
+    end else begin
+      crossing_local <= crossing_core;
+    end
+  end
+
+  roc_clock_gate u_limits_view_gate (
+    .clk         (clk_core_root),
+    .enable      (limits_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_limits_view)
+  );
+
+  always_ff @(posedge clk_limits_view or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      expire_limit_local <= '0;
+      horizon_local      <= '0;
+    end else begin
+      expire_limit_local <= expire_limit;
+      horizon_local      <= horizon;
     end
   end
 
