@@ -68,6 +68,9 @@ module roc_link #(
   logic        read_issued_q;
   logic [31:0] read_data;
 
+  logic        attention_core;
+  logic        clk_link_monitor;
+
   logic        error_toggle_q;
   logic        overflow_toggle_q;
   logic [1:0]  toggle_sync;
@@ -158,11 +161,30 @@ module roc_link #(
     .bist_fail     (bist_fail)
   );
 
+  // Wake this link's core-side synchronizers on its own flag
+  // The flag is sampled on the channel's monitor clock. That clock follows the OR of the link flags
+  // one bunch cycle later, so this synchronizer sees the flag fall before the clock stops.
+  roc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_attention_sync (
+    .clk      (clk_monitor),
+    .rst_n    (core_rst_n[0]),
+    .async_in (attention),
+    .sync_out (attention_core)
+  );
+
+  roc_clock_gate u_monitor_gate (
+    .clk         (clk_monitor),
+    .enable      (attention_core || flush_core || monitor_busy),
+    .test_enable (scan_en),
+    .gated_clk   (clk_link_monitor)
+  );
+
   // Synchronize the write pointer copies
   roc_sync_vote #(
     .WIDTH (10)
   ) u_write_pointer_sync (
-    .clk      (clk_monitor),
+    .clk      (clk_link_monitor),
     .rst_n    (core_rst_n[0]),
     .async_a  (write_gray_copy[0]),
     .async_b  (write_gray_copy[1]),
@@ -174,13 +196,13 @@ module roc_link #(
   roc_sync #(
     .WIDTH (2)
   ) u_event_sync (
-    .clk      (clk_monitor),
+    .clk      (clk_link_monitor),
     .rst_n    (core_rst_n[0]),
     .async_in ({error_toggle_q, overflow_toggle_q}),
     .sync_out (toggle_sync)
   );
 
-  always_ff @(posedge clk_monitor or negedge core_rst_n[0]) begin
+  always_ff @(posedge clk_link_monitor or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
       toggle_seen_q <= '0;
     end else begin
