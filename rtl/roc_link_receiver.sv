@@ -46,6 +46,12 @@ module roc_link_receiver (
   logic         boundary;
   logic [1:0]   comma_at;
   logic [9:0]   character;
+  logic         decoder_hold;
+  logic [9:0]   decoder_code;
+  logic         decoded_control;
+  logic         decoded_code_error;
+  logic         decoded_disparity_error;
+  logic         decoded_disparity_out;
   logic         character_comma;
 
   logic [7:0]   data;
@@ -134,15 +140,27 @@ module roc_link_receiver (
   assign character       = state.offset ? stream[10:1] : stream[9:0];
   assign character_comma = comma_at[state.offset];
 
+  // Hold the decoder input while the link dozes
+  // Every boundary character of a dozing link is a K28.5 that follows the running disparity, so its
+  // decoded flags are given directly. Without the hold, the idle stream toggles the decoder and the
+  // hit word behind it in every bunch cycle.
+  assign decoder_hold = state.dozing && idle_continues;
+  assign decoder_code = decoder_hold ? '0 : character;
+
   roc_8b10b_decoder u_decoder (
-    .code            (character),
+    .code            (decoder_code),
     .disparity_in    (disparity_now),
     .data            (data),
-    .control         (control),
-    .code_error      (code_error),
-    .disparity_error (disparity_error),
-    .disparity_out   (disparity_out)
+    .control         (decoded_control),
+    .code_error      (decoded_code_error),
+    .disparity_error (decoded_disparity_error),
+    .disparity_out   (decoded_disparity_out)
   );
+
+  assign control         = decoder_hold || decoded_control;
+  assign code_error      = !decoder_hold && decoded_code_error;
+  assign disparity_error = !decoder_hold && decoded_disparity_error;
+  assign disparity_out   = decoder_hold ? !disparity_now : decoded_disparity_out;
 
   assign character_bad  = code_error || disparity_error || (control && !character_comma);
   assign character_data = !control && !code_error && !disparity_error;
