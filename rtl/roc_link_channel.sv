@@ -87,6 +87,7 @@ module roc_link_channel #(
   logic [15:0]       expire_limit_local;
   logic [15:0]       horizon_local;
   logic [15:0]       crossing_local;
+  logic              view_awake;
   logic              event_load;
   logic              crossing_load;
   logic              limits_load;
@@ -106,8 +107,15 @@ module roc_link_channel #(
   // cycle apart, so each group has its own gate and loads once for each change.
   assign event_load    = {link_enable_core, current_valid, current_crossing} !=
                          {link_enable_local, current_valid_local, current_crossing_local};
-  assign crossing_load = crossing_core != crossing_local;
-  assign limits_load   = {expire_limit, horizon} != {expire_limit_local, horizon_local};
+  assign crossing_load = view_awake && (crossing_core != crossing_local);
+  assign limits_load   = view_awake && ({expire_limit, horizon} != {expire_limit_local, horizon_local});
+
+  // Hold the crossing and the limits while the channel has no word, no event and no flush
+  // Nothing reads them then. A word reaches the read side's compare two cycles after the
+  // FIFO leaves empty, and an event reaches the group select with its entry register, so
+  // both groups have loaded again by then.
+  assign view_awake = current_valid || current_valid_local || (|buffered) || flush_core || flush_q ||
+                      flushed_valid_q;
 
   roc_clock_gate u_event_view_gate (
     .clk         (clk_core_root),
@@ -163,14 +171,15 @@ module roc_link_channel #(
   // One handshake serves all four FIFOs, because they share both resets and bist_mode.
   // BIST holds them flushed.
   roc_flush_handshake u_flush (
-    .clk_a   (clk_bunch_root),
-    .rst_a_n (bunch_rst_n[0]),
-    .clk_b   (clk_core_root),
-    .rst_b_n (core_rst_n[0]),
-    .flush_a (flush_a),
-    .open_a  (),
-    .flush_b (flush_b),
-    .open_b  ()
+    .clk_a       (clk_bunch_root),
+    .rst_a_n     (bunch_rst_n[0]),
+    .clk_b       (clk_core_root),
+    .rst_b_n     (core_rst_n[0]),
+    .test_enable (scan_en),
+    .flush_a     (flush_a),
+    .open_a      (),
+    .flush_b     (flush_b),
+    .open_b      ()
   );
 
   roc_sync u_bist_bunch (
