@@ -30,14 +30,15 @@ module roc_event_queue (
   logic open_core;
 
   roc_flush_handshake u_flush (
-    .clk_a   (clk_bunch_root),
-    .rst_a_n (bunch_rst_n[0]),
-    .clk_b   (clk_core_root),
-    .rst_b_n (core_rst_n[0]),
-    .flush_a (flush_bunch),
-    .open_a  (open_bunch),
-    .flush_b (flush_core),
-    .open_b  (open_core)
+    .clk_a       (clk_bunch_root),
+    .rst_a_n     (bunch_rst_n[0]),
+    .clk_b       (clk_core_root),
+    .rst_b_n     (core_rst_n[0]),
+    .test_enable (scan_en),
+    .flush_a     (flush_bunch),
+    .open_a      (open_bunch),
+    .flush_b     (flush_core),
+    .open_b      (open_core)
   );
 
   // Convert a Gray pointer to binary
@@ -66,10 +67,25 @@ module roc_event_queue (
   logic [4:0] write_gray_core;
   logic [4:0] read_gray_bunch;
 
+  // Synchronize the read pointer only while triggers are outstanding
+  // The read pointer cannot pass the write pointer, so once its synchronized copy has caught up
+  // it cannot move again before the next trigger.
+  logic read_sync_enable;
+  logic clk_read_sync;
+
+  assign read_sync_enable = flush_bunch || (write_gray != read_gray_bunch);
+
+  roc_clock_gate u_read_sync_gate (
+    .clk         (clk_bunch_root),
+    .enable      (read_sync_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_read_sync)
+  );
+
   roc_sync_vote #(
     .WIDTH (5)
   ) u_read_sync (
-    .clk      (clk_bunch_root),
+    .clk      (clk_read_sync),
     .rst_n    (bunch_rst_n[0]),
     .async_a  (read_copy[0]),
     .async_b  (read_copy[1]),

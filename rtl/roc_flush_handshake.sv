@@ -4,6 +4,7 @@ module roc_flush_handshake (
   input  logic rst_a_n,
   input  logic clk_b,
   input  logic rst_b_n,
+  input  logic test_enable,
   output logic flush_a,
   output logic open_a,
   output logic flush_b,
@@ -38,8 +39,33 @@ module roc_flush_handshake (
     .sync_out ({request_a_at_b, acknowledge_a_at_b})
   );
 
+  // Clock the handshake flops of each side only while a request or acknowledge is up
+  // Only the synchronizers watch the other side in every cycle. Once all these are low, the
+  // flops below would keep their low values anyway.
+  logic busy_a;
+  logic busy_b;
+  logic clk_handshake_a;
+  logic clk_handshake_b;
+
+  assign busy_a = request_a || acknowledge_a || flush_a || request_b_at_a || acknowledge_b_at_a;
+  assign busy_b = request_b || acknowledge_b || flush_b || request_a_at_b || acknowledge_a_at_b;
+
+  roc_clock_gate u_gate_a (
+    .clk         (clk_a),
+    .enable      (busy_a),
+    .test_enable (test_enable),
+    .gated_clk   (clk_handshake_a)
+  );
+
+  roc_clock_gate u_gate_b (
+    .clk         (clk_b),
+    .enable      (busy_b),
+    .test_enable (test_enable),
+    .gated_clk   (clk_handshake_b)
+  );
+
   // A reset raises the request, which stays up until the other side acknowledges it
-  always_ff @(posedge clk_a or negedge rst_a_n) begin
+  always_ff @(posedge clk_handshake_a or negedge rst_a_n) begin
     if (!rst_a_n) begin
       request_a     <= 1'b1;
       acknowledge_a <= 1'b0;
@@ -54,7 +80,7 @@ module roc_flush_handshake (
   end
 
   // Side B mirrors side A
-  always_ff @(posedge clk_b or negedge rst_b_n) begin
+  always_ff @(posedge clk_handshake_b or negedge rst_b_n) begin
     if (!rst_b_n) begin
       request_b     <= 1'b1;
       acknowledge_b <= 1'b0;

@@ -25,14 +25,15 @@ module roc_output_crossing (
   logic open_bunch;
 
   roc_flush_handshake u_flush (
-    .clk_a   (clk_core_root),
-    .rst_a_n (core_rst_n[0]),
-    .clk_b   (clk_bunch_root),
-    .rst_b_n (bunch_rst_n[0]),
-    .flush_a (flush_core),
-    .open_a  (open_core),
-    .flush_b (flush_bunch),
-    .open_b  (open_bunch)
+    .clk_a       (clk_core_root),
+    .rst_a_n     (core_rst_n[0]),
+    .clk_b       (clk_bunch_root),
+    .rst_b_n     (bunch_rst_n[0]),
+    .test_enable (scan_en),
+    .flush_a     (flush_core),
+    .open_a      (open_core),
+    .flush_b     (flush_bunch),
+    .open_b      (open_bunch)
   );
 
   assign crossing_open = open_core;
@@ -63,10 +64,25 @@ module roc_output_crossing (
   logic [2:0] write_gray_bunch;
   logic [2:0] read_gray_core;
 
+  // Synchronize the read pointer only while words are outstanding
+  // The read pointer cannot pass the write pointer, so once its synchronized copy has caught up
+  // it cannot move again before the next push.
+  logic read_sync_enable;
+  logic clk_read_sync;
+
+  assign read_sync_enable = flush_core || (write_gray != read_gray_core);
+
+  roc_clock_gate u_read_sync_gate (
+    .clk         (clk_core_root),
+    .enable      (read_sync_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_read_sync)
+  );
+
   roc_sync_vote #(
     .WIDTH (3)
   ) u_read_sync (
-    .clk      (clk_core_root),
+    .clk      (clk_read_sync),
     .rst_n    (core_rst_n[0]),
     .async_a  (read_copy[0]),
     .async_b  (read_copy[1]),

@@ -14,14 +14,15 @@ module link_flush_handshake_tb;
   int   failures;
 
   roc_flush_handshake dut (
-    .clk_a   (clk_a),
-    .rst_a_n (rst_a_n),
-    .clk_b   (clk_b),
-    .rst_b_n (rst_b_n),
-    .flush_a (flush_a),
-    .open_a  (open_a),
-    .flush_b (flush_b),
-    .open_b  (open_b)
+    .clk_a       (clk_a),
+    .rst_a_n     (rst_a_n),
+    .clk_b       (clk_b),
+    .rst_b_n     (rst_b_n),
+    .test_enable (1'b0),
+    .flush_a     (flush_a),
+    .open_a      (open_a),
+    .flush_b     (flush_b),
+    .open_b      (open_b)
   );
 
   // Side A on the bunch clock, side B on the core clock
