@@ -634,14 +634,23 @@ Only the following flops are clocked in every cycle.
 
 * In each link, the two capture flops and the 10-bit shift register. A combinational detector on the
   shift register recognizes the idle stream and opens the receiver's gates when anything else arrives.
+  While the link dozes, the decoder's input is held at zero and its flags are taken as those of a
+  K28.5 of the running disparity, which every boundary character of a dozing link is. The idle
+  stream then toggles neither the decoder nor the hit word behind it.
 * The trigger sampler (the 5-bit frame register and the frame phase counter).
 * The crossing counter and its Gray copy, and the synchronizer of that copy in the core.
-* The reset synchronizers and the five flush handshakes (seven flops on each side of each).
+* The reset synchronizers and the synchronizers of the five flush handshakes (four flops on each side
+  of each). The other three flops on each side run on a gate that is open only while a request,
+  an acknowledge or the flush is up.
 * The activity flag of each channel, in the bunch domain, and its synchronizer in the core.
-* The other two-flop synchronizers: the pointers of the queue and the output crossing, the settings
-  transfer, the SPI request, the command request and its acknowledge, the status levels and toggles
-  that the registers read, the lane state, and ``bist_mode`` in each channel and in the BIST
+* The other two-flop synchronizers: the write pointers of the queue and the output crossing, the
+  settings transfer, the SPI request, the command request and its acknowledge, the status levels and
+  toggles that the registers read, the lane state, and ``bist_mode`` in each channel and in the BIST
   controller.
+
+The read-pointer synchronizers of the queue and the output crossing run only during a flush and while
+their synchronized read pointer differs from the write pointer. A read pointer never passes its write
+pointer, so once the synchronized copy has caught up it cannot change before the next write.
 
 Alignment state, decoders, word assembly and write sides are gated. The lanes stop after four K28.5
 characters with nothing to send, and the command lines are low when idle.
@@ -651,15 +660,24 @@ flag in the bunch domain, the OR of a flag in each of its links. A link's flag r
 the last character of a word, five crossings before the write pointer moves, so *R* is unchanged. It
 stays up while the write side sees words in the FIFO (its write pointer differs from the synchronized
 read pointer), for four crossings after a link error or overflow, and during a flush. The channel's
-flag crosses on an always-on two-flop synchronizer. The write-pointer and event synchronizers of the
-channel's four links run on a core clock that the synchronized flag opens, and that also stays open
-during a flush and until a pending event toggle has been seen. The flag falls only after the read side
-has emptied the FIFO, which it cannot do before it has seen the last write pointer. The write side
-clocks its read-pointer synchronizer with the link's gated clock, which runs while the receiver is
-awake or the link's flag is up.
+flag crosses on an always-on two-flop synchronizer and opens the channel's monitor clock. On that
+clock each link synchronizes its own flag, and that flag opens the clock of the link's write-pointer
+and event synchronizers, which also stays open during a flush and until a pending event toggle has been
+seen. A saturated link therefore keeps only its own synchronizers running, not those of the three
+other links. The channel's flag follows the OR of the link flags one bunch cycle later, so each link
+sees its flag fall before the monitor clock stops. The link's synchronizers start at most 67 ns
+after its flag rises, well before the write pointer moves 125 ns after it. The flag falls only after
+the read side has emptied the FIFO, which it cannot do before it has seen the last write pointer. The
+write side clocks its read-pointer synchronizer with the link's gated clock, which runs while the
+receiver is awake or the link's flag is up.
 
 The other synchronizers run every core cycle. ``crossing_core``, ``horizon`` and ``expire_limit`` load
-only when their value changes, about once a crossing.
+only when their value changes, about once a crossing. Each channel's entry register loads in three
+gated groups: the current event with the link enables, the crossing counter, and the two limits. The
+crossing and limit groups load once for each change and are held while the channel has no buffered
+word, no current event and no flush in progress, because nothing in the channel reads them then. They
+load again in the cycle after a FIFO leaves empty or an event starts, before a read side or the group
+select compares against them.
 
 Power budget
 ------------
