@@ -284,9 +284,11 @@ module roc_event_builder (
     assign candidate_binary[bit_index] = ^crossing_candidate[15:bit_index];
   end
 
+  // Load the candidate only when the sample changes. The fresh flag runs on the unit clock,
+  // which is open whenever the flag can change.
   roc_clock_gate u_candidate_gate (
     .clk         (clk_unit),
-    .enable      (crossing_enable),
+    .enable      (candidate_load),
     .test_enable (scan_en),
     .gated_clk   (clk_candidate)
   );
@@ -294,10 +296,16 @@ module roc_event_builder (
   always_ff @(posedge clk_candidate or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
       crossing_candidate <= '0;
-      candidate_fresh    <= 1'b0;
     end else begin
       crossing_candidate <= crossing_sync;
-      candidate_fresh    <= candidate_load;
+    end
+  end
+
+  always_ff @(posedge clk_unit or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      candidate_fresh <= 1'b0;
+    end else begin
+      candidate_fresh <= candidate_load;
     end
   end
 
