@@ -644,9 +644,11 @@ Only the following flops are clocked in every cycle.
   an acknowledge or the flush is up.
 * The activity flag of each channel, in the bunch domain, and its synchronizer in the core.
 * The other two-flop synchronizers: the write pointers of the queue and the output crossing, the
-  settings transfer, the SPI request, the command request and its acknowledge, the status levels and
-  toggles that the registers read, the lane state, and ``bist_mode`` in each channel and in the BIST
-  controller.
+  settings transfer, the SPI request, the command request and its acknowledge, the trigger-line
+  status and toggles that the registers read, the lane state, and ``bist_mode`` in each channel and
+  in the BIST controller.
+* The 2-bit phase counter of the registers. The link alignment levels that ``LINK_ALIGNED`` reads are
+  synchronized on a gate that this counter opens in every fourth core cycle.
 
 The read-pointer synchronizers of the queue and the output crossing run only during a flush and while
 their synchronized read pointer differs from the write pointer. A read pointer never passes its write

@@ -235,6 +235,28 @@ module roc_registers (
   assign latency_minimum = {2'b00, bound_core} + 10'd26;
   assign config_error = latency_core < latency_minimum || bound_core > 8'd226;
 
+  // Sample the link alignment in every fourth cycle
+  // It is read only over SPI, so a sample up to 33 ns old serves as well as a fresh one. The
+  // trigger-line reports stay on the root clock, because their increment must meet a clear in
+  // the cycle that the requests table gives.
+  logic [1:0] status_phase;
+  logic       clk_status;
+
+  always_ff @(posedge clk_core_root or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      status_phase <= '0;
+    end else begin
+      status_phase <= status_phase + 2'd1;
+    end
+  end
+
+  roc_clock_gate u_status_gate (
+    .clk         (clk_core_root),
+    .enable      (status_phase == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (clk_status)
+  );
+
   // Synchronize the status levels
   logic [11:0] link_aligned;
   logic        trigger_locked;
@@ -243,7 +265,7 @@ module roc_registers (
   roc_sync #(
     .WIDTH (12)
   ) u_link_aligned_sync (
-    .clk      (clk_core_root),
+    .clk      (clk_status),
     .rst_n    (core_rst_n[0]),
     .async_in (link_aligned_bunch),
     .sync_out (link_aligned)
