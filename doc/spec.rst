@@ -195,8 +195,9 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
    * - Link FIFO, pending-event queue and output crossing pointers
      - Gray-coded pointer in three copies registered in its own domain, each copy on its own two-flop
        synchronizer in the other, and a bitwise vote of the three there (``roc_sync_vote``)
-   * - Link activity flag, one per channel
-     - Two-flop synchronizer that is always clocked (see Power and clock gating)
+   * - Link activity flags, one per channel and one per link, and the queue's activity flag
+     - Two-flop synchronizer, always clocked for the channel and queue flags and on the channel's
+       monitor clock for the link flags (see Power and clock gating)
    * - Flush requests and acknowledges
      - Four-phase handshake on levels, two-flop synchronizers (see Resets)
    * - Settings sent between the core and bunch copies
@@ -450,10 +451,10 @@ A read side discards a hit, without showing it to the builder, when its crossing
 crossing of the oldest pending trigger, or with neither the value ``crossing_core`` - *L* - 8.
 
 The margin of 8 crossings covers the path of a trigger from its last bit to the core. Decoding and the
-queue write take two crossings, and the pointer synchronizer, the queue head register and
-``expire_limit`` about five core cycles more. Without the margin, a hit of crossing *T* would be
-discarded when the counter passes *T* + *L*, just before its trigger becomes visible in the core. With
-it, at least five crossings are left in hand. Hits whose crossing was triggered are never discarded
+queue write take two crossings, and the queue's activity flag, the pointer synchronizer that it
+opens, the queue head register and ``expire_limit`` about nine core cycles more. Without the margin,
+a hit of crossing *T* would be discarded when the counter passes *T* + *L*, just before its trigger
+becomes visible in the core. With it, at least three crossings are left in hand. Hits whose crossing was triggered are never discarded
 by the third rule, because their trigger is pending by then.
 
 Event builder and throughput
@@ -643,8 +644,8 @@ Only the following flops are clocked in every cycle.
   of each). The other three flops on each side run on a gate that is open only while a request,
   an acknowledge or the flush is up.
 * The activity flag of each channel, in the bunch domain, and its synchronizer in the core.
-* The other two-flop synchronizers: the write pointers of the queue and the output crossing, the
-  settings transfer, the SPI request, the command request and its acknowledge, the trigger-line
+* The other two-flop synchronizers: the write pointer of the output crossing, the queue's activity
+  flag, the settings transfer, the SPI request, the command request and its acknowledge, the trigger-line
   status and toggles that the registers read, the lane state, and ``bist_mode`` in each channel and
   in the BIST controller.
 * The 2-bit phase counter of the registers. The link alignment levels that ``LINK_ALIGNED`` reads are
@@ -652,7 +653,10 @@ Only the following flops are clocked in every cycle.
 
 The read-pointer synchronizers of the queue and the output crossing run only during a flush and while
 their synchronized read pointer differs from the write pointer. A read pointer never passes its write
-pointer, so once the synchronized copy has caught up it cannot change before the next write.
+pointer, so once the synchronized copy has caught up it cannot change before the next write. The
+queue's write-pointer synchronizer runs on a gate that a bunch-domain activity flag opens. The flag
+rises with each write and stays up during a flush and while the synchronized read pointer differs
+from the write pointer, so when it falls the core has already seen the last write pointer.
 
 Alignment state, decoders, word assembly and write sides are gated. The lanes stop after four K28.5
 characters with nothing to send, and the command lines are low when idle.

@@ -93,17 +93,6 @@ module roc_event_queue (
     .sync_out (read_gray_bunch)
   );
 
-  roc_sync_vote #(
-    .WIDTH (5)
-  ) u_write_sync (
-    .clk      (clk_core_root),
-    .rst_n    (core_rst_n[0]),
-    .async_a  (write_copy[0]),
-    .async_b  (write_copy[1]),
-    .async_c  (write_copy[2]),
-    .sync_out (write_gray_core)
-  );
-
   // Accept a trigger into a free entry
   logic [4:0] write_gray_next;
   logic [3:0] write_index;
@@ -137,6 +126,48 @@ module roc_event_queue (
   end
 
   assign write_gray = write_vote[0];
+
+  // Raise the activity flag with each write and hold it until the read pointer has caught up
+  // The core cannot move its read pointer past a write pointer that it has not seen, so when the
+  // flag falls the write-pointer synchronizer already holds the last value.
+  logic activity_q;
+  logic activity_core;
+  logic clk_write_sync;
+
+  always_ff @(posedge clk_bunch_root or negedge bunch_rst_n[0]) begin
+    if (!bunch_rst_n[0]) begin
+      activity_q <= 1'b1;
+    end else begin
+      activity_q <= write_update || flush_bunch || (write_gray != read_gray_bunch);
+    end
+  end
+
+  roc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_activity_sync (
+    .clk      (clk_core_root),
+    .rst_n    (core_rst_n[0]),
+    .async_in (activity_q),
+    .sync_out (activity_core)
+  );
+
+  roc_clock_gate u_write_sync_gate (
+    .clk         (clk_core_root),
+    .enable      (activity_core || flush_core),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write_sync)
+  );
+
+  roc_sync_vote #(
+    .WIDTH (5)
+  ) u_write_sync (
+    .clk      (clk_write_sync),
+    .rst_n    (core_rst_n[0]),
+    .async_a  (write_copy[0]),
+    .async_b  (write_copy[1]),
+    .async_c  (write_copy[2]),
+    .sync_out (write_gray_core)
+  );
 
   // Count dropped triggers, with 15 after a flush
   logic [3:0] dropped;
