@@ -42,7 +42,6 @@ module roc_link_write (
   logic [1:0]  event_hold_q;
   logic [1:0]  error_hold_q;
 
-  logic [15:0] crossing_seen;
   logic [7:0]  upper;
   logic        marker_needed;
   logic        write_marker;
@@ -88,10 +87,7 @@ module roc_link_write (
   assign full = (write_gray[9:8] == ~read_gray_sync[9:8]) && (write_gray[7:0] == read_gray_sync[7:0]);
 
   // Extend the stamp
-  // The crossing counter is taken only with a stamp, so that its steps leave the marker logic and the
-  // FIFO write data still between words.
-  assign crossing_seen = stamp_valid ? crossing_bunch : '0;
-  assign upper         = crossing_seen[15:8] - {7'd0, stamp > crossing_seen[7:0]};
+  assign upper         = crossing_bunch[15:8] - {7'd0, stamp > crossing_bunch[7:0]};
   assign marker_needed = marker_needed_q || (upper != epoch_q);
 
   // The marker is written with the first character of a word, so that the hit itself is
