@@ -919,9 +919,9 @@ sampler, the crossing counter, the bunch tree and the crossing number bus togeth
 * The always-on synchronizers and handshake flops, 0.90 mW. The estimate counts a flush handshake of
   seven flops on each side at each of the fourteen FIFOs, and the activity flags, the settings transfer
   and the reset synchronizers add the rest. Of these flops, 132 run at 120 MHz (5.4 uW each). The RTL
-  has five handshakes and one activity flag per channel, but clocks the crossing counter's and the
-  registers' status synchronizers in every cycle. Together that lowers the floor by a few tenths of a
-  milliwatt, far less than the gap to the target.
+  has five handshakes, each clocking only its four synchronizer flops on each side while no flush
+  runs, and one activity flag per channel and one for the queue. It still clocks the crossing
+  counter's synchronizer in every cycle.
 * The 276 clock gates fed from ungated trees, 0.70 mW. Of these, 155 sit on the core root at 120 MHz
   (3.6 uW each), most of them the per-copy gates of triplicated registers.
 * The ungated core tree, 0.48 mW, which must reach those flops and gates in every channel.
@@ -930,6 +930,42 @@ The first synthesis replaces the flop and gate counts with the netlist's, and th
 final netlist, with the activity of the workload, partial and idle bench runs, gives the figures that
 count. Full-load power is never raised to improve a ratio. If the figures confirm this budget, both
 ratios stand as listed misses with this cause.
+
+Figures at synthesis
+^^^^^^^^^^^^^^^^^^^^
+
+The power script on the synthesized netlist, without parasitics and so without wire capacitance or
+the clock trees, gives these figures. The first column is the RTL before the gating described under
+Always-on set, the second is after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Before
+     - After
+     - Target
+   * - Full load
+     - 16.26 mW
+     - 15.20 mW
+     - reference
+   * - Partial
+     - 12.30 mW (75.6%)
+     - 6.54 mW (43.0%)
+     - at most 40%
+   * - Idle
+     - 5.50 mW (33.8%)
+     - 3.07 mW (20.2%)
+     - at most 15%
+
+Most of the partial saving comes from the per-link monitor gates, since a saturated link no longer
+keeps the write-pointer synchronizers of the three other links in its channel running. Most of the
+idle saving comes from the channel entry registers, the held decoder input and the gated handshakes.
+In idle the remaining 3.07 mW is mostly floor: the shift registers and their idle detectors (0.75 mW),
+the core root clock net (0.28 mW), the builder's crossing synchronizer, crossing registers and limits
+(0.50 mW), the bunch crossing counter and trigger sampler (0.24 mW), and 0.67 mW in clock gates, most
+of them the per-copy gates of triplicated registers and the read-side gates, all on the root. Both
+ratios are still missed.
 
 Floorplan
 =========
