@@ -195,8 +195,9 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
    * - Link FIFO, pending-event queue and output crossing pointers
      - Gray-coded pointer in three copies registered in its own domain, each copy on its own two-flop
        synchronizer in the other, and a bitwise vote of the three there (``roc_sync_vote``)
-   * - Link activity flag, one per channel
-     - Two-flop synchronizer that is always clocked (see Power and clock gating)
+   * - Link activity flags, one per channel and one per link, and the queue's activity flag
+     - Two-flop synchronizer, always clocked for the channel and queue flags and on the channel's
+       monitor clock for the link flags (see Power and clock gating)
    * - Flush requests and acknowledges
      - Four-phase handshake on levels, two-flop synchronizers (see Resets)
    * - Settings sent between the core and bunch copies
@@ -450,10 +451,10 @@ A read side discards a hit, without showing it to the builder, when its crossing
 crossing of the oldest pending trigger, or with neither the value ``crossing_core`` - *L* - 8.
 
 The margin of 8 crossings covers the path of a trigger from its last bit to the core. Decoding and the
-queue write take two crossings, and the pointer synchronizer, the queue head register and
-``expire_limit`` about five core cycles more. Without the margin, a hit of crossing *T* would be
-discarded when the counter passes *T* + *L*, just before its trigger becomes visible in the core. With
-it, at least five crossings are left in hand. Hits whose crossing was triggered are never discarded
+queue write take two crossings, and the queue's activity flag, the pointer synchronizer that it
+opens, the queue head register and ``expire_limit`` about nine core cycles more. Without the margin,
+a hit of crossing *T* would be discarded when the counter passes *T* + *L*, just before its trigger
+becomes visible in the core. With it, at least three crossings are left in hand. Hits whose crossing was triggered are never discarded
 by the third rule, because their trigger is pending by then.
 
 Event builder and throughput
@@ -634,14 +635,28 @@ Only the following flops are clocked in every cycle.
 
 * In each link, the two capture flops and the 10-bit shift register. A combinational detector on the
   shift register recognizes the idle stream and opens the receiver's gates when anything else arrives.
+  While the link dozes, the decoder's input is held at zero and its flags are taken as those of a
+  K28.5 of the running disparity, which every boundary character of a dozing link is. The idle
+  stream then toggles neither the decoder nor the hit word behind it.
 * The trigger sampler (the 5-bit frame register and the frame phase counter).
 * The crossing counter and its Gray copy, and the synchronizer of that copy in the core.
-* The reset synchronizers and the five flush handshakes (seven flops on each side of each).
+* The reset synchronizers and the synchronizers of the five flush handshakes (four flops on each side
+  of each). The other three flops on each side run on a gate that is open only while a request,
+  an acknowledge or the flush is up.
 * The activity flag of each channel, in the bunch domain, and its synchronizer in the core.
-* The other two-flop synchronizers: the pointers of the queue and the output crossing, the settings
-  transfer, the SPI request, the command request and its acknowledge, the status levels and toggles
-  that the registers read, the lane state, and ``bist_mode`` in each channel and in the BIST
-  controller.
+* The other two-flop synchronizers: the write pointer of the output crossing, the queue's activity
+  flag, the settings transfer, the SPI request, the command request and its acknowledge, the trigger-line
+  status and toggles that the registers read, the lane state, and ``bist_mode`` in each channel and
+  in the BIST controller.
+* The 2-bit phase counter of the registers. The link alignment levels that ``LINK_ALIGNED`` reads are
+  synchronized on a gate that this counter opens in every fourth core cycle.
+
+The read-pointer synchronizers of the queue and the output crossing run only during a flush and while
+their synchronized read pointer differs from the write pointer. A read pointer never passes its write
+pointer, so once the synchronized copy has caught up it cannot change before the next write. The
+queue's write-pointer synchronizer runs on a gate that a bunch-domain activity flag opens. The flag
+rises with each write and stays up during a flush and while the synchronized read pointer differs
+from the write pointer, so when it falls the core has already seen the last write pointer.
 
 Alignment state, decoders, word assembly and write sides are gated. The lanes stop after four K28.5
 characters with nothing to send, and the command lines are low when idle.
@@ -651,15 +666,24 @@ flag in the bunch domain, the OR of a flag in each of its links. A link's flag r
 the last character of a word, five crossings before the write pointer moves, so *R* is unchanged. It
 stays up while the write side sees words in the FIFO (its write pointer differs from the synchronized
 read pointer), for four crossings after a link error or overflow, and during a flush. The channel's
-flag crosses on an always-on two-flop synchronizer. The write-pointer and event synchronizers of the
-channel's four links run on a core clock that the synchronized flag opens, and that also stays open
-during a flush and until a pending event toggle has been seen. The flag falls only after the read side
-has emptied the FIFO, which it cannot do before it has seen the last write pointer. The write side
-clocks its read-pointer synchronizer with the link's gated clock, which runs while the receiver is
-awake or the link's flag is up.
+flag crosses on an always-on two-flop synchronizer and opens the channel's monitor clock. On that
+clock each link synchronizes its own flag, and that flag opens the clock of the link's write-pointer
+and event synchronizers, which also stays open during a flush and until a pending event toggle has been
+seen. A saturated link therefore keeps only its own synchronizers running, not those of the three
+other links. The channel's flag follows the OR of the link flags one bunch cycle later, so each link
+sees its flag fall before the monitor clock stops. The link's synchronizers start at most 67 ns
+after its flag rises, well before the write pointer moves 125 ns after it. The flag falls only after
+the read side has emptied the FIFO, which it cannot do before it has seen the last write pointer. The
+write side clocks its read-pointer synchronizer with the link's gated clock, which runs while the
+receiver is awake or the link's flag is up.
 
 The other synchronizers run every core cycle. ``crossing_core``, ``horizon`` and ``expire_limit`` load
-only when their value changes, about once a crossing.
+only when their value changes, about once a crossing. Each channel's entry register loads in three
+gated groups: the current event with the link enables, the crossing counter, and the two limits. The
+crossing and limit groups load once for each change and are held while the channel has no buffered
+word, no current event and no flush in progress, because nothing in the channel reads them then. They
+load again in the cycle after a FIFO leaves empty or an event starts, before a read side or the group
+select compares against them.
 
 Power budget
 ------------
@@ -895,9 +919,9 @@ sampler, the crossing counter, the bunch tree and the crossing number bus togeth
 * The always-on synchronizers and handshake flops, 0.90 mW. The estimate counts a flush handshake of
   seven flops on each side at each of the fourteen FIFOs, and the activity flags, the settings transfer
   and the reset synchronizers add the rest. Of these flops, 132 run at 120 MHz (5.4 uW each). The RTL
-  has five handshakes and one activity flag per channel, but clocks the crossing counter's and the
-  registers' status synchronizers in every cycle. Together that lowers the floor by a few tenths of a
-  milliwatt, far less than the gap to the target.
+  has five handshakes, each clocking only its four synchronizer flops on each side while no flush
+  runs, and one activity flag per channel and one for the queue. It still clocks the crossing
+  counter's synchronizer in every cycle.
 * The 276 clock gates fed from ungated trees, 0.70 mW. Of these, 155 sit on the core root at 120 MHz
   (3.6 uW each), most of them the per-copy gates of triplicated registers.
 * The ungated core tree, 0.48 mW, which must reach those flops and gates in every channel.
@@ -906,6 +930,42 @@ The first synthesis replaces the flop and gate counts with the netlist's, and th
 final netlist, with the activity of the workload, partial and idle bench runs, gives the figures that
 count. Full-load power is never raised to improve a ratio. If the figures confirm this budget, both
 ratios stand as listed misses with this cause.
+
+Figures at synthesis
+^^^^^^^^^^^^^^^^^^^^
+
+The power script on the synthesized netlist, without parasitics and so without wire capacitance or
+the clock trees, gives these figures. The first column is the RTL before the gating described under
+Always-on set, the second is after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Before
+     - After
+     - Target
+   * - Full load
+     - 16.26 mW
+     - 15.20 mW
+     - reference
+   * - Partial
+     - 12.30 mW (75.6%)
+     - 6.54 mW (43.0%)
+     - at most 40%
+   * - Idle
+     - 5.50 mW (33.8%)
+     - 3.07 mW (20.2%)
+     - at most 15%
+
+Most of the partial saving comes from the per-link monitor gates, since a saturated link no longer
+keeps the write-pointer synchronizers of the three other links in its channel running. Most of the
+idle saving comes from the channel entry registers, the held decoder input and the gated handshakes.
+In idle the remaining 3.07 mW is mostly floor: the shift registers and their idle detectors (0.75 mW),
+the core root clock net (0.28 mW), the builder's crossing synchronizer, crossing registers and limits
+(0.50 mW), the bunch crossing counter and trigger sampler (0.24 mW), and 0.67 mW in clock gates, most
+of them the per-copy gates of triplicated registers and the read-side gates, all on the root. Both
+ratios are still missed.
 
 Floorplan
 =========
