@@ -191,3 +191,23 @@ include scripts/checks.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Hand-off views: the finished GDS, the abstract, a timing view for each
+# corner (one session each, so that no corner leaks into another), the netlist,
+# the parasitics and the constraints of each mode
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: $(FINISHED_GDS)
+	mkdir -p $(HANDOFF)
+	$(BACKEND) do-generate_abstract CORNERS=slow
+	$(BACKEND) do-generate_abstract CORNERS=fast
+	for mode in func shift bist; do \
+	  $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+	    HANDOFF_MODE=$$mode HANDOFF_DIR=$(CURDIR)/$(HANDOFF); \
+	done
+	cp $(FINISHED_GDS) $(HANDOFF)/roc_chip.gds
+	cp $(RESULTS)/roc_chip.lef $(RESULTS)/roc_chip_slow.lib $(RESULTS)/roc_chip_fast.lib $(HANDOFF)/
+	cp $(RESULTS)/6_final.v $(HANDOFF)/roc_chip.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/roc_chip.spef
+	ls -l $(HANDOFF)

@@ -192,3 +192,20 @@ under ``make signoff``.
      - Every copy of each triplicated pointer drives its own two-flop synchronizer, and the receiving
        side votes the three synchronized values bitwise (``roc_sync_vote``).
      - pointer-upset checks of the link channel, queue and output unit tests in ``tests/unit``
+   * - S9
+     - ``spi_miso`` launched on the falling edge of ``spi_sclk`` has 10 ns to reach its pin. After the
+       clock tree the ``spi_sclk`` insertion (3 ns), the flop, the output mux and the 16 mA pad into
+       10 pF (4.5 ns at slow) missed that by 2.5 ns.
+     - high
+     - Each later bit is launched on the rising edge at which the master samples the previous one,
+       which leaves 60 ns. The chip's own delay from pad to pad holds the previous bit past the edge.
+     - bench run ``spi``, sign-off timing of ``spi_miso`` in ``func``
+   * - S10
+     - ``CMD_PAYLOAD`` and ``CMD_ISSUE`` accept writes while a command waits. If a bunch reset falls
+       while a command is pending, the core's request stays up and the command encoder captures the
+       fields again after the reset, so a write in that cycle can mix two commands' opcode, lines and
+       payload.
+     - low
+     - Open. The fix is to ignore both registers while ``CMD_ISSUE[15]`` is 1, or to hold the
+       fields in a core-side register loaded on the issue.
+     - none yet

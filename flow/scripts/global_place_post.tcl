@@ -84,7 +84,9 @@ set gap_x [expr {int(ceil(16.0 * $microns / $site_width)) * $site_width}]
 set gap_y [expr {int(ceil(16.0 * $microns / $row_height)) * $row_height}]
 set fences 0
 dict for {key copies} $units {
-  # Size the boxes for the largest copy at a third of their area, in whole sites and rows
+  # Size the boxes for the largest copy at the placement density, in whole
+  # sites and rows. Legalizing empties a fence of every other cell, so a
+  # sparser box pushes more logic aside.
   set largest 0
   set x_sum 0.0
   set y_sum 0.0
@@ -101,7 +103,7 @@ dict for {key copies} $units {
     }
     set largest [expr {max($largest, $area)}]
   }
-  set side [expr {sqrt($largest / 0.33)}]
+  set side [expr {sqrt($largest / 0.55)}]
   set width [expr {int(ceil($side / $site_width)) * $site_width}]
   set height [expr {max(3, int(ceil($side / $row_height))) * $row_height}]
   set centre_x [expr {$x_sum / $count}]
