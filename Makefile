@@ -187,6 +187,9 @@ picture: $(BUILD)/roc_chip.png
 # The project's own checks
 include scripts/checks.mk
 
+# Seal ring and fill of the routed chip
+include flow/finish.mk
+
 # Everything continuous integration runs
 .PHONY: ci
 ci:
@@ -211,3 +214,9 @@ handoff: $(FINISHED_GDS)
 	cp $(RESULTS)/6_final.v $(HANDOFF)/roc_chip.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/roc_chip.spef
 	ls -l $(HANDOFF)
+
+# Rebuild the chip from its sources to the finished GDS and run the sign-off
+# command with every check in every mode, then the project's own checks
+.PHONY: signoff
+signoff: $(FINISHED_GDS)
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh

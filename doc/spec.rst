@@ -589,8 +589,9 @@ Scan
 ----
 
 Every flop except the clock gates' latches is a kit scan flop. Four chains (``scan_in[3:0]``,
-``scan_out[3:0]``) are stitched by placement and balanced to about 1,760 flops each, so a load takes
-about 88 us at 20 MHz. In shift mode the test clock muxes (``roc_clock_mux``) at the roots of the core
+``scan_out[3:0]``) are stitched by placement and balanced to 2,263 flops each (9,052 scan flops after
+the clock tree of run cts-1), so a load takes about 113 us at 20 MHz. Hold repair puts delay cells into
+the chains. In shift mode the test clock muxes (``roc_clock_mux``) at the roots of the core
 and SPI trees select the ``bunch_clk`` pad, and ``scan_en`` opens every clock gate through its test
 enable. A chain that passes from one clock tree to another gets a lockup latch, because the trees'
 insertion delays differ in shift mode. No chain ends on the first stage of a synchronizer.
@@ -601,7 +602,9 @@ its whole domain in mid-shift. The bypass mux is fixed by case analysis in shift
 test-mode crossing.
 
 The SRAMs are not scanned. The registers that feed and capture them are. A scan shift simulation on
-the final netlist drives a 1010 pattern and a walking one through every chain.
+the netlist (``make check-scan``) traces every chain from its ``scan_in`` pad to its ``scan_out`` pad,
+then shifts a 1010 pattern, a walking one and a walking zero through all four at once while the
+functional clocks keep running, and compares each output with the input one chain length earlier.
 
 Memory BIST
 -----------
@@ -1061,6 +1064,12 @@ link FIFOs and the output buffers is kept free of other logic by a soft blockage
 the buses from the upper and lower channels to the builder. The registers, the SPI slave and the BIST
 sequencer lie in the north-east near their pads.
 
+The 10 um slits between back-to-back rows and between the two columns are blocked for placement. No
+cell there could be reached by a tap or a wire, and the tree builder put clock buffers into them that
+legalization then pushed 250 um aside. The test clock muxes and the five lane output muxes are placed
+beside their pads after global placement, in the nearest place clear of macros, blockages and fences.
+``core_clk`` sits east of the link FIFO columns on the north edge so that its mux stands at the pad.
+
 The CI floorplan check holds the placed design to these rules, including each macro's orientation and
 the side of its pin edge.
 
@@ -1083,33 +1092,41 @@ Bunch tree
 
 The bunch clock enters at mid-west. It reaches the twelve receivers, the twelve SRAM write ports, the
 trigger decoder, the command encoder and the lane serializer within 3.5 ns of its pad, with at most
-0.6 ns of skew. The front ends sample on the same clock, which is why the tree is capped. A designed trunk
-runs east from the pad along the middle channel to the lane serializer at the east edge. Taps through
-the gap between the two macro columns reach the upper and lower channels and run along them. With a
-buffer about every 300 um, the farthest sink is some eight stages deep, which fits the limit at slow
-with the two gate levels below the trunk.
+0.6 ns of skew. The front ends sample on the same clock, which is why the tree is capped. The plan is a
+designed trunk that runs east from the pad along the middle channel to the lane serializer at the east
+edge, with taps through the gap between the two macro columns into the upper and lower channels. With a
+buffer about every 300 um, the farthest sink is some eight stages deep.
 
-The tree is gated per channel and per link below the trunk, where a gate takes the place of a buffer
-stage. A gate at the root would add its delay to every sink and spend the insertion budget. The
-always-on capture flops hang from the channel branches above the gates. The SRAM write ports are
-balanced with the register leaves, because the skew limit leaves no room for an early tap, and their
-input hold is met with delay cells.
+The tree is gated per link below the trunk, where a gate takes the place of a buffer stage. A gate at
+the root would add its delay to every sink and spend the insertion budget. The always-on capture flops
+hang from the branches above the gates. The SRAM write ports are balanced with the register leaves,
+because the skew limit leaves no room for an early tap, and their input hold is met with delay cells.
 
 Core tree
 ---------
 
-The core clock enters at the north edge and passes the test clock mux at its root. It is gated at the
-root by unit, so in idle only the trunk, the always-on synchronizers and the gates hung from the root
-(unit gates and the per-copy gates of triplicated registers) toggle. The trunk runs from the pad to the
-east ends of the channels and along each of them.
+The core clock enters at the north edge and passes the test clock mux at its root. Every register group
+is gated at the root, by its own enable, and no gate stands above another except inside the link
+receivers and write sides. A unit gate above group gates put a second gate and its subtree between the
+root and the registers, up to 2.4 ns of skew, so that enables launched from late registers met gates
+clocked early. In idle only the trunk, the always-on synchronizers and the root gates toggle.
 
 The SRAM clock pins on the core tree (port B and the BIST ports of the link FIFOs, and the output
-buffers) are tapped about 0.5 ns ahead of the register leaves. The read path gains that time.
+buffers) are meant to be tapped about 0.5 ns ahead of the register leaves. The read path gains that time.
 Without it, 6.62 ns of clock to data out, 0.33 ns of derate on it, 0.25 ns of setup uncertainty and the
-capture flop's setup leave under 1 ns of the 8.333 ns period. The early tap also covers about half of
-the SRAM input hold of 1.0 ns at slow, since the launching registers are clocked later than the SRAM,
-which saves a delay cell on most SRAM inputs. The inputs have setup to spare because the SRAM's input
-setup is negative.
+capture flop's setup leave under 1 ns of the 8.333 ns period. The inputs have setup to spare because the
+SRAM's input setup is negative.
+
+As built
+--------
+
+The trees are built by OpenROAD's tree builder with its levels balanced across the clock gates
+(``flow/scripts/cts.tcl``), with sg13g2_buf_16 and sg13g2_buf_8 about 300 um apart and eight sinks to
+a leaf. A buf_16 beside each source (the bunch pad and the two test clock muxes) drives the tree, since
+the pad or mux otherwise drove the wire to the middle of the core with a slow edge. The tree builder
+balances each gated net's subtree on its own, not against the others, so neither the designed trunk
+nor the early SRAM tap is built yet. *Runs of roc_chip* gives the measured insertion and skew, and the
+bunch tree's miss stands in ``signoff/pending``.
 
 Timing at the pins
 ==================
@@ -1127,8 +1144,9 @@ after the edge and the next capture edge comes 25 ns plus the insertion later, l
 takes 4.3 ns into 10 pF at slow. The 12 ns budget, less the 0.75 ns uncertainty, leaves about 3 ns.
 
 The lane window leaves little margin. ``lane_clk`` and ``lane_data`` leave through identical DDR output
-stages (``roc_ddr_out``) fed from one leaf buffer beside the east pads, and through the same 30 mA pad
-into 3 pF. At slow the pad's rise and fall differ by 0.03 ns, and the 5% derate on its 3.25 ns delay
+stages (``roc_ddr_out``), each output mux placed beside its pad, and through the same 30 mA pad into
+3 pF. The pad's delay grows by about 0.5 ns when its input edge slows from 0.2 to 0.45 ns, so a mux
+that drives a long wire to its pad spends the window. At slow the pad's rise and fall differ by 0.03 ns, and the 5% derate on its 3.25 ns delay
 opens 0.33 ns between the late clock and the early data. With the 0.75 ns setup uncertainty about
 0.4 ns of the 1.5 ns window is left for the wires from the shared leaf buffer. At fast the rise and
 fall differ by 0.28 ns, and about the same is left.

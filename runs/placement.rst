@@ -79,10 +79,54 @@ and OpenSTA on the placed database gives, by path group:
      - +0.13
      - 
 
-The bound of -0.42 ns is not met. The builder's limit compare still holds two subtractions, a
+At ``0a6e2a4`` the bound of -0.42 ns was not met. The builder's limit compare still holds two subtractions, a
 multiplexer and a 32-bit compare in one cycle. The read side's slot path starts at the SRAM capture
 registers and runs through the head compare, the group select and the slot shift, because a word can
 be taken straight from the capture register. That bypass is what lets ``PREFETCH_DEPTH`` 2 stream one
 word a cycle. Removing it moves the path's start to the slot registers but needs ``PREFETCH_DEPTH`` 3
 for the same throughput (about 900 cells a step). Hold was not repaired at placement, and no clock
 tree was built. The miss stands in ``signoff/pending``.
+
+place-5: the bound met
+----------------------
+
+Five changes between ``0a6e2a4`` and ``6b02519`` took the placed design to positive slack:
+
+* the builder's next limits are registered before their compare, and the prefetch slots are written as
+  a ring, so that the slot data and their gate no longer wait for the take decision (``a4539de``);
+* the latency and bound settings are copied beside the builder's limit subtractions, which took a
+  quarter of the cycle of wire out of the worst path (-0.88 ns at ``a4539de``, ``c32fae5``);
+* the builder's and the registers' group gates hang from the root clock, with no unit gate above them
+  (``c855659``, for the clock tree rather than for placement);
+* the triplication fences are sized at the placement density rather than at a third of it. Legalizing
+  empties a fence of every other cell, so the sparse boxes had pushed logic up to 360 um aside at the
+  first detailed placement (HPWL +21%), and the repair had to win that back. At the placement density
+  the first legalization moves cells at most 213 um (HPWL +6%) and the last one 18 um (HPWL +1%);
+* the 10 um slits between the SRAM rows and columns are blocked, and the test clock muxes and the lane
+  output muxes stand beside their pads (``b9c39d7``, ``1ef9d6a``).
+
+The repair after detailed placement ends with no violation::
+
+    Iter | Removed | Resized | Inserted | ... |    WNS  |  StTNS  | EnTNS  | Viol
+   final |       0 |      29 |        6 | ... |   0.071 |     0.0 |    0.0 |    0
+
+and OpenSTA on the placed database (ideal clocks, placement parasitics, slow corner, 5% derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst slack (ns)
+     - Worst endpoint
+   * - ``clk_core``
+     - +0.03
+     - ``...g_link[3].u_link.u_read.g_pointer[1].u_copy/copy_q[0]``
+   * - ``clk_bunch``
+     - +4.30
+     - ``cmd_out[0]``
+   * - ``clk_spi``
+     - +0.60
+     - ``spi_miso``
+
+The placed bound is met. The read pointers' update through their voters is now the longest path, as
+the requirements foresee for the builder's state and the queue pointer.

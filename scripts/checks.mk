@@ -13,8 +13,11 @@ BUNCH_SPEF ?= $(wildcard $(CHECK_RESULTS)/6_final.spef)
 POWER_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 POWER_DB ?= $(CHECK_RESULTS)/6_final.odb
 POWER_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+BIST_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 
-.PHONY: check-reset-x check-gated check-spacing check-utilization check-bunch-clock check-power check-own-negative
+.PHONY: check-reset-x check-gated check-spacing check-utilization check-bunch-clock check-power check-scan \
+	check-scan-fails check-bist check-bist-fails check-own-negative
 
 # Four-state reset on the RTL and a netlist
 check-reset-x:
@@ -36,6 +39,43 @@ check-bunch-clock:
 # and each run with its analysis under a minute.
 check-power:
 	POWER_NETLIST=$(POWER_NETLIST) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) scripts/power_workloads.sh
+
+# Shift through the four chains in shift mode. Tracing takes seconds, the
+# bench build about two minutes and the shift under ten seconds.
+check-scan:
+	tests/scan/run.sh $(SCAN_NETLIST)
+
+# A cut chain fails the trace. A flop that never shifts, and resets taken from
+# their synchronizers in test mode, fail the shift.
+check-scan-fails:
+	mkdir -p build/own_checks/scan_fails
+	for edit in cut_chain stuck_enable no_reset_bypass; do \
+	  GOOD_NETLIST=$(SCAN_NETLIST) BAD_NETLIST=build/own_checks/scan_fails/$$edit.v \
+	    $(CHECK_OPENROAD) tests/cases/scan/$$edit.tcl > build/own_checks/scan_fails/$$edit.edit.log; \
+	  if SCAN_OUT=build/own_checks/scan_fails/$$edit tests/scan/run.sh build/own_checks/scan_fails/$$edit.v \
+	      > build/own_checks/scan_fails/$$edit.log; then \
+	    echo "check-scan passed the netlist with $$edit"; exit 1; \
+	  fi; \
+	done
+	grep "^FAIL scan: chain 1 from scan_in\[1\] is broken" build/own_checks/scan_fails/cut_chain.log
+	grep "^FAIL scan: failing chains: 2 on" build/own_checks/scan_fails/stuck_enable.log
+	grep "^FAIL scan: failing chains: 0 1 2 3 on" build/own_checks/scan_fails/no_reset_bypass.log
+
+# March C- on all fourteen SRAMs, started and read over SPI. The bench build
+# takes about two minutes and the run seconds.
+check-bist:
+	tests/bist_netlist/run.sh $(BIST_NETLIST)
+
+# A link FIFO with a read data bit stuck at 0 must fail
+check-bist-fails:
+	mkdir -p build/own_checks/bist_fails
+	GOOD_NETLIST=$(BIST_NETLIST) BAD_NETLIST=build/own_checks/bist_fails/stuck_output.v $(CHECK_OPENROAD) \
+	  tests/cases/bist_netlist/stuck_output.tcl > build/own_checks/bist_fails/stuck_output.edit.log
+	if BIST_OUT=build/own_checks/bist_fails/stuck_output tests/bist_netlist/run.sh \
+	    build/own_checks/bist_fails/stuck_output.v > build/own_checks/bist_fails/stuck_output.log; then \
+	  echo "check-bist passed the netlist with a stuck FIFO output"; exit 1; \
+	fi
+	grep "^FAIL bist: .*link FIFO 6 fails" build/own_checks/bist_fails/stuck_output.log
 
 # Every check above must fail on its bad input
 check-own-negative:

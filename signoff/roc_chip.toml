@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/roc_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/roc_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/roc_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/roc_chip/base/roc_chip_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -21,7 +21,7 @@ foreach region [$block getRegions] {
   }
   foreach box [$region getBoundaries] {
     lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-    dict set fence_room $group [expr {0.85 * [$box dx] * [$box dy] - $used}]
+    dict set fence_room $group [expr {0.85 * ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) - $used}]
   }
 }
 set fenced 0
@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set area [expr {double([$box dx]) * [$box dy]}]
+  set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
   foreach fence $fence_boxes {
     lassign $fence x1 y1 x2 y2 group
     if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {

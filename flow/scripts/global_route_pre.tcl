@@ -1,11 +1,13 @@
 # Global routing resources
 
-# Keep more of Metal2 and Metal3 free for pin access, which crowds them most
-# and slows detailed routing there. Metal4 and Metal5 carry the long wires.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Keep part of Metal2 and Metal3 free for pin access, which crowds them most.
+# With 0.65 and 0.5 there (0.15 above) global routing still overflowed after
+# 60 rounds at the channel mouths; with 0.45, 0.3 and 0.1 it ended clean
+# after 22 (trial on the tree of 6b02519).
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Protect the SRAM pins from charge on long wires. Their LEF has no antenna
