@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
-BUILD = build/flow
+BUILD ?= build/flow
 RESULTS = $(BUILD)/results/ihp-sg13g2/roc_chip/base
 STAMPS = $(BUILD)/stamps
 
@@ -92,7 +92,8 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 place: $(RESULTS)/3_place.odb
 
 # Clock trees and the timing repair after them
-CTS_INPUTS = $(STAMPS)/place.sum flow/backend.mk flow/scripts/cts.tcl flow/scripts/clock_roots.tcl $(wildcard flow/sdc/*.sdc)
+CTS_INPUTS = $(STAMPS)/place.sum flow/backend.mk flow/scripts/cts.tcl flow/scripts/clock_roots.tcl \
+	flow/scripts/clock_balance.tcl $(wildcard flow/sdc/*.sdc)
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call record_inputs,$(CTS_INPUTS))

@@ -66,6 +66,10 @@ set_propagated_clock [all_clocks]
 set_false_path -to [get_ports {lane_data[*]}]
 estimate_parasitics -placement
 
+# Balance the trees: repeaters on long trunks, late gates hoisted, delay on
+# early branches
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+
 # Report the trees before repair
 report_clock_skew -setup
 report_clock_skew -hold
