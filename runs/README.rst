@@ -53,6 +53,24 @@ decided something are in the records listed below the table.
      - not routed
      - not routed
      - 1.07
+   * - place-5
+     - ``6b02519``
+     - detailed placement, setup repair
+     - +0.03 (``clk_core``); ``clk_bunch`` +4.30, ``clk_spi`` +0.60
+     - 0.0 (all groups)
+     - not repaired
+     - not routed
+     - not routed
+     - 1.07
+   * - cts-1
+     - ``3e45566``
+     - clock trees, setup and hold repair
+     - -0.33 (propagated clocks)
+     - -4.5
+     - +0.08 (1,856 hold buffers)
+     - not routed
+     - not routed
+     - see the record
 
 Records
 -------
