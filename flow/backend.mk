@@ -20,6 +20,9 @@ export HOLD_SLACK_MARGIN = 0.08
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
+
 # Filler cells without decap, which breaks Metal1 spacing after routing, and
 # metal fill from the platform's rules
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

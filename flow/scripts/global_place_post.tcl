@@ -369,6 +369,14 @@ foreach {mux port pad_side} $pad_drivers {
     utl::error FLW 936 "No free place near the pad of $port for $mux."
   }
   lassign $found x y
+
+  # Take the orientation of the row, or the supply pins land on the other rail
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$y == [$row_box yMin] && $x >= [$row_box xMin] && $x < [$row_box xMax]} {
+      $inst setOrient [$row getOrient]
+    }
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   puts "Pad driver $mux at ([expr {$x / double($microns)}], [expr {$y / double($microns)}])"
