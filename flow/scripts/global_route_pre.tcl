@@ -2,8 +2,8 @@
 
 # Keep part of Metal2 and Metal3 free for pin access, which crowds them most.
 # With 0.65 and 0.5 there (0.15 above) global routing still overflowed after
-# 60 rounds at the channel mouths; with 0.45, 0.3 and 0.1 it ended clean
-# after 22 (trial on the tree of 6b02519).
+# 60 rounds; with 0.45, 0.3 and 0.1 it ended clean after 22 (trial on the
+# tree of 6b02519).
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
