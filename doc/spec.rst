@@ -13,8 +13,11 @@ reaches the configuration and the counters, and a memory BIST controller tests a
 The chip is one flat level, ``roc_chip``, which holds the pad ring and one ``roc_core``, in IHP
 SG13G2.
 
-The RTL is not frozen yet. Cell and flop counts, the core outline and the power budget in this
-document are estimates made before synthesis, and the first synthesis replaces them.
+The RTL is not frozen yet. Two changes are still due before freeze: the receivers' inner clock gates
+must hang from the bunch root, because the second gate level keeps the bunch tree's insertion above
+3.5 ns, and ``CMD_PAYLOAD`` and ``CMD_ISSUE`` must ignore writes while a command waits (*Design review*,
+finding S10). Cell and flop counts, the core outline and the power budget in this document are
+estimates made before synthesis, and the figures measured since are in *Runs of roc_chip*.
 
 What you see at the pads and in the registers is specified in *Interface of roc_chip*. This document
 gives the design behind it and the reasons for it.

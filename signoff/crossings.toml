@@ -31,6 +31,8 @@ reason = "Four-phase flush handshake on levels. Each request and acknowledge sta
 scheme = "synchroniser"
 from = [
   "u_core.g_channel[*].u_channel.attention_q",
+  "u_core.g_channel[*].u_channel.g_link[*].u_link.u_write.attention_q",
+  "u_core.u_queue.activity_q",
   "u_core.g_channel[*].u_channel.g_link[*].u_link.u_write.error_toggle_q",
   "u_core.g_channel[*].u_channel.g_link[*].u_link.u_write.overflow_toggle_q",
   "u_core.u_trigger.trigger_locked_bunch",
@@ -86,9 +88,9 @@ reason = "Command fields, written a core cycle before the request rises. The bun
 
 # Settings restore
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_core.u_bunch_settings.u_settings.g_copy[*].u_copy.copy_q"]
-reason = "Bunch copies of the settings. The core restores from them once after a core reset, 16 cycles after the reset ends and only while the synchronized acknowledge is low, so no transfer changes them."
+reason = "Bunch copies of the settings. The core restores from them once after a core reset, 16 cycles after the reset ends and only while the synchronized acknowledge is low, so no transfer changes them. The acknowledge is voted from three copies ahead of its synchronizer, so the restore cannot be listed as qualified."
 
 # Voted single bits
 [[crossing]]
@@ -135,8 +137,8 @@ reason = "The SPI slave's finished word and request toggle are reset by the sync
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_registers.spi_response"]
-to = ["u_core.u_spi.shift", "spi_miso"]
-reason = "Held data. The response register changes a few core cycles after a frame ends, and the interface leaves at least 500 ns from the 32nd rising edge to the first rising edge of the next frame, at which the shift register loads it. Bit 31 reaches spi_miso through the first-bit mux from the fall of spi_cs_n, within the same time."
+to = ["u_core.u_spi.shift", "u_core.u_spi.miso_q", "spi_miso"]
+reason = "Held data. The response register changes a few core cycles after a frame ends, and the interface leaves at least 500 ns from the 32nd rising edge to the first rising edge of the next frame, at which the shift register and the output flop load it. Bit 31 reaches spi_miso through the first-bit mux from the fall of spi_cs_n, within the same time."
 
 # Chain ends in functional mode
 [[crossing]]

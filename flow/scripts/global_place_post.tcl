@@ -275,6 +275,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend members $final
   }
 
+  # Put no synchronizer first stage ahead of a lockup latch either, where it
+  # would drive the latch as a second load
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    lassign [lindex $members $index] inst root edge
+    lassign [lindex $members [expr {$index + 1}]] - next_root next_edge
+    if {$next_root == $root || $next_edge != $edge || ![regexp {stage1} [$inst getName]]} {
+      continue
+    }
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      lassign [lindex $members $other] other_inst other_root
+      if {$other_root != $root} {
+        utl::error FLW 937 "No flop of [$inst getName]'s tree can take its place ahead of a lockup latch."
+      }
+      if {![regexp {stage1} [$other_inst getName]]} {
+        set swapped [lindex $members $other]
+        lset members $other [lindex $members $index]
+        lset members $index $swapped
+        break
+      }
+    }
+  }
+
   set source [[pad_pin "scan_in\[$chain\]" p2c] getNet]
   set previous {}
   set index 0
