@@ -191,6 +191,13 @@ include scripts/checks.mk
 # Seal ring and fill of the routed chip
 include flow/finish.mk
 
+# Picture of the finished chip
+$(BUILD)/roc_chip_routed.png: $(FINISHED_GDS) flow/scripts/gds_picture.py
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@
+
+.PHONY: routed-picture
+routed-picture: $(BUILD)/roc_chip_routed.png
+
 # Everything continuous integration runs
 .PHONY: ci
 ci:
