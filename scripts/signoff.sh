@@ -28,7 +28,7 @@ step() {
 }
 
 # The sign-off command with every check, in every mode
-step signoff signoff run signoff/roc_chip.toml --out build/signoff/roc_chip -j "$threads"
+step signoff signoff run signoff/roc_chip.toml --record --out build/signoff/roc_chip -j "$threads"
 
 # The project's own checks on the final design
 step reset_x make --no-print-directory check-reset-x RESET_X_NETLIST=$results/6_final.v

@@ -1,6 +1,9 @@
 include = ["signoff/roc_chip.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 
+# The full chip takes several times the tools' usual time
+patience = 4
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/roc_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/roc_chip/base/6_final.odb"
