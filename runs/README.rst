@@ -77,6 +77,10 @@ Records
 
 * ``first_synthesis.rst``: cell count, ``PREFETCH_DEPTH`` and the power budget at first synthesis.
 * ``placement.rst``: placed timing, its causes and fixes.
+* ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1, cts-2).
+* ``routing.rst``: global and detailed routing of route-1 and the crowded spot that stops it.
 
-``roc_chip_placed.png`` is place-4: pads in green, SRAMs in purple, standard cells in blue, the fences
-of the triplicated copies in white and yellow, and the soft blockages beside the output buffers in red.
+``roc_chip_placed.png`` is cts-1 (the placement of place-5 with its clock trees): pads in green, SRAMs
+in purple, standard cells in blue, the fences of the triplicated copies in white and yellow, and the
+soft blockages beside the output buffers in red. The blocked slits between the SRAMs show as thin
+purple bands.

@@ -1,0 +1,45 @@
+Routing of roc_chip
+===================
+
+route-1 routes the trees of cts-1 (``3e45566``). Global routing runs with
+``flow/scripts/global_route_pre.tcl``, which adds 2,150 antenna diodes beside the SRAM pins and sets
+the layer adjustments, and then repairs design rules and timing with global-route parasitics.
+Detailed routing runs on eight threads, with ``flow/scripts/route_pre.tcl`` ahead of it.
+
+Global routing
+--------------
+
+With adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, global routing still overflowed
+after two rounds of 30 extra iterations, and the run was stopped. A trial with 0.45, 0.3 and 0.1 on
+the same tree ended without overflow after 22, and route-1 uses those::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          744131        185876           24.98%             0 /  0 /  0
+    Metal3         1143040        298290           26.10%             0 /  0 /  0
+    Metal4         1224614        147608           12.05%             0 /  0 /  0
+    Metal5         1565992        164344           10.49%             0 /  0 /  0
+    Total          4677777        796118           17.02%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 7270790 um
+
+The repair after global routing took 16 minutes for design rules (188 buffers for 62 slew, 69
+fanout and 45 capacitance violations) and left a worst setup slack of -0.74 ns over 197 endpoints
+with global-route parasitics, against -0.33 ns with placement parasitics after the tree. Hold was
+met with 3 more buffers.
+
+Detailed routing
+----------------
+
+Metal2, where every standard-cell pin is reached, carries most of the violations. The counts after
+each iteration were::
+
+    38786 19686 18105 3430 1796 1277 1214 988 877
+
+The router's report after the fifth iteration places 1,156 of its 1,277 markers in one 400 x 200 um
+area (x 1600 to 2000 um, y 1400 to 1600 um), at the mouth of the middle channel west of the builder
+band. Those markers name nets of ``u_core.u_bunch_settings`` 1,648 times and of
+``u_core.u_registers`` 127 times; most are Metal2 shorts (559) and spacing (239). The three copies of the bunch
+settings register, about 350 cells each, stand exactly there in fences side by side (x 1683 to
+1989 um, y 1402 to 1497 um), each filled to about 60% of its area, in the band where the channel
+buses enter the builder. Pin access inside those fences needs more Metal2 than global routing, which
+kept only 55% of Metal2 for its own wires, left there. For the next placement the fences of large
+copies should be looser and kept out of the channel mouths.

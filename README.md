@@ -7,28 +7,36 @@ matches, and sends the records on four 8b/10b double-data-rate lanes with a forw
 slave reaches the configuration and counters, and a March C- BIST controller tests the fourteen SRAMs.
 The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The core runs at 120 MHz.
 
-![Placed roc_chip](runs/roc_chip_placed.png)
+![roc_chip after its clock trees](runs/roc_chip_placed.png)
 
-The design is not signed off. This checkout reaches placement, and placed timing misses its bound by
-0.73 ns. Clock trees, routing, the filled GDS and the full sign-off run are the next pass.
+The design is not signed off. This checkout takes the chip from RTL through placement, clock trees and
+global routing with timing nearly met, and has the steps for the finished GDS with seal ring and fill,
+but detailed routing of the first routed run (route-1) does not converge at one crowded spot, so no
+full sign-off run has been made yet. `signoff/pending` lists every miss with its
+figure, and the RTL is not frozen yet.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Builder throughput (words per 1000 core cycles) | at least 950 | 1000 | bench `test=workload` on the RTL, `0a6e2a4` |
-| Bench runs passing on the RTL | all | 12 of 12 | `signoff --only lock,design,bench`, `0a6e2a4` |
-| Line and branch coverage | 90% | passed | `signoff --only coverage`, `0a6e2a4` |
-| Mutants caught (all, control) | 85%, 70% | 73% (22 of 30), 75% (15 of 20) | `signoff --only mutants`, `f5bc3cb` |
-| Synthesized logic cells | plan 31,000; at most 1.5 x 62,000 | 52,989 | `signoff --only size`, `ada0ecb` |
-| Placed worst setup slack, `clk_core`, slow corner | -0.42 ns or better | -1.15 ns (missed) | runs/placement.rst, place-4, `0a6e2a4` |
-| Utilization at floorplan | 53% | 53.5% (55.0% with repair buffers) | `scripts/check_floorplan.tcl`, place-4 |
-| Triplicated copies apart | at least 15 um | 16.3 um closest | `scripts/check_floorplan.tcl`, place-4 |
-| Flops behind clock gates | at least 90% | 95.0% | `scripts/gated_flops.tcl`, synthesized netlist of `96dc442` |
-| Idle power against full load | at most 15% | 27.7% (missed, no parasitics) | `scripts/power_workloads.sh`, netlist of `96dc442` |
-| Partial power against full load | at most 40% | 73.6% (missed, no parasitics) | `scripts/power_workloads.sh`, netlist of `96dc442` |
-| Bunch clock insertion, skew | at most 3.5 ns, 0.6 ns | not measured, no clock tree yet | |
-| Static IR drop at 1.25 times full load | at most 2% | not measured, not routed yet | |
+| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload` on the RTL, `deb697a` |
+| Bench runs passing on the RTL | all | 12 of 12 | `signoff --only lock,design,bench,coverage`, `deb697a` |
+| Line and branch coverage | 90% | passed | `signoff --only coverage`, `deb697a` |
+| Mutants caught (all, control) | 85%, 70% | 73% (22 of 30), passed | `signoff --only mutants`, `deb697a` |
+| Synthesized cells (`synth_cells`) | at most 1.5 x 62,000 | 60,129 | `signoff --only size`, tree of cts-2 |
+| Placed worst setup slack, `clk_core`, slow corner | -0.42 ns or better | +0.03 ns | runs/placement.rst, place-5, `6b02519` |
+| Setup slack after the clock tree, slow corner | met at sign-off | -0.33 ns (cts-1), -0.01 ns (cts-2) | runs/clock_trees.rst |
+| Utilization at floorplan | 53% | 53.48% | `scripts/check_floorplan.tcl`, place-5 |
+| Triplicated copies apart | at least 15 um | 16.3 um closest | `scripts/check_floorplan.tcl`, place-5 |
+| Flops behind clock gates | at least 90% | 96.5% | `scripts/gated_flops.tcl`, synthesized netlist of `127641a` |
+| Idle power against full load | at most 15% | 20.2% (missed, no parasitics) | `scripts/power_workloads.sh`, synthesized netlist of `127641a` |
+| Partial power against full load | at most 40% | 43.0% (missed, no parasitics) | `scripts/power_workloads.sh`, synthesized netlist of `127641a` |
+| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.62 ns (missed), 0.41 ns | `scripts/bunch_clock.tcl`, cts-2 |
+| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 2.06 ns, 0.47 ns | `scripts/bunch_clock.tcl`, cts-2 |
+| Global routing overflow | none | none | runs/routing.rst, route-1 |
+| Detailed routing markers | none | 841 after 10 iterations, not converged | runs/routing.rst, route-1 |
+| Static IR drop at 1.25 times full load | at most 2% | not measured | not routed to the end |
+| Sign-off verdict | SIGNOFF PASS | not run on a routed database |  |
 
 Every figure names the run that made it. Results in runs/ name their commit.
 
@@ -37,16 +45,25 @@ Every figure names the run that made it. Results in runs/ name their commit.
 You need the machine's installed tools: the `signoff` command (the project's sign-off, configured in
 `signoff/roc_chip.toml` with the locked limits in `signoff/roc_chip.limits.toml`), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform, Verilator, Icarus
-Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`. `scripts/install_tools.sh` checks for them
-and installs the few Debian packages that may be missing.
+Verilog, KLayout with its Python module and the IHP SG13G2 kit under `$PDK_ROOT`.
+`scripts/install_tools.sh` checks for them and installs the few Debian packages that may be missing.
 
 The test command is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the unit and upset tests,
-synthesis and the flow through global placement, `signoff run --early` on the placed database, and the
-floorplan and scan check. `make place` builds through detailed placement. Builds go to `build/`.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the unit and upset
+tests, the negative cases of the project's own checks, synthesis and the flow through global
+placement, `signoff run --early` on the placed database, and the floorplan and scan check. It takes
+about 20 minutes.
+
+The other targets build the chip stage by stage, each rerun when the content of its inputs changes:
+`make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final` and `finish-gds` (seal ring
+and fill). `make signoff` rebuilds the chip to the finished GDS and runs `signoff run` with every check
+in `func`, `shift` and `bist`, then the project's own checks (`scripts/signoff.sh`); it takes hours.
+`make handoff` writes the hand-off views to `build/handoff/`: the finished GDS, the abstract LEF, a
+Liberty view for the slow and the fast corner, the netlist, the parasitics and the SDC of each mode.
+Builds go to `build/`.
 
 ## Layout of the repository
 
@@ -54,21 +71,28 @@ floorplan and scan check. `make place` builds through detailed placement. Builds
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `roc_chip` is the pad ring, `roc_core` the logic |
 | `tb/`, `model/` | top-level bench and the reference model that generates its vectors in `tests/cases/` |
-| `tests/` | unit benches, the upset test, and the inputs of the project's own checks |
-| `flow/` | ORFS configuration, hook scripts and the SDC of the three modes |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `tests/` | unit benches, the upset test, the scan and BIST netlist benches, and the inputs of the own checks |
+| `flow/` | ORFS configuration by stage, hook and stage scripts, and the SDC of the three modes |
+| `scripts/` | the project's own checks and the sign-off driver |
+| `signoff/` | sign-off configuration, locked limits, crossings and the list of open items |
 | `doc/` | specification, interface and review table |
 | `runs/` | run table, run records and layout pictures |
 
 ## State
 
-Closed: the interface and specification, the full RTL at `PREFETCH_DEPTH` 2, the reference model and
-the twelve-run bench passing on the RTL, coverage, constraints for `func`, `shift` and `bist`, the
-floorplan, scan stitching and fenced triplicated copies through placement, and the project's own checks,
-each seen to fail on a bad input. Open items stand in `signoff/pending` with their figures: placed
-setup slack, the power ratios, the bunch clock, and the general mutant draw, whose survivors are
-single-copy faults that the voters mask and registers that are written before they are read.
+Closed: the interface and specification, the full RTL at `PREFETCH_DEPTH` 2 with the power gating of
+the always-on set, the reference model and the twelve-run bench on the RTL with coverage and mutants
+in CI, the constraints of `func`, `shift` and `bist` with every crossing listed, placement that meets
+its timing bound, clock trees balanced to the bunch skew target (cts-2, not yet routed), global routing without overflow, the
+seal ring and fill of the finished GDS, and the project's own checks (reset-X, gated flops, spacing,
+utilization, bunch clock, power, scan shift and BIST on the netlist), each seen to fail on a bad input.
 
-The RTL is not frozen, so the core outline still follows synthesis (53% utilization gives a 2404 um
-core and a 3114 um die at `ada0ecb`).
+Open, with figures in `signoff/pending`: the full sign-off run; detailed routing at the mouth of the middle channel, where
+the bunch settings copies' fences crowd Metal2 (runs/routing.rst); the bunch tree's insertion, 0.12 ns
+over at slow; the idle and partial power ratios; the general mutant draw, whose survivors are
+single-copy faults that the voters mask, power-saving enables and registers that are written before
+they are read; and the RTL freeze, which waits for the two RTL changes named in the specification.
+
+At 53% utilization synthesis gives 969,311 um2 of standard cells (scan flops counted) and 2,108,006 um2
+of SRAM, so a 2407.86 um core and a 3117.86 um die. `CORE_SIDE` in `flow/config.mk` holds that outline
+once the RTL is frozen.
