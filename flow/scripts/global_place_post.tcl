@@ -56,6 +56,30 @@ foreach blockage [$block getBlockages] {
   lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Keep fences out of the builder band's mouth between the link FIFOs and the
+# output buffers, where the read buses of all channels enter the builder.
+# Three fenced copies of the bunch settings stood there in route-1, and
+# detailed routing could not reach their pins through the buses.
+set links_right 0
+set buffers_left [$core xMax]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master == "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    set links_right [expr {max($links_right, [$box xMax])}]
+  } elseif {$master == "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    set buffers_left [expr {min($buffers_left, [$box xMin])}]
+    if {[$box yMax] < ([$core yMin] + [$core yMax]) / 2} {
+      set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    } else {
+      set band_top [expr {min($band_top, [$box yMin])}]
+    }
+  }
+}
+lappend taken [list $links_right $band_bottom $buffers_left $band_top]
+
 # Tell whether a box overlaps any box of a list
 proc overlaps {box boxes} {
   lassign $box x1 y1 x2 y2
