@@ -8,7 +8,7 @@ repair_clock_inverters
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 # Let tree buffers that fell inside a triplication fence stay there while the
-# fence has room. The legalizer keeps other cells out of fences, and moving
+# fence has room and is at least twice as wide as the buffer. The legalizer keeps other cells out of fences, and moving
 # 1,600 buffers out pushed logic aside by up to 470 um.
 set block [ord::get_db_block]
 set fence_boxes {}
@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   foreach fence $fence_boxes {
     lassign $fence x1 y1 x2 y2 group
     if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-      if {[dict get $fence_room $group] >= $area} {
+      if {[dict get $fence_room $group] >= $area && 2 * ([$box xMax] - [$box xMin]) <= $x2 - $x1} {
         $group addInst $inst
         dict set fence_room $group [expr {[dict get $fence_room $group] - $area}]
         incr fenced
