@@ -8,8 +8,9 @@ repair_clock_inverters
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 # Let tree buffers that fell inside a triplication fence stay there while the
-# fence has room and is at least twice as wide as the buffer. The legalizer keeps other cells out of fences, and moving
-# 1,600 buffers out pushed logic aside by up to 470 um.
+# fence has room and is at least twice as wide as the buffer. The legalizer
+# keeps other cells out of fences, and moving 1,600 buffers out pushed logic
+# aside by up to 470 um.
 set block [ord::get_db_block]
 set fence_boxes {}
 foreach region [$block getRegions] {
