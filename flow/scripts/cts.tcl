@@ -8,9 +8,10 @@ repair_clock_inverters
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 # Let tree buffers that fell inside a triplication fence stay there while the
-# fence has room and is at least twice as wide as the buffer. The legalizer
-# keeps other cells out of fences, and moving 1,600 buffers out pushed logic
-# aside by up to 470 um.
+# fence stays under 75% full and is at least four times as wide as the
+# buffer, so that its rows keep a gap for it. The legalizer keeps other cells
+# out of fences, and moving 1,600 buffers out pushed logic aside by up to
+# 470 um.
 set block [ord::get_db_block]
 set fence_boxes {}
 foreach region [$block getRegions] {
@@ -22,7 +23,7 @@ foreach region [$block getRegions] {
   }
   foreach box [$region getBoundaries] {
     lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-    dict set fence_room $group [expr {0.85 * ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) - $used}]
+    dict set fence_room $group [expr {0.75 * ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) - $used}]
   }
 }
 set fenced 0
@@ -37,7 +38,7 @@ foreach inst [$block getInsts] {
   foreach fence $fence_boxes {
     lassign $fence x1 y1 x2 y2 group
     if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-      if {[dict get $fence_room $group] >= $area && 2 * ([$box xMax] - [$box xMin]) <= $x2 - $x1} {
+      if {[dict get $fence_room $group] >= $area && 4 * ([$box xMax] - [$box xMin]) <= $x2 - $x1} {
         $group addInst $inst
         dict set fence_room $group [expr {[dict get $fence_room $group] - $area}]
         incr fenced
