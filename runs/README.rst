@@ -71,6 +71,24 @@ decided something are in the records listed below the table.
      - not routed
      - not routed
      - see the record
+   * - route-1
+     - ``3e45566``
+     - global routing; detailed routing stopped after 10 iterations
+     - -0.74 (global-route parasitics)
+     - -67.4
+     - +0.05
+     - 0
+     - 841 router markers
+     - see the record
+   * - route-2
+     - ``1d06903``
+     - placement, balanced trees, global routing stopped on overflow
+     - -0.90 after the tree
+     - -11.5 after the tree
+     - +0.03 after the tree
+     - 5 gcells
+     - not routed
+     - see the record
 
 Records
 -------

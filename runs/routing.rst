@@ -43,3 +43,24 @@ settings register, about 350 cells each, stand exactly there in fences side by s
 buses enter the builder. Pin access inside those fences needs more Metal2 than global routing, which
 kept only 55% of Metal2 for its own wires, left there. For the next placement the fences of large
 copies should be looser and kept out of the channel mouths.
+
+route-2: fences out of the builder band
+---------------------------------------
+
+At ``1d06903`` the fences are kept out of the builder band's mouth, the trees are balanced
+(``flow/scripts/clock_balance.tcl``) and tree buffers stay in a fence only where its rows leave a gap
+for them. Placement ended at -0.10 ns with ideal clocks, and the tree stage at -0.90 ns after setup and
+hold repair, most of it from legalizing 1,566 hold buffers after a setup repair that had reached
++0.06 ns. Global routing then ended with 5 gcells over capacity after 30 extra rounds, which stops the
+flow (GRT-0116)::
+
+    Metal3         1143040        306498           26.81%             1 /  0 /  2
+    Metal4         1224614        163164           13.32%             0 /  1 /  1
+    Metal5         1565992        186814           11.93%             1 /  0 /  2
+    Total          4677777        844405           18.05%             2 /  1 /  5
+    [INFO GRT-0018] Total wirelength: 7652534 um
+
+Three of the five lie just east of the band (x 1987 to 2030 um, y 1461 to 1735 um), among nets of the
+bunch settings copies, which now stand there, and of the builder's counters. One is the lane clock
+output's leaf net at the core's east edge, in a gcell with no horizontal capacity. The wire length
+grew by 5% against route-1. Detailed routing was not started on it.

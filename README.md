@@ -33,8 +33,8 @@ figure, and the RTL is not frozen yet.
 | Partial power against full load | at most 40% | 43.0% (missed, no parasitics) | `scripts/power_workloads.sh`, synthesized netlist of `127641a` |
 | Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.62 ns (missed), 0.41 ns | `scripts/bunch_clock.tcl`, cts-2 |
 | Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 2.06 ns, 0.47 ns | `scripts/bunch_clock.tcl`, cts-2 |
-| Global routing overflow | none | none | runs/routing.rst, route-1 |
-| Detailed routing markers | none | 841 after 10 iterations, not converged | runs/routing.rst, route-1 |
+| Global routing overflow | none | none (route-1); 5 gcells (route-2) | runs/routing.rst, route-1 at `3e45566`, route-2 at `1d06903` |
+| Detailed routing markers | none | 841 after 10 iterations, not converged | runs/routing.rst, route-1 at `3e45566` |
 | Static IR drop at 1.25 times full load | at most 2% | not measured | not routed to the end |
 | Sign-off verdict | SIGNOFF PASS | not run on a routed database |  |
 
