@@ -10,10 +10,10 @@ The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The
 ![roc_chip after its clock trees](runs/roc_chip_placed.png)
 
 The design is not signed off. This checkout takes the chip from RTL through placement, clock trees and
-global routing with timing nearly met, and has the steps for the finished GDS with seal ring and fill,
-but detailed routing of the first routed run (route-1) does not converge at one crowded spot, so no
-full sign-off run has been made yet. `signoff/pending` lists every miss with its
-figure, and the RTL is not frozen yet.
+global routing, and has the steps for the finished GDS with seal ring and fill. Detailed routing of the
+first routed run (route-1) did not converge at one crowded spot, and the run that moves the crowd away
+(route-2) stopped in global routing on five overflowing gcells, so no full sign-off run has been made
+yet. `signoff/pending` lists every miss with its figure, and the RTL is not frozen yet.
 
 ## Targets
 
@@ -23,9 +23,9 @@ figure, and the RTL is not frozen yet.
 | Bench runs passing on the RTL | all | 12 of 12 | `signoff --only lock,design,bench,coverage`, `deb697a` |
 | Line and branch coverage | 90% | passed | `signoff --only coverage`, `deb697a` |
 | Mutants caught (all, control) | 85%, 70% | 73% (22 of 30), passed | `signoff --only mutants`, `deb697a` |
-| Synthesized cells (`synth_cells`) | at most 1.5 x 62,000 | 60,129 | `signoff --only size`, tree of cts-2 |
+| Synthesized cells (`synth_cells`) | at most 1.5 x 62,000 | 60,129 (52,061 logic cells) | `signoff --only size`, netlist of `deb697a` |
 | Placed worst setup slack, `clk_core`, slow corner | -0.42 ns or better | +0.03 ns | runs/placement.rst, place-5, `6b02519` |
-| Setup slack after the clock tree, slow corner | met at sign-off | -0.33 ns (cts-1), -0.01 ns (cts-2) | runs/clock_trees.rst |
+| Setup slack after the clock tree, slow corner | met at sign-off | -0.33 ns (cts-1), -0.01 ns (cts-2), -0.90 ns (route-2) | runs/clock_trees.rst, runs/routing.rst |
 | Utilization at floorplan | 53% | 53.48% | `scripts/check_floorplan.tcl`, place-5 |
 | Triplicated copies apart | at least 15 um | 16.3 um closest | `scripts/check_floorplan.tcl`, place-5 |
 | Flops behind clock gates | at least 90% | 96.5% | `scripts/gated_flops.tcl`, synthesized netlist of `127641a` |
@@ -83,15 +83,16 @@ Builds go to `build/`.
 Closed: the interface and specification, the full RTL at `PREFETCH_DEPTH` 2 with the power gating of
 the always-on set, the reference model and the twelve-run bench on the RTL with coverage and mutants
 in CI, the constraints of `func`, `shift` and `bist` with every crossing listed, placement that meets
-its timing bound, clock trees balanced to the bunch skew target (cts-2, not yet routed), global routing without overflow, the
-seal ring and fill of the finished GDS, and the project's own checks (reset-X, gated flops, spacing,
-utilization, bunch clock, power, scan shift and BIST on the netlist), each seen to fail on a bad input.
+its timing bound, clock trees balanced to the bunch skew target (cts-2), global routing without
+overflow for route-1, the steps for the seal ring and fill of the finished GDS (run so far on a placed
+database only), and the project's own checks (reset-X, gated flops, spacing, utilization, bunch clock,
+power, scan shift and BIST on the netlist), each seen to fail on a bad input.
 
-Open, with figures in `signoff/pending`: the full sign-off run; detailed routing at the mouth of the middle channel, where
-the bunch settings copies' fences crowd Metal2 (runs/routing.rst); the bunch tree's insertion, 0.12 ns
-over at slow; the idle and partial power ratios; the general mutant draw, whose survivors are
-single-copy faults that the voters mask, power-saving enables and registers that are written before
-they are read; and the RTL freeze, which waits for the two RTL changes named in the specification.
+Open, with figures in `signoff/pending`: routing to the end and the full sign-off run; the crowded
+spot at the mouth of the middle channel (runs/routing.rst); the bunch tree's insertion, 0.12 ns over at
+slow; the idle and partial power ratios; the general mutant draw, whose survivors are single-copy
+faults that the voters mask, power-saving enables and registers that are written before they are
+read; and the RTL freeze, which waits for the two RTL changes named in the specification.
 
 At 53% utilization synthesis gives 969,311 um2 of standard cells (scan flops counted) and 2,108,006 um2
 of SRAM, so a 2407.86 um core and a 3117.86 um die. `CORE_SIDE` in `flow/config.mk` holds that outline
