@@ -1130,9 +1130,13 @@ The trees are built by OpenROAD's tree builder with its levels balanced across t
 (``flow/scripts/cts.tcl``), with sg13g2_buf_16 and sg13g2_buf_8 about 300 um apart and eight sinks to
 a leaf. A buf_16 beside each source (the bunch pad and the two test clock muxes) drives the tree, since
 the pad or mux otherwise drove the wire to the middle of the core with a slow edge. The tree builder
-balances each gated net's subtree on its own, not against the others, so neither the designed trunk
-nor the early SRAM tap is built yet. *Runs of roc_chip* gives the measured insertion and skew, and the
-bunch tree's miss stands in ``signoff/pending``.
+balances each gated net's subtree on its own, not against the others. A balancing step
+(``flow/scripts/clock_balance.tcl``) then splits the bare trunk wires with repeaters, hoists late clock
+gates above their leaf buffers and puts delay chains ahead of the tree buffers of early branches,
+which brings the bunch skew within 0.6 ns. Neither the designed trunk nor the early SRAM tap is built
+yet, and the bunch insertion stays about 0.1 ns above 3.5 ns at slow, because the receivers sit behind
+two gate levels. *Runs of roc_chip* gives the measured insertion and skew, and the miss stands in
+``signoff/pending``.
 
 Timing at the pins
 ==================
