@@ -206,6 +206,6 @@ under ``make signoff``.
        fields again after the reset, so a write in that cycle can mix two commands' opcode, lines and
        payload.
      - low
-     - Open. The fix is to ignore both registers while ``CMD_ISSUE[15]`` is 1, or to hold the
-       fields in a core-side register loaded on the issue.
-     - none yet
+     - Both registers ignore writes while ``CMD_ISSUE[15]`` is 1, so the waiting command's fields
+       stay as issued.
+     - unit bench ``control_registers_tb``, command writes while a command is busy

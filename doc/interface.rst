@@ -572,8 +572,8 @@ also held in the bunch domain, and an SPI write to them reaches it within about 
      - RW
      - 0
      - [2:0] opcode (3 to 7), [4:3] line mask. A write with a nonzero mask and a valid opcode sends one
-       frame on each chosen line. [15] reads 1 while a frame waits or is being sent. A write while [15]
-       is 1 is stored but sends no frame.
+       frame on each chosen line. [15] reads 1 while a frame waits or is being sent. While [15] is 1,
+       writes to ``CMD_PAYLOAD`` and ``CMD_ISSUE`` are ignored.
    * - 0x08
      - ``STATUS``
      - RO
@@ -719,8 +719,9 @@ Requests that meet
      - They are sent in the order of their trigger-line frames.
    * - Second BCR while a forwarded BCR waits (or second ECR while an ECR waits)
      - The waiting one is replaced. One frame is sent, with the payload counted from the second.
-   * - ``CMD_ISSUE`` write while ``CMD_ISSUE[15]`` is 1
-     - The fields are stored, and no frame is sent for this write.
+   * - ``CMD_PAYLOAD`` or ``CMD_ISSUE`` write while ``CMD_ISSUE[15]`` is 1
+     - The write is ignored. Both registers keep the waiting command's fields, and no frame is sent for
+       this write. The response is that of an executed write.
    * - BCR and TRIG in consecutive frames
      - The TRIG's trigger crossing is 4 - *L*, modulo 2^16.
    * - SPI frame in progress while the core is reset

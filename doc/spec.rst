@@ -13,11 +13,14 @@ reaches the configuration and the counters, and a memory BIST controller tests a
 The chip is one flat level, ``roc_chip``, which holds the pad ring and one ``roc_core``, in IHP
 SG13G2.
 
-The RTL is not frozen yet. Two changes are still due before freeze: the receivers' inner clock gates
-must hang from the bunch root, because the second gate level keeps the bunch tree's insertion above
-3.5 ns, and ``CMD_PAYLOAD`` and ``CMD_ISSUE`` must ignore writes while a command waits (*Design review*,
-finding S10). Cell and flop counts, the core outline and the power budget in this document are
-estimates made before synthesis, and the figures measured since are in *Runs of roc_chip*.
+The RTL is frozen. At freeze, synthesis gives 968,951 um² of standard cells (flops counted as their
+scan versions) and 2,108,006 um² of SRAM, so 53% utilization fixes a core of 2407.86 um and a die of
+3117.86 um, both square. The last changes before freeze hung the clock gates inside the link
+receivers, write sides and lane encoder from the bunch root, with the link or lane enable folded into
+theirs, so that no gate stands below another in the bunch tree, and made ``CMD_PAYLOAD`` and
+``CMD_ISSUE`` ignore writes while a command waits (*Design review*, finding S10). Cell and flop counts
+and the power budget in this document are estimates made before synthesis, and the figures measured
+since are in *Runs of roc_chip*.
 
 What you see at the pads and in the registers is specified in *Interface of roc_chip*. This document
 gives the design behind it and the reasons for it.
@@ -1105,15 +1108,19 @@ buffer about every 300 um, the farthest sink is some eight stages deep.
 
 The tree is gated per link below the trunk, where a gate takes the place of a buffer stage. A gate at
 the root would add its delay to every sink and spend the insertion budget. The always-on capture flops
-hang from the branches above the gates. The SRAM write ports are balanced with the register leaves,
+hang from the branches above the gates. No gate stands below another in the bunch tree. Registers
+with an enable of their own inside a link or the lane encoder are clocked from the bunch root with
+the link or lane enable folded into theirs, because a gate below the link gate put a second gate and
+its subtree on the deepest path and kept the insertion above 3.5 ns. The SRAM write ports are balanced with the register leaves,
 because the skew limit leaves no room for an early tap, and their input hold is met with delay cells.
 
 Core tree
 ---------
 
 The core clock enters at the north edge and passes the test clock mux at its root. Every register group
-is gated at the root, by its own enable, and no gate stands above another except inside the link
-receivers and write sides. A unit gate above group gates put a second gate and its subtree between the
+is gated at the root, by its own enable. A gate stands below another only where a unit gates a small
+group of registers inside its own gated part (each link's monitor gate below its channel's, and the
+gates that synthesis infers below the register access, flush, eligibility and SPI request gates). A unit gate above group gates put a second gate and its subtree between the
 root and the registers, up to 2.4 ns of skew, so that enables launched from late registers met gates
 clocked early. In idle only the trunk, the always-on synchronizers and the root gates toggle.
 
@@ -1133,10 +1140,8 @@ the pad or mux otherwise drove the wire to the middle of the core with a slow ed
 balances each gated net's subtree on its own, not against the others. A balancing step
 (``flow/scripts/clock_balance.tcl``) then splits the bare trunk wires with repeaters, hoists late clock
 gates above their leaf buffers and puts delay chains ahead of the tree buffers of early branches,
-which brings the bunch skew within 0.6 ns. Neither the designed trunk nor the early SRAM tap is built
-yet, and the bunch insertion stays about 0.1 ns above 3.5 ns at slow, because the receivers sit behind
-two gate levels. *Runs of roc_chip* gives the measured insertion and skew, and the miss stands in
-``signoff/pending``.
+which brings the bunch skew within 0.6 ns. Neither the designed trunk nor the early SRAM tap is built.
+*Runs of roc_chip* gives the measured insertion and skew of each run.
 
 Timing at the pins
 ==================

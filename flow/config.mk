@@ -36,11 +36,12 @@ export ABC_AREA = 1
 # core take the rest at placement
 export ABC_CLOCK_PERIOD_IN_PS = 6000
 
-# Floorplan: pad ring, outline from the synthesized area, SRAMs, grid. Set
-# CORE_SIDE (um) to hold the outline once the RTL is frozen.
+# Floorplan: pad ring, outline, SRAMs, grid. The outline is held at the
+# side that 53% utilization gave at RTL freeze: 968,951 um2 of standard cells
+# with scan flops and 2,108,006 um2 of SRAM.
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
 export CORE_UTILIZATION_PERCENT = 53
-export CORE_SIDE ?=
+export CORE_SIDE ?= 2407.86
 export PAD_TO_CORE_SPACE = 35
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export REMOVE_ABC_BUFFERS = 1

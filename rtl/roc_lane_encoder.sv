@@ -156,21 +156,31 @@ module roc_lane_encoder (
       .disparity_next (disparity_next)
     );
 
-    always_ff @(posedge clk_lane or negedge bunch_rst_n[0]) begin
+    // Hold the lower byte and the disparity
+    // Clocked from the bunch root with the lane enable folded in, so that their clock gates do not
+    // stand below the lane gate and lengthen the bunch tree
+    always_ff @(posedge clk_bunch_root or negedge bunch_rst_n[0]) begin
       if (!bunch_rst_n[0]) begin
         held_byte <= '0;
         disparity <= 1'b0;
-        shift     <= '0;
       end else begin
-        if (send_upper) begin
+        if (lane_enable && send_upper) begin
           held_byte <= lower_byte;
         end
-        if (send_comma || send_upper || send_lower) begin
+        if (lane_enable && (send_comma || send_upper || send_lower)) begin
           disparity <= disparity_next;
-          shift     <= code;
-        end else begin
-          shift     <= {shift[7:0], 2'b00};
         end
+      end
+    end
+
+    // Load or shift the serializer
+    always_ff @(posedge clk_lane or negedge bunch_rst_n[0]) begin
+      if (!bunch_rst_n[0]) begin
+        shift <= '0;
+      end else if (send_comma || send_upper || send_lower) begin
+        shift <= code;
+      end else begin
+        shift <= {shift[7:0], 2'b00};
       end
     end
 

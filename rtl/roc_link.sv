@@ -48,6 +48,7 @@ module roc_link #(
   logic        clk_link;
   logic        receiver_wake;
   logic        write_wake;
+  logic        link_awake;
   logic        realigned;
   logic        last_character;
   logic        receiver_error;
@@ -78,9 +79,11 @@ module roc_link #(
   logic        marker_error_q;
 
   // Gate all but the capture and shift flops
+  assign link_awake = receiver_wake || write_wake;
+
   roc_clock_gate u_link_gate (
     .clk         (clk_bunch_root),
-    .enable      (receiver_wake || write_wake),
+    .enable      (link_awake),
     .test_enable (scan_en),
     .gated_clk   (clk_link)
   );
@@ -92,6 +95,7 @@ module roc_link #(
     .scan_en        (scan_en),
     .link_data      (link_data),
     .link_active    (link_active),
+    .link_awake     (link_awake),
     .wake           (receiver_wake),
     .aligned        (aligned),
     .last_character (last_character),
@@ -129,6 +133,7 @@ module roc_link #(
     .realigned         (realigned),
     .last_character    (last_character),
     .receiver_error    (receiver_error),
+    .link_awake        (link_awake),
     .read_gray_sync    (read_gray_sync),
     .write_gray_copy   (write_gray_copy),
     .write_enable      (write_enable),

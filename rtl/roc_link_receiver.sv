@@ -6,6 +6,7 @@ module roc_link_receiver (
   input  logic        scan_en,
   input  logic [1:0]  link_data,
   input  logic        link_active,
+  input  logic        link_awake,
 
   output logic        wake,
   output logic        aligned,
@@ -227,22 +228,35 @@ module roc_link_receiver (
   assign wake = link_active ? (!state.aligned || !state.dozing || !idle_continues || state_disagree) :
                               (!state_clear || state_disagree);
 
-  // Track disparity and errors
+  // Track disparity
   always_ff @(posedge clk_link or negedge rst_n[0]) begin
     if (!rst_n[0]) begin
-      disparity_q      <= 1'b0;
-      previous_comma_q <= 1'b0;
-      error_count_q    <= '0;
-      window_count_q   <= '0;
+      disparity_q <= 1'b0;
     end else if (!state.aligned || lose_alignment) begin
       if (comma_at != 2'b00) begin
         disparity_q <= !(comma_at[1] ? stream[10] : stream[9]);
       end
+    end else if (boundary) begin
+      disparity_q <= disparity_out;
+    end else if (state.dozing) begin
+      disparity_q <= recovered_disparity;
+    end
+  end
+
+  // Count errors in their window
+  // These registers and the word below are clocked from the bunch root, with the link's wake in their
+  // enables. Clock gates below the link gate put a second gate level in the bunch tree, which kept its
+  // insertion above 3.5 ns.
+  always_ff @(posedge clk_bunch_root or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      previous_comma_q <= 1'b0;
+      error_count_q    <= '0;
+      window_count_q   <= '0;
+    end else if (link_awake && (!state.aligned || lose_alignment)) begin
       previous_comma_q <= 1'b1;
       error_count_q    <= '0;
       window_count_q   <= '0;
-    end else if (boundary) begin
-      disparity_q      <= disparity_out;
+    end else if (link_awake && boundary) begin
       previous_comma_q <= character_comma;
       if (error_count_q == 2'd0) begin
         window_count_q <= '0;
@@ -254,17 +268,15 @@ module roc_link_receiver (
         window_count_q <= window_count_q + 6'd1;
         error_count_q  <= error_count_q + {1'b0, character_bad};
       end
-    end else if (state.dozing) begin
-      disparity_q <= recovered_disparity;
     end
   end
 
   // Assemble hit words
-  always_ff @(posedge clk_link or negedge rst_n[0]) begin
+  always_ff @(posedge clk_bunch_root or negedge rst_n[0]) begin
     if (!rst_n[0]) begin
       word_q     <= '0;
       word_bad_q <= 1'b0;
-    end else if (state.aligned && !lose_alignment && boundary && !character_comma) begin
+    end else if (link_awake && state.aligned && !lose_alignment && boundary && !character_comma) begin
       word_q <= {word_q[15:0], data};
       if (state.index == 2'd0) begin
         word_bad_q <= character_bad;

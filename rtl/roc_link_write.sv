@@ -14,6 +14,7 @@ module roc_link_write (
   input  logic        realigned,
   input  logic        last_character,
   input  logic        receiver_error,
+  input  logic        link_awake,
 
   input  logic [9:0]  read_gray_sync,
   output logic [2:0][9:0] write_gray_copy,
@@ -107,16 +108,23 @@ module roc_link_write (
   assign write_address = write_binary[8:0];
   assign write_data    = write_marker ? {upper, 20'hFFFFF, 4'h0} : hit;
 
+  // Hold the epoch of the last marker
+  // Clocked from the bunch root with the link's wake in its enable, so that no gate stands below the
+  // link gate
+  always_ff @(posedge clk_bunch_root or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      epoch_q <= '0;
+    end else if (link_awake && write_marker) begin
+      epoch_q <= upper;
+    end
+  end
+
   // Track markers and dropped words
   always_ff @(posedge clk_link or negedge rst_n[0]) begin
     if (!rst_n[0]) begin
-      epoch_q         <= '0;
       marker_needed_q <= 1'b1;
       drop_word_q     <= 1'b0;
     end else begin
-      if (write_marker) begin
-        epoch_q <= upper;
-      end
       if (flush || realigned || marker_dropped) begin
         marker_needed_q <= 1'b1;
       end else if (write_marker) begin

@@ -119,8 +119,10 @@ module roc_registers (
   assign write_latency = write_access && spi_address == ADDRESS_TRIGGER_LATENCY;
   assign write_bound = write_access && spi_address == ADDRESS_FE_LATENCY_BOUND;
   assign write_max_hits = write_access && spi_address == ADDRESS_MAX_HITS;
-  assign write_payload = write_access && spi_address == ADDRESS_CMD_PAYLOAD;
-  assign write_issue = write_access && spi_address == ADDRESS_CMD_ISSUE;
+  // Ignore the command fields while a command waits. The encoder captures them again after a bunch
+  // reset, and a write in between would mix two commands.
+  assign write_payload = write_access && spi_address == ADDRESS_CMD_PAYLOAD && !command_busy;
+  assign write_issue = write_access && spi_address == ADDRESS_CMD_ISSUE && !command_busy;
   assign write_link_error = write_access && spi_address == ADDRESS_LINK_ERROR;
   assign write_link_overflow = write_access && spi_address == ADDRESS_LINK_OVERFLOW;
 
@@ -499,7 +501,7 @@ module roc_registers (
     end else begin
       counter_clear <= write_control && spi_write_data[2];
       bist_start    <= write_control && spi_write_data[3];
-      command_issue <= write_issue && issue_valid && !command_busy;
+      command_issue <= write_issue && issue_valid;
     end
   end
 

@@ -80,6 +80,11 @@ foreach inst [$block getInsts] {
 }
 lappend taken [list $links_right $band_bottom $buffers_left $band_top]
 
+# East of the mouth, the builder's band is as tall as a column of three
+# fences. A column there (the bunch settings in route-2) left 5 gcells over
+# capacity where the buses fan out, so fences in the band stand in a row.
+set band [list $links_right $band_bottom [$core xMax] $band_top]
+
 # Tell whether a box overlaps any box of a list
 proc overlaps {box boxes} {
   lassign $box x1 y1 x2 y2
@@ -169,6 +174,9 @@ dict for {key copies} $units {
           set free 1
           foreach box $boxes {
             if {![inside_core $box] || [overlaps $box $taken]} {
+              set free 0
+            }
+            if {$direction == "column" && [overlaps $box [list $band]]} {
               set free 0
             }
           }
@@ -383,6 +391,9 @@ set pad_drivers {
 for {set lane 0} {$lane < 4} {incr lane} {
   lappend pad_drivers "u_core.u_output.u_lanes.g_lane\\\[$lane\\\].u_output.u_select.u_cell" "lane_data\[$lane\]" c2p
 }
+# Keep the drivers a gcell and more inside the core edge. The lane clock
+# mux on the edge left a global routing cell of no capacity over capacity.
+set inset [expr {15 * $microns}]
 foreach {mux port pad_side} $pad_drivers {
   set inst [$block findInst $mux]
   if {$inst == "NULL"} {
@@ -392,8 +403,8 @@ foreach {mux port pad_side} $pad_drivers {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set width [[$inst getMaster] getWidth]
-  set x [expr {min(max($pin_x, $core_left), [$core xMax] - $width)}]
-  set y [expr {min(max($pin_y, $core_bottom), [$core yMax] - $row_height)}]
+  set x [expr {min(max($pin_x, $core_left + $inset), [$core xMax] - $inset - $width)}]
+  set y [expr {min(max($pin_y, $core_bottom + $inset), [$core yMax] - $inset - $row_height)}]
   set x [expr {$core_left + (($x - $core_left) / $site_width) * $site_width}]
   set y [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
 

@@ -102,6 +102,7 @@ module control_registers_tb;
   logic              trigger_corrected_toggle = 1'b0;
   logic              trigger_error_toggle = 1'b0;
   logic              trigger_locked_bunch = 1'b0;
+  logic              command_busy = 1'b0;
 
   roc_registers u_registers (
     .clk_core_root            (clk_core_root),
@@ -130,7 +131,7 @@ module control_registers_tb;
     .command_opcode           (command_opcode),
     .command_lines            (command_lines),
     .command_payload          (command_payload),
-    .command_busy             (1'b0),
+    .command_busy             (command_busy),
     .trigger_count            (trigger_count),
     .dropped_trigger_count    (dropped_trigger_count),
     .event_count              (event_count),
@@ -224,6 +225,21 @@ module control_registers_tb;
   endtask
 
   logic [15:0] data;
+
+  // Count command pulses and keep the fields of the last one
+  int          command_pulses = 0;
+  logic [2:0]  pulse_opcode;
+  logic [1:0]  pulse_lines;
+  logic [11:0] pulse_payload;
+
+  always @(posedge clk_core_root) begin
+    if (command_issue) begin
+      command_pulses++;
+      pulse_opcode = command_opcode;
+      pulse_lines = command_lines;
+      pulse_payload = command_payload;
+    end
+  end
 
   initial begin
     // Start with the resets released so that their assertion is an edge
@@ -505,6 +521,47 @@ module control_registers_tb;
     check("LINK_ERROR cleared alone", response, 32'h800A_0000);
     frame(read_request(7'h00), 32);
     check("LINK_OVERFLOW cleared", response, 32'h800B_0000);
+
+    $display("control_registers_tb: command writes while a command is busy");
+    command_pulses = 0;
+    frame(write_request(7'h06, 16'h0ABC), 32);
+    frame(write_request(7'h07, 16'h000B), 32);
+    check("command pulses for an idle issue", command_pulses, 1);
+
+    // Hold the command busy as the encoder would while its frame waits
+    command_busy = 1'b1;
+    command_pulses = 0;
+    frame(read_request(7'h07), 32);
+    frame(write_request(7'h06, 16'h0123), 32);
+    check("CMD_ISSUE reads busy", response, 32'h8007_800B);
+    frame(write_request(7'h07, 16'h0014), 32);
+    check("ignored CMD_PAYLOAD write response", response, 32'h8006_0123);
+    frame(read_request(7'h06), 32);
+    check("ignored CMD_ISSUE write response", response, 32'h8007_0014);
+    frame(read_request(7'h07), 32);
+    check("CMD_PAYLOAD kept while busy", response, 32'h8006_0ABC);
+    frame(read_request(7'h00), 32);
+    check("CMD_ISSUE kept while busy", response, 32'h8007_800B);
+    check("no command pulse while busy", command_pulses, 0);
+
+    $display("control_registers_tb: command writes after busy falls");
+    command_busy = 1'b0;
+    #100;
+    frame(read_request(7'h06), 32);
+    frame(read_request(7'h07), 32);
+    check("CMD_PAYLOAD after busy falls", response, 32'h8006_0ABC);
+    frame(write_request(7'h06, 16'h0123), 32);
+    check("CMD_ISSUE after busy falls", response, 32'h8007_000B);
+    frame(write_request(7'h07, 16'h0014), 32);
+    frame(read_request(7'h06), 32);
+    frame(read_request(7'h07), 32);
+    check("CMD_PAYLOAD written when idle", response, 32'h8006_0123);
+    frame(read_request(7'h00), 32);
+    check("CMD_ISSUE written when idle", response, 32'h8007_0014);
+    check("one command pulse after busy falls", command_pulses, 1);
+    check("opcode of that command", {29'd0, pulse_opcode}, 32'd4);
+    check("lines of that command", {30'd0, pulse_lines}, 32'd2);
+    check("payload of that command", {20'd0, pulse_payload}, 32'h0123);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -34,6 +34,7 @@ module link_receiver_tb;
     .scan_en        (1'b0),
     .link_data      (link_data),
     .link_active    (1'b1),
+    .link_awake     (wake),
     .wake           (wake),
     .aligned        (aligned),
     .last_character (last_character),

@@ -13,7 +13,7 @@ The design is not signed off. This checkout takes the chip from RTL through plac
 global routing, and has the steps for the finished GDS with seal ring and fill. Detailed routing of the
 first routed run (route-1) did not converge at one crowded spot, and the run that moves the crowd away
 (route-2) stopped in global routing on five overflowing gcells, so no full sign-off run has been made
-yet. `signoff/pending` lists every miss with its figure, and the RTL is not frozen yet.
+yet. `signoff/pending` lists every miss with its figure. The RTL is frozen.
 
 ## Targets
 
@@ -92,8 +92,8 @@ Open, with figures in `signoff/pending`: routing to the end and the full sign-of
 spot at the mouth of the middle channel (runs/routing.rst); the bunch tree's insertion, 0.12 ns over at
 slow; the idle and partial power ratios; the general mutant draw, whose survivors are single-copy
 faults that the voters mask, power-saving enables and registers that are written before they are
-read; and the RTL freeze, which waits for the two RTL changes named in the specification.
+read.
 
-At 53% utilization synthesis gives 969,311 um2 of standard cells (scan flops counted) and 2,108,006 um2
-of SRAM, so a 2407.86 um core and a 3117.86 um die. `CORE_SIDE` in `flow/config.mk` holds that outline
-once the RTL is frozen.
+The RTL is frozen. At freeze synthesis gives 968,951 um2 of standard cells (scan flops counted) and
+2,108,006 um2 of SRAM, so 53% utilization gives a 2407.86 um core and a 3117.86 um die, both square.
+`CORE_SIDE` in `flow/config.mk` holds that outline.
