@@ -94,13 +94,22 @@ estimate_parasitics -placement
 report_tns
 report_wns
 
-# Repair setup again. Legalizing 1,600 hold buffers moved cells up to 235 um
-# and took setup from -0.09 to -0.90 ns in route-2.
-repair_timing_helper -setup
-keep_in_fences
-detailed_placement
+# Repair setup again, until legalizing leaves it met. Legalizing 1,600 hold
+# buffers moved cells up to 235 um and took setup from -0.09 to -0.90 ns in
+# route-2; each later round moves fewer cells (123 um, -0.62 ns, then 74 um,
+# -0.03 ns, in the middle channel, on a trial of route-2's tree).
+for {set round 1} {$round <= 4} {incr round} {
+  repair_timing_helper -setup
+  keep_in_fences
+  detailed_placement
+  estimate_parasitics -placement
+  set slack [worst_slack -max]
+  puts "Setup repair round $round: worst slack [format %.3f $slack] ns"
+  if {$slack >= 0} {
+    break
+  }
+}
 check_placement -verbose
-estimate_parasitics -placement
 
 # Report what is left
 report_tns
