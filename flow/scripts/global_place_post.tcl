@@ -80,11 +80,6 @@ foreach inst [$block getInsts] {
 }
 lappend taken [list $links_right $band_bottom $buffers_left $band_top]
 
-# East of the mouth, the builder's band is as tall as a column of three
-# fences. A column there (the bunch settings in route-2) left 5 gcells over
-# capacity where the buses fan out, so fences in the band stand in a row.
-set band [list $links_right $band_bottom [$core xMax] $band_top]
-
 # Tell whether a box overlaps any box of a list
 proc overlaps {box boxes} {
   lassign $box x1 y1 x2 y2
@@ -138,17 +133,21 @@ dict for {key copies} $units {
   set centre_x [expr {$x_sum / $count}]
   set centre_y [expr {$y_sum / $count}]
 
-  # Search outwards from the copies' centre for three free boxes in a row or a column
+  # Search outwards from the copies' centre for three free boxes in a row,
+  # and only where none fits for a column. The read buses run east along the
+  # channels and the builder's band, which a column of three fences nearly
+  # closes: the bunch settings stood so at the mouth of a channel in route-1
+  # and of the band in route-2.
   set found {}
   set step [expr {10 * $microns}]
   set rings [expr {max([$core dx], [$core dy]) / $step}]
-  for {set ring 0} {$ring < $rings && $found == {}} {incr ring} {
-    for {set dx -$ring} {$dx <= $ring && $found == {}} {incr dx} {
-      for {set dy -$ring} {$dy <= $ring && $found == {}} {incr dy} {
-        if {max(abs($dx), abs($dy)) != $ring} {
-          continue
-        }
-        foreach direction {row column} {
+  foreach direction {row column} {
+    for {set ring 0} {$ring < $rings && $found == {}} {incr ring} {
+      for {set dx -$ring} {$dx <= $ring && $found == {}} {incr dx} {
+        for {set dy -$ring} {$dy <= $ring && $found == {}} {incr dy} {
+          if {max(abs($dx), abs($dy)) != $ring} {
+            continue
+          }
           if {$direction == "row"} {
             set total_x [expr {3 * $width + 2 * $gap_x}]
             set total_y $height
@@ -176,16 +175,15 @@ dict for {key copies} $units {
             if {![inside_core $box] || [overlaps $box $taken]} {
               set free 0
             }
-            if {$direction == "column" && [overlaps $box [list $band]]} {
-              set free 0
-            }
           }
           if {$free} {
             set found $boxes
-            break
           }
         }
       }
+    }
+    if {$found != {}} {
+      break
     }
   }
   if {$found == {}} {
