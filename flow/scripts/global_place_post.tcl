@@ -135,20 +135,27 @@ dict for {key copies} $units {
   set centre_y [expr {$y_sum / $count}]
 
   # Search outwards from the copies' centre for three free boxes in a row,
-  # and only where none fits for a column. The read buses run east along the
-  # channels and the builder's band, which a column of three fences nearly
-  # closes: the bunch settings stood so at the mouth of a channel in route-1
-  # and of the band in route-2.
+  # or in a column where no row fits within 100 um more. The read buses run
+  # east along the channels and the builder's band, which a column of three
+  # fences nearly closes: the bunch settings stood so at the mouth of a
+  # channel in route-1 and of the band in route-2. Rows at any distance took
+  # a read pointer's copies 450 um from their channel (-7.2 ns at placement).
   set found {}
+  set column {}
+  set column_ring 0
   set step [expr {10 * $microns}]
   set rings [expr {max([$core dx], [$core dy]) / $step}]
-  foreach direction {row column} {
-    for {set ring 0} {$ring < $rings && $found == {}} {incr ring} {
-      for {set dx -$ring} {$dx <= $ring && $found == {}} {incr dx} {
-        for {set dy -$ring} {$dy <= $ring && $found == {}} {incr dy} {
-          if {max(abs($dx), abs($dy)) != $ring} {
-            continue
-          }
+  for {set ring 0} {$ring < $rings && $found == {}} {incr ring} {
+    if {$column != {} && $ring > $column_ring + 10} {
+      set found $column
+      break
+    }
+    for {set dx -$ring} {$dx <= $ring && $found == {}} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring && $found == {}} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring} {
+          continue
+        }
+        foreach direction {row column} {
           if {$direction == "row"} {
             set total_x [expr {3 * $width + 2 * $gap_x}]
             set total_y $height
@@ -177,15 +184,23 @@ dict for {key copies} $units {
               set free 0
             }
           }
-          if {$free} {
+          if {!$free} {
+            continue
+          }
+          if {$direction == "row"} {
             set found $boxes
+            break
+          }
+          if {$column == {}} {
+            set column $boxes
+            set column_ring $ring
           }
         }
       }
     }
-    if {$found != {}} {
-      break
-    }
+  }
+  if {$found == {} && $column != {}} {
+    set found $column
   }
   if {$found == {}} {
     utl::error FLW 932 "No room for the fences of $key."
