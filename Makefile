@@ -92,8 +92,8 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 place: $(RESULTS)/3_place.odb
 
 # Clock trees and the timing repair after them
-CTS_INPUTS = $(STAMPS)/place.sum flow/backend.mk flow/scripts/cts.tcl flow/scripts/bunch_trunk.tcl \
-	flow/scripts/clock_roots.tcl flow/scripts/clock_balance.tcl $(wildcard flow/sdc/*.sdc)
+CTS_INPUTS = $(STAMPS)/place.sum flow/backend.mk flow/scripts/cts.tcl flow/scripts/clock_roots.tcl \
+	flow/scripts/clock_balance.tcl $(wildcard flow/sdc/*.sdc)
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call record_inputs,$(CTS_INPUTS))

@@ -3,9 +3,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Build the trees, the bunch clock's east loads behind a trunk of their own
+# Build the trees
 repair_clock_inverters
-source $::env(FLOW_SCRIPTS)/bunch_trunk.tcl
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 # Let cells that fell inside a triplication fence stay there while the fence
