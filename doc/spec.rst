@@ -567,10 +567,10 @@ flight in its domain but leaves the triplicated state intact.
 The three copies of each register, their three gates, the three synchronizers of each voted pointer and
 the three reset synchronizers of a domain are placed at least 15 um apart, edge to edge, which the RD53B
 slide above uses for the same purpose. The copies, gates and voters are kept as separate cells through
-synthesis. After global placement each copy is fenced in a box of its own, sized for the copy at a
-density of 0.45, which leaves Metal2 for pin access. The three boxes stand in a row, along the read
+synthesis. After global placement each copy is fenced in a box of its own, sized for the copy at the
+placement density. The three boxes stand in a row, along the read
 buses, as near the copies' global placement as free space allows, and in a column only where no row
-fits. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the read buses
+fits within 100 um more. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the read buses
 of all channels enter the builder.
 
 The builder's state and the queue's read pointer go from their copies through their voters and back

@@ -108,10 +108,10 @@ set gap_x [expr {int(ceil(16.0 * $microns / $site_width)) * $site_width}]
 set gap_y [expr {int(ceil(16.0 * $microns / $row_height)) * $row_height}]
 set fences 0
 dict for {key copies} $units {
-  # Size the boxes for the largest copy at a density of 0.45, in whole sites
-  # and rows. Legalizing empties a fence of every other cell, so a sparser box
-  # pushes more logic aside; a denser one leaves too little Metal2 for pin
-  # access, where route-1's detailed routing failed in fences filled to 60%.
+  # Size the boxes for the largest copy at the placement density, in whole
+  # sites and rows. Legalizing empties a fence of every other cell, so a
+  # sparser box pushes more logic aside: at 0.45 legalizing added 14% to the
+  # wire length, against 9%, and took setup from -2.5 to -7.2 ns.
   set largest 0
   set x_sum 0.0
   set y_sum 0.0
@@ -128,7 +128,7 @@ dict for {key copies} $units {
     }
     set largest [expr {max($largest, $area)}]
   }
-  set side [expr {sqrt($largest / 0.45)}]
+  set side [expr {sqrt($largest / 0.55)}]
   set width [expr {int(ceil($side / $site_width)) * $site_width}]
   set height [expr {max(3, int(ceil($side / $row_height))) * $row_height}]
   set centre_x [expr {$x_sum / $count}]
