@@ -568,10 +568,9 @@ The three copies of each register, their three gates, the three synchronizers of
 the three reset synchronizers of a domain are placed at least 15 um apart, edge to edge, which the RD53B
 slide above uses for the same purpose. The copies, gates and voters are kept as separate cells through
 synthesis. After global placement each copy is fenced in a box of its own, sized for the copy at the
-placement density. The three boxes stand in a row, along the read
-buses, as near the copies' global placement as free space allows, and in a column only where no row
-fits within 100 um more. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the read buses
-of all channels enter the builder.
+placement density and placed as near the copies' global placement as free space allows, in a row or
+a column. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the read
+buses of all channels enter the builder, and in the builder's band only in a row, along the buses.
 
 The builder's state and the queue's read pointer go from their copies through their voters and back
 in one core cycle.
@@ -1000,7 +999,7 @@ pads of 70 x 70 um outside them) and a seal ring.
    * - Pads
      - 67: 51 signal, 6 core supply pairs, 2 I/O supply pairs
    * - Signal layers
-     - Metal1 to Metal5
+     - Metal1 to Metal5, clock nets on Metal4 and Metal5
    * - Grid layers
      - TopMetal1 and TopMetal2
 
@@ -1141,7 +1140,9 @@ the pad or mux otherwise drove the wire to the middle of the core with a slow ed
 balances each gated net's subtree on its own, not against the others. A balancing step
 (``flow/scripts/clock_balance.tcl``) then splits the bare trunk wires with repeaters, hoists late clock
 gates above their leaf buffers and puts delay chains ahead of the tree buffers of early branches,
-which brings the bunch skew within 0.6 ns. Neither the designed trunk nor the early SRAM tap is built.
+which brings the bunch skew within 0.6 ns. Clock nets are routed on Metal4 and Metal5, whose
+resistance is about a quarter of Metal2's, and the tree stage estimates them there. Neither the
+designed trunk nor the early SRAM tap is built.
 *Runs of roc_chip* gives the measured insertion and skew of each run.
 
 Timing at the pins

@@ -80,6 +80,11 @@ foreach inst [$block getInsts] {
 }
 lappend taken [list $links_right $band_bottom $buffers_left $band_top]
 
+# East of the mouth, the builder's band is as tall as a column of three
+# fences. A column there (the bunch settings in route-2) left 5 gcells over
+# capacity where the buses fan out, so fences in the band stand in a row.
+set band [list $links_right $band_bottom [$core xMax] $band_top]
+
 # Tell whether a box overlaps any box of a list
 proc overlaps {box boxes} {
   lassign $box x1 y1 x2 y2
@@ -110,8 +115,7 @@ set fences 0
 dict for {key copies} $units {
   # Size the boxes for the largest copy at the placement density, in whole
   # sites and rows. Legalizing empties a fence of every other cell, so a
-  # sparser box pushes more logic aside: at 0.45 legalizing added 14% to the
-  # wire length, against 9%, and took setup from -2.5 to -7.2 ns.
+  # sparser box pushes more logic aside.
   set largest 0
   set x_sum 0.0
   set y_sum 0.0
@@ -134,22 +138,11 @@ dict for {key copies} $units {
   set centre_x [expr {$x_sum / $count}]
   set centre_y [expr {$y_sum / $count}]
 
-  # Search outwards from the copies' centre for three free boxes in a row,
-  # or in a column where no row fits within 100 um more. The read buses run
-  # east along the channels and the builder's band, which a column of three
-  # fences nearly closes: the bunch settings stood so at the mouth of a
-  # channel in route-1 and of the band in route-2. Rows at any distance took
-  # a read pointer's copies 450 um from their channel (-7.2 ns at placement).
+  # Search outwards from the copies' centre for three free boxes in a row or a column
   set found {}
-  set column {}
-  set column_ring 0
   set step [expr {10 * $microns}]
   set rings [expr {max([$core dx], [$core dy]) / $step}]
   for {set ring 0} {$ring < $rings && $found == {}} {incr ring} {
-    if {$column != {} && $ring > $column_ring + 10} {
-      set found $column
-      break
-    }
     for {set dx -$ring} {$dx <= $ring && $found == {}} {incr dx} {
       for {set dy -$ring} {$dy <= $ring && $found == {}} {incr dy} {
         if {max(abs($dx), abs($dy)) != $ring} {
@@ -183,24 +176,17 @@ dict for {key copies} $units {
             if {![inside_core $box] || [overlaps $box $taken]} {
               set free 0
             }
+            if {$direction == "column" && [overlaps $box [list $band]]} {
+              set free 0
+            }
           }
-          if {!$free} {
-            continue
-          }
-          if {$direction == "row"} {
+          if {$free} {
             set found $boxes
             break
-          }
-          if {$column == {}} {
-            set column $boxes
-            set column_ring $ring
           }
         }
       }
     }
-  }
-  if {$found == {} && $column != {}} {
-    set found $column
   }
   if {$found == {}} {
     utl::error FLW 932 "No room for the fences of $key."
