@@ -65,3 +65,33 @@ Balancing brings the bunch skew inside 0.6 ns at both corners. The insertion sta
 3.5 ns at slow, at the write clock pin of a link FIFO, because the receivers sit behind two gate levels (the link gate and the gates that synthesis
 infers below it) and delay can only be added. The structural fix is to hang the receivers' inner
 gates from the bunch root with the link's wake folded into their enables, which costs idle power.
+
+Trials at the RTL freeze
+------------------------
+
+These trials ran on placements of the frozen RTL (``188f197`` and its flow fixes). Figures from the
+balancing step carry the 5% late derate; figures from ``scripts/bunch_clock.tcl`` do not.
+
+With no gate below another in the bunch tree, the tree stage of the freeze placement still put the
+bunch insertion at 3.709 ns (balancing step, slow) and ``scripts/bunch_clock.tcl`` read 3.616 ns with
+0.594 ns of skew at slow and 1.907 ns with 0.428 ns at fast. Tracing every sink showed why: only the
+five output stages of the lanes, at the east edge, had no delay cell on their path. They came 12
+levels and 3.27 ns after the pad, and the balancing step delayed every other sink toward them, by
+1.3 to 1.7 ns on the receivers' paths::
+
+    u_pad_bunch_clk/p2c                       297.8  1558.7  slow 0.131
+    clock_balance_delay27997/X  dlygate4sd1  1544.8  1486.2  slow 0.964
+    clock_balance_delay27998/X  dlygate4sd2  1801.1  1535.3  slow 1.963
+    clock_balance_delay28306/X  dlygate4sd2  1837.1  1886.8  slow 3.290
+    u_core.g_channel[1].u_channel.attention_q/CLK  1471.8  1490.7  slow 3.616
+
+A trunk of five buf_16 from the pad to the 65 bunch loads east of the FIFOs was tried next. The
+tree builder took the trunk's first buffer for a sink and hung it from a leaf of the main tree, 2.0 ns
+after the pad (lanes at 5.33 ns). Hung from the root buffer instead, the lanes came at about 2.4 ns,
+but the new main tree put a far read pointer synchronizer at 4.06 ns, so the trunk was dropped.
+
+The platform estimates clock wires at 2.49 mohm/um, about four times Metal4's. With clock nets routed
+on Metal4 and Metal5 and estimated there (``flow/scripts/cts.tcl``,
+``flow/scripts/global_route_pre.tcl``), the balancing step put the bunch tree at 3.197 ns with
+0.462 ns of skew at slow and 1.558 ns with 0.331 ns at fast (from 3.287 ns and 1.837 ns before
+balancing).

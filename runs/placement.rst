@@ -130,3 +130,36 @@ and OpenSTA on the placed database (ideal clocks, placement parasitics, slow cor
 
 The placed bound is met. The read pointers' update through their voters is now the longest path, as
 the requirements foresee for the builder's state and the queue pointer.
+
+Fence rules at the RTL freeze
+-----------------------------
+
+The route-2 congestion (the bunch settings' column of three fences in the builder's band) led to
+three placement trials on the frozen RTL before the release run. Slack is at the slow corner with
+ideal clocks at placement and propagated clocks in the tree stage, placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence rule
+     - First legalization
+     - Setup at placement
+     - Tree stage
+   * - columns anywhere but in the builder's band (``188f197``)
+     - not recorded
+     - not recorded
+     - -2.76 ns before repair, -0.11 ns after four rounds
+   * - rows everywhere, density 0.45
+     - HPWL +14%, 254 um
+     - -7.20 ns before repair, -2.14 ns after
+     - not run
+   * - rows unless a column is 100 um nearer, density 0.55
+     - HPWL +9%, 250 um
+     - -4.55 ns before repair, -3.08 ns after
+     - -4.84 ns before repair (stopped)
+
+A row keeps a channel open, but it lies across the copies' logic where a channel is crowded, and
+the worst paths (a link's crossing compare into its read pointer copies in channel 1) lengthened.
+The release run keeps the rule of the freeze commit. Its bunch settings stand as a column at the
+east end of the middle channel (x 1546 to 1637 um), where route-1 failed in detailed routing, so
+that spot is the one to watch there.
