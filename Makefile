@@ -123,16 +123,31 @@ ROUTE_INPUTS = $(STAMPS)/global_route.sum
 $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
 	$(call record_inputs,$(ROUTE_INPUTS))
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+$(RESULTS)/5_route_drt.odb: $(STAMPS)/route.sum
 	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
 
 .PHONY: route
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_route_drt.odb
+
+# Timing ECO on the routed database, with extracted parasitics; it writes
+# 5_route.odb again, changed or not
+ECO_INPUTS = $(STAMPS)/route.sum flow/scripts/eco.tcl
+
+$(STAMPS)/eco.sum: $(RESULTS)/5_route_drt.odb FORCE
+	$(call record_inputs,$(ECO_INPUTS))
+
+$(RESULTS)/5_4_eco.done: $(STAMPS)/eco.sum
+	$(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+.PHONY: eco
+eco: $(RESULTS)/5_4_eco.done
 
 # Metal fill, final database, netlist and the flow's GDS
-FINAL_INPUTS = $(STAMPS)/route.sum
+FINAL_INPUTS = $(STAMPS)/eco.sum
 
-$(STAMPS)/final.sum: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/final.sum: $(RESULTS)/5_4_eco.done FORCE
 	$(call record_inputs,$(FINAL_INPUTS))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum

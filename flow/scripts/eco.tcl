@@ -1,0 +1,98 @@
+# Timing ECO on the routed chip
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_drt.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# Time the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+
+if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN)} {
+  set block [ord::get_db_block]
+
+  # Hold every cell in place, so that only the new and resized ones move
+  remove_fillers
+  set held {}
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+
+  # Note each net's pins before the repair
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] == "SIGNAL" || [$net getSigType] == "CLOCK"} {
+      dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns 100 -match_cell_footprint
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Strip the wires of every net whose pins changed or whose cells were
+  # resized, so that they route again
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] != [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] != "NULL"} {
+          dict set resized [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] != "SIGNAL" && [$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins || [dict exists $resized $name]} {
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "ECO: $rerouted nets to route again"
+  global_route -end_incremental
+
+  # Route the changed nets, then put the fillers back
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+} else {
+  puts "ECO: setup and hold met with their margins, nothing to change"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
