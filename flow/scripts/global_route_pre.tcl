@@ -9,10 +9,10 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
-# Route clock nets on Metal4 and Metal5, whose resistance is a quarter of
-# Metal2's and Metal3's. The bunch tree's insertion from its pad is held to
-# 3.5 ns, and its trunks run across the core.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+# Clock nets take every signal layer. Held to Metal4 and Metal5, they left
+# 1,976 gcells over capacity after 15 rounds (20 in route-2), many of them
+# over the west pads and at the FIFO pin edges.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Protect the SRAM pins from charge on long wires. Their LEF has no antenna
 # data, so the router's antenna repair cannot see them: put a diode beside
