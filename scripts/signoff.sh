@@ -27,8 +27,10 @@ step() {
   fi
 }
 
-# The sign-off command with every check, in every mode
-step signoff signoff run signoff/roc_chip.toml --record --out build/signoff/roc_chip -j "$threads"
+# Start the sign-off command with every check, in every mode, beside the own checks
+echo "signoff: signoff started $(date -u +%H:%M)"
+signoff run signoff/roc_chip.toml --record --out build/signoff/roc_chip -j "$threads" > "$out/signoff.log" 2>&1 &
+signoff_job=$!
 
 # The project's own checks on the final design
 step reset_x make --no-print-directory check-reset-x RESET_X_NETLIST=$results/6_final.v
@@ -41,6 +43,16 @@ step scan_shift make --no-print-directory check-scan
 step scan_shift_fails make --no-print-directory check-scan-fails
 step bist_netlist make --no-print-directory check-bist
 step bist_netlist_fails make --no-print-directory check-bist-fails
+
+# Collect the sign-off command
+if wait "$signoff_job"; then
+  passed=$((passed + 1))
+  echo "PASS signoff" | tee -a "$summary"
+else
+  failed=$((failed + 1))
+  echo "FAIL signoff, see $out/signoff.log" | tee -a "$summary"
+  tail -n 15 "$out/signoff.log"
+fi
 
 # The verdict of the command and each own check
 grep -h "^SIGNOFF" build/signoff/roc_chip/report.json "$out/signoff.log" 2>/dev/null | tail -n 1 | tee -a "$summary"

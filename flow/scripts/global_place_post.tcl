@@ -85,6 +85,32 @@ lappend taken [list $links_right $band_bottom $buffers_left $band_top]
 # capacity where the buses fan out, so fences in the band stand in a row.
 set band [list $links_right $band_bottom [$core xMax] $band_top]
 
+# Keep columns out of the link channels too, the gaps of over 100 um between
+# FIFO rows. A column of the bunch settings' fences filled the middle
+# channel's height at its east end and left 1,824 gcells over capacity there
+# after 15 rounds of global routing.
+set column_keepouts [list $band]
+set fifos {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    set box [$inst getBBox]
+    lappend fifos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach lower $fifos {
+  lassign $lower x1 - x2 top
+  set next_bottom [$core yMax]
+  foreach upper $fifos {
+    lassign $upper a1 bottom a2
+    if {$a1 < $x2 && $x1 < $a2 && $bottom >= $top} {
+      set next_bottom [expr {min($next_bottom, $bottom)}]
+    }
+  }
+  if {$next_bottom - $top > 100 * $microns && $next_bottom < [$core yMax]} {
+    lappend column_keepouts [list [$core xMin] $top $links_right $next_bottom]
+  }
+}
+
 # Tell whether a box overlaps any box of a list
 proc overlaps {box boxes} {
   lassign $box x1 y1 x2 y2
@@ -176,7 +202,7 @@ dict for {key copies} $units {
             if {![inside_core $box] || [overlaps $box $taken]} {
               set free 0
             }
-            if {$direction == "column" && [overlaps $box [list $band]]} {
+            if {$direction == "column" && [overlaps $box $column_keepouts]} {
               set free 0
             }
           }
