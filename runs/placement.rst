@@ -158,8 +158,11 @@ ideal clocks at placement and propagated clocks in the tree stage, placement par
      - -4.55 ns before repair, -3.08 ns after
      - -4.84 ns before repair (stopped)
 
-A row keeps a channel open, but it lies across the copies' logic where a channel is crowded, and
-the worst paths (a link's crossing compare into its read pointer copies in channel 1) lengthened.
-The release run keeps the rule of the freeze commit. Its bunch settings stand as a column at the
-east end of the middle channel (x 1546 to 1637 um), where route-1 failed in detailed routing, so
-that spot is the one to watch there.
+A row keeps a channel open, but preferring rows everywhere took copies far from their logic where
+a channel is crowded, and the worst paths (a link's crossing compare into its read pointer copies in
+channel 1) lengthened. The freeze rule, run on to global routing, put the bunch settings' column
+across the middle channel's east end (x 1546 to 1637 um, y 1395 to 1716 um) and left 1,824 gcells
+over capacity after 15 rounds, nearly all within x 1400 to 1800 um and y 1200 to 1800 um, at the
+FIFO pin edges beside it. The release run therefore keeps columns out of the link channels as well
+as the builder's band, and allows rows there; the settings stand as a row at x 1428 to 1734 um,
+y 1486 to 1580 um.
