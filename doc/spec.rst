@@ -571,6 +571,7 @@ synthesis. After global placement each copy is fenced in a box of its own, sized
 placement density and placed as near the copies' global placement as free space allows, in a row or
 a column. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the read
 buses of all channels enter the builder, and in the builder's band only in a row, along the buses.
+Boxes over 80 um wide (the bunch settings) stay out of the link channels.
 
 The builder's state and the queue's read pointer go from their copies through their voters and back
 in one core cycle.

@@ -85,11 +85,13 @@ lappend taken [list $links_right $band_bottom $buffers_left $band_top]
 # capacity where the buses fan out, so fences in the band stand in a row.
 set band [list $links_right $band_bottom [$core xMax] $band_top]
 
-# Keep columns out of the link channels too, the gaps of over 100 um between
-# FIFO rows. A column of the bunch settings' fences filled the middle
-# channel's height at its east end and left 1,824 gcells over capacity there
-# after 15 rounds of global routing.
-set column_keepouts [list $band]
+# Keep the largest copies, over 80 um wide, out of the link channels, the
+# gaps of over 100 um between FIFO rows. A column of the bunch settings'
+# fences filled the middle channel's height at its east end and left 1,824
+# gcells over capacity there after 15 rounds of global routing. Keeping all
+# columns out of the channels lengthened the read pointers' paths (-4.6 ns
+# at placement, against -2.8 ns).
+set channels {}
 set fifos {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] == "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
@@ -107,7 +109,7 @@ foreach lower $fifos {
     }
   }
   if {$next_bottom - $top > 100 * $microns && $next_bottom < [$core yMax]} {
-    lappend column_keepouts [list [$core xMin] $top $links_right $next_bottom]
+    lappend channels [list [$core xMin] $top $links_right $next_bottom]
   }
 }
 
@@ -202,7 +204,10 @@ dict for {key copies} $units {
             if {![inside_core $box] || [overlaps $box $taken]} {
               set free 0
             }
-            if {$direction == "column" && [overlaps $box $column_keepouts]} {
+            if {$direction == "column" && [overlaps $box [list $band]]} {
+              set free 0
+            }
+            if {$width > 80 * $microns && [overlaps $box $channels]} {
               set free 0
             }
           }
