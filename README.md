@@ -58,9 +58,10 @@ placement, `signoff run --early` on the placed database, and the floorplan and s
 about 20 minutes.
 
 The other targets build the chip stage by stage, each rerun when the content of its inputs changes:
-`make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final` and `finish-gds` (seal ring
-and fill). `make signoff` rebuilds the chip to the finished GDS and runs `signoff run` with every check
-in `func`, `shift` and `bist`, then the project's own checks (`scripts/signoff.sh`); it takes hours.
+`make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco` (timing repair on the routed
+database), `final` and `finish-gds` (seal ring and fill). `make signoff` rebuilds the chip to the
+finished GDS and runs `signoff run` with every check in `func`, `shift` and `bist`, beside the
+project's own checks (`scripts/signoff.sh`); it takes hours.
 `make handoff` writes the hand-off views to `build/handoff/`: the finished GDS, the abstract LEF, a
 Liberty view for the slow and the fast corner, the netlist, the parasitics and the SDC of each mode.
 Builds go to `build/`.
