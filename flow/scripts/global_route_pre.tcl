@@ -9,40 +9,6 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
-# Give the channel mouths, the last 300 um of each link channel before the
-# builder, more horizontal room: every read bus of the channel passes there.
-# route-3's global routing ended with one gcell over capacity at the middle
-# channel's mouth after 60 rounds.
-set block [ord::get_db_block]
-set microns [$block getDbUnitsPerMicron]
-set fifos {}
-set links_right 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] == "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
-    set box [$inst getBBox]
-    lappend fifos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set links_right [expr {max($links_right, [$box xMax])}]
-  }
-}
-foreach lower $fifos {
-  lassign $lower x1 - x2 top
-  set next_bottom -1
-  foreach upper $fifos {
-    lassign $upper a1 bottom a2
-    if {$a1 < $x2 && $x1 < $a2 && $bottom >= $top && ($next_bottom < 0 || $bottom < $next_bottom)} {
-      set next_bottom $bottom
-    }
-  }
-  if {$x2 != $links_right || $next_bottom < 0 || $next_bottom - $top < 100 * $microns} {
-    continue
-  }
-  set mouth [list [expr {($links_right - 300 * $microns) / double($microns)}] [expr {$top / double($microns)}] \
-    [expr {$links_right / double($microns)}] [expr {$next_bottom / double($microns)}]]
-  set_global_routing_region_adjustment $mouth -layer Metal3 -adjustment 0.15
-  set_global_routing_region_adjustment $mouth -layer Metal5 -adjustment 0.0
-  puts "Channel mouth with more horizontal room: $mouth"
-}
-
 # Clock nets take every signal layer. Held to Metal4 and Metal5, they left
 # 1,976 gcells over capacity after 15 rounds (20 in route-2), many of them
 # over the west pads and at the FIFO pin edges.
@@ -100,5 +66,8 @@ check_placement -verbose
 global_connect
 
 # Let a last gcell or two over capacity through to detailed routing, which
-# clears it, rather than stop the flow; the run record gives the count
+# clears it, rather than stop the flow; the run record gives the count.
+# route-3 ended with one gcell over capacity at the middle channel's mouth
+# after 60 rounds. A region adjustment there cut the capacity of 9,936
+# gcells to nothing (GRT-0113, underflow in reduce).
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion"
