@@ -64,3 +64,26 @@ Three of the five lie just east of the band (x 1987 to 2030 um, y 1461 to 1735 u
 bunch settings copies, which now stand there, and of the builder's counters. One is the lane clock
 output's leaf net at the core's east edge, in a gcell with no horizontal capacity. The wire length
 grew by 5% against route-1. Detailed routing was not started on it.
+
+route-3: the frozen RTL
+-----------------------
+
+route-3 is the release run of the frozen RTL, in ``build/`` from a clean start, with the fence rule
+of ``8d57e61`` (no column in the builder's band, no box over 80 um wide in a link channel), clock
+wires estimated on Metal4 in the tree stage and setup repaired again after the hold buffers until
+legalization leaves it met. Placement repair went from -2.49 ns to +0.06 ns, and legalization left
+-0.06 ns. The tree stage ended with setup met and +0.05 ns of hold, after 1,199 hold buffers and
+three rounds of setup repair (-0.58, -0.17, -0.02, +0.04 ns).
+
+Global routing of that tree went from 6,972 gcells over capacity after 5 rounds to 21 after 25, and
+ended after 60 rounds with one, at the middle channel's mouth (GRT-0116)::
+
+    Metal3         1143040        318111           27.83%             1 /  0 /  1
+    Total          4677777        900190           19.24%             1 /  0 /  1
+    comment: capacity:24 usage:25 overflow:1
+    bbox = (1684.8000, 1598.4000) - (1692.0000, 1605.6000) on Layer -
+
+A region adjustment over the last 300 um of each channel (Metal3 0.15, Metal5 0) was meant to give
+that spot room, but cut the capacity of 9,936 gcells to zero (GRT-0113, underflow in reduce) and was
+dropped. Global routing now lets a last gcell or two over capacity through to detailed routing
+(``-allow_congestion``), and this record gives the count.
