@@ -14,7 +14,10 @@ report_worst_slack -min
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 
-if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN)} {
+set design_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "ECO: $design_violations slew, capacitance and fanout violations"
+
+if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN) || $design_violations > 0} {
   set block [ord::get_db_block]
 
   # Hold every cell in place, so that only the new and resized ones move
@@ -38,6 +41,7 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   }
 
   global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -match_cell_footprint
   repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \

@@ -71,3 +71,9 @@ global_connect
 # after 60 rounds. A region adjustment there cut the capacity of 9,936
 # gcells to nothing (GRT-0113, underflow in reduce).
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion"
+
+# Leave repair to the ECO stage, which times the routed wires. At global
+# routing each repair move reroutes nets and reruns the congestion rounds:
+# route-3's setup repair made 20 moves in 7 minutes on 938 endpoints, which
+# the tree stage had met.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
