@@ -87,3 +87,11 @@ A region adjustment over the last 300 um of each channel (Metal3 0.15, Metal5 0)
 that spot room, but cut the capacity of 9,936 gcells to zero (GRT-0113, underflow in reduce) and was
 dropped. Global routing now lets a last gcell or two over capacity through to detailed routing
 (``-allow_congestion``), and this record gives the count.
+
+With the last gcell let through, the stage went on to its repair. Design repair took 6 minutes
+(273 buffers for 136 slew, 68 fanout and 74 capacitance violations), and the incremental routing
+after it 17 minutes, because it ran the congestion rounds again. Setup repair with global-route
+parasitics then found 938 endpoints short, which the tree stage had met, and made 20 moves in
+7 minutes, each rerouting nets. The run was stopped there. Global routing now leaves repair to the
+ECO stage after detailed routing, which times extracted wires and repairs slew, capacitance, fanout,
+setup and hold with every other cell locked.
