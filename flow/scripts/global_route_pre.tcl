@@ -77,3 +77,13 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_
 # route-3's setup repair made 20 moves in 7 minutes on 938 endpoints, which
 # the tree stage had met.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
+# The stage's later incremental rounds (after power recovery) stop on the
+# same last gcell unless they are allowed to go on as well
+rename ::global_route ::roc_global_route
+proc ::global_route {args} {
+  if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+    lappend args -allow_congestion
+  }
+  ::roc_global_route {*}$args
+}
