@@ -90,6 +90,16 @@ decided something are in the records listed below the table.
      - not routed
      - see the record
 
+   * - route-3
+     - ``621c8ac``
+     - placement, trees, global routing (release run of the frozen RTL)
+     - -0.06 placed; 0.00 after the tree
+     - -0.21 placed; 0.00 after the tree
+     - +0.05 after the tree (1,199 hold buffers)
+     - 1 gcell, let through
+     - see the record
+     - see the record
+
 Records
 -------
 

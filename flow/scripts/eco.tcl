@@ -80,7 +80,7 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
     }
   }
   puts "ECO: $rerouted nets to route again"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 
   # Route the changed nets, then put the fillers back
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
