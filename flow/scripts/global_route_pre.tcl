@@ -87,3 +87,7 @@ proc ::global_route {args} {
   }
   ::roc_global_route {*}$args
 }
+
+# Leave antenna repair to detailed routing. Repair here inserted 3 diodes and
+# left no global routes to estimate parasitics from (EST-0005) in route-3.
+set ::env(SKIP_ANTENNA_REPAIR) 1
