@@ -91,7 +91,7 @@ decided something are in the records listed below the table.
      - see the record
 
    * - route-3
-     - ``621c8ac``
+     - ``8d57e61`` to ``621c8ac``
      - placement, trees, global routing (release run of the frozen RTL)
      - -0.06 placed; 0.00 after the tree
      - -0.21 placed; 0.00 after the tree
@@ -108,7 +108,7 @@ Records
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1, cts-2).
 * ``routing.rst``: global and detailed routing of route-1 and the crowded spot that stops it.
 
-``roc_chip_placed.png`` is cts-1 (the placement of place-5 with its clock trees): pads in green, SRAMs
-in purple, standard cells in blue, the fences of the triplicated copies in white and yellow, and the
-soft blockages beside the output buffers in red. The blocked slits between the SRAMs show as thin
-purple bands.
+``roc_chip_placed.png`` is route-3 after its clock trees (the frozen RTL at ``8d57e61``): pads in
+green, SRAMs in purple, standard cells in blue, the fences of the triplicated copies in white and
+yellow, and the soft blockages beside the output buffers in red. The blocked slits between the SRAMs
+show as thin purple bands.

@@ -7,34 +7,35 @@ matches, and sends the records on four 8b/10b double-data-rate lanes with a forw
 slave reaches the configuration and counters, and a March C- BIST controller tests the fourteen SRAMs.
 The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The core runs at 120 MHz.
 
-![roc_chip after its clock trees](runs/roc_chip_placed.png)
+![roc_chip after its clock trees, route-3](runs/roc_chip_placed.png)
 
-The design is not signed off. This checkout takes the chip from RTL through placement, clock trees and
-global routing, and has the steps for the finished GDS with seal ring and fill. Detailed routing of the
-first routed run (route-1) did not converge at one crowded spot, and the run that moves the crowd away
-(route-2) stopped in global routing on five overflowing gcells, so no full sign-off run has been made
-yet. `signoff/pending` lists every miss with its figure. The RTL is frozen.
+The design is not signed off. This checkout takes the frozen RTL through placement, clock trees and
+global routing, and has the stages after it: detailed routing, a timing ECO on the routed database,
+the final database, and the finished GDS with seal ring and fill. The release run of the frozen RTL
+(route-3) met setup and hold after its clock trees and ended global routing with one gcell over
+capacity, which it lets through to detailed routing; no full sign-off run on a routed, filled GDS has
+been made yet. `signoff/pending` lists every miss with its figure.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload` on the RTL, `deb697a` |
-| Bench runs passing on the RTL | all | 12 of 12 | `signoff --only lock,design,bench,coverage`, `deb697a` |
-| Line and branch coverage | 90% | passed | `signoff --only coverage`, `deb697a` |
-| Mutants caught (all, control) | 85%, 70% | 73% (22 of 30), passed | `signoff --only mutants`, `deb697a` |
-| Synthesized cells (`synth_cells`) | at most 1.5 x 62,000 | 60,129 (52,061 logic cells) | `signoff --only size`, netlist of `deb697a` |
-| Placed worst setup slack, `clk_core`, slow corner | -0.42 ns or better | +0.03 ns | runs/placement.rst, place-5, `6b02519` |
-| Setup slack after the clock tree, slow corner | met at sign-off | -0.33 ns (cts-1), -0.01 ns (cts-2), -0.90 ns (route-2) | runs/clock_trees.rst, runs/routing.rst |
-| Utilization at floorplan | 53% | 53.48% | `scripts/check_floorplan.tcl`, place-5 |
-| Triplicated copies apart | at least 15 um | 16.3 um closest | `scripts/check_floorplan.tcl`, place-5 |
-| Flops behind clock gates | at least 90% | 96.5% | `scripts/gated_flops.tcl`, synthesized netlist of `127641a` |
+| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload` on the RTL, `188f197` |
+| Bench runs passing on the RTL | all | 12 of 12 | `signoff --only lock,design,bench,coverage`, `188f197` |
+| Line and branch coverage | 90% | passed | `signoff --only coverage`, `188f197` |
+| Mutants caught (all, control) | 85%, 70% | 77% (23 of 30, missed), passed | `signoff --only mutants`, `188f197` |
+| Synthesized cells | at most 1.5 x 62,000 | 60,126 | synthesis report of route-3, `188f197` |
+| Placed worst setup slack, `clk_core`, slow corner | -0.42 ns or better | -0.06 ns | route-3 placement, `8d57e61` |
+| Setup and hold after the clock trees, slow and fast | met at sign-off | setup met, hold +0.05 ns | route-3 tree stage, `8d57e61`, runs/routing.rst |
+| Utilization at floorplan | 53% | 53.47% | `scripts/check_floorplan.tcl`, route-3 |
+| Triplicated copies apart | at least 15 um | 16.3 um closest | `scripts/check_floorplan.tcl`, route-3 |
+| Flops behind clock gates | at least 90% | 96.2% | `scripts/gated_flops.tcl`, route-3 after its trees |
 | Idle power against full load | at most 15% | 20.2% (missed, no parasitics) | `scripts/power_workloads.sh`, synthesized netlist of `127641a` |
 | Partial power against full load | at most 40% | 43.0% (missed, no parasitics) | `scripts/power_workloads.sh`, synthesized netlist of `127641a` |
-| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.62 ns (missed), 0.41 ns | `scripts/bunch_clock.tcl`, cts-2 |
-| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 2.06 ns, 0.47 ns | `scripts/bunch_clock.tcl`, cts-2 |
-| Global routing overflow | none | none (route-1); 5 gcells (route-2) | runs/routing.rst, route-1 at `3e45566`, route-2 at `1d06903` |
-| Detailed routing markers | none | 841 after 10 iterations, not converged | runs/routing.rst, route-1 at `3e45566` |
+| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.428 ns, 0.616 ns (missed) | `scripts/bunch_clock.tcl`, route-3 after its trees, placement parasitics |
+| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.854 ns, 0.461 ns | `scripts/bunch_clock.tcl`, route-3 after its trees, placement parasitics |
+| Global routing overflow | none | 1 gcell (missed) | route-3, runs/routing.rst |
+| Detailed routing markers | none | not routed yet (route-1: 841, not converged) | runs/routing.rst |
 | Static IR drop at 1.25 times full load | at most 2% | not measured | not routed to the end |
 | Sign-off verdict | SIGNOFF PASS | not run on a routed database |  |
 
@@ -81,20 +82,20 @@ Builds go to `build/`.
 
 ## State
 
-Closed: the interface and specification, the full RTL at `PREFETCH_DEPTH` 2 with the power gating of
-the always-on set, the reference model and the twelve-run bench on the RTL with coverage and mutants
-in CI, the constraints of `func`, `shift` and `bist` with every crossing listed, placement that meets
-its timing bound, clock trees balanced to the bunch skew target (cts-2), global routing without
-overflow for route-1, the steps for the seal ring and fill of the finished GDS (run so far on a placed
-database only), and the project's own checks (reset-X, gated flops, spacing, utilization, bunch clock,
-power, scan shift and BIST on the netlist), each seen to fail on a bad input.
-
-Open, with figures in `signoff/pending`: routing to the end and the full sign-off run; the crowded
-spot at the mouth of the middle channel (runs/routing.rst); the bunch tree's insertion, 0.12 ns over at
-slow; the idle and partial power ratios; the general mutant draw, whose survivors are single-copy
-faults that the voters mask, power-saving enables and registers that are written before they are
-read.
-
 The RTL is frozen. At freeze synthesis gives 968,951 um2 of standard cells (scan flops counted) and
 2,108,006 um2 of SRAM, so 53% utilization gives a 2407.86 um core and a 3117.86 um die, both square.
 `CORE_SIDE` in `flow/config.mk` holds that outline.
+
+Closed: the interface and specification, the frozen RTL at `PREFETCH_DEPTH` 2, the reference model
+and the twelve-run bench on the RTL with coverage and mutants in CI, the constraints of `func`,
+`shift` and `bist` with every crossing listed, placement that meets its timing bound, clock trees
+with setup and hold met after them (route-3), and the project's own checks (reset-X, gated flops,
+spacing, utilization, bunch clock, power, scan shift and BIST on the netlist), each seen to fail on a
+bad input.
+
+Open, with figures in `signoff/pending`: detailed routing, the ECO stage, the finished GDS and the
+full sign-off run of route-3, none of which has run to its end yet; the one gcell over capacity at the
+middle channel's mouth; the bunch tree's skew, 16 ps over at slow with placement parasitics; the idle
+and partial power ratios, measured only on a synthesized netlist; the lane window; and the general
+mutant draw, whose survivors are single-copy faults that the voters mask, power-saving enables and a
+register that is written before it is read.
