@@ -95,3 +95,10 @@ parasitics then found 938 endpoints short, which the tree stage had met, and mad
 7 minutes, each rerouting nets. The run was stopped there. Global routing now leaves repair to the
 ECO stage after detailed routing, which times extracted wires and repairs slew, capacitance, fanout,
 setup and hold with every other cell locked.
+
+The stage then stopped twice more on its later steps: the incremental round after power recovery
+on the same gcell (GRT-0116), and the parasitic estimate after antenna repair had inserted 3 diodes
+(EST-0005). Both are let through now: the incremental rounds get ``-allow_congestion`` too, and
+antenna repair is left to detailed routing. With that, global routing of route-3 ended in 23 minutes
+with the one gcell over capacity, 8,147,059 um of wire over 67,309 nets (7% more than route-2) and
+2.0 GB of memory; detailed routing follows on twelve threads.
