@@ -102,3 +102,7 @@ on the same gcell (GRT-0116), and the parasitic estimate after antenna repair ha
 antenna repair is left to detailed routing. With that, global routing of route-3 ended in 23 minutes
 with the one gcell over capacity, 8,147,059 um of wire over 67,309 nets (7% more than route-2) and
 2.0 GB of memory; detailed routing follows on twelve threads.
+
+Detailed routing of route-3 was running when this record was written. Its first passes left 46,197
+violations after iteration 0 (9 minutes) and 22,603 after iteration 1 (13 minutes), against 38,786
+and 19,686 in route-1.
