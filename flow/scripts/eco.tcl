@@ -14,7 +14,12 @@ report_worst_slack -min
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 
-set design_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+# Count slew, capacitance and fanout violations; where the count cannot be
+# read, repair as if there were some
+if {[catch {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}} design_violations]} {
+  puts "ECO: cannot count slew, capacitance and fanout violations ($design_violations), repairing anyway"
+  set design_violations 1
+}
 puts "ECO: $design_violations slew, capacitance and fanout violations"
 
 if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN) || $design_violations > 0} {
@@ -43,9 +48,9 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns 100 -match_cell_footprint
+    -repair_tns 100 -match_cell_footprint -max_passes 5
   repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns 100 -match_cell_footprint
+    -repair_tns 100 -match_cell_footprint -max_passes 5
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
