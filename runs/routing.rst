@@ -103,6 +103,17 @@ antenna repair is left to detailed routing. With that, global routing of route-3
 with the one gcell over capacity, 8,147,059 um of wire over 67,309 nets (7% more than route-2) and
 2.0 GB of memory; detailed routing follows on twelve threads.
 
-Detailed routing of route-3 was running when this record was written. Its first passes left 46,197
-violations after iteration 0 (9 minutes) and 22,603 after iteration 1 (13 minutes), against 38,786
-and 19,686 in route-1.
+Detailed routing of route-3 was running when this record was written. The counts after each
+iteration were::
+
+    46197 22603 20773 5108 3115 2066
+
+against 38,786, 19,686, 18,105, 3,430, 1,796 and 1,277 in route-1. The router's report after the
+fifth iteration has 1,273 shorts and 793 spacing violations, 1,651 of them on Metal2. 820 lie in one
+200 um square (x 2000 to 2200 um, y 1600 to 1800 um) and 538 in the next one east, where the three
+bunch settings copies now stand in a row (x 1978 to 2284 um, y 1576 to 1671 um), and the markers name
+nets of ``u_core.u_bunch_settings`` 1,828 times. Moved from the channel mouth into the builder's band,
+those fences fail in the same way as in route-1, so the cause is the fences themselves rather than
+where they stand: about 350 cells a copy, packed at the placement density, with tree and repair
+buffers admitted up to 75% of the box, leave too little Metal2 for pin access. The next placement
+should size the largest fences looser and keep buffers out of them.
