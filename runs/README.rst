@@ -92,12 +92,12 @@ decided something are in the records listed below the table.
 
    * - route-3
      - ``8d57e61`` to ``621c8ac``
-     - placement, trees, global routing (release run of the frozen RTL)
+     - placement, trees, global routing, detailed routing under way (release run of the frozen RTL)
      - -0.06 placed; 0.00 after the tree
      - -0.21 placed; 0.00 after the tree
      - +0.05 after the tree (1,199 hold buffers)
      - 1 gcell, let through
-     - see the record
+     - 2,066 router markers after 5 iterations
      - see the record
 
 Records
