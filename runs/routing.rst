@@ -106,7 +106,7 @@ with the one gcell over capacity, 8,147,059 um of wire over 67,309 nets (7% more
 Detailed routing of route-3 was running when this record was written. The counts after each
 iteration were::
 
-    46197 22603 20773 5108 3115 2066
+    46197 22603 20773 5108 3115 2066 1679 1555
 
 against 38,786, 19,686, 18,105, 3,430, 1,796 and 1,277 in route-1. The router's report after the
 fifth iteration has 1,273 shorts and 793 spacing violations, 1,651 of them on Metal2. 820 lie in one
@@ -116,4 +116,6 @@ nets of ``u_core.u_bunch_settings`` 1,828 times. Moved from the channel mouth in
 those fences fail in the same way as in route-1, so the cause is the fences themselves rather than
 where they stand: about 350 cells a copy, packed at the placement density, with tree and repair
 buffers admitted up to 75% of the box, leave too little Metal2 for pin access. The next placement
-should size the largest fences looser and keep buffers out of them.
+should size the largest fences looser and keep buffers out of them. After the fifth iteration the
+count fell by only 8% an iteration, 12 minutes each, and the run was still under way (iteration 8 of
+at most 64) when this record was written; no routed database of route-3 exists at this commit.
