@@ -3,8 +3,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Estimate clock wires on Metal4, where global routing puts them. The
-# platform's clock estimate has four times Metal4's resistance.
+# Estimate clock wires on Metal4 rather than with the platform's clock
+# estimate, which has four times Metal4's resistance
 set_wire_rc -clock -layer Metal4
 
 # Build the trees
