@@ -118,7 +118,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sum
 global_route: $(RESULTS)/5_1_grt.odb
 
 # Detailed routing and filler cells
-ROUTE_INPUTS = $(STAMPS)/global_route.sum
+ROUTE_INPUTS = $(STAMPS)/global_route.sum flow/scripts/route_pre.tcl
 
 $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
 	$(call record_inputs,$(ROUTE_INPUTS))

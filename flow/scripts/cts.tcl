@@ -12,8 +12,9 @@ repair_clock_inverters
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 # Let cells that fell inside a triplication fence stay there while the fence
-# stays under 75% full and is at least four times as wide as the cell, so
-# that its rows keep a gap for it. The legalizer keeps other cells out of
+# stays under 65% full and is at least four times as wide as the cell, so
+# that its rows keep a gap for it. At 75%, the fullest fences of route-3 held
+# most of detailed routing's markers. The legalizer keeps other cells out of
 # fences, and moving 1,600 tree buffers out pushed logic aside by up to
 # 470 um. Repair buffers join no group either and need the same.
 proc keep_in_fences {} {
@@ -29,7 +30,7 @@ proc keep_in_fences {} {
     }
     foreach box [$region getBoundaries] {
       lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-      dict set fence_room $group [expr {0.75 * ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) - $used}]
+      dict set fence_room $group [expr {0.65 * ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) - $used}]
     }
   }
   set fenced 0

@@ -88,12 +88,13 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   global_route -end_incremental -allow_congestion
 
   # Route the changed nets, then put the fillers back
-  set route_args {}
+  # Stop at the routing stage's bound, or sooner where the run asks for it
+  set iterations 16
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    set iterations [expr {min($iterations, $::env(DETAILED_ROUTE_END_ITERATION))}]
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -verbose 1 {*}$route_args
+    -verbose 1 -droute_end_iter $iterations
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect

@@ -85,6 +85,14 @@ lappend taken [list $links_right $band_bottom $buffers_left $band_top]
 # capacity where the buses fan out, so fences in the band stand in a row.
 set band [list $links_right $band_bottom [$core xMax] $band_top]
 
+# Keep the bunch settings out of the band and out of the column between the
+# FIFOs and the output buffers, where the upper and lower channels' buses run
+# to it. In route-3 their three copies stood in a row across the band, 60 to
+# 70% full, and held 1,680 of the 2,066 markers left after five iterations of
+# detailed routing. East of the column, above and below the output buffers,
+# the core is nearly empty.
+set builder_column [list $links_right [$core yMin] $buffers_left [$core yMax]]
+
 # Keep the largest copies, over 80 um wide, out of the link channels, the
 # gaps of over 100 um between FIFO rows. A column of the bunch settings'
 # fences filled the middle channel's height at its east end and left 1,824
@@ -141,9 +149,11 @@ set gap_x [expr {int(ceil(16.0 * $microns / $site_width)) * $site_width}]
 set gap_y [expr {int(ceil(16.0 * $microns / $row_height)) * $row_height}]
 set fences 0
 dict for {key copies} $units {
-  # Size the boxes for the largest copy at the placement density, in whole
-  # sites and rows. Legalizing empties a fence of every other cell, so a
-  # sparser box pushes more logic aside.
+  # Size the boxes for the largest copy at a density of 0.5, in whole sites
+  # and rows. Legalizing empties a fence of every other cell, so a sparser box
+  # pushes more logic aside, but the voters' pins crowd Metal2: boxes sized
+  # at 0.55 ended 57 to 70% full after the tree and repair buffers in
+  # route-3, and detailed routing left most of its markers in the fullest.
   set largest 0
   set x_sum 0.0
   set y_sum 0.0
@@ -160,7 +170,7 @@ dict for {key copies} $units {
     }
     set largest [expr {max($largest, $area)}]
   }
-  set side [expr {sqrt($largest / 0.55)}]
+  set side [expr {sqrt($largest / 0.5)}]
   set width [expr {int(ceil($side / $site_width)) * $site_width}]
   set height [expr {max(3, int(ceil($side / $row_height))) * $row_height}]
   set centre_x [expr {$x_sum / $count}]
@@ -208,6 +218,9 @@ dict for {key copies} $units {
               set free 0
             }
             if {$width > 80 * $microns && [overlaps $box $channels]} {
+              set free 0
+            }
+            if {[string match "*u_bunch_settings*" $key] && [overlaps $box [list $band $builder_column]]} {
               set free 0
             }
           }
