@@ -119,3 +119,26 @@ buffers admitted up to 75% of the box, leave too little Metal2 for pin access. T
 should size the largest fences looser and keep buffers out of them. After the fifth iteration the
 count fell by only 8% an iteration, 12 minutes each, and the run was still under way (iteration 8 of
 at most 64) when this record was written; no routed database of route-3 exists at this commit.
+
+route-4: bunch settings below the output buffers
+------------------------------------------------
+
+route-4 (``ad1432a``) sized the fences at 0.5, admitted tree and repair buffers up to 65% of a box,
+and kept the bunch settings out of the builder's band and out of the column between the FIFOs and the
+output buffers. Placement repair went from -2.64 ns to met, and the tree stage ended with setup met
+and +0.07 ns of hold after 1,266 hold buffers. The settings' three copies then stood below the lower
+output buffer (x 2011 to 2331 um, y 1043 to 1142 um), still 59 to 61% full.
+
+Global routing did not converge. After 30 rounds it went on to a second series, which after
+15 more rounds still reported 877 gcell edges over capacity::
+
+    violation type: Horizontal congestion
+        srcs: net:net21673
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (2858.4000, 1447.2000) - (2865.6000, 1454.4000) on Layer -
+
+Most lie over the lower output buffer (x 2100 to 2500 um, y 1200 to 1400 um), where only Metal5
+is free, and beyond the core's east edge among the pads (x 2800 to 2950 um), where the router takes
+the settings' nets round the buffer. The settings take their values from the registers in the band
+and drive the receivers in all three channels, so below the buffer every one of their nets crosses
+it. The run was stopped, and the settings went back into the band with looser fences.

@@ -85,14 +85,6 @@ lappend taken [list $links_right $band_bottom $buffers_left $band_top]
 # capacity where the buses fan out, so fences in the band stand in a row.
 set band [list $links_right $band_bottom [$core xMax] $band_top]
 
-# Keep the bunch settings out of the band and out of the column between the
-# FIFOs and the output buffers, where the upper and lower channels' buses run
-# to it. In route-3 their three copies stood in a row across the band, 60 to
-# 70% full, and held 1,680 of the 2,066 markers left after five iterations of
-# detailed routing. East of the column, above and below the output buffers,
-# the core is nearly empty.
-set builder_column [list $links_right [$core yMin] $buffers_left [$core yMax]]
-
 # Keep the largest copies, over 80 um wide, out of the link channels, the
 # gaps of over 100 um between FIFO rows. A column of the bunch settings'
 # fences filled the middle channel's height at its east end and left 1,824
@@ -133,11 +125,17 @@ proc overlaps {box boxes} {
   return 0
 }
 
+# Tell whether a box lies inside another
+proc inside {box outer} {
+  lassign $box x1 y1 x2 y2
+  lassign $outer a1 b1 a2 b2
+  return [expr {$x1 >= $a1 && $y1 >= $b1 && $x2 <= $a2 && $y2 <= $b2}]
+}
+
 # Tell whether a box lies inside the core
 proc inside_core {box} {
   set core [[ord::get_db_block] getCoreArea]
-  lassign $box x1 y1 x2 y2
-  return [expr {$x1 >= [$core xMin] && $y1 >= [$core yMin] && $x2 <= [$core xMax] && $y2 <= [$core yMax]}]
+  return [inside $box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 }
 
 # Fence each copy in a box of its own. Boxes of one unit stand at least 16 um
@@ -148,12 +146,31 @@ proc inside_core {box} {
 set gap_x [expr {int(ceil(16.0 * $microns / $site_width)) * $site_width}]
 set gap_y [expr {int(ceil(16.0 * $microns / $row_height)) * $row_height}]
 set fences 0
+
+# Fence the largest units first, since they have the fewest places to go.
+# The bunch settings' copies stand in the band. They take their values from
+# the registers there and drive the receivers through the channels' mouths,
+# and below the lower output buffer every one of their nets crossed it
+# (route-4, 877 gcell edges over capacity).
+set sizes {}
 dict for {key copies} $units {
+  set area 0.0
+  foreach inst [[[dict get $copies 0] getMaster] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  lappend sizes [list $key $area]
+}
+foreach entry [lsort -real -decreasing -index 1 $sizes] {
+  set key [lindex $entry 0]
+  set copies [dict get $units $key]
   # Size the boxes for the largest copy at a density of 0.5, in whole sites
-  # and rows. Legalizing empties a fence of every other cell, so a sparser box
-  # pushes more logic aside, but the voters' pins crowd Metal2: boxes sized
-  # at 0.55 ended 57 to 70% full after the tree and repair buffers in
-  # route-3, and detailed routing left most of its markers in the fullest.
+  # and rows, and copies of over 3,000 um2 at 0.4. Legalizing empties a fence
+  # of every other cell, so a sparser box pushes more logic aside, but the
+  # voters' pins crowd Metal2: boxes sized at 0.55 ended 57 to 70% full after
+  # the tree and repair buffers in route-3, and detailed routing left 1,680 of
+  # its 2,066 markers after five iterations in the three largest, the bunch
+  # settings, and 241 in the next largest beside them.
   set largest 0
   set x_sum 0.0
   set y_sum 0.0
@@ -170,7 +187,8 @@ dict for {key copies} $units {
     }
     set largest [expr {max($largest, $area)}]
   }
-  set side [expr {sqrt($largest / 0.5)}]
+  set density [expr {$largest > 3000.0 * $microns * $microns ? 0.4 : 0.5}]
+  set side [expr {sqrt($largest / $density)}]
   set width [expr {int(ceil($side / $site_width)) * $site_width}]
   set height [expr {max(3, int(ceil($side / $row_height))) * $row_height}]
   set centre_x [expr {$x_sum / $count}]
@@ -220,7 +238,7 @@ dict for {key copies} $units {
             if {$width > 80 * $microns && [overlaps $box $channels]} {
               set free 0
             }
-            if {[string match "*u_bunch_settings*" $key] && [overlaps $box [list $band $builder_column]]} {
+            if {[string match "*u_bunch_settings.u_settings.*" $key] && ![inside $box $band]} {
               set free 0
             }
           }
