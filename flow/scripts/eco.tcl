@@ -14,13 +14,18 @@ report_worst_slack -min
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 
-# Count slew, capacitance and fanout violations; where the count cannot be
-# read, repair as if there were some
-if {[catch {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}} design_violations]} {
-  puts "ECO: cannot count slew, capacitance and fanout violations ($design_violations), repairing anyway"
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -fields {slew cap input_pins} -digits 3
+
+# Count slew and capacitance violations; where the count cannot be read,
+# repair as if there were some. Fanout is not counted: the fanout count
+# crashed on route-3's routed database (signal 11 in CheckFanouts::check),
+# routing does not change it, and repair_design mends it with the rest.
+if {[catch {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}} design_violations]} {
+  puts "ECO: cannot count slew and capacitance violations ($design_violations), repairing anyway"
   set design_violations 1
 }
-puts "ECO: $design_violations slew, capacitance and fanout violations"
+puts "ECO: $design_violations slew and capacitance violations"
 
 if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN) || $design_violations > 0} {
   set block [ord::get_db_block]
