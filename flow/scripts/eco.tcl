@@ -62,9 +62,10 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   }
 
   # Strip the wires of every net whose pins changed or whose cells were
-  # resized, so that they route again. The SRAMs' nets route again too: on
-  # route-3 the router stopped on its own wires to the upper output buffer's
-  # pins when it read them back (DRT-1010, non-orthogonal wire).
+  # resized, so that they route again. The nets of SRAM and pad pins route
+  # again too: on route-3 the router stopped on its own wires to the upper
+  # output buffer's pins, and then to a pad's, when it read them back
+  # (DRT-1010, non-orthogonal wire).
   set resized {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -83,13 +84,14 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
       continue
     }
     set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-    set sram 0
+    set macro 0
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getType] == "BLOCK"} {
-        set sram 1
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isPad]} {
+        set macro 1
       }
     }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins || [dict exists $resized $name] || $sram} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins || [dict exists $resized $name] || $macro} {
       set wire [$net getWire]
       if {$wire != "NULL"} {
         odb::dbWire_destroy $wire
