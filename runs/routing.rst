@@ -142,3 +142,17 @@ is free, and beyond the core's east edge among the pads (x 2800 to 2950 um), whe
 the settings' nets round the buffer. The settings take their values from the registers in the band
 and drive the receivers in all three channels, so below the buffer every one of their nets crosses
 it. The run was stopped, and the settings went back into the band with looser fences.
+
+route-5: looser fences, largest first
+-------------------------------------
+
+route-5 (``2109baf``) put the settings back into the band, sized copies of over 3,000 um2 of cells
+at 0.4 and the rest at 0.5, fenced the largest units first, and admitted buffers to at most 50% of
+the largest fences. The settings' copies were then 39% full, but they took the first free row
+nearest their centre, on the band's lower edge (x 1984 to 2338 um, y 1399 to 1508 um), 20 um from the
+lower output buffer's pin edge. The tree stage ended at -0.37 ns, with legalizing moving cells up to
+296 um in the fuller band. Global routing had 6,708 gcell edges over capacity after 15 rounds,
+over the lower output buffer and along the band's lower edge, on nets of the settings (1,896 and
+1,623 references), the output buffers (1,813) and their read data (1,161). The run was stopped.
+The next run keeps the other fences at route-3's density and holds the settings at least 80 um from
+both output buffers' pin edges.
