@@ -33,20 +33,10 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   # Hold every cell in place, so that only the new and resized ones move
   remove_fillers
   set held {}
-  set masters [dict create]
   foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] == "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
-    }
-  }
-
-  # Note each net's pins before the repair
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] == "SIGNAL" || [$net getSigType] == "CLOCK"} {
-      dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
     }
   }
 
@@ -61,49 +51,27 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
     $inst setPlacementStatus PLACED
   }
 
-  # Strip the wires of every net whose pins changed or whose cells were
-  # resized, so that they route again. The nets of SRAM and pad pins route
-  # again too: on route-3 the router stopped on its own wires to the upper
-  # output buffer's pins, and then to a pad's, when it read them back
-  # (DRT-1010, non-orthogonal wire).
-  set resized {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] != [[$inst getMaster] getName]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] != "NULL"} {
-          dict set resized [[$iterm getNet] getName] 1
-        }
-      }
-    }
-  }
+  # Strip every signal and clock wire and route the chip again from the new
+  # global routes. With only the changed nets stripped, the router read its
+  # own wires to SRAM and pad pins back as non-orthogonal (DRT-1010), and
+  # with those stripped as well it routed every net again over the old
+  # wires: 1,367,853 markers after its first iteration (route-3).
   set rerouted 0
   foreach net [$block getNets] {
-    set name [$net getName]
     if {[$net getSigType] != "SIGNAL" && [$net getSigType] != "CLOCK"} {
       continue
     }
-    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-    set macro 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [$master isPad]} {
-        set macro 1
-      }
-    }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins || [dict exists $resized $name] || $macro} {
-      set wire [$net getWire]
-      if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
       incr rerouted
     }
   }
   puts "ECO: $rerouted nets to route again"
   global_route -end_incremental -allow_congestion
 
-  # Route the changed nets, then put the fillers back
-  # Stop at the routing stage's bound, or sooner where the run asks for it
+  # Route the chip, stopping at the routing stage's bound or sooner where
+  # the run asks for it, then put the fillers back
   set iterations 16
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     set iterations [expr {min($iterations, $::env(DETAILED_ROUTE_END_ITERATION))}]
