@@ -51,8 +51,15 @@ check() {
   fi
 }
 
-# Check the RTL, then each netlist named on the command line
-check rtl rtl/*.sv
+# Check the RTL, then each netlist named on the command line. Icarus does not
+# let a pad's inout drive an output declared as a variable, so the RTL build
+# takes a copy of the pad ring with its outputs declared as nets.
+sed 's/^\(\s*output\s\+\)logic\b/\1wire/' rtl/roc_chip.sv > "$out/roc_chip.sv"
+rtl_files=()
+for file in rtl/*.sv; do
+  [ "$file" = rtl/roc_chip.sv ] || rtl_files+=("$file")
+done
+check rtl "${rtl_files[@]}" "$out/roc_chip.sv"
 for netlist in "$@"; do
   if [ ! -r "$netlist" ]; then
     echo "FAIL reset_x: cannot read the netlist $netlist"

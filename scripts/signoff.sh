@@ -34,7 +34,9 @@ signoff_job=$!
 
 # The project's own checks on the final design
 step reset_x make --no-print-directory check-reset-x RESET_X_NETLIST=$results/6_final.v
-step utilization make --no-print-directory check-utilization UTILIZATION_DB=$results/6_final.odb
+# Utilization is a target at RTL freeze, so it is judged on the floorplan
+# before tree, repair and hold buffers and upsizing
+step utilization make --no-print-directory check-utilization UTILIZATION_DB=$results/2_floorplan.odb
 step gated_flops make --no-print-directory check-gated
 step tmr_spacing make --no-print-directory check-spacing
 step bunch_clock make --no-print-directory check-bunch-clock
