@@ -4,13 +4,23 @@ load_design 5_route_drt.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
-# Time the routed wires
+# Time the routed wires. The extracted parasitics are read into each corner
+# from a file: extracted into the session directly, they left both corners'
+# wires without load on route-3 (worst setup +0.65 ns, where the same wires
+# read -7.73 ns from the SPEF).
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
+proc time_routed_wires {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+}
+time_routed_wires 5_4_eco_before
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 
@@ -82,11 +92,7 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   check_placement -verbose
   global_connect
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  report_tns
-  report_wns
-  report_worst_slack -max
-  report_worst_slack -min
+  time_routed_wires 5_4_eco_after
 } else {
   puts "ECO: setup and hold met with their margins, nothing to change"
 }
