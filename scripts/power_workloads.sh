@@ -71,6 +71,11 @@ for run in $runs; do
   fi
   echo "power: $run window $window ns simulated in $(( $(date +%s) - step )) s"
 
+  # Drop the changes of real variables (the bench's times, the SRAM models'
+  # access times), which the activity reader cannot parse (stoll) and which
+  # carry no net activity
+  sed -i '/^r/d' "$out/$run.vcd"
+
   step=$(date +%s)
   POWER_DB=$database POWER_VCD=$out/$run.vcd POWER_SPEF=$spef \
     openroad -no_init -threads 4 -exit scripts/power_workloads.tcl > "$out/$run.power.log" 2>&1
