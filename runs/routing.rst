@@ -103,22 +103,42 @@ antenna repair is left to detailed routing. With that, global routing of route-3
 with the one gcell over capacity, 8,147,059 um of wire over 67,309 nets (7% more than route-2) and
 2.0 GB of memory; detailed routing follows on twelve threads.
 
-Detailed routing of route-3 was running when this record was written. The counts after each
-iteration were::
+Detailed routing of route-3 was stopped in the previous attempt and run again from its global
+routes with the iteration bound given on the command line (``DETAILED_ROUTE_END_ITERATION=6``,
+seven iterations, and no antenna repair after it), so that a routed database existed for the first
+full sign-off run. The router repeats itself exactly at a fixed thread count, and the counts after
+each iteration were::
 
-    46197 22603 20773 5108 3115 2066 1679 1555
+    46197 22603 20773 5108 3115 2066 1679
 
 against 38,786, 19,686, 18,105, 3,430, 1,796 and 1,277 in route-1. The router's report after the
 fifth iteration has 1,273 shorts and 793 spacing violations, 1,651 of them on Metal2. 820 lie in one
 200 um square (x 2000 to 2200 um, y 1600 to 1800 um) and 538 in the next one east, where the three
 bunch settings copies now stand in a row (x 1978 to 2284 um, y 1576 to 1671 um), and the markers name
-nets of ``u_core.u_bunch_settings`` 1,828 times. Moved from the channel mouth into the builder's band,
+nets of ``u_core.u_bunch_settings`` 1,680 times. Moved from the channel mouth into the builder's band,
 those fences fail in the same way as in route-1, so the cause is the fences themselves rather than
 where they stand: about 350 cells a copy, packed at the placement density, with tree and repair
-buffers admitted up to 75% of the box, leave too little Metal2 for pin access. The next placement
-should size the largest fences looser and keep buffers out of them. After the fifth iteration the
-count fell by only 8% an iteration, 12 minutes each, and the run was still under way (iteration 8 of
-at most 64) when this record was written; no routed database of route-3 exists at this commit.
+buffers admitted up to 75% of the box (60 to 70% full at the end), leave too little Metal2 for pin
+access. After the fifth iteration the count fell by only 8% to 19% an iteration, 8 to 13 minutes
+each, and the CPU time showed about three of the twelve threads busy: the crowded spot holds the
+run.
+
+The ECO stage then timed the routed wires for the first time. Setup was met (worst +0.65 ns), but
+hold was 0.45 ns short at slow, at the link FIFOs' write data and the output buffers' addresses,
+whose hold time is 0.98 ns at the slow corner::
+
+    u_core.g_channel[1].u_channel.g_link[1].u_link.u_ram.u_macro/A_DIN[20]   2.97   2.52   -0.45 (VIOLATED)
+    u_core.g_obuf[0].u_obuf.u_macro/A_ADDR[6]                                 3.41   3.07   -0.35 (VIOLATED)
+
+Repair inserted 136 buffers on 68 fanout violations and 1,207 hold buffers, and left hold at
++0.039 ns. Routing the changed nets again failed three times. The fanout count crashed OpenROAD
+(signal 11 in ``CheckFanouts::check``), and the stage now counts only slew and capacitance. The
+router then stopped on its own wires when it read them back, first to the upper output buffer's pins
+and then to a pad pin (DRT-1010, unsupported non-orthogonal wire). With the wires of every SRAM and
+pad net stripped too, it ran, but routed every net again over the old wires: 1,367,853 markers after
+its first iteration. The ECO stage now strips every wire and routes the chip again from the new
+global routes, which costs a second detailed routing. The first sign-off run was made on route-3
+without the ECO, so its hold misses stand in the run.
 
 route-4: bunch settings below the output buffers
 ------------------------------------------------
@@ -156,3 +176,25 @@ over the lower output buffer and along the band's lower edge, on nets of the set
 1,623 references), the output buffers (1,813) and their read data (1,161). The run was stopped.
 The next run keeps the other fences at route-3's density and holds the settings at least 80 um from
 both output buffers' pin edges.
+
+route-6: settings in the middle of the band
+-------------------------------------------
+
+route-6 (``b2e26f5``) kept route-3's density for most fences, sized copies of over 3,000 um2 at 0.45,
+fenced the largest units first and held the settings at least 80 um from both output buffers' pin
+edges. The settings' copies then stood in the middle of the band (x 1983 to 2320 um, y 1463 to
+1565 um), 44% full. The tree stage's setup repair swung between rounds (-1.18, -0.71, -0.63,
+-0.87 ns), with legalizing moving cells up to 300 um, and ended at -0.87 ns (TNS -14.8 ns) with
++0.03 ns of hold. Global routing again had 5,869 gcell edges over capacity after 15 rounds, against
+34 for route-3 at the same round, over the lower output buffer and in the band, with the settings'
+nets named 5,163 times. The run was stopped.
+
+Three placements of the settings (below the lower buffer, on the band's lower edge, in its middle)
+and looser fences all overflowed global routing by thousands of gcell edges, while route-3's
+placement, with the settings' fences in name order at the placement density, overflowed by one.
+The markers that route-3 leaves in detailed routing are spread evenly over its three settings
+copies, 370 to 436 each, whether the copy is 60% or 70% full, so admitting fewer buffers alone
+would not clear them. The flow is back at route-3's fence rules. What is left to try is to give the
+settings' cells room inside fences of route-3's size and place (cell padding for their voters and
+muxes), or to split each copy into smaller fences, judged at global routing before detailed routing
+is started again.

@@ -12,12 +12,10 @@ repair_clock_inverters
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 # Let cells that fell inside a triplication fence stay there while the fence
-# stays under 75% full (50% for a fence over 80 um wide, the largest copies)
-# and is at least four times as wide as the cell, so that its rows keep a gap
-# for it. The fullest large fences of route-3 held most of detailed routing's
-# markers. The legalizer keeps other cells out of fences, and
-# moving 1,600 tree buffers out pushed logic aside by up to 470 um. Repair
-# buffers join no group either and need the same.
+# stays under 75% full and is at least four times as wide as the cell, so
+# that its rows keep a gap for it. The legalizer keeps other cells out of
+# fences, and moving 1,600 tree buffers out pushed logic aside by up to
+# 470 um. Repair buffers join no group either and need the same.
 proc keep_in_fences {} {
   set block [ord::get_db_block]
   set fence_boxes {}
@@ -31,8 +29,7 @@ proc keep_in_fences {} {
     }
     foreach box [$region getBoundaries] {
       lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-      set share [expr {[$box xMax] - [$box xMin] > 80 * [$block getDbUnitsPerMicron] ? 0.5 : 0.75}]
-      dict set fence_room $group [expr {$share * ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) - $used}]
+      dict set fence_room $group [expr {0.75 * ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) - $used}]
     }
   }
   set fenced 0

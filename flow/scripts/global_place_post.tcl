@@ -85,15 +85,6 @@ lappend taken [list $links_right $band_bottom $buffers_left $band_top]
 # capacity where the buses fan out, so fences in the band stand in a row.
 set band [list $links_right $band_bottom [$core xMax] $band_top]
 
-# The bunch settings' copies stand in the middle of the band, at least 80 um
-# from the output buffers' pin edges above and below it. They take their
-# values from the registers there and drive the receivers through the
-# channels' mouths. Below the lower output buffer every one of their nets
-# crossed it (route-4, 877 gcell edges over capacity after 45 rounds), and
-# on the band's lower edge they stood between that buffer's pins and the
-# builder (route-5, 6,708 after 15).
-set settings_area [list $links_right [expr {$band_bottom + 80 * $microns}] [$core xMax] [expr {$band_top - 80 * $microns}]]
-
 # Keep the largest copies, over 80 um wide, out of the link channels, the
 # gaps of over 100 um between FIFO rows. A column of the bunch settings'
 # fences filled the middle channel's height at its east end and left 1,824
@@ -134,17 +125,11 @@ proc overlaps {box boxes} {
   return 0
 }
 
-# Tell whether a box lies inside another
-proc inside {box outer} {
-  lassign $box x1 y1 x2 y2
-  lassign $outer a1 b1 a2 b2
-  return [expr {$x1 >= $a1 && $y1 >= $b1 && $x2 <= $a2 && $y2 <= $b2}]
-}
-
 # Tell whether a box lies inside the core
 proc inside_core {box} {
   set core [[ord::get_db_block] getCoreArea]
-  return [inside $box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+  lassign $box x1 y1 x2 y2
+  return [expr {$x1 >= [$core xMin] && $y1 >= [$core yMin] && $x2 <= [$core xMax] && $y2 <= [$core yMax]}]
 }
 
 # Fence each copy in a box of its own. Boxes of one unit stand at least 16 um
@@ -155,28 +140,10 @@ proc inside_core {box} {
 set gap_x [expr {int(ceil(16.0 * $microns / $site_width)) * $site_width}]
 set gap_y [expr {int(ceil(16.0 * $microns / $row_height)) * $row_height}]
 set fences 0
-
-# Fence the largest units first, since they have the fewest places to go
-set sizes {}
 dict for {key copies} $units {
-  set area 0.0
-  foreach inst [[[dict get $copies 0] getMaster] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  lappend sizes [list $key $area]
-}
-foreach entry [lsort -real -decreasing -index 1 $sizes] {
-  set key [lindex $entry 0]
-  set copies [dict get $units $key]
   # Size the boxes for the largest copy at the placement density, in whole
-  # sites and rows, and copies of over 3,000 um2 at 0.45. Legalizing empties
-  # a fence of every other cell, so a sparser box pushes more logic aside,
-  # but the voters' pins crowd Metal2. In route-3 the three largest, the bunch
-  # settings, ended 60 to 70% full after the tree and repair buffers, and
-  # detailed routing left 1,680 of its 2,066 markers after five iterations
-  # there and 241 in the next largest beside them. Sized at 0.5 and 0.4,
-  # every fence together crowded the band (route-5).
+  # sites and rows. Legalizing empties a fence of every other cell, so a
+  # sparser box pushes more logic aside.
   set largest 0
   set x_sum 0.0
   set y_sum 0.0
@@ -193,8 +160,7 @@ foreach entry [lsort -real -decreasing -index 1 $sizes] {
     }
     set largest [expr {max($largest, $area)}]
   }
-  set density [expr {$largest > 3000.0 * $microns * $microns ? 0.45 : 0.55}]
-  set side [expr {sqrt($largest / $density)}]
+  set side [expr {sqrt($largest / 0.55)}]
   set width [expr {int(ceil($side / $site_width)) * $site_width}]
   set height [expr {max(3, int(ceil($side / $row_height))) * $row_height}]
   set centre_x [expr {$x_sum / $count}]
@@ -242,9 +208,6 @@ foreach entry [lsort -real -decreasing -index 1 $sizes] {
               set free 0
             }
             if {$width > 80 * $microns && [overlaps $box $channels]} {
-              set free 0
-            }
-            if {[string match "*u_bunch_settings.u_settings.*" $key] && ![inside $box $settings_area]} {
               set free 0
             }
           }
