@@ -15,9 +15,10 @@ POWER_DB ?= $(CHECK_RESULTS)/6_final.odb
 POWER_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 BIST_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+LAYERS_DB ?= $(CHECK_RESULTS)/6_final.odb
 
 .PHONY: check-reset-x check-gated check-spacing check-utilization check-bunch-clock check-power check-scan \
-	check-scan-fails check-bist check-bist-fails check-own-negative
+	check-scan-fails check-bist check-bist-fails check-signal-layers check-own-negative
 
 # Four-state reset on the RTL and a netlist
 check-reset-x:
@@ -34,6 +35,12 @@ check-utilization:
 
 check-bunch-clock:
 	BUNCH_DB=$(BUNCH_DB) BUNCH_SPEF=$(BUNCH_SPEF) $(CHECK_OPENROAD) scripts/bunch_clock.tcl
+
+# No signal or clock wire above Metal5, and signal ports above it only on
+# bond pads. It stands in for the sign-off command's top layer item, which
+# counts the ports on the bond pads.
+check-signal-layers:
+	LAYERS_DB=$(LAYERS_DB) $(CHECK_OPENROAD) scripts/signal_layers.tcl
 
 # Three bench runs on the netlist. Building the bench takes six to nine minutes
 # and each run with its analysis under a minute.
