@@ -91,14 +91,51 @@ decided something are in the records listed below the table.
      - see the record
 
    * - route-3
-     - ``8d57e61`` to ``621c8ac``
-     - placement, trees, global routing, detailed routing under way (release run of the frozen RTL)
-     - -0.06 placed; 0.00 after the tree
+     - ``8d57e61`` to ``d2e974e``
+     - placement, trees, global routing, detailed routing bounded at seven iterations, final
+       database and finished GDS (release run of the frozen RTL, judged by signoff-1)
+     - -0.06 placed; 0.00 after the tree; -9.27 at sign-off (extracted, without the ECO)
      - -0.21 placed; 0.00 after the tree
-     - +0.05 after the tree (1,199 hold buffers)
+     - +0.05 after the tree (1,199 hold buffers); -0.75 at sign-off
      - 1 gcell, let through
-     - 2,066 router markers after 5 iterations
+     - 1,679 router markers after 7 iterations
      - see the record
+   * - route-4
+     - ``ad1432a``
+     - placement, trees, global routing stopped after 45 rounds
+     - met after the tree
+     - 0.00 after the tree
+     - +0.07 after the tree (1,266 hold buffers)
+     - 877 gcell edges
+     - not routed
+     - see the record
+   * - route-5
+     - ``2109baf``
+     - placement, trees, global routing stopped after 15 rounds
+     - -0.37 after the tree
+     - not recorded
+     - not recorded
+     - 6,708 gcell edges
+     - not routed
+     - see the record
+   * - route-6
+     - ``b2e26f5``
+     - placement, trees, global routing stopped after 15 rounds
+     - -0.87 after the tree
+     - -14.8 after the tree
+     - +0.03 after the tree
+     - 5,869 gcell edges
+     - not routed
+     - see the record
+   * - signoff-1
+     - ``52b6ca5``
+     - sign-off command with every check in every mode, and the own checks, on route-3's filled GDS
+     - -9.27 (func, slow)
+     - see the record
+     - -0.75 (func, slow); -5.18 (shift, slow)
+     - 1 gcell (route-3)
+     - DRC_ROW
+     - 1.12 standard cells (final database)
 
 Records
 -------
@@ -106,9 +143,14 @@ Records
 * ``first_synthesis.rst``: cell count, ``PREFETCH_DEPTH`` and the power budget at first synthesis.
 * ``placement.rst``: placed timing, its causes and fixes.
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1, cts-2).
-* ``routing.rst``: global and detailed routing of route-1 and the crowded spot that stops it.
+* ``routing.rst``: global and detailed routing of route-1 to route-6, the crowded spot at the bunch
+  settings' fences that stops detailed routing, and the ECO stage's first runs.
+* ``signoff.rst``: signoff-1, the first sign-off run on a routed, filled GDS, with the own checks.
 
 ``roc_chip_placed.png`` is route-3 after its clock trees (the frozen RTL at ``8d57e61``): pads in
 green, SRAMs in purple, standard cells in blue, the fences of the triplicated copies in white and
 yellow, and the soft blockages beside the output buffers in red. The blocked slits between the SRAMs
 show as thin purple bands.
+
+``roc_chip_routed.png`` is signoff-1's finished GDS of route-3 (``flow/scripts/gds_picture.py`` with
+the kit's colour table): pads, seal ring, SRAMs, routing and metal fill.

@@ -1,0 +1,127 @@
+First sign-off run of roc_chip
+==============================
+
+signoff-1 is the first run of the sign-off command with every check, in ``func``, ``shift`` and
+``bist``, on a routed, filled GDS. It judges route-3 (the frozen RTL, placement and trees of
+``8d57e61`` to ``621c8ac``) after detailed routing bounded at seven iterations
+(``DETAILED_ROUTE_END_ITERATION=6``, no antenna repair after it), without the ECO stage, through
+the flow's final stage, its GDS and ``flow/scripts/finish_gds.py`` (seal ring and fill). The
+routing, the failed ECO attempts and the reasons for the bound are in ``routing.rst``. Detailed
+routing ran at ``d2e974e``, and the finishing steps and ``scripts/signoff.sh`` at ``52b6ca5``,
+outside the Makefile's stage stamps, so that the routing stage did not start again on the new
+routing bound. The
+database holds 1,679 router markers, and every check below reads that dirty routing.
+
+.. image:: roc_chip_routed.png
+   :width: 350
+
+The finished GDS: pads and seal ring, the twelve link FIFOs in two columns on the west, the two
+output buffers on the east, and the metal fill over the core.
+
+Sign-off command
+----------------
+
+The verdict was SIGNOFF FAIL. The checks ended as follows (``build/signoff/roc_chip/report.json``;
+the figures are also in ``signoff.csv``)::
+
+    PASS  lock, design, size, bench, structure, placement, grid, crossings, equiv, coverage,
+          parasitics, corners, exceptions, sdc, constrained, macros, gatesim, power, ir, rtl
+    FAIL  antenna      0 of 1 items passed
+    FAIL  electrical   1 of 28 items passed
+    FAIL  slack        38 of 60 items passed
+    FAIL  clocks       17 of 21 items passed
+    FAIL  routing      3 of 13 items passed
+    OPEN  mutants      1 of 2 items passed
+    FAIL  lvs          26 of 27 items passed
+    DRC_LINE
+
+The timing misses follow the router's crowded spots. Nets of a few tens of micrometres there carry
+up to 0.95 pF of detoured wire (``expire_limit_local[10]`` in the third channel, 0.85 pF in the flow's
+own extraction), and slews reach 6.9 ns at the slow corner::
+
+    fail setup/func/slow_1p08V_125C: -9.2657 ns, u_read.hit_count[0] to hit_count[15]
+    fail recovery/func/slow_1p08V_125C: -1.2542 ns, core reset synchronizer to u_payload copy 1
+    fail hold/func/slow_1p08V_125C: -0.74628 ns, crossing_gray_bunch[5] to [6]; 124 of 19253 endpoints
+    fail output_setup/func/slow_1p08V_125C: -0.15159 ns, bunch_clk to lane_data[1]; 4 of 11 endpoints
+    fail hold/shift/slow_1p08V_125C: -5.1835 ns, scan_in[2] to a link FIFO's read data register
+    fail slew/func/slow_1p08V_125C: 1374 pins over; worst 6.915 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 368 pins over; worst 952.1 fF (at most 300)
+    fail fanout/func/slow_1p08V_125C: 29 pins over; worst 16 (at most 8), link clock buffers
+    fail slew/func/typ_1p20V_25C: 780.63 ps (at most 150), a clock pin; 131 of 9054 pins over
+    fail port_skew/shift/slow_1p08V_125C/clk_shift: 1.8777 ns (at most 1.5)
+
+Input hold on ``link_data`` and ``trig_in`` (review finding R11) is inside the func-mode hold items,
+whose worst endpoints are internal. The lane window (R12) misses at slow by 0.15 ns on four of eleven
+lane endpoints and at typical by 0.007 ns on one. The ECO stage, which would repair slew,
+capacitance, fanout and hold on the routed wires, did not run on this database.
+
+The routing check found the router's own markers again (391, 56, 31 and 2 spacing violations on
+Metal2 to Metal5, 689, 143, 65 and 22 shorts) and 344 shorts in its trace, nearly all at the bunch
+settings' fences. LVS found 94 shorts, the same ones seen from the netlist side. 318 nets break
+an antenna rule (worst ratio 1,250 on Metal3, limit 200), since antenna repair was left out.
+
+The top layer item lists 51 nets above Metal5. They are the chip's signal ports, whose pins are the
+bond pads on TopMetal2; no signal or clock wire runs above Metal5. ``scripts/signal_layers.tcl``
+checks exactly that and passes on this database.
+
+Static IR drop passed: 0.23% on VDD and 0.21% on VSS, fed at the six supply pads of each rail.
+
+Own checks
+----------
+
+``scripts/signoff.sh`` ran the project's own checks beside the command. Three failed on faults of
+their own, which were fixed and run again on the same database:
+
+* ``reset_x`` failed to build the RTL in Icarus, which does not let the pads' inout ports drive an
+  output declared as a variable; it now builds a copy of the pad ring with net outputs.
+* ``utilization`` was given the final database, where tree, repair and hold buffers and upsizing
+  count as logic; its target stands at RTL freeze, and it now reads the floorplan.
+* ``power`` stopped on the real variables in the activity file (``stoll``); it now drops them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - reset_x (RTL and final netlist, four-state)
+     - pass (after the fix)
+     - 800 samples over 5,000 ns, every control output known
+   * - utilization (floorplan)
+     - pass (after the fix)
+     - 53.38%; 55.77% of the final database (57.24% with flow buffers)
+   * - gated_flops
+     - pass
+     - 96.2% (8,705 of 9,052 flops)
+   * - tmr_spacing
+     - fail
+     - flops and clock gates 16.32 um apart at least; 129 pairs of other cells (delay and tree
+       buffers named inside a copy) closer than 15 um, worst 0.48 um
+   * - bunch_clock
+     - fail
+     - slow: insertion 3.636 ns, skew 1.146 ns; fast: 2.002 ns, 0.906 ns (target 3.5 ns, 0.6 ns)
+   * - power (after the fix)
+     - fail
+     - full 31.55 mW, partial 18.01 mW (57.1%), idle 12.20 mW (38.7%); clock nets 20.75 mW of the
+       full load and 10.07 mW of idle
+   * - signal_layers
+     - pass (run after the sign-off run)
+     - no wire above Metal5; 51 port shapes above it, all on bond pads
+   * - scan_shift and its bad inputs
+     - pass
+     - 4 chains of 2,263 flops, 1010 and walking patterns, on ``6_final.v``
+   * - bist_netlist and its bad input
+     - pass
+     - all 14 SRAMs pass March C- on ``6_final.v``
+
+The bunch clock's skew on extracted wires (1.146 ns) is twice the tree stage's estimate (0.50 ns on
+Metal4 resistance), and its earliest sinks are link FIFO clock pins. The clock nets take half of the
+full-load standard-cell power and most of idle, which puts both ratios far above the synthesized
+netlist's figures (20.2% and 43.0% without wires).
+
+What was not run
+----------------
+
+The ECO stage, antenna repair after routing and the rest of detailed routing's iterations were left
+out, so this run is a measure of route-3's database and not of what the flow can close. The
+hand-off views were not written.

@@ -7,39 +7,48 @@ matches, and sends the records on four 8b/10b double-data-rate lanes with a forw
 slave reaches the configuration and counters, and a March C- BIST controller tests the fourteen SRAMs.
 The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The core runs at 120 MHz.
 
-![roc_chip after its clock trees, route-3](runs/roc_chip_placed.png)
+![roc_chip, finished GDS of route-3](runs/roc_chip_routed.png)
 
-The design is not signed off. This checkout takes the frozen RTL through placement, clock trees and
-global routing, and has the stages after it: detailed routing, a timing ECO on the routed database,
-the final database, and the finished GDS with seal ring and fill. The release run of the frozen RTL
-(route-3) met setup and hold after its clock trees and ended global routing with one gcell over
-capacity, which it lets through to detailed routing; no full sign-off run on a routed, filled GDS has
-been made yet. `signoff/pending` lists every miss with its figure.
+The design is not signed off. The RTL is frozen, and the release run of it (route-3) has been taken
+through placement, clock trees, global routing, detailed routing, the final database and the
+finished GDS with seal ring and fill. The first sign-off run on that GDS (signoff-1, in every mode)
+ended SIGNOFF FAIL. Detailed routing, bounded at seven iterations, left 1,679 markers, nearly all at
+the bunch settings' triplication fences in the builder band, and the timing, electrical, antenna,
+routing and LVS misses of signoff-1 follow from that unfinished routing and from the ECO stage not
+having run on it. `signoff/pending` lists every miss with its figure, and `runs/signoff.rst` and
+`runs/routing.rst` give the causes.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload` on the RTL, `188f197` |
-| Bench runs passing on the RTL | all | 12 of 12 | `signoff --only lock,design,bench,coverage`, `188f197` |
-| Line and branch coverage | 90% | passed | `signoff --only coverage`, `188f197` |
-| Mutants caught (all, control) | 85%, 70% | 77% (23 of 30, missed), passed | `signoff --only mutants`, `188f197` |
+| Bench runs passing on the RTL | all | 17 of 17 items | signoff-1 |
+| Line and branch coverage | 90% | passed | signoff-1 |
+| Mutants caught (all, control) | 85%, 70% | 77% (23 of 30, missed), passed | signoff-1 |
 | Synthesized cells | at most 1.5 x 62,000 | 60,126 | synthesis report of route-3, `188f197` |
-| Placed worst setup slack, `clk_core`, slow corner | -0.42 ns or better | -0.06 ns | route-3 placement, `8d57e61` |
-| Setup and hold after the clock trees, slow and fast | met at sign-off | setup met, hold +0.05 ns | route-3 tree stage, `8d57e61`, runs/routing.rst |
-| Utilization at floorplan | 53% | 53.47% | `scripts/check_floorplan.tcl`, route-3 |
-| Triplicated copies apart | at least 15 um | 16.3 um closest | `scripts/check_floorplan.tcl`, route-3 |
-| Flops behind clock gates | at least 90% | 96.2% | `scripts/gated_flops.tcl`, route-3 after its trees |
-| Idle power against full load | at most 15% | 20.2% (missed, no parasitics) | `scripts/power_workloads.sh`, synthesized netlist of `127641a` |
-| Partial power against full load | at most 40% | 43.0% (missed, no parasitics) | `scripts/power_workloads.sh`, synthesized netlist of `127641a` |
-| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.428 ns, 0.616 ns (missed) | `scripts/bunch_clock.tcl`, route-3 after its trees, placement parasitics |
-| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.854 ns, 0.461 ns | `scripts/bunch_clock.tcl`, route-3 after its trees, placement parasitics |
+| Utilization at RTL freeze (floorplan) | 53% | 53.38% | `scripts/utilization.tcl` on route-3's floorplan |
+| Setup and hold, every mode, slow and fast | met | setup -9.27 ns, hold -0.75 ns (func, slow), missed | signoff-1 |
+| Lane window (review finding R12) | met | -0.15 ns at slow, missed | signoff-1 |
+| Slew, capacitance, fanout | no violation | 1,374, 368 and 29 pins over at slow, missed | signoff-1 |
+| Triplicated flops and clock gates apart | at least 15 um | 16.32 um; 129 other cell pairs closer (missed) | `scripts/tmr_spacing.tcl`, signoff-1 |
+| Flops behind clock gates | at least 90% | 96.2% | `scripts/gated_flops.tcl`, signoff-1 |
+| Idle power against full load | at most 15% | 38.7% (missed) | `scripts/power_workloads.sh`, signoff-1 |
+| Partial power against full load | at most 40% | 57.1% (missed) | `scripts/power_workloads.sh`, signoff-1 |
+| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.636 ns, 1.146 ns (missed) | `scripts/bunch_clock.tcl`, signoff-1 |
+| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 2.002 ns, 0.906 ns (missed) | `scripts/bunch_clock.tcl`, signoff-1 |
+| Static IR drop | at most 2% per rail | 0.23% VDD, 0.21% VSS | signoff-1 |
 | Global routing overflow | none | 1 gcell (missed) | route-3, runs/routing.rst |
-| Detailed routing markers | none | not routed yet (route-1: 841, not converged) | runs/routing.rst |
-| Static IR drop at 1.25 times full load | at most 2% | not measured | not routed to the end |
-| Sign-off verdict | SIGNOFF PASS | not run on a routed database |  |
+| Detailed routing markers | none | 1,679 after 7 iterations (missed) | route-3, runs/routing.rst |
+| DRC and LVS | clean | DRC_README; LVS 94 shorts (missed) | signoff-1 |
+| Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,263 flops; 14 SRAMs) | signoff-1 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | signoff-1 |
 
-Every figure names the run that made it. Results in runs/ name their commit.
+Every figure names the run that made it. Results in runs/ name their commit. The sign-off command's
+top layer item counts the signal ports on the pads' bond pads (TopMetal2) as nets above Metal5, so
+`scripts/signal_layers.tcl` stands in for it (no signal or clock wire above Metal5, and signal ports
+above it only on bond pads); `signoff/pending` keeps that item open with a reason that starts with
+'tool:'.
 
 ## Using it
 
@@ -87,15 +96,19 @@ The RTL is frozen. At freeze synthesis gives 968,951 um2 of standard cells (scan
 `CORE_SIDE` in `flow/config.mk` holds that outline.
 
 Closed: the interface and specification, the frozen RTL at `PREFETCH_DEPTH` 2, the reference model
-and the twelve-run bench on the RTL with coverage and mutants in CI, the constraints of `func`,
-`shift` and `bist` with every crossing listed, placement that meets its timing bound, clock trees
-with setup and hold met after them (route-3), and the project's own checks (reset-X, gated flops,
-spacing, utilization, bunch clock, power, scan shift and BIST on the netlist), each seen to fail on a
-bad input.
+and the bench on the RTL with coverage and mutants in CI, the constraints of `func`, `shift` and
+`bist` with every crossing listed, placement that meets its timing bound, clock trees with setup and
+hold met after them with estimated wires (route-3), the finished GDS of route-3, the first full
+sign-off run on it (signoff-1), and the project's own checks (reset-X, gated flops, spacing,
+utilization, bunch clock, power, signal layers, scan shift and BIST on the netlist), each seen to
+fail on a bad input.
 
-Open, with figures in `signoff/pending`: detailed routing, the ECO stage, the finished GDS and the
-full sign-off run of route-3, none of which has run to its end yet; the one gcell over capacity at the
-middle channel's mouth; the bunch tree's skew, 16 ps over at slow with placement parasitics; the idle
-and partial power ratios, measured only on a synthesized netlist; the lane window; and the general
-mutant draw, whose survivors are single-copy faults that the voters mask, power-saving enables and a
-register that is written before it is read.
+Open, with figures in `signoff/pending`: detailed routing, which route-3 leaves at 1,679 markers at
+the bunch settings' fences and which three other placements of those fences did not improve (they
+overflowed global routing); the ECO stage, which now strips every wire and routes again after its
+repair and has not yet run to its end; the timing, electrical, antenna, routing and LVS items of
+signoff-1; the one gcell over capacity at the middle channel's mouth; the bunch tree's skew on
+extracted wires; the idle and partial power ratios, which the clock nets' power holds far above
+their targets; buffers of sibling copies closer than 15 um; and the general mutant draw, whose
+survivors are single-copy faults that the voters mask, power-saving enables and a register that is
+written before it is read.
