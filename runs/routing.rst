@@ -202,10 +202,11 @@ is started again.
 route-7: route-3's fences with the two largest units looser
 -----------------------------------------------------------
 
-route-7 was a one-line trial on ``766f405``, not committed: route-3's fence rules, with copies of over
-3,000 um2 (the bunch settings and the builder's buffer state) sized at 0.45 instead of 0.55. The
-settings' copies stood where route-3 had them (x 1983 to 2320 um, y 1573 to 1675 um), 44% full, and
-the tree stage met setup with +0.06 ns of hold. Global routing had 536, 341, 313 and then 1,438
-gcell edges over capacity after 10, 15, 20 and 25 rounds, against 61, 34, 8 and 3 for route-3, nearly all on the settings' own nets in their fences' rows. The larger boxes spread the
-copies' voters further apart, and the voters' inputs from the sibling copies crowd the band. The
-run was stopped.
+route-7 was a one-line trial on ``766f405``, not committed: route-3's fence rules, with copies of
+over 3,000 um2 (the bunch settings and the builder's buffer state) sized at 0.45 instead of 0.55.
+The settings' copies stood where route-3 had them (x 1983 to 2320 um, y 1573 to 1675 um), 44% full,
+and the tree stage met setup with +0.06 ns of hold. Global routing had 536, 341, 313 and then 1,438
+gcell edges over capacity after 10, 15, 20 and 25 rounds, against 61, 34, 8 and 3 for route-3,
+nearly all on the settings' own nets in their fences' rows. The larger boxes spread the copies'
+voters further apart, and the voters' inputs from the sibling copies crowd the band. The run was
+stopped.
