@@ -207,6 +207,6 @@ over 3,000 um2 (the bunch settings and the builder's buffer state) sized at 0.45
 The settings' copies stood where route-3 had them (x 1983 to 2320 um, y 1573 to 1675 um), 44% full,
 and the tree stage met setup with +0.06 ns of hold. Global routing had 536, 341, 313 and then 1,438
 gcell edges over capacity after 10, 15, 20 and 25 rounds, against 61, 34, 8 and 3 for route-3,
-nearly all on the settings' own nets in their fences' rows. The larger boxes spread the copies'
-voters further apart, and the voters' inputs from the sibling copies crowd the band. The run was
-stopped.
+nearly all on the settings' own nets in their fences' rows. A likely cause, not checked, is that
+the larger boxes put the copies' voters further apart, so that each voter's inputs from its
+siblings cross more of the band. The run was stopped.
