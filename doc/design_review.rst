@@ -117,7 +117,8 @@ under ``make signoff``.
      - medium
      - Budgets written against the pad pin, and about 1.5 ns of hold repair on the 25 link and trigger
        inputs at slow.
-     - sign-off input hold on ``link_data`` and ``trig_in`` at slow and fast
+     - sign-off input hold on ``link_data`` and ``trig_in`` at slow and fast; in signoff-1 (route-3
+       without the ECO stage) ``link_data[3]`` and ``link_data[2]`` miss by 0.38 and 0.37 ns at slow
    * - R12
      - The 1.5 ns lane window leaves almost no margin after 0.75 ns of setup uncertainty, derate on a
        clock path without common-path credit, and pad rise and fall mismatch, and fails above about
@@ -125,7 +126,8 @@ under ``make signoff``.
      - medium
      - ``lane_clk`` and ``lane_data`` leave through identical DDR stages fed from one leaf buffer beside
        the east pads, on 30 mA pads into a stated 3 pF board load.
-     - sign-off output timing of ``lane_data`` on both edges at slow and fast
+     - sign-off output timing of ``lane_data`` on both edges at slow and fast; in signoff-1 four of
+       eleven lane endpoints miss by up to 0.15 ns at slow
    * - R13
      - With every macro in R0, every pin edge faces south, so the lower row of each pair turns its pins
        away from its channel.

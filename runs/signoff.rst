@@ -50,8 +50,10 @@ own extraction), and slews reach 6.9 ns at the slow corner::
     fail slew/func/typ_1p20V_25C: 780.63 ps (at most 150), a clock pin; 131 of 9054 pins over
     fail port_skew/shift/slow_1p08V_125C/clk_shift: 1.8777 ns (at most 1.5)
 
-Input hold on ``link_data`` and ``trig_in`` (review finding R11) is inside the func-mode hold items,
-whose worst endpoints are internal. The lane window (R12) misses at slow by 0.15 ns on four of eleven
+Input hold on ``link_data`` and ``trig_in`` (review finding R11) is inside the func-mode hold items.
+Among the 24 worst hold paths at slow, ``link_data[3]`` and ``link_data[2]`` miss by 0.38 and
+0.37 ns at their receivers' capture flops; at fast no input port is among the worst paths listed,
+and the full per-port figures were not extracted. The lane window (R12) misses at slow by 0.15 ns on four of eleven
 lane endpoints and at typical by 0.007 ns on one. The ECO stage, which would repair slew,
 capacitance, fanout and hold on the routed wires, did not run on this database.
 
