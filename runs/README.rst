@@ -134,7 +134,7 @@ decided something are in the records listed below the table.
      - see the record
      - -0.75 (func, slow); -5.18 (shift, slow)
      - 1 gcell (route-3)
-     - DRC_ROW
+     - 293 DRC markers and 2 density misses; 94 LVS shorts
      - 1.12 standard cells (final database)
 
 Records

@@ -40,7 +40,7 @@ having run on it. `signoff/pending` lists every miss with its figure, and `runs/
 | Static IR drop | at most 2% per rail | 0.23% VDD, 0.21% VSS | signoff-1 |
 | Global routing overflow | none | 1 gcell (missed) | route-3, runs/routing.rst |
 | Detailed routing markers | none | 1,679 after 7 iterations (missed) | route-3, runs/routing.rst |
-| DRC and LVS | clean | DRC_README; LVS 94 shorts (missed) | signoff-1 |
+| DRC and LVS | clean | DRC 293 markers and Metal2 density 30.67% (min 35%); LVS 94 shorts (missed) | signoff-1 |
 | Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,263 flops; 14 SRAMs) | signoff-1 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | signoff-1 |
 
