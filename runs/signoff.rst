@@ -33,7 +33,7 @@ the figures are also in ``signoff.csv``)::
     FAIL  routing      3 of 13 items passed
     OPEN  mutants      1 of 2 items passed
     FAIL  lvs          26 of 27 items passed
-    DRC_LINE
+    FAIL  drc          3 of 10 items passed
 
 The timing misses follow the router's crowded spots. Nets of a few tens of micrometres there carry
 up to 0.95 pF of detoured wire (``expire_limit_local[10]`` in the third channel, 0.85 pF in the flow's
@@ -65,6 +65,16 @@ an antenna rule (worst ratio 1,250 on Metal3, limit 200), since antenna repair w
 The top layer item lists 51 nets above Metal5. They are the chip's signal ports, whose pins are the
 bond pads on TopMetal2; no signal or clock wire runs above Metal5. ``scripts/signal_layers.tcl``
 checks exactly that and passes on this database.
+
+DRC (the kit's decks, no waiver) found the router's spacing markers again (7 Metal2 width, 227
+Metal2, 35 Metal3, 22 Metal4 and 2 Metal5 spacing), all at the router's crowded spots, and two
+density misses: Metal2 covers 30.67% of the chip against a global minimum of 35%, and 25% is not
+reached in the 800 um window at (2000, 1200) um. ``flow/scripts/finish_gds.py`` now fills Metal2 at
+0.5 um from drawn metal and between boxes, with more box sizes, which raised its fill on this
+database from 6.97% to 11.81% of the die (its own log); the kit's density deck was run once on that
+GDS and read Metal2 at 35.51% with no density marker left (a margin of half a point), and sign-off
+was not run again. The 775 recommended pad exit length markers (Pad.fR) lie where bond pads meet
+their I/O cells, and sign-off does not count them.
 
 Static IR drop passed: 0.23% on VDD and 0.21% on VSS, fed at the six supply pads of each rail.
 

@@ -22,15 +22,16 @@ EDGE_SEAL = (39, 0)
 
 # Metal fill by layer. Fill keeps 1 um from drawn metal, more than the rule's
 # 0.42 um, to spare the wires' capacitance. Metal1 keeps only 0.6 um so that
-# fill fits between the rails of filler cells. Metal3 to Metal5 fill is sparser
+# fill fits between the rails of filler cells, and Metal2 as well, since with
+# 1 um it reached only 30.7% of the die against the global minimum of 35%. Metal3 to Metal5 fill is sparser
 # because the pad ring already covers about half of these layers and their
 # global maximum is 60%. TopMetal fill stays 3.05 um apart, as in the kit's own
 # filler, because exactly 3 um draws false spacing markers.
 METALS = {
     "Metal1": dict(layer=8, space=0.6, fill_space=0.6, trans_space=1.0,
                    boxes=[(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (1.0, 1.0)]),
-    "Metal2": dict(layer=10, space=1.0, fill_space=1.2, trans_space=1.0,
-                   boxes=[(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (1.0, 1.0)]),
+    "Metal2": dict(layer=10, space=0.5, fill_space=0.5, trans_space=1.0,
+                   boxes=[(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (5.0, 1.0), (1.0, 5.0), (1.0, 1.0)]),
     "Metal3": dict(layer=30, space=1.0, fill_space=2.4, trans_space=1.0,
                    boxes=[(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (1.0, 1.0)]),
     "Metal4": dict(layer=50, space=1.0, fill_space=2.4, trans_space=1.0,
