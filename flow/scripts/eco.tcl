@@ -40,13 +40,14 @@ puts "ECO: $design_violations slew and capacitance violations"
 if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN) || $design_violations > 0} {
   set block [ord::get_db_block]
 
-  # Hold every cell in place, so that only the new and resized ones move
+  # Hold every cell in place, so that only the new and resized ones move.
+  # Cells are kept by name, since repair may remove buffers.
   remove_fillers
-  set held {}
+  set held [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] == "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend held $inst
+      dict set held [$inst getName] [[$inst getMaster] getName]
     }
   }
 
@@ -56,9 +57,21 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
     -repair_tns 100 -match_cell_footprint -max_passes 5
   repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -match_cell_footprint -max_passes 5
+
+  # Free the resized cells as well, which locked may overlap their
+  # neighbours. A trial on route-3 that kept them locked (603 cells upsized)
+  # failed the placement check after filler placement with 507 overlaps.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $held $name] && [dict get $held $name] != [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+  foreach inst [$block getInsts] {
+    if {[dict exists $held [$inst getName]] && [$inst getPlacementStatus] == "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 
   # Strip every signal and clock wire and route the chip again from the new
