@@ -140,16 +140,17 @@ its first iteration. The ECO stage now strips every wire and routes the chip aga
 global routes, which costs a second detailed routing. The first sign-off run was made on route-3
 without the ECO, so its hold misses stand in the run.
 
-A trial of the reworked ECO stage on a copy of route-3's routed database, with two router
-iterations (``DETAILED_ROUTE_END_ITERATION=1`` on the command line), then read the SPEF into each
-corner and saw what sign-off sees: -7.73 ns of setup, -0.74 ns of hold and 1,186 slew and
-capacitance violations. Design repair found 342 slew, 271 capacitance and 68 fanout violations and
-inserted 213 buffers and resized 168 cells. Setup repair, held to the cells' footprints, resized 575
-cells and swapped pins on 153 and reached -2.54 ns; hold repair inserted 718 buffers. With every wire
+A trial of the reworked ECO stage on a copy of route-3's routed database, with two router iterations
+(``DETAILED_ROUTE_END_ITERATION=1`` on the command line), then read the SPEF into each corner and
+saw what sign-off sees: -7.73 ns of setup, -0.74 ns of hold and 1,186 slew and capacitance
+violations. Design repair found 342 slew, 271 capacitance and 68 fanout violations and inserted 213
+buffers and resized 168 cells. Setup repair, held to the cells' footprints, resized 575 cells and
+swapped pins on 153 and reached -2.54 ns; hold repair inserted 718 buffers. With every wire
 stripped, the router started as the routing stage does (49,488 and then 23,444 markers), so the
 stage works as a second detailed routing. It then stopped after filler placement on the placement
-check (507 overlaps, 10 cells outside their fences): the upsized cells had stayed locked through
-legalization. They are now freed for it; a second trial was started at this commit.
+check (507 overlaps, 10 cells outside their fences), most likely because the upsized cells had
+stayed locked through legalization. They are now freed for it; a second trial was started at this
+commit.
 
 route-4: bunch settings below the output buffers
 ------------------------------------------------
