@@ -144,7 +144,7 @@ A trial of the reworked ECO stage on a copy of route-3's routed database, with t
 (``DETAILED_ROUTE_END_ITERATION=1`` on the command line), then read the SPEF into each corner and
 saw what sign-off sees: -7.73 ns of setup, -0.74 ns of hold and 1,186 slew and capacitance
 violations. Design repair found 342 slew, 271 capacitance and 68 fanout violations and inserted 213
-buffers and resized 168 cells. Setup repair, held to the cells' footprints, resized 575 cells and
+buffers and resized 168 cells. Setup repair, held to the cells' footprints, resized 603 cells and
 swapped pins on 153 and reached -2.54 ns; hold repair inserted 718 buffers. With every wire
 stripped, the router started as the routing stage does (49,488 and then 23,444 markers), so the
 stage works as a second detailed routing. It then stopped after filler placement on the placement
