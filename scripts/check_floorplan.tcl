@@ -177,18 +177,21 @@ foreach channel {0 1 2} {
   set previous_bottom $lower_bottom
 }
 
-# Output buffers: east of the FIFOs, the upper in R0 and the lower in MX, pins facing each other
+# Output buffers: east of the FIFOs in the north-east and south-east corners,
+# the upper in R0 and the lower in MX, pins facing each other
 set links_right [tcl::mathfunc::max {*}[lmap {key inst} [concat {*}[dict values $link_ram]] {[$inst getBBox] xMax}]]
 set upper [dict get $output_ram 0]
 set lower [dict get $output_ram 1]
 set upper_box [$upper getBBox]
 set lower_box [$lower getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 result [expr {[$upper getOrient] == "R0" && [pin_edge $upper] == "bottom"
               && [$lower getOrient] == "MX" && [pin_edge $lower] == "top"
-              && [$upper_box yMin] > [$lower_box yMax]
+              && $core_top - [$upper_box yMax] < $row_height && [$lower_box yMin] == $core_bottom
               && [$upper_box xMin] > $links_right && [$lower_box xMin] > $links_right}] output_buffers \
-  [format "buffer 0 %s above, buffer 1 %s below a builder band of %.1f um, east of %.1f um" \
-    [$upper getOrient] [$lower getOrient] [um [expr {[$upper_box yMin] - [$lower_box yMax]}]] [um $links_right]]
+  [format "buffer 0 %s %.1f um below the core's top, buffer 1 %s %.1f um above its bottom, %.1f um apart, east of %.1f um" \
+    [$upper getOrient] [um [expr {$core_top - [$upper_box yMax]}]] [$lower getOrient] \
+    [um [expr {[$lower_box yMin] - $core_bottom}]] [um [expr {[$upper_box yMin] - [$lower_box yMax]}]] [um $links_right]]
 
 # Every macro inside the core, on the manufacturing grid, overlapping nothing, never turned 90 degrees
 set grid [expr {int(round([[ord::get_db_tech] getManufacturingGrid]))}]
@@ -257,19 +260,45 @@ if {$legal} {
   puts "NOTE halo_cells: cells are judged against the halos after detailed placement"
 }
 
-# Soft blockages keep the corridor beside each output buffer free
-set corridors 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  foreach buffer [list $upper $lower] {
-    set buffer_box [$buffer getBBox]
-    if {[$blockage isSoft] && [$box xMin] >= $links_right && [$box xMax] <= [$buffer_box xMin]
-        && [$box yMin] < [$buffer_box yMax] && [$box yMax] > [$buffer_box yMin]} {
-      incr corridors
+# A hard blockage fills every slit narrower than 20 um between two SRAMs
+set slits 0
+set open_slits {}
+foreach a $macros {
+  foreach b $macros {
+    set a_box [$a getBBox]
+    set b_box [$b getBBox]
+    set slit {}
+    set low [expr {max([$a_box yMin], [$b_box yMin])}]
+    set high [expr {min([$a_box yMax], [$b_box yMax])}]
+    set gap [expr {[$b_box xMin] - [$a_box xMax]}]
+    if {$a != $b && $gap > 0 && $gap < 20 * $microns && $high > $low} {
+      set slit [list [$a_box xMax] $low [$b_box xMin] $high]
+    }
+    set left [expr {max([$a_box xMin], [$b_box xMin])}]
+    set right [expr {min([$a_box xMax], [$b_box xMax])}]
+    set gap [expr {[$b_box yMin] - [$a_box yMax]}]
+    if {$a != $b && $gap > 0 && $gap < 20 * $microns && $right > $left} {
+      set slit [list $left [$a_box yMax] $right [$b_box yMin]]
+    }
+    if {$slit == {}} {
+      continue
+    }
+    incr slits
+    lassign $slit x1 y1 x2 y2
+    set filled 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {![$blockage isSoft] && [$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+        set filled 1
+      }
+    }
+    if {!$filled} {
+      lappend open_slits "[$a getName] and [$b getName]"
     }
   }
 }
-result [expr {$corridors == 2}] keepouts "$corridors soft blockages in the corridors beside the output buffers"
+result [expr {$slits > 0 && $open_slits == {}}] keepouts \
+  "$slits slits between SRAMs, [llength $open_slits] without a hard blockage[expr {$open_slits == {} ? "" : ", first [lindex $open_slits 0]"}]"
 
 # Pads: each on its side in the pinout's order, every pad named once
 proc pad_of {name} {

@@ -41,7 +41,7 @@ dict for {key copies} $units {
 }
 
 # Keep a list of the areas where no fence may go: the SRAMs with their halo,
-# and the corridors that the soft blockages keep free
+# and the blockages
 set halo [expr {10 * $microns}]
 set taken {}
 foreach inst [$block getInsts] {
@@ -56,46 +56,19 @@ foreach blockage [$block getBlockages] {
   lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Keep fences out of the builder band's mouth between the link FIFOs and the
-# output buffers, where the read buses of all channels enter the builder.
-# Three fenced copies of the bunch settings stood there in route-1, and
-# detailed routing could not reach their pins through the buses.
-set links_right 0
-set buffers_left [$core xMax]
-set band_bottom [$core yMin]
-set band_top [$core yMax]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  if {$master == "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
-    set links_right [expr {max($links_right, [$box xMax])}]
-  } elseif {$master == "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
-    set buffers_left [expr {min($buffers_left, [$box xMin])}]
-    if {[$box yMax] < ([$core yMin] + [$core yMax]) / 2} {
-      set band_bottom [expr {max($band_bottom, [$box yMax])}]
-    } else {
-      set band_top [expr {min($band_top, [$box yMin])}]
-    }
-  }
-}
-lappend taken [list $links_right $band_bottom $buffers_left $band_top]
-
-# East of the mouth, the builder's band is as tall as a column of three
-# fences. A column there (the bunch settings in route-2) left 5 gcells over
-# capacity where the buses fan out, so fences in the band stand in a row.
-set band [list $links_right $band_bottom [$core xMax] $band_top]
-
 # Keep the largest copies, over 80 um wide, out of the link channels, the
 # gaps of over 100 um between FIFO rows. A column of the bunch settings'
 # fences filled the middle channel's height at its east end and left 1,824
 # gcells over capacity there after 15 rounds of global routing. Keeping all
 # columns out of the channels lengthened the read pointers' paths (-4.6 ns
 # at placement, against -2.8 ns).
+set links_right 0
 set channels {}
 set fifos {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] == "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
     set box [$inst getBBox]
+    set links_right [expr {max($links_right, [$box xMax])}]
     lappend fifos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
@@ -112,6 +85,36 @@ foreach lower $fifos {
     lappend channels [list [$core xMin] $top $links_right $next_bottom]
   }
 }
+
+# Keep fences out of the builder band's mouth between the link FIFOs and the
+# output buffers' west edge, where the read buses of all channels enter the
+# builder. Three fenced copies of the bunch settings stood there in route-1,
+# and detailed routing could not reach their pins through the buses. The
+# band is the middle channel's height, east of the FIFOs.
+set buffers_left [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    set buffers_left [expr {min($buffers_left, [[$inst getBBox] xMin])}]
+  }
+}
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_bottom {}
+foreach channel $channels {
+  lassign $channel - bottom - top
+  if {$bottom <= $middle_y && $middle_y < $top} {
+    set band_bottom $bottom
+    set band_top $top
+  }
+}
+if {$band_bottom == {}} {
+  utl::error FLW 930 "No link channel at the middle of the core."
+}
+lappend taken [list $links_right $band_bottom $buffers_left $band_top]
+
+# East of the mouth, the builder's band is as tall as a column of three
+# fences. A column there (the bunch settings in route-2) left 5 gcells over
+# capacity where the buses fan out, so fences in the band stand in a row.
+set band [list $links_right $band_bottom [$core xMax] $band_top]
 
 # Tell whether a box overlaps any box of a list
 proc overlaps {box boxes} {

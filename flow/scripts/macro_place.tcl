@@ -69,13 +69,14 @@ foreach channel {0 1 2} {
   set pair_top [expr {$lower_y - $macro_gap}]
 }
 
-# Measure the placed rows: the east end of the FIFOs and the middle channel
+# Measure the east end of the placed FIFOs
 set links_right [ord::dbu_to_microns [[[dict get $link_ram 0 3] getBBox] xMax]]
-set builder_bottom [ord::dbu_to_microns [[[dict get $link_ram 1 1] getBBox] yMax]]
-set builder_top [ord::dbu_to_microns [[[dict get $link_ram 1 0] getBBox] yMin]]
 
-# Place the output buffers against the east edge, above and below the builder,
-# which takes the width of the middle channel where it opens to the east
+# Place the output buffers in the north-east and south-east corners of the
+# core, the upper in R0 and the lower in MX, so that their pins face the
+# builder between them. Beside the builder band they left one corridor of
+# about 240 um for every north-south wire of the east region, and global
+# routing never converged there (route-11 to route-15).
 set buffer_master [[dict get $output_ram 0] getMaster]
 set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
 set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
@@ -83,17 +84,8 @@ set buffer_x [expr {$core_right - $buffer_width}]
 if {$buffer_x < $links_right + 2 * $macro_gap} {
   utl::error FLW 912 "The core is too narrow for the output buffers beside the link FIFOs."
 }
-place_sram [dict get $output_ram 0] $buffer_x $builder_top R0
-place_sram [dict get $output_ram 1] $buffer_x [expr {$builder_bottom - $buffer_height}] MX
-
-# Keep the corridor beside the output buffers free for the buses that run from
-# the outer channels to the builder; the placer would fill it with register logic.
-set corridor_left [expr {$links_right + $macro_gap}]
-foreach buffer {0 1} {
-  set box [[dict get $output_ram $buffer] getBBox]
-  set corridor_right [expr {[ord::dbu_to_microns [$box xMin]] - $macro_gap}]
-  create_blockage -soft -region [list $corridor_left [ord::dbu_to_microns [$box yMin]] $corridor_right [ord::dbu_to_microns [$box yMax]]]
-}
+place_sram [dict get $output_ram 0] $buffer_x [expr {$core_top - $buffer_height}] R0
+place_sram [dict get $output_ram 1] $buffer_x $core_bottom MX
 
 # Block the slits between SRAMs that stand back to back or side by side. No
 # cell there can be tapped, and the tree builder put clock buffers there whose
