@@ -1451,13 +1451,22 @@ channel without crossing a macro.
 East region
 -----------
 
-The east region, about 0.92 mm wide, holds the builder at mid-height, in a band as tall as the middle
-channel where it opens to the east. The two output buffers lie against the east edge of the core,
-above and below that band with their pins facing it, the upper in R0 and the lower in MX. The output
-unit sits at the east end of the band, beside the lane pads. A corridor of about 110 um between the
-link FIFOs and the output buffers is kept free of other logic by a soft blockage, because it carries
-the buses from the upper and lower channels to the builder. The registers, the SPI slave and the BIST
-sequencer lie in the north-east near their pads.
+The east region, 1.03 mm wide between the link FIFOs and the core's east edge, holds the builder at
+mid-height, in a band as tall as the middle channel where it opens to the east. The output unit sits
+at the east end of the band, beside the lane pads. The two output buffers stand in the north-east and
+south-east corners of the core against its east edge, the upper in R0 and the lower in MX, so that
+their pins face the builder. The registers, the SPI slave and the BIST sequencer lie below the upper
+buffer, near their pads.
+
+The output buffers block both vertical signal layers (Metal2 and Metal4) over their 784.5 um width,
+as the link FIFOs do, so every north-south wire of the east region must pass beside them. Placed
+above and below the builder band, they left a corridor of 243 um between themselves and the link
+FIFOs, about 730 vertical tracks after the global router's derating, which about 890 nets had to
+cross at the lower buffer (route-11). In the corners they leave the whole width of the east region
+open between the outer channels and the builder. Only the pads above and below them route round
+their west ends: ``spi_cs_n``, ``spi_mosi``, ``spi_miso`` and ``scan_out[3:0]`` on the north edge and
+``link_data[16:12]`` on the south edge. The builder's write data then run about 1 mm from the
+record format register to each buffer's pins, a path of one core cycle (see Data path).
 
 The 10 um slits between back-to-back rows and between the two columns are blocked for placement. No
 cell there could be reached by a tap or a wire, and the tree builder put clock buffers into them that
