@@ -202,6 +202,15 @@ decided something are in the records listed below the table.
      - 2,665 gcells after 30 rounds (1,291 after 15)
      - not routed
      - see the record
+   * - route-16
+     - ``7b03a89``
+     - global routing with its repair; output buffers in the east corners
+     - -0.023 (``spi_miso``, global-route parasitics)
+     - -0.1 (all groups)
+     - -0.004
+     - none after 9 rounds
+     - not routed
+     - see the record
    * - signoff-1
      - ``52b6ca5``
      - sign-off command with every check in every mode, and the own checks, on route-3's filled GDS
@@ -219,7 +228,7 @@ Records
 * ``placement.rst``: placed timing, its causes and fixes.
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1 to cts-4),
   and the calibration of the clock wire estimate against extraction.
-* ``routing.rst``: global and detailed routing of route-1 to route-15, the packed fences that held
+* ``routing.rst``: global and detailed routing of route-1 to route-16, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads.
 * ``signoff.rst``: signoff-1, the first sign-off run on a routed, filled GDS, with the own checks.

@@ -456,3 +456,47 @@ The extra tracks took the overflow below route-11's for 15 rounds but did not co
 row well under the corridor's tracks before global routing (``scripts/row_crossings.tcl`` on the
 tree stage's database) rather than trade one crowded row for the other.
 
+
+route-16: output buffers in the east corners
+--------------------------------------------
+
+route-16 ran ``7b03a89`` (the unit-gate RTL of route-11, synthesis reused by content) with the two
+output buffers moved from beside the builder band to the north-east and south-east corners of the
+core, against its east edge: the upper in R0 with its pins facing south, the lower in MX with its
+pins facing north. The corridor's soft blockages went with them, and the fence rules take the
+builder band from the middle channel rather than from the buffers, so that fences keep the same
+band and mouth as before. Every north-south wire of the east region now has the region's whole
+width, 1,027 um between the FIFOs' east end and the core's edge, against the 243 um corridor of
+route-11. Only the pads that stand over the buffers (seven on the north edge, five on the south
+edge) route round their west ends.
+
+The tree stage read 3.403 ns insertion and 0.300 ns skew for the bunch tree at slow (1.562 and 0.242
+ns at fast), 4.240 and 0.450 ns for the core tree, with setup +0.051 ns and hold +0.06 ns after its
+repair. Global routing ended with no overflow after 9 rounds, without ``-allow_congestion``. Its
+report after 5 rounds listed 4,240 gcells over capacity, at the pin edges of the output buffers and
+of the FIFO rows beside the middle channel::
+
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          745551        202707           27.19%             0 /  0 /  0
+    Metal3         1142942        289080           25.29%             0 /  0 /  0
+    Metal4         1226672        160691           13.10%             0 /  0 /  0
+    Metal5         1566562        129502            8.27%             0 /  0 /  0
+    Total          4681727        781980           16.70%             0 /  0 /  0
+
+The repair after global routing inserted 159 buffers for 58 slew, 73 fanout and 13 capacitance
+violations and 37 for setup, and left setup at -0.023 ns on ``spi_miso`` (two endpoints) and hold
+at -0.004 ns, with global-route parasitics. Its incremental rounds left no gcell over capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Output buffers
+     - Overflowed gcells
+   * - route-11
+     - beside the builder band, against the east edge
+     - 7,858, 4,873, 3,392 after 5, 10, 15 rounds; no convergence in 50 with ``-allow_congestion``
+   * - route-16
+     - north-east and south-east corners
+     - 4,240 after 5 rounds, none after 9
