@@ -235,10 +235,10 @@ Records
 * ``mutants.rst``: the sign-off mutant draw, its survivors that hold clock gates open, and the idle
   gate test that catches them outside the sign-off bench.
 
-``roc_chip_placed.png`` is route-3 after its clock trees (the frozen RTL at ``8d57e61``): pads in
-green, SRAMs in purple, standard cells in blue, the fences of the triplicated copies in white and
-yellow, and the soft blockages beside the output buffers in red. The blocked slits between the SRAMs
-show as thin purple bands.
+``roc_chip_placed.png`` is route-16 after its clock trees (``7b03a89``): pads in green, SRAMs in
+purple, standard cells in blue and the fences of the triplicated copies in white and yellow. The
+output buffers stand in the north-east and south-east corners, and the blocked slits between the
+SRAMs show as thin purple bands.
 
 ``roc_chip_routed.png`` is signoff-1's finished GDS of route-3 (``flow/scripts/gds_picture.py`` with
 the kit's colour table): pads, seal ring, SRAMs, routing and metal fill.
