@@ -72,3 +72,19 @@ Its proof command lines are identical to those of the run at 4: each equivalence
 fixed limit of 20 s of CPU time (33 s for the check of mutants that can be set aside), which the
 setting does not scale, and the six survivors' proofs end undecided at that limit in both runs. The
 configuration stays at 4.
+
+Proofs of the gate survivors
+----------------------------
+
+Equivalence proofs in the form of ``make proofs`` (every input free, resets fanned out, abc pdr) were
+tried on a copy of ``tests/proofs/run.sh`` at ``03094ec`` and not kept, because neither holds as
+posed. Mutant 32, the receiver's state disagreement stuck at 1 in ``roc_link_receiver``, proved on
+``roc_link``: a counterexample of 38 steps raises ``attention`` in the mutant while the original
+link gate is closed, since the write side's attention register is clocked below that gate.
+``attention`` feeds only the enables of the read side's and the channel's gates, so the difference
+moves to the next level up. Mutant 11, ``limits_load`` stuck at 1, proved on ``roc_link_channel``:
+the counterexample changes ``transport_hit`` and ``transport_link``, with the expiry limit and
+horizon changing in cycles without a fresh crossing, which the core side never does. A proof that
+holds needs that environment, or a module above the channel, which is out of reach for the prover.
+The proof of mutant 18 on ``roc_link_channel`` was stopped undecided after 28 minutes. The three stay
+survivors, with the idle gate test as their only catch.
