@@ -204,12 +204,12 @@ decided something are in the records listed below the table.
      - see the record
    * - route-16
      - ``7b03a89``
-     - global routing with its repair; output buffers in the east corners
+     - detailed routing; output buffers in the east corners
      - -0.023 (``spi_miso``, global-route parasitics)
      - -0.1 (all groups)
      - -0.004
      - none after 9 rounds
-     - not routed
+     - 0 router markers after 12 iterations
      - see the record
    * - signoff-1
      - ``52b6ca5``

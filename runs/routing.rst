@@ -500,3 +500,13 @@ at -0.004 ns, with global-route parasitics. Its incremental rounds left no gcell
    * - route-16
      - north-east and south-east corners
      - 4,240 after 5 rounds, none after 9
+
+Detailed routing of route-16 reached zero markers after 12 iterations (0 to 11) in 1 hour 36 minutes on
+eight threads, with the router's own iteration count and no bound::
+
+    38153 15327 13918 989 242 73 49 45 45 1 1 0
+
+After iteration 5, 56 of the 73 markers were Metal2 spacing and 17 shorts, in small groups at the
+mouth of the builder band and beside the upper link FIFOs' east end, several between clock nets and
+the supply rails. Antenna repair then found 269 nets over the ratio and inserted 596 diodes, and
+detailed routing ran again from them.
