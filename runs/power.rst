@@ -404,6 +404,55 @@ registers, must come out much smaller than the 4.50 and 1.12 mW of today's share
 targets to be met. The netlist cannot tell how much of the shared trees the change will keep, since
 their sinks are today's 289 and 193 gates spread over the core.
 
+Estimate on route-16's global routing
+-------------------------------------
+
+The unit-gate RTL has no final netlist yet. ``scripts/power_workloads.sh`` was run on route-16's
+global routing database (``7b03a89``), with its netlist written by OpenROAD and parasitics estimated
+from the global routes (``estimate_parasitics -global_routing -spef_file``), so these figures are
+estimates and leave out detailed-routing detours and coupling::
+
+    FAIL power partial: 11.7258 mW, 52.2% of full load 22.4730 mW (at most 40%)
+    FAIL power idle: 5.5896 mW, 24.9% of full load 22.4730 mW (at most 15%)
+
+.. list-table:: Clock power by position in the tree, route-16 estimate (mW)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Full load
+     - Partial
+     - Idle
+   * - Core tree above the gates
+     - 325
+     - 2.36
+     - 2.36
+     - 2.36
+   * - Core tree below the gates
+     - 3,309
+     - 5.77
+     - 2.67
+     - 0.05
+   * - Bunch tree above the gates
+     - 438
+     - 1.46
+     - 1.46
+     - 1.46
+   * - Bunch tree below the gates
+     - 1,556
+     - 1.70
+     - 0.46
+     - 0.05
+
+The unit gates took the core tree above the gates from 6.86 to 2.36 mW and idle from 12.20 to
+5.59 mW, but 3.82 mW of trees above the gates still run in every workload, more than the 3.37 mW
+that idle may take in all at 15% of this full load. The core tree above the gates reaches 33 gates
+and 55 registers through 325 cells, 1.38 mW of it in cells shared by units, because the unit gates
+stand beside their units all over the core. Gates hoisted to the core clock's root, each driving its
+unit's subtree, would leave only the root and the branches to the 55 always-on registers running in
+idle. Partial also spends 0.94 mW in the event builder (1.17 mW at full load), whose gates stay open
+while an event waits for its links to complete.
+
 What is an estimate
 -------------------
 

@@ -11,13 +11,13 @@ The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The
 
 The design is not signed off. The first full sign-off run (signoff-1, on route-3 of the frozen RTL)
 ended SIGNOFF FAIL, mostly because detailed routing had not converged at the triplication fences.
-That cause is fixed: with the cells spread over each fence (route-8), global routing ends with no
-overflow and detailed routing reaches zero markers. The unit clock gates that the power targets need
-are in the RTL, and the tree stage balances them by buffer stages, but the unit-gate RTL does not
-yet pass global routing (route-10 to route-13). Its overflow sits where every north-south wire of
-the east half must pass about 250 um of Metal2 and Metal4 beside the output buffers, and moving units
-between the zones of the east part moved it without closing it. No sign-off run was made on the
-unit-gate RTL. `signoff/pending` lists every miss with its figure, and `runs/` gives the causes.
+That cause is fixed: with the cells spread over each fence (route-8), routing converges. The unit
+clock gates that the power targets need are in the RTL, and the tree stage balances them by buffer
+stages. Their global routing overflowed beside the output buffers (route-10 to route-15), where
+every north-south wire of the east half had to pass about 240 um of Metal2 and Metal4. With the
+output buffers in the north-east and south-east corners of the core (route-16), global routing ends
+with no overflow after 9 rounds and detailed routing with zero markers after 12 iterations.
+`signoff/pending` lists every miss with its figure, and `runs/` gives the causes.
 
 ## Targets
 
@@ -39,8 +39,8 @@ unit-gate RTL. `signoff/pending` lists every miss with its figure, and `runs/` g
 | Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.636 ns, 1.146 ns (missed) | `scripts/bunch_clock.tcl`, signoff-1 |
 | Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 2.002 ns, 0.906 ns (missed) | `scripts/bunch_clock.tcl`, signoff-1 |
 | Static IR drop | at most 2% per rail | 0.23% VDD, 0.21% VSS | signoff-1 |
-| Global routing overflow | none | none (route-8, frozen RTL); 3,392 gcells after 15 rounds (route-11, unit-gate RTL, missed) | runs/routing.rst |
-| Detailed routing markers | none | 0 after 40 iterations (route-8) | runs/routing.rst |
+| Global routing overflow | none | none after 9 rounds (route-16, unit-gate RTL) | runs/routing.rst |
+| Detailed routing markers | none | 0 after 12 iterations (route-16) | runs/routing.rst |
 | DRC and LVS | clean | DRC 293 markers and Metal2 density 30.67% (min 35%); LVS 94 shorts (missed) | signoff-1 |
 | Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,263 flops; 14 SRAMs) | signoff-1 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | signoff-1 |
@@ -119,10 +119,11 @@ wires or clock tree, idle reads 11.8% and partial 41.1% of full load (21.4% and 
 RTL); the specification's budget with sized trees predicts 18.7% and 45.1%, so both ratios are
 expected to stay above target.
 
-Open, with figures in `signoff/pending`: global routing of the unit-gate RTL, which overflows the
-corridor beside the output buffers (route-11 to route-15); a sign-off run of the unit-gate RTL, and so
-the timing, electrical, antenna, LVS and DRC items of signoff-1; the bunch clock (3.655 ns insertion
-estimated at the tree stage of route-12, against 3.5 ns); the idle and partial power ratios; the lane
-stage check on a final database; and the mutant draw (24 of 30), whose last survivors hold
-power-saving enables open. The idle gate test catches the three that hold gates open, but the
-sign-off bench judges the ports alone and cannot (runs/mutants.rst).
+Open, with figures in `signoff/pending`: a sign-off run of the unit-gate RTL, and so the timing,
+electrical, antenna, LVS and DRC items of signoff-1; the idle and partial power ratios (on route-16's
+global routing with its estimated parasitics, idle reads 24.9% and partial 52.2% of full load, most
+of the gap in the core and bunch trunks above the first gates); the bunch clock on extracted wires
+(route-16's tree stage estimates 3.403 ns insertion and 0.300 ns skew at slow); the lane stage check on a final
+database; and the mutant draw (24 of 30), whose last survivors hold power-saving enables open. The
+idle gate test catches the three that hold gates open, but the sign-off bench judges the ports alone
+and cannot (runs/mutants.rst).
