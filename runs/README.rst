@@ -209,7 +209,7 @@ decided something are in the records listed below the table.
      - -0.1 (all groups)
      - -0.004
      - none after 9 rounds
-     - 0 router markers after 12 iterations
+     - 0 router markers after 12 iterations, 0 antenna nets after three repair rounds
      - see the record
    * - signoff-1
      - ``52b6ca5``

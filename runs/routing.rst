@@ -508,5 +508,11 @@ eight threads, with the router's own iteration count and no bound::
 
 After iteration 5, 56 of the 73 markers were Metal2 spacing and 17 shorts, in small groups at the
 mouth of the builder band and beside the upper link FIFOs' east end, several between clock nets and
-the supply rails. Antenna repair then found 269 nets over the ratio and inserted 596 diodes, and
-detailed routing ran again from them.
+the supply rails. Antenna repair then ran three rounds, each followed by detailed routing back to zero markers: 269
+nets over the ratio (596 diodes), then 18 (40 diodes), then 2 (2 diodes), and the router's antenna
+check found none after the third::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+The whole routing stage took 3 hours 11 minutes on eight threads.
