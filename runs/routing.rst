@@ -516,3 +516,33 @@ check found none after the third::
     [INFO ANT-0001] Found 0 pin violations.
 
 The whole routing stage took 3 hours 11 minutes on eight threads.
+
+The ECO stage on route-16
+-------------------------
+
+On extracted wires the routed database read setup -1.55 ns (TNS -39.4 ns) and hold -0.16 ns at
+slow. The ECO stage repaired 120 slew and capacitance violations and 59 fanout violations (113
+buffers), setup (56 cells upsized) and hold (194 buffers), and its repair ended at -0.413 ns on one
+endpoint with global-route estimates. It routed the 799 changed nets to zero markers in 8 router
+iterations, but on extracted wires the result read setup -3.43 ns with TNS -1,743 ns over 1,743
+endpoints, and hold +0.01 ns::
+
+    tns max -1743.15
+    wns max -3.43
+    worst slack min 0.01
+
+The cause is the fanout repair: it split high-fanout nets with ``sg13g2_buf_1`` cells that drive
+0.27 to 0.55 pF of routed wire, with slews up to 3.4 ns, and ``-match_cell_footprint`` kept the
+setup repair from sizing them up. The core reset's distribution shows it, before and after the
+stage::
+
+    before  u_core_reset/u_bypass.u_cell/X (sg13g2_mux2_2)  fanout 17  0.278 pF  arrival 5.736 ns
+    after   fanout30177/X (sg13g2_buf_1)                     fanout 8   0.265 pF  slew 1.664 ns
+            fanout30171/X (sg13g2_buf_1)                     fanout 8   0.548 pF  slew 3.440 ns
+    recovery at a read side's hit register: +2.261 ns before, -1.898 ns after
+
+The worst path after the stage is a clock gate enable in channel 2 (``u_entry_gate``), through
+another such buffer (``fanout30199``, 0.349 pF, 2.2 ns slew). The ECO stage must not end worse
+than it started: its fanout repair needs buffers sized for their routed load, or the setup repair
+free to size them, and the stage should keep the database it started from when the extracted
+result is worse. This was not changed in this run.
