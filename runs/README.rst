@@ -220,6 +220,15 @@ decided something are in the records listed below the table.
      - 1 gcell (route-3)
      - 293 DRC markers and 2 density misses; 94 LVS shorts
      - 1.12 standard cells (final database)
+   * - signoff-2
+     - ``7b03a89``
+     - ``make signoff`` on route-16's build: own checks and the sign-off command in every mode
+     - -4.315 (func, slow); recovery -3.412
+     - -456.3 (func setup, slow)
+     - met in func; -1.816 (shift, slow), -0.755 (shift, fast)
+     - none (route-16)
+     - see the record
+     - see the record
 
 Records
 -------
@@ -231,7 +240,8 @@ Records
 * ``routing.rst``: global and detailed routing of route-1 to route-16, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads.
-* ``signoff.rst``: signoff-1, the first sign-off run on a routed, filled GDS, with the own checks.
+* ``signoff.rst``: signoff-1, the first sign-off run on a routed, filled GDS, with the own checks,
+  and signoff-2 on route-16, the unit-gate RTL.
 * ``mutants.rst``: the sign-off mutant draw, its survivors that hold clock gates open, and the idle
   gate test that catches them outside the sign-off bench.
 

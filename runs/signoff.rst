@@ -137,3 +137,42 @@ What was not run
 The ECO stage, antenna repair after routing and the rest of detailed routing's iterations were left
 out, so this run is a measure of route-3's database and not of what the flow can close. The
 hand-off views were not written.
+
+signoff-2: route-16, the unit-gate RTL
+======================================
+
+signoff-2 is ``make signoff`` on route-16's build (``7b03a89``): the unit-gate RTL with the output
+buffers in the east corners, routed to zero markers and no antenna violation, through the ECO stage,
+the final stage and ``flow/scripts/finish_gds.py``. Synthesis was taken over by content from a
+clean-clone CI build of the same inputs, and every later stage ran from the Makefile's stamps on
+eight threads. It is not a run from a clean checkout.
+
+The project's own checks (``scripts/signoff.sh``) ended as follows::
+
+    PASS reset_x
+    PASS utilization: 53.43% (target 53% +- 1)
+    PASS gated_flops: 97.0% of flops behind clock gates (target at least 90%)
+    FAIL tmr_spacing: worst 0.00 um (u_core.g_channel[2].u_channel.g_link[3].u_link.u_write.g_pointer[*].u_copy, copies 0 and 1), 68 cell pairs closer than 15 um, 0 incomplete groups
+    PASS bunch_clock slow: insertion 3.070 ns (at most 3.5), skew 0.566 ns (at most 0.6), 3401 sinks
+    PASS bunch_clock fast: insertion 1.363 ns (at most 3.5), skew 0.303 ns (at most 0.6), 3401 sinks
+    PASS signal_layers: no signal or clock wire above Metal5, and every port shape above it on a bond pad
+    PASS lane_stages: the five output stages select on one net from the bunch_clk pad, each driving its own pad
+    FAIL power partial: 11.6383 mW, 52.4% of full load 22.1946 mW (at most 40%)
+    FAIL power idle: 5.4810 mW, 24.7% of full load 22.1946 mW (at most 15%)
+    PASS scan: 4 chains, lengths 2263 2263 2263 2261, 13580 shift cycles
+    PASS bist_netlist, bist_netlist_fails, scan_shift_fails
+
+The bunch clock pass does not stand. The sign-off command's routing check finds 16 nets open, all of
+them nets of the designed bunch trunk on its wide non-default wires (``clock_bunch_test_0/X on Metal1
+at 361.370 1556.450 um does not reach clock_bunch_test_1/A``), its parasitics check finds 17 nets
+without full parasitics in every corner, and its grid check finds 106 supply pins of the trunk's
+buffers on no net. The extraction that ``scripts/bunch_clock.tcl`` read left those wires out, so the
+trunk timed as if it had no wire. The script now checks that every net of the tree carries
+parasitics, and on signoff-2's database it fails::
+
+    FAIL bunch_clock: 30 nets of the tree have no or partial parasitics in .../6_final.spef, first clkbuf_0_clock_register_stage_63175_net/X
+
+Lane stages pass on a final database for the first time, so the lane window's multicycles have their
+proof. The triplication spacing misses on cells that the ECO stage added: its hold buffers are
+placed without joining their copy's fence (``hold30462`` stands 0.00 um from a sibling copy's cell),
+while flops and clock gates of sibling copies stay 16.32 um apart.

@@ -63,6 +63,7 @@ if {$root == "NULL"} {
 # Walk the tree through buffers, inverters and clock gates to its sinks:
 # flops, SRAM clock pins and the select pins of the lane output stages
 set sinks {}
+set tree_drivers {}
 set skipped 0
 set widest 0
 set widest_net ""
@@ -72,6 +73,7 @@ while {$nets != {}} {
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
+      dict set tree_drivers [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
       continue
     }
     incr loads
@@ -119,6 +121,27 @@ if {$spef != ""} {
   }
   puts "bunch_clock: parasitics from $spef"
   read_spef $spef
+
+  # Every net of the tree must carry extracted wire. A net that extraction
+  # left open times as if it had none, which reads early and short.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^ (\S+)$} $line -> driver] && [dict exists $tree_drivers [string map {\\ ""} $driver]]} {
+      lappend unannotated $driver
+    }
+  }
+  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    puts "FAIL bunch_clock: no parasitic annotation report to check the tree's nets against"
+    exit 1
+  }
+  if {$unannotated != {}} {
+    puts "FAIL bunch_clock: [llength $unannotated] nets of the tree have no or partial parasitics in $spef, first [lindex $unannotated 0]"
+    exit 1
+  }
+  puts "bunch_clock: every one of the tree's [dict size $tree_drivers] nets has parasitics"
 } elseif {[[[lindex [$root getITerms] 0] getInst] isPlaced]} {
   puts "bunch_clock: no extracted parasitics, estimating them from placement with the $wires clock wire values"
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

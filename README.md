@@ -28,16 +28,16 @@ with no overflow after 9 rounds and detailed routing with zero markers after 12 
 | Line and branch coverage | 90% | passed | signoff-1 |
 | Mutants caught (all, control) | 85%, 70% | 80% (24 of 30, missed), passed | `signoff run --only mutants` at `cdcea7e` |
 | Synthesized cells | at most 1.5 x 62,000 | 60,126 | synthesis report of route-3, `188f197` |
-| Utilization at RTL freeze (floorplan) | 53% | 53.38% | `scripts/utilization.tcl` on route-3's floorplan |
+| Utilization at RTL freeze (floorplan) | 53% | 53.43% | `scripts/utilization.tcl` on route-16's floorplan, signoff-2 |
 | Setup and hold, every mode, slow and fast | met | setup -9.27 ns, hold -0.75 ns (func, slow), missed | signoff-1 |
 | Lane window (review finding R12) | met | -0.15 ns at slow, missed | signoff-1 |
 | Slew, capacitance, fanout | no violation | 1,374, 368 and 29 pins over at slow, missed | signoff-1 |
-| Triplicated flops and clock gates apart | at least 15 um | 16.32 um; 129 other cell pairs closer (missed) | `scripts/tmr_spacing.tcl`, signoff-1 |
-| Flops behind clock gates | at least 90% | 96.2% (frozen RTL); 97.0% (unit-gate RTL) | `scripts/gated_flops.tcl`, signoff-1; route-10 tree stage |
-| Idle power against full load | at most 15% | 38.7% (missed) | `scripts/power_workloads.sh`, signoff-1 |
-| Partial power against full load | at most 40% | 57.1% (missed) | `scripts/power_workloads.sh`, signoff-1 |
-| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.636 ns, 1.146 ns (missed) | `scripts/bunch_clock.tcl`, signoff-1 |
-| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 2.002 ns, 0.906 ns (missed) | `scripts/bunch_clock.tcl`, signoff-1 |
+| Triplicated flops and clock gates apart | at least 15 um | 16.32 um; 68 other cell pairs closer (missed) | `scripts/tmr_spacing.tcl`, signoff-2 |
+| Flops behind clock gates | at least 90% | 97.0% | `scripts/gated_flops.tcl`, signoff-2 |
+| Idle power against full load | at most 15% | 24.7% (5.481 of 22.195 mW, missed) | `scripts/power_workloads.sh`, signoff-2 |
+| Partial power against full load | at most 40% | 52.4% (11.638 of 22.195 mW, missed) | `scripts/power_workloads.sh`, signoff-2 |
+| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.070 ns, 0.566 ns, read with 30 tree nets unextracted (not judged) | `scripts/bunch_clock.tcl`, signoff-2 |
+| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.363 ns, 0.303 ns, as above (not judged) | `scripts/bunch_clock.tcl`, signoff-2 |
 | Static IR drop | at most 2% per rail | 0.23% VDD, 0.21% VSS | signoff-1 |
 | Global routing overflow | none | none after 9 rounds (route-16, unit-gate RTL) | runs/routing.rst |
 | Detailed routing markers | none | 0 after 12 iterations (route-16) | runs/routing.rst |
