@@ -16,7 +16,8 @@ clock gates that the power targets need are in the RTL, and the tree stage balan
 stages. Their global routing overflowed beside the output buffers (route-10 to route-15), where
 every north-south wire of the east half had to pass about 240 um of Metal2 and Metal4. With the
 output buffers in the north-east and south-east corners of the core (route-16), global routing ends
-with no overflow after 9 rounds and detailed routing with zero markers after 12 iterations.
+with no overflow after 9 rounds and detailed routing with zero markers after 12 iterations. On its
+final netlist (signoff-2) the lane stages, scan shift, BIST and gated flops pass their own checks.
 `signoff/pending` lists every miss with its figure, and `runs/` gives the causes.
 
 ## Targets
@@ -119,11 +120,13 @@ wires or clock tree, idle reads 11.8% and partial 41.1% of full load (21.4% and 
 RTL); the specification's budget with sized trees predicts 18.7% and 45.1%, so both ratios are
 expected to stay above target.
 
-Open, with figures in `signoff/pending`: a sign-off run of the unit-gate RTL, and so the timing,
-electrical, antenna, LVS and DRC items of signoff-1; the idle and partial power ratios (on route-16's
-global routing with its estimated parasitics, idle reads 24.9% and partial 52.2% of full load, most
-of the gap in the core and bunch trunks above the first gates); the bunch clock on extracted wires
-(route-16's tree stage estimates 3.403 ns insertion and 0.300 ns skew at slow); the lane stage check on a final
-database; and the mutant draw (24 of 30), whose last survivors hold power-saving enables open. The
-idle gate test catches the three that hold gates open, but the sign-off bench judges the ports alone
-and cannot (runs/mutants.rst).
+Open, with figures in `signoff/pending`: the misses of signoff-2 (`make signoff` on route-16, the
+unit-gate RTL, runs/signoff.rst). The designed bunch trunk's wide wires are open in 16 nets and its
+buffers' supply pins are on no net, so the bunch clock figures read short and are not judged. The
+ECO stage's fanout repair put weak buffers on routed nets and took setup from -1.55 to -3.43 ns in
+the flow's timing (-4.32 ns, and recovery -3.41 ns, in the sign-off command with OCV), and its hold buffers stand outside their copies' fences (triplication
+spacing). The idle and partial power ratios read 24.7% and 52.4% of full load, most of the gap in the
+core and bunch trunks above the first gates. Shift-mode hold misses by 1.82 ns at slow. The mutant
+draw stays at 24 of 30, whose last survivors hold power-saving enables open. The idle gate test
+catches the three that hold gates open, but the sign-off bench judges the ports alone and cannot
+(runs/mutants.rst).
