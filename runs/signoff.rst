@@ -176,3 +176,14 @@ Lane stages pass on a final database for the first time, so the lane window's mu
 proof. The triplication spacing misses on cells that the ECO stage added: its hold buffers are
 placed without joining their copy's fence (``hold30462`` stands 0.00 um from a sibling copy's cell),
 while flops and clock gates of sibling copies stay 16.32 um apart.
+
+Both trunk faults have a cause in the flow. The trunk's 53 buffers are marked do-not-touch after
+the tree builder, before anything joins them to the supply, and the database connects no pin of a
+do-not-touch cell, so every later ``global_connect`` left their supply pins on no net (shown on
+route-16's tree-stage database: ``global_connect`` leaves ``clock_bunch_trunk_lead_2/VDD`` on no net,
+and connects it once the mark is cleared). ``flow/scripts/cts.tcl`` now joins them to the supply
+before it marks them; no run has used it yet. The opens come from the ECO stage: the routing stage's
+database holds ``clock_bunch_test_0_net`` whole, with Metal2 from 1648.8 to 1734.18 um at x 361.92 um,
+and after the ECO stage's router iterations that segment ends at 1663.2 um, 71 um short of its via to
+Metal3. The ECO stage routes only the nets whose pins changed, but its router repairs markers on
+every net nearby, and on the trunk's double-width wires it left 16 nets open.
