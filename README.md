@@ -25,14 +25,14 @@ final netlist (signoff-2) the lane stages, scan shift, BIST and gated flops pass
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload` on the RTL, `188f197` |
-| Bench runs passing on the RTL | all | 17 of 17 items | signoff-1 |
-| Line and branch coverage | 90% | passed | signoff-1 |
+| Bench runs passing on the RTL | all | 17 of 17 items | signoff-2 |
+| Line and branch coverage | 90% | passed | signoff-2 |
 | Mutants caught (all, control) | 85%, 70% | 80% (24 of 30, missed), passed | `signoff run --only mutants` at `cdcea7e` |
 | Synthesized cells | at most 1.5 x 62,000 | 60,126 | synthesis report of route-3, `188f197` |
 | Utilization at RTL freeze (floorplan) | 53% | 53.43% | `scripts/utilization.tcl` on route-16's floorplan, signoff-2 |
-| Setup and hold, every mode, slow and fast | met | setup -9.27 ns, hold -0.75 ns (func, slow), missed | signoff-1 |
-| Lane window (review finding R12) | met | -0.15 ns at slow, missed | signoff-1 |
-| Slew, capacitance, fanout | no violation | 1,374, 368 and 29 pins over at slow, missed | signoff-1 |
+| Setup and hold, every mode, slow and fast | met | setup -4.315 ns and recovery -3.412 ns (func, slow); hold met in func, -1.816 ns in shift (slow), missed | signoff-2 |
+| Lane window (review finding R12) | met | -0.073 ns at slow, missed | signoff-2 |
+| Slew, capacitance, fanout | no violation | 144 slew and 138 capacitance pins over at slow, fanout met, missed | signoff-2 |
 | Triplicated flops and clock gates apart | at least 15 um | 16.32 um; 68 other cell pairs closer (missed) | `scripts/tmr_spacing.tcl`, signoff-2 |
 | Flops behind clock gates | at least 90% | 97.0% | `scripts/gated_flops.tcl`, signoff-2 |
 | Idle power against full load | at most 15% | 24.7% (5.481 of 22.195 mW, missed) | `scripts/power_workloads.sh`, signoff-2 |
@@ -43,7 +43,7 @@ final netlist (signoff-2) the lane stages, scan shift, BIST and gated flops pass
 | Global routing overflow | none | none after 9 rounds (route-16, unit-gate RTL) | runs/routing.rst |
 | Detailed routing markers | none | 0 after 12 iterations (route-16) | runs/routing.rst |
 | DRC and LVS | clean | DRC 293 markers and Metal2 density 30.67% (min 35%); LVS 94 shorts (missed) | signoff-1 |
-| Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,263 flops; 14 SRAMs) | signoff-1 |
+| Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | signoff-2 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | signoff-1 |
 
 Every figure names the run that made it. Results in runs/ name their commit. The sign-off command's
