@@ -139,10 +139,3 @@ scheme = "other"
 from = ["u_core.u_registers.spi_response"]
 to = ["u_core.u_spi.shift", "u_core.u_spi.miso_q", "spi_miso"]
 reason = "Held data. The response register changes a few core cycles after a frame ends, and the interface leaves at least 500 ns from the 32nd rising edge to the first rising edge of the next frame, at which the shift register and the output flop load it. Bit 31 reaches spi_miso through the first-bit mux from the fall of spi_cs_n, within the same time."
-
-# Chain ends in functional mode
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "The last flop of a scan chain drives scan_out in every mode, but the port carries data only in shift mode, in which every chain runs on the shift clock."
