@@ -65,15 +65,18 @@ if {$root == "NULL"} {
 set sinks {}
 set tree_drivers {}
 set skipped 0
+set loadless 0
 set widest 0
 set widest_net ""
 set nets [list $root]
 while {$nets != {}} {
   set nets [lassign $nets net]
   set loads 0
+  set net_driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set tree_drivers [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+      set net_driver [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      dict set tree_drivers $net_driver 1
       continue
     }
     incr loads
@@ -96,12 +99,18 @@ while {$nets != {}} {
       incr skipped
     }
   }
+  # A tree buffer that drives nothing (route-16 kept 14 of them) has no
+  # wire to extract and carries the clock to no sink
+  if {$loads == 0 && $net_driver != ""} {
+    dict unset tree_drivers $net_driver
+    incr loadless
+  }
   if {$loads > $widest} {
     set widest $loads
     set widest_net [$net getName]
   }
 }
-puts "bunch_clock: [llength $sinks] sinks, $skipped other loads, widest net $widest loads"
+puts "bunch_clock: [llength $sinks] sinks, $skipped other loads, widest net $widest loads, $loadless tree buffers that drive nothing"
 if {[llength $sinks] == 0} {
   puts "FAIL bunch_clock: the bunch clock reaches no sink"
   exit 1
