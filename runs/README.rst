@@ -229,6 +229,16 @@ decided something are in the records listed below the table.
      - none (route-16)
      - see the record
      - see the record
+   * - eco-2
+     - this commit (ECO stage); route-16's database up to routing
+     - reworked ECO stage on route-16's routed database, two rounds; trials, see the record
+     - -2.55 after round 1, extracted; -0.202 in round 2's own view of that extraction
+     - -548.1 after round 1 (all groups)
+     - -0.16 after round 1; -0.015 in round 2's own view
+     - none (route-16)
+     - round 1: 0 router markers after 8 iterations, 20 antenna nets; round 2 with every cell
+       free: 0 markers after 10 iterations (third trial), antenna repair then running
+     - see the record
 
 Records
 -------
@@ -238,7 +248,8 @@ Records
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1 to cts-4),
   and the calibration of the clock wire estimate against extraction.
 * ``routing.rst``: global and detailed routing of route-1 to route-16, the packed fences that held
-  detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing.
+  detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing, and the
+  reworked ECO stage (eco-2) with its trials on route-16.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads.
 * ``signoff.rst``: signoff-1, the first sign-off run on a routed, filled GDS, with the own checks,
   and signoff-2 on route-16, the unit-gate RTL.

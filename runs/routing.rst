@@ -546,3 +546,57 @@ another such buffer (``fanout30199``, 0.349 pF, 2.2 ns slew). The ECO stage must
 than it started: its fanout repair needs buffers sized for their routed load, or the setup repair
 free to size them, and the stage should keep the database it started from when the extracted
 result is worse. This was not changed in this run.
+
+The ECO stage reworked (eco-2 on route-16)
+------------------------------------------
+
+eco-2 is the reworked ECO stage (``flow/scripts/eco.tcl``) on route-16's routed database, which the
+Makefile's content stamps took over unchanged: synthesis to detailed routing were not run again. It
+changes four things, each at a cause found on route-16:
+
+- Sizing keeps the extracted wires. A cell sized up keeps its nets, so the parasitics read from the
+  extraction stay on them; this was checked by sizing ``place21977`` (``sg13g2_buf_1`` to
+  ``sg13g2_buf_4``) in a session with the extraction read: the annotation report stayed the same and
+  the net's 0.24 pF stayed on the path, whose slack moved from -1.55 to -0.77 ns. A new buffer's
+  net has no extracted wire, so the stage works in two rounds. Round 1 repairs fanout, slew and
+  capacitance with the repair's own buffers, sizes up every driver that still breaks a limit on the
+  extracted wires, routes the changed nets and extracts again. Round 2 sizes the drivers for every
+  limit on round 1's wires, repairs setup by sizing and pin swaps only (``-sequence sizeup,swap``,
+  no new nets), and inserts hold buffers, which are short nets beside their loads.
+- New cells join their copies' fences (``fence_new_cells`` and ``keep_in_fences``, as the global
+  routing stage does), since signoff-2 found the ECO's hold buffers of route-16 outside their fences.
+- The bunch trunk's wide nets are routed afresh from their guides in every router call. Comparing
+  the wires of every non-default-rule net before and after route-16's ECO stage showed that the
+  router rewrites 1,105 of the 1,114 such nets that it reads back, while it changed 1,426 of 69,893
+  other nets (799 of them the changed ones); in 16 trunk nets the rewrite dropped a segment (in
+  ``clock_bunch_trunk_lead_0_net`` the Metal3 segment from x 671.5 to 721.9 um at y 1546.9 um).
+- The trunk buffers' supply pins are joined in the stage (the database refuses to connect a
+  do-not-touch cell), and antenna ratios are repaired with diodes after the last round, as the
+  routing stage does. The stage keeps the routed database when its extracted result is worse by
+  worst and total slack.
+
+Round 1 routed the 456 changed nets and the 38 trunk nets to zero markers in eight router iterations
+(9,419, 2,958, 2,838, 89, 8, 5, 5, 0). On its extracted wires setup read -2.55 ns (TNS -548 ns),
+hold -0.16 ns, and 20 nets stood over the antenna ratio: its buffers (``sg13g2_buf_1``, sized by
+the repair for bare pins) and their nets are new, which is what round 2 is for. In round 2 the
+sizing for limits took 37 more drivers up, and the setup repair by sizing alone took its own view of
+the extracted wires from -2.55 to -0.202 ns on one endpoint (61 cells up, 18 pin swaps); hold repair
+put in 12 buffers (-0.157 to -0.015 ns, within the margin of 0.08 ns except that endpoint).
+
+Two trials of round 2 did not finish. In the first, legalization stopped on a synchronizer flop that
+the repair had sized up inside a full fence (DPL-0017, ``u_sync_copy1/stage1[4]`` of a link's read
+pointer). The second freed every cell when that happened: the legalizer moved cells on 2,191 nets
+(average 0.1 um, at most 79 um), and their routing went 18,097, 3,083, 2,553, 227, 27, 26 markers
+(10 Metal2 and 3 Metal3 spacing, 13 shorts), each late iteration held for about 20 minutes by one
+worker on one thread; it was stopped in its seventh iteration, two hours into the stage. The stage
+now puts the cells that were sized up inside a fence back to their size when legalization fails, and
+frees the other cells only if it fails again.
+
+A third trial put the cells of the fences' groups back to their size when legalization failed: two
+were, and legalization stopped on the same flop again. It then freed every cell, with 2,183 nets to
+route again, and this time the router reached zero markers in ten iterations (18,229, 3,092, 2,529,
+186, 29, 7, 5, 2, 2, 0; 55 minutes), after which 41 nets stood over the antenna ratio and the stage's
+antenna repair began. A fourth trial, with the stage as committed, puts back every cell sized up that
+lies in or across a fence, then every cell sized up: legalization failed in all three steps, so the
+flop is not held back by a sized cell of its own, and the cause (a hold buffer joined to a full fence
+is the next candidate) is not found yet. That trial, too, freed every cell (1,736 nets).

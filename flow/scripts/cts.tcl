@@ -136,12 +136,6 @@ puts "Clock nets for the tree builder: [llength $tree_nets]"
 
 # Build the trees
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets [join $tree_nets]
-
-# Join the trunk's buffers to the supply before they are held, since the
-# database connects no pin of a cell that is marked do-not-touch. Without
-# this, the 53 trunk buffers of route-16 reached the end of the flow with
-# their supply pins on no net.
-global_connect
 foreach inst $bunch_trunk::instances {
   $inst setDoNotTouch 1
 }

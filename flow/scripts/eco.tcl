@@ -67,61 +67,264 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN) || $design_violations > 0} {
-  set block [ord::get_db_block]
 
-  # Hold every cell in place, so that only the new and resized ones move.
-  # Cells are kept by name, since repair may remove buffers.
-  remove_fillers
-  set held [dict create]
+# Join the supply pins of do-not-touch cells (the bunch trunk's buffers),
+# which the database refuses to connect while the mark is set; route-16
+# reached the end of the flow with the 53 trunk buffers' supply pins on no
+# net. The tree stage, which marks them, does not connect them first.
+proc connect_held_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  puts "ECO: supply joined on [llength $held] do-not-touch cells"
+}
+connect_held_cells
+
+# Size drivers up, one drive strength a round, until the extracted wires
+# meet every slew and capacitance limit: a sized cell keeps its nets, so the
+# extracted parasitics stay valid, where a new buffer's net has none (route-16's
+# ECO put sg13g2_buf_1 cells on 0.27 to 0.55 pF routed nets that the repair
+# had taken for bare pins). Pad cells are the kit's and keep their drive.
+proc violating_drivers {} {
+  set file $::env(OBJECTS_DIR)/eco_limits.rpt
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^(\S+)/([A-Za-z0-9_]+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst_name port]} {
+      continue
+    }
+    set inst [$block findInst [string map {\[ \\[ \] \\] / \\/} $inst_name]]
+    if {$inst == "NULL"} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst == "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $port]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  close $stream
+  return [dict values $drivers]
+}
+proc next_drive {master} {
+  if {![regexp {^(sg13g2_.*)_([0-9]+)$} [$master getName] -> family size]} {
+    return "NULL"
+  }
+  set best "NULL"
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^[string map {+ \\+} $family]_(\[0-9\]+)\$" [$candidate getName] -> other]
+          && $other > $size && ($best == "NULL" || $other < $best_size)} {
+        set dont_use 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+          if {[string match $pattern [$candidate getName]]} {
+            set dont_use 1
+          }
+        }
+        if {!$dont_use} {
+          set best $candidate
+          set best_size $other
+        }
+      }
+    }
+  }
+  return $best
+}
+proc size_for_limits {} {
+  set sized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set changed 0
+    set stuck 0
+    foreach inst [violating_drivers] {
+      if {[$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM FIXED COVER} || [[$inst getMaster] getType] != "CORE"} {
+        incr stuck
+        continue
+      }
+      set bigger [next_drive [$inst getMaster]]
+      if {$bigger == "NULL"} {
+        incr stuck
+        continue
+      }
+      $inst swapMaster $bigger
+      incr changed
+    }
+    puts "ECO: limits round $round, $changed drivers sized up, $stuck left as they are"
+    incr sized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $sized
+}
+
+# Size up the drivers of clock pins whose slew at the slow corner exceeds
+# 200 ps, which the clock slew limit of 150 ps at the typical corner allows
+# at the slow corner's ratio of about 1.5 (signoff-2: 32 of 9,056 clock pins
+# over at typical, worst 244.7 ps at a channel 2 crossing register). The
+# limit is set for the sizing only: the constraints that the stage writes
+# were written before it.
+proc size_clock_drivers {} {
+  set_max_transition 0.2 -clock_path [all_clocks]
+  set sized [size_for_limits]
+  puts "ECO: $sized drivers sized up for slew, clock pins included"
+  set_max_transition 10.0 -clock_path [all_clocks]
+}
+
+# Hold every cell in place and note every net's pins, so that only new and
+# resized cells move and only the nets whose pins changed are routed again.
+# Cells are kept by name, since repair may remove buffers.
+proc hold_cells {} {
+  set block [ord::get_db_block]
+  set ::eco_held [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] == "PLACED"} {
       $inst setPlacementStatus LOCKED
-      dict set held [$inst getName] [[$inst getMaster] getName]
+      dict set ::eco_held [$inst getName] [[$inst getMaster] getName]
     }
   }
-
-  # Note the pins of every net
-  set pins_before [dict create]
+  set ::eco_pins [dict create]
   foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
+    dict set ::eco_pins [$net getName] [net_pins $net]
   }
-
-  # Let the repair's own rounds of incremental routing through the crowded
-  # gcells as well. Hold repair stopped on them on route-3 (GRT-0232).
   global_route -start_incremental -allow_congestion
-  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns 100 -match_cell_footprint -max_passes 5
-  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns 100 -match_cell_footprint -max_passes 5
+}
 
+# Route the nets without wires, the bunch trunk's among them. The trunk's
+# wide nets are routed afresh in every call: the router rewrites every net
+# of a non-default rule that it reads back from the database, and on
+# route-16 its rewrite left 16 of the trunk's nets in two pieces (a Metal3
+# segment of clock_bunch_trunk_lead_0_net from x 671.5 to 721.9 um was
+# dropped), while routing the trunk from its guides, as the routing stage
+# does, left none open. The call stops at the routing stage's bound or
+# sooner where the run asks for it.
+proc route_detail {name} {
+  set block [ord::get_db_block]
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  set trunk 0
+  if {$trunk_rule != "NULL"} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] == $trunk_rule && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr trunk
+      }
+    }
+  }
+  puts "ECO: $trunk trunk nets to route afresh"
+  set iterations 16
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    set iterations [expr {min($iterations, $::env(DETAILED_ROUTE_END_ITERATION))}]
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_${name}.log \
+    -verbose 1 -droute_end_iter $iterations
+}
+
+# Legalize the new and resized cells, route the nets that changed, and
+# time the result on extracted wires. New cells that serve one copy of a
+# triplicated register join that copy's fence first (signoff-2 found the
+# ECO's hold buffers of route-16 outside their fences, 68 cell pairs of
+# sibling copies closer than 15 um). The last round repairs antenna ratios.
+proc route_changes {name {antenna 0}} {
+  set block [ord::get_db_block]
   # Free the resized cells as well, which locked may overlap their
   # neighbours. A trial on route-3 that kept them locked (603 cells upsized)
   # failed the placement check after filler placement with 507 overlaps.
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $held $name] && [dict get $held $name] != [[$inst getMaster] getName]} {
+    set inst_name [$inst getName]
+    if {[dict exists $::eco_held $inst_name] && [dict get $::eco_held $inst_name] != [[$inst getMaster] getName]} {
       $inst setPlacementStatus PLACED
     }
   }
-  detailed_placement
+  fence_new_cells
+  keep_in_fences
+  # A cell sized up inside or across a full fence may find no room among
+  # held neighbours: round 2 of the first trial on route-16 stopped on a
+  # synchronizer flop (DPL-0017), which the fence does not hold, and legalizing with every cell free then
+  # moved cells on 2,191 nets, whose routing had not converged after five
+  # router iterations and two hours. Such cells go back to their size; if
+  # that fails, every cell sized up does, and only then are the others freed.
+  if {[catch {detailed_placement}]} {
+    set fences {}
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set reverted 0
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      if {![dict exists $::eco_held $inst_name] || [dict get $::eco_held $inst_name] == [[$inst getMaster] getName]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set inside [expr {[$inst getGroup] != "NULL"}]
+      foreach fence $fences {
+        lassign $fence x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set inside 1
+        }
+      }
+      if {$inside} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $::eco_held $inst_name]]
+        $inst setPlacementStatus LOCKED
+        incr reverted
+      }
+    }
+    puts "ECO: legalizing with the other cells held failed; $reverted cells sized up in or across fences go back to their size"
+    if {[catch {detailed_placement}]} {
+      set reverted 0
+      foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {[dict exists $::eco_held $inst_name] && [dict get $::eco_held $inst_name] != [[$inst getMaster] getName]} {
+          $inst swapMaster [[ord::get_db] findMaster [dict get $::eco_held $inst_name]]
+          $inst setPlacementStatus LOCKED
+          incr reverted
+        }
+      }
+      puts "ECO: legalizing failed again; the other $reverted cells sized up go back to their size too"
+    }
+    if {[catch {detailed_placement}]} {
+      puts "ECO: legalizing failed a third time; legalizing with every cell free"
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] == "LOCKED"} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+      detailed_placement
+    }
+  }
   foreach inst [$block getInsts] {
-    if {[dict exists $held [$inst getName]] && [$inst getPlacementStatus] == "LOCKED"} {
+    if {[dict exists $::eco_held [$inst getName]] && [$inst getPlacementStatus] == "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
-
-  # Strip the wires of the nets whose pins changed, moved or changed cell,
-  # and keep the rest of the routing
   set rerouted 0
   foreach net [$block getNets] {
     set type [$net getSigType]
     if {$type != "SIGNAL" && $type != "CLOCK"} {
       continue
     }
-    set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] == [net_pins $net]} {
+    set net_name [$net getName]
+    if {[dict exists $::eco_pins $net_name] && [dict get $::eco_pins $net_name] == [net_pins $net]} {
       continue
     }
     set wire [$net getWire]
@@ -132,24 +335,76 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   }
   puts "ECO: $rerouted nets to route again"
   global_route -end_incremental -allow_congestion
+  route_detail $name
 
-  # Route the changed nets, stopping at the routing stage's bound or sooner
-  # where the run asks for it, then put the fillers back
-  set iterations 16
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    set iterations [expr {min($iterations, $::env(DETAILED_ROUTE_END_ITERATION))}]
+  # Repair the antenna ratios of the routed nets with diodes, as the
+  # routing stage does; signoff-2 found 27 nets over the ratio after
+  # route-16's ECO stage, the worst on a net that its repair had added
+  # (wire30264/A)
+  set round 0
+  while {$antenna && [check_antennas] && $round < 2} {
+    incr round
+    repair_antennas
+    route_detail ${name}_antenna$round
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -verbose 1 -droute_end_iter $iterations
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  global_connect
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  check_antennas -report_file $::env(REPORTS_DIR)/${name}_antennas.log
+  orfs_write_db $::env(RESULTS_DIR)/$name.odb
+  time_routed_wires $name.odb $name
+}
 
-  time_routed_wires 5_route.odb 5_4_eco_after
+source $::env(FLOW_SCRIPTS)/fence_new_cells.tcl
+source $::env(FLOW_SCRIPTS)/fence_keep.tcl
+
+# The routed database with its supply joined is the fallback
+set start_setup $setup_slack
+set start_tns [total_negative_slack -max]
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_start.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN) || $design_violations > 0} {
+  remove_fillers
+
+  # Round 1: fanout, slew and capacitance by the repair's own means, with
+  # buffers where a net has too many loads; its new nets have no extracted
+  # wires yet, so round 2 sizes them on the extraction of round 1
+  hold_cells
+  repair_design -slew_margin 10 -cap_margin 10
+  size_for_limits
+  route_changes 5_4_eco_round1
+
+  # Round 2: on the wires of round 1, drivers sized for every limit, then
+  # setup by sizing and pin swaps only (no new nets, so the extracted wires
+  # stay valid), then hold buffers, which are short nets beside their loads
+  hold_cells
+  size_for_limits
+  size_clock_drivers
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns 100 -sequence "sizeup,swap" -max_passes 10
+  size_for_limits
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns 100 -max_passes 5
+  route_changes 5_4_eco_round2 1
+
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+  # Keep the result unless the extracted setup came out worse than the
+  # routing stage's, by worst and total slack both
+  set end_setup [worst_slack -max]
+  set end_tns [total_negative_slack -max]
+  puts [format "ECO: setup %.3f ns (TNS %.1f ns) before, %.3f ns (TNS %.1f ns) after" \
+    $start_setup $start_tns $end_setup $end_tns]
+  if {$end_setup < $start_setup && $end_tns < $start_tns} {
+    puts "ECO: worse than the routed database; the routed database is kept"
+    file copy -force $::env(RESULTS_DIR)/5_4_eco_start.odb $::env(RESULTS_DIR)/5_route.odb
+  } else {
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    connect_held_cells
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  }
 } else {
   puts "ECO: setup and hold met with their margins, nothing to change"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  file copy -force $::env(RESULTS_DIR)/5_4_eco_start.odb $::env(RESULTS_DIR)/5_route.odb
 }

@@ -37,8 +37,8 @@ final netlist (signoff-2) the lane stages, scan shift, BIST and gated flops pass
 | Flops behind clock gates | at least 90% | 97.0% | `scripts/gated_flops.tcl`, signoff-2 |
 | Idle power against full load | at most 15% | 24.7% (5.481 of 22.195 mW, missed) | `scripts/power_workloads.sh`, signoff-2 |
 | Partial power against full load | at most 40% | 52.4% (11.638 of 22.195 mW, missed) | `scripts/power_workloads.sh`, signoff-2 |
-| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.070 ns, 0.566 ns, read with 30 tree nets unextracted (not judged) | `scripts/bunch_clock.tcl`, signoff-2 |
-| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.363 ns, 0.303 ns, as above (not judged) | `scripts/bunch_clock.tcl`, signoff-2 |
+| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.319 ns, 0.530 ns on route-16's routed database before the ECO stage, every tree net extracted; signoff-2's final database is not judged (16 trunk nets open) | `scripts/bunch_clock.tcl` on route-16's `5_route_drt.odb` and its extraction, `e6b912d` |
+| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.523 ns, 0.321 ns, as above | as above |
 | Static IR drop | at most 2% per rail | 0.23% VDD, 0.21% VSS | signoff-1 |
 | Global routing overflow | none | none after 9 rounds (route-16, unit-gate RTL) | runs/routing.rst |
 | Detailed routing markers | none | 0 after 12 iterations (route-16) | runs/routing.rst |
@@ -121,12 +121,19 @@ RTL); the specification's budget with sized trees predicts 18.7% and 45.1%, so b
 expected to stay above target.
 
 Open, with figures in `signoff/pending`: the misses of signoff-2 (`make signoff` on route-16, the
-unit-gate RTL, runs/signoff.rst). The designed bunch trunk's wide wires are open in 16 nets and its
-buffers' supply pins are on no net, so the bunch clock figures read short and are not judged. The
-ECO stage's fanout repair put weak buffers on routed nets and took setup from -1.55 to -3.43 ns in
-the flow's timing (-4.32 ns, and recovery -3.41 ns, in the sign-off command with OCV), and its hold buffers stand outside their copies' fences (triplication
-spacing). The idle and partial power ratios read 24.7% and 52.4% of full load, most of the gap in the
-core and bunch trunks above the first gates. Shift-mode hold misses by 1.82 ns at slow. The mutant
-draw stays at 24 of 30, whose last survivors hold power-saving enables open. The idle gate test
-catches the three that hold gates open, but the sign-off bench judges the ports alone and cannot
-(runs/mutants.rst).
+unit-gate RTL, runs/signoff.rst). Its ECO stage had cut 16 of the designed bunch trunk's wide nets,
+left the trunk buffers' supply pins on no net, put weak fanout buffers on routed nets (setup -4.32 ns
+and recovery -3.41 ns in the sign-off command) and hold buffers outside their copies' fences. The
+ECO stage has been reworked at those causes (runs/routing.rst, eco-2): it routes the trunk afresh
+from its guides in every router call, joins the trunk buffers' supply, sizes on extracted wires in
+a second round, puts new cells into their fences and repairs antenna ratios. On route-16's routed
+database its first round routed to zero markers, and its second round's repair by sizing took setup
+from -2.55 ns to -0.20 ns in its own view of the extraction; the legalization of that round's cells
+still fails when cells are held, and no sign-off run has yet judged an eco-2 database. On route-16's
+routed database before the ECO stage the bunch clock reads 3.319 ns insertion and 0.530 ns skew at
+slow (1.523 and 0.321 ns at fast) on extracted wires, within both targets. The idle and partial
+power ratios read 24.7% and 52.4% of full load in signoff-2, most of the gap in the core and bunch
+trunks above the first gates. Shift-mode hold misses by 1.82 ns at slow, on functional D pins of
+scan flops that shift does not sample. The mutant draw stays at 24 of 30, whose last survivors hold
+power-saving enables open. The idle gate test catches the three that hold gates open, but the
+sign-off bench judges the ports alone and cannot (runs/mutants.rst). Release 1.0 has not been made.
