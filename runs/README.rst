@@ -230,8 +230,8 @@ decided something are in the records listed below the table.
      - see the record
      - see the record
    * - eco-2
-     - this commit (ECO stage); route-16's database up to routing
-     - reworked ECO stage on route-16's routed database, two rounds; trials, see the record
+     - ``05b5b2a`` (ECO stage; trials 1 to 3 ran earlier versions of its legalization fallback); route-16's database up to routing
+     - reworked ECO stage on route-16's routed database, two rounds; four trials, see the record
      - -2.55 after round 1, extracted; -0.202 in round 2's own view of that extraction
      - -548.1 after round 1 (all groups)
      - -0.16 after round 1; -0.015 in round 2's own view
