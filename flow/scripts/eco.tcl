@@ -254,15 +254,36 @@ proc route_changes {name {antenna 0}} {
       $inst setPlacementStatus PLACED
     }
   }
+  set groups_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set groups_before [$inst getName] [$inst getGroup]
+  }
   fence_new_cells
   keep_in_fences
-  # A cell sized up inside or across a full fence may find no room among
-  # held neighbours: round 2 of the first trial on route-16 stopped on a
-  # synchronizer flop (DPL-0017), which the fence does not hold, and legalizing with every cell free then
-  # moved cells on 2,191 nets, whose routing had not converged after five
-  # router iterations and two hours. Such cells go back to their size; if
-  # that fails, every cell sized up does, and only then are the others freed.
-  if {[catch {detailed_placement}]} {
+  # Legalization may fail with the other cells held. In round 2 on route-16
+  # it stopped on a held synchronizer flop (DPL-0017) whose small fence had
+  # just taken two hold buffers; legalizing with every cell free then moved
+  # cells on 2,191 nets, whose routing once stalled at 26 markers. Replaying
+  # round 2 on round 1's database showed that legalization passes once the
+  # 36 cells that joined fences in that round leave them again. So the
+  # cells that joined a fence in this round leave it first; then the cells
+  # sized up in or across a fence go back to their size, then every cell
+  # sized up, and only then are the other cells freed.
+  set placed [expr {![catch {detailed_placement}]}]
+  if {!$placed} {
+    set ungrouped 0
+    foreach inst [$block getInsts] {
+      set group [$inst getGroup]
+      set inst_name [$inst getName]
+      if {$group != "NULL" && (![dict exists $groups_before $inst_name] || [dict get $groups_before $inst_name] != $group)} {
+        $group removeInst $inst
+        incr ungrouped
+      }
+    }
+    puts "ECO: legalizing with the other cells held failed; $ungrouped cells that joined a fence in this round leave it"
+    set placed [expr {![catch {detailed_placement}]}]
+  }
+  if {!$placed} {
     set fences {}
     foreach region [$block getRegions] {
       foreach box [$region getBoundaries] {
@@ -289,28 +310,30 @@ proc route_changes {name {antenna 0}} {
         incr reverted
       }
     }
-    puts "ECO: legalizing with the other cells held failed; $reverted cells sized up in or across fences go back to their size"
-    if {[catch {detailed_placement}]} {
-      set reverted 0
-      foreach inst [$block getInsts] {
-        set inst_name [$inst getName]
-        if {[dict exists $::eco_held $inst_name] && [dict get $::eco_held $inst_name] != [[$inst getMaster] getName]} {
-          $inst swapMaster [[ord::get_db] findMaster [dict get $::eco_held $inst_name]]
-          $inst setPlacementStatus LOCKED
-          incr reverted
-        }
+    puts "ECO: legalizing failed again; $reverted cells sized up in or across fences go back to their size"
+    set placed [expr {![catch {detailed_placement}]}]
+  }
+  if {!$placed} {
+    set reverted 0
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      if {[dict exists $::eco_held $inst_name] && [dict get $::eco_held $inst_name] != [[$inst getMaster] getName]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $::eco_held $inst_name]]
+        $inst setPlacementStatus LOCKED
+        incr reverted
       }
-      puts "ECO: legalizing failed again; the other $reverted cells sized up go back to their size too"
     }
-    if {[catch {detailed_placement}]} {
-      puts "ECO: legalizing failed a third time; legalizing with every cell free"
-      foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] == "LOCKED"} {
-          $inst setPlacementStatus PLACED
-        }
+    puts "ECO: legalizing failed a third time; the other $reverted cells sized up go back to their size too"
+    set placed [expr {![catch {detailed_placement}]}]
+  }
+  if {!$placed} {
+    puts "ECO: legalizing failed a fourth time; legalizing with every cell free"
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] == "LOCKED"} {
+        $inst setPlacementStatus PLACED
       }
-      detailed_placement
     }
+    detailed_placement
   }
   foreach inst [$block getInsts] {
     if {[dict exists $::eco_held [$inst getName]] && [$inst getPlacementStatus] == "LOCKED"} {
