@@ -600,3 +600,11 @@ antenna repair began. A fourth trial, with the stage as committed, puts back eve
 lies in or across a fence, then every cell sized up: legalization failed in all three steps, so the
 flop is not held back by a sized cell of its own, and the cause (a hold buffer joined to a full fence
 is the next candidate) is not found yet. That trial, too, freed every cell (1,736 nets).
+
+The cause was then found by replaying round 2 on round 1's database in a session of its own: the
+flop that legalization could not place was held, unchanged and inside its own fence (58% full), but
+that fence had just taken two of round 2's hold buffers (``hold30372``, ``hold30373``), and 36 cells
+had joined fences in the round. With those 36 cells out of their fences again, legalization passed
+with every other cell held. The stage (``fa30198``) now takes the cells that joined a fence in the
+round out of it before any other fallback. A fifth trial with it was started on route-16's routed
+database.

@@ -128,8 +128,9 @@ ECO stage has been reworked at those causes (runs/routing.rst, eco-2): it routes
 from its guides in every router call, joins the trunk buffers' supply, sizes on extracted wires in
 a second round, puts new cells into their fences and repairs antenna ratios. On route-16's routed
 database its first round routed to zero markers, and its second round's repair by sizing took setup
-from -2.55 ns to -0.20 ns in its own view of the extraction; the legalization of that round's cells
-still fails when cells are held, and no sign-off run has yet judged an eco-2 database. On route-16's
+from -2.55 ns to -0.20 ns in its own view of the extraction; its legalization failed with cells held
+until cells that had just joined small fences left them again (found by replaying the round), and no
+sign-off run has yet judged an eco-2 database. On route-16's
 routed database before the ECO stage the bunch clock reads 3.319 ns insertion and 0.530 ns skew at
 slow (1.523 and 0.321 ns at fast) on extracted wires, within both targets. The idle and partial
 power ratios read 24.7% and 52.4% of full load in signoff-2, most of the gap in the core and bunch
