@@ -595,8 +595,20 @@ frees the other cells only if it fails again.
 A third trial put the cells of the fences' groups back to their size when legalization failed: two
 were, and legalization stopped on the same flop again. It then freed every cell, with 2,183 nets to
 route again, and this time the router reached zero markers in ten iterations (18,229, 3,092, 2,529,
-186, 29, 7, 5, 2, 2, 0; 55 minutes), after which 41 nets stood over the antenna ratio and the stage's
-antenna repair began. A fourth trial, with the stage as committed, puts back every cell sized up that
+186, 29, 7, 5, 2, 2, 0; 55 minutes). Its antenna repair then took the nets over the ratio from 41
+to 5 and to none, each round routed back to zero markers. On the extracted wires of the result,
+setup read -0.771 ns (TNS -1.3 ns, five clock gate enables, the worst channel 2's ``u_flush_gate``)
+against -1.547 ns (TNS -39.4 ns) before the stage, and hold -0.01 ns::
+
+    ECO: setup -1.547 ns (TNS -39.4 ns) before, -0.771 ns (TNS -1.3 ns) after
+    u_core.g_channel[2].u_channel.u_flush_gate.u_cell/GATE   10.39   11.16   -0.77 (VIOLATED)
+    u_core.g_channel[2].u_channel.u_entry_gate.u_cell/GATE    9.57    9.82   -0.25 (VIOLATED)
+    [INFO ANT-0002] Found 0 net violations.
+
+The slew limits still broken there are the pads' own (the 4 mA ``scan_out`` pads read 14.2 ns
+against 1.2 ns into the 10 pF board load) and one logic pin (``_63130_/B1``, 2.74 ns against 2.51 ns).
+That trial's script was edited while it ran, and it stopped on a read error after writing its
+database, so it counts as a measurement only. A fourth trial, with the stage as committed, puts back every cell sized up that
 lies in or across a fence, then every cell sized up: legalization failed in all three steps, so the
 flop is not held back by a sized cell of its own, and the cause (a hold buffer joined to a full fence
 is the next candidate) is not found yet. That trial, too, freed every cell (1,736 nets).
