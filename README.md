@@ -130,7 +130,9 @@ a second round, puts new cells into their fences and repairs antenna ratios. On 
 database its first round routed to zero markers, and its second round's repair by sizing took setup
 from -2.55 ns to -0.20 ns in its own view of the extraction; its legalization failed with cells held
 until cells that had just joined small fences left them again (found by replaying the round), and no
-sign-off run has yet judged an eco-2 database. On route-16's
+sign-off run has yet judged an eco-2 database. A trial that legalized with every cell free ended at
+setup -0.771 ns (TNS -1.3 ns, against -1.547 ns and -39.4 ns before the stage), hold -0.01 ns and no
+net over the antenna ratio on its extracted wires. On route-16's
 routed database before the ECO stage the bunch clock reads 3.319 ns insertion and 0.530 ns skew at
 slow (1.523 and 0.321 ns at fast) on extracted wires, within both targets. The idle and partial
 power ratios read 24.7% and 52.4% of full load in signoff-2, most of the gap in the core and bunch
