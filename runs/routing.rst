@@ -618,5 +618,7 @@ flop that legalization could not place was held, unchanged and inside its own fe
 that fence had just taken two of round 2's hold buffers (``hold30372``, ``hold30373``), and 36 cells
 had joined fences in the round. With those 36 cells out of their fences again, legalization passed
 with every other cell held. The stage (``fa30198``) now takes the cells that joined a fence in the
-round out of it before any other fallback. A fifth trial with it was started on route-16's routed
-database.
+round out of it before any other fallback. In the fifth trial, with it, round 1 repeated the figures
+above, and round 2's legalization passed with every other cell held once the 36 cells had left their
+fences, leaving 654 nets to route again (against 1,736 to 2,191 with every cell free); its routing
+started at 9,682 markers and had not finished when this record was written.
