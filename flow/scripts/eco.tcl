@@ -260,16 +260,36 @@ proc route_changes {name {antenna 0}} {
   }
   fence_new_cells
   keep_in_fences
-  # Legalization may fail with the other cells held. In round 2 on route-16
-  # it stopped on a held synchronizer flop (DPL-0017) whose small fence had
-  # just taken two hold buffers; legalizing with every cell free then moved
-  # cells on 2,191 nets, whose routing once stalled at 26 markers. Replaying
-  # round 2 on round 1's database showed that legalization passes once the
-  # 36 cells that joined fences in that round leave them again. So the
-  # cells that joined a fence in this round leave it first; then the cells
-  # sized up in or across a fence go back to their size, then every cell
-  # sized up, and only then are the other cells freed.
+  # Legalization may fail with the other cells held. In round 2 on route-16,
+  # route-17 and route-18 it stopped on a held synchronizer flop (DPL-0017)
+  # of a fence that had just taken cells, since the legalizer places a
+  # fence's cells together. Freeing the members of the fences that took
+  # cells in the round passed on a replay of route-18's round 2 (414 cells
+  # moved, 9.4 um on average) and kept every sibling pair 15 um apart, where
+  # taking the joined cells out of their fences again, as route-17 did,
+  # left 114 pairs closer. Further fallbacks: the cells that joined a fence
+  # in this round leave it, then the cells sized up in or across a fence go
+  # back to their size, then every cell sized up, and only then are the
+  # other cells freed.
   set placed [expr {![catch {detailed_placement}]}]
+  if {!$placed} {
+    set freed 0
+    foreach inst [$block getInsts] {
+      set group [$inst getGroup]
+      set inst_name [$inst getName]
+      if {$group == "NULL" || ([dict exists $groups_before $inst_name] && [dict get $groups_before $inst_name] == $group)} {
+        continue
+      }
+      foreach member [$group getInsts] {
+        if {[$member getPlacementStatus] == "LOCKED"} {
+          $member setPlacementStatus PLACED
+          incr freed
+        }
+      }
+    }
+    puts "ECO: legalizing with the other cells held failed; $freed cells of the fences that took cells in this round are freed"
+    set placed [expr {![catch {detailed_placement}]}]
+  }
   if {!$placed} {
     set ungrouped 0
     foreach inst [$block getInsts] {
@@ -280,7 +300,7 @@ proc route_changes {name {antenna 0}} {
         incr ungrouped
       }
     }
-    puts "ECO: legalizing with the other cells held failed; $ungrouped cells that joined a fence in this round leave it"
+    puts "ECO: legalizing failed again; $ungrouped cells that joined a fence in this round leave it"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
@@ -310,7 +330,7 @@ proc route_changes {name {antenna 0}} {
         incr reverted
       }
     }
-    puts "ECO: legalizing failed again; $reverted cells sized up in or across fences go back to their size"
+    puts "ECO: legalizing failed a third time; $reverted cells sized up in or across fences go back to their size"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
@@ -323,11 +343,11 @@ proc route_changes {name {antenna 0}} {
         incr reverted
       }
     }
-    puts "ECO: legalizing failed a third time; the other $reverted cells sized up go back to their size too"
+    puts "ECO: legalizing failed a fourth time; the other $reverted cells sized up go back to their size too"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
-    puts "ECO: legalizing failed a fourth time; legalizing with every cell free"
+    puts "ECO: legalizing failed a fifth time; legalizing with every cell free"
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] == "LOCKED"} {
         $inst setPlacementStatus PLACED
@@ -365,7 +385,7 @@ proc route_changes {name {antenna 0}} {
   # route-16's ECO stage, the worst on a net that its repair had added
   # (wire30264/A)
   set round 0
-  while {$antenna && [check_antennas] && $round < 2} {
+  while {$antenna && [check_antennas] && $round < 5} {
     incr round
     repair_antennas
     route_detail ${name}_antenna$round
