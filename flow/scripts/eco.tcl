@@ -230,6 +230,28 @@ proc route_detail {name} {
     }
   }
   puts "ECO: $trunk trunk nets to route afresh"
+
+  # Pass the guides that global routing marked congested to the router
+  # unmarked. On route-18 the incremental global routing inside antenna
+  # repair marked some and the router refused them all (DRT-0352), though
+  # it had routed the same region to zero markers just before. Markers that
+  # the router leaves there are counted as usual.
+  set congested 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set jumper [$guide isJumper]
+      set to_term [$guide isConnectedToTerm]
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      odb::dbGuide_destroy $guide
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $to_term
+      incr congested
+    }
+  }
+  puts "ECO: $congested guides marked congested passed to the router unmarked"
   set iterations 16
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     set iterations [expr {min($iterations, $::env(DETAILED_ROUTE_END_ITERATION))}]
