@@ -250,6 +250,17 @@ decided something are in the records listed below the table.
      - 0 router markers after 15 iterations, 0 antenna nets after two repair rounds; ECO stage 0
        markers in both rounds, 2 antenna nets left
      - see the record
+   * - route-18
+     - ``35bb43a``
+     - every stage from synthesis on twelve threads; stopped in the ECO stage's antenna round
+       (DRT-0352), no final database
+     - -1.56 on extracted wires before the ECO stage; -0.119 after round 2's repair (its own view)
+     - -30.5 before the ECO stage
+     - -0.15 before the ECO stage, +0.080 after round 2's repair (its own view)
+     - none
+     - 0 router markers after 17 iterations, 0 antenna nets after three repair rounds; ECO stage 0
+       markers in both rounds, 38 antenna nets when it stopped
+     - see the record
 
 Records
 -------
@@ -258,7 +269,7 @@ Records
 * ``placement.rst``: placed timing, its causes and fixes.
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1 to cts-4),
   and the calibration of the clock wire estimate against extraction.
-* ``routing.rst``: global and detailed routing of route-1 to route-16, the packed fences that held
+* ``routing.rst``: global and detailed routing of route-1 to route-18, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing, and the
   reworked ECO stage (eco-2) with its trials on route-16.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads.

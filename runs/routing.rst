@@ -683,3 +683,53 @@ its net, no routing rule marker and no open net, so the grid, routing rule and o
 pending list. The antenna item found 2 nets over the ratio (``net22915``, 282.25 on Metal3, and
 ``net22155``, 264.92, both left by the ECO stage), and the top layer item still counts the 51
 signal ports on their bond pads.
+
+route-18: the flow on twelve threads, stopped in the ECO stage
+==============================================================
+
+route-18 is ``make signoff NUM_CORES=12`` at ``35bb43a`` from an empty build folder, started as
+the release run of that commit. Synthesis to detailed placement took 12 minutes, the tree stage 26
+and global routing 40, with no overflow (Metal2 27.1%, Metal3 25.3% used). Detailed routing reached
+zero markers in 17 iterations, and three antenna rounds took the nets over the ratio from 21 to 3
+to none, in 2 hours 5 minutes::
+
+    37549 14912 13569 1209 230 80 28 20 20 3 2 2 1 1 1 1 0
+
+On its extracted wires at slow the ECO stage started from setup -1.56 ns (TNS -30.5 ns) and hold
+-0.15 ns. Round 1 sized 70 drivers, buffered 191 nets (56 fanout and 35 slew violations) and routed
+448 nets and the 38 trunk nets to zero markers, after which setup read -2.69 ns (TNS -648.8 ns).
+Round 2 sized 23 drivers for the limits, and setup repair by sizing and pin swaps went from -1.512
+to -0.119 ns on one endpoint (a channel 2 entry gate enable), hold repair from -0.144 to +0.080 ns
+with 2 buffers. Legalization then failed as in route-16 and route-17, and the fallback took 61
+cells out of their fences::
+
+    [ERROR DPL-0017] cannot place instance u_core.g_channel\[0\].u_channel.g_link\[2\].u_link.u_read_pointer_sync/u_sync_copy1/stage1\[4\]$_DFF_PN0_.
+    ECO: legalizing with the other cells held failed; 61 cells that joined a fence in this round leave it
+
+The 710 nets that changed routed to zero markers in 8 iterations (9900 to 0), 38 nets were over the
+antenna ratio, and after the repair inserted 83 diodes the next router call stopped the stage::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    [INFO GRT-0015] Inserted 83 diodes.
+    [ERROR DRT-0352] Input route guides are congested.
+
+The global routing of the changed nets had ended with congestion (the stage allows it), and the
+antenna repair's own global routing marked guides as congested, which the router refuses for the
+whole design. route-17 on eight threads had met neither. No final database was written, so the
+sign-off command did not run on route-18.
+
+Two causes were found and fixed in the ECO stage (``34402c5``):
+
+* Legalization. Replaying round 2 on route-18's round 1 database (two threads) gave the same
+  failure. The held flop that the legalizer names belongs to one of the 41 fences that took cells
+  in the round (61 cells: 44 new or resized cells that joined their copy's fence, and 17 that stood
+  inside a fence). With the members of those 41 fences freed (3,708 cells)
+  legalization passed, moving 414 cells by 9.4 um on average and 92.6 um at most, and
+  ``scripts/tmr_spacing.tcl`` passed on the result (no sibling pair under 15 um). On route-18's
+  routed database before the ECO stage it passes as well, so route-17's 114 pairs came from the old
+  fallback. That fallback now comes second.
+* Congested guides. Each router call first passes guides marked congested to the router unmarked
+  (checked on route-18's round 1 database with three guides marked by hand), and antenna repair may
+  take up to five rounds, as in the routing stage.
+
+The ECO stage with both fixes runs again on a copy of route-18's routed database (ten threads).
