@@ -90,8 +90,11 @@ lassign [[$hub getFirstOutput] getAvgXY] - hub_x hub_y
 puts [format "Core unit gates: %d below %s at (%.0f, %.0f)" [llength $unit_gates] [$hub getName] \
   [expr {$hub_x / double($microns)}] [expr {$hub_y / double($microns)}]]
 
-# Pick the gates whose enables have the slack for the array, with ideal
-# clocks, since the trees are not balanced yet
+# Pick the gates whose enables have the slack for the array. The tree
+# builder leaves the clocks propagated through trees that are not balanced
+# yet (2.3 ns of core skew), so the enables are judged with ideal clocks;
+# the constraints are read again after the trees are balanced.
+unset_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set hoisted {}
 foreach gate $unit_gates {
