@@ -9,7 +9,7 @@ namespace eval clock_balance {
   variable sram_lead {clk_core 0.5}
 
   # Enable slack (ns) at which a gate's balancing stages go after it
-  variable gate_slack_floor 1.0
+  variable gate_slack_floor 0.6
 }
 
 # Walk a tree through buffers, inverters and clock gates to its sinks, and

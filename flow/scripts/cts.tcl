@@ -400,6 +400,21 @@ estimate_parasitics -placement
 # branches moved toward the middle arrival
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
+# Remove the tree buffers that the moves of the balancing step left without
+# a load. They still load their parent net and switch in every cycle.
+set unloaded {}
+foreach inst [$block getInsts] {
+  set net [output_net $inst]
+  if {$net != "NULL" && [$net getSigType] == "CLOCK" && [load_count $net] == 0} {
+    lappend unloaded $net
+  }
+}
+set removed [llength [$block getInsts]]
+foreach net $unloaded {
+  remove_unloaded $net NULL
+}
+puts "Unloaded tree buffers removed: [expr {$removed - [llength [$block getInsts]]}]"
+
 # Legalize the resized and new tree buffers
 fence_new_cells
 keep_in_fences
