@@ -250,6 +250,36 @@ decided something are in the records listed below the table.
      - 0 router markers after 15 iterations, 0 antenna nets after two repair rounds; ECO stage 0
        markers in both rounds, 2 antenna nets left
      - see the record
+   * - hoist-1
+     - ``4bf7414``
+     - tree stage alone on the placement of release run ``35bb43a``, one thread; 12 core unit gates
+       in the array at the hub
+     - +0.014 (``clk_core``)
+     - 0.00
+     - +0.06 (flow's SRAM hold margin included)
+     - not routed
+     - not routed
+     - 1.15 (tree stage)
+   * - hoist-2
+     - ``fb20d98``
+     - tree stage alone on the placement of release run ``35bb43a``, one thread; 23 core unit gates
+       in the array at the hub
+     - +0.053 (``clk_core``)
+     - 0.00
+     - +0.06 (flow's SRAM hold margin included)
+     - not routed
+     - not routed
+     - 1.15 (tree stage)
+   * - hoist-3
+     - ``4bca480``
+     - tree stage alone on the placement of release run ``35bb43a``, one thread; 23 core unit gates
+       in the array at the hub
+     - +0.033 (``clk_core``)
+     - 0.00
+     - +0.07 (flow's SRAM hold margin included)
+     - not routed
+     - not routed
+     - 1.15 (tree stage)
 
 Records
 -------
@@ -261,7 +291,9 @@ Records
 * ``routing.rst``: global and detailed routing of route-1 to route-16, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing, and the
   reworked ECO stage (eco-2) with its trials on route-16.
-* ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads.
+* ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads, route-16's
+  estimate, and the core unit gates moved to the hub of the core tree at the tree stage (hoist-1 to
+  hoist-3).
 * ``signoff.rst``: signoff-1, the first sign-off run on a routed, filled GDS, with the own checks,
   and signoff-2 on route-16, the unit-gate RTL.
 * ``mutants.rst``: the sign-off mutant draw, its survivors that hold clock gates open, and the idle

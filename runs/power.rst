@@ -453,6 +453,141 @@ unit's subtree, would leave only the root and the branches to the 55 always-on r
 idle. Partial also spends 0.94 mW in the event builder (1.17 mW at full load), whose gates stay open
 while an event waits for its links to complete.
 
+Unit gates at the hub of the core tree
+-------------------------------------
+
+The tree builder moves each core unit gate to the middle of the registers below it, so on the
+placement of release run ``35bb43a`` the 33 unit gates stood from the west ends of the channels to
+the output unit at the east edge. The core tree above them reached all 33 places, and the balancing
+step delayed the early gated branches with ``sg13g2_buf_2`` stages ahead of their gates. Both run in
+every workload. On that run's own tree stage the core tree above the gates took 1.48 mW and the bunch
+tree above its gates 0.91 mW, of 4.09 mW at idle.
+
+The tree stage now moves every unit gate whose enable has the slack into an array beside the hub of
+the core tree, the lowest tree net above all unit gates, which the tree builder puts on the spine at
+(1806, 1619) um (``flow/scripts/clock_hoist.tcl``). Each row of eight gates has a buffer of its own
+on the hub. A moved gate's enable is repeated from its driver with ``sg13g2_buf_4`` every 450 um, the
+first beside the driver, and the balancing step repeats its clock wire to the unit as any other long
+clock wire. A gate moves when its enable has at least 1.6 ns plus 0.9 ns per mm from the hub of slack
+with ideal clocks. In hoist-2 and hoist-3, 23 gates moved and 45 enable buffers were added::
+
+    Unit gate u_core.u_builder.u_tracker_gate.u_cell stays beside its unit: enable slack 0.63 ns, 1.69 ns needed at 103 um
+    Unit gate u_core.g_channel\[2\].u_channel.g_link\[1\].u_link.u_read.u_unit_gate.u_cell stays beside its unit: enable slack 2.06 ns, 3.08 ns needed at 1640 um
+    Unit gates in the array: 23 of 33 in 3 rows, 45 enable buffers
+
+Ten gates stay beside their units: the tracker and unit gates of the builder, the bunch settings gate,
+the entry gates of channels 0 and 2, and the read-side gates of links 0 and 1 of channels 0 and 2 and
+of link 1 of channel 1, which stand at the west ends of the channels. hoist-1 judged the enables with
+the latencies of the unbalanced tree that the tree builder leaves propagated, and moved only 12 gates.
+
+The balancing step also puts the stages that delay an early gated branch after its gate, where they
+stop with the clock, when the gate's enable has the slack (1.0 ns in hoist-1 and hoist-2, 0.6 ns in
+hoist-3). This took the ``sg13g2_buf_2`` stages above the first gates from 260 to 107 in the core tree
+and from 227 to 107 in the bunch tree (hoist-1). hoist-3 also removes the 41 tree buffers that the
+balancing moves leave without a load.
+
+Each hoist run is the tree stage alone (``make cts`` on one thread) on a copy of the release run's
+placement, and the release column is that run's own tree stage.
+
+.. list-table:: Tree stage on the placement of release run 35bb43a (placement parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - Release
+     - hoist-1 (``4bf7414``)
+     - hoist-2 (``fb20d98``)
+     - hoist-3 (``4bca480``)
+   * - Unit gates in the array
+     - 0
+     - 12
+     - 23
+     - 23
+   * - Setup worst slack after repair, slow / fast (ns)
+     - +0.022 / +3.608
+     - +0.014 / +3.847
+     - +0.053 / +3.847
+     - +0.033 / +3.847
+   * - Hold worst slack after repair, slow / fast (ns)
+     - +0.218 / +0.077
+     - +0.206 / +0.077
+     - +0.211 / +0.071
+     - +0.211 / +0.068
+   * - Core register skew, slow / fast (ns)
+     - 0.450 / 0.353
+     - 0.450 / 0.349
+     - 0.450 / 0.353
+     - 0.450 / 0.348
+   * - Bunch insertion and skew at slow (ns)
+     - 3.249, 0.298
+     - not run
+     - 3.245, 0.272
+     - 3.245, 0.288
+   * - Clock pins over 150 ps at typical (bunch, core), worst
+     - 16, 5; 188 ps
+     - 16, 0; 194 ps
+     - 16, 9; 193 ps
+     - 16, 9; 193 ps
+   * - Cells above the first gates (core, bunch)
+     - 325, 453
+     - 169, 333
+     - 152, 346
+     - 141, 336
+   * - Core / bunch tree above the gates (mW)
+     - 1.48 / 0.91
+     - 0.98 / 0.80
+     - 0.86 / 0.81
+     - 0.83 / 0.80
+   * - Full load (mW)
+     - 18.54
+     - 17.91
+     - 18.31
+     - 18.25
+   * - Partial (mW, share of full load)
+     - 9.19 (49.6%)
+     - 8.60 (48.0%)
+     - 8.72 (47.6%)
+     - 8.63 (47.3%)
+   * - Idle (mW, share of full load)
+     - 4.09 (22.0%)
+     - 3.49 (19.5%)
+     - 3.38 (18.5%)
+     - 3.32 (18.2%)
+   * - Cell area (mm2)
+     - 1.147
+     - 1.148
+     - 1.154
+     - 1.154
+
+Slack is from OpenSTA on each run's tree-stage database with ``flow/sdc/place.sdc``, propagated clocks
+and the flow's placement estimate, without the flow's 0.35 ns SRAM hold margin (with it, the stage
+reported +0.06 to +0.07 ns of hold). The skew is the balancing step's over register and SRAM clock pins,
+the bunch figures are from ``scripts/bunch_clock.tcl`` with the calibrated wires, and the slew count
+covers every load pin of a clock net at typical with clock wires of 1.1 ohm and 0.16 fF per um. Every
+clock net has eight loads at most, and ``scripts/gated_flops.tcl``, ``scripts/tmr_spacing.tcl`` and
+``scripts/lane_stages.tcl`` pass on hoist-2 and hoist-3. Power is from ``scripts/power_workloads.sh``
+on each database, with its netlist written by OpenROAD and parasitics from ``estimate_parasitics
+-placement -spef_file`` (the same capacitance at both corners).
+
+Both targets are still missed. hoist-3 reaches 18.2% at idle and 47.3% at partial load. Of its
+3.32 mW at idle, the core tree above the gates takes 0.83 mW, and 0.51 mW of that is in the 112
+balancing buffers ahead of the 55 always-on registers and of the gates whose enables keep their
+stages ahead of them. The bunch tree above its gates takes 0.80 mW (0.32 mW in the trunk's
+``sg13g2_buf_16`` repeaters), the 274 ungated registers 0.82 mW, and the other registers, the logic
+and the gates the rest. The delay ahead of the always-on registers is the next part to take out. Their
+tree is delayed by a shared chain of five stages and then by four chains of 9 to 11 stages, because
+four gates that the balancing step hung on its upper nets keep it from being delayed once as a whole. Moving gates also has a cost under load. The clock wire from the array to a
+unit runs whenever the unit is open, so full load rose by 0.40 mW and partial by 0.12 mW from hoist-1
+to hoist-2 while idle fell by 0.11 mW, and part of the better ratios comes from that.
+
+Nothing of this was routed or extracted, and no sign-off check ran on it. The enables of the moved
+gates cross up to about 1 mm, and their slack rests on the tree stage's estimate. The four SRAM
+BIST clock pins over 150 ps in the release (158 to 166 ps, driven straight from their collar gates)
+became six, and three leaf buffer inputs below the expiry gate of channel 0 read 150 to 151 ps. The
+16 bunch pins over 150 ps, on ``sg13g2_buf_2`` stage inputs, were in the release already (188 ps worst
+there, 193 ps after).
+The specification's figure of at most 1.35 ns from a unit gate's clock pin to its leaves does not hold
+for the moved gates, whose enables were judged by timing instead.
+
 What is an estimate
 -------------------
 

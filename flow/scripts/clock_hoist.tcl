@@ -3,7 +3,10 @@
 namespace eval clock_hoist {
   # Enable slack with ideal clocks that a gate needs to move to the array:
   # a base for the gated subtree below it and a cost per mm of distance
-  # from the array, which its clock wire and its enable wire both cross
+  # from the array, which its clock wire and its enable wire both cross.
+  # On the placement of 35bb43a a gate beside its unit lost 1.9 to 2.1 ns
+  # of slack between ideal and balanced clocks, and a moved gate 0.5 to
+  # 0.9 ns more per mm; the setup repair makes up the last 0.4 ns.
   variable slack_base 1.6
   variable slack_per_mm 0.9
 
@@ -98,7 +101,6 @@ unset_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set hoisted {}
 foreach gate $unit_gates {
-  set enable [[$gate findITerm GATE] getNet]
   lassign [[$gate findITerm GATE] getAvgXY] - x y
   set distance [expr {(abs($x - $hub_x) + abs($y - $hub_y)) / double($microns)}]
   set slack [get_property [get_pins [$gate getName]/GATE] slack_max]

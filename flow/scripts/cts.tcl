@@ -327,9 +327,9 @@ foreach select $lane_selects {
 }
 puts "Lane output stages on [$lane_net getName], fed from [$lane_feed getName]"
 
-# Move the core unit gates to an array at the hub of the core tree, so
-# that in idle only the wire to the hub and the always-on registers' tree
-# run above them
+# Move the core unit gates whose enables have the slack to an array at the
+# hub of the core tree, so that their clock wires to the units stop with
+# the gates in idle
 source $::env(FLOW_SCRIPTS)/clock_hoist.tcl
 
 source $::env(FLOW_SCRIPTS)/fence_keep.tcl
