@@ -573,9 +573,11 @@ Both targets are still missed. hoist-3 reaches 18.2% at idle and 47.3% at partia
 balancing buffers ahead of the 55 always-on registers and of the gates whose enables keep their
 stages ahead of them. The bunch tree above its gates takes 0.80 mW (0.32 mW in the trunk's
 ``sg13g2_buf_16`` repeaters), the 274 ungated registers 0.82 mW, and the other registers, the logic
-and the gates the rest. The delay ahead of the always-on registers is the next part to take out. Their
-tree is delayed by a shared chain of five stages and then by four chains of 9 to 11 stages, because
-four gates that the balancing step hung on its upper nets keep it from being delayed once as a whole. Moving gates also has a cost under load. The clock wire from the array to a
+and the gates the rest. The delay ahead of the always-on registers is the next part to take out. They
+sit 24 or 25 cell stages below the root (3.66 to 3.88 ns at slow, level with the gated leaves), and
+their tree is delayed by a shared chain of five stages and then by four chains of 9 to 11 stages on
+its branches, where one shared chain would save about 30 stages. Why the balancing step split the
+delay was not traced. Moving gates also has a cost under load. The clock wire from the array to a
 unit runs whenever the unit is open, so full load rose by 0.40 mW and partial by 0.12 mW from hoist-1
 to hoist-2 while idle fell by 0.11 mW, and part of the better ratios comes from that.
 
