@@ -106,23 +106,7 @@ proc clock_balance::measure {root port clock_name} {
   array unset latest
   array unset earliest
   variable sram_lead
-  variable gated_below
-  array unset gated_below
   set order [walk $root]
-
-  # Note the nets with a clock gate below them. A gate is moved only onto
-  # such a net, so that the always-on registers' tree stays free of gated
-  # branches and can be delayed as a whole.
-  foreach net [lreverse $order] {
-    set name [$net getName]
-    set gated_below($name) 0
-    foreach child $children($name) {
-      if {[[[[lindex $child 0] getInst] getMaster] findMTerm GCLK] != "NULL"
-          || $gated_below([[lindex $child 1] getName])} {
-        set gated_below($name) 1
-      }
-    }
-  }
   set origin [arrivals $port $clock_name]
   set corners [dict keys $origin]
   set lead [expr {[dict exists $sram_lead $clock_name] ? [dict get $sram_lead $clock_name] : 0.0}]
@@ -192,7 +176,6 @@ proc clock_balance::rehang {root port clock_name target kind} {
   variable earliest
   variable fanout_limit
   variable reach
-  variable gated_below
   set order [measure $root $port $clock_name]
   set block [ord::get_db_block]
   set microns [$block getDbUnitsPerMicron]
@@ -260,7 +243,6 @@ proc clock_balance::rehang {root port clock_name target kind} {
         lassign $candidate other mean other_x other_y
         if {$other == $net || $other == $child_net || $loads([$other getName]) >= $fanout_limit
             || $kind == "leaf" && $children([$other getName]) == {}
-            || $is_gate && !$gated_below([$other getName])
             || (abs($other_x - $x) + abs($other_y - $y)) / double($microns) > [dict get $reach $kind]} {
           continue
         }
@@ -524,7 +506,6 @@ proc clock_balance::fix_extreme {root port clock_name which} {
   variable latest
   variable earliest
   variable fanout_limit
-  variable gated_below
   set order [measure $root $port $clock_name]
   set block [ord::get_db_block]
   set microns [$block getDbUnitsPerMicron]
@@ -588,7 +569,6 @@ proc clock_balance::fix_extreme {root port clock_name which} {
   set best_error [expr {abs($extreme_time - $target) - 0.02}]
   for {set level 0} {$level < 4 && [dict exists $parent_of $name]} {incr level} {
     lassign [dict get $parent_of $name] iterm parent
-    set is_gate [expr {[[[$iterm getInst] getMaster] findMTerm GCLK] != "NULL"}]
     if {[[$iterm getInst] isDoNotTouch]} {
       break
     }
@@ -599,7 +579,6 @@ proc clock_balance::fix_extreme {root port clock_name which} {
       lassign $candidate other mean other_x other_y
       set other_name [$other getName]
       if {$other_name == $parent || $domain($other_name) != $domain($parent) || $other_name in $below
-          || $is_gate && !$gated_below($other_name)
           || (abs($other_x - $x) + abs($other_y - $y)) / double($microns) > 400.0} {
         continue
       }
