@@ -280,6 +280,16 @@ decided something are in the records listed below the table.
      - not routed
      - not routed
      - 1.15 (tree stage)
+   * - hoist-4
+     - ``c5494f9`` (taken back in ``ed6318b``)
+     - tree stage alone on the placement of release run ``35bb43a``, one thread; trial of a rule for
+       the balancing moves
+     - +0.052 (``clk_core``)
+     - 0.00
+     - +0.06 (flow's SRAM hold margin included)
+     - not routed
+     - not routed
+     - 1.15 (tree stage)
 
 Records
 -------
@@ -293,7 +303,7 @@ Records
   reworked ECO stage (eco-2) with its trials on route-16.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads, route-16's
   estimate, and the core unit gates moved to the hub of the core tree at the tree stage (hoist-1 to
-  hoist-3).
+  hoist-4).
 * ``signoff.rst``: signoff-1, the first sign-off run on a routed, filled GDS, with the own checks,
   and signoff-2 on route-16, the unit-gate RTL.
 * ``mutants.rst``: the sign-off mutant draw, its survivors that hold clock gates open, and the idle

@@ -575,9 +575,18 @@ stages ahead of them. The bunch tree above its gates takes 0.80 mW (0.32 mW in t
 ``sg13g2_buf_16`` repeaters), the 274 ungated registers 0.82 mW, and the other registers, the logic
 and the gates the rest. The delay ahead of the always-on registers is the next part to take out. They
 sit 24 or 25 cell stages below the root (3.66 to 3.88 ns at slow, level with the gated leaves), and
-their tree is delayed by a shared chain of five stages and then by four chains of 9 to 11 stages on
-its branches, where one shared chain would save about 30 stages. Why the balancing step split the
-delay was not traced. Moving gates also has a cost under load. The clock wire from the array to a
+in hoist-3 their tree is delayed by a shared chain of five stages and then by four chains of 9 to 11
+stages on its branches. Four moved gates that the balancing step had hung on the upper nets of that
+tree kept it from being delayed as a whole.
+
+hoist-4 (``c5494f9``) let the balancing step move a clock gate only onto a net with gates below it.
+The registers' tree then took one shared chain of 16 stages, and against hoist-3 the core tree above
+the gates fell from 0.83 to 0.78 mW, full load to 18.20 mW, partial to 8.46 mW (46.5%) and idle to
+3.28 mW (18.0%), with setup at +0.052 ns and hold at +0.06 ns after repair. The rule binds the bunch
+tree's gates too, though, and there the bunch insertion rose from 3.245 to 3.365 ns and the skew from
+0.288 to 0.417 ns at slow (``scripts/bunch_clock.tcl``), and the bunch clock pins over 150 ps at
+typical from 16 to 30 (worst 170 ps). The rule was taken back (``ed6318b``). Applied to the core
+tree alone it was not run. Moving gates also has a cost under load. The clock wire from the array to a
 unit runs whenever the unit is open, so full load rose by 0.40 mW and partial by 0.12 mW from hoist-1
 to hoist-2 while idle fell by 0.11 mW, and part of the better ratios comes from that.
 
