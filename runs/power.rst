@@ -454,7 +454,7 @@ idle. Partial also spends 0.94 mW in the event builder (1.17 mW at full load), w
 while an event waits for its links to complete.
 
 Unit gates at the hub of the core tree
--------------------------------------
+--------------------------------------
 
 The tree builder moves each core unit gate to the middle of the registers below it, so on the
 placement of release run ``35bb43a`` the 33 unit gates stood from the west ends of the channels to
@@ -586,17 +586,18 @@ the gates fell from 0.83 to 0.78 mW, full load to 18.20 mW, partial to 8.46 mW (
 tree's gates too, though, and there the bunch insertion rose from 3.245 to 3.365 ns and the skew from
 0.288 to 0.417 ns at slow (``scripts/bunch_clock.tcl``), and the bunch clock pins over 150 ps at
 typical from 16 to 30 (worst 170 ps). The rule was taken back (``ed6318b``). Applied to the core
-tree alone it was not run. Moving gates also has a cost under load. The clock wire from the array to a
-unit runs whenever the unit is open, so full load rose by 0.40 mW and partial by 0.12 mW from hoist-1
-to hoist-2 while idle fell by 0.11 mW, and part of the better ratios comes from that.
+tree alone it was not run.
+
+Moving gates also has a cost under load. The clock wire from the array to a unit runs whenever the
+unit is open, so full load rose by 0.40 mW and partial by 0.12 mW from hoist-1 to hoist-2 while idle
+fell by 0.11 mW, and part of the better ratios comes from that.
 
 Nothing of this was routed or extracted, and no sign-off check ran on it. The enables of the moved
 gates cross up to about 1 mm, and their slack rests on the tree stage's estimate. The four SRAM
 BIST clock pins over 150 ps in the release (158 to 166 ps, driven straight from their collar gates)
 became six, and three leaf buffer inputs below the expiry gate of channel 0 read 150 to 151 ps. The
 16 bunch pins over 150 ps, on ``sg13g2_buf_2`` stage inputs, were in the release already (188 ps worst
-there, 193 ps after).
-The specification's figure of at most 1.35 ns from a unit gate's clock pin to its leaves does not hold
+there, 193 ps after). The specification's figure of at most 1.35 ns from a unit gate's clock pin to its leaves does not hold
 for the moved gates, whose enables were judged by timing instead.
 
 What is an estimate
