@@ -594,9 +594,9 @@ fell by 0.11 mW, and part of the better ratios comes from that.
 
 Nothing of this was routed or extracted, and no sign-off check ran on it. The enables of the moved
 gates cross up to about 1 mm, and their slack rests on the tree stage's estimate. The four SRAM
-BIST clock pins over 150 ps in the release (158 to 166 ps, driven straight from their collar gates)
+BIST clock pins over 150 ps in route-18 (158 to 166 ps, driven straight from their collar gates)
 became six, and three leaf buffer inputs below the expiry gate of channel 0 read 150 to 151 ps. The
-16 bunch pins over 150 ps, on ``sg13g2_buf_2`` stage inputs, were in the release already (188 ps worst
+16 bunch pins over 150 ps, on ``sg13g2_buf_2`` stage inputs, were in route-18 already (188 ps worst
 there, 193 ps after). The specification's figure of at most 1.35 ns from a unit gate's clock pin to its leaves does not hold
 for the moved gates, whose enables were judged by timing instead.
 
