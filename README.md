@@ -9,16 +9,12 @@ The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The
 
 ![roc_chip, finished GDS of route-3](runs/roc_chip_routed.png)
 
-The design is not signed off. The first full sign-off run (signoff-1, on route-3 of the frozen RTL)
-ended SIGNOFF FAIL, mostly because detailed routing had not converged at the triplication fences.
-That cause is fixed: with the cells spread over each fence (route-8), routing converges. The unit
-clock gates that the power targets need are in the RTL, and the tree stage balances them by buffer
-stages. Their global routing overflowed beside the output buffers (route-10 to route-15), where
-every north-south wire of the east half had to pass about 240 um of Metal2 and Metal4. With the
-output buffers in the north-east and south-east corners of the core (route-16), global routing ends
-with no overflow after 9 rounds and detailed routing with zero markers after 12 iterations. On its
-final netlist (signoff-2) the lane stages, scan shift, BIST and gated flops pass their own checks.
-`signoff/pending` lists every miss with its figure, and `runs/` gives the causes.
+The design is not signed off and release 1.0 has not been made. The last sign-off run (signoff-2,
+on route-16) ended SIGNOFF FAIL, and `signoff/pending` lists every miss with its figure. Since then
+the ECO stage has been reworked and the core unit clock gates moved to an array at the hub of the core
+tree. The last whole flow, route-18, routed to zero markers and stopped in the ECO stage's antenna
+round. Its causes are fixed, but no sign-off run has judged a database built with the fixes
+(`runs/routing.rst`, `runs/power.rst`).
 
 ## Targets
 
@@ -33,10 +29,10 @@ final netlist (signoff-2) the lane stages, scan shift, BIST and gated flops pass
 | Setup and hold, every mode, slow and fast | met | setup -4.315 ns and recovery -3.412 ns (func, slow); hold met in func, -1.816 ns in shift (slow), missed; route-17 after its ECO stage: setup -0.444 ns, hold +0.03 ns (func, slow, the stage's own extraction) | signoff-2; route-17 |
 | Lane window (review finding R12) | met | -0.073 ns at slow, missed | signoff-2 |
 | Slew, capacitance, fanout | no violation | 144 slew and 138 capacitance pins over at slow, fanout met, missed | signoff-2 |
-| Triplicated flops and clock gates apart | at least 15 um | 16.32 um; 114 other cell pairs closer, the ECO stage's hold buffers outside their fences (missed) | `scripts/tmr_spacing.tcl`, route-17 |
+| Triplicated flops and clock gates apart | at least 15 um | 16.32 um; 114 other cell pairs closer, the ECO stage's hold buffers outside their fences (missed); 0 pairs on route-18 before the ECO stage and on a replay of its round 2 with the fixed legalization | `scripts/tmr_spacing.tcl`, route-17; route-18 |
 | Flops behind clock gates | at least 90% | 97.0% | `scripts/gated_flops.tcl`, signoff-2 |
-| Idle power against full load | at most 15% | 24.7% (5.481 of 22.195 mW, missed) | `scripts/power_workloads.sh`, signoff-2 |
-| Partial power against full load | at most 40% | 52.4% (11.638 of 22.195 mW, missed) | `scripts/power_workloads.sh`, signoff-2 |
+| Idle power against full load | at most 15% | 24.7% (5.481 of 22.195 mW, missed); 18.2% at the tree stage with the gate array (estimate, placement parasitics) | `scripts/power_workloads.sh`, signoff-2; hoist-3 |
+| Partial power against full load | at most 40% | 52.4% (11.638 of 22.195 mW, missed); 47.3% at the tree stage with the gate array (estimate) | `scripts/power_workloads.sh`, signoff-2; hoist-3 |
 | Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.136 ns, 0.392 ns on the final database, every tree net extracted | `scripts/bunch_clock.tcl`, route-17 (`53a2a57`) |
 | Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.452 ns, 0.245 ns, as above | as above |
 | Static IR drop | at most 2% per rail | 0.23% VDD, 0.21% VSS | signoff-1 |
@@ -115,30 +111,21 @@ own checks, each seen to fail on a bad input.
 The RTL has changed since the freeze only in its clock gates and their enables: a unit gate per unit
 on the core trunk, with every group and copy gate below it and every disagreement term in its enable,
 and a crossing tracker that sleeps in idle (specification, Power and clock gating; review rows G1 to
-G7). Every bench run gives the same port traces as the frozen RTL. On the synthesized netlist, without
-wires or clock tree, idle reads 11.8% and partial 41.1% of full load (21.4% and 43.9% for the frozen
-RTL); the specification's budget with sized trees predicts 18.7% and 45.1%, so both ratios are
-expected to stay above target.
+G7). Every bench run gives the same port traces as the frozen RTL.
 
-Open, with figures in `signoff/pending`: the misses of signoff-2 (`make signoff` on route-16, the
-unit-gate RTL, runs/signoff.rst). Its ECO stage had cut 16 of the designed bunch trunk's wide nets,
-left the trunk buffers' supply pins on no net, put weak fanout buffers on routed nets (setup -4.32 ns
-and recovery -3.41 ns in the sign-off command) and hold buffers outside their copies' fences. The
-ECO stage has been reworked at those causes (runs/routing.rst, eco-2): it routes the trunk afresh
-from its guides in every router call, joins the trunk buffers' supply, sizes on extracted wires in
-a second round, puts new cells into their fences and repairs antenna ratios. On route-16's routed
-database its first round routed to zero markers, and its second round's repair by sizing took setup
-from -2.55 ns to -0.20 ns in its own view of the extraction; its legalization failed with cells held
-until cells that had just joined small fences left them again (found by replaying the round), and no
-sign-off run has yet judged an eco-2 database. A trial that legalized with every cell free ended at
-setup -0.771 ns (TNS -1.3 ns, against -1.547 ns and -39.4 ns before the stage), hold -0.01 ns and no
-net over the antenna ratio on its extracted wires. On route-16's
-routed database before the ECO stage the bunch clock reads 3.319 ns insertion and 0.530 ns skew at
-slow (1.523 and 0.321 ns at fast) on extracted wires, within both targets. The idle and partial
-power ratios read 24.7% and 52.4% of full load in signoff-2, most of the gap in the core and bunch
-trunks above the first gates. Shift-mode hold misses by 1.82 ns at slow, on functional D pins of
-scan flops that shift does not sample. The mutant draw stays at 24 of 30, whose last survivors hold
-power-saving enables open. The idle gate test catches the three that hold gates open, but the
-sign-off bench judges the ports alone and cannot (runs/mutants.rst). Release 1.0 has not been made.
+Open, with figures in `signoff/pending`:
 
-route-17 (`53a2a57`) rebuilt the chip from an empty build folder through the reworked ECO stage and the final database (runs/routing.rst): detailed routing with zero markers and no antenna net, and after the ECO stage setup -0.444 ns (TNS -0.7 ns) and hold +0.03 ns on its extracted wires at slow, with 2 nets over the antenna ratio. Its bunch clock passes on the final database with every tree net extracted. Shift mode now leaves the scan flops' data pins untimed, with `scripts/shift_data_pins.tcl` as the proof. No sign-off run has judged route-17 yet.
+- Sign-off. signoff-2 (route-16) is the last run of the command with every check. route-17 rebuilt
+  the chip through the reworked ECO stage (setup -0.444 ns, hold +0.03 ns on its extracted wires) and
+  was judged only by `signoff run --only grid,routing,antenna`. route-18 stopped in the ECO stage
+  (runs/routing.rst), whose legalization and congested-guide faults are now fixed.
+- Power. Idle and partial miss their ratios (24.7% and 52.4% in signoff-2). The unit gate array at
+  the hub of the core tree brings them to 18.2% and 47.3% at the tree stage (estimate); what is left
+  at idle is the ungated registers (0.82 mW), the bunch tree above its gates (0.80 mW) and the core
+  tree above the gates (0.83 mW). Partial also pays for the event builder's gates, which stay open
+  while an event waits for its links.
+- Mutants. The draw stays at 24 of 30 (bar 85%); the survivors hold power-saving enables open, which
+  the idle gate test catches and the sign-off bench, judging the ports alone, cannot (runs/mutants.rst).
+- The top layer item of the command counts the bond-pad ports (a 'tool:' row).
+- Release 1.0: a clean-checkout `make signoff` (about 5 hours of flow on twelve threads in route-18,
+  and about 3 hours of sign-off in signoff-2) and `signoff run --release` after it.
