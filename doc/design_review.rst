@@ -8,7 +8,9 @@ floorplan against the macros and pads. Each finding below gives the failing case
 specification, and the test or run that covers it. A finding is high when it loses or corrupts data in
 normal operation, defeats the triplication with one strike, or misses a target, and medium otherwise.
 No target was eased to close a finding. Findings G1 to G7 came from the same check of the clock-gating
-and clock-tree plan that replaced the first one after the first sign-off run.
+and clock-tree plan that replaced the first one after the first sign-off run. Findings H1 to H5 came
+from the check of the trial that moved the core unit gates into an array at the hub of the core tree
+(hoist-1 to hoist-3 in *Power breakdown of signoff-1*), which is not in the flow.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
 upset test, ``tests/unit`` holds the unit tests, and the spacing, scan shift and power scripts run
@@ -300,3 +302,52 @@ under ``make signoff``.
        unit test (a sleep of 33,000 crossings, ``crossing_fresh`` six to eight edges after the wake and
        never against a stale crossing), a bench run with a sleep of over 32,768 crossings followed by a
        trigger and a first hit (not yet in the bench)
+   * - H1
+     - A moved unit gate's enable is timed against the gate's clock at the hub, ahead of its unit's
+       leaves, across up to 1 mm of enable wire. On route-18, without moved gates, a unit gate's
+       enable was already the worst setup path on extracted wires (-1.512 ns at the entry gate of
+       channel 2 going into the ECO stage's second round, -0.119 ns after it), and that round repairs
+       by sizing and pin swaps alone. The trial admits a gate with 1.6 ns plus 0.9 ns per mm of enable
+       slack with ideal clocks, while a gate at its unit lost 1.9 to 2.1 ns before repair, and its
+       only margin at the tree stage was +0.033 ns on placement estimates.
+     - high
+     - The array stays out of the flow until a routed run with extracted wires passes with it. Such a
+       run needs an admission margin that covers the loss from the tree stage to extraction on gate
+       enables, or a judgement on global-route parasitics, and buffering of the moved enables in the
+       ECO stage's first round.
+     - a whole run with the array, setup at every unit gate's enable in ``func`` and ``bist`` at slow
+       by the sign-off command (not yet run)
+   * - H2
+     - The balancing step puts a gated branch's delay stages after its gate from 0.6 ns of enable
+       slack. Each such stage delays the unit's leaves and not the gate's clock, so a branch that needs
+       0.9 ns (five stages of 0.13 to 0.25 ns) can take a gate read at 0.6 ns to -0.05 to -0.65 ns,
+       and no later round moves the stages back.
+     - medium
+     - Put stages after a gate only where its slack covers the stages at 0.25 ns each with margin, and
+       read the slack again after each round.
+     - a tree-stage report of each gate's enable slack before and after the stages (not yet written)
+   * - H3
+     - The clock wire from the array to an open unit switches in every cycle that the unit is open,
+       so full load rose by 0.40 mW and partial by 0.12 mW from hoist-1 to hoist-2 while idle fell by
+       0.11 mW. Between the hoist runs part of the better ratios comes from a higher full load, which
+       the specification forbids as a means.
+     - medium
+     - Choose the gates to move by the power that each move adds at full load and partial and saves
+       at idle, and give ratios beside absolute figures against one full-load reference. Against
+       route-18's own full load (18.54 mW) hoist-3 reads 17.9% idle and 46.5% partial.
+     - ``scripts/power_workloads.sh`` on each candidate's tree stage
+   * - H4
+     - Clock pins over 150 ps at typical in the core tree went from 5 to 9 (SRAM BIST clock pins driven
+       straight from their collar gates, 151 to 166 ps). The kit has one clock gate size, so the ECO
+       stage's driver sizing cannot mend them.
+     - low
+     - Move only gates whose move keeps every clock pin under the limit, or buffer the collar gates'
+       outputs.
+     - clock slew at typical at the tree stage; the sign-off command's clocks item
+   * - H5
+     - The array packs the gates edge to edge in rows 3.78 um high, so one strike within 15 um of a
+       gate in the middle row reaches up to 14 other unit gates of several units, where the
+       specification's unprotected effects name a single unit gate.
+     - low
+     - Space the array's rows, or name the array in the specification's unprotected effects.
+     - a distance report on the array (not yet written)

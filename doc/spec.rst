@@ -1599,13 +1599,6 @@ leaf, with all 482 gates on the trunks, and a balancing step (``flow/scripts/clo
 delay chains ahead of the tree buffers of early branches. *Runs of roc_chip* gives the insertion, skew
 and power of each run.
 
-The tree stage moves each core unit gate whose enable has the slack into an array at the hub of the
-core tree, the tree builder's first buffer on the spine, and repeats its enable and its clock wire to
-the unit (23 of 33 gates on the placement of ``35bb43a``). A moved gate's clock pin comes more than
-1.35 ns ahead of its leaves, so its enable is held by the timing at the tree stage and at sign-off
-rather than by the budget under Enables (*Power breakdown of signoff-1*, section Unit gates at the hub
-of the core tree).
-
 Timing at the pins
 ==================
 

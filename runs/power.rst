@@ -463,7 +463,7 @@ step delayed the early gated branches with ``sg13g2_buf_2`` stages ahead of thei
 every workload. On that run's own tree stage the core tree above the gates took 1.48 mW and the bunch
 tree above its gates 0.91 mW, of 4.09 mW at idle.
 
-The tree stage now moves every unit gate whose enable has the slack into an array beside the hub of
+The trial moves every unit gate whose enable has the slack into an array beside the hub of
 the core tree, the lowest tree net above all unit gates, which the tree builder puts on the spine at
 (1806, 1619) um (``flow/scripts/clock_hoist.tcl``). Each row of eight gates has a buffer of its own
 on the hub. A moved gate's enable is repeated from its driver with ``sg13g2_buf_4`` every 450 um, the
@@ -599,6 +599,14 @@ became six, and three leaf buffer inputs below the expiry gate of channel 0 read
 16 bunch pins over 150 ps, on ``sg13g2_buf_2`` stage inputs, were in route-18 already (188 ps worst
 there, 193 ps after). The specification's figure of at most 1.35 ns from a unit gate's clock pin to its leaves does not hold
 for the moved gates, whose enables were judged by timing instead.
+
+A review of the trial found five faults (*Design review*, H1 to H5). The high one is the timing of
+the moved gates' enables after routing: on route-18, without moved gates, a unit gate's enable was
+already the worst setup path on extracted wires, and the ECO stage's second round repairs it by
+sizing alone. The trial was merged (``ca4453c``) and taken out of the flow again in the next commit,
+so its scripts stay in the history at ``4bca480``, until a routed run with a margin for that loss
+judges it. Against route-18's own full load of 18.54 mW, hoist-3's idle and partial read 17.9% and
+46.5%.
 
 What is an estimate
 -------------------

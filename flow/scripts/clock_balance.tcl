@@ -7,9 +7,6 @@ namespace eval clock_balance {
   # Count the core tree's SRAM clock pins this much later than they
   # arrive, so that balancing aims them ahead of the registers
   variable sram_lead {clk_core 0.5}
-
-  # Enable slack (ns) at which a gate's balancing stages go after it
-  variable gate_slack_floor 0.6
 }
 
 # Walk a tree through buffers, inverters and clock gates to its sinks, and
@@ -642,19 +639,6 @@ proc clock_balance::delay_early {root port clock_name window} {
   set limit [expr {$latest(slow,[$root getName]) - $window}]
   set shifted [dict create]
   set added 0
-
-  # Read the enable slack of the tree's clock gates before any edit
-  variable gate_slack_floor
-  set gate_slack [dict create]
-  foreach net $order {
-    foreach child $children([$net getName]) {
-      set inst [[lindex $child 0] getInst]
-      if {[[$inst getMaster] findMTerm GATE] != "NULL"} {
-        dict set gate_slack [$inst getName] [get_property [get_pins [$inst getName]/GATE] slack_max]
-      }
-    }
-  }
-
   foreach net $order {
     set name [$net getName]
     if {[dict exists $shifted $name]} {
@@ -671,21 +655,7 @@ proc clock_balance::delay_early {root port clock_name window} {
         continue
       }
       lassign [$iterm getAvgXY] - x y
-      set count [stages_for [expr {$limit + $window / 2.0 - $latest(slow,$child_name)}]]
-
-      # Delay a gated branch after its gate when the enable has the slack,
-      # so that the stages stop with the clock in idle. Ahead of the gate
-      # they would run in every cycle.
-      set gate_name [[$iterm getInst] getName]
-      if {[dict exists $gate_slack $gate_name] && [dict get $gate_slack $gate_name] >= $gate_slack_floor} {
-        for {set stage 0} {$stage < $count} {incr stage} {
-          buffer_net $child_net sg13g2_buf_2 [expr {$x / double($microns)}] [expr {$y / double($microns)}] clock_early
-          incr added
-        }
-        dict set shifted $child_name 1
-        continue
-      }
-      for {set stage 0} {$stage < $count} {incr stage} {
+      for {set stage 0} {$stage < [stages_for [expr {$limit + $window / 2.0 - $latest(slow,$child_name)}]]} {incr stage} {
         buffer_pin $iterm sg13g2_buf_2 [expr {$x / double($microns)}] [expr {$y / double($microns)}]
         incr added
       }

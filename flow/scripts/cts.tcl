@@ -327,11 +327,6 @@ foreach select $lane_selects {
 }
 puts "Lane output stages on [$lane_net getName], fed from [$lane_feed getName]"
 
-# Move the core unit gates whose enables have the slack to an array at the
-# hub of the core tree, so that their clock wires to the units stop with
-# the gates in idle
-source $::env(FLOW_SCRIPTS)/clock_hoist.tcl
-
 source $::env(FLOW_SCRIPTS)/fence_keep.tcl
 fence_new_cells
 keep_in_fences
@@ -399,21 +394,6 @@ estimate_parasitics -placement
 # Balance the trees: tree buffers sized for their load, long wires split,
 # branches moved toward the middle arrival
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
-
-# Remove the tree buffers that the moves of the balancing step left without
-# a load. They still load their parent net and switch in every cycle.
-set unloaded {}
-foreach inst [$block getInsts] {
-  set net [output_net $inst]
-  if {$net != "NULL" && [$net getSigType] == "CLOCK" && [load_count $net] == 0} {
-    lappend unloaded $net
-  }
-}
-set removed [llength [$block getInsts]]
-foreach net $unloaded {
-  remove_unloaded $net NULL
-}
-puts "Unloaded tree buffers removed: [expr {$removed - [llength [$block getInsts]]}]"
 
 # Legalize the resized and new tree buffers
 fence_new_cells
