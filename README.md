@@ -11,10 +11,9 @@ The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The
 
 The design is not signed off and release 1.0 has not been made. The last sign-off run (signoff-2,
 on route-16) ended SIGNOFF FAIL, and `signoff/pending` lists every miss with its figure. Since then
-the ECO stage has been reworked and the core unit clock gates moved to an array at the hub of the core
-tree. The last whole flow, route-18, routed to zero markers and stopped in the ECO stage's antenna
-round. Its causes are fixed, but no sign-off run has judged a database built with the fixes
-(`runs/routing.rst`, `runs/power.rst`).
+the ECO stage has been reworked. The last whole flow, route-18, routed to zero markers and stopped in
+the ECO stage's antenna round. Its causes are fixed, but no sign-off run has judged a database built
+with the fixes (`runs/routing.rst`).
 
 ## Targets
 
@@ -31,8 +30,8 @@ round. Its causes are fixed, but no sign-off run has judged a database built wit
 | Slew, capacitance, fanout | no violation | 144 slew and 138 capacitance pins over at slow, fanout met, missed | signoff-2 |
 | Triplicated flops and clock gates apart | at least 15 um | 16.32 um; 114 other cell pairs closer, the ECO stage's hold buffers outside their fences (missed); 0 pairs on route-18 before the ECO stage and on a replay of its round 2 with the fixed legalization | `scripts/tmr_spacing.tcl`, route-17; route-18 |
 | Flops behind clock gates | at least 90% | 97.0% | `scripts/gated_flops.tcl`, signoff-2 |
-| Idle power against full load | at most 15% | 24.7% (5.481 of 22.195 mW, missed); 18.2% at the tree stage with the gate array (estimate, placement parasitics) | `scripts/power_workloads.sh`, signoff-2; hoist-3 |
-| Partial power against full load | at most 40% | 52.4% (11.638 of 22.195 mW, missed); 47.3% at the tree stage with the gate array (estimate) | `scripts/power_workloads.sh`, signoff-2; hoist-3 |
+| Idle power against full load | at most 15% | 24.7% (5.481 of 22.195 mW, missed); 17.9% at the tree stage with a trial unit gate array, not in the flow (estimate, placement parasitics) | `scripts/power_workloads.sh`, signoff-2; hoist-3 |
+| Partial power against full load | at most 40% | 52.4% (11.638 of 22.195 mW, missed); 46.5% at the tree stage with the trial gate array (estimate) | `scripts/power_workloads.sh`, signoff-2; hoist-3 |
 | Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.136 ns, 0.392 ns on the final database, every tree net extracted | `scripts/bunch_clock.tcl`, route-17 (`53a2a57`) |
 | Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.452 ns, 0.245 ns, as above | as above |
 | Static IR drop | at most 2% per rail | 0.23% VDD, 0.21% VSS | signoff-1 |
@@ -119,11 +118,13 @@ Open, with figures in `signoff/pending`:
   the chip through the reworked ECO stage (setup -0.444 ns, hold +0.03 ns on its extracted wires) and
   was judged only by `signoff run --only grid,routing,antenna`. route-18 stopped in the ECO stage
   (runs/routing.rst), whose legalization and congested-guide faults are now fixed.
-- Power. Idle and partial miss their ratios (24.7% and 52.4% in signoff-2). The unit gate array at
-  the hub of the core tree brings them to 18.2% and 47.3% at the tree stage (estimate); what is left
-  at idle is the ungated registers (0.82 mW), the bunch tree above its gates (0.80 mW) and the core
-  tree above the gates (0.83 mW). Partial also pays for the event builder's gates, which stay open
-  while an event waits for its links.
+- Power. Idle and partial miss their ratios (24.7% and 52.4% in signoff-2). A trial that moved 23
+  core unit gates into an array at the hub of the core tree read 17.9% and 46.5% at the tree stage
+  against route-18's 22.0% and 49.6% (estimates, `runs/power.rst`). It is not in the flow: its moved
+  enables are likely to miss setup after routing (design review H1). What is left at idle with it is
+  the ungated registers (0.82 mW), the bunch tree above its gates (0.80 mW) and the core tree above
+  the gates (0.83 mW). Partial also pays for the event builder's gates, which stay open while an
+  event waits for its links.
 - Mutants. The draw stays at 24 of 30 (bar 85%); the survivors hold power-saving enables open, which
   the idle gate test catches and the sign-off bench, judging the ports alone, cannot (runs/mutants.rst).
 - The top layer item of the command counts the bond-pad ports (a 'tool:' row).
