@@ -732,4 +732,18 @@ Two causes were found and fixed in the ECO stage (``34402c5``):
   (checked on route-18's round 1 database with three guides marked by hand), and antenna repair may
   take up to five rounds, as in the routing stage.
 
-The ECO stage with both fixes runs again on a copy of route-18's routed database (ten threads).
+eco-3 is the ECO stage with both fixes (``34402c5``) on a copy of route-18's routed database, on ten
+threads. Round 1 repeated route-18's (448 nets, zero markers). In round 2 legalization failed with
+the other cells held on the same flop, passed once the 3,708 members of the fences that took cells
+were freed, and the 1,114 nets that changed routed to zero markers in 9 iterations. 40 nets were
+over the antenna ratio, and the router took the antenna round's 1,596 congested guides unmarked::
+
+    ECO: legalizing with the other cells held failed; 3708 cells of the fences that took cells in this round are freed
+    ECO: 1114 nets to route again
+    12317 2004 1602 192 11 8 2 2 0
+    [INFO ANT-0002] Found 40 net violations.
+    ECO: 1596 guides marked congested passed to the router unmarked
+
+The router's first iterations of that antenna round read 2,545 and 180 markers. The stage had not
+ended when this record was written, so its end figures, the final database and the checks on it are
+not recorded here.
