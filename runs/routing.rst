@@ -744,6 +744,6 @@ over the antenna ratio, and the router took the antenna round's 1,596 congested 
     [INFO ANT-0002] Found 40 net violations.
     ECO: 1596 guides marked congested passed to the router unmarked
 
-That antenna round routed to zero markers (2545 180 117 17 0) and left 6 nets over the ratio, and a
-second round started on 325 unmarked guides. The stage had not ended when this record was written,
+That antenna round routed to zero markers (2545 180 117 17 0) and left 6 nets over the ratio, the
+second round (325 unmarked guides) left 1, and a third round started on 71. The stage had not ended when this record was written,
 so its end figures, the final database and the checks on it are not recorded here.
