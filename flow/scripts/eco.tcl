@@ -209,6 +209,45 @@ proc hold_cells {} {
   global_route -start_incremental -allow_congestion
 }
 
+# Take the antenna diodes off their nets while repair_design runs, and put
+# them back afterwards. Liberty counts a diode as a load, so the routing
+# stage's diodes put 56 of route-18's 59 nets over the fanout limit of 8,
+# where the sign-off command leaves diodes out of the count. Round 1 split
+# them with sg13g2_buf_1 cells on routed nets, which took setup from -1.56 to
+# -2.69 ns (TNS -30.5 to -648.8 ns) through the core reset's distribution.
+# With the diodes off, a replay of route-18's round 1 added 12 buffers
+# instead of 112, at -1.46 ns (TNS -29.4 ns) before routing.
+proc detach_diodes {} {
+  set ::eco_diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] != "sg13g2_antennanp"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        lappend ::eco_diodes [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "ECO: [llength $::eco_diodes] antenna diodes off their nets for the repair"
+}
+proc attach_diodes {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach item $::eco_diodes {
+    lassign $item iterm net_name
+    set net [$block findNet $net_name]
+    if {$net == "NULL"} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr removed
+      continue
+    }
+    $iterm connect $net
+  }
+  puts "ECO: antenna diodes back on their nets, $removed removed with nets that the repair took away"
+}
+
 # Route the nets without wires, the bunch trunk's among them. The trunk's
 # wide nets are routed afresh in every call: the router rewrites every net
 # of a non-default rule that it reads back from the database, and on
@@ -433,8 +472,10 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   # buffers where a net has too many loads; its new nets have no extracted
   # wires yet, so round 2 sizes them on the extraction of round 1
   hold_cells
+  detach_diodes
   repair_design -slew_margin 10 -cap_margin 10
   size_for_limits
+  attach_diodes
   route_changes 5_4_eco_round1
 
   # Round 2: on the wires of round 1, drivers sized for every limit, then
