@@ -17,6 +17,12 @@ set_propagated_clock [all_clocks]
 # climbs and falls through vias puts segments on the wrong layer. On route-3,
 # by the router's reading rules, extraction alone left 2,158 nets of the
 # first kind and 49,615 of the second.
+#
+# Time the slow corner on 1.12 times the extracted capacitance and the fast
+# corner on 0.88 times, as the sign-off command does with the kit's nominal
+# rules. On eco-5, timed on the nominal values at both corners, the stage
+# ended at -0.42 ns where the command read -1.00 ns on the same database,
+# with 34 pins over their capacitance limit that the stage had not seen.
 proc time_routed_wires {odb name} {
   set spef $::env(RESULTS_DIR)/$name.spef
   set script $::env(OBJECTS_DIR)/$name.tcl
@@ -25,11 +31,19 @@ proc time_routed_wires {odb name} {
   puts $file "define_process_corner -ext_model_index 0 X"
   puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
   puts $file "write_spef $spef"
+  puts $file "adjust_rc -cc_factor 1.12 -gndc_factor 1.12"
+  puts $file "write_spef [file rootname $spef]_slow.spef"
+  puts $file "adjust_rc -cc_factor 0.88 -gndc_factor 0.88"
+  puts $file "write_spef [file rootname $spef]_fast.spef"
   close $file
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
     >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    if {$corner in {slow fast}} {
+      read_spef -corner $corner [file rootname $spef]_$corner.spef
+    } else {
+      read_spef -corner $corner $spef
+    }
   }
   report_tns
   report_wns
@@ -490,6 +504,21 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -max_passes 5
   route_changes 5_4_eco_round2 1
+
+  # Round 3: the setup paths that sizing could not mend, now with buffers
+  # too, on the wires of round 2. Changed nets are timed by global routing
+  # until they are routed and extracted. On eco-5 round 2's sizing reached
+  # -0.117 ns before routing, and its 1,003 rerouted nets left -0.42 ns after
+  # it, at clock gate enables at the end of long nets.
+  if {[worst_slack -max] < 0} {
+    hold_cells
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -repair_tns 100 -sequence "sizeup,swap,buffer" -max_passes 10
+    size_for_limits
+    repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -repair_tns 100 -max_passes 5
+    route_changes 5_4_eco_round3 1
+  }
 
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
