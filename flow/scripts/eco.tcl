@@ -191,17 +191,46 @@ proc size_for_limits {} {
   return $sized
 }
 
-# Size up the drivers of clock pins whose slew at the slow corner exceeds
-# 200 ps, which the clock slew limit of 150 ps at the typical corner allows
-# at the slow corner's ratio of about 1.5 (signoff-2: 32 of 9,056 clock pins
-# over at typical, worst 244.7 ps at a channel 2 crossing register). The
-# limit is set for the sizing only: the constraints that the stage writes
-# were written before it.
+# Size up the drivers of register clock pins whose slew at the slow corner
+# exceeds 190 ps, which the clock slew limit of 150 ps at the typical
+# corner allows at the slow corner's ratio of about 1.3 (eco-5: 286.6 ps at
+# typical and 380 ps at slow at one pin). The pins are found by their slew
+# property: a clock-path transition limit set for this step is not reported
+# by report_check_types, so on eco-5 the step sized nothing while 39 clock
+# pins were over 190 ps.
 proc size_clock_drivers {} {
-  set_max_transition 0.2 -clock_path [all_clocks]
-  set sized [size_for_limits]
-  puts "ECO: $sized drivers sized up for slew, clock pins included"
-  set_max_transition 10.0 -clock_path [all_clocks]
+  set sized 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= 0.19} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net == "NULL" || [$net getFirstOutput] == "NULL"} {
+        continue
+      }
+      set inst [[$net getFirstOutput] getInst]
+      dict set drivers [$inst getName] $inst
+    }
+    set changed 0
+    foreach inst [dict values $drivers] {
+      if {[$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM FIXED COVER} || [[$inst getMaster] getType] != "CORE"} {
+        continue
+      }
+      set bigger [next_drive [$inst getMaster]]
+      if {$bigger != "NULL"} {
+        $inst swapMaster $bigger
+        incr changed
+      }
+    }
+    puts "ECO: clock pins over 190 ps at slow behind [dict size $drivers] drivers, $changed sized up"
+    incr sized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $sized
 }
 
 # Hold every cell in place and note every net's pins, so that only new and
