@@ -8,9 +8,10 @@ give it the bunch clock that they share, a core clock and an SPI master, and rea
 four double-data-rate lanes. This page tells you how to supply, start, configure and test it, what
 the board must meet at its pins, and which views you receive.
 
-The design is not signed off. The figures below come from route-3 and the first sign-off run on it
-(signoff-1), which ended SIGNOFF FAIL, and the hand-off views of the current database are for trial
-integration only. The views of the release are written from the release run's database by the same
+The design is not signed off. The figures below come from eco-5, the ECO stage, final database and
+finished GDS built on route-18's routed database, which the sign-off command judged check by check
+(``signoff run --only``) without a verdict on the whole, and the hand-off views of that database are
+for trial integration only. The views of the release are written from the release run's database by the same
 commands. *Interface of roc_chip* remains the reference for every port, frame and register, and the
 tables here repeat only what you need to bring the chip up.
 
@@ -41,7 +42,7 @@ side.
 The core supply is 1.2 V nominal and the I/O supply 3.3 V nominal, the kit's values for these cells.
 The chip is timed, and its timing views are written, at the corners in the table below. You must bond
 every supply pad, because the static IR drop was computed with all six pads of each core rail fed
-(0.23% on ``VDD`` and 0.21% on ``VSS`` in signoff-1). The I/O pair among the lanes serves their five
+(0.18% on ``VDD`` and 0.22% on ``VSS`` on eco-5). The I/O pair among the lanes serves their five
 30 mA drivers, which switch together.
 
 .. list-table::
@@ -307,7 +308,7 @@ Scan
 ----
 
 Every flop except the clock gates' latches is a scan flop, in four chains from ``scan_in[3:0]`` to
-``scan_out[3:0]``. Each chain holds 2,263 flops in route-3's final netlist, so a load takes about
+``scan_out[3:0]``. Chains 0 to 2 hold 2,263 flops and chain 3 holds 2,261 in eco-5's final netlist, so a load takes about
 113 us at the 20 MHz shift clock. To shift, set ``test_mode`` and ``scan_en`` to 1 and clock the chains
 from the ``bunch_clk`` pad at up to 20 MHz. Test mode clocks every domain from ``bunch_clk`` and takes
 each reset straight from its pad, so hold ``core_rst_n`` and ``bunch_rst_n`` high while you shift.
@@ -316,7 +317,7 @@ capture them are.
 
 ``make check-scan`` shifts a 1010 pattern, a walking one and a walking zero through all four chains of
 the final netlist and compares each output with its input one chain length earlier. It passed on
-route-3's final netlist in signoff-1. Test patterns for capture are not part of this hand-off.
+eco-5's final netlist (13,580 shift cycles). Test patterns for capture are not part of this hand-off.
 
 Memory BIST
 -----------
@@ -333,8 +334,8 @@ The BIST runs March C- over all fourteen SRAMs at once on ``core_clk`` at 120 MH
    overwrites them.
 
 If ``bist_mode`` falls during the run, the run stops and ``BIST_DONE`` stays 0. ``make check-bist``
-runs the whole test over SPI on the final netlist, and all fourteen SRAMs passed on route-3's final
-netlist in signoff-1.
+runs the whole test over SPI on the final netlist, and all fourteen SRAMs passed on eco-5's final
+netlist.
 
 Hand-off views
 ==============
@@ -377,43 +378,88 @@ The timing models cover the functional mode only. In them ``lane_clk`` is an out
 like the four lanes, so you judge the lane window from the arcs of the five outputs. Time the shift
 and BIST modes, and any path inside the chip, from the netlist, parasitics and constraints.
 
-The load check read every view of route-3. In ``func`` its flat timing gave a setup WNS of -9.27 ns
-and a hold WNS of -0.75 ns at slow and a hold WNS of -0.65 ns at fast, the figures of signoff-1, so
-the netlist, parasitics and constraints time the chip as sign-off does.
+The load check read every view of eco-5. In ``func`` and ``bist`` its flat timing gave a setup WNS of
+-1.00 ns at slow, and no other mode or corner missed setup or hold, the figures of the sign-off
+command on the same database, so the netlist, parasitics and constraints time the chip as sign-off
+does. Through the slow timing model one board path misses: ``spi_miso`` against a 10 ns maximum delay, by
+0.77 ns, which the flat timing of the same database meets. Its cause has not been looked into, so
+time ``spi_miso`` from the netlist rather than from the model.
 
 Power
 =====
 
-The figures are standard-cell power at the typical corner, from route-3's final netlist with its
+The figures are standard-cell power at the typical corner, from eco-5's final netlist with its
 extracted parasitics and the activity of the bench's workload runs (``make check-power``). SRAM and pad
-power are not included. They are signoff-1's figures, and both ratios miss their targets.
+power are not included, and the SRAM figures rest on the kit's typical SRAM model, so treat them as
+estimates. Both ratios miss their targets.
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
      - Definition
-     - Power (signoff-1)
+     - Power (eco-5)
      - Share of full load
      - Target
    * - full load
      - all twelve links saturated, 1 MHz triggers
-     - 31.55 mW
+     - 22.15 mW
      - 100%
      - reference
    * - partial
      - three links, 100 kHz triggers
-     - 18.01 mW
-     - 57.1% (missed)
+     - 11.62 mW
+     - 52.5% (missed)
      - at most 40%
    * - idle
      - links sending idle characters, no triggers
-     - 12.20 mW
-     - 38.7% (missed)
+     - 5.52 mW
+     - 24.9% (missed)
      - at most 15%
 
-The clock nets take 20.75 mW of the full load and 10.07 mW of idle, which holds both ratios far above
-their targets.
+.. list-table:: Power by clock and cell class (eco-5, mW)
+   :header-rows: 1
+
+   * - Part
+     - Full load
+     - Partial
+     - Idle
+   * - ``core_clk`` domain
+     - 13.99
+     - 7.62
+     - 2.84
+   * - ``bunch_clk`` domain
+     - 7.99
+     - 3.98
+     - 2.68
+   * - lane clock
+     - 0.17
+     - 0.02
+     - 0.00
+   * - clock tree cells and clock-net switching
+     - 10.98
+     - 6.81
+     - 3.84
+   * - clock gates
+     - 0.49
+     - 0.34
+     - 0.19
+   * - registers
+     - 8.59
+     - 3.46
+     - 0.98
+   * - combinational logic
+     - 2.07
+     - 0.99
+     - 0.50
+   * - leakage
+     - 0.02
+     - 0.02
+     - 0.02
+
+The clock trees above the first clock gates run in every workload and take most of idle. In the
+full-load run the SRAMs add 0.36 mW (estimate) and the pads 11.74 mW. The sign-off command's own
+figure for the full-load run, SRAMs and pads included, is 34.07 mW.
 
 Known limitations and open items
 ================================
@@ -424,31 +470,25 @@ Each item stands in the project's list of open sign-off items with its figure an
    :header-rows: 1
 
    * - Item
-     - State in route-3 and signoff-1
+     - State in eco-5
      - What it means for you
-   * - Detailed routing
-     - 1,679 router markers after seven iterations, at the bunch settings' fences
-     - DRC (293 markers, Metal2 density 30.67% against 35%) and LVS (94 shorts) fail, so this GDS
-       cannot be taped out.
-   * - Setup and hold
-     - func setup -9.27 ns and hold -0.75 ns at slow, hold -0.65 ns at fast, recovery -1.25 ns and
-       shift hold -5.18 ns, without the ECO stage
-     - The chip is not timed clean at any corner.
-   * - Input hold at the pins
-     - ``link_data[3]`` and ``link_data[2]`` miss by 0.38 and 0.37 ns at slow
-     - The 2 ns hold of the link inputs is not yet met on every link.
+   * - DRC and LVS
+     - not judged on eco-5 yet; on route-3 (signoff-1) DRC found 293 markers and LVS 94 shorts
+     - Until the release run judges them, this GDS cannot be taped out.
+   * - Setup
+     - ``func`` and ``bist`` setup -1.00 ns at slow on 327 endpoints, met at typical and fast; hold met
+       in every mode and corner
+     - The core clock is not yet met at 120 MHz at the slow corner. At typical and fast it is.
    * - Lane window
-     - -0.15 ns at slow on 4 of 11 lane endpoints, -0.007 ns at typical on one
-     - The 1.5 ns window is not yet met.
-   * - Slew, capacitance, fanout, antennas
-     - 1,374, 368 and 29 pins over at slow, and 318 nets over the antenna ratio
+     - -0.090 ns at slow on 4 of 11 lane endpoints
+     - The sign-off timing misses the 1.5 ns window at slow by 0.09 ns, with its 0.75 ns setup
+       uncertainty and a 5% derate on the bunch tree that ``lane_data`` and ``lane_clk`` share.
+   * - Slew and capacitance
+     - 12 slew and 34 capacitance pins over at slow, 5 capacitance pins at typical
      - Repair on the routed wires is still to come.
-   * - Bunch clock insertion and skew
-     - 3.636 ns and 1.146 ns at slow, 2.002 ns and 0.906 ns at fast (targets 3.5 ns and 0.6 ns)
-     - The insertion is inside every pin budget above, which counts from the pad.
+   * - Clock slew
+     - 286.6 ps at typical on 24 of 9,056 clock pins (limit 150 ps)
+     - A few registers see slow clock edges. Their hold is met.
    * - Power ratios
-     - idle 38.7%, partial 57.1% of full load
-     - Idle power is far above its target, see Power.
-   * - Shift-mode port skew
-     - 1.88 ns at slow on 21 of 40 port registers (limit 1.5 ns)
-     - Shift timing at the scan ports is not yet met.
+     - idle 24.9%, partial 52.5% of full load
+     - Idle power is above its target, see Power.

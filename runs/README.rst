@@ -302,6 +302,17 @@ decided something are in the records listed below the table.
      - not routed
      - 1.15 (tree stage)
 
+   * - eco-5
+     - ``94ec918``
+     - ECO stage, final database and finished GDS on a copy of route-18's routed database, twelve
+       threads; judged by the sign-off command in groups
+     - -1.000 (``func``, slow, the command's extraction); -0.422 in the stage's own nominal extraction
+     - -79.3 (``func``, slow)
+     - +0.036 (fast), met in every mode and corner
+     - none
+     - 0 router markers in both ECO rounds and three antenna rounds; 0 antenna nets
+     - 1.18 (sign-off placement figure)
+
 Records
 -------
 
@@ -309,7 +320,7 @@ Records
 * ``placement.rst``: placed timing, its causes and fixes.
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1 to cts-4),
   and the calibration of the clock wire estimate against extraction.
-* ``routing.rst``: global and detailed routing of route-1 to route-18, the packed fences that held
+* ``routing.rst``: global and detailed routing of route-1 to route-18 and eco-5, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing, and the
   reworked ECO stage (eco-2) with its trials on route-16.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads, route-16's
@@ -325,5 +336,5 @@ purple, standard cells in blue and the fences of the triplicated copies in white
 output buffers stand in the north-east and south-east corners, and the blocked slits between the
 SRAMs show as thin purple bands.
 
-``roc_chip_routed.png`` is signoff-1's finished GDS of route-3 (``flow/scripts/gds_picture.py`` with
-the kit's colour table): pads, seal ring, SRAMs, routing and metal fill.
+``roc_chip_routed.png`` is eco-5's finished GDS (``flow/scripts/gds_picture.py`` with the kit's
+colour table): pads, seal ring, SRAMs, routing and metal fill.

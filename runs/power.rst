@@ -608,6 +608,55 @@ so its scripts stay in the history at ``4bca480``, until a routed run with a mar
 judges it. Against route-18's own full load of 18.54 mW, hoist-3's idle and partial read 17.9% and
 46.5%.
 
+eco-5's final netlist
+---------------------
+
+``make check-power`` on eco-5's final netlist with its extracted parasitics (typical corner), the
+first routed database since signoff-2::
+
+    power: workload 22.1498 mW of standard cells
+    power: partial 11.6249 mW of standard cells
+    power: idle 5.5245 mW of standard cells
+    FAIL power partial: 11.6249 mW, 52.5% of full load 22.1498 mW (at most 40%)
+    FAIL power idle: 5.5245 mW, 24.9% of full load 22.1498 mW (at most 15%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - full load
+     - partial
+     - idle
+   * - clock tree cells
+     - 5.57
+     - 3.47
+     - 1.97
+   * - clock-net switching
+     - 5.42
+     - 3.34
+     - 1.87
+   * - clock gates
+     - 0.49
+     - 0.34
+     - 0.19
+   * - registers
+     - 8.59
+     - 3.46
+     - 0.98
+   * - combinational
+     - 2.07
+     - 0.99
+     - 0.50
+   * - ``core_clk`` / ``bunch_clk`` domains
+     - 13.99 / 7.99
+     - 7.62 / 3.98
+     - 2.84 / 2.68
+
+The figures are within 1% of signoff-2's (route-16, 22.195, 11.638 and 5.481 mW), so the ECO
+stage's changes since then moved power very little. Above the first gates the idle trees still hold
+33 core clock gates and 55 core registers, and 196 bunch clock gates and 219 bunch registers, the
+always-on receiver set among them.
+
 What is an estimate
 -------------------
 

@@ -12,12 +12,6 @@ outside the Makefile's stage stamps, so that the routing stage did not start aga
 routing bound. The
 database holds 1,679 router markers, and every check below reads that dirty routing.
 
-.. image:: roc_chip_routed.png
-   :width: 350
-
-The finished GDS: pads and seal ring, the twelve link FIFOs in two columns on the west, the two
-output buffers on the east, and the metal fill over the core.
-
 Sign-off command
 ----------------
 
@@ -187,3 +181,80 @@ database holds ``clock_bunch_test_0_net`` whole, with Metal2 from 1648.8 to 1734
 and after the ECO stage's router iterations that segment ends at 1663.2 um, 71 um short of its via to
 Metal3. The ECO stage routes only the nets whose pins changed, but its router repairs markers on
 every net nearby, and on the trunk's double-width wires it left 16 nets open.
+
+
+eco-5 judged check by check
+===========================
+
+eco-5 is the ECO stage of ``94ec918`` on a copy of route-18's routed database, with ``make final`` and
+``make finish-gds`` after it (``routing.rst``). The sign-off command judged it in four runs with
+``--only``, each with its own output folder, so there is no verdict on the whole and nothing was
+recorded in ``signoff.csv``. Left out were the checks that CI runs on every landing (lock, design,
+bench, coverage, mutants) and gatesim, rtl, size, frozen, rebuilt, levels, faults and record.
+
+.. image:: roc_chip_routed.png
+   :width: 350
+
+The finished GDS of eco-5: pads and seal ring, the twelve link FIFOs in two columns on the west, the
+two output buffers on the east, and the metal fill over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Checks
+     - Result
+   * - layout
+     - placement, macros, grid, routing, antenna, structure, crossings, equiv, goals
+     - all pass but routing's top layer item (the 'tool:' row) and goals, which needs the bench's
+       throughput figure that ``--only`` left out
+   * - timing
+     - slack, clocks, electrical, parasitics, corners, sdc, constrained, exceptions
+     - corners, sdc, constrained, exceptions and parasitics pass; slack, clocks and electrical below
+   * - power
+     - power, ir
+     - pass: 34.07 mW on the full-load run (typical), drop 0.18% on ``VDD`` and 0.22% on ``VSS``
+   * - decks
+     - drc, lvs
+     - had not ended when this record was written
+
+The command's timing figures, worst slack in ns (``bist`` equals ``func``)::
+
+    setup func   slow -0.9998   typ +0.0237   fast +0.1336
+    hold  func   slow +0.2048   typ +0.0967   fast +0.0363
+    setup shift  slow +2.7858   typ +5.8268   fast +7.0806
+    hold  shift  slow +0.2048   typ +0.0967   fast +0.0363
+    fail setup/func/slow_1p08V_125C: -0.99977 ns (at least 0), u_core.g_channel[0].u_channel.expire_limit_local[15]$_DFF_PN0_/Q
+      to u_core.g_channel[0].u_channel.g_link[1].u_link.u_read.g_pointer[0].u_copy/u_gate.u_cell/GATE; 327 of 29912 endpoints miss, by 79.31 ns in all
+    fail output_setup/func/slow_1p08V_125C: -0.090328 ns (at least 0), bunch_clk to lane_data[2]; 4 of 11 endpoints miss
+    fail slew/func/slow_1p08V_125C: 12 pins over; worst _63168_/C 4.011 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 34 pins over; worst scan_lockup_1_1/Q 366.9 fF (at most 300)
+    fail slew/func/typ_1p20V_25C (clocks): 286.64 ps (at most 150), 24 of 9056 pins over
+
+Shift hold, which missed by 1.816 ns in signoff-2, is met at every corner with the scan flops' data
+pins untimed in shift (``flow/sdc/shift.sdc``, proved by ``scripts/shift_data_pins.tcl``). Recovery,
+removal and hold are met in every mode. The setup, slew and capacitance misses share one cause: the
+ECO stage timed its slow corner on the nominal extraction, which the command scales by 1.12 for that
+corner, so the stage saw -0.42 ns and none of the 34 capacitance misses (``routing.rst``, eco-5).
+
+The project's own checks on eco-5, each run through its ``make`` target::
+
+    PASS tmr_spacing: worst 16.32 um (u_core.u_bist.u_address.g_copy[*].u_copy, copies 0 and 1), 0 cell pairs closer than 15 um, 0 incomplete groups
+    PASS bunch_clock slow: insertion 3.146 ns (at most 3.5), skew 0.384 ns (at most 0.6), 3401 sinks
+    PASS bunch_clock fast: insertion 1.449 ns (at most 3.5), skew 0.264 ns (at most 0.6), 3401 sinks
+    PASS lane_stages: the five output stages select on one net from the bunch_clk pad, each driving its own pad
+    PASS signal_layers: no signal or clock wire above Metal5, and every port shape above it on a bond pad
+    PASS gated_flops: 97.0% of flops behind clock gates (target at least 90%)
+    PASS reset_x 6_final: 800 samples over 5000 ns, every control output known
+    FAIL power partial: 11.6249 mW, 52.5% of full load 22.1498 mW (at most 40%)
+    FAIL power idle: 5.5245 mW, 24.9% of full load 22.1498 mW (at most 15%)
+    PASS scan: 4 chains, lengths 2263 2263 2263 2261, 13580 shift cycles
+    PASS bist: all 14 SRAMs pass March C- on 6_final.v
+    handoff_check: every view read
+
+    PASS utilization: 53.43% (target 53% +- 1), on route-18's floorplan
+    PASS shift_data_pins: every one of 9050 named data pins belongs to a mux-scan flop whose scan enable is 1 in shift
+
+The negative cases of the own checks (``make check-own-negative`` and the ``-fails`` targets) were not
+run on eco-5.
+

@@ -7,13 +7,14 @@ matches, and sends the records on four 8b/10b double-data-rate lanes with a forw
 slave reaches the configuration and counters, and a March C- BIST controller tests the fourteen SRAMs.
 The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The core runs at 120 MHz.
 
-![roc_chip, finished GDS of route-3](runs/roc_chip_routed.png)
+![roc_chip, finished GDS of eco-5](runs/roc_chip_routed.png)
 
-The design is not signed off and release 1.0 has not been made. The last sign-off run (signoff-2,
-on route-16) ended SIGNOFF FAIL, and `signoff/pending` lists every miss with its figure. Since then
-the ECO stage has been reworked. The last whole flow, route-18, routed to zero markers and stopped in
-the ECO stage's antenna round. Its causes are fixed, but no sign-off run has judged a database built
-with the fixes (`runs/routing.rst`).
+The design is not signed off and release 1.0 has not been made. The best database is eco-5: the ECO
+stage, final database and finished GDS of `94ec918` built on route-18's routed database, which the
+sign-off command judged check by check (`signoff run --only`, four groups) and the project's own
+checks judged in full. `signoff/pending` lists every miss with its figure. The ECO stage has since
+been changed to time its corners as the command does and to repair the setup misses left with
+buffers (`b0453bc`); no database built with that change has been judged yet (`runs/routing.rst`).
 
 ## Targets
 
@@ -25,21 +26,23 @@ with the fixes (`runs/routing.rst`).
 | Mutants caught (all, control) | 85%, 70% | 80% (24 of 30, missed), passed | `signoff run --only mutants` at `cdcea7e` |
 | Synthesized cells | at most 1.5 x 62,000 | 60,126 | synthesis report of route-3, `188f197` |
 | Utilization at RTL freeze (floorplan) | 53% | 53.43% | `scripts/utilization.tcl` on route-16's floorplan, signoff-2 |
-| Setup and hold, every mode, slow and fast | met | setup -4.315 ns and recovery -3.412 ns (func, slow); hold met in func, -1.816 ns in shift (slow), missed; route-17 after its ECO stage: setup -0.444 ns, hold +0.03 ns (func, slow, the stage's own extraction) | signoff-2; route-17 |
-| Lane window (review finding R12) | met | -0.073 ns at slow, missed | signoff-2 |
-| Slew, capacitance, fanout | no violation | 144 slew and 138 capacitance pins over at slow, fanout met, missed | signoff-2 |
-| Triplicated flops and clock gates apart | at least 15 um | 16.32 um; 114 other cell pairs closer, the ECO stage's hold buffers outside their fences (missed); 0 pairs on route-18 before the ECO stage and on a replay of its round 2 with the fixed legalization | `scripts/tmr_spacing.tcl`, route-17; route-18 |
-| Flops behind clock gates | at least 90% | 97.0% | `scripts/gated_flops.tcl`, signoff-2 |
-| Idle power against full load | at most 15% | 24.7% (5.481 of 22.195 mW, missed); 17.9% at the tree stage with a trial unit gate array, not in the flow (estimate, placement parasitics) | `scripts/power_workloads.sh`, signoff-2; hoist-3 |
-| Partial power against full load | at most 40% | 52.4% (11.638 of 22.195 mW, missed); 46.5% at the tree stage with the trial gate array (estimate) | `scripts/power_workloads.sh`, signoff-2; hoist-3 |
-| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.136 ns, 0.392 ns on the final database, every tree net extracted | `scripts/bunch_clock.tcl`, route-17 (`53a2a57`) |
-| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.452 ns, 0.245 ns, as above | as above |
-| Static IR drop | at most 2% per rail | 0.23% VDD, 0.21% VSS | signoff-1 |
-| Global routing overflow | none | none after 9 rounds (route-16, unit-gate RTL) | runs/routing.rst |
-| Detailed routing markers | none | 0 after 12 iterations (route-16) | runs/routing.rst |
-| DRC and LVS | clean | DRC 293 markers and Metal2 density 30.67% (min 35%); LVS 94 shorts (missed) | signoff-1 |
-| Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | signoff-2 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | signoff-1 |
+| Setup, every mode, slow and fast | met | func and bist -1.000 ns at slow (327 endpoints), +0.024 ns at typical, +0.134 ns at fast; shift +2.79 ns (missed) | eco-5 |
+| Hold, every mode, slow and fast | met | met: worst +0.036 ns (fast), +0.205 ns at slow; shift met at every corner | eco-5 |
+| Lane window (review finding R12) | met | -0.090 ns at slow on 4 of 11 lane endpoints, missed | eco-5 |
+| Slew, capacitance, fanout | no violation | 12 slew and 34 capacitance pins over at slow, 5 capacitance pins at typical; fanout met; missed | eco-5 |
+| Clock slew at typical | at most 150 ps | 286.6 ps on 24 of 9,056 clock pins, missed | eco-5 |
+| Triplicated flops and clock gates apart | at least 15 um | 16.32 um, no cell pair of sibling copies closer than 15 um | `scripts/tmr_spacing.tcl`, eco-5 |
+| Flops behind clock gates | at least 90% | 97.0% | `scripts/gated_flops.tcl`, eco-5 |
+| Idle power against full load | at most 15% | 24.9% (5.525 of 22.150 mW, missed); 17.9% at the tree stage with a trial unit gate array, not in the flow (estimate, placement parasitics) | `scripts/power_workloads.sh`, eco-5; hoist-3 |
+| Partial power against full load | at most 40% | 52.5% (11.625 of 22.150 mW, missed); 46.5% at the tree stage with the trial gate array (estimate) | `scripts/power_workloads.sh`, eco-5; hoist-3 |
+| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.146 ns, 0.384 ns, every tree net extracted | `scripts/bunch_clock.tcl`, eco-5 |
+| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.449 ns, 0.264 ns | as above |
+| Static IR drop | at most 2% per rail (1.6% at this level) | 0.18% VDD, 0.22% VSS | eco-5 |
+| Global routing overflow | none | none | route-18 |
+| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row) | eco-5 |
+| DRC and LVS | clean | not judged on eco-5 yet (its drc and lvs run had not ended); DRC 293 markers and LVS 94 shorts on route-3, missed | signoff-1 |
+| Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | eco-5 |
+| Sign-off verdict | SIGNOFF PASS | no whole run since signoff-2 (SIGNOFF FAIL); eco-5 judged check by check | eco-5 |
 
 Every figure names the run that made it. Results in runs/ name their commit. The sign-off command's
 top layer item counts the signal ports on the pads' bond pads (TopMetal2) as nets above Metal5, so
@@ -105,7 +108,10 @@ placement that meets its timing bound, global and detailed routing of the frozen
 or marker (route-8), the ECO stage's incremental routing (its DRT-1010 came from extraction in the
 same session), metal fill with at least one point of margin on every density rule (on route-3's GDS),
 the hand-off views and their read-back check, the pinout, the integration notes, and the project's
-own checks, each seen to fail on a bad input.
+own checks, each seen to fail on a bad input. On eco-5 hold is met in every mode and corner, shift
+timing is met, every net is routed without open or short, no net is over the antenna ratio, every
+loaded net has extracted parasitics, the triplicated copies stand 15 um apart, the bunch clock meets
+its insertion and skew, and the netlist is proved equal to the synthesized one.
 
 The RTL has changed since the freeze only in its clock gates and their enables: a unit gate per unit
 on the core trunk, with every group and copy gate below it and every disagreement term in its enable,
@@ -114,11 +120,17 @@ G7). Every bench run gives the same port traces as the frozen RTL.
 
 Open, with figures in `signoff/pending`:
 
-- Sign-off. signoff-2 (route-16) is the last run of the command with every check. route-17 rebuilt
-  the chip through the reworked ECO stage (setup -0.444 ns, hold +0.03 ns on its extracted wires) and
-  was judged only by `signoff run --only grid,routing,antenna`. route-18 stopped in the ECO stage
-  (runs/routing.rst), whose legalization and congested-guide faults are now fixed.
-- Power. Idle and partial miss their ratios (24.7% and 52.4% in signoff-2). A trial that moved 23
+- Setup. eco-5 misses setup in `func` and `bist` at slow by 1.00 ns on 327 endpoints, clock gate
+  enables at the end of long nets among them. The ECO stage had timed its slow corner on the nominal
+  extraction, where the command scales capacitance by 1.12, so it stopped at -0.42 ns by its own
+  reading. It now reads the scaled values and adds a round with buffers, which reached -0.025 ns on a
+  replay before routing. The same cause left 12 slew and 34 capacitance pins over their limits.
+- Clock slew at typical (286.6 ps on 24 pins, limit 150 ps), behind balancing buffers placed far from
+  their sinks.
+- The lane window misses by 0.090 ns at slow. Its launch runs through the bunch tree as data, so the
+  5% derate falls on about 7.4 ns of tree, mux and pad without common-path credit, against 0.75 ns
+  left after the setup uncertainty (design review R12).
+- Power. Idle and partial miss their ratios (24.9% and 52.5% on eco-5). A trial that moved 23
   core unit gates into an array at the hub of the core tree read 17.9% and 46.5% at the tree stage
   against route-18's 22.0% and 49.6% (estimates, `runs/power.rst`). It is not in the flow: its moved
   enables are likely to miss setup after routing (design review H1). What is left at idle with it is
