@@ -24,8 +24,11 @@ EDGE_SEAL = (39, 0)
 # 0.42 um, to spare the wires' capacitance. Metal1 keeps only 0.6 um so that
 # fill fits between the rails of filler cells, and Metal2 0.5 um so that it
 # fits between the wires of the logic, where Metal2 was short of the global
-# minimum of 35%. Metal3 to Metal5 fill is sparser because the pad ring
-# already covers about half of these layers and their global maximum is 60%.
+# minimum of 35%. Metal3 to Metal5 fill keeps 0.65 um from drawn metal, just
+# over the 0.6 um that wires wider than 10 um ask, and 1.6 um between boxes.
+# With 1.0 and 2.4 um, eco-5 read 24.8% of Metal3 in the 800 um window at
+# (1600, 1200) um against the local minimum of 25%, and 26.1% of Metal4; the
+# pad ring keeps the global figures well under their maximum of 60%.
 # TopMetal fill stays 3.05 um apart, as in the kit's own filler, because
 # exactly 3 um draws false spacing markers.
 METALS = {
@@ -33,11 +36,11 @@ METALS = {
                    boxes=[(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (1.0, 1.0)]),
     "Metal2": dict(layer=10, space=0.5, fill_space=0.5, trans_space=1.0,
                    boxes=[(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (5.0, 1.0), (1.0, 5.0), (1.0, 1.0)]),
-    "Metal3": dict(layer=30, space=1.0, fill_space=2.4, trans_space=1.0,
+    "Metal3": dict(layer=30, space=0.65, fill_space=1.6, trans_space=1.0,
                    boxes=[(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (1.0, 1.0)]),
-    "Metal4": dict(layer=50, space=1.0, fill_space=2.4, trans_space=1.0,
+    "Metal4": dict(layer=50, space=0.65, fill_space=1.6, trans_space=1.0,
                    boxes=[(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (1.0, 1.0)]),
-    "Metal5": dict(layer=67, space=1.0, fill_space=2.4, trans_space=1.0,
+    "Metal5": dict(layer=67, space=0.65, fill_space=1.6, trans_space=1.0,
                    boxes=[(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (1.0, 1.0)]),
     "TopMetal1": dict(layer=126, space=3.5, fill_space=3.05, trans_space=4.9,
                       boxes=[(10.0, 10.0), (5.0, 10.0), (10.0, 5.0), (5.0, 5.0)]),
