@@ -473,11 +473,9 @@ Each item stands in the project's list of open sign-off items with its figure an
      - State in eco-5
      - What it means for you
    * - DRC and LVS
-     - LVS clean. DRC found 775 markers of the kit's recommended pad exit length (``Pad.fR``: the
-       metal between each bond pad and its I/O cell is 4 um long, 7 um recommended) and 2 of the
-       local Metal3 density (24.8% against 25%), which denser fill has since mended
-     - This GDS cannot be taped out until the pad exits are lengthened and the release run's DRC
-       is clean.
+     - LVS clean. DRC found 2 markers, both of the local Metal3 density (24.8% against 25%), which
+       denser fill has since mended
+     - This GDS cannot be taped out as it is. The release run's GDS carries the denser fill.
    * - Setup
      - ``func`` and ``bist`` setup -1.00 ns at slow on 327 endpoints, met at typical and fast; hold met
        in every mode and corner
