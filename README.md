@@ -123,8 +123,9 @@ Open, with figures in `signoff/pending`:
 - Setup. eco-5 misses setup in `func` and `bist` at slow by 1.00 ns on 327 endpoints, clock gate
   enables at the end of long nets among them. The ECO stage had timed its slow corner on the nominal
   extraction, where the command scales capacitance by 1.12, so it stopped at -0.42 ns by its own
-  reading. It now reads the scaled values and adds a round with buffers, which reached -0.025 ns on a
-  replay before routing. The same cause left 12 slew and 34 capacitance pins over their limits.
+  reading. It now reads the scaled values and adds a round with buffers. Replayed on eco-5, that round
+  reached -0.025 ns before routing and -0.648 ns (TNS -8.0 ns, from -77.8 ns) once its 1,099 changed
+  nets were routed and extracted. The same cause left 12 slew and 34 capacitance pins over their limits.
 - Clock slew at typical (286.6 ps on 24 pins, limit 150 ps), behind balancing buffers placed far from
   their sinks.
 - The lane window misses by 0.090 ns at slow. Its launch runs through the bunch tree as data, so the
