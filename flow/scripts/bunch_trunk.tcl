@@ -157,7 +157,11 @@ while {$nets != {}} {
     }
   }
 }
-set fifo_macros [lsort -unique $fifo_macros]
+set by_name [dict create]
+foreach macro $fifo_macros {
+  dict set by_name [$macro getName] $macro
+}
+set fifo_macros [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 
 # Find the channels between the pin edges of facing FIFO rows: a row in MX
 # with pins on top below a row in R0 with pins at the bottom

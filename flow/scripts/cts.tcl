@@ -36,7 +36,13 @@ proc gated_nets_below {nets} {
       }
     }
   }
-  return [lsort -unique $found]
+  # Sort by name: the handles' text holds memory addresses, and sorting by
+  # it gave another tree order, and another tree, in every run
+  set by_name [dict create]
+  foreach net $found {
+    dict set by_name [$net getName] $net
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 set block [ord::get_db_block]
 set tree_roots $bunch_trunk::tap_nets
@@ -254,7 +260,12 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_gates_hung 0
-foreach gate [lsort -unique $sram_gates] {
+set by_name [dict create]
+foreach gate $sram_gates {
+  dict set by_name [$gate getName] $gate
+}
+set sram_gates [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
+foreach gate $sram_gates {
   set clock_pin [$gate findITerm CLK]
   set net [$clock_pin getNet]
   set chain {}
@@ -284,7 +295,7 @@ foreach gate [lsort -unique $sram_gates] {
     incr sram_gates_hung
   }
 }
-puts "SRAM clock gates hung higher in their subtree: $sram_gates_hung of [llength [lsort -unique $sram_gates]]"
+puts "SRAM clock gates hung higher in their subtree: $sram_gates_hung of [llength $sram_gates]"
 
 # Put the five lane output stages on one leaf buffer of their own, fed
 # from the net above the leaf of the first, so that lane_clk and
