@@ -382,8 +382,11 @@ The load check read every view of eco-5. In ``func`` and ``bist`` its flat timin
 -1.00 ns at slow, and no other mode or corner missed setup or hold, the figures of the sign-off
 command on the same database, so the netlist, parasitics and constraints time the chip as sign-off
 does. Through the slow timing model one board path misses: ``spi_miso`` against a 10 ns maximum delay, by
-0.77 ns, which the flat timing of the same database meets. Its cause has not been looked into, so
-time ``spi_miso`` from the netlist rather than from the model.
+0.77 ns, which the flat timing of the same database meets with 3.23 ns to spare. The constraint bounds
+the path from the core-domain response register to the pin and leaves the core clock's insertion out
+(``-ignore_clock_latency``). A timing model cannot leave it out, because its arc from ``core_clk`` to
+``spi_miso`` holds the insertion of about 4.0 ns at slow along with the 6.78 ns of the path itself.
+Time ``spi_miso`` from the netlist, or add the insertion to the budget when you use the model.
 
 Power
 =====
