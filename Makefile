@@ -99,7 +99,7 @@ place: $(RESULTS)/3_place.odb
 # Clock trees and the timing repair after them
 CTS_INPUTS = $(STAMPS)/place.sum flow/backend.mk flow/scripts/cts.tcl flow/scripts/clock_roots.tcl \
 	flow/scripts/clock_balance.tcl flow/scripts/bunch_trunk.tcl flow/scripts/fence_new_cells.tcl \
-	flow/scripts/fence_keep.tcl $(FLOW_SDC)
+	flow/scripts/fence_keep.tcl flow/scripts/gate_enables.tcl $(FLOW_SDC)
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call record_inputs,$(CTS_INPUTS))

@@ -418,6 +418,8 @@ report_clock_skew -hold
 report_tns
 report_wns
 report_worst_slack -min
+source $::env(FLOW_SCRIPTS)/gate_enables.tcl
+gate_enables::report 0.3 "before repair"
 
 # Repair setup, then hold at both corners
 repair_timing_helper -setup
@@ -453,6 +455,7 @@ check_placement -verbose
 report_tns
 report_wns
 report_worst_slack -min
+gate_enables::report 0.3 "after repair"
 report_metrics 4 "cts final"
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
