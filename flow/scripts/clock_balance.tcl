@@ -718,109 +718,15 @@ proc clock_balance::stages_for {delay} {
   return [expr {max(1, int(floor($delay / 0.18)))}]
 }
 
-# Predict the worst enable slack of each clock gate once the early branches
-# are delayed. A launching register of the tree that arrives before the aim
-# of delay_early is taken at the aim, and the gate's clock pin is taken to
-# stay where it is. The caller measures the tree first.
-proc clock_balance::enable_slack {aim} {
-  variable arrival
-  set block [ord::get_db_block]
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm GCLK] != "NULL"} {
-      set pin [sta::find_pin "[$inst getName]/GATE"]
-      if {$pin != "NULL"} {
-        lappend pins $pin
-      }
-    }
-  }
-  set ends [find_timing_paths -to $pins -path_delay max -group_path_count 100000 -endpoint_path_count 3]
-
-  # Read the path ends before anything else, which may free them
-  set rows {}
-  foreach end $ends {
-    lappend rows [list [get_property $end slack] [get_property $end endpoint] [get_property $end startpoint]]
-  }
-  set predicted [dict create]
-  foreach row $rows {
-    lassign $row slack gate_pin launch_pin
-    set gate [[sta::sta_to_db_inst [get_cells -of_objects $gate_pin]] getName]
-    if {[string first / [get_full_name $launch_pin]] >= 0} {
-      set clock_pin "[[sta::sta_to_db_inst [get_cells -of_objects $launch_pin]] getName]/CLK"
-      if {[info exists arrival(slow,$clock_pin)]} {
-        set slack [expr {$slack - max(0.0, $aim - $arrival(slow,$clock_pin))}]
-      }
-    }
-    if {![dict exists $predicted $gate] || $slack < [dict get $predicted $gate]} {
-      dict set predicted $gate $slack
-    }
-  }
-  return $predicted
-}
-
-# Delay the clock pin of each gate whose enable is predicted to miss a
-# target, by buffer stages ahead of the gate, as far as its subtree stays
-# 0.1 ns ahead of the latest sink of the tree. Done before delay_early, the
-# early branches below the gate then take that much less delay, so that
-# the gate's clock comes later while its registers keep their arrival.
-# A gate below one delayed in the same pass waits for the next pass.
-proc clock_balance::delay_gates {root port clock_name window target} {
-  variable children
-  variable latest
-  set order [measure $root $port $clock_name]
-  set block [ord::get_db_block]
-  set microns [$block getDbUnitsPerMicron]
-  set top $latest(slow,[$root getName])
-  set predicted [enable_slack [expr {$top - $window / 2.0}]]
-  set below {}
-  set added 0
-  foreach net $order {
-    set name [$net getName]
-    if {[dict exists $below $name]} {
-      foreach child $children($name) {
-        dict set below [[lindex $child 1] getName] 1
-      }
-      continue
-    }
-    foreach child $children($name) {
-      lassign $child iterm child_net
-      set inst [$iterm getInst]
-      set child_name [$child_net getName]
-      if {[[$inst getMaster] findMTerm GCLK] == "NULL" || [$inst isDoNotTouch]
-          || ![dict exists $predicted [$inst getName]] || $latest(slow,$child_name) < -1e8} {
-        continue
-      }
-      set slack [dict get $predicted [$inst getName]]
-      set room [expr {$top - 0.1 - $latest(slow,$child_name)}]
-      set delay [expr {min($room, $target - $slack)}]
-      if {$delay < 0.18} {
-        continue
-      }
-      set count [stages_for $delay]
-      lassign [$iterm getAvgXY] - x y
-      for {set stage 0} {$stage < $count} {incr stage} {
-        buffer_pin $iterm sg13g2_buf_2 [expr {$x / double($microns)}] [expr {$y / double($microns)}] clock_gate_delay
-        incr added
-      }
-      dict set below $child_name 1
-      puts [format "clock_balance: %s gate %s enable slack %.3f ns predicted, room %.3f ns, %d stages ahead of it" \
-        $clock_name [$inst getName] $slack $room $count]
-    }
-  }
-  puts [format "clock_balance: %s %d buffer stages ahead of clock gates whose enables fall short of %.2f ns" \
-    $clock_name $added $target]
-  return $added
-}
-
 # Put a buffer between one load pin and its net
-proc clock_balance::buffer_pin {iterm cell x y {name clock_early}} {
+proc clock_balance::buffer_pin {iterm cell x y} {
   set block [ord::get_db_block]
   set microns [$block getDbUnitsPerMicron]
   set net [$iterm getNet]
   set scratch [odb::dbNet_create $block clock_early_scratch]
   $iterm disconnect
   $iterm connect $scratch
-  set inst [buffer_net $scratch $cell $x $y $name]
+  set inst [buffer_net $scratch $cell $x $y clock_early]
   [$inst findITerm A] disconnect
   [$inst findITerm A] connect $net
   odb::dbNet_destroy $scratch
@@ -940,29 +846,10 @@ foreach kind {unit unit inner leaf} {
   puts "clock_balance: ${kind}s done after [expr {[clock seconds] - $clock_balance_start}] s"
 }
 
-# Balance each tree within a window of its latest sink
-set windows {clk_bunch 0.4 clk_core 0.45 clk_spi 0.45}
-
-# Delay the clock pins of gates whose enables would fall short once their
-# launching registers are delayed, ahead of the early branches. The target
-# covers what routing took from such an enable in route-18: the entry gate
-# of channel 2 had 0.08 ns at this stage and missed by 0.65 ns after the ECO
-# stage.
-set enable_target 0.7
-foreach {clock_name port root} $clock_trees {
-  for {set pass 0} {$pass < 3} {incr pass} {
-    sta::find_timing_cmd 1
-    if {[clock_balance::delay_gates $root $port $clock_name [dict get $windows $clock_name] $enable_target] == 0} {
-      break
-    }
-    estimate_parasitics -placement
-  }
-  puts "clock_balance: $clock_name gate clock pins done after [expr {[clock seconds] - $clock_balance_start}] s"
-}
-
 # Delay the early branches by buffer stages until every sink arrives
 # within the window of the latest. Moving branches cannot close the gap
 # between sinks on the roots and sinks below two gate levels.
+set windows {clk_bunch 0.4 clk_core 0.45 clk_spi 0.45}
 foreach {clock_name port root} $clock_trees {
   for {set round 0} {$round < 10} {incr round} {
     sta::find_timing_cmd 1
