@@ -620,44 +620,6 @@ proc clock_balance::buffer_for {load} {
   return sg13g2_buf_16
 }
 
-# Find the registers that launch a clock gate enable which would fall
-# short of a target once they are delayed to an aim: their clock pins,
-# as the measure names them. The caller measures the tree first.
-proc clock_balance::short_launchers {aim target} {
-  variable arrival
-  set block [ord::get_db_block]
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm GCLK] != "NULL"} {
-      set pin [sta::find_pin "[$inst getName]/GATE"]
-      if {$pin != "NULL"} {
-        lappend pins $pin
-      }
-    }
-  }
-  set ends [find_timing_paths -to $pins -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max [expr {$target + 2.0}]]
-
-  # Read the path ends before anything else, which may free them
-  set rows {}
-  foreach end $ends {
-    lappend rows [list [get_property $end slack] [get_property $end startpoint]]
-  }
-  set launchers [dict create]
-  foreach row $rows {
-    lassign $row slack launch_pin
-    if {[string first / [get_full_name $launch_pin]] < 0} {
-      continue
-    }
-    set clock_pin "[[sta::sta_to_db_inst [get_cells -of_objects $launch_pin]] getName]/CLK"
-    if {[info exists arrival(slow,$clock_pin)]
-        && $slack - max(0.0, $aim - $arrival(slow,$clock_pin)) < $target} {
-      dict set launchers $clock_pin 1
-    }
-  }
-  return $launchers
-}
-
 # Delay every branch whose sinks all arrive more than a window before the
 # latest sink of the tree by buffer stages, placed at the branch's input.
 # Early sinks on a net whose other loads are late go behind a buffer of
@@ -665,10 +627,7 @@ proc clock_balance::short_launchers {aim target} {
 # it is early as a whole, so that one buffer moves a whole gated subtree.
 # The mux selects of the lane output stages are never split from their
 # net, since the lane window needs them on one leaf.
-# Branches that hold a register launching a short enable are aimed at
-# the foot of the window rather than its middle, so that they come as
-# early as the window allows and their gates keep the difference.
-proc clock_balance::delay_early {root port clock_name window {enable_target 0.0}} {
+proc clock_balance::delay_early {root port clock_name window} {
   variable children
   variable sinks
   variable arrival
@@ -678,25 +637,6 @@ proc clock_balance::delay_early {root port clock_name window {enable_target 0.0}
   set block [ord::get_db_block]
   set microns [$block getDbUnitsPerMicron]
   set limit [expr {$latest(slow,[$root getName]) - $window}]
-
-  # Mark the nets whose subtrees hold a launcher of a short enable
-  set launchers [short_launchers [expr {$limit + $window / 2.0}] $enable_target]
-  set holds [dict create]
-  foreach net [lreverse $order] {
-    set name [$net getName]
-    set held 0
-    foreach iterm $sinks($name) {
-      if {[dict exists $launchers [pin_name $iterm]]} {
-        set held 1
-      }
-    }
-    foreach child $children($name) {
-      if {[dict get $holds [[lindex $child 1] getName]]} {
-        set held 1
-      }
-    }
-    dict set holds $name $held
-  }
   set shifted [dict create]
   set added 0
   foreach net $order {
@@ -714,71 +654,60 @@ proc clock_balance::delay_early {root port clock_name window {enable_target 0.0}
           || $latest(slow,$child_name) >= $limit || $latest(slow,$child_name) < -1e8} {
         continue
       }
-      set aim [expr {[dict get $holds $child_name] ? $limit : $limit + $window / 2.0}]
       lassign [$iterm getAvgXY] - x y
-      for {set stage 0} {$stage < [stages_for [expr {$aim - $latest(slow,$child_name)}]]} {incr stage} {
+      for {set stage 0} {$stage < [stages_for [expr {$limit + $window / 2.0 - $latest(slow,$child_name)}]]} {incr stage} {
         buffer_pin $iterm sg13g2_buf_2 [expr {$x / double($microns)}] [expr {$y / double($microns)}]
         incr added
       }
       dict set shifted $child_name 1
     }
-    # Group the early sinks apart from the early launchers of short enables
-    set early [dict create 0 {} 1 {}]
-    set early_latest [dict create 0 -1e9 1 -1e9]
-    set lane_net 0
+    set early {}
+    set early_latest -1e9
     foreach iterm $sinks($name) {
       set pin [pin_name $iterm]
       if {[[$iterm getMTerm] getName] == "S"} {
-        set lane_net 1
+        set early {}
         break
       }
       if {[info exists arrival(slow,$pin)] && $arrival(slow,$pin) < $limit} {
-        set kind [dict exists $launchers $pin]
         lassign [$iterm getAvgXY] - x y
-        dict lappend early $kind [list $iterm $x $y]
-        dict set early_latest $kind [expr {max([dict get $early_latest $kind], $arrival(slow,$pin))}]
+        lappend early [list $iterm $x $y]
+        set early_latest [expr {max($early_latest, $arrival(slow,$pin))}]
       }
     }
-    if {$lane_net} {
+    if {$early == {}} {
       continue
     }
-    foreach kind {0 1} {
-      set members_all [lsort -real -index 1 [dict get $early $kind]]
-      if {$members_all == {}} {
-        continue
+    set count [stages_for [expr {$limit + $window / 2.0 - $early_latest}]]
+    set early [lsort -real -index 1 $early]
+    set groups [expr {int(ceil([llength $early] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $early] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $early [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
+      set load 0.0
+      foreach member $members {
+        lassign $member iterm member_x member_y
+        set load [expr {$load + 0.004 + (abs($member_x - $x) + abs($member_y - $y)) / double($microns) * 1.6e-4}]
       }
-      set aim [expr {$kind ? $limit : $limit + $window / 2.0}]
-      set count [stages_for [expr {$aim - [dict get $early_latest $kind]}]]
-      set groups [expr {int(ceil([llength $members_all] / double($fanout_limit)))}]
-      set size [expr {int(ceil([llength $members_all] / double($groups)))}]
-      for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $members_all [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set x [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
-        set y [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
-        set load 0.0
-        foreach member $members {
-          lassign $member iterm member_x member_y
-          set load [expr {$load + 0.004 + (abs($member_x - $x) + abs($member_y - $y)) / double($microns) * 1.6e-4}]
-        }
-        set scratch [odb::dbNet_create $block clock_early_scratch]
-        foreach member $members {
-          [lindex $member 0] disconnect
-          [lindex $member 0] connect $scratch
-        }
-        set inst [buffer_net $scratch [buffer_for $load] [expr {$x / $microns}] [expr {$y / $microns}] clock_early]
-        [$inst findITerm A] disconnect
-        [$inst findITerm A] connect $net
-        odb::dbNet_destroy $scratch
+      set scratch [odb::dbNet_create $block clock_early_scratch]
+      foreach member $members {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $scratch
+      }
+      set inst [buffer_net $scratch [buffer_for $load] [expr {$x / $microns}] [expr {$y / $microns}] clock_early]
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $net
+      odb::dbNet_destroy $scratch
+      incr added
+      for {set stage 1} {$stage < $count} {incr stage} {
+        buffer_pin [$inst findITerm A] sg13g2_buf_2 [expr {$x / $microns}] [expr {$y / $microns}]
         incr added
-        for {set stage 1} {$stage < $count} {incr stage} {
-          buffer_pin [$inst findITerm A] sg13g2_buf_2 [expr {$x / $microns}] [expr {$y / $microns}]
-          incr added
-        }
       }
     }
   }
-  puts [format "clock_balance: %s %d buffer stages ahead of branches earlier than %.3f ns, %d short enable launchers" \
-    $clock_name $added $limit [dict size $launchers]]
+  puts [format "clock_balance: %s %d buffer stages ahead of branches earlier than %.3f ns" $clock_name $added $limit]
   return $added
 }
 
@@ -921,14 +850,10 @@ foreach kind {unit unit inner leaf} {
 # within the window of the latest. Moving branches cannot close the gap
 # between sinks on the roots and sinks below two gate levels.
 set windows {clk_bunch 0.4 clk_core 0.45 clk_spi 0.45}
-# Aim the registers that launch an enable with less slack than this at
-# the foot of the window. route-18 lost 0.73 ns on the channel 2 entry
-# gate's enable from this stage (+0.08 ns) to the ECO stage (-0.65 ns).
-set enable_target 0.7
 foreach {clock_name port root} $clock_trees {
   for {set round 0} {$round < 10} {incr round} {
     sta::find_timing_cmd 1
-    if {[clock_balance::delay_early $root $port $clock_name [dict get $windows $clock_name] $enable_target] == 0} {
+    if {[clock_balance::delay_early $root $port $clock_name [dict get $windows $clock_name]] == 0} {
       break
     }
     estimate_parasitics -placement
