@@ -302,6 +302,46 @@ decided something are in the records listed below the table.
      - not routed
      - 1.15 (tree stage)
 
+   * - gate-1
+     - ``07ad853``
+     - tree stage alone on the placement of route-18 (``35bb43a``), two threads; the unchanged stage
+     - +0.023 (``clk_core``); -0.98 before repair
+     - 0.00; -23.97 before repair
+     - +0.06 (flow's SRAM hold margin included)
+     - not routed
+     - not routed
+     - not measured
+   * - gate-2
+     - ``d071eb6`` (taken back in ``9ba2362``)
+     - tree stage alone on the placement of route-18, one thread; delay ahead of gates with short
+       enables
+     - +0.012 (``clk_core``); -0.94 before repair
+     - 0.00; -27.71 before repair
+     - +0.06 (flow's SRAM hold margin included)
+     - not routed
+     - not routed
+     - not measured
+   * - gate-3
+     - ``f39e548``
+     - tree stage alone on the placement of route-18, one thread; the unchanged stage with the list
+       of short gate enables, every figure as gate-1
+     - +0.023 (``clk_core``); -0.98 before repair
+     - 0.00; -23.97 before repair
+     - +0.06 (flow's SRAM hold margin included)
+     - not routed
+     - not routed
+     - not measured
+   * - gate-4
+     - ``c285259`` (taken back in ``62a9839``)
+     - tree stage alone on the placement of route-18, two threads; launchers of short enables aimed
+       at the foot of the balancing window
+     - +0.060 (``clk_core``); -0.98 before repair
+     - 0.00; -29.52 before repair
+     - +0.06 (flow's SRAM hold margin included)
+     - not routed
+     - not routed
+     - not measured
+
    * - eco-5
      - ``94ec918``
      - ECO stage, final database and finished GDS on a copy of route-18's routed database, twelve
@@ -319,7 +359,8 @@ Records
 * ``first_synthesis.rst``: cell count, ``PREFETCH_DEPTH`` and the power budget at first synthesis.
 * ``placement.rst``: placed timing, its causes and fixes.
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1 to cts-4),
-  and the calibration of the clock wire estimate against extraction.
+  the calibration of the clock wire estimate against extraction, and the clock gate enables against
+  the balancing stages (gate-1 to gate-4).
 * ``routing.rst``: global and detailed routing of route-1 to route-18 and eco-5, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing, and the
   reworked ECO stage (eco-2) with its trials on route-16.

@@ -435,3 +435,138 @@ loads spread over about 300 um and on two clock gates. The balancing stages adde
 cells against r10 (mostly ``sg13g2_buf_2``), and 558 more tree cells run ungated, whose power was not
 measured. The trees were not routed or extracted, and the shift-mode port-register skew of sign-off
 was not run.
+
+Clock gate enables against the balancing stages (gate-1 to gate-4)
+-------------------------------------------------------------------
+
+On route-18's routed chip the worst setup paths at slow end at ``GATE`` pins of ``sg13g2_slgcp_1``
+clock gates, and the ECO stage leaves the entry gate of channel 2 at about -0.65 ns. The gate's enable
+is checked at its own clock pin, while the registers that launch it are clocked at the foot of the
+balancing window, so every enable path loses the latency from the gate's clock pin to those
+registers. ``flow/scripts/gate_enables.tcl`` lists, after the tree, every gate whose worst enable has
+less than 0.3 ns of setup slack: the slack, the clock arrival at the gate (capture, early derate) and
+at the launching register (launch, late derate), their difference, and the balancing stages
+(``clock_early_*``) and gates on the register's clock path below the point that it shares with the
+gate's. The tree stage prints it before and after repair, and ``scripts/gate_enables.tcl`` prints it
+for a saved database (``GATES_DB``, ``GATES_RUN``). On gate-1 after repair::
+
+    gate_enables: gate-1 28 of 537 clock gate enables under 0.30 ns of setup slack
+    gate_enables: slack gate_clk launch_clk gap early_stages gates_between behind_gate gate launch
+    gate_enables:   0.023  2.186  3.866  1.680   5  2 no  u_core.u_builder.u_tracker_gate.u_cell/GATE ...
+    gate_enables:   0.051  1.739  3.945  2.206  19  0 no  u_core.g_channel[2].u_channel.g_link[0].u_link.u_read.u_unit_gate.u_cell/GATE u_core.u_bist_core_sync/sync_out$_DFF_PN0_/Q
+    gate_enables:   0.079  1.671  3.861  2.190   7  1 yes u_core.g_channel[2].u_channel.u_entry_gate.u_cell/GATE u_core.g_channel[2].u_channel.current_crossing_local[12]$_DFF_PN0_/Q
+    gate_enables:   0.090  2.639  3.868  1.229   3  2 no  u_core.u_builder.u_eligible_gate.u_cell/GATE ...
+
+The difference is the depth of the gate's own subtree. A gate on a leaf (the read pointer copies'
+gates) comes 0.8 ns ahead of the registers, and a unit gate 1.7 to 2.2 ns, since the nets below it
+carry up to three gate levels (channel 2's entry gate drives the flush gate, which drives a gate that
+synthesis inferred) and the registers beside those gates are delayed to meet the deepest of them. In
+gate-1 the chain of five stages below the entry gate (``clock_early_818`` to ``_642``) feeds only half
+of its subtree: the flush gate's half has no stage and ends within 0.19 ns of the core tree's latest
+effective sink (4.24 ns, set by the SRAM clock pins with their 0.5 ns lead). No delay is common to
+the whole subtree, so it cannot move above the gate. The launching registers of the listed gates sit
+at 3.82 to 3.95 ns, inside a window of 3.79 to 4.24 ns.
+
+Two changes were tried, each the tree stage alone on a copy of route-18's placement (``35bb43a``):
+
+* gate-2 (``d071eb6``) delays the clock pin of every gate whose enable is predicted under 0.7 ns, by
+  ``sg13g2_buf_2`` stages ahead of the gate, before the early branches are delayed and as far as the
+  gate's subtree stays 0.1 ns ahead of the latest sink. The 0.7 ns is route-18's loss on the entry
+  gate's enable from this stage (+0.08 ns) to the ECO stage. It put 415 stages ahead of 83 core
+  gates in three passes.
+* gate-4 (``c285259``) aims the branches and leaf groups that hold a register launching such an
+  enable (104 to 120 per round) at the foot of the window instead of its middle.
+
+gate-1 is the unchanged stage (``07ad853``) and gate-3 the unchanged stage with the list
+(``f39e548``). gate-3 reproduces every figure of gate-1, so gate-1's enable slacks before repair are
+taken from gate-3. Insertion and skew are the balancing step's own lines (5% late derate, core SRAM
+pins counted 0.5 ns late), setup and hold are the stage's figures with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - gate-1 / gate-3
+     - gate-2
+     - gate-4
+   * - Core tree at slow: insertion, skew (ns)
+     - 4.240, 0.450
+     - 4.251, 0.450
+     - 4.240, 0.450
+   * - Core tree at fast: insertion, skew (ns)
+     - 1.941, 0.353
+     - 1.988, 0.395
+     - 1.941, 0.353
+   * - Bunch tree at slow / fast: insertion, skew (ns)
+     - 3.403, 0.300 / 1.562, 0.242
+     - same as gate-1
+     - same as gate-1
+   * - SPI tree at slow / fast: insertion, skew (ns)
+     - 2.073, 0.304 / 0.876, 0.131
+     - same as gate-1
+     - same as gate-1
+   * - Delay stages (core, bunch, SPI)
+     - 1,354, 484, 5
+     - 1,188 + 415 ahead of gates, 484, 5
+     - 1,350, 484, 5
+   * - Setup WNS / TNS before repair (ns)
+     - -0.98 / -23.97
+     - -0.94 / -27.71
+     - -0.98 / -29.52
+   * - Hold worst slack before repair (ns)
+     - -2.81
+     - -2.81
+     - -2.81
+   * - Setup WNS / TNS after repair (ns)
+     - +0.023 / 0.00
+     - +0.012 / 0.00
+     - +0.060 / 0.00
+   * - Hold worst slack after repair (ns); hold cells in the database
+     - +0.06; 1,245
+     - +0.06; 1,285
+     - +0.06; 1,246
+   * - Gates under 0.3 ns of enable slack, before / after repair
+     - 69 / 28
+     - 65 / 26
+     - 72 / 24
+   * - Tracker gate of the builder, before / after repair (ns)
+     - -0.982 / +0.023
+     - -0.940 / +0.012
+     - -0.980 / +0.067
+   * - Eligible gate of the builder, before / after repair (ns)
+     - -0.665 / +0.090
+     - -0.442 / +0.148
+     - -0.670 / +0.085
+   * - Entry gate of channel 2, before / after repair (ns)
+     - -0.512 / +0.079
+     - -0.430 / +0.066
+     - -0.502 / +0.082
+   * - Read pointer copy 2 gate of link 2, channel 1, before / after repair (ns)
+     - -0.444 / +0.074
+     - -0.677 / +0.110
+     - -0.451 / +0.078
+
+Neither change helps, and neither is in the flow (taken back in ``9ba2362`` and ``62a9839``).
+In gate-2 the delayed gates' own registers launch the enables of neighbouring gates: the read pointer
+copies of one link drive the pointer copy gates of the next, and they came at 4.08 ns instead of
+3.86 ns, so those enables lost what the delayed gates gained (-0.677 ns against -0.444 ns) and TNS
+before repair grew by 3.7 ns. The entry gate of channel 2 gained one stage only (1.81 ns against
+1.67 ns), since its subtree had 0.19 ns of room. The stages ahead of the gates run whenever the clock
+does, and the fast corner's core skew grew by 42 ps. In gate-4 the window gives at most about 0.1 ns,
+since the launchers already sit near its foot, and the split groups did worse than that: the core sync
+register ``u_core.u_bist_core_sync/sync_out``, in a leaf group of its own, ended at 4.17 ns instead of
+3.94 ns and took the enables of three gates to -0.43 to -0.89 ns before repair. Why its chain came out
+longer was not traced. After repair every run ends within 0.05 ns of gate-1 on these enables, so the
+repair, not the tree, sets them at this stage.
+
+Within the balancing targets the tree stage cannot give these enables the time that routing takes
+(0.7 ns on the entry gate in route-18): that time is the depth of the gated subtrees. It has to come
+from a shallower subtree below the unit gates (fewer gate levels between a unit gate and its
+registers), from a useful skew on the launching registers that the window does not allow, or from
+the enable logic itself.
+
+Not run or not checked: none of the runs was routed or extracted, so the routed slack of the enables
+is not known for them. Clock slew is not reported by the stage and was not measured. gate-1 ran on
+two threads, gate-2 and gate-3 on one and gate-4 on two, and gate-3 matched gate-1 to the last digit
+printed. The repair's own count of hold buffers in gate-4 (310) disagrees with the 1,246 hold cells
+in its database, so the database count is given. Power was not measured.
