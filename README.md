@@ -15,6 +15,8 @@ sign-off command judged check by check (`signoff run --only`, four groups) and t
 checks judged in full. `signoff/pending` lists every miss with its figure. The ECO stage has since
 been changed to time its corners as the command does and to repair the setup misses left with
 buffers (`b0453bc`); no database built with that change has been judged yet (`runs/routing.rst`).
+The release build of `5da77d1` from a clean clone has reached the ECO stage; its sign-off runs are
+still to come.
 
 ## Targets
 
@@ -125,7 +127,11 @@ Open, with figures in `signoff/pending`:
   extraction, where the command scales capacitance by 1.12, so it stopped at -0.42 ns by its own
   reading. It now reads the scaled values and adds a round with buffers. Replayed on eco-5, that round
   reached -0.025 ns before routing and -0.648 ns (TNS -8.0 ns, from -77.8 ns) once its 1,099 changed
-  nets were routed and extracted. The same cause left 12 slew and 34 capacitance pins over their limits.
+  nets were routed and extracted, and a fourth round took it to -0.473 ns (TNS -7.3 ns). What is left
+  are clock gate enables launched by registers clocked 0.8 to 2.2 ns after their gate, the depth of
+  the gate's subtree, which the tree stage cannot give back inside its balance window (gate-1 to
+  gate-4, `runs/clock_trees.rst`). The same timing view left 12 slew and 34 capacitance pins over
+  their limits on eco-5.
 - Clock slew at typical (286.6 ps on 24 pins, limit 150 ps), behind balancing buffers placed far from
   their sinks.
 - The lane window misses by 0.090 ns at slow. Its launch runs through the bunch tree as data, so the
@@ -141,5 +147,7 @@ Open, with figures in `signoff/pending`:
 - Mutants. The draw stays at 24 of 30 (bar 85%); the survivors hold power-saving enables open, which
   the idle gate test catches and the sign-off bench, judging the ports alone, cannot (runs/mutants.rst).
 - The top layer item of the command counts the bond-pad ports (a 'tool:' row).
-- Release 1.0: a clean-checkout `make signoff` (about 5 hours of flow on twelve threads in route-18,
-  and about 3 hours of sign-off in signoff-2) and `signoff run --release` after it.
+- Release 1.0: a clean-checkout `make signoff` of `5da77d1` and `signoff run --release` on its
+  build. The flow took about 5 hours to the routed database and its ECO stage, with three rounds
+  and their incremental routing, more than 4 hours on twelve threads; the sign-off run takes about 3
+  hours more (signoff-2), so the release verdict is not yet recorded.
