@@ -23,6 +23,16 @@ set_propagated_clock [all_clocks]
 # rules. On eco-5, timed on the nominal values at both corners, the stage
 # ended at -0.42 ns where the command read -1.00 ns on the same database,
 # with 34 pins over their capacitance limit that the stage had not seen.
+proc read_routed_wires {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    if {$corner in {slow fast}} {
+      read_spef -corner $corner [file rootname $spef]_$corner.spef
+    } else {
+      read_spef -corner $corner $spef
+    }
+  }
+}
 proc time_routed_wires {odb name} {
   set spef $::env(RESULTS_DIR)/$name.spef
   set script $::env(OBJECTS_DIR)/$name.tcl
@@ -38,13 +48,7 @@ proc time_routed_wires {odb name} {
   close $file
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
     >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    if {$corner in {slow fast}} {
-      read_spef -corner $corner [file rootname $spef]_$corner.spef
-    } else {
-      read_spef -corner $corner $spef
-    }
-  }
+  read_routed_wires $name
   report_tns
   report_wns
   report_worst_slack -max
@@ -539,10 +543,26 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   # until they are routed and extracted. On eco-5 round 2's sizing reached
   # -0.117 ns before routing, and its 1,003 rerouted nets left -0.42 ns after
   # it, at clock gate enables at the end of long nets.
+  #
+  # The buffers of this round are placed on Steiner estimates of the changed
+  # nets rather than on their global routes. On the release build's round 3
+  # the buffering move stopped the stage (RSZ-0074) on a net whose global
+  # route reached one of its two loads: _085_ of a read pointer copy, moved
+  # when round 2's legalization freed 4,335 fence members, and sized up in
+  # the same pass. The estimate replaces every net's parasitics, so the
+  # extracted wires of round 2 are read again after it; the worst slack is
+  # printed before and after as the check that they were.
   if {[worst_slack -max] < 0} {
     hold_cells
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-      -repair_tns 100 -sequence "sizeup,swap,buffer" -max_passes 10
+    set read_slack [worst_slack -max]
+    estimate_parasitics -placement
+    read_routed_wires 5_4_eco_round2
+    puts [format "ECO: round 3 on Steiner estimates for changed nets; worst setup %.3f ns read, %.3f ns after reading the wires again" \
+      $read_slack [worst_slack -max]]
+    if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -repair_tns 100 -sequence "sizeup,swap,buffer" -max_passes 10} message]} {
+      puts "ECO: round 3 setup repair stopped ($message); the changes made before it are routed"
+    }
     size_for_limits
     repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
       -repair_tns 100 -max_passes 5
