@@ -544,24 +544,23 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   # -0.117 ns before routing, and its 1,003 rerouted nets left -0.42 ns after
   # it, at clock gate enables at the end of long nets.
   #
-  # The buffers of this round are placed on Steiner estimates of the changed
-  # nets rather than on their global routes. On the release build's round 3
-  # the buffering move stopped the stage (RSZ-0074) on a net whose global
-  # route reached one of its two loads: _085_ of a read pointer copy, moved
-  # when round 2's legalization freed 4,335 fence members, and sized up in
-  # the same pass. The estimate replaces every net's parasitics, so the
-  # extracted wires of round 2 are read again after it; the worst slack is
-  # printed before and after as the check that they were.
+  # The buffering move builds each net's tree from its global route, and
+  # stops the repair (RSZ-0074) when a load is off that route, as after a
+  # pass that sized the load up into another routing cell. On the release
+  # build's round 2 database it stopped on two nets at -0.44 and -0.43 ns;
+  # with the changed nets routed again globally between tries, the third
+  # try ended at -0.266 ns, before detailed routing.
   if {[worst_slack -max] < 0} {
     hold_cells
-    set read_slack [worst_slack -max]
-    estimate_parasitics -placement
-    read_routed_wires 5_4_eco_round2
-    puts [format "ECO: round 3 on Steiner estimates for changed nets; worst setup %.3f ns read, %.3f ns after reading the wires again" \
-      $read_slack [worst_slack -max]]
-    if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-      -repair_tns 100 -sequence "sizeup,swap,buffer" -max_passes 10} message]} {
-      puts "ECO: round 3 setup repair stopped ($message); the changes made before it are routed"
+    for {set try 1} {$try <= 6} {incr try} {
+      if {![catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -repair_tns 100 -sequence "sizeup,swap,buffer" -max_passes 10} message]} {
+        break
+      }
+      puts [format "ECO: round 3 setup repair stopped in try %d (%s) at %.3f ns; changed nets routed again globally" \
+        $try $message [worst_slack -max]]
+      global_route -end_incremental -allow_congestion
+      global_route -start_incremental -allow_congestion
     }
     size_for_limits
     repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
