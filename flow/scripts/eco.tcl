@@ -545,20 +545,33 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   # it, at clock gate enables at the end of long nets.
   #
   # The buffering move builds each net's tree from its global route, and
-  # stops the repair (RSZ-0074) when a load is off that route, as after a
-  # pass that sized the load up into another routing cell. On the release
-  # build's round 2 database it stopped on two nets at -0.44 and -0.43 ns;
-  # with the changed nets routed again globally between tries, the third
-  # try ended at -0.266 ns, before detailed routing.
+  # stops the repair (RSZ-0074) when a load is off that route. On the
+  # release build's round 2 database (twelve threads) it stopped on one
+  # unchanged net six times over, since routing the changed nets again
+  # leaves that net's route as it was. The net named in the message now has
+  # its driver connected again, which makes incremental global routing take
+  # it too.
   if {[worst_slack -max] < 0} {
     hold_cells
-    for {set try 1} {$try <= 6} {incr try} {
-      if {![catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-        -repair_tns 100 -sequence "sizeup,swap,buffer" -max_passes 10} message]} {
+    for {set try 1} {$try <= 10} {incr try} {
+      utl::teeStringBegin
+      set failed [catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -repair_tns 100 -sequence "sizeup,swap,buffer" -max_passes 10} message]
+      set output [utl::teeStringEnd]
+      if {!$failed} {
         break
       }
-      puts [format "ECO: round 3 setup repair stopped in try %d (%s) at %.3f ns; changed nets routed again globally" \
-        $try $message [worst_slack -max]]
+      set stale "none named"
+      if {[regexp {global routes for pin '[^']+' and net '([^']+)'} $output -> stale]} {
+        set net [[ord::get_db_block] findNet $stale]
+        if {$net != "NULL" && [$net getFirstOutput] != "NULL"} {
+          set driver [$net getFirstOutput]
+          $driver disconnect
+          $driver connect $net
+        }
+      }
+      puts [format "ECO: round 3 setup repair stopped in try %d (%s, net %s) at %.3f ns; that net and the changed nets routed again globally" \
+        $try $message $stale [worst_slack -max]]
       global_route -end_incremental -allow_congestion
       global_route -start_incremental -allow_congestion
     }
