@@ -352,6 +352,15 @@ decided something are in the records listed below the table.
      - none
      - 0 router markers in both ECO rounds and three antenna rounds; 0 antenna nets
      - 1.18 (sign-off placement figure)
+   * - release-1
+     - ``25efafe`` (release branch)
+     - the whole flow from a clean clone to the finished GDS and hand-off views, twelve threads
+     - -0.703 (``func``, slow, the ECO stage's extraction); -0.70 in the hand-off check's flat timing
+     - -13.9 (``func``, slow)
+     - +0.01 (slow, the ECO stage's extraction)
+     - none
+     - 0 router markers after the ECO stage's last round; 0 antenna nets
+     - not read yet
 
 Records
 -------
@@ -377,5 +386,5 @@ purple, standard cells in blue and the fences of the triplicated copies in white
 output buffers stand in the north-east and south-east corners, and the blocked slits between the
 SRAMs show as thin purple bands.
 
-``roc_chip_routed.png`` is eco-5's finished GDS (``flow/scripts/gds_picture.py`` with the kit's
+``roc_chip_routed.png`` is release-1's finished GDS (``flow/scripts/gds_picture.py`` with the kit's
 colour table): pads, seal ring, SRAMs, routing and metal fill.

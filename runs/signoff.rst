@@ -192,12 +192,6 @@ eco-5 is the ECO stage of ``94ec918`` on a copy of route-18's routed database, w
 recorded in ``signoff.csv``. Left out were the checks that CI runs on every landing (lock, design,
 bench, coverage, mutants) and gatesim, rtl, size, frozen, rebuilt, levels, faults and record.
 
-.. image:: roc_chip_routed.png
-   :width: 350
-
-The finished GDS of eco-5: pads and seal ring, the twelve link FIFOs in two columns on the west, the
-two output buffers on the east, and the metal fill over the core.
-
 .. list-table::
    :header-rows: 1
 
@@ -273,3 +267,31 @@ pad meets its I/O cell::
             fail rule/M3Fil.h: 2 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
             note: not counted: 775 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
+
+release-1: the release build
+============================
+
+release-1 is ``make signoff`` on a clean clone of the release commit, ``25efafe`` on the release
+branch (``5da77d1`` with the ECO stage's retry of ``693718c``), on twelve threads for the flow. It
+ran synthesis to detailed routing from an empty build folder, and the ECO stage twice: the first
+stopped in round 3 on RSZ-0074, and the second, after the retry was added, ended at -0.703 ns
+(TNS -13.9 ns) by its own extraction (``routing.rst``, release-1). The final database, the finished
+GDS, the hand-off views, the routed picture and the pinout were written from that database by
+``make finish-gds``, ``make handoff``, ``make routed-picture`` and ``make pinout``.
+
+.. image:: roc_chip_routed.png
+   :width: 350
+
+The finished GDS of release-1: pads and seal ring, the twelve link FIFOs in two columns on the west,
+the two output buffers on the east, and the metal fill over the core.
+
+``make handoff-check`` read every view (KLayout for the GDS, OpenROAD for the rest). Its flat timing
+of the netlist with each corner's parasitics and each mode's constraints gave::
+
+    func  slow  setup WNS -0.70 ns (TNS -14.37 ns), hold met
+    bist  slow  setup WNS -0.70 ns (TNS -13.30 ns), hold met
+    every other mode and corner: setup and hold met
+    handoff_check: every view read
+
+The sign-off runs on this build, ``make signoff`` (with ``--record``) and ``signoff run --release``
+beside it, started at 16:32 UTC.

@@ -7,7 +7,7 @@ matches, and sends the records on four 8b/10b double-data-rate lanes with a forw
 slave reaches the configuration and counters, and a March C- BIST controller tests the fourteen SRAMs.
 The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The core runs at 120 MHz.
 
-![roc_chip, finished GDS of eco-5](runs/roc_chip_routed.png)
+![roc_chip, finished GDS of the release build release-1](runs/roc_chip_routed.png)
 
 The design is not signed off and release 1.0 has not been made. The best database is eco-5: the ECO
 stage, final database and finished GDS of `94ec918` built on route-18's routed database, which the
