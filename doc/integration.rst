@@ -8,11 +8,9 @@ give it the bunch clock that they share, a core clock and an SPI master, and rea
 four double-data-rate lanes. This page tells you how to supply, start, configure and test it, what
 the board must meet at its pins, and which views you receive.
 
-The design is not signed off. The figures below come from eco-5, the ECO stage, final database and
-finished GDS built on route-18's routed database, which the sign-off command judged check by check
-(``signoff run --only``) without a verdict on the whole, and the hand-off views of that database are
-for trial integration only. The views of the release are written from the release run's database by the same
-commands. *Interface of roc_chip* remains the reference for every port, frame and register, and the
+The design is not signed off. The figures below come from release-1, the release build of ``make
+signoff`` from a clean checkout, and the hand-off views are written from its final database by
+``make handoff``. *Interface of roc_chip* remains the reference for every port, frame and register, and the
 tables here repeat only what you need to bring the chip up.
 
 Supplies and pads
@@ -308,7 +306,7 @@ Scan
 ----
 
 Every flop except the clock gates' latches is a scan flop, in four chains from ``scan_in[3:0]`` to
-``scan_out[3:0]``. Chains 0 to 2 hold 2,263 flops and chain 3 holds 2,261 in eco-5's final netlist, so a load takes about
+``scan_out[3:0]``. Chains 0 to 2 hold 2,263 flops and chain 3 holds 2,261 in the final netlist of release-1, so a load takes about
 113 us at the 20 MHz shift clock. To shift, set ``test_mode`` and ``scan_en`` to 1 and clock the chains
 from the ``bunch_clk`` pad at up to 20 MHz. Test mode clocks every domain from ``bunch_clk`` and takes
 each reset straight from its pad, so hold ``core_rst_n`` and ``bunch_rst_n`` high while you shift.
@@ -317,7 +315,7 @@ capture them are.
 
 ``make check-scan`` shifts a 1010 pattern, a walking one and a walking zero through all four chains of
 the final netlist and compares each output with its input one chain length earlier. It passed on
-eco-5's final netlist (13,580 shift cycles). Test patterns for capture are not part of this hand-off.
+the final netlist of release-1 (13,580 shift cycles). Test patterns for capture are not part of this hand-off.
 
 Memory BIST
 -----------
@@ -334,8 +332,8 @@ The BIST runs March C- over all fourteen SRAMs at once on ``core_clk`` at 120 MH
    overwrites them.
 
 If ``bist_mode`` falls during the run, the run stops and ``BIST_DONE`` stays 0. ``make check-bist``
-runs the whole test over SPI on the final netlist, and all fourteen SRAMs passed on eco-5's final
-netlist.
+runs the whole test over SPI on the final netlist, and all fourteen SRAMs passed on the final
+netlist of release-1.
 
 Hand-off views
 ==============
@@ -378,49 +376,51 @@ The timing models cover the functional mode only. In them ``lane_clk`` is an out
 like the four lanes, so you judge the lane window from the arcs of the five outputs. Time the shift
 and BIST modes, and any path inside the chip, from the netlist, parasitics and constraints.
 
-The load check read every view of eco-5. In ``func`` and ``bist`` its flat timing gave a setup WNS of
--1.00 ns at slow, and no other mode or corner missed setup or hold, the figures of the sign-off
-command on the same database, so the netlist, parasitics and constraints time the chip as sign-off
-does. Through the slow timing model one board path misses: ``spi_miso`` against a 10 ns maximum delay, by
-0.77 ns, which the flat timing of the same database meets with 3.23 ns to spare. The constraint bounds
-the path from the core-domain response register to the pin and leaves the core clock's insertion out
+The load check read every view of release-1. In ``func`` and ``bist`` its flat timing gave a setup
+WNS of -0.70 ns at slow, a clock gate enable in channel 2, and -0.09 ns on ``lane_data[2]``, and no
+other mode or corner missed setup or hold, as the sign-off command found on the same database. So the
+netlist, parasitics and constraints time the chip as sign-off does. Through the slow timing model one
+board path misses: ``spi_miso`` against its 10 ns maximum delay, by 1.13 ns. The constraint bounds the
+path from the core-domain response register to the pin and leaves the core clock's insertion out
 (``-ignore_clock_latency``). A timing model cannot leave it out, because its arc from ``core_clk`` to
-``spi_miso`` holds the insertion of about 4.0 ns at slow along with the 6.78 ns of the path itself.
-Time ``spi_miso`` from the netlist, or add the insertion to the budget when you use the model.
+``spi_miso`` holds the insertion of about 4 ns at slow along with the path itself. On eco-5 the flat
+timing met the same bound with 3.23 ns to spare where the model missed by 0.77 ns; the flat figure of
+this path was not read on release-1. Time ``spi_miso`` from the netlist, or add the insertion to the
+budget when you use the model.
 
 Power
 =====
 
-The figures are standard-cell power at the typical corner, from eco-5's final netlist with its
-extracted parasitics and the activity of the bench's workload runs (``make check-power``). SRAM and pad
-power are not included, and the SRAM figures rest on the kit's typical SRAM model, so treat them as
-estimates. Both ratios miss their targets.
+The figures are standard-cell power at the typical corner, from the final netlist of release-1 with
+its extracted parasitics and the activity of the bench's workload runs (``make check-power``, run by
+``make signoff``). SRAM and pad power are not included, and the SRAM figures rest on the kit's typical
+SRAM model, so treat them as estimates. Both ratios miss their targets.
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
      - Definition
-     - Power (eco-5)
+     - Power (release-1)
      - Share of full load
      - Target
    * - full load
      - all twelve links saturated, 1 MHz triggers
-     - 22.15 mW
+     - 22.22 mW
      - 100%
      - reference
    * - partial
      - three links, 100 kHz triggers
-     - 11.62 mW
-     - 52.5% (missed)
+     - 11.68 mW
+     - 52.6% (missed)
      - at most 40%
    * - idle
      - links sending idle characters, no triggers
-     - 5.52 mW
-     - 24.9% (missed)
+     - 5.57 mW
+     - 25.1% (missed)
      - at most 15%
 
-.. list-table:: Power by clock and cell class (eco-5, mW)
+.. list-table:: Power by clock and cell class (release-1, mW)
    :header-rows: 1
 
    * - Part
@@ -428,21 +428,21 @@ estimates. Both ratios miss their targets.
      - Partial
      - Idle
    * - ``core_clk`` domain
-     - 13.99
-     - 7.62
-     - 2.84
+     - 14.04
+     - 7.67
+     - 2.89
    * - ``bunch_clk`` domain
-     - 7.99
+     - 8.01
      - 3.98
-     - 2.68
+     - 2.69
    * - lane clock
      - 0.17
      - 0.02
      - 0.00
    * - clock tree cells and clock-net switching
-     - 10.98
-     - 6.81
-     - 3.84
+     - 11.02
+     - 6.85
+     - 3.87
    * - clock gates
      - 0.49
      - 0.34
@@ -452,17 +452,104 @@ estimates. Both ratios miss their targets.
      - 3.46
      - 0.98
    * - combinational logic
-     - 2.07
-     - 0.99
-     - 0.50
+     - 2.10
+     - 1.01
+     - 0.52
    * - leakage
      - 0.02
      - 0.02
      - 0.02
 
-The clock trees above the first clock gates run in every workload and take most of idle. In the
-full-load run the SRAMs add 0.36 mW (estimate) and the pads 11.74 mW. The sign-off command's own
-figure for the full-load run, SRAMs and pads included, is 34.07 mW.
+The units below sum the three channels. The shared trees are the clock buffers above the first
+clock gate that serve more than one unit.
+
+.. list-table:: Power by unit (release-1, mW)
+   :header-rows: 1
+
+   * - Unit
+     - Full load
+     - Partial
+     - Idle
+   * - channels 0 to 2, FIFO wrappers
+     - 0.85
+     - 0.31
+     - 0.13
+   * - channels 0 to 2, channel clock tree
+     - 0.92
+     - 0.67
+     - 0.33
+   * - channels 0 to 2, channel logic
+     - 1.42
+     - 1.30
+     - 0.34
+   * - channels 0 to 2, group select
+     - 0.28
+     - 0.20
+     - 0.00
+   * - channels 0 to 2, read sides
+     - 7.63
+     - 2.53
+     - 0.20
+   * - channels 0 to 2, receivers
+     - 2.81
+     - 1.35
+     - 0.86
+   * - channels 0 to 2, write sides
+     - 2.60
+     - 0.84
+     - 0.23
+   * - clocks and resets
+     - 0.10
+     - 0.10
+     - 0.10
+   * - command encoder
+     - 0.03
+     - 0.03
+     - 0.03
+   * - core top level
+     - 0.04
+     - 0.04
+     - 0.04
+   * - event builder
+     - 1.15
+     - 0.91
+     - 0.02
+   * - event queue
+     - 0.19
+     - 0.13
+     - 0.12
+   * - memory BIST
+     - 0.03
+     - 0.03
+     - 0.03
+   * - output buffers
+     - 0.31
+     - 0.03
+     - 0.00
+   * - output unit
+     - 1.06
+     - 0.50
+     - 0.43
+   * - registers and SPI
+     - 0.30
+     - 0.30
+     - 0.30
+   * - shared clock tree, bunch
+     - 0.64
+     - 0.64
+     - 0.64
+   * - shared clock tree, core
+     - 1.54
+     - 1.47
+     - 1.46
+   * - trigger decoder
+     - 0.32
+     - 0.31
+     - 0.31
+
+The clock trees above the first clock gates run in every workload and take most of idle, with the
+receivers' always-on capture, the registers and the trigger decoder. In the full-load run the SRAMs
+add 0.36 mW (estimate) and the pads 11.74 mW.
 
 Known limitations and open items
 ================================
@@ -473,26 +560,27 @@ Each item stands in the project's list of open sign-off items with its figure an
    :header-rows: 1
 
    * - Item
-     - State in eco-5
+     - State in release-1
      - What it means for you
    * - DRC and LVS
      - LVS clean. DRC found 2 markers, both of the local Metal3 density (24.8% against 25%), which
        denser fill has since mended
      - This GDS cannot be taped out as it is. The release run's GDS carries the denser fill.
    * - Setup
-     - ``func`` and ``bist`` setup -1.00 ns at slow on 327 endpoints, met at typical and fast; hold met
-       in every mode and corner
+     - ``func`` and ``bist`` setup -0.703 ns at slow on 86 endpoints (clock gate enables), met at
+       typical and fast; hold met in every mode and corner
      - The core clock is not yet met at 120 MHz at the slow corner. At typical and fast it is.
    * - Lane window
-     - -0.090 ns at slow on 4 of 11 lane endpoints
+     - -0.089 ns at slow on 4 of 11 lane endpoints
      - The sign-off timing misses the 1.5 ns window at slow by 0.09 ns, with its 0.75 ns setup
        uncertainty and a 5% derate on the bunch tree that ``lane_data`` and ``lane_clk`` share.
    * - Slew and capacitance
-     - 12 slew and 34 capacitance pins over at slow, 5 capacitance pins at typical
-     - Repair on the routed wires is still to come.
+     - 13 slew pins over at slow (worst 3.51 ns against 2.51 ns) and 1 capacitance pin (305.6 fF
+       against 300 fF), none at typical or fast
+     - A few nets switch slowly at the slow corner. Their timing is in the setup figure.
    * - Clock slew
-     - 286.6 ps at typical on 24 of 9,056 clock pins (limit 150 ps)
+     - 269.8 ps at typical on 7 of 9,056 clock pins (limit 150 ps)
      - A few registers see slow clock edges. Their hold is met.
    * - Power ratios
-     - idle 24.9%, partial 52.5% of full load
+     - idle 25.1%, partial 52.6% of full load
      - Idle power is above its target, see Power.
