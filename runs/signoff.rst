@@ -294,4 +294,72 @@ of the netlist with each corner's parasitics and each mode's constraints gave::
     handoff_check: every view read
 
 The sign-off runs on this build, ``make signoff`` (with ``--record``) and ``signoff run --release``
-beside it, started at 16:32 UTC.
+beside it, started at 16:32 UTC in the same clone, on six threads each.
+
+The release verdict
+-------------------
+
+``signoff run signoff/roc_chip.toml --release`` ended after 77 minutes::
+
+    SIGNOFF FAIL roc_chip (not signed off): 22 passed; failed: mutants, routing, drc, slack, clocks,
+      electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in release-1
+   * - slack
+     - ``func`` and ``bist`` setup -0.703 ns at slow (90 of 29,902 endpoints in ``func``, all clock gate
+       enables below -0.3 ns), +0.025 ns at typical, +0.134 ns at fast; lane window -0.089 ns at slow
+       on 4 of 11 lane endpoints; hold met everywhere (worst +0.079 ns at fast); shift setup +2.83 ns
+   * - clocks
+     - clock slew at typical 269.8 ps on 7 of 9,056 pins (limit 150 ps)
+   * - electrical
+     - 13 slew pins (worst 3.506 ns against 2.507 ns) and 1 capacitance pin (305.6 fF against 300 fF)
+       at slow, none at typical or fast
+   * - routing
+     - every item passes but ``top_layer``, which counts the 51 signal ports on their bond pads
+       (a 'tool:' row)
+   * - drc
+     - 0 markers on the kit's main deck and its density rules (591 rules); the one failing item asks
+       to remove the pending row of signoff-1's density misses, which the denser fill of ``4946e24``
+       mended. A release of over 10,000 cells leaves out the kit's extra rules, which the ``make
+       signoff`` run applies
+   * - lvs
+     - clean: 272,117 instances, 71,777 nets and 55 ports compared, no open or short
+   * - mutants
+     - 24 of 30 caught (80%, bar 85%), control logic 75% (bar 70%); survivors 11, 18, 23, 27 and 31
+       as in ``mutants.rst``
+   * - record
+     - fails against the committed ``signoff.csv`` of signoff-1 (setup -9.27 ns there, -0.70 ns here),
+       since the ``make signoff`` run that records this build ran beside it
+   * - lock
+     - not applicable in this clone, which has no locked folder beside it; ``signoff run --only lock``
+       passes on the same limits file in the working repository
+   * - power, ir
+     - pass: 34.13 mW on the full-load run at typical (SRAMs and pads included), drop 0.17% on
+       ``VDD`` and 0.22% on ``VSS``
+   * - every other check
+     - pass: design, bench (17 of 17), coverage (lines 98.8%, branches 97.9%), gatesim, size (60,306
+       cells synthesized), equiv, rtl, structure, crossings, placement, macros, grid, antenna,
+       parasitics, corners, sdc, constrained, exceptions, goals (999 words per 1000 cycles, die area)
+
+The project's own checks, run by ``make signoff`` on the same database::
+
+    PASS reset_x 6_final: 800 samples over 5000 ns, every control output known
+    PASS utilization: 53.43% (target 53% +- 1)
+    PASS gated_flops: 97.0% of flops behind clock gates (target at least 90%)
+    PASS tmr_spacing: worst 16.32 um (u_core.u_bist.u_address.g_copy[*].u_copy, copies 0 and 1), 0 cell pairs closer than 15 um, 0 incomplete groups
+    PASS bunch_clock slow: insertion 3.182 ns (at most 3.5), skew 0.415 ns (at most 0.6), 3401 sinks
+    PASS bunch_clock fast: insertion 1.446 ns (at most 3.5), skew 0.255 ns (at most 0.6), 3401 sinks
+    PASS signal_layers: no signal or clock wire above Metal5, and every port shape above it on a bond pad
+    PASS lane_stages: the five output stages select on one net from the bunch_clk pad, each driving its own pad
+    PASS shift_data_pins: every one of 9050 named data pins belongs to a mux-scan flop whose scan enable is 1 in shift
+    FAIL power partial: 11.6780 mW, 52.6% of full load 22.2166 mW (at most 40%)
+    FAIL power idle: 5.5722 mW, 25.1% of full load 22.2166 mW (at most 15%)
+    PASS scan: 4 chains, lengths 2263 2263 2263 2261, 13580 shift cycles on build/flow/results/ihp-sg13g2/roc_chip/base/6_final.v
+    bist: PASS, all 14 SRAMs pass March C-, BIST_FAIL 0000
+    PASS bist: all 14 SRAMs pass March C- on build/flow/results/ihp-sg13g2/roc_chip/base/6_final.v
+
+The negative cases of the scan, BIST and shift data pin checks (``-fails``) passed in the same run.
