@@ -9,42 +9,42 @@ The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The
 
 ![roc_chip, finished GDS of the release build release-1](runs/roc_chip_routed.png)
 
-The design is not signed off and release 1.0 has not been made. The best database is eco-5: the ECO
-stage, final database and finished GDS of `94ec918` built on route-18's routed database, which the
-sign-off command judged check by check (`signoff run --only`, four groups) and the project's own
-checks judged in full. `signoff/pending` lists every miss with its figure. The ECO stage has since
-been changed to time its corners as the command does and to repair the setup misses left with
-buffers (`b0453bc`); no database built with that change has been judged yet (`runs/routing.rst`).
-The release build of `5da77d1` from a clean clone has reached the ECO stage; its sign-off runs are
-still to come.
+The design is not signed off. Release 1.0 is the build release-1: a clean clone of `5da77d1`
+built from synthesis to the routed database, and its ECO stage, final database, finished GDS and
+hand-off views at `25efafe` on the branch `release-1.0` (`5da77d1` with one change to the ECO
+stage's third round; every earlier stage's inputs are the same, so the stages did not run again).
+`signoff run --release` on that build ended SIGNOFF FAIL: setup at slow, clock slew, slew and
+capacitance, the mutant draw, the top layer item (a 'tool:' row) and the record fail, and DRC and
+LVS are clean (`runs/signoff.rst`, release-1). `signoff/pending` lists every miss with its figure
+and cause.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload` on the RTL, `188f197` |
-| Bench runs passing on the RTL | all | 17 of 17 items | signoff-2 |
-| Line and branch coverage | 90% | passed | signoff-2 |
-| Mutants caught (all, control) | 85%, 70% | 80% (24 of 30, missed), passed | `signoff run --only mutants` at `cdcea7e` |
-| Synthesized cells | at most 1.5 x 62,000 | 60,126 | synthesis report of route-3, `188f197` |
-| Utilization at RTL freeze (floorplan) | 53% | 53.43% | `scripts/utilization.tcl` on route-16's floorplan, signoff-2 |
-| Setup, every mode, slow and fast | met | func and bist -1.000 ns at slow (327 endpoints), +0.024 ns at typical, +0.134 ns at fast; shift +2.79 ns (missed) | eco-5 |
-| Hold, every mode, slow and fast | met | met: worst +0.036 ns (fast), +0.205 ns at slow; shift met at every corner | eco-5 |
-| Lane window (review finding R12) | met | -0.090 ns at slow on 4 of 11 lane endpoints, missed | eco-5 |
-| Slew, capacitance, fanout | no violation | 12 slew and 34 capacitance pins over at slow, 5 capacitance pins at typical; fanout met; missed | eco-5 |
-| Clock slew at typical | at most 150 ps | 286.6 ps on 24 of 9,056 clock pins, missed | eco-5 |
-| Triplicated flops and clock gates apart | at least 15 um | 16.32 um, no cell pair of sibling copies closer than 15 um | `scripts/tmr_spacing.tcl`, eco-5 |
-| Flops behind clock gates | at least 90% | 97.0% | `scripts/gated_flops.tcl`, eco-5 |
-| Idle power against full load | at most 15% | 24.9% (5.525 of 22.150 mW, missed); 17.9% at the tree stage with a trial unit gate array, not in the flow (estimate, placement parasitics) | `scripts/power_workloads.sh`, eco-5; hoist-3 |
-| Partial power against full load | at most 40% | 52.5% (11.625 of 22.150 mW, missed); 46.5% at the tree stage with the trial gate array (estimate) | `scripts/power_workloads.sh`, eco-5; hoist-3 |
-| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.146 ns, 0.384 ns, every tree net extracted | `scripts/bunch_clock.tcl`, eco-5 |
-| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.449 ns, 0.264 ns | as above |
-| Static IR drop | at most 2% per rail (1.6% at this level) | 0.18% VDD, 0.22% VSS | eco-5 |
-| Global routing overflow | none | none | route-18 |
-| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row) | eco-5 |
-| DRC and LVS | clean | LVS clean; DRC 2 markers, both the local Metal3 density (24.8%, minimum 25%), missed; denser fill since reads 26.9% there (window probe) | eco-5 |
-| Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | eco-5 |
-| Sign-off verdict | SIGNOFF PASS | no whole run since signoff-2 (SIGNOFF FAIL); eco-5 judged check by check | eco-5 |
+| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload`, release-1 |
+| Bench runs passing on the RTL | all | 17 of 17 items | release-1 |
+| Line and branch coverage | 90% | 98.8% of lines, 97.9% of branches | release-1 |
+| Mutants caught (all, control) | 85%, 70% | 80% (24 of 30, missed), 75% | release-1 |
+| Synthesized cells | at most 1.5 x 62,000 | 60,306 | release-1 |
+| Utilization at RTL freeze (floorplan) | 53% | 53.43% | `scripts/utilization.tcl` on release-1's floorplan |
+| Setup, every mode, slow and fast | met | func and bist -0.703 ns at slow (90 endpoints, clock gate enables), +0.025 ns at typical, +0.134 ns at fast; shift +2.83 ns (missed) | release-1 |
+| Hold, every mode, slow and fast | met | met: worst +0.079 ns (fast), +0.204 ns at slow; shift met at every corner | release-1 |
+| Lane window (review finding R12) | met | -0.089 ns at slow on 4 of 11 lane endpoints, missed | release-1 |
+| Slew, capacitance, fanout | no violation | 13 slew pins and 1 capacitance pin over at slow, none at typical or fast; fanout met; missed | release-1 |
+| Clock slew at typical | at most 150 ps | 269.8 ps on 7 of 9,056 clock pins, missed | release-1 |
+| Triplicated flops and clock gates apart | at least 15 um | 16.32 um, no cell pair of sibling copies closer than 15 um | `scripts/tmr_spacing.tcl`, release-1 |
+| Flops behind clock gates | at least 90% | 97.0% | `scripts/gated_flops.tcl`, release-1 |
+| Idle power against full load | at most 15% | 25.1% (5.572 of 22.217 mW, missed); 17.9% at the tree stage with a trial unit gate array, not in the flow (estimate, placement parasitics) | `scripts/power_workloads.sh`, release-1; hoist-3 |
+| Partial power against full load | at most 40% | 52.6% (11.678 of 22.217 mW, missed); 46.5% at the tree stage with the trial gate array (estimate) | `scripts/power_workloads.sh`, release-1; hoist-3 |
+| Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.182 ns, 0.415 ns, every tree net extracted | `scripts/bunch_clock.tcl`, release-1 |
+| Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.446 ns, 0.255 ns | as above |
+| Static IR drop | at most 2% per rail (1.6% at this level) | 0.17% VDD, 0.22% VSS | release-1 |
+| Global routing overflow | none | none | release-1 |
+| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row) | release-1 |
+| DRC and LVS | clean | clean: 0 markers on the kit's main deck and density rules (a release leaves out the extra rules), LVS without open or short | release-1 |
+| Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | release-1 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (`signoff run --release`) | release-1 |
 
 Every figure names the run that made it. Results in runs/ name their commit. The sign-off command's
 top layer item counts the signal ports on the pads' bond pads (TopMetal2) as nets above Metal5, so
@@ -110,10 +110,11 @@ placement that meets its timing bound, global and detailed routing of the frozen
 or marker (route-8), the ECO stage's incremental routing (its DRT-1010 came from extraction in the
 same session), metal fill with at least one point of margin on every density rule (on route-3's GDS),
 the hand-off views and their read-back check, the pinout, the integration notes, and the project's
-own checks, each seen to fail on a bad input. On eco-5 hold is met in every mode and corner, shift
-timing is met, every net is routed without open or short, no net is over the antenna ratio, every
-loaded net has extracted parasitics, the triplicated copies stand 15 um apart, the bunch clock meets
-its insertion and skew, and the netlist is proved equal to the synthesized one.
+own checks, each seen to fail on a bad input. On release-1 hold is met in every mode and corner,
+shift timing is met, every net is routed without open or short, no net is over the antenna ratio,
+every loaded net has extracted parasitics, the triplicated copies stand 15 um apart, the bunch clock
+meets its insertion and skew, the GDS is clean on the kit's main and density decks and in LVS, and the
+netlist is proved equal to the synthesized one and to the RTL.
 
 The RTL has changed since the freeze only in its clock gates and their enables: a unit gate per unit
 on the core trunk, with every group and copy gate below it and every disagreement term in its enable,
@@ -122,22 +123,21 @@ G7). Every bench run gives the same port traces as the frozen RTL.
 
 Open, with figures in `signoff/pending`:
 
-- Setup. eco-5 misses setup in `func` and `bist` at slow by 1.00 ns on 327 endpoints, clock gate
-  enables at the end of long nets among them. The ECO stage had timed its slow corner on the nominal
-  extraction, where the command scales capacitance by 1.12, so it stopped at -0.42 ns by its own
-  reading. It now reads the scaled values and adds a round with buffers. Replayed on eco-5, that round
-  reached -0.025 ns before routing and -0.648 ns (TNS -8.0 ns, from -77.8 ns) once its 1,099 changed
-  nets were routed and extracted, and a fourth round took it to -0.473 ns (TNS -7.3 ns). What is left
-  are clock gate enables launched by registers clocked 0.8 to 2.2 ns after their gate, the depth of
-  the gate's subtree, which the tree stage cannot give back inside its balance window (gate-1 to
-  gate-4, `runs/clock_trees.rst`). The same timing view left 12 slew and 34 capacitance pins over
-  their limits on eco-5.
-- Clock slew at typical (286.6 ps on 24 pins, limit 150 ps), behind balancing buffers placed far from
-  their sinks.
-- The lane window misses by 0.090 ns at slow. Its launch runs through the bunch tree as data, so the
+- Setup. release-1 misses setup in `func` and `bist` at slow by 0.703 ns on 90 endpoints (eco-5:
+  1.00 ns on 327). Every endpoint below -0.3 ns is a clock gate enable launched by registers clocked
+  0.8 to 2.2 ns after their gate, the depth of the gate's subtree, which the tree stage cannot give
+  back inside its balance window (gate-1 to gate-4, `runs/clock_trees.rst`). The ECO stage's rounds on
+  extracted wires close about a third of what is left per round. In release-1 its third round stopped
+  on a stale global route (RSZ-0074) six times on one net; the stage now routes that net again
+  globally before the next try (`runs/routing.rst`, release-1), which no run has used yet. The same
+  timing view leaves 13 slew pins and 1 capacitance pin over their limits at slow.
+- Clock slew at typical (269.8 ps on 7 pins, limit 150 ps), behind balancing buffers placed far from
+  their sinks. Gathering the far sinks (slew-2, slew-3 on the branch `clock-slew`) raised the bunch
+  insertion toward its limit, so it is not in the flow.
+- The lane window misses by 0.089 ns at slow. Its launch runs through the bunch tree as data, so the
   5% derate falls on about 7.4 ns of tree, mux and pad without common-path credit, against 0.75 ns
   left after the setup uncertainty (design review R12).
-- Power. Idle and partial miss their ratios (24.9% and 52.5% on eco-5). A trial that moved 23
+- Power. Idle and partial miss their ratios (25.1% and 52.6% on release-1). A trial that moved 23
   core unit gates into an array at the hub of the core tree read 17.9% and 46.5% at the tree stage
   against route-18's 22.0% and 49.6% (estimates, `runs/power.rst`). It is not in the flow: its moved
   enables are likely to miss setup after routing (design review H1). What is left at idle with it is
@@ -147,7 +147,6 @@ Open, with figures in `signoff/pending`:
 - Mutants. The draw stays at 24 of 30 (bar 85%); the survivors hold power-saving enables open, which
   the idle gate test catches and the sign-off bench, judging the ports alone, cannot (runs/mutants.rst).
 - The top layer item of the command counts the bond-pad ports (a 'tool:' row).
-- Release 1.0: a clean-checkout `make signoff` of `5da77d1` and `signoff run --release` on its
-  build. The flow took about 5 hours to the routed database and its ECO stage, with three rounds
-  and their incremental routing, more than 4 hours on twelve threads; the sign-off run takes about 3
-  hours more (signoff-2), so the release verdict is not yet recorded.
+- The record check of the release run compared release-1 with `runs/signoff.csv` of signoff-1, since
+  the `make signoff` run that records release-1 ran beside it. The lock check was not applicable in
+  the release clone, which has no locked folder beside it.
