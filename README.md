@@ -114,7 +114,7 @@ own checks, each seen to fail on a bad input. On release-1 hold is met in every 
 shift timing is met, every net is routed without open or short, no net is over the antenna ratio,
 every loaded net has extracted parasitics, the triplicated copies stand 15 um apart, the bunch clock
 meets its insertion and skew, the GDS is clean on the kit's main and density decks and in LVS, and the
-netlist is proved equal to the synthesized one and to the RTL.
+netlist is proved equal to the synthesized one and matches the RTL in the command's rtl check.
 
 The RTL has changed since the freeze only in its clock gates and their enables: a unit gate per unit
 on the core trunk, with every group and copy gate below it and every disagreement term in its enable,
