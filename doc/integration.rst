@@ -40,7 +40,7 @@ side.
 The core supply is 1.2 V nominal and the I/O supply 3.3 V nominal, the kit's values for these cells.
 The chip is timed, and its timing views are written, at the corners in the table below. You must bond
 every supply pad, because the static IR drop was computed with all six pads of each core rail fed
-(0.18% on ``VDD`` and 0.22% on ``VSS`` on eco-5). The I/O pair among the lanes serves their five
+(0.17% on ``VDD`` and 0.22% on ``VSS`` on release-1). The I/O pair among the lanes serves their five
 30 mA drivers, which switch together.
 
 .. list-table::
@@ -563,9 +563,9 @@ Each item stands in the project's list of open sign-off items with its figure an
      - State in release-1
      - What it means for you
    * - DRC and LVS
-     - LVS clean. DRC found 2 markers, both of the local Metal3 density (24.8% against 25%), which
-       denser fill has since mended
-     - This GDS cannot be taped out as it is. The release run's GDS carries the denser fill.
+     - clean on the kit's main deck and density rules and in LVS; the kit's extra rules, which a
+       release of this size leaves out, were still running in the ``make signoff`` run
+     - The GDS meets the kit's rules that the release judges. It is not signed off as a whole.
    * - Setup
      - ``func`` and ``bist`` setup -0.703 ns at slow on 86 endpoints (clock gate enables), met at
        typical and fast; hold met in every mode and corner

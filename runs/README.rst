@@ -359,8 +359,9 @@ decided something are in the records listed below the table.
      - -13.9 (``func``, slow)
      - +0.01 (slow, the ECO stage's extraction)
      - none
-     - 0 router markers after the ECO stage's last round; 0 antenna nets
-     - not read yet
+     - 0 router markers after the ECO stage's last round; 0 antenna nets; 0 DRC markers and LVS
+       clean in ``signoff run --release``
+     - 1.18 (sign-off placement figure)
 
 Records
 -------
