@@ -363,3 +363,7 @@ The project's own checks, run by ``make signoff`` on the same database::
     PASS bist: all 14 SRAMs pass March C- on build/flow/results/ihp-sg13g2/roc_chip/base/6_final.v
 
 The negative cases of the scan, BIST and shift data pin checks (``-fails``) passed in the same run.
+
+When this record was written (18:20 UTC), the sign-off command of the ``make signoff`` run was still
+in the kit's extra DRC rules, so its verdict and the figures that ``--record`` writes into
+``signoff.csv`` are not recorded here, and ``signoff.csv`` still holds signoff-1's figures.
