@@ -23,6 +23,16 @@ set_propagated_clock [all_clocks]
 # rules. On eco-5, timed on the nominal values at both corners, the stage
 # ended at -0.42 ns where the command read -1.00 ns on the same database,
 # with 34 pins over their capacitance limit that the stage had not seen.
+proc read_routed_wires {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    if {$corner in {slow fast}} {
+      read_spef -corner $corner [file rootname $spef]_$corner.spef
+    } else {
+      read_spef -corner $corner $spef
+    }
+  }
+}
 proc time_routed_wires {odb name} {
   set spef $::env(RESULTS_DIR)/$name.spef
   set script $::env(OBJECTS_DIR)/$name.tcl
@@ -38,13 +48,7 @@ proc time_routed_wires {odb name} {
   close $file
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
     >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    if {$corner in {slow fast}} {
-      read_spef -corner $corner [file rootname $spef]_$corner.spef
-    } else {
-      read_spef -corner $corner $spef
-    }
-  }
+  read_routed_wires $name
   report_tns
   report_wns
   report_worst_slack -max
@@ -539,10 +543,25 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   # until they are routed and extracted. On eco-5 round 2's sizing reached
   # -0.117 ns before routing, and its 1,003 rerouted nets left -0.42 ns after
   # it, at clock gate enables at the end of long nets.
+  #
+  # The buffering move builds each net's tree from its global route, and
+  # stops the repair (RSZ-0074) when a load is off that route, as after a
+  # pass that sized the load up into another routing cell. On the release
+  # build's round 2 database it stopped on two nets at -0.44 and -0.43 ns;
+  # with the changed nets routed again globally between tries, the third
+  # try ended at -0.266 ns, before detailed routing.
   if {[worst_slack -max] < 0} {
     hold_cells
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-      -repair_tns 100 -sequence "sizeup,swap,buffer" -max_passes 10
+    for {set try 1} {$try <= 6} {incr try} {
+      if {![catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -repair_tns 100 -sequence "sizeup,swap,buffer" -max_passes 10} message]} {
+        break
+      }
+      puts [format "ECO: round 3 setup repair stopped in try %d (%s) at %.3f ns; changed nets routed again globally" \
+        $try $message [worst_slack -max]]
+      global_route -end_incremental -allow_congestion
+      global_route -start_incremental -allow_congestion
+    }
     size_for_limits
     repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
       -repair_tns 100 -max_passes 5
