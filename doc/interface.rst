@@ -163,11 +163,13 @@ rising edge of ``bunch_clk``. ``link_data[2k+1]`` carries the earlier bit of eac
 character is sent bit *a* first (the usual 8b/10b order ``abcdei fghj``).
 
 The receiver aligns on the comma K28.5 (either running disparity) at any bit offset. It declares the
-link aligned after two K28.5 characters at the same offset, and drops alignment after a K28.5 at a
-different offset or phase, or after four character errors within 64 characters counted from the first
-of them. A character error is a code or disparity error or a control character other than K28.5.
-``LINK_ALIGNED`` shows the state. Alignment is gated by ``LINK_ENABLE``: a disabled link writes
-nothing.
+link aligned after two K28.5 characters at the same offset. It drops the alignment after a K28.5 at a
+different offset or phase, and the K28.5 that drops the alignment counts as the first of the two. It
+also drops the alignment after four character errors within 64 characters, the first error's character
+included. Those 64 characters are counted from an error that arrives while no count runs, and the first
+error after them starts a new count. A character error is a code or disparity error or a control
+character other than K28.5. ``LINK_ALIGNED`` shows the state. A link disabled in ``LINK_ENABLE`` loses
+its alignment, reads 0 in ``LINK_ALIGNED`` and writes nothing.
 
 Characters after a K28.5 group into 32-bit hit words, four data characters to a word, first character
 in bits 31:24. Any number of K28.5 characters may stand between words. A K28.5 that arrives inside a
@@ -392,8 +394,8 @@ bit of each pair is launched on the rising edge of ``lane_clk`` and the second o
 
 When no word is ready, the lanes send K28.5. After four K28.5 characters in a row with still no word,
 the lanes stop: ``lane_clk`` and ``lane_data`` go low and stay low. When a word is ready again, the lanes
-start with two K28.5 characters at negative running disparity, then the words. At full load the lanes
-run 4 M words/s, so a full buffer drains in 128 us.
+start at negative running disparity with two K28.5 characters (``001111 1010``, then ``110000 0101``),
+then the words. At full load the lanes run 4 M words/s, so a full buffer drains in 128 us.
 
 Command lines
 =============
@@ -520,8 +522,9 @@ Registers
 Registers are 16 bits. Unused bits read 0 and ignore writes. Counters are 32 bits at two addresses:
 reading the low half copies the high half into a holding register, which the high address returns.
 All counters share the one holding register, so read the high half of a counter before the low half
-of another. A write of 1 to ``CONTROL.COUNTER_CLEAR`` clears every counter. Settings marked *bunch* are
-also held in the bunch domain, and an SPI write to them reaches it within about 17 crossings.
+of another. A write of 1 to ``CONTROL.COUNTER_CLEAR`` clears every counter. ``COUNTER_CLEAR`` leaves the
+holding register as it is. Settings marked *bunch* are also held in the bunch domain, and an SPI write
+to them reaches it within about 17 crossings.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -586,7 +589,7 @@ also held in the bunch domain, and an SPI write to them reaches it within about 
      - ``LINK_ALIGNED``
      - RO
      - 0
-     - One bit per link
+     - One bit per link, 0 for a disabled link
    * - 0x0A
      - ``LINK_ERROR``
      - RW1C
@@ -685,9 +688,10 @@ down; read 1 and write 0 down; read 0. Link FIFOs are written through port A's B
 through port B's, output buffers through their single port. ``STATUS.BIST_RUNNING`` is 1 for 5,132
 core cycles (2,560 writes, 2,560 reads and 12 cycles of setup and drain), then ``BIST_DONE`` rises and
 ``BIST_FAIL`` holds one bit for each SRAM that returned a wrong word. If ``bist_mode`` falls during the
-run, the run stops, ``BIST_RUNNING`` falls and ``BIST_DONE`` stays 0. While ``bist_mode`` is high the
-receivers write nothing, and the builder and output unit are held idle. The SRAM contents are lost:
-when ``bist_mode`` falls, every link FIFO and both buffers are flushed.
+run, the run stops, ``BIST_RUNNING`` falls and ``BIST_DONE`` stays 0. ``BIST_DONE`` and ``BIST_FAIL``
+keep their values until a ``BIST_START`` starts another run or the core is reset. While ``bist_mode`` is
+high the receivers write nothing, and the builder and output unit are held idle. The SRAM contents are
+lost: when ``bist_mode`` falls, every link FIFO and both buffers are flushed.
 
 Scan test
 =========
