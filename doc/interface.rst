@@ -756,6 +756,10 @@ Requests that meet
    * - Buffer change-over and the last word of the fill buffer
      - The change-over happens in the cycle after the 512th write, and the next word goes to the other
        buffer.
+   * - ``MAX_HITS`` write while an event is built
+     - The new value applies from the next hit word taken, and the hits taken before keep the outcome
+       of the old value. The trailer counts the hit words written, and its truncated flag is 1 if any
+       matching hit of the event was discarded.
    * - Forwarded BCR or ECR and an SPI command, on the same line or not
      - The forwarded command goes first unless the SPI frame has started.
    * - Forwarded BCR and ECR both waiting
@@ -765,6 +769,11 @@ Requests that meet
    * - ``CMD_PAYLOAD`` or ``CMD_ISSUE`` write while ``CMD_ISSUE[15]`` is 1
      - The write is ignored. Both registers keep the waiting command's fields, and no frame is sent for
        this write. The response is that of an executed write.
+   * - Bunch reset while an SPI command waits or is sent
+     - The frame on the line is cut. A command that the bunch side has not yet taken (it takes a
+       command about three crossings after the ``CMD_ISSUE`` write) is sent once after the reset, and
+       ``CMD_ISSUE[15]`` falls when that frame ends. A command already taken is dropped, and
+       ``CMD_ISSUE[15]`` falls a few core cycles after ``bunch_rst_n`` falls.
    * - BCR and TRIG in consecutive frames
      - The TRIG's trigger crossing is 4 - *L*, modulo 2^16.
    * - SPI frame in progress while the core is reset
