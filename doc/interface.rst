@@ -23,11 +23,12 @@ Ports
    * - ``core_clk``
      - in
      - own
-     - Core clock, 120 MHz.
+     - Core clock, 120 MHz within 0.5%.
    * - ``bunch_clk``
      - in
      - own
-     - Bunch clock, 40 MHz, shared with the front ends. Scan shift clock (20 MHz) in test mode.
+     - Bunch clock, 40 MHz within 0.5%, shared with the front ends. Scan shift clock (20 MHz) in test
+       mode.
    * - ``spi_sclk``
      - in
      - own

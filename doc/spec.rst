@@ -170,6 +170,17 @@ The three clocks come from their own pads and are mutually asynchronous.
 Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Timing closes at slow
 (1.08 V, 125 C) with 5% OCV, and hold also closes at fast.
 
+``core_clk`` and ``bunch_clk`` may each deviate by up to 0.5% from their frequency. The narrowest margin
+that this spends is the crossing tracker's (see Crossings). Each crossing number must stay at its
+synchronizer for two core periods after its bits have settled, and the bits settle within the 8 ns
+crossing bound, so a bunch period less 8 ns must be at least two core periods. That is 17 ns against
+16.67 ns at 40 and 120 MHz, and a bunch clock 0.5% fast with a core clock 0.5% slow takes 0.21 ns of
+the 0.33 ns. At 1% on both clocks it would take 0.42 ns, so 1% is not supported. A core clock 0.5%
+fast keeps its period (8.29 ns) above the 8 ns bound. The other margins counted in core cycles are
+wider: the wait of 16 core cycles before the settings restore, the expiry margin of 8 crossings and
+the lag of ``crossing_core`` (five core cycles, inside two crossings). A clock 0.5% fast takes 0.04 ns
+(core) or 0.13 ns (bunch) of its setup uncertainty.
+
 .. list-table::
    :header-rows: 1
 
@@ -240,9 +251,11 @@ of each other, so it sees one bit change at a time.
 
 The crossing counter is the exception. A BCR takes it from any value to 0, which changes many Gray
 bits at once, and one sample can mix old and new bits. The builder therefore loads ``crossing_core``
-only when the synchronizer has shown the same value in two consecutive core cycles. The bunch clock
-holds each value for three core cycles, so every value is accepted. ``crossing_core`` then lags the
-bunch counter by up to five core cycles, which is up to two crossings in its value.
+only when the synchronizer has shown the same value in two consecutive core cycles. A value's bits
+settle within 8 ns of its bunch edge and then hold for the rest of the bunch period, at least 17 ns,
+which takes in at least two core edges, so every value is accepted (see Clocks and modes for the
+clock tolerance that this allows). ``crossing_core`` then lags the bunch counter by up to five core
+cycles, which is up to two crossings in its value.
 
 The pointers of the link FIFOs, the queue and the output crossing are each triplicated as three
 ``roc_tmr_copy`` instances without a ``roc_tmr_reg`` around them. Every copy drives its own two-flop
