@@ -199,8 +199,32 @@ the lag of ``crossing_core`` (five core cycles, inside two crossings). A clock 0
      - The memory BIST runs at speed on ``clk_core``. Receivers write nothing and the builder and
        output unit are held idle.
 
-Each mode has its own SDC, and ``test_mode``, ``scan_en`` and ``bist_mode`` are set by case analysis in
-it.
+Each mode has its own SDC, which treats the mode pins as the table below shows. Where ``scan_en`` is not
+fixed, it is timed as an input from ``clk_bunch`` with no input delay, a maximum delay of 25 ns (one
+bunch period, clock latency ignored) to every flop and clock gate that it reaches, and no hold check,
+so that a change of ``scan_en`` settles before the next capture edge. The flow builds the chip with
+the implementation constraints, which fix only ``test_mode`` at 0 and time ``scan_en`` and
+``bist_mode`` in the same way. The mode SDCs are read by sign-off and for the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - func
+     - shift
+     - bist
+   * - ``test_mode``
+     - 0 by case analysis
+     - 1 by case analysis
+     - 0 by case analysis
+   * - ``scan_en``
+     - timed from ``clk_bunch``, at most 25 ns
+     - 1 by case analysis
+     - timed from ``clk_bunch``, at most 25 ns
+   * - ``bist_mode``
+     - 0 by case analysis
+     - 0 by case analysis
+     - 1 by case analysis
 
 Crossings
 ---------
