@@ -270,13 +270,13 @@ bits is either corrected to a wrong command or reported as uncorrectable.
    * - Code
      - Command
      - Action
-   * - ``10011``
+   * - ``11110``
      - IDLE
      - none
-   * - ``11100``
+   * - ``01101``
      - TRIG
      - push a trigger into the pending-event queue
-   * - ``01111``
+   * - ``10011``
      - BCR
      - clear the crossing counter, forward BCR on both command lines
    * - ``00000``
@@ -285,10 +285,16 @@ bits is either corrected to a wrong command or reported as uncorrectable.
 
 After a bunch reset the decoder hunts for frame alignment by shifting one bit at a time until it sees
 four consecutive exact IDLE frames at one phase. ``STATUS.TRIGGER_LOCKED`` then rises and commands are
-decoded. No rotation of IDLE is a code word. A frame at distance one from a code word is decoded as
-that command and counted in ``TRIGGER_CORRECTED_COUNT``. A frame at distance two or more from every
-code word is ignored and counted in ``TRIGGER_ERROR_COUNT``. Eight uncorrectable frames in a row drop
-the lock, and the decoder hunts again.
+decoded. No five bits taken across two consecutive code words at a wrong phase equal IDLE, so while
+the line carries valid frames the lock is taken only at the true phase. A frame at distance one from a
+code word is decoded as that command and counted in ``TRIGGER_CORRECTED_COUNT``. A frame at distance
+two or more from every code word is ignored and counted in ``TRIGGER_ERROR_COUNT``. Eight frames in a
+row that are not exact code words, corrected or uncorrectable, drop the lock, and the decoder hunts
+again.
+
+Bit errors can make the hunt lock at a wrong phase. At every wrong phase an IDLE frame reads as a
+corrected TRIG or BCR, so such a lock drops after at most eight IDLE frames in a row, and the commands
+decoded until then are wrong.
 
 Crossing *n* is the bunch period that begins with the rising edge at which the crossing counter takes
 the value *n*. A TRIG frame whose last bit is sampled at the edge that begins crossing *n* has the

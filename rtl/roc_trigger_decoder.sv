@@ -23,13 +23,15 @@ module roc_trigger_decoder (
   output logic        trigger_error_toggle
 );
 
-  localparam logic [4:0] CODE_IDLE = 5'b10011;
-  localparam logic [4:0] CODE_TRIG = 5'b11100;
-  localparam logic [4:0] CODE_BCR  = 5'b01111;
+  // No five bits taken across two valid frames at a wrong phase equal IDLE, so the hunt can lock only
+  // at the true phase.
+  localparam logic [4:0] CODE_IDLE = 5'b11110;
+  localparam logic [4:0] CODE_TRIG = 5'b01101;
+  localparam logic [4:0] CODE_BCR  = 5'b10011;
   localparam logic [4:0] CODE_ECR  = 5'b00000;
 
-  localparam int LOCK_FRAMES  = 4;
-  localparam int UNLOCK_ERRORS = 8;
+  localparam int LOCK_FRAMES   = 4;
+  localparam int UNLOCK_FRAMES = 8;
 
   // Sample the trigger line
   logic [4:0] frame;
@@ -107,6 +109,8 @@ module roc_trigger_decoder (
   );
 
   // Hunt for the frame and keep the lock
+  // Drop the lock after eight frames in a row that are not exact code words, corrected ones included,
+  // because at every wrong phase an IDLE frame reads as a corrected TRIG or BCR.
   logic       lock_update;
   logic       locked_next;
   logic [2:0] run_count_next;
@@ -129,9 +133,9 @@ module roc_trigger_decoder (
       end else begin
         run_count_next = run_count + 3'd1;
       end
-    end else if (frame_near) begin
+    end else if (frame_exact) begin
       run_count_next = 3'd0;
-    end else if (run_count == 3'(UNLOCK_ERRORS - 1)) begin
+    end else if (run_count == 3'(UNLOCK_FRAMES - 1)) begin
       locked_next = 1'b0;
       run_count_next = 3'd0;
     end else begin
