@@ -237,7 +237,7 @@ The chip's own receive latency *R* is 24 crossings (``RECEIVE_LATENCY``). It cov
 word (20 crossings), decoding, the SRAM write and the pointer synchronization. A link is complete for a
 trigger crossing *T* once its FIFO has shown a hit newer than *T*, once it holds nothing and the
 receive horizon (crossing counter minus *B* minus *R*) has passed *T*, or once the event carries the
-link's flushed flag.
+link's flushed flag. A link that is complete stays complete until the event ends.
 
 The trigger latency *L* (``TRIGGER_LATENCY``) and *B* must satisfy both
 
@@ -311,6 +311,10 @@ Events
 The builder takes the oldest pending trigger and writes one record for it into the fill buffer: a
 header, then the matching hits of the enabled links in link order, then a trailer. A hit matches when
 its 16-bit crossing number equals the trigger crossing. Within a link, hits keep their arrival order.
+A hit whose first character starts more than *B* crossings after its crossing is written into its record
+only if it reaches the chip while its link is not yet complete for that trigger (see Receive latency
+and configuration rule). It then stands among the hits of its own link, behind the ones that arrived
+before it, and never behind a hit of a higher link. Otherwise it is discarded as expired.
 Events leave in trigger order. At most ``MAX_HITS`` hit words are written for an event. Further
 matching hits are discarded, counted in ``TRUNCATED_HIT_COUNT``, and the trailer's truncated flag is set.
 

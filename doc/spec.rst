@@ -2034,6 +2034,21 @@ lowest channel whose lower channels are all complete and empty, so links are vis
 channel ``roc_group_select`` takes a word from the lowest link whose lower links are complete, without a
 bubble when the link changes.
 
+A link that has been complete once stays complete until the event ends. Completion by the horizon is
+the only term that could fall again, when a hit later than *B* reaches an empty link, and that word
+would then be taken from a link that the builder had already passed, or pushed into the transport
+register after the builder had left the channel. It is left in the FIFO instead and expires with the
+next event.
+
+The transport and skid registers hold a word only while the event that it was matched for is current
+in the channel. The group select drops them when the channel's ``current_valid`` falls, and the builder
+is idle for at least one cycle between two events, so no word outlives its event, whether the event
+ends with its trailer or is abandoned when ``bist_mode`` rises. The builder takes transport words only
+after its header, when every channel already shows the new ``current_crossing``, so every word that it
+takes was matched against its own current crossing, and its assertion on the stamp of each taken word
+checks this. A link
+flush leaves the words in transport, which were read before it and belong to the current event.
+
 Link FIFO read side
 -------------------
 

@@ -34,6 +34,7 @@ module roc_group_select #(
   logic [15:0] crossing_q;
   logic        horizon_passed_q;
   logic        complete_q;
+  logic [3:0]  done_q;
   logic        settled;
   logic        clk_event;
 
@@ -79,18 +80,24 @@ module roc_group_select #(
       crossing_q       <= '0;
       horizon_passed_q <= 1'b0;
       complete_q       <= 1'b0;
+      done_q           <= '0;
     end else begin
       valid_q          <= current_valid;
       crossing_q       <= current_crossing;
       horizon_passed_q <= older(current_crossing, horizon);
       complete_q       <= settled && (&complete_now) && (count_next == 2'd0);
+      done_q           <= settled ? complete_now : '0;
     end
   end
 
   assign settled = current_valid && valid_q && (current_crossing == crossing_q);
 
   // Pick the lowest incomplete link
-  assign complete_now = ~link_enable | {4{flushed}} | head_newer | (~buffered & {4{horizon_passed_q && settled}});
+  // A link stays complete for the rest of the event. A hit that reaches an empty link after the
+  // horizon has passed would otherwise make it incomplete again after the builder has left the
+  // channel, and its word would wait in the transport register for a later event.
+  assign complete_now = ~link_enable | {4{flushed}} | head_newer | (~buffered & {4{horizon_passed_q && settled}}) |
+                        done_q;
   assign incomplete   = ~complete_now;
   assign selected     = incomplete & (~incomplete + 4'd1);
 
@@ -113,7 +120,9 @@ module roc_group_select #(
   end
 
   // Update transport and skid
-  assign count_next     = count_q + {1'b0, push} - {1'b0, pop};
+  // Words wait only while their event is current. The builder is idle for at least one cycle
+  // between events, so an event that ends or is abandoned leaves no word for the next one.
+  assign count_next     = current_valid ? count_q + {1'b0, push} - {1'b0, pop} : 2'd0;
   assign load_transport = (push && (count_q == 2'd0 || (count_q == 2'd1 && pop))) || (pop && count_q == 2'd2);
   assign load_skid      = push && (count_q == 2'd1) && !pop;
 
@@ -179,11 +188,11 @@ module roc_group_select #(
     end
   end
 
-  assign transport_valid  = (count_q != 2'd0);
+  assign transport_valid  = current_valid && (count_q != 2'd0);
   assign transport_link   = 4'(CHANNEL * 4) + {2'b00, transport_index_q};
   assign transport_age    = transport_age_q;
   assign channel_waiting  = transport_valid || (|head_match);
   assign channel_complete = complete_q && settled;
-  assign busy             = valid_q || transport_valid;
+  assign busy             = valid_q || (count_q != 2'd0);
 
 endmodule
