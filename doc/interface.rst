@@ -309,7 +309,9 @@ Events
 ======
 
 The builder takes the oldest pending trigger and writes one record for it into the fill buffer: a
-header, then the matching hits of the enabled links in link order, then a trailer. A hit matches when
+header, then the matching hits of the enabled links in link order, then a trailer. It reads
+``LINK_ENABLE`` when it takes the trigger and uses that value for the whole event, in the header and
+for every link. A hit matches when
 its 16-bit crossing number equals the trigger crossing. Within a link, hits keep their arrival order.
 A hit whose first character starts more than *B* crossings after its crossing is written into its record
 only if it reaches the chip while its link is not yet complete for that trigger (see Receive latency
@@ -767,6 +769,12 @@ Requests that meet
        this write. The response is that of an executed write.
    * - BCR and TRIG in consecutive frames
      - The TRIG's trigger crossing is 4 - *L*, modulo 2^16.
+   * - ``LINK_ENABLE`` write while an event is being built
+     - The event keeps the value that the builder read when it took the trigger. The new value applies
+       from the first event that the builder starts after the write has been executed, a few core
+       cycles after the frame's 32nd rising ``spi_sclk``. The receivers follow about 17 crossings
+       later (see Registers), and a link that the write enables must align again before it writes,
+       so an event can show a link as enabled whose hits of that crossing were never written.
    * - SPI frame in progress while the core is reset
      - The frame completes on the SPI side and is dropped. The next frame's response reads
        ``CORE_RESET``.

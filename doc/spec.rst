@@ -473,9 +473,11 @@ The builder moves one hit word per core cycle while a matching word waits at som
 head. A matched hit reaches the output buffer at most seven core cycles after it becomes takeable when
 nothing else competes.
 
-An event starts when the builder pops the queue head. Each channel registers the builder's event view
-(``current_valid``, ``current_crossing``, ``expire_limit``, ``horizon``, the crossing counter) and its
-link enables at its entry, because these wires cross most of the channel and would otherwise fall in
+An event starts when the builder pops the queue head and takes ``LINK_ENABLE`` with it. The header and
+every channel use that one value for the whole event, so a write to ``LINK_ENABLE`` never changes the
+links of an event in progress. Each channel registers the builder's event view (``current_valid``,
+``current_crossing``, ``expire_limit``, ``horizon``, the crossing counter) and the event's link enables
+at its entry, because these wires cross most of the channel and would otherwise fall in
 the read side's compare and pop path. The channels therefore see the new ``current_crossing`` two cycles
 after the pop and need up to three more cycles to settle ``link_flushed`` and ``channel_complete`` for
 it. The builder waits four cycles after ``current_valid`` rises before it writes the header, and takes
@@ -1876,7 +1878,7 @@ Settings
      - Domain
    * - ``link_enable_core[11:0]``
      - ``u_registers``
-     - channels, builder, ``u_bunch_settings``
+     - builder, ``u_bunch_settings``
      - core
    * - ``latency_core[9:0]``, ``bound_core[7:0]``
      - ``u_registers``
@@ -1934,6 +1936,8 @@ channel:
 * ``expire_limit[15:0]`` = the current event's crossing while one is being built, else the queue head's
   crossing when the queue is not empty, else ``crossing_core`` - ``latency_core`` - 8
 * ``current_valid`` and ``current_crossing[15:0]``, the event being built
+* ``event_link_enable[11:0]``, the value of ``link_enable_core`` that the builder took at the pop of
+  that event, on each channel's ``link_enable_core`` port
 * ``crossing_fresh``, high while the three values above follow the counter (see Crossing tracker)
 
 Each channel returns ``attention_core`` and ``view_awake``, and ``u_queue`` returns ``activity_core``,

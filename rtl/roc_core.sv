@@ -79,6 +79,7 @@ module roc_core #(
   logic [15:0] expire_limit;
   logic        current_valid;
   logic [15:0] current_crossing;
+  logic [11:0] event_link_enable;
   logic [2:0]  active_channel;
 
   // Channels to builder
@@ -150,7 +151,7 @@ module roc_core #(
       .crossing_bunch       (crossing_bunch),
       .link_enable_bunch    (link_enable_bunch[4 * c +: 4]),
       .settings_valid_bunch (settings_valid_bunch),
-      .link_enable_core     (link_enable_core[4 * c +: 4]),
+      .link_enable_core     (event_link_enable[4 * c +: 4]),
       .crossing_core        (crossing_core),
       .current_valid        (current_valid),
       .current_crossing     (current_crossing),
@@ -273,6 +274,7 @@ module roc_core #(
     .expire_limit          (expire_limit),
     .current_valid         (current_valid),
     .current_crossing      (current_crossing),
+    .event_link_enable     (event_link_enable),
     .active_channel        (active_channel),
     .crossing_fresh        (crossing_fresh),
     .channel_attention     (channel_attention),

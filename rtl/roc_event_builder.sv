@@ -19,6 +19,7 @@ module roc_event_builder (
   output logic [15:0]      expire_limit,
   output logic             current_valid,
   output logic [15:0]      current_crossing,
+  output logic [11:0]      event_link_enable,
   output logic [2:0]       active_channel,
   output logic             crossing_fresh,
   input  logic [2:0]       channel_attention,
@@ -469,7 +470,9 @@ module roc_event_builder (
     end
   end
 
-  // Hold the current trigger
+  // Hold the current trigger and the link enables of its event
+  // The header and every channel use the enables taken here, so that a LINK_ENABLE write during an
+  // event applies from the next event on.
   logic [15:0] current_event;
   logic [3:0]  current_dropped;
   logic        clk_current;
@@ -483,13 +486,15 @@ module roc_event_builder (
 
   always_ff @(posedge clk_current or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      current_crossing <= '0;
-      current_event    <= '0;
-      current_dropped  <= '0;
+      current_crossing  <= '0;
+      current_event     <= '0;
+      current_dropped   <= '0;
+      event_link_enable <= '0;
     end else begin
-      current_crossing <= queue_crossing;
-      current_event    <= queue_event;
-      current_dropped  <= queue_dropped;
+      current_crossing  <= queue_crossing;
+      current_event     <= queue_event;
+      current_dropped   <= queue_dropped;
+      event_link_enable <= link_enable_core;
     end
   end
 
@@ -567,7 +572,7 @@ module roc_event_builder (
 
   always_comb begin
     if (inject_header) begin
-      record_next = {TYPE_HEADER, current_event, current_crossing, current_dropped, link_flushed, link_enable_core};
+      record_next = {TYPE_HEADER, current_event, current_crossing, current_dropped, link_flushed, event_link_enable};
     end else if (inject_trailer) begin
       record_next = {TYPE_TRAILER, current_event, hit_count, error_flags, truncated, 19'd0};
     end else begin
