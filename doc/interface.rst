@@ -207,11 +207,23 @@ decoded, taking the most recent crossing whose low eight bits equal the stamp. T
 first character of every hit is decoded within 255 crossings of its own crossing, which the
 configuration rule below guarantees.
 
-Before a hit whose upper eight crossing bits differ from those of the last marker that the link wrote,
-and before the first hit after alignment is gained or the FIFO is flushed, the receiver writes an
-epoch marker word into the FIFO. The marker is written when the hit's first character is decoded. If
-the FIFO is full at that moment, the marker and its hit are both dropped, and the marker is written
-before the next hit instead.
+Each BCR starts a new numbering. The chip counts BCRs modulo 8 (the BCR count, 0 after a bunch reset)
+and tags every hit and every trigger with the count at the moment it is stamped: a hit when its first
+character is decoded, a trigger when its TRIG frame is decoded. A hit matches a trigger only when both
+carry the same count. Across counts, every crossing of the older count is older than every crossing of
+the newer one, whatever their numbers. This order holds while no hit or trigger is held in the chip
+through more than three later BCRs. A hit that no trigger asks for is held for at most *L* + 8
+crossings, and a trigger until the builder takes it, so at most three BCRs may come within *L* + 8
+crossings, and the builder must take each trigger before the fourth BCR after its frame. Otherwise a hit
+of a later count can be discarded as expired, or an older hit can make its link complete for later
+events and hold back the hits behind it. Hit expiry gives what a BCR does to the hits and triggers held
+at that moment.
+
+Before a hit whose upper eight crossing bits or BCR count differ from those of the last marker that the
+link wrote, and before the first hit after alignment is gained or the FIFO is flushed, the receiver
+writes an epoch marker word into the FIFO. The marker is written when the hit's first character is
+decoded. If the FIFO is full at that moment, the marker and its hit are both dropped, and the marker is
+written before the next hit instead.
 
 .. list-table:: Epoch marker (FIFO word, never on a port)
    :header-rows: 1
@@ -222,20 +234,27 @@ before the next hit instead.
      - Upper eight bits of the crossing number of the hit that follows
    * - 23:4
      - All ones (the reserved address)
-   * - 3:0
-     - Zero
+   * - 3
+     - Parity: bits 31:24 and 3:0 hold an even number of ones
+   * - 2:0
+     - BCR count of the hit that follows
 
-The read side rejects a marker whose epoch (bits 31:24) is 1 to 127 ahead of the upper eight bits of
-the crossing counter, modulo 256. It keeps the previous epoch, so the hits behind the marker are mostly
+The read side rejects a marker whose parity is wrong, whose BCR count is 2 or 3 ahead of the chip's
+count (modulo 8), whose count is 1 ahead and whose epoch (bits 31:24) is neither 0x00 nor 0xFF, or
+whose count equals the chip's and whose epoch is 1 to 127 ahead of the upper eight bits of the crossing
+counter, modulo 256. It keeps the previous epoch and count, so the hits behind the marker are mostly
 discarded as expired, and it reports a link error. In normal running only a corrupted SRAM word carries
-such a marker, but markers still in a FIFO when a BCR arrives will usually be rejected and flagged too.
+such a marker. A marker one count ahead is the first one after a BCR, which can reach the read side
+just before the chip's own count has moved, and its epoch is then 0x00 or 0xFF. Markers of an older
+count, still in a FIFO when a BCR arrives, are accepted.
 
 Receive latency and configuration rule
 --------------------------------------
 
 The chip's own receive latency *R* is 24 crossings (``RECEIVE_LATENCY``). It covers the line time of a
 word (20 crossings), decoding, the SRAM write and the pointer synchronization. A link is complete for a
-trigger crossing *T* once its FIFO has shown a hit newer than *T*, once it holds nothing and the
+trigger crossing *T* once its FIFO has shown a hit newer than *T* (a hit of a newer BCR count counts
+as newer), once it holds nothing and the
 receive horizon (crossing counter minus *B* minus *R*) has passed *T*, or once the event carries the
 link's flushed flag. A link that is complete stays complete until the event ends.
 
@@ -256,6 +275,31 @@ the oldest pending trigger. With neither present, it discards a hit older than t
 minus *L* minus 8. The margin of 8 crossings covers trigger decoding and the synchronization of the
 queue pointer, so a hit is never discarded just before its trigger becomes visible in the core.
 Discarded hits count in ``EXPIRED_HIT_COUNT``.
+
+These comparisons take the BCR count first (see Crossing numbers), so a BCR, which may come at any
+time in running, has the following effects, whatever the counter read when it came:
+
+* A hit whose first character was decoded before the BCR keeps the old count. It is written into the
+  record of a trigger decoded before the BCR, also when the builder takes that trigger after the BCR,
+  and it is discarded as expired as soon as no trigger of its count is being built or pending. It never
+  matches a trigger decoded after the BCR and never makes a link complete for one.
+* A trigger decoded after the BCR carries the new count, also when its trigger crossing lies before the
+  BCR (a TRIG in the frame after the BCR has the trigger crossing 4 - *L*, modulo 2^16).
+* A hit in flight at the BCR, whose first character is decoded after it, is extended against the
+  cleared counter and takes the new count. If its front end stamped it after clearing its own counter,
+  it gets its own crossing's number in the new count and matches the triggers for that crossing that
+  are decoded after the BCR. If the front end stamped it before clearing its counter, the stamp counts
+  from the old origin, and the hit gets the most recent crossing of the new count whose low eight bits
+  equal the stamp. That is its own crossing only when the counter read 255 modulo 256 at the BCR. It is
+  written into the record of a trigger for the crossing that it was given, if one comes, and is
+  otherwise discarded as expired.
+
+The front ends clear their counters when the forwarded BCR frame reaches them, at least 19 crossings
+after the BCR (see Command lines), and may send a hit up to *B* crossings after its crossing. Hits
+stamped before the clear can therefore arrive until *B* crossings after the last front end has cleared
+its counter, and the records of triggers for crossings from *B* + 6 crossings before the BCR to that
+point can hold hits of other crossings or miss some of their own. Send a BCR while the front ends are
+idle, or disregard those records.
 
 Trigger line
 ============
@@ -768,7 +812,11 @@ Requests that meet
      - The write is ignored. Both registers keep the waiting command's fields, and no frame is sent for
        this write. The response is that of an executed write.
    * - BCR and TRIG in consecutive frames
-     - The TRIG's trigger crossing is 4 - *L*, modulo 2^16.
+     - The TRIG's trigger crossing is 4 - *L*, modulo 2^16. It carries the new BCR count, so no hit
+       received before the BCR is written into its record (see Hit expiry).
+   * - BCR while triggers wait in the queue or an event is being built
+     - Those triggers keep the old BCR count. Their records hold their hits received before the BCR,
+       and no hit of the new count.
    * - ``LINK_ENABLE`` write while an event is being built
      - The event keeps the value that the builder read when it took the trigger. The new value applies
        from the first event that the builder starts after the write has been executed, a few core

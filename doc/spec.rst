@@ -227,9 +227,9 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
        once in four crossings, and the errors in between are merged into that report, because two flips
        in consecutive crossings (as a bit slip gives) would cancel before the gated synchronizer samples
        them.
-   * - Crossing counter to the core
-     - Gray-coded copy, two-flop synchronizer, and a value is accepted only after two equal samples in a
-       row (``crossing_core``)
+   * - Crossing counter and BCR count to the core
+     - Gray-coded copy of the counter and a copy of the BCR count, one two-flop synchronizer, and a value
+       is accepted only after two equal samples in a row (``crossing_core``, ``bcr_count_core``)
    * - ``bist_mode`` pad
      - Two-flop synchronizer in each domain that uses it
 
@@ -242,7 +242,10 @@ The crossing counter is the exception. A BCR takes it from any value to 0, which
 bits at once, and one sample can mix old and new bits. The builder therefore loads ``crossing_core``
 only when the synchronizer has shown the same value in two consecutive core cycles. The bunch clock
 holds each value for three core cycles, so every value is accepted. ``crossing_core`` then lags the
-bunch counter by up to five core cycles, which is up to two crossings in its value.
+bunch counter by up to five core cycles, which is up to two crossings in its value. The BCR count
+changes at the same bunch edge as the counter clears, from its own launch flop
+(``bcr_count_launch``), and is synchronized and accepted with the counter as one value, so
+``crossing_core`` and ``bcr_count_core`` always change together.
 
 The pointers of the link FIFOs, the queue and the output crossing are each triplicated as three
 ``roc_tmr_copy`` instances without a ``roc_tmr_reg`` around them. Every copy drives its own two-flop
@@ -405,13 +408,24 @@ crossing, which the configuration rule below guarantees.
 
 The hit word in the FIFO keeps its 8-bit stamp. The upper eight bits travel in epoch markers, FIFO words
 that carry the reserved pixel address. The receiver writes a marker before a hit whose upper eight
-crossing bits differ from those of the last marker the link wrote, and before the first hit after
-alignment is gained or the FIFO is flushed. It writes the marker at the hit's first character, three
-characters (15 crossings) before the hit itself, so the hit can be written in the crossing in which its
-last character is decoded. Extending at the word's end would need a marker write there first and add a
-crossing to *R*. A marker that meets a full FIFO is not written, its hit is dropped as an overflow, and
-the next hit gets the marker instead. The read side keeps the upper bits of the last marker it read and
-forms each hit's crossing number from them and the hit's stamp. Markers never reach the builder.
+crossing bits or BCR count (see below) differ from those of the last marker the link wrote, and before
+the first hit after alignment is gained or the FIFO is flushed. It writes the marker at the hit's first
+character, three characters (15 crossings) before the hit itself, so the hit can be written in the
+crossing in which its last character is decoded. Extending at the word's end would need a marker write
+there first and add a crossing to *R*. A marker that meets a full FIFO is not written, its hit is
+dropped as an overflow, and the next hit gets the marker instead. The read side keeps the upper bits
+and the BCR count of the last marker it read and forms each hit's crossing number from them and the
+hit's stamp. Markers never reach the builder.
+
+A BCR clears the counter at any value, so after it the numbers of hits and triggers no longer compare
+with those from before it. The trigger decoder therefore counts BCRs modulo 8 (``bcr_count_bunch``,
+triplicated), every epoch marker carries the count beside its epoch, with a parity bit over both, and
+every queue entry carries the count at its TRIG frame. A crossing is then compared together with its
+count: within one count modulo 2^16, and across counts by the count alone, modulo 8, an older count
+being 1 to 4 behind. A hit held in a FIFO at a BCR thus expires as soon as no trigger of its count is
+pending, and never counts as newer than the crossing of a later trigger, whatever the counter read at
+the BCR. Triggers still pending at the BCR keep their count and their hits. The order holds while nothing is held through more than three later BCRs (*Interface of roc_chip*, Crossing
+numbers). The three bits of the count and the parity bit fill the four spare bits of the marker.
 
 A marker written on a timer, every 128 crossings and after realignment, does not work. After a quiet
 period the timer fires only once a hit has been written, so the marker follows the hit that needs it
@@ -457,7 +471,9 @@ Hit expiry
 
 A read side discards a hit, without showing it to the builder, when its crossing is older than
 ``expire_limit``. That limit is the crossing of the event being built, or with no event being built the
-crossing of the oldest pending trigger, or with neither the value ``crossing_core`` - *L* - 8.
+crossing of the oldest pending trigger, or with neither the value ``crossing_core`` - *L* - 8. Each
+carries its BCR count (``expire_bcr_count``), and the comparison takes the count first (see Crossing
+numbers).
 
 The margin of 8 crossings covers the path of a trigger from its last bit to the core. Decoding and the
 queue write take two crossings, and the queue's activity flag, the pointer synchronizer that it
@@ -599,10 +615,13 @@ The following is not protected, and you should expect these effects.
   link's later hits backed up behind them (*Design review*, finding S7). A corrupted control word in a
   readout FIFO is a known cause of such run-on errors (*The Readout Architecture of the ATLAS Pixel
   System*, slide "MCC: SEU induced system errors"). The read side therefore rejects a marker whose
-  epoch is 1 to 127 ahead of ``crossing_core[15:8]``, keeps the previous epoch and reports a link
-  error. The hits behind it are then unwrapped against the previous epoch and mostly discarded as
-  expired. Markers still in a FIFO when a BCR arrives will usually be rejected and flagged the same
-  way.
+  parity is wrong, or whose BCR count or epoch is ahead of ``bcr_count_core`` and
+  ``crossing_core[15:8]`` (*Interface of roc_chip*, Crossing numbers, gives the exact rule), keeps the
+  previous epoch and count and reports a link error. The hits behind it are then unwrapped against the
+  previous epoch and mostly discarded as expired. The parity catches every single upset in the epoch
+  or the count. Markers of an older count, still in a FIFO when a BCR arrives, are accepted, and the
+  first marker after a BCR, which can reach the read side a cycle or two before ``bcr_count_core``
+  has moved, is accepted one count ahead with the epoch 0x00 or 0xFF that it then carries.
 
 Test
 ====
@@ -1926,9 +1945,10 @@ Receivers and the trigger decoder ignore their inputs while ``settings_valid_bun
 Crossing counter and current event
 ----------------------------------
 
-``u_trigger`` owns the 16-bit crossing counter ``crossing_bunch[15:0]`` (triplicated) and sends it to
-every channel's receivers. It also keeps the Gray-coded copy ``crossing_gray_bunch[15:0]``, which
-``u_builder`` synchronizes into the core domain as ``crossing_core[15:0]``. ``u_builder`` sends to every
+``u_trigger`` owns the 16-bit crossing counter ``crossing_bunch[15:0]`` and the BCR count
+``bcr_count_bunch[2:0]`` (both triplicated) and sends them to every channel's receivers. It also keeps
+the Gray-coded copy ``crossing_gray_bunch[15:0]`` and the copy ``bcr_count_launch[2:0]``, which
+``u_builder`` synchronizes into the core domain as ``crossing_core[15:0]`` and ``bcr_count_core[2:0]``. ``u_builder`` sends to every
 channel:
 
 * ``crossing_core[15:0]``, from which the channel takes the crossing at which its flush ended
@@ -1936,6 +1956,8 @@ channel:
 * ``expire_limit[15:0]`` = the current event's crossing while one is being built, else the queue head's
   crossing when the queue is not empty, else ``crossing_core`` - ``latency_core`` - 8
 * ``current_valid`` and ``current_crossing[15:0]``, the event being built
+* ``bcr_count_core[2:0]``, ``horizon_bcr_count[2:0]``, ``expire_bcr_count[2:0]`` and
+  ``current_bcr_count[2:0]``, the BCR counts of the four crossings above
 * ``event_link_enable[11:0]``, the value of ``link_enable_core`` that the builder took at the pop of
   that event, on each channel's ``link_enable_core`` port
 * ``crossing_fresh``, high while the three values above follow the counter (see Crossing tracker)
@@ -1943,7 +1965,10 @@ channel:
 Each channel returns ``attention_core`` and ``view_awake``, and ``u_queue`` returns ``activity_core``,
 which wake the crossing tracker.
 
-All crossing comparisons are modulo 2^16: *a* is older than *b* when (*a* - *b*) mod 2^16 >= 2^15.
+Every crossing comparison takes the BCR counts first. Inside a channel each crossing travels with its
+count in bits 18:16. Of two crossings with the same count, *a* is older than *b* when (*a* - *b*) mod
+2^16 >= 2^15. Of two crossings with different counts, *a* is older than *b* when (count of *a* - count
+of *b*) mod 8 >= 4.
 
 Trigger decoder, queue and command encoder
 ------------------------------------------
@@ -1955,15 +1980,17 @@ Trigger decoder, queue and command encoder
      - From
      - To
      - Meaning
-   * - ``trigger_valid``, ``trigger_crossing[15:0]``, ``trigger_event[15:0]``
+   * - ``trigger_valid``, ``trigger_crossing[15:0]``, ``trigger_event[15:0]``,
+       ``trigger_bcr_count[2:0]``
      - ``u_trigger``
      - ``u_queue``
-     - a decoded TRIG with its trigger crossing and event number, for one bunch cycle
+     - a decoded TRIG with its trigger crossing, event number and BCR count, for one bunch cycle
    * - ``forward_bcr``, ``forward_ecr``
      - ``u_trigger``
      - ``u_command``
      - a decoded BCR or ECR, for one bunch cycle
-   * - ``queue_valid``, ``queue_crossing[15:0]``, ``queue_event[15:0]``, ``queue_dropped[3:0]``
+   * - ``queue_valid``, ``queue_crossing[15:0]``, ``queue_event[15:0]``, ``queue_dropped[3:0]``,
+       ``queue_bcr_count[2:0]``
      - ``u_queue``
      - builder
      - the queue head, held in a core register
@@ -2145,7 +2172,7 @@ Every configuration register, state machine and pointer is triplicated. The poin
 the queue and the output crossing are three ``roc_tmr_copy`` instances each, and every copy drives one
 synchronizer of a ``roc_sync_vote`` on the other side. Everything else is a ``roc_tmr_reg``: the
 builder's state and buffer state, the output drain's state and address, the lane and command encoders'
-state, the crossing and event counters, the trigger decoder's phase and lock state, the receivers'
+state, the crossing and event counters and the BCR count, the trigger decoder's phase and lock state, the receivers'
 alignment state, the settings in both domains and their transfer state, the SPI slave's bit counter and
 request toggle, and the BIST sequencer's state and address. Hit data, records and the monitoring
 counters are not triplicated. The builder's state and the queue read pointer go from their copies

@@ -71,14 +71,20 @@ module roc_core #(
   logic [9:0]  latency_bunch;
   logic        settings_valid_bunch;
 
-  // Crossing numbers and the current event
+  // Crossing numbers, their BCR counts and the current event
   logic [15:0] crossing_bunch;
   logic [15:0] crossing_gray_bunch;
+  logic [2:0]  bcr_count_bunch;
+  logic [2:0]  bcr_count_launch;
   logic [15:0] crossing_core;
+  logic [2:0]  bcr_count_core;
   logic [15:0] horizon;
+  logic [2:0]  horizon_bcr_count;
   logic [15:0] expire_limit;
+  logic [2:0]  expire_bcr_count;
   logic        current_valid;
   logic [15:0] current_crossing;
+  logic [2:0]  current_bcr_count;
   logic [11:0] event_link_enable;
   logic [2:0]  active_channel;
 
@@ -149,14 +155,19 @@ module roc_core #(
       .bist_bunch           (bist_bunch),
       .link_data            (link_data[8 * c +: 8]),
       .crossing_bunch       (crossing_bunch),
+      .bcr_count_bunch      (bcr_count_bunch),
       .link_enable_bunch    (link_enable_bunch[4 * c +: 4]),
       .settings_valid_bunch (settings_valid_bunch),
       .link_enable_core     (event_link_enable[4 * c +: 4]),
       .crossing_core        (crossing_core),
+      .bcr_count_core       (bcr_count_core),
       .current_valid        (current_valid),
       .current_crossing     (current_crossing),
+      .current_bcr_count    (current_bcr_count),
       .expire_limit         (expire_limit),
+      .expire_bcr_count     (expire_bcr_count),
       .horizon              (horizon),
+      .horizon_bcr_count    (horizon_bcr_count),
       .crossing_fresh       (crossing_fresh),
       .active_channel       (active_channel[c]),
       .transport_ready      (transport_ready[c]),
@@ -189,6 +200,7 @@ module roc_core #(
   logic        trigger_valid;
   logic [15:0] trigger_crossing;
   logic [15:0] trigger_event;
+  logic [2:0]  trigger_bcr_count;
   logic        forward_bcr;
   logic        forward_ecr;
   logic        trigger_locked_bunch;
@@ -198,6 +210,7 @@ module roc_core #(
   logic [15:0] queue_crossing;
   logic [15:0] queue_event;
   logic [3:0]  queue_dropped;
+  logic [2:0]  queue_bcr_count;
   logic        queue_pop;
   logic        queue_empty;
   logic        queue_full;
@@ -211,9 +224,12 @@ module roc_core #(
     .latency_bunch            (latency_bunch),
     .crossing_bunch           (crossing_bunch),
     .crossing_gray_bunch      (crossing_gray_bunch),
+    .bcr_count_bunch          (bcr_count_bunch),
+    .bcr_count_launch         (bcr_count_launch),
     .trigger_valid            (trigger_valid),
     .trigger_crossing         (trigger_crossing),
     .trigger_event            (trigger_event),
+    .trigger_bcr_count        (trigger_bcr_count),
     .forward_bcr              (forward_bcr),
     .forward_ecr              (forward_ecr),
     .trigger_locked_bunch     (trigger_locked_bunch),
@@ -222,22 +238,24 @@ module roc_core #(
   );
 
   roc_event_queue u_queue (
-    .clk_bunch_root   (clk_bunch_root),
-    .bunch_rst_n      (bunch_reset_n),
-    .clk_core_root    (clk_core_root),
-    .core_rst_n       (core_reset_n),
-    .scan_en          (scan_en),
-    .trigger_valid    (trigger_valid),
-    .trigger_crossing (trigger_crossing),
-    .trigger_event    (trigger_event),
-    .queue_valid      (queue_valid),
-    .queue_crossing   (queue_crossing),
-    .queue_event      (queue_event),
-    .queue_dropped    (queue_dropped),
-    .queue_pop        (queue_pop),
-    .queue_empty      (queue_empty),
-    .queue_full       (queue_full),
-    .activity_core    (queue_activity)
+    .clk_bunch_root    (clk_bunch_root),
+    .bunch_rst_n       (bunch_reset_n),
+    .clk_core_root     (clk_core_root),
+    .core_rst_n        (core_reset_n),
+    .scan_en           (scan_en),
+    .trigger_valid     (trigger_valid),
+    .trigger_crossing  (trigger_crossing),
+    .trigger_event     (trigger_event),
+    .trigger_bcr_count (trigger_bcr_count),
+    .queue_valid       (queue_valid),
+    .queue_crossing    (queue_crossing),
+    .queue_event       (queue_event),
+    .queue_dropped     (queue_dropped),
+    .queue_bcr_count   (queue_bcr_count),
+    .queue_pop         (queue_pop),
+    .queue_empty       (queue_empty),
+    .queue_full        (queue_full),
+    .activity_core     (queue_activity)
   );
 
   // Build the events
@@ -269,11 +287,16 @@ module roc_core #(
     .settings_synced       (settings_synced),
     .counter_clear         (counter_clear),
     .crossing_gray_bunch   (crossing_gray_bunch),
+    .bcr_count_launch      (bcr_count_launch),
     .crossing_core         (crossing_core),
+    .bcr_count_core        (bcr_count_core),
     .horizon               (horizon),
+    .horizon_bcr_count     (horizon_bcr_count),
     .expire_limit          (expire_limit),
+    .expire_bcr_count      (expire_bcr_count),
     .current_valid         (current_valid),
     .current_crossing      (current_crossing),
+    .current_bcr_count     (current_bcr_count),
     .event_link_enable     (event_link_enable),
     .active_channel        (active_channel),
     .crossing_fresh        (crossing_fresh),
@@ -294,6 +317,7 @@ module roc_core #(
     .queue_crossing        (queue_crossing),
     .queue_event           (queue_event),
     .queue_dropped         (queue_dropped),
+    .queue_bcr_count       (queue_bcr_count),
     .queue_pop             (queue_pop),
     .buffer_write          (buffer_write),
     .buffer_write_address  (buffer_write_address),

@@ -14,11 +14,16 @@ module roc_event_builder (
   input  logic             counter_clear,
 
   input  logic [15:0]      crossing_gray_bunch,
+  input  logic [2:0]       bcr_count_launch,
   output logic [15:0]      crossing_core,
+  output logic [2:0]       bcr_count_core,
   output logic [15:0]      horizon,
+  output logic [2:0]       horizon_bcr_count,
   output logic [15:0]      expire_limit,
+  output logic [2:0]       expire_bcr_count,
   output logic             current_valid,
   output logic [15:0]      current_crossing,
+  output logic [2:0]       current_bcr_count,
   output logic [11:0]      event_link_enable,
   output logic [2:0]       active_channel,
   output logic             crossing_fresh,
@@ -41,6 +46,7 @@ module roc_event_builder (
   input  logic [15:0]      queue_crossing,
   input  logic [15:0]      queue_event,
   input  logic [3:0]       queue_dropped,
+  input  logic [2:0]       queue_bcr_count,
   output logic             queue_pop,
 
   output logic [1:0]       buffer_write,
@@ -294,9 +300,9 @@ module roc_event_builder (
     .gated_clk   (clk_tracker)
   );
 
-  // Synchronize the crossing counter
-  logic [15:0] crossing_sync;
-  logic [15:0] crossing_candidate;
+  // Synchronize the crossing counter with its BCR count
+  logic [18:0] crossing_sync;
+  logic [18:0] crossing_candidate;
   logic        candidate_fresh;
   logic        candidate_load;
   logic        candidate_reload;
@@ -306,15 +312,15 @@ module roc_event_builder (
   logic        clk_crossing;
 
   roc_sync #(
-    .WIDTH (16)
+    .WIDTH (19)
   ) u_crossing_sync (
     .clk      (clk_tracker),
     .rst_n    (core_rst_n[0]),
-    .async_in (crossing_gray_bunch),
+    .async_in ({bcr_count_launch, crossing_gray_bunch}),
     .sync_out (crossing_sync)
   );
 
-  // A BCR moves many Gray bits at once, so take a value only after two equal
+  // A BCR moves many Gray bits and the BCR count at once, so take a value only after two equal
   // samples. The bunch clock holds each value for three core cycles.
   // After a wake the synchronizer's output is sampled anew in the second edge. The candidate is
   // then reloaded even if it is equal, so that no value sampled before the sleep is accepted.
@@ -369,9 +375,11 @@ module roc_event_builder (
 
   always_ff @(posedge clk_crossing or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      crossing_core <= '0;
+      crossing_core  <= '0;
+      bcr_count_core <= '0;
     end else begin
-      crossing_core <= candidate_binary;
+      crossing_core  <= candidate_binary;
+      bcr_count_core <= crossing_candidate[18:16];
     end
   end
 
@@ -398,9 +406,9 @@ module roc_event_builder (
     end
   end
 
-  // Compute the receive horizon and the expiry limit
-  logic [15:0] horizon_next;
-  logic [15:0] expire_next;
+  // Compute the receive horizon and the expiry limit, each with its BCR count
+  logic [18:0] horizon_next;
+  logic [18:0] expire_next;
   logic        clk_limits;
 
   // Copy the settings beside the subtractions
@@ -420,15 +428,15 @@ module roc_event_builder (
     end
   end
 
-  assign horizon_next = crossing_core - {8'd0, bound_local} - RECEIVE_LATENCY;
+  assign horizon_next = {bcr_count_core, crossing_core - {8'd0, bound_local} - RECEIVE_LATENCY};
 
   always_comb begin
     if (current_valid) begin
-      expire_next = current_crossing;
+      expire_next = {current_bcr_count, current_crossing};
     end else if (queue_valid) begin
-      expire_next = queue_crossing;
+      expire_next = {queue_bcr_count, queue_crossing};
     end else begin
-      expire_next = crossing_core - {6'd0, latency_local} - EXPIRE_MARGIN;
+      expire_next = {bcr_count_core, crossing_core - {6'd0, latency_local} - EXPIRE_MARGIN};
     end
   end
 
@@ -438,8 +446,8 @@ module roc_event_builder (
   // completes links later, so the lag is safe. The stage loads in every cycle
   // in which the tracker is awake, so that a change is seen while the limits'
   // gate is closed.
-  logic [15:0] horizon_stage;
-  logic [15:0] expire_stage;
+  logic [18:0] horizon_stage;
+  logic [18:0] expire_stage;
 
   always_ff @(posedge clk_tracker or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
@@ -451,7 +459,8 @@ module roc_event_builder (
     end
   end
 
-  assign limits_enable = horizon_stage != horizon || expire_stage != expire_limit;
+  assign limits_enable = horizon_stage != {horizon_bcr_count, horizon}
+                         || expire_stage != {expire_bcr_count, expire_limit};
 
   roc_clock_gate u_limits_gate (
     .clk         (clk_tracker),
@@ -462,11 +471,13 @@ module roc_event_builder (
 
   always_ff @(posedge clk_limits or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      horizon      <= '0;
-      expire_limit <= '0;
+      horizon_bcr_count <= '0;
+      horizon           <= '0;
+      expire_bcr_count  <= '0;
+      expire_limit      <= '0;
     end else begin
-      horizon      <= horizon_stage;
-      expire_limit <= expire_stage;
+      {horizon_bcr_count, horizon}     <= horizon_stage;
+      {expire_bcr_count, expire_limit} <= expire_stage;
     end
   end
 
@@ -487,11 +498,13 @@ module roc_event_builder (
   always_ff @(posedge clk_current or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
       current_crossing  <= '0;
+      current_bcr_count <= '0;
       current_event     <= '0;
       current_dropped   <= '0;
       event_link_enable <= '0;
     end else begin
       current_crossing  <= queue_crossing;
+      current_bcr_count <= queue_bcr_count;
       current_event     <= queue_event;
       current_dropped   <= queue_dropped;
       event_link_enable <= link_enable_core;

@@ -9,11 +9,13 @@ module roc_event_queue (
   input  logic        trigger_valid,
   input  logic [15:0] trigger_crossing,
   input  logic [15:0] trigger_event,
+  input  logic [2:0]  trigger_bcr_count,
 
   output logic        queue_valid,
   output logic [15:0] queue_crossing,
   output logic [15:0] queue_event,
   output logic [3:0]  queue_dropped,
+  output logic [2:0]  queue_bcr_count,
   input  logic        queue_pop,
 
   output logic        queue_empty,
@@ -22,7 +24,7 @@ module roc_event_queue (
 );
 
   localparam int DEPTH = 16;
-  localparam int ENTRY_WIDTH = 36;
+  localparam int ENTRY_WIDTH = 39;
 
   // Flush both sides on either reset
   logic flush_bunch;
@@ -231,7 +233,7 @@ module roc_event_queue (
       if (!bunch_rst_n[0]) begin
         stored <= '0;
       end else begin
-        stored <= {trigger_crossing, trigger_event, dropped};
+        stored <= {trigger_bcr_count, trigger_crossing, trigger_event, dropped};
       end
     end
 
@@ -297,11 +299,12 @@ module roc_event_queue (
 
   always_ff @(posedge clk_head or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      queue_crossing <= '0;
-      queue_event    <= '0;
-      queue_dropped  <= '0;
+      queue_bcr_count <= '0;
+      queue_crossing  <= '0;
+      queue_event     <= '0;
+      queue_dropped   <= '0;
     end else begin
-      {queue_crossing, queue_event, queue_dropped} <= entry[read_index];
+      {queue_bcr_count, queue_crossing, queue_event, queue_dropped} <= entry[read_index];
     end
   end
 

@@ -8,8 +8,8 @@ module roc_group_select #(
 
   input  logic [3:0]       link_enable,
   input  logic             current_valid,
-  input  logic [15:0]      current_crossing,
-  input  logic [15:0]      horizon,
+  input  logic [18:0]      current_crossing,
+  input  logic [18:0]      horizon,
   input  logic             flushed,
 
   input  logic [3:0]       head_match,
@@ -31,7 +31,7 @@ module roc_group_select #(
 );
 
   logic        valid_q;
-  logic [15:0] crossing_q;
+  logic [18:0] crossing_q;
   logic        horizon_passed_q;
   logic        complete_q;
   logic [3:0]  done_q;
@@ -61,9 +61,12 @@ module roc_group_select #(
   logic        clk_transport;
   logic        clk_skid;
 
-  // Compare crossings modulo 2^16
-  function automatic logic older(input logic [15:0] a, input logic [15:0] b);
-    return (a - b) >= 16'h8000;
+  // Compare crossings, each with its BCR count above it
+  function automatic logic older(input logic [18:0] a, input logic [18:0] b);
+    if (a[18:16] != b[18:16]) begin
+      return 3'(a[18:16] - b[18:16]) >= 3'd4;
+    end
+    return (a[15:0] - b[15:0]) >= 16'h8000;
   endfunction
 
   // Register the current event

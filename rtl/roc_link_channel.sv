@@ -13,15 +13,20 @@ module roc_link_channel #(
 
   input  logic [7:0]      link_data,
   input  logic [15:0]     crossing_bunch,
+  input  logic [2:0]      bcr_count_bunch,
   input  logic [3:0]      link_enable_bunch,
   input  logic            settings_valid_bunch,
 
   input  logic [3:0]      link_enable_core,
   input  logic [15:0]     crossing_core,
+  input  logic [2:0]      bcr_count_core,
   input  logic            current_valid,
   input  logic [15:0]     current_crossing,
+  input  logic [2:0]      current_bcr_count,
   input  logic [15:0]     expire_limit,
+  input  logic [2:0]      expire_bcr_count,
   input  logic [15:0]     horizon,
+  input  logic [2:0]      horizon_bcr_count,
   input  logic            crossing_fresh,
   input  logic            active_channel,
 
@@ -65,6 +70,7 @@ module roc_link_channel #(
   logic              flush_q;
   logic              flushed_valid_q;
   logic [15:0]       flush_crossing_q;
+  logic [2:0]        flush_bcr_count_q;
   logic              event_before_flush;
   logic              limit_before_flush;
   logic              flushed;
@@ -87,9 +93,13 @@ module roc_link_channel #(
   logic [3:0]        link_enable_local;
   logic              current_valid_local;
   logic [15:0]       current_crossing_local;
+  logic [2:0]        current_bcr_count_local;
   logic [15:0]       expire_limit_local;
+  logic [2:0]        expire_bcr_count_local;
   logic [15:0]       horizon_local;
+  logic [2:0]        horizon_bcr_count_local;
   logic [15:0]       crossing_local;
+  logic [2:0]        bcr_count_local;
   logic              fresh_local;
   logic              event_load;
   logic              crossing_load;
@@ -101,9 +111,14 @@ module roc_link_channel #(
   logic              entry_enable;
   logic              clk_entry;
 
-  // Compare crossings modulo 2^16
-  function automatic logic older(input logic [15:0] a, input logic [15:0] b);
-    return (a - b) >= 16'h8000;
+  // Compare crossings, each with its BCR count above it
+  // Crossings of one count compare modulo 2^16. A crossing of an older count is older than every
+  // crossing of a newer one, whatever their numbers.
+  function automatic logic older(input logic [18:0] a, input logic [18:0] b);
+    if (a[18:16] != b[18:16]) begin
+      return 3'(a[18:16] - b[18:16]) >= 3'd4;
+    end
+    return (a[15:0] - b[15:0]) >= 16'h8000;
   endfunction
 
   // Register the builder's event view and the link enables at the channel entry
@@ -111,11 +126,13 @@ module roc_link_channel #(
   // register here keeps them out of the read side's compare and pop path, and the builder waits
   // for it before it starts an event. The crossing and the limits move once a crossing but one
   // cycle apart, so each group has its own gate and loads once for each change.
-  assign event_load    = {link_enable_core, current_valid, current_crossing} !=
-                         {link_enable_local, current_valid_local, current_crossing_local};
-  assign crossing_load = view_awake && crossing_fresh && (crossing_core != crossing_local);
+  assign event_load    = {link_enable_core, current_valid, current_bcr_count, current_crossing} !=
+                         {link_enable_local, current_valid_local, current_bcr_count_local, current_crossing_local};
+  assign crossing_load = view_awake && crossing_fresh
+                         && ({bcr_count_core, crossing_core} != {bcr_count_local, crossing_local});
   assign limits_load   = view_awake && crossing_fresh
-                         && ({expire_limit, horizon} != {expire_limit_local, horizon_local});
+                         && ({expire_bcr_count, expire_limit, horizon_bcr_count, horizon}
+                             != {expire_bcr_count_local, expire_limit_local, horizon_bcr_count_local, horizon_local});
 
   // Hold the crossing and the limits while the channel has no word, no event and no flush
   // Nothing reads them then. A word reaches the read side's compare two cycles after the
@@ -147,13 +164,15 @@ module roc_link_channel #(
 
   always_ff @(posedge clk_event_view or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      link_enable_local      <= '0;
-      current_valid_local    <= 1'b0;
-      current_crossing_local <= '0;
+      link_enable_local       <= '0;
+      current_valid_local     <= 1'b0;
+      current_bcr_count_local <= '0;
+      current_crossing_local  <= '0;
     end else begin
-      link_enable_local      <= link_enable_core;
-      current_valid_local    <= current_valid;
-      current_crossing_local <= current_crossing;
+      link_enable_local       <= link_enable_core;
+      current_valid_local     <= current_valid;
+      current_bcr_count_local <= current_bcr_count;
+      current_crossing_local  <= current_crossing;
     end
   end
 
@@ -166,9 +185,11 @@ module roc_link_channel #(
 
   always_ff @(posedge clk_crossing_view or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      crossing_local <= '0;
+      bcr_count_local <= '0;
+      crossing_local  <= '0;
     end else begin
-      crossing_local <= crossing_core;
+      bcr_count_local <= bcr_count_core;
+      crossing_local  <= crossing_core;
     end
   end
 
@@ -181,11 +202,15 @@ module roc_link_channel #(
 
   always_ff @(posedge clk_limits_view or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      expire_limit_local <= '0;
-      horizon_local      <= '0;
+      expire_bcr_count_local  <= '0;
+      expire_limit_local      <= '0;
+      horizon_bcr_count_local <= '0;
+      horizon_local           <= '0;
     end else begin
-      expire_limit_local <= expire_limit;
-      horizon_local      <= horizon;
+      expire_bcr_count_local  <= expire_bcr_count;
+      expire_limit_local      <= expire_limit;
+      horizon_bcr_count_local <= horizon_bcr_count;
+      horizon_local           <= horizon;
     end
   end
 
@@ -258,13 +283,15 @@ module roc_link_channel #(
       .link_data        (link_data[2*j+1:2*j]),
       .link_active      (link_enable_bunch[j] && settings_valid_bunch),
       .crossing_bunch   (crossing_bunch),
+      .bcr_count_bunch  (bcr_count_bunch),
       .aligned          (link_aligned_bunch[j]),
       .attention        (link_attention[j]),
       .link_enable      (link_enable_local[j]),
       .epoch_core       (crossing_local[15:8]),
+      .bcr_count_core   (bcr_count_local),
       .current_valid    (current_valid_local),
-      .current_crossing (current_crossing_local),
-      .expire_limit     (expire_limit_local),
+      .current_crossing ({current_bcr_count_local, current_crossing_local}),
+      .expire_limit     ({expire_bcr_count_local, expire_limit_local}),
       .take             (take[j]),
       .head_match       (head_match[j]),
       .head_newer       (head_newer[j]),
@@ -288,8 +315,10 @@ module roc_link_channel #(
   end
 
   // Flag events before the flush
-  assign event_before_flush = older(current_crossing_local, flush_crossing_q);
-  assign limit_before_flush = older(expire_limit_local, flush_crossing_q);
+  assign event_before_flush = older({current_bcr_count_local, current_crossing_local},
+                                    {flush_bcr_count_q, flush_crossing_q});
+  assign limit_before_flush = older({expire_bcr_count_local, expire_limit_local},
+                                    {flush_bcr_count_q, flush_crossing_q});
   assign flushed            = flush_core || (flush_q && !fresh_local) || (flushed_valid_q && event_before_flush);
   assign flush_end          = flush_q && !flush_core && fresh_local;
   assign flush_group_load   = flush_core || flush_q || (flushed_valid_q && !limit_before_flush);
@@ -303,14 +332,16 @@ module roc_link_channel #(
 
   always_ff @(posedge clk_flush or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      flush_q          <= 1'b1;
-      flushed_valid_q  <= 1'b0;
-      flush_crossing_q <= '0;
+      flush_q           <= 1'b1;
+      flushed_valid_q   <= 1'b0;
+      flush_crossing_q  <= '0;
+      flush_bcr_count_q <= '0;
     end else begin
       flush_q <= flush_core || (flush_q && !fresh_local);
       if (flush_end) begin
-        flushed_valid_q  <= 1'b1;
-        flush_crossing_q <= crossing_local;
+        flushed_valid_q   <= 1'b1;
+        flush_crossing_q  <= crossing_local;
+        flush_bcr_count_q <= bcr_count_local;
       end else if (!limit_before_flush) begin
         flushed_valid_q <= 1'b0;
       end
@@ -327,8 +358,8 @@ module roc_link_channel #(
     .scan_en          (scan_en),
     .link_enable      (link_enable_local),
     .current_valid    (current_valid_local),
-    .current_crossing (current_crossing_local),
-    .horizon          (horizon_local),
+    .current_crossing ({current_bcr_count_local, current_crossing_local}),
+    .horizon          ({horizon_bcr_count_local, horizon_local}),
     .flushed          (flushed),
     .head_match       (head_match),
     .head_newer       (head_newer),

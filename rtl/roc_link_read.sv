@@ -19,9 +19,10 @@ module roc_link_read #(
 
   input  logic        link_enable,
   input  logic [7:0]  epoch_core,
+  input  logic [2:0]  bcr_count_core,
   input  logic        current_valid,
-  input  logic [15:0] current_crossing,
-  input  logic [15:0] expire_limit,
+  input  logic [18:0] current_crossing,
+  input  logic [18:0] expire_limit,
   input  logic        take,
 
   output logic        head_match,
@@ -39,9 +40,15 @@ module roc_link_read #(
   localparam int COUNT_WIDTH = $clog2(PREFETCH_DEPTH + 3);
   localparam int SLOT_WIDTH  = PREFETCH_DEPTH > 1 ? $clog2(PREFETCH_DEPTH) : 1;
 
-  // Compare crossings modulo 2^16
-  function automatic logic older(input logic [15:0] a, input logic [15:0] b);
-    return (a - b) >= 16'h8000;
+  // Compare crossings, each with its BCR count above it
+  // Crossings of one count compare modulo 2^16. A crossing of an older count is older than every
+  // crossing of a newer one, so a hit from before a BCR expires and never completes a link for an
+  // event after it.
+  function automatic logic older(input logic [18:0] a, input logic [18:0] b);
+    if (a[18:16] != b[18:16]) begin
+      return 3'(a[18:16] - b[18:16]) >= 3'd4;
+    end
+    return (a[15:0] - b[15:0]) >= 16'h8000;
   endfunction
 
   logic [9:0]             read_gray;
@@ -56,18 +63,23 @@ module roc_link_read #(
   logic                   captured_q;
   logic [COUNT_WIDTH-1:0] slot_count_q;
   logic [7:0]             epoch_q;
+  logic [2:0]             bcr_count_q;
   logic [PREFETCH_DEPTH-1:0][7:0]  slot_epoch;
+  logic [PREFETCH_DEPTH-1:0][2:0]  slot_bcr_count;
   logic [PREFETCH_DEPTH-1:0][31:0] slot_hit;
 
   logic                   capture_marker;
   logic                   capture_hit;
   logic [7:0]             epoch_lead;
+  logic [2:0]             count_lead;
+  logic                   marker_parity_error;
+  logic                   count_ahead;
   logic                   marker_ahead;
   logic                   marker_accept;
   logic                   marker_newer;
   logic                   head_from_slot;
   logic                   head_valid;
-  logic [15:0]            head_crossing;
+  logic [18:0]            head_crossing;
   logic                   pop;
   logic                   slot_pop;
   logic [COUNT_WIDTH-1:0] occupancy;
@@ -140,23 +152,34 @@ module roc_link_read #(
   assign capture_marker = &read_data[23:4];
   assign capture_hit    = captured_q && !capture_marker;
 
-  // Reject a marker whose epoch is ahead of the crossing counter. Only a corrupted SRAM word can
-  // carry one, and taking it would hold back the link's later hits until they expire.
-  assign epoch_lead    = read_data[31:24] - epoch_core;
-  assign marker_ahead  = (epoch_lead != 8'd0) && !epoch_lead[7];
-  assign marker_accept = captured_q && capture_marker && !marker_ahead;
+  // Reject a marker whose epoch or BCR count is ahead of the crossing counter, or whose parity is
+  // wrong. Only a corrupted SRAM word can carry one, and taking it would hold back the link's later
+  // hits until they expire.
+  // A marker of an older count comes from before a BCR and is taken, so that its hits expire. The
+  // first marker after a BCR can reach this register before bcr_count_core shows the new count, so a
+  // marker one count ahead is taken when its epoch is 0x00 or 0xFF, the only ones that it can carry
+  // then.
+  assign epoch_lead          = read_data[31:24] - epoch_core;
+  assign count_lead          = read_data[2:0] - bcr_count_core;
+  assign marker_parity_error = ^{read_data[31:24], read_data[3:0]};
+  assign count_ahead         = (count_lead != 3'd0) && !count_lead[2]
+                               && !(count_lead == 3'd1 && (read_data[31:24] == 8'h00 || read_data[31:24] == 8'hFF));
+  assign marker_ahead        = marker_parity_error || count_ahead
+                               || (count_lead == 3'd0 && (epoch_lead != 8'd0) && !epoch_lead[7]);
+  assign marker_accept       = captured_q && capture_marker && !marker_ahead;
 
   // An accepted marker in the capture register gives the epoch of the hit behind it. When that
   // epoch is past the current crossing the link is complete already, and the group select moves
   // on in this cycle instead of waiting one for the hit.
   assign marker_newer = !flush && !head_from_slot && marker_accept
-                        && older(current_crossing, {read_data[31:24], 8'h00});
+                        && older(current_crossing, {read_data[2:0], read_data[31:24], 8'h00});
 
   // Present the head word
   assign head_from_slot = (slot_count_q != '0);
   assign head_valid     = !flush && (head_from_slot || capture_hit);
   assign head_hit       = head_from_slot ? slot_hit[read_slot_q] : read_data;
-  assign head_crossing  = {head_from_slot ? slot_epoch[read_slot_q] : epoch_q, head_hit[31:24]};
+  assign head_crossing  = {head_from_slot ? slot_bcr_count[read_slot_q] : bcr_count_q,
+                           head_from_slot ? slot_epoch[read_slot_q] : epoch_q, head_hit[31:24]};
 
   assign head_match    = head_valid && link_enable && current_valid && (head_crossing == current_crossing);
   assign head_newer    = (head_valid && older(current_crossing, head_crossing)) || marker_newer;
@@ -210,7 +233,7 @@ module roc_link_read #(
     end
   end
 
-  // Take the epoch from each marker
+  // Take the epoch and the BCR count from each marker
   roc_clock_gate u_epoch_gate (
     .clk         (clk_unit),
     .enable      (marker_accept),
@@ -220,9 +243,11 @@ module roc_link_read #(
 
   always_ff @(posedge clk_epoch or negedge rst_n[0]) begin
     if (!rst_n[0]) begin
-      epoch_q <= '0;
+      epoch_q     <= '0;
+      bcr_count_q <= '0;
     end else begin
-      epoch_q <= read_data[31:24];
+      epoch_q     <= read_data[31:24];
+      bcr_count_q <= read_data[2:0];
     end
   end
 
@@ -230,6 +255,7 @@ module roc_link_read #(
   for (genvar slot = 0; slot < PREFETCH_DEPTH; slot++) begin : g_slot
     logic        clk_slot;
     logic [7:0]  epoch_slot_q;
+    logic [2:0]  bcr_count_slot_q;
     logic [31:0] hit_q;
 
     roc_clock_gate u_slot_gate (
@@ -241,16 +267,19 @@ module roc_link_read #(
 
     always_ff @(posedge clk_slot or negedge rst_n[0]) begin
       if (!rst_n[0]) begin
-        epoch_slot_q <= '0;
-        hit_q        <= '0;
+        epoch_slot_q     <= '0;
+        bcr_count_slot_q <= '0;
+        hit_q            <= '0;
       end else begin
-        epoch_slot_q <= epoch_q;
-        hit_q        <= read_data;
+        epoch_slot_q     <= epoch_q;
+        bcr_count_slot_q <= bcr_count_q;
+        hit_q            <= read_data;
       end
     end
 
-    assign slot_epoch[slot] = epoch_slot_q;
-    assign slot_hit[slot]   = hit_q;
+    assign slot_epoch[slot]     = epoch_slot_q;
+    assign slot_bcr_count[slot] = bcr_count_slot_q;
+    assign slot_hit[slot]       = hit_q;
   end
 
   // Count words read

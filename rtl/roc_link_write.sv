@@ -6,6 +6,7 @@ module roc_link_write (
   input  logic        scan_en,
   input  logic        flush,
   input  logic [15:0] crossing_bunch,
+  input  logic [2:0]  bcr_count_bunch,
 
   input  logic        stamp_valid,
   input  logic [7:0]  stamp,
@@ -38,12 +39,14 @@ module roc_link_write (
   logic        full;
 
   logic [7:0]  epoch_q;
+  logic [2:0]  bcr_count_q;
   logic        marker_needed_q;
   logic        drop_word_q;
   logic [1:0]  event_hold_q;
   logic [1:0]  error_hold_q;
 
   logic [7:0]  upper;
+  logic        marker_parity;
   logic        marker_needed;
   logic        write_marker;
   logic        marker_dropped;
@@ -88,8 +91,11 @@ module roc_link_write (
   assign full = (write_gray[9:8] == ~read_gray_sync[9:8]) && (write_gray[7:0] == read_gray_sync[7:0]);
 
   // Extend the stamp
+  // A BCR starts a new count, so the first hit after it gets a marker of its own even when the upper
+  // bits are unchanged.
   assign upper         = crossing_bunch[15:8] - {7'd0, stamp > crossing_bunch[7:0]};
-  assign marker_needed = marker_needed_q || (upper != epoch_q);
+  assign marker_needed = marker_needed_q || ({bcr_count_bunch, upper} != {bcr_count_q, epoch_q});
+  assign marker_parity = ^{upper, bcr_count_bunch};
 
   // The marker is written with the first character of a word, so that the hit itself is
   // written as its last character is decoded and reaches the core side sooner.
@@ -106,16 +112,18 @@ module roc_link_write (
 
   assign write_enable  = write_marker || write_hit;
   assign write_address = write_binary[8:0];
-  assign write_data    = write_marker ? {upper, 20'hFFFFF, 4'h0} : hit;
+  assign write_data    = write_marker ? {upper, 20'hFFFFF, marker_parity, bcr_count_bunch} : hit;
 
-  // Hold the epoch of the last marker
+  // Hold the epoch and the BCR count of the last marker
   // Clocked from the bunch root with the link's wake in its enable, so that no gate stands below the
   // link gate
   always_ff @(posedge clk_bunch_root or negedge rst_n[0]) begin
     if (!rst_n[0]) begin
-      epoch_q <= '0;
+      epoch_q     <= '0;
+      bcr_count_q <= '0;
     end else if (link_awake && write_marker) begin
-      epoch_q <= upper;
+      epoch_q     <= upper;
+      bcr_count_q <= bcr_count_bunch;
     end
   end
 

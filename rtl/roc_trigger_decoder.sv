@@ -10,10 +10,13 @@ module roc_trigger_decoder (
 
   output logic [15:0] crossing_bunch,
   output logic [15:0] crossing_gray_bunch,
+  output logic [2:0]  bcr_count_bunch,
+  output logic [2:0]  bcr_count_launch,
 
   output logic        trigger_valid,
   output logic [15:0] trigger_crossing,
   output logic [15:0] trigger_event,
+  output logic [2:0]  trigger_bcr_count,
 
   output logic        forward_bcr,
   output logic        forward_ecr,
@@ -197,12 +200,34 @@ module roc_trigger_decoder (
     .disagree    ()
   );
 
-  // Launch the Gray copy for the core domain
+  // Count BCRs modulo 8
+  // Each BCR starts a new numbering of the crossings. Hits and triggers carry the count of the
+  // numbering in which they were stamped, so that no comparison mixes two numberings.
+  logic [2:0] bcr_count_next;
+
+  assign bcr_count_next = command_bcr ? bcr_count_bunch + 3'd1 : bcr_count_bunch;
+
+  roc_tmr_reg #(
+    .WIDTH (3)
+  ) u_bcr_count (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (command_bcr),
+    .next_value  (bcr_count_next),
+    .value       (bcr_count_bunch),
+    .disagree    ()
+  );
+
+  // Launch the Gray copy and the BCR count for the core domain
+  // Both load at the same edge, so the core's two equal samples take them together.
   always_ff @(posedge clk_bunch_root or negedge bunch_rst_n[0]) begin
     if (!bunch_rst_n[0]) begin
       crossing_gray_bunch <= '0;
+      bcr_count_launch    <= '0;
     end else begin
       crossing_gray_bunch <= crossing_next ^ (crossing_next >> 1);
+      bcr_count_launch    <= bcr_count_next;
     end
   end
 
@@ -270,11 +295,13 @@ module roc_trigger_decoder (
   // Stamp the trigger
   always_ff @(posedge clk_stamp or negedge bunch_rst_n[0]) begin
     if (!bunch_rst_n[0]) begin
-      trigger_crossing <= '0;
-      trigger_event    <= '0;
+      trigger_crossing  <= '0;
+      trigger_event     <= '0;
+      trigger_bcr_count <= '0;
     end else begin
-      trigger_crossing <= crossing_bunch - {6'd0, latency_bunch};
-      trigger_event    <= event_number;
+      trigger_crossing  <= crossing_bunch - {6'd0, latency_bunch};
+      trigger_event     <= event_number;
+      trigger_bcr_count <= bcr_count_bunch;
     end
   end
 

@@ -48,11 +48,11 @@ scheme = "synchroniser"
 from = ["u_core.u_command.request"]
 reason = "Request level of an SPI command. It stays up until the synchronized acknowledge comes back."
 
-# Crossing counter
+# Crossing counter and BCR count
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_trigger.crossing_gray_bunch"]
-reason = "Gray-coded crossing counter. A BCR changes many bits at once, so the builder takes a value only after two equal samples in a row. The bunch clock holds each value for three core cycles."
+from = ["u_core.u_trigger.crossing_gray_bunch", "u_core.u_trigger.bcr_count_launch"]
+reason = "Gray-coded crossing counter and the BCR count beside it, synchronized as one value. A BCR changes many bits of both at once, so the builder takes a value only after two equal samples in a row. The bunch clock holds each value for three core cycles."
 
 # Reset pads
 [[crossing]]
