@@ -23,6 +23,10 @@ BCR = 0b01111
 ECR = 0b00000
 CODES = (IDLE, TRIG, BCR, ECR)
 
+# Code set in which IDLE rotated left by three bits is TRIG, so that a burst of TRIG frames read two bits
+# late is a run of exact IDLE frames
+ALIASED_CODES = (0b10011, 0b11100, 0b01111, 0b00000)
+
 CHIP_ID = 0x4B52
 MARKER_ADDRESS = 0xFFFFF
 
@@ -107,6 +111,8 @@ class Hit:
         self.word = word
         self.done = start + 20 + LINK_OFFSET[link]
         self.crossing = None
+        self.epoch = None
+        self.late = False
         self.stored = None
         self.read = None
 
@@ -129,6 +135,9 @@ class Stimulus:
         self.down = [[] for _ in range(LINKS)]
         self.link_errors = []
         self.uncertain_triggers = set()
+        self.codes = CODES
+        self.late_hits = set()
+        self.error_windows = []
 
     # Link characters
     def link_free(self, link):
@@ -151,10 +160,13 @@ class Stimulus:
         self.link_items[link].append((start, kind, value, crossing_tick))
         return start
 
-    def hit(self, link, start, crossing_tick, row=None, column=None):
+    def hit(self, link, start, crossing_tick, row=None, column=None, late=False):
+        """A hit word; a late one starts beyond the front-end bound, so it may be lost or kept for its crossing."""
         row = self.rng.randrange(1023) if row is None else row
         column = self.rng.randrange(1024) if column is None else column
         word = (row << 14) | (column << 4) | self.rng.randrange(16)
+        if late:
+            self.late_hits.add((link, start))
         return self.add(link, start, "hit", word, crossing_tick)
 
     def slip(self, link, tick, restore=None):
@@ -217,6 +229,10 @@ class Record:
         self.out_tick = None
         self.hit_count = 0
         self.truncated = 0
+        self.loose = False
+        self.optional_words = set()
+        self.alternative = None
+        self.pair_first = False
 
 
 class Chip:
@@ -314,11 +330,18 @@ class Chip:
                 self.lock_windows[-1] = (self.lock_windows[-1][0], locked_from)
                 continue
             code = stim.frames[tick]
-            if locked_from is None or tick < locked_from:
-                if code != IDLE:
-                    raise ScenarioError(f"trigger frame {code:05b} at {tick} before the decoder can lock")
+            idle, trig, bcr, ecr = stim.codes
+            if locked_from is None:
+                if code != idle:
+                    raise ScenarioError(f"trigger frame {code:05b} at {tick} while the bunch domain is in reset")
                 continue
-            nearest = min(CODES, key=lambda word: distance(word, code))
+            if tick < locked_from:
+                # Decode nothing while hunting, and lock only on IDLE frames after the last other frame
+                if code != idle:
+                    locked_from = max(locked_from, tick + 20 + LOCK_DELAY)
+                    self.lock_windows[-1] = (self.lock_windows[-1][0], locked_from)
+                continue
+            nearest = min(stim.codes, key=lambda word: distance(word, code))
             if distance(nearest, code) >= 2:
                 self.uncorrectable.append(tick)
                 bad_run += 1
@@ -330,13 +353,13 @@ class Chip:
             bad_run = 0
             if distance(nearest, code) == 1:
                 self.corrected.append(tick)
-            if nearest == BCR:
+            if nearest == bcr:
                 self.epochs.append((tick + 1, True))
                 self.forward(tick, 0b001)
-            elif nearest == ECR:
+            elif nearest == ecr:
                 event_counter = 0
                 self.forward(tick, 0b010)
-            elif nearest == TRIG:
+            elif nearest == trig:
                 latency = self.setting(TRIGGER_LATENCY, tick)
                 if latency is None:
                     raise ScenarioError(f"trigger at {tick} while TRIGGER_LATENCY changes")
@@ -370,6 +393,7 @@ class Chip:
             for start, kind, word, crossing_tick in stim.link_items[link]:
                 if kind == "hit":
                     hit = Hit(link, start, crossing_tick, word)
+                    hit.late = (link, start) in stim.late_hits
                     self.hits[link].append(hit)
                     writes.setdefault(hit.done, []).append(hit)
         triggers = {trigger["tick"]: trigger for trigger in self.triggers}
@@ -404,6 +428,8 @@ class Chip:
             if tick in resets:
                 self.reset(tick, *resets[tick])
             level = self.bist_at(tick)
+            if level != bist_level and level:
+                self.abandon()
             if level != bist_level and not level:
                 self.flush_all(tick, tick, buffers=True)
             bist_level = level
@@ -442,6 +468,15 @@ class Chip:
             for link in range(LINKS):
                 self.aligned_from[link] = end + SETTINGS_DELAY + LOCK_DELAY
 
+    def abandon(self):
+        """bist_mode rises: the event being built is dropped, and records not yet out are lost at the flush."""
+        for record in self.records:
+            if record.out_tick is None:
+                record.optional = True
+            if record.words[-1][0] is None:
+                record.words[-1] = ((0b1110 << 60) | (record.event << 44), 0xFFFF << 44)
+        self.current = None
+
     def flush_all(self, start, end, buffers):
         for link in range(LINKS):
             self.flushes[link].append((start, end, end + FLUSH_DELAY))
@@ -453,8 +488,8 @@ class Chip:
 
     def write_hit(self, hit, tick):
         link = hit.link
-        now, _ = self.crossing_of(hit.start)
-        zero, _ = self.epochs[self.crossing_of(hit.start)[1]]
+        now, hit.epoch = self.crossing_of(hit.start)
+        zero, _ = self.epochs[hit.epoch]
         enable = self.setting(LINK_ENABLE, tick)
         bound = self.setting(FE_LATENCY_BOUND, hit.start)
         hit.stored = False
@@ -464,8 +499,10 @@ class Chip:
             return
         if now is None or hit.crossing_tick < zero:
             raise ScenarioError(f"link {link}: hit at {hit.start} before the crossing count is known")
-        if bound is None or hit.start - hit.crossing_tick > bound or hit.crossing_tick > hit.start:
+        if bound is None or hit.crossing_tick > hit.start or hit.start - hit.crossing_tick > 250:
             raise ScenarioError(f"link {link}: hit at {hit.start} breaks the front-end bound")
+        if (hit.start - hit.crossing_tick > bound) != hit.late:
+            raise ScenarioError(f"link {link}: hit at {hit.start} is late but not marked so, or marked but not late")
         hit.crossing = (now - (hit.start - hit.crossing_tick)) % WRAP
         hit.word = ((hit.crossing & 0xFF) << 24) | (hit.word & 0xFFFFFF)
         if (hit.word >> 4) & 0xFFFFF == MARKER_ADDRESS:
@@ -474,6 +511,9 @@ class Chip:
         if self.in_reset("core", tick) or self.in_reset("bunch", tick) or self.bist_at(tick):
             return
         hit.stored = None
+        if hit.late:
+            # Never in the FIFO of the model; make_record offers it to its own crossing's record only
+            return
         if self.in_reset("core", tick, 2, FLUSH_DELAY) or self.in_reset("bunch", tick, 2, FLUSH_DELAY):
             return
         if any(start - 2 <= tick < end for start, end in self.stim.unaligned[link]):
@@ -519,22 +559,33 @@ class Chip:
             return
         if self.queue:
             limit = self.queue[0]["crossing"]
+            epoch = self.queue[0]["epoch"]
         else:
-            now, _ = self.crossing_of(tick)
+            now, epoch = self.crossing_of(tick)
             latency = self.setting(TRIGGER_LATENCY, tick)
             if now is None or latency is None:
                 return
             limit = (now - latency - 8) % WRAP
         for link in range(LINKS):
-            self.consume(link, limit, tick)
+            self.consume(link, limit, tick, epoch=epoch)
 
-    def consume(self, link, crossing, tick, take=False):
-        """Reads the head of a FIFO: expired hits and markers go, and matching hits are returned."""
+    def consume(self, link, crossing, tick, take=False, epoch=None):
+        """Reads the head of a FIFO: expired hits and markers go, and matching hits are returned.
+
+        A hit received before the BCR that began the epoch of the limit is discarded whatever its number. When and
+        how the chip drops it is not judged, so it counts as an uncertain read.
+        """
         taken = []
         entries = self.fifo[link]
         while entries:
             kind, hit = entries[0]
             if kind == "marker":
+                entries.pop(0)
+                continue
+            if epoch is not None and hit.epoch < epoch:
+                if hit.stored is True:
+                    hit.stored = None
+                self.count_read(hit, tick, "expired")
                 entries.pop(0)
                 continue
             if older(hit.crossing, crossing):
@@ -600,11 +651,63 @@ class Chip:
                 known |= bit
         return value, known
 
+    def setting_values(self, address, low, high):
+        """Values that a setting may hold at some tick from low to high, oldest first."""
+        values = []
+        value = self.history[address][0][2]
+        for start, end, new in self.history[address][1:]:
+            if end <= low:
+                value = new
+                continue
+            if start > high:
+                break
+            values.append(value)
+            value = new
+        values.append(value)
+        return [value for index, value in enumerate(values) if value not in values[:index]]
+
     def make_record(self, trigger, tick):
-        enable = self.setting(LINK_ENABLE, tick)
+        """Record of a trigger taken at tick.
+
+        The chip may take LINK_ENABLE a few crossings either side of the model's start of the event. When a write
+        falls there, the record is one of two alternatives, each with one set of enables in its header and the
+        hits of exactly those links.
+        """
+        enables = self.setting_values(LINK_ENABLE, tick - 2, tick + 8)
         max_hits = self.setting(MAX_HITS, tick)
-        if enable is None or max_hits is None:
+        if None in enables or len(enables) > 2 or max_hits is None:
             raise ScenarioError(f"event at {tick} while LINK_ENABLE or MAX_HITS changes")
+        either = 0
+        for enable in enables:
+            either |= enable
+        taken = []
+        for link in range(LINKS):
+            hits = self.consume(link, trigger["crossing"], tick, take=True, epoch=trigger["epoch"])
+            for hit in hits:
+                self.count_read(hit, tick)
+                if (either >> link) & 1 and hit.stored is not True:
+                    raise ScenarioError(f"link {link}: a hit of crossing {hit.crossing} may or may not be kept")
+            taken.append(hits)
+            for hit in self.hits[link]:
+                if hit.stored is None and not hit.late and hit.crossing == trigger["crossing"] and hit.done <= tick:
+                    if hit.done >= trigger["hit_tick"]:
+                        raise ScenarioError(f"link {link}: a hit of crossing {hit.crossing} may or may not be kept")
+        records = [self.build_record(trigger, tick, enable, max_hits, taken) for enable in enables]
+        record = records[0]
+        self.records.append(record)
+        if len(records) > 1:
+            record.alternative = records[1]
+            record.pair_first = True
+            for each in records:
+                each.optional = True
+            self.records.append(records[1])
+        uncertain = record.derive_dropped or record.optional
+        self.counter_events["trigger"].append((tick, 1 + trigger["dropped"], uncertain))
+        self.counter_events["dropped"].append((tick, trigger["dropped"], uncertain))
+        self.counter_events["truncated"].append((tick, record.truncated, record.optional or record.loose))
+        return record
+
+    def build_record(self, trigger, tick, enable, max_hits, taken):
         record = Record(trigger)
         record.derive_dropped = any(not other["certain"] for other in self.triggers
                                     if other["tick"] <= trigger["tick"] and other["tick"] > tick - 4000)
@@ -617,27 +720,25 @@ class Chip:
         record.words.append((header, mask))
         matched = 0
         for link in range(LINKS):
-            for hit in self.consume(link, trigger["crossing"], tick, take=True):
-                self.count_read(hit, tick)
-                if not (enable >> link) & 1:
-                    continue
-                if hit.stored is not True:
-                    raise ScenarioError(f"link {link}: a hit of crossing {hit.crossing} may or may not be kept")
+            if not (enable >> link) & 1:
+                continue
+            for hit in taken[link]:
                 matched += 1
                 if record.hit_count < max_hits:
                     record.words.append(((0b0101 << 60) | (link << 56) | hit.word, ALL_ONES))
                     record.hit_count += 1
+
+            # Offer a late hit of this crossing anywhere in the record, or not at all
             for hit in self.hits[link]:
-                if hit.stored is None and hit.crossing == trigger["crossing"] and hit.done <= tick:
-                    if hit.done >= trigger["hit_tick"]:
-                        raise ScenarioError(f"link {link}: a hit of crossing {hit.crossing} may or may not be kept")
+                if hit.late and hit.stored is not False and hit.crossing_tick == trigger["hit_tick"]:
+                    word = ((trigger["crossing"] & 0xFF) << 24) | (hit.word & 0xFFFFFF)
+                    record.loose = True
+                    record.optional_words.add(len(record.words))
+                    record.words.append(((0b0101 << 60) | (link << 56) | word, ALL_ONES))
+        if record.loose and record.hit_count + len(record.optional_words) > max_hits:
+            raise ScenarioError(f"event at {tick}: a late hit meets MAX_HITS")
         record.truncated = matched - record.hit_count
         record.words.append((None, None))
-        self.records.append(record)
-        uncertain = record.derive_dropped or record.optional
-        self.counter_events["trigger"].append((tick, 1 + trigger["dropped"], uncertain))
-        self.counter_events["dropped"].append((tick, trigger["dropped"], uncertain))
-        self.counter_events["truncated"].append((tick, record.truncated, False))
         return record
 
     def fill_buffers(self, tick):
@@ -673,12 +774,21 @@ class Chip:
                     errors |= 1 << link
                 if abs(seen - tick) <= MARGIN or abs(seen - previous) <= MARGIN:
                     unknown |= 1 << link
+        for link, start, end in self.stim.error_windows:
+            if start <= tick and previous <= end:
+                unknown |= 1 << link
         if any(previous - MARGIN < start <= tick for start, _ in self.reset_ticks["bunch"]):
             unknown = 0xFFF
-        trailer = ((0b1110 << 60) | (record.event << 44) | (record.hit_count << 32) | (errors << 20)
-                   | ((1 if record.truncated else 0) << 19))
-        record.words[-1] = (trailer, ALL_ONES & ~(unknown << 20))
-        uncertain = record.optional
+        for each in (record, record.alternative):
+            if each is None:
+                continue
+            trailer = ((0b1110 << 60) | (each.event << 44) | (each.hit_count << 32) | (errors << 20)
+                       | ((1 if each.truncated else 0) << 19))
+            mask = ALL_ONES & ~(unknown << 20)
+            if each.loose:
+                mask &= ~(0xFFF << 32)
+            each.words[-1] = (trailer, mask)
+        uncertain = record.optional or record.loose
         self.counter_events["event"].append((tick, 1, uncertain))
         self.counter_events["hit_word"].append((tick, record.hit_count, uncertain))
 
@@ -911,17 +1021,23 @@ def write_run(stim, chip, folder, command):
     (folder / "links.hex").write_text(header + "\n".join(lines) + "\n")
 
     # Trigger frames other than IDLE, by the tick of their last bit
-    lines = [hex_word(code, 2) + hex_word(tick, 8) for tick, code in sorted(stim.frames.items()) if code != IDLE]
+    lines = [hex_word(code, 2) + hex_word(tick, 8) for tick, code in sorted(stim.frames.items())
+             if code != stim.codes[0]]
     lines.append("ff" + "f" * 8)
     (folder / "triggers.hex").write_text(header + "\n".join(lines) + "\n")
 
     # Expected record words: flags, mask, value
+    # Flags of a header: 1 start, 2 optional, 4 dropped count from the event numbers, 8 hits in any order, 32 this
+    # record or the next one must arrive. Flag 16 marks a hit word that may be missing.
     lines = []
     for record in chip.records:
         for index, (value, mask) in enumerate(record.words):
             flags = 0
             if index == 0:
-                flags = 1 | (2 if record.optional else 0) | (4 if record.derive_dropped else 0)
+                flags = (1 | (2 if record.optional else 0) | (4 if record.derive_dropped else 0)
+                         | (8 if record.loose else 0) | (32 if record.pair_first else 0))
+            elif index in record.optional_words:
+                flags = 16
             lines.append(hex_word(flags, 2) + hex_word(mask, 16) + hex_word(value, 16))
     lines.append("80" + "0" * 32)
     (folder / "records.hex").write_text(header + "\n".join(lines) + "\n")
@@ -970,9 +1086,10 @@ def write_run(stim, chip, folder, command):
     lines.append("ff" + "0" * 50)
     (folder / "actions.hex").write_text(header + "\n".join(lines) + "\n")
 
-    # Bench settings: watchdog in us, trigger phase, link phases and offsets
+    # Bench settings: watchdog in us, trigger phase, link phases and offsets, IDLE code
     values = [(end_ns + SPI_FRAME_NS) // 1000 + 500, TRIGGER_PHASE]
     values += [LINK_PHASE[link] | (LINK_OFFSET[link] << 4) for link in range(LINKS)]
+    values.append(stim.codes[0])
     (folder / "config.hex").write_text(header + "\n".join(hex_word(value, 8) for value in values) + "\n")
 
 

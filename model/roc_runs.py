@@ -5,7 +5,7 @@ from roc_model import (BCR, CONTROL, ECR, FE_LATENCY_BOUND, IDLE, LINK_ALIGNED, 
                        LINK_HIT_COUNT, LINK_OVERFLOW, LINKS, MAX_HITS, CMD_ISSUE, CMD_PAYLOAD, STATUS, TICK_NS,
                        TRIG, TRIGGER_CORRECTED_COUNT, TRIGGER_ERROR_COUNT, TRIGGER_LATENCY, BIST_FAIL,
                        RECEIVE_LATENCY, SETTINGS_DELAY, LOCK_DELAY, FLUSH_DELAY, LINK_PHASE, Stimulus, frame_tick,
-                       tick_of_ns)
+                       tick_edge_ns, tick_of_ns)
 
 BCR_TICK = 200
 FULL_COUNTERS = (0x10, 0x12, 0x14, 0x16, 0x1A, 0x1C)
@@ -811,6 +811,172 @@ def run_bist():
     return stim
 
 
+def cluster(stim, links, crossing, count, bound):
+    """Up to count hits of one crossing on each link, all starting within the bound."""
+    for link in links:
+        start = stim.slot(link, crossing)
+        for _ in range(count):
+            if start > crossing + bound:
+                break
+            stim.hit(link, start, crossing)
+            start += 20
+
+
+def run_trigger_lock():
+    stim = Stimulus("trigger_lock", 23)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+    idle, trig, _, _ = stim.codes
+
+    # Eight uncorrectable frames drop the lock, six TRIG frames follow while the decoder hunts
+    tick = stim.next_frame(traffic + 100)
+    for _ in range(8):
+        tick = stim.frame(stim.next_frame(tick), 0b01010) + 5
+    for _ in range(6):
+        burst_end = stim.frame(stim.next_frame(tick), trig)
+        tick = burst_end + 5
+
+    # IDLE frames only, then a TRIG with hits that must give a record
+    stim.read(TICK_NS * (burst_end + 300), STATUS)
+    stim.read(0, TRIGGER_CORRECTED_COUNT)
+    stim.read(0, TRIGGER_ERROR_COUNT)
+    crossing = aim(tick_of_ns(stim.spi_free_ns) + 40, latency)
+    cluster(stim, (0, 5, 10), crossing, 2, bound)
+    stim.frame(crossing + latency, trig)
+    stim.end_tick = crossing + latency + 1500
+
+    def finish(stim, ns):
+        stim.read(ns, STATUS)
+        stim.read(0, TRIGGER_CORRECTED_COUNT)
+        stim.read(0, TRIGGER_ERROR_COUNT)
+        read_counters(stim, 0, (0x10, 0x14, 0x16))
+    stim.finish = finish
+    return stim
+
+
+def run_bcr_hits():
+    stim = Stimulus("bcr_hits", 24)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+
+    # Count from a BCR to crossing 0x03E5, where link 0 gets a hit that no trigger asks for
+    first = stim.frame(stim.next_frame(traffic), BCR)
+    stale = first + 1 + 0x03E5
+    stim.hit(0, stim.slot(0, stale + 10), stale)
+
+    # BCR 40 crossings later; four hits of crossing 0x006D on links 0 and 6, and its trigger
+    second = stim.frame(stim.next_frame(stale + 40), BCR)
+    crossing = aim(second + 1 + 0x006D, latency)
+    cluster(stim, (0, 6), crossing, 2, bound)
+    stim.frame(crossing + latency, TRIG)
+
+    # The link error flag of link 0 is not judged after the BCR, as a marker in its FIFO may be rejected
+    stim.error_windows.append((0, second, crossing + latency + 400))
+
+    # Later events on the same links
+    after = aim(crossing + latency + 100, latency)
+    cluster(stim, (0, 6), after, 1, bound)
+    stim.frame(after + latency, TRIG)
+    stim.end_tick = after + latency + 1500
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x14, 0x16))
+        stim.read(0, STATUS)
+    stim.finish = finish
+    return stim
+
+
+def run_bist_event():
+    stim = Stimulus("bist_event", 25)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+
+    # A large event on every link, and bist_mode rising eight crossings after its trigger
+    crossing = aim(traffic + 40, latency)
+    cluster(stim, range(LINKS), crossing, 7, bound)
+    trigger = stim.frame(crossing + latency, TRIG)
+    rise = TICK_NS * (trigger + 8)
+    stim.bist_mode(rise, 1)
+
+    # Full BIST run
+    start = stim.write(rise + 400, CONTROL, 0x000B)
+    stim.read(start + TICK_NS * 2300, STATUS)
+    stim.read(0, BIST_FAIL)
+    fall = stim.spi_free_ns + 400
+    stim.bist_mode(fall, 0)
+
+    # A trigger from before the flush, then events with hits in every channel
+    stim.frame(stim.next_frame(tick_of_ns(fall) + 40), TRIG)
+    crossing = aim(tick_of_ns(fall) + 80, latency)
+    for links in ((1, 6, 11), (2, 5, 8), (), (0, 3, 4, 7, 9, 10)):
+        cluster(stim, links, crossing, 2, bound)
+        stim.frame(crossing + latency, TRIG)
+        crossing = aim(crossing + 60, latency)
+    stim.end_tick = crossing + latency + 1500
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x14, 0x16))
+        stim.read(0, STATUS)
+    stim.finish = finish
+    return stim
+
+
+def run_late_hit():
+    stim = Stimulus("late_hit", 26)
+    latency, bound = 106, 32
+    traffic = startup(stim, [(TRIGGER_LATENCY, latency), (FE_LATENCY_BOUND, bound)])
+
+    # Hits on links 7 to 11 and a late one on link 10 that ends about ten crossings after the trigger
+    # The rounds move the end of the event against the late hit, with more hits in channels 0 and 1 and with
+    # the late hit's start.
+    crossing = aim(traffic + 40, latency)
+    for delay in (90, 95, 100):
+        for extra in range(0, 15):
+            cluster(stim, (7, 8, 9, 10, 11), crossing, 1, bound)
+            cluster(stim, [0, 4, 1, 5, 2, 6, 3][:extra % 8], crossing, 1 + extra // 8, bound)
+            stim.hit(10, stim.slot(10, crossing + delay), crossing, late=True)
+            stim.frame(crossing + latency, TRIG)
+            crossing = aim(crossing + 250, latency)
+
+    # An event in channel 2 after the last round
+    cluster(stim, (8, 11), crossing, 1, bound)
+    stim.frame(crossing + latency, TRIG)
+    stim.end_tick = crossing + latency + 1500
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x14))
+        stim.read(0, STATUS)
+    stim.finish = finish
+    return stim
+
+
+def run_enable_write():
+    stim = Stimulus("enable_write", 27)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+
+    # Hits on every link, and LINK_ENABLE written from 0x0FFF to 0x0290 two to six crossings after the trigger
+    crossing = aim(traffic + 40, latency)
+    for delay in (2, 3, 4, 5, 6):
+        cluster(stim, range(LINKS), crossing, 3, bound)
+        trigger = stim.frame(crossing + latency, TRIG)
+        stim.write(int(tick_edge_ns(trigger + delay)) - 3210, LINK_ENABLE, 0x0290, exact=True)
+        stim.write(TICK_NS * (trigger + 200), LINK_ENABLE, 0x0FFF)
+        crossing = aim(trigger + 350, latency)
+
+    # The new enables for a whole event
+    stim.write(TICK_NS * (crossing - 300), LINK_ENABLE, 0x0290)
+    cluster(stim, range(LINKS), crossing, 2, bound)
+    stim.frame(crossing + latency, TRIG)
+    stim.end_tick = crossing + latency + 1500
+
+    def finish(stim, ns):
+        stim.read(ns, LINK_ENABLE)
+        stim.read(0, STATUS)
+    stim.finish = finish
+    return stim
+
+
 RUNS = {
     "workload": run_workload,
     "partial": run_partial,
@@ -824,4 +990,9 @@ RUNS = {
     "latency": run_latency,
     "spi": run_spi,
     "bist": run_bist,
+    "trigger_lock": run_trigger_lock,
+    "bcr_hits": run_bcr_hits,
+    "bist_event": run_bist_event,
+    "late_hit": run_late_hit,
+    "enable_write": run_enable_write,
 }

@@ -31,11 +31,13 @@ module roc_tb;
   int          tick = 0;
   int          trigger_item = 0;
   int          trigger_phase = 0;
-  logic [4:0]  trigger_code = 5'b10011;
+  logic [4:0]  trigger_idle = 5'b00000;
+  logic [4:0]  trigger_code = 5'b00000;
   logic [15:0] captured [16];
   logic [31:0] previous_request = '0;
   int          spi_checked = 0;
   realtime     tolerant_until = 0.0;
+  realtime     spi_released = -1000.0;
 
   roc_chip dut (
     .link_data   (link_data),
@@ -96,7 +98,7 @@ module roc_tb;
     if (running) begin
       position = ((tick - trigger_phase) % 5 + 5) % 5;
       if (position == 0) begin
-        trigger_code = 5'b10011;
+        trigger_code = trigger_idle;
         if (trigger_items[trigger_item][39:32] != 8'hFF) begin
           if (int'(trigger_items[trigger_item][31:0]) == tick + 4) begin
             trigger_code = trigger_items[trigger_item][36:32];
@@ -144,6 +146,11 @@ module roc_tb;
   task automatic spi_transfer(input logic [31:0] request, input int edges, output logic [31:0] response);
     logic held;
     response = '0;
+
+    // Keep spi_cs_n high for its minimum time when frames are late and follow each other
+    if ($realtime < spi_released + 200.0) begin
+      #(spi_released + 200.0 - $realtime);
+    end
     spi_cs_n = 1'b0;
     spi_mosi = request[31];
     #50;
@@ -169,6 +176,7 @@ module roc_tb;
     end
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
+    spi_released = $realtime;
   endtask
 
   task automatic spi_action(input logic [207:0] action);
@@ -265,6 +273,7 @@ module roc_tb;
       u_command.command_count++;
     end
     trigger_phase = int'(config_words[1]);
+    trigger_idle = config_words[14][4:0];
   endtask
 
   // Progress
@@ -362,9 +371,16 @@ module roc_tb;
         end
         8'd4: bist_mode = action[128];
         8'd5: begin
+          automatic int waited = 0;
           $display("bench: %0d us, waiting for the records of %0d words", $time / 1000, action[159:128]);
-          while (!records_done(int'(action[159:128]))) begin
+          while (!records_done(int'(action[159:128])) && waited < 200) begin
             #1000;
+            waited++;
+          end
+          if (waited == 200) begin
+            fail($sformatf("records missing 200 us after they were due, from word %0d (event %0d)",
+                           in_record ? record_start : expect_index,
+                           record_items[in_record ? record_start : expect_index][59:44]));
           end
         end
         8'd6: begin

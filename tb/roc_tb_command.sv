@@ -16,6 +16,7 @@ module roc_tb_command (
   int          low_run [2];
   int          start_tick [2];
   int          frames_seen [2];
+  int          unexpected [2];
 
   initial begin
     for (int line = 0; line < 2; line++) begin
@@ -24,6 +25,7 @@ module roc_tb_command (
       low_run[line] = 2;
       start_tick[line] = 0;
       frames_seen[line] = 0;
+      unexpected[line] = 0;
     end
     for (int index = 0; index < COMMAND_ITEMS; index++) begin
       taken[index] = 0;
@@ -80,14 +82,24 @@ module roc_tb_command (
                                               : command_items[index][43:32]));
       taken[index] = 1;
     end else begin
-      fail($sformatf("cmd_out[%0d] unexpected frame opcode %03b payload %03h at tick %0d", line, opcode, payload,
-                     start_tick[line]));
+      // Report the first unexpected frame of each line at once and the rest at the end, so that a stream
+      // of them does not use up the errors before the records are judged
+      unexpected[line]++;
+      if (unexpected[line] == 1) begin
+        fail($sformatf("cmd_out[%0d] unexpected frame opcode %03b payload %03h at tick %0d", line, opcode, payload,
+                       start_tick[line]));
+      end
     end
   endfunction
 
   function automatic int missing();
     int count;
     count = 0;
+    for (int line = 0; line < 2; line++) begin
+      if (unexpected[line] > 1) begin
+        fail($sformatf("cmd_out[%0d] sent %0d unexpected frames in all", line, unexpected[line]));
+      end
+    end
     for (int index = 0; index < command_count; index++) begin
       if (!taken[index]) begin
         count++;

@@ -118,6 +118,11 @@ package roc_tb_pkg;
   bit  resync = 0;
   bit  have_event = 0;
   logic [15:0] last_event;
+  logic [63:0] header_word;
+  bit  loose = 0;
+  int  loose_end;
+  int  loose_hits;
+  bit  loose_used [];
   int  words_received = 0;
   int  records_received = 0;
 
@@ -150,9 +155,12 @@ package roc_tb_pkg;
     end
     if (in_record) begin
       index = next_record(record_start);
+    end else if (index < record_count && !record_flag(index, 0)) begin
+      // A record that ended short was judged already
+      index = next_record(index);
     end
     while (index < record_count && index < limit) begin
-      if (!record_flag(index, 1)) begin
+      if (!record_flag(index, 1) || record_flag(index, 5)) begin
         return 0;
       end
       index = next_record(index);
@@ -208,10 +216,70 @@ package roc_tb_pkg;
     end
     last_event = word[59:44];
     have_event = 1;
+    header_word = word;
     record_start = index;
     expect_index = index + 1;
     in_record = 1;
     resync = 0;
+    loose = record_flag(index, 3);
+    if (loose) begin
+      loose_end = next_record(index) - 1;
+      loose_hits = 0;
+      loose_used = new[loose_end - index];
+    end
+  endfunction
+
+  // Check a hit word against the header of its record
+  function automatic void check_hit_header(logic [63:0] word);
+    if (!header_word[int'(word[59:56])]) begin
+      fail($sformatf("event %0d holds a hit of link %0d, which its header shows disabled (LINK_ENABLE %03h): %016h",
+                     header_word[59:44], word[59:56], header_word[11:0], word));
+    end
+    if (word[31:24] != header_word[35:28]) begin
+      fail($sformatf("event %0d (crossing %04h) holds a hit of another crossing: %016h", header_word[59:44],
+                     header_word[43:28], word));
+    end
+  endfunction
+
+  // Check a word of a record whose hits may come in any order, and whose optional hits may be missing
+  function automatic void check_loose_word(logic [63:0] word);
+    int found;
+    found = -1;
+    if (word[63:60] == 4'b0101) begin
+      check_hit_header(word);
+      for (int index = record_start + 1; index < loose_end && found < 0; index++) begin
+        if (!loose_used[index - record_start] && word_fits(word, index)) begin
+          found = index;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("event %0d: hit %016h is not one of the record's", record_items[record_start][59:44], word));
+      end else begin
+        loose_used[found - record_start] = 1;
+      end
+      loose_hits++;
+      return;
+    end
+    if (!word_fits(word, loose_end)) begin
+      fail($sformatf("event %0d word %0d: got %016h, expected the trailer %016h (mask %016h)",
+                     record_items[record_start][59:44], loose_hits + 1, word, record_items[loose_end][63:0],
+                     record_items[loose_end][127:64]));
+    end else if (int'(word[43:32]) != loose_hits) begin
+      fail($sformatf("event %0d: trailer counts %0d hit words, the record holds %0d", word[59:44], word[43:32],
+                     loose_hits));
+    end
+    for (int index = record_start + 1; index < loose_end; index++) begin
+      if (!loose_used[index - record_start] && !record_flag(index, 4)) begin
+        fail($sformatf("event %0d: hit %016h is missing", record_items[record_start][59:44],
+                       record_items[index][63:0]));
+      end
+    end
+    expect_index = loose_end + 1;
+    in_record = 0;
+    loose = 0;
+    if (word[63:60] == 4'b1110) begin
+      records_received++;
+    end
   endfunction
 
   function automatic void check_word(logic [63:0] word);
@@ -225,6 +293,13 @@ package roc_tb_pkg;
         fail($sformatf("word %016h outside a record", word));
       end
       return;
+    end
+    if (loose) begin
+      check_loose_word(word);
+      return;
+    end
+    if (word[63:60] == 4'b0101) begin
+      check_hit_header(word);
     end
     if (expect_index >= record_count || record_flag(expect_index, 0)) begin
       fail($sformatf("record of event %0d is too long: %016h", record_items[record_start][59:44], word));

@@ -40,7 +40,7 @@ for test in $tests; do
     printf "bench: %-13s PASS  %5.1f s\n" "$test" "$seconds"
   else
     failed=$((failed + 1))
-    printf "bench: %-13s FAIL  %5.1f s  %s\n" "$test" "$seconds" "$(grep -m 1 'BENCH FAIL' "$out/$test.log")"
+    printf "bench: %-13s FAIL  %5.1f s  %s\n" "$test" "$seconds" "$(grep -m 1 'BENCH FAIL\|%Error' "$out/$test.log")"
   fi
 done
 echo "$passed passed, $failed failed"
