@@ -17,9 +17,9 @@ LANE_TICKS_PER_WORD = 10
 SPI_FRAME_NS = 3600
 ALL_ONES = (1 << 64) - 1
 
-IDLE = 0b10011
-TRIG = 0b11100
-BCR = 0b01111
+IDLE = 0b11110
+TRIG = 0b01101
+BCR = 0b10011
 ECR = 0b00000
 CODES = (IDLE, TRIG, BCR, ECR)
 
@@ -341,16 +341,18 @@ class Chip:
                     locked_from = max(locked_from, tick + 20 + LOCK_DELAY)
                     self.lock_windows[-1] = (self.lock_windows[-1][0], locked_from)
                 continue
+            # Eight frames in a row that are not exact code words drop the lock
             nearest = min(stim.codes, key=lambda word: distance(word, code))
+            bad_run = bad_run + 1 if distance(nearest, code) else 0
+            if bad_run == 8:
+                if distance(nearest, code) == 1:
+                    raise ScenarioError(f"corrected frame at {tick} drops the lock")
+                locked_from = tick + 20 + LOCK_DELAY
+                self.lock_windows.append((tick, locked_from))
+                bad_run = 0
             if distance(nearest, code) >= 2:
                 self.uncorrectable.append(tick)
-                bad_run += 1
-                if bad_run == 8:
-                    locked_from = tick + 20 + LOCK_DELAY
-                    self.lock_windows.append((tick, locked_from))
-                    bad_run = 0
                 continue
-            bad_run = 0
             if distance(nearest, code) == 1:
                 self.corrected.append(tick)
             if nearest == bcr:

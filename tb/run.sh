@@ -3,6 +3,7 @@
 set -e
 cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 mkdir -p "$out"
 
 # Serialize runs that share the output folder
@@ -14,7 +15,7 @@ python3 model/roc_model.py --generate tests/cases > "$out/generate.log"
 
 # Build the bench with the kit's cell and SRAM models
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-echo "bench: building in $out"
+echo "bench: building $rtl in $out"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN -DFUNCTIONAL --x-initial unique --x-assign unique -j 4 \
   --top-module roc_tb --Mdir "$out/obj" -o roc_tb \
@@ -24,7 +25,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  rtl/*.sv tb/roc_tb_pkg.sv tb/roc_tb_link.sv tb/roc_tb_lanes.sv tb/roc_tb_command.sv tb/roc_tb.sv \
+  "$rtl"/*.sv tb/roc_tb_pkg.sv tb/roc_tb_link.sv tb/roc_tb_lanes.sv tb/roc_tb_command.sv tb/roc_tb.sv \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 # Run each test once, as the sign-off does
@@ -37,10 +38,10 @@ for test in $tests; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   if [ "$(grep -v '^- \|^\[' "$out/$test.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$out/$test.log"; then
     passed=$((passed + 1))
-    printf "bench: %-13s PASS  %5.1f s\n" "$test" "$seconds"
+    printf "bench: %-20s PASS  %5.1f s\n" "$test" "$seconds"
   else
     failed=$((failed + 1))
-    printf "bench: %-13s FAIL  %5.1f s  %s\n" "$test" "$seconds" "$(grep -m 1 'BENCH FAIL\|%Error' "$out/$test.log")"
+    printf "bench: %-20s FAIL  %5.1f s  %s\n" "$test" "$seconds" "$(grep -m 1 'BENCH FAIL\|%Error' "$out/$test.log")"
   fi
 done
 echo "$passed passed, $failed failed"

@@ -9,7 +9,7 @@ module roc_reset_x_tb;
   localparam real RESET_END_NS = 510.0;
   localparam real IDLE_NS = 5000.0;
   localparam logic [19:0] COMMA_PAIR = 20'b0011111010_1100000101;
-  localparam logic [4:0] IDLE_FRAME = 5'b10011;
+  localparam logic [4:0] IDLE_FRAME = 5'b11110;
 
   logic [23:0] link_data = '0;
   logic        bunch_clk = 1'b0;

@@ -7,10 +7,11 @@ module event_trigger_tb;
   localparam real BUNCH_HALF = 12.5;
   localparam int  LATENCY = 200;
 
-  localparam logic [4:0] CODE_IDLE = 5'b10011;
-  localparam logic [4:0] CODE_TRIG = 5'b11100;
-  localparam logic [4:0] CODE_BCR  = 5'b01111;
+  localparam logic [4:0] CODE_IDLE = 5'b11110;
+  localparam logic [4:0] CODE_TRIG = 5'b01101;
+  localparam logic [4:0] CODE_BCR  = 5'b10011;
   localparam logic [4:0] CODE_ECR  = 5'b00000;
+  localparam logic [4:0] UNCORRECTABLE = 5'b01010;
 
   logic clk_core_root = 1'b0;
   logic clk_bunch_root = 1'b0;
@@ -119,6 +120,7 @@ module event_trigger_tb;
   int bcr_seen = 0;
   int ecr_seen = 0;
   int last_trigger_tick = 0;
+  int corrected_seen = 0;
   logic [15:0] last_trigger_crossing;
   logic [15:0] last_trigger_event;
   logic [15:0] expected_crossing;
@@ -142,6 +144,10 @@ module event_trigger_tb;
     if (forward_ecr) begin
       ecr_seen <= ecr_seen + 1;
     end
+  end
+
+  always @(trigger_corrected_toggle) begin
+    corrected_seen++;
   end
 
   // Record command-line frames
@@ -325,20 +331,56 @@ module event_trigger_tb;
     toggle_before = trigger_error_toggle;
     count_before = triggers_seen;
     for (int index = 0; index < 7; index++) begin
-      send_frame(5'b11010);
+      send_frame(UNCORRECTABLE);
     end
     settle();
     check(trigger_locked_bunch, "lock kept after seven uncorrectable frames");
     check(triggers_seen == count_before, "uncorrectable frames decode nothing");
     send_idles(1);
     for (int index = 0; index < 8; index++) begin
-      send_frame(5'b11010);
+      send_frame(UNCORRECTABLE);
     end
     settle();
     check(!trigger_locked_bunch, "lock dropped after eight uncorrectable frames");
     send_idles(6);
     settle();
     check(trigger_locked_bunch, "lock regained");
+
+    $display("corrected frames in a row");
+    for (int index = 0; index < 7; index++) begin
+      send_frame(CODE_IDLE ^ 5'b00100);
+    end
+    settle();
+    check(trigger_locked_bunch, "lock kept after seven corrected frames");
+    send_idles(1);
+    for (int index = 0; index < 8; index++) begin
+      send_frame(CODE_IDLE ^ 5'b00100);
+    end
+    settle();
+    check(!trigger_locked_bunch, "lock dropped after eight corrected frames");
+    send_idles(6);
+    settle();
+    check(trigger_locked_bunch, "lock regained after corrected frames");
+
+    $display("TRIG frames while hunting, then IDLE frames");
+    for (int index = 0; index < 8; index++) begin
+      send_frame(UNCORRECTABLE);
+    end
+    for (int index = 0; index < 6; index++) begin
+      send_frame(CODE_TRIG);
+    end
+    send_idles(12);
+    settle();
+    check(trigger_locked_bunch, "lock after the TRIG burst and IDLE frames");
+    count_before = corrected_seen;
+    send_idles(20);
+    settle();
+    check(corrected_seen == count_before, $sformatf("%0d of 20 IDLE frames read as corrected",
+                                                   corrected_seen - count_before));
+    count_before = triggers_seen;
+    send_frame(CODE_TRIG);
+    settle();
+    check(triggers_seen == count_before + 1, "TRIG after the hunt decoded");
 
     $display("draining the queue");
     while (queue_valid) begin
