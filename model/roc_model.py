@@ -431,7 +431,7 @@ class Chip:
                 self.reset(tick, *resets[tick])
             level = self.bist_at(tick)
             if level != bist_level and level:
-                self.abandon()
+                self.abandon(tick)
             if level != bist_level and not level:
                 self.flush_all(tick, tick, buffers=True)
             bist_level = level
@@ -470,8 +470,14 @@ class Chip:
             for link in range(LINKS):
                 self.aligned_from[link] = end + SETTINGS_DELAY + LOCK_DELAY
 
-    def abandon(self):
-        """bist_mode rises: the event being built is dropped, and records not yet out are lost at the flush."""
+    def abandon(self, tick):
+        """bist_mode rises: the event being built is dropped, and records not yet out are lost at the flush.
+
+        The hit words of the dropped event that were written before it count in HIT_WORD_COUNT, so that counter
+        is not judged afterwards.
+        """
+        if self.current is not None:
+            self.counter_events["hit_word"].append((tick, self.current.hit_count, True))
         for record in self.records:
             if record.out_tick is None:
                 record.optional = True
