@@ -34,11 +34,11 @@ step unit_control bash tests/unit/run_control.sh
 step unit_event bash tests/unit/run_event.sh
 step unit_link bash tests/unit/run_link.sh
 step upset bash tests/upset/run.sh
+step idle_gates bash tests/idle_gates/run.sh
+step own_checks_negative bash tests/own_checks/run.sh
 
 # Bench runs beyond the twelve that the sign-off command takes from design.json
 BENCH_OUT=build/bench_more step bench_more bash tb/run.sh trigger_lock bcr_hits bist_event late_hit enable_write
-step idle_gates bash tests/idle_gates/run.sh
-step own_checks_negative bash tests/own_checks/run.sh
 
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow NUM_CORES=4
