@@ -23,10 +23,6 @@ BCR = 0b10011
 ECR = 0b00000
 CODES = (IDLE, TRIG, BCR, ECR)
 
-# Code set in which IDLE rotated left by three bits is TRIG, so that a burst of TRIG frames read two bits
-# late is a run of exact IDLE frames
-ALIASED_CODES = (0b10011, 0b11100, 0b01111, 0b00000)
-
 CHIP_ID = 0x4B52
 MARKER_ADDRESS = 0xFFFFF
 

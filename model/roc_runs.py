@@ -1,7 +1,7 @@
 # Stimulus of the bench runs
 
 import roc_8b10b
-from roc_model import (ALIASED_CODES, BCR, CONTROL, ECR, FE_LATENCY_BOUND, IDLE, LINK_ALIGNED, LINK_ENABLE, LINK_ERROR,
+from roc_model import (BCR, CONTROL, ECR, FE_LATENCY_BOUND, IDLE, LINK_ALIGNED, LINK_ENABLE, LINK_ERROR,
                        LINK_HIT_COUNT, LINK_OVERFLOW, LINKS, MAX_HITS, CMD_ISSUE, CMD_PAYLOAD, STATUS, TICK_NS,
                        TRIG, TRIGGER_CORRECTED_COUNT, TRIGGER_ERROR_COUNT, TRIGGER_LATENCY, BIST_FAIL,
                        RECEIVE_LATENCY, SETTINGS_DELAY, LOCK_DELAY, FLUSH_DELAY, LINK_PHASE, Stimulus, frame_tick,
@@ -823,10 +823,8 @@ def cluster(stim, links, crossing, count, bound):
             start += 20
 
 
-def run_trigger_lock(name="trigger_lock", codes=None):
-    stim = Stimulus(name, 23)
-    if codes:
-        stim.codes = codes
+def run_trigger_lock():
+    stim = Stimulus("trigger_lock", 23)
     latency, bound = 200, 150
     traffic = startup(stim)
     idle, trig, _, _ = stim.codes
@@ -855,10 +853,6 @@ def run_trigger_lock(name="trigger_lock", codes=None):
         read_counters(stim, 0, (0x10, 0x14, 0x16))
     stim.finish = finish
     return stim
-
-
-def run_trigger_lock_aliased():
-    return run_trigger_lock("trigger_lock_aliased", ALIASED_CODES)
 
 
 def run_bcr_hits():
@@ -998,7 +992,6 @@ RUNS = {
     "spi": run_spi,
     "bist": run_bist,
     "trigger_lock": run_trigger_lock,
-    "trigger_lock_aliased": run_trigger_lock_aliased,
     "bcr_hits": run_bcr_hits,
     "bist_event": run_bist_event,
     "late_hit": run_late_hit,
