@@ -9,6 +9,7 @@ import sys
 RECEIVE_LATENCY = 24
 TICK_NS = 25
 WRAP = 1 << 16
+BCR_COUNTS = 8
 LINKS = 12
 QUEUE_DEPTH = 16
 BUFFER_WORDS = 512
@@ -65,6 +66,10 @@ FLUSH_DELAY = 14
 SYNC_DELAY = 4
 MARGIN = 12
 
+# Ticks from a hit's stamp to its write, and the uncertainty of the stamp's cycle
+STAMP_TO_WRITE = 15
+STAMP_WINDOW = 2
+
 
 class ScenarioError(Exception):
     pass
@@ -106,8 +111,10 @@ class Hit:
         self.crossing_tick = crossing_tick
         self.word = word
         self.done = start + 20 + LINK_OFFSET[link]
+        self.stamped = self.done - STAMP_TO_WRITE
         self.crossing = None
-        self.epoch = None
+        self.numbering = None
+        self.given_tick = None
         self.late = False
         self.stored = None
         self.read = None
@@ -298,10 +305,11 @@ class Chip:
         for address in self.history:
             self.history[address].sort(key=lambda entry: entry[0])
 
-    # Trigger line: epochs of the crossing count, trigger stamps and forwarded commands
+    # Trigger line: numberings of the crossings, trigger stamps and forwarded commands
+    # Each numbering is (first tick, whether a BCR began it, BCR count).
     def decode_trigger_line(self):
         stim = self.stim
-        self.epochs = [(tick_of_ns(100), False)]
+        self.numberings = [(tick_of_ns(100), False, 0)]
         self.triggers = []
         self.lock_windows = [(0, SETTINGS_DELAY + LOCK_DELAY)]
         self.corrected = []
@@ -314,14 +322,14 @@ class Chip:
         bad_run = 0
         for tick, _, kind in sorted(events):
             if kind == "reset":
-                self.epochs.append((tick, False))
+                self.numberings.append((tick, False, 0))
                 locked_from = None
                 event_counter = 0
                 bad_run = 0
                 self.lock_windows.append((tick, 1 << 40))
                 continue
             if kind == "release":
-                self.epochs[-1] = (tick, False)
+                self.numberings[-1] = (tick, False, 0)
                 locked_from = tick + SETTINGS_DELAY + LOCK_DELAY
                 self.lock_windows[-1] = (self.lock_windows[-1][0], locked_from)
                 continue
@@ -352,7 +360,8 @@ class Chip:
             if distance(nearest, code) == 1:
                 self.corrected.append(tick)
             if nearest == bcr:
-                self.epochs.append((tick + 1, True))
+                count = (self.numberings[-1][2] + 1) % BCR_COUNTS
+                self.numberings.append((tick + 1, True, count))
                 self.forward(tick, 0b001)
             elif nearest == ecr:
                 event_counter = 0
@@ -361,19 +370,62 @@ class Chip:
                 latency = self.setting(TRIGGER_LATENCY, tick)
                 if latency is None:
                     raise ScenarioError(f"trigger at {tick} while TRIGGER_LATENCY changes")
-                now, epoch = self.crossing_of(tick)
-                self.triggers.append({"tick": tick, "event": event_counter, "epoch": epoch,
+                now, numbering = self.crossing_of(tick)
+                self.triggers.append({"tick": tick, "event": event_counter, "numbering": numbering,
                                       "crossing": None if now is None else (now - latency) % WRAP,
                                       "hit_tick": tick - latency, "certain": tick not in stim.uncertain_triggers})
                 event_counter = (event_counter + 1) % WRAP
 
     def crossing_of(self, tick):
-        """Crossing number and epoch of a tick; the number is None before a BCR of that epoch."""
-        for index in range(len(self.epochs) - 1, -1, -1):
-            zero, known = self.epochs[index]
+        """Crossing number and numbering of a tick; the number is None in a numbering that no BCR began."""
+        for index in range(len(self.numberings) - 1, -1, -1):
+            zero, known, _ = self.numberings[index]
             if tick >= zero:
                 return ((tick - zero) % WRAP if known else None), index
         return None, 0
+
+    def check_counts(self, first, second):
+        """Refuses a comparison of two numberings whose BCR counts no longer give their order."""
+        low, high = sorted((first, second))
+        if high - low > 3:
+            raise ScenarioError(f"a hit or trigger of the numbering from tick {self.numberings[low][0]} is held "
+                                f"through more than three BCRs")
+        if any(not known for _, known, _ in self.numberings[low + 1:high + 1]):
+            raise ScenarioError(f"a hit or trigger is held across the bunch reset at {self.numberings[high][0]}")
+
+    def precedes(self, numbering, crossing, other_numbering, other_crossing):
+        """Whether a crossing is older than another: by BCR count first, an older count being 1 to 4 behind."""
+        if numbering == other_numbering:
+            return older(crossing, other_crossing)
+        self.check_counts(numbering, other_numbering)
+        behind = (self.numberings[other_numbering][2] - self.numberings[numbering][2]) % BCR_COUNTS
+        return 1 <= behind <= 4
+
+    def number_hit(self, hit):
+        """BCR count and crossing number that the receiver gives a hit as its first character is decoded.
+
+        The front end stamps a hit with the chip's number of its crossing. A hit whose crossing lies before the BCR
+        that precedes its first character was stamped from the old origin, and its stamp is extended against the
+        cleared counter, so it can be given another crossing. A stamp whose cycle may fall on either side of a BCR,
+        or whose extension depends on that cycle, leaves the numbering None.
+        """
+        own, own_numbering = self.crossing_of(hit.crossing_tick)
+        numberings = set()
+        given = set()
+        for tick in range(hit.stamped - STAMP_WINDOW, hit.stamped + STAMP_WINDOW + 1):
+            now, numbering = self.crossing_of(tick)
+            numberings.add(numbering)
+            if now is None or own is None:
+                continue
+            if numbering == own_numbering:
+                given.add(hit.crossing_tick)
+            else:
+                given.add(tick - (now - own) % 256)
+        hit.numbering = numberings.pop() if len(numberings) == 1 else None
+        if hit.numbering is None or len(given) != 1:
+            return
+        hit.given_tick = given.pop()
+        hit.crossing = (hit.given_tick - self.numberings[hit.numbering][0]) % WRAP
 
     def forward(self, tick, opcode):
         for line in (0, 1):
@@ -392,6 +444,7 @@ class Chip:
                 if kind == "hit":
                     hit = Hit(link, start, crossing_tick, word)
                     hit.late = (link, start) in stim.late_hits
+                    self.number_hit(hit)
                     self.hits[link].append(hit)
                     writes.setdefault(hit.done, []).append(hit)
         triggers = {trigger["tick"]: trigger for trigger in self.triggers}
@@ -492,8 +545,6 @@ class Chip:
 
     def write_hit(self, hit, tick):
         link = hit.link
-        now, hit.epoch = self.crossing_of(hit.start)
-        zero, _ = self.epochs[hit.epoch]
         enable = self.setting(LINK_ENABLE, tick)
         bound = self.setting(FE_LATENCY_BOUND, hit.start)
         hit.stored = False
@@ -501,13 +552,14 @@ class Chip:
             raise ScenarioError(f"link {link}: hit at {hit.start} while LINK_ENABLE changes")
         if not (enable >> link) & 1:
             return
-        if now is None or hit.crossing_tick < zero:
+        if hit.numbering is None:
+            raise ScenarioError(f"link {link}: hit at {hit.start} is stamped at a BCR")
+        if hit.crossing is None:
             raise ScenarioError(f"link {link}: hit at {hit.start} before the crossing count is known")
         if bound is None or hit.crossing_tick > hit.start or hit.start - hit.crossing_tick > 250:
             raise ScenarioError(f"link {link}: hit at {hit.start} breaks the front-end bound")
-        if (hit.start - hit.crossing_tick > bound) != hit.late:
+        if (hit.start - hit.given_tick > bound) != hit.late or (hit.start - hit.crossing_tick > bound) != hit.late:
             raise ScenarioError(f"link {link}: hit at {hit.start} is late but not marked so, or marked but not late")
-        hit.crossing = (now - (hit.start - hit.crossing_tick)) % WRAP
         hit.word = ((hit.crossing & 0xFF) << 24) | (hit.word & 0xFFFFFF)
         if (hit.word >> 4) & 0xFFFFF == MARKER_ADDRESS:
             self.error_ticks[link].append(tick)
@@ -526,7 +578,8 @@ class Chip:
             return
         if tick < self.aligned_from[link]:
             raise ScenarioError(f"link {link}: hit at {hit.start} before the link can align")
-        marker = self.marker[link] != hit.crossing >> 8
+        fields = (self.numberings[hit.numbering][2], hit.crossing >> 8)
+        marker = self.marker[link] != fields
         occupancy = len(self.fifo[link]) + (1 if marker else 0)
         if occupancy >= FIFO_WORDS + 6:
             hit.stored = False
@@ -534,8 +587,8 @@ class Chip:
             self.error_ticks[link].append(tick)
             return
         if marker:
-            self.fifo[link].append(("marker", hit.crossing >> 8))
-            self.marker[link] = hit.crossing >> 8
+            self.fifo[link].append(("marker", fields))
+            self.marker[link] = fields
         self.fifo[link].append(("hit", hit))
         if occupancy >= FIFO_WORDS - 6:
             self.overflow_ticks[link].append(tick)
@@ -563,21 +616,21 @@ class Chip:
             return
         if self.queue:
             limit = self.queue[0]["crossing"]
-            epoch = self.queue[0]["epoch"]
+            numbering = self.queue[0]["numbering"]
         else:
-            now, epoch = self.crossing_of(tick)
+            now, numbering = self.crossing_of(tick)
             latency = self.setting(TRIGGER_LATENCY, tick)
             if now is None or latency is None:
                 return
             limit = (now - latency - 8) % WRAP
         for link in range(LINKS):
-            self.consume(link, limit, tick, epoch=epoch)
+            self.consume(link, numbering, limit, tick)
 
-    def consume(self, link, crossing, tick, take=False, epoch=None):
+    def consume(self, link, numbering, crossing, tick, take=False):
         """Reads the head of a FIFO: expired hits and markers go, and matching hits are returned.
 
-        A hit received before the BCR that began the epoch of the limit is discarded whatever its number. When and
-        how the chip drops it is not judged, so it counts as an uncertain read.
+        A hit of an older BCR count than the limit expires, and one of a newer count ends the read, whatever their
+        numbers.
         """
         taken = []
         entries = self.fifo[link]
@@ -586,17 +639,11 @@ class Chip:
             if kind == "marker":
                 entries.pop(0)
                 continue
-            if epoch is not None and hit.epoch < epoch:
-                if hit.stored is True:
-                    hit.stored = None
+            if self.precedes(hit.numbering, hit.crossing, numbering, crossing):
                 self.count_read(hit, tick, "expired")
                 entries.pop(0)
                 continue
-            if older(hit.crossing, crossing):
-                self.count_read(hit, tick, "expired")
-                entries.pop(0)
-                continue
-            if take and hit.crossing == crossing:
+            if take and hit.numbering == numbering and hit.crossing == crossing:
                 entries.pop(0)
                 taken.append(hit)
                 continue
@@ -619,6 +666,7 @@ class Chip:
         bound = self.setting(FE_LATENCY_BOUND, tick) or 0
         if tick < head["tick"] + 2 or tick < head["hit_tick"] + bound + RECEIVE_LATENCY + 3:
             return
+        self.check_counts(head["numbering"], self.crossing_of(tick)[1])
         self.queue.pop(0)
         self.pops.append(tick)
         self.current = self.make_record(head, tick)
@@ -627,27 +675,30 @@ class Chip:
     def flushed_flags(self, trigger, enable):
         """Flushed flags of an event as (value, known bits).
 
-        A flag is expected where the event's crossing precedes the end of the link's last flush in time, even
-        when the 16-bit numbers have wrapped since. Where a BCR came between the two and the new numbers are still
-        below the one at which the flush ended, the numbers and the times disagree, and the flag is not judged.
+        A flag is expected where the event's crossing is older than the crossing at which the link's last flush
+        ended, by BCR count first. Within one count the order is taken in time, even when the 16-bit numbers have
+        wrapped since. A flush that ends at a BCR has no known count, and its flag is not judged.
         """
         value = 0
         known = 0
-        zero = self.epochs[trigger["epoch"]][0]
         for link in range(LINKS):
             bit = 1 << link
             flushes = [entry for entry in self.flushes[link] if entry[0] <= trigger["tick"]]
-            if not (enable >> link) & 1 or trigger["hit_tick"] < zero:
+            if not (enable >> link) & 1:
                 continue
             if not flushes:
                 known |= bit
                 continue
             _, end_min, end_max = flushes[-1]
-            flush_epoch = self.crossing_of(end_max)[1]
-            if flush_epoch != trigger["epoch"]:
-                flush_zero = self.epochs[flush_epoch][0]
-                if trigger["crossing"] <= end_max - flush_zero + SYNC_DELAY:
-                    continue
+            first = self.crossing_of(end_min - SYNC_DELAY)[1]
+            numbering = self.crossing_of(end_max + SYNC_DELAY)[1]
+            if any(known for _, known, _ in self.numberings[first + 1:numbering + 1]):
+                continue
+            if numbering != trigger["numbering"]:
+                known |= bit
+                if numbering > trigger["numbering"]:
+                    value |= bit
+                continue
             if trigger["hit_tick"] < end_min - 1:
                 value |= bit
                 known |= bit
@@ -686,14 +737,15 @@ class Chip:
             either |= enable
         taken = []
         for link in range(LINKS):
-            hits = self.consume(link, trigger["crossing"], tick, take=True, epoch=trigger["epoch"])
+            hits = self.consume(link, trigger["numbering"], trigger["crossing"], tick, take=True)
             for hit in hits:
                 self.count_read(hit, tick)
                 if (either >> link) & 1 and hit.stored is not True:
                     raise ScenarioError(f"link {link}: a hit of crossing {hit.crossing} may or may not be kept")
             taken.append(hits)
             for hit in self.hits[link]:
-                if hit.stored is None and not hit.late and hit.crossing == trigger["crossing"] and hit.done <= tick:
+                if (hit.stored is None and not hit.late and hit.numbering == trigger["numbering"]
+                        and hit.crossing == trigger["crossing"] and hit.done <= tick):
                     if hit.done >= trigger["hit_tick"]:
                         raise ScenarioError(f"link {link}: a hit of crossing {hit.crossing} may or may not be kept")
         records = [self.build_record(trigger, tick, enable, max_hits, taken) for enable in enables]
@@ -734,7 +786,8 @@ class Chip:
 
             # Offer a late hit of this crossing anywhere in the record, or not at all
             for hit in self.hits[link]:
-                if hit.late and hit.stored is not False and hit.crossing_tick == trigger["hit_tick"]:
+                if (hit.late and hit.stored is not False and hit.numbering == trigger["numbering"]
+                        and hit.crossing == trigger["crossing"]):
                     word = ((trigger["crossing"] & 0xFF) << 24) | (hit.word & 0xFFFFFF)
                     record.loose = True
                     record.optional_words.add(len(record.words))
