@@ -978,6 +978,63 @@ def run_enable_write():
     return stim
 
 
+def run_bcr_pending():
+    stim = Stimulus("bcr_pending", 28)
+    latency, bound = 200, 150
+    traffic = startup(stim, [(CONTROL, 0x0002)])
+    first = min(tick for tick, code in stim.frames.items() if code == BCR) + 1
+
+    # Two triggers with hits on links 0, 5 and 10, held in the queue with the builder stopped
+    held = aim(traffic + 40, latency)
+    cluster(stim, (0, 5, 10), held, 2, bound)
+    stim.frame(held + latency, TRIG)
+    second_held = aim(held + 60, latency)
+    cluster(stim, (0, 5, 10), second_held, 1, bound)
+    stim.frame(second_held + latency, TRIG)
+
+    # BCR while both wait
+    # The BCR frame is moved on until a crossing 20 to 80 crossings before it has the low stamp bits of the early
+    # crossing below, so that a hit of that crossing in flight at the BCR is given the early crossing.
+    bcr = stim.next_frame(second_held + latency + 20)
+    while True:
+        zero = bcr + 1
+        early = aim(zero + 0x40, latency)
+        own = zero - 1 - (zero - 1 - first - (early - zero)) % 256
+        if zero - 80 <= own <= zero - 20:
+            break
+        bcr = stim.next_frame(bcr + 5)
+    stim.frame(bcr, BCR)
+
+    # TRIG in the frame after the BCR, for a crossing before it that has hits of the old count on links 0 and 5
+    before = stim.frame(bcr + 5, TRIG) - latency
+    cluster(stim, (0, 5), before, 1, bound)
+
+    # Early crossing of the new count on links 0, 5 and 10, and the hit in flight on link 3
+    cluster(stim, (0, 5, 10), early, 1, bound)
+    stim.hit(3, stim.slot(3, early + 5), own)
+    stim.frame(early + latency, TRIG)
+
+    # The first held trigger's crossing number again, in the new count, with more hits and on link 11 too
+    again = zero + held - first
+    cluster(stim, (0, 5, 10), again, 3, bound)
+    cluster(stim, (11,), again, 2, bound)
+    stim.frame(again + latency, TRIG)
+
+    # Start the builder once all five wait
+    stim.write(TICK_NS * (again + latency + 40), CONTROL, 0x0003)
+    later = aim(tick_of_ns(stim.spi_free_ns) + 100, latency)
+    cluster(stim, (0, 5, 10, 11), later, 1, bound)
+    stim.frame(later + latency, TRIG)
+    stim.end_tick = later + latency + 1500
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x14, 0x16, 0x1A), links=(0, 3, 5, 10, 11))
+        stim.read(0, STATUS)
+        stim.read(0, LINK_ERROR)
+    stim.finish = finish
+    return stim
+
+
 RUNS = {
     "workload": run_workload,
     "partial": run_partial,
@@ -996,4 +1053,5 @@ RUNS = {
     "bist_event": run_bist_event,
     "late_hit": run_late_hit,
     "enable_write": run_enable_write,
+    "bcr_pending": run_bcr_pending,
 }
