@@ -871,9 +871,6 @@ def run_bcr_hits():
     cluster(stim, (0, 6), crossing, 2, bound)
     stim.frame(crossing + latency, TRIG)
 
-    # The link error flag of link 0 is not judged after the BCR, as a marker in its FIFO may be rejected
-    stim.error_windows.append((0, second, crossing + latency + 400))
-
     # Later events on the same links
     after = aim(crossing + latency + 100, latency)
     cluster(stim, (0, 6), after, 1, bound)
