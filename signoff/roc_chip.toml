@@ -81,3 +81,9 @@ reason = "a lockup latch, open while the launching clock is low, where a chain p
 [[timing.macro_pin]]
 name = ["g_lane_data[*].u_pad/pad", "u_pad_lane_clk/pad", "g_cmd_out[*].u_pad/pad", "u_pad_spi_miso/pad", "g_scan_out[*].u_pad/pad"]
 reason = "board loads of 3 pF on the lanes and 10 pF on cmd_out, spi_miso and scan_out, inside the pads' delay tables"
+
+# Bench runs beyond the twelve of design.json, for coverage and mutants
+[[extra_bench]]
+top = "roc_tb"
+files = ["tb/roc_tb_pkg.sv", "tb/roc_tb_link.sv", "tb/roc_tb_lanes.sv", "tb/roc_tb_command.sv", "tb/roc_tb.sv"]
+plusargs = ["+test=trigger_lock", "+test=bcr_hits", "+test=bist_event", "+test=late_hit", "+test=enable_write", "+test=bcr_pending"]
