@@ -189,7 +189,8 @@ Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Timing clo
        output unit are held idle.
 
 Each mode has its own SDC, and ``test_mode``, ``scan_en`` and ``bist_mode`` are set by case analysis in
-it.
+it. The func SDC is the exception for ``bist_mode``. It bounds the pad as an asynchronous input instead,
+so that the crossing check sees that only the synchronizers take it.
 
 Crossings
 ---------
@@ -231,7 +232,8 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
      - Gray-coded copy, two-flop synchronizer, and a value is accepted only after two equal samples in a
        row (``crossing_core``)
    * - ``bist_mode`` pad
-     - Two-flop synchronizer in each domain that uses it
+     - Three two-flop synchronizers in each domain that uses it, voted bitwise (``roc_sync_vote``). Every
+       unit of the domain takes the voted copy, and no other flop or gate takes the pad.
 
 Every crossing has the core clock on one side. The SDC bounds each crossing path to 8 ns, just under
 one core period, with ``set_max_delay -ignore_clock_latency``, and removes its hold check with
@@ -893,8 +895,8 @@ input can change with nothing in any enable to announce it, or because they open
      - Reset synchronizers, three per domain
      - 6
    * - bunch
-     - The ``bist_mode`` synchronizer of the domain
-     - 2
+     - The three ``bist_mode`` synchronizers of the domain
+     - 6
    * - bunch
      - In each channel, the flush handshake's synchronizers (4) and the channel's activity flag (1)
      - 15
@@ -911,8 +913,9 @@ input can change with nothing in any enable to announce it, or because they open
      - Reset synchronizers, three per domain
      - 6
    * - core
-     - The ``bist_mode`` synchronizer of the domain, shared by the channels and the BIST sequencer
-     - 2
+     - The three ``bist_mode`` synchronizers of the domain, shared by the channels, the builder, the
+       output unit and the BIST sequencer
+     - 6
    * - core
      - In each channel, the flush handshake's synchronizers (4) and the synchronizer of the channel's
        activity flag (2)
@@ -931,7 +934,7 @@ input can change with nothing in any enable to announce it, or because they open
      - The registers' 2-bit phase counter and the trigger-line status and toggle synchronizers
      - 8
 
-That is 219 bunch and 54 core flops. A few gates hang from the core trunk without a unit gate above
+That is 223 bunch and 58 core flops. A few gates hang from the core trunk without a unit gate above
 them, because an always-on flop opens them.
 
 * The three other flops on each side of each of the five flush handshakes, on a gate that is open only
@@ -1107,9 +1110,9 @@ of each cell, and from the kit's typical Liberty.
 The core trunk runs from the test clock mux on the north edge down the spine east of the link FIFO
 columns, along each channel from its east end, and to the builder band, the output unit, the queue and
 the command encoder at the west ends of the middle and lower channels, and the north-east block, about
-10 mm with 30 buffers. It reaches 33 gates and 54 flops. The bunch trunk runs from the mid-west pad
+10 mm with 30 buffers. It reaches 33 gates and 58 flops. The bunch trunk runs from the mid-west pad
 along the middle channel to the east edge with taps into every channel, about 10 mm with 30 buffers
-and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 190) and 219 flops.
+and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 190) and 223 flops.
 
 .. list-table:: Budget (uW)
    :header-rows: 1
@@ -1570,7 +1573,7 @@ The core clock enters at the north edge and passes the test clock mux at its roo
 the mux down the spine east of the link FIFO columns, along each channel from its east end, and to the
 builder band, the output unit, the north-east block and the west ends of the middle and lower channels,
 where the queue's read side and the command encoder's request register sit. It reaches the 26 unit
-gates, the gates that always-on flops open and the 54 always-on flops, about 90 clock pins in all.
+gates, the gates that always-on flops open and the 58 always-on flops, about 95 clock pins in all.
 Register leaves are balanced within 0.5 ns at slow.
 
 Below a unit gate every path to a register leaf passes the same number of cell stages: a buffer, a

@@ -103,20 +103,30 @@ module roc_core #(
   logic        queue_activity;
 
   // Synchronize bist_mode once in each domain
+  // Every user in a domain takes this copy. Three synchronizers are voted, because the builder's and
+  // the drain's state copies and every channel flush follow it and one upset flop must not move them.
   logic        bist_core;
   logic        bist_bunch;
 
-  roc_sync u_bist_core_sync (
+  roc_sync_vote #(
+    .WIDTH (1)
+  ) u_bist_core_sync (
     .clk      (clk_core_root),
     .rst_n    (core_reset_n[0]),
-    .async_in (bist_mode),
+    .async_a  (bist_mode),
+    .async_b  (bist_mode),
+    .async_c  (bist_mode),
     .sync_out (bist_core)
   );
 
-  roc_sync u_bist_bunch_sync (
+  roc_sync_vote #(
+    .WIDTH (1)
+  ) u_bist_bunch_sync (
     .clk      (clk_bunch_root),
     .rst_n    (bunch_reset_n[0]),
-    .async_in (bist_mode),
+    .async_a  (bist_mode),
+    .async_b  (bist_mode),
+    .async_c  (bist_mode),
     .sync_out (bist_bunch)
   );
 
@@ -259,7 +269,7 @@ module roc_core #(
     .clk_core_root         (clk_core_root),
     .core_rst_n            (core_reset_n),
     .scan_en               (scan_en),
-    .bist_mode             (bist_mode),
+    .bist_mode             (bist_core),
     .link_enable_core      (link_enable_core),
     .latency_core          (latency_core),
     .bound_core            (bound_core),
@@ -352,7 +362,7 @@ module roc_core #(
     .clk_bunch_root      (clk_bunch_root),
     .bunch_rst_n         (bunch_reset_n),
     .scan_en             (scan_en),
-    .bist_mode           (bist_mode),
+    .bist_mode           (bist_core),
     .output_enable       (output_enable),
     .drain_ready         (drain_ready),
     .drain_buffer        (drain_buffer),

@@ -42,6 +42,12 @@ from = [
 ]
 reason = "Level or toggle from a single flop. The core detects a toggle's edge after the synchronizer, and a link's error toggle flips at most once in four crossings."
 
+# BIST select
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+reason = "The bist_mode pad changes while the clocks run. It reaches three two-flop synchronizers in each domain and nothing else, and each domain votes the three and gives every unit the vote."
+
 # Command request
 [[crossing]]
 scheme = "synchroniser"
