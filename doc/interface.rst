@@ -144,7 +144,8 @@ What a flush discards:
 
 * Link FIFOs: every hit not yet read. Each event whose trigger crossing is older than the crossing at
   which the link's flush ended has that link's flushed flag set in its header. The four links of a
-  channel (links 4 *c* to 4 *c* + 3) are flushed together, so their four flags are always equal.
+  channel (links 4 *c* to 4 *c* + 3) are flushed together, so their four flags are always equal. A link
+  error or overflow that occurs during the flush is not reported.
 * Pending-event queue: every trigger not yet taken by the builder. The first trigger accepted after the
   flush carries a dropped count of 15 (unknown) in its header.
 * Output crossing: every word in flight to the lanes. The output unit then discards the rest of the
@@ -776,6 +777,8 @@ Requests that meet
        ``core_rst_n`` rises.
    * - Core reset within about 10 crossings of an SPI write to a *bunch* setting
      - The core and bunch copies both keep the old value or both take the new one.
+   * - Core reset within about 8 crossings of a ``CMD_ISSUE`` write
+     - The frame is sent with the fields written, or not at all.
    * - Core or bunch reset while a hit, trigger or lane word is in flight
      - Discarded as described under Resets.
    * - ``BIST_START`` while BIST runs, or with ``bist_mode`` low

@@ -222,12 +222,17 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
      - Held data. The response register in the core changes only a few core cycles after a frame ends,
        and the next frame loads it at its first rising edge.
    * - SPI command to the command encoder
-     - Request and acknowledge on levels, fields held stable while the request is up
+     - Request and acknowledge on levels, fields held stable while the request is up. The bunch side
+       stages the fields when it sees a new request and sends the command only after the request has
+       stayed up for three more bunch cycles.
    * - Status levels and event toggles from the bunch domain
      - Two-flop synchronizer, with an edge detector for toggles. A link's error toggle flips at most
        once in four crossings, and the errors in between are merged into that report, because two flips
        in consecutive crossings (as a bit slip gives) would cancel before the gated synchronizer samples
-       them.
+       them. A link's toggles take no reset. The flush clears them, and the core reports no change that
+       it sees while it is flushed. The registers take the trigger-line toggles as seen, without
+       counting, until the settings are restored after a core reset. A bunch reset clears the trigger
+       decoder's toggles, which can count one corrected or uncorrectable frame.
    * - Crossing counter to the core
      - Gray-coded copy, two-flop synchronizer, and a value is accepted only after two equal samples in a
        row (``crossing_core``)
@@ -306,8 +311,35 @@ all. The four FIFOs of a channel share their handshake because they share both r
 which also holds them flushed while it is high. The flop that holds a side's flush request is set by
 that side's reset and cleared only when the other side's acknowledge comes back, so a reset pulse
 shorter than one period of the other clock still flushes both sides. While a flush is in progress both
-sides hold their pointers at empty and accept no transfer. Transfers resume when both sides are out of
-reset and the four-phase handshake has completed.
+sides accept no transfer. Transfers resume when both sides are out of reset and the four-phase handshake
+has completed.
+
+A reset must not change what the other side samples before that side has taken the flush, because the
+other side keeps reading for up to three of its own cycles until the request reaches it. The pointer
+copies and the entries of the queue and the output crossing, and the pointer copies of the link FIFOs,
+therefore take no reset. A side empties its pointer only once it sees the other side's request or
+acknowledge (``clear_a`` and ``clear_b`` of the handshake), that is, once the other side has taken the
+flush. The other side then stays flushed until two of its cycles after it has seen this side's
+request fall, which is at least one cycle after the cleared pointer has settled in its synchronizers,
+so it never takes a pointer value that was not written. While ``bist_mode`` is high each side of a link FIFO empties its
+pointer on its own ``bist_mode`` synchronizers instead. The write side does so at least 50 ns after the
+pad rises, when the read side is already flushed. The read side can empty its pointer up to about 50 ns
+before the write side stops writing, so a hit that arrives in that window may be reported as an overflow.
+The BIST destroys the FIFO contents in any case.
+
+A reset that asserts at a write edge can clear the writer's data and enable flops while the entry loads,
+and the entry then holds a mixed word. The queue and the output crossing therefore load the entry at one
+edge and move the write pointer over it at the next, and only while the side is open. By then the flush
+of a reset that came at the first edge is up, so a mixed entry is never shown. A link FIFO moves its
+write pointer with the SRAM write, since a word read on the core side reaches a prefetch head only two
+cycles after the read. By then the core side's flush is up, so such a word is never taken, although
+``LINK_HIT_COUNT`` may count it.
+
+The SPI command to the command encoder crosses on a request level, and a core reset clears the command
+fields and the request together. The encoder stages the fields when it sees a new request and confirms
+the command only after the request has stayed up for three more bunch cycles, as the settings transfer
+does (see Settings across a reset of one domain). Fields staged around a core reset, which may mix old
+and cleared bits, are never sent.
 
 A link flush discards every hit not yet read. The channel records ``crossing_core`` at the end of its
 flush, and every event whose trigger crossing is older than that carries the flushed flags of the
@@ -569,7 +601,8 @@ closed.
 
 Each domain has three reset synchronizers, and copy *i* of every triplicated register takes reset
 *i*. A strike on one synchronizer then resets only one copy, which the others rewrite when it is
-released. Untriplicated logic takes reset 0, so a strike on that synchronizer loses the data in
+released. The pointer copies of the link FIFOs, the queue and the output crossing take no reset. The
+flush empties them (see Flush handshake). Untriplicated logic takes reset 0, so a strike on that synchronizer loses the data in
 flight in its domain but leaves the triplicated state intact.
 
 The three copies of each register, their three gates, the three synchronizers of each voted pointer and
@@ -711,9 +744,10 @@ is known early in the cycle (see Enables).
        synchronized write pointer, a disagreeing pointer or head flag copy
    * - Output unit core side
      - output drain, the crossing's write side and read-pointer synchronizer, both ``roc_obuf_ram``
-     - 498
+     - 499
      - ``drain_ready``, the drain's phase not idle or its address not 0, a read in the drain pipeline, the
-       crossing's flush, its write pointer differs from the synchronized read pointer, a builder write
+       crossing's flush, a word written but not yet under the write pointer, its write pointer differs
+       from the synchronized read pointer, a builder write
        strobe, a BIST command at either collar or a read in its pipeline, ``bist_clear``, a disagreeing
        copy
    * - Registers
@@ -763,14 +797,15 @@ enable, and each copy gate keeps its disagreement term, which the wake does not 
      - the receiver is not aligned, not dozing, or the stream is not idle, or the write side's
        activity flag or a flush is up
    * - Queue write side
-     - entry gates, write pointer copy gates, dropped count, read-pointer synchronizer
-     - a trigger arrives, a flush runs, or the synchronized read pointer differs from the write pointer
+     - entry gates, written flag, write pointer copy gates, dropped count, read-pointer synchronizer
+     - a trigger arrives or was just written, a flush runs, or the synchronized read pointer differs from
+       the write pointer
    * - Settings bunch side
      - the stage, load and valid copy gates and the staged word
      - a transfer request is seen, or a word is staged or loading
    * - Command encoder
-     - capture, forward and frame gates and the line state copies
-     - a command request is seen, a BCR or ECR is forwarded or waits, or a frame is on the line
+     - capture, forward and frame gates, and the stage count and line state copies
+     - a command request is seen or staged, a BCR or ECR is forwarded or waits, or a frame is on the line
    * - Output unit bunch side
      - the crossing's read pointer copies and the lane encoder's state copies
      - a word waits in the crossing, the lanes run, start or send their tail, or a flush runs
@@ -1861,8 +1896,9 @@ Crossing flush
 
 ``roc_flush_handshake`` sits at each crossing: one in each channel for its four link FIFOs, one in the
 queue and one in the output crossing. It takes both domains' resets and clocks and gives each side
-``flush`` (hold pointers at empty, accept nothing) and ``open`` (transfers allowed). ``open`` is 1 only
-when both sides are out of reset and the four-phase handshake has completed. A reset of either side
+``flush`` (accept nothing), ``clear`` (the other side has taken the flush, so this side may empty its
+pointer) and ``open`` (transfers allowed). ``open`` is 1 only when both sides are out of reset and the
+four-phase handshake has completed. A reset of either side
 raises ``flush`` on both sides, and the request is held until the other side acknowledges it, so a
 reset pulse shorter than the other clock's period still flushes both sides. Each channel ORs
 ``bist_mode``, synchronized into each domain, into its ``flush`` on both sides.

@@ -60,11 +60,17 @@ module roc_command_encoder (
 
   assign command_busy = request || acknowledge_core;
 
-  // Take the SPI command as held data once the request is seen
+  // Stage the SPI command when a new request is seen
+  // The command is confirmed and sent only after the request has been seen up for three more bunch
+  // cycles. A core reset clears the command fields and drops the request together, so a command
+  // staged around such a reset, possibly with mixed fields, is dropped and never sent.
   logic        request_bunch;
   logic        spi_waiting;
   logic        spi_sending;
+  logic        request_new;
   logic        capture;
+  logic        confirm;
+  logic [1:0]  stage_count;
   logic [2:0]  spi_opcode;
   logic [1:0]  spi_lines;
   logic [11:0] spi_payload;
@@ -79,7 +85,21 @@ module roc_command_encoder (
     .sync_out (request_bunch)
   );
 
-  assign capture = request_bunch && !acknowledge;
+  assign request_new = request_bunch && !acknowledge;
+  assign capture = request_new && stage_count == 2'd0;
+  assign confirm = request_new && stage_count == 2'd3;
+
+  roc_tmr_reg #(
+    .WIDTH (2)
+  ) u_stage_count (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (request_new || stage_count != 2'd0),
+    .next_value  (request_new && !confirm ? stage_count + 2'd1 : 2'd0),
+    .value       (stage_count),
+    .disagree    ()
+  );
 
   roc_clock_gate u_capture_gate (
     .clk         (clk_bunch_root),
@@ -176,7 +196,7 @@ module roc_command_encoder (
   // Track the SPI command until its frame has gone out
   logic spi_update;
 
-  assign spi_update = capture || start_spi || (spi_sending && line_free) || (acknowledge && !request_bunch
+  assign spi_update = confirm || start_spi || (spi_sending && line_free) || (acknowledge && !request_bunch
                       && !spi_waiting && !spi_sending);
 
   roc_tmr_reg #(
@@ -186,8 +206,8 @@ module roc_command_encoder (
     .rst_n       (bunch_rst_n),
     .test_enable (scan_en),
     .update      (spi_update),
-    .next_value  ({capture || (acknowledge && (request_bunch || spi_waiting || spi_sending)),
-                   capture || (spi_waiting && !start_spi),
+    .next_value  ({confirm || (acknowledge && (request_bunch || spi_waiting || spi_sending)),
+                   confirm || (spi_waiting && !start_spi),
                    start_spi || (spi_sending && !line_free)}),
     .value       ({acknowledge, spi_waiting, spi_sending}),
     .disagree    ()

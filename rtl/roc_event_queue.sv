@@ -29,6 +29,8 @@ module roc_event_queue (
   logic open_bunch;
   logic flush_core;
   logic open_core;
+  logic clear_bunch;
+  logic clear_core;
 
   roc_flush_handshake u_flush (
     .clk_a       (clk_bunch_root),
@@ -39,7 +41,9 @@ module roc_event_queue (
     .flush_a     (flush_bunch),
     .open_a      (open_bunch),
     .flush_b     (flush_core),
-    .open_b      (open_core)
+    .open_b      (open_core),
+    .clear_a     (clear_bunch),
+    .clear_b     (clear_core)
   );
 
   // Convert a Gray pointer to binary
@@ -58,7 +62,10 @@ module roc_event_queue (
 
   // Keep each pointer as three Gray copies. Each copy drives its own
   // synchronizer and the other side votes, so that one upset flop on either
-  // side of the crossing never shows a trigger that is not there.
+  // side of the crossing never shows a trigger that is not there. No reset
+  // reaches the copies or the entries. A side empties its pointer only once
+  // the other side has taken the flush, so a reset never shows the core an
+  // entry or a pointer value that was not written.
   logic [4:0] write_copy [3];
   logic [4:0] write_vote [3];
   logic [4:0] read_copy [3];
@@ -94,27 +101,52 @@ module roc_event_queue (
     .sync_out (read_gray_bunch)
   );
 
-  // Accept a trigger into a free entry
+  // Accept a trigger into a free entry, and move the pointer over it a cycle later
+  // A bunch reset that clears the decoder's outputs at a write edge can leave
+  // a mixed entry. The flush is up before the next edge, so such an entry is
+  // never shown to the core.
   logic [4:0] write_gray_next;
+  logic [4:0] write_position;
   logic [3:0] write_index;
   logic       write_update;
   logic       queue_full_bunch;
   logic       accept;
   logic       drop;
+  logic       written;
+  logic       publish;
 
-  assign queue_full_bunch = write_gray == (read_gray_bunch ^ 5'b11000);
+  assign write_position = written ? gray_step(write_gray, 1'b0) : write_gray;
+  assign queue_full_bunch = write_position == (read_gray_bunch ^ 5'b11000);
   assign accept = trigger_valid && open_bunch && !queue_full_bunch;
   assign drop = trigger_valid && !accept;
-  assign write_update = accept || (flush_bunch && write_gray != 5'd0);
-  assign write_gray_next = gray_step(write_gray, flush_bunch);
-  assign write_index = 4'(gray_to_binary(write_gray));
+  assign publish = written && open_bunch;
+  assign write_update = publish || clear_bunch;
+  assign write_gray_next = gray_step(write_gray, clear_bunch);
+  assign write_index = 4'(gray_to_binary(write_position));
+
+  logic clk_written;
+
+  roc_clock_gate u_written_gate (
+    .clk         (clk_bunch_root),
+    .enable      (accept || written),
+    .test_enable (scan_en),
+    .gated_clk   (clk_written)
+  );
+
+  always_ff @(posedge clk_written or negedge bunch_rst_n[0]) begin
+    if (!bunch_rst_n[0]) begin
+      written <= 1'b0;
+    end else begin
+      written <= accept;
+    end
+  end
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_write_pointer
     roc_tmr_copy #(
       .WIDTH (5)
     ) u_copy (
       .clk         (clk_bunch_root),
-      .rst_n       (bunch_rst_n[copy]),
+      .rst_n       (1'b1),
       .test_enable (scan_en),
       .update      (write_update),
       .next_value  (write_gray_next),
@@ -138,7 +170,7 @@ module roc_event_queue (
     if (!bunch_rst_n[0]) begin
       activity_q <= 1'b1;
     end else begin
-      activity_q <= write_update || flush_bunch || (write_gray != read_gray_bunch);
+      activity_q <= accept || write_update || flush_bunch || (write_gray != read_gray_bunch);
     end
   end
 
@@ -227,12 +259,8 @@ module roc_event_queue (
       .gated_clk   (clk_entry)
     );
 
-    always_ff @(posedge clk_entry or negedge bunch_rst_n[0]) begin
-      if (!bunch_rst_n[0]) begin
-        stored <= '0;
-      end else begin
-        stored <= {trigger_crossing, trigger_event, dropped};
-      end
+    always_ff @(posedge clk_entry) begin
+      stored <= {trigger_crossing, trigger_event, dropped};
     end
 
     assign entry[index] = stored;
@@ -247,8 +275,8 @@ module roc_event_queue (
   logic       head_load;
 
   assign pending = open_core && read_gray != write_gray_core;
-  assign read_update = (queue_pop && queue_valid) || (flush_core && read_gray != 5'd0);
-  assign read_gray_next = gray_step(read_gray, flush_core);
+  assign read_update = (queue_pop && queue_valid) || clear_core;
+  assign read_gray_next = gray_step(read_gray, clear_core);
   assign read_index = 4'(gray_to_binary(read_gray));
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_read_pointer
@@ -256,7 +284,7 @@ module roc_event_queue (
       .WIDTH (5)
     ) u_copy (
       .clk         (clk_unit),
-      .rst_n       (core_rst_n[copy]),
+      .rst_n       (1'b1),
       .test_enable (scan_en),
       .update      (read_update),
       .next_value  (read_gray_next),

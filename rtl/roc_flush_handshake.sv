@@ -8,7 +8,9 @@ module roc_flush_handshake (
   output logic flush_a,
   output logic open_a,
   output logic flush_b,
-  output logic open_b
+  output logic open_b,
+  output logic clear_a,
+  output logic clear_b
 );
 
   logic request_a;
@@ -96,5 +98,13 @@ module roc_flush_handshake (
 
   assign open_a = !flush_a;
   assign open_b = !flush_b;
+
+  // Allow each side to empty what the other side reads
+  // A side's reset leaves its pointers and entries as they were, because the other side keeps reading
+  // them until it takes the flush. The other side has taken it once its request or acknowledge is
+  // seen here, and it stays flushed until it has seen this side's request fall, so a pointer cleared
+  // now settles in its synchronizers before it opens again.
+  assign clear_a = flush_a && (request_b_at_a || acknowledge_b_at_a);
+  assign clear_b = flush_b && (request_a_at_b || acknowledge_a_at_b);
 
 endmodule

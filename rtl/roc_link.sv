@@ -10,6 +10,8 @@ module roc_link #(
   input  logic        scan_en,
   input  logic        flush_bunch,
   input  logic        flush_core,
+  input  logic        clear_bunch,
+  input  logic        clear_core,
   input  logic        crossing_fresh,
 
   input  logic [1:0]  link_data,
@@ -128,6 +130,7 @@ module roc_link #(
     .rst_n             (bunch_rst_n),
     .scan_en           (scan_en),
     .flush             (flush_bunch),
+    .clear             (clear_bunch),
     .crossing_bunch    (crossing_bunch),
     .stamp_valid       (stamp_valid),
     .stamp             (stamp),
@@ -220,8 +223,10 @@ module roc_link #(
   end
 
   // Report bunch-side errors and rejected markers
-  assign error_event    = (toggle_sync[1] != toggle_seen_q[1]) || marker_error_q;
-  assign overflow_event = toggle_sync[0] != toggle_seen_q[0];
+  // A toggle that changes during a flush is the flush clearing it, or it changed before a core reset
+  // cleared the seen copy, so it is not reported.
+  assign error_event    = ((toggle_sync[1] != toggle_seen_q[1]) && !flush_core) || marker_error_q;
+  assign overflow_event = (toggle_sync[0] != toggle_seen_q[0]) && !flush_core;
   assign monitor_busy   = toggle_sync != toggle_seen_q;
 
   roc_link_read #(
@@ -232,6 +237,7 @@ module roc_link #(
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .flush            (flush_core),
+    .clear            (clear_core),
     .crossing_fresh   (crossing_fresh),
     .ram_busy         (ram_busy),
     .write_gray_sync  (write_gray_sync),

@@ -56,6 +56,10 @@ module roc_link_channel #(
   logic              flush_b;
   logic              flush_bunch;
   logic              flush_core;
+  logic              clear_a;
+  logic              clear_b;
+  logic              clear_bunch;
+  logic              clear_core;
 
   logic [3:0]        link_attention;
   logic              attention_q;
@@ -211,11 +215,15 @@ module roc_link_channel #(
     .flush_a     (flush_a),
     .open_a      (),
     .flush_b     (flush_b),
-    .open_b      ()
+    .open_b      (),
+    .clear_a     (clear_a),
+    .clear_b     (clear_b)
   );
 
   assign flush_bunch = flush_a || bist_bunch;
   assign flush_core  = flush_b || bist_core;
+  assign clear_bunch = clear_a || bist_bunch;
+  assign clear_core  = clear_b || bist_core;
 
   // Wake the core side on traffic
   always_ff @(posedge clk_bunch_root or negedge bunch_rst_n[0]) begin
@@ -254,6 +262,8 @@ module roc_link_channel #(
       .scan_en          (scan_en),
       .flush_bunch      (flush_bunch),
       .flush_core       (flush_core),
+      .clear_bunch      (clear_bunch),
+      .clear_core       (clear_core),
       .crossing_fresh   (fresh_local),
       .link_data        (link_data[2*j+1:2*j]),
       .link_active      (link_enable_bunch[j] && settings_valid_bunch),

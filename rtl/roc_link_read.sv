@@ -7,6 +7,7 @@ module roc_link_read #(
   input  logic [2:0]  rst_n,
   input  logic        scan_en,
   input  logic        flush,
+  input  logic        clear,
   input  logic        crossing_fresh,
   input  logic        ram_busy,
   input  logic [9:0]  write_gray_sync,
@@ -109,16 +110,18 @@ module roc_link_read #(
   end
 
   assign read_gray_increment = (read_binary + 10'd1) ^ ((read_binary + 10'd1) >> 1);
-  assign pointer_update      = read_enable || flush;
-  assign read_gray_next      = flush ? '0 : read_gray_increment;
+  assign pointer_update      = read_enable || clear;
+  assign read_gray_next      = clear ? '0 : read_gray_increment;
 
   // Triplicate the pointer. Each copy launches into its own synchronizer in the bunch domain.
+  // No reset reaches the copies. The pointer is emptied only once the bunch side has taken the flush,
+  // so a core reset never shows the bunch side a pointer value that was not read.
   for (genvar copy = 0; copy < 3; copy++) begin : g_pointer
     roc_tmr_copy #(
       .WIDTH (10)
     ) u_copy (
       .clk         (clk_unit),
-      .rst_n       (rst_n[copy]),
+      .rst_n       (1'b1),
       .test_enable (scan_en),
       .update      (pointer_update),
       .next_value  (read_gray_next),

@@ -5,6 +5,7 @@ module roc_link_write (
   input  logic [2:0]  rst_n,
   input  logic        scan_en,
   input  logic        flush,
+  input  logic        clear,
   input  logic [15:0] crossing_bunch,
 
   input  logic        stamp_valid,
@@ -61,16 +62,18 @@ module roc_link_write (
   end
 
   assign write_gray_increment = (write_binary + 10'd1) ^ ((write_binary + 10'd1) >> 1);
-  assign pointer_update       = write_enable || flush;
-  assign write_gray_next      = flush ? '0 : write_gray_increment;
+  assign pointer_update       = write_enable || clear;
+  assign write_gray_next      = clear ? '0 : write_gray_increment;
 
   // Triplicate the pointer. Each copy launches into its own synchronizer in the core.
+  // No reset reaches the copies. The pointer is emptied only once the core side has taken the flush,
+  // so a bunch reset never shows the core a pointer value that was not written.
   for (genvar copy = 0; copy < 3; copy++) begin : g_pointer
     roc_tmr_copy #(
       .WIDTH (10)
     ) u_copy (
       .clk         (clk_bunch_root),
-      .rst_n       (rst_n[copy]),
+      .rst_n       (1'b1),
       .test_enable (scan_en),
       .update      (pointer_update),
       .next_value  (write_gray_next),
@@ -136,23 +139,15 @@ module roc_link_write (
     end
   end
 
-  // Raise attention from the last character of a word, before the pointer moves, and report events
+  // Raise attention from the last character of a word, before the pointer moves, and time the reports
   always_ff @(posedge clk_link or negedge rst_n[0]) begin
     if (!rst_n[0]) begin
       attention_q       <= 1'b1;
-      error_toggle_q    <= 1'b0;
-      overflow_toggle_q <= 1'b0;
       event_hold_q      <= '0;
       error_hold_q      <= '0;
     end else begin
       attention_q  <= flush || last_character || ((pointer_update ? write_gray_next : write_gray) != read_gray_sync) ||
                       link_error || overflow || (event_hold_q != 2'd0);
-      if (error_report) begin
-        error_toggle_q <= !error_toggle_q;
-      end
-      if (overflow) begin
-        overflow_toggle_q <= !overflow_toggle_q;
-      end
       if (link_error || overflow) begin
         event_hold_q <= 2'd3;
       end else if (event_hold_q != 2'd0) begin
@@ -162,6 +157,23 @@ module roc_link_write (
         error_hold_q <= 2'd3;
       end else if (error_hold_q != 2'd0) begin
         error_hold_q <= error_hold_q - 2'd1;
+      end
+    end
+  end
+
+  // Flip the event toggles
+  // No reset reaches them, since a reset that flipped one would show the core an event. The flush clears
+  // them once the core side has taken it, and the core ignores their changes while it is flushed.
+  always_ff @(posedge clk_link) begin
+    if (clear) begin
+      error_toggle_q    <= 1'b0;
+      overflow_toggle_q <= 1'b0;
+    end else begin
+      if (error_report) begin
+        error_toggle_q <= !error_toggle_q;
+      end
+      if (overflow) begin
+        overflow_toggle_q <= !overflow_toggle_q;
       end
     end
   end

@@ -25,6 +25,8 @@ module roc_output_crossing (
   logic open_core;
   logic flush_bunch;
   logic open_bunch;
+  logic clear_core;
+  logic clear_bunch;
 
   roc_flush_handshake u_flush (
     .clk_a       (clk_core_root),
@@ -35,7 +37,9 @@ module roc_output_crossing (
     .flush_a     (flush_core),
     .open_a      (open_core),
     .flush_b     (flush_bunch),
-    .open_b      (open_bunch)
+    .open_b      (open_bunch),
+    .clear_a     (clear_core),
+    .clear_b     (clear_bunch)
   );
 
   assign crossing_open = open_core;
@@ -56,7 +60,10 @@ module roc_output_crossing (
 
   // Keep each pointer as three Gray copies. Each copy drives its own
   // synchronizer and the other side votes, so that one upset flop on either
-  // side of the crossing is outvoted.
+  // side of the crossing is outvoted. No reset reaches the copies or the
+  // entries. A side empties its pointer only once the other side has taken the
+  // flush, so a reset never shows the other side a word or a pointer value
+  // that was not written.
   logic [2:0] write_copy [3];
   logic [2:0] write_vote [3];
   logic [2:0] read_copy [3];
@@ -103,25 +110,41 @@ module roc_output_crossing (
     .sync_out (write_gray_bunch)
   );
 
-  // Write a word from the drain
+  // Write a word from the drain, and move the pointer over it a cycle later
+  // A core reset that clears the drain's push and data at a write edge can
+  // leave a mixed word in the entry. The flush is up well before the next
+  // edge, so such a word is never shown to the lanes.
   logic [2:0] write_gray_next;
+  logic [2:0] write_position;
   logic [1:0] write_index;
   logic       write_update;
   logic       accept;
+  logic       written;
+  logic       publish;
   logic [2:0] write_disagree;
 
-  assign crossing_full = write_gray == (read_gray_core ^ 3'b110);
+  assign write_position = written ? gray_step(write_gray, 1'b0) : write_gray;
+  assign crossing_full = write_position == (read_gray_core ^ 3'b110);
   assign accept = push && open_core && !crossing_full;
-  assign write_update = accept || (flush_core && write_gray != 3'd0);
-  assign write_gray_next = gray_step(write_gray, flush_core);
-  assign write_index = 2'(gray_to_binary(write_gray));
+  assign publish = written && open_core;
+  assign write_update = publish || clear_core;
+  assign write_gray_next = gray_step(write_gray, clear_core);
+  assign write_index = 2'(gray_to_binary(write_position));
+
+  always_ff @(posedge clk_core_unit or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      written <= 1'b0;
+    end else begin
+      written <= accept;
+    end
+  end
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_write_pointer
     roc_tmr_copy #(
       .WIDTH (3)
     ) u_copy (
       .clk         (clk_core_unit),
-      .rst_n       (core_rst_n[copy]),
+      .rst_n       (1'b1),
       .test_enable (scan_en),
       .update      (write_update),
       .next_value  (write_gray_next),
@@ -136,7 +159,7 @@ module roc_output_crossing (
   assign write_gray = write_vote[0];
 
   // Tell the output unit's gate of a flush or of words not yet seen read
-  assign core_busy = flush_core || (write_gray != read_gray_core) || (|write_disagree);
+  assign core_busy = flush_core || written || (write_gray != read_gray_core) || (|write_disagree);
 
   // Keep the write side's gates closed while it is idle, unless a push arrives, which the drain's
   // own term covers
@@ -156,12 +179,8 @@ module roc_output_crossing (
       .gated_clk   (clk_entry)
     );
 
-    always_ff @(posedge clk_entry or negedge core_rst_n[0]) begin
-      if (!core_rst_n[0]) begin
-        stored <= '0;
-      end else begin
-        stored <= push_data;
-      end
+    always_ff @(posedge clk_entry) begin
+      stored <= push_data;
     end
 
     assign entry[index] = stored;
@@ -175,15 +194,15 @@ module roc_output_crossing (
   assign read_index = 2'(gray_to_binary(read_gray));
   assign word_valid = open_bunch && read_gray != write_gray_bunch;
   assign word = entry[read_index];
-  assign read_update = (pop && word_valid) || (flush_bunch && read_gray != 3'd0);
-  assign read_gray_next = gray_step(read_gray, flush_bunch);
+  assign read_update = (pop && word_valid) || clear_bunch;
+  assign read_gray_next = gray_step(read_gray, clear_bunch);
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_read_pointer
     roc_tmr_copy #(
       .WIDTH (3)
     ) u_copy (
       .clk         (clk_bunch_root),
-      .rst_n       (bunch_rst_n[copy]),
+      .rst_n       (1'b1),
       .test_enable (scan_en),
       .update      (read_update),
       .next_value  (read_gray_next),

@@ -132,12 +132,12 @@ module roc_registers (
   // Every term is a held level or a compare of two. The status group, its phase counter and the
   // trigger-line synchronizers stay on the trunk.
   logic [6:0] setting_disagree;
-  logic [1:0] trigger_report;
+  logic [1:0] trigger_change;
   logic       unit_enable;
   logic       clk_unit;
 
   assign unit_enable = spi_request || access_waiting || (|link_error_event) || (|link_overflow_event) ||
-                       (|trigger_report) || counter_clear || bist_start || command_issue ||
+                       (|trigger_change) || counter_clear || bist_start || command_issue ||
                        settings_restore || (|setting_disagree);
 
   roc_clock_gate u_unit_gate (
@@ -301,9 +301,13 @@ module roc_registers (
   );
 
   // Detect trigger-line frame reports
+  // A core reset clears the seen copy while a toggle may stand at 1, so changes are taken as seen
+  // and not counted until the settings are restored, 16 cycles after the reset ends.
   logic [1:0] trigger_toggle_seen;
+  logic [1:0] trigger_report;
 
-  assign trigger_report = trigger_toggle_sync ^ trigger_toggle_seen;
+  assign trigger_change = trigger_toggle_sync ^ trigger_toggle_seen;
+  assign trigger_report = trigger_change & {2{settings_restored}};
 
   // Gate each register group at the root clock
   logic clk_access;
@@ -319,7 +323,7 @@ module roc_registers (
 
   assign access_enable = spi_request | access_waiting;
   assign flags_enable = (|link_error_event) | (|link_overflow_event) | write_link_error | write_link_overflow;
-  assign trigger_counts_enable = (|trigger_report) | counter_clear;
+  assign trigger_counts_enable = (|trigger_change) | counter_clear;
   assign hold_enable = execute && !spi_write && address_counter && !spi_address[0] && counter_index != 3'd7;
   assign pulses_enable = execute | counter_clear | bist_start | command_issue;
 

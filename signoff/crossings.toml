@@ -78,19 +78,19 @@ reason = "In test mode each pad drives its domain's reset through the bypass mux
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_queue.g_entry[*].stored"]
-reason = "Queue entry, written at the edge at which the write pointer moves and held until the read pointer passes it. The core's head register loads it only when the synchronized write pointer shows it."
+reason = "Queue entry, written a bunch cycle before the write pointer moves over it and held until the read pointer passes it. The core's head register loads it only when the synchronized write pointer shows it."
 
 # Output crossing words
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_output.u_crossing.g_entry[*].stored"]
-reason = "Output word, written at the edge at which the write pointer moves and held until the read pointer passes it. The lanes take it only while the synchronized write pointer shows it."
+reason = "Output word, written a core cycle before the write pointer moves over it and held until the read pointer passes it. The lanes take it only while the synchronized write pointer shows it."
 
 # SPI command fields
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_registers.u_issue.g_copy[*].u_copy.copy_q", "u_core.u_registers.u_payload.g_copy[*].u_copy.copy_q"]
-reason = "Command fields, written a core cycle before the request rises. The bunch side captures them once, in the cycle after it sees the synchronized request."
+reason = "Command fields, written a core cycle before the request rises. The bunch side stages them once, in the cycle after it sees the synchronized request, and sends them only after the request has stayed up for three more bunch cycles."
 
 # Settings restore
 [[crossing]]
