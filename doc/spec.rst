@@ -216,13 +216,14 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
        The restore after a core reset reads the bunch copies while no transfer runs, so they are
        static.
    * - Finished SPI word to the core
-     - Toggle on a two-flop synchronizer. The word is held in SPI-domain flops until the next frame
-       ends.
+     - Toggle on a two-flop synchronizer, taken when two samples in a row show a change. The word is
+       held in SPI-domain flops until the next frame ends.
    * - SPI response to ``spi_miso``
      - Held data. The response register in the core changes only a few core cycles after a frame ends,
        and the next frame loads it at its first rising edge.
    * - SPI command to the command encoder
-     - Request and acknowledge on levels, fields held stable while the request is up. The bunch side
+     - Request and acknowledge on levels, each in three copies on three synchronizers with a vote
+       (``roc_sync_vote``), fields held stable while the request is up. The bunch side
        stages the fields when it sees a new request and sends the command only after the request has
        stayed up for three more bunch cycles.
    * - Status levels and event toggles from the bunch domain
@@ -602,7 +603,9 @@ closed.
 Each domain has three reset synchronizers, and copy *i* of every triplicated register takes reset
 *i*. A strike on one synchronizer then resets only one copy, which the others rewrite when it is
 released. The pointer copies of the link FIFOs, the queue and the output crossing take no reset. The
-flush empties them (see Flush handshake). Untriplicated logic takes reset 0, so a strike on that synchronizer loses the data in
+flush empties them (see Flush handshake). The command encoder's three request copies share reset 0,
+since the encoder's core side has one reset. A strike on that synchronizer can lose a command that is
+not yet confirmed, but never sends one. Untriplicated logic takes reset 0, so a strike on that synchronizer loses the data in
 flight in its domain but leaves the triplicated state intact.
 
 The three copies of each register, their three gates, the three synchronizers of each voted pointer and
@@ -617,6 +620,14 @@ Boxes over 80 um wide (the bunch settings) stay out of the link channels.
 The builder's state and the queue's read pointer go from their copies through their voters and back
 in one core cycle.
 
+Every flop that can start a frame on ``cmd_out`` from the command path or execute an SPI access is
+triplicated: the registers' waiting access and command pulses (``counter_clear``, ``bist_start``,
+``command_issue``), the SPI slave's request pulse, and the command encoder's request, acknowledge, staged
+command, forward state and frame register up to the pads. The request and acknowledge copies cross on
+three synchronizers each (``roc_sync_vote``). The SPI request toggle crosses on one synchronizer, and
+the core takes a change of it only when two samples in a row show it, so an upset synchronizer flop,
+which shows a change for one cycle, starts nothing.
+
 The following is not protected, and you should expect these effects.
 
 * The next-state logic of a triplicated register is computed once from the voted value. A transient
@@ -626,6 +637,20 @@ The following is not protected, and you should expect these effects.
   builder and the queue's read side then disagree about the queue head, and one trigger is lost or
   built twice.
 * An upset in a stored hit changes that hit only.
+* An upset in a pipeline flop of the data path (a read side's read and capture flags, the builder's
+  select, record and write stages, the output drain's read pipeline) can drop, add or repeat one hit
+  or record word.
+* An upset in the SPI word while it waits to be executed, in the SPI slave or in the core, changes
+  that access, for example its address. An upset in the age count of a waiting BCR or ECR changes the
+  payload of that frame.
+* The trigger decoder's one-cycle outputs (``trigger_valid``, ``forward_bcr``, ``forward_ecr``) are
+  single flops. An upset of one queues a trigger that was not sent, or sends a BCR or ECR frame on
+  ``cmd_out``.
+* An upset in the BIST sequencer's command register or in a collar's command register outside a run
+  is cleared at the next edge, and can disturb the one SRAM access of that cycle.
+* The settings transfer's acknowledge crosses into the core on one synchronizer. An upset of it while
+  a word is sent can end the transfer before the bunch side loads the word, and the bunch copies then
+  keep the previous value until the next write to a setting.
 * An upset in a stored epoch marker shifts the crossing numbers of the hits behind it, up to the
   link's next marker. Shifted into the past, they are discarded as expired. A marker shifted into the
   future would hold those hits at the prefetch head for up to 2\ :sup:`15` crossings (819 us), with the
@@ -752,13 +777,13 @@ is known early in the cycle (see Enables).
        copy
    * - Registers
      - ``roc_registers`` except the status group, the phase counter and the trigger-line synchronizers
-     - 322
+     - 330
      - ``spi_request``, a waiting access, a link error or overflow event, a trigger-line report not yet
        seen, ``counter_clear``, ``bist_start``, ``command_issue``, ``settings_restore``, a disagreeing
        copy
    * - SPI core side
      - the request copies and the held request of ``roc_spi_slave``
-     - 28
+     - 30
      - a new request toggle, ``spi_request``, a disagreeing copy
    * - Settings core side
      - the core side of ``roc_bunch_settings``
@@ -942,8 +967,8 @@ input can change with nothing in any enable to announce it, or because they open
      - The output crossing's flush handshake synchronizers (4) and write-pointer synchronizers (18)
      - 22
    * - bunch
-     - The settings request and the command request synchronizers
-     - 4
+     - The settings request synchronizer (2) and the three command request synchronizers (6)
+     - 8
    * - core
      - Reset synchronizers, three per domain
      - 6
@@ -962,21 +987,21 @@ input can change with nothing in any enable to announce it, or because they open
      - The output crossing's flush handshake synchronizers (4) and the lane state synchronizer (2)
      - 6
    * - core
-     - The settings transfer synchronizer (4), the SPI request synchronizer (2) and the command
-       acknowledge synchronizer (2)
-     - 8
+     - The settings transfer synchronizer (4), the SPI request synchronizer and its second sample (3) and
+       the three command acknowledge synchronizers (6)
+     - 13
    * - core
      - The registers' 2-bit phase counter and the trigger-line status and toggle synchronizers
      - 8
 
-That is 223 bunch and 58 core flops. A few gates hang from the core trunk without a unit gate above
+That is 227 bunch and 63 core flops. A few gates hang from the core trunk without a unit gate above
 them, because an always-on flop opens them.
 
 * The three other flops on each side of each of the five flush handshakes, on a gate that is open only
   while a request, an acknowledge or the flush is up.
 * The registers' status group, whose ``LINK_ALIGNED`` synchronizers are clocked on a gate that the
   phase counter opens in every fourth core cycle (24 flops).
-* The command encoder's request register in the core (1 flop).
+* The command encoder's three request copies in the core, each on its own gate (3 flops).
 
 In the bunch tree the trigger decoder's gates stay at its tap. Its crossing counter is triplicated in
 two parts: the low byte loads in every crossing and the high byte only when the low byte wraps or a BCR
@@ -1145,9 +1170,9 @@ of each cell, and from the kit's typical Liberty.
 The core trunk runs from the test clock mux on the north edge down the spine east of the link FIFO
 columns, along each channel from its east end, and to the builder band, the output unit, the queue and
 the command encoder at the west ends of the middle and lower channels, and the north-east block, about
-10 mm with 30 buffers. It reaches 33 gates and 58 flops. The bunch trunk runs from the mid-west pad
+10 mm with 30 buffers. It reaches 35 gates and 63 flops. The bunch trunk runs from the mid-west pad
 along the middle channel to the east edge with taps into every channel, about 10 mm with 30 buffers
-and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 190) and 223 flops.
+and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 190) and 227 flops.
 
 .. list-table:: Budget (uW)
    :header-rows: 1
@@ -1608,7 +1633,7 @@ The core clock enters at the north edge and passes the test clock mux at its roo
 the mux down the spine east of the link FIFO columns, along each channel from its east end, and to the
 builder band, the output unit, the north-east block and the west ends of the middle and lower channels,
 where the queue's read side and the command encoder's request register sit. It reaches the 26 unit
-gates, the gates that always-on flops open and the 58 always-on flops, about 95 clock pins in all.
+gates, the gates that always-on flops open and the 63 always-on flops, about 100 clock pins in all.
 Register leaves are balanced within 0.5 ns at slow.
 
 Below a unit gate every path to a register leaf passes the same number of cell stages: a buffer, a
@@ -2162,11 +2187,13 @@ Triplicated state
 -----------------
 
 Every configuration register, state machine and pointer is triplicated. The pointers of the link FIFOs,
-the queue and the output crossing are three ``roc_tmr_copy`` instances each, and every copy drives one
-synchronizer of a ``roc_sync_vote`` on the other side. Everything else is a ``roc_tmr_reg``: the
-builder's state and buffer state, the output drain's state and address, the lane and command encoders'
-state, the crossing and event counters, the trigger decoder's phase and lock state, the receivers'
-alignment state, the settings in both domains and their transfer state, the SPI slave's bit counter and
-request toggle, and the BIST sequencer's state and address. Hit data, records and the monitoring
-counters are not triplicated. The builder's state and the queue read pointer go from their copies
+the queue and the output crossing, and the command encoder's request and acknowledge, are three
+``roc_tmr_copy`` instances each, and every copy drives one synchronizer of a ``roc_sync_vote`` on the
+other side. Everything else is a ``roc_tmr_reg``: the builder's state and buffer state, the output
+drain's state and address, the written flags of the queue and the output crossing, the lane encoder's
+state, the command encoder's stage count, staged command, forward state and frame register, the
+crossing and event counters, the trigger decoder's phase and lock state, the receivers' alignment state,
+the settings in both domains and their transfer state, the SPI slave's bit counter, request toggle and
+request pulse, the registers' waiting access and command pulses, and the BIST sequencer's state and
+address. Hit data, records and the monitoring counters are not triplicated. The builder's state and the queue read pointer go from their copies
 through their voters and back in one core cycle.

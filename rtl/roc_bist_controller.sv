@@ -62,11 +62,12 @@ module roc_bist_controller (
   // Gate the sequencer while it is idle
   logic [2:0] sequencer_disagree;
   logic       active;
+  logic       command_held;
   logic       unit_enable;
   logic       clk_unit;
 
   assign active      = state != IDLE && state != DONE;
-  assign unit_enable = active || bist_start || (|sequencer_disagree);
+  assign unit_enable = active || bist_start || (|sequencer_disagree) || command_held;
 
   roc_clock_gate u_unit_gate (
     .clk         (clk_core_root),
@@ -180,12 +181,16 @@ module roc_bist_controller (
 
   // Register the command for the collars
   // BIST_EN changes only in CLEAR and DISABLE, which carry no access, so the
-  // collars see it change with MEN and BIST_MEN low on both sides.
+  // collars see it change with MEN and BIST_MEN low on both sides. Outside a
+  // run the command is all zeros, and a command flop found set then is cleared
+  // at the next edge, so that an upset cannot hold every SRAM in BIST.
   logic clk_command;
+
+  assign command_held = bist_enable || bist_clear || bist_valid || bist_write || bist_data || (|bist_address);
 
   roc_clock_gate u_command_gate (
     .clk         (clk_unit),
-    .enable      (active | (|sequencer_disagree)),
+    .enable      (active | (|sequencer_disagree) | command_held),
     .test_enable (scan_en),
     .gated_clk   (clk_command)
   );

@@ -29,34 +29,48 @@ module roc_command_encoder (
   localparam logic [11:0] AGE_FIRST = 12'd3;
 
   // Hold the request level in the core domain until the bunch side answers
-  logic request;
-  logic acknowledge;
-  logic acknowledge_core;
-  logic clk_request;
+  // The request and the acknowledge are triplicated, and each copy crosses on a synchronizer of its
+  // own, so that no single upset sends a command again or drops one.
+  logic       request;
+  logic [2:0] request_copy;
+  logic [2:0] request_vote;
+  logic       request_update;
+  logic [2:0] acknowledge_copy;
+  logic       acknowledge_core;
 
-  roc_sync #(
+  roc_sync_vote #(
     .WIDTH (1)
   ) u_acknowledge_sync (
     .clk      (clk_core_root),
     .rst_n    (core_rst_n),
-    .async_in (acknowledge),
+    .async_a  (acknowledge_copy[0]),
+    .async_b  (acknowledge_copy[1]),
+    .async_c  (acknowledge_copy[2]),
     .sync_out (acknowledge_core)
   );
 
-  roc_clock_gate u_request_gate (
-    .clk         (clk_core_root),
-    .enable      (command_issue || (request && acknowledge_core)),
-    .test_enable (scan_en),
-    .gated_clk   (clk_request)
-  );
+  assign request_update = command_issue || (request && acknowledge_core);
 
-  always_ff @(posedge clk_request or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      request <= 1'b0;
-    end else begin
-      request <= command_issue;
-    end
+  // The encoder's core side has one reset, so the three copies share it. A strike on that reset
+  // drops the request, which the command's staging then discards.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_request
+    roc_tmr_copy #(
+      .WIDTH (1)
+    ) u_copy (
+      .clk         (clk_core_root),
+      .rst_n       (core_rst_n),
+      .test_enable (scan_en),
+      .update      (request_update),
+      .next_value  (command_issue),
+      .sibling_a   (request_copy[(copy + 1) % 3]),
+      .sibling_b   (request_copy[(copy + 2) % 3]),
+      .copy_q      (request_copy[copy]),
+      .vote        (request_vote[copy]),
+      .disagree    ()
+    );
   end
+
+  assign request = request_vote[0];
 
   assign command_busy = request || acknowledge_core;
 
@@ -65,6 +79,7 @@ module roc_command_encoder (
   // cycles. A core reset clears the command fields and drops the request together, so a command
   // staged around such a reset, possibly with mixed fields, is dropped and never sent.
   logic        request_bunch;
+  logic        acknowledge;
   logic        spi_waiting;
   logic        spi_sending;
   logic        request_new;
@@ -74,14 +89,15 @@ module roc_command_encoder (
   logic [2:0]  spi_opcode;
   logic [1:0]  spi_lines;
   logic [11:0] spi_payload;
-  logic        clk_capture;
 
-  roc_sync #(
+  roc_sync_vote #(
     .WIDTH (1)
   ) u_request_sync (
     .clk      (clk_bunch_root),
     .rst_n    (bunch_rst_n[0]),
-    .async_in (request),
+    .async_a  (request_copy[0]),
+    .async_b  (request_copy[1]),
+    .async_c  (request_copy[2]),
     .sync_out (request_bunch)
   );
 
@@ -101,29 +117,25 @@ module roc_command_encoder (
     .disagree    ()
   );
 
-  roc_clock_gate u_capture_gate (
+  // Hold the staged fields triplicated, since an upset opcode bit would send another command
+  roc_tmr_reg #(
+    .WIDTH (17)
+  ) u_staged (
     .clk         (clk_bunch_root),
-    .enable      (capture),
+    .rst_n       (bunch_rst_n),
     .test_enable (scan_en),
-    .gated_clk   (clk_capture)
+    .update      (capture),
+    .next_value  ({command_opcode, command_lines, command_payload}),
+    .value       ({spi_opcode, spi_lines, spi_payload}),
+    .disagree    ()
   );
-
-  always_ff @(posedge clk_capture or negedge bunch_rst_n[0]) begin
-    if (!bunch_rst_n[0]) begin
-      spi_opcode  <= '0;
-      spi_lines   <= '0;
-      spi_payload <= '0;
-    end else begin
-      spi_opcode  <= command_opcode;
-      spi_lines   <= command_lines;
-      spi_payload <= command_payload;
-    end
-  end
 
   // Collect forwarded commands with their age
   logic        bcr_waiting;
   logic        ecr_waiting;
   logic        bcr_first;
+  logic        bcr_first_next;
+  logic        forward_update;
   logic [11:0] bcr_age;
   logic [11:0] ecr_age;
   logic        start_bcr;
@@ -131,44 +143,48 @@ module roc_command_encoder (
   logic        start_spi;
   logic        clk_forward;
 
+  assign forward_update = forward_bcr || forward_ecr || bcr_waiting || ecr_waiting;
+
+  always_comb begin
+    bcr_first_next = bcr_first;
+    if (forward_bcr && !ecr_waiting) begin
+      bcr_first_next = 1'b1;
+    end else if (forward_ecr && !bcr_waiting) begin
+      bcr_first_next = 1'b0;
+    end else if (forward_bcr) begin
+      bcr_first_next = 1'b0;
+    end else if (forward_ecr) begin
+      bcr_first_next = 1'b1;
+    end
+  end
+
+  roc_tmr_reg #(
+    .WIDTH (3)
+  ) u_forward_state (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (forward_update),
+    .next_value  ({forward_bcr || (bcr_waiting && !start_bcr), forward_ecr || (ecr_waiting && !start_ecr),
+                   bcr_first_next}),
+    .value       ({bcr_waiting, ecr_waiting, bcr_first}),
+    .disagree    ()
+  );
+
   roc_clock_gate u_forward_gate (
     .clk         (clk_bunch_root),
-    .enable      (forward_bcr || forward_ecr || bcr_waiting || ecr_waiting),
+    .enable      (forward_update),
     .test_enable (scan_en),
     .gated_clk   (clk_forward)
   );
 
   always_ff @(posedge clk_forward or negedge bunch_rst_n[0]) begin
     if (!bunch_rst_n[0]) begin
-      bcr_waiting <= 1'b0;
-      ecr_waiting <= 1'b0;
-      bcr_first   <= 1'b0;
-      bcr_age     <= '0;
-      ecr_age     <= '0;
+      bcr_age <= '0;
+      ecr_age <= '0;
     end else begin
-      if (forward_bcr) begin
-        bcr_waiting <= 1'b1;
-        bcr_age     <= AGE_FIRST;
-      end else begin
-        bcr_waiting <= bcr_waiting && !start_bcr;
-        bcr_age     <= bcr_age == AGE_LIMIT ? AGE_LIMIT : bcr_age + 12'd1;
-      end
-      if (forward_ecr) begin
-        ecr_waiting <= 1'b1;
-        ecr_age     <= AGE_FIRST;
-      end else begin
-        ecr_waiting <= ecr_waiting && !start_ecr;
-        ecr_age     <= ecr_age == AGE_LIMIT ? AGE_LIMIT : ecr_age + 12'd1;
-      end
-      if (forward_bcr && !ecr_waiting) begin
-        bcr_first <= 1'b1;
-      end else if (forward_ecr && !bcr_waiting) begin
-        bcr_first <= 1'b0;
-      end else if (forward_bcr) begin
-        bcr_first <= 1'b0;
-      end else if (forward_ecr) begin
-        bcr_first <= 1'b1;
-      end
+      bcr_age <= forward_bcr ? AGE_FIRST : (bcr_age == AGE_LIMIT ? AGE_LIMIT : bcr_age + 12'd1);
+      ecr_age <= forward_ecr ? AGE_FIRST : (ecr_age == AGE_LIMIT ? AGE_LIMIT : ecr_age + 12'd1);
     end
   end
 
@@ -194,32 +210,58 @@ module roc_command_encoder (
   );
 
   // Track the SPI command until its frame has gone out
-  logic spi_update;
+  logic       spi_update;
+  logic       acknowledge_next;
+  logic [2:0] acknowledge_vote;
 
   assign spi_update = confirm || start_spi || (spi_sending && line_free) || (acknowledge && !request_bunch
                       && !spi_waiting && !spi_sending);
+  assign acknowledge_next = confirm || (acknowledge && (request_bunch || spi_waiting || spi_sending));
 
   roc_tmr_reg #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_spi_state (
     .clk         (clk_bunch_root),
     .rst_n       (bunch_rst_n),
     .test_enable (scan_en),
     .update      (spi_update),
-    .next_value  ({confirm || (acknowledge && (request_bunch || spi_waiting || spi_sending)),
-                   confirm || (spi_waiting && !start_spi),
-                   start_spi || (spi_sending && !line_free)}),
-    .value       ({acknowledge, spi_waiting, spi_sending}),
+    .next_value  ({confirm || (spi_waiting && !start_spi), start_spi || (spi_sending && !line_free)}),
+    .value       ({spi_waiting, spi_sending}),
     .disagree    ()
   );
 
+  // Triplicate the acknowledge without a register around it, so that each copy drives its own
+  // synchronizer in the core
+  for (genvar copy = 0; copy < 3; copy++) begin : g_acknowledge
+    roc_tmr_copy #(
+      .WIDTH (1)
+    ) u_copy (
+      .clk         (clk_bunch_root),
+      .rst_n       (bunch_rst_n[copy]),
+      .test_enable (scan_en),
+      .update      (spi_update),
+      .next_value  (acknowledge_next),
+      .sibling_a   (acknowledge_copy[(copy + 1) % 3]),
+      .sibling_b   (acknowledge_copy[(copy + 2) % 3]),
+      .copy_q      (acknowledge_copy[copy]),
+      .vote        (acknowledge_vote[copy]),
+      .disagree    ()
+    );
+  end
+
+  assign acknowledge = acknowledge_vote[0];
+
   // Shift the frame out on the chosen lines
+  // The frame register is triplicated up to the pads, since one upset bit in it would start a frame
+  // or change a command on the line.
   logic        frame_start;
   logic [14:0] frame_bits;
   logic [1:0]  frame_lines;
   logic [14:0] start_bits;
   logic [1:0]  start_lines;
-  logic        clk_frame;
+  logic [14:0] frame_bits_next;
+  logic [1:0]  frame_lines_next;
+  logic [1:0]  cmd_out_next;
 
   assign frame_start = start_bcr || start_ecr || start_spi;
 
@@ -236,26 +278,28 @@ module roc_command_encoder (
     end
   end
 
-  roc_clock_gate u_frame_gate (
-    .clk         (clk_bunch_root),
-    .enable      (frame_start || !line_free || (|cmd_out)),
-    .test_enable (scan_en),
-    .gated_clk   (clk_frame)
-  );
-
-  always_ff @(posedge clk_frame or negedge bunch_rst_n[0]) begin
-    if (!bunch_rst_n[0]) begin
-      frame_bits  <= '0;
-      frame_lines <= '0;
-      cmd_out     <= '0;
-    end else if (frame_start) begin
-      frame_bits  <= start_bits;
-      frame_lines <= start_lines;
-      cmd_out     <= start_lines;
+  always_comb begin
+    if (frame_start) begin
+      frame_bits_next = start_bits;
+      frame_lines_next = start_lines;
+      cmd_out_next = start_lines;
     end else begin
-      frame_bits  <= {frame_bits[13:0], 1'b0};
-      cmd_out     <= frame_lines & {2{frame_bits[14]}};
+      frame_bits_next = {frame_bits[13:0], 1'b0};
+      frame_lines_next = frame_lines;
+      cmd_out_next = frame_lines & {2{frame_bits[14]}};
     end
   end
+
+  roc_tmr_reg #(
+    .WIDTH (19)
+  ) u_frame (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (frame_start || !line_free || (|cmd_out)),
+    .next_value  ({frame_bits_next, frame_lines_next, cmd_out_next}),
+    .value       ({frame_bits, frame_lines, cmd_out}),
+    .disagree    ()
+  );
 
 endmodule

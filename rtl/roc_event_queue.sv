@@ -124,22 +124,18 @@ module roc_event_queue (
   assign write_gray_next = gray_step(write_gray, clear_bunch);
   assign write_index = 4'(gray_to_binary(write_position));
 
-  logic clk_written;
-
-  roc_clock_gate u_written_gate (
+  // Hold the written flag triplicated, since an upset would move the pointer over an old trigger
+  roc_tmr_reg #(
+    .WIDTH (1)
+  ) u_written (
     .clk         (clk_bunch_root),
-    .enable      (accept || written),
+    .rst_n       (bunch_rst_n),
     .test_enable (scan_en),
-    .gated_clk   (clk_written)
+    .update      (accept || written),
+    .next_value  (accept),
+    .value       (written),
+    .disagree    ()
   );
-
-  always_ff @(posedge clk_written or negedge bunch_rst_n[0]) begin
-    if (!bunch_rst_n[0]) begin
-      written <= 1'b0;
-    end else begin
-      written <= accept;
-    end
-  end
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_write_pointer
     roc_tmr_copy #(

@@ -131,13 +131,20 @@ module roc_output_crossing (
   assign write_gray_next = gray_step(write_gray, clear_core);
   assign write_index = 2'(gray_to_binary(write_position));
 
-  always_ff @(posedge clk_core_unit or negedge core_rst_n[0]) begin
-    if (!core_rst_n[0]) begin
-      written <= 1'b0;
-    end else begin
-      written <= accept;
-    end
-  end
+  // Hold the written flag triplicated, since an upset would move the pointer over an old word
+  logic written_disagree;
+
+  roc_tmr_reg #(
+    .WIDTH (1)
+  ) u_written (
+    .clk         (clk_core_unit),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      (accept || written),
+    .next_value  (accept),
+    .value       (written),
+    .disagree    (written_disagree)
+  );
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_write_pointer
     roc_tmr_copy #(
@@ -159,7 +166,7 @@ module roc_output_crossing (
   assign write_gray = write_vote[0];
 
   // Tell the output unit's gate of a flush or of words not yet seen read
-  assign core_busy = flush_core || written || (write_gray != read_gray_core) || (|write_disagree);
+  assign core_busy = flush_core || written || (write_gray != read_gray_core) || (|write_disagree) || written_disagree;
 
   // Keep the write side's gates closed while it is idle, unless a push arrives, which the drain's
   // own term covers

@@ -81,7 +81,8 @@ module roc_registers (
   // Accept a request once the settings are restored
   // An access that arrives while the core copies are still being restored
   // from the bunch domain waits, so a write is never overwritten by the
-  // restore.
+  // restore. The waiting flag is triplicated, since an upset would execute
+  // the last word again.
   logic access_waiting;
   logic execute;
 
@@ -131,7 +132,7 @@ module roc_registers (
   // Gate the registers below their unit gate
   // Every term is a held level or a compare of two. The status group, its phase counter and the
   // trigger-line synchronizers stay on the trunk.
-  logic [6:0] setting_disagree;
+  logic [8:0] setting_disagree;
   logic [1:0] trigger_change;
   logic       unit_enable;
   logic       clk_unit;
@@ -314,7 +315,6 @@ module roc_registers (
   logic clk_flags;
   logic clk_trigger_counts;
   logic clk_hold;
-  logic clk_pulses;
   logic access_enable;
   logic flags_enable;
   logic trigger_counts_enable;
@@ -355,13 +355,6 @@ module roc_registers (
     .gated_clk   (clk_hold)
   );
 
-  roc_clock_gate u_pulses_gate (
-    .clk         (clk_unit),
-    .enable      (pulses_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_pulses)
-  );
-
   // Sum the expired-hit counters at the request
   // The 32-bit sum of three counters is split into two 16-bit sums taken in
   // the request cycle, and the carry is added in the execute cycle, so that
@@ -370,17 +363,26 @@ module roc_registers (
   logic [15:0] expired_high;
   logic [31:0] expired_total;
 
+  roc_tmr_reg #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_access_waiting (
+    .clk         (clk_unit),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      (access_enable),
+    .next_value  (spi_request | (access_waiting & ~settings_restored)),
+    .value       (access_waiting),
+    .disagree    (setting_disagree[7])
+  );
+
   always_ff @(posedge clk_access or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      access_waiting <= 1'b0;
-      expired_low    <= '0;
-      expired_high   <= '0;
-    end else begin
-      access_waiting <= spi_request | (access_waiting & ~settings_restored);
-      if (spi_request) begin
-        expired_low  <= 18'(expired_count[0][15:0]) + 18'(expired_count[1][15:0]) + 18'(expired_count[2][15:0]);
-        expired_high <= expired_count[0][31:16] + expired_count[1][31:16] + expired_count[2][31:16];
-      end
+      expired_low  <= '0;
+      expired_high <= '0;
+    end else if (spi_request) begin
+      expired_low  <= 18'(expired_count[0][15:0]) + 18'(expired_count[1][15:0]) + 18'(expired_count[2][15:0]);
+      expired_high <= expired_count[0][31:16] + expired_count[1][31:16] + expired_count[2][31:16];
     end
   end
 
@@ -511,21 +513,25 @@ module roc_registers (
   end
 
   // Issue the command pulses
+  // They are triplicated, since an upset pulse would clear the counters, start a BIST run or send
+  // the held command again.
   logic issue_valid;
 
   assign issue_valid = spi_write_data[4:3] != 2'b00 && spi_write_data[2:0] >= 3'd3;
 
-  always_ff @(posedge clk_pulses or negedge core_rst_n[0]) begin
-    if (!core_rst_n[0]) begin
-      counter_clear <= 1'b0;
-      bist_start    <= 1'b0;
-      command_issue <= 1'b0;
-    end else begin
-      counter_clear <= write_control && spi_write_data[2];
-      bist_start    <= write_control && spi_write_data[3];
-      command_issue <= write_issue && issue_valid;
-    end
-  end
+  roc_tmr_reg #(
+    .WIDTH       (3),
+    .RESET_VALUE ('0)
+  ) u_pulses (
+    .clk         (clk_unit),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      (pulses_enable),
+    .next_value  ({write_control && spi_write_data[2], write_control && spi_write_data[3],
+                   write_issue && issue_valid}),
+    .value       ({counter_clear, bist_start, command_issue}),
+    .disagree    (setting_disagree[8])
+  );
 
   // Keep every gate below the unit gate closed while it is closed
   assert property (@(posedge clk_core_root)

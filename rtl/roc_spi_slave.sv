@@ -137,8 +137,10 @@ module roc_spi_slave (
 
   // Synchronize the request into the core domain
   logic request_sync;
+  logic request_sync_q;
   logic request_seen;
   logic request_seen_disagree;
+  logic request_disagree;
   logic request_new;
 
   roc_sync u_request_sync (
@@ -148,13 +150,24 @@ module roc_spi_slave (
     .sync_out (request_sync)
   );
 
-  assign request_new = request_sync != request_seen;
+  // Take a toggle change only when two samples in a row show it
+  // An upset synchronizer flop shows a change for one cycle only, which would
+  // otherwise execute the last word again.
+  always_ff @(posedge clk_core_root or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      request_sync_q <= 1'b0;
+    end else begin
+      request_sync_q <= request_sync;
+    end
+  end
+
+  assign request_new = request_sync != request_seen && request_sync_q == request_sync;
 
   // Gate the core side on a new request or an upset copy
   logic unit_enable;
   logic clk_unit;
 
-  assign unit_enable = request_new | spi_request | request_seen_disagree;
+  assign unit_enable = request_new | spi_request | request_seen_disagree | request_disagree;
 
   roc_clock_gate u_unit_gate (
     .clk         (clk_core_root),
@@ -181,25 +194,35 @@ module roc_spi_slave (
 
   roc_clock_gate u_request_gate (
     .clk         (clk_unit),
-    .enable      (request_new | spi_request | request_seen_disagree),
+    .enable      (request_new),
     .test_enable (scan_en),
     .gated_clk   (clk_request)
   );
 
   always_ff @(posedge clk_request or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin
-      spi_request    <= 1'b0;
       spi_write      <= 1'b0;
       spi_address    <= '0;
       spi_write_data <= '0;
     end else begin
-      spi_request <= request_new;
-      if (request_new) begin
-        spi_write      <= word_write;
-        spi_address    <= word_address;
-        spi_write_data <= word_data;
-      end
+      spi_write      <= word_write;
+      spi_address    <= word_address;
+      spi_write_data <= word_data;
     end
   end
+
+  // Pulse the request for one cycle, triplicated, since an upset pulse would execute the word again
+  roc_tmr_reg #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_request (
+    .clk         (clk_unit),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      (request_new | spi_request),
+    .next_value  (request_new),
+    .value       (spi_request),
+    .disagree    (request_disagree)
+  );
 
 endmodule

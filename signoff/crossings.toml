@@ -51,8 +51,14 @@ reason = "The bist_mode pad changes while the clocks run. It reaches three two-f
 # Command request
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_command.request"]
+from = ["u_core.u_command.g_request[*].u_copy.copy_q"]
 reason = "Request level of an SPI command. It stays up until the synchronized acknowledge comes back."
+
+# Command acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_command.g_acknowledge[*].u_copy.copy_q"]
+reason = "Acknowledge level of an SPI command. It rises when the command is confirmed and stays up until the synchronized request has fallen and the frame has gone out. Each of its three copies has its own two-flop synchronizer, and the core votes the three."
 
 # Crossing counter
 [[crossing]]
@@ -106,14 +112,12 @@ from = [
   "u_core.u_bunch_settings.u_request.g_copy[*].u_copy.copy_q",
   "u_core.u_bunch_settings.u_acknowledge.g_copy[*].u_copy.copy_q",
   "u_core.u_bunch_settings.u_valid.g_copy[*].u_copy.copy_q",
-  "u_core.u_command.u_spi_state.g_copy[*].u_copy.copy_q",
   "u_core.g_channel[*].u_channel.g_link[*].u_link.u_receiver.u_state.g_copy[*].u_copy.copy_q",
 ]
 to = [
   "u_core.u_spi.u_request_sync.stage1",
   "u_core.u_bunch_settings.u_bunch_sync.stage1",
   "u_core.u_bunch_settings.u_core_sync.stage1",
-  "u_core.u_command.u_acknowledge_sync.stage1",
   "u_core.u_registers.u_link_aligned_sync.stage1",
 ]
 reason = "One bit of a triplicated register, whose three copies meet in a majority voter ahead of a single two-flop synchronizer. The copies load the same next value at the same edge, so they all move in one direction, and a majority is a positive function, so the vote changes once and cannot glitch. An upset copy alone leaves the vote unchanged."
@@ -123,7 +127,7 @@ reason = "One bit of a triplicated register, whose three copies meet in a majori
 scheme = "other"
 from = ["u_core.u_spi.word_write", "u_core.u_spi.word_address", "u_core.u_spi.word_data"]
 to = ["u_core.u_spi.spi_write", "u_core.u_spi.spi_address", "u_core.u_spi.spi_write_data"]
-reason = "Finished SPI word, held until the next frame ends, at least 3.2 us later. The core loads it on the edge of the synchronized request toggle. That synchronizer takes the voted toggle, so the load enable cannot be traced to a synchroniser entry."
+reason = "Finished SPI word, held until the next frame ends, at least 3.2 us later. The core loads it when two samples in a row of the synchronized request toggle show a change. That synchronizer takes the voted toggle, so the load enable cannot be traced to a synchroniser entry."
 
 # Settings word to the bunch copies
 [[crossing]]
