@@ -175,7 +175,10 @@ module roc_link_ram (
   // Check the macro enables
   assert property (@(posedge clk_write) !(write_enable && enable_q));
   assert property (@(posedge clk_core) !(read_enable && enable_q));
-  assert property (@(posedge clk_core) (enable_q == $past(enable_q)) ||
+
+  // Change BIST_EN only with no BIST access in the cycles on either side, outside a core reset
+  // A core reset clears the collar in the cycle after an access, whose data the reset discards.
+  assert property (@(posedge clk_core) disable iff (!rst_n) (enable_q == $past(enable_q)) ||
                    !(bist_write_now || bist_read_now || $past(bist_write_now) || $past(bist_read_now)));
 
 endmodule
