@@ -202,7 +202,8 @@ the lag of ``crossing_core`` (five core cycles, inside two crossings). A clock 0
 Each mode has its own SDC, which treats the mode pins as the table below shows. Where ``scan_en`` is not
 fixed, it is timed as an input from ``clk_bunch`` with no input delay, a maximum delay of 25 ns (one
 bunch period, clock latency ignored) to every flop and clock gate that it reaches, and no hold check,
-so that a change of ``scan_en`` settles before the next capture edge. The flow builds the chip with
+so that a change of ``scan_en`` settles before the next capture edge. The func SDC times
+``bist_mode`` in the same way, so that the crossing check sees that only its synchronizers take it. The flow builds the chip with
 the implementation constraints, which fix only ``test_mode`` at 0 and time ``scan_en`` and
 ``bist_mode`` in the same way. The mode SDCs are read by sign-off and for the hand-off views.
 
@@ -222,7 +223,7 @@ the implementation constraints, which fix only ``test_mode`` at 0 and time ``sca
      - 1 by case analysis
      - timed from ``clk_bunch``, at most 25 ns
    * - ``bist_mode``
-     - 0 by case analysis
+     - timed from ``clk_bunch``, at most 25 ns
      - 0 by case analysis
      - 1 by case analysis
 
@@ -250,23 +251,30 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
        The restore after a core reset reads the bunch copies while no transfer runs, so they are
        static.
    * - Finished SPI word to the core
-     - Toggle on a two-flop synchronizer. The word is held in SPI-domain flops until the next frame
-       ends.
+     - Toggle on a two-flop synchronizer, taken when two samples in a row show a change. The word is
+       held in SPI-domain flops until the next frame ends.
    * - SPI response to ``spi_miso``
      - Held data. The response register in the core changes only a few core cycles after a frame ends,
        and the next frame loads it at its first rising edge.
    * - SPI command to the command encoder
-     - Request and acknowledge on levels, fields held stable while the request is up
+     - Request and acknowledge on levels, each in three copies on three synchronizers with a vote
+       (``roc_sync_vote``), fields held stable while the request is up. The bunch side
+       stages the fields when it sees a new request and sends the command only after the request has
+       stayed up for three more bunch cycles.
    * - Status levels and event toggles from the bunch domain
      - Two-flop synchronizer, with an edge detector for toggles. A link's error toggle flips at most
        once in four crossings, and the errors in between are merged into that report, because two flips
        in consecutive crossings (as a bit slip gives) would cancel before the gated synchronizer samples
-       them.
+       them. A link's toggles take no reset. The flush clears them, and the core reports no change that
+       it sees while it is flushed. The registers take the trigger-line toggles as seen, without
+       counting, until the settings are restored after a core reset. A bunch reset clears the trigger
+       decoder's toggles, which can count one corrected or uncorrectable frame.
    * - Crossing counter and BCR count to the core
      - Gray-coded copy of the counter and a copy of the BCR count, one two-flop synchronizer, and a value
        is accepted only after two equal samples in a row (``crossing_core``, ``bcr_count_core``)
    * - ``bist_mode`` pad
-     - Two-flop synchronizer in each domain that uses it
+     - Three two-flop synchronizers in each domain that uses it, voted bitwise (``roc_sync_vote``). Every
+       unit of the domain takes the voted copy, and no other flop or gate takes the pad.
 
 Every crossing has the core clock on one side. The SDC bounds each crossing path to 8 ns, just under
 one core period, with ``set_max_delay -ignore_clock_latency``, and removes its hold check with
@@ -344,8 +352,35 @@ all. The four FIFOs of a channel share their handshake because they share both r
 which also holds them flushed while it is high. The flop that holds a side's flush request is set by
 that side's reset and cleared only when the other side's acknowledge comes back, so a reset pulse
 shorter than one period of the other clock still flushes both sides. While a flush is in progress both
-sides hold their pointers at empty and accept no transfer. Transfers resume when both sides are out of
-reset and the four-phase handshake has completed.
+sides accept no transfer. Transfers resume when both sides are out of reset and the four-phase handshake
+has completed.
+
+A reset must not change what the other side samples before that side has taken the flush, because the
+other side keeps reading for up to three of its own cycles until the request reaches it. The pointer
+copies and the entries of the queue and the output crossing, and the pointer copies of the link FIFOs,
+therefore take no reset. A side empties its pointer only once it sees the other side's request or
+acknowledge (``clear_a`` and ``clear_b`` of the handshake), that is, once the other side has taken the
+flush. The other side then stays flushed until two of its cycles after it has seen this side's
+request fall, which is at least one cycle after the cleared pointer has settled in its synchronizers,
+so it never takes a pointer value that was not written. While ``bist_mode`` is high each side of a link FIFO empties its
+pointer on its own ``bist_mode`` synchronizers instead. The write side does so at least 50 ns after the
+pad rises, when the read side is already flushed. The read side can empty its pointer up to about 50 ns
+before the write side stops writing, so a hit that arrives in that window may be reported as an overflow.
+The BIST destroys the FIFO contents in any case.
+
+A reset that asserts at a write edge can clear the writer's data and enable flops while the entry loads,
+and the entry then holds a mixed word. The queue and the output crossing therefore load the entry at one
+edge and move the write pointer over it at the next, and only while the side is open. By then the flush
+of a reset that came at the first edge is up, so a mixed entry is never shown. A link FIFO moves its
+write pointer with the SRAM write, since a word read on the core side reaches a prefetch head only two
+cycles after the read. By then the core side's flush is up, so such a word is never taken, although
+``LINK_HIT_COUNT`` may count it.
+
+The SPI command to the command encoder crosses on a request level, and a core reset clears the command
+fields and the request together. The encoder stages the fields when it sees a new request and confirms
+the command only after the request has stayed up for three more bunch cycles, as the settings transfer
+does (see Settings across a reset of one domain). Fields staged around a core reset, which may mix old
+and cleared bits, are never sent.
 
 A link flush discards every hit not yet read. The channel records ``crossing_core`` at the end of its
 flush, and every event whose trigger crossing is older than that carries the flushed flags of the
@@ -622,7 +657,10 @@ closed.
 
 Each domain has three reset synchronizers, and copy *i* of every triplicated register takes reset
 *i*. A strike on one synchronizer then resets only one copy, which the others rewrite when it is
-released. Untriplicated logic takes reset 0, so a strike on that synchronizer loses the data in
+released. The pointer copies of the link FIFOs, the queue and the output crossing take no reset. The
+flush empties them (see Flush handshake). The command encoder's three request copies share reset 0,
+since the encoder's core side has one reset. A strike on that synchronizer can lose a command that is
+not yet confirmed, but never sends one. Untriplicated logic takes reset 0, so a strike on that synchronizer loses the data in
 flight in its domain but leaves the triplicated state intact.
 
 The three copies of each register, their three gates, the three synchronizers of each voted pointer and
@@ -637,6 +675,14 @@ Boxes over 80 um wide (the bunch settings) stay out of the link channels.
 The builder's state and the queue's read pointer go from their copies through their voters and back
 in one core cycle.
 
+Every flop that can start a frame on ``cmd_out`` from the command path or execute an SPI access is
+triplicated: the registers' waiting access and command pulses (``counter_clear``, ``bist_start``,
+``command_issue``), the SPI slave's request pulse, and the command encoder's request, acknowledge, staged
+command, forward state and frame register up to the pads. The request and acknowledge copies cross on
+three synchronizers each (``roc_sync_vote``). The SPI request toggle crosses on one synchronizer, and
+the core takes a change of it only when two samples in a row show it, so an upset synchronizer flop,
+which shows a change for one cycle, starts nothing.
+
 The following is not protected, and you should expect these effects.
 
 * The next-state logic of a triplicated register is computed once from the voted value. A transient
@@ -646,6 +692,20 @@ The following is not protected, and you should expect these effects.
   builder and the queue's read side then disagree about the queue head, and one trigger is lost or
   built twice.
 * An upset in a stored hit changes that hit only.
+* An upset in a pipeline flop of the data path (a read side's read and capture flags, the builder's
+  select, record and write stages, the output drain's read pipeline) can drop, add or repeat one hit
+  or record word.
+* An upset in the SPI word while it waits to be executed, in the SPI slave or in the core, changes
+  that access, for example its address. An upset in the age count of a waiting BCR or ECR changes the
+  payload of that frame.
+* The trigger decoder's one-cycle outputs (``trigger_valid``, ``forward_bcr``, ``forward_ecr``) are
+  single flops. An upset of one queues a trigger that was not sent, or sends a BCR or ECR frame on
+  ``cmd_out``.
+* An upset in the BIST sequencer's command register or in a collar's command register outside a run
+  is cleared at the next edge, and can disturb the one SRAM access of that cycle.
+* The settings transfer's acknowledge crosses into the core on one synchronizer. An upset of it while
+  a word is sent can end the transfer before the bunch side loads the word, and the bunch copies then
+  keep the previous value until the next write to a setting.
 * An upset in a stored epoch marker shifts the crossing numbers of the hits behind it, up to the
   link's next marker. Shifted into the past, they are discarded as expired. A marker shifted into the
   future would hold those hits at the prefetch head for up to 2\ :sup:`15` crossings (819 us), with the
@@ -767,20 +827,21 @@ is known early in the cycle (see Enables).
        synchronized write pointer, a disagreeing pointer or head flag copy
    * - Output unit core side
      - output drain, the crossing's write side and read-pointer synchronizer, both ``roc_obuf_ram``
-     - 498
+     - 499
      - ``drain_ready``, the drain's phase not idle or its address not 0, a read in the drain pipeline, the
-       crossing's flush, its write pointer differs from the synchronized read pointer, a builder write
+       crossing's flush, a word written but not yet under the write pointer, its write pointer differs
+       from the synchronized read pointer, a builder write
        strobe, a BIST command at either collar or a read in its pipeline, ``bist_clear``, a disagreeing
        copy
    * - Registers
      - ``roc_registers`` except the status group, the phase counter and the trigger-line synchronizers
-     - 322
+     - 330
      - ``spi_request``, a waiting access, a link error or overflow event, a trigger-line report not yet
        seen, ``counter_clear``, ``bist_start``, ``command_issue``, ``settings_restore``, a disagreeing
        copy
    * - SPI core side
      - the request copies and the held request of ``roc_spi_slave``
-     - 28
+     - 30
      - a new request toggle, ``spi_request``, a disagreeing copy
    * - Settings core side
      - the core side of ``roc_bunch_settings``
@@ -819,14 +880,15 @@ enable, and each copy gate keeps its disagreement term, which the wake does not 
      - the receiver is not aligned, not dozing, or the stream is not idle, or the write side's
        activity flag or a flush is up
    * - Queue write side
-     - entry gates, write pointer copy gates, dropped count, read-pointer synchronizer
-     - a trigger arrives, a flush runs, or the synchronized read pointer differs from the write pointer
+     - entry gates, written flag, write pointer copy gates, dropped count, read-pointer synchronizer
+     - a trigger arrives or was just written, a flush runs, or the synchronized read pointer differs from
+       the write pointer
    * - Settings bunch side
      - the stage, load and valid copy gates and the staged word
      - a transfer request is seen, or a word is staged or loading
    * - Command encoder
-     - capture, forward and frame gates and the line state copies
-     - a command request is seen, a BCR or ECR is forwarded or waits, or a frame is on the line
+     - capture, forward and frame gates, and the stage count and line state copies
+     - a command request is seen or staged, a BCR or ECR is forwarded or waits, or a frame is on the line
    * - Output unit bunch side
      - the crossing's read pointer copies and the lane encoder's state copies
      - a word waits in the crossing, the lanes run, start or send their tail, or a flush runs
@@ -951,8 +1013,8 @@ input can change with nothing in any enable to announce it, or because they open
      - Reset synchronizers, three per domain
      - 6
    * - bunch
-     - The ``bist_mode`` synchronizer of the domain
-     - 2
+     - The three ``bist_mode`` synchronizers of the domain
+     - 6
    * - bunch
      - In each channel, the flush handshake's synchronizers (4) and the channel's activity flag (1)
      - 15
@@ -963,14 +1025,15 @@ input can change with nothing in any enable to announce it, or because they open
      - The output crossing's flush handshake synchronizers (4) and write-pointer synchronizers (18)
      - 22
    * - bunch
-     - The settings request and the command request synchronizers
-     - 4
+     - The settings request synchronizer (2) and the three command request synchronizers (6)
+     - 8
    * - core
      - Reset synchronizers, three per domain
      - 6
    * - core
-     - The ``bist_mode`` synchronizer of the domain, shared by the channels and the BIST sequencer
-     - 2
+     - The three ``bist_mode`` synchronizers of the domain, shared by the channels, the builder, the
+       output unit and the BIST sequencer
+     - 6
    * - core
      - In each channel, the flush handshake's synchronizers (4) and the synchronizer of the channel's
        activity flag (2)
@@ -982,21 +1045,21 @@ input can change with nothing in any enable to announce it, or because they open
      - The output crossing's flush handshake synchronizers (4) and the lane state synchronizer (2)
      - 6
    * - core
-     - The settings transfer synchronizer (4), the SPI request synchronizer (2) and the command
-       acknowledge synchronizer (2)
-     - 8
+     - The settings transfer synchronizer (4), the SPI request synchronizer and its second sample (3) and
+       the three command acknowledge synchronizers (6)
+     - 13
    * - core
      - The registers' 2-bit phase counter and the trigger-line status and toggle synchronizers
      - 8
 
-That is 219 bunch and 54 core flops. A few gates hang from the core trunk without a unit gate above
+That is 227 bunch and 63 core flops. A few gates hang from the core trunk without a unit gate above
 them, because an always-on flop opens them.
 
 * The three other flops on each side of each of the five flush handshakes, on a gate that is open only
   while a request, an acknowledge or the flush is up.
 * The registers' status group, whose ``LINK_ALIGNED`` synchronizers are clocked on a gate that the
   phase counter opens in every fourth core cycle (24 flops).
-* The command encoder's request register in the core (1 flop).
+* The command encoder's three request copies in the core, each on its own gate (3 flops).
 
 In the bunch tree the trigger decoder's gates stay at its tap. Its crossing counter is triplicated in
 two parts: the low byte loads in every crossing and the high byte only when the low byte wraps or a BCR
@@ -1165,9 +1228,9 @@ of each cell, and from the kit's typical Liberty.
 The core trunk runs from the test clock mux on the north edge down the spine east of the link FIFO
 columns, along each channel from its east end, and to the builder band, the output unit, the queue and
 the command encoder at the west ends of the middle and lower channels, and the north-east block, about
-10 mm with 30 buffers. It reaches 33 gates and 54 flops. The bunch trunk runs from the mid-west pad
+10 mm with 30 buffers. It reaches 35 gates and 63 flops. The bunch trunk runs from the mid-west pad
 along the middle channel to the east edge with taps into every channel, about 10 mm with 30 buffers
-and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 190) and 219 flops.
+and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 190) and 227 flops.
 
 .. list-table:: Budget (uW)
    :header-rows: 1
@@ -1628,7 +1691,7 @@ The core clock enters at the north edge and passes the test clock mux at its roo
 the mux down the spine east of the link FIFO columns, along each channel from its east end, and to the
 builder band, the output unit, the north-east block and the west ends of the middle and lower channels,
 where the queue's read side and the command encoder's request register sit. It reaches the 26 unit
-gates, the gates that always-on flops open and the 54 always-on flops, about 90 clock pins in all.
+gates, the gates that always-on flops open and the 63 always-on flops, about 100 clock pins in all.
 Register leaves are balanced within 0.5 ns at slow.
 
 Below a unit gate every path to a register leaf passes the same number of cell stages: a buffer, a
@@ -1916,8 +1979,9 @@ Crossing flush
 
 ``roc_flush_handshake`` sits at each crossing: one in each channel for its four link FIFOs, one in the
 queue and one in the output crossing. It takes both domains' resets and clocks and gives each side
-``flush`` (hold pointers at empty, accept nothing) and ``open`` (transfers allowed). ``open`` is 1 only
-when both sides are out of reset and the four-phase handshake has completed. A reset of either side
+``flush`` (accept nothing), ``clear`` (the other side has taken the flush, so this side may empty its
+pointer) and ``open`` (transfers allowed). ``open`` is 1 only when both sides are out of reset and the
+four-phase handshake has completed. A reset of either side
 raises ``flush`` on both sides, and the request is held until the other side acknowledges it, so a
 reset pulse shorter than the other clock's period still flushes both sides. Each channel ORs
 ``bist_mode``, synchronized into each domain, into its ``flush`` on both sides.
@@ -2206,11 +2270,14 @@ Triplicated state
 -----------------
 
 Every configuration register, state machine and pointer is triplicated. The pointers of the link FIFOs,
-the queue and the output crossing are three ``roc_tmr_copy`` instances each, and every copy drives one
-synchronizer of a ``roc_sync_vote`` on the other side. Everything else is a ``roc_tmr_reg``: the
-builder's state and buffer state, the output drain's state and address, the lane and command encoders'
-state, the crossing and event counters and the BCR count, the trigger decoder's phase and lock state, the receivers'
-alignment state, the settings in both domains and their transfer state, the SPI slave's bit counter and
-request toggle, and the BIST sequencer's state and address. Hit data, records and the monitoring
-counters are not triplicated. The builder's state and the queue read pointer go from their copies
+the queue and the output crossing, and the command encoder's request and acknowledge, are three
+``roc_tmr_copy`` instances each, and every copy drives one synchronizer of a ``roc_sync_vote`` on the
+other side. Everything else is a ``roc_tmr_reg``: the builder's state and buffer state, the output
+drain's state and address, the written flags of the queue and the output crossing, the lane encoder's
+state, the command encoder's stage count, staged command, forward state and frame register, the
+crossing and event counters and the BCR count, the trigger decoder's phase and lock state, the
+receivers' alignment state, the settings in both domains and their transfer state, the SPI slave's bit
+counter, request toggle and request pulse, the registers' waiting access and command pulses, and the
+BIST sequencer's state and address. Hit data, records and the monitoring counters are not triplicated.
+The builder's state and the queue read pointer go from their copies
 through their voters and back in one core cycle.

@@ -42,17 +42,29 @@ from = [
 ]
 reason = "Level or toggle from a single flop. The core detects a toggle's edge after the synchronizer, and a link's error toggle flips at most once in four crossings."
 
+# BIST select
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+reason = "The bist_mode pad changes while the clocks run. It reaches three two-flop synchronizers in each domain and nothing else, and each domain votes the three and gives every unit the vote."
+
 # Command request
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_command.request"]
+from = ["u_core.u_command.g_request[*].u_copy.copy_q"]
 reason = "Request level of an SPI command. It stays up until the synchronized acknowledge comes back."
+
+# Command acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_command.g_acknowledge[*].u_copy.copy_q"]
+reason = "Acknowledge level of an SPI command. It rises when the command is confirmed and stays up until the synchronized request has fallen and the frame has gone out. Each of its three copies has its own two-flop synchronizer, and the core votes the three."
 
 # Crossing counter and BCR count
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_trigger.crossing_gray_bunch", "u_core.u_trigger.bcr_count_launch"]
-reason = "Gray-coded crossing counter and the BCR count beside it, synchronized as one value. A BCR changes many bits of both at once, so the builder takes a value only after two equal samples in a row. The bunch clock holds each value for three core cycles."
+reason = "Gray-coded crossing counter and the BCR count beside it, synchronized as one value. A BCR changes many bits of both at once, so the builder takes a value only after two equal samples in a row. Each value settles within the 8 ns bound and then holds for at least two core cycles."
 
 # Reset pads
 [[crossing]]
@@ -72,19 +84,19 @@ reason = "In test mode each pad drives its domain's reset through the bypass mux
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_queue.g_entry[*].stored"]
-reason = "Queue entry, written at the edge at which the write pointer moves and held until the read pointer passes it. The core's head register loads it only when the synchronized write pointer shows it."
+reason = "Queue entry, written a bunch cycle before the write pointer moves over it and held until the read pointer passes it. The core's head register loads it only when the synchronized write pointer shows it."
 
 # Output crossing words
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_output.u_crossing.g_entry[*].stored"]
-reason = "Output word, written at the edge at which the write pointer moves and held until the read pointer passes it. The lanes take it only while the synchronized write pointer shows it."
+reason = "Output word, written a core cycle before the write pointer moves over it and held until the read pointer passes it. The lanes take it only while the synchronized write pointer shows it."
 
 # SPI command fields
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_registers.u_issue.g_copy[*].u_copy.copy_q", "u_core.u_registers.u_payload.g_copy[*].u_copy.copy_q"]
-reason = "Command fields, written a core cycle before the request rises. The bunch side captures them once, in the cycle after it sees the synchronized request."
+reason = "Command fields, written a core cycle before the request rises. The bunch side stages them once, in the cycle after it sees the synchronized request, and sends them only after the request has stayed up for three more bunch cycles."
 
 # Settings restore
 [[crossing]]
@@ -100,14 +112,12 @@ from = [
   "u_core.u_bunch_settings.u_request.g_copy[*].u_copy.copy_q",
   "u_core.u_bunch_settings.u_acknowledge.g_copy[*].u_copy.copy_q",
   "u_core.u_bunch_settings.u_valid.g_copy[*].u_copy.copy_q",
-  "u_core.u_command.u_spi_state.g_copy[*].u_copy.copy_q",
   "u_core.g_channel[*].u_channel.g_link[*].u_link.u_receiver.u_state.g_copy[*].u_copy.copy_q",
 ]
 to = [
   "u_core.u_spi.u_request_sync.stage1",
   "u_core.u_bunch_settings.u_bunch_sync.stage1",
   "u_core.u_bunch_settings.u_core_sync.stage1",
-  "u_core.u_command.u_acknowledge_sync.stage1",
   "u_core.u_registers.u_link_aligned_sync.stage1",
 ]
 reason = "One bit of a triplicated register, whose three copies meet in a majority voter ahead of a single two-flop synchronizer. The copies load the same next value at the same edge, so they all move in one direction, and a majority is a positive function, so the vote changes once and cannot glitch. An upset copy alone leaves the vote unchanged."
@@ -117,7 +127,7 @@ reason = "One bit of a triplicated register, whose three copies meet in a majori
 scheme = "other"
 from = ["u_core.u_spi.word_write", "u_core.u_spi.word_address", "u_core.u_spi.word_data"]
 to = ["u_core.u_spi.spi_write", "u_core.u_spi.spi_address", "u_core.u_spi.spi_write_data"]
-reason = "Finished SPI word, held until the next frame ends, at least 3.2 us later. The core loads it on the edge of the synchronized request toggle. That synchronizer takes the voted toggle, so the load enable cannot be traced to a synchroniser entry."
+reason = "Finished SPI word, held until the next frame ends, at least 3.2 us later. The core loads it when two samples in a row of the synchronized request toggle show a change. That synchronizer takes the voted toggle, so the load enable cannot be traced to a synchroniser entry."
 
 # Settings word to the bunch copies
 [[crossing]]
