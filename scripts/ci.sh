@@ -29,11 +29,12 @@ signoff run signoff/roc_chip.toml --only lock,design,bench,coverage,mutants --ou
   > "$results/signoff_function.log" 2>&1 &
 function_job=$!
 
-# Unit, upset and idle gate tests, and negative tests of the project's own checks
+# Unit, upset, crossing and idle gate tests, and negative tests of the project's own checks
 step unit_control bash tests/unit/run_control.sh
 step unit_event bash tests/unit/run_event.sh
 step unit_link bash tests/unit/run_link.sh
 step upset bash tests/upset/run.sh
+step crossings bash tests/crossings/run.sh
 step idle_gates bash tests/idle_gates/run.sh
 step own_checks_negative bash tests/own_checks/run.sh
 

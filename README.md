@@ -64,8 +64,8 @@ The test command is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the unit, upset and
-idle gate tests, the negative cases of the project's own checks, synthesis and the flow through global
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the unit, upset,
+crossing and idle gate tests, the negative cases of the project's own checks, synthesis and the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan and scan check. It takes
 about 20 minutes.
 
@@ -91,7 +91,7 @@ Builds go to `build/`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `roc_chip` is the pad ring, `roc_core` the logic |
 | `tb/`, `model/` | top-level bench and the reference model that generates its vectors in `tests/cases/` |
-| `tests/` | unit benches, the upset and idle gate tests, the scan and BIST netlist benches, and the inputs of the own checks |
+| `tests/` | unit benches, the upset, crossing and idle gate tests, the scan and BIST netlist benches, and the inputs of the own checks |
 | `flow/` | ORFS configuration by stage, hook and stage scripts, and the SDC of the three modes |
 | `scripts/` | the project's own checks and the sign-off driver |
 | `signoff/` | sign-off configuration, locked limits, crossings and the list of open items |
