@@ -1,5 +1,5 @@
 #!/bin/bash
-# Upset injection on the triplicated register, clocked from the root and below a unit gate
+# Upset injection on the triplicated register and on the control flops of the core
 cd "$(dirname "$0")/../.."
 out=build/upset
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -60,6 +60,47 @@ fi
 
 # A unit gate that opens only on updates keeps its copies' idle upsets
 run_bad unit_gate "a unit gate without the disagreement term" rtl/roc_tmr_copy.sv "-DBELOW_UNIT_GATE -DUNIT_WITHOUT_DISAGREE"
+
+# Strike the single flops that start a command or an SPI access, in the whole core
+# Each name is the flop itself, or one copy of it where it is triplicated.
+request_flop=h.dut.u_command.request
+command_issue_flop=h.dut.u_registers.command_issue
+spi_request_flop=h.dut.u_spi.spi_request
+access_waiting_flop=h.dut.u_registers.access_waiting
+
+run_control() {
+  local sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+  local core_files
+  core_files=$(ls rtl/*.sv | grep -v roc_chip.sv)
+  echo "upset: building the core with strikes on $request_flop, $command_issue_flop, $spi_request_flop" \
+    "and $access_waiting_flop"
+  rm -rf "$out/control"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps --assert -j 4 \
+      -DFUNCTIONAL -DREQUEST_FLOP="$request_flop" -DCOMMAND_ISSUE_FLOP="$command_issue_flop" \
+      -DSPI_REQUEST_FLOP="$spi_request_flop" -DACCESS_WAITING_FLOP="$access_waiting_flop" \
+      --top-module upset_control_tb --Mdir "$out/control" tests/unit/link_encoder_pkg.sv $core_files \
+      tests/unit/lane_receiver.sv tests/unit/core_harness.sv tests/upset/upset_control_tb.sv \
+      "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+      "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+      -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" > "$out/control.log" 2>&1; then
+    echo "upset: FAIL the core bench does not build, see $out/control.log"
+    grep -m 3 "Can't find\|%Error" "$out/control.log" | sed 's/^/upset:   /'
+    failed=$((failed + 1))
+    return
+  fi
+  "$out/control/Vupset_control_tb" | grep -v "^- " | tee "$out/control.txt"
+  local summary
+  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/control.txt")
+  if [ -z "$summary" ] || grep -q "%Error\|Assertion failed" "$out/control.txt"; then
+    echo "upset: FAIL the core bench ended without a result"
+    failed=$((failed + 1))
+    return
+  fi
+  passed=$((passed + ${summary%% passed*}))
+  failed=$((failed + $(echo "$summary" | sed 's/.* passed, \([0-9]*\) failed/\1/')))
+}
+
+run_control
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
