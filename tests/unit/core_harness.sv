@@ -230,4 +230,53 @@ module core_harness;
     .lane_data (lane_data)
   );
 
+  // Send one event through the core and check its record on the lanes
+  // Link k sends a hit stamped k crossings before now, and the TRIG is placed so that its crossing
+  // falls on one of the twelve stamps, so the record must hold exactly that hit. The crossing
+  // counter is read only to stamp the hits.
+  task automatic check_event(input string when, input int latency);
+    logic [31:0] hits [12];
+    logic [15:0] now;
+    int          header;
+    int          trailer;
+    int          found;
+    bit          record_ok;
+    #2000;
+    u_lanes.words.delete();
+    @(negedge bunch_clk);
+    now = dut.crossing_bunch;
+    for (int link = 0; link < 12; link++) begin
+      hits[link] = {8'(now - 16'(link)), 10'(17 * link + 3), 10'(29 * link + 5), 4'(link)};
+      send_hit(link, hits[link]);
+    end
+    repeat (latency - 13) @(negedge bunch_clk);
+    trigger_requests++;
+    #15000;
+
+    // Find the header, the hit and the trailer
+    header = -1;
+    trailer = -1;
+    found = -1;
+    for (int index = 0; index < u_lanes.words.size(); index++) begin
+      if (u_lanes.words[index][63:60] == 4'hA && header < 0) begin
+        header = index;
+      end else if (u_lanes.words[index][63:60] == 4'hE && header >= 0 && trailer < 0) begin
+        trailer = index;
+      end
+    end
+    record_ok = header >= 0 && trailer == header + 2 && u_lanes.words.size() == 3;
+    if (record_ok) begin
+      for (int link = 0; link < 12; link++) begin
+        if (u_lanes.words[header + 1] == {4'h5, 4'(link), 24'd0, hits[link]}) begin
+          found = link;
+        end
+      end
+    end
+    check(record_ok && found >= 0 && u_lanes.words[header][35:28] == hits[found][31:24]
+          && u_lanes.words[trailer][43:32] == 12'd1,
+          $sformatf("%s: the event's record is %0d words, header at %0d, trailer at %0d, hit of link %0d",
+                    when, u_lanes.words.size(), header, trailer, found));
+    check(u_lanes.code_errors == 0, $sformatf("%s: %0d code errors on the lanes", when, u_lanes.code_errors));
+  endtask
+
 endmodule

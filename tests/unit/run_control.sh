@@ -44,9 +44,13 @@ run_bench control_bist_tb rtl/roc_bist_controller.sv
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 core_files=$(ls rtl/*.sv | grep -v -e roc_chip.sv -e roc_clock_gate.sv -e roc_clock_mux.sv -e roc_test_mux.sv \
   -e roc_sync.sv -e roc_reset_sync.sv -e roc_tmr_copy.sv -e roc_tmr_reg.sv)
-run_bench control_core_tb -DFUNCTIONAL $core_files \
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+sram_models="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+             $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+run_bench control_core_tb -DFUNCTIONAL $core_files $sram_models
+
+# Drive the core through its ports, with links, trigger line and lanes
+harness="tests/unit/link_encoder_pkg.sv tests/unit/lane_receiver.sv tests/unit/core_harness.sv"
+run_bench control_bist_reset_tb -DFUNCTIONAL $core_files $sram_models $harness
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
