@@ -45,6 +45,10 @@ run_bench event_builder_tb rtl/roc_event_builder.sv
 run_bench event_output_tb rtl/roc_obuf_ram.sv rtl/roc_output_unit.sv rtl/roc_output_drain.sv rtl/roc_output_crossing.sv \
   rtl/roc_lane_encoder.sv rtl/roc_8b10b_encoder.sv rtl/roc_ddr_out.sv \
   "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+run_bench event_output_reset_tb rtl/roc_obuf_ram.sv rtl/roc_output_unit.sv rtl/roc_output_drain.sv \
+  rtl/roc_output_crossing.sv rtl/roc_lane_encoder.sv rtl/roc_8b10b_encoder.sv rtl/roc_ddr_out.sv \
+  "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  tests/unit/link_encoder_pkg.sv tests/unit/lane_receiver.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
