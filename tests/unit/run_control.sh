@@ -51,6 +51,7 @@ run_bench control_core_tb -DFUNCTIONAL $core_files $sram_models
 # Drive the core through its ports, with links, trigger line and lanes
 harness="tests/unit/link_encoder_pkg.sv tests/unit/lane_receiver.sv tests/unit/core_harness.sv"
 run_bench control_bist_reset_tb -DFUNCTIONAL $core_files $sram_models $harness
+run_bench control_command_reset_tb -DFUNCTIONAL $core_files $sram_models $harness
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
