@@ -226,8 +226,9 @@ module core_harness;
 
   // Receive the lanes
   lane_receiver u_lanes (
-    .lane_clk  (lane_clk),
-    .lane_data (lane_data)
+    .lane_clk    (lane_clk),
+    .lane_data   (lane_data),
+    .bunch_rst_n (bunch_rst_n)
   );
 
   // Send one event through the core and check its record on the lanes

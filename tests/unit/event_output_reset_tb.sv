@@ -89,8 +89,9 @@ module event_output_reset_tb;
   );
 
   lane_receiver u_lanes (
-    .lane_clk  (lane_clk),
-    .lane_data (lane_data)
+    .lane_clk    (lane_clk),
+    .lane_data   (lane_data),
+    .bunch_rst_n (bunch_rst_n[0])
   );
 
   // Fill a buffer with words of one pattern, so that each word tells its buffer and address

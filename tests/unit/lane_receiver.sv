@@ -1,7 +1,8 @@
 // Output lane receiver for unit benches
 module lane_receiver (
   input logic       lane_clk,
-  input logic [3:0] lane_data
+  input logic [3:0] lane_data,
+  input logic       bunch_rst_n
 );
 
   import link_encoder_pkg::*;
@@ -43,6 +44,14 @@ module lane_receiver (
     last_edge = $realtime;
     #1;
 
+    // Take no bit at the edge of a bunch reset, which stops the lanes inside a character
+    if (bunch_rst_n) begin
+      receive(restart);
+    end
+  end
+
+  task automatic receive(input bit restart);
+
     // Drop a word cut short by a stop, such as a bunch reset gives
     if (restart) begin
       starts++;
@@ -81,6 +90,6 @@ module lane_receiver (
         held_count = 0;
       end
     end
-  end
+  endtask
 
 endmodule

@@ -52,6 +52,7 @@ run_bench control_core_tb -DFUNCTIONAL $core_files $sram_models
 harness="tests/unit/link_encoder_pkg.sv tests/unit/lane_receiver.sv tests/unit/core_harness.sv"
 run_bench control_bist_reset_tb -DFUNCTIONAL $core_files $sram_models $harness
 run_bench control_command_reset_tb -DFUNCTIONAL $core_files $sram_models $harness
+run_bench control_bunch_reset_tb -DFUNCTIONAL $core_files $sram_models $harness
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
