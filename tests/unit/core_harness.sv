@@ -11,7 +11,6 @@ module core_harness;
 
   // Register addresses
   localparam logic [6:0] CONTROL      = 7'h01;
-  localparam logic [6:0] LINK_ENABLE  = 7'h02;
   localparam logic [6:0] LATENCY      = 7'h03;
   localparam logic [6:0] BOUND        = 7'h04;
   localparam logic [6:0] CMD_PAYLOAD  = 7'h06;
