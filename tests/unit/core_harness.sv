@@ -6,8 +6,8 @@ module core_harness;
   import link_encoder_pkg::*;
 
   // Trigger-line code words
-  localparam logic [4:0] TRIGGER_IDLE = 5'b10011;
-  localparam logic [4:0] TRIGGER_TRIG = 5'b11100;
+  localparam logic [4:0] TRIGGER_IDLE = 5'b11110;
+  localparam logic [4:0] TRIGGER_TRIG = 5'b01101;
 
   // Register addresses
   localparam logic [6:0] CONTROL      = 7'h01;

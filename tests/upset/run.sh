@@ -63,10 +63,10 @@ run_bad unit_gate "a unit gate without the disagreement term" rtl/roc_tmr_copy.s
 
 # Strike the single flops that start a command or an SPI access, in the whole core
 # Each name is the flop itself, or one copy of it where it is triplicated.
-request_flop=h.dut.u_command.request
-command_issue_flop=h.dut.u_registers.command_issue
-spi_request_flop=h.dut.u_spi.spi_request
-access_waiting_flop=h.dut.u_registers.access_waiting
+request_flop=h.dut.u_command.g_request[0].u_copy.copy_q
+command_issue_flop=h.dut.u_registers.u_pulses.g_copy[0].u_copy.copy_q[0]
+spi_request_flop=h.dut.u_spi.u_request.g_copy[0].u_copy.copy_q
+access_waiting_flop=h.dut.u_registers.u_access_waiting.g_copy[0].u_copy.copy_q
 
 run_control() {
   local sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
