@@ -231,6 +231,7 @@ dict for {key copies} $units {
   # sites and rows. Legalizing empties a fence of every other cell, so a
   # sparser box pushes more logic aside.
   set largest 0
+  set widest 0
   set x_sum 0.0
   set y_sum 0.0
   set count 0
@@ -239,6 +240,7 @@ dict for {key copies} $units {
     foreach inst [[[dict get $copies $index] getMaster] getInsts] {
       set master [$inst getMaster]
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      set widest [expr {max($widest, [$master getWidth])}]
       lassign [$inst getLocation] x y
       set x_sum [expr {$x_sum + $x}]
       set y_sum [expr {$y_sum + $y}]
@@ -247,7 +249,9 @@ dict for {key copies} $units {
     set largest [expr {max($largest, $area)}]
   }
   set side [expr {sqrt($largest / 0.55)}]
-  set width [expr {int(ceil($side / $site_width)) * $site_width}]
+  # Make a box of a small unit, such as a one-bit synchronizer, at least as
+  # wide as its widest cell
+  set width [expr {int(ceil(max($side, $widest) / $site_width)) * $site_width}]
   set height [expr {max(3, int(ceil($side / $row_height))) * $row_height}]
   set centre_x [expr {$x_sum / $count}]
   set centre_y [expr {$y_sum / $count}]
