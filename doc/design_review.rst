@@ -12,6 +12,12 @@ and clock-tree plan that replaced the first one after the first sign-off run. Fi
 from the check of the trial that moved the core unit gates into an array at the hub of the core tree
 (hoist-1 to hoist-3 in *Power breakdown of signoff-1*), which is not in the flow.
 
+Findings K1 to K9 came from the check of the later changes to the trigger-line code and its lock, the
+BCR count, link completion and link enables for each event, the ``bist_mode`` synchronizers, resets at
+the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
+Their fixes are recommended and not yet in the specification, and no test covers them yet. The rest of
+these changes was worked through with the same kind of cases and gave no finding.
+
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
 upset test, ``tests/unit`` holds the unit tests, and the spacing, scan shift and power scripts run
 under ``make signoff``.
@@ -351,3 +357,112 @@ under ``make signoff``.
      - low
      - Space the array's rows, or name the array in the specification's unprotected effects.
      - a distance report on the array (not yet written)
+   * - K1
+     - With *L* = 200, *B* = 150 and the queue empty, link 0 decodes the first character of a hit of
+       crossing 2850 at 2900, so the hit carries count 0, and a BCR ends at 2950. ``expire_limit`` then
+       takes count 1 and the hit is discarded at once. The TRIG for crossing 2850, decoded 99 crossings
+       after the BCR, carries count 1 and crossing 65435, so its record is empty. Every trigger decoded
+       in the *L* crossings after a BCR for a crossing before it loses the hits decoded before the BCR,
+       all of them from *L* to *B* + 6 crossings before it, while the interface names only the records
+       from *B* + 6 crossings before the BCR. A link flush that ended before the BCR does not flag these
+       events either.
+     - high
+     - Stamp a TRIG that is decoded less than *L* crossings after a BCR with the previous count and with
+       its crossing counted on from the counter's value at that BCR, which the decoder keeps, and form
+       ``crossing_core`` - *L* - 8 the same way. Hits decoded before the BCR then meet their trigger and
+       the interface's window of *B* + 6 crossings stands. Without this change the interface must give
+       the window from *L* + 8 crossings before the BCR.
+     - open (a bench run with triggers decoded after a BCR for crossings up to *L* before it, with the
+       queue empty and holding)
+   * - K2
+     - ``bcr_count_launch`` is one copy, and it is neither in the always-on set nor in the idle set, so
+       it is not reloaded between BCRs. An upset holds until the next BCR, and the core accepts it,
+       because it shows the same value in two samples. At count 2 an upset of bit 0 makes
+       ``bcr_count_core`` 3, so with the queue empty every hit is older than ``expire_limit`` and is
+       discarded at its prefetch head before its trigger reaches the core. An upset of bit 1 makes it
+       0, so no event of count 2 passes the horizon, the builder stalls at the first event with an empty
+       enabled link, and markers of count 2 are rejected as two ahead. One strike stops the chip's data
+       until the next BCR.
+     - high
+     - Reload ``bcr_count_launch`` from the voted count in every crossing, beside the Gray copy (three
+       flops more in the always-on set), so that an upset lasts one crossing, or send three copies on
+       three synchronizers and vote them as for the pointers. List the effect of a one-crossing upset
+       of the Gray copy or the count copy among the unprotected effects.
+     - open (``tests/upset`` striking ``bcr_count_launch`` with the queue empty and with an event
+       pending)
+   * - K3
+     - ``forward_bcr`` is one flop. An upset of it sends a BCR frame on both command lines, and the front
+       ends clear their crossing counters while the chip's counter runs on. Every later hit is then
+       extended to a crossing that is off by the counter's low byte at that moment and matches no
+       trigger until the next BCR, which the interface asks to send only while the front ends are idle.
+       An upset in the age count of a waiting BCR does the same through a wrong payload. The unprotected
+       effects say only that a frame is sent.
+     - high
+     - Keep ``trigger_valid``, ``forward_bcr``, ``forward_ecr`` and the age counts of waiting BCR and ECR
+       frames in ``roc_tmr_reg``, so that the counter clear and the forwarded frame follow one voted
+       decision.
+     - open (``tests/upset`` striking ``forward_bcr`` and a waiting BCR's age count, with the hits after
+       it judged)
+   * - K4
+     - While the decoder is locked, the trigger source restarts its frames two bits later. Every IDLE
+       then reads as 10111, a corrected BCR, so seven BCRs are executed in 35 crossings before the eighth
+       inexact frame drops the lock. The BCR count moves on by seven, so events of the old count stay
+       newer than the horizon and their empty links never complete, while new hits are older than them
+       by the count and expire. The builder stalls until two more BCRs. A shift of three bits gives the
+       same, and shifts of one and four bits queue seven false triggers. A hunt that meets bit errors
+       and locks at a wrong phase does the same.
+     - medium
+     - Execute a corrected frame only when the frame before it was exact. An isolated bit flip is still
+       corrected, and a phase slip or a false lock executes at most one command before the lock drops.
+     - open (trigger decoder unit test with the frame phase moved by one to four bits in traffic)
+   * - K5
+     - A trigger line held low, by a source that is powered down, unplugged or held in reset, gives
+       00000 at every phase, which is an exact ECR. The lock never drops, ``TRIGGER_LOCKED`` stays 1 and
+       ``TRIGGER_ERROR_COUNT`` stays 0, the event counter is cleared every five crossings, and ECR frames
+       leave on both command lines back to back. Nothing in the status shows the fault.
+     - medium
+     - Count an ECR frame that directly follows another ECR as not exact and do not execute it. A line
+       held low then drops the lock after eight frames with one ECR sent, and the hunt, which needs IDLE
+       frames, does not lock again.
+     - open (trigger decoder unit test with ``trig_in`` held low after lock)
+   * - K6
+     - A trigger of count 0 is taken before the fourth BCR after its frame, as the interface requires,
+       and its event still waits for a free output buffer (up to 128 us) when the fourth BCR comes. Hits
+       of count 4 are then older than the current event, since (4 - 0) mod 8 >= 4, and are discarded as
+       expired until the event ends. At a distance of four each count is older than the other.
+     - medium
+     - Require in the interface that each event be finished, not only taken, before the fourth BCR after
+       its frame.
+     - open
+   * - K7
+     - A bunch reset flushes channel 1 while the builder takes link 5's hits of event *T*, after *T*'s
+       header. The hits not yet read are discarded, and *T* is older than the crossing at which the flush
+       ends, so by the interface *T*'s header carries link 5's flushed flag. That header has already been
+       written, so the record is short and carries no flag, and errors during the flush are not reported
+       either.
+     - medium
+     - Set a link's error flag in the trailer of the event that is being built when the link's flush
+       starts, and state in the interface that the header flags cover the flushes that ended before the
+       header.
+     - open (bench run ``reset_bunch`` with the reset between a header and its last hit)
+   * - K8
+     - With *L* = 200, *B* = 150 and link 3 empty, a late hit of crossing *T* whose last character ends one
+       crossing before the event for *T* starts has reached the chip while link 3 is not yet complete,
+       so the interface puts it in the record. Its word reaches the read side 1.5 to 3.5 crossings after
+       its last character, after link 3 became complete by the horizon at the start of the event, so it
+       is left in the FIFO and expires. Read at the first character, the band is about 22 crossings wide.
+     - medium
+     - State that a hit later than *B* is either written among its link's hits or discarded as expired,
+       and let the bench accept both.
+     - open
+   * - K9
+     - The three copies of the SPI request toggle are clocked by ``spi_sclk``, which stops between frames,
+       so an upset copy is not rewritten until the next frame. A second upset in a sibling before then
+       flips the vote, and the core sees a stable change and executes the held word again, for example a
+       second ``CMD_ISSUE`` frame or ``COUNTER_CLEAR``. This is the case of R1 in the SPI domain, and the
+       unprotected effects do not list it.
+     - medium
+     - Send each toggle copy on its own synchronizer and take a change only when all three agree. Upsets
+       between frames can then drop the next frame, which the response after it shows with ``VALID`` at
+       0, but never repeat one. List that effect.
+     - open (``tests/upset`` striking two toggle copies between frames)
