@@ -431,9 +431,9 @@ under ``make signoff``.
        of count 4 are then older than the current event, since (4 - 0) mod 8 >= 4, and are discarded as
        expired until the event ends. At a distance of four each count is older than the other.
      - medium
-     - Require in the interface that each event be finished, not only taken, before the fourth BCR after
-       its frame.
-     - open
+     - The interface requires each event to be finished, its trailer written, before the fourth BCR
+       after its TRIG frame.
+     - *Interface of roc_chip*, Crossing numbers (a rule for the trigger source)
    * - K7
      - A bunch reset flushes channel 1 while the builder takes link 5's hits of event *T*, after *T*'s
        header. The hits not yet read are discarded, and *T* is older than the crossing at which the flush
@@ -452,9 +452,9 @@ under ``make signoff``.
        its last character, after link 3 became complete by the horizon at the start of the event, so it
        is left in the FIFO and expires. Read at the first character, the band is about 22 crossings wide.
      - medium
-     - State that a hit later than *B* is either written among its link's hits or discarded as expired,
-       and let the bench accept both.
-     - open
+     - The interface states that a hit later than *B* is either written among its link's hits or
+       discarded as expired, and the bench accepts both.
+     - bench run ``late_hit``
    * - K9
      - The three copies of the SPI request toggle are clocked by ``spi_sclk``, which stops between frames,
        so an upset copy is not rewritten until the next frame. A second upset in a sibling before then

@@ -218,7 +218,8 @@ carry the same count. Across counts, every crossing of the older count is older 
 the newer one, whatever their numbers. This order holds while no hit or trigger is held in the chip
 through more than three later BCRs. A hit that no trigger asks for is held for at most *L* + 8
 crossings, and a trigger until the builder takes it, so at most three BCRs may come within *L* + 8
-crossings, and the builder must take each trigger before the fourth BCR after its frame. Otherwise a hit
+crossings, and each event must be finished, its trailer written, before the fourth BCR after its
+TRIG frame. Otherwise a hit
 of a later count can be discarded as expired, or an older hit can make its link complete for later
 events and hold back the hits behind it. Hit expiry gives what a BCR does to the hits and triggers held
 at that moment.
@@ -367,10 +368,10 @@ header, then the matching hits of the enabled links in link order, then a traile
 ``LINK_ENABLE`` when it takes the trigger and uses that value for the whole event, in the header and
 for every link. A hit matches when
 its 16-bit crossing number equals the trigger crossing. Within a link, hits keep their arrival order.
-A hit whose first character starts more than *B* crossings after its crossing is written into its record
-only if it reaches the chip while its link is not yet complete for that trigger (see Receive latency
-and configuration rule). It then stands among the hits of its own link, behind the ones that arrived
-before it, and never behind a hit of a higher link. Otherwise it is discarded as expired.
+A hit whose first character starts more than *B* crossings after its crossing is either written into its
+record or discarded as expired, and which of the two happens is not specified. When it is written, it
+stands among the hits of its own link, behind the ones that arrived before it, and never behind a hit of
+a higher link.
 Events leave in trigger order. At most ``MAX_HITS`` hit words are written for an event. Further
 matching hits are discarded, counted in ``TRUNCATED_HIT_COUNT``, and the trailer's truncated flag is set.
 
