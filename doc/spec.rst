@@ -675,13 +675,15 @@ Boxes over 80 um wide (the bunch settings) stay out of the link channels.
 The builder's state and the queue's read pointer go from their copies through their voters and back
 in one core cycle.
 
-Every flop that can start a frame on ``cmd_out`` from the command path or execute an SPI access is
-triplicated: the registers' waiting access and command pulses (``counter_clear``, ``bist_start``,
-``command_issue``), the SPI slave's request pulse, and the command encoder's request, acknowledge, staged
-command, forward state and frame register up to the pads. The request and acknowledge copies cross on
-three synchronizers each (``roc_sync_vote``). The SPI request toggle crosses on one synchronizer, and
-the core takes a change of it only when two samples in a row show it, so an upset synchronizer flop,
-which shows a change for one cycle, starts nothing.
+Every flop that can start a frame on ``cmd_out``, queue a trigger or execute an SPI access is
+triplicated: the trigger decoder's command pulses (``trigger_valid``, ``forward_bcr``,
+``forward_ecr``), the registers' waiting access and command pulses (``counter_clear``, ``bist_start``,
+``command_issue``), the SPI slave's request pulse, and the command encoder's request, acknowledge,
+staged command, forward state and frame register up to the pads. The decoder's frame register stays
+single, since an upset bit in it reads as one bit flipped on the trigger line, which the code corrects.
+The request and acknowledge copies cross on three synchronizers each (``roc_sync_vote``). The SPI
+request toggle crosses on one synchronizer, and the core takes a change of it only when two samples in
+a row show it, so an upset synchronizer flop, which shows a change for one cycle, starts nothing.
 
 The following is not protected, and you should expect these effects.
 
@@ -698,9 +700,6 @@ The following is not protected, and you should expect these effects.
 * An upset in the SPI word while it waits to be executed, in the SPI slave or in the core, changes
   that access, for example its address. An upset in the age count of a waiting BCR or ECR changes the
   payload of that frame.
-* The trigger decoder's one-cycle outputs (``trigger_valid``, ``forward_bcr``, ``forward_ecr``) are
-  single flops. An upset of one queues a trigger that was not sent, or sends a BCR or ECR frame on
-  ``cmd_out``.
 * An upset in the BIST sequencer's command register or in a collar's command register outside a run
   is cleared at the next edge, and can disturb the one SRAM access of that cycle.
 * The settings transfer's acknowledge crosses into the core on one synchronizer. An upset of it while
@@ -2275,9 +2274,9 @@ the queue and the output crossing, and the command encoder's request and acknowl
 other side. Everything else is a ``roc_tmr_reg``: the builder's state and buffer state, the output
 drain's state and address, the written flags of the queue and the output crossing, the lane encoder's
 state, the command encoder's stage count, staged command, forward state and frame register, the
-crossing and event counters and the BCR count, the trigger decoder's phase and lock state, the
-receivers' alignment state, the settings in both domains and their transfer state, the SPI slave's bit
-counter, request toggle and request pulse, the registers' waiting access and command pulses, and the
-BIST sequencer's state and address. Hit data, records and the monitoring counters are not triplicated.
-The builder's state and the queue read pointer go from their copies
-through their voters and back in one core cycle.
+crossing and event counters and the BCR count, the trigger decoder's phase, lock state and command
+pulses, the receivers' alignment state, the settings in both domains and their transfer state, the SPI
+slave's bit counter, request toggle and request pulse, the registers' waiting access and command
+pulses, and the BIST sequencer's state and address. Hit data, records and the monitoring counters are
+not triplicated. The builder's state and the queue read pointer go from their copies through their
+voters and back in one core cycle.

@@ -250,24 +250,29 @@ module roc_trigger_decoder (
     .disagree    ()
   );
 
-  // Gate the output registers
-  logic pulse_enable;
+  // Register the command pulses
+  // They are triplicated, since one upset pulse would queue a trigger that never came or forward a
+  // BCR or ECR to the front ends.
+  roc_tmr_reg #(
+    .WIDTH (3)
+  ) u_pulses (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (command_trig || command_bcr || command_ecr || trigger_valid || forward_bcr || forward_ecr),
+    .next_value  ({command_trig, command_bcr, command_ecr}),
+    .value       ({trigger_valid, forward_bcr, forward_ecr}),
+    .disagree    ()
+  );
+
+  // Gate the stamp and the reports
   logic stamp_enable;
   logic report_enable;
-  logic clk_pulse;
   logic clk_stamp;
   logic clk_report;
 
-  assign pulse_enable = command_trig || command_bcr || command_ecr || trigger_valid || forward_bcr || forward_ecr;
   assign stamp_enable = command_trig;
   assign report_enable = command_corrected || command_error || locked != trigger_locked_bunch;
-
-  roc_clock_gate u_pulse_gate (
-    .clk         (clk_bunch_root),
-    .enable      (pulse_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_pulse)
-  );
 
   roc_clock_gate u_stamp_gate (
     .clk         (clk_bunch_root),
@@ -282,19 +287,6 @@ module roc_trigger_decoder (
     .test_enable (scan_en),
     .gated_clk   (clk_report)
   );
-
-  // Register the command pulses
-  always_ff @(posedge clk_pulse or negedge bunch_rst_n[0]) begin
-    if (!bunch_rst_n[0]) begin
-      trigger_valid <= 1'b0;
-      forward_bcr   <= 1'b0;
-      forward_ecr   <= 1'b0;
-    end else begin
-      trigger_valid <= command_trig;
-      forward_bcr   <= command_bcr;
-      forward_ecr   <= command_ecr;
-    end
-  end
 
   // Stamp the trigger
   always_ff @(posedge clk_stamp or negedge bunch_rst_n[0]) begin
