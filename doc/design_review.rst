@@ -15,8 +15,8 @@ from the check of the trial that moved the core unit gates into an array at the 
 Findings K1 to K9 came from the check of the later changes to the trigger-line code and its lock, the
 BCR count, link completion and link enables for each event, the ``bist_mode`` synchronizers, resets at
 the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
-Their fixes are recommended and not yet in the specification, and no test covers them yet. The rest of
-these changes was worked through with the same kind of cases and gave no finding.
+Their fixes are recommended and, except for K9's, not yet in the specification, and no test covers them
+yet. The rest of these changes was worked through with the same kind of cases and gave no finding.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
 upset test, ``tests/unit`` holds the unit tests, and the spacing, scan shift and power scripts run
@@ -462,7 +462,12 @@ under ``make signoff``.
        second ``CMD_ISSUE`` frame or ``COUNTER_CLEAR``. This is the case of R1 in the SPI domain, and the
        unprotected effects do not list it.
      - medium
-     - Send each toggle copy on its own synchronizer and take a change only when all three agree. Upsets
-       between frames can then drop the next frame, which the response after it shows with ``VALID`` at
-       0, but never repeat one. List that effect.
-     - open (``tests/upset`` striking two toggle copies between frames)
+     - Each toggle copy crosses on a synchronizer of its own (``u_sync_copy0`` to ``u_sync_copy2``), and
+       the core takes a change only when all three synchronized copies agree and differ from
+       ``request_seen``, its triplicated record of the last toggle taken. The copies are clocked only at
+       a frame's 32nd rising edge, where each loads the inverse of its own vote, so no copy is rewritten
+       before the frame ends. One or two upset copies then never repeat a frame. Two drop the next
+       frame, which the response after it shows only by the address of the frame before, and one upset
+       copy in the core cycle after a frame's last edge drops that frame and the next. The unprotected
+       effects list both.
+     - ``tests/upset`` (``upset_control``, SPI toggle copies)

@@ -251,8 +251,10 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
        The restore after a core reset reads the bunch copies while no transfer runs, so they are
        static.
    * - Finished SPI word to the core
-     - Toggle on a two-flop synchronizer, taken when two samples in a row show a change. The word is
-       held in SPI-domain flops until the next frame ends.
+     - Toggle in three copies, each on its own two-flop synchronizer (``u_sync_copy0`` to
+       ``u_sync_copy2``). The core takes a change only when all three synchronized copies agree and
+       differ from its own record of the last toggle taken. The word is held in SPI-domain flops until
+       the next frame ends.
    * - SPI response to ``spi_miso``
      - Held data. The response register in the core changes only a few core cycles after a frame ends,
        and the next frame loads it at its first rising edge.
@@ -645,8 +647,9 @@ tests of triplicated registers that correct themselves show corrected flips at a
 HCCStar ASICs for ITk strip upgrade*, sections 5 and 6).
 
 Every triplicated register is a ``roc_tmr_reg`` with three ``roc_tmr_copy`` instances, except the
-pointers of the link FIFOs, the queue and the output crossing, whose three copies stand alone and cross
-on three synchronizers each (see Crossings). Each copy has its own voter and its own clock gate, and
+pointers of the link FIFOs, the queue and the output crossing, the command encoder's request and
+acknowledge and the SPI request toggle, whose three copies stand alone and cross on three
+synchronizers each (see Crossings). Each copy has its own voter and its own clock gate, and
 loads the next value on an update and its own vote otherwise. Its gate opens on the update or on any
 disagreement between the three copies. In the core tree the three gates hang side by side from the
 gate of the unit that holds the register, and that gate is open whenever any copy in the unit
@@ -663,12 +666,12 @@ since the encoder's core side has one reset. A strike on that synchronizer can l
 not yet confirmed, but never sends one. Untriplicated logic takes reset 0, so a strike on that synchronizer loses the data in
 flight in its domain but leaves the triplicated state intact.
 
-The three copies of each register, their three gates, the three synchronizers of each voted pointer and
-the three reset synchronizers of a domain are placed at least 15 um apart, edge to edge, which the RD53B
-slide above uses for the same purpose. The copies, gates and voters are kept as separate cells through
-synthesis. After global placement each copy is fenced in a box of its own, sized for the copy at the
-placement density and placed as near the copies' global placement as free space allows, in a row or
-a column. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the read
+The three copies of each register, their three gates, the three synchronizers of each triplicated
+crossing and the three reset synchronizers of a domain are placed at least 15 um apart, edge to edge,
+which the RD53B slide above uses for the same purpose. The copies, gates and voters are kept as
+separate cells through synthesis. After global placement each copy is fenced in a box of its own,
+sized for the copy at the placement density and placed as near the copies' global placement as free
+space allows, in a row or a column. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the read
 buses of all channels enter the builder, and in the builder's band only in a row, along the buses.
 Boxes over 80 um wide (the bunch settings) stay out of the link channels.
 
@@ -679,9 +682,16 @@ Every flop that can start a frame on ``cmd_out`` from the command path or execut
 triplicated: the registers' waiting access and command pulses (``counter_clear``, ``bist_start``,
 ``command_issue``), the SPI slave's request pulse, and the command encoder's request, acknowledge, staged
 command, forward state and frame register up to the pads. The request and acknowledge copies cross on
-three synchronizers each (``roc_sync_vote``). The SPI request toggle crosses on one synchronizer, and
-the core takes a change of it only when two samples in a row show it, so an upset synchronizer flop,
-which shows a change for one cycle, starts nothing.
+three synchronizers each (``roc_sync_vote``).
+
+The three copies of the SPI request toggle cross on three synchronizers as well, and the core compares
+them instead of voting them. It takes a change only when all three synchronized copies agree and differ
+from ``request_seen``, its triplicated record of the last toggle taken. One or two upset copies, or an
+upset synchronizer flop, then start nothing. The toggle copies hang below the gate of the finished word
+and are clocked only at a frame's 32nd rising edge, where each loads the inverse of its own vote, so
+an upset copy waits for that edge to be rewritten. A copy rewritten at the first edge of the next
+frame would let two upset copies pull the third after them, and the core would execute the held word
+again.
 
 The following is not protected, and you should expect these effects.
 
@@ -703,6 +713,12 @@ The following is not protected, and you should expect these effects.
   ``cmd_out``.
 * An upset in the BIST sequencer's command register or in a collar's command register outside a run
   is cleared at the next edge, and can disturb the one SRAM access of that cycle.
+* Two upset copies of the SPI request toggle between frames leave the vote different from the toggle
+  that the core has taken. At the end of the next frame all three copies load the value that the core
+  already holds, so that frame is dropped, and the response of the frame after it repeats the one
+  before, with the address of the frame before the dropped one. One upset copy between a frame's 32nd
+  rising edge and the first sample of it in the core, a window of about one core cycle, drops that
+  frame and the next in the same way. No frame is executed twice.
 * The settings transfer's acknowledge crosses into the core on one synchronizer. An upset of it while
   a word is sent can end the transfer before the bunch side loads the word, and the bunch copies then
   keep the previous value until the next write to a setting.
@@ -1045,14 +1061,14 @@ input can change with nothing in any enable to announce it, or because they open
      - The output crossing's flush handshake synchronizers (4) and the lane state synchronizer (2)
      - 6
    * - core
-     - The settings transfer synchronizer (4), the SPI request synchronizer and its second sample (3) and
-       the three command acknowledge synchronizers (6)
-     - 13
+     - The settings transfer synchronizer (4), the three SPI request toggle synchronizers (6) and the
+       three command acknowledge synchronizers (6)
+     - 16
    * - core
      - The registers' 2-bit phase counter and the trigger-line status and toggle synchronizers
      - 8
 
-That is 227 bunch and 63 core flops. A few gates hang from the core trunk without a unit gate above
+That is 227 bunch and 66 core flops. A few gates hang from the core trunk without a unit gate above
 them, because an always-on flop opens them.
 
 * The three other flops on each side of each of the five flush handshakes, on a gate that is open only
@@ -1228,7 +1244,7 @@ of each cell, and from the kit's typical Liberty.
 The core trunk runs from the test clock mux on the north edge down the spine east of the link FIFO
 columns, along each channel from its east end, and to the builder band, the output unit, the queue and
 the command encoder at the west ends of the middle and lower channels, and the north-east block, about
-10 mm with 30 buffers. It reaches 35 gates and 63 flops. The bunch trunk runs from the mid-west pad
+10 mm with 30 buffers. It reaches 35 gates and 66 flops. The bunch trunk runs from the mid-west pad
 along the middle channel to the east edge with taps into every channel, about 10 mm with 30 buffers
 and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 190) and 227 flops.
 
@@ -1691,7 +1707,7 @@ The core clock enters at the north edge and passes the test clock mux at its roo
 the mux down the spine east of the link FIFO columns, along each channel from its east end, and to the
 builder band, the output unit, the north-east block and the west ends of the middle and lower channels,
 where the queue's read side and the command encoder's request register sit. It reaches the 26 unit
-gates, the gates that always-on flops open and the 63 always-on flops, about 100 clock pins in all.
+gates, the gates that always-on flops open and the 66 always-on flops, about 100 clock pins in all.
 Register leaves are balanced within 0.5 ns at slow.
 
 Below a unit gate every path to a register leaf passes the same number of cell stages: a buffer, a
@@ -2272,12 +2288,15 @@ Triplicated state
 Every configuration register, state machine and pointer is triplicated. The pointers of the link FIFOs,
 the queue and the output crossing, and the command encoder's request and acknowledge, are three
 ``roc_tmr_copy`` instances each, and every copy drives one synchronizer of a ``roc_sync_vote`` on the
-other side. Everything else is a ``roc_tmr_reg``: the builder's state and buffer state, the output
-drain's state and address, the written flags of the queue and the output crossing, the lane encoder's
-state, the command encoder's stage count, staged command, forward state and frame register, the
-crossing and event counters and the BCR count, the trigger decoder's phase and lock state, the
-receivers' alignment state, the settings in both domains and their transfer state, the SPI slave's bit
-counter, request toggle and request pulse, the registers' waiting access and command pulses, and the
-BIST sequencer's state and address. Hit data, records and the monitoring counters are not triplicated.
+other side. The SPI slave's request toggle is three ``roc_tmr_copy`` instances as well
+(``g_request_toggle``), each on a ``roc_sync`` of its own in the core (``u_sync_copy0`` to
+``u_sync_copy2``), whose outputs the core compares instead of voting. Everything else is a
+``roc_tmr_reg``: the builder's state and buffer state, the output drain's state and address, the
+written flags of the queue and the output crossing, the lane encoder's state, the command encoder's
+stage count, staged command, forward state and frame register, the crossing and event counters and the
+BCR count, the trigger decoder's phase and lock state, the receivers' alignment state, the settings in
+both domains and their transfer state, the SPI slave's bit counter, record of the last toggle taken
+and request pulse, the registers' waiting access and command pulses, and the BIST sequencer's state
+and address. Hit data, records and the monitoring counters are not triplicated.
 The builder's state and the queue read pointer go from their copies
 through their voters and back in one core cycle.

@@ -23,7 +23,6 @@ module roc_spi_slave (
   logic       frame_running;
   logic       last_bit;
   logic       bit_count_disagree;
-  logic       request_toggle_disagree;
 
   assign frame_running = bit_count != FRAME_BITS;
   assign last_bit = bit_count == FRAME_BITS - 6'd1;
@@ -48,7 +47,7 @@ module roc_spi_slave (
 
   roc_clock_gate u_frame_gate (
     .clk         (clk_spi_root),
-    .enable      (frame_running | bit_count_disagree | request_toggle_disagree),
+    .enable      (frame_running | bit_count_disagree),
     .test_enable (scan_en),
     .gated_clk   (clk_frame)
   );
@@ -119,49 +118,66 @@ module roc_spi_slave (
 
   // Toggle the request at the last edge
   // A frame that ends while the core is in reset leaves the toggle at its
-  // reset value, so the frame is dropped.
-  logic request_toggle;
+  // reset value, so the frame is dropped. The copies hang below the word gate,
+  // so they are clocked at a frame's last edge only and an upset copy waits
+  // there for its rewrite. A rewrite from the vote at any other edge would turn
+  // two upset copies into a change that the core takes as a finished frame.
+  logic [2:0] request_toggle_copy;
+  logic [2:0] request_toggle_vote;
 
-  roc_tmr_reg #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b0)
-  ) u_request_toggle (
-    .clk         (clk_spi_root),
-    .rst_n       (core_rst_n),
-    .test_enable (scan_en),
-    .update      (last_bit),
-    .next_value  (~request_toggle),
-    .value       (request_toggle),
-    .disagree    (request_toggle_disagree)
-  );
-
-  // Synchronize the request into the core domain
-  logic request_sync;
-  logic request_sync_q;
-  logic request_seen;
-  logic request_seen_disagree;
-  logic request_disagree;
-  logic request_new;
-
-  roc_sync u_request_sync (
-    .clk      (clk_core_root),
-    .rst_n    (core_rst_n[0]),
-    .async_in (request_toggle),
-    .sync_out (request_sync)
-  );
-
-  // Take a toggle change only when two samples in a row show it
-  // An upset synchronizer flop shows a change for one cycle only, which would
-  // otherwise execute the last word again.
-  always_ff @(posedge clk_core_root or negedge core_rst_n[0]) begin
-    if (!core_rst_n[0]) begin
-      request_sync_q <= 1'b0;
-    end else begin
-      request_sync_q <= request_sync;
-    end
+  for (genvar copy = 0; copy < 3; copy++) begin : g_request_toggle
+    roc_tmr_copy #(
+      .WIDTH       (1),
+      .RESET_VALUE (1'b0)
+    ) u_copy (
+      .clk         (clk_word),
+      .rst_n       (core_rst_n[copy]),
+      .test_enable (scan_en),
+      .update      (last_bit),
+      .next_value  (~request_toggle_vote[copy]),
+      .sibling_a   (request_toggle_copy[(copy + 1) % 3]),
+      .sibling_b   (request_toggle_copy[(copy + 2) % 3]),
+      .copy_q      (request_toggle_copy[copy]),
+      .vote        (request_toggle_vote[copy]),
+      .disagree    ()
+    );
   end
 
-  assign request_new = request_sync != request_seen && request_sync_q == request_sync;
+  // Synchronize each toggle copy into the core domain on its own
+  // Each synchronizer takes the reset of its copy, so that a strike on one
+  // reset synchronizer cannot show a change in all three.
+  logic [2:0] request_sync;
+  logic       request_seen;
+  logic       request_seen_disagree;
+  logic       request_disagree;
+  logic       request_new;
+
+  roc_sync u_sync_copy0 (
+    .clk      (clk_core_root),
+    .rst_n    (core_rst_n[0]),
+    .async_in (request_toggle_copy[0]),
+    .sync_out (request_sync[0])
+  );
+
+  roc_sync u_sync_copy1 (
+    .clk      (clk_core_root),
+    .rst_n    (core_rst_n[1]),
+    .async_in (request_toggle_copy[1]),
+    .sync_out (request_sync[1])
+  );
+
+  roc_sync u_sync_copy2 (
+    .clk      (clk_core_root),
+    .rst_n    (core_rst_n[2]),
+    .async_in (request_toggle_copy[2]),
+    .sync_out (request_sync[2])
+  );
+
+  // Take a change only when all three copies show it
+  // One or two upset copies then start nothing, and a copy that settles a
+  // cycle late only delays the request.
+  assign request_new = request_sync[0] == request_sync[1] && request_sync[1] == request_sync[2]
+                       && request_sync[0] != request_seen;
 
   // Gate the core side on a new request or an upset copy
   logic unit_enable;
@@ -184,7 +200,7 @@ module roc_spi_slave (
     .rst_n       (core_rst_n),
     .test_enable (scan_en),
     .update      (request_new),
-    .next_value  (request_sync),
+    .next_value  (request_sync[0]),
     .value       (request_seen),
     .disagree    (request_seen_disagree)
   );

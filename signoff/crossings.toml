@@ -60,6 +60,12 @@ scheme = "synchroniser"
 from = ["u_core.u_command.g_acknowledge[*].u_copy.copy_q"]
 reason = "Acknowledge level of an SPI command. It rises when the command is confirmed and stays up until the synchronized request has fallen and the frame has gone out. Each of its three copies has its own two-flop synchronizer, and the core votes the three."
 
+# SPI request toggle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.g_request_toggle[*].u_copy.copy_q"]
+reason = "Request toggle of a finished SPI word. Each of its three copies has its own two-flop synchronizer, and the core takes a change only when all three synchronized copies agree and differ from its record of the last toggle taken."
+
 # Crossing counter and BCR count
 [[crossing]]
 scheme = "synchroniser"
@@ -108,14 +114,12 @@ reason = "Bunch copies of the settings. The core restores from them once after a
 [[crossing]]
 scheme = "other"
 from = [
-  "u_core.u_spi.u_request_toggle.g_copy[*].u_copy.copy_q",
   "u_core.u_bunch_settings.u_request.g_copy[*].u_copy.copy_q",
   "u_core.u_bunch_settings.u_acknowledge.g_copy[*].u_copy.copy_q",
   "u_core.u_bunch_settings.u_valid.g_copy[*].u_copy.copy_q",
   "u_core.g_channel[*].u_channel.g_link[*].u_link.u_receiver.u_state.g_copy[*].u_copy.copy_q",
 ]
 to = [
-  "u_core.u_spi.u_request_sync.stage1",
   "u_core.u_bunch_settings.u_bunch_sync.stage1",
   "u_core.u_bunch_settings.u_core_sync.stage1",
   "u_core.u_registers.u_link_aligned_sync.stage1",
@@ -127,7 +131,7 @@ reason = "One bit of a triplicated register, whose three copies meet in a majori
 scheme = "other"
 from = ["u_core.u_spi.word_write", "u_core.u_spi.word_address", "u_core.u_spi.word_data"]
 to = ["u_core.u_spi.spi_write", "u_core.u_spi.spi_address", "u_core.u_spi.spi_write_data"]
-reason = "Finished SPI word, held until the next frame ends, at least 3.2 us later. The core loads it when two samples in a row of the synchronized request toggle show a change. That synchronizer takes the voted toggle, so the load enable cannot be traced to a synchroniser entry."
+reason = "Finished SPI word, loaded at the edge at which the request toggle changes and held until the next frame ends, at least 3.2 us later. The core loads it only when all three synchronized copies of the toggle show the change, at least two core cycles after that edge."
 
 # Settings word to the bunch copies
 [[crossing]]
@@ -140,7 +144,7 @@ reason = "Settings word, loaded at the edge at which the request rises and held 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_clocks.g_reset[*].u_core_reset.stage2"]
-to = ["u_core.u_spi.word_write", "u_core.u_spi.word_address", "u_core.u_spi.word_data", "u_core.u_spi.u_request_toggle.g_copy[*].u_copy.copy_q"]
+to = ["u_core.u_spi.word_write", "u_core.u_spi.word_address", "u_core.u_spi.word_data", "u_core.u_spi.g_request_toggle[*].u_copy.copy_q"]
 reason = "The SPI slave's finished word and request toggle are reset by the synchronized core reset, because spi_sclk runs only inside a frame and could not release a synchronizer of its own. The release is asynchronous to spi_sclk, so the interface requires 100 ns from the rise of core_rst_n to the 32nd rising edge of a frame that must be executed."
 
 # SPI response
