@@ -42,22 +42,36 @@ module proof_bist_resets #(
     .spi_frame_rst_n ()
   );
 
+  // Synchronize the mode pin as the core does
+  logic bist_core;
+
+  roc_sync_vote #(
+    .WIDTH (1)
+  ) u_bist_core_sync (
+    .clk      (clk_core_root),
+    .rst_n    (core_rst_n[0]),
+    .async_a  (BIST_MODE),
+    .async_b  (BIST_MODE),
+    .async_c  (BIST_MODE),
+    .sync_out (bist_core)
+  );
+
   roc_bist_controller u_bist (
-    .clk_core_root (clk_core_root),
-    .core_rst_n    (core_rst_n),
-    .scan_en       (SCAN_EN),
-    .bist_mode     (BIST_MODE),
-    .bist_start    (bist_start),
-    .bist_enable   (bist_enable),
-    .bist_clear    (bist_clear),
-    .bist_valid    (bist_valid),
-    .bist_write    (bist_write),
-    .bist_address  (bist_address),
-    .bist_data     (bist_data),
-    .collar_fail   (collar_fail),
-    .bist_running  (bist_running),
-    .bist_done     (bist_done),
-    .bist_fail     (bist_fail)
+    .clk_core_root  (clk_core_root),
+    .core_rst_n     (core_rst_n),
+    .scan_en        (SCAN_EN),
+    .bist_mode_core (bist_core),
+    .bist_start     (bist_start),
+    .bist_enable    (bist_enable),
+    .bist_clear     (bist_clear),
+    .bist_valid     (bist_valid),
+    .bist_write     (bist_write),
+    .bist_address   (bist_address),
+    .bist_data      (bist_data),
+    .collar_fail    (collar_fail),
+    .bist_running   (bist_running),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail)
   );
 
 endmodule

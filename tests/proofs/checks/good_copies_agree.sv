@@ -1,4 +1,4 @@
-// The two copies of a pointer on sound resets agree
+// The two sound copies of a pointer agree
 
 module proof_good_copies_agree #(
   parameter int WIDTH  = 1,
@@ -44,4 +44,28 @@ bind roc_link_read proof_good_copies_agree #(
   .copy0 (read_gray_copy[0]),
   .copy1 (read_gray_copy[1]),
   .copy2 (read_gray_copy[2])
+);
+
+// Drive the read side as its channel does
+// The flush handshake raises clear only during a flush, and the group select
+// takes only a head word that matches the current event.
+module proof_link_read_inputs (
+  input  logic flush,
+  input  logic clear,
+  input  logic take,
+  input  logic head_match
+);
+
+  always_comb begin
+    assume (flush || !clear);
+    assume (head_match || !take);
+  end
+
+endmodule
+
+bind roc_link_read proof_link_read_inputs u_inputs (
+  .flush      (flush),
+  .clear      (clear),
+  .take       (take),
+  .head_match (head_match)
 );

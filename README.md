@@ -70,7 +70,7 @@ placement, `signoff run --early` on the placed database, and the floorplan and s
 about 20 minutes.
 
 `make proofs` runs the formal proofs (SymbiYosys) that the mutants which no bench run catches
-change no output, each on the smallest module that holds it. It takes about 15 minutes on an idle
+change no output, each on the smallest module that holds it. It takes about 7 minutes on one
 core, most of it in the six proofs behind the reset synchronizers, so it runs outside CI.
 
 The other targets build the chip stage by stage, each rerun when the content of its inputs changes:
