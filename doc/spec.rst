@@ -347,13 +347,15 @@ Flush handshake
 
 A reset never reaches the other domain's flops asynchronously, with the one exception given below. The
 other side learns of it through a flush handshake (``roc_flush_handshake``) at each crossing: one for
-each channel's four link FIFOs, one for the pending-event queue and one for the output crossing, five in
-all. The four FIFOs of a channel share their handshake because they share both resets and ``bist_mode``,
-which also holds them flushed while it is high. The flop that holds a side's flush request is set by
-that side's reset and cleared only when the other side's acknowledge comes back, so a reset pulse
-shorter than one period of the other clock still flushes both sides. While a flush is in progress both
-sides accept no transfer. Transfers resume when both sides are out of reset and the four-phase handshake
-has completed.
+each channel's four link FIFOs, one for the pending-event queue and one for the output crossing, five
+in all. The four FIFOs of a channel share their handshake because they share both resets and
+``bist_mode``, which also holds them flushed while it is high. The flop that holds a side's flush
+request is set by that side's reset and cleared only when the other side's acknowledge comes back, so a
+reset pulse shorter than one period of the other clock still flushes both sides. While a flush is in
+progress both sides accept no transfer. Transfers resume when both sides are out of reset and the
+four-phase handshake has completed. Each side's request, acknowledge and flush flag are triplicated
+(see Triplication), and the three copies of the request and acknowledge cross on three synchronizers,
+which the other side votes, so the handshake takes as many cycles as with single flops.
 
 A reset must not change what the other side samples before that side has taken the flush, because the
 other side keeps reading for up to three of its own cycles until the request reaches it. The pointer
@@ -685,6 +687,12 @@ The request and acknowledge copies cross on three synchronizers each (``roc_sync
 request toggle crosses on one synchronizer, and the core takes a change of it only when two samples in
 a row show it, so an upset synchronizer flop, which shows a change for one cycle, starts nothing.
 
+Every flop that can flush a crossing is triplicated as well: the request, acknowledge and flush flag of
+each side of the five flush handshakes. A single upset in a handshake would otherwise flush both sides,
+or empty one side's pointer while the other side keeps its own, after which the queue would build its
+old triggers again. The copies of a handshake side share that side's reset, because a strike on that
+reset synchronizer also resets the side's untriplicated logic, and a flush is then the right answer.
+
 The following is not protected, and you should expect these effects.
 
 * The next-state logic of a triplicated register is computed once from the voted value. A transient
@@ -1015,14 +1023,16 @@ input can change with nothing in any enable to announce it, or because they open
      - The three ``bist_mode`` synchronizers of the domain
      - 6
    * - bunch
-     - In each channel, the flush handshake's synchronizers (4) and the channel's activity flag (1)
-     - 15
+     - In each channel, the flush handshake's three synchronizers (12) and the channel's activity
+       flag (1)
+     - 39
    * - bunch
-     - The queue's flush handshake synchronizers (4) and activity flag (1)
-     - 5
+     - The queue's three flush handshake synchronizers (12) and activity flag (1)
+     - 13
    * - bunch
-     - The output crossing's flush handshake synchronizers (4) and write-pointer synchronizers (18)
-     - 22
+     - The output crossing's three flush handshake synchronizers (12) and write-pointer
+       synchronizers (18)
+     - 30
    * - bunch
      - The settings request synchronizer (2) and the three command request synchronizers (6)
      - 8
@@ -1034,15 +1044,15 @@ input can change with nothing in any enable to announce it, or because they open
        output unit and the BIST sequencer
      - 6
    * - core
-     - In each channel, the flush handshake's synchronizers (4) and the synchronizer of the channel's
-       activity flag (2)
-     - 18
+     - In each channel, the flush handshake's three synchronizers (12) and the synchronizer of the
+       channel's activity flag (2)
+     - 42
    * - core
-     - The queue's flush handshake synchronizers (4) and activity flag synchronizer (2)
-     - 6
+     - The queue's three flush handshake synchronizers (12) and activity flag synchronizer (2)
+     - 14
    * - core
-     - The output crossing's flush handshake synchronizers (4) and the lane state synchronizer (2)
-     - 6
+     - The output crossing's three flush handshake synchronizers (12) and the lane state synchronizer (2)
+     - 14
    * - core
      - The settings transfer synchronizer (4), the SPI request synchronizer and its second sample (3) and
        the three command acknowledge synchronizers (6)
@@ -1051,11 +1061,12 @@ input can change with nothing in any enable to announce it, or because they open
      - The registers' 2-bit phase counter and the trigger-line status and toggle synchronizers
      - 8
 
-That is 227 bunch and 63 core flops. A few gates hang from the core trunk without a unit gate above
+That is 267 bunch and 103 core flops. A few gates hang from the core trunk without a unit gate above
 them, because an always-on flop opens them.
 
-* The three other flops on each side of each of the five flush handshakes, on a gate that is open only
-  while a request, an acknowledge or the flush is up.
+* The three copies of the request, acknowledge and flush flag on the core side of each of the five
+  flush handshakes, each on its own gate, which is open only while a request, an acknowledge or the
+  flush is up or the copies disagree.
 * The registers' status group, whose ``LINK_ALIGNED`` synchronizers are clocked on a gate that the
   phase counter opens in every fourth core cycle (24 flops).
 * The command encoder's three request copies in the core, each on its own gate (3 flops).
@@ -1069,7 +1080,7 @@ on that.
 
 Some synchronizers stay on the trunk although their inputs change rarely. The flush handshakes, the
 settings transfer, the command acknowledge and the lane state could run on the status group's
-every-fourth-cycle gate, which would save about 0.14 mW, but each handshake would then end up to three
+every-fourth-cycle gate, which would save about 0.35 mW, but each handshake would then end up to three
 cycles later and move the first cycle in which the ports accept a transfer after a reset. The output
 crossing's write-pointer synchronizers could run on a core activity flag, as the queue's do, which
 would save about 0.04 mW, but the flag needs two bunch cycles to cross and would delay the first lane
@@ -1227,9 +1238,9 @@ of each cell, and from the kit's typical Liberty.
 The core trunk runs from the test clock mux on the north edge down the spine east of the link FIFO
 columns, along each channel from its east end, and to the builder band, the output unit, the queue and
 the command encoder at the west ends of the middle and lower channels, and the north-east block, about
-10 mm with 30 buffers. It reaches 35 gates and 63 flops. The bunch trunk runs from the mid-west pad
+10 mm with 30 buffers. It reaches 45 gates and 103 flops. The bunch trunk runs from the mid-west pad
 along the middle channel to the east edge with taps into every channel, about 10 mm with 30 buffers
-and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 190) and 227 flops.
+and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 200) and 267 flops.
 
 .. list-table:: Budget (uW)
    :header-rows: 1
@@ -1275,13 +1286,13 @@ and about 33 leaf drivers, and reaches the bunch units' gates at their taps (abo
      - 51
      - 51
    * - Core always-on flops and handshakes
-     - 381
-     - 381
-     - 381
+     - 664
+     - 664
+     - 664
    * - Core trunk and gates on it
-     - 620
-     - 620
-     - 620
+     - 639
+     - 639
+     - 639
    * - Links, receiver and write side (12)
      - 3,750
      - 1,092
@@ -1303,42 +1314,48 @@ and about 33 leaf drivers, and reaches the bunch units' gates at their taps (abo
      - 0
      - 0
    * - Bunch always-on flops and handshakes
-     - 722
-     - 722
-     - 722
+     - 844
+     - 844
+     - 844
    * - Bunch trunk and gates on it
-     - 549
-     - 549
-     - 549
+     - 555
+     - 555
+     - 555
    * - Combinational logic, all units (signoff-1)
      - 2,149
      - 1,049
      - 622
    * - Total
-     - 16,326
-     - 7,356
-     - 3,056
+     - 16,756
+     - 7,786
+     - 3,486
    * - Ratio to full load
      - 100%
-     - 45.1%
-     - 18.7%
+     - 46.5%
+     - 20.8%
 
-Both targets are predicted to be missed, idle by 0.61 mW and partial by 0.83 mW. The idle column is
+Both targets are predicted to be missed, idle by 0.97 mW and partial by 1.08 mW. The idle column is
 floor, since nothing in it is clocked by data: the bunch and core always-on flops with their leaves
-(1.10 mW, of which 0.44 mW are the receivers' capture flops and shift registers), the combinational
-logic that the idle streams and the crossing counter move (0.62 mW), the core trunk (0.62 mW), the
-bunch trunk and the gates at its taps (0.55 mW), the crossing counter (0.11 mW) and the status group
-(0.05 mW). Partial load is that floor plus a quarter of the link traffic, and the crossing tracker and
-channel entry registers, which run whenever any link has words. Reaching 40% would need about 1.4 mW
-less of power that does not follow the traffic, which is nearly both trunks. No change of that size
-keeps the rewrite of an upset copy at the next edge and the wake latencies above.
+(1.51 mW, of which 0.44 mW are the receivers' capture flops and shift registers and 0.61 mW the
+synchronizers of the flush handshakes), the combinational logic that the idle streams and the crossing
+counter move (0.62 mW), the core trunk (0.64 mW), the bunch trunk and the gates at its taps (0.56 mW),
+the crossing counter (0.11 mW) and the status group (0.05 mW). Partial load is that floor plus a
+quarter of the link traffic, and the crossing tracker and channel entry registers, which run whenever
+any link has words. Reaching 40% would need about 1.8 mW less of power that does not follow the
+traffic, which is nearly both trunks. No change of that size keeps the rewrite of an upset copy at the
+next edge and the wake latencies above.
 
 Against the first version of this budget, the always-on flops carry their leaf trees (0.33 mW), the
 bunch units' gates stand on the bunch trunk (0.15 mW) and its repeaters are ``sg13g2_buf_16``
 (0.11 mW). The registered enable terms keep the read sides and the builder open in some cycles without
 a load (an estimated 0.15 mW at full load and 0.05 mW at partial). The split crossing counter saves
 0.07 mW, the shared ``bist_mode`` synchronizers 0.04 mW, and the core trunk's ``sg13g2_buf_4``
-repeaters 0.17 mW. The repeater sizes are the clock tree stage's to build.
+repeaters 0.17 mW. The triplicated request and acknowledge of the flush handshakes add 0.43 mW in every
+workload, since each copy has a synchronizer of its own on the trunk (see Triplication). A single
+synchronizer whose change must show in two samples in a row would cost about 0.1 mW, but it would add a
+cycle at each crossing of the handshake and end it about three bunch cycles later, past the eight
+periods of the slower clock that *Interface of roc_chip* gives. The repeater sizes are the clock tree
+stage's to build.
 
 The ratios depend on the size of the trees below the gates. Route-3's gated trees, with a
 sg13g2_buf_16 for every 3.3 flops, would raise full load by about 7.4 mW and bring the ratios to about
@@ -1479,7 +1496,7 @@ netlist, which must give the same results as before it.
   reset.
 * The scan shift simulation through every chain and the BIST simulation on the final netlist.
 * ``scripts/gated_flops.tcl`` on the final netlist, at least 90% (97.0% planned), with its list of
-  flops on the trunks matching the 273 of Always-on set.
+  flops on the trunks matching the flops of Always-on set.
 * The power script on the final netlist for the three workloads, split by clock tree position as under
   Figures of signoff-1, with the budget above as the reference.
 * The bunch clock script and the sign-off command's slew, fanout and capacitance checks for the tree
@@ -1690,7 +1707,7 @@ The core clock enters at the north edge and passes the test clock mux at its roo
 the mux down the spine east of the link FIFO columns, along each channel from its east end, and to the
 builder band, the output unit, the north-east block and the west ends of the middle and lower channels,
 where the queue's read side and the command encoder's request register sit. It reaches the 26 unit
-gates, the gates that always-on flops open and the 63 always-on flops, about 100 clock pins in all.
+gates, the gates that always-on flops open and the 103 always-on flops, about 150 clock pins in all.
 Register leaves are balanced within 0.5 ns at slow.
 
 Below a unit gate every path to a register leaf passes the same number of cell stages: a buffer, a
@@ -2269,14 +2286,14 @@ Triplicated state
 -----------------
 
 Every configuration register, state machine and pointer is triplicated. The pointers of the link FIFOs,
-the queue and the output crossing, and the command encoder's request and acknowledge, are three
-``roc_tmr_copy`` instances each, and every copy drives one synchronizer of a ``roc_sync_vote`` on the
-other side. Everything else is a ``roc_tmr_reg``: the builder's state and buffer state, the output
-drain's state and address, the written flags of the queue and the output crossing, the lane encoder's
-state, the command encoder's stage count, staged command, forward state and frame register, the
-crossing and event counters and the BCR count, the trigger decoder's phase, lock state and command
-pulses, the receivers' alignment state, the settings in both domains and their transfer state, the SPI
-slave's bit counter, request toggle and request pulse, the registers' waiting access and command
-pulses, and the BIST sequencer's state and address. Hit data, records and the monitoring counters are
-not triplicated. The builder's state and the queue read pointer go from their copies through their
-voters and back in one core cycle.
+the queue and the output crossing, the command encoder's request and acknowledge, and the two sides of
+each flush handshake are three ``roc_tmr_copy`` instances each, and every copy drives one synchronizer
+of a ``roc_sync_vote`` on the other side. Everything else is a ``roc_tmr_reg``: the builder's state and
+buffer state, the output drain's state and address, the written flags of the queue and the output
+crossing, the lane encoder's state, the command encoder's stage count, staged command, forward state
+and frame register, the crossing and event counters and the BCR count, the trigger decoder's phase,
+lock state and command pulses, the receivers' alignment state, the settings in both domains and their
+transfer state, the SPI slave's bit counter, request toggle and request pulse, the registers' waiting
+access and command pulses, and the BIST sequencer's state and address. Hit data, records and the
+monitoring counters are not triplicated. The builder's state and the queue read pointer go from their
+copies through their voters and back in one core cycle.

@@ -17,14 +17,11 @@ reason = "Gray-coded FIFO pointer. Each of its three copies has its own two-flop
 [[crossing]]
 scheme = "synchroniser"
 from = [
-  "u_core.g_channel[*].u_channel.u_flush.request_*",
-  "u_core.g_channel[*].u_channel.u_flush.acknowledge_*",
-  "u_core.u_queue.u_flush.request_*",
-  "u_core.u_queue.u_flush.acknowledge_*",
-  "u_core.u_output.u_crossing.u_flush.request_*",
-  "u_core.u_output.u_crossing.u_flush.acknowledge_*",
+  "u_core.g_channel[*].u_channel.u_flush.g_side_*[*].u_copy.copy_q",
+  "u_core.u_queue.u_flush.g_side_*[*].u_copy.copy_q",
+  "u_core.u_output.u_crossing.u_flush.g_side_*[*].u_copy.copy_q",
 ]
-reason = "Four-phase flush handshake on levels. Each request and acknowledge stays up until the other side has answered it."
+reason = "Four-phase flush handshake on levels. Each side's request and acknowledge are three copies, each copy crosses on a two-flop synchronizer of its own, and the other side votes the three synchronized values. Each level stays up until the other side has answered it."
 
 # Status levels and event toggles
 [[crossing]]
