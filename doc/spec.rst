@@ -687,11 +687,14 @@ The request and acknowledge copies cross on three synchronizers each (``roc_sync
 request toggle crosses on one synchronizer, and the core takes a change of it only when two samples in
 a row show it, so an upset synchronizer flop, which shows a change for one cycle, starts nothing.
 
-Every flop that can flush a crossing is triplicated as well: the request, acknowledge and flush flag of
-each side of the five flush handshakes. A single upset in a handshake would otherwise flush both sides,
-or empty one side's pointer while the other side keeps its own, after which the queue would build its
-old triggers again. The copies of a handshake side share that side's reset, because a strike on that
-reset synchronizer also resets the side's untriplicated logic, and a flush is then the right answer.
+Every flop that can flush a crossing, or show a channel's events as flushed, is triplicated as well:
+the request, acknowledge and flush flag of each side of the five flush handshakes, and each channel's
+flush state (``flush_q``, ``flushed_valid_q`` and the crossing and BCR count at which the flush ended).
+A single upset in a handshake would otherwise flush both sides, or empty one side's pointer while the
+other side keeps its own, after which the queue would build its old triggers again. An upset in a
+channel's flush state would flag the pending events flushed and count the channel's four links complete
+for them. The copies of a handshake side share that side's reset, because a strike on that reset
+synchronizer also resets the side's untriplicated logic, and a flush is then the right answer.
 
 The following is not protected, and you should expect these effects.
 
@@ -2292,8 +2295,8 @@ of a ``roc_sync_vote`` on the other side. Everything else is a ``roc_tmr_reg``: 
 buffer state, the output drain's state and address, the written flags of the queue and the output
 crossing, the lane encoder's state, the command encoder's stage count, staged command, forward state
 and frame register, the crossing and event counters and the BCR count, the trigger decoder's phase,
-lock state and command pulses, the receivers' alignment state, the settings in both domains and their
-transfer state, the SPI slave's bit counter, request toggle and request pulse, the registers' waiting
-access and command pulses, and the BIST sequencer's state and address. Hit data, records and the
-monitoring counters are not triplicated. The builder's state and the queue read pointer go from their
-copies through their voters and back in one core cycle.
+lock state and command pulses, the channels' flush state, the receivers' alignment state, the settings
+in both domains and their transfer state, the SPI slave's bit counter, request toggle and request
+pulse, the registers' waiting access and command pulses, and the BIST sequencer's state and address.
+Hit data, records and the monitoring counters are not triplicated. The builder's state and the queue
+read pointer go from their copies through their voters and back in one core cycle.

@@ -80,7 +80,7 @@ module roc_link_channel #(
   logic              flushed;
   logic              flush_end;
   logic              flush_group_load;
-  logic              clk_flush;
+  logic              flush_state_disagree;
 
   logic [3:0]        head_match;
   logic [3:0]        head_newer;
@@ -150,7 +150,7 @@ module roc_link_channel #(
   // and the take of the group select stay out of this enable.
   assign entry_enable = event_load || crossing_load || limits_load || (crossing_fresh != fresh_local) ||
                         flush_core || flush_q || flushed_valid_q || counter_clear || (|buffered) ||
-                        (|expired_q) || current_valid_local || group_busy;
+                        (|expired_q) || current_valid_local || group_busy || flush_state_disagree;
 
   roc_clock_gate u_entry_gate (
     .clk         (clk_core_root),
@@ -333,30 +333,27 @@ module roc_link_channel #(
   assign flush_end          = flush_q && !flush_core && fresh_local;
   assign flush_group_load   = flush_core || flush_q || (flushed_valid_q && !limit_before_flush);
 
-  roc_clock_gate u_flush_gate (
-    .clk         (clk_entry),
-    .enable      (flush_group_load),
-    .test_enable (scan_en),
-    .gated_clk   (clk_flush)
-  );
+  // Hold the flush state triplicated, since one upset in it would flag the pending events flushed and
+  // count the channel's four links complete for them
+  logic        flush_q_next;
+  logic        flushed_valid_next;
 
-  always_ff @(posedge clk_flush or negedge core_rst_n[0]) begin
-    if (!core_rst_n[0]) begin
-      flush_q           <= 1'b1;
-      flushed_valid_q   <= 1'b0;
-      flush_crossing_q  <= '0;
-      flush_bcr_count_q <= '0;
-    end else begin
-      flush_q <= flush_core || (flush_q && !fresh_local);
-      if (flush_end) begin
-        flushed_valid_q   <= 1'b1;
-        flush_crossing_q  <= crossing_local;
-        flush_bcr_count_q <= bcr_count_local;
-      end else if (!limit_before_flush) begin
-        flushed_valid_q <= 1'b0;
-      end
-    end
-  end
+  assign flush_q_next       = flush_core || (flush_q && !fresh_local);
+  assign flushed_valid_next = flush_end || (flushed_valid_q && limit_before_flush);
+
+  roc_tmr_reg #(
+    .WIDTH       (21),
+    .RESET_VALUE ({1'b1, 20'd0})
+  ) u_flush_state (
+    .clk         (clk_entry),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      (flush_group_load),
+    .next_value  ({flush_q_next, flushed_valid_next,
+                   flush_end ? {bcr_count_local, crossing_local} : {flush_bcr_count_q, flush_crossing_q}}),
+    .value       ({flush_q, flushed_valid_q, flush_bcr_count_q, flush_crossing_q}),
+    .disagree    (flush_state_disagree)
+  );
 
   assign link_flushed = {4{flushed}};
 
