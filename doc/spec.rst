@@ -705,17 +705,57 @@ The following is not protected, and you should expect these effects.
   builder and the queue's read side then disagree about the queue head, and one trigger is lost or
   built twice.
 * An upset in a stored hit changes that hit only.
-* An upset in a pipeline flop of the data path (a read side's read and capture flags, the builder's
-  select, record and write stages, the output drain's read pipeline) can drop, add or repeat one hit
-  or record word.
+* An upset in a pipeline flop of the data path (a read side's read and capture flags, a channel's
+  transport and skid registers and their count, the builder's select, record and write stages, the
+  output drain's read pipeline) can drop, add, repeat or overwrite one hit or record word. An upset
+  transport count can give the builder a transport register's old word, and a write strobe can write
+  the last record word again into either buffer.
+* An upset in a channel's copy of the current event or in its group select's event flags lasts one
+  cycle or one event. The channel can then take a hit for a crossing that is no longer current, which
+  is lost, or count a link or the whole channel complete early, so that the event loses the hits of
+  that link or channel that had not arrived yet.
+* An upset in a trigger's stamp, in a queue entry, in the queue's head register or in the builder's
+  copy of the current event (crossing, event number, dropped count, link enables) changes that one
+  event. It is then built for another crossing, or with other links, and its header shows what was
+  used.
+* The crossing tracker's flops in the core and each channel's copies of the crossing and the limits
+  are single, as are the launch flops ``crossing_gray_bunch`` and ``bcr_count_launch``. An upset gives
+  a wrong crossing or limit until the next crossing is accepted, or, while the tracker sleeps, until it
+  wakes. Meanwhile a few hits of each link can be discarded as expired, a marker can be rejected as
+  ahead with a link error, and the event being built can count links complete before their last hits
+  have arrived.
+* An upset in a read side's epoch register, or in the epoch or BCR count that a prefetch slot holds
+  beside its hit, shifts the crossing numbers of the hits behind it as a stored marker does (see the
+  last item), but no parity covers it. Shifted into the future, the head hit is newer than every
+  trigger and does not expire, so the link counts complete for every event and its later hits back up
+  behind it for up to 2\ :sup:`15` crossings, or, for an upset BCR count, until as many BCRs have
+  arrived as the count was moved ahead.
+* An upset in a receiver's word, disparity or error window flops, or in a write side's epoch, marker
+  and drop flags, changes or drops hits of that link up to its next marker, with a link error where the
+  receiver sees a bad character.
+* An upset in a monitoring counter, a status synchronizer, a sticky ``LINK_ERROR`` or ``LINK_OVERFLOW``
+  flag, a collar's BIST fail flag, a trigger-line report toggle, a link's error or overflow toggle or
+  the core's seen copy of either changes that count or status bit or sets that flag. A link's event
+  toggle also sets the link's error flag in the trailer of the event being built.
 * An upset in the SPI word while it waits to be executed, in the SPI slave or in the core, changes
-  that access, for example its address. An upset in the age count of a waiting BCR or ECR changes the
-  payload of that frame.
+  that access, for example its address or whether it writes, so that a read can become a write to
+  another register, ``CONTROL`` and ``CMD_ISSUE`` included. The word waits for a few core cycles after
+  its frame ends, and an upset of the shift register during the frame has the same effect as a wrong
+  bit on ``spi_mosi``. An upset in the age count of a waiting BCR or ECR changes the payload of that
+  frame.
+* An upset in a lane's serializer or held byte changes one character of that lane, an upset of its
+  disparity flop gives the receiver one disparity error, and an upset of ``sending`` while the lanes
+  are stopped sends one ``lane_clk`` pulse with ``lane_data`` low.
 * An upset in the BIST sequencer's command register or in a collar's command register outside a run
   is cleared at the next edge, and can disturb the one SRAM access of that cycle.
 * The settings transfer's acknowledge crosses into the core on one synchronizer. An upset of it while
   a word is sent can end the transfer before the bunch side loads the word, and the bunch copies then
-  keep the previous value until the next write to a setting.
+  keep the previous value until the next write to a setting. An upset in the settings word while it
+  crosses (the core's snapshot and the bunch side's stage, about 200 ns for each write) loads a wrong
+  value into the bunch copies, which keep it until the next write to a setting while the core copies
+  keep the written value. An upset of the synchronizer of ``settings_valid_bunch`` shows
+  ``SETTINGS_SYNCED`` at 0 for one cycle, which holds the builder's start for that cycle, and sends the
+  settings across again unchanged.
 * An upset in a stored epoch marker shifts the crossing numbers of the hits behind it, up to the
   link's next marker. Shifted into the past, they are discarded as expired. A marker shifted into the
   future would hold those hits at the prefetch head for up to 2\ :sup:`15` crossings (819 us), with the
