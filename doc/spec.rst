@@ -689,12 +689,12 @@ a row show it, so an upset synchronizer flop, which shows a change for one cycle
 
 Every flop that can flush a crossing, or show a channel's events as flushed, is triplicated as well:
 the request, acknowledge and flush flag of each side of the five flush handshakes, and each channel's
-flush state (``flush_q``, ``flushed_valid_q`` and the crossing and BCR count at which the flush ended).
-A single upset in a handshake would otherwise flush both sides, or empty one side's pointer while the
-other side keeps its own, after which the queue would build its old triggers again. An upset in a
-channel's flush state would flag the pending events flushed and count the channel's four links complete
-for them. The copies of a handshake side share that side's reset, because a strike on that reset
-synchronizer also resets the side's untriplicated logic, and a flush is then the right answer.
+flush flags (``flush_q``, ``flushed_valid_q``). A single upset in a handshake would otherwise flush
+both sides, or empty one side's pointer while the other side keeps its own, after which the queue would
+build its old triggers again. An upset in a channel's flush flags would flag the pending events flushed
+and count the channel's four links complete for them. The copies of a handshake side share that side's
+reset, because a strike on that reset synchronizer also resets the side's untriplicated logic, and a
+flush is then the right answer.
 
 The following is not protected, and you should expect these effects.
 
@@ -714,6 +714,11 @@ The following is not protected, and you should expect these effects.
   cycle or one event. The channel can then take a hit for a crossing that is no longer current, which
   is lost, or count a link or the whole channel complete early, so that the event loses the hits of
   that link or channel that had not arrived yet.
+* An upset in the crossing or BCR count that a channel records at the end of a flush moves the point
+  before which events carry the channel's flushed flags. The channel reads it only while
+  ``flushed_valid_q`` is up, for about *L* + 8 crossings after each flush. Moved later, it makes events
+  after the flush lose the hits of the channel's four links, for up to 2\ :sup:`15` crossings.
+  Triplicating it would take about 1,700 cells for these rare windows.
 * An upset in a trigger's stamp, in a queue entry, in the queue's head register or in the builder's
   copy of the current event (crossing, event number, dropped count, link enables) changes that one
   event. It is then built for another crossing, or with other links, and its header shows what was
@@ -2335,7 +2340,7 @@ of a ``roc_sync_vote`` on the other side. Everything else is a ``roc_tmr_reg``: 
 buffer state, the output drain's state and address, the written flags of the queue and the output
 crossing, the lane encoder's state, the command encoder's stage count, staged command, forward state
 and frame register, the crossing and event counters and the BCR count, the trigger decoder's phase,
-lock state and command pulses, the channels' flush state, the receivers' alignment state, the settings
+lock state and command pulses, the channels' flush flags, the receivers' alignment state, the settings
 in both domains and their transfer state, the SPI slave's bit counter, request toggle and request
 pulse, the registers' waiting access and command pulses, and the BIST sequencer's state and address.
 Hit data, records and the monitoring counters are not triplicated. The builder's state and the queue

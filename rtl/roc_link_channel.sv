@@ -333,27 +333,45 @@ module roc_link_channel #(
   assign flush_end          = flush_q && !flush_core && fresh_local;
   assign flush_group_load   = flush_core || flush_q || (flushed_valid_q && !limit_before_flush);
 
-  // Hold the flush state triplicated, since one upset in it would flag the pending events flushed and
+  // Hold the flush flags triplicated, since one upset in them would flag the pending events flushed and
   // count the channel's four links complete for them
-  logic        flush_q_next;
-  logic        flushed_valid_next;
+  logic flush_q_next;
+  logic flushed_valid_next;
+  logic clk_flush_point;
 
   assign flush_q_next       = flush_core || (flush_q && !fresh_local);
   assign flushed_valid_next = flush_end || (flushed_valid_q && limit_before_flush);
 
   roc_tmr_reg #(
-    .WIDTH       (21),
-    .RESET_VALUE ({1'b1, 20'd0})
+    .WIDTH       (2),
+    .RESET_VALUE (2'b10)
   ) u_flush_state (
     .clk         (clk_entry),
     .rst_n       (core_rst_n),
     .test_enable (scan_en),
     .update      (flush_group_load),
-    .next_value  ({flush_q_next, flushed_valid_next,
-                   flush_end ? {bcr_count_local, crossing_local} : {flush_bcr_count_q, flush_crossing_q}}),
-    .value       ({flush_q, flushed_valid_q, flush_bcr_count_q, flush_crossing_q}),
+    .next_value  ({flush_q_next, flushed_valid_next}),
+    .value       ({flush_q, flushed_valid_q}),
     .disagree    (flush_state_disagree)
   );
+
+  // Record the crossing at which the flush ended
+  roc_clock_gate u_flush_point_gate (
+    .clk         (clk_entry),
+    .enable      (flush_end),
+    .test_enable (scan_en),
+    .gated_clk   (clk_flush_point)
+  );
+
+  always_ff @(posedge clk_flush_point or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      flush_crossing_q  <= '0;
+      flush_bcr_count_q <= '0;
+    end else begin
+      flush_crossing_q  <= crossing_local;
+      flush_bcr_count_q <= bcr_count_local;
+    end
+  end
 
   assign link_flushed = {4{flushed}};
 
