@@ -349,13 +349,15 @@ Flush handshake
 
 A reset never reaches the other domain's flops asynchronously, with the one exception given below. The
 other side learns of it through a flush handshake (``roc_flush_handshake``) at each crossing: one for
-each channel's four link FIFOs, one for the pending-event queue and one for the output crossing, five in
-all. The four FIFOs of a channel share their handshake because they share both resets and ``bist_mode``,
-which also holds them flushed while it is high. The flop that holds a side's flush request is set by
-that side's reset and cleared only when the other side's acknowledge comes back, so a reset pulse
-shorter than one period of the other clock still flushes both sides. While a flush is in progress both
-sides accept no transfer. Transfers resume when both sides are out of reset and the four-phase handshake
-has completed.
+each channel's four link FIFOs, one for the pending-event queue and one for the output crossing, five
+in all. The four FIFOs of a channel share their handshake because they share both resets and
+``bist_mode``, which also holds them flushed while it is high. The flop that holds a side's flush
+request is set by that side's reset and cleared only when the other side's acknowledge comes back, so a
+reset pulse shorter than one period of the other clock still flushes both sides. While a flush is in
+progress both sides accept no transfer. Transfers resume when both sides are out of reset and the
+four-phase handshake has completed. Each side's request, acknowledge and flush flag are triplicated
+(see Triplication), and the three copies of the request and acknowledge cross on three synchronizers,
+which the other side votes, so the handshake takes as many cycles as with single flops.
 
 A reset must not change what the other side samples before that side has taken the flush, because the
 other side keeps reading for up to three of its own cycles until the request reaches it. The pointer
@@ -695,6 +697,15 @@ an upset copy waits for that edge to be rewritten. A copy rewritten at the first
 frame would let two upset copies pull the third after them, and the core would execute the held word
 again.
 
+Every flop that can flush a crossing, or show a channel's events as flushed, is triplicated as well:
+the request, acknowledge and flush flag of each side of the five flush handshakes, and each channel's
+flush flags (``flush_q``, ``flushed_valid_q``). A single upset in a handshake would otherwise flush
+both sides, or empty one side's pointer while the other side keeps its own, after which the queue would
+build its old triggers again. An upset in a channel's flush flags would flag the pending events flushed
+and count the channel's four links complete for them. The copies of a handshake side share that side's
+reset, because a strike on that reset synchronizer also resets the side's untriplicated logic, and a
+flush is then the right answer.
+
 The following is not protected, and you should expect these effects.
 
 * The next-state logic of a triplicated register is computed once from the voted value. A transient
@@ -704,12 +715,52 @@ The following is not protected, and you should expect these effects.
   builder and the queue's read side then disagree about the queue head, and one trigger is lost or
   built twice.
 * An upset in a stored hit changes that hit only.
-* An upset in a pipeline flop of the data path (a read side's read and capture flags, the builder's
-  select, record and write stages, the output drain's read pipeline) can drop, add or repeat one hit
-  or record word.
+* An upset in a pipeline flop of the data path (a read side's read and capture flags, a channel's
+  transport and skid registers and their count, the builder's select, record and write stages, the
+  output drain's read pipeline) can drop, add, repeat or overwrite one hit or record word. An upset
+  transport count can give the builder a transport register's old word, and a write strobe can write
+  the last record word again into either buffer.
+* An upset in a channel's copy of the current event or in its group select's event flags lasts one
+  cycle or one event. The channel can then take a hit for a crossing that is no longer current, which
+  is lost, or count a link or the whole channel complete early, so that the event loses the hits of
+  that link or channel that had not arrived yet.
+* An upset in the crossing or BCR count that a channel records at the end of a flush moves the point
+  before which events carry the channel's flushed flags. The channel reads it only while
+  ``flushed_valid_q`` is up, for about *L* + 8 crossings after each flush. Moved later, it makes events
+  after the flush lose the hits of the channel's four links, for up to 2\ :sup:`15` crossings.
+  Triplicating it would take about 1,700 cells for these rare windows.
+* An upset in a trigger's stamp, in a queue entry, in the queue's head register or in the builder's
+  copy of the current event (crossing, event number, dropped count, link enables) changes that one
+  event. It is then built for another crossing, or with other links, and its header shows what was
+  used.
+* The crossing tracker's flops in the core and each channel's copies of the crossing and the limits
+  are single, as are the launch flops ``crossing_gray_bunch`` and ``bcr_count_launch``. An upset gives
+  a wrong crossing or limit until the next crossing is accepted, or, while the tracker sleeps, until it
+  wakes. Meanwhile a few hits of each link can be discarded as expired, a marker can be rejected as
+  ahead with a link error, and the event being built can count links complete before their last hits
+  have arrived.
+* An upset in a read side's epoch register, or in the epoch or BCR count that a prefetch slot holds
+  beside its hit, shifts the crossing numbers of the hits behind it as a stored marker does (see the
+  last item), but no parity covers it. Shifted into the future, the head hit is newer than every
+  trigger and does not expire, so the link counts complete for every event and its later hits back up
+  behind it for up to 2\ :sup:`15` crossings, or, for an upset BCR count, until as many BCRs have
+  arrived as the count was moved ahead.
+* An upset in a receiver's word, disparity or error window flops, or in a write side's epoch, marker
+  and drop flags, changes or drops hits of that link up to its next marker, with a link error where the
+  receiver sees a bad character.
+* An upset in a monitoring counter, a status synchronizer, a sticky ``LINK_ERROR`` or ``LINK_OVERFLOW``
+  flag, a collar's BIST fail flag, a trigger-line report toggle, a link's error or overflow toggle or
+  the core's seen copy of either changes that count or status bit or sets that flag. A link's event
+  toggle also sets the link's error flag in the trailer of the event being built.
 * An upset in the SPI word while it waits to be executed, in the SPI slave or in the core, changes
-  that access, for example its address. An upset in the age count of a waiting BCR or ECR changes the
-  payload of that frame.
+  that access, for example its address or whether it writes, so that a read can become a write to
+  another register, ``CONTROL`` and ``CMD_ISSUE`` included. The word waits for a few core cycles after
+  its frame ends, and an upset of the shift register during the frame has the same effect as a wrong
+  bit on ``spi_mosi``. An upset in the age count of a waiting BCR or ECR changes the payload of that
+  frame.
+* An upset in a lane's serializer or held byte changes one character of that lane, an upset of its
+  disparity flop gives the receiver one disparity error, and an upset of ``sending`` while the lanes
+  are stopped sends one ``lane_clk`` pulse with ``lane_data`` low.
 * An upset in the BIST sequencer's command register or in a collar's command register outside a run
   is cleared at the next edge, and can disturb the one SRAM access of that cycle.
 * Two upset copies of the SPI request toggle between frames leave the vote different from the toggle
@@ -720,7 +771,12 @@ The following is not protected, and you should expect these effects.
   frame and the next in the same way. No frame is executed twice.
 * The settings transfer's acknowledge crosses into the core on one synchronizer. An upset of it while
   a word is sent can end the transfer before the bunch side loads the word, and the bunch copies then
-  keep the previous value until the next write to a setting.
+  keep the previous value until the next write to a setting. An upset in the settings word while it
+  crosses (the core's snapshot and the bunch side's stage, about 200 ns for each write) loads a wrong
+  value into the bunch copies, which keep it until the next write to a setting while the core copies
+  keep the written value. An upset of the synchronizer of ``settings_valid_bunch`` shows
+  ``SETTINGS_SYNCED`` at 0 for one cycle, which holds the builder's start for that cycle, and sends the
+  settings across again unchanged.
 * An upset in a stored epoch marker shifts the crossing numbers of the hits behind it, up to the
   link's next marker. Shifted into the past, they are discarded as expired. A marker shifted into the
   future would hold those hits at the prefetch head for up to 2\ :sup:`15` crossings (819 us), with the
@@ -1031,14 +1087,16 @@ input can change with nothing in any enable to announce it, or because they open
      - The three ``bist_mode`` synchronizers of the domain
      - 6
    * - bunch
-     - In each channel, the flush handshake's synchronizers (4) and the channel's activity flag (1)
-     - 15
+     - In each channel, the flush handshake's three synchronizers (12) and the channel's activity
+       flag (1)
+     - 39
    * - bunch
-     - The queue's flush handshake synchronizers (4) and activity flag (1)
-     - 5
+     - The queue's three flush handshake synchronizers (12) and activity flag (1)
+     - 13
    * - bunch
-     - The output crossing's flush handshake synchronizers (4) and write-pointer synchronizers (18)
-     - 22
+     - The output crossing's three flush handshake synchronizers (12) and write-pointer
+       synchronizers (18)
+     - 30
    * - bunch
      - The settings request synchronizer (2) and the three command request synchronizers (6)
      - 8
@@ -1050,15 +1108,15 @@ input can change with nothing in any enable to announce it, or because they open
        output unit and the BIST sequencer
      - 6
    * - core
-     - In each channel, the flush handshake's synchronizers (4) and the synchronizer of the channel's
-       activity flag (2)
-     - 18
+     - In each channel, the flush handshake's three synchronizers (12) and the synchronizer of the
+       channel's activity flag (2)
+     - 42
    * - core
-     - The queue's flush handshake synchronizers (4) and activity flag synchronizer (2)
-     - 6
+     - The queue's three flush handshake synchronizers (12) and activity flag synchronizer (2)
+     - 14
    * - core
-     - The output crossing's flush handshake synchronizers (4) and the lane state synchronizer (2)
-     - 6
+     - The output crossing's three flush handshake synchronizers (12) and the lane state synchronizer (2)
+     - 14
    * - core
      - The settings transfer synchronizer (4), the three SPI request toggle synchronizers (6) and the
        three command acknowledge synchronizers (6)
@@ -1067,11 +1125,12 @@ input can change with nothing in any enable to announce it, or because they open
      - The registers' 2-bit phase counter and the trigger-line status and toggle synchronizers
      - 8
 
-That is 227 bunch and 66 core flops. A few gates hang from the core trunk without a unit gate above
+That is 267 bunch and 106 core flops. A few gates hang from the core trunk without a unit gate above
 them, because an always-on flop opens them.
 
-* The three other flops on each side of each of the five flush handshakes, on a gate that is open only
-  while a request, an acknowledge or the flush is up.
+* The three copies of the request, acknowledge and flush flag on the core side of each of the five
+  flush handshakes, each on its own gate, which is open only while a request, an acknowledge or the
+  flush is up or the copies disagree.
 * The registers' status group, whose ``LINK_ALIGNED`` synchronizers are clocked on a gate that the
   phase counter opens in every fourth core cycle (24 flops).
 * The command encoder's three request copies in the core, each on its own gate (3 flops).
@@ -1085,7 +1144,7 @@ on that.
 
 Some synchronizers stay on the trunk although their inputs change rarely. The flush handshakes, the
 settings transfer, the command acknowledge and the lane state could run on the status group's
-every-fourth-cycle gate, which would save about 0.14 mW, but each handshake would then end up to three
+every-fourth-cycle gate, which would save about 0.35 mW, but each handshake would then end up to three
 cycles later and move the first cycle in which the ports accept a transfer after a reset. The output
 crossing's write-pointer synchronizers could run on a core activity flag, as the queue's do, which
 would save about 0.04 mW, but the flag needs two bunch cycles to cross and would delay the first lane
@@ -1243,9 +1302,9 @@ of each cell, and from the kit's typical Liberty.
 The core trunk runs from the test clock mux on the north edge down the spine east of the link FIFO
 columns, along each channel from its east end, and to the builder band, the output unit, the queue and
 the command encoder at the west ends of the middle and lower channels, and the north-east block, about
-10 mm with 30 buffers. It reaches 35 gates and 66 flops. The bunch trunk runs from the mid-west pad
+10 mm with 30 buffers. It reaches 45 gates and 106 flops. The bunch trunk runs from the mid-west pad
 along the middle channel to the east edge with taps into every channel, about 10 mm with 30 buffers
-and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 190) and 227 flops.
+and about 33 leaf drivers, and reaches the bunch units' gates at their taps (about 200) and 267 flops.
 
 .. list-table:: Budget (uW)
    :header-rows: 1
@@ -1291,13 +1350,13 @@ and about 33 leaf drivers, and reaches the bunch units' gates at their taps (abo
      - 51
      - 51
    * - Core always-on flops and handshakes
-     - 381
-     - 381
-     - 381
+     - 685
+     - 685
+     - 685
    * - Core trunk and gates on it
-     - 620
-     - 620
-     - 620
+     - 639
+     - 639
+     - 639
    * - Links, receiver and write side (12)
      - 3,750
      - 1,092
@@ -1319,42 +1378,48 @@ and about 33 leaf drivers, and reaches the bunch units' gates at their taps (abo
      - 0
      - 0
    * - Bunch always-on flops and handshakes
-     - 722
-     - 722
-     - 722
+     - 844
+     - 844
+     - 844
    * - Bunch trunk and gates on it
-     - 549
-     - 549
-     - 549
+     - 555
+     - 555
+     - 555
    * - Combinational logic, all units (signoff-1)
      - 2,149
      - 1,049
      - 622
    * - Total
-     - 16,326
-     - 7,356
-     - 3,056
+     - 16,777
+     - 7,807
+     - 3,507
    * - Ratio to full load
      - 100%
-     - 45.1%
-     - 18.7%
+     - 46.5%
+     - 20.9%
 
-Both targets are predicted to be missed, idle by 0.61 mW and partial by 0.83 mW. The idle column is
+Both targets are predicted to be missed, idle by 0.99 mW and partial by 1.10 mW. The idle column is
 floor, since nothing in it is clocked by data: the bunch and core always-on flops with their leaves
-(1.10 mW, of which 0.44 mW are the receivers' capture flops and shift registers), the combinational
-logic that the idle streams and the crossing counter move (0.62 mW), the core trunk (0.62 mW), the
-bunch trunk and the gates at its taps (0.55 mW), the crossing counter (0.11 mW) and the status group
-(0.05 mW). Partial load is that floor plus a quarter of the link traffic, and the crossing tracker and
-channel entry registers, which run whenever any link has words. Reaching 40% would need about 1.4 mW
-less of power that does not follow the traffic, which is nearly both trunks. No change of that size
-keeps the rewrite of an upset copy at the next edge and the wake latencies above.
+(1.53 mW, of which 0.44 mW are the receivers' capture flops and shift registers and 0.61 mW the
+synchronizers of the flush handshakes), the combinational logic that the idle streams and the crossing
+counter move (0.62 mW), the core trunk (0.64 mW), the bunch trunk and the gates at its taps (0.56 mW),
+the crossing counter (0.11 mW) and the status group (0.05 mW). Partial load is that floor plus a
+quarter of the link traffic, and the crossing tracker and channel entry registers, which run whenever
+any link has words. Reaching 40% would need about 1.8 mW less of power that does not follow the
+traffic, which is nearly both trunks. No change of that size keeps the rewrite of an upset copy at the
+next edge and the wake latencies above.
 
 Against the first version of this budget, the always-on flops carry their leaf trees (0.33 mW), the
 bunch units' gates stand on the bunch trunk (0.15 mW) and its repeaters are ``sg13g2_buf_16``
 (0.11 mW). The registered enable terms keep the read sides and the builder open in some cycles without
 a load (an estimated 0.15 mW at full load and 0.05 mW at partial). The split crossing counter saves
 0.07 mW, the shared ``bist_mode`` synchronizers 0.04 mW, and the core trunk's ``sg13g2_buf_4``
-repeaters 0.17 mW. The repeater sizes are the clock tree stage's to build.
+repeaters 0.17 mW. The triplicated request and acknowledge of the flush handshakes add 0.43 mW in every
+workload, since each copy has a synchronizer of its own on the trunk (see Triplication). A single
+synchronizer whose change must show in two samples in a row would cost about 0.1 mW, but it would add a
+cycle at each crossing of the handshake and end it about three bunch cycles later, past the eight
+periods of the slower clock that *Interface of roc_chip* gives. The repeater sizes are the clock tree
+stage's to build.
 
 The ratios depend on the size of the trees below the gates. Route-3's gated trees, with a
 sg13g2_buf_16 for every 3.3 flops, would raise full load by about 7.4 mW and bring the ratios to about
@@ -1495,7 +1560,7 @@ netlist, which must give the same results as before it.
   reset.
 * The scan shift simulation through every chain and the BIST simulation on the final netlist.
 * ``scripts/gated_flops.tcl`` on the final netlist, at least 90% (97.0% planned), with its list of
-  flops on the trunks matching the 273 of Always-on set.
+  flops on the trunks matching the flops of Always-on set.
 * The power script on the final netlist for the three workloads, split by clock tree position as under
   Figures of signoff-1, with the budget above as the reference.
 * The bunch clock script and the sign-off command's slew, fanout and capacitance checks for the tree
@@ -1706,7 +1771,7 @@ The core clock enters at the north edge and passes the test clock mux at its roo
 the mux down the spine east of the link FIFO columns, along each channel from its east end, and to the
 builder band, the output unit, the north-east block and the west ends of the middle and lower channels,
 where the queue's read side and the command encoder's request register sit. It reaches the 26 unit
-gates, the gates that always-on flops open and the 66 always-on flops, about 100 clock pins in all.
+gates, the gates that always-on flops open and the 106 always-on flops, about 150 clock pins in all.
 Register leaves are balanced within 0.5 ns at slow.
 
 Below a unit gate every path to a register leaf passes the same number of cell stages: a buffer, a
@@ -2285,17 +2350,17 @@ Triplicated state
 -----------------
 
 Every configuration register, state machine and pointer is triplicated. The pointers of the link FIFOs,
-the queue and the output crossing, and the command encoder's request and acknowledge, are three
-``roc_tmr_copy`` instances each, and every copy drives one synchronizer of a ``roc_sync_vote`` on the
-other side. The SPI slave's request toggle is three ``roc_tmr_copy`` instances as well
-(``g_request_toggle``), each on a ``roc_sync`` of its own in the core (``u_sync_copy0`` to
-``u_sync_copy2``), whose outputs the core compares instead of voting. Everything else is a
-``roc_tmr_reg``: the builder's state and buffer state, the output drain's state and address, the
-written flags of the queue and the output crossing, the lane encoder's state, the command encoder's
+the queue and the output crossing, the command encoder's request and acknowledge, and the two sides of
+each flush handshake are three ``roc_tmr_copy`` instances each, and every copy drives one synchronizer
+of a ``roc_sync_vote`` on the other side. The SPI slave's request toggle is three ``roc_tmr_copy``
+instances as well (``g_request_toggle``), each on a ``roc_sync`` of its own in the core
+(``u_sync_copy0`` to ``u_sync_copy2``), whose outputs the core compares instead of voting. Everything
+else is a ``roc_tmr_reg``: the builder's state and buffer state, the output drain's state and address,
+the written flags of the queue and the output crossing, the lane encoder's state, the command encoder's
 stage count, staged command, forward state and frame register, the crossing and event counters and the
-BCR count, the trigger decoder's phase, lock state and command pulses, the receivers' alignment state,
-the settings in both domains and their transfer state, the SPI slave's bit counter, record of the last
-toggle taken and request pulse, the registers' waiting access and command pulses, and the BIST
-sequencer's state and address. Hit data, records and the monitoring counters are not triplicated. The
-builder's state and the queue read pointer go from their copies through their voters and back in one
-core cycle.
+BCR count, the trigger decoder's phase, lock state and command pulses, the channels' flush flags, the
+receivers' alignment state, the settings in both domains and their transfer state, the SPI slave's bit
+counter, record of the last toggle taken and request pulse, the registers' waiting access and command
+pulses, and the BIST sequencer's state and address. Hit data, records and the monitoring counters are
+not triplicated. The builder's state and the queue read pointer go from their copies through their
+voters and back in one core cycle.
