@@ -45,7 +45,7 @@ run_test receiver --top-module link_receiver_tb $ROOT/tests/unit/link_encoder_pk
   $RTL/roc_tmr_reg.sv $RTL/roc_tmr_copy.sv -v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   -v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v
 run_test flush_handshake --top-module link_flush_handshake_tb $ROOT/tests/unit/link_flush_handshake_tb.sv \
-  $RTL/roc_flush_handshake.sv $RTL/roc_sync.sv $RTL/roc_clock_gate.sv -v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $RTL/roc_flush_handshake.sv $RTL/roc_sync.sv $RTL/roc_sync_vote.sv $RTL/roc_tmr_copy.sv $RTL/roc_clock_gate.sv -v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   -v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v
 run_test channel_depth2 --top-module link_channel_tb -GPREFETCH_DEPTH=2 $ROOT/tests/unit/link_encoder_pkg.sv \
   $ROOT/tests/unit/link_channel_tb.sv $CHANNEL_FILES
