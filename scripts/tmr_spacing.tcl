@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     set key "$head\[*\].u_copy"
   } elseif {[regexp {^(.*\.g_reset)\[([0-2])\]\.(u_[a-z]+_reset)([./].*)$} $name -> head copy unit tail]} {
     set key "$head\[*\].$unit"
-  } elseif {[regexp {^(.*)\.u_sync_copy([0-2])([./].*)$} $name -> head copy tail]} {
+  } elseif {[regexp {^(.*)[./]u_sync_copy([0-2])([./].*)$} $name -> head copy tail]} {
     set key "$head.u_sync_copy*"
   } else {
     continue

@@ -28,7 +28,7 @@ proc fence_new_cells {{reach 100.0} {fill_limit 0.9}} {
         set name [string map {\\ ""} [$member getName]]
         if {[regexp {^(.*\[[0-2]\]\.u_copy)[./]} $name -> path]
             || [regexp {^(.*\.g_reset\[[0-2]\]\.u_[a-z]+_reset)[./]} $name -> path]
-            || [regexp {^(.*\.u_sync_copy[0-2])[./]} $name -> path]} {
+            || [regexp {^(.*[./]u_sync_copy[0-2])[./]} $name -> path]} {
           dict set copy_groups $path $group
           regsub {copy([0-2])$|\[([0-2])\]([^\[]*)$} $path {*\3} triplet
           dict set triplets $triplet $group 1

@@ -36,6 +36,9 @@ expect_failure gated_flops "^FAIL gated_flops: 25.0% " \
 expect_failure tmr_spacing "^FAIL tmr_spacing: worst 4.00 um (u_core.u_builder.u_state" \
   SPACING_DB=$cases/tmr_spacing/close_copies.def $openroad scripts/tmr_spacing.tcl
 
+expect_failure tmr_spacing_synchronizers "^FAIL tmr_spacing: worst 4.00 um (u_core.u_queue.u_read_sync" \
+  SPACING_DB=$cases/tmr_spacing/close_synchronizers.def $openroad scripts/tmr_spacing.tcl
+
 expect_failure utilization "^FAIL utilization: 0.90% " \
   UTILIZATION_DB=$cases/utilization/sparse.def $openroad scripts/utilization.tcl
 

@@ -11,9 +11,9 @@ COMPONENTS 15 ;
 - u_core.u_builder.u_state.g_copy\[1\].u_copy/u_gate.u_cell sg13g2_slgcp_1 + PLACED ( 36960 23780 ) FS ;
 - u_core.u_builder.u_state.g_copy\[2\].u_copy/copy_q\[0\] sg13g2_dfrbpq_1 + PLACED ( 80000 20000 ) N ;
 - u_core.u_builder.u_state.g_copy\[2\].u_copy/u_gate.u_cell sg13g2_slgcp_1 + PLACED ( 80000 23780 ) FS ;
-- u_core.u_queue.u_read_sync.u_sync_copy0.stage1\[0\] sg13g2_dfrbpq_1 + PLACED ( 20000 100000 ) N ;
-- u_core.u_queue.u_read_sync.u_sync_copy1.stage1\[0\] sg13g2_dfrbpq_1 + PLACED ( 60000 100000 ) N ;
-- u_core.u_queue.u_read_sync.u_sync_copy2.stage1\[0\] sg13g2_dfrbpq_1 + PLACED ( 100000 100000 ) N ;
+- u_core.u_queue.u_read_sync/u_sync_copy0/stage1\[0\] sg13g2_dfrbpq_1 + PLACED ( 20000 100000 ) N ;
+- u_core.u_queue.u_read_sync/u_sync_copy1/stage1\[0\] sg13g2_dfrbpq_1 + PLACED ( 60000 100000 ) N ;
+- u_core.u_queue.u_read_sync/u_sync_copy2/stage1\[0\] sg13g2_dfrbpq_1 + PLACED ( 100000 100000 ) N ;
 - u_core.u_clocks.g_reset\[0\].u_core_reset/stage1 sg13g2_dfrbpq_1 + PLACED ( 20000 160000 ) N ;
 - u_core.u_clocks.g_reset\[1\].u_core_reset/stage1 sg13g2_dfrbpq_1 + PLACED ( 60000 160000 ) N ;
 - u_core.u_clocks.g_reset\[2\].u_core_reset/stage1 sg13g2_dfrbpq_1 + PLACED ( 100000 160000 ) N ;
