@@ -15,8 +15,9 @@ from the check of the trial that moved the core unit gates into an array at the 
 Findings K1 to K9 came from the check of the later changes to the trigger-line code and its lock, the
 BCR count, link completion and link enables for each event, the ``bist_mode`` synchronizers, resets at
 the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
-Their fixes are recommended and not yet in the specification, and no test covers them yet. The rest of
-these changes was worked through with the same kind of cases and gave no finding.
+The rest of these changes was worked through with the same kind of cases and gave no finding. For K1
+the Fix column gives what the design now does, and the test named under Covered by is still to be
+written. Where Covered by says open, the fix is recommended and no test covers the finding yet.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
 upset test, ``tests/unit`` holds the unit tests, and the spacing, scan shift and power scripts run
@@ -367,13 +368,16 @@ under ``make signoff``.
        from *B* + 6 crossings before the BCR. A link flush that ended before the BCR does not flag these
        events either.
      - high
-     - Stamp a TRIG that is decoded less than *L* crossings after a BCR with the previous count and with
-       its crossing counted on from the counter's value at that BCR, which the decoder keeps, and form
-       ``crossing_core`` - *L* - 8 the same way. Hits decoded before the BCR then meet their trigger and
-       the interface's window of *B* + 6 crossings stands. Without this change the interface must give
-       the window from *L* + 8 crossings before the BCR.
-     - open (a bench run with triggers decoded after a BCR for crossings up to *L* before it, with the
-       queue empty and holding)
+     - A TRIG decoded less than *L* crossings after a BCR is stamped with the previous count and its
+       crossing counted on from the counter's value at that BCR, which the decoder keeps triplicated
+       beside a window flag that closes when the counter reaches *L*. While ``crossing_core`` is below
+       *L* + 8, the builder forms the expiry limit with no trigger in the previous count, from its own
+       triplicated copy of the last crossing accepted before the BCR. That copy is at most two crossings
+       early, which only keeps hits longer, and after a sleep it is marked unknown and the limit goes
+       two counts back. Hits decoded before the BCR meet their triggers, and only hits in flight at the
+       BCR fall in the interface's window of *B* + 6 crossings. The interface asks for BCRs at least
+       *L* + 8 crossings apart and states what a closer second BCR does.
+     - bench run ``bcr_trigger_early``
    * - K2
      - ``bcr_count_launch`` is one copy, and it is neither in the always-on set nor in the idle set, so
        it is not reloaded between BCRs. An upset holds until the next BCR, and the core accepts it,

@@ -212,17 +212,18 @@ first character of every hit is decoded within 255 crossings of its own crossing
 configuration rule below guarantees.
 
 Each BCR starts a new numbering. The chip counts BCRs modulo 8 (the BCR count, 0 after a bunch reset)
-and tags every hit and every trigger with the count at the moment it is stamped: a hit when its first
-character is decoded, a trigger when its TRIG frame is decoded. A hit matches a trigger only when both
-carry the same count. Across counts, every crossing of the older count is older than every crossing of
-the newer one, whatever their numbers. This order holds while no hit or trigger is held in the chip
-through more than three later BCRs. A hit that no trigger asks for is held for at most *L* + 8
-crossings, and a trigger until the builder takes it, so at most three BCRs may come within *L* + 8
-crossings, and each event must be finished, its trailer written, before the fourth BCR after its
-TRIG frame. Otherwise a hit
-of a later count can be discarded as expired, or an older hit can make its link complete for later
-events and hold back the hits behind it. Hit expiry gives what a BCR does to the hits and triggers held
-at that moment.
+and tags every hit and every trigger with a count. A hit takes the count at the moment its first
+character is decoded. A trigger takes the count of its trigger crossing, which is the count at the
+moment its TRIG frame is decoded, or the count before the last BCR when the trigger crossing lies
+before that BCR (see Trigger line). A hit matches a trigger only when both carry the same count. Across
+counts, every crossing of the older count is older than every crossing of the newer one, whatever their
+numbers. This order holds while no hit or trigger is held in the chip through more than three later
+BCRs. A hit that no trigger asks for is held for at most *L* + 8 crossings after its crossing, or
+after the next BCR if one comes in that time (see Hit expiry), and a trigger until the builder takes
+it. At most three BCRs may therefore come within *L* + 8 crossings, and each event must be finished,
+its trailer written, before the fourth BCR after its trigger crossing. Otherwise a hit of a later count
+can be discarded as expired, or an older hit can make its link complete for later events and hold back
+the hits behind it. Hit expiry gives what a BCR does to the hits and triggers held at that moment.
 
 Before a hit whose upper eight crossing bits or BCR count differ from those of the last marker that the
 link wrote, and before the first hit after alignment is gained or the FIFO is flushed, the receiver
@@ -281,19 +282,29 @@ minus *L* minus 8. The margin of 8 crossings covers trigger decoding and the syn
 queue pointer, so a hit is never discarded just before its trigger becomes visible in the core.
 Discarded hits count in ``EXPIRED_HIT_COUNT``.
 
+In the *L* + 8 crossings after a BCR that limit lies before the BCR. It then takes the count before the
+BCR and is counted on from the crossing that the BCR cleared, in the same way as the trigger crossing
+(see Trigger line). The chip counts it from its own copy of the counter, which can lag by up to two
+crossings at the BCR, and after a BCR that comes while the chip holds no hit and no trigger it keeps
+every hit of the count before the BCR until those *L* + 8 crossings have passed. A hit of the count
+before the BCR can therefore be discarded later than the limit says, never earlier.
+
 These comparisons take the BCR count first (see Crossing numbers), so a BCR, which may come at any
 time in running, has the following effects, whatever the counter read when it came:
 
 * A hit whose first character was decoded before the BCR keeps the old count. It is written into the
-  record of a trigger decoded before the BCR, also when the builder takes that trigger after the BCR,
-  and it is discarded as expired as soon as no trigger of its count is being built or pending. It never
-  matches a trigger decoded after the BCR and never makes a link complete for one.
-* A trigger decoded after the BCR carries the new count, also when its trigger crossing lies before the
-  BCR (a TRIG in the frame after the BCR has the trigger crossing 4 - *L*, modulo 2^16).
+  record of a trigger for its crossing that was decoded before the BCR, also when the builder takes
+  that trigger after the BCR, and into the record of a trigger for its crossing that is decoded in the
+  *L* crossings after the BCR. With no trigger being built or pending, it is discarded by the limit
+  above. It never matches a trigger for a crossing after the BCR and never makes a link complete for
+  one.
+* A trigger decoded after the BCR carries the new count when its trigger crossing is at or after the
+  BCR. When its trigger crossing lies before the BCR, that is when its TRIG frame is decoded less than
+  *L* crossings after the BCR, it carries the old count and its crossing's number in the old count.
 * A hit in flight at the BCR, whose first character is decoded after it, is extended against the
   cleared counter and takes the new count. If its front end stamped it after clearing its own counter,
-  it gets its own crossing's number in the new count and matches the triggers for that crossing that
-  are decoded after the BCR. If the front end stamped it before clearing its counter, the stamp counts
+  it gets its own crossing's number in the new count and matches the triggers for that crossing. If
+  the front end stamped it before clearing its counter, the stamp counts
   from the old origin, and the hit gets the most recent crossing of the new count whose low eight bits
   equal the stamp. That is its own crossing only when the counter read 255 modulo 256 at the BCR. It is
   written into the record of a trigger for the crossing that it was given, if one comes, and is
@@ -305,6 +316,12 @@ stamped before the clear can therefore arrive until *B* crossings after the last
 its counter, and the records of triggers for crossings from *B* + 6 crossings before the BCR to that
 point can hold hits of other crossings or miss some of their own. Send a BCR while the front ends are
 idle, or disregard those records.
+
+The chip keeps the point of the last BCR only, so send BCRs at least *L* + 8 crossings apart. When a
+second BCR comes less than *L* + 8 crossings after the first, a trigger for a crossing before the first
+BCR carries the count between the two BCRs if its TRIG frame is decoded after the second, and its record
+holds no hit decoded before the first BCR. A trigger for such a crossing whose TRIG frame is decoded in
+the 8 crossings before the second BCR can miss some of those hits too.
 
 Trigger line
 ============
@@ -346,10 +363,15 @@ corrected TRIG or BCR, so such a lock drops after at most eight IDLE frames in a
 decoded until then are wrong.
 
 Crossing *n* is the bunch period that begins with the rising edge at which the crossing counter takes
-the value *n*. A TRIG frame whose last bit is sampled at the edge that begins crossing *n* has the
-trigger crossing *n* - *L*, modulo 2^16. Its event number is the 16-bit event counter, which counts
-every TRIG frame, dropped or not. The first TRIG after a bunch reset or an ECR has event number 0. A
-BCR whose last bit is sampled at the edge that begins crossing *n* is followed by crossing 0.
+the value *n*. A BCR whose last bit is sampled at the edge that begins crossing *p* is followed by
+crossing 0. A TRIG frame whose last bit is sampled at the edge that begins crossing *n* has the trigger
+crossing *n* - *L*, modulo 2^16, with the BCR count of crossing *n*. The exception is a TRIG frame
+decoded less than *L* crossings after a BCR, whose crossing *n* of the new count is less than *L*. Its
+trigger crossing lies before the BCR, so it carries the BCR count before the BCR and the trigger
+crossing *p* + 1 + *n* - *L*, modulo 2^16, which is the number that the crossing had in that count. A
+TRIG frame decoded before the first BCR after a bunch reset has the trigger crossing *n* - *L* with
+count 0. Its event number is the 16-bit event counter, which counts every TRIG frame, dropped or not.
+The first TRIG after a bunch reset or an ECR has event number 0.
 
 Pending-event queue
 -------------------
@@ -834,11 +856,19 @@ Requests that meet
        ``CMD_ISSUE[15]`` falls when that frame ends. A command already taken is dropped, and
        ``CMD_ISSUE[15]`` falls a few core cycles after ``bunch_rst_n`` falls.
    * - BCR and TRIG in consecutive frames
-     - The TRIG's trigger crossing is 4 - *L*, modulo 2^16. It carries the new BCR count, so no hit
-       received before the BCR is written into its record (see Hit expiry).
+     - The TRIG carries the BCR count before the BCR and the trigger crossing *p* + 5 - *L*, modulo
+       2^16, where the BCR's last bit was sampled at the edge that begins crossing *p*. Its record holds
+       the hits of that crossing whose first character was decoded before the BCR (see Hit expiry).
+   * - TRIG decoded less than *L* crossings after a BCR
+     - The trigger crossing lies before the BCR. The trigger carries the BCR count before the BCR and
+       its crossing's number in that count (see Trigger line), and its record holds the hits of that
+       crossing decoded before the BCR and no hit decoded after it.
    * - BCR while triggers wait in the queue or an event is being built
      - Those triggers keep the old BCR count. Their records hold their hits received before the BCR,
        and no hit of the new count.
+   * - Second BCR less than *L* + 8 crossings after a BCR
+     - Triggers for crossings before the first BCR whose TRIG frames are decoded after the second, or
+       in the 8 crossings before it, can miss the hits decoded before the first BCR (see Hit expiry).
    * - ``LINK_ENABLE`` write while an event is being built
      - The event keeps the value that the builder read when it took the trigger. The new value applies
        from the first event that the builder starts after the write has been executed, a few core

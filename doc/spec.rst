@@ -492,12 +492,26 @@ hit's stamp. Markers never reach the builder.
 A BCR clears the counter at any value, so after it the numbers of hits and triggers no longer compare
 with those from before it. The trigger decoder therefore counts BCRs modulo 8 (``bcr_count_bunch``,
 triplicated), every epoch marker carries the count beside its epoch, with a parity bit over both, and
-every queue entry carries the count at its TRIG frame. A crossing is then compared together with its
+every queue entry carries the count of its trigger crossing. A crossing is then compared together with its
 count: within one count modulo 2^16, and across counts by the count alone, modulo 8, an older count
 being 1 to 4 behind. A hit held in a FIFO at a BCR thus expires as soon as no trigger of its count is
 pending, and never counts as newer than the crossing of a later trigger, whatever the counter read at
 the BCR. Triggers still pending at the BCR keep their count and their hits. The order holds while nothing is held through more than three later BCRs (*Interface of roc_chip*, Crossing
 numbers). The three bits of the count and the parity bit fill the four spare bits of the marker.
+
+A TRIG decoded less than *L* crossings after a BCR asks for a crossing before it, in the previous
+count. The decoder keeps, triplicated like the counter, the previous count's number of the first
+crossing after the BCR (``previous_base``, the counter's value at the BCR plus one) and a window flag
+(``previous_window``) that the BCR sets and the counter clears when it reaches *L*. While the flag is
+set and the counter is below *L*, a TRIG is stamped with the previous count and the crossing
+``previous_base`` + counter - *L*, which is the number that the crossing had before the BCR. The hits
+decoded before the BCR then meet their triggers, and only the hits in flight at the BCR fall in the
+window that *Interface of roc_chip*, Hit expiry, gives. Because the flag closes at *L*, a counter that
+wraps after 2^16 crossings without a BCR stamps its triggers in the current count. The decoder keeps
+the point of the last BCR only. After a second BCR within *L* crossings of the first, a trigger for a
+crossing before the first BCR is stamped in the count between the two, with a number before its
+crossing 0, and matches no hit decoded before the first BCR. The interface therefore asks for BCRs at
+least *L* + 8 crossings apart.
 
 A marker written on a timer, every 128 crossings and after realignment, does not work. After a quiet
 period the timer fires only once a hit has been written, so the marker follows the hit that needs it
@@ -546,6 +560,22 @@ A read side discards a hit, without showing it to the builder, when its crossing
 crossing of the oldest pending trigger, or with neither the value ``crossing_core`` - *L* - 8. Each
 carries its BCR count (``expire_bcr_count``), and the comparison takes the count first (see Crossing
 numbers).
+
+While ``crossing_core`` is below *L* + 8, the third value lies before crossing 0 and is formed in the
+previous count, as the decoder forms the trigger crossing: ``bcr_count_core`` - 1 with
+``previous_base`` + ``crossing_core`` - *L* - 8. The builder keeps its own ``previous_base``
+(triplicated, ``u_previous``), loaded when an accepted value changes the BCR count, as the last crossing
+accepted before the change plus one. While the crossing tracker runs it accepts every crossing, so that
+value is at most one or two crossings behind the decoder's, and the limit is at most that much older.
+A value late by a crossing or two only keeps hits longer, which is the safe direction. At the first
+accept after a sleep, the last accepted crossing can be any number of crossings old, so the builder
+marks its value unknown (``previous_known`` low, loaded from ``crossing_fresh``) and takes the limit two
+counts back instead (``bcr_count_core`` - 2), which keeps every hit of the current and the previous
+count until ``crossing_core`` reaches *L* + 8. The rule holds whenever ``crossing_core`` is below
+*L* + 8, also after a core reset and after the counter wraps, and there too it can only keep hits
+longer. The horizon needs no such rule. It passes every crossing of the previous count at the BCR, which
+is safe, because by the configuration rule every hit of a trigger crossing that was decoded before the
+BCR is in its FIFO before the builder takes the trigger.
 
 The margin of 8 crossings covers the path of a trigger from its last bit to the core. Decoding and the
 queue write take two crossings, and the queue's activity flag, the pointer synchronizer that it
@@ -2054,7 +2084,8 @@ channel:
 * ``crossing_core[15:0]``, from which the channel takes the crossing at which its flush ended
 * ``horizon[15:0]`` = ``crossing_core`` - ``bound_core`` - 24
 * ``expire_limit[15:0]`` = the current event's crossing while one is being built, else the queue head's
-  crossing when the queue is not empty, else ``crossing_core`` - ``latency_core`` - 8
+  crossing when the queue is not empty, else ``crossing_core`` - ``latency_core`` - 8, formed in the
+  previous count while ``crossing_core`` is below ``latency_core`` + 8 (see Hit expiry)
 * ``current_valid`` and ``current_crossing[15:0]``, the event being built
 * ``bcr_count_core[2:0]``, ``horizon_bcr_count[2:0]``, ``expire_bcr_count[2:0]`` and
   ``current_bcr_count[2:0]``, the BCR counts of the four crossings above
@@ -2274,8 +2305,8 @@ the queue and the output crossing, and the command encoder's request and acknowl
 other side. Everything else is a ``roc_tmr_reg``: the builder's state and buffer state, the output
 drain's state and address, the written flags of the queue and the output crossing, the lane encoder's
 state, the command encoder's stage count, staged command, forward state and frame register, the
-crossing and event counters and the BCR count, the trigger decoder's phase, lock state and command
-pulses, the receivers' alignment state, the settings in both domains and their transfer state, the SPI
+crossing and event counters and the BCR count, the trigger decoder's phase, lock state, command
+pulses and previous-count base, the builder's previous-count base, the receivers' alignment state, the settings in both domains and their transfer state, the SPI
 slave's bit counter, request toggle and request pulse, the registers' waiting access and command
 pulses, and the BIST sequencer's state and address. Hit data, records and the monitoring counters are
 not triplicated. The builder's state and the queue read pointer go from their copies through their

@@ -288,10 +288,12 @@ module roc_event_builder (
   logic [1:0] settle_count;
   logic       tracker_enable;
   logic       clk_tracker;
+  logic       previous_disagree;
 
   assign crossing_wanted = (|channel_attention) || queue_activity || (|channel_view_awake) || current_valid ||
                            queue_valid;
-  assign tracker_enable  = crossing_wanted || crossing_fresh || wake_count != 2'd0 || settle_count != 2'd0;
+  assign tracker_enable  = crossing_wanted || crossing_fresh || wake_count != 2'd0 || settle_count != 2'd0 ||
+                           previous_disagree;
 
   roc_clock_gate u_tracker_gate (
     .clk         (clk_core_root),
@@ -430,13 +432,46 @@ module roc_event_builder (
 
   assign horizon_next = {bcr_count_core, crossing_core - {8'd0, bound_local} - RECEIVE_LATENCY};
 
+  // Keep the previous count's number of the first crossing after a BCR
+  // While crossing_core is below L + 8 the limit with no trigger lies before the BCR, so it takes
+  // the previous count and counts on from the last crossing accepted before the BCR. That crossing
+  // is at most two behind the counter's last one, which only makes the limit older. After a sleep
+  // it can be far behind, so it is marked unknown, and the limit then goes two counts back, which
+  // keeps every hit of the previous count until crossing_core reaches L + 8.
+  logic        count_change;
+  logic        previous_known;
+  logic [15:0] previous_base;
+  logic [16:0] expire_difference;
+  logic        expire_previous;
+
+  assign count_change = crossing_accept && crossing_candidate[18:16] != bcr_count_core;
+
+  roc_tmr_reg #(
+    .WIDTH (17)
+  ) u_previous (
+    .clk         (clk_tracker),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .update      (count_change),
+    .next_value  ({crossing_fresh, crossing_core + 16'd1}),
+    .value       ({previous_known, previous_base}),
+    .disagree    (previous_disagree)
+  );
+
+  assign expire_difference = {1'b0, crossing_core} - {7'd0, latency_local} - {1'b0, EXPIRE_MARGIN};
+  assign expire_previous = expire_difference[16];
+
   always_comb begin
     if (current_valid) begin
       expire_next = {current_bcr_count, current_crossing};
     end else if (queue_valid) begin
       expire_next = {queue_bcr_count, queue_crossing};
+    end else if (expire_previous && previous_known) begin
+      expire_next = {bcr_count_core - 3'd1, previous_base + expire_difference[15:0]};
+    end else if (expire_previous) begin
+      expire_next = {bcr_count_core - 3'd2, expire_difference[15:0]};
     end else begin
-      expire_next = {bcr_count_core, crossing_core - {6'd0, latency_local} - EXPIRE_MARGIN};
+      expire_next = {bcr_count_core, expire_difference[15:0]};
     end
   end
 

@@ -174,9 +174,11 @@ module roc_trigger_decoder (
   assign command_error = decode && !frame_near;
 
   // Count crossings and clear on BCR
+  logic [15:0] crossing_step;
   logic [15:0] crossing_next;
 
-  assign crossing_next = command_bcr ? 16'd0 : crossing_bunch + 16'd1;
+  assign crossing_step = crossing_bunch + 16'd1;
+  assign crossing_next = command_bcr ? 16'd0 : crossing_step;
 
   // Keep the high byte in copies of its own, which load only when it changes, so that their gates
   // stay closed in 255 of 256 crossings
@@ -234,6 +236,32 @@ module roc_trigger_decoder (
       bcr_count_launch    <= bcr_count_next;
     end
   end
+
+  // Keep the previous count's number of the crossing after a BCR
+  // A TRIG decoded less than L crossings after a BCR asks for a crossing before it, so its stamp
+  // takes the previous count and counts on from the crossing that the BCR cleared. The window
+  // closes once the counter reaches L, long before the counter could wrap.
+  logic        previous_window;
+  logic [15:0] previous_base;
+  logic [16:0] stamp_difference;
+  logic        stamp_previous;
+  logic        previous_update;
+
+  assign stamp_difference = {1'b0, crossing_bunch} - {7'd0, latency_bunch};
+  assign stamp_previous = previous_window && stamp_difference[16];
+  assign previous_update = command_bcr || (previous_window && !stamp_difference[16]);
+
+  roc_tmr_reg #(
+    .WIDTH (17)
+  ) u_previous (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (previous_update),
+    .next_value  (command_bcr ? {1'b1, crossing_step} : {1'b0, previous_base}),
+    .value       ({previous_window, previous_base}),
+    .disagree    ()
+  );
 
   // Count events and clear on ECR
   logic [15:0] event_number;
@@ -295,9 +323,9 @@ module roc_trigger_decoder (
       trigger_event     <= '0;
       trigger_bcr_count <= '0;
     end else begin
-      trigger_crossing  <= crossing_bunch - {6'd0, latency_bunch};
+      trigger_crossing  <= stamp_previous ? previous_base + stamp_difference[15:0] : stamp_difference[15:0];
       trigger_event     <= event_number;
-      trigger_bcr_count <= bcr_count_bunch;
+      trigger_bcr_count <= stamp_previous ? bcr_count_bunch - 3'd1 : bcr_count_bunch;
     end
   end
 
