@@ -16,7 +16,7 @@ Findings K1 to K9 came from the check of the later changes to the trigger-line c
 BCR count, link completion and link enables for each event, the ``bist_mode`` synchronizers, resets at
 the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
 The rest of these changes was worked through with the same kind of cases and gave no finding. For K1
-the Fix column gives what the design now does, and the test named under Covered by is still to be
+and K2 the Fix column gives what the design now does, and the test named under Covered by is still to be
 written. Where Covered by says open, the fix is recommended and no test covers the finding yet.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
@@ -388,12 +388,12 @@ under ``make signoff``.
        enabled link, and markers of count 2 are rejected as two ahead. One strike stops the chip's data
        until the next BCR.
      - high
-     - Reload ``bcr_count_launch`` from the voted count in every crossing, beside the Gray copy (three
-       flops more in the always-on set), so that an upset lasts one crossing, or send three copies on
-       three synchronizers and vote them as for the pointers. List the effect of a one-crossing upset
-       of the Gray copy or the count copy among the unprotected effects.
-     - open (``tests/upset`` striking ``bcr_count_launch`` with the queue empty and with an event
-       pending)
+     - The three copies of the BCR count stand alone (``g_bcr_count``) and cross as the pointers do,
+       each on its own two-flop synchronizer (``u_bcr_count_sync``), voted in the builder and still
+       accepted with the Gray counter only after two equal samples of the whole value. One upset flop on
+       either side shows no wrong count. The single launch flop is gone. The Gray copy of the counter
+       stays single, and the specification lists what an upset in it can do (Triplication).
+     - ``tests/upset`` (bcr_count copies)
    * - K3
      - ``forward_bcr`` is one flop. An upset of it sends a BCR frame on both command lines, and the front
        ends clear their crossing counters while the chip's counter runs on. Every later hit is then

@@ -270,8 +270,9 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
        counting, until the settings are restored after a core reset. A bunch reset clears the trigger
        decoder's toggles, which can count one corrected or uncorrectable frame.
    * - Crossing counter and BCR count to the core
-     - Gray-coded copy of the counter and a copy of the BCR count, one two-flop synchronizer, and a value
-       is accepted only after two equal samples in a row (``crossing_core``, ``bcr_count_core``)
+     - Gray-coded copy of the counter on one two-flop synchronizer, and the three copies of the BCR count,
+       each on its own two-flop synchronizer, voted bitwise (``roc_sync_vote``). The whole value is
+       accepted only after two equal samples in a row (``crossing_core``, ``bcr_count_core``).
    * - ``bist_mode`` pad
      - Three two-flop synchronizers in each domain that uses it, voted bitwise (``roc_sync_vote``). Every
        unit of the domain takes the voted copy, and no other flop or gate takes the pad.
@@ -287,10 +288,13 @@ only when the synchronizer has shown the same value in two consecutive core cycl
 settle within 8 ns of its bunch edge and then hold for the rest of the bunch period, at least 17 ns,
 which takes in at least two core edges, so every value is accepted (see Clocks and modes for the
 clock tolerance that this allows). ``crossing_core`` then lags the bunch counter by up to five core
-cycles, which is up to two crossings in its value. The BCR count
-changes at the same bunch edge as the counter clears, from its own launch flop
-(``bcr_count_launch``), and is synchronized and accepted with the counter as one value, so
-``crossing_core`` and ``bcr_count_core`` always change together.
+cycles, which is up to two crossings in its value. The BCR count changes at the same bunch edge as the
+counter clears. Its three copies (``g_bcr_count``) stand alone like the pointer copies, and each drives
+its own synchronizer in the builder (``u_bcr_count_sync``). The vote of the three is sampled and
+accepted with the counter as one value, so ``crossing_core`` and ``bcr_count_core`` always change
+together, and one upset flop on either side never shows a wrong count. A wrong count, even for one
+crossing, would make every hit look older or newer than the expiry limit and the horizon. The Gray
+copy of the counter stays single (see Triplication for what an upset in it can do).
 
 The pointers of the link FIFOs, the queue and the output crossing are each triplicated as three
 ``roc_tmr_copy`` instances without a ``roc_tmr_reg`` around them. Every copy drives its own two-flop
@@ -675,8 +679,8 @@ tests of triplicated registers that correct themselves show corrected flips at a
 HCCStar ASICs for ITk strip upgrade*, sections 5 and 6).
 
 Every triplicated register is a ``roc_tmr_reg`` with three ``roc_tmr_copy`` instances, except the
-pointers of the link FIFOs, the queue and the output crossing, whose three copies stand alone and cross
-on three synchronizers each (see Crossings). Each copy has its own voter and its own clock gate, and
+pointers of the link FIFOs, the queue and the output crossing and the BCR count, whose three copies
+stand alone and cross on three synchronizers each (see Crossings). Each copy has its own voter and its own clock gate, and
 loads the next value on an update and its own vote otherwise. Its gate opens on the update or on any
 disagreement between the three copies. In the core tree the three gates hang side by side from the
 gate of the unit that holds the register, and that gate is open whenever any copy in the unit
@@ -693,7 +697,8 @@ since the encoder's core side has one reset. A strike on that synchronizer can l
 not yet confirmed, but never sends one. Untriplicated logic takes reset 0, so a strike on that synchronizer loses the data in
 flight in its domain but leaves the triplicated state intact.
 
-The three copies of each register, their three gates, the three synchronizers of each voted pointer and
+The three copies of each register, their three gates, the three synchronizers of each voted pointer or
+count and
 the three reset synchronizers of a domain are placed at least 15 um apart, edge to edge, which the RD53B
 slide above uses for the same purpose. The copies, gates and voters are kept as separate cells through
 synthesis. After global placement each copy is fenced in a box of its own, sized for the copy at the
@@ -723,6 +728,20 @@ The following is not protected, and you should expect these effects.
   that update, all three copies alike, as a transient in the next-state logic does. At a pop the
   builder and the queue's read side then disagree about the queue head, and one trigger is lost or
   built twice.
+* An upset in the Gray copy of the crossing counter (``crossing_gray_bunch``), which is single, lasts
+  until the next bunch edge, and the builder can accept it as ``crossing_core`` for about one crossing.
+  An upset of Gray bit *k* moves the value by up to 2\ :sup:`k+1` - 1 crossings. A value that reads
+  newer moves the expiry limit with no trigger forward, so hits that wait at the prefetch heads for
+  triggers not yet in the core are discarded as expired, one a core cycle for each link, and while
+  ``crossing_core`` is below *L* + 8 after a BCR the limit can go over to the new count and discard
+  the hits of the previous count at the heads in the same way. A horizon that reads newer has no effect
+  while the configuration rule holds, because it has passed the crossing of every trigger that the
+  builder takes. A value whose upper eight bits read lower makes a read side reject a valid marker that
+  it reads in that crossing, report a link error and discard most of the hits behind it as
+  expired. A flush that ends in that crossing takes the wrong crossing for its flushed flags, and an
+  upset in the last crossing before a BCR shifts the builder's ``previous_base``, and with it the limit
+  in the previous count, for the *L* + 8 crossings after the BCR. A value that reads older otherwise
+  only keeps hits longer.
 * An upset in a stored hit changes that hit only.
 * An upset in a pipeline flop of the data path (a read side's read and capture flags, the builder's
   select, record and write stages, the output drain's read pipeline) can drop, add or repeat one hit
@@ -2077,8 +2096,9 @@ Crossing counter and current event
 
 ``u_trigger`` owns the 16-bit crossing counter ``crossing_bunch[15:0]`` and the BCR count
 ``bcr_count_bunch[2:0]`` (both triplicated) and sends them to every channel's receivers. It also keeps
-the Gray-coded copy ``crossing_gray_bunch[15:0]`` and the copy ``bcr_count_launch[2:0]``, which
-``u_builder`` synchronizes into the core domain as ``crossing_core[15:0]`` and ``bcr_count_core[2:0]``. ``u_builder`` sends to every
+the Gray-coded copy ``crossing_gray_bunch[15:0]`` and sends the three copies of the BCR count
+(``bcr_count_copy[2:0][2:0]``), which ``u_builder`` synchronizes into the core domain as
+``crossing_core[15:0]`` and ``bcr_count_core[2:0]``. ``u_builder`` sends to every
 channel:
 
 * ``crossing_core[15:0]``, from which the channel takes the crossing at which its flush ended
@@ -2300,12 +2320,13 @@ Triplicated state
 -----------------
 
 Every configuration register, state machine and pointer is triplicated. The pointers of the link FIFOs,
-the queue and the output crossing, and the command encoder's request and acknowledge, are three
+the queue and the output crossing, the BCR count, and the command encoder's request and acknowledge,
+are three
 ``roc_tmr_copy`` instances each, and every copy drives one synchronizer of a ``roc_sync_vote`` on the
 other side. Everything else is a ``roc_tmr_reg``: the builder's state and buffer state, the output
 drain's state and address, the written flags of the queue and the output crossing, the lane encoder's
 state, the command encoder's stage count, staged command, forward state and frame register, the
-crossing and event counters and the BCR count, the trigger decoder's phase, lock state, command
+crossing and event counters, the trigger decoder's phase, lock state, command
 pulses and previous-count base, the builder's previous-count base, the receivers' alignment state, the settings in both domains and their transfer state, the SPI
 slave's bit counter, request toggle and request pulse, the registers' waiting access and command
 pulses, and the BIST sequencer's state and address. Hit data, records and the monitoring counters are

@@ -75,7 +75,7 @@ module roc_core #(
   logic [15:0] crossing_bunch;
   logic [15:0] crossing_gray_bunch;
   logic [2:0]  bcr_count_bunch;
-  logic [2:0]  bcr_count_launch;
+  logic [2:0][2:0] bcr_count_copy;
   logic [15:0] crossing_core;
   logic [2:0]  bcr_count_core;
   logic [15:0] horizon;
@@ -235,7 +235,7 @@ module roc_core #(
     .crossing_bunch           (crossing_bunch),
     .crossing_gray_bunch      (crossing_gray_bunch),
     .bcr_count_bunch          (bcr_count_bunch),
-    .bcr_count_launch         (bcr_count_launch),
+    .bcr_count_copy           (bcr_count_copy),
     .trigger_valid            (trigger_valid),
     .trigger_crossing         (trigger_crossing),
     .trigger_event            (trigger_event),
@@ -297,7 +297,7 @@ module roc_core #(
     .settings_synced       (settings_synced),
     .counter_clear         (counter_clear),
     .crossing_gray_bunch   (crossing_gray_bunch),
-    .bcr_count_launch      (bcr_count_launch),
+    .bcr_count_copy        (bcr_count_copy),
     .crossing_core         (crossing_core),
     .bcr_count_core        (bcr_count_core),
     .horizon               (horizon),

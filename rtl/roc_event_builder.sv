@@ -14,7 +14,7 @@ module roc_event_builder (
   input  logic             counter_clear,
 
   input  logic [15:0]      crossing_gray_bunch,
-  input  logic [2:0]       bcr_count_launch,
+  input  logic [2:0][2:0]  bcr_count_copy,
   output logic [15:0]      crossing_core,
   output logic [2:0]       bcr_count_core,
   output logic [15:0]      horizon,
@@ -303,6 +303,9 @@ module roc_event_builder (
   );
 
   // Synchronize the crossing counter with its BCR count
+  // Each copy of the count has its own synchronizer and the three are voted, so that one upset flop
+  // on either side never shows a wrong count. The Gray copy stays single, and an upset in it lasts
+  // one crossing.
   logic [18:0] crossing_sync;
   logic [18:0] crossing_candidate;
   logic        candidate_fresh;
@@ -314,12 +317,23 @@ module roc_event_builder (
   logic        clk_crossing;
 
   roc_sync #(
-    .WIDTH (19)
+    .WIDTH (16)
   ) u_crossing_sync (
     .clk      (clk_tracker),
     .rst_n    (core_rst_n[0]),
-    .async_in ({bcr_count_launch, crossing_gray_bunch}),
-    .sync_out (crossing_sync)
+    .async_in (crossing_gray_bunch),
+    .sync_out (crossing_sync[15:0])
+  );
+
+  roc_sync_vote #(
+    .WIDTH (3)
+  ) u_bcr_count_sync (
+    .clk      (clk_tracker),
+    .rst_n    (core_rst_n[0]),
+    .async_a  (bcr_count_copy[0]),
+    .async_b  (bcr_count_copy[1]),
+    .async_c  (bcr_count_copy[2]),
+    .sync_out (crossing_sync[18:16])
   );
 
   // A BCR moves many Gray bits and the BCR count at once, so take a value only after two equal

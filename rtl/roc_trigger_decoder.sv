@@ -11,7 +11,7 @@ module roc_trigger_decoder (
   output logic [15:0] crossing_bunch,
   output logic [15:0] crossing_gray_bunch,
   output logic [2:0]  bcr_count_bunch,
-  output logic [2:0]  bcr_count_launch,
+  output logic [2:0][2:0] bcr_count_copy,
 
   output logic        trigger_valid,
   output logic [15:0] trigger_crossing,
@@ -209,31 +209,36 @@ module roc_trigger_decoder (
   // Count BCRs modulo 8
   // Each BCR starts a new numbering of the crossings. Hits and triggers carry the count of the
   // numbering in which they were stamped, so that no comparison mixes two numberings.
-  logic [2:0] bcr_count_next;
+  // The three copies stand alone, because each copy crosses to the core on a synchronizer of its
+  // own, as the pointers do. They load at the same edge as the Gray copy below, so the core's two
+  // equal samples take the count and the counter together.
+  logic [2:0] bcr_count_vote [3];
 
-  assign bcr_count_next = command_bcr ? bcr_count_bunch + 3'd1 : bcr_count_bunch;
+  for (genvar copy = 0; copy < 3; copy++) begin : g_bcr_count
+    roc_tmr_copy #(
+      .WIDTH (3)
+    ) u_copy (
+      .clk         (clk_bunch_root),
+      .rst_n       (bunch_rst_n[copy]),
+      .test_enable (scan_en),
+      .update      (command_bcr),
+      .next_value  (bcr_count_bunch + 3'd1),
+      .sibling_a   (bcr_count_copy[(copy + 1) % 3]),
+      .sibling_b   (bcr_count_copy[(copy + 2) % 3]),
+      .copy_q      (bcr_count_copy[copy]),
+      .vote        (bcr_count_vote[copy]),
+      .disagree    ()
+    );
+  end
 
-  roc_tmr_reg #(
-    .WIDTH (3)
-  ) u_bcr_count (
-    .clk         (clk_bunch_root),
-    .rst_n       (bunch_rst_n),
-    .test_enable (scan_en),
-    .update      (command_bcr),
-    .next_value  (bcr_count_next),
-    .value       (bcr_count_bunch),
-    .disagree    ()
-  );
+  assign bcr_count_bunch = bcr_count_vote[0];
 
-  // Launch the Gray copy and the BCR count for the core domain
-  // Both load at the same edge, so the core's two equal samples take them together.
+  // Launch the Gray copy for the core domain
   always_ff @(posedge clk_bunch_root or negedge bunch_rst_n[0]) begin
     if (!bunch_rst_n[0]) begin
       crossing_gray_bunch <= '0;
-      bcr_count_launch    <= '0;
     end else begin
       crossing_gray_bunch <= crossing_next ^ (crossing_next >> 1);
-      bcr_count_launch    <= bcr_count_next;
     end
   end
 

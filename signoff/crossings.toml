@@ -63,8 +63,8 @@ reason = "Acknowledge level of an SPI command. It rises when the command is conf
 # Crossing counter and BCR count
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_trigger.crossing_gray_bunch", "u_core.u_trigger.bcr_count_launch"]
-reason = "Gray-coded crossing counter and the BCR count beside it, synchronized as one value. A BCR changes many bits of both at once, so the builder takes a value only after two equal samples in a row. Each value settles within the 8 ns bound and then holds for at least two core cycles."
+from = ["u_core.u_trigger.crossing_gray_bunch", "u_core.u_trigger.g_bcr_count[*].u_copy.copy_q"]
+reason = "Gray-coded crossing counter and the three copies of the BCR count beside it. The counter has one two-flop synchronizer and each count copy its own, and the builder votes the three count copies and takes the whole value only after two equal samples in a row, because a BCR changes many bits at once. Each value settles within the 8 ns bound and then holds for at least two core cycles."
 
 # Reset pads
 [[crossing]]
