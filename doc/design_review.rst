@@ -15,8 +15,8 @@ from the check of the trial that moved the core unit gates into an array at the 
 Findings K1 to K9 came from the check of the later changes to the trigger-line code and its lock, the
 BCR count, link completion and link enables for each event, the ``bist_mode`` synchronizers, resets at
 the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
-The rest of these changes was worked through with the same kind of cases and gave no finding. For K1
-and K2 the Fix column gives what the design now does, and the test named under Covered by is still to be
+The rest of these changes was worked through with the same kind of cases and gave no finding. For K1,
+K2 and K4 the Fix column gives what the design now does, and the test named under Covered by is still to be
 written. Where Covered by says open, the fix is recommended and no test covers the finding yet.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
@@ -416,9 +416,12 @@ under ``make signoff``.
        same, and shifts of one and four bits queue seven false triggers. A hunt that meets bit errors
        and locks at a wrong phase does the same.
      - medium
-     - Execute a corrected frame only when the frame before it was exact. An isolated bit flip is still
-       corrected, and a phase slip or a false lock executes at most one command before the lock drops.
-     - open (trigger decoder unit test with the frame phase moved by one to four bits in traffic)
+     - The decoder executes a corrected frame only when the frame before it was exact, which it reads
+       from the lock's run count being 0, and counts it in either case. An isolated bit flip is still
+       corrected, and a phase slip or a false lock among IDLE frames executes at most one command
+       before the lock drops. The interface lists the pairs of frames that read as exact code words at
+       a wrong phase, which are executed.
+     - ``tests/unit`` ``event_trigger_tb`` (phase slip)
    * - K5
      - A trigger line held low, by a source that is powered down, unplugged or held in reset, gives
        00000 at every phase, which is an exact ECR. The lock never drops, ``TRIGGER_LOCKED`` stays 1 and

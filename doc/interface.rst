@@ -353,14 +353,20 @@ After a bunch reset the decoder hunts for frame alignment by shifting one bit at
 four consecutive exact IDLE frames at one phase. ``STATUS.TRIGGER_LOCKED`` then rises and commands are
 decoded. No five bits taken across two consecutive code words at a wrong phase equal IDLE, so while
 the line carries valid frames the lock is taken only at the true phase. A frame at distance one from a
-code word is decoded as that command and counted in ``TRIGGER_CORRECTED_COUNT``. A frame at distance
-two or more from every code word is ignored and counted in ``TRIGGER_ERROR_COUNT``. Eight frames in a
-row that are not exact code words, corrected or uncorrectable, drop the lock, and the decoder hunts
-again.
+code word is corrected to that code word and counted in ``TRIGGER_CORRECTED_COUNT``. It is executed as
+that command only when the frame before it was an exact code word, and otherwise it is ignored. A frame
+at distance two or more from every code word is ignored and counted in ``TRIGGER_ERROR_COUNT``. Eight
+frames in a row that are not exact code words, corrected or uncorrectable, drop the lock, and the
+decoder hunts again. An ignored frame has no effect: it queues no trigger, counts no event and sends
+nothing on the command lines.
 
-Bit errors can make the hunt lock at a wrong phase. At every wrong phase an IDLE frame reads as a
-corrected TRIG or BCR, so such a lock drops after at most eight IDLE frames in a row, and the commands
-decoded until then are wrong.
+Bit errors can make the hunt lock at a wrong phase, and a trigger source can move its frames by some
+bits while the decoder is locked. At every wrong phase an IDLE frame reads as a corrected TRIG or BCR,
+so while IDLE frames arrive at a wrong phase at most one command is executed, and the lock drops
+after eight frames. A few pairs of other frames read as an exact code word at a wrong phase, and such
+a frame is executed and lets the corrected frame after it be executed as well. ECR then TRIG, one bit
+late, reads as ECR. BCR then TRIG, two bits late, reads as TRIG. IDLE then TRIG, three bits late, reads
+as BCR. IDLE then ECR, four bits late, reads as ECR, and two ECR frames read as ECR at every phase.
 
 Crossing *n* is the bunch period that begins with the rising edge at which the crossing counter takes
 the value *n*. A BCR whose last bit is sampled at the edge that begins crossing *p* is followed by
@@ -370,7 +376,8 @@ decoded less than *L* crossings after a BCR, whose crossing *n* of the new count
 trigger crossing lies before the BCR, so it carries the BCR count before the BCR and the trigger
 crossing *p* + 1 + *n* - *L*, modulo 2^16, which is the number that the crossing had in that count. A
 TRIG frame decoded before the first BCR after a bunch reset has the trigger crossing *n* - *L* with
-count 0. Its event number is the 16-bit event counter, which counts every TRIG frame, dropped or not.
+count 0. Its event number is the 16-bit event counter, which counts every executed TRIG frame, dropped
+or not.
 The first TRIG after a bunch reset or an ECR has event number 0.
 
 Pending-event queue

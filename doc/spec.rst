@@ -715,7 +715,9 @@ triplicated: the trigger decoder's command pulses (``trigger_valid``, ``forward_
 ``forward_ecr``), the registers' waiting access and command pulses (``counter_clear``, ``bist_start``,
 ``command_issue``), the SPI slave's request pulse, and the command encoder's request, acknowledge,
 staged command, forward state and frame register up to the pads. The decoder's frame register stays
-single, since an upset bit in it reads as one bit flipped on the trigger line, which the code corrects.
+single, since an upset bit in it reads as one bit flipped on the trigger line, which the code corrects
+after an exact frame. After a frame that was not exact the corrected command is ignored, so such an
+upset can lose one command but never executes a wrong one.
 The request and acknowledge copies cross on three synchronizers each (``roc_sync_vote``). The SPI
 request toggle crosses on one synchronizer, and the core takes a change of it only when two samples in
 a row show it, so an upset synchronizer flop, which shows a change for one cycle, starts nothing.

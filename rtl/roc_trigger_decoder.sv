@@ -159,7 +159,11 @@ module roc_trigger_decoder (
   );
 
   // Decode the commands of a locked frame
+  // Execute a corrected frame only when the frame before it was exact. At a wrong phase IDLE frames
+  // read as corrected TRIG or BCR frames, so a phase slip or a false lock executes at most the first
+  // of them before the lock drops, while an isolated bit flip is still corrected.
   logic decode;
+  logic frame_executed;
   logic command_trig;
   logic command_bcr;
   logic command_ecr;
@@ -167,9 +171,10 @@ module roc_trigger_decoder (
   logic command_error;
 
   assign decode = locked && frame_end && settings_valid_bunch;
-  assign command_trig = decode && trig_near;
-  assign command_bcr = decode && bcr_near;
-  assign command_ecr = decode && ecr_near;
+  assign frame_executed = frame_exact || run_count == 3'd0;
+  assign command_trig = decode && trig_near && frame_executed;
+  assign command_bcr = decode && bcr_near && frame_executed;
+  assign command_ecr = decode && ecr_near && frame_executed;
   assign command_corrected = decode && frame_near && !frame_exact;
   assign command_error = decode && !frame_near;
 
