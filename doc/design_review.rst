@@ -16,7 +16,7 @@ Findings K1 to K9 came from the check of the later changes to the trigger-line c
 BCR count, link completion and link enables for each event, the ``bist_mode`` synchronizers, resets at
 the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
 The rest of these changes was worked through with the same kind of cases and gave no finding. For K1,
-K2 and K4 the Fix column gives what the design now does, and the test named under Covered by is still to be
+K2, K4 and K5 the Fix column gives what the design now does, and the test named under Covered by is still to be
 written. Where Covered by says open, the fix is recommended and no test covers the finding yet.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
@@ -428,10 +428,12 @@ under ``make signoff``.
        ``TRIGGER_ERROR_COUNT`` stays 0, the event counter is cleared every five crossings, and ECR frames
        leave on both command lines back to back. Nothing in the status shows the fault.
      - medium
-     - Count an ECR frame that directly follows another ECR as not exact and do not execute it. A line
-       held low then drops the lock after eight frames with one ECR sent, and the hunt, which needs IDLE
+     - An ECR frame, exact or corrected, that directly follows a frame read as ECR counts as not exact
+       for the lock, is not executed and is counted as uncorrectable. The decoder keeps the last frame's
+       reading in its triplicated lock state. A line held low then sends one ECR, counts
+       the eight frames after it in ``TRIGGER_ERROR_COUNT`` and drops the lock with them, and the hunt, which needs IDLE
        frames, does not lock again.
-     - open (trigger decoder unit test with ``trig_in`` held low after lock)
+     - ``tests/unit`` ``event_trigger_tb`` (line held low)
    * - K6
      - A trigger of count 0 is taken before the fourth BCR after its frame, as the interface requires,
        and its event still waits for a free output buffer (up to 128 us) when the fourth BCR comes. Hits

@@ -355,10 +355,15 @@ decoded. No five bits taken across two consecutive code words at a wrong phase e
 the line carries valid frames the lock is taken only at the true phase. A frame at distance one from a
 code word is corrected to that code word and counted in ``TRIGGER_CORRECTED_COUNT``. It is executed as
 that command only when the frame before it was an exact code word, and otherwise it is ignored. A frame
-at distance two or more from every code word is ignored and counted in ``TRIGGER_ERROR_COUNT``. Eight
-frames in a row that are not exact code words, corrected or uncorrectable, drop the lock, and the
-decoder hunts again. An ignored frame has no effect: it queues no trigger, counts no event and sends
-nothing on the command lines.
+at distance two or more from every code word is ignored and counted in ``TRIGGER_ERROR_COUNT``. An ECR
+frame, exact or at distance one, that directly follows a frame read as ECR (exact or at distance one,
+executed or not) is not exact: it is ignored and counted in ``TRIGGER_ERROR_COUNT``. Eight frames in a
+row that are not exact (corrected, uncorrectable or repeated ECR frames) drop the lock, and the decoder
+hunts again. An ignored frame has no effect: it queues no trigger, counts no event and sends nothing on
+the command lines. Send at least one other frame between two ECR frames. A trigger line held low reads
+as ECR at every phase, so it sends one ECR, and the eight frames after it count in
+``TRIGGER_ERROR_COUNT`` and drop the lock. The hunt, which needs IDLE frames, does not lock again until
+the line carries them.
 
 Bit errors can make the hunt lock at a wrong phase, and a trigger source can move its frames by some
 bits while the decoder is locked. At every wrong phase an IDLE frame reads as a corrected TRIG or BCR,
@@ -366,7 +371,8 @@ so while IDLE frames arrive at a wrong phase at most one command is executed, an
 after eight frames. A few pairs of other frames read as an exact code word at a wrong phase, and such
 a frame is executed and lets the corrected frame after it be executed as well. ECR then TRIG, one bit
 late, reads as ECR. BCR then TRIG, two bits late, reads as TRIG. IDLE then TRIG, three bits late, reads
-as BCR. IDLE then ECR, four bits late, reads as ECR, and two ECR frames read as ECR at every phase.
+as BCR. IDLE then ECR, four bits late, reads as ECR, and two ECR frames read as ECR at every phase, the
+second of them a repeated ECR that is ignored.
 
 Crossing *n* is the bunch period that begins with the rising edge at which the crossing counter takes
 the value *n*. A BCR whose last bit is sampled at the edge that begins crossing *p* is followed by
@@ -377,8 +383,7 @@ trigger crossing lies before the BCR, so it carries the BCR count before the BCR
 crossing *p* + 1 + *n* - *L*, modulo 2^16, which is the number that the crossing had in that count. A
 TRIG frame decoded before the first BCR after a bunch reset has the trigger crossing *n* - *L* with
 count 0. Its event number is the 16-bit event counter, which counts every executed TRIG frame, dropped
-or not.
-The first TRIG after a bunch reset or an ECR has event number 0.
+or not. The first TRIG after a bunch reset or an ECR has event number 0.
 
 Pending-event queue
 -------------------

@@ -80,6 +80,7 @@ module roc_trigger_decoder (
   logic       frame_end;
   logic       locked;
   logic [2:0] run_count;
+  logic       ecr_last;
   logic       hunt_match;
 
   assign frame_end = phase == 3'd4;
@@ -111,20 +112,32 @@ module roc_trigger_decoder (
     .disagree    ()
   );
 
+  // Treat an ECR that follows an ECR as not exact
+  // A line held low reads as an exact ECR at every phase, so a repeated ECR is ignored and counts
+  // toward the unlock, which then comes after eight frames with one ECR sent.
+  logic ecr_repeat;
+  logic frame_valid;
+
+  assign ecr_repeat = ecr_near && ecr_last;
+  assign frame_valid = frame_exact && !ecr_repeat;
+
   // Hunt for the frame and keep the lock
   // Drop the lock after eight frames in a row that are not exact code words, corrected ones included,
   // because at every wrong phase an IDLE frame reads as a corrected TRIG or BCR.
   logic       lock_update;
   logic       locked_next;
   logic [2:0] run_count_next;
+  logic       ecr_last_next;
 
   always_comb begin
     lock_update = 1'b1;
     locked_next = locked;
     run_count_next = run_count;
+    ecr_last_next = locked && ecr_near;
     if (!settings_valid_bunch) begin
       locked_next = 1'b0;
       run_count_next = 3'd0;
+      ecr_last_next = 1'b0;
     end else if (!frame_end) begin
       lock_update = 1'b0;
     end else if (!locked) begin
@@ -136,7 +149,7 @@ module roc_trigger_decoder (
       end else begin
         run_count_next = run_count + 3'd1;
       end
-    end else if (frame_exact) begin
+    end else if (frame_valid) begin
       run_count_next = 3'd0;
     end else if (run_count == 3'(UNLOCK_FRAMES - 1)) begin
       locked_next = 1'b0;
@@ -147,14 +160,14 @@ module roc_trigger_decoder (
   end
 
   roc_tmr_reg #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_lock (
     .clk         (clk_bunch_root),
     .rst_n       (bunch_rst_n),
     .test_enable (scan_en),
-    .update      (lock_update && {locked_next, run_count_next} != {locked, run_count}),
-    .next_value  ({locked_next, run_count_next}),
-    .value       ({locked, run_count}),
+    .update      (lock_update && {locked_next, run_count_next, ecr_last_next} != {locked, run_count, ecr_last}),
+    .next_value  ({locked_next, run_count_next, ecr_last_next}),
+    .value       ({locked, run_count, ecr_last}),
     .disagree    ()
   );
 
@@ -171,12 +184,12 @@ module roc_trigger_decoder (
   logic command_error;
 
   assign decode = locked && frame_end && settings_valid_bunch;
-  assign frame_executed = frame_exact || run_count == 3'd0;
+  assign frame_executed = !ecr_repeat && (frame_exact || run_count == 3'd0);
   assign command_trig = decode && trig_near && frame_executed;
   assign command_bcr = decode && bcr_near && frame_executed;
   assign command_ecr = decode && ecr_near && frame_executed;
-  assign command_corrected = decode && frame_near && !frame_exact;
-  assign command_error = decode && !frame_near;
+  assign command_corrected = decode && frame_near && !frame_exact && !ecr_repeat;
+  assign command_error = decode && (!frame_near || ecr_repeat);
 
   // Count crossings and clear on BCR
   logic [15:0] crossing_step;
