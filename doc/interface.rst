@@ -285,9 +285,11 @@ Discarded hits count in ``EXPIRED_HIT_COUNT``.
 In the *L* + 8 crossings after a BCR that limit lies before the BCR. It then takes the count before the
 BCR and is counted on from the crossing that the BCR cleared, in the same way as the trigger crossing
 (see Trigger line). The chip counts it from its own copy of the counter, which can lag by up to two
-crossings at the BCR, and after a BCR that comes while the chip holds no hit and no trigger it keeps
-every hit of the count before the BCR until those *L* + 8 crossings have passed. A hit of the count
-before the BCR can therefore be discarded later than the limit says, never earlier.
+crossings at the BCR. After a BCR that comes while the chip holds no hit and no trigger, and after a
+core reset until the next BCR, the chip instead keeps every hit of the current and the previous count
+while the counter is below *L* + 8. In the *L* + 8 crossings after the counter wraps to 0 without a
+BCR it keeps every hit of the current count. A hit can therefore be discarded later than the limit
+says, never earlier.
 
 These comparisons take the BCR count first (see Crossing numbers), so a BCR, which may come at any
 time in running, has the following effects, whatever the counter read when it came:

@@ -270,9 +270,9 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
        counting, until the settings are restored after a core reset. A bunch reset clears the trigger
        decoder's toggles, which can count one corrected or uncorrectable frame.
    * - Crossing counter and BCR count to the core
-     - Gray-coded copy of the counter on one two-flop synchronizer, and the three copies of the BCR count,
-       each on its own two-flop synchronizer, voted bitwise (``roc_sync_vote``). The whole value is
-       accepted only after two equal samples in a row (``crossing_core``, ``bcr_count_core``).
+     - Gray-coded copy of the counter on one two-flop synchronizer, and the three copies of the BCR
+       count, each on its own two-flop synchronizer, voted bitwise (``roc_sync_vote``). The whole value
+       is accepted only after two equal samples in a row (``crossing_core``, ``bcr_count_core``).
    * - ``bist_mode`` pad
      - Three two-flop synchronizers in each domain that uses it, voted bitwise (``roc_sync_vote``). Every
        unit of the domain takes the voted copy, and no other flop or gate takes the pad.
@@ -496,8 +496,8 @@ hit's stamp. Markers never reach the builder.
 A BCR clears the counter at any value, so after it the numbers of hits and triggers no longer compare
 with those from before it. The trigger decoder therefore counts BCRs modulo 8 (``bcr_count_bunch``,
 triplicated), every epoch marker carries the count beside its epoch, with a parity bit over both, and
-every queue entry carries the count of its trigger crossing. A crossing is then compared together with its
-count: within one count modulo 2^16, and across counts by the count alone, modulo 8, an older count
+every queue entry carries the count of its trigger crossing. A crossing is then compared together with
+its count: within one count modulo 2^16, and across counts by the count alone, modulo 8, an older count
 being 1 to 4 behind. A hit held in a FIFO at a BCR thus expires as soon as no trigger of its count is
 pending, and never counts as newer than the crossing of a later trigger, whatever the counter read at
 the BCR. Triggers still pending at the BCR keep their count and their hits. The order holds while nothing is held through more than three later BCRs (*Interface of roc_chip*, Crossing
@@ -680,14 +680,13 @@ HCCStar ASICs for ITk strip upgrade*, sections 5 and 6).
 
 Every triplicated register is a ``roc_tmr_reg`` with three ``roc_tmr_copy`` instances, except the
 pointers of the link FIFOs, the queue and the output crossing and the BCR count, whose three copies
-stand alone and cross on three synchronizers each (see Crossings). Each copy has its own voter and its own clock gate, and
-loads the next value on an update and its own vote otherwise. Its gate opens on the update or on any
-disagreement between the three copies. In the core tree the three gates hang side by side from the
-gate of the unit that holds the register, and that gate is open whenever any copy in the unit
-disagrees. In the bunch tree they stand on the trunk at the unit's tap. Either way an upset copy is
+stand alone and cross on three synchronizers each (see Crossings). Each copy has its own voter and its
+own clock gate, and loads the next value on an update and its own vote otherwise. Its gate opens on the
+update or on any disagreement between the three copies. In the core tree the three gates hang side by
+side from the gate of the unit that holds the register, and that gate is open whenever any copy in the
+unit disagrees. In the bunch tree they stand on the trunk at the unit's tap. Either way an upset copy is
 rewritten from the vote at the next edge, also in idle. A strike on one copy's gate reaches only that
-copy. A strike that opens the unit's gate clocks no copy, because each copy's own gate is still
-closed.
+copy. A strike that opens the unit's gate clocks no copy, because each copy's own gate is still closed.
 
 Each domain has three reset synchronizers, and copy *i* of every triplicated register takes reset
 *i*. A strike on one synchronizer then resets only one copy, which the others rewrite when it is
@@ -698,14 +697,13 @@ not yet confirmed, but never sends one. Untriplicated logic takes reset 0, so a 
 flight in its domain but leaves the triplicated state intact.
 
 The three copies of each register, their three gates, the three synchronizers of each voted pointer or
-count and
-the three reset synchronizers of a domain are placed at least 15 um apart, edge to edge, which the RD53B
-slide above uses for the same purpose. The copies, gates and voters are kept as separate cells through
-synthesis. After global placement each copy is fenced in a box of its own, sized for the copy at the
-placement density and placed as near the copies' global placement as free space allows, in a row or
-a column. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the read
-buses of all channels enter the builder, and in the builder's band only in a row, along the buses.
-Boxes over 80 um wide (the bunch settings) stay out of the link channels.
+count and the three reset synchronizers of a domain are placed at least 15 um apart, edge to edge, which
+the RD53B slide above uses for the same purpose. The copies, gates and voters are kept as separate cells
+through synthesis. After global placement each copy is fenced in a box of its own, sized for the copy at
+the placement density and placed as near the copies' global placement as free space allows, in a row or
+a column. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the read buses
+of all channels enter the builder, and in the builder's band only in a row, along the buses. Boxes over
+80 um wide (the bunch settings) stay out of the link channels.
 
 The builder's state and the queue's read pointer go from their copies through their voters and back
 in one core cycle.
@@ -739,11 +737,11 @@ The following is not protected, and you should expect these effects.
   the hits of the previous count at the heads in the same way. A horizon that reads newer has no effect
   while the configuration rule holds, because it has passed the crossing of every trigger that the
   builder takes. A value whose upper eight bits read lower makes a read side reject a valid marker that
-  it reads in that crossing, report a link error and discard most of the hits behind it as
-  expired. A flush that ends in that crossing takes the wrong crossing for its flushed flags, and an
-  upset in the last crossing before a BCR shifts the builder's ``previous_base``, and with it the limit
-  in the previous count, for the *L* + 8 crossings after the BCR. A value that reads older otherwise
-  only keeps hits longer.
+  it reads in that crossing, report a link error and discard most of the hits behind it as expired. A
+  flush that ends in that crossing takes the wrong crossing for its flushed flags, and an upset in the
+  last crossing before a BCR shifts the builder's ``previous_base``, and with it the limit in the
+  previous count, for the *L* + 8 crossings after the BCR. A value that reads older otherwise only
+  keeps hits longer.
 * An upset in a stored hit changes that hit only.
 * An upset in a pipeline flop of the data path (a read side's read and capture flags, the builder's
   select, record and write stages, the output drain's read pipeline) can drop, add or repeat one hit
@@ -2322,15 +2320,14 @@ Triplicated state
 -----------------
 
 Every configuration register, state machine and pointer is triplicated. The pointers of the link FIFOs,
-the queue and the output crossing, the BCR count, and the command encoder's request and acknowledge,
-are three
-``roc_tmr_copy`` instances each, and every copy drives one synchronizer of a ``roc_sync_vote`` on the
-other side. Everything else is a ``roc_tmr_reg``: the builder's state and buffer state, the output
+the queue and the output crossing, the BCR count, and the command encoder's request and acknowledge, are
+three ``roc_tmr_copy`` instances each, and every copy drives one synchronizer of a ``roc_sync_vote`` on
+the other side. Everything else is a ``roc_tmr_reg``: the builder's state and buffer state, the output
 drain's state and address, the written flags of the queue and the output crossing, the lane encoder's
-state, the command encoder's stage count, staged command, forward state and frame register, the
-crossing and event counters, the trigger decoder's phase, lock state, command
-pulses and previous-count base, the builder's previous-count base, the receivers' alignment state, the settings in both domains and their transfer state, the SPI
-slave's bit counter, request toggle and request pulse, the registers' waiting access and command
-pulses, and the BIST sequencer's state and address. Hit data, records and the monitoring counters are
-not triplicated. The builder's state and the queue read pointer go from their copies through their
-voters and back in one core cycle.
+state, the command encoder's stage count, staged command, forward state and frame register, the crossing
+and event counters, the trigger decoder's phase, lock state, command pulses and previous-count base, the
+builder's previous-count base, the receivers' alignment state, the settings in both domains and their
+transfer state, the SPI slave's bit counter, request toggle and request pulse, the registers' waiting
+access and command pulses, and the BIST sequencer's state and address. Hit data, records and the
+monitoring counters are not triplicated. The builder's state and the queue read pointer go from their
+copies through their voters and back in one core cycle.
