@@ -16,8 +16,9 @@ Findings K1 to K9 came from the check of the later changes to the trigger-line c
 BCR count, link completion and link enables for each event, the ``bist_mode`` synchronizers, resets at
 the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
 The rest of these changes was worked through with the same kind of cases and gave no finding. For K1,
-K2, K4 and K5 the Fix column gives what the design now does, and the test named under Covered by is still to be
-written. Where Covered by says open, the fix is recommended and no test covers the finding yet.
+K2, K4 and K5 the Fix column gives what the design now does, and the test named under Covered by is
+still to be written. Where Covered by says open, the fix is recommended and no test covers the finding
+yet.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
 upset test, ``tests/unit`` holds the unit tests, and the spacing, scan shift and power scripts run
