@@ -15,8 +15,10 @@ from the check of the trial that moved the core unit gates into an array at the 
 Findings K1 to K9 came from the check of the later changes to the trigger-line code and its lock, the
 BCR count, link completion and link enables for each event, the ``bist_mode`` synchronizers, resets at
 the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
-Their fixes are recommended and, except for K9's, not yet in the specification, and no test covers them
-yet. The rest of these changes was worked through with the same kind of cases and gave no finding.
+The rest of these changes was worked through with the same kind of cases and gave no finding. For K1,
+K2, K4, K5 and K9 the Fix column gives what the design now does, and for K6 and K8 what the interface now
+requires or allows. Where Covered by says open, the fix is recommended and no test covers the finding
+yet.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
 upset test, ``tests/unit`` holds the unit tests, and the spacing, scan shift and power scripts run
@@ -367,13 +369,16 @@ under ``make signoff``.
        from *B* + 6 crossings before the BCR. A link flush that ended before the BCR does not flag these
        events either.
      - high
-     - Stamp a TRIG that is decoded less than *L* crossings after a BCR with the previous count and with
-       its crossing counted on from the counter's value at that BCR, which the decoder keeps, and form
-       ``crossing_core`` - *L* - 8 the same way. Hits decoded before the BCR then meet their trigger and
-       the interface's window of *B* + 6 crossings stands. Without this change the interface must give
-       the window from *L* + 8 crossings before the BCR.
-     - open (a bench run with triggers decoded after a BCR for crossings up to *L* before it, with the
-       queue empty and holding)
+     - A TRIG decoded less than *L* crossings after a BCR is stamped with the previous count and its
+       crossing counted on from the counter's value at that BCR, which the decoder keeps triplicated
+       beside a window flag that closes when the counter reaches *L*. While ``crossing_core`` is below
+       *L* + 8, the builder forms the expiry limit with no trigger in the previous count, from its own
+       triplicated copy of the last crossing accepted before the BCR. That copy is at most two crossings
+       early, which only keeps hits longer, and after a sleep it is marked unknown and the limit goes
+       two counts back. Hits decoded before the BCR meet their triggers, and only hits in flight at the
+       BCR fall in the interface's window of *B* + 6 crossings. The interface asks for BCRs at least
+       *L* + 8 crossings apart and states what a closer second BCR does.
+     - bench run ``bcr_trigger_early``
    * - K2
      - ``bcr_count_launch`` is one copy, and it is neither in the always-on set nor in the idle set, so
        it is not reloaded between BCRs. An upset holds until the next BCR, and the core accepts it,
@@ -384,12 +389,12 @@ under ``make signoff``.
        enabled link, and markers of count 2 are rejected as two ahead. One strike stops the chip's data
        until the next BCR.
      - high
-     - Reload ``bcr_count_launch`` from the voted count in every crossing, beside the Gray copy (three
-       flops more in the always-on set), so that an upset lasts one crossing, or send three copies on
-       three synchronizers and vote them as for the pointers. List the effect of a one-crossing upset
-       of the Gray copy or the count copy among the unprotected effects.
-     - open (``tests/upset`` striking ``bcr_count_launch`` with the queue empty and with an event
-       pending)
+     - The three copies of the BCR count stand alone (``g_bcr_count``) and cross as the pointers do,
+       each on its own two-flop synchronizer (``u_bcr_count_sync``), voted in the builder and still
+       accepted with the Gray counter only after two equal samples of the whole value. One upset flop on
+       either side shows no wrong count. The single launch flop is gone. The Gray copy of the counter
+       stays single, and the specification lists what an upset in it can do (Triplication).
+     - ``tests/upset`` (bcr_count copies)
    * - K3
      - ``forward_bcr`` is one flop. An upset of it sends a BCR frame on both command lines, and the front
        ends clear their crossing counters while the chip's counter runs on. Every later hit is then
@@ -412,19 +417,24 @@ under ``make signoff``.
        same, and shifts of one and four bits queue seven false triggers. A hunt that meets bit errors
        and locks at a wrong phase does the same.
      - medium
-     - Execute a corrected frame only when the frame before it was exact. An isolated bit flip is still
-       corrected, and a phase slip or a false lock executes at most one command before the lock drops.
-     - open (trigger decoder unit test with the frame phase moved by one to four bits in traffic)
+     - The decoder executes a corrected frame only when the frame before it was exact, which it reads
+       from the lock's run count being 0, and counts it in either case. An isolated bit flip is still
+       corrected, and a phase slip or a false lock among IDLE frames executes at most one command
+       before the lock drops. The interface lists the pairs of frames that read as exact code words at
+       a wrong phase, which are executed.
+     - ``tests/unit`` ``event_trigger_tb`` (phase slip)
    * - K5
      - A trigger line held low, by a source that is powered down, unplugged or held in reset, gives
        00000 at every phase, which is an exact ECR. The lock never drops, ``TRIGGER_LOCKED`` stays 1 and
        ``TRIGGER_ERROR_COUNT`` stays 0, the event counter is cleared every five crossings, and ECR frames
        leave on both command lines back to back. Nothing in the status shows the fault.
      - medium
-     - Count an ECR frame that directly follows another ECR as not exact and do not execute it. A line
-       held low then drops the lock after eight frames with one ECR sent, and the hunt, which needs IDLE
+     - An ECR frame, exact or corrected, that directly follows a frame read as ECR counts as not exact
+       for the lock, is not executed and is counted as uncorrectable. The decoder keeps the last frame's
+       reading in its triplicated lock state. A line held low then sends one ECR, counts
+       the eight frames after it in ``TRIGGER_ERROR_COUNT`` and drops the lock with them, and the hunt, which needs IDLE
        frames, does not lock again.
-     - open (trigger decoder unit test with ``trig_in`` held low after lock)
+     - ``tests/unit`` ``event_trigger_tb`` (line held low)
    * - K6
      - A trigger of count 0 is taken before the fourth BCR after its frame, as the interface requires,
        and its event still waits for a free output buffer (up to 128 us) when the fourth BCR comes. Hits

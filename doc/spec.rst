@@ -272,8 +272,9 @@ Every signal that crosses between clocks uses one of the schemes below, and noth
        counting, until the settings are restored after a core reset. A bunch reset clears the trigger
        decoder's toggles, which can count one corrected or uncorrectable frame.
    * - Crossing counter and BCR count to the core
-     - Gray-coded copy of the counter and a copy of the BCR count, one two-flop synchronizer, and a value
-       is accepted only after two equal samples in a row (``crossing_core``, ``bcr_count_core``)
+     - Gray-coded copy of the counter on one two-flop synchronizer, and the three copies of the BCR
+       count, each on its own two-flop synchronizer, voted bitwise (``roc_sync_vote``). The whole value
+       is accepted only after two equal samples in a row (``crossing_core``, ``bcr_count_core``).
    * - ``bist_mode`` pad
      - Three two-flop synchronizers in each domain that uses it, voted bitwise (``roc_sync_vote``). Every
        unit of the domain takes the voted copy, and no other flop or gate takes the pad.
@@ -289,10 +290,13 @@ only when the synchronizer has shown the same value in two consecutive core cycl
 settle within 8 ns of its bunch edge and then hold for the rest of the bunch period, at least 17 ns,
 which takes in at least two core edges, so every value is accepted (see Clocks and modes for the
 clock tolerance that this allows). ``crossing_core`` then lags the bunch counter by up to five core
-cycles, which is up to two crossings in its value. The BCR count
-changes at the same bunch edge as the counter clears, from its own launch flop
-(``bcr_count_launch``), and is synchronized and accepted with the counter as one value, so
-``crossing_core`` and ``bcr_count_core`` always change together.
+cycles, which is up to two crossings in its value. The BCR count changes at the same bunch edge as the
+counter clears. Its three copies (``g_bcr_count``) stand alone like the pointer copies, and each drives
+its own synchronizer in the builder (``u_bcr_count_sync``). The vote of the three is sampled and
+accepted with the counter as one value, so ``crossing_core`` and ``bcr_count_core`` always change
+together, and one upset flop on either side never shows a wrong count. A wrong count, even for one
+crossing, would make every hit look older or newer than the expiry limit and the horizon. The Gray
+copy of the counter stays single (see Triplication for what an upset in it can do).
 
 The pointers of the link FIFOs, the queue and the output crossing are each triplicated as three
 ``roc_tmr_copy`` instances without a ``roc_tmr_reg`` around them. Every copy drives its own two-flop
@@ -496,12 +500,26 @@ hit's stamp. Markers never reach the builder.
 A BCR clears the counter at any value, so after it the numbers of hits and triggers no longer compare
 with those from before it. The trigger decoder therefore counts BCRs modulo 8 (``bcr_count_bunch``,
 triplicated), every epoch marker carries the count beside its epoch, with a parity bit over both, and
-every queue entry carries the count at its TRIG frame. A crossing is then compared together with its
-count: within one count modulo 2^16, and across counts by the count alone, modulo 8, an older count
+every queue entry carries the count of its trigger crossing. A crossing is then compared together with
+its count: within one count modulo 2^16, and across counts by the count alone, modulo 8, an older count
 being 1 to 4 behind. A hit held in a FIFO at a BCR thus expires as soon as no trigger of its count is
 pending, and never counts as newer than the crossing of a later trigger, whatever the counter read at
 the BCR. Triggers still pending at the BCR keep their count and their hits. The order holds while nothing is held through more than three later BCRs (*Interface of roc_chip*, Crossing
 numbers). The three bits of the count and the parity bit fill the four spare bits of the marker.
+
+A TRIG decoded less than *L* crossings after a BCR asks for a crossing before it, in the previous
+count. The decoder keeps, triplicated like the counter, the previous count's number of the first
+crossing after the BCR (``previous_base``, the counter's value at the BCR plus one) and a window flag
+(``previous_window``) that the BCR sets and the counter clears when it reaches *L*. While the flag is
+set and the counter is below *L*, a TRIG is stamped with the previous count and the crossing
+``previous_base`` + counter - *L*, which is the number that the crossing had before the BCR. The hits
+decoded before the BCR then meet their triggers, and only the hits in flight at the BCR fall in the
+window that *Interface of roc_chip*, Hit expiry, gives. Because the flag closes at *L*, a counter that
+wraps after 2^16 crossings without a BCR stamps its triggers in the current count. The decoder keeps
+the point of the last BCR only. After a second BCR within *L* crossings of the first, a trigger for a
+crossing before the first BCR is stamped in the count between the two, with a number before its
+crossing 0, and matches no hit decoded before the first BCR. The interface therefore asks for BCRs at
+least *L* + 8 crossings apart.
 
 A marker written on a timer, every 128 crossings and after realignment, does not work. After a quiet
 period the timer fires only once a hit has been written, so the marker follows the hit that needs it
@@ -550,6 +568,22 @@ A read side discards a hit, without showing it to the builder, when its crossing
 crossing of the oldest pending trigger, or with neither the value ``crossing_core`` - *L* - 8. Each
 carries its BCR count (``expire_bcr_count``), and the comparison takes the count first (see Crossing
 numbers).
+
+While ``crossing_core`` is below *L* + 8, the third value lies before crossing 0 and is formed in the
+previous count, as the decoder forms the trigger crossing: ``bcr_count_core`` - 1 with
+``previous_base`` + ``crossing_core`` - *L* - 8. The builder keeps its own ``previous_base``
+(triplicated, ``u_previous``), loaded when an accepted value changes the BCR count, as the last crossing
+accepted before the change plus one. While the crossing tracker runs it accepts every crossing, so that
+value is at most one or two crossings behind the decoder's, and the limit is at most that much older.
+A value late by a crossing or two only keeps hits longer, which is the safe direction. At the first
+accept after a sleep, the last accepted crossing can be any number of crossings old, so the builder
+marks its value unknown (``previous_known`` low, loaded from ``crossing_fresh``) and takes the limit two
+counts back instead (``bcr_count_core`` - 2), which keeps every hit of the current and the previous
+count until ``crossing_core`` reaches *L* + 8. The rule holds whenever ``crossing_core`` is below
+*L* + 8, also after a core reset and after the counter wraps, and there too it can only keep hits
+longer. The horizon needs no such rule. It passes every crossing of the previous count at the BCR, which
+is safe, because by the configuration rule every hit of a trigger crossing that was decoded before the
+BCR is in its FIFO before the builder takes the trigger.
 
 The margin of 8 crossings covers the path of a trigger from its last bit to the core. Decoding and the
 queue write take two crossings, and the queue's activity flag, the pointer synchronizer that it
@@ -649,16 +683,15 @@ tests of triplicated registers that correct themselves show corrected flips at a
 HCCStar ASICs for ITk strip upgrade*, sections 5 and 6).
 
 Every triplicated register is a ``roc_tmr_reg`` with three ``roc_tmr_copy`` instances, except the
-pointers of the link FIFOs, the queue and the output crossing, the command encoder's request and
-acknowledge and the SPI request toggle, whose three copies stand alone and cross on three
-synchronizers each (see Crossings). Each copy has its own voter and its own clock gate, and
-loads the next value on an update and its own vote otherwise. Its gate opens on the update or on any
+pointers of the link FIFOs, the queue and the output crossing, the BCR count, the command encoder's
+request and acknowledge and the SPI request toggle, whose three copies stand alone and cross on three
+synchronizers each (see Crossings). Each copy has its own voter and its own clock gate, and loads the
+next value on an update and its own vote otherwise. Its gate opens on the update or on any
 disagreement between the three copies. In the core tree the three gates hang side by side from the
 gate of the unit that holds the register, and that gate is open whenever any copy in the unit
 disagrees. In the bunch tree they stand on the trunk at the unit's tap. Either way an upset copy is
 rewritten from the vote at the next edge, also in idle. A strike on one copy's gate reaches only that
-copy. A strike that opens the unit's gate clocks no copy, because each copy's own gate is still
-closed.
+copy. A strike that opens the unit's gate clocks no copy, because each copy's own gate is still closed.
 
 Each domain has three reset synchronizers, and copy *i* of every triplicated register takes reset
 *i*. A strike on one synchronizer then resets only one copy, which the others rewrite when it is
@@ -670,11 +703,11 @@ flight in its domain but leaves the triplicated state intact.
 
 The three copies of each register, their three gates, the three synchronizers of each triplicated
 crossing and the three reset synchronizers of a domain are placed at least 15 um apart, edge to edge,
-which the RD53B slide above uses for the same purpose. The copies, gates and voters are kept as
-separate cells through synthesis. After global placement each copy is fenced in a box of its own,
-sized for the copy at the placement density and placed as near the copies' global placement as free
-space allows, in a row or a column. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the read
-buses of all channels enter the builder, and in the builder's band only in a row, along the buses.
+which the RD53B slide above uses for the same purpose. The copies, gates and voters are kept as separate
+cells through synthesis. After global placement each copy is fenced in a box of its own, sized for the
+copy at the placement density and placed as near the copies' global placement as free space allows, in
+a row or a column. They never stand in an SRAM halo, a blockage or the builder band's mouth, where the
+read buses of all channels enter the builder, and in the builder's band only in a row, along the buses.
 Boxes over 80 um wide (the bunch settings) stay out of the link channels.
 
 The builder's state and the queue's read pointer go from their copies through their voters and back
@@ -685,8 +718,10 @@ triplicated: the trigger decoder's command pulses (``trigger_valid``, ``forward_
 ``forward_ecr``), the registers' waiting access and command pulses (``counter_clear``, ``bist_start``,
 ``command_issue``), the SPI slave's request pulse, and the command encoder's request, acknowledge,
 staged command, forward state and frame register up to the pads. The decoder's frame register stays
-single, since an upset bit in it reads as one bit flipped on the trigger line, which the code corrects.
-The request and acknowledge copies cross on three synchronizers each (``roc_sync_vote``).
+single, since an upset bit in it reads as one bit flipped on the trigger line, which the code corrects
+after an exact frame. After a frame that was not exact the corrected command is ignored, so such an
+upset can lose one command but never executes a wrong one. The request and acknowledge copies cross on
+three synchronizers each (``roc_sync_vote``).
 
 The three copies of the SPI request toggle cross on three synchronizers as well, and the core compares
 them instead of voting them. It takes a change only when all three synchronized copies agree and differ
@@ -714,6 +749,20 @@ The following is not protected, and you should expect these effects.
   that update, all three copies alike, as a transient in the next-state logic does. At a pop the
   builder and the queue's read side then disagree about the queue head, and one trigger is lost or
   built twice.
+* An upset in the Gray copy of the crossing counter (``crossing_gray_bunch``), which is single, lasts
+  until the next bunch edge, and the builder can accept it as ``crossing_core`` for about one crossing.
+  An upset of Gray bit *k* moves the value by up to 2\ :sup:`k+1` - 1 crossings. A value that reads
+  newer moves the expiry limit with no trigger forward, so hits that wait at the prefetch heads for
+  triggers not yet in the core are discarded as expired, one a core cycle for each link, and while
+  ``crossing_core`` is below *L* + 8 after a BCR the limit can go over to the new count and discard
+  the hits of the previous count at the heads in the same way. A horizon that reads newer has no effect
+  while the configuration rule holds, because it has passed the crossing of every trigger that the
+  builder takes. A value whose upper eight bits read lower makes a read side reject a valid marker that
+  it reads in that crossing, report a link error and discard most of the hits behind it as expired. A
+  flush that ends in that crossing takes the wrong crossing for its flushed flags, and an upset in the
+  last crossing before a BCR shifts the builder's ``previous_base``, and with it the limit in the
+  previous count, for the *L* + 8 crossings after the BCR. A value that reads older otherwise only
+  keeps hits longer.
 * An upset in a stored hit changes that hit only.
 * An upset in a pipeline flop of the data path (a read side's read and capture flags, a channel's
   transport and skid registers and their count, the builder's select, record and write stages, the
@@ -2128,14 +2177,16 @@ Crossing counter and current event
 
 ``u_trigger`` owns the 16-bit crossing counter ``crossing_bunch[15:0]`` and the BCR count
 ``bcr_count_bunch[2:0]`` (both triplicated) and sends them to every channel's receivers. It also keeps
-the Gray-coded copy ``crossing_gray_bunch[15:0]`` and the copy ``bcr_count_launch[2:0]``, which
-``u_builder`` synchronizes into the core domain as ``crossing_core[15:0]`` and ``bcr_count_core[2:0]``. ``u_builder`` sends to every
+the Gray-coded copy ``crossing_gray_bunch[15:0]`` and sends the three copies of the BCR count
+(``bcr_count_copy[2:0][2:0]``), which ``u_builder`` synchronizes into the core domain as
+``crossing_core[15:0]`` and ``bcr_count_core[2:0]``. ``u_builder`` sends to every
 channel:
 
 * ``crossing_core[15:0]``, from which the channel takes the crossing at which its flush ended
 * ``horizon[15:0]`` = ``crossing_core`` - ``bound_core`` - 24
 * ``expire_limit[15:0]`` = the current event's crossing while one is being built, else the queue head's
-  crossing when the queue is not empty, else ``crossing_core`` - ``latency_core`` - 8
+  crossing when the queue is not empty, else ``crossing_core`` - ``latency_core`` - 8, formed in the
+  previous count while ``crossing_core`` is below ``latency_core`` + 8 (see Hit expiry)
 * ``current_valid`` and ``current_crossing[15:0]``, the event being built
 * ``bcr_count_core[2:0]``, ``horizon_bcr_count[2:0]``, ``expire_bcr_count[2:0]`` and
   ``current_bcr_count[2:0]``, the BCR counts of the four crossings above
@@ -2350,17 +2401,17 @@ Triplicated state
 -----------------
 
 Every configuration register, state machine and pointer is triplicated. The pointers of the link FIFOs,
-the queue and the output crossing, the command encoder's request and acknowledge, and the two sides of
-each flush handshake are three ``roc_tmr_copy`` instances each, and every copy drives one synchronizer
-of a ``roc_sync_vote`` on the other side. The SPI slave's request toggle is three ``roc_tmr_copy``
-instances as well (``g_request_toggle``), each on a ``roc_sync`` of its own in the core
+the queue and the output crossing, the BCR count, the command encoder's request and acknowledge, and
+the two sides of each flush handshake are three ``roc_tmr_copy`` instances each, and every copy drives
+one synchronizer of a ``roc_sync_vote`` on the other side. The SPI slave's request toggle is three
+``roc_tmr_copy`` instances as well (``g_request_toggle``), each on a ``roc_sync`` of its own in the core
 (``u_sync_copy0`` to ``u_sync_copy2``), whose outputs the core compares instead of voting. Everything
 else is a ``roc_tmr_reg``: the builder's state and buffer state, the output drain's state and address,
 the written flags of the queue and the output crossing, the lane encoder's state, the command encoder's
-stage count, staged command, forward state and frame register, the crossing and event counters and the
-BCR count, the trigger decoder's phase, lock state and command pulses, the channels' flush flags, the
-receivers' alignment state, the settings in both domains and their transfer state, the SPI slave's bit
-counter, record of the last toggle taken and request pulse, the registers' waiting access and command
-pulses, and the BIST sequencer's state and address. Hit data, records and the monitoring counters are
-not triplicated. The builder's state and the queue read pointer go from their copies through their
-voters and back in one core cycle.
+stage count, staged command, forward state and frame register, the crossing and event counters, the
+trigger decoder's phase, lock state, command pulses and previous-count base, the builder's
+previous-count base, the channels' flush flags, the receivers' alignment state, the settings in both
+domains and their transfer state, the SPI slave's bit counter, record of the last toggle taken and
+request pulse, the registers' waiting access and command pulses, and the BIST sequencer's state and
+address. Hit data, records and the monitoring counters are not triplicated. The builder's state and the
+queue read pointer go from their copies through their voters and back in one core cycle.

@@ -11,7 +11,7 @@ module roc_trigger_decoder (
   output logic [15:0] crossing_bunch,
   output logic [15:0] crossing_gray_bunch,
   output logic [2:0]  bcr_count_bunch,
-  output logic [2:0]  bcr_count_launch,
+  output logic [2:0][2:0] bcr_count_copy,
 
   output logic        trigger_valid,
   output logic [15:0] trigger_crossing,
@@ -80,6 +80,7 @@ module roc_trigger_decoder (
   logic       frame_end;
   logic       locked;
   logic [2:0] run_count;
+  logic       ecr_last;
   logic       hunt_match;
 
   assign frame_end = phase == 3'd4;
@@ -111,20 +112,32 @@ module roc_trigger_decoder (
     .disagree    ()
   );
 
+  // Treat an ECR that follows an ECR as not exact
+  // A line held low reads as an exact ECR at every phase, so a repeated ECR is ignored and counts
+  // toward the unlock, which then comes after eight frames with one ECR sent.
+  logic ecr_repeat;
+  logic frame_valid;
+
+  assign ecr_repeat = ecr_near && ecr_last;
+  assign frame_valid = frame_exact && !ecr_repeat;
+
   // Hunt for the frame and keep the lock
   // Drop the lock after eight frames in a row that are not exact code words, corrected ones included,
   // because at every wrong phase an IDLE frame reads as a corrected TRIG or BCR.
   logic       lock_update;
   logic       locked_next;
   logic [2:0] run_count_next;
+  logic       ecr_last_next;
 
   always_comb begin
     lock_update = 1'b1;
     locked_next = locked;
     run_count_next = run_count;
+    ecr_last_next = locked && ecr_near;
     if (!settings_valid_bunch) begin
       locked_next = 1'b0;
       run_count_next = 3'd0;
+      ecr_last_next = 1'b0;
     end else if (!frame_end) begin
       lock_update = 1'b0;
     end else if (!locked) begin
@@ -136,7 +149,7 @@ module roc_trigger_decoder (
       end else begin
         run_count_next = run_count + 3'd1;
       end
-    end else if (frame_exact) begin
+    end else if (frame_valid) begin
       run_count_next = 3'd0;
     end else if (run_count == 3'(UNLOCK_FRAMES - 1)) begin
       locked_next = 1'b0;
@@ -147,19 +160,23 @@ module roc_trigger_decoder (
   end
 
   roc_tmr_reg #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_lock (
     .clk         (clk_bunch_root),
     .rst_n       (bunch_rst_n),
     .test_enable (scan_en),
-    .update      (lock_update && {locked_next, run_count_next} != {locked, run_count}),
-    .next_value  ({locked_next, run_count_next}),
-    .value       ({locked, run_count}),
+    .update      (lock_update && {locked_next, run_count_next, ecr_last_next} != {locked, run_count, ecr_last}),
+    .next_value  ({locked_next, run_count_next, ecr_last_next}),
+    .value       ({locked, run_count, ecr_last}),
     .disagree    ()
   );
 
   // Decode the commands of a locked frame
+  // Execute a corrected frame only when the frame before it was exact. At a wrong phase IDLE frames
+  // read as corrected TRIG or BCR frames, so a phase slip or a false lock executes at most the first
+  // of them before the lock drops, while an isolated bit flip is still corrected.
   logic decode;
+  logic frame_executed;
   logic command_trig;
   logic command_bcr;
   logic command_ecr;
@@ -167,16 +184,19 @@ module roc_trigger_decoder (
   logic command_error;
 
   assign decode = locked && frame_end && settings_valid_bunch;
-  assign command_trig = decode && trig_near;
-  assign command_bcr = decode && bcr_near;
-  assign command_ecr = decode && ecr_near;
-  assign command_corrected = decode && frame_near && !frame_exact;
-  assign command_error = decode && !frame_near;
+  assign frame_executed = !ecr_repeat && (frame_exact || run_count == 3'd0);
+  assign command_trig = decode && trig_near && frame_executed;
+  assign command_bcr = decode && bcr_near && frame_executed;
+  assign command_ecr = decode && ecr_near && frame_executed;
+  assign command_corrected = decode && frame_near && !frame_exact && !ecr_repeat;
+  assign command_error = decode && (!frame_near || ecr_repeat);
 
   // Count crossings and clear on BCR
+  logic [15:0] crossing_step;
   logic [15:0] crossing_next;
 
-  assign crossing_next = command_bcr ? 16'd0 : crossing_bunch + 16'd1;
+  assign crossing_step = crossing_bunch + 16'd1;
+  assign crossing_next = command_bcr ? 16'd0 : crossing_step;
 
   // Keep the high byte in copies of its own, which load only when it changes, so that their gates
   // stay closed in 255 of 256 crossings
@@ -207,33 +227,64 @@ module roc_trigger_decoder (
   // Count BCRs modulo 8
   // Each BCR starts a new numbering of the crossings. Hits and triggers carry the count of the
   // numbering in which they were stamped, so that no comparison mixes two numberings.
-  logic [2:0] bcr_count_next;
+  // The three copies stand alone, because each copy crosses to the core on a synchronizer of its
+  // own, as the pointers do. They load at the same edge as the Gray copy below, so the core's two
+  // equal samples take the count and the counter together.
+  logic [2:0] bcr_count_vote [3];
 
-  assign bcr_count_next = command_bcr ? bcr_count_bunch + 3'd1 : bcr_count_bunch;
+  for (genvar copy = 0; copy < 3; copy++) begin : g_bcr_count
+    roc_tmr_copy #(
+      .WIDTH (3)
+    ) u_copy (
+      .clk         (clk_bunch_root),
+      .rst_n       (bunch_rst_n[copy]),
+      .test_enable (scan_en),
+      .update      (command_bcr),
+      .next_value  (bcr_count_bunch + 3'd1),
+      .sibling_a   (bcr_count_copy[(copy + 1) % 3]),
+      .sibling_b   (bcr_count_copy[(copy + 2) % 3]),
+      .copy_q      (bcr_count_copy[copy]),
+      .vote        (bcr_count_vote[copy]),
+      .disagree    ()
+    );
+  end
 
-  roc_tmr_reg #(
-    .WIDTH (3)
-  ) u_bcr_count (
-    .clk         (clk_bunch_root),
-    .rst_n       (bunch_rst_n),
-    .test_enable (scan_en),
-    .update      (command_bcr),
-    .next_value  (bcr_count_next),
-    .value       (bcr_count_bunch),
-    .disagree    ()
-  );
+  assign bcr_count_bunch = bcr_count_vote[0];
 
-  // Launch the Gray copy and the BCR count for the core domain
-  // Both load at the same edge, so the core's two equal samples take them together.
+  // Launch the Gray copy for the core domain
   always_ff @(posedge clk_bunch_root or negedge bunch_rst_n[0]) begin
     if (!bunch_rst_n[0]) begin
       crossing_gray_bunch <= '0;
-      bcr_count_launch    <= '0;
     end else begin
       crossing_gray_bunch <= crossing_next ^ (crossing_next >> 1);
-      bcr_count_launch    <= bcr_count_next;
     end
   end
+
+  // Keep the previous count's number of the crossing after a BCR
+  // A TRIG decoded less than L crossings after a BCR asks for a crossing before it, so its stamp
+  // takes the previous count and counts on from the crossing that the BCR cleared. The window
+  // closes once the counter reaches L, long before the counter could wrap.
+  logic        previous_window;
+  logic [15:0] previous_base;
+  logic [16:0] stamp_difference;
+  logic        stamp_previous;
+  logic        previous_update;
+
+  assign stamp_difference = {1'b0, crossing_bunch} - {7'd0, latency_bunch};
+  assign stamp_previous = previous_window && stamp_difference[16];
+  assign previous_update = command_bcr || (previous_window && !stamp_difference[16]);
+
+  roc_tmr_reg #(
+    .WIDTH (17)
+  ) u_previous (
+    .clk         (clk_bunch_root),
+    .rst_n       (bunch_rst_n),
+    .test_enable (scan_en),
+    .update      (previous_update),
+    .next_value  (command_bcr ? {1'b1, crossing_step} : {1'b0, previous_base}),
+    .value       ({previous_window, previous_base}),
+    .disagree    ()
+  );
 
   // Count events and clear on ECR
   logic [15:0] event_number;
@@ -295,9 +346,9 @@ module roc_trigger_decoder (
       trigger_event     <= '0;
       trigger_bcr_count <= '0;
     end else begin
-      trigger_crossing  <= crossing_bunch - {6'd0, latency_bunch};
+      trigger_crossing  <= stamp_previous ? previous_base + stamp_difference[15:0] : stamp_difference[15:0];
       trigger_event     <= event_number;
-      trigger_bcr_count <= bcr_count_bunch;
+      trigger_bcr_count <= stamp_previous ? bcr_count_bunch - 3'd1 : bcr_count_bunch;
     end
   end
 
