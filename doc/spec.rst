@@ -783,7 +783,7 @@ The following is not protected, and you should expect these effects.
   event. It is then built for another crossing, or with other links, and its header shows what was
   used.
 * The crossing tracker's flops in the core and each channel's copies of the crossing and the limits
-  are single, as are the launch flops ``crossing_gray_bunch`` and ``bcr_count_launch``. An upset gives
+  are single, as is the launch flop ``crossing_gray_bunch``. An upset gives
   a wrong crossing or limit until the next crossing is accepted, or, while the tracker sleeps, until it
   wakes. Meanwhile a few hits of each link can be discarded as expired, a marker can be rejected as
   ahead with a link error, and the event being built can count links complete before their last hits
