@@ -306,30 +306,34 @@ class Chip:
             self.history[address].sort(key=lambda entry: entry[0])
 
     # Trigger line: numberings of the crossings, trigger stamps and forwarded commands
-    # Each numbering is (first tick, whether a BCR began it, BCR count).
+    # Each numbering is (first tick, whether a BCR began it, BCR count, tick of the counter's crossing 0). The
+    # counter's origin is None where the edge at which the counter restarted is not known.
     def decode_trigger_line(self):
         stim = self.stim
-        self.numberings = [(tick_of_ns(100), False, 0)]
+        self.numberings = [(tick_of_ns(100), False, 0, None)]
         self.triggers = []
         self.lock_windows = [(0, SETTINGS_DELAY + LOCK_DELAY)]
         self.corrected = []
         self.uncorrectable = []
-        events = [(start, 0, "reset") for start, _ in self.reset_ticks["bunch"]]
-        events += [(end, 1, "release") for _, end in self.reset_ticks["bunch"]]
-        events += [(tick, 2, "frame") for tick in stim.frames]
+        events = [(start, 0, "reset", None) for start, _ in self.reset_ticks["bunch"]]
+        events += [(end, 1, "release", ns) for (_, end), (_, ns) in zip(self.reset_ticks["bunch"],
+                                                                         self.reset_ns["bunch"])]
+        events += [(tick, 2, "frame", None) for tick in stim.frames]
         locked_from = SETTINGS_DELAY + LOCK_DELAY
         event_counter = 0
         bad_run = 0
-        for tick, _, kind in sorted(events):
+        ecr_last = False
+        for tick, _, kind, ns in sorted(events):
             if kind == "reset":
-                self.numberings.append((tick, False, 0))
+                self.numberings.append((tick, False, 0, None))
                 locked_from = None
                 event_counter = 0
                 bad_run = 0
+                ecr_last = False
                 self.lock_windows.append((tick, 1 << 40))
                 continue
             if kind == "release":
-                self.numberings[-1] = (tick, False, 0)
+                self.numberings[-1] = (tick, False, 0, self.restart_origin(ns))
                 locked_from = tick + SETTINGS_DELAY + LOCK_DELAY
                 self.lock_windows[-1] = (self.lock_windows[-1][0], locked_from)
                 continue
@@ -344,42 +348,107 @@ class Chip:
                 if code != idle:
                     locked_from = max(locked_from, tick + 20 + LOCK_DELAY)
                     self.lock_windows[-1] = (self.lock_windows[-1][0], locked_from)
+                ecr_last = False
                 continue
-            # Eight frames in a row that are not exact code words drop the lock
+
+            # Read the frame: an ECR after a frame read as ECR is not exact, and a corrected frame is executed only
+            # after an exact one
             nearest = min(stim.codes, key=lambda word: distance(word, code))
-            bad_run = bad_run + 1 if distance(nearest, code) else 0
+            apart = distance(nearest, code)
+            repeated = nearest == ecr and apart <= 1 and ecr_last
+            exact = apart == 0 and not repeated
+            executed = apart <= 1 and not repeated and (exact or bad_run == 0)
+            ecr_last = nearest == ecr and apart <= 1
+            if apart >= 2 or repeated:
+                self.uncorrectable.append(tick)
+            elif apart == 1:
+                self.corrected.append(tick)
+
+            # Eight frames in a row that are not exact drop the lock
+            bad_run = 0 if exact else bad_run + 1
             if bad_run == 8:
-                if distance(nearest, code) == 1:
-                    raise ScenarioError(f"corrected frame at {tick} drops the lock")
                 locked_from = tick + 20 + LOCK_DELAY
                 self.lock_windows.append((tick, locked_from))
                 bad_run = 0
-            if distance(nearest, code) >= 2:
-                self.uncorrectable.append(tick)
+                ecr_last = False
+            if not executed:
                 continue
-            if distance(nearest, code) == 1:
-                self.corrected.append(tick)
             if nearest == bcr:
                 count = (self.numberings[-1][2] + 1) % BCR_COUNTS
-                self.numberings.append((tick + 1, True, count))
+                self.numberings.append((tick + 1, True, count, tick + 1))
                 self.forward(tick, 0b001)
             elif nearest == ecr:
                 event_counter = 0
                 self.forward(tick, 0b010)
             elif nearest == trig:
-                latency = self.setting(TRIGGER_LATENCY, tick)
-                if latency is None:
-                    raise ScenarioError(f"trigger at {tick} while TRIGGER_LATENCY changes")
-                now, numbering = self.crossing_of(tick)
+                numbering, crossing = self.stamp(tick)
                 self.triggers.append({"tick": tick, "event": event_counter, "numbering": numbering,
-                                      "crossing": None if now is None else (now - latency) % WRAP,
-                                      "hit_tick": tick - latency, "certain": tick not in stim.uncertain_triggers})
+                                      "crossing": crossing, "hit_tick": tick - self.setting(TRIGGER_LATENCY, tick),
+                                      "certain": tick not in stim.uncertain_triggers})
                 event_counter = (event_counter + 1) % WRAP
+        self.check_close_bcrs()
+
+    def restart_origin(self, ns):
+        """Tick of crossing 0 after a bunch reset that ends at ns.
+
+        The two-flop reset synchronizer lets the counter leave 0 at the second edge after the first edge that
+        follows the release, so crossing 0 begins one edge after that first edge. A release within 2 ns of an
+        edge leaves the edge unknown.
+        """
+        first = tick_of_ns(ns)
+        if min(abs(tick_edge_ns(edge) - ns) for edge in (first - 1, first)) < 2:
+            return None
+        return first + 1
+
+    def counter_at(self, tick):
+        """Value of the chip's crossing counter at a tick and the numbering of that tick; None if not known."""
+        for index in range(len(self.numberings) - 1, -1, -1):
+            first, _, _, origin = self.numberings[index]
+            if tick >= first:
+                return (None if origin is None else (tick - origin) % WRAP), index
+        return None, 0
+
+    def stamp(self, tick):
+        """Numbering and crossing number of a TRIG frame decoded at tick.
+
+        A TRIG decoded less than L crossings after a BCR asks for a crossing before it, so it takes the numbering
+        before the BCR and the number that its crossing had there, p + 1 + n - L.
+        """
+        latency = self.setting(TRIGGER_LATENCY, tick)
+        if latency is None:
+            raise ScenarioError(f"trigger at {tick} while TRIGGER_LATENCY changes")
+        now, numbering = self.counter_at(tick)
+        first, began_by_bcr, _, _ = self.numberings[numbering]
+        if now is None:
+            raise ScenarioError(f"trigger at {tick} while the crossing counter's origin is not known")
+        if not began_by_bcr or tick - first >= max(self.setting_values(TRIGGER_LATENCY, first - 1, tick)):
+            return numbering, (now - latency) % WRAP
+        if len(self.setting_values(TRIGGER_LATENCY, first - 1, tick)) > 1:
+            raise ScenarioError(f"trigger at {tick}: TRIGGER_LATENCY changes between the BCR and the trigger")
+        before, _ = self.counter_at(first - 1)
+        if before is None:
+            raise ScenarioError(f"trigger at {tick} for a crossing before the BCR at {first - 1}, whose number is "
+                                f"not known")
+        return numbering - 1, (before + 1 + now - latency) % WRAP
+
+    def check_close_bcrs(self):
+        """Refuses a trigger for a crossing before a BCR that is decoded in the 8 crossings before a second BCR,
+        less than L + 8 after the first, since its record can then miss some of its hits."""
+        for trigger in self.triggers:
+            _, numbering = self.counter_at(trigger["tick"])
+            if trigger["numbering"] == numbering or numbering + 1 >= len(self.numberings):
+                continue
+            first = self.numberings[numbering][0]
+            later, began, _, _ = self.numberings[numbering + 1]
+            latency = self.setting(TRIGGER_LATENCY, trigger["tick"])
+            if began and later - 1 - 8 <= trigger["tick"] and later - first < latency + 8:
+                raise ScenarioError(f"trigger at {trigger['tick']} for a crossing before the BCR at {first - 1} is "
+                                    f"decoded in the 8 crossings before the next BCR")
 
     def crossing_of(self, tick):
         """Crossing number and numbering of a tick; the number is None in a numbering that no BCR began."""
         for index in range(len(self.numberings) - 1, -1, -1):
-            zero, known, _ = self.numberings[index]
+            zero, known, _, _ = self.numberings[index]
             if tick >= zero:
                 return ((tick - zero) % WRAP if known else None), index
         return None, 0
@@ -390,7 +459,7 @@ class Chip:
         if high - low > 3:
             raise ScenarioError(f"a hit or trigger of the numbering from tick {self.numberings[low][0]} is held "
                                 f"through more than three BCRs")
-        if any(not known for _, known, _ in self.numberings[low + 1:high + 1]):
+        if any(not known for _, known, _, _ in self.numberings[low + 1:high + 1]):
             raise ScenarioError(f"a hit or trigger is held across the bunch reset at {self.numberings[high][0]}")
 
     def precedes(self, numbering, crossing, other_numbering, other_crossing):
@@ -472,6 +541,8 @@ class Chip:
         self.output_ticks = []
         self.trailers = []
         self.samples = {}
+        self.held_since = None
+        self.bcr_held = {first: False for first, began, _, _ in self.numberings if began}
         resets = {start: ("core", end) for start, end in self.reset_ticks["core"]}
         resets.update({start: ("bunch", end) for start, end in self.reset_ticks["bunch"]})
         bist_level = 0
@@ -488,6 +559,7 @@ class Chip:
                 self.write_hit(hit, tick)
             if tick in triggers:
                 self.push(triggers[tick], tick)
+            self.track_holding(tick)
             self.expire_idle(tick)
             self.take(tick, level)
             self.fill_buffers(tick)
@@ -612,8 +684,17 @@ class Chip:
         self.queue.append(trigger)
 
     def expire_idle(self, tick):
+        """Expires the hits older than the limit with no event being built.
+
+        In the L + 8 crossings after a BCR the limit with no trigger lies before the BCR, in the previous numbering.
+        The chip may discard a hit later than that limit, never earlier, and such a hit counts as read at the latest
+        tick. Its copy of the counter lags by up to two crossings. After a BCR that finds it holding no hit and no
+        trigger, or that meets a core reset, and after the counter wraps, it keeps the hits until the counter
+        reaches L + 8.
+        """
         if self.current is not None or self.in_reset("core", tick):
             return
+        late = tick
         if self.queue:
             limit = self.queue[0]["crossing"]
             numbering = self.queue[0]["numbering"]
@@ -622,11 +703,36 @@ class Chip:
             latency = self.setting(TRIGGER_LATENCY, tick)
             if now is None or latency is None:
                 return
+            first = self.numberings[numbering][0]
             limit = (now - latency - 8) % WRAP
+            if now < latency + 8 and tick - first < WRAP:
+                previous = self.numberings[numbering - 1][3]
+                if previous is None:
+                    return
+                numbering -= 1
+                limit = (tick - latency - 8 - previous) % WRAP
+                late = tick + 2
+                if not self.bcr_held[first] or any(start <= first + latency + 8 and end >= first - MARGIN
+                                                   for start, end in self.reset_ticks["core"]):
+                    late = first + latency + 8 + 2
+            elif now < latency + 8:
+                late = tick - now + latency + 8 + 2
         for link in range(LINKS):
-            self.consume(link, numbering, limit, tick)
+            self.consume(link, numbering, limit, tick, late=late)
 
-    def consume(self, link, numbering, crossing, tick, take=False):
+    def track_holding(self, tick):
+        """Notes, at the first tick of each BCR's numbering, whether the chip has held a hit or a trigger without a
+        break since well before the BCR."""
+        holding = (self.current is not None or bool(self.queue)
+                   or any(kind == "hit" for entries in self.fifo for kind, _ in entries))
+        if not holding:
+            self.held_since = None
+        elif self.held_since is None:
+            self.held_since = tick
+        if tick in self.bcr_held:
+            self.bcr_held[tick] = self.held_since is not None and self.held_since <= tick - MARGIN
+
+    def consume(self, link, numbering, crossing, tick, take=False, late=None):
         """Reads the head of a FIFO: expired hits and markers go, and matching hits are returned.
 
         A hit of an older BCR count than the limit expires, and one of a newer count ends the read, whatever their
@@ -640,7 +746,7 @@ class Chip:
                 entries.pop(0)
                 continue
             if self.precedes(hit.numbering, hit.crossing, numbering, crossing):
-                self.count_read(hit, tick, "expired")
+                self.count_read(hit, tick if late is None else late, "expired")
                 entries.pop(0)
                 continue
             if take and hit.numbering == numbering and hit.crossing == crossing:
@@ -692,7 +798,7 @@ class Chip:
             _, end_min, end_max = flushes[-1]
             first = self.crossing_of(end_min - SYNC_DELAY)[1]
             numbering = self.crossing_of(end_max + SYNC_DELAY)[1]
-            if any(known for _, known, _ in self.numberings[first + 1:numbering + 1]):
+            if any(known for _, known, _, _ in self.numberings[first + 1:numbering + 1]):
                 continue
             if numbering != trigger["numbering"]:
                 known |= bit
