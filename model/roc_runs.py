@@ -844,6 +844,28 @@ def run_trigger_lock():
     crossing = aim(tick_of_ns(stim.spi_free_ns) + 40, latency)
     cluster(stim, (0, 5, 10), crossing, 2, bound)
     stim.frame(crossing + latency, trig)
+
+    # A corrected TRIG after an uncorrectable frame, and one after a repeated ECR, are counted and ignored
+    _, _, _, ecr = stim.codes
+    tick = stim.next_frame(crossing + latency + 100)
+    stim.frame(tick, 0b01010)
+    stim.frame(tick + 5, trig ^ 0b00001)
+    tick = stim.next_frame(tick + 40)
+    stim.frame(tick, ecr)
+    stim.frame(tick + 5, ecr)
+    stim.frame(tick + 10, trig ^ 0b10000)
+
+    # Ten ECR frames in a row, as from a line held low: one ECR is sent, and the lock drops at the ninth
+    tick = stim.next_frame(tick + 60)
+    for index in range(10):
+        stim.frame(tick + 5 * index, ecr)
+    stim.read(TICK_NS * (tick + 55) - 3210, STATUS, exact=True)
+    stim.read(0, TRIGGER_ERROR_COUNT)
+
+    # The next TRIG, after the lock is regained, is event 0
+    crossing = aim(tick + 150, latency)
+    cluster(stim, (1, 6, 11), crossing, 1, bound)
+    stim.frame(crossing + latency, trig)
     stim.end_tick = crossing + latency + 1500
 
     def finish(stim, ns):
