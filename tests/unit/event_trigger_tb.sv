@@ -37,9 +37,11 @@ module event_trigger_tb;
   logic        trig_in = 1'b0;
   logic [15:0] crossing_bunch;
   logic [15:0] crossing_gray_bunch;
+  logic [2:0]  bcr_count_bunch;
   logic        trigger_valid;
   logic [15:0] trigger_crossing;
   logic [15:0] trigger_event;
+  logic [2:0]  trigger_bcr_count;
   logic        forward_bcr;
   logic        forward_ecr;
   logic        trigger_locked_bunch;
@@ -55,9 +57,11 @@ module event_trigger_tb;
     .latency_bunch            (10'(LATENCY)),
     .crossing_bunch           (crossing_bunch),
     .crossing_gray_bunch      (crossing_gray_bunch),
+    .bcr_count_bunch          (bcr_count_bunch),
     .trigger_valid            (trigger_valid),
     .trigger_crossing         (trigger_crossing),
     .trigger_event            (trigger_event),
+    .trigger_bcr_count        (trigger_bcr_count),
     .forward_bcr              (forward_bcr),
     .forward_ecr              (forward_ecr),
     .trigger_locked_bunch     (trigger_locked_bunch),
@@ -69,26 +73,29 @@ module event_trigger_tb;
   logic [15:0] queue_crossing;
   logic [15:0] queue_event;
   logic [3:0]  queue_dropped;
+  logic [2:0]  queue_bcr_count;
   logic        queue_pop = 1'b0;
   logic        queue_empty;
   logic        queue_full;
 
   roc_event_queue u_queue (
-    .clk_bunch_root   (clk_bunch_root),
-    .bunch_rst_n      (bunch_rst_n),
-    .clk_core_root    (clk_core_root),
-    .core_rst_n       (core_rst_n),
-    .scan_en          (1'b0),
-    .trigger_valid    (trigger_valid),
-    .trigger_crossing (trigger_crossing),
-    .trigger_event    (trigger_event),
-    .queue_valid      (queue_valid),
-    .queue_crossing   (queue_crossing),
-    .queue_event      (queue_event),
-    .queue_dropped    (queue_dropped),
-    .queue_pop        (queue_pop),
-    .queue_empty      (queue_empty),
-    .queue_full       (queue_full)
+    .clk_bunch_root    (clk_bunch_root),
+    .bunch_rst_n       (bunch_rst_n),
+    .clk_core_root     (clk_core_root),
+    .core_rst_n        (core_rst_n),
+    .scan_en           (1'b0),
+    .trigger_valid     (trigger_valid),
+    .trigger_crossing  (trigger_crossing),
+    .trigger_event     (trigger_event),
+    .trigger_bcr_count (trigger_bcr_count),
+    .queue_valid       (queue_valid),
+    .queue_crossing    (queue_crossing),
+    .queue_event       (queue_event),
+    .queue_dropped     (queue_dropped),
+    .queue_bcr_count   (queue_bcr_count),
+    .queue_pop         (queue_pop),
+    .queue_empty       (queue_empty),
+    .queue_full        (queue_full)
   );
 
   logic        command_issue = 1'b0;
@@ -121,25 +128,55 @@ module event_trigger_tb;
   int ecr_seen = 0;
   int last_trigger_tick = 0;
   int corrected_seen = 0;
+  int errors_seen = 0;
+  int locks_seen = 0;
+  int unlocks_seen = 0;
   logic [15:0] last_trigger_crossing;
   logic [15:0] last_trigger_event;
+  logic [2:0]  last_trigger_count;
+  logic [15:0] decode_crossing;
   logic [15:0] expected_crossing;
+  logic [2:0]  expected_count;
+  logic [15:0] sampled_crossing;
+  logic [2:0]  sampled_count;
+  logic [15:0] bcr_crossing;
+  logic [2:0]  bcr_count_before;
+  logic        bcr_window = 1'b0;
 
+  // Expect the stamp of the decode crossing n, or p + 1 + n - L in the count before the BCR while n is below L
+  // after a BCR whose last bit came at crossing p
   always @(posedge clk_bunch_root) begin
     tick <= tick + 1;
+    sampled_crossing <= crossing_bunch;
+    sampled_count <= bcr_count_bunch;
     if (trigger_valid) begin
       triggers_seen <= triggers_seen + 1;
       last_trigger_crossing <= trigger_crossing;
       last_trigger_event <= trigger_event;
+      last_trigger_count <= trigger_bcr_count;
       last_trigger_tick <= tick;
-      // The stamp is the counter of the decode crossing, one before this one
-      if (trigger_crossing != 16'(crossing_bunch - 16'd1 - 16'(LATENCY))) begin
-        failed++;
-        $display("FAIL trigger stamp %0d with crossing %0d", trigger_crossing, crossing_bunch);
+      decode_crossing = crossing_bunch - 16'd1;
+      if (bcr_window && decode_crossing < 16'(LATENCY)) begin
+        expected_crossing = bcr_crossing + 16'd1 + decode_crossing - 16'(LATENCY);
+        expected_count = bcr_count_before;
+      end else begin
+        expected_crossing = decode_crossing - 16'(LATENCY);
+        expected_count = bcr_count_bunch;
       end
+      if (trigger_crossing != expected_crossing || trigger_bcr_count != expected_count) begin
+        failed++;
+        $display("FAIL trigger stamp %0d count %0d decoded at crossing %0d, expected %0d count %0d",
+                 trigger_crossing, trigger_bcr_count, decode_crossing, expected_crossing, expected_count);
+      end
+    end
+    if (crossing_bunch >= 16'(LATENCY)) begin
+      bcr_window <= 1'b0;
     end
     if (forward_bcr) begin
       bcr_seen <= bcr_seen + 1;
+      bcr_crossing <= sampled_crossing;
+      bcr_count_before <= sampled_count;
+      bcr_window <= 1'b1;
     end
     if (forward_ecr) begin
       ecr_seen <= ecr_seen + 1;
@@ -148,6 +185,18 @@ module event_trigger_tb;
 
   always @(trigger_corrected_toggle) begin
     corrected_seen++;
+  end
+
+  always @(trigger_error_toggle) begin
+    errors_seen++;
+  end
+
+  always @(posedge trigger_locked_bunch) begin
+    locks_seen++;
+  end
+
+  always @(negedge trigger_locked_bunch) begin
+    unlocks_seen++;
   end
 
   // Record command-line frames
@@ -267,6 +316,18 @@ module event_trigger_tb;
   logic [4:0]  upset_value;
   int          phantom_cycles;
 
+  // Pop every waiting entry
+  task automatic drain_queue();
+    logic [15:0] crossing;
+    logic [15:0] event_number;
+    logic [3:0]  dropped;
+    repeat (8) @(posedge clk_core_root);
+    while (queue_valid) begin
+      pop_entry(crossing, event_number, dropped);
+      repeat (4) @(posedge clk_core_root);
+    end
+  endtask
+
   initial begin
     #100;
     bunch_rst_n = 3'b111;
@@ -288,11 +349,15 @@ module event_trigger_tb;
     check(last_trigger_event == 16'd0, "first event number is 0");
 
     $display("BCR then TRIG");
+    count_before = bcr_count_bunch;
     send_frame(CODE_BCR);
     send_frame(CODE_TRIG);
     settle();
-    check(last_trigger_crossing == 16'(4 - LATENCY), $sformatf("TRIG after BCR stamped %0d", last_trigger_crossing));
     check(bcr_seen == 1, "BCR forwarded");
+    check(last_trigger_crossing == bcr_crossing + 16'(5 - LATENCY),
+          $sformatf("TRIG after the BCR at crossing %0d stamped %0d", bcr_crossing, last_trigger_crossing));
+    check(last_trigger_count == 3'(count_before) && bcr_count_bunch == 3'(count_before + 1),
+          $sformatf("TRIG after the BCR in count %0d, now %0d", last_trigger_count, bcr_count_bunch));
 
     $display("ECR then TRIG");
     send_frame(CODE_ECR);
@@ -381,6 +446,122 @@ module event_trigger_tb;
     send_frame(CODE_TRIG);
     settle();
     check(triggers_seen == count_before + 1, "TRIG after the hunt decoded");
+
+    $display("corrected frames after frames that were not exact");
+    count_before = triggers_seen;
+    send_frame(CODE_TRIG ^ 5'b00010);
+    send_frame(CODE_TRIG ^ 5'b01000);
+    send_idles(1);
+    send_frame(UNCORRECTABLE);
+    send_frame(CODE_TRIG ^ 5'b00001);
+    send_idles(2);
+    settle();
+    check(triggers_seen == count_before + 1, $sformatf("%0d of 3 corrected TRIG frames executed, expected 1",
+                                                      triggers_seen - count_before));
+    check(trigger_locked_bunch, "lock kept");
+    drain_queue();
+
+    // Move the frames by one to four bits, inserting the last bits of an IDLE frame, so that every frame read at
+    // the old phase is one rotation of IDLE
+    for (int shift = 1; shift <= 4; shift++) begin
+      automatic int commands_before;
+      automatic int reports_before;
+      automatic int corrected_before;
+      automatic int errors_before;
+      automatic int unlocks_before;
+      automatic int locks_before;
+      $display("phase slip of %0d bits in traffic", shift);
+      send_idles(6);
+      send_frame(CODE_TRIG);
+      send_idles(2);
+      settle();
+      check(trigger_locked_bunch, "locked before the slip");
+      commands_before = triggers_seen + bcr_seen + ecr_seen;
+      reports_before = corrected_seen + errors_seen;
+      corrected_before = corrected_seen;
+      errors_before = errors_seen;
+      unlocks_before = unlocks_seen;
+      locks_before = locks_seen;
+      send_bits(CODE_IDLE, shift);
+      send_idles(10);
+      settle();
+      $display("slip of %0d bits: %0d commands executed, %0d frames corrected, %0d uncorrectable, %0d unlocks",
+               shift, triggers_seen + bcr_seen + ecr_seen - commands_before, corrected_seen - corrected_before,
+               errors_seen - errors_before, unlocks_seen - unlocks_before);
+      check(triggers_seen + bcr_seen + ecr_seen - commands_before <= 1,
+            $sformatf("slip of %0d bits executed %0d commands", shift,
+                      triggers_seen + bcr_seen + ecr_seen - commands_before));
+      check(corrected_seen + errors_seen - reports_before == 8,
+            $sformatf("slip of %0d bits reported %0d frames, expected 8", shift,
+                      corrected_seen + errors_seen - reports_before));
+      check(unlocks_seen == unlocks_before + 1, $sformatf("slip of %0d bits dropped the lock %0d times", shift,
+                                                          unlocks_seen - unlocks_before));
+      send_idles(8);
+      settle();
+      check(trigger_locked_bunch && locks_seen == locks_before + 1, "lock regained at the new phase");
+      count_before = triggers_seen;
+      send_frame(CODE_TRIG);
+      send_idles(2);
+      settle();
+      check(triggers_seen == count_before + 1, "TRIG at the new phase decoded");
+      drain_queue();
+    end
+
+    $display("ECR frames apart");
+    count_before = ecr_seen;
+    send_frame(CODE_ECR);
+    send_idles(1);
+    send_frame(CODE_ECR ^ 5'b00100);
+    send_frame(CODE_TRIG);
+    send_frame(CODE_ECR);
+    send_idles(8);
+    settle();
+    check(ecr_seen == count_before + 3, $sformatf("%0d of 3 ECR frames executed", ecr_seen - count_before));
+    check(trigger_locked_bunch, "lock kept");
+
+    $display("trigger line held low after lock");
+    begin
+      automatic int ecr_before;
+      automatic int errors_before;
+      automatic int corrected_before;
+      automatic int unlocks_before;
+      automatic int locks_before;
+      automatic int frames_before [2];
+      automatic int triggers_before;
+      send_idles(4);
+      settle();
+      repeat (60) @(posedge clk_bunch_root);
+      check(trigger_locked_bunch, "locked before the line falls");
+      ecr_before = ecr_seen;
+      errors_before = errors_seen;
+      corrected_before = corrected_seen;
+      unlocks_before = unlocks_seen;
+      locks_before = locks_seen;
+      frames_before = '{frame_count[0], frame_count[1]};
+      triggers_before = triggers_seen;
+      for (int index = 0; index < 40; index++) begin
+        send_frame(5'b00000);
+      end
+      settle();
+      $display("line low for 40 frames: %0d ECR executed, %0d frames uncorrectable, %0d unlocks, %0s now",
+               ecr_seen - ecr_before, errors_seen - errors_before, unlocks_seen - unlocks_before,
+               trigger_locked_bunch ? "locked" : "hunting");
+      check(unlocks_seen == unlocks_before + 1 && !trigger_locked_bunch, "lock dropped and not regained");
+      check(locks_seen == locks_before, "no lock while the line is low");
+      repeat (40) @(posedge clk_bunch_root);
+      check(ecr_seen == ecr_before + 1, $sformatf("%0d ECR executed, expected 1", ecr_seen - ecr_before));
+      check(frame_count[0] == frames_before[0] + 1 && frame_count[1] == frames_before[1] + 1,
+            $sformatf("%0d and %0d frames sent, expected one ECR on each line", frame_count[0] - frames_before[0],
+                      frame_count[1] - frames_before[1]));
+      check(frame_word[0][14:12] == 3'b010, "the frame sent is an ECR");
+      check(errors_seen == errors_before + 8, $sformatf("TRIGGER_ERROR_COUNT rose by %0d, expected 8",
+                                                        errors_seen - errors_before));
+      check(corrected_seen == corrected_before, "no frame counted as corrected");
+      check(triggers_seen == triggers_before, "no trigger from the low line");
+      send_idles(8);
+      settle();
+      check(trigger_locked_bunch, "lock regained on IDLE frames");
+    end
 
     $display("draining the queue");
     while (queue_valid) begin
