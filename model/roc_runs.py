@@ -1054,6 +1054,67 @@ def run_bcr_pending():
     return stim
 
 
+def decoded_before(stim, links, crossing, bcr, bound, count=2):
+    """Up to count hits of a crossing on each link, each with its first character decoded well before the BCR."""
+    for link in links:
+        start = stim.slot(link, crossing)
+        for _ in range(count):
+            if start > crossing + bound or start + 12 >= bcr:
+                break
+            stim.hit(link, start, crossing)
+            start += 20
+
+
+def run_bcr_trigger_early():
+    stim = Stimulus("bcr_trigger_early", 29)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+
+    # Queue empty: hits decoded before a BCR, their triggers decoded after it for crossings up to L before it
+    # The first trigger is in the frame after the BCR. The hits of the later ones wait with no trigger pending,
+    # and those of crossing bcr - 120 are asked for by no trigger and expire.
+    bcr = stim.frame(stim.next_frame(traffic + 400), BCR)
+    early = [(bcr + 5 - latency, (0, 5, 10)), (aim(bcr - 185, latency), (3, 7)), (aim(bcr - 150, latency), (1, 11)),
+             (aim(bcr - 100, latency), (0, 4, 8)), (aim(bcr - 60, latency), (2, 6, 9)),
+             (aim(bcr - 25, latency), (5, 10))]
+    for crossing, links in early:
+        decoded_before(stim, links, crossing, bcr, bound)
+        stim.frame(crossing + latency, TRIG)
+    decoded_before(stim, (2, 3, 11), aim(bcr - 120, latency) + 1, bcr, bound)
+
+    # An event of the new count on the same links
+    after = aim(bcr + 40, latency)
+    cluster(stim, (0, 3, 5, 10, 11), after, 1, bound)
+    stim.frame(after + latency, TRIG)
+
+    # Queue holding triggers: the builder stopped from before the second BCR until after the last trigger
+    # Two triggers decoded before the BCR wait ahead of five decoded after it for crossings before it, and one
+    # of the new count.
+    second = stim.next_frame(after + latency + 800)
+    stim.write(TICK_NS * (second - 600), CONTROL, 0x0002)
+    held = [(aim(second - 290, latency), (1, 4, 9)), (aim(second - 240, latency), (0, 6, 11))]
+    early = [(second + 5 - latency, (2, 7, 10)), (aim(second - 170, latency), (0, 1, 5)),
+             (aim(second - 110, latency), (3, 4, 8, 11)), (aim(second - 40, latency), (6, 9)),
+             (aim(second - 20, latency), (0, 10))]
+    for crossing, links in held + early:
+        decoded_before(stim, links, crossing, second, bound)
+    stim.frame(second, BCR)
+    for crossing, links in held + early:
+        stim.frame(crossing + latency, TRIG)
+    later = aim(second + 30, latency)
+    cluster(stim, (0, 2, 7, 9), later, 2, bound)
+    stim.frame(later + latency, TRIG)
+    stim.write(TICK_NS * (later + latency + 40), CONTROL, 0x0003)
+    stim.read(0, STATUS)
+    stim.end_tick = later + latency + 1500
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x14, 0x16, 0x1A), links=(0, 2, 3, 5, 10, 11))
+        stim.read(0, STATUS)
+    stim.finish = finish
+    return stim
+
+
 RUNS = {
     "workload": run_workload,
     "partial": run_partial,
@@ -1073,4 +1134,5 @@ RUNS = {
     "late_hit": run_late_hit,
     "enable_write": run_enable_write,
     "bcr_pending": run_bcr_pending,
+    "bcr_trigger_early": run_bcr_trigger_early,
 }
