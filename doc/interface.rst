@@ -130,8 +130,9 @@ alone leaves the other domains running, and never changes the settings that both
    * - ``bunch_rst_n`` rises
      - The bunch copies of the settings hold their reset values until the core domain has sent its own
        copies again, which it does without a request. Links and triggers are ignored until then
-       (``STATUS.SETTINGS_SYNCED`` is 0). The crossing counter restarts at 0, so the system must send a
-       BCR on the trigger line after a bunch reset before hits and triggers agree on crossing numbers.
+       (``STATUS.SETTINGS_SYNCED`` is 0). The crossing counter restarts at 0, crossing 0 beginning at
+       the second rising edge of ``bunch_clk`` after the release, so the system must send a BCR on the
+       trigger line after a bunch reset before hits and triggers agree on crossing numbers.
    * - ``spi_cs_n`` high
      - Clears the SPI shift register and bit counter. A frame cut short is discarded.
 
@@ -883,6 +884,11 @@ Requests that meet
    * - Second BCR less than *L* + 8 crossings after a BCR
      - Triggers for crossings before the first BCR whose TRIG frames are decoded after the second, or
        in the 8 crossings before it, can miss the hits decoded before the first BCR (see Hit expiry).
+   * - ``TRIGGER_LATENCY`` write in the *L* crossings after a BCR
+     - The decoder stamps triggers in the count before the BCR until the counter first reaches the *L*
+       in force at that crossing, and in the new count from then on. A trigger decoded after a write
+       that shortens *L* below the counter's value, or after one that lengthens it once the counter has
+       passed the old *L*, therefore carries the new count and misses the hits decoded before the BCR.
    * - ``LINK_ENABLE`` write while an event is being built
      - The event keeps the value that the builder read when it took the trigger. The new value applies
        from the first event that the builder starts after the write has been executed, a few core
