@@ -68,31 +68,32 @@ command_issue_flop=h.dut.u_registers.u_pulses.g_copy[0].u_copy.copy_q[0]
 spi_request_flop=h.dut.u_spi.u_request.g_copy[0].u_copy.copy_q
 access_waiting_flop=h.dut.u_registers.u_access_waiting.g_copy[0].u_copy.copy_q
 
-run_control() {
+# Build a bench of the whole core: top module, folder, then defines
+build_core() {
+  local top=$1
+  local folder=$2
+  shift 2
   local sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
   local core_files
   core_files=$(ls rtl/*.sv | grep -v roc_chip.sv)
-  echo "upset: building the core with strikes on $request_flop, $command_issue_flop, $spi_request_flop" \
-    "and $access_waiting_flop"
-  rm -rf "$out/control"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps --assert -j 4 \
-      -DFUNCTIONAL -DREQUEST_FLOP="$request_flop" -DCOMMAND_ISSUE_FLOP="$command_issue_flop" \
-      -DSPI_REQUEST_FLOP="$spi_request_flop" -DACCESS_WAITING_FLOP="$access_waiting_flop" \
-      --top-module upset_control_tb --Mdir "$out/control" tests/unit/link_encoder_pkg.sv $core_files \
-      tests/unit/lane_receiver.sv tests/unit/core_harness.sv tests/upset/upset_control_tb.sv \
-      "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-      "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-      -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" > "$out/control.log" 2>&1; then
-    echo "upset: FAIL the core bench does not build, see $out/control.log"
-    grep -m 3 "Can't find\|%Error" "$out/control.log" | sed 's/^/upset:   /'
-    failed=$((failed + 1))
-    return
-  fi
-  "$out/control/Vupset_control_tb" | grep -v "^- " | tee "$out/control.txt"
+  rm -rf "$folder"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps --assert -j 4 \
+    -DFUNCTIONAL "$@" --top-module "$top" --Mdir "$folder" tests/unit/link_encoder_pkg.sv $core_files \
+    tests/unit/lane_receiver.sv tests/unit/core_harness.sv "tests/upset/$top.sv" \
+    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" > "$folder.log" 2>&1
+}
+
+# Run a core bench and add up its result
+run_core() {
+  local name=$1
+  shift
+  "$@" | grep -v "^- " | tee "$out/$name.txt"
   local summary
-  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/control.txt")
-  if [ -z "$summary" ] || grep -q "%Error\|Assertion failed" "$out/control.txt"; then
-    echo "upset: FAIL the core bench ended without a result"
+  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/$name.txt")
+  if [ -z "$summary" ] || grep -q "%Error\|Assertion failed" "$out/$name.txt"; then
+    echo "upset: FAIL $name ended without a result"
     failed=$((failed + 1))
     return
   fi
@@ -100,7 +101,48 @@ run_control() {
   failed=$((failed + $(echo "$summary" | sed 's/.* passed, \([0-9]*\) failed/\1/')))
 }
 
+# Report a core bench that does not build, with the names that it could not find
+build_failed() {
+  echo "upset: FAIL the $1 bench does not build, see $out/$1.log"
+  grep -m 3 "Can't find\|%Error" "$out/$1.log" | sed 's/^/upset:   /'
+  failed=$((failed + 1))
+}
+
+run_control() {
+  echo "upset: building the core with strikes on $request_flop, $command_issue_flop, $spi_request_flop" \
+    "and $access_waiting_flop"
+  if ! build_core upset_control_tb "$out/control" -DREQUEST_FLOP="$request_flop" \
+      -DCOMMAND_ISSUE_FLOP="$command_issue_flop" -DSPI_REQUEST_FLOP="$spi_request_flop" \
+      -DACCESS_WAITING_FLOP="$access_waiting_flop"; then
+    build_failed control
+    return
+  fi
+  run_core control "$out/control/Vupset_control_tb"
+}
+
 run_control
+
+# Strike the flops that queue a trigger or forward a BCR or ECR
+# Each name is one copy.
+action_flops=(
+  "TRIGGER_VALID_FLOP=h.dut.u_trigger.u_pulses.g_copy[0].u_copy.copy_q[2]"
+  "FORWARD_BCR_FLOP=h.dut.u_trigger.u_pulses.g_copy[1].u_copy.copy_q[1]"
+  "FORWARD_ECR_FLOP=h.dut.u_trigger.u_pulses.g_copy[2].u_copy.copy_q[0]"
+)
+
+run_action() {
+  echo "upset: building the core with strikes on the decoder pulses"
+  if ! build_core upset_action_tb "$out/action" "${action_flops[@]/#/-D}"; then
+    build_failed action
+    return
+  fi
+  local test
+  for test in pulses; do
+    run_core "action_$test" "$out/action/Vupset_action_tb" "+test=$test"
+  done
+}
+
+run_action
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
