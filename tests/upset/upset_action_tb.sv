@@ -38,9 +38,13 @@ module upset_action_tb;
 
   core_harness h ();
 
+  // Trigger-line code beyond the harness's
+  localparam logic [4:0] TRIGGER_BCR = 5'b10011;
+
   // Registers beyond the harness's
-  localparam logic [6:0] TRIGGER_COUNT = 7'h10;
-  localparam logic [6:0] EVENT_COUNT   = 7'h14;
+  localparam logic [6:0] TRIGGER_COUNT     = 7'h10;
+  localparam logic [6:0] EVENT_COUNT       = 7'h14;
+  localparam logic [6:0] EXPIRED_HIT_COUNT = 7'h1A;
 
   // TRIGGER_LATENCY after reset, and the frames from an event's hits to its TRIG
   // With 38 frames the trigger crossing lies four crossings before the hits are sent.
@@ -234,6 +238,58 @@ module upset_action_tb;
   endtask
 `endif
 
+`ifdef BCR_COUNT_FLOP
+  // Flip one flop of the BCR count while an event's hits wait at the prefetch heads
+  // Either the queue is empty, or the TRIG was decoded one bunch cycle before and its trigger is on
+  // its way into the core. The TRIG's five bits go out at the five falling edges after
+  // event_trigger_cycle, and its last bit is sampled at the rising edge after them.
+  task automatic strike_count(input bit synchronizer, input bit pending, input string when);
+    logic [15:0] expired_before;
+    h.read(EXPIRED_HIT_COUNT, expired_before);
+    $display("upset_action: %s", when);
+    send_hits();
+    fork
+      send_trigger();
+      begin
+        if (pending) begin
+          while (bunch_cycle < event_trigger_cycle + 6) begin
+            @(negedge h.bunch_clk);
+            #1;
+          end
+        end else begin
+          wait_crossings(80);
+        end
+        if (synchronizer) begin
+          `FLIP(`BCR_COUNT_SYNC_FLOP)
+        end else begin
+          `FLIP(`BCR_COUNT_FLOP)
+        end
+      end
+    join
+    wait_trailers(1);
+    check_record(when);
+    expect_register(EXPIRED_HIT_COUNT, expired_before, $sformatf("%s: EXPIRED_HIT_COUNT", when));
+  endtask
+
+  // BCR count flipped at count 2
+  task automatic test_bcr_count();
+    $display("upset_action: two BCRs");
+    repeat (2) begin
+      align();
+      send_frame(TRIGGER_BCR);
+      wait_crossings(LATENCY + 20);
+    end
+    h.line0_frames.delete();
+    h.line1_frames.delete();
+    h.check(h.dut.bcr_count_bunch == 3'd2, $sformatf("BCR count %0d after two BCRs", h.dut.bcr_count_bunch));
+
+    strike_count(0, 0, "count copy flipped, queue empty");
+    strike_count(1, 0, "count synchronizer flipped, queue empty");
+    strike_count(0, 1, "count copy flipped, trigger on its way");
+    strike_count(1, 1, "count synchronizer flipped, trigger on its way");
+  endtask
+`endif
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
@@ -243,6 +299,9 @@ module upset_action_tb;
     case (test_name)
 `ifdef TRIGGER_VALID_FLOP
       "pulses": test_pulses();
+`endif
+`ifdef BCR_COUNT_FLOP
+      "bcr_count": test_bcr_count();
 `endif
       default: begin
         $display("FAIL no test named '%s' in this build", test_name);
