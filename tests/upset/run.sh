@@ -123,23 +123,25 @@ run_control() {
 run_control
 
 # Strike the flops that start an action, in the whole core
-# Each name is one copy.
+# Each name is one copy, except the SPI request toggle, of which two copies are struck.
 action_flops=(
   "TRIGGER_VALID_FLOP=h.dut.u_trigger.u_pulses.g_copy[0].u_copy.copy_q[2]"
   "FORWARD_BCR_FLOP=h.dut.u_trigger.u_pulses.g_copy[1].u_copy.copy_q[1]"
   "FORWARD_ECR_FLOP=h.dut.u_trigger.u_pulses.g_copy[2].u_copy.copy_q[0]"
   "BCR_COUNT_FLOP=h.dut.u_trigger.g_bcr_count[0].u_copy.copy_q[0]"
   "BCR_COUNT_SYNC_FLOP=h.dut.u_builder.u_bcr_count_sync.u_sync_copy0.sync_out[0]"
+  "REQUEST_TOGGLE_FLOP_A=h.dut.u_spi.g_request_toggle[0].u_copy.copy_q"
+  "REQUEST_TOGGLE_FLOP_B=h.dut.u_spi.g_request_toggle[1].u_copy.copy_q"
 )
 
 run_action() {
-  echo "upset: building the core with strikes on the decoder pulses and the BCR count"
+  echo "upset: building the core with strikes on the decoder pulses, the BCR count and the SPI request toggle"
   if ! build_core upset_action_tb "$out/action" "${action_flops[@]/#/-D}"; then
     build_failed action
     return
   fi
   local test
-  for test in pulses bcr_count; do
+  for test in pulses bcr_count toggle; do
     run_core "action_$test" "$out/action/Vupset_action_tb" "+test=$test"
   done
 }

@@ -290,6 +290,44 @@ module upset_action_tb;
   endtask
 `endif
 
+`ifdef REQUEST_TOGGLE_FLOP_A
+  // Flip two SPI request toggle copies between frames
+  task automatic flip_toggle_copies();
+    #1000;
+    `FLIP(`REQUEST_TOGGLE_FLOP_A)
+    #500;
+    `FLIP(`REQUEST_TOGGLE_FLOP_B)
+    #2000;
+  endtask
+
+  // SPI request toggle copies flipped after a clear
+  task automatic test_toggle();
+    $display("upset_action: LINK_ERROR set, cleared and set again");
+    h.send_hit(0, {8'h40, 20'hFFFFF, 4'h0});
+    #2000;
+    expect_register(h.LINK_ERROR, 16'h0001, "LINK_ERROR after a reserved address");
+    h.write(h.LINK_ERROR, 16'h0001);
+    h.send_hit(0, {8'h40, 20'hFFFFF, 4'h0});
+    #2000;
+    flip_toggle_copies();
+
+    // The frame after two upset copies is dropped, so send one that reads CHIP_ID
+    h.frame({1'b0, 7'h00, 24'd0});
+    expect_register(h.LINK_ERROR, 16'h0001, "LINK_ERROR after two toggle copies flipped (clear executed again)");
+    h.write(h.LINK_ERROR, 16'h0001);
+    expect_register(h.LINK_ERROR, 16'h0000, "LINK_ERROR after the next clear");
+
+    $display("upset_action: COUNTER_CLEAR, then one event");
+    next_errors = 12'h001;
+    run_event("event before the clear");
+    h.write(h.CONTROL, 16'h0007);
+    run_event("event after the clear");
+    flip_toggle_copies();
+    h.frame({1'b0, 7'h00, 24'd0});
+    expect_register(EVENT_COUNT, 16'd1, "EVENT_COUNT after two toggle copies flipped (clear executed again)");
+  endtask
+`endif
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
@@ -302,6 +340,9 @@ module upset_action_tb;
 `endif
 `ifdef BCR_COUNT_FLOP
       "bcr_count": test_bcr_count();
+`endif
+`ifdef REQUEST_TOGGLE_FLOP_A
+      "toggle": test_toggle();
 `endif
       default: begin
         $display("FAIL no test named '%s' in this build", test_name);
