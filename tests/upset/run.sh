@@ -132,16 +132,22 @@ action_flops=(
   "BCR_COUNT_SYNC_FLOP=h.dut.u_builder.u_bcr_count_sync.u_sync_copy0.sync_out[0]"
   "REQUEST_TOGGLE_FLOP_A=h.dut.u_spi.g_request_toggle[0].u_copy.copy_q"
   "REQUEST_TOGGLE_FLOP_B=h.dut.u_spi.g_request_toggle[1].u_copy.copy_q"
+  "CHANNEL_REQUEST_FLOP=h.dut.g_channel[0].u_channel.u_flush.g_side_a[0].u_copy.copy_q[2]"
+  "CHANNEL_SIDE_FLUSH_FLOP=h.dut.g_channel[1].u_channel.u_flush.g_side_b[0].u_copy.copy_q[0]"
+  "CHANNEL_FLUSH_FLOP=h.dut.g_channel[2].u_channel.u_flush_state.g_copy[0].u_copy.copy_q[1]"
+  "OUTPUT_REQUEST_FLOP=h.dut.u_output.u_crossing.u_flush.g_side_a[2].u_copy.copy_q[2]"
+  "QUEUE_REQUEST_FLOP=h.dut.u_queue.u_flush.g_side_a[1].u_copy.copy_q[2]"
 )
 
 run_action() {
-  echo "upset: building the core with strikes on the decoder pulses, the BCR count and the SPI request toggle"
+  echo "upset: building the core with strikes on the decoder pulses, the BCR count, the SPI request toggle" \
+    "and the flush handshakes"
   if ! build_core upset_action_tb "$out/action" "${action_flops[@]/#/-D}"; then
     build_failed action
     return
   fi
   local test
-  for test in pulses bcr_count toggle; do
+  for test in pulses bcr_count toggle flush; do
     run_core "action_$test" "$out/action/Vupset_action_tb" "+test=$test"
   done
 }

@@ -328,6 +328,60 @@ module upset_action_tb;
   endtask
 `endif
 
+`ifdef CHANNEL_REQUEST_FLOP
+  // Flip one flop of a channel's flush while the event's hits wait at the prefetch heads
+  task automatic strike_channel(input int strike, input string when);
+    $display("upset_action: %s", when);
+    send_hits();
+    wait_crossings(80);
+    case (strike)
+      0: begin
+        `FLIP(`CHANNEL_REQUEST_FLOP)
+      end
+      1: begin
+        `FLIP(`CHANNEL_SIDE_FLUSH_FLOP)
+      end
+      default: begin
+        `FLIP(`CHANNEL_FLUSH_FLOP)
+      end
+    endcase
+    send_trigger();
+    wait_trailers(1);
+    check_record(when);
+  endtask
+
+  // Flush handshakes and channel flush flags flipped in traffic
+  task automatic test_flush();
+    strike_channel(0, "channel handshake request flipped, hits waiting");
+    strike_channel(1, "channel handshake flush flag flipped, hits waiting");
+    strike_channel(2, "channel flush_q flipped, hits waiting");
+
+    // Strike the output crossing once the lanes carry the record's header and three hits
+    $display("upset_action: output crossing request flipped, record on the lanes");
+    send_hits();
+    send_trigger();
+    for (int cycle = 0; cycle < 2000 && h.u_lanes.words.size() < 4; cycle++) begin
+      @(negedge h.bunch_clk);
+    end
+    h.check(h.u_lanes.words.size() == 4, $sformatf("%0d words on the lanes before the strike, expected 4",
+                                                   h.u_lanes.words.size()));
+    `FLIP(`OUTPUT_REQUEST_FLOP)
+    wait_trailers(1);
+    check_record("output crossing request flipped");
+
+    // Strike the queue at the edge that samples the TRIG's last bit
+    $display("upset_action: queue request flipped, trigger decoded");
+    send_hits();
+    send_trigger();
+    `FLIP(`QUEUE_REQUEST_FLOP)
+    wait_trailers(1);
+    check_record("queue request flipped");
+
+    $display("upset_action: event after the strikes");
+    run_event("event after the strikes");
+  endtask
+`endif
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
@@ -343,6 +397,9 @@ module upset_action_tb;
 `endif
 `ifdef REQUEST_TOGGLE_FLOP_A
       "toggle": test_toggle();
+`endif
+`ifdef CHANNEL_REQUEST_FLOP
+      "flush": test_flush();
 `endif
       default: begin
         $display("FAIL no test named '%s' in this build", test_name);
