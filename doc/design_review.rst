@@ -15,10 +15,9 @@ from the check of the trial that moved the core unit gates into an array at the 
 Findings K1 to K9 came from the check of the later changes to the trigger-line code and its lock, the
 BCR count, link completion and link enables for each event, the ``bist_mode`` synchronizers, resets at
 the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
-The rest of these changes was worked through with the same kind of cases and gave no finding. For K1,
-K2, K4, K5 and K9 the Fix column gives what the design now does, and for K6 and K8 what the interface now
-requires or allows. Where Covered by says open, the fix is recommended and no test covers the finding
-yet.
+The rest of these changes was worked through with the same kind of cases and gave no finding. For K1
+to K5 and K9 the Fix column gives what the design now does, and for K6 and K8 what the interface now
+requires or allows. K7 is open: its fix is recommended and no test covers it.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
 upset test, ``tests/unit`` holds the unit tests, and the spacing, scan shift and power scripts run
@@ -394,7 +393,7 @@ under ``make signoff``.
        accepted with the Gray counter only after two equal samples of the whole value. One upset flop on
        either side shows no wrong count. The single launch flop is gone. The Gray copy of the counter
        stays single, and the specification lists what an upset in it can do (Triplication).
-     - ``tests/upset`` (bcr_count copies)
+     - ``tests/upset`` (``upset_action``, bcr_count: one launch copy and one synchronizer flipped)
    * - K3
      - ``forward_bcr`` is one flop. An upset of it sends a BCR frame on both command lines, and the front
        ends clear their crossing counters while the chip's counter runs on. Every later hit is then
@@ -403,11 +402,11 @@ under ``make signoff``.
        An upset in the age count of a waiting BCR does the same through a wrong payload. The unprotected
        effects say only that a frame is sent.
      - high
-     - Keep ``trigger_valid``, ``forward_bcr``, ``forward_ecr`` and the age counts of waiting BCR and ECR
-       frames in ``roc_tmr_reg``, so that the counter clear and the forwarded frame follow one voted
-       decision.
-     - open (``tests/upset`` striking ``forward_bcr`` and a waiting BCR's age count, with the hits after
-       it judged)
+     - ``trigger_valid``, ``forward_bcr`` and ``forward_ecr`` are one ``roc_tmr_reg`` in the decoder, and
+       the ages of waiting BCR and ECR frames are triplicated with the command encoder's forward state,
+       so that the counter clear and the forwarded frame follow one voted decision.
+     - ``tests/upset`` (``upset_action``, pulses: one copy of each pulse held for a bunch cycle); the
+       age copies are not struck by a test
    * - K4
      - While the decoder is locked, the trigger source restarts its frames two bits later. Every IDLE
        then reads as 10111, a corrected BCR, so seven BCRs are executed in 35 crossings before the eighth
@@ -480,4 +479,4 @@ under ``make signoff``.
        frame, which the response after it shows only by the address of the frame before, and one upset
        copy in the core cycle after a frame's last edge drops that frame and the next. The unprotected
        effects list both.
-     - ``tests/upset`` (``upset_control``, SPI toggle copies)
+     - ``tests/upset`` (``upset_action``, toggle: two copies flipped between frames)

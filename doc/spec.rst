@@ -805,8 +805,7 @@ The following is not protected, and you should expect these effects.
   that access, for example its address or whether it writes, so that a read can become a write to
   another register, ``CONTROL`` and ``CMD_ISSUE`` included. The word waits for a few core cycles after
   its frame ends, and an upset of the shift register during the frame has the same effect as a wrong
-  bit on ``spi_mosi``. An upset in the age count of a waiting BCR or ECR changes the payload of that
-  frame.
+  bit on ``spi_mosi``.
 * An upset in a lane's serializer or held byte changes one character of that lane, an upset of its
   disparity flop gives the receiver one disparity error, and an upset of ``sending`` while the lanes
   are stopped sends one ``lane_clk`` pulse with ``lane_data`` low.
@@ -2408,7 +2407,8 @@ one synchronizer of a ``roc_sync_vote`` on the other side. The SPI slave's reque
 (``u_sync_copy0`` to ``u_sync_copy2``), whose outputs the core compares instead of voting. Everything
 else is a ``roc_tmr_reg``: the builder's state and buffer state, the output drain's state and address,
 the written flags of the queue and the output crossing, the lane encoder's state, the command encoder's
-stage count, staged command, forward state and frame register, the crossing and event counters, the
+stage count, staged command, forward state with the ages of waiting BCR and ECR frames and frame
+register, the crossing and event counters, the
 trigger decoder's phase, lock state, command pulses and previous-count base, the builder's
 previous-count base, the channels' flush flags, the receivers' alignment state, the settings in both
 domains and their transfer state, the SPI slave's bit counter, record of the last toggle taken and

@@ -141,7 +141,6 @@ module roc_command_encoder (
   logic        start_bcr;
   logic        start_ecr;
   logic        start_spi;
-  logic        clk_forward;
 
   assign forward_update = forward_bcr || forward_ecr || bcr_waiting || ecr_waiting;
 
@@ -158,35 +157,27 @@ module roc_command_encoder (
     end
   end
 
+  // Age each waiting command
+  // The ages are triplicated with the waiting flags, since an upset age goes out as the payload of a
+  // forwarded BCR or ECR, and the front ends set their counters from it.
+  logic [11:0] bcr_age_next;
+  logic [11:0] ecr_age_next;
+
+  assign bcr_age_next = forward_bcr ? AGE_FIRST : (bcr_age == AGE_LIMIT ? AGE_LIMIT : bcr_age + 12'd1);
+  assign ecr_age_next = forward_ecr ? AGE_FIRST : (ecr_age == AGE_LIMIT ? AGE_LIMIT : ecr_age + 12'd1);
+
   roc_tmr_reg #(
-    .WIDTH (3)
+    .WIDTH (27)
   ) u_forward_state (
     .clk         (clk_bunch_root),
     .rst_n       (bunch_rst_n),
     .test_enable (scan_en),
     .update      (forward_update),
     .next_value  ({forward_bcr || (bcr_waiting && !start_bcr), forward_ecr || (ecr_waiting && !start_ecr),
-                   bcr_first_next}),
-    .value       ({bcr_waiting, ecr_waiting, bcr_first}),
+                   bcr_first_next, bcr_age_next, ecr_age_next}),
+    .value       ({bcr_waiting, ecr_waiting, bcr_first, bcr_age, ecr_age}),
     .disagree    ()
   );
-
-  roc_clock_gate u_forward_gate (
-    .clk         (clk_bunch_root),
-    .enable      (forward_update),
-    .test_enable (scan_en),
-    .gated_clk   (clk_forward)
-  );
-
-  always_ff @(posedge clk_forward or negedge bunch_rst_n[0]) begin
-    if (!bunch_rst_n[0]) begin
-      bcr_age <= '0;
-      ecr_age <= '0;
-    end else begin
-      bcr_age <= forward_bcr ? AGE_FIRST : (bcr_age == AGE_LIMIT ? AGE_LIMIT : bcr_age + 12'd1);
-      ecr_age <= forward_ecr ? AGE_FIRST : (ecr_age == AGE_LIMIT ? AGE_LIMIT : ecr_age + 12'd1);
-    end
-  end
 
   // Start the next frame when the lines are free
   logic [4:0] frame_count;
