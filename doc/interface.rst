@@ -125,8 +125,9 @@ alone leaves the other domains running, and never changes the settings that both
        that has ended waits and is executed afterwards.
    * - ``bunch_rst_n`` low
      - The receivers, the FIFO write sides, the trigger decoder, the crossing and event counters, the queue
-       write side, the lane encoder and the command encoder return to their reset state. Both sides of every
-       crossing FIFO are flushed. The lanes and ``cmd_out`` go low. The core domain keeps running.
+       write side, the lane encoder and the command encoder's bunch side return to their reset state. Both
+       sides of every crossing FIFO are flushed. The lanes and ``cmd_out`` go low. The core domain keeps
+       running, and an SPI command that it issued may be sent after the reset (see Requests that meet).
    * - ``bunch_rst_n`` rises
      - The bunch copies of the settings hold their reset values until the core domain has sent its own
        copies again, which it does without a request. Links and triggers are ignored until then
@@ -865,10 +866,14 @@ Requests that meet
      - The write is ignored. Both registers keep the waiting command's fields, and no frame is sent for
        this write. The response is that of an executed write.
    * - Bunch reset while an SPI command waits or is sent
-     - The frame on the line is cut. A command that the bunch side has not yet taken (it takes a
-       command about three crossings after the ``CMD_ISSUE`` write) is sent once after the reset, and
-       ``CMD_ISSUE[15]`` falls when that frame ends. A command already taken is dropped, and
-       ``CMD_ISSUE[15]`` falls a few core cycles after ``bunch_rst_n`` falls.
+     - The bunch side confirms the command at the seventh or eighth rising edge of ``bunch_clk`` after
+       the 32nd rising ``spi_sclk`` of the ``CMD_ISSUE`` write. If ``bunch_rst_n`` falls before that
+       edge, the frame is sent once, starting at the ninth rising edge after ``bunch_rst_n`` rises, and
+       ``CMD_ISSUE[15]`` falls 83 to 92 ns after that frame ends. If ``bunch_rst_n`` falls more than one
+       core cycle after that edge, no frame is sent after the reset, a frame on the line is cut and the
+       line stays low, and ``CMD_ISSUE[15]`` falls within two core cycles of the falling edge of
+       ``bunch_rst_n``. In the core cycle between, either outcome can occur. The frame is never sent
+       twice.
    * - BCR and TRIG in consecutive frames
      - The TRIG carries the BCR count before the BCR and the trigger crossing *p* + 5 - *L*, modulo
        2^16, where the BCR's last bit was sampled at the edge that begins crossing *p*. Its record holds

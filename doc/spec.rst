@@ -388,7 +388,9 @@ The SPI command to the command encoder crosses on a request level, and a core re
 fields and the request together. The encoder stages the fields when it sees a new request and confirms
 the command only after the request has stayed up for three more bunch cycles, as the settings transfer
 does (see Settings across a reset of one domain). Fields staged around a core reset, which may mix old
-and cleared bits, are never sent.
+and cleared bits, are never sent. A bunch reset clears the staged fields and the acknowledge but not
+the request. A command whose acknowledge the core had not yet sampled is therefore staged again and
+sent once after the reset, and one whose acknowledge it had sampled is dropped.
 
 A link flush discards every hit not yet read. The channel records ``crossing_core`` at the end of its
 flush, and every event whose trigger crossing is older than that carries the flushed flags of the
