@@ -249,9 +249,10 @@ dict for {key copies} $units {
     set largest [expr {max($largest, $area)}]
   }
   set side [expr {sqrt($largest / 0.55)}]
-  # Make a box of a small unit, such as a one-bit synchronizer, at least as
-  # wide as its widest cell
-  set width [expr {int(ceil(max($side, $widest) / $site_width)) * $site_width}]
+  # Make a box of a small unit, such as a one-bit synchronizer, at least twice
+  # as wide as its widest cell, so that a row that holds a flop still takes
+  # the buffers that repair adds to the copy later
+  set width [expr {int(ceil(max($side, 2 * $widest) / $site_width)) * $site_width}]
   set height [expr {max(3, int(ceil($side / $row_height))) * $row_height}]
   set centre_x [expr {$x_sum / $count}]
   set centre_y [expr {$y_sum / $count}]
