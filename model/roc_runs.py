@@ -827,7 +827,7 @@ def run_trigger_lock():
     stim = Stimulus("trigger_lock", 23)
     latency, bound = 200, 150
     traffic = startup(stim)
-    idle, trig, _, _ = stim.codes
+    idle, trig, bcr, ecr = stim.codes
 
     # Eight uncorrectable frames drop the lock, six TRIG frames follow while the decoder hunts
     tick = stim.next_frame(traffic + 100)
@@ -846,7 +846,6 @@ def run_trigger_lock():
     stim.frame(crossing + latency, trig)
 
     # A corrected TRIG after an uncorrectable frame, and one after a repeated ECR, are counted and ignored
-    _, _, _, ecr = stim.codes
     tick = stim.next_frame(crossing + latency + 100)
     stim.frame(tick, 0b01010)
     stim.frame(tick + 5, trig ^ 0b00001)
@@ -866,7 +865,22 @@ def run_trigger_lock():
     crossing = aim(tick + 150, latency)
     cluster(stim, (1, 6, 11), crossing, 1, bound)
     stim.frame(crossing + latency, trig)
-    stim.end_tick = crossing + latency + 1500
+
+    # Send each code word with each bit flipped, and each frame two bits off every code word, after an IDLE
+    # Forwarded commands are spaced by more than a command-line frame, and BCRs by more than L + 8.
+    apart = [code for code in range(32) if min(bin(code ^ word).count("1") for word in stim.codes) >= 2]
+    frames = [(trig ^ (1 << position), 10) for position in range(5)]
+    frames += [(idle ^ (1 << position), 10) for position in range(5)]
+    frames += [(code, 10) for code in apart]
+    frames += [(ecr ^ (1 << position), 20) for position in range(5)]
+    frames += [(bcr ^ (1 << position), latency + 20) for position in range(5)]
+    tick = stim.next_frame(crossing + latency + 100)
+    for code, spacing in frames:
+        stim.frame(tick, idle)
+        stim.frame(tick + 5, code)
+        tick += spacing
+    stim.mark(TICK_NS * (tick + 40), "sync")
+    stim.end_tick = tick + 500
 
     def finish(stim, ns):
         stim.read(ns, STATUS)
