@@ -9,6 +9,7 @@ from roc_model import (BCR, CONTROL, ECR, FE_LATENCY_BOUND, IDLE, LINK_ALIGNED, 
 
 BCR_TICK = 200
 FULL_COUNTERS = (0x10, 0x12, 0x14, 0x16, 0x1A, 0x1C)
+EXPIRED_HIT_COUNT = 0x1A
 
 
 def startup(stim, writes=(), explicit=True):
@@ -1002,7 +1003,20 @@ def run_enable_write():
     stim.write(TICK_NS * (crossing - 300), LINK_ENABLE, 0x0290)
     cluster(stim, range(LINKS), crossing, 2, bound)
     stim.frame(crossing + latency, TRIG)
-    stim.end_tick = crossing + latency + 1500
+
+    # Send hits with no trigger while the builder is idle, and read them discarded after L + 8 crossings
+    stim.write(TICK_NS * (crossing + latency + 300), CONTROL, 0x0007)
+    quiet = tick_of_ns(stim.spi_free_ns) + 100
+    for link in (4, 9):
+        start = stim.slot(link, quiet)
+        for _ in range(3):
+            stim.hit(link, start, start - 10)
+            start = stim.slot(link, start + 60)
+    stim.read(TICK_NS * (quiet + latency + 300), EXPIRED_HIT_COUNT)
+    stim.read(0, EXPIRED_HIT_COUNT + 1)
+    stim.read(0, LINK_HIT_COUNT + 4)
+    stim.read(0, LINK_HIT_COUNT + 9)
+    stim.end_tick = quiet + latency + 1000
 
     def finish(stim, ns):
         stim.read(ns, LINK_ENABLE)
