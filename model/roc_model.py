@@ -778,18 +778,18 @@ class Chip:
         self.current = self.make_record(head, tick)
         self.current.pending = list(range(len(self.current.words) - 1))
 
-    def flushed_flags(self, trigger, enable):
-        """Flushed flags of an event as (value, known bits).
+    def flushed_flags(self, trigger, enable, tick):
+        """Flushed flags of an event taken at tick as (value, known bits).
 
         A flag is expected where the event's crossing is older than the crossing at which the link's last flush
-        ended, by BCR count first. Within one count the order is taken in time, even when the 16-bit numbers have
+        before the take ended, by BCR count first, also for a trigger that waited in the queue through the flush. Within one count the order is taken in time, even when the 16-bit numbers have
         wrapped since. A flush that ends at a BCR has no known count, and its flag is not judged.
         """
         value = 0
         known = 0
         for link in range(LINKS):
             bit = 1 << link
-            flushes = [entry for entry in self.flushes[link] if entry[0] <= trigger["tick"]]
+            flushes = [entry for entry in self.flushes[link] if entry[0] <= tick]
             if not (enable >> link) & 1:
                 continue
             if not flushes:
@@ -873,7 +873,7 @@ class Chip:
         record = Record(trigger)
         record.derive_dropped = any(not other["certain"] for other in self.triggers
                                     if other["tick"] <= trigger["tick"] and other["tick"] > tick - 4000)
-        flags, known = self.flushed_flags(trigger, enable)
+        flags, known = self.flushed_flags(trigger, enable, tick)
         header = ((0b1010 << 60) | (trigger["event"] << 44) | (trigger["crossing"] << 28)
                   | (trigger["dropped"] << 24) | (flags << 12) | enable)
         mask = ALL_ONES & ~((~known & 0xFFF) << 12)

@@ -1072,7 +1072,23 @@ def run_bcr_pending():
     later = aim(tick_of_ns(stim.spi_free_ns) + 100, latency)
     cluster(stim, (0, 5, 10, 11), later, 1, bound)
     stim.frame(later + latency, TRIG)
-    stim.end_tick = later + latency + 1500
+
+    # Hold a trigger through three BCRs and a flush at the fall of bist_mode
+    # The event's crossing is then three BCR counts before the flush, so its record carries every link's
+    # flushed flag.
+    stim.write(TICK_NS * (later + latency + 400), CONTROL, 0x0002)
+    old = aim(tick_of_ns(stim.spi_free_ns) + 40, latency)
+    cluster(stim, (1, 6), old, 1, bound)
+    tick = stim.frame(old + latency, TRIG)
+    for _ in range(3):
+        tick = stim.frame(stim.next_frame(tick + latency + 20), BCR)
+    stim.bist_mode(TICK_NS * (tick + 40), 1)
+    stim.bist_mode(TICK_NS * (tick + 80), 0)
+    stim.write(TICK_NS * (tick + 140), CONTROL, 0x0003)
+    last = aim(tick_of_ns(stim.spi_free_ns) + 100, latency)
+    cluster(stim, (1, 6), last, 1, bound)
+    stim.frame(last + latency, TRIG)
+    stim.end_tick = last + latency + 1500
 
     def finish(stim, ns):
         read_counters(stim, ns, (0x10, 0x14, 0x16, 0x1A), links=(0, 3, 5, 10, 11))
