@@ -985,10 +985,12 @@ class Chip:
         self.clears = [0]
         self.sticky_clear = {LINK_ERROR: [(0, 0xFFF)], LINK_OVERFLOW: [(0, 0xFFF)]}
         self.bist_started = None
+        self.holding = (0, 0xFFFF)
         for ns, _, kind, frame in sorted(timeline, key=lambda entry: (entry[0], entry[1])):
             if kind == "reset":
                 tick = tick_of_ns(ns)
                 response = (0x40000000, 0xFFFFFFFF, None)
+                self.holding = (0, 0xFFFF)
                 for address in (CONTROL, MAX_HITS, CMD_PAYLOAD, CMD_ISSUE):
                     registers[address] = SETTINGS[address][0]
                 self.clears.append(tick)
@@ -1045,10 +1047,12 @@ class Chip:
         elif address == BIST_FAIL:
             done = self.bist_started is not None and tick > self.bist_started + 2100
             value, mask = 0, 0x3FFF if done else 0
-        elif address in COUNTERS or address - 1 in COUNTERS:
-            base = address if address in COUNTERS else address - 1
-            value, mask = self.counter(COUNTERS[base], tick)
-            value = (value >> (16 if address != base else 0)) & 0xFFFF
+        elif address in COUNTERS:
+            value, mask = self.counter(COUNTERS[address], tick)
+            self.holding = (value >> 16, 0xFFFF if mask else 0)
+            value &= 0xFFFF
+        elif address - 1 in COUNTERS:
+            value, mask = self.holding
         elif address in (TRIGGER_CORRECTED_COUNT, TRIGGER_ERROR_COUNT):
             ticks = self.corrected if address == TRIGGER_CORRECTED_COUNT else self.uncorrectable
             seen = [t + SYNC_DELAY for t in ticks if t + SYNC_DELAY > self.clears[-1]]

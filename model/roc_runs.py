@@ -768,6 +768,16 @@ def run_spi():
         stim.read(0, TRIGGER_CORRECTED_COUNT)
         stim.read(0, TRIGGER_ERROR_COUNT)
         stim.read(0, LINK_ERROR)
+
+        # Read high halves through the one holding register
+        # Two low halves, then other registers and a write to a counter, leave the second counter's high half.
+        stim.read(0, 0x10)
+        stim.read(0, 0x16)
+        for address in (0x00, 0x08, 0x0E, TRIGGER_CORRECTED_COUNT, LINK_HIT_COUNT, 0x2C):
+            stim.read(0, address)
+        stim.write(0, 0x14, 0xFFFF)
+        stim.read(0, 0x11)
+        stim.read(0, 0x17)
     stim.finish = finish
     return stim
 
