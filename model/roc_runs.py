@@ -122,6 +122,48 @@ def aim(tick, latency):
     return tick
 
 
+def frame_sweep(stim, tick, latency):
+    """Every code word with each bit flipped, and every frame two bits off all code words, each after an IDLE.
+
+    Forwarded commands are spaced by more than a command-line frame, and BCRs by more than L + 8.
+    """
+    idle, trig, bcr, ecr = stim.codes
+    apart = [code for code in range(32) if min(bin(code ^ word).count("1") for word in stim.codes) >= 2]
+    frames = [(trig ^ (1 << position), 10) for position in range(5)]
+    frames += [(idle ^ (1 << position), 10) for position in range(5)]
+    frames += [(code, 10) for code in apart]
+    frames += [(ecr ^ (1 << position), 20) for position in range(5)]
+    frames += [(bcr ^ (1 << position), latency + 20) for position in range(5)]
+    tick = stim.next_frame(tick)
+    for code, spacing in frames:
+        stim.frame(tick, idle)
+        stim.frame(tick + 5, code)
+        tick += spacing
+    stim.mark(TICK_NS * (tick + 40), "sync")
+    return tick
+
+
+def held_through_flush(stim, start, latency, bound):
+    """A trigger held in the queue through three BCRs and the flush at the fall of bist_mode.
+
+    The event's crossing is then three BCR counts before the flush, so its record carries every link's flushed
+    flag.
+    """
+    stim.write(TICK_NS * start, CONTROL, 0x0002)
+    crossing = aim(tick_of_ns(stim.spi_free_ns) + 40, latency)
+    cluster(stim, (1, 6), crossing, 1, bound)
+    tick = stim.frame(crossing + latency, TRIG)
+    for _ in range(3):
+        tick = stim.frame(stim.next_frame(tick + latency + 20), BCR)
+    stim.bist_mode(TICK_NS * (tick + 40), 1)
+    stim.bist_mode(TICK_NS * (tick + 80), 0)
+    stim.write(TICK_NS * (tick + 140), CONTROL, 0x0003)
+    crossing = aim(tick_of_ns(stim.spi_free_ns) + 100, latency)
+    cluster(stim, (1, 6), crossing, 1, bound)
+    stim.frame(crossing + latency, TRIG)
+    return crossing + latency
+
+
 def run_workload():
     stim = Stimulus("workload", 11)
     latency, bound = 240, 200
@@ -607,7 +649,10 @@ def run_link_errors():
     resume = stim.write(TICK_NS * (flood_end + 200), CONTROL, 0x0003)
     after = tick_of_ns(resume) + 600
     trigger_stream(stim, after, after + 600, 100, latency, placed, aimed=1.0)
-    stim.end_tick = after + 600 + latency + 3000
+
+    # Corrected and uncorrectable frames of every kind once the traffic has ended
+    tick = frame_sweep(stim, after + 600 + latency + 400, latency)
+    stim.end_tick = tick + 1000
 
     def finish(stim, ns):
         stim.read(ns, LINK_ERROR)
@@ -813,7 +858,10 @@ def run_bist():
     for link in range(LINKS):
         placed += sparse(stim, link, traffic, traffic + 2000, bound, 80, traffic)
     trigger_stream(stim, traffic + latency + 40, traffic + 2100, 40, latency, placed, aimed=0.6)
-    stim.end_tick = traffic + 2100 + latency + 2000
+
+    # A trigger held in the queue through a second flush
+    last = held_through_flush(stim, traffic + 2100 + latency + 400, latency, bound)
+    stim.end_tick = last + 1500
 
     def finish(stim, ns):
         read_counters(stim, ns, (0x10, 0x14, 0x16))
@@ -838,7 +886,7 @@ def run_trigger_lock():
     stim = Stimulus("trigger_lock", 23)
     latency, bound = 200, 150
     traffic = startup(stim)
-    idle, trig, bcr, ecr = stim.codes
+    idle, trig, _, _ = stim.codes
 
     # Eight uncorrectable frames drop the lock, six TRIG frames follow while the decoder hunts
     tick = stim.next_frame(traffic + 100)
@@ -857,6 +905,7 @@ def run_trigger_lock():
     stim.frame(crossing + latency, trig)
 
     # A corrected TRIG after an uncorrectable frame, and one after a repeated ECR, are counted and ignored
+    _, _, _, ecr = stim.codes
     tick = stim.next_frame(crossing + latency + 100)
     stim.frame(tick, 0b01010)
     stim.frame(tick + 5, trig ^ 0b00001)
@@ -876,22 +925,7 @@ def run_trigger_lock():
     crossing = aim(tick + 150, latency)
     cluster(stim, (1, 6, 11), crossing, 1, bound)
     stim.frame(crossing + latency, trig)
-
-    # Send each code word with each bit flipped, and each frame two bits off every code word, after an IDLE
-    # Forwarded commands are spaced by more than a command-line frame, and BCRs by more than L + 8.
-    apart = [code for code in range(32) if min(bin(code ^ word).count("1") for word in stim.codes) >= 2]
-    frames = [(trig ^ (1 << position), 10) for position in range(5)]
-    frames += [(idle ^ (1 << position), 10) for position in range(5)]
-    frames += [(code, 10) for code in apart]
-    frames += [(ecr ^ (1 << position), 20) for position in range(5)]
-    frames += [(bcr ^ (1 << position), latency + 20) for position in range(5)]
-    tick = stim.next_frame(crossing + latency + 100)
-    for code, spacing in frames:
-        stim.frame(tick, idle)
-        stim.frame(tick + 5, code)
-        tick += spacing
-    stim.mark(TICK_NS * (tick + 40), "sync")
-    stim.end_tick = tick + 500
+    stim.end_tick = crossing + latency + 1500
 
     def finish(stim, ns):
         stim.read(ns, STATUS)
@@ -1082,23 +1116,7 @@ def run_bcr_pending():
     later = aim(tick_of_ns(stim.spi_free_ns) + 100, latency)
     cluster(stim, (0, 5, 10, 11), later, 1, bound)
     stim.frame(later + latency, TRIG)
-
-    # Hold a trigger through three BCRs and a flush at the fall of bist_mode
-    # The event's crossing is then three BCR counts before the flush, so its record carries every link's
-    # flushed flag.
-    stim.write(TICK_NS * (later + latency + 400), CONTROL, 0x0002)
-    old = aim(tick_of_ns(stim.spi_free_ns) + 40, latency)
-    cluster(stim, (1, 6), old, 1, bound)
-    tick = stim.frame(old + latency, TRIG)
-    for _ in range(3):
-        tick = stim.frame(stim.next_frame(tick + latency + 20), BCR)
-    stim.bist_mode(TICK_NS * (tick + 40), 1)
-    stim.bist_mode(TICK_NS * (tick + 80), 0)
-    stim.write(TICK_NS * (tick + 140), CONTROL, 0x0003)
-    last = aim(tick_of_ns(stim.spi_free_ns) + 100, latency)
-    cluster(stim, (1, 6), last, 1, bound)
-    stim.frame(last + latency, TRIG)
-    stim.end_tick = last + latency + 1500
+    stim.end_tick = later + latency + 1500
 
     def finish(stim, ns):
         read_counters(stim, ns, (0x10, 0x14, 0x16, 0x1A), links=(0, 3, 5, 10, 11))
