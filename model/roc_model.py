@@ -778,18 +778,18 @@ class Chip:
         self.current = self.make_record(head, tick)
         self.current.pending = list(range(len(self.current.words) - 1))
 
-    def flushed_flags(self, trigger, enable):
-        """Flushed flags of an event as (value, known bits).
+    def flushed_flags(self, trigger, enable, tick):
+        """Flushed flags of an event taken at tick as (value, known bits).
 
         A flag is expected where the event's crossing is older than the crossing at which the link's last flush
-        ended, by BCR count first. Within one count the order is taken in time, even when the 16-bit numbers have
+        before the take ended, by BCR count first, also for a trigger that waited in the queue through the flush. Within one count the order is taken in time, even when the 16-bit numbers have
         wrapped since. A flush that ends at a BCR has no known count, and its flag is not judged.
         """
         value = 0
         known = 0
         for link in range(LINKS):
             bit = 1 << link
-            flushes = [entry for entry in self.flushes[link] if entry[0] <= trigger["tick"]]
+            flushes = [entry for entry in self.flushes[link] if entry[0] <= tick]
             if not (enable >> link) & 1:
                 continue
             if not flushes:
@@ -873,7 +873,7 @@ class Chip:
         record = Record(trigger)
         record.derive_dropped = any(not other["certain"] for other in self.triggers
                                     if other["tick"] <= trigger["tick"] and other["tick"] > tick - 4000)
-        flags, known = self.flushed_flags(trigger, enable)
+        flags, known = self.flushed_flags(trigger, enable, tick)
         header = ((0b1010 << 60) | (trigger["event"] << 44) | (trigger["crossing"] << 28)
                   | (trigger["dropped"] << 24) | (flags << 12) | enable)
         mask = ALL_ONES & ~((~known & 0xFFF) << 12)
@@ -985,10 +985,12 @@ class Chip:
         self.clears = [0]
         self.sticky_clear = {LINK_ERROR: [(0, 0xFFF)], LINK_OVERFLOW: [(0, 0xFFF)]}
         self.bist_started = None
+        self.holding = (0, 0xFFFF)
         for ns, _, kind, frame in sorted(timeline, key=lambda entry: (entry[0], entry[1])):
             if kind == "reset":
                 tick = tick_of_ns(ns)
                 response = (0x40000000, 0xFFFFFFFF, None)
+                self.holding = (0, 0xFFFF)
                 for address in (CONTROL, MAX_HITS, CMD_PAYLOAD, CMD_ISSUE):
                     registers[address] = SETTINGS[address][0]
                 self.clears.append(tick)
@@ -1045,10 +1047,12 @@ class Chip:
         elif address == BIST_FAIL:
             done = self.bist_started is not None and tick > self.bist_started + 2100
             value, mask = 0, 0x3FFF if done else 0
-        elif address in COUNTERS or address - 1 in COUNTERS:
-            base = address if address in COUNTERS else address - 1
-            value, mask = self.counter(COUNTERS[base], tick)
-            value = (value >> (16 if address != base else 0)) & 0xFFFF
+        elif address in COUNTERS:
+            value, mask = self.counter(COUNTERS[address], tick)
+            self.holding = (value >> 16, 0xFFFF if mask else 0)
+            value &= 0xFFFF
+        elif address - 1 in COUNTERS:
+            value, mask = self.holding
         elif address in (TRIGGER_CORRECTED_COUNT, TRIGGER_ERROR_COUNT):
             ticks = self.corrected if address == TRIGGER_CORRECTED_COUNT else self.uncorrectable
             seen = [t + SYNC_DELAY for t in ticks if t + SYNC_DELAY > self.clears[-1]]

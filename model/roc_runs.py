@@ -9,6 +9,7 @@ from roc_model import (BCR, CONTROL, ECR, FE_LATENCY_BOUND, IDLE, LINK_ALIGNED, 
 
 BCR_TICK = 200
 FULL_COUNTERS = (0x10, 0x12, 0x14, 0x16, 0x1A, 0x1C)
+EXPIRED_HIT_COUNT = 0x1A
 
 
 def startup(stim, writes=(), explicit=True):
@@ -119,6 +120,48 @@ def aim(tick, latency):
     while not frame_tick(tick + latency):
         tick += 1
     return tick
+
+
+def frame_sweep(stim, tick, latency):
+    """Every code word with each bit flipped, and every frame two bits off all code words, each after an IDLE.
+
+    Forwarded commands are spaced by more than a command-line frame, and BCRs by more than L + 8.
+    """
+    idle, trig, bcr, ecr = stim.codes
+    apart = [code for code in range(32) if min(bin(code ^ word).count("1") for word in stim.codes) >= 2]
+    frames = [(trig ^ (1 << position), 10) for position in range(5)]
+    frames += [(idle ^ (1 << position), 10) for position in range(5)]
+    frames += [(code, 10) for code in apart]
+    frames += [(ecr ^ (1 << position), 20) for position in range(5)]
+    frames += [(bcr ^ (1 << position), latency + 20) for position in range(5)]
+    tick = stim.next_frame(tick)
+    for code, spacing in frames:
+        stim.frame(tick, idle)
+        stim.frame(tick + 5, code)
+        tick += spacing
+    stim.mark(TICK_NS * (tick + 40), "sync")
+    return tick
+
+
+def held_through_flush(stim, start, latency, bound):
+    """A trigger held in the queue through three BCRs and the flush at the fall of bist_mode.
+
+    The event's crossing is then three BCR counts before the flush, so its record carries every link's flushed
+    flag.
+    """
+    stim.write(TICK_NS * start, CONTROL, 0x0002)
+    crossing = aim(tick_of_ns(stim.spi_free_ns) + 40, latency)
+    cluster(stim, (1, 6), crossing, 1, bound)
+    tick = stim.frame(crossing + latency, TRIG)
+    for _ in range(3):
+        tick = stim.frame(stim.next_frame(tick + latency + 20), BCR)
+    stim.bist_mode(TICK_NS * (tick + 40), 1)
+    stim.bist_mode(TICK_NS * (tick + 80), 0)
+    stim.write(TICK_NS * (tick + 140), CONTROL, 0x0003)
+    crossing = aim(tick_of_ns(stim.spi_free_ns) + 100, latency)
+    cluster(stim, (1, 6), crossing, 1, bound)
+    stim.frame(crossing + latency, TRIG)
+    return crossing + latency
 
 
 def run_workload():
@@ -606,7 +649,10 @@ def run_link_errors():
     resume = stim.write(TICK_NS * (flood_end + 200), CONTROL, 0x0003)
     after = tick_of_ns(resume) + 600
     trigger_stream(stim, after, after + 600, 100, latency, placed, aimed=1.0)
-    stim.end_tick = after + 600 + latency + 3000
+
+    # Corrected and uncorrectable frames of every kind once the traffic has ended
+    tick = frame_sweep(stim, after + 600 + latency + 400, latency)
+    stim.end_tick = tick + 1000
 
     def finish(stim, ns):
         stim.read(ns, LINK_ERROR)
@@ -767,6 +813,16 @@ def run_spi():
         stim.read(0, TRIGGER_CORRECTED_COUNT)
         stim.read(0, TRIGGER_ERROR_COUNT)
         stim.read(0, LINK_ERROR)
+
+        # Read high halves through the one holding register
+        # Two low halves, then other registers and a write to a counter, leave the second counter's high half.
+        stim.read(0, 0x10)
+        stim.read(0, 0x16)
+        for address in (0x00, 0x08, 0x0E, TRIGGER_CORRECTED_COUNT, LINK_HIT_COUNT, 0x2C):
+            stim.read(0, address)
+        stim.write(0, 0x14, 0xFFFF)
+        stim.read(0, 0x11)
+        stim.read(0, 0x17)
     stim.finish = finish
     return stim
 
@@ -802,7 +858,10 @@ def run_bist():
     for link in range(LINKS):
         placed += sparse(stim, link, traffic, traffic + 2000, bound, 80, traffic)
     trigger_stream(stim, traffic + latency + 40, traffic + 2100, 40, latency, placed, aimed=0.6)
-    stim.end_tick = traffic + 2100 + latency + 2000
+
+    # A trigger held in the queue through a second flush
+    last = held_through_flush(stim, traffic + 2100 + latency + 400, latency, bound)
+    stim.end_tick = last + 1500
 
     def finish(stim, ns):
         read_counters(stim, ns, (0x10, 0x14, 0x16))
@@ -988,7 +1047,20 @@ def run_enable_write():
     stim.write(TICK_NS * (crossing - 300), LINK_ENABLE, 0x0290)
     cluster(stim, range(LINKS), crossing, 2, bound)
     stim.frame(crossing + latency, TRIG)
-    stim.end_tick = crossing + latency + 1500
+
+    # Send hits with no trigger while the builder is idle, and read them discarded after L + 8 crossings
+    stim.write(TICK_NS * (crossing + latency + 300), CONTROL, 0x0007)
+    quiet = tick_of_ns(stim.spi_free_ns) + 100
+    for link in (4, 9):
+        start = stim.slot(link, quiet)
+        for _ in range(3):
+            stim.hit(link, start, start - 10)
+            start = stim.slot(link, start + 60)
+    stim.read(TICK_NS * (quiet + latency + 300), EXPIRED_HIT_COUNT)
+    stim.read(0, EXPIRED_HIT_COUNT + 1)
+    stim.read(0, LINK_HIT_COUNT + 4)
+    stim.read(0, LINK_HIT_COUNT + 9)
+    stim.end_tick = quiet + latency + 1000
 
     def finish(stim, ns):
         stim.read(ns, LINK_ENABLE)
