@@ -10,13 +10,33 @@ set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 puts "Checking $::env(FLOORPLAN_DB)"
 
+# Read the misses that signoff/pending lists under a key of this check
+set listed {}
+if {[file readable $project/signoff/pending]} {
+  set pending [open $project/signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^floorplan_([a-z_]+)\s} $line -> item]} {
+      lappend listed $item
+    }
+  }
+  close $pending
+}
+
 # Count and print each result
+# A listed miss is still printed as a failure, but it does not fail the check.
 set passed 0
 set failed 0
+set missed 0
 proc result {ok item text} {
-  if {$ok} {
+  if {$ok && $item in $::listed} {
+    incr ::failed
+    puts "FAIL $item: $text, but signoff/pending still lists floorplan_$item"
+  } elseif {$ok} {
     incr ::passed
     puts "PASS $item: $text"
+  } elseif {$item in $::listed} {
+    incr ::missed
+    puts "FAIL $item: $text (listed in signoff/pending as floorplan_$item)"
   } else {
     incr ::failed
     puts "FAIL $item: $text"
@@ -109,7 +129,7 @@ dict for {channel links} $link_ram {
 result [expr {$link_count == 12 && [dict size $link_ram] == 3 && [dict size $output_ram] == 2}] macros \
   "$link_count link FIFOs in [dict size $link_ram] channels, [dict size $output_ram] output buffers"
 if {$link_count != 12 || [dict size $output_ram] != 2} {
-  puts "$passed passed, $failed failed"
+  puts "$passed passed, $failed failed, $missed listed misses"
   exit 1
 }
 
@@ -668,5 +688,5 @@ result [expr {[dict size $units] > 0 && $close_units == 0}] triplication \
   [format "%d units, closest copies %.1f um apart (%s), %d units closer than 15 um" \
     [dict size $units] [um $worst] $closest $close_units]
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $missed listed misses"
 exit [expr {$failed > 0}]

@@ -11,12 +11,21 @@ The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The
 
 The design is not signed off. Release 1.0 is the build release-1: a clean clone of `5da77d1`
 built from synthesis to the routed database, and its ECO stage, final database, finished GDS and
-hand-off views at `25efafe` on the branch `release-1.0` (`5da77d1` with one change to the ECO
-stage's third round; every earlier stage's inputs are the same, so the stages did not run again).
-`signoff run --release` on that build ended SIGNOFF FAIL: setup at slow, clock slew, slew and
-capacitance, the mutant draw, the top layer item (a 'tool:' row) and the record fail, and DRC and
-LVS are clean (`runs/signoff.rst`, release-1). `signoff/pending` lists every miss with its figure
-and cause.
+hand-off views at `25efafe` on the branch `release-1.0`. `signoff run --release` on that build ended
+SIGNOFF FAIL: setup at slow, clock slew, slew and capacitance, the mutant draw, the top layer item (a
+'tool:' row) and the record fail, and DRC and LVS are clean (`runs/signoff.rst`, release-1).
+
+The RTL on this branch is newer than release 1.0 and has not been laid out to a finished GDS. It
+repairs faults found by simulation at the ports and by a review of the changes (specification,
+Triplication and Crossings; review rows K1 to K9): a trigger-line code on which the decoder can only
+lock at the true frame phase, a BCR count that keeps hits and triggers of different numberings apart,
+links that stay complete for the rest of an event, one set of link enables per event, `bist_mode`
+synchronized for every user, resets that no longer reach the other domain's samples, and the flops
+that could start a command, an access, a trigger or a flush now triplicated. Its layout has reached
+global routing (repairs-2) and, on an earlier state of the repairs, detailed routing (repairs-1); see
+`runs/routing.rst`. The figures in the table below are release-1's unless a row names another run,
+and the layout figures will change with the next full build. `signoff/pending` lists every miss with
+its figure and cause.
 
 ## Targets
 
@@ -116,10 +125,16 @@ every loaded net has extracted parasitics, the triplicated copies stand 15 um ap
 meets its insertion and skew, the GDS is clean on the kit's main and density decks and in LVS, and the
 netlist is proved equal to the synthesized one and matches the RTL in the command's rtl check.
 
-The RTL has changed since the freeze only in its clock gates and their enables: a unit gate per unit
-on the core trunk, with every group and copy gate below it and every disagreement term in its enable,
-and a crossing tracker that sleeps in idle (specification, Power and clock gating; review rows G1 to
-G7). Every bench run gives the same port traces as the frozen RTL.
+Since the freeze the RTL has changed in its clock gates and their enables (a unit gate per unit on
+the core trunk, review rows G1 to G7) and, after release 1.0, in the repairs named above. The
+repairs add about 8,000 synthesized cells (68,287 against 60,306 by the size check on repairs-2, well
+inside the locked ceiling of 1.5 x 62,000), so the fixed core outline now holds them at 55.65%
+utilization, a listed miss of the floorplan check (`signoff/pending`, `floorplan_utilization`). Every repair has a
+test that fails on the RTL before it and passes after it: the bench runs `trigger_lock`, `bcr_hits`,
+`bcr_pending`, `bcr_trigger_early`, `bist_event`, `late_hit` and `enable_write` (beyond the twelve of
+`design.json`, run by `make ci` and counted for coverage and mutants), unit tests of the output unit,
+the command path and the queue under resets and of the trigger decoder, the upset tests
+`upset_control` and `upset_action`, and `tests/crossings`, which traces `bist_mode` to its loads.
 
 Open, with figures in `signoff/pending`:
 
