@@ -362,6 +362,26 @@ decided something are in the records listed below the table.
      - 0 router markers after the ECO stage's last round; 0 antenna nets; 0 DRC markers and LVS
        clean in ``signoff run --release``
      - 1.18 (sign-off placement figure)
+   * - repairs-1
+     - ``90b0e2e``
+     - the repaired RTL before the review's findings K1 to K9, synthesis to detailed routing, eight
+       threads (six for routing)
+     - +0.052 (global-route parasitics, after the stage's repair; -0.878 before it)
+     - 0.0 after repair
+     - met within the repair's margin at global routing
+     - none (Metal2 28.0%, Metal3 27.3%)
+     - 0 router markers after 17 iterations; 0 antenna nets after three antenna rounds
+     - 1.26 (standard cells with taps, routed database); 64,525 synthesized cells
+   * - repairs-2
+     - ``fe95a52``
+     - the repaired RTL with the review's fixes, synthesis to global routing, six threads; its first
+       start at ``af53090`` stopped at the tree stage (DPL-0017 in a one-bit synchronizer's fence)
+     - -0.436 (global-route parasitics, 23 endpoints, a channel's expiry gate enable)
+     - -16.6
+     - +0.066 after the stage's hold repair
+     - none (Metal2 29.4%, Metal3 29.1%)
+     - not routed in detail
+     - 1.31 (standard cells with taps, global-route database); 68,287 synthesized cells
 
 Records
 -------
@@ -371,7 +391,7 @@ Records
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1 to cts-4),
   the calibration of the clock wire estimate against extraction, and the clock gate enables against
   the balancing stages (gate-1 to gate-4).
-* ``routing.rst``: global and detailed routing of route-1 to route-18 and eco-5, the packed fences that held
+* ``routing.rst``: global and detailed routing of route-1 to route-18, eco-5 and repairs-1 and -2, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing, and the
   reworked ECO stage (eco-2) with its trials on route-16.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads, route-16's

@@ -31,12 +31,12 @@ its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload`, release-1 |
-| Bench runs passing on the RTL | all | 17 of 17 items | release-1 |
+| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload`, RTL at `990120b` (release-1: 999) |
+| Bench runs passing on the RTL | all | 19 of 19 runs (12 in `design.json`, 7 beyond them) | `tb/run.sh`, RTL at `990120b` |
 | Line and branch coverage | 90% | 98.8% of lines, 97.9% of branches | release-1 |
-| Mutants caught (all, control) | 85%, 70% | 80% (24 of 30, missed), 75% | release-1 |
-| Synthesized cells | at most 1.5 x 62,000 | 60,306 | release-1 |
-| Utilization at RTL freeze (floorplan) | 53% | 53.43% | `scripts/utilization.tcl` on release-1's floorplan |
+| Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 65% (13 of 20, missed) | `signoff run --only mutants`, RTL at `6b48413` |
+| Synthesized cells | at most 1.5 x 62,000 | 68,287 (release-1: 60,306) | size check, repairs-2 |
+| Utilization at RTL freeze (floorplan) | 53% | 53.43% on release-1's floorplan; 55.65% of the same outline with the repaired RTL (listed miss) | `scripts/utilization.tcl`, release-1; `scripts/check_floorplan.tcl`, CI placement at `fe95a52` |
 | Setup, every mode, slow and fast | met | func and bist -0.703 ns at slow (90 endpoints, clock gate enables), +0.025 ns at typical, +0.134 ns at fast; shift +2.83 ns (missed) | release-1 |
 | Hold, every mode, slow and fast | met | met: worst +0.079 ns (fast), +0.204 ns at slow; shift met at every corner | release-1 |
 | Lane window (review finding R12) | met | -0.089 ns at slow on 4 of 11 lane endpoints, missed | release-1 |
@@ -49,8 +49,8 @@ its figure and cause.
 | Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.182 ns, 0.415 ns, every tree net extracted | `scripts/bunch_clock.tcl`, release-1 |
 | Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.446 ns, 0.255 ns | as above |
 | Static IR drop | at most 2% per rail (1.6% at this level) | 0.17% VDD, 0.22% VSS | release-1 |
-| Global routing overflow | none | none | release-1 |
-| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row) | release-1 |
+| Global routing overflow | none | none; none for the repaired RTL (setup -0.436 ns on 23 endpoints at global-route parasitics) | release-1; repairs-2 |
+| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row); repaired RTL: 0 markers after 17 iterations, 0 antenna nets | release-1; repairs-1 |
 | DRC and LVS | clean | clean: 0 markers on the kit's main deck and density rules (a release leaves out the extra rules), LVS without open or short | release-1 |
 | Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | release-1 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (`signoff run --release`) | release-1 |
@@ -138,6 +138,15 @@ the command path and the queue under resets and of the trigger decoder, the upse
 
 Open, with figures in `signoff/pending`:
 
+- The repaired RTL has not been laid out to a finished GDS, so no sign-off run judges it yet. Its
+  global routing has no overflow (repairs-2 at `fe95a52`) and an earlier state of the
+  repairs routed to zero markers and zero antenna nets (repairs-1, `90b0e2e`). The next full build
+  (`make signoff`) gives its timing, power, DRC and LVS figures.
+- Review finding K7 (a link flush that starts after an event's header leaves the record short and
+  unflagged) is open: its fix is recommended in `doc/design_review.rst` and not built.
+- Utilization of the fixed outline is 55.65% with the repaired RTL (target 53% at RTL freeze).
+- Setup at global routing of the repaired RTL reads -0.436 ns on 23 endpoints, again clock gate
+  enables (a channel's expiry gate), as in release-1 below.
 - Setup. release-1 misses setup in `func` and `bist` at slow by 0.703 ns on 90 endpoints (eco-5:
   1.00 ns on 327). Every endpoint below -0.3 ns is a clock gate enable launched by registers clocked
   0.8 to 2.2 ns after their gate, the depth of the gate's subtree, which the tree stage cannot give
@@ -152,15 +161,17 @@ Open, with figures in `signoff/pending`:
 - The lane window misses by 0.089 ns at slow. Its launch runs through the bunch tree as data, so the
   5% derate falls on about 7.4 ns of tree, mux and pad without common-path credit, against 0.75 ns
   left after the setup uncertainty (design review R12).
-- Power. Idle and partial miss their ratios (25.1% and 52.6% on release-1). A trial that moved 23
+- Power. Idle and partial miss their ratios (25.1% and 52.6% on release-1; the specification's
+  budget for the repaired RTL predicts 20.9% and 46.5%, against 18.7% and 45.1% before). A trial that moved 23
   core unit gates into an array at the hub of the core tree read 17.9% and 46.5% at the tree stage
   against route-18's 22.0% and 49.6% (estimates, `runs/power.rst`). It is not in the flow: its moved
   enables are likely to miss setup after routing (design review H1). What is left at idle with it is
   the ungated registers (0.82 mW), the bunch tree above its gates (0.80 mW) and the core tree above
   the gates (0.83 mW). Partial also pays for the event builder's gates, which stay open while an
   event waits for its links.
-- Mutants. The draw stays at 24 of 30 (bar 85%); the survivors hold power-saving enables open, which
-  the idle gate test catches and the sign-off bench, judging the ports alone, cannot (runs/mutants.rst).
+- Mutants. On the repaired RTL the control draw catches 13 of 20 (bar 14). Its survivors act only
+  after an upset, hold a power-saving gate open, or need a counter's high half, which no short run
+  reaches (`signoff/pending`, `roc_chip:mutants:control`); the draw over all modules catches 27 of 30.
 - The top layer item of the command counts the bond-pad ports (a 'tool:' row).
 - The record check of the release run compared release-1 with `runs/signoff.csv` of signoff-1, since
   the `make signoff` run that records release-1 ran beside it. The lock check was not applicable in
