@@ -33,7 +33,7 @@ its figure and cause.
 |---|---|---|---|
 | Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload`, RTL at `990120b` (release-1: 999) |
 | Bench runs passing on the RTL | all | 19 of 19 runs (12 in `design.json`, 7 beyond them) | `tb/run.sh`, RTL at `990120b` |
-| Line and branch coverage | 90% | 98.8% of lines, 97.9% of branches | release-1 |
+| Line and branch coverage | 90% | 98.7% of lines, 97.9% of branches (design bench alone) | `make ci` on `990120b` |
 | Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 65% (13 of 20, missed) | `signoff run --only mutants`, RTL at `6b48413` |
 | Synthesized cells | at most 1.5 x 62,000 | 68,287 (release-1: 60,306) | size check, repairs-2 |
 | Utilization at RTL freeze (floorplan) | 53% | 53.43% on release-1's floorplan; 55.65% of the same outline with the repaired RTL (listed miss) | `scripts/utilization.tcl`, release-1; `scripts/check_floorplan.tcl`, CI placement at `fe95a52` |
