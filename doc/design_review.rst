@@ -405,8 +405,8 @@ under ``make signoff``.
      - ``trigger_valid``, ``forward_bcr`` and ``forward_ecr`` are one ``roc_tmr_reg`` in the decoder, and
        the ages of waiting BCR and ECR frames are triplicated with the command encoder's forward state,
        so that the counter clear and the forwarded frame follow one voted decision.
-     - ``tests/upset`` (``upset_action``, pulses: one copy of each pulse held for a bunch cycle); the
-       age copies are not struck by a test
+     - ``tests/upset`` (``upset_action``, pulses: one copy of each pulse held for a bunch cycle, and
+       ages: bit 3 of one copy of the BCR age flipped while the BCR waits behind an SPI command frame)
    * - K4
      - While the decoder is locked, the trigger source restarts its frames two bits later. Every IDLE
        then reads as 10111, a corrected BCR, so seven BCRs are executed in 35 crossings before the eighth

@@ -137,17 +137,18 @@ action_flops=(
   "CHANNEL_FLUSH_FLOP=h.dut.g_channel[2].u_channel.u_flush_state.g_copy[0].u_copy.copy_q[1]"
   "OUTPUT_REQUEST_FLOP=h.dut.u_output.u_crossing.u_flush.g_side_a[2].u_copy.copy_q[2]"
   "QUEUE_REQUEST_FLOP=h.dut.u_queue.u_flush.g_side_a[1].u_copy.copy_q[2]"
+  "BCR_AGE_FLOP=h.dut.u_command.u_forward_state.g_copy[0].u_copy.copy_q[15]"
 )
 
 run_action() {
-  echo "upset: building the core with strikes on the decoder pulses, the BCR count, the SPI request toggle" \
-    "and the flush handshakes"
+  echo "upset: building the core with strikes on the decoder pulses, the BCR count, the SPI request toggle," \
+    "the flush handshakes and the BCR age"
   if ! build_core upset_action_tb "$out/action" "${action_flops[@]/#/-D}"; then
     build_failed action
     return
   fi
   local test
-  for test in pulses bcr_count toggle flush; do
+  for test in pulses bcr_count toggle flush ages; do
     run_core "action_$test" "$out/action/Vupset_action_tb" "+test=$test"
   done
 }

@@ -382,6 +382,92 @@ module upset_action_tb;
   endtask
 `endif
 
+`ifdef BCR_AGE_FLOP
+  // Send a BCR while an SPI command frame is on the lines and check its forwarded frame
+  // The age is the count of bunch periods from the edge that samples the BCR's last bit to the edge
+  // that launches the forwarded start bit, which the receiver sees at the falling edge after it.
+  task automatic forward_waiting_bcr(input bit strike, input string when);
+    int          last_bit_cycle;
+    int          start_cycle;
+    int          expected_age;
+    logic [15:0] spi_frame;
+    logic [15:0] bcr_frame;
+
+    $display("upset_action: %s", when);
+    h.line0_frames.delete();
+    h.line1_frames.delete();
+
+    // Send the BCR once the SPI command frame has started
+    // The frame starts before the CMD_ISSUE write returns, so the BCR is sent from a second thread.
+    h.write(h.CMD_PAYLOAD, 16'h05A5);
+    fork
+      h.write(h.CMD_ISSUE, 16'h001D);
+      begin
+        for (int cycle = 0; cycle < 400 && !h.cmd_out[0]; cycle++) begin
+          @(negedge h.bunch_clk);
+          #1;
+        end
+        h.check(h.cmd_out[0], $sformatf("%s: no SPI frame on line 0", when));
+        align();
+        send_frame(TRIGGER_BCR);
+        last_bit_cycle = bunch_cycle;
+      end
+    join
+    for (int cycle = 0; cycle < 10 && !h.dut.u_command.bcr_waiting; cycle++) begin
+      @(negedge h.bunch_clk);
+      #1;
+    end
+    h.check(h.dut.u_command.bcr_waiting, $sformatf("%s: the BCR does not wait", when));
+
+    // Strike the age two cycles into the wait
+    wait_crossings(2);
+    if (strike) begin
+      `FLIP(`BCR_AGE_FLOP)
+      #2;
+      h.check(h.dut.u_command.bcr_waiting, $sformatf("%s: the BCR left before the strike", when));
+    end
+
+    // Time the forwarded start bit
+    start_cycle = 0;
+    for (int cycle = 0; cycle < 60 && start_cycle == 0; cycle++) begin
+      @(negedge h.bunch_clk);
+      #1;
+      if (h.command_bits[0] == 1 && h.line0_frames.size() == 1) begin
+        start_cycle = bunch_cycle;
+      end
+    end
+    wait_crossings(20);
+    expected_age = start_cycle - 1 - last_bit_cycle;
+
+    h.check(h.line0_frames.size() == 2 && h.line1_frames.size() == 2,
+            $sformatf("%s: %0d frames on line 0 and %0d on line 1, expected 2", when, h.line0_frames.size(),
+                      h.line1_frames.size()));
+    if (h.line0_frames.size() == 2 && h.line1_frames.size() == 2) begin
+      spi_frame = h.line0_frames[0];
+      bcr_frame = h.line0_frames[1];
+      $display("upset_action: %s: SPI frame %04h, BCR frame %04h, payload %0d, BCR sampled %0d periods before its start bit",
+               when, spi_frame, bcr_frame, bcr_frame[11:0], expected_age);
+      h.check(spi_frame == 16'hD5A5, $sformatf("%s: SPI frame %04h, expected d5a5", when, spi_frame));
+      h.check(bcr_frame[15:12] == 4'b1001, $sformatf("%s: frame %04h after the SPI frame is no BCR", when, bcr_frame));
+      h.check(int'(bcr_frame[11:0]) == expected_age,
+              $sformatf("%s: BCR payload %0d, expected the age %0d", when, bcr_frame[11:0], expected_age));
+      h.check(h.line1_frames[0] == spi_frame && h.line1_frames[1] == bcr_frame,
+              $sformatf("%s: line 1 carried %04h and %04h", when, h.line1_frames[0], h.line1_frames[1]));
+    end
+    h.line0_frames.delete();
+    h.line1_frames.delete();
+  endtask
+
+  // BCR age copy flipped while the BCR waits behind an SPI command frame
+  task automatic test_ages();
+    forward_waiting_bcr(0, "BCR behind an SPI frame, nothing struck");
+    forward_waiting_bcr(1, "BCR behind an SPI frame, age bit 3 flipped");
+
+    $display("upset_action: event after the strike");
+    run_event("event after the strike");
+  endtask
+`endif
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
@@ -400,6 +486,9 @@ module upset_action_tb;
 `endif
 `ifdef CHANNEL_REQUEST_FLOP
       "flush": test_flush();
+`endif
+`ifdef BCR_AGE_FLOP
+      "ages": test_ages();
 `endif
       default: begin
         $display("FAIL no test named '%s' in this build", test_name);
