@@ -374,13 +374,13 @@ decided something are in the records listed below the table.
      - 1.26 (standard cells with taps, routed database); 64,525 synthesized cells
    * - repairs-2
      - ``fe95a52``
-     - the repaired RTL with the review's fixes, synthesis to global routing, six threads; its first
+     - the repaired RTL with the review's fixes, synthesis to global routing on six threads and detailed routing on ten, stopped; its first
        start at ``af53090`` stopped at the tree stage (DPL-0017 in a one-bit synchronizer's fence)
      - -0.436 (global-route parasitics, 23 endpoints, a channel's expiry gate enable)
      - -16.6
      - +0.066 after the stage's hold repair
      - none (Metal2 29.4%, Metal3 29.1%)
-     - not routed in detail
+     - detailed routing stopped after 16 iterations at 10 markers
      - 1.31 (standard cells with taps, global-route database); 68,287 synthesized cells
 
 Records

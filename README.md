@@ -22,7 +22,7 @@ lock at the true frame phase, a BCR count that keeps hits and triggers of differ
 links that stay complete for the rest of an event, one set of link enables per event, `bist_mode`
 synchronized for every user, resets that no longer reach the other domain's samples, and the flops
 that could start a command, an access, a trigger or a flush now triplicated. Its layout has reached
-global routing (repairs-2) and, on an earlier state of the repairs, detailed routing (repairs-1); see
+global routing (repairs-2, whose detailed routing was stopped at 10 markers) and, on an earlier state of the repairs, detailed routing (repairs-1); see
 `runs/routing.rst`. The figures in the table below are release-1's unless a row names another run,
 and the layout figures will change with the next full build. `signoff/pending` lists every miss with
 its figure and cause.
