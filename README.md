@@ -17,15 +17,16 @@ SIGNOFF FAIL: setup at slow, clock slew, slew and capacitance, the mutant draw, 
 
 The RTL on this branch is newer than release 1.0 and has not been laid out to a finished GDS. It
 repairs faults found by simulation at the ports and by a review of the changes (specification,
-Triplication and Crossings; review rows K1 to K9): a trigger-line code on which the decoder can only
+Triplication and Crossings; review rows K1 to K6, K8 and K9): a trigger-line code on which the decoder can only
 lock at the true frame phase, a BCR count that keeps hits and triggers of different numberings apart,
 links that stay complete for the rest of an event, one set of link enables per event, `bist_mode`
 synchronized for every user, resets that no longer reach the other domain's samples, and the flops
 that could start a command, an access, a trigger or a flush now triplicated. Its layout has reached
-global routing (repairs-2, whose detailed routing was stopped at 10 markers) and, on an earlier state of the repairs, detailed routing (repairs-1); see
-`runs/routing.rst`. The figures in the table below are release-1's unless a row names another run,
-and the layout figures will change with the next full build. `signoff/pending` lists every miss with
-its figure and cause.
+detailed routing twice: repairs-1, on an earlier state of the repairs, routed to zero markers, and
+repairs-2, with every repair, went through global routing without overflow and was stopped in
+detailed routing at 10 markers (`runs/routing.rst`). The figures in the table below are release-1's
+unless a row names another run, and the layout figures will change with the next full build.
+`signoff/pending` lists every miss with its figure and cause.
 
 ## Targets
 
