@@ -102,6 +102,8 @@ module roc_core #(
   logic [11:0]       link_overflow_event;
   logic [11:0]       link_aligned_bunch;
   logic [11:0]       link_flushed;
+  logic [11:0]       link_flush_start;
+  logic [11:0]       flush_error_event;
 
   // Wake signals of the crossing tracker
   logic        crossing_fresh;
@@ -196,6 +198,7 @@ module roc_core #(
       .link_overflow_event  (link_overflow_event[4 * c +: 4]),
       .link_aligned_bunch   (link_aligned_bunch[4 * c +: 4]),
       .link_flushed         (link_flushed[4 * c +: 4]),
+      .link_flush_start     (link_flush_start[4 * c +: 4]),
       .bist_enable          (bist_enable),
       .bist_clear           (bist_clear),
       .bist_valid           (bist_valid),
@@ -323,6 +326,8 @@ module roc_core #(
     .link_flushed          (link_flushed),
     .link_error_event      (link_error_event),
     .link_overflow_event   (link_overflow_event),
+    .link_flush_start      (link_flush_start),
+    .flush_error_event     (flush_error_event),
     .queue_valid           (queue_valid),
     .queue_crossing        (queue_crossing),
     .queue_event           (queue_event),
@@ -480,6 +485,8 @@ module roc_core #(
     .link_hit_count           (link_hit_count),
     .link_error_event         (link_error_event),
     .link_overflow_event      (link_overflow_event),
+    .link_flush_start         (link_flush_start),
+    .flush_error_event        (flush_error_event),
     .link_aligned_bunch       (link_aligned_bunch),
     .trigger_corrected_toggle (trigger_corrected_toggle),
     .trigger_error_toggle     (trigger_error_toggle),

@@ -41,6 +41,8 @@ module roc_event_builder (
   input  logic [11:0]      link_flushed,
   input  logic [11:0]      link_error_event,
   input  logic [11:0]      link_overflow_event,
+  input  logic [11:0]      link_flush_start,
+  output logic [11:0]      flush_error_event,
 
   input  logic             queue_valid,
   input  logic [15:0]      queue_crossing,
@@ -616,6 +618,15 @@ module roc_event_builder (
     end
   end
 
+  // Flag the links whose flush starts after the header
+  // Their hits not yet taken are gone, and the header that would carry the flushed flags is already
+  // written, so the trailer reports them. The trailer takes the flags in its own cycle, so a flush that
+  // starts then is left out. Every hit of the event has been taken by that time.
+  logic event_open;
+
+  assign event_open = (state == STATE_HITS || state == STATE_TRAILER) && !inject_trailer && !bist_mode;
+  assign flush_error_event = event_open ? link_flush_start : 12'd0;
+
   // Apply the MAX_HITS limit
   logic [11:0] hit_count;
   logic        truncated;
@@ -731,7 +742,7 @@ module roc_event_builder (
   // Keep the per-event fields
   logic clk_event;
 
-  assign event_enable = pop || keep || truncate || inject_trailer || event_link_errors;
+  assign event_enable = pop || keep || truncate || inject_trailer || event_link_errors || (|flush_error_event);
 
   roc_clock_gate u_event_gate (
     .clk         (clk_unit),
@@ -753,7 +764,8 @@ module roc_event_builder (
         hit_count <= hit_count + {11'd0, keep};
         truncated <= truncated || truncate;
       end
-      error_flags <= (inject_trailer ? 12'd0 : error_flags) | link_error_event | link_overflow_event;
+      error_flags <= (inject_trailer ? 12'd0 : error_flags) | link_error_event | link_overflow_event |
+                     flush_error_event;
     end
   end
 

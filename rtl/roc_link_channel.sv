@@ -47,6 +47,7 @@ module roc_link_channel #(
   output logic [3:0]      link_overflow_event,
   output logic [3:0]      link_aligned_bunch,
   output logic [3:0]      link_flushed,
+  output logic [3:0]      link_flush_start,
 
   input  logic            bist_enable,
   input  logic            bist_clear,
@@ -79,6 +80,8 @@ module roc_link_channel #(
   logic              limit_before_flush;
   logic              flushed;
   logic              flush_end;
+  logic              handshake_flush_q;
+  logic              flush_start;
   logic              flush_group_load;
   logic              flush_state_disagree;
 
@@ -335,6 +338,9 @@ module roc_link_channel #(
 
   // Hold the flush flags triplicated, since one upset in them would flag the pending events flushed and
   // count the channel's four links complete for them
+  // The handshake's flush flag of the previous cycle loads whenever the flag moves, since a rise loads
+  // with flush_core and a fall with flush_q still up. Its reset value matches the handshake's, so a core
+  // reset starts no flush here.
   logic flush_q_next;
   logic flushed_valid_next;
   logic clk_flush_point;
@@ -343,17 +349,21 @@ module roc_link_channel #(
   assign flushed_valid_next = flush_end || (flushed_valid_q && limit_before_flush);
 
   roc_tmr_reg #(
-    .WIDTH       (2),
-    .RESET_VALUE (2'b10)
+    .WIDTH       (3),
+    .RESET_VALUE (3'b110)
   ) u_flush_state (
     .clk         (clk_entry),
     .rst_n       (core_rst_n),
     .test_enable (scan_en),
     .update      (flush_group_load),
-    .next_value  ({flush_q_next, flushed_valid_next}),
-    .value       ({flush_q, flushed_valid_q}),
+    .next_value  ({flush_b, flush_q_next, flushed_valid_next}),
+    .value       ({handshake_flush_q, flush_q, flushed_valid_q}),
     .disagree    (flush_state_disagree)
   );
+
+  // Mark the first cycle of a handshake flush
+  // BIST holds the FIFOs flushed as well, but the builder is idle then, so only the handshake counts.
+  assign flush_start = flush_b && !handshake_flush_q;
 
   // Record the crossing at which the flush ended
   roc_clock_gate u_flush_point_gate (
@@ -373,7 +383,8 @@ module roc_link_channel #(
     end
   end
 
-  assign link_flushed = {4{flushed}};
+  assign link_flushed     = {4{flushed}};
+  assign link_flush_start = {4{flush_start}};
 
   roc_group_select #(
     .CHANNEL (CHANNEL)

@@ -42,6 +42,8 @@ module roc_registers (
   input  logic [11:0][15:0] link_hit_count,
   input  logic [11:0]       link_error_event,
   input  logic [11:0]       link_overflow_event,
+  input  logic [11:0]       link_flush_start,
+  input  logic [11:0]       flush_error_event,
   input  logic [11:0]       link_aligned_bunch,
 
   input  logic              trigger_corrected_toggle,
@@ -131,14 +133,15 @@ module roc_registers (
 
   // Gate the registers below their unit gate
   // Every term is a held level or a compare of two. The status group, its phase counter and the
-  // trigger-line synchronizers stay on the trunk.
+  // trigger-line synchronizers stay on the trunk. The gates open on any flush start and the flags load
+  // only the builder's flush errors, so that no decision of the builder reaches a gate enable.
   logic [8:0] setting_disagree;
   logic [1:0] trigger_change;
   logic       unit_enable;
   logic       clk_unit;
 
   assign unit_enable = spi_request || access_waiting || (|link_error_event) || (|link_overflow_event) ||
-                       (|trigger_change) || counter_clear || bist_start || command_issue ||
+                       (|link_flush_start) || (|trigger_change) || counter_clear || bist_start || command_issue ||
                        settings_restore || (|setting_disagree);
 
   roc_clock_gate u_unit_gate (
@@ -322,7 +325,8 @@ module roc_registers (
   logic pulses_enable;
 
   assign access_enable = spi_request | access_waiting;
-  assign flags_enable = (|link_error_event) | (|link_overflow_event) | write_link_error | write_link_overflow;
+  assign flags_enable = (|link_error_event) | (|link_overflow_event) | (|link_flush_start) | write_link_error |
+                        write_link_overflow;
   assign trigger_counts_enable = (|trigger_change) | counter_clear;
   assign hold_enable = execute && !spi_write && address_counter && !spi_address[0] && counter_index != 3'd7;
   assign pulses_enable = execute | counter_clear | bist_start | command_issue;
@@ -436,7 +440,8 @@ module roc_registers (
 
   // Keep the sticky link flags
   // A flag set by hardware in the cycle of a clearing write stays set. A hit
-  // dropped at a full FIFO sets both flags, as it does in the trailer.
+  // dropped at a full FIFO sets both flags, and a flush during an event sets
+  // the error flag, as each does in the trailer.
   logic [11:0] link_error_flags;
   logic [11:0] link_overflow_flags;
   logic [11:0] link_error_clear;
@@ -450,7 +455,8 @@ module roc_registers (
       link_error_flags    <= '0;
       link_overflow_flags <= '0;
     end else begin
-      link_error_flags    <= (link_error_flags & ~link_error_clear) | link_error_event | link_overflow_event;
+      link_error_flags    <= (link_error_flags & ~link_error_clear) | link_error_event | link_overflow_event |
+                             flush_error_event;
       link_overflow_flags <= (link_overflow_flags & ~link_overflow_clear) | link_overflow_event;
     end
   end
@@ -538,5 +544,9 @@ module roc_registers (
                    !core_rst_n[0] || unit_enable
                    || !(access_enable || flags_enable || trigger_counts_enable || hold_enable || pulses_enable
                         || write_control || settings_written || write_max_hits || write_payload || write_issue));
+
+  // Take a flush error only with its flush start, which opens the flags
+  assert property (@(posedge clk_core_root)
+                   !core_rst_n[0] || (flush_error_event & ~link_flush_start) == 12'd0);
 
 endmodule

@@ -98,6 +98,8 @@ module control_registers_tb;
   logic [11:0][15:0] link_hit_count = '0;
   logic [11:0]       link_error_event = '0;
   logic [11:0]       link_overflow_event = '0;
+  logic [11:0]       link_flush_start = '0;
+  logic [11:0]       flush_error_event = '0;
   logic [11:0]       link_aligned_bunch = '0;
   logic              trigger_corrected_toggle = 1'b0;
   logic              trigger_error_toggle = 1'b0;
@@ -142,6 +144,8 @@ module control_registers_tb;
     .link_hit_count           (link_hit_count),
     .link_error_event         (link_error_event),
     .link_overflow_event      (link_overflow_event),
+    .link_flush_start         (link_flush_start),
+    .flush_error_event        (flush_error_event),
     .link_aligned_bunch       (link_aligned_bunch),
     .trigger_corrected_toggle (trigger_corrected_toggle),
     .trigger_error_toggle     (trigger_error_toggle),
@@ -521,6 +525,22 @@ module control_registers_tb;
     check("LINK_ERROR cleared alone", response, 32'h800A_0000);
     frame(read_request(7'h00), 32);
     check("LINK_OVERFLOW cleared", response, 32'h800B_0000);
+
+    $display("control_registers_tb: a flush during an event sets LINK_ERROR, one outside an event does not");
+    @(negedge clk_core_root);
+    link_flush_start = 12'hFFF;
+    flush_error_event = 12'h0F0;
+    @(negedge clk_core_root);
+    link_flush_start = '0;
+    flush_error_event = '0;
+    frame(read_request(7'h0A), 32);
+    frame(write_request(7'h0A, 16'h0FFF), 32);
+    check("LINK_ERROR set by the flush", response, 32'h800A_00F0);
+    frame(read_request(7'h0A), 32);
+    frame(read_request(7'h0B), 32);
+    check("LINK_ERROR cleared after the flush", response, 32'h800A_0000);
+    frame(read_request(7'h00), 32);
+    check("LINK_OVERFLOW untouched by the flush", response, 32'h800B_0000);
 
     $display("control_registers_tb: command writes while a command is busy");
     command_pulses = 0;

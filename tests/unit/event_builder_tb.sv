@@ -4,7 +4,7 @@
 module event_builder_tb;
 
   localparam real CORE_HALF = 4.1665;
-  localparam int  MAX_EVENTS = 64;
+  localparam int  MAX_EVENTS = 72;
   localparam int  MAX_WORDS = 256;
 
   logic clk_core_root = 1'b0;
@@ -51,6 +51,8 @@ module event_builder_tb;
   logic [2:0]       channel_complete;
   logic [11:0]      link_flushed;
   logic [11:0]      link_error_event = '0;
+  logic [11:0]      link_flush_start;
+  logic [11:0]      flush_error_event;
   logic             queue_valid;
   logic [15:0]      queue_crossing;
   logic [15:0]      queue_event;
@@ -106,6 +108,8 @@ module event_builder_tb;
     .link_flushed          (link_flushed),
     .link_error_event      (link_error_event),
     .link_overflow_event   (12'd0),
+    .link_flush_start      (link_flush_start),
+    .flush_error_event     (flush_error_event),
     .queue_valid           (queue_valid),
     .queue_crossing        (queue_crossing),
     .queue_event           (queue_event),
@@ -320,6 +324,39 @@ module event_builder_tb;
     end
   end
 
+  // Pulse a channel's flush start before an event's header or after its first take
+  int          flush_event = -1;
+  bit          flush_after_header = 1'b0;
+  logic [11:0] flush_pattern = '0;
+  logic [11:0] flush_pulse = '0;
+  logic [11:0] idle_flush = '0;
+  logic [11:0] flush_errors_seen = '0;
+  int          flush_error_cycles = 0;
+  logic [2:0]  flush_state = '0;
+
+  assign link_flush_start = flush_pulse | idle_flush;
+
+  always @(posedge clk_core_root) begin
+    flush_pulse <= '0;
+    if (!flush_after_header && queue_index - 1 == flush_event && current_valid && !current_seen) begin
+      flush_pulse <= flush_pattern;
+      flush_event <= -1;
+    end else if (flush_after_header && current_index == flush_event && |ready_sampled) begin
+      flush_pulse <= flush_pattern;
+      flush_event <= -1;
+    end
+  end
+
+  always @(negedge clk_core_root) begin
+    if (link_flush_start != 12'd0) begin
+      flush_state <= u_builder.state;
+    end
+    if (flush_error_event != 12'd0) begin
+      flush_errors_seen <= flush_errors_seen | flush_error_event;
+      flush_error_cycles <= flush_error_cycles + 1;
+    end
+  end
+
   // Count the eligible cycles from the ports: from the first cycle in which a
   // channel is active and a word waits, to the last take, without the cycles
   // in which no channel is active because the fill buffer is full
@@ -503,6 +540,41 @@ module event_builder_tb;
     run_events("after the wake");
     check(stale_fresh_cycles == 0, $sformatf("%0d cycles with crossing_fresh high and a stale crossing",
                                              stale_fresh_cycles));
+
+    $display("flush start while idle sets no trailer flag");
+    @(negedge clk_core_root);
+    idle_flush = 12'h00F;
+    @(negedge clk_core_root);
+    idle_flush = 12'h000;
+    $display("flush start before the header sets no trailer flag");
+    hits[0] = 2;
+    hits[1] = 3;
+    hits[2] = 1;
+    add_event(64, hits, 4, 12'h000);
+    flush_pattern = 12'hF00;
+    flush_after_header = 1'b0;
+    flush_event = 64;
+    @(negedge clk_core_root);
+    event_total = 65;
+    run_events("flush before the header");
+    check(flush_event == -1 && flush_state == 3'd1, $sformatf("flush pulsed in state %0d, not before the header",
+                                                              flush_state));
+    check(flush_errors_seen == 12'h000, $sformatf("flush errors %h reported outside an event", flush_errors_seen));
+
+    $display("flush start after the header sets the channel's four trailer flags");
+    add_event(65, hits, 4, 12'h0F0);
+    add_event(66, hits, 4, 12'h000);
+    flush_pattern = 12'h0F0;
+    flush_after_header = 1'b1;
+    flush_event = 65;
+    @(negedge clk_core_root);
+    event_total = 67;
+    run_events("flush after the header");
+    check(flush_event == -1 && flush_state == 3'd3, $sformatf("flush pulsed in state %0d, not among the hits",
+                                                              flush_state));
+    check(flush_errors_seen == 12'h0F0 && flush_error_cycles == 1,
+          $sformatf("flush errors %h in %0d cycles for LINK_ERROR, expected 0f0 in one", flush_errors_seen,
+                    flush_error_cycles));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

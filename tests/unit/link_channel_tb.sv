@@ -52,6 +52,7 @@ module link_channel_tb;
   logic [3:0]       link_overflow_event;
   logic [3:0]       link_aligned_bunch;
   logic [3:0]       link_flushed;
+  logic [3:0]       link_flush_start;
   logic [3:0]       bist_fail;
   logic             crossing_fresh;
 
@@ -92,6 +93,7 @@ module link_channel_tb;
     .link_overflow_event  (link_overflow_event),
     .link_aligned_bunch   (link_aligned_bunch),
     .link_flushed         (link_flushed),
+    .link_flush_start     (link_flush_start),
     .bist_enable          (1'b0),
     .bist_clear           (1'b0),
     .bist_valid           (1'b0),
@@ -433,6 +435,19 @@ module link_channel_tb;
     end
   end
 
+  // Count the cycles that start a flush, and those that start it on some links only
+  int flush_starts;
+  int partial_starts;
+
+  always @(posedge clk_core) begin
+    if (link_flush_start != 4'h0) begin
+      flush_starts++;
+    end
+    if (link_flush_start != 4'h0 && link_flush_start != 4'hF) begin
+      partial_starts++;
+    end
+  end
+
   // Count the gated clock edges of each link, bunch side and core side
   int link_clock_edges [4];
   int core_clock_edges;
@@ -560,6 +575,30 @@ module link_channel_tb;
     if (PREFETCH_DEPTH >= 2 && link_change_gap != 1) begin
       $display("link_channel: bubble at the link change");
       failures++;
+    end
+
+    // A short core reset starts no flush here, and a short bunch reset starts one
+    begin
+      automatic int starts_before = flush_starts;
+      automatic int starts_core;
+      automatic int starts_bunch;
+      @(negedge clk_core);
+      core_rst_n = '0;
+      #5;
+      core_rst_n = '1;
+      repeat (40) @(posedge clk_bunch);
+      starts_core = flush_starts - starts_before;
+      @(negedge clk_bunch);
+      bunch_rst_n = '0;
+      #5;
+      bunch_rst_n = '1;
+      repeat (40) @(posedge clk_bunch);
+      starts_bunch = flush_starts - starts_before - starts_core;
+      $display("link_channel: flush starts %0d before, %0d after a 5 ns core reset, %0d after a 5 ns bunch reset, %0d partial",
+               starts_before, starts_core, starts_bunch, partial_starts);
+      if (starts_before != 0 || starts_core != 0 || starts_bunch != 1 || partial_starts != 0) begin
+        failures++;
+      end
     end
 
     if (failures == 0) begin
