@@ -145,10 +145,13 @@ of reset and the handshake has completed, at most eight periods of the slower cl
 
 What a flush discards:
 
-* Link FIFOs: every hit not yet read. Each event whose trigger crossing is older than the crossing at
-  which the link's flush ended has that link's flushed flag set in its header. The four links of a
-  channel (links 4 *c* to 4 *c* + 3) are flushed together, so their four flags are always equal. A link
-  error or overflow that occurs during the flush is not reported.
+* Link FIFOs: every hit not yet read. The four links of a channel (links 4 *c* to 4 *c* + 3) are
+  flushed together, so their flags are always equal. A header's flushed flags cover the flushes that
+  started before the header was written. A link's flag is set when the link's last such flush is still
+  in progress, or when the event's trigger crossing is older than the crossing at which that flush
+  ended. A flush that starts while an event is being built, after its header has been written and
+  before its trailer, sets the flushed links' error flags in that event's trailer. A link error or
+  overflow that occurs during the flush is not reported.
 * Pending-event queue: every trigger not yet taken by the builder. The first trigger accepted after the
   flush carries a dropped count of 15 (unknown) in its header.
 * Output crossing: every word in flight to the lanes. The output unit then discards the rest of the
@@ -468,7 +471,8 @@ Every record word is 64 bits, and its top four bits give its type.
 A link's error flag is set in a trailer when, since the previous trailer, that link had an 8b/10b code
 or disparity error, lost alignment, received a comma inside a word or a reserved address, dropped a
 hit because its FIFO was full, or had an epoch marker rejected (see Crossing numbers). A link's errors
-within four crossings of a reported one are merged into that report and set no flag of their own.
+within four crossings of a reported one are merged into that report and set no flag of their own. A
+flush of the link can set the flag as well (see Resets).
 
 Output buffers
 --------------

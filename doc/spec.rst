@@ -395,7 +395,14 @@ sent once after the reset, and one whose acknowledge it had sampled is dropped.
 A link flush discards every hit not yet read. The channel records ``crossing_core`` at the end of its
 flush, and every event whose trigger crossing is older than that carries the flushed flags of the
 channel's four links in its header. For such an event the four links count as complete at once, since
-their hits of that crossing are gone, and any hit of it still in a FIFO expires. A queue flush discards
+their hits of that crossing are gone, and any hit of it still in a FIFO expires. A header written while
+the flush runs carries the flags as well. The event whose header is already written when the flush
+starts can lose the hits of the channel that it has not yet taken, so the channel raises
+``link_flush_start`` for its four links in the first cycle of the core side's flush, and the builder
+sets their error flags in that event's trailer. It does so from the cycle after the header up to the
+cycle before the trailer. The trailer takes the flags in its own cycle, and by then every hit of the
+event has been taken. ``LINK_ERROR`` takes the same flags (``flush_error_event``). A flush that
+``bist_mode`` holds starts no such flag, because the builder is idle in BIST. A queue flush discards
 every pending trigger, and the next accepted trigger carries a dropped count of 15. An output crossing
 flush discards the words in flight, and the output unit discards the rest of the buffer that it was
 draining, so a record may end part way.
@@ -736,12 +743,13 @@ again.
 
 Every flop that can flush a crossing, or show a channel's events as flushed, is triplicated as well:
 the request, acknowledge and flush flag of each side of the five flush handshakes, and each channel's
-flush flags (``flush_q``, ``flushed_valid_q``). A single upset in a handshake would otherwise flush
-both sides, or empty one side's pointer while the other side keeps its own, after which the queue would
-build its old triggers again. An upset in a channel's flush flags would flag the pending events flushed
-and count the channel's four links complete for them. The copies of a handshake side share that side's
-reset, because a strike on that reset synchronizer also resets the side's untriplicated logic, and a
-flush is then the right answer.
+flush flags (``flush_q``, ``flushed_valid_q``, and ``handshake_flush_q``, the core side's flush flag of
+the previous cycle). A single upset in a handshake would otherwise flush both sides, or empty one
+side's pointer while the other side keeps its own, after which the queue would build its old triggers
+again. An upset in a channel's flush flags would flag the pending events flushed and count the
+channel's four links complete for them, or start or hide a flush for the trailer of the event being
+built. The copies of a handshake side share that side's reset, because a strike on that reset
+synchronizer also resets the side's untriplicated logic, and a flush is then the right answer.
 
 The following is not protected, and you should expect these effects.
 
@@ -957,9 +965,9 @@ is known early in the cycle (see Enables).
    * - Registers
      - ``roc_registers`` except the status group, the phase counter and the trigger-line synchronizers
      - 330
-     - ``spi_request``, a waiting access, a link error or overflow event, a trigger-line report not yet
-       seen, ``counter_clear``, ``bist_start``, ``command_issue``, ``settings_restore``, a disagreeing
-       copy
+     - ``spi_request``, a waiting access, a link error or overflow event, a channel's flush start, a
+       trigger-line report not yet seen, ``counter_clear``, ``bist_start``, ``command_issue``,
+       ``settings_restore``, a disagreeing copy
    * - SPI core side
      - the request copies and the held request of ``roc_spi_slave``
      - 30
@@ -2281,6 +2289,9 @@ channel.
    * - ``link_flushed[4c+3:4c]``
      - channel to builder
      - the current event is older than the channel's last flush, the same on all four bits
+   * - ``link_flush_start[4c+3:4c]``
+     - channel to builder and registers
+     - the first cycle of the core side's flush handshake, the same on all four bits
 
 A word becomes takeable at the later of its SRAM read and the first cycle in which its trigger is the
 current event, its link is the lowest incomplete link of an active channel, and no earlier word of its
@@ -2374,7 +2385,10 @@ Each channel gives, in the core domain, ``link_hit_count[k][15:0]`` and ``expire
 the one-cycle pulses ``link_error_event[k]`` and ``link_overflow_event[k]``. Both are synchronized from
 the bunch domain, except that a marker rejected by the read side raises ``link_error_event[k]`` in the
 core. The builder collects both pulses for the trailer's link error flag and the registers for
-``LINK_ERROR``, and the registers also collect ``link_overflow_event[k]`` for ``LINK_OVERFLOW``.
+``LINK_ERROR``, and the registers also collect ``link_overflow_event[k]`` for ``LINK_OVERFLOW``. The
+builder adds ``link_flush_start[k]`` while an event is being built after its header, and passes that
+term to the registers as ``flush_error_event[k]`` (see Flush handshake). The registers open their gates
+on ``link_flush_start[k]`` itself, so that no decision of the builder reaches a gate enable.
 ``link_aligned_bunch[k]`` is a bunch-domain level that the registers synchronize.
 
 The builder keeps the 32-bit counters ``trigger_count``, ``dropped_trigger_count``, ``event_count``,
