@@ -17,7 +17,8 @@ BCR count, link completion and link enables for each event, the ``bist_mode`` sy
 the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
 The rest of these changes was worked through with the same kind of cases and gave no finding. For K1
 to K5 and K9 the Fix column gives what the design now does, and for K6 and K8 what the interface now
-requires or allows. K7 is open: its fix is recommended and no test covers it.
+requires or allows. K7 is open: its fix is recommended, and the bench run ``reset_bunch_event``
+fails until it is in.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
 upset test, ``tests/unit`` holds the unit tests, and the spacing, scan shift and power scripts run
@@ -453,7 +454,9 @@ under ``make signoff``.
      - Set a link's error flag in the trailer of the event that is being built when the link's flush
        starts, and state in the interface that the header flags cover the flushes that ended before the
        header.
-     - open (bench run ``reset_bunch`` with the reset between a header and its last hit)
+     - bench run ``reset_bunch_event``, open until the fix is in. A bunch reset falls while the builder
+       is stalled at a full buffer after the header of an event with hits on links 4 to 7 and 10. The
+       record may end short, but its trailer must flag every link, and ``LINK_ERROR`` must follow it.
    * - K8
      - With *L* = 200, *B* = 150 and link 3 empty, a late hit of crossing *T* whose last character ends one
        crossing before the event for *T* starts has reached the chip while link 3 is not yet complete,

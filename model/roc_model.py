@@ -66,6 +66,9 @@ FLUSH_DELAY = 14
 SYNC_DELAY = 4
 MARGIN = 12
 
+# Hits of one link that the read side may hold ahead of the builder: prefetch slots, read and transport registers
+READ_AHEAD = 5
+
 # Ticks from a hit's stamp to its write, and the uncertainty of the stamp's cycle
 STAMP_TO_WRITE = 15
 STAMP_WINDOW = 2
@@ -236,6 +239,12 @@ class Record:
         self.optional_words = set()
         self.alternative = None
         self.pair_first = False
+        self.header_tick = None
+        self.moved_tick = None
+        self.first_out = None
+        self.flushed_during = 0
+        self.flush_certain = False
+        self.short = False
 
 
 class Chip:
@@ -540,6 +549,8 @@ class Chip:
         self.credit = 0.0
         self.output_ticks = []
         self.trailers = []
+        self.changeovers = []
+        self.flush_reports = []
         self.samples = {}
         self.held_since = None
         self.bcr_held = {first: False for first, began, _, _ in self.numberings if began}
@@ -570,9 +581,14 @@ class Chip:
                 raise ScenarioError(f"event {record.event} is not out by the end of the run")
 
     def reset(self, tick, domain, end):
+        kept = self.held_in_fill(tick) if domain == "bunch" else set()
         for record in self.records:
+            if id(record) in kept:
+                continue
             if record.out_tick is None or record.out_tick > tick - 100:
                 record.optional = True
+        if domain == "bunch" and self.current is not None:
+            self.cut(self.current, tick)
         for trigger in self.queue:
             trigger["lost"] = True
         self.queue = []
@@ -590,6 +606,48 @@ class Chip:
             self.buffers[drain] = 0
             for link in range(LINKS):
                 self.aligned_from[link] = end + SETTINGS_DELAY + LOCK_DELAY
+
+    def held_in_fill(self, tick):
+        """Records that a bunch reset leaves whole: every word of them waits in the fill buffer while the output
+        drains the other one.
+
+        The reset discards the buffer being drained and only the words in flight from it. Where a change-over is
+        near, the chip's buffers may be arranged otherwise, and nothing is kept.
+        """
+        control = self.setting(CONTROL, tick)
+        drain = self.fill ^ 1
+        if control is None or not (control >> 1) & 1 or self.buffers[drain] < 20:
+            return set()
+        if self.changeovers and self.changeovers[-1] > tick - 100:
+            return set()
+        kept = set()
+        for record in self.records:
+            places = [buffer for each, buffer in self.output if each is record]
+            if record.first_out is None and places and all(buffer == self.fill for buffer in places):
+                kept.add(id(record))
+        return kept
+
+    def cut(self, record, tick):
+        """A bunch reset flushes every link while an event is built: its hits not yet written may be missing, and
+        its trailer carries every flushed link's error flag.
+
+        The outcome is certain when the header was written well before the reset and the builder is stalled at a full
+        buffer or still has many words to write. The record is then short if a link has more hits left than the
+        read side can hold ahead of the builder.
+        """
+        if record.header_tick is None:
+            raise ScenarioError(f"event {record.event}: bunch reset at {tick} before its header is written")
+        stalled = record.moved_tick is not None and record.moved_tick < tick - MARGIN
+        record.flush_certain = record.header_tick < tick - MARGIN and (stalled or len(record.pending) > 3 * MARGIN)
+        record.flushed_during |= (1 << LINKS) - 1
+        left = {}
+        for index in record.pending:
+            if index == 0:
+                continue
+            record.optional_words.add(index)
+            link = (record.words[index][0] >> 56) & 0xF
+            left[link] = left.get(link, 0) + 1
+        record.short = record.flush_certain and any(count > READ_AHEAD for count in left.values())
 
     def abandon(self, tick):
         """bist_mode rises: the event being built is dropped, and records not yet out are lost at the flush.
@@ -912,10 +970,13 @@ class Chip:
                 if self.buffers[self.fill ^ 1]:
                     return
                 self.fill ^= 1
+                self.changeovers.append(tick)
             if record.pending:
-                record.pending.pop(0)
+                if record.pending.pop(0) == 0:
+                    record.header_tick = tick
             else:
                 self.finish_record(record, tick)
+            record.moved_tick = tick
             self.buffers[self.fill] += 1
             self.output.append((record, self.fill))
             moved += 1
@@ -924,6 +985,7 @@ class Chip:
                 record = None
         if self.current is None and not self.queue and self.buffers[self.fill] and not self.buffers[self.fill ^ 1]:
             self.fill ^= 1
+            self.changeovers.append(tick)
 
     def finish_record(self, record, tick):
         previous = self.trailers[-1] if self.trailers else -1
@@ -945,13 +1007,22 @@ class Chip:
         for each in (record, record.alternative):
             if each is None:
                 continue
-            trailer = ((0b1110 << 60) | (each.event << 44) | (each.hit_count << 32) | (errors << 20)
+
+            # Set the flags of links flushed since the header, judged only on enabled links
+            enable = each.words[0][0] & 0xFFF
+            flushed = record.flushed_during
+            flags = errors | flushed
+            hidden = unknown | (flushed & ~enable)
+            hidden = hidden & ~(flushed & enable) if record.flush_certain else hidden | flushed
+            trailer = ((0b1110 << 60) | (each.event << 44) | (each.hit_count << 32) | (flags << 20)
                        | ((1 if each.truncated else 0) << 19))
-            mask = ALL_ONES & ~(unknown << 20)
-            if each.loose:
+            mask = ALL_ONES & ~(hidden << 20)
+            if each.loose or each.optional_words:
                 mask &= ~(0xFFF << 32)
             each.words[-1] = (trailer, mask)
-        uncertain = record.optional or record.loose
+            if each is record and record.flush_certain:
+                self.flush_reports.append((tick, flushed & enable))
+        uncertain = record.optional or record.loose or bool(record.optional_words)
         self.counter_events["event"].append((tick, 1, uncertain))
         self.counter_events["hit_word"].append((tick, record.hit_count, uncertain))
 
@@ -966,6 +1037,8 @@ class Chip:
         if self.credit >= 1.0 and self.output and self.output[0][1] == drain:
             record, _ = self.output.pop(0)
             self.buffers[drain] -= 1
+            if record.first_out is None:
+                record.first_out = tick
             self.credit -= 1.0
             self.output_ticks.append(tick)
             if not self.output or self.output[0][0] is not record:
@@ -1143,6 +1216,12 @@ class Chip:
                 mask &= ~bit
             if any(cleared - MARGIN < start <= tick for start, _ in self.reset_ticks["bunch"]):
                 mask &= ~bit
+
+            # Take a trailer's flushed-link flag as set, whatever else is uncertain
+            if address == LINK_ERROR and any(cleared + MARGIN < when <= tick - MARGIN and links & bit
+                                             for when, links in self.flush_reports):
+                value |= bit
+                mask |= bit
         return value, mask
 
     def counter(self, name, tick):
@@ -1201,14 +1280,16 @@ def write_run(stim, chip, folder, command):
 
     # Expected record words: flags, mask, value
     # Flags of a header: 1 start, 2 optional, 4 dropped count from the event numbers, 8 hits in any order, 32 this
-    # record or the next one must arrive. Flag 16 marks a hit word that may be missing.
+    # record or the next one must arrive, 64 at least one of its hits must be missing. Flag 16 marks a hit word
+    # that may be missing.
     lines = []
     for record in chip.records:
         for index, (value, mask) in enumerate(record.words):
             flags = 0
             if index == 0:
                 flags = (1 | (2 if record.optional else 0) | (4 if record.derive_dropped else 0)
-                         | (8 if record.loose else 0) | (32 if record.pair_first else 0))
+                         | (8 if record.loose else 0) | (32 if record.pair_first else 0)
+                         | (64 if record.short else 0))
             elif index in record.optional_words:
                 flags = 16
             lines.append(hex_word(flags, 2) + hex_word(mask, 16) + hex_word(value, 16))

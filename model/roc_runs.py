@@ -4,8 +4,8 @@ import roc_8b10b
 from roc_model import (BCR, CONTROL, ECR, FE_LATENCY_BOUND, IDLE, LINK_ALIGNED, LINK_ENABLE, LINK_ERROR,
                        LINK_HIT_COUNT, LINK_OVERFLOW, LINKS, MAX_HITS, CMD_ISSUE, CMD_PAYLOAD, STATUS, TICK_NS,
                        TRIG, TRIGGER_CORRECTED_COUNT, TRIGGER_ERROR_COUNT, TRIGGER_LATENCY, BIST_FAIL,
-                       RECEIVE_LATENCY, SETTINGS_DELAY, LOCK_DELAY, FLUSH_DELAY, LINK_PHASE, Stimulus, frame_tick,
-                       tick_edge_ns, tick_of_ns)
+                       RECEIVE_LATENCY, SETTINGS_DELAY, LOCK_DELAY, FLUSH_DELAY, LINK_PHASE, ScenarioError, Stimulus,
+                       frame_tick, tick_edge_ns, tick_of_ns)
 
 BCR_TICK = 200
 FULL_COUNTERS = (0x10, 0x12, 0x14, 0x16, 0x1A, 0x1C)
@@ -1187,6 +1187,79 @@ def run_bcr_trigger_early():
     return stim
 
 
+def run_reset_bunch_event():
+    stim = Stimulus("reset_bunch_event", 30)
+    latency, bound = 240, 200
+    settings = [(TRIGGER_LATENCY, latency), (FE_LATENCY_BOUND, bound), (CONTROL, 0x0001)]
+    traffic = startup(stim, settings)
+
+    # Plan the records: one held in buffer 0, five that fill buffer 1, and the event that the reset cuts
+    # The cut event's header lands at word 503 of buffer 1, so its header, link 4's hits and four of link 5's ten
+    # fill the buffer, and the builder stalls inside the event with the output stopped.
+    before = [{link: 8 for link in range(LINKS)} for _ in range(5)]
+    before[-1] = {link: 10 if link == 0 else 9 for link in range(LINKS)}
+    cut = {4: 4, 5: 10, 6: 8, 7: 8, 10: 4}
+    events = [{link: 8 for link in range(LINKS)}] + before + [cut]
+    crossing = aim(traffic + 20, latency)
+    for counts in events:
+        for link, count in counts.items():
+            cluster(stim, (link,), crossing, count, bound)
+        placed = sum(1 for link in range(LINKS) for _, kind, _, owner in stim.link_items[link]
+                     if kind == "hit" and owner == crossing)
+        if placed != sum(counts.values()):
+            raise ScenarioError(f"crossing {crossing}: {placed} hits placed, {sum(counts.values())} planned")
+        stalled = stim.frame(crossing + latency, TRIG)
+        crossing = aim(crossing + bound + 30, latency)
+    held = sum(2 + sum(counts.values()) for counts in before)
+    if held != 503:
+        raise ScenarioError(f"buffer 1 holds {held} words before the cut event's header, 503 planned")
+
+    # Check that the builder holds the cut event with the queue empty, then drain buffer 0 and reset the bunch
+    # domain
+    # The reset falls 8 us into the 24.5 us drain of buffer 0, so it discards the buffer being drained.
+    stim.read(TICK_NS * (stalled + 40), STATUS)
+    stim.read(0, LINK_ERROR)
+    enable = stim.write(0, CONTROL, 0x0003)
+    reset = (enable + 3600 + 8000 + 7, 1000)
+    stim.bunch_reset(*reset)
+    high = tick_of_ns(reset[0] + reset[1])
+
+    # Clear the counters once the cut event's trailer is written, and read the settings back
+    ns = reset[0] + reset[1]
+    stim.write(ns + 150, CONTROL, 0x0007)
+    stim.read(0, TRIGGER_LATENCY)
+    stim.read(0, STATUS)
+
+    # Send the BCR that the reset needs, then a trigger for a crossing before the flush ended
+    bcr_again = stim.frame(stim.next_frame(high + SETTINGS_DELAY + LOCK_DELAY + 70), BCR)
+    stim.frame(bcr_again + 5, TRIG)
+
+    # Read LINK_ERROR, set by the cut event's trailer, then clear it
+    stim.read(ns + 24000, STATUS)
+    stim.read(0, LINK_ALIGNED)
+    stim.read(0, TRIGGER_LATENCY)
+    stim.read(0, FE_LATENCY_BOUND)
+    stim.read(0, LINK_ENABLE)
+    stim.read(0, LINK_ERROR)
+    stim.write(0, LINK_ERROR, 0xFFF)
+    stim.read(0, LINK_ERROR)
+
+    # Send events on links of every channel after the reset
+    crossing = aim(tick_of_ns(stim.spi_free_ns) + 40, latency)
+    for links in ((1, 5, 6, 9), (0, 4, 7, 11)):
+        cluster(stim, links, crossing, 3, bound)
+        stim.frame(crossing + latency, TRIG)
+        crossing = aim(crossing + bound + 30, latency)
+    stim.end_tick = crossing + latency + 7000
+
+    def finish(stim, ns):
+        read_counters(stim, ns)
+        stim.read(0, STATUS)
+        stim.read(0, LINK_ERROR)
+    stim.finish = finish
+    return stim
+
+
 RUNS = {
     "workload": run_workload,
     "partial": run_partial,
@@ -1207,4 +1280,5 @@ RUNS = {
     "enable_write": run_enable_write,
     "bcr_pending": run_bcr_pending,
     "bcr_trigger_early": run_bcr_trigger_early,
+    "reset_bunch_event": run_reset_bunch_event,
 }

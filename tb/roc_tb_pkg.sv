@@ -125,6 +125,8 @@ package roc_tb_pkg;
   bit  loose_used [];
   int  words_received = 0;
   int  records_received = 0;
+  int  record_hits = 0;
+  int  words_skipped = 0;
 
   function automatic bit word_fits(logic [63:0] word, int index);
     logic [63:0] mask;
@@ -217,6 +219,8 @@ package roc_tb_pkg;
     last_event = word[59:44];
     have_event = 1;
     header_word = word;
+    record_hits = 0;
+    words_skipped = 0;
     record_start = index;
     expect_index = index + 1;
     in_record = 1;
@@ -307,13 +311,36 @@ package roc_tb_pkg;
       resync = 1;
       return;
     end
+
+    // Pass over hit words that the record may lack, keeping the order of the rest
+    if (!word_fits(word, expect_index) && record_flag(expect_index, 4)) begin
+      int later;
+      later = expect_index;
+      while (later < record_count && record_flag(later, 4) && !word_fits(word, later)) begin
+        later++;
+      end
+      if (later < record_count && (word_fits(word, later) || record_items[later][63:60] == word[63:60])) begin
+        words_skipped += later - expect_index;
+        expect_index = later;
+      end
+    end
     if (!word_fits(word, expect_index)) begin
       fail($sformatf("event %0d word %0d: got %016h, expected %016h (mask %016h)",
                      record_items[record_start][59:44], expect_index - record_start, word,
                      record_items[expect_index][63:0], record_items[expect_index][127:64]));
     end
     expect_index++;
+    if (word[63:60] == 4'b0101) begin
+      record_hits++;
+    end
     if (word[63:60] == 4'b1110) begin
+      if (int'(word[43:32]) != record_hits) begin
+        fail($sformatf("event %0d: trailer counts %0d hit words, the record holds %0d", word[59:44], word[43:32],
+                       record_hits));
+      end
+      if (record_flag(record_start, 6) && words_skipped == 0) begin
+        fail($sformatf("event %0d holds every hit, so the flush did not fall before its last hit", word[59:44]));
+      end
       in_record = 0;
       records_received++;
     end
