@@ -147,7 +147,8 @@ Open, with figures in `signoff/pending`:
   unflagged) is open: its fix is recommended in `doc/design_review.rst` and not built. The bench run
   `reset_bunch_event` covers it and fails on this RTL, since the trailer of the cut event carries no
   error flag and `LINK_ERROR` stays 0. Until the fix is in, the run fails the `bench_more` step of
-  `make ci`, and the mutant check, which needs every run to pass with no mutant on, cannot pass.
+  `make ci`, and the sign-off command's coverage and mutant checks, which need every run to pass,
+  stop with an error on their `run` item and give no figure.
 - Utilization of the fixed outline is 55.65% with the repaired RTL (target 53% at RTL freeze).
 - Setup at global routing of the repaired RTL reads -0.436 ns on 23 endpoints, again clock gate
   enables (a channel's expiry gate), as in release-1 below.
