@@ -16,9 +16,8 @@ Findings K1 to K9 came from the check of the later changes to the trigger-line c
 BCR count, link completion and link enables for each event, the ``bist_mode`` synchronizers, resets at
 the crossings, the triplicated command and SPI flops, the clock tolerance and the mode constraints.
 The rest of these changes was worked through with the same kind of cases and gave no finding. For K1
-to K5 and K9 the Fix column gives what the design now does, and for K6 and K8 what the interface now
-requires or allows. K7 is open: its fix is recommended, and the bench run ``reset_bunch_event``
-fails until it is in.
+to K5, K7 and K9 the Fix column gives what the design now does, and for K6 and K8 what the interface
+now requires or allows.
 
 Bench runs are named as the testbench names them. Assertions are in the RTL, ``tests/upset`` is the
 upset test, ``tests/unit`` holds the unit tests, and the spacing, scan shift and power scripts run
@@ -451,12 +450,14 @@ under ``make signoff``.
        written, so the record is short and carries no flag, and errors during the flush are not reported
        either.
      - medium
-     - Set a link's error flag in the trailer of the event that is being built when the link's flush
-       starts, and state in the interface that the header flags cover the flushes that ended before the
-       header.
-     - bench run ``reset_bunch_event``, open until the fix is in. A bunch reset falls while the builder
-       is stalled at a full buffer after the header of an event with hits on links 4 to 7 and 10. The
-       record may end short, but its trailer must flag every link, and ``LINK_ERROR`` must follow it.
+     - A flush that starts after an event's header and before its trailer sets the flushed links' error
+       flags in that trailer and in ``LINK_ERROR``. The header's flushed flags cover the flushes that
+       started before the header (*Interface of roc_chip*, Resets).
+     - bench run ``reset_bunch_event``: a bunch reset falls while the builder is stalled at a full
+       buffer after the header of an event with hits on links 4 to 7 and 10. The record may end short,
+       but its trailer must flag every link, and ``LINK_ERROR`` must follow it. Unit tests
+       ``event_builder_tb``, ``link_channel_tb`` and ``control_registers_tb`` check the flush start,
+       the trailer flag and the register flag.
    * - K8
      - With *L* = 200, *B* = 150 and link 3 empty, a late hit of crossing *T* whose last character ends one
        crossing before the event for *T* starts has reached the chip while link 3 is not yet complete,

@@ -143,12 +143,9 @@ Open, with figures in `signoff/pending`:
   global routing has no overflow (repairs-2 at `fe95a52`) and an earlier state of the
   repairs routed to zero markers and zero antenna nets (repairs-1, `90b0e2e`). The next full build
   (`make signoff`) gives its timing, power, DRC and LVS figures.
-- Review finding K7 (a link flush that starts after an event's header leaves the record short and
-  unflagged) is open: its fix is recommended in `doc/design_review.rst` and not built. The bench run
-  `reset_bunch_event` covers it and fails on this RTL, since the trailer of the cut event carries no
-  error flag and `LINK_ERROR` stays 0. Until the fix is in, the run fails the `bench_more` step of
-  `make ci`, and the sign-off command's coverage and mutant checks, which need every run to pass,
-  stop with an error on their `run` item and give no figure.
+- Review finding K7 (a link flush that starts after an event's header left the record short and
+  unflagged) is mended in the RTL, with the bench run `reset_bunch_event` and three unit tests. The
+  mend came after repairs-3's layout, so no layout holds it yet.
 - Utilization of the fixed outline is 55.65% with the repaired RTL (target 53% at RTL freeze).
 - Setup at global routing of the repaired RTL reads -0.436 ns on 23 endpoints, again clock gate
   enables (a channel's expiry gate), as in release-1 below.
