@@ -382,6 +382,16 @@ decided something are in the records listed below the table.
      - none (Metal2 29.4%, Metal3 29.1%)
      - detailed routing stopped after 16 iterations at 10 markers
      - 1.31 (standard cells with taps, global-route database); 68,287 synthesized cells
+   * - repairs-3
+     - ``70ebe0c``
+     - repairs-2's global-route database in the build folder of ``70ebe0c`` (every stage's inputs
+       unchanged), detailed routing on twelve threads, then the ECO stage
+     - -2.10 (routed database, extracted, slow, before the ECO stage)
+     - -273.0
+     - -0.18 (slow, before the ECO stage)
+     - none
+     - 0 router markers after 42 iterations; 0 antenna nets after four antenna rounds
+     - 1.31 (as repairs-2)
 
 Records
 -------
@@ -391,7 +401,7 @@ Records
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1 to cts-4),
   the calibration of the clock wire estimate against extraction, and the clock gate enables against
   the balancing stages (gate-1 to gate-4).
-* ``routing.rst``: global and detailed routing of route-1 to route-18, eco-5 and repairs-1 and -2, the packed fences that held
+* ``routing.rst``: global and detailed routing of route-1 to route-18, eco-5 and repairs-1 to -3, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing, and the
   reworked ECO stage (eco-2) with its trials on route-16.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads, route-16's

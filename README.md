@@ -17,16 +17,17 @@ SIGNOFF FAIL: setup at slow, clock slew, slew and capacitance, the mutant draw, 
 
 The RTL on this branch is newer than release 1.0 and has not been laid out to a finished GDS. It
 repairs faults found by simulation at the ports and by a review of the changes (specification,
-Triplication and Crossings; review rows K1 to K6, K8 and K9): a trigger-line code on which the decoder can only
+Triplication and Crossings; review rows K1 to K9): a trigger-line code on which the decoder can only
 lock at the true frame phase, a BCR count that keeps hits and triggers of different numberings apart,
 links that stay complete for the rest of an event, one set of link enables per event, `bist_mode`
-synchronized for every user, resets that no longer reach the other domain's samples, and the flops
-that could start a command, an access, a trigger or a flush now triplicated. Its layout has reached
-detailed routing twice: repairs-1, on an earlier state of the repairs, routed to zero markers, and
-repairs-2, with every repair, went through global routing without overflow and was stopped in
-detailed routing at 10 markers (`runs/routing.rst`). The figures in the table below are release-1's
-unless a row names another run, and the layout figures will change with the next full build.
-`signoff/pending` lists every miss with its figure and cause.
+synchronized for every user, resets that no longer reach the other domain's samples, a trailer flag
+for a link flush that starts inside an event, and the flops that could start a command, an access, a
+trigger or a flush now triplicated. Its layout has reached detailed routing three times: repairs-1,
+on an earlier state of the repairs, and repairs-3, with every repair but K7's, routed to zero markers
+and zero antenna nets. repairs-3 (`70ebe0c`, the global-route database of repairs-2) is in its ECO
+stage, and K7's mend came after it (`runs/routing.rst`). The figures in the table below are
+release-1's unless a row names another run, and the layout figures will change with the next full
+build. `signoff/pending` lists every miss with its figure and cause.
 
 ## Targets
 
@@ -51,7 +52,7 @@ unless a row names another run, and the layout figures will change with the next
 | Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.446 ns, 0.255 ns | as above |
 | Static IR drop | at most 2% per rail (1.6% at this level) | 0.17% VDD, 0.22% VSS | release-1 |
 | Global routing overflow | none | none; none for the repaired RTL (setup -0.436 ns on 23 endpoints at global-route parasitics) | release-1; repairs-2 |
-| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row); repaired RTL: 0 markers after 17 iterations, 0 antenna nets | release-1; repairs-1 |
+| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row); repaired RTL: 0 markers after 42 iterations, 0 antenna nets after four antenna rounds | release-1; repairs-3 |
 | DRC and LVS | clean | clean: 0 markers on the kit's main deck and density rules (a release leaves out the extra rules), LVS without open or short | release-1 |
 | Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | release-1 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (`signoff run --release`) | release-1 |
@@ -139,10 +140,11 @@ the command path and the queue under resets and of the trigger decoder, the upse
 
 Open, with figures in `signoff/pending`:
 
-- The repaired RTL has not been laid out to a finished GDS, so no sign-off run judges it yet. Its
-  global routing has no overflow (repairs-2 at `fe95a52`) and an earlier state of the
-  repairs routed to zero markers and zero antenna nets (repairs-1, `90b0e2e`). The next full build
-  (`make signoff`) gives its timing, power, DRC and LVS figures.
+- The repaired RTL has not been laid out to a finished GDS, so no sign-off run judges it yet.
+  repairs-3 routed it (without K7's mend) to zero markers and zero antenna nets. Its extracted wires
+  read setup -2.10 ns (TNS -273.0 ns), hold -0.18 ns and 410 slew and capacitance violations before
+  the ECO stage, whose first round sizes for those limits. The next full build (`make signoff`)
+  gives the timing, power, DRC and LVS figures of the RTL as it stands.
 - Review finding K7 (a link flush that starts after an event's header left the record short and
   unflagged) is mended in the RTL, with the bench run `reset_bunch_event` and three unit tests. The
   mend came after repairs-3's layout, so no layout holds it yet.
