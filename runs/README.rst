@@ -385,7 +385,8 @@ decided something are in the records listed below the table.
    * - repairs-3
      - ``70ebe0c``
      - repairs-2's global-route database in the build folder of ``70ebe0c`` (every stage's inputs
-       unchanged), detailed routing on twelve threads, then the ECO stage
+       unchanged), detailed routing on twelve threads; its ECO stage was stopped in the first round's
+       routing at 193 markers
      - -2.10 (routed database, extracted, slow, before the ECO stage)
      - -273.0
      - -0.18 (slow, before the ECO stage)

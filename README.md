@@ -24,8 +24,8 @@ synchronized for every user, resets that no longer reach the other domain's samp
 for a link flush that starts inside an event, and the flops that could start a command, an access, a
 trigger or a flush now triplicated. Its layout has reached detailed routing three times: repairs-1,
 on an earlier state of the repairs, and repairs-3, with every repair but K7's, routed to zero markers
-and zero antenna nets. repairs-3 (`70ebe0c`, the global-route database of repairs-2) is in its ECO
-stage, and K7's mend came after it (`runs/routing.rst`). The figures in the table below are
+and zero antenna nets. repairs-3 (`70ebe0c`, the global-route database of repairs-2) was stopped in
+its ECO stage when K7's mend came in, and repairs-4 builds the RTL with every repair (`runs/routing.rst`). The figures in the table below are
 release-1's unless a row names another run, and the layout figures will change with the next full
 build. `signoff/pending` lists every miss with its figure and cause.
 
@@ -143,7 +143,8 @@ Open, with figures in `signoff/pending`:
 - The repaired RTL has not been laid out to a finished GDS, so no sign-off run judges it yet.
   repairs-3 routed it (without K7's mend) to zero markers and zero antenna nets. Its extracted wires
   read setup -2.10 ns (TNS -273.0 ns), hold -0.18 ns and 410 slew and capacitance violations before
-  the ECO stage, whose first round sizes for those limits. The next full build (`make signoff`)
+  the ECO stage. The stage's first round sized for those limits, and its routing of the changed nets
+  stood at 193 markers after eleven iterations when it was stopped. The next full build (`make signoff`)
   gives the timing, power, DRC and LVS figures of the RTL as it stands.
 - Review finding K7 (a link flush that starts after an event's header left the record short and
   unflagged) is mended in the RTL, with the bench run `reset_bunch_event` and three unit tests. The
