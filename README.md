@@ -33,10 +33,10 @@ build. `signoff/pending` lists every miss with its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload`, RTL at `990120b` (release-1: 999) |
-| Bench runs passing on the RTL | all | 19 of 19 runs (12 in `design.json`, 7 beyond them) | `tb/run.sh`, RTL at `990120b` |
-| Line and branch coverage | 90% | 98.7% of lines, 97.9% of branches (design bench alone) | `make ci` on `990120b` |
-| Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 65% (13 of 20, missed) | `signoff run --only mutants`, RTL at `6b48413` |
+| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload`, `make ci` on `6024e33` (release-1: 999) |
+| Bench runs passing on the RTL | all | 20 of 20 runs (12 in `design.json`, 8 beyond them) | `make ci` on `6024e33` |
+| Line and branch coverage | 90% | 98.7% of lines, 97.9% of branches (design bench alone) | `make ci` on `6024e33` |
+| Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 65% (13 of 20, missed) | `make ci` on `6024e33` |
 | Synthesized cells | at most 1.5 x 62,000 | 68,287 (release-1: 60,306) | size check, repairs-2 |
 | Utilization at RTL freeze (floorplan) | 53% | 53.43% on release-1's floorplan; 55.65% of the same outline with the repaired RTL (listed miss) | `scripts/utilization.tcl`, release-1; `scripts/check_floorplan.tcl`, CI placement at `fe95a52` |
 | Setup, every mode, slow and fast | met | func and bist -0.703 ns at slow (90 endpoints, clock gate enables), +0.025 ns at typical, +0.134 ns at fast; shift +2.83 ns (missed) | release-1 |
@@ -133,7 +133,7 @@ repairs add about 8,000 synthesized cells (68,287 against 60,306 by the size che
 inside the locked ceiling of 1.5 x 62,000), so the fixed core outline now holds them at 55.65%
 utilization, a listed miss of the floorplan check (`signoff/pending`, `floorplan_utilization`). Every repair has a
 test that fails on the RTL before it and passes after it: the bench runs `trigger_lock`, `bcr_hits`,
-`bcr_pending`, `bcr_trigger_early`, `bist_event`, `late_hit` and `enable_write` (beyond the twelve of
+`bcr_pending`, `bcr_trigger_early`, `bist_event`, `late_hit`, `enable_write` and `reset_bunch_event` (beyond the twelve of
 `design.json`, run by `make ci` and counted for coverage and mutants), unit tests of the output unit,
 the command path and the queue under resets and of the trigger decoder, the upset tests
 `upset_control` and `upset_action`, and `tests/crossings`, which traces `bist_mode` to its loads.
