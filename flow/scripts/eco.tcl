@@ -301,9 +301,14 @@ proc attach_diodes {} {
 # route-16 its rewrite left 16 of the trunk's nets in two pieces (a Metal3
 # segment of clock_bunch_trunk_lead_0_net from x 671.5 to 721.9 um was
 # dropped), while routing the trunk from its guides, as the routing stage
-# does, left none open. The call stops at the routing stage's bound or
-# sooner where the run asks for it.
-proc route_detail {name} {
+# does, left none open.
+#
+# A round's call stops after 16 iterations, or sooner where the run asks
+# for it: markers that a round leaves are routed again by the next round's
+# call, and the stage's last routing (clean_routing) has the routing
+# stage's bound. The router writes its markers every five iterations, so
+# that a call that does not converge can be read while it runs.
+proc route_detail {name {iterations 16}} {
   set block [ord::get_db_block]
   set trunk_rule [$block findNonDefaultRule clock_trunk]
   set trunk 0
@@ -338,12 +343,26 @@ proc route_detail {name} {
     }
   }
   puts "ECO: $congested guides marked congested passed to the router unmarked"
-  set iterations 16
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     set iterations [expr {min($iterations, $::env(DETAILED_ROUTE_END_ITERATION))}]
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_${name}.log \
-    -verbose 1 -droute_end_iter $iterations
+  set ::eco_last_drc $::env(REPORTS_DIR)/${name}_drc.rpt
+  file delete -force $::eco_last_drc
+  detailed_route -output_drc $::eco_last_drc -output_maze $::env(RESULTS_DIR)/maze_${name}.log \
+    -verbose 1 -droute_end_iter $iterations -drc_report_iter_step 5
+}
+
+# Markers in the report of the last routing call. A report that is missing
+# or cannot be read counts as holding markers, so that it is routed again.
+proc last_route_markers {} {
+  if {![info exists ::eco_last_drc] || ![file readable $::eco_last_drc]} {
+    puts "ECO: no marker report of the last routing call, counted as open"
+    return -1
+  }
+  set stream [open $::eco_last_drc]
+  set markers [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $markers
 }
 
 # Legalize the new and resized cells, route the nets that changed, and
@@ -503,6 +522,36 @@ proc route_changes {name {antenna 0}} {
   time_routed_wires $name.odb $name
 }
 
+# Route the markers that the last round left, with the routing stage's
+# bound, then repair antenna ratios as the rounds do. A round's call stops
+# after 16 iterations: on repairs-3 (the repaired RTL at 55.65%
+# utilization) round 1's call stood at 193 markers after eleven, where the
+# routing stage had needed 42 iterations on the same netlist, the last ones
+# at the pins inside the bunch settings' fences.
+proc clean_routing {name} {
+  set markers [last_route_markers]
+  if {$markers == 0} {
+    puts "ECO: the last routing call left no marker"
+    return
+  }
+  set iterations 64
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    set iterations $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  puts "ECO: the last routing call left $markers markers; routing again with a bound of $iterations iterations"
+  route_detail $name $iterations
+  set round 0
+  while {[check_antennas] && $round < 5} {
+    incr round
+    repair_antennas
+    route_detail ${name}_antenna$round $iterations
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${name}_antennas.log
+  puts "ECO: [last_route_markers] markers after the last routing call"
+  orfs_write_db $::env(RESULTS_DIR)/$name.odb
+  time_routed_wires $name.odb $name
+}
+
 source $::env(FLOW_SCRIPTS)/fence_new_cells.tcl
 source $::env(FLOW_SCRIPTS)/fence_keep.tcl
 
@@ -580,6 +629,8 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
       -repair_tns 100 -max_passes 5
     route_changes 5_4_eco_round3 1
   }
+
+  clean_routing 5_4_eco_clean
 
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
