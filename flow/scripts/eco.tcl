@@ -303,11 +303,8 @@ proc attach_diodes {} {
 # dropped), while routing the trunk from its guides, as the routing stage
 # does, left none open.
 #
-# A round's call stops after 16 iterations, or sooner where the run asks
-# for it: markers that a round leaves are routed again by the next round's
-# call, and the stage's last routing (clean_routing) has the routing
-# stage's bound. The router writes its markers every five iterations, so
-# that a call that does not converge can be read while it runs.
+# Stop a round's call after 16 iterations, since the next call routes its
+# markers again; clean_routing has the routing stage's bound.
 proc route_detail {name {iterations 16}} {
   set block [ord::get_db_block]
   set trunk_rule [$block findNonDefaultRule clock_trunk]
@@ -352,8 +349,7 @@ proc route_detail {name {iterations 16}} {
     -verbose 1 -droute_end_iter $iterations -drc_report_iter_step 5
 }
 
-# Markers in the report of the last routing call. A report that is missing
-# or cannot be read counts as holding markers, so that it is routed again.
+# Count the last call's markers; a missing report counts as open
 proc last_route_markers {} {
   if {![info exists ::eco_last_drc] || ![file readable $::eco_last_drc]} {
     puts "ECO: no marker report of the last routing call, counted as open"
@@ -522,12 +518,7 @@ proc route_changes {name {antenna 0}} {
   time_routed_wires $name.odb $name
 }
 
-# Route the markers that the last round left, with the routing stage's
-# bound, then repair antenna ratios as the rounds do. A round's call stops
-# after 16 iterations: on repairs-3 (the repaired RTL at 55.65%
-# utilization) round 1's call stood at 193 markers after eleven, where the
-# routing stage had needed 42 iterations on the same netlist, the last ones
-# at the pins inside the bunch settings' fences.
+# Route what the last round left
 proc clean_routing {name} {
   set markers [last_route_markers]
   if {$markers == 0} {
