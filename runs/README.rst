@@ -393,6 +393,17 @@ decided something are in the records listed below the table.
      - none
      - 0 router markers after 42 iterations; 0 antenna nets after four antenna rounds
      - 1.31 (as repairs-2)
+   * - repairs-4
+     - ``bceabae`` (ECO stage ``20ee1a6``)
+     - the RTL with every repair including K7's mend, synthesis to detailed routing on twelve
+       threads, then the ECO stage
+     - -3.77 (routed database, extracted, slow, before the ECO stage); -1.181 at global-route
+       parasitics after that stage's repair (15 endpoints, channel 2's expiry gate enable)
+     - -480.2
+     - -0.21 (fast, before the ECO stage)
+     - none (Metal2 29.45%, Metal3 29.72%)
+     - 0 router markers after 26 iterations; 0 antenna nets after three antenna rounds
+     - not read; 68,495 synthesized cells
 
 Records
 -------
@@ -402,7 +413,7 @@ Records
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1 to cts-4),
   the calibration of the clock wire estimate against extraction, and the clock gate enables against
   the balancing stages (gate-1 to gate-4).
-* ``routing.rst``: global and detailed routing of route-1 to route-18, eco-5 and repairs-1 to -3, the packed fences that held
+* ``routing.rst``: global and detailed routing of route-1 to route-18, eco-5 and repairs-1 to -4, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing, and the
   reworked ECO stage (eco-2) with its trials on route-16.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads, route-16's

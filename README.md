@@ -22,10 +22,9 @@ lock at the true frame phase, a BCR count that keeps hits and triggers of differ
 links that stay complete for the rest of an event, one set of link enables per event, `bist_mode`
 synchronized for every user, resets that no longer reach the other domain's samples, a trailer flag
 for a link flush that starts inside an event, and the flops that could start a command, an access, a
-trigger or a flush now triplicated. Its layout has reached detailed routing three times: repairs-1,
-on an earlier state of the repairs, and repairs-3, with every repair but K7's, routed to zero markers
-and zero antenna nets. repairs-3 (`70ebe0c`, the global-route database of repairs-2) was stopped in
-its ECO stage when K7's mend came in, and repairs-4 builds the RTL with every repair (`runs/routing.rst`). The figures in the table below are
+trigger or a flush now triplicated. Its layout has reached detailed routing three times, each to
+zero markers and zero antenna nets: repairs-1 on an earlier state of the repairs, repairs-3 with
+every repair but K7's, and repairs-4 with every repair (`runs/routing.rst`). The figures in the table below are
 release-1's unless a row names another run, and the layout figures will change with the next full
 build. `signoff/pending` lists every miss with its figure and cause.
 
@@ -37,7 +36,7 @@ build. `signoff/pending` lists every miss with its figure and cause.
 | Bench runs passing on the RTL | all | 20 of 20 runs (12 in `design.json`, 8 beyond them) | `make ci` on `6024e33` |
 | Line and branch coverage | 90% | 98.7% of lines, 97.9% of branches (design bench alone) | `make ci` on `6024e33` |
 | Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 65% (13 of 20, missed) | `make ci` on `6024e33` |
-| Synthesized cells | at most 1.5 x 62,000 | 68,287 (release-1: 60,306) | size check, repairs-2 |
+| Synthesized cells | at most 1.5 x 62,000 | 68,495 (release-1: 60,306) | `synth_stat`, repairs-4 |
 | Utilization at RTL freeze (floorplan) | 53% | 53.43% on release-1's floorplan; 55.65% of the same outline with the repaired RTL (listed miss) | `scripts/utilization.tcl`, release-1; `scripts/check_floorplan.tcl`, CI placement at `fe95a52` |
 | Setup, every mode, slow and fast | met | func and bist -0.703 ns at slow (90 endpoints, clock gate enables), +0.025 ns at typical, +0.134 ns at fast; shift +2.83 ns (missed) | release-1 |
 | Hold, every mode, slow and fast | met | met: worst +0.079 ns (fast), +0.204 ns at slow; shift met at every corner | release-1 |
@@ -51,8 +50,8 @@ build. `signoff/pending` lists every miss with its figure and cause.
 | Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.182 ns, 0.415 ns, every tree net extracted | `scripts/bunch_clock.tcl`, release-1 |
 | Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.446 ns, 0.255 ns | as above |
 | Static IR drop | at most 2% per rail (1.6% at this level) | 0.17% VDD, 0.22% VSS | release-1 |
-| Global routing overflow | none | none; none for the repaired RTL (setup -0.436 ns on 23 endpoints at global-route parasitics) | release-1; repairs-2 |
-| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row); repaired RTL: 0 markers after 42 iterations, 0 antenna nets after four antenna rounds | release-1; repairs-3 |
+| Global routing overflow | none | none; none for the repaired RTL (setup -1.181 ns on 15 endpoints at global-route parasitics) | release-1; repairs-4 |
+| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row); repaired RTL: 0 markers after 26 iterations, 0 antenna nets after three antenna rounds, before the ECO stage | release-1; repairs-4 |
 | DRC and LVS | clean | clean: 0 markers on the kit's main deck and density rules (a release leaves out the extra rules), LVS without open or short | release-1 |
 | Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | release-1 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (`signoff run --release`) | release-1 |
@@ -141,17 +140,21 @@ the command path and the queue under resets and of the trigger decoder, the upse
 Open, with figures in `signoff/pending`:
 
 - The repaired RTL has not been laid out to a finished GDS, so no sign-off run judges it yet.
-  repairs-3 routed it (without K7's mend) to zero markers and zero antenna nets. Its extracted wires
-  read setup -2.10 ns (TNS -273.0 ns), hold -0.18 ns and 410 slew and capacitance violations before
-  the ECO stage. The stage's first round sized for those limits, and its routing of the changed nets
-  stood at 193 markers after eleven iterations when it was stopped. The next full build (`make signoff`)
-  gives the timing, power, DRC and LVS figures of the RTL as it stands.
+  repairs-4 (`bceabae`, every repair including K7's mend) routed it to zero markers after 26
+  iterations and zero antenna nets after three antenna rounds. Its extracted wires read setup
+  -3.77 ns (TNS -480.2 ns), hold -0.21 ns and 653 slew and capacitance violations before the ECO
+  stage, which sizes for those limits first. The ECO stage, the final database, the sign-off command
+  and the own checks have not been run to their end on it. `make signoff` gives the timing, power,
+  DRC and LVS figures of the RTL as it stands.
 - Review finding K7 (a link flush that starts after an event's header left the record short and
-  unflagged) is mended in the RTL, with the bench run `reset_bunch_event` and three unit tests. The
-  mend came after repairs-3's layout, so no layout holds it yet.
+  unflagged) is mended in the RTL, with the bench run `reset_bunch_event` and three unit tests.
+  repairs-4 is the first layout that holds the mend.
 - Utilization of the fixed outline is 55.65% with the repaired RTL (target 53% at RTL freeze).
-- Setup at global routing of the repaired RTL reads -0.436 ns on 23 endpoints, again clock gate
-  enables (a channel's expiry gate), as in release-1 below.
+- Setup at global routing of the repaired RTL reads -1.181 ns on 15 endpoints in repairs-4
+  (repairs-2: -0.436 ns on 23), again clock gate enables, worst channel 2's expiry gate. Its enable
+  ends on an `sg13g2_nand3b_1` that drives 134 fF over 580 um to the gate at a 1.83 ns transition. The
+  kit has that cell in one drive strength only, and the stage's repair did not buffer the net
+  (`runs/routing.rst`, repairs-4).
 - Setup. release-1 misses setup in `func` and `bist` at slow by 0.703 ns on 90 endpoints (eco-5:
   1.00 ns on 327). Every endpoint below -0.3 ns is a clock gate enable launched by registers clocked
   0.8 to 2.2 ns after their gate, the depth of the gate's subtree, which the tree stage cannot give
