@@ -222,13 +222,23 @@ character is decoded. A trigger takes the count of its trigger crossing, which i
 moment its TRIG frame is decoded, or the count before the last BCR when the trigger crossing lies
 before that BCR (see Trigger line). A hit matches a trigger only when both carry the same count. Across
 counts, every crossing of the older count is older than every crossing of the newer one, whatever their
-numbers. This order holds while no hit or trigger is held in the chip through more than three later
-BCRs. A hit that no trigger asks for is held for at most *L* + 8 crossings after its crossing, or
-after the next BCR if one comes in that time (see Hit expiry), and a trigger until the builder takes
-it. At most three BCRs may therefore come within *L* + 8 crossings, and each event must be finished,
-its trailer written, before the fourth BCR after its trigger crossing. Otherwise a hit of a later count
-can be discarded as expired, or an older hit can make its link complete for later events and hold back
-the hits behind it. Hit expiry gives what a BCR does to the hits and triggers held at that moment.
+numbers.
+
+The chip compares counts that are at most three apart, so it keeps no trigger through the third BCR after
+its trigger crossing. When that BCR comes (the trigger's count is then three behind the chip's):
+
+* A trigger still in the queue, or taken by the builder with its header not yet written, is discarded.
+  It counts as a dropped trigger, and its own dropped count carries over, so the next header's dropped
+  count and ``DROPPED_TRIGGER_COUNT`` include both. Its event number is not seen again.
+* An event whose header has been written and whose hits are still being taken is ended. The builder
+  takes no more hits for it, writes its trailer when the fill buffer has room, and sets in that trailer
+  the error flag of every link enabled for the event.
+* An event that has all its hits and waits only for room for its trailer is finished as usual.
+
+The hits held for a discarded trigger or an ended event then expire (see Hit expiry). The chip acts two
+to four bunch periods after the edge that samples the BCR's last bit, so a header written in that time
+may belong to either case. With BCRs at least *L* + 8 crossings apart, every trigger is kept for at
+least *L* crossings after its TRIG frame is decoded.
 
 Before a hit whose upper eight crossing bits or BCR count differ from those of the last marker that the
 link wrote, and before the first hit after alignment is gained or the FIFO is flushed, the receiver
@@ -399,7 +409,8 @@ The queue holds 16 triggers between the bunch and core domains. A trigger is acc
 side sees a free entry. It learns of the builder's pops two to four bunch cycles late, so a trigger that
 arrives just after a pop of a full queue may still be dropped. A dropped trigger adds one to the
 dropped count that the next accepted trigger carries (saturating at 15), and to
-``DROPPED_TRIGGER_COUNT`` when that trigger is taken by the builder.
+``DROPPED_TRIGGER_COUNT`` when that trigger is taken by the builder. A trigger that is discarded after
+three BCRs counts in the same way (see Crossing numbers).
 
 Events
 ======
@@ -472,7 +483,8 @@ A link's error flag is set in a trailer when, since the previous trailer, that l
 or disparity error, lost alignment, received a comma inside a word or a reserved address, dropped a
 hit because its FIFO was full, or had an epoch marker rejected (see Crossing numbers). A link's errors
 within four crossings of a reported one are merged into that report and set no flag of their own. A
-flush of the link can set the flag as well (see Resets).
+flush of the link can set the flag as well (see Resets), and an event ended after three BCRs sets the
+flag of every link enabled for it (see Crossing numbers).
 
 Output buffers
 --------------
@@ -716,12 +728,12 @@ to them reaches it within about 17 crossings.
      - ``TRIGGER_COUNT``
      - RO
      - 0
-     - Triggers taken by the builder plus their dropped counts
+     - Triggers taken by the builder or discarded after three BCRs, plus their dropped counts
    * - 0x12, 0x13
      - ``DROPPED_TRIGGER_COUNT``
      - RO
      - 0
-     - Sum of the dropped counts taken by the builder
+     - Sum of the dropped counts taken by the builder, plus the triggers discarded after three BCRs
    * - 0x14, 0x15
      - ``EVENT_COUNT``
      - RO
