@@ -91,10 +91,12 @@ module roc_event_builder (
   // Builder and buffer state, triplicated
   logic [2:0] state;
   logic [2:0] start_count;
+  logic       stale;
   logic       fill_select;
   logic [9:0] fill_count;
   logic [2:0] state_next;
   logic [2:0] start_count_next;
+  logic       stale_next;
   logic       fill_select_next;
   logic [9:0] fill_count_next;
   logic       drain_ready_next;
@@ -108,13 +110,14 @@ module roc_event_builder (
   logic [1:0] buffer_write_q;
   logic       eligible_started;
   logic       event_link_errors;
+  logic       event_active;
 
   // Gate the builder
   // Every term is a held level. A pop needs queue_valid, a take or a state step a current event, and
   // a buffer change words in the fill buffer or a drain, so no same-cycle decision reaches this gate
   // and the state and queue pointer loops stay one cycle long.
   assign event_link_errors = |(link_error_event | link_overflow_event);
-  assign unit_enable = queue_valid || current_valid || select_valid || record_valid || (|buffer_write_q) ||
+  assign unit_enable = queue_valid || event_active || select_valid || record_valid || (|buffer_write_q) ||
                        eligible_started || (fill_count != 10'd0) || drain_ready || event_link_errors ||
                        counter_clear || state_disagree || buffers_disagree;
 
@@ -128,14 +131,14 @@ module roc_event_builder (
   assign buffer_write = buffer_write_q;
 
   roc_tmr_reg #(
-    .WIDTH (6)
+    .WIDTH (7)
   ) u_state (
     .clk         (clk_unit),
     .rst_n       (core_rst_n),
     .test_enable (scan_en),
-    .update      ({state_next, start_count_next} != {state, start_count}),
-    .next_value  ({state_next, start_count_next}),
-    .value       ({state, start_count}),
+    .update      ({state_next, start_count_next, stale_next} != {state, start_count, stale}),
+    .next_value  ({state_next, start_count_next, stale_next}),
+    .value       ({state, start_count, stale}),
     .disagree    (state_disagree)
   );
 
@@ -153,8 +156,24 @@ module roc_event_builder (
   );
 
   assign drain_buffer = !fill_select;
-  assign current_valid = state != STATE_IDLE;
-  assign builder_busy = current_valid;
+  assign event_active = state != STATE_IDLE;
+  assign builder_busy = event_active;
+
+  // Age the queue head and the current event in BCRs
+  // Counts are compared modulo 8 and stay ordered only while they are at most three apart, so a trigger
+  // whose count falls three behind is discarded, and an event being built is ended and hidden from the
+  // channels and the expiry limit. Age 7 is a trigger of the next count that arrives before the count
+  // here has moved.
+  logic [2:0] head_age;
+  logic [2:0] current_age;
+  logic       head_aged;
+  logic       current_aged;
+
+  assign head_age     = bcr_count_core - queue_bcr_count;
+  assign current_age  = bcr_count_core - current_bcr_count;
+  assign head_aged    = queue_valid && crossing_fresh && head_age >= 3'd3 && head_age != 3'd7;
+  assign current_aged = event_active && crossing_fresh && current_age >= 3'd3 && current_age != 3'd7;
+  assign current_valid = event_active && !stale;
 
   // Pipeline registers of the select, format and write stages
   logic [3:0]  select_link;
@@ -177,9 +196,14 @@ module roc_event_builder (
   logic start_allowed;
   logic pop;
 
-  assign start_allowed = queue_valid && build_enable && settings_synced && !bist_mode;
+  assign start_allowed = queue_valid && build_enable && settings_synced && !bist_mode && !head_aged;
   assign pop = state == STATE_IDLE && start_allowed;
-  assign queue_pop = pop;
+  assign queue_pop = pop || head_aged;
+
+  // Discard an aged event before its header
+  logic discard_current;
+
+  assign discard_current = (state == STATE_START || state == STATE_HEADER) && stale && !bist_mode;
 
   // Choose the lowest incomplete channel
   logic [2:0] lowest_incomplete;
@@ -194,12 +218,12 @@ module roc_event_builder (
   assign lowest_incomplete[2] = channel_complete[0] && channel_complete[1] && !channel_complete[2];
   assign all_complete = &channel_complete;
 
-  assign taking_hits = state == STATE_HITS && space && !bist_mode;
+  assign taking_hits = state == STATE_HITS && space && !bist_mode && !stale;
   assign active_channel = taking_hits ? lowest_incomplete : 3'b000;
   assign transport_ready = transport_valid & active_channel;
   assign take = |transport_ready;
 
-  assign inject_header = state == STATE_HEADER && space && !bist_mode;
+  assign inject_header = state == STATE_HEADER && space && !bist_mode && !stale;
   assign inject_trailer = state == STATE_TRAILER && space && !bist_mode;
 
   // Step the event state
@@ -218,19 +242,24 @@ module roc_event_builder (
           end
         end
         STATE_START: begin
-          if (start_count == 3'd0) begin
+          if (stale) begin
+            state_next = STATE_IDLE;
+            start_count_next = 3'd0;
+          end else if (start_count == 3'd0) begin
             state_next = STATE_HEADER;
           end else begin
             start_count_next = start_count - 3'd1;
           end
         end
         STATE_HEADER: begin
-          if (inject_header) begin
+          if (stale) begin
+            state_next = STATE_IDLE;
+          end else if (inject_header) begin
             state_next = STATE_HITS;
           end
         end
         STATE_HITS: begin
-          if (all_complete) begin
+          if (all_complete || stale) begin
             state_next = STATE_TRAILER;
           end
         end
@@ -244,6 +273,7 @@ module roc_event_builder (
         end
       endcase
     end
+    stale_next = state_next != STATE_IDLE && (stale || current_aged);
   end
 
   // Change buffers when the fill buffer is full, or idle with words in it
@@ -292,7 +322,7 @@ module roc_event_builder (
   logic       clk_tracker;
   logic       previous_disagree;
 
-  assign crossing_wanted = (|channel_attention) || queue_activity || (|channel_view_awake) || current_valid ||
+  assign crossing_wanted = (|channel_attention) || queue_activity || (|channel_view_awake) || event_active ||
                            queue_valid;
   assign tracker_enable  = crossing_wanted || crossing_fresh || wake_count != 2'd0 || settle_count != 2'd0 ||
                            previous_disagree;
@@ -537,6 +567,8 @@ module roc_event_builder (
   // event applies from the next event on.
   logic [15:0] current_event;
   logic [3:0]  current_dropped;
+  logic [3:0]  discarded;
+  logic [4:0]  dropped_sum;
   logic        clk_current;
 
   roc_clock_gate u_current_gate (
@@ -557,8 +589,37 @@ module roc_event_builder (
       current_crossing  <= queue_crossing;
       current_bcr_count <= queue_bcr_count;
       current_event     <= queue_event;
-      current_dropped   <= queue_dropped;
+      current_dropped   <= dropped_sum[4] ? 4'd15 : dropped_sum[3:0];
       event_link_enable <= link_enable_core;
+    end
+  end
+
+  // Count the triggers discarded since the last pop, saturating at 15
+  // A discarded trigger brings its own dropped count along, so that the next header reports both.
+  logic [5:0] discarded_sum;
+  logic       discard_enable;
+  logic       clk_discarded;
+
+  assign dropped_sum = {1'b0, queue_dropped} + {1'b0, discarded};
+  assign discarded_sum = {2'b00, discarded}
+                         + (head_aged ? {2'b00, queue_dropped} + 6'd1 : 6'd0)
+                         + (discard_current ? {2'b00, current_dropped} + 6'd1 : 6'd0);
+  assign discard_enable = pop || head_aged || discard_current;
+
+  roc_clock_gate u_discarded_gate (
+    .clk         (clk_unit),
+    .enable      (discard_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_discarded)
+  );
+
+  always_ff @(posedge clk_discarded or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      discarded <= '0;
+    end else if (pop) begin
+      discarded <= '0;
+    end else begin
+      discarded <= (discarded_sum > 6'd15) ? 4'd15 : discarded_sum[3:0];
     end
   end
 
@@ -742,7 +803,11 @@ module roc_event_builder (
   // Keep the per-event fields
   logic clk_event;
 
-  assign event_enable = pop || keep || truncate || inject_trailer || event_link_errors || (|flush_error_event);
+  logic end_event;
+
+  assign end_event = state == STATE_HITS && stale && !bist_mode;
+  assign event_enable = pop || keep || truncate || inject_trailer || event_link_errors || (|flush_error_event) ||
+                        end_event;
 
   roc_clock_gate u_event_gate (
     .clk         (clk_unit),
@@ -765,7 +830,7 @@ module roc_event_builder (
         truncated <= truncated || truncate;
       end
       error_flags <= (inject_trailer ? 12'd0 : error_flags) | link_error_event | link_overflow_event |
-                     flush_error_event;
+                     flush_error_event | (end_event ? event_link_enable : 12'd0);
     end
   end
 
@@ -807,15 +872,16 @@ module roc_event_builder (
   logic [5:0][31:0] increment;
   logic [5:0]       counting;
 
-  assign counting[0] = pop;
-  assign counting[1] = pop;
+  assign counting[0] = pop || head_aged;
+  assign counting[1] = pop || head_aged || discard_current;
   assign counting[2] = inject_trailer;
   assign counting[3] = keep;
   assign counting[4] = eligible_cycle && take;
   assign counting[5] = truncate;
 
   assign increment[0] = {27'd0, {1'b0, queue_dropped} + 5'd1};
-  assign increment[1] = {28'd0, queue_dropped};
+  assign increment[1] = {27'd0, {1'b0, (pop || head_aged) ? queue_dropped : 4'd0} + {4'd0, head_aged} +
+                                {4'd0, discard_current}};
   assign increment[2] = 32'd1;
   assign increment[3] = 32'd1;
   assign increment[4] = {15'd0, {1'b0, eligible_gap} + 17'd1};
@@ -855,7 +921,8 @@ module roc_event_builder (
   assert property (@(posedge clk_core_root)
                    !core_rst_n[0] || unit_enable
                    || !(pop || select_enable || record_enable || write_enable || event_enable || eligible_enable
-                        || (|counter_enable) || ({state_next, start_count_next} != {state, start_count})
+                        || discard_enable || (|counter_enable)
+                        || ({state_next, start_count_next, stale_next} != {state, start_count, stale})
                         || ({fill_select_next, fill_count_next, drain_ready_next, drain_length_next}
                             != {fill_select, fill_count, drain_ready, drain_length})));
 

@@ -4,7 +4,7 @@
 module event_builder_tb;
 
   localparam real CORE_HALF = 4.1665;
-  localparam int  MAX_EVENTS = 72;
+  localparam int  MAX_EVENTS = 80;
   localparam int  MAX_WORDS = 256;
 
   logic clk_core_root = 1'b0;
@@ -26,7 +26,9 @@ module event_builder_tb;
 
   // Settings and the crossing counter
   logic [11:0] max_hits = 12'd1023;
+  logic        build_enable = 1'b1;
   logic        counter_clear = 1'b0;
+  logic [2:0]  bcr_count = 3'd0;
   logic [15:0] crossing_binary = 16'd1000;
   logic [15:0] crossing_gray_bunch;
 
@@ -57,6 +59,7 @@ module event_builder_tb;
   logic [15:0]      queue_crossing;
   logic [15:0]      queue_event;
   logic [3:0]       queue_dropped;
+  logic [2:0]       queue_bcr_count;
   logic             queue_pop;
   logic [1:0]       buffer_write;
   logic [8:0]       buffer_write_address;
@@ -84,10 +87,11 @@ module event_builder_tb;
     .latency_core          (10'd200),
     .bound_core            (8'd150),
     .max_hits              (max_hits),
-    .build_enable          (1'b1),
+    .build_enable          (build_enable),
     .settings_synced       (1'b1),
     .counter_clear         (counter_clear),
     .crossing_gray_bunch   (crossing_gray_bunch),
+    .bcr_count_copy        ({3{bcr_count}}),
     .crossing_core         (crossing_core),
     .horizon               (horizon),
     .expire_limit          (expire_limit),
@@ -114,6 +118,7 @@ module event_builder_tb;
     .queue_crossing        (queue_crossing),
     .queue_event           (queue_event),
     .queue_dropped         (queue_dropped),
+    .queue_bcr_count       (queue_bcr_count),
     .queue_pop             (queue_pop),
     .buffer_write          (buffer_write),
     .buffer_write_address  (buffer_write_address),
@@ -148,6 +153,7 @@ module event_builder_tb;
   logic [15:0] event_crossing [MAX_EVENTS];
   logic [3:0]  event_dropped [MAX_EVENTS];
   logic [11:0] event_flushed [MAX_EVENTS];
+  logic [2:0]  event_bcr_count [MAX_EVENTS];
   int          hit_total [MAX_EVENTS][3];
   logic [3:0]  hit_link [MAX_EVENTS][3][MAX_WORDS];
   logic [31:0] hit_word [MAX_EVENTS][3][MAX_WORDS];
@@ -170,6 +176,7 @@ module event_builder_tb;
   assign queue_crossing = event_crossing[queue_index % MAX_EVENTS];
   assign queue_event = 16'(queue_index);
   assign queue_dropped = event_dropped[queue_index % MAX_EVENTS];
+  assign queue_bcr_count = event_bcr_count[queue_index % MAX_EVENTS];
 
   // Channel stand-ins: each presents its words for the current event and
   // reports complete only once it has none left
@@ -268,6 +275,7 @@ module event_builder_tb;
     event_crossing[index] = 16'(2000 + 7 * index);
     event_dropped[index] = 4'(index % 3);
     event_flushed[index] = 12'(index * 37);
+    event_bcr_count[index] = bcr_count;
     expected.push_back({4'b1010, 16'(index), event_crossing[index], event_dropped[index], event_flushed[index],
                         12'hFFF});
     for (int channel = 0; channel < 3; channel++) begin
@@ -289,6 +297,27 @@ module event_builder_tb;
     expected_hits += written;
     expected_dropped += int'(event_dropped[index]);
     expected.push_back({4'b1110, 16'(index), 12'(written), errors, cut, 19'd0});
+  endtask
+
+  // Add a trigger that is discarded before its header
+  task automatic add_discarded(input int index, input logic [2:0] count);
+    event_crossing[index] = 16'(2000 + 7 * index);
+    event_dropped[index] = 4'(index % 3);
+    event_flushed[index] = 12'd0;
+    event_bcr_count[index] = count;
+    for (int channel = 0; channel < 3; channel++) begin
+      hit_total[index][channel] = 0;
+    end
+  endtask
+
+  // Step the BCR count once the builder has seen the last one
+  task automatic step_bcr_count();
+    @(negedge clk_core_root);
+    bcr_count = bcr_count + 3'd1;
+    while (u_builder.bcr_count_core != bcr_count) begin
+      @(posedge clk_core_root);
+    end
+    repeat (12) @(posedge clk_core_root);
   endtask
 
   // Run the triggers added so far and compare the stream
@@ -575,6 +604,76 @@ module event_builder_tb;
     check(flush_errors_seen == 12'h0F0 && flush_error_cycles == 1,
           $sformatf("flush errors %h in %0d cycles for LINK_ERROR, expected 0f0 in one", flush_errors_seen,
                     flush_error_cycles));
+
+    $display("queued triggers three BCR counts behind are discarded");
+    @(negedge clk_core_root);
+    counter_clear = 1'b1;
+    @(negedge clk_core_root);
+    counter_clear = 1'b0;
+    build_enable = 1'b0;
+    channel_view_awake = 3'b111;
+    add_discarded(67, bcr_count);
+    add_discarded(68, bcr_count);
+    hits[0] = 1;
+    hits[1] = 2;
+    hits[2] = 0;
+    bcr_count = bcr_count + 3'd2;
+    add_event(69, hits, 2, 12'h000);
+    bcr_count = bcr_count - 3'd2;
+    @(negedge clk_core_root);
+    event_total = 70;
+    step_bcr_count();
+    step_bcr_count();
+    check(queue_index == 67 && queue_valid, "no trigger discarded two counts behind");
+    step_bcr_count();
+    check(queue_index == 69, $sformatf("queue at %0d after the third BCR, expected 69", queue_index));
+    check(trigger_count == 32'(event_dropped[67] + event_dropped[68] + 2),
+          $sformatf("trigger count %0d after the discards", trigger_count));
+    check(dropped_trigger_count == 32'(event_dropped[67] + event_dropped[68] + 2),
+          $sformatf("dropped trigger count %0d after the discards", dropped_trigger_count));
+    expected[0][27:24] = 4'(event_dropped[69] + event_dropped[67] + event_dropped[68] + 2);
+    @(negedge clk_core_root);
+    build_enable = 1'b1;
+    run_events("discarded before the header");
+
+    $display("an event of the next count is kept");
+    hits[0] = 0;
+    hits[1] = 1;
+    hits[2] = 1;
+    bcr_count = bcr_count + 3'd1;
+    add_event(70, hits, 2, 12'h000);
+    bcr_count = bcr_count - 3'd1;
+    @(negedge clk_core_root);
+    event_total = 71;
+    run_events("next count");
+
+    $display("an event among its hits three counts behind is ended with every link flagged");
+    hits[0] = 1;
+    hits[1] = 1;
+    hits[2] = 0;
+    add_event(71, hits, 1, 12'hFFF);
+    repeat (3) void'(expected.pop_back());
+    expected.push_back({4'b1110, 16'd71, 12'd0, 12'hFFF, 1'b0, 19'd0});
+    expected_hits -= 2;
+    bubble_percent = 100;
+    @(negedge clk_core_root);
+    event_total = 72;
+    while (!(u_builder.state == 3'd3 && current_index == 71)) begin
+      @(posedge clk_core_root);
+    end
+    repeat (40) @(posedge clk_core_root);
+    check(u_builder.state == 3'd3, "event waits among its hits");
+    step_bcr_count();
+    step_bcr_count();
+    check(u_builder.state == 3'd3 && current_valid, "event kept two counts behind");
+    step_bcr_count();
+    check(!current_valid, "ended event hidden from the channels");
+    bubble_percent = 0;
+    hits[2] = 1;
+    add_event(72, hits, 1, 12'h000);
+    @(negedge clk_core_root);
+    event_total = 73;
+    run_events("ended among the hits");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
