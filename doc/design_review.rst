@@ -440,9 +440,12 @@ under ``make signoff``.
        of count 4 are then older than the current event, since (4 - 0) mod 8 >= 4, and are discarded as
        expired until the event ends. At a distance of four each count is older than the other.
      - medium
-     - The interface requires each event to be finished, its trailer written, before the fourth BCR
-       after its TRIG frame.
-     - *Interface of roc_chip*, Crossing numbers (a rule for the trigger source)
+     - The builder discards a trigger whose BCR count falls three behind the chip's, counted in the next
+       header's dropped count, and ends an event among its hits at that point with every enabled link
+       flagged in its trailer, so counts compared are never more than three apart. No rule is left to
+       the trigger source, which could not keep one that depends on the output backlog and the enables.
+     - ``tests/unit`` ``event_builder_tb`` (discard and ended event), bench runs ``bcr_wait_orbits``,
+       ``bcr_wait_close`` and ``bcr_backlog``
    * - K7
      - A bunch reset flushes channel 1 while the builder takes link 5's hits of event *T*, after *T*'s
        header. The hits not yet read are discarded, and *T* is older than the crossing at which the flush

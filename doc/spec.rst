@@ -513,8 +513,10 @@ every queue entry carries the count of its trigger crossing. A crossing is then 
 its count: within one count modulo 2^16, and across counts by the count alone, modulo 8, an older count
 being 1 to 4 behind. A hit held in a FIFO at a BCR thus expires as soon as no trigger of its count is
 pending, and never counts as newer than the crossing of a later trigger, whatever the counter read at
-the BCR. Triggers still pending at the BCR keep their count and their hits. The order holds while nothing is held through more than three later BCRs (*Interface of roc_chip*, Crossing
-numbers). The three bits of the count and the parity bit fill the four spare bits of the marker.
+the BCR. Triggers still pending at the BCR keep their count and their hits. The order holds while the
+counts compared are at most three apart, so the builder discards a trigger whose count falls three
+behind and ends an event at that point (see Event builder and throughput). The hits held for it then
+expire, so no hit stays in a FIFO three counts behind either. The three bits of the count and the parity bit fill the four spare bits of the marker.
 
 A TRIG decoded less than *L* crossings after a BCR asks for a crossing before it, in the previous
 count. The decoder keeps, triplicated like the counter, the previous count's number of the first
@@ -619,6 +621,17 @@ it. The builder waits four cycles after ``current_valid`` rises before it writes
 hits and completion flags only after the header. The builder registers the change of its horizon and
 expiry limit before it loads them, so both follow their inputs one cycle late. A later limit expires
 fewer hits and completes links later, so the lag is safe.
+
+The builder also ages the queue head and the current event against ``bcr_count_core``. At a distance
+of 3 to 6, modulo 8, it pops and discards the queue head, and it discards an event in its start or
+header state in the same way. A discarded trigger's dropped count plus one goes into a saturating count
+(``discarded``), which the next trigger that starts an event adds to its own dropped count. An event
+among its hits goes to the trailer state instead and sets the error flag of every enabled link. From
+that point the event is hidden, so ``current_valid`` falls while the builder finishes the trailer, the
+channels drop their view of it and ``expire_limit`` moves on to the next trigger or the counter. A
+distance of 7 is a trigger of the next count that reaches the builder before ``bcr_count_core`` has
+moved, and is kept. The flag that hides the event (``stale``) is part of the triplicated state. The
+check waits for ``crossing_fresh``, since after a sleep ``bcr_count_core`` can be several counts behind.
 
 .. list-table:: Pipeline of a matched hit
    :header-rows: 1
@@ -946,7 +959,7 @@ is known early in the cycle (see Enables).
    * - Event builder
      - the rest of ``roc_event_builder``
      - 529
-     - ``queue_valid``, ``current_valid``, ``select_valid``, ``record_valid``, a buffer write strobe,
+     - ``queue_valid``, an event in progress, ``select_valid``, ``record_valid``, a buffer write strobe,
        ``eligible_started``, a fill buffer that holds words, ``drain_ready``, a link error or overflow
        event, ``counter_clear``, a disagreeing copy of the state or buffer state
    * - Queue read side
@@ -1066,7 +1079,7 @@ while any of the following is up:
 * a channel's activity flag in the core (``attention_core`` of each channel, always on),
 * the queue's activity flag in the core (``activity_core``, always on),
 * a channel's ``view_awake`` (words buffered, a current event or a flush),
-* ``current_valid`` or ``queue_valid``.
+* an event in progress or ``queue_valid``.
 
 The tracker's gate is open while the crossing is wanted, while ``crossing_fresh`` is high and while
 its wake or settle count is not 0. When the crossing is no longer wanted, the tracker clears
