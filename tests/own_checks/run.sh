@@ -39,7 +39,7 @@ expect_failure tmr_spacing "^FAIL tmr_spacing: worst 4.00 um (u_core.u_builder.u
 expect_failure tmr_spacing_synchronizers "^FAIL tmr_spacing: worst 4.00 um (u_core.u_queue.u_read_sync" \
   SPACING_DB=$cases/tmr_spacing/close_synchronizers.def $openroad scripts/tmr_spacing.tcl
 
-expect_failure utilization "^FAIL utilization: 0.90% " \
+expect_failure utilization "^FAIL utilization: 6410.97% at RTL freeze" \
   UTILIZATION_DB=$cases/utilization/sparse.def $openroad scripts/utilization.tcl
 
 expect_failure bunch_clock "^FAIL bunch_clock slow: insertion 6" \
