@@ -390,11 +390,51 @@ proc route_changes {name {antenna 0}} {
   # cells in the round passed on a replay of route-18's round 2 (414 cells
   # moved, 9.4 um on average) and kept every sibling pair 15 um apart, where
   # taking the joined cells out of their fences again, as route-17 did,
-  # left 114 pairs closer. Further fallbacks: the cells that joined a fence
-  # in this round leave it, then the cells sized up in or across a fence go
-  # back to their size, then every cell sized up, and only then are the
-  # other cells freed.
+  # left 114 pairs closer. On repairs-4's round 2 that freed 6,472 cells and
+  # 2,210 nets were routed again, so the members within 25 um of the cells
+  # that joined or grew in a fence are freed first. Further fallbacks: the
+  # cells that joined a fence in this round leave it, then the cells sized
+  # up in or across a fence go back to their size, then every cell sized up,
+  # and only then are the other cells freed.
   set placed [expr {![catch {detailed_placement}]}]
+  if {!$placed} {
+    set margin [expr {25 * [$block getDbUnitsPerMicron]}]
+    set windows [dict create]
+    foreach inst [$block getInsts] {
+      set group [$inst getGroup]
+      set inst_name [$inst getName]
+      if {$group == "NULL"} {
+        continue
+      }
+      set joined [expr {![dict exists $groups_before $inst_name] || [dict get $groups_before $inst_name] != $group}]
+      set grown [expr {[dict exists $::eco_held $inst_name]
+                       && [dict get $::eco_held $inst_name] != [[$inst getMaster] getName]}]
+      if {$joined || $grown} {
+        set box [$inst getBBox]
+        dict lappend windows $group [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+    set freed 0
+    dict for {group boxes} $windows {
+      foreach member [$group getInsts] {
+        if {[$member getPlacementStatus] != "LOCKED"} {
+          continue
+        }
+        set box [$member getBBox]
+        foreach window $boxes {
+          lassign $window x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            $member setPlacementStatus PLACED
+            incr freed
+            break
+          }
+        }
+      }
+    }
+    puts "ECO: legalizing with the other cells held failed; $freed fence members within 25 um of the cells that joined or grew in their fence are freed"
+    set placed [expr {![catch {detailed_placement}]}]
+  }
   if {!$placed} {
     set freed 0
     foreach inst [$block getInsts] {
@@ -410,7 +450,7 @@ proc route_changes {name {antenna 0}} {
         }
       }
     }
-    puts "ECO: legalizing with the other cells held failed; $freed cells of the fences that took cells in this round are freed"
+    puts "ECO: legalizing failed again; $freed cells of the fences that took cells in this round are freed"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
@@ -423,7 +463,7 @@ proc route_changes {name {antenna 0}} {
         incr ungrouped
       }
     }
-    puts "ECO: legalizing failed again; $ungrouped cells that joined a fence in this round leave it"
+    puts "ECO: legalizing failed a third time; $ungrouped cells that joined a fence in this round leave it"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
@@ -453,7 +493,7 @@ proc route_changes {name {antenna 0}} {
         incr reverted
       }
     }
-    puts "ECO: legalizing failed a third time; $reverted cells sized up in or across fences go back to their size"
+    puts "ECO: legalizing failed a fourth time; $reverted cells sized up in or across fences go back to their size"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
@@ -466,11 +506,11 @@ proc route_changes {name {antenna 0}} {
         incr reverted
       }
     }
-    puts "ECO: legalizing failed a fourth time; the other $reverted cells sized up go back to their size too"
+    puts "ECO: legalizing failed a fifth time; the other $reverted cells sized up go back to their size too"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
-    puts "ECO: legalizing failed a fifth time; legalizing with every cell free"
+    puts "ECO: legalizing failed a sixth time; legalizing with every cell free"
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] == "LOCKED"} {
         $inst setPlacementStatus PLACED
