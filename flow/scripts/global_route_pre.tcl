@@ -96,6 +96,24 @@ proc ::global_route {args} {
   ::roc_global_route {*}$args
 }
 
+# Repair every transition above 1.0 ns at the slow corner. The library
+# allows 2.5 ns, so single-size drivers such as sg13g2_nand3b_1 kept clock
+# gate enables of 580 um (1.83 ns at the gate) that timing repair did not
+# buffer. On repairs-4's global-route database this repair added 488
+# buffers and resized 518 cells, and took setup from -1.68 to -0.69 ns
+# (TNS -83.4 to -17.8 ns) before any timing repair. The same repair by a
+# slew margin of 60% added 937 buffers, since it also cut the SRAM pins'
+# own 0.6 ns limit. The limit then goes to 20 ns, above every slew in the
+# chip, as the tool cannot remove it; that leaves the library's limits
+# alone for timing repair and the later stages (57 violations either way
+# on that database, where 10 ns flags the scan_out ports).
+rename ::repair_design_helper ::roc_repair_design_helper
+proc ::repair_design_helper {} {
+  set_max_transition 1.0 [current_design]
+  ::roc_repair_design_helper
+  set_max_transition 20.0 [current_design]
+}
+
 # Leave antenna repair to detailed routing. Repair here inserted 3 diodes and
 # left no global routes to estimate parasitics from (EST-0005) in route-3.
 set ::env(SKIP_ANTENNA_REPAIR) 1
