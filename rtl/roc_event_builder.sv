@@ -457,6 +457,7 @@ module roc_event_builder (
   // Compute the receive horizon and the expiry limit, each with its BCR count
   logic [18:0] horizon_next;
   logic [18:0] expire_next;
+  logic [18:0] expire_stage;
   logic        clk_limits;
 
   // Copy the settings beside the subtractions
@@ -507,11 +508,30 @@ module roc_event_builder (
   assign expire_difference = {1'b0, crossing_core} - {7'd0, latency_local} - {1'b0, EXPIRE_MARGIN};
   assign expire_previous = expire_difference[16];
 
+  // Hold the limit for two cycles after a discard, while the queue loads its next head
+  // A normal pop hands the limit to the current event in the same edge, but a discard leaves
+  // queue_valid low for a cycle with no event, and the crossing counter's limit would then run
+  // ahead of the triggers still waiting.
+  logic [1:0] discard_delay;
+  logic       discard_gap;
+
+  always_ff @(posedge clk_tracker or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) begin
+      discard_delay <= '0;
+    end else begin
+      discard_delay <= {discard_delay[0], head_aged};
+    end
+  end
+
+  assign discard_gap = |discard_delay;
+
   always_comb begin
     if (current_valid) begin
       expire_next = {current_bcr_count, current_crossing};
     end else if (queue_valid) begin
       expire_next = {queue_bcr_count, queue_crossing};
+    end else if (discard_gap) begin
+      expire_next = expire_stage;
     end else if (expire_previous && previous_known) begin
       expire_next = {bcr_count_core - 3'd1, previous_base + expire_difference[15:0]};
     end else if (expire_previous) begin
@@ -528,7 +548,6 @@ module roc_event_builder (
   // in which the tracker is awake, so that a change is seen while the limits'
   // gate is closed.
   logic [18:0] horizon_stage;
-  logic [18:0] expire_stage;
 
   always_ff @(posedge clk_tracker or negedge core_rst_n[0]) begin
     if (!core_rst_n[0]) begin

@@ -310,6 +310,19 @@ module event_builder_tb;
     end
   endtask
 
+  // Watch the expiry limit while a trigger waits behind discarded ones
+  int limit_ahead_cycles = 0;
+
+  always @(negedge clk_core_root) begin
+    automatic logic [2:0] count_lead = u_builder.expire_bcr_count - event_bcr_count[69];
+    automatic logic [15:0] crossing_lead = expire_limit - event_crossing[69];
+    if (queue_index >= 67 && queue_index <= 69 && event_total == 70 && !build_enable
+        && ((count_lead != 3'd0 && !count_lead[2])
+            || (count_lead == 3'd0 && crossing_lead != 16'd0 && !crossing_lead[15]))) begin
+      limit_ahead_cycles++;
+    end
+  end
+
   // Step the BCR count once the builder has seen the last one
   task automatic step_bcr_count();
     @(negedge clk_core_root);
@@ -627,6 +640,9 @@ module event_builder_tb;
     check(queue_index == 67 && queue_valid, "no trigger discarded two counts behind");
     step_bcr_count();
     check(queue_index == 69, $sformatf("queue at %0d after the third BCR, expected 69", queue_index));
+    repeat (20) @(posedge clk_core_root);
+    check(limit_ahead_cycles == 0, $sformatf("expiry limit ahead of the waiting trigger in %0d cycles",
+                                             limit_ahead_cycles));
     check(trigger_count == 32'(event_dropped[67] + event_dropped[68] + 2),
           $sformatf("trigger count %0d after the discards", trigger_count));
     check(dropped_trigger_count == 32'(event_dropped[67] + event_dropped[68] + 2),
