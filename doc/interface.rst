@@ -229,11 +229,13 @@ its trigger crossing. When that BCR comes (the trigger's count is then three beh
 
 * A trigger still in the queue, or taken by the builder with its header not yet written, is discarded.
   It counts as a dropped trigger, and its own dropped count carries over, so the next header's dropped
-  count and ``DROPPED_TRIGGER_COUNT`` include both. Its event number is not seen again.
-* An event whose header has been written and whose hits are still being taken is ended. The builder
-  takes no more hits for it, writes its trailer when the fill buffer has room, and sets in that trailer
-  the error flag of every link enabled for the event.
-* An event that has all its hits and waits only for room for its trailer is finished as usual.
+  count (saturating at 15) includes both. Its event number is not seen again. ``TRIGGER_COUNT`` and
+  ``DROPPED_TRIGGER_COUNT`` count it when it is discarded, without saturation.
+* An event whose header has been written and whose links are not all complete is ended. The builder
+  takes no more hits for it, also none that already wait in a channel, writes its trailer when the
+  fill buffer has room, and sets in that trailer the error flag of every link enabled for the event.
+* An event whose links are all complete, which waits only for room for its trailer, is finished as
+  usual.
 
 The hits held for a discarded trigger or an ended event then expire (see Hit expiry). The chip acts two
 to four bunch periods after the edge that samples the BCR's last bit, so a header written in that time
