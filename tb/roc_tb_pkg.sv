@@ -286,6 +286,27 @@ package roc_tb_pkg;
     end
   endfunction
 
+  // Check the trailer of an event that may have been ended at the third BCR after its crossing
+  // Such a trailer either fits as expected or sets the error flag of every link enabled in the header, and it
+  // must set them all when a hit word of the record is missing.
+  function automatic void check_ended_trailer(logic [63:0] word);
+    logic [11:0] enable;
+    logic [63:0] unflagged;
+    bit          flagged;
+    enable = header_word[11:0];
+    unflagged = word;
+    unflagged[31:20] = (word[31:20] & ~enable) | (record_items[expect_index][31:20] & enable);
+    flagged = (word[31:20] & enable) == enable && word_fits(unflagged, expect_index);
+    if (words_skipped > 0 && !flagged) begin
+      fail($sformatf("event %0d lacks %0d hit words but its trailer does not flag every enabled link (%03h): %016h",
+                     word[59:44], words_skipped, enable, word));
+    end else if (!flagged && !word_fits(word, expect_index)) begin
+      fail($sformatf("event %0d word %0d: got %016h, expected %016h (mask %016h) or every enabled link flagged",
+                     record_items[record_start][59:44], expect_index - record_start, word,
+                     record_items[expect_index][63:0], record_items[expect_index][127:64]));
+    end
+  endfunction
+
   function automatic void check_word(logic [63:0] word);
     words_received++;
     if (word[63:60] == 4'b1010) begin
@@ -324,7 +345,9 @@ package roc_tb_pkg;
         expect_index = later;
       end
     end
-    if (!word_fits(word, expect_index)) begin
+    if (word[63:60] == 4'b1110 && record_flag(expect_index, 1)) begin
+      check_ended_trailer(word);
+    end else if (!word_fits(word, expect_index)) begin
       fail($sformatf("event %0d word %0d: got %016h, expected %016h (mask %016h)",
                      record_items[record_start][59:44], expect_index - record_start, word,
                      record_items[expect_index][63:0], record_items[expect_index][127:64]));
