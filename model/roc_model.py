@@ -69,6 +69,14 @@ MARGIN = 12
 # Hits of one link that the read side may hold ahead of the builder: prefetch slots, read and transport registers
 READ_AHEAD = 5
 
+# Words that the output unit may read from the drain buffer ahead of the lanes, so that the buffer is empty, and
+# the builder stalled at a full fill buffer goes on, up to that many words before the lanes have sent them
+OUTPUT_AHEAD = 16
+
+# Ticks by which the chip's builder may trail the model's, which takes a trigger two ticks after its frame and
+# moves three words in every tick
+BUILDER_LAG = 8 * MARGIN
+
 # Ticks from a hit's stamp to its write, and the uncertainty of the stamp's cycle
 STAMP_TO_WRITE = 15
 STAMP_WINDOW = 2
@@ -245,6 +253,9 @@ class Record:
         self.flushed_during = 0
         self.flush_certain = False
         self.short = False
+        self.ended = None
+        self.moves = {}
+        self.taken_hits = {}
 
 
 class Chip:
@@ -463,11 +474,15 @@ class Chip:
         return None, 0
 
     def check_counts(self, first, second):
-        """Refuses a comparison of two numberings whose BCR counts no longer give their order."""
+        """Refuses a comparison of two numberings whose BCR counts no longer give their order.
+
+        The chip discards every trigger and hit of a count at the third BCR after it, so counts more than three
+        apart never meet; a model that compares them has missed a discard.
+        """
         low, high = sorted((first, second))
         if high - low > 3:
-            raise ScenarioError(f"a hit or trigger of the numbering from tick {self.numberings[low][0]} is held "
-                                f"through more than three BCRs")
+            raise ScenarioError(f"the model compares the numbering from tick {self.numberings[low][0]} with one "
+                                f"more than three BCRs later")
         if any(not known for _, known, _, _ in self.numberings[low + 1:high + 1]):
             raise ScenarioError(f"a hit or trigger is held across the bunch reset at {self.numberings[high][0]}")
 
@@ -554,6 +569,18 @@ class Chip:
         self.samples = {}
         self.held_since = None
         self.bcr_held = {first: False for first, began, _, _ in self.numberings if began}
+        self.carried = 0
+        self.carry_events = []
+        self.derive_next = False
+        self.offset = 0
+        self.early_fills = set()
+        self.discard_windows = []
+        self.discarded = []
+        self.ended_reports = []
+        self.acts = {}
+        for index in range(3, len(self.numberings)):
+            if all(began for _, began, _, _ in self.numberings[index - 2:index + 1]):
+                self.acts[self.numberings[index][0] + 2] = index
         resets = {start: ("core", end) for start, end in self.reset_ticks["core"]}
         resets.update({start: ("bunch", end) for start, end in self.reset_ticks["bunch"]})
         bist_level = 0
@@ -570,15 +597,179 @@ class Chip:
                 self.write_hit(hit, tick)
             if tick in triggers:
                 self.push(triggers[tick], tick)
+            if tick in self.acts:
+                self.third_bcr(tick, self.acts[tick])
             self.track_holding(tick)
             self.expire_idle(tick)
             self.take(tick, level)
             self.fill_buffers(tick)
             self.drain(tick, level)
+            if self.current is None and not self.queue and not any(self.buffers):
+                self.offset = 0
             self.samples[tick] = (len(self.queue), self.current is not None)
         for record in self.records:
             if record.out_tick is None and not record.optional:
                 raise ScenarioError(f"event {record.event} is not out by the end of the run")
+
+        # A carry that no header took may stay out of the counters
+        for name, event in self.carry_events:
+            self.counter_events[name][event] = self.counter_events[name][event][:2] + (True,)
+
+    def third_bcr(self, tick, index):
+        """The third BCR after a count: its triggers are discarded, its event ended, and its hits expire.
+
+        The chip acts two to four crossings after the edge that samples the BCR's last bit, which is the model's
+        tick. The chip's builder may trail the model's by BUILDER_LAG and lead it by MARGIN. A trigger whose
+        header the model writes in that time may be in either state, so its record may be missing, and the next
+        header's dropped count is then read from the event numbers. An event stalled at a full buffer throughout
+        that time, with every record before it in the buffers known, is cut exactly where the buffer ends. Every
+        other event of that count may have been ended, and its record then has its hits moved from BUILDER_LAG
+        before the BCR on, or its trailer flags every enabled link.
+        """
+        old = index - 3
+        low = tick - 1 - BUILDER_LAG
+        self.discard_windows.append((tick - 2, tick + 6, len(self.queue)))
+
+        # Discard the queued triggers of the old count, keeping a head that the builder may take meanwhile
+        kept = []
+        for position, trigger in enumerate(self.queue):
+            if trigger["numbering"] != old:
+                kept.append(trigger)
+            elif position == 0 and self.current is None and self.may_take_soon(trigger, tick):
+                trigger["certain"] = False
+                trigger["maybe_discarded"] = True
+                self.derive_next = True
+                kept.append(trigger)
+            else:
+                self.discard(trigger, tick)
+        if len(kept) != len(self.queue):
+            self.pops.append(tick)
+        self.queue = kept
+
+        record = self.current
+        if record is not None and record.trigger["numbering"] == old:
+            if record.alternative is not None or record.loose:
+                raise ScenarioError(f"event {record.event}: ended at the BCR while LINK_ENABLE changes or with a "
+                                    f"late hit")
+            stalled = self.stalled_through(record, tick)
+            if record.header_tick is None and stalled and not self.offset:
+                # The take may have counted it already, so the counters are not judged after it
+                self.records.remove(record)
+                self.discarded.append(record.trigger)
+                self.carried += 1 + record.trigger["header_dropped"]
+                for name, event in record.take_events:
+                    self.counter_events[name][event] = self.counter_events[name][event][:2] + (True,)
+                for hit in record.taken_hits.values():
+                    self.counter_events["expired"].append((tick, 1, True))
+                self.current = None
+            elif record.header_tick is None or record.header_tick >= low or self.offset:
+                record.optional = True
+                record.trigger["certain"] = False
+                self.derive_next = True
+                self.end_record(record, tick, low, certain=False)
+            elif stalled and not self.offset and any(index != 0 for index in record.pending):
+                self.end_record(record, tick, low, certain=True)
+            elif record.words[-1][0] is None:
+                self.end_record(record, tick, low, certain=False)
+
+        if self.offset:
+            self.near_fill_end(tick, old)
+
+        # Expire the hits of the old count and older ones
+        for link in range(LINKS):
+            for kind, hit in self.fifo[link]:
+                if kind == "hit" and hit.numbering <= old:
+                    self.count_read(hit, tick, "expired")
+            self.fifo[link] = [(kind, hit) for kind, hit in self.fifo[link]
+                               if kind != "hit" or hit.numbering > old]
+
+    def near_fill_end(self, tick, old):
+        """Records of the old count among the last words that the model wrote, where the chip may stand.
+
+        While the places of the words in the buffers are known only to within offset words, the chip's builder
+        may be that many words behind the model's at the BCR. A record of the old count with a word there may
+        have been ended, and one with its header there discarded, which the next record's dropped count shows.
+        """
+        words = []
+        for record, buffer in reversed(self.output):
+            if buffer != self.fill or len(words) >= self.offset + 3 * (BUILDER_LAG + 2):
+                break
+            words.append(record)
+        for record in set(words):
+            if record.trigger["numbering"] != old or record is self.current or record.alternative is not None:
+                continue
+            if record.loose:
+                raise ScenarioError(f"event {record.event}: may be ended at the BCR with a late hit")
+            record.ended = "maybe"
+            record.optional_words.update(record.taken_hits)
+            trailer, mask = record.words[-1]
+            record.words[-1] = (trailer, mask & ~(0xFFF << 32))
+            self.ended_reports.append((tick, record.words[0][0] & 0xFFF))
+            for name, event in record.finish_events:
+                self.counter_events[name][event] = self.counter_events[name][event][:2] + (True,)
+            if words.count(record) >= len(record.words):
+                record.optional = True
+                following = self.records.index(record) + 1
+                if following < len(self.records):
+                    self.records[following].derive_dropped = True
+                else:
+                    self.derive_next = True
+
+    def may_take_soon(self, trigger, tick):
+        """Whether the builder may take a queued trigger from BUILDER_LAG before tick until MARGIN after it."""
+        for when in range(tick - BUILDER_LAG, tick + MARGIN + 1):
+            control = self.setting(CONTROL, when)
+            bound = self.setting(FE_LATENCY_BOUND, when) or 0
+            if when < trigger["tick"] + 2 or when < trigger["hit_tick"] + bound + RECEIVE_LATENCY + 3:
+                continue
+            if control is None or control & 1:
+                return True
+        return False
+
+    def stalled_through(self, record, tick):
+        """Whether the builder moves no word of the event from BUILDER_LAG before tick until MARGIN after it."""
+        drain = self.fill ^ 1
+        if record.moved_tick is not None and record.moved_tick >= tick - 1 - BUILDER_LAG:
+            return False
+        if self.buffers[self.fill] < BUFFER_WORDS:
+            return False
+        control = self.setting(CONTROL, tick)
+        draining = control is None or (control >> 1) & 1
+        return not draining or self.buffers[drain] > OUTPUT_AHEAD + (MARGIN + 2) // LANE_TICKS_PER_WORD + 2
+
+    def discard(self, trigger, tick):
+        """A discarded trigger counts as dropped, with its own dropped count, in the next header."""
+        self.discarded.append(trigger)
+        self.carried += 1 + trigger["dropped"]
+        for name in ("trigger", "dropped"):
+            self.carry_events.append((name, len(self.counter_events[name])))
+            self.counter_events[name].append((tick, 1 + trigger["dropped"], trigger["dropped"] == 15))
+
+    def end_record(self, record, tick, low, certain):
+        """Ends an event at the third BCR: no more hits, and its trailer flags every enabled link.
+
+        A certain end cuts the hits that the builder has not written. Otherwise the hits written from low on may
+        be missing, and the trailer's flags are those of an ended event or of one that finished as usual, the
+        first whenever a hit is missing.
+        """
+        left = [index for index in record.pending if index != 0]
+        if record.truncated and left:
+            raise ScenarioError(f"event {record.event}: ended at the BCR after MAX_HITS was reached")
+        for index in left:
+            record.pending.remove(index)
+            self.counter_events["expired"].append((tick, 1, True))
+            record.hit_count -= 1
+        if certain:
+            record.ended = "certain"
+            record.words = [word for index, word in enumerate(record.words) if index not in left]
+            record.pending = [index - sum(1 for each in left if each < index) for index in record.pending]
+            return
+        record.ended = "maybe"
+        self.offset += len(left) + 2
+        for index, when in record.moves.items():
+            if index != 0 and when >= low:
+                record.optional_words.add(index)
+        record.optional_words.update(left)
 
     def reset(self, tick, domain, end):
         kept = self.held_in_fill(tick) if domain == "bunch" else set()
@@ -593,6 +784,8 @@ class Chip:
             trigger["lost"] = True
         self.queue = []
         self.pending_dropped = 15
+        self.carried = 0
+        self.carry_events = []
         self.queue_open_from = end + FLUSH_DELAY
         self.flush_all(tick, end, buffers=domain == "core")
         if domain == "core":
@@ -726,12 +919,21 @@ class Chip:
         hit.stored = True
 
     def push(self, trigger, tick):
+        self.accept(trigger, tick)
+        trigger["accept_doubtful"] = not trigger["certain"]
+
+    def accept(self, trigger, tick):
         if self.in_reset("core", tick, 2, FLUSH_DELAY) or self.in_reset("bunch", tick, 2, FLUSH_DELAY):
             raise ScenarioError(f"trigger at {tick} meets a reset")
         recent_pop = bool(self.pops) and self.pops[-1] >= tick - 8
         full = len(self.queue) >= QUEUE_DEPTH
         if recent_pop and len(self.queue) >= QUEUE_DEPTH - 1:
             trigger["certain"] = False
+        if any(low <= tick <= high and before >= QUEUE_DEPTH for low, high, before in self.discard_windows):
+            trigger["certain"] = False
+        if full and self.current is not None and self.buffers[self.fill] >= BUFFER_WORDS:
+            if 0 < self.buffers[self.fill ^ 1] <= OUTPUT_AHEAD + 2:
+                trigger["certain"] = False
         if tick < self.queue_open_from or full:
             trigger["accepted"] = False
             self.pending_dropped = min(15, self.pending_dropped + 1)
@@ -832,6 +1034,13 @@ class Chip:
             return
         self.check_counts(head["numbering"], self.crossing_of(tick)[1])
         self.queue.pop(0)
+        head["header_dropped"] = min(15, head["dropped"] + self.carried)
+        if head["dropped"] + self.carried > 15 and self.carried:
+            for name, event in self.carry_events:
+                self.counter_events[name][event] = self.counter_events[name][event][:2] + (True,)
+            head["saturated"] = True
+        self.carried = 0
+        self.carry_events = []
         self.pops.append(tick)
         self.current = self.make_record(head, tick)
         self.current.pending = list(range(len(self.current.words) - 1))
@@ -921,7 +1130,17 @@ class Chip:
             for each in records:
                 each.optional = True
             self.records.append(records[1])
-        uncertain = record.derive_dropped or record.optional
+        if self.derive_next and not trigger.get("maybe_discarded"):
+            record.derive_dropped = True
+            self.derive_next = False
+        if trigger.get("maybe_discarded"):
+            record.optional = True
+            record.ended = "maybe"
+            record.optional_words.update(record.taken_hits)
+        uncertain = record.derive_dropped or record.optional or trigger.get("saturated", False)
+        if record.optional or record.loose or record.optional_words or record.alternative is not None:
+            self.offset += len(record.words)
+        record.take_events = [(name, len(self.counter_events[name])) for name in ("trigger", "dropped", "truncated")]
         self.counter_events["trigger"].append((tick, 1 + trigger["dropped"], uncertain))
         self.counter_events["dropped"].append((tick, trigger["dropped"], uncertain))
         self.counter_events["truncated"].append((tick, record.truncated, record.optional or record.loose))
@@ -932,8 +1151,9 @@ class Chip:
         record.derive_dropped = any(not other["certain"] for other in self.triggers
                                     if other["tick"] <= trigger["tick"] and other["tick"] > tick - 4000)
         flags, known = self.flushed_flags(trigger, enable, tick)
+        dropped = trigger.get("header_dropped", trigger["dropped"])
         header = ((0b1010 << 60) | (trigger["event"] << 44) | (trigger["crossing"] << 28)
-                  | (trigger["dropped"] << 24) | (flags << 12) | enable)
+                  | (dropped << 24) | (flags << 12) | enable)
         mask = ALL_ONES & ~((~known & 0xFFF) << 12)
         if record.derive_dropped:
             mask &= ~(0xF << 24)
@@ -945,6 +1165,7 @@ class Chip:
             for hit in taken[link]:
                 matched += 1
                 if record.hit_count < max_hits:
+                    record.taken_hits[len(record.words)] = hit
                     record.words.append(((0b0101 << 60) | (link << 56) | hit.word, ALL_ONES))
                     record.hit_count += 1
 
@@ -969,10 +1190,11 @@ class Chip:
             if self.buffers[self.fill] >= BUFFER_WORDS:
                 if self.buffers[self.fill ^ 1]:
                     return
-                self.fill ^= 1
-                self.changeovers.append(tick)
+                self.change_over(tick)
             if record.pending:
-                if record.pending.pop(0) == 0:
+                index = record.pending.pop(0)
+                record.moves[index] = tick
+                if index == 0:
                     record.header_tick = tick
             else:
                 self.finish_record(record, tick)
@@ -984,8 +1206,20 @@ class Chip:
                 self.current = None
                 record = None
         if self.current is None and not self.queue and self.buffers[self.fill] and not self.buffers[self.fill ^ 1]:
-            self.fill ^= 1
-            self.changeovers.append(tick)
+            self.change_over(tick)
+
+        # Note where the chip, whose drain buffer may be empty before the lanes have sent its words, could change
+        # over with the builder idle
+        if self.current is None and not self.queue and self.buffers[self.fill]:
+            if 0 < self.buffers[self.fill ^ 1] <= OUTPUT_AHEAD + 2:
+                self.early_fills.add(self.buffers[self.fill])
+
+    def change_over(self, tick):
+        """Swaps the buffers; the places of later words are lost if the chip may have swapped them elsewhere."""
+        self.offset += max([abs(count - self.buffers[self.fill]) for count in self.early_fills] + [0])
+        self.early_fills = set()
+        self.fill ^= 1
+        self.changeovers.append(tick)
 
     def finish_record(self, record, tick):
         previous = self.trailers[-1] if self.trailers else -1
@@ -1014,6 +1248,9 @@ class Chip:
             flags = errors | flushed
             hidden = unknown | (flushed & ~enable)
             hidden = hidden & ~(flushed & enable) if record.flush_certain else hidden | flushed
+            if each.ended == "certain":
+                flags |= enable
+                hidden &= ~enable
             trailer = ((0b1110 << 60) | (each.event << 44) | (each.hit_count << 32) | (flags << 20)
                        | ((1 if each.truncated else 0) << 19))
             mask = ALL_ONES & ~(hidden << 20)
@@ -1022,7 +1259,12 @@ class Chip:
             each.words[-1] = (trailer, mask)
             if each is record and record.flush_certain:
                 self.flush_reports.append((tick, flushed & enable))
+            if each is record and record.ended == "certain":
+                self.flush_reports.append((tick, enable))
+            if each is record and record.ended == "maybe":
+                self.ended_reports.append((tick, enable))
         uncertain = record.optional or record.loose or bool(record.optional_words)
+        record.finish_events = [(name, len(self.counter_events[name])) for name in ("event", "hit_word")]
         self.counter_events["event"].append((tick, 1, uncertain))
         self.counter_events["hit_word"].append((tick, record.hit_count, uncertain))
 
@@ -1217,6 +1459,10 @@ class Chip:
             if any(cleared - MARGIN < start <= tick for start, _ in self.reset_ticks["bunch"]):
                 mask &= ~bit
 
+            if address == LINK_ERROR and any(cleared - MARGIN < when <= tick + MARGIN and links & bit
+                                             for when, links in self.ended_reports):
+                mask &= ~bit
+
             # Take a trailer's flushed-link flag as set, whatever else is uncertain
             if address == LINK_ERROR and any(cleared + MARGIN < when <= tick - MARGIN and links & bit
                                              for when, links in self.flush_reports):
@@ -1281,7 +1527,8 @@ def write_run(stim, chip, folder, command):
     # Expected record words: flags, mask, value
     # Flags of a header: 1 start, 2 optional, 4 dropped count from the event numbers, 8 hits in any order, 32 this
     # record or the next one must arrive, 64 at least one of its hits must be missing. Flag 16 marks a hit word
-    # that may be missing.
+    # that may be missing. Flag 2 on a trailer marks an event that may have been ended at the third BCR: its error
+    # flags may instead be set on every enabled link, and must be when a hit word is missing.
     lines = []
     for record in chip.records:
         for index, (value, mask) in enumerate(record.words):
@@ -1292,6 +1539,8 @@ def write_run(stim, chip, folder, command):
                          | (64 if record.short else 0))
             elif index in record.optional_words:
                 flags = 16
+            elif index == len(record.words) - 1 and record.ended == "maybe":
+                flags = 2
             lines.append(hex_word(flags, 2) + hex_word(mask, 16) + hex_word(value, 16))
     lines.append("80" + "0" * 32)
     write_file(folder / "records.hex", header + "\n".join(lines) + "\n")

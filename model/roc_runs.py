@@ -144,16 +144,21 @@ def frame_sweep(stim, tick, latency):
 
 
 def held_through_flush(stim, start, latency, bound):
-    """A trigger held in the queue through three BCRs and the flush at the fall of bist_mode.
+    """Two triggers held in the queue through BCRs and the flush at the fall of bist_mode.
 
-    The event's crossing is then three BCR counts before the flush, so its record carries every link's flushed
-    flag.
+    The first waits through three BCRs and is discarded at the third, so the second header's dropped count is 1.
+    The second is for a crossing after the first BCR, two BCR counts before the flush, so its record carries every
+    link's flushed flag.
     """
     stim.write(TICK_NS * start, CONTROL, 0x0002)
     crossing = aim(tick_of_ns(stim.spi_free_ns) + 40, latency)
     cluster(stim, (1, 6), crossing, 1, bound)
     tick = stim.frame(crossing + latency, TRIG)
-    for _ in range(3):
+    tick = stim.frame(stim.next_frame(tick + latency + 20), BCR)
+    crossing = aim(tick + 30, latency)
+    cluster(stim, (2, 7), crossing, 1, bound)
+    tick = stim.frame(crossing + latency, TRIG)
+    for _ in range(2):
         tick = stim.frame(stim.next_frame(tick + latency + 20), BCR)
     stim.bist_mode(TICK_NS * (tick + 40), 1)
     stim.bist_mode(TICK_NS * (tick + 80), 0)
