@@ -4,7 +4,7 @@ import roc_8b10b
 from roc_model import (BCR, CONTROL, ECR, FE_LATENCY_BOUND, IDLE, LINK_ALIGNED, LINK_ENABLE, LINK_ERROR,
                        LINK_HIT_COUNT, LINK_OVERFLOW, LINKS, MAX_HITS, CMD_ISSUE, CMD_PAYLOAD, STATUS, TICK_NS,
                        TRIG, TRIGGER_CORRECTED_COUNT, TRIGGER_ERROR_COUNT, TRIGGER_LATENCY, BIST_FAIL,
-                       RECEIVE_LATENCY, SETTINGS_DELAY, LOCK_DELAY, FLUSH_DELAY, LINK_PHASE, ScenarioError, Stimulus,
+                       RECEIVE_LATENCY, SETTINGS_DELAY, LOCK_DELAY, FLUSH_DELAY, LINK_PHASE, ScenarioError, Stimulus, Chip,
                        frame_tick, tick_edge_ns, tick_of_ns)
 
 BCR_TICK = 200
@@ -1265,6 +1265,125 @@ def run_reset_bunch_event():
     return stim
 
 
+def bunch_traffic(stim, start, end, latency, bound, rate, share, most, aimed, bcrs, lone=0.0):
+    """Clusters of one to most hits on a share of the links in a fraction rate of the crossings, TRIG for a
+    fraction aimed of them, and lone hits on single links in a fraction lone of the crossings.
+
+    A cluster is aimed at a crossing whose TRIG frame falls on the frame grid. A hit that would start beyond the
+    bound, or whose first character would be decoded near a BCR for a crossing before it, is not sent, and no TRIG
+    frame ends within 15 crossings of a BCR.
+    """
+    rng = stim.rng
+    triggers = []
+
+    def send(link, crossing):
+        begin = stim.slot(link, crossing + rng.randrange(4))
+        if begin > crossing + bound:
+            return False
+        if any(crossing <= bcr + 2 and begin + 21 >= bcr - 5 for bcr in bcrs):
+            return False
+        stim.hit(link, begin, crossing)
+        return True
+
+    for crossing in range(start, end):
+        if rng.random() < lone:
+            send(rng.randrange(LINKS), crossing)
+        if not frame_tick(crossing + latency) or rng.random() >= 5 * rate:
+            continue
+        links = [link for link in range(LINKS) if rng.random() < share]
+        for link in links:
+            for _ in range(rng.randint(1, most)):
+                if not send(link, crossing):
+                    break
+        frame = crossing + latency
+        near_bcr = any(bcr - 15 <= frame <= bcr + 15 for bcr in bcrs)
+        if links and rng.random() < aimed and not near_bcr and frame not in stim.frames:
+            triggers.append(stim.frame(frame, TRIG))
+    return triggers
+
+
+def settle(stim, rounds=20):
+    """Removes the TRIG frames that meet a pop of a full queue, until every trigger's fate is known.
+
+    The places of the words in the buffers then follow from the model, so an event stalled at a full buffer is
+    cut at a known word when it is ended.
+    """
+    for _ in range(rounds):
+        chip = Chip(stim)
+        chip.run()
+        doubtful = [trigger["tick"] for trigger in chip.triggers if trigger.get("accept_doubtful")]
+        if not doubtful:
+            return
+        for tick in doubtful:
+            del stim.frames[tick]
+    raise ScenarioError(f"{stim.name}: triggers still meet pops of a full queue after {rounds} rounds")
+
+
+def run_bcr_wait_orbits():
+    stim = Stimulus("bcr_wait_orbits", 31)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+
+    # Stop the builder, then six BCRs one orbit apart while triggers wait and traffic goes on
+    stop = 2348
+    stim.write(TICK_NS * stop - 3210, CONTROL, 0x0002)
+    bcrs = [stim.frame(stim.next_frame(5917 + 3565 * index), BCR) for index in range(6)]
+    stim.write(TICK_NS * 24171 - 3210, CONTROL, 0x0003)
+    end = 27000
+    bunch_traffic(stim, traffic, end, latency, bound, 0.004, 0.4, 3, 0.8, bcrs, lone=0.0005)
+    stim.end_tick = end + latency + 6000
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x12, 0x14, 0x16))
+        stim.read(0, STATUS)
+        stim.read(0, LINK_ERROR)
+    stim.finish = finish
+    return stim
+
+
+def run_bcr_wait_close():
+    stim = Stimulus("bcr_wait_close", 32)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+
+    # Stop the builder, then six BCRs 290 crossings apart
+    stim.write(TICK_NS * 2338 - 3210, CONTROL, 0x0002)
+    bcrs = [stim.frame(stim.next_frame(2627 + 290 * index), BCR) for index in range(6)]
+    stim.write(TICK_NS * 4506 - 3210, CONTROL, 0x0003)
+    end = 12000
+    bunch_traffic(stim, traffic, end, latency, bound, 0.004, 0.4, 3, 0.8, bcrs, lone=0.0005)
+    stim.end_tick = end + latency + 4000
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x12, 0x14, 0x16))
+        stim.read(0, STATUS)
+        stim.read(0, LINK_ERROR)
+    stim.finish = finish
+    return stim
+
+
+def run_bcr_backlog():
+    stim = Stimulus("bcr_backlog", 34)
+    latency, bound = 200, 150
+    traffic = startup(stim)
+
+    # Traffic beyond the lanes' rate fills both buffers and the queue while eight BCRs pass, then light traffic
+    heavy = traffic + 100
+    bcrs = [stim.frame(stim.next_frame(heavy + 2000 + 256 * index), BCR) for index in range(8)]
+    bunch_traffic(stim, traffic, heavy + 4000, latency, bound, 0.05, 0.7, 4, 0.9, bcrs)
+    end = heavy + 8000
+    bunch_traffic(stim, heavy + 4000 + bound, end, latency, bound, 0.004, 0.4, 3, 0.8, bcrs)
+    stim.end_tick = end + latency + 30000
+    settle(stim)
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x12, 0x14, 0x16))
+        stim.read(0, STATUS)
+        stim.read(0, LINK_ERROR)
+    stim.finish = finish
+    return stim
+
+
 RUNS = {
     "workload": run_workload,
     "partial": run_partial,
@@ -1286,4 +1405,7 @@ RUNS = {
     "bcr_pending": run_bcr_pending,
     "bcr_trigger_early": run_bcr_trigger_early,
     "reset_bunch_event": run_reset_bunch_event,
+    "bcr_wait_orbits": run_bcr_wait_orbits,
+    "bcr_wait_close": run_bcr_wait_close,
+    "bcr_backlog": run_bcr_backlog,
 }

@@ -87,4 +87,5 @@ reason = "board loads of 3 pF on the lanes and 10 pF on cmd_out, spi_miso and sc
 top = "roc_tb"
 files = ["tb/roc_tb_pkg.sv", "tb/roc_tb_link.sv", "tb/roc_tb_lanes.sv", "tb/roc_tb_command.sv", "tb/roc_tb.sv"]
 plusargs = ["+test=trigger_lock", "+test=bcr_hits", "+test=bist_event", "+test=late_hit", "+test=enable_write", "+test=bcr_pending",
-            "+test=bcr_trigger_early", "+test=reset_bunch_event"]
+            "+test=bcr_trigger_early", "+test=reset_bunch_event", "+test=bcr_wait_orbits", "+test=bcr_wait_close",
+            "+test=bcr_backlog"]
