@@ -630,7 +630,9 @@ among its hits goes to the trailer state instead and sets the error flag of ever
 that point the event is hidden, so ``current_valid`` falls while the builder finishes the trailer, the
 channels drop their view of it and ``expire_limit`` moves on to the next trigger or the counter. A
 distance of 7 is a trigger of the next count that reaches the builder before ``bcr_count_core`` has
-moved, and is kept. The flag that hides the event (``stale``) is part of the triplicated state. The
+moved, and is kept. After a discard the queue shows no head for a cycle while it loads the next, so
+the expiry limit holds its value for two cycles instead of falling back to the counter's limit, which
+can lie past the triggers still waiting. The flag that hides the event (``stale``) is part of the triplicated state. The
 check waits for ``crossing_fresh``, since after a sleep ``bcr_count_core`` can be several counts behind.
 
 .. list-table:: Pipeline of a matched hit
