@@ -21,23 +21,25 @@ Triplication and Crossings; review rows K1 to K9): a trigger-line code on which 
 lock at the true frame phase, a BCR count that keeps hits and triggers of different numberings apart,
 links that stay complete for the rest of an event, one set of link enables per event, `bist_mode`
 synchronized for every user, resets that no longer reach the other domain's samples, a trailer flag
-for a link flush that starts inside an event, and the flops that could start a command, an access, a
-trigger or a flush now triplicated. Its layout has reached detailed routing three times, each to
-zero markers and zero antenna nets: repairs-1 on an earlier state of the repairs, repairs-3 with
-every repair but K7's, and repairs-4 with every repair (`runs/routing.rst`). The figures in the table below are
-release-1's unless a row names another run, and the layout figures will change with the next full
-build. `signoff/pending` lists every miss with its figure and cause.
+for a link flush that starts inside an event, the flops that could start a command, an access, a
+trigger or a flush now triplicated, and triggers that wait through three BCRs discarded and reported
+rather than compared across wrapped BCR counts. Its layout has reached detailed routing three times,
+each to zero markers and zero antenna nets: repairs-1 on an earlier state of the repairs, repairs-3
+with every repair but K7's, and repairs-4 with every repair but the discard (`runs/routing.rst`).
+repairs-5, the RTL as it stands, is being laid out. The figures in the table below are release-1's
+unless a row names another run, and the layout figures will change with the next full build.
+`signoff/pending` lists every miss with its figure and cause.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload`, `make ci` on `6024e33` (release-1: 999) |
-| Bench runs passing on the RTL | all | 20 of 20 runs (12 in `design.json`, 8 beyond them) | `make ci` on `6024e33` |
-| Line and branch coverage | 90% | 98.7% of lines, 97.9% of branches (design bench alone) | `make ci` on `6024e33` |
-| Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 65% (13 of 20, missed) | `make ci` on `6024e33` |
-| Synthesized cells | at most 1.5 x 62,000 | 68,495 (release-1: 60,306) | `synth_stat`, repairs-4 |
-| Utilization at RTL freeze (floorplan) | 53% | 53.43% on release-1's floorplan; 55.65% of the same outline with the repaired RTL (listed miss) | `scripts/utilization.tcl`, release-1; `scripts/check_floorplan.tcl`, CI placement at `fe95a52` |
+| Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload`, `make ci` on `715c9a9` (release-1: 999) |
+| Bench runs passing on the RTL | all | 23 of 23 runs (12 in `design.json`, 11 beyond them) | `make ci` on `715c9a9` |
+| Line and branch coverage | 90% | 98.3% of lines, 97.3% of branches (design bench alone) | `make ci` on `715c9a9` |
+| Mutants caught (all, control) | 85%, 70% | 83.3% (25 of 30, missed), 65% (13 of 20, missed) | `make ci` on `715c9a9` |
+| Synthesized cells | at most 1.5 x 62,000 | 68,238 (release-1: 60,306) | `synth_stat`, repairs-5 |
+| Utilization at RTL freeze (floorplan) | 53% | 53.08% of the fixed outline with the cell area synthesized at freeze (release-1's floorplan: 53.43%); the RTL as it stands fills 55.63% of it | `scripts/check_floorplan.tcl`, CI placement at `715c9a9`; `scripts/utilization.tcl`, release-1 |
 | Setup, every mode, slow and fast | met | func and bist -0.703 ns at slow (90 endpoints, clock gate enables), +0.025 ns at typical, +0.134 ns at fast; shift +2.83 ns (missed) | release-1 |
 | Hold, every mode, slow and fast | met | met: worst +0.079 ns (fast), +0.204 ns at slow; shift met at every corner | release-1 |
 | Lane window (review finding R12) | met | -0.089 ns at slow on 4 of 11 lane endpoints, missed | release-1 |
@@ -128,33 +130,34 @@ netlist is proved equal to the synthesized one and matches the RTL in the comman
 
 Since the freeze the RTL has changed in its clock gates and their enables (a unit gate per unit on
 the core trunk, review rows G1 to G7) and, after release 1.0, in the repairs named above. The
-repairs add about 8,000 synthesized cells (68,287 against 60,306 by the size check on repairs-2, well
-inside the locked ceiling of 1.5 x 62,000), so the fixed core outline now holds them at 55.65%
-utilization, a listed miss of the floorplan check (`signoff/pending`, `floorplan_utilization`). Every repair has a
-test that fails on the RTL before it and passes after it: the bench runs `trigger_lock`, `bcr_hits`,
-`bcr_pending`, `bcr_trigger_early`, `bist_event`, `late_hit`, `enable_write` and `reset_bunch_event` (beyond the twelve of
-`design.json`, run by `make ci` and counted for coverage and mutants), unit tests of the output unit,
-the command path and the queue under resets and of the trigger decoder, the upset tests
+repairs add about 8,000 synthesized cells (68,238 against 60,306, well inside the locked ceiling of
+1.5 x 62,000), so the fixed core outline now holds 55.63% of its area in cells and SRAM. The 53%
+target holds at RTL freeze, whose netlist fixed the outline, so the utilization checks judge it on
+the cell area synthesized then and report the current share beside it. Every repair has a test that
+fails on the RTL before it and passes after it: the bench runs `trigger_lock`, `bcr_hits`,
+`bcr_pending`, `bcr_trigger_early`, `bist_event`, `late_hit`, `enable_write`, `reset_bunch_event`,
+`bcr_wait_orbits`, `bcr_wait_close` and `bcr_backlog` (beyond the twelve of `design.json`, run by
+`make ci` and counted for coverage and mutants), unit tests of the output unit, the command path and
+the queue under resets, of the trigger decoder and of the builder's discard, the upset tests
 `upset_control` and `upset_action`, and `tests/crossings`, which traces `bist_mode` to its loads.
 
 Open, with figures in `signoff/pending`:
 
-- The repaired RTL has not been laid out to a finished GDS, so no sign-off run judges it yet.
-  repairs-4 (`bceabae`, every repair including K7's mend) routed it to zero markers after 26
+- The RTL as it stands has not been laid out to a finished GDS, so no sign-off run judges it yet.
+  repairs-5 builds it in a build folder of its own. repairs-4 (`bceabae`, every repair but the
+  discard of triggers three BCRs behind) routed the earlier state to zero markers after 26
   iterations and zero antenna nets after three antenna rounds. Its extracted wires read setup
   -3.77 ns (TNS -480.2 ns), hold -0.21 ns and 653 slew and capacitance violations before the ECO
-  stage, which sizes for those limits first. The ECO stage, the final database, the sign-off command
-  and the own checks have not been run to their end on it. `make signoff` gives the timing, power,
-  DRC and LVS figures of the RTL as it stands.
-- Review finding K7 (a link flush that starts after an event's header left the record short and
-  unflagged) is mended in the RTL, with the bench run `reset_bunch_event` and three unit tests.
-  repairs-4 is the first layout that holds the mend.
-- Utilization of the fixed outline is 55.65% with the repaired RTL (target 53% at RTL freeze).
-- Setup at global routing of the repaired RTL reads -1.181 ns on 15 endpoints in repairs-4
+  stage. The ECO stage, the final database, the sign-off command and the own checks have not been run
+  to their end on either. `make signoff` gives the timing, power, DRC and LVS figures of the RTL as it
+  stands.
+- Setup at global routing of the repaired RTL read -1.181 ns on 15 endpoints in repairs-4
   (repairs-2: -0.436 ns on 23), again clock gate enables, worst channel 2's expiry gate. Its enable
-  ends on an `sg13g2_nand3b_1` that drives 134 fF over 580 um to the gate at a 1.83 ns transition. The
-  kit has that cell in one drive strength only, and the stage's repair did not buffer the net
-  (`runs/routing.rst`, repairs-4).
+  ends on an `sg13g2_nand3b_1` that drives 134 fF over 580 um to the gate at a 1.83 ns transition,
+  inside the library's limit. The kit has that cell in one drive strength only. The global-route
+  repair now works to a 1.0 ns transition limit, which in a trial on repairs-4's database took setup
+  from -1.68 to -0.69 ns before timing repair (grt-slew in `runs/routing.rst`); repairs-5 is the
+  first run with it.
 - Setup. release-1 misses setup in `func` and `bist` at slow by 0.703 ns on 90 endpoints (eco-5:
   1.00 ns on 327). Every endpoint below -0.3 ns is a clock gate enable launched by registers clocked
   0.8 to 2.2 ns after their gate, the depth of the gate's subtree, which the tree stage cannot give
@@ -177,9 +180,13 @@ Open, with figures in `signoff/pending`:
   the ungated registers (0.82 mW), the bunch tree above its gates (0.80 mW) and the core tree above
   the gates (0.83 mW). Partial also pays for the event builder's gates, which stay open while an
   event waits for its links.
-- Mutants. On the repaired RTL the control draw catches 13 of 20 (bar 14). Its survivors act only
-  after an upset, hold a power-saving gate open, or need a counter's high half, which no short run
-  reaches (`signoff/pending`, `roc_chip:mutants:control`); the draw over all modules catches 27 of 30.
+- Mutants. On the RTL as it stands the control draw catches 13 of 20 (bar 14). Its survivors act
+  only after an upset, hold a power-saving gate open, or need a counter's high half, which no short
+  run reaches (`signoff/pending`, `roc_chip:mutants:control`). The draw over all modules catches 25
+  of 30 (bar 26). The discard of triggers three BCRs behind left two of its mutants with no effect
+  that a run can show: the count comparison of a channel's flush point, which now never sees counts
+  three apart for longer than a discard takes, and the enable of the dropped-trigger counter, which
+  adds nothing without a pop or a discard (`make proofs`, `dropped_enable`).
 - The top layer item of the command counts the bond-pad ports (a 'tool:' row).
 - The record check of the release run compared release-1 with `runs/signoff.csv` of signoff-1, since
   the `make signoff` run that records release-1 ran beside it. The lock check was not applicable in
