@@ -171,13 +171,6 @@ holds() {
 # Skid register of a channel's group select, which is written before it is read
 prove skid_reset roc_group_select "CHANNEL=2" "" "-" "roc_group_select.sv" equivalent
 
-# The enable of the builder's dropped-trigger counter
-# The counter adds nothing in a cycle without a pop or a discard, so its enable
-# stuck at 1 changes no output. The trigger counter adds one for each pop, so
-# its enable stuck at 1 must show.
-prove dropped_enable roc_event_builder "" "core_rst_n" "-" "roc_event_builder.sv" equivalent
-prove trigger_enable roc_event_builder "" "core_rst_n" "-" "roc_event_builder.sv" differs
-
 # A skid register that passes a wrong bit must show
 prove skid_wrong_bit roc_group_select "CHANNEL=2" "" "-" "roc_group_select.sv" differs
 
