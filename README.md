@@ -185,8 +185,8 @@ Open, with figures in `signoff/pending`:
   run reaches (`signoff/pending`, `roc_chip:mutants:control`). The draw over all modules catches 25
   of 30 (bar 26). The discard of triggers three BCRs behind left two of its mutants with no effect
   that a run can show: the count comparison of a channel's flush point, which now never sees counts
-  three apart for longer than a discard takes, and the enable of the dropped-trigger counter, which
-  adds nothing without a pop or a discard. Its increment is 0 in every such cycle, as its three terms show, which no proof covers.
+  three apart for longer than a discard takes, and the enable of the dropped-trigger counter, whose
+  increment is 0 in every cycle without a pop or a discard (read from the RTL, not proved).
 - The top layer item of the command counts the bond-pad ports (a 'tool:' row).
 - The record check of the release run compared release-1 with `runs/signoff.csv` of signoff-1, since
   the `make signoff` run that records release-1 ran beside it. The lock check was not applicable in
