@@ -404,6 +404,17 @@ decided something are in the records listed below the table.
      - none (Metal2 29.45%, Metal3 29.72%)
      - 0 router markers after 26 iterations; 0 antenna nets after three antenna rounds
      - not read; 68,495 synthesized cells
+   * - repairs-5
+     - ``1cda4dd``
+     - the RTL with the discard of triggers three BCR counts behind, synthesis to detailed routing on
+       twelve threads, with the global-route repair to a 1.0 ns transition limit
+     - -0.263 at global-route parasitics after that stage's repair (9 endpoints); -0.011 after the
+       tree stage's repair
+     - -1.4 (global route)
+     - met after 168 hold buffers (global route)
+     - none (Metal2 29.49%, Metal3 29.34%)
+     - detailed routing running when recorded
+     - not read; 68,238 synthesized cells
 
 Records
 -------
@@ -413,7 +424,7 @@ Records
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1 to cts-4),
   the calibration of the clock wire estimate against extraction, and the clock gate enables against
   the balancing stages (gate-1 to gate-4).
-* ``routing.rst``: global and detailed routing of route-1 to route-18, eco-5 and repairs-1 to -4, the packed fences that held
+* ``routing.rst``: global and detailed routing of route-1 to route-18, eco-5 and repairs-1 to -5, the trial grt-slew, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing, and the
   reworked ECO stage (eco-2) with its trials on route-16.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads, route-16's
