@@ -52,7 +52,7 @@ unless a row names another run, and the layout figures will change with the next
 | Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.182 ns, 0.415 ns, every tree net extracted | `scripts/bunch_clock.tcl`, release-1 |
 | Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.446 ns, 0.255 ns | as above |
 | Static IR drop | at most 2% per rail (1.6% at this level) | 0.17% VDD, 0.22% VSS | release-1 |
-| Global routing overflow | none | none; none for the repaired RTL (setup -1.181 ns on 15 endpoints at global-route parasitics) | release-1; repairs-4 |
+| Global routing overflow | none | none; none for the RTL as it stands (setup -0.263 ns on 9 endpoints at global-route parasitics; repairs-4: -1.181 ns on 15) | release-1; repairs-5 |
 | Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row); repaired RTL: 0 markers after 26 iterations, 0 antenna nets after three antenna rounds, before the ECO stage | release-1; repairs-4 |
 | DRC and LVS | clean | clean: 0 markers on the kit's main deck and density rules (a release leaves out the extra rules), LVS without open or short | release-1 |
 | Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | release-1 |
