@@ -156,8 +156,8 @@ Open, with figures in `signoff/pending`:
   ends on an `sg13g2_nand3b_1` that drives 134 fF over 580 um to the gate at a 1.83 ns transition,
   inside the library's limit. The kit has that cell in one drive strength only. The global-route
   repair now works to a 1.0 ns transition limit, which in a trial on repairs-4's database took setup
-  from -1.68 to -0.69 ns before timing repair (grt-slew in `runs/routing.rst`); repairs-5 is the
-  first run with it.
+  from -1.68 to -0.69 ns before timing repair (grt-slew in `runs/routing.rst`). repairs-5, the first
+  run with it, ended global routing at -0.263 ns on 9 endpoints.
 - Setup. release-1 misses setup in `func` and `bist` at slow by 0.703 ns on 90 endpoints (eco-5:
   1.00 ns on 327). Every endpoint below -0.3 ns is a clock gate enable launched by registers clocked
   0.8 to 2.2 ns after their gate, the depth of the gate's subtree, which the tree stage cannot give
