@@ -366,6 +366,14 @@ proc last_route_markers {} {
 # triplicated register join that copy's fence first (signoff-2 found the
 # ECO's hold buffers of route-16 outside their fences, 68 cell pairs of
 # sibling copies closer than 15 um). The last round repairs antenna ratios.
+# Legalize, and return whether it passed with the messages that it wrote
+proc legalize_logged {} {
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set output [utl::teeStringEnd]
+  return [list [expr {!$failed}] "$output\n$message"]
+}
+
 proc route_changes {name {antenna 0}} {
   set block [ord::get_db_block]
   # Free the resized cells as well, which locked may overlap their
@@ -391,49 +399,35 @@ proc route_changes {name {antenna 0}} {
   # moved, 9.4 um on average) and kept every sibling pair 15 um apart, where
   # taking the joined cells out of their fences again, as route-17 did,
   # left 114 pairs closer. On repairs-4's round 2 that freed 6,472 cells and
-  # 2,210 nets were routed again, so the members within 25 um of the cells
-  # that joined or grew in a fence are freed first. Further fallbacks: the
-  # cells that joined a fence in this round leave it, then the cells sized
-  # up in or across a fence go back to their size, then every cell sized up,
-  # and only then are the other cells freed.
-  set placed [expr {![catch {detailed_placement}]}]
-  if {!$placed} {
-    set margin [expr {25 * [$block getDbUnitsPerMicron]}]
-    set windows [dict create]
-    foreach inst [$block getInsts] {
-      set group [$inst getGroup]
-      set inst_name [$inst getName]
-      if {$group == "NULL"} {
-        continue
-      }
-      set joined [expr {![dict exists $groups_before $inst_name] || [dict get $groups_before $inst_name] != $group}]
-      set grown [expr {[dict exists $::eco_held $inst_name]
-                       && [dict get $::eco_held $inst_name] != [[$inst getMaster] getName]}]
-      if {$joined || $grown} {
-        set box [$inst getBBox]
-        dict lappend windows $group [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-      }
+  # 2,210 nets were routed again, so first only the fence of the cell that the
+  # legalizer names is freed, up to eight fences one after another. On a
+  # replay of that round five named fences (411 cells) sufficed, and 2,053
+  # nets were routed again where freeing the 6,560 members of every fence
+  # that took cells gave 2,489. The legalizer names the cell only in its log,
+  # so its messages are read back. Further
+  # fallbacks: the members of every fence that took cells are freed, then the
+  # cells that joined a fence in this round leave it, then the cells sized up
+  # in or across a fence go back to their size, then every cell sized up, and
+  # only then are the other cells freed.
+  lassign [legalize_logged] placed message
+  for {set try 1} {!$placed && $try <= 8} {incr try} {
+    if {![regexp -line {cannot place instance (\S+?)\.?$} $message -> stuck]} {
+      break
     }
+    set inst [$block findInst $stuck]
+    if {$inst == "NULL" || [$inst getGroup] == "NULL"} {
+      break
+    }
+    set group [$inst getGroup]
     set freed 0
-    dict for {group boxes} $windows {
-      foreach member [$group getInsts] {
-        if {[$member getPlacementStatus] != "LOCKED"} {
-          continue
-        }
-        set box [$member getBBox]
-        foreach window $boxes {
-          lassign $window x0 y0 x1 y1
-          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            $member setPlacementStatus PLACED
-            incr freed
-            break
-          }
-        }
+    foreach member [$group getInsts] {
+      if {[$member getPlacementStatus] == "LOCKED"} {
+        $member setPlacementStatus PLACED
+        incr freed
       }
     }
-    puts "ECO: legalizing with the other cells held failed; $freed fence members within 25 um of the cells that joined or grew in their fence are freed"
-    set placed [expr {![catch {detailed_placement}]}]
+    puts "ECO: legalizing stopped on [$inst getName]; the $freed held cells of its fence [$group getName] are freed"
+    lassign [legalize_logged] placed message
   }
   if {!$placed} {
     set freed 0
@@ -450,7 +444,7 @@ proc route_changes {name {antenna 0}} {
         }
       }
     }
-    puts "ECO: legalizing failed again; $freed cells of the fences that took cells in this round are freed"
+    puts "ECO: legalizing failed with the named fences freed; $freed cells of the fences that took cells in this round are freed"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
@@ -463,7 +457,7 @@ proc route_changes {name {antenna 0}} {
         incr ungrouped
       }
     }
-    puts "ECO: legalizing failed a third time; $ungrouped cells that joined a fence in this round leave it"
+    puts "ECO: legalizing failed again; $ungrouped cells that joined a fence in this round leave it"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
@@ -493,7 +487,7 @@ proc route_changes {name {antenna 0}} {
         incr reverted
       }
     }
-    puts "ECO: legalizing failed a fourth time; $reverted cells sized up in or across fences go back to their size"
+    puts "ECO: legalizing failed again; $reverted cells sized up in or across fences go back to their size"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
@@ -506,11 +500,11 @@ proc route_changes {name {antenna 0}} {
         incr reverted
       }
     }
-    puts "ECO: legalizing failed a fifth time; the other $reverted cells sized up go back to their size too"
+    puts "ECO: legalizing failed again; the other $reverted cells sized up go back to their size too"
     set placed [expr {![catch {detailed_placement}]}]
   }
   if {!$placed} {
-    puts "ECO: legalizing failed a sixth time; legalizing with every cell free"
+    puts "ECO: legalizing failed again; legalizing with every cell free"
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] == "LOCKED"} {
         $inst setPlacementStatus PLACED
