@@ -435,8 +435,8 @@ under ``make signoff``.
        frames, does not lock again.
      - ``tests/unit`` ``event_trigger_tb`` (line held low)
    * - K6
-     - A trigger of count 0 is taken before the fourth BCR after its frame, as the interface requires,
-       and its event still waits for a free output buffer (up to 128 us) when the fourth BCR comes. Hits
+     - A trigger of count 0 is taken before the fourth BCR after its frame, and its event still waits
+       for a free output buffer (up to 128 us) when the fourth BCR comes. Hits
        of count 4 are then older than the current event, since (4 - 0) mod 8 >= 4, and are discarded as
        expired until the event ends. At a distance of four each count is older than the other.
      - medium
