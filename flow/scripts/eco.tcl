@@ -622,11 +622,14 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   # stops the repair (RSZ-0074) when a load is off that route. On the
   # release build's round 2 database (twelve threads) it stopped on one
   # unchanged net six times over, since routing the changed nets again
-  # leaves that net's route as it was. The net named in the message now has
-  # its driver connected again, which makes incremental global routing take
-  # it too.
+  # leaves that net's route as it was. Connecting its driver again, so that
+  # incremental global routing takes it, did not help either: on repairs-4's
+  # round 3 the repair stopped on net _12924_ in all ten tries at -0.547 ns.
+  # The net named in the message is now marked do-not-touch for the rest of
+  # the round, so that the repair passes it by, and is released afterwards.
   if {[worst_slack -max] < 0} {
     hold_cells
+    set passed_by {}
     for {set try 1} {$try <= 10} {incr try} {
       utl::teeStringBegin
       set failed [catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
@@ -638,16 +641,18 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
       set stale "none named"
       if {[regexp {global routes for pin '[^']+' and net '([^']+)'} $output -> stale]} {
         set net [[ord::get_db_block] findNet $stale]
-        if {$net != "NULL" && [$net getFirstOutput] != "NULL"} {
-          set driver [$net getFirstOutput]
-          $driver disconnect
-          $driver connect $net
+        if {$net != "NULL" && ![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend passed_by $net
         }
       }
-      puts [format "ECO: round 3 setup repair stopped in try %d (%s, net %s) at %.3f ns; that net and the changed nets routed again globally" \
+      puts [format "ECO: round 3 setup repair stopped in try %d (%s, net %s) at %.3f ns; that net is left as it is and the changed nets are routed again globally" \
         $try $message $stale [worst_slack -max]]
       global_route -end_incremental -allow_congestion
       global_route -start_incremental -allow_congestion
+    }
+    foreach net $passed_by {
+      $net setDoNotTouch 0
     }
     size_for_limits
     repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
