@@ -163,8 +163,10 @@ Open, with figures in `signoff/pending`:
   0.8 to 2.2 ns after their gate, the depth of the gate's subtree, which the tree stage cannot give
   back inside its balance window (gate-1 to gate-4, `runs/clock_trees.rst`). The ECO stage's rounds on
   extracted wires close about a third of what is left per round. In release-1 its third round stopped
-  on a stale global route (RSZ-0074) six times on one net; the stage now routes that net again
-  globally before the next try (`runs/routing.rst`, release-1), which no run has used yet. The same
+  on a stale global route (RSZ-0074) six times on one net (`runs/routing.rst`, release-1). Routing
+  that net again globally before the next try did not help in repairs-4's round 3 (ten tries on one
+  net at -0.547 ns), so the stage now leaves such a net untouched for the rest of the round, which no
+  run has used yet. The same
   timing view leaves 13 slew pins and 1 capacitance pin over their limits at slow.
 - Clock slew at typical (269.8 ps on 7 pins, limit 150 ps), behind balancing buffers placed far from
   their sinks. Gathering the far sinks (slew-2, slew-3 on the branch `clock-slew`) raised the bunch
