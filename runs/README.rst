@@ -413,7 +413,8 @@ decided something are in the records listed below the table.
      - -1.4 (global route)
      - met after 168 hold buffers (global route)
      - none (Metal2 29.49%, Metal3 29.34%)
-     - detailed routing running when recorded
+     - 0 router markers after 28 iterations; 0 antenna nets after three antenna rounds; its ECO stage
+       had not finished when recorded
      - not read; 68,238 synthesized cells
 
 Records

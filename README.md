@@ -53,7 +53,7 @@ unless a row names another run, and the layout figures will change with the next
 | Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.446 ns, 0.255 ns | as above |
 | Static IR drop | at most 2% per rail (1.6% at this level) | 0.17% VDD, 0.22% VSS | release-1 |
 | Global routing overflow | none | none; none for the RTL as it stands (setup -0.263 ns on 9 endpoints at global-route parasitics; repairs-4: -1.181 ns on 15) | release-1; repairs-5 |
-| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row); repaired RTL: 0 markers after 26 iterations, 0 antenna nets after three antenna rounds, before the ECO stage | release-1; repairs-4 |
+| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row); RTL as it stands: 0 markers after 28 iterations, 0 antenna nets after three antenna rounds, before the ECO stage | release-1; repairs-5 |
 | DRC and LVS | clean | clean: 0 markers on the kit's main deck and density rules (a release leaves out the extra rules), LVS without open or short | release-1 |
 | Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | release-1 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (`signoff run --release`) | release-1 |
@@ -144,13 +144,13 @@ the queue under resets, of the trigger decoder and of the builder's discard, the
 Open, with figures in `signoff/pending`:
 
 - The RTL as it stands has not been laid out to a finished GDS, so no sign-off run judges it yet.
-  repairs-5 builds it in a build folder of its own. repairs-4 (`bceabae`, every repair but the
-  discard of triggers three BCRs behind) routed the earlier state to zero markers after 26
-  iterations and zero antenna nets after three antenna rounds. Its extracted wires read setup
-  -3.77 ns (TNS -480.2 ns), hold -0.21 ns and 653 slew and capacitance violations before the ECO
-  stage. The ECO stage, the final database, the sign-off command and the own checks have not been run
-  to their end on either. `make signoff` gives the timing, power, DRC and LVS figures of the RTL as it
-  stands.
+  repairs-5 builds it in a build folder of its own and routed it to zero markers after 28 iterations
+  and zero antenna nets after three antenna rounds. repairs-4 (`bceabae`, every repair but the
+  discard of triggers three BCRs behind) routed the earlier state to zero markers after 26 iterations,
+  with extracted setup -3.77 ns (TNS -480.2 ns), hold -0.21 ns and 653 slew and capacitance
+  violations before the ECO stage, and -0.89 ns (TNS -59.4 ns) after that stage's second round. The
+  ECO stage, the final database, the sign-off command and the own checks have not been run to their
+  end on either. `make signoff` gives the timing, power, DRC and LVS figures of the RTL as it stands.
 - Setup at global routing of the repaired RTL read -1.181 ns on 15 endpoints in repairs-4
   (repairs-2: -0.436 ns on 23), again clock gate enables, worst channel 2's expiry gate. Its enable
   ends on an `sg13g2_nand3b_1` that drives 134 fF over 580 um to the gate at a 1.83 ns transition,
