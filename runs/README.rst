@@ -408,10 +408,10 @@ decided something are in the records listed below the table.
      - ``1cda4dd``
      - the RTL with the discard of triggers three BCR counts behind, synthesis to detailed routing on
        twelve threads, with the global-route repair to a 1.0 ns transition limit
-     - -0.263 at global-route parasitics after that stage's repair (9 endpoints); -0.011 after the
-       tree stage's repair
-     - -1.4 (global route)
-     - met after 168 hold buffers (global route)
+     - -1.43 (routed database, extracted, slow, before the ECO stage); -0.263 at global-route
+       parasitics after that stage's repair (9 endpoints); -0.011 after the tree stage's repair
+     - -109.0 (extracted); -1.4 (global route)
+     - -0.16 (before the ECO stage); met after 168 hold buffers at global route
      - none (Metal2 29.49%, Metal3 29.34%)
      - 0 router markers after 28 iterations; 0 antenna nets after three antenna rounds; its ECO stage
        had not finished when recorded

@@ -145,7 +145,9 @@ Open, with figures in `signoff/pending`:
 
 - The RTL as it stands has not been laid out to a finished GDS, so no sign-off run judges it yet.
   repairs-5 builds it in a build folder of its own and routed it to zero markers after 28 iterations
-  and zero antenna nets after three antenna rounds. repairs-4 (`bceabae`, every repair but the
+  and zero antenna nets after three antenna rounds. Its extracted wires read setup -1.43 ns (TNS
+  -109.0 ns), hold -0.16 ns and 59 slew and capacitance violations before the ECO stage. repairs-4
+  (`bceabae`, every repair but the
   discard of triggers three BCRs behind) routed the earlier state to zero markers after 26 iterations,
   with extracted setup -3.77 ns (TNS -480.2 ns), hold -0.21 ns and 653 slew and capacitance
   violations before the ECO stage, and -0.89 ns (TNS -59.4 ns) after that stage's second round. The
