@@ -146,7 +146,8 @@ Open, with figures in `signoff/pending`:
 - The RTL as it stands has not been laid out to a finished GDS, so no sign-off run judges it yet.
   repairs-5 builds it in a build folder of its own and routed it to zero markers after 28 iterations
   and zero antenna nets after three antenna rounds. Its extracted wires read setup -1.43 ns (TNS
-  -109.0 ns), hold -0.16 ns and 59 slew and capacitance violations before the ECO stage. repairs-4
+  -109.0 ns), hold -0.16 ns and 59 slew and capacitance violations before the ECO stage, and
+  -0.99 ns (TNS -48.0 ns) and -0.02 ns after its second round. repairs-4
   (`bceabae`, every repair but the
   discard of triggers three BCRs behind) routed the earlier state to zero markers after 26 iterations,
   with extracted setup -3.77 ns (TNS -480.2 ns), hold -0.21 ns and 653 slew and capacitance
@@ -167,8 +168,8 @@ Open, with figures in `signoff/pending`:
   extracted wires close about a third of what is left per round. In release-1 its third round stopped
   on a stale global route (RSZ-0074) six times on one net (`runs/routing.rst`, release-1). Routing
   that net again globally before the next try did not help in repairs-4's round 3 (ten tries on one
-  net at -0.547 ns), so the stage now leaves such a net untouched for the rest of the round, which no
-  run has used yet. The same
+  net at -0.547 ns), so the stage now leaves such a net untouched for the rest of the round. In
+  repairs-5's round 3 it then went on past a new net in each try. The same
   timing view leaves 13 slew pins and 1 capacitance pin over their limits at slow.
 - Clock slew at typical (269.8 ps on 7 pins, limit 150 ps), behind balancing buffers placed far from
   their sinks. Gathering the far sinks (slew-2, slew-3 on the branch `clock-slew`) raised the bunch
