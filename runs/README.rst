@@ -413,8 +413,8 @@ decided something are in the records listed below the table.
      - -109.0 (extracted); -1.4 (global route)
      - -0.16 (before the ECO stage); met after 168 hold buffers at global route
      - none (Metal2 29.49%, Metal3 29.34%)
-     - 0 router markers after 28 iterations; 0 antenna nets after three antenna rounds; its ECO stage
-       had not finished when recorded
+     - 0 router markers after 28 iterations; 0 antenna nets after three antenna rounds; 6 markers
+       after the ECO stage (setup -0.965 ns, TNS -51.8 ns, hold -0.02 ns, extracted)
      - not read; 68,238 synthesized cells
 
 Records
