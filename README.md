@@ -150,9 +150,8 @@ Open, with figures in `signoff/pending`:
   -0.99 ns (TNS -48.0 ns) and -0.02 ns after its second round. The ECO stage ended at -0.965 ns
   (TNS -51.8 ns) with 6 routing markers that its last routing call could not clear (four Metal2
   spacing markers in a fence of the trigger decoder, two Metal4 spacing markers between VDD and a
-  clock net). repairs-4
-  (`bceabae`, every repair but the
-  discard of triggers three BCRs behind) routed the earlier state to zero markers after 26 iterations,
+  clock net). repairs-4 (`bceabae`, every repair but the discard of triggers three BCRs behind)
+  routed the earlier state to zero markers after 26 iterations,
   with extracted setup -3.77 ns (TNS -480.2 ns), hold -0.21 ns and 653 slew and capacitance
   violations before the ECO stage, and -0.89 ns (TNS -59.4 ns) after that stage's second round. The
   final database, the sign-off command and the own checks have not been run to their end on
