@@ -150,13 +150,13 @@ Open, with figures in `signoff/pending`:
   -0.99 ns (TNS -48.0 ns) and -0.02 ns after its second round. The ECO stage ended at -0.965 ns
   (TNS -51.8 ns) with 6 routing markers that its last routing call could not clear (four Metal2
   spacing markers in a fence of the trigger decoder, two Metal4 spacing markers between VDD and a
-  clock net). Its final database and finished GDS exist, and the command's routing and antenna
-  checks on them fail only the top layer item. repairs-4 (`bceabae`, every repair but the discard of
-  triggers three BCRs behind)
-  routed the earlier state to zero markers after 26 iterations,
-  with extracted setup -3.77 ns (TNS -480.2 ns), hold -0.21 ns and 653 slew and capacitance
-  violations before the ECO stage, and -0.89 ns (TNS -59.4 ns) after that stage's second round. The
-  full sign-off run and the own checks have not been run on either. `make signoff` gives the timing, power, DRC and LVS figures of the RTL as it stands.
+  clock net). `make final finish-gds` then wrote its final database and finished GDS, and the
+  command's routing and antenna checks on them fail only the top layer item. repairs-4 (`bceabae`,
+  every repair but the discard of triggers three BCRs behind) routed the earlier state to zero
+  markers after 26 iterations, with extracted setup -3.77 ns (TNS -480.2 ns), hold -0.21 ns and 653
+  slew and capacitance violations before the ECO stage, and -0.89 ns (TNS -59.4 ns) after that
+  stage's second round. The full sign-off run and the own checks have not been run on either.
+  `make signoff` gives the timing, power, DRC and LVS figures of the RTL as it stands.
 - Setup at global routing of the repaired RTL read -1.181 ns on 15 endpoints in repairs-4
   (repairs-2: -0.436 ns on 23), again clock gate enables, worst channel 2's expiry gate. Its enable
   ends on an `sg13g2_nand3b_1` that drives 134 fF over 580 um to the gate at a 1.83 ns transition,
