@@ -552,6 +552,40 @@ proc route_changes {name {antenna 0}} {
   time_routed_wires $name.odb $name
 }
 
+# Take the wires off the signal nets that the last call's markers name, so
+# that the next call routes them afresh from their guides. On repairs-5 the
+# last call's 64 iterations left 6 markers on two pairs of nets in place.
+proc clear_marker_nets {} {
+  if {![info exists ::eco_last_drc] || ![file readable $::eco_last_drc]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set stream [open $::eco_last_drc]
+  set cleared {}
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] != "NULL" && [lsearch -exact $cleared $name] < 0} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared $name
+      }
+    }
+  }
+  close $stream
+  puts "ECO: wires taken off [llength $cleared] nets named by markers: [join $cleared {, }]"
+  return [llength $cleared]
+}
+
 # Route what the last round left
 proc clean_routing {name} {
   set markers [last_route_markers]
@@ -570,6 +604,12 @@ proc clean_routing {name} {
     incr round
     repair_antennas
     route_detail ${name}_antenna$round $iterations
+  }
+  for {set attempt 1} {$attempt <= 2 && [last_route_markers] != 0} {incr attempt} {
+    if {[clear_marker_nets] == 0} {
+      break
+    }
+    route_detail ${name}_fresh$attempt $iterations
   }
   check_antennas -report_file $::env(REPORTS_DIR)/${name}_antennas.log
   puts "ECO: [last_route_markers] markers after the last routing call"
@@ -627,9 +667,14 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   # round 3 the repair stopped on net _12924_ in all ten tries at -0.547 ns.
   # The net named in the message is now marked do-not-touch for the rest of
   # the round, so that the repair passes it by, and is released afterwards.
+  #
+  # The pin swap move checks only its own cell's mark, so on repairs-5 it
+  # then stopped six times (ODB-0372) on an input of a cell on the marked
+  # net. Such a cell is marked as well for the rest of the round.
   if {[worst_slack -max] < 0} {
     hold_cells
     set passed_by {}
+    set passed_by_cells {}
     for {set try 1} {$try <= 10} {incr try} {
       utl::teeStringBegin
       set failed [catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
@@ -646,6 +691,14 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
           lappend passed_by $net
         }
       }
+      if {[regexp {disconnect iterm (\S+)/[^/\s]+ of dont_touch net (\S+)} "$output $message" -> cell_name stale]} {
+        set inst [[ord::get_db_block] findInst $cell_name]
+        if {$inst != "NULL" && ![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend passed_by_cells $inst
+        }
+        set stale "$stale, cell $cell_name"
+      }
       puts [format "ECO: round 3 setup repair stopped in try %d (%s, net %s) at %.3f ns; that net is left as it is and the changed nets are routed again globally" \
         $try $message $stale [worst_slack -max]]
       global_route -end_incremental -allow_congestion
@@ -653,6 +706,9 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
     }
     foreach net $passed_by {
       $net setDoNotTouch 0
+    }
+    foreach inst $passed_by_cells {
+      $inst setDoNotTouch 0
     }
     size_for_limits
     repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
