@@ -1384,6 +1384,27 @@ def run_bcr_backlog():
     return stim
 
 
+def run_upset():
+    stim = Stimulus("upset", 35)
+    latency, bound = 46, 20
+    traffic = startup(stim, [(TRIGGER_LATENCY, latency), (FE_LATENCY_BOUND, bound)])
+
+    # Identical events, each drained and the lanes stopped before the next trigger
+    # Spacings that are multiples of five crossings keep the link, frame and lane grids in the same phase for
+    # every event, so the bench can compare the events' lane bursts.
+    crossing = aim(traffic + 100, latency)
+    for _ in range(5):
+        cluster(stim, (1, 6, 11), crossing, 1, bound)
+        stim.frame(crossing + latency, TRIG)
+        crossing += 160
+    stim.end_tick = crossing + latency
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x14))
+        stim.read(0, STATUS)
+    stim.finish = finish
+    return stim
+
 RUNS = {
     "workload": run_workload,
     "partial": run_partial,
@@ -1408,4 +1429,5 @@ RUNS = {
     "bcr_wait_orbits": run_bcr_wait_orbits,
     "bcr_wait_close": run_bcr_wait_close,
     "bcr_backlog": run_bcr_backlog,
+    "upset": run_upset,
 }

@@ -3,6 +3,7 @@
 cd "$(dirname "$0")/../.."
 out=build/upset
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+jobs=${UPSET_JOBS:-4}
 mkdir -p "$out/bad"
 passed=0
 failed=0
@@ -77,7 +78,7 @@ build_core() {
   local core_files
   core_files=$(ls rtl/*.sv | grep -v roc_chip.sv)
   rm -rf "$folder"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps --assert -j 4 \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps --assert -j "$jobs" \
     -DFUNCTIONAL "$@" --top-module "$top" --Mdir "$folder" tests/unit/link_encoder_pkg.sv $core_files \
     tests/unit/lane_receiver.sv tests/unit/core_harness.sv "tests/upset/$top.sv" \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
@@ -154,6 +155,70 @@ run_action() {
 }
 
 run_action
+
+# Strike each copy of the queue's written flag in the chip bench, as the sign-off's extra bench does
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+build_chip() {
+  local folder=$1
+  local rtl=$2
+  rm -rf "$folder"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN -Wno-SPECIFYIGN -DFUNCTIONAL --x-initial unique --x-assign unique \
+    -j "$jobs" --top-module roc_tb --Mdir "$folder" -o roc_tb \
+    "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$kit/sg13g2_io/verilog/sg13g2_io.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$rtl"/*.sv tb/roc_tb_pkg.sv tb/roc_tb_link.sv tb/roc_tb_lanes.sv tb/roc_tb_command.sv tb/roc_tb.sv \
+    tests/upset/roc_tb_upset.sv > "$folder.log" 2>&1
+}
+
+# Run the strike plan and return 0 when the bench passes
+run_chip() {
+  local name=$1
+  "$out/$name/roc_tb" +test=upset +strike=queue_written +period_ns=8.3333 | grep -v "^- " > "$out/$name.txt"
+  grep "^upset: dropped\|BENCH" "$out/$name.txt"
+  [ "$(tail -n 1 "$out/$name.txt")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$out/$name.txt"
+}
+
+echo "upset: building the chip bench with copy strikes"
+if ! build_chip "$out/chip" rtl; then
+  build_failed chip
+elif run_chip chip; then
+  passed=$((passed + 1))
+else
+  echo "upset: FAIL the chip bench with copy strikes"
+  failed=$((failed + 1))
+fi
+
+# Check that the chip bench fails on a copy of the RTL with one file damaged by a sed expression
+chip_bad() {
+  local name=$1
+  local description=$2
+  local file=$3
+  local expression=$4
+  mkdir -p "$out/bad/rtl_$name"
+  cp rtl/*.sv "$out/bad/rtl_$name/"
+  sed -i "$expression" "$out/bad/rtl_$name/$file"
+  echo "upset: checking that the chip bench fails with $description"
+  if cmp -s "rtl/$file" "$out/bad/rtl_$name/$file"; then
+    echo "upset: could not damage $file"
+    failed=$((failed + 1))
+  elif ! build_chip "$out/bad/chip_$name" "$out/bad/rtl_$name"; then
+    build_failed "bad/chip_$name"
+  elif run_chip "bad/chip_$name"; then
+    echo "upset: the chip bench passed with $description"
+    failed=$((failed + 1))
+  else
+    echo "upset: the chip bench fails with $description, as it must"
+    passed=$((passed + 1))
+  fi
+}
+
+# A vote without one term lets the strike on the written flag's copy 1 delay the trigger by a crossing
+chip_bad vote "a vote without its copy and sibling_b term" roc_tmr_copy.sv \
+  's/(copy_q & sibling_a) | (copy_q & sibling_b) | (sibling_a & sibling_b)/(copy_q \& sibling_a) | (sibling_a \& sibling_b)/'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
