@@ -1050,7 +1050,8 @@ class Chip:
 
         A flag is expected where the event's crossing is older than the crossing at which the link's last flush
         before the take ended, by BCR count first, also for a trigger that waited in the queue through the flush. Within one count the order is taken in time, even when the 16-bit numbers have
-        wrapped since. A flush that ends at a BCR has no known count, and its flag is not judged.
+        wrapped since. A flush that ends at a BCR has no known count, and its flag is judged only for a trigger of
+        an older count than either.
         """
         value = 0
         known = 0
@@ -1066,6 +1067,9 @@ class Chip:
             first = self.crossing_of(end_min - SYNC_DELAY)[1]
             numbering = self.crossing_of(end_max + SYNC_DELAY)[1]
             if any(known for _, known, _, _ in self.numberings[first + 1:numbering + 1]):
+                if trigger["numbering"] < first:
+                    value |= bit
+                    known |= bit
                 continue
             if numbering != trigger["numbering"]:
                 known |= bit

@@ -1384,6 +1384,35 @@ def run_bcr_backlog():
     return stim
 
 
+def run_bcr_flush_end():
+    stim = Stimulus("bcr_flush_end", 37)
+    latency, bound = 46, 20
+    tick = startup(stim, [(TRIGGER_LATENCY, latency), (FE_LATENCY_BOUND, bound)])
+
+    # Hold two triggers in the queue through three BCRs, and end a BIST flush as the third discards the first
+    # The fall of bist_mode moves 5 ns a round, so that in some rounds the channels take the flush point from
+    # the third BCR's count while the expiry limit still stands at the first trigger, three counts behind.
+    # The second trigger is of the count after the first BCR, so its header carries every flushed flag.
+    for offset in range(50, 75, 5):
+        stim.write(TICK_NS * tick, CONTROL, 0x0002)
+        first = stim.frame(stim.next_frame(tick_of_ns(stim.spi_free_ns) + 30), TRIG)
+        bcr = stim.frame(stim.next_frame(first + latency + 20), BCR)
+        second = stim.frame(stim.next_frame(bcr + latency + 10), TRIG)
+        bcr = stim.frame(stim.next_frame(second + 20), BCR)
+        third = stim.frame(stim.next_frame(bcr + latency + 20), BCR)
+        stim.bist_mode(TICK_NS * (third - 40), 1)
+        stim.bist_mode(int(tick_edge_ns(third)) + offset, 0)
+        stim.write(TICK_NS * (third + 40), CONTROL, 0x0003)
+        tick = tick_of_ns(stim.spi_free_ns) + 100
+    stim.end_tick = tick + 500
+
+    def finish(stim, ns):
+        read_counters(stim, ns, (0x10, 0x12, 0x14))
+        stim.read(0, STATUS)
+    stim.finish = finish
+    return stim
+
+
 def run_upset():
     stim = Stimulus("upset", 35)
     latency, bound = 46, 20
@@ -1404,6 +1433,7 @@ def run_upset():
         stim.read(0, STATUS)
     stim.finish = finish
     return stim
+
 
 RUNS = {
     "workload": run_workload,
@@ -1429,5 +1459,6 @@ RUNS = {
     "bcr_wait_orbits": run_bcr_wait_orbits,
     "bcr_wait_close": run_bcr_wait_close,
     "bcr_backlog": run_bcr_backlog,
+    "bcr_flush_end": run_bcr_flush_end,
     "upset": run_upset,
 }

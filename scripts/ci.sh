@@ -40,7 +40,7 @@ step own_checks_negative bash tests/own_checks/run.sh
 
 # Bench runs beyond the twelve that the sign-off command takes from design.json
 BENCH_OUT=build/bench_more step bench_more bash tb/run.sh trigger_lock bcr_hits bist_event late_hit enable_write bcr_pending \
-  bcr_trigger_early reset_bunch_event bcr_wait_orbits bcr_wait_close bcr_backlog
+  bcr_trigger_early reset_bunch_event bcr_wait_orbits bcr_wait_close bcr_backlog bcr_flush_end
 
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow NUM_CORES=4

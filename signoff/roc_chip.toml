@@ -88,7 +88,7 @@ top = "roc_tb"
 files = ["tb/roc_tb_pkg.sv", "tb/roc_tb_link.sv", "tb/roc_tb_lanes.sv", "tb/roc_tb_command.sv", "tb/roc_tb.sv"]
 plusargs = ["+test=trigger_lock", "+test=bcr_hits", "+test=bist_event", "+test=late_hit", "+test=enable_write", "+test=bcr_pending",
             "+test=bcr_trigger_early", "+test=reset_bunch_event", "+test=bcr_wait_orbits", "+test=bcr_wait_close",
-            "+test=bcr_backlog"]
+            "+test=bcr_backlog", "+test=bcr_flush_end"]
 
 # Upsets of single copies of a triplicated register, each made by dropping one edge at the copy's own
 # clock gate. The bench binds into every gate cell and so reaches inside the chip, which the main
