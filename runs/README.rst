@@ -433,8 +433,9 @@ Records
   hoist-4).
 * ``signoff.rst``: signoff-1, the first sign-off run on a routed, filled GDS, with the own checks,
   and signoff-2 on route-16, the unit-gate RTL.
-* ``mutants.rst``: the sign-off mutant draw, its survivors that hold clock gates open, and the idle
-  gate test that catches them outside the sign-off bench.
+* ``mutants.rst``: the sign-off mutant draw, its survivors that hold clock gates open, the idle
+  gate test that catches them outside the sign-off bench, and the copy strikes and the flush at the
+  third BCR that brought both draws to their bars.
 
 ``roc_chip_placed.png`` is route-16 after its clock trees (``7b03a89``): pads in green, SRAMs in
 purple, standard cells in blue and the fences of the triplicated copies in white and yellow. The

@@ -88,3 +88,81 @@ horizon changing in cycles without a fresh crossing, which the core side never d
 holds needs that environment, or a module above the channel, which is out of reach for the prover.
 The proof of mutant 18 on ``roc_link_channel`` was stopped undecided after 28 minutes. The three stay
 survivors, with the idle gate test as their only catch.
+
+Copy strikes and a flush at the third BCR
+-----------------------------------------
+
+On ``641accc`` the check (``signoff run --only mutants -j 3``) caught 25 of 30 over all modules (bar 26)
+and 13 of 20 in control logic (bar 14). Two survivors could be reached: control mutant 93, a vote term
+of the queue's written flag, and mutant 5 of the draw over all modules, the count comparison of a
+channel's flush point. Both are now caught, by runs beyond ``design.json``.
+
+Mutant 93 drops ``copy_q & sibling_b`` from the vote of copy 0 of the queue's written flag, the copy
+whose vote is the flag. The vote then differs only while copies 0 and 2 hold 1 and copy 1 holds 0,
+that is after an upset of copy 1 as the flag rises. The flag reads 0 for one bunch period, the write
+pointer moves over the entry a crossing late, and the record leaves the lanes 25 ns later than it
+would. A force on the copy's flop cannot serve, because the check simulates a flattened netlist whose
+nets carry no names. Its clock gate cells keep their instance names, and a module bound into
+``sg13g2_slgcp_1`` reads the same instance path in the RTL and in that netlist. The upset run
+(``tests/upset/roc_tb_upset.sv``, a second extra bench) therefore holds the gated clock of copies 1,
+2 and 0 low over the edge that loads the flag for events 2 to 4 of five identical events, and fails
+when a lane burst starts, carries words or lasts otherwise than the first. On the check's own build
+of mutant 93::
+
+    upset: lane burst 1, 462.5 ns after TRIG frame 1, 5 words, 1987.5 ns long
+    BENCH FAIL 38000 ns: lane burst 2 starts 487.5 ns after its TRIG frame, the first 462.5 ns after
+
+The design check refuses a bind in the bench of ``design.json`` (see above), so this bench counts for
+coverage and mutants but not at a release. ``tests/upset/run.sh`` builds it on the RTL and on a copy
+whose vote drops the same term in every copy, where it fails in the same way.
+
+Mutant 5 reads the constant 4 of ``limit_before_flush`` in channel 1 as 6, so the channel takes its
+expiry limit as newer than its flush point when the two stand three or four BCR counts apart, and
+clears ``flushed_valid_q`` early. The discard of a trigger three counts behind leaves that state for
+about four core cycles after the third BCR reaches the channel. The run ``bcr_flush_end`` holds two
+triggers in the queue with the builder stopped through three BCRs, and lets ``bist_mode`` fall 50 to
+70 ns after the edge that samples the third BCR's last bit. In four of its five rounds the flush
+point takes the third count while the limit still stands at the first trigger, and the second
+trigger's header must carry every flushed flag. The model judged no flag of a flush that ends at a
+BCR. It now judges the flag for a trigger of an older count than either count that the flush end may
+take, where the flag is set in both cases. No other run's vectors change. On the check's build::
+
+    BENCH FAIL 45000 ns: header a0001000dff0ffff, expected a0001000dfffffff (mask ffffffffffffffff)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (``641accc``)
+     - After (``2b813d0``)
+   * - All modules, with the extra benches
+     - 25 of 30 (83.3%)
+     - 26 of 30 (86.7%)
+   * - Control logic, with the extra benches
+     - 13 of 20 (65%)
+     - 14 of 20 (70%)
+   * - Design bench alone, as a release counts
+     - 25 of 30, 13 of 20
+     - 25 of 30, 13 of 20
+
+The figures after are from ``signoff run --only lock,design,bench,coverage,mutants -j 3`` on
+``2b813d0``, where lock, design, bench and coverage passed as well (98.3% of lines, 97.8% of
+branches). Both mutant rows left ``signoff/pending``.
+
+Mutant 11, ``request_a_at_b`` stuck at 0 in the flush term of the output crossing handshake's lane
+side, looked like a term of one copy, but it sits in the next value that all three copies share.
+The lane side's flush then rises one bunch period late after every core reset. A run of ten pairs of
+identical core resets, moved one crossing a pair over the ten crossings of a lane word, with a strike
+on copy 1 of the lane side in the second event of each pair, failed on a copy of the RTL in which
+only copy 0 lost the term. On the check's build of mutant 11 the event left alone changed as well,
+so the pairs agreed: at one reset phase in ten the lanes carry one more word of the record that the
+reset cuts, and the interface specification (Resets) leaves that cut point free. The run took 4 s of
+bench time for no mutant and was not kept. Mutant 108 (a group select's busy term) needs
+``count_q`` non-zero while ``valid_q`` is low, which only an upset leaves. The count is cleared at the
+next clock of the channel's entry gate, at the latest at the edge that registers the next event, where
+``count_next`` is 0 because the registered event is not yet valid, so no transport ever shows it.
+
+The upset run takes 1.8 s and ``bcr_flush_end`` 2.0 s on this machine. The force on every gate cell's
+output slows the whole simulation (2.9 s against 8.6 s on the discarded reset pairs). The runs
+together took about 110 s here before this change (``tb/run.sh`` on all 23), well above the 40 s that
+the command asks for.

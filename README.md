@@ -35,9 +35,9 @@ unless a row names another run, and the layout figures will change with the next
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Builder throughput (words per 1000 core cycles) | at least 950 | 999 | bench `test=workload`, `make ci` on `715c9a9` (release-1: 999) |
-| Bench runs passing on the RTL | all | 23 of 23 runs (12 in `design.json`, 11 beyond them) | `make ci` on `715c9a9` |
-| Line and branch coverage | 90% | 98.3% of lines, 97.3% of branches (design bench alone) | `make ci` on `715c9a9` |
-| Mutants caught (all, control) | 85%, 70% | 83.3% (25 of 30, missed), 65% (13 of 20, missed) | `make ci` on `715c9a9` |
+| Bench runs passing on the RTL | all | 25 of 25 runs (12 in `design.json`, 13 beyond them) | `signoff run --only lock,design,bench,coverage,mutants` on `2b813d0` |
+| Line and branch coverage | 90% | 98.3% of lines, 97.8% of branches (design bench alone: 98.3%, 97.3%) | as above |
+| Mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 70% (14 of 20) with the runs beyond `design.json`; 83.3% and 65% by the design bench alone, which is what a release counts (missed) | as above |
 | Synthesized cells | at most 1.5 x 62,000 | 68,238 (release-1: 60,306) | `synth_stat`, repairs-5 |
 | Utilization at RTL freeze (floorplan) | 53% | 53.08% of the fixed outline with the cell area synthesized at freeze (release-1's floorplan: 53.43%); the RTL as it stands fills 55.63% of it | `scripts/check_floorplan.tcl`, CI placement at `715c9a9`; `scripts/utilization.tcl`, release-1 |
 | Setup, every mode, slow and fast | met | func and bist -0.703 ns at slow (90 endpoints, clock gate enables), +0.025 ns at typical, +0.134 ns at fast; shift +2.83 ns (missed) | release-1 |
@@ -188,13 +188,19 @@ Open, with figures in `signoff/pending`:
   the ungated registers (0.82 mW), the bunch tree above its gates (0.80 mW) and the core tree above
   the gates (0.83 mW). Partial also pays for the event builder's gates, which stay open while an
   event waits for its links.
-- Mutants. On the RTL as it stands the control draw catches 13 of 20 (bar 14). Its survivors act
-  only after an upset, hold a power-saving gate open, or need a counter's high half, which no short
-  run reaches (`signoff/pending`, `roc_chip:mutants:control`). The draw over all modules catches 25
-  of 30 (bar 26). The discard of triggers three BCRs behind left two of its mutants with no effect
-  that a run can show: the count comparison of a channel's flush point, which now never sees counts
-  three apart for longer than a discard takes, and the enable of the dropped-trigger counter, whose
-  increment is 0 in every cycle without a pop or a discard (read from the RTL, not proved).
+- Mutants. With the runs beyond `design.json` the draw over all modules catches 26 of 30 and the
+  control draw 14 of 20, both at their bars. The run `bcr_flush_end` ends a BIST flush as the third
+  BCR discards the queue head, and catches the count comparison of a channel's flush point. The upset
+  run of a second extra bench drops one clock edge of each copy of the queue's written flag in turn
+  and holds every record's lane burst to the cycle, which catches a vote term of that flag. That bench
+  binds into the clock gate cells and so reaches inside the chip, and a release counts only the bench
+  of `design.json`, which catches 25 of 30 and 13 of 20, so both draws stay open at a release. No
+  short run shows the survivors at the ports. Four of them only hold a gate open or wake a unit
+  sooner, one needs a counter above 65,535, one a read of the SPI word before it is loaded, one acts
+  only with `test_mode` high, and the dropped-trigger counter's enable adds an increment that is 0
+  whenever the enable is off. The flush term of the output crossing's lane side moves only the point
+  at which a core reset cuts a record, which the specification leaves free, and a group select's busy
+  term acts only on a count that an upset leaves and the next event clears (`runs/mutants.rst`).
 - The top layer item of the command counts the bond-pad ports (a 'tool:' row).
 - The record check of the release run compared release-1 with `runs/signoff.csv` of signoff-1, since
   the `make signoff` run that records release-1 ran beside it. The lock check was not applicable in
