@@ -147,7 +147,8 @@ take, where the flag is set in both cases. No other run's vectors change. On the
 
 The figures after are from ``signoff run --only lock,design,bench,coverage,mutants -j 3`` on
 ``2b813d0``, where lock, design, bench and coverage passed as well (98.3% of lines, 97.8% of
-branches). Both mutant rows left ``signoff/pending``.
+branches). Both mutant rows left ``signoff/pending``, and the same command on ``9b72f79`` gave the
+same figures.
 
 Mutant 11, ``request_a_at_b`` stuck at 0 in the flush term of the output crossing handshake's lane
 side, looked like a term of one copy, but it sits in the next value that all three copies share.

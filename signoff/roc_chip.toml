@@ -91,8 +91,8 @@ plusargs = ["+test=trigger_lock", "+test=bcr_hits", "+test=bist_event", "+test=l
             "+test=bcr_backlog", "+test=bcr_flush_end"]
 
 # Upsets of single copies of a triplicated register, each made by dropping one edge at the copy's own
-# clock gate. The bench binds into every gate cell and so reaches inside the chip, which the main
-# bench may not.
+# clock gate. The bench binds into every gate cell and so reaches inside the chip, which the bench of
+# design.json may not. Like every extra bench it counts for coverage and mutants, not at a release.
 [[extra_bench]]
 top = "roc_tb"
 files = ["tb/roc_tb_pkg.sv", "tb/roc_tb_link.sv", "tb/roc_tb_lanes.sv", "tb/roc_tb_command.sv", "tb/roc_tb.sv",
