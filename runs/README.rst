@@ -416,6 +416,17 @@ decided something are in the records listed below the table.
      - 0 router markers after 28 iterations; 0 antenna nets after three antenna rounds; 6 markers
        after the ECO stage (setup -0.965 ns, TNS -51.8 ns, hold -0.02 ns, extracted)
      - not read; 68,238 synthesized cells
+   * - repairs-6
+     - ``641accc``
+     - repairs-5 built again from synthesis (its build folder was lost with its machine), synthesis to
+       detailed routing on twelve threads, then the ECO stage on fourteen
+     - -1.43 (routed database, extracted, slow, before the ECO stage); -0.263 at global-route
+       parasitics after that stage's repair (9 endpoints); -0.011 after the tree stage's repair
+     - -109.0 (extracted); -1.4 (global route)
+     - -0.16 (before the ECO stage); met after 168 hold buffers at global route
+     - none (Metal2 29.49%, Metal3 29.34%)
+     - 0 router markers after 28 iterations; 0 antenna nets after three antenna rounds; ECO stage stopped in round 2 (round 1: -1.45, TNS -108.8, hold -0.16, extracted); no final database
+     - not read; 68,238 synthesized cells
 
 Records
 -------
@@ -425,7 +436,7 @@ Records
 * ``clock_trees.rst``: the clock trees, their balancing and the timing after them (cts-1 to cts-4),
   the calibration of the clock wire estimate against extraction, and the clock gate enables against
   the balancing stages (gate-1 to gate-4).
-* ``routing.rst``: global and detailed routing of route-1 to route-18, eco-5 and repairs-1 to -5, the trial grt-slew, the packed fences that held
+* ``routing.rst``: global and detailed routing of route-1 to route-18, eco-5 and repairs-1 to -6, the trials grt-slew and rc-scale, the packed fences that held
   detailed routing until route-8, the ECO stage's DRT-1010 and its incremental routing, and the
   reworked ECO stage (eco-2) with its trials on route-16.
 * ``power.rst``: signoff-1's power by cell class, clock and unit for the three workloads, route-16's

@@ -9,26 +9,26 @@ The chip is one flat level, `roc_chip`, in IHP SG13G2 with its own pad ring. The
 
 ![roc_chip, finished GDS of the release build release-1](runs/roc_chip_routed.png)
 
-The design is not signed off. Release 1.0 is the build release-1: a clean clone of `5da77d1`
-built from synthesis to the routed database, and its ECO stage, final database, finished GDS and
-hand-off views at `25efafe` on the branch `release-1.0`. `signoff run --release` on that build ended
-SIGNOFF FAIL: setup at slow, clock slew, slew and capacitance, the mutant draw, the top layer item (a
-'tool:' row) and the record fail, and DRC and LVS are clean (`runs/signoff.rst`, release-1).
+The design is not signed off. The last layout that a full sign-off run has judged is release-1, the
+build of release 1.0: a clean clone of `5da77d1` built from synthesis, with its ECO stage, final
+database, finished GDS and hand-off views at `25efafe` on the branch `release-1.0`. `signoff run
+--release` on it ended SIGNOFF FAIL: setup at slow, clock slew, slew and capacitance, the mutant draw,
+the top layer item (a 'tool:' row) and the record fail, and DRC and LVS are clean (`runs/signoff.rst`,
+release-1). Release 1.0 holds eleven faults that simulation at the ports found after it, five of them
+serious: a false trigger lock, a hit left in a link FIFO across a BCR, a transport word kept through a
+BIST, triggers held through four or more BCRs, and `bist_mode` used without a synchronizer. The RTL on
+this branch mends all eleven (State, below).
 
-The RTL on this branch is newer than release 1.0 and has not been laid out to a finished GDS. It
-repairs faults found by simulation at the ports and by a review of the changes (specification,
-Triplication and Crossings; review rows K1 to K9): a trigger-line code on which the decoder can only
-lock at the true frame phase, a BCR count that keeps hits and triggers of different numberings apart,
-links that stay complete for the rest of an event, one set of link enables per event, `bist_mode`
-synchronized for every user, resets that no longer reach the other domain's samples, a trailer flag
-for a link flush that starts inside an event, the flops that could start a command, an access, a
-trigger or a flush now triplicated, and triggers that wait through three BCRs discarded and reported
-rather than compared across wrapped BCR counts. Its layout has reached detailed routing three times,
-each to zero markers and zero antenna nets: repairs-1 on an earlier state of the repairs, repairs-3
-with every repair but K7's, and repairs-4 with every repair but the discard (`runs/routing.rst`).
-repairs-5, the RTL as it stands, is being laid out. The figures in the table below are release-1's
-unless a row names another run, and the layout figures will change with the next full build.
-`signoff/pending` lists every miss with its figure and cause.
+The layout of this RTL, repairs-6 (`641accc`, built from synthesis on twelve threads), routed to zero
+markers after 28 iterations and zero antenna nets after three antenna rounds. Its extracted wires read
+setup -1.43 ns (TNS -109.0 ns), hold -0.16 ns and 59 slew and capacitance violations at slow before
+the ECO stage (`runs/routing.rst`, repairs-6). Its ECO stage (the script of `641accc`, fourteen
+threads) read -1.45 ns (TNS -108.8 ns) after its first round, as repairs-5's did, and was stopped in
+the antenna routing of its second round, so no final database or finished GDS of this RTL exists. No
+sign-off run has judged it.
+
+The figures in the table are release-1's unless a row names another run. `signoff/pending` lists
+every miss with its figure and cause.
 
 ## Targets
 
@@ -38,7 +38,7 @@ unless a row names another run, and the layout figures will change with the next
 | Bench runs passing on the RTL | all | 25 of 25 runs (12 in `design.json`, 13 beyond them) | `signoff run --only lock,design,bench,coverage,mutants` on `2b813d0` |
 | Line and branch coverage | 90% | 98.3% of lines, 97.8% of branches (design bench alone: 98.3%, 97.3%) | as above |
 | Mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 70% (14 of 20) with the runs beyond `design.json`; 83.3% and 65% by the design bench alone, which is what a release counts (missed) | as above |
-| Synthesized cells | at most 1.5 x 62,000 | 68,238 (release-1: 60,306) | `synth_stat`, repairs-5 |
+| Synthesized cells | at most 1.5 x 62,000 | 68,238 (release-1: 60,306) | `synth_stat`, repairs-6 |
 | Utilization at RTL freeze (floorplan) | 53% | 53.08% of the fixed outline with the cell area synthesized at freeze (release-1's floorplan: 53.43%); the RTL as it stands fills 55.63% of it | `scripts/check_floorplan.tcl`, CI placement at `715c9a9`; `scripts/utilization.tcl`, release-1 |
 | Setup, every mode, slow and fast | met | func and bist -0.703 ns at slow (90 endpoints, clock gate enables), +0.025 ns at typical, +0.134 ns at fast; shift +2.83 ns (missed) | release-1 |
 | Hold, every mode, slow and fast | met | met: worst +0.079 ns (fast), +0.204 ns at slow; shift met at every corner | release-1 |
@@ -52,8 +52,8 @@ unless a row names another run, and the layout figures will change with the next
 | Bunch clock insertion, skew (slow) | at most 3.5 ns, 0.6 ns | 3.182 ns, 0.415 ns, every tree net extracted | `scripts/bunch_clock.tcl`, release-1 |
 | Bunch clock insertion, skew (fast) | at most 3.5 ns, 0.6 ns | 1.446 ns, 0.255 ns | as above |
 | Static IR drop | at most 2% per rail (1.6% at this level) | 0.17% VDD, 0.22% VSS | release-1 |
-| Global routing overflow | none | none; none for the RTL as it stands (setup -0.263 ns on 9 endpoints at global-route parasitics; repairs-4: -1.181 ns on 15) | release-1; repairs-5 |
-| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row); RTL as it stands: 0 markers after 28 iterations, 0 antenna nets after three antenna rounds, before the ECO stage | release-1; repairs-5 |
+| Global routing overflow | none | none; none for the RTL as it stands (setup -0.263 ns on 9 endpoints at global-route parasitics) | release-1; repairs-6 |
+| Detailed routing markers, antenna | none | 0 markers, 0 nets over the antenna ratio; only the top layer item of the routing check fails (a 'tool:' row); RTL as it stands: 0 markers after 28 iterations, 0 antenna nets after three antenna rounds, before the ECO stage | release-1; repairs-6 |
 | DRC and LVS | clean | clean: 0 markers on the kit's main deck and density rules (a release leaves out the extra rules), LVS without open or short | release-1 |
 | Scan shift and BIST on the final netlist | pass | pass (4 chains of 2,261 to 2,263 flops; 14 SRAMs) | release-1 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (`signoff run --release`) | release-1 |
@@ -129,51 +129,54 @@ meets its insertion and skew, the GDS is clean on the kit's main and density dec
 netlist is proved equal to the synthesized one and matches the RTL in the command's rtl check.
 
 Since the freeze the RTL has changed in its clock gates and their enables (a unit gate per unit on
-the core trunk, review rows G1 to G7) and, after release 1.0, in the repairs named above. The
-repairs add about 8,000 synthesized cells (68,238 against 60,306, well inside the locked ceiling of
+the core trunk, review rows G1 to G7) and, after release 1.0, in the mends of the faults below. The
+mends add about 8,000 synthesized cells (68,238 against 60,306, well inside the locked ceiling of
 1.5 x 62,000), so the fixed core outline now holds 55.63% of its area in cells and SRAM. The 53%
 target holds at RTL freeze, whose netlist fixed the outline, so the utilization checks judge it on
-the cell area synthesized then and report the current share beside it. Every repair has a test that
-fails on the RTL before it and passes after it: the bench runs `trigger_lock`, `bcr_hits`,
-`bcr_pending`, `bcr_trigger_early`, `bist_event`, `late_hit`, `enable_write`, `reset_bunch_event`,
-`bcr_wait_orbits`, `bcr_wait_close` and `bcr_backlog` (beyond the twelve of `design.json`, run by
-`make ci` and counted for coverage and mutants), unit tests of the output unit, the command path and
-the queue under resets, of the trigger decoder and of the builder's discard, the upset tests
-`upset_control` and `upset_action`, and `tests/crossings`, which traces `bist_mode` to its loads.
+the cell area synthesized then and report the current share beside it.
+
+Each fault of release 1.0 has a test that fails on the RTL before its mend and passes after it:
+
+| Fault in release 1.0 | Mend | Test |
+|---|---|---|
+| false trigger lock at a wrong frame phase (serious) | code set without an IDLE at a wrong phase, unlock on eight inexact frames | bench run `trigger_lock`, decoder unit test |
+| a hit left in a link FIFO across a BCR (serious) | hits, markers and triggers carry a BCR count | bench runs `bcr_hits`, `bcr_pending`, `bcr_trigger_early` |
+| a transport word kept through a BIST (serious) | transport words dropped when an event ends | bench run `bist_event` |
+| triggers held through four or more BCRs (serious) | a trigger three BCR counts behind is discarded and reported in the next header | bench runs `bcr_wait_orbits`, `bcr_wait_close`, `bcr_backlog`, builder unit test |
+| `bist_mode` without a synchronizer (serious) | every core user takes the synchronized copy | `tests/crossings` |
+| a LINK_ENABLE write at the start of an event | one set of enables taken at the pop | bench run `enable_write` |
+| a late hit written into a later event | as the BIST transport fault | bench run `late_hit` |
+| a word of zeros on the lanes after a core reset | the output crossing's entries and pointer copies kept through a core reset | output unit reset test |
+| the SRAM wrappers' BIST_EN assertion at a core reset | assertion off while the collar's reset is low | BIST reset unit test |
+| single flops that start a command or an access | triplicated | `upset_control`, `upset_action` |
+| a command captured while a core reset clears it | fields staged and sent three bunch cycles later | command path reset test |
+
+The bench runs beyond the twelve of `design.json` are run by `make ci` and counted for coverage and
+mutants.
 
 Open, with figures in `signoff/pending`:
 
-- The RTL as it stands has not been laid out to a finished GDS, so no sign-off run judges it yet.
-  repairs-5 builds it in a build folder of its own and routed it to zero markers after 28 iterations
-  and zero antenna nets after three antenna rounds. Its extracted wires read setup -1.43 ns (TNS
-  -109.0 ns), hold -0.16 ns and 59 slew and capacitance violations before the ECO stage, and
-  -0.99 ns (TNS -48.0 ns) and -0.02 ns after its second round. The ECO stage ended at -0.965 ns
-  (TNS -51.8 ns) with 6 routing markers that its last routing call could not clear (four Metal2
-  spacing markers in a fence of the trigger decoder, two Metal4 spacing markers between VDD and a
-  clock net). `make final finish-gds` then wrote its final database and finished GDS, and the
-  command's routing and antenna checks on them fail only the top layer item. repairs-4 (`bceabae`,
-  every repair but the discard of triggers three BCRs behind) routed the earlier state to zero
-  markers after 26 iterations, with extracted setup -3.77 ns (TNS -480.2 ns), hold -0.21 ns and 653
-  slew and capacitance violations before the ECO stage, and -0.89 ns (TNS -59.4 ns) after that
-  stage's second round. The full sign-off run and the own checks have not been run on either.
-  `make signoff` gives the timing, power, DRC and LVS figures of the RTL as it stands.
-- Setup at global routing of the repaired RTL read -1.181 ns on 15 endpoints in repairs-4
-  (repairs-2: -0.436 ns on 23), again clock gate enables, worst channel 2's expiry gate. Its enable
-  ends on an `sg13g2_nand3b_1` that drives 134 fF over 580 um to the gate at a 1.83 ns transition,
-  inside the library's limit. The kit has that cell in one drive strength only. The global-route
-  repair now works to a 1.0 ns transition limit, which in a trial on repairs-4's database took setup
-  from -1.68 to -0.69 ns before timing repair (grt-slew in `runs/routing.rst`). repairs-5, the first
-  run with it, ended global routing at -0.263 ns on 9 endpoints.
-- Setup. release-1 misses setup in `func` and `bist` at slow by 0.703 ns on 90 endpoints (eco-5:
-  1.00 ns on 327). Every endpoint below -0.3 ns is a clock gate enable launched by registers clocked
-  0.8 to 2.2 ns after their gate, the depth of the gate's subtree, which the tree stage cannot give
-  back inside its balance window (gate-1 to gate-4, `runs/clock_trees.rst`). The ECO stage's rounds on
-  extracted wires close about a third of what is left per round. In release-1 its third round stopped
-  on a stale global route (RSZ-0074) six times on one net (`runs/routing.rst`, release-1). Routing
-  that net again globally before the next try did not help in repairs-4's round 3 (ten tries on one
-  net at -0.547 ns), so the stage now leaves such a net untouched for the rest of the round. In
-  repairs-5's round 3 it then went on past a new net in each try. The same
-  timing view leaves 13 slew pins and 1 capacitance pin over their limits at slow.
+- No sign-off run has judged a layout of this RTL. repairs-6 (`641accc`) built it again from
+  synthesis, since the build folder of repairs-5 did not survive a change of machine, and repeated
+  repairs-5 exactly up to the routed database: global routing without overflow at -0.263 ns on 9
+  endpoints, zero markers after 28 iterations of detailed routing, zero antenna nets, and on the
+  extracted wires setup -1.43 ns (TNS -109.0 ns), hold -0.16 ns and 59 slew and capacitance
+  violations. Its ECO stage read -1.45 ns (TNS -108.8 ns) after its first round and was stopped in its
+  second round's antenna routing, before round 3, where the stage now marks the cell that stopped
+  repairs-5's pin swaps (ODB-0372) and routes afresh the nets that leftover markers name. repairs-5's
+  ECO stage had ended at -0.965 ns (TNS -51.8 ns) with 6 markers, so no layout of this RTL has yet
+  reached release-1's -0.703 ns. `make signoff` gives the timing, power, DRC and LVS figures of the
+  RTL as it stands.
+- Setup. release-1 misses setup in `func` and `bist` at slow by 0.703 ns on 90 endpoints. Every
+  endpoint below -0.3 ns is a clock gate enable launched by registers clocked 0.8 to 2.2 ns after
+  their gate, the depth of the gate's subtree, which the tree stage cannot give back inside its
+  balance window (gate-1 to gate-4, `runs/clock_trees.rst`). The ECO stage's rounds on extracted wires
+  close part of what is left per round. The stages before routing estimate wires with the platform's
+  layer values, while the sign-off times slow on 1.12 times the extracted capacitance: on repairs-6's
+  global-route database that factor alone moves setup from -0.41 to -0.81 ns (rc-scale in
+  `runs/routing.rst`), so those stages repair to a target that the sign-off does not use. A flow that
+  scales the estimate as the sign-off does has not been run. The same timing view of release-1 leaves
+  13 slew pins and 1 capacitance pin over their limits at slow.
 - Clock slew at typical (269.8 ps on 7 pins, limit 150 ps), behind balancing buffers placed far from
   their sinks. Gathering the far sinks (slew-2, slew-3 on the branch `clock-slew`) raised the bunch
   insertion toward its limit, so it is not in the flow.
