@@ -425,7 +425,7 @@ decided something are in the records listed below the table.
      - -109.0 (extracted); -1.4 (global route)
      - -0.16 (before the ECO stage); met after 168 hold buffers at global route
      - none (Metal2 29.49%, Metal3 29.34%)
-     - 0 router markers after 28 iterations; 0 antenna nets after three antenna rounds; ECO stage stopped in round 2 (round 1: -1.45, TNS -108.8, hold -0.16, extracted); no final database
+     - 0 router markers after 28 iterations; 0 antenna nets after three antenna rounds; ECO stage stopped after round 2 (-0.98 ns, TNS -47.4 ns, hold -0.02 ns, extracted, 12 markers); no final database
      - not read; 68,238 synthesized cells
 
 Records

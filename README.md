@@ -23,8 +23,8 @@ The layout of this RTL, repairs-6 (`641accc`, built from synthesis on twelve thr
 markers after 28 iterations and zero antenna nets after three antenna rounds. Its extracted wires read
 setup -1.43 ns (TNS -109.0 ns), hold -0.16 ns and 59 slew and capacitance violations at slow before
 the ECO stage (`runs/routing.rst`, repairs-6). Its ECO stage (the script of `641accc`, fourteen
-threads) read -1.45 ns (TNS -108.8 ns) after its first round, as repairs-5's did, and was stopped in
-the antenna routing of its second round, so no final database or finished GDS of this RTL exists. No
+threads) read -1.45 ns (TNS -108.8 ns) after its first round and -0.98 ns (TNS -47.4 ns), hold -0.02 ns,
+with 12 routing markers after its second, and was stopped there, so no final database or finished GDS of this RTL exists. No
 sign-off run has judged it.
 
 The figures in the table are release-1's unless a row names another run. `signoff/pending` lists
@@ -161,8 +161,8 @@ Open, with figures in `signoff/pending`:
   repairs-5 exactly up to the routed database: global routing without overflow at -0.263 ns on 9
   endpoints, zero markers after 28 iterations of detailed routing, zero antenna nets, and on the
   extracted wires setup -1.43 ns (TNS -109.0 ns), hold -0.16 ns and 59 slew and capacitance
-  violations. Its ECO stage read -1.45 ns (TNS -108.8 ns) after its first round and was stopped in its
-  second round's antenna routing, before round 3, where the stage now marks the cell that stopped
+  violations. Its ECO stage read -1.45 ns (TNS -108.8 ns) after its first round and -0.98 ns (TNS
+  -47.4 ns) after its second, and was stopped there, before round 3, where the stage now marks the cell that stopped
   repairs-5's pin swaps (ODB-0372) and routes afresh the nets that leftover markers name. repairs-5's
   ECO stage had ended at -0.965 ns (TNS -51.8 ns) with 6 markers, so no layout of this RTL has yet
   reached release-1's -0.703 ns. `make signoff` gives the timing, power, DRC and LVS figures of the
